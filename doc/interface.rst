@@ -1,0 +1,477 @@
+=====================================
+Inner receiver ports and registers
+=====================================
+
+The inner receiver ``irx_top`` takes four streams of 12-bit samples from the
+power-line front end and delivers one stream of equalized 16-bit soft values to
+the FEC decoder. Firmware configures it over AHB-Lite. Inside, four copies of
+the filter-bank partition ``irx_fbank`` (``u_fbank0`` for L-N, ``u_fbank1`` for
+L-PE, ``u_fbank2`` for N-PE, ``u_fbank3`` for common mode) each turn one port's
+samples into 512 real subbands per symbol.
+
+This page gives what is seen at the ports and registers of both levels, fully
+enough to verify from. The arithmetic behind the values is in the plan
+(``doc/plan.rst``, section Arithmetic).
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reset (active low)
+     - Logic
+   * - ``clk_core``
+     - 8.333 ns (120 MHz)
+     - ``rst_core_n``
+     - partitions, FIFO read sides, combiner, timing recovery, core side of the register bridge
+   * - ``clk_adc``
+     - 16.0 ns (62.5 MHz)
+     - ``rst_adc_n``
+     - sample capture, FIFO write sides
+   * - ``hclk``
+     - 10.0 ns (100 MHz)
+     - ``hresetn``
+     - AHB-Lite slave, register file, AHB side of the bridge
+
+The three clocks are mutually asynchronous. Each reset is asserted
+asynchronously and released through a two-stage synchronizer in its own clock
+domain. In scan shift (``scan_en`` and ``test_mode`` at 1) all three clocks run
+at 40 ns.
+
+Top-level ports
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``adc_ln``, ``adc_lpe``, ``adc_npe``, ``adc_cm``
+     - in
+     - 12 each
+     - ``clk_adc``
+     - west
+     - two's-complement samples, one per ``clk_adc`` cycle on every port
+   * - ``adc_sym_start``
+     - in
+     - 1
+     - ``clk_adc``
+     - west
+     - high with the first sample of a symbol, as found by coarse detection
+   * - ``fe_corr``
+     - out
+     - 16
+     - ``clk_core``
+     - west
+     - sample-clock correction, two's complement, units of 2^-16 sample period
+   * - ``fe_corr_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - west
+     - one-cycle pulse when ``fe_corr`` takes a new value, once per symbol
+   * - ``sv_valid``, ``sv_data``, ``sv_subband``, ``sv_last``
+     - out
+     - 1, 16, 9, 1
+     - ``clk_core``
+     - east
+     - soft-value stream: value, subband index 41 to 472, last subband of a symbol
+   * - ``sv_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - east
+     - decoder accepts a soft value
+   * - ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - ``hclk``
+     - north
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - ``hclk``
+     - north
+     - AHB-Lite slave outputs
+   * - ``clk_core``, ``rst_core_n``, ``clk_adc``, ``rst_adc_n``, ``hclk``, ``hresetn``
+     - in
+     - 1 each
+     -
+     - north (ADC pair west)
+     - clocks and resets
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - north
+     - scan shift enable, test mode (clock gates open, resets from their pins)
+   * - ``scan_in[21:0]``, ``scan_out[21:0]``
+     - in, out
+     - 22 each
+     - the chain's clock
+     - north
+     - chains 4i to 4i+3 run through ``u_fbank<i>``; chains 16 to 19 are the
+       top's ``clk_core`` chains, 20 its ``clk_adc`` chain, 21 its ``hclk`` chain
+
+Sample input
+------------
+
+Every ``clk_adc`` edge presents one sample on each of the four ports. While
+receive is enabled, the top writes each sample and ``adc_sym_start`` into the
+port's sample FIFO (16 words of 13 bits). Writing starts with the first sample
+that has ``adc_sym_start`` high after receive is enabled, or after a FIFO was
+cleared by a reset, and stops with the sample before the first
+``adc_sym_start`` after receive is disabled. A write into a full FIFO is lost
+and sets ``STATUS.FIFO_OVERFLOW``; this does not happen in normal operation,
+since the partitions take samples faster than they arrive.
+
+Soft-value output
+-----------------
+
+A transfer happens on a ``clk_core`` edge with ``sv_valid`` and ``sv_ready``
+high. Once ``sv_valid`` is high it stays high, with ``sv_data``, ``sv_subband``
+and ``sv_last`` unchanged, until the transfer; the one exception is the drop
+described under Backpressure. ``sv_ready`` may change in any cycle. Each
+symbol gives 432 transfers, for subbands 41 to 472 in increasing order;
+``sv_last`` is high on subband 472. ``sv_data`` is two's complement.
+
+Latency, from the ``clk_adc`` edge that presents a symbol's last sample to the
+``clk_core`` edge that transfers its ``sv_last``, is at most 2,400
+``clk_core`` cycles with ``sv_ready`` held high. A symbol of 512 samples
+arrives every 983.04 ``clk_core`` cycles, and with ``sv_ready`` held high the
+block keeps up indefinitely.
+
+Backpressure
+------------
+
+``sv_ready`` low stalls the readout of all four partitions together. A stall
+of up to the stall budget (see the plan, section Schedule) loses nothing. A
+longer stall drops the stalled symbol: its stream ends without ``sv_last``,
+``STATUS.OVERRUN`` is set, and the next symbol that is delivered starts at
+subband 41 and is complete.
+
+Sample-clock correction
+-----------------------
+
+Once per delivered symbol, after its last pilot neighbour (subband 458) has
+passed the combiner, the timing loop updates and ``fe_corr_valid`` pulses for
+one cycle with the new ``fe_corr``. ``fe_corr`` holds its value between
+pulses. When the loop's phase passes half a sample, the window slips by one
+whole sample, and ``fe_corr`` wraps by one sample at the same update.
+
+Receive enable and disable
+--------------------------
+
+``CTRL.RX_EN`` takes effect at a symbol boundary.
+
+On disable, FIFO writes stop at the next ``adc_sym_start``. The partitions
+finish and deliver every symbol whose last sample they received, drop a
+partial symbol, and then report idle. ``sv_valid`` and ``fe_corr_valid`` are
+then low, and only after that does the root clock gate of ``clk_core`` close
+over the partitions, the combiner and the timing recovery.
+
+On enable, the gate opens, the datapath starts from a cleared state, FIFO
+writes start at the next ``adc_sym_start``, and outputs and timing-loop
+updates stay off until the delay line holds a full window of new samples.
+The first three symbols after enable are therefore not delivered, and the
+fourth is.
+
+The gate also opens while a firmware memory transfer is pending, so the
+prototype and the weights can be loaded with receive disabled.
+
+Resets of one domain
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset asserted alone
+     - What happens
+   * - ``rst_adc_n``
+     - All four sample FIFOs clear both pointers. The core domain treats this
+       as a break in the input: the partitions drop the partial symbol,
+       deliver the complete ones, and restart as after an enable once the
+       FIFOs deliver again. FIFO writes resume at the next ``adc_sym_start``
+       after the release. Registers in ``hclk`` keep their values.
+   * - ``rst_core_n``
+     - The partitions, the combiner, the timing loop, the FIFO read sides
+       (and, through them, both FIFO pointers) and the core side of the
+       bridge are reset. Memory contents are kept. ``sv_valid`` and
+       ``fe_corr_valid`` are low during the reset. ``STATUS.CORE_READY`` is
+       low from at most three ``hclk`` cycles after the assertion until
+       three ``hclk`` cycles after the release, and while it is low every
+       memory transfer (``PROTO_HI`` and ``WEIGHT_DATA5`` writes) gets an
+       ERROR response. If ``CTRL.RX_EN`` is still 1 after the release, the
+       datapath starts as after an enable.
+   * - ``hresetn``
+     - The AHB slave and the register file are reset. ``CTRL.RX_EN`` returns
+       to 0, so the datapath drains and the gate closes as on a disable. A
+       memory transfer already passed to the core domain is completed there,
+       and its response is lost.
+
+No port accepts a transfer while the logic behind it is in reset: samples are
+not written during ``rst_adc_n`` or ``rst_core_n``, ``sv_valid`` is low during
+``rst_core_n``, and AHB transfers are ignored during ``hresetn``, with
+``hreadyout`` high.
+
+A memory transfer that meets a core reset ends with OKAY if it was written,
+or with ERROR, in which case it may or may not have been written. Firmware
+repeats a transfer that ended with ERROR.
+
+Registers
+=========
+
+The register file is an AHB-Lite slave on ``hclk``. Addresses are byte
+addresses in ``haddr[15:0]``, and every register is 32 bits wide at a
+word-aligned address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4952_5801
+     - identification and version
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``RX_EN``: receive enable
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [0] ``RX_ACTIVE`` (RO): datapath clocked and not idle;
+       [1] ``CORE_READY`` (RO): core domain out of reset;
+       [2] ``OVERRUN`` (W1C): a symbol was dropped;
+       [3] ``FIFO_OVERFLOW`` (W1C): a sample write was lost;
+       [4] ``PRIMED`` (RO): symbols are being delivered
+   * - 0x00C
+     - ``LOOP``
+     - RW
+     - 0x0000_0A04
+     - [4:0] ``KP_SHIFT``, [12:8] ``KI_SHIFT``: timing-loop gains as right shifts
+   * - 0x010
+     - ``FE_CORR``
+     - RO
+     - 0
+     - [15:0] last ``fe_corr``; [31:16] number of slips since enable, modulo 65536
+   * - 0x020
+     - ``PROTO_ADDR``
+     - RW
+     - 0
+     - [7:0] prototype word for the next ``PROTO_HI`` write
+   * - 0x024
+     - ``PROTO_LO``
+     - RW
+     - 0
+     - taps 4a and 4a+1 of the prototype word (bits [31:0])
+   * - 0x028
+     - ``PROTO_HI``
+     - RW
+     - 0
+     - taps 4a+2 and 4a+3 (bits [63:32]); a write commits the word
+   * - 0x030
+     - ``WEIGHT_SUBBAND``
+     - RW
+     - 0
+     - [8:0] subband k for the next weight commit
+   * - 0x040 to 0x054
+     - ``WEIGHT_DATA0`` to ``WEIGHT_DATA5``
+     - RW
+     - 0
+     - the 192-bit weight staging register, 32 bits each; a write to
+       ``WEIGHT_DATA5`` commits it
+
+Reserved bits read 0 and ignore writes. Any other address in the 64 KiB
+window, and any transfer with ``hsize`` above 2, gets an ERROR response
+(two cycles, the first with ``hreadyout`` low) and changes nothing.
+
+Access sizes
+------------
+
+Reads of any size return the whole register on ``hrdata``. Writes of a byte
+or a halfword change only the addressed byte lanes, as AHB-Lite defines them
+by ``haddr[1:0]`` and ``hsize``. A write of any size to ``PROTO_HI`` or
+``WEIGHT_DATA5`` commits, after its bytes are merged.
+
+Prototype loading
+-----------------
+
+The prototype is symmetric, so the partitions store its first 1,024 taps
+``H[0]`` to ``H[1023]`` (Q1.15), four to a word: word ``a`` holds ``H[4a+j]``
+at bits ``[16j+15:16j]``. Firmware writes ``PROTO_ADDR``, then for each word
+``PROTO_LO`` and ``PROTO_HI``. The ``PROTO_HI`` write holds the bus
+(``hreadyout`` low) until the word is written into all four partitions, then
+``PROTO_ADDR`` increments, wrapping from 255 to 0. The same word goes to all
+four partitions.
+
+A ``PROTO_HI`` write while ``CTRL.RX_EN`` is 1, or while the partitions have
+not yet drained after a disable (``STATUS.RX_ACTIVE`` is 1), gets an ERROR
+response and writes nothing. A disable followed at once by a prototype write
+is therefore ordered by the firmware, which polls ``RX_ACTIVE``.
+
+Weight loading
+--------------
+
+Each active subband k has 12 weights, ``W[d][p]`` for offsets d = 0, 1, 2
+(subbands k-1, k, k+1) and ports p = 0 to 3, in Q2.14. The staging register
+holds them at bits ``[64d+16p+15 : 64d+16p]``, so ``WEIGHT_DATA0`` holds
+``W[0][0]`` and ``W[0][1]``, ``WEIGHT_DATA1`` holds ``W[0][2]`` and
+``W[0][3]``, and so on to ``WEIGHT_DATA5`` with ``W[2][2]`` and ``W[2][3]``.
+
+A write to ``WEIGHT_DATA5`` holds the bus until the 12 weights are written,
+in one ``clk_core`` cycle, into word k of the three weight memories, then
+``WEIGHT_SUBBAND`` increments, wrapping from 511 to 0. The write takes a
+cycle in which the combiner is not reading, with receive enabled or not.
+
+Each subband of a symbol is combined with either all old or all new weights
+of that subband. Which subbands of a symbol in flight see an update is free.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Weight commit and a combiner read in the same cycle
+     - The read goes first; the commit waits for a free cycle, at most 3
+       cycles in steady state.
+   * - ``PROTO_HI`` write and ``RX_EN`` set
+     - ERROR, nothing written, whatever the order of the two writes inside
+       one AHB transfer sequence, because the slave checks ``RX_EN`` and
+       ``RX_ACTIVE`` in the write's data phase.
+   * - ``CTRL`` write and a pending memory transfer
+     - AHB-Lite serializes them; the memory transfer completes before the
+       ``CTRL`` write's data phase.
+   * - Slip request and a symbol boundary
+     - A slip takes effect at the first boundary after the request; that
+       symbol has 511 or 513 samples.
+   * - Stash of symbol s+2 and the readout of symbol s (same buffer slot)
+     - The stash write waits until the readout has read that word.
+   * - A reset and a transfer on its port
+     - See Resets of one domain.
+   * - Write to ``STATUS`` clearing a bit and the event that sets it, in one
+       cycle
+     - The bit stays set.
+
+Partition ports
+===============
+
+All partition ports are on its north edge and on ``clk_core``, which the top
+drives from behind the root clock gate. ``rst_core_n`` is the top's
+synchronized core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1
+     - gated core clock, core reset (asynchronous assert, synchronous release)
+   * - ``smp_valid``, ``smp_data``, ``smp_sym_start``
+     - in
+     - 1, 12, 1
+     - sample stream from the FIFO
+   * - ``smp_ready``
+     - out
+     - 1
+     - partition accepts a sample; registered, independent of ``smp_valid``
+   * - ``slip_req``, ``slip_dir``
+     - in
+     - 1, 1
+     - one-cycle slip request; ``slip_dir`` 1 gives the next symbol 513 samples, 0 gives it 511
+   * - ``sb_valid``, ``sb_data``, ``sb_subband``, ``sb_last``
+     - out
+     - 1, 16, 9, 1
+     - subband stream, subbands 40 to 473 of each symbol, ``sb_last`` on 473
+   * - ``sb_ready``
+     - in
+     - 1
+     - top accepts a subband value
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
+     - in
+     - 1, 8, 64
+     - prototype word write
+   * - ``cfg_ready``
+     - out
+     - 1
+     - high while the partition is idle; a word is written in each cycle with ``cfg_valid`` and ``cfg_ready`` high
+   * - ``rx_enable``
+     - in
+     - 1
+     - run the datapath
+   * - ``sts_idle``
+     - out
+     - 1
+     - ``rx_enable`` low and every complete symbol delivered
+   * - ``sts_primed``
+     - out
+     - 1
+     - symbols are being delivered (a full window of new samples is held)
+   * - ``sts_overrun``
+     - out
+     - 1
+     - one-cycle pulse when a symbol is dropped
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``
+     - in
+     - 1, 1, 4
+     - scan controls and chain inputs
+   * - ``scan_out[3:0]``
+     - out
+     - 4
+     - chain outputs
+
+Sample stream
+-------------
+
+A sample is transferred on an edge with ``smp_valid`` and ``smp_ready`` high.
+The top asserts ``smp_valid`` to all four partitions in the same cycle, and
+only in a cycle in which all four FIFOs hold a sample and all four partitions
+assert ``smp_ready``, so the partitions stay in lockstep.
+
+After reset, and after every rise of ``rx_enable``, the partition discards
+samples until one with ``smp_sym_start`` high, which is the first sample of its
+first symbol. From then on it counts symbol boundaries itself (512 samples,
+or 511 or 513 after a slip) and ignores ``smp_sym_start``.
+
+Subband stream
+--------------
+
+A value is transferred on an edge with ``sb_valid`` and ``sb_ready`` high.
+``sb_valid`` does not depend on ``sb_ready``, and once high it holds, with its
+data, until the transfer, except on a drop: then ``sb_valid`` falls without a
+transfer in the cycle in which ``sts_overrun`` pulses. The top asserts
+``sb_ready`` to all four partitions together, only in a cycle in which all
+four assert ``sb_valid``.
+
+Enable and idle
+---------------
+
+While ``rx_enable`` is high the partition runs. When it falls, the partition
+drops a partial symbol, delivers every complete one, and then raises
+``sts_idle``. While idle it ignores samples, deasserts ``smp_ready`` and
+asserts ``cfg_ready``. When ``rx_enable`` rises, the partition clears its
+sequencer, its symbol count and its buffer ownership, and waits for
+``smp_sym_start``. ``sts_primed`` rises with the first delivered symbol (the
+fourth complete symbol after the start) and falls when ``rx_enable`` falls.
