@@ -1,0 +1,112 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it and worked concrete cases through it. Each
+row below is a fault they showed, with its failing case, the fix made to the
+plan, and the test or run that covers it. Bench runs are named by their
+``+test=`` argument (``doc/verification.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The lanes finish four consecutive folded values together, and these
+       belong to four different first-pass transforms, so the late half
+       cannot feed pass 1 directly; holding 240 joined values would take
+       about 7,700 flops.
+     - high
+     - Joined, pre-twiddled values are written back into the symbol's
+       buffer slot, and pass 1 reads them from there (plan, Transform buffer
+       layout). The buffer budget becomes 896 writes and 857 reads a symbol.
+     - Cycle model (``model/cycle_model.py``) for 4 and 3 lanes; bench run
+       ``workload``.
+   * - DR-2
+     - A pair-layout word holds subbands 2m and 2m+1, which come from two
+       different pass-2 transforms; in natural order half the results must
+       wait, and half-word writes would double port A's load.
+     - medium
+     - Pass 2 runs its transforms in the order 0, 15, 1, 14 to 7, 8, holds the
+       first of each pair (16 complex values) and writes both columns as
+       whole words in place.
+     - Transform unit test (``tests/unit/fbank_transform_tb.sv``); bench run
+       ``workload`` against the bit-exact model.
+   * - DR-3
+     - The latency table ignored port contention; with 4 lanes the next
+       symbol's stash overlaps pass 2 and port A was short by about 80 cycles.
+     - low
+     - The latency table counts contention; the cycle model sets the port
+       priorities.
+     - ``FIGURE latency_cycles`` of run ``workload`` against 2,400.
+   * - DR-4
+     - A weight update applied word by word could mix old and new weights in
+       one subband, or wait without limit while ``sv_ready`` is low or
+       receive is disabled.
+     - medium
+     - A 192-bit staging register commits a subband's 12 weights to all
+       three memories in one cycle in which the combiner is not reading,
+       with receive enabled or not.
+     - Bench run ``weights``.
+   * - DR-5
+     - The root clock gate stopped the memories that firmware loads, so a
+       prototype load with receive disabled never completed and
+       ``hreadyout`` stayed low.
+     - high
+     - The gate's enable is the receive enable or a pending firmware
+       transfer, held until its acknowledge.
+     - Bench runs ``workload`` (loads with receive disabled) and ``idle``.
+   * - DR-6
+     - Disabling receive mid-symbol froze ``sv_valid`` high, and re-enabling
+       resumed the old count over stale samples.
+     - high
+     - Enable and disable act at a symbol boundary; valids fall before the
+       gate closes; on enable the datapath starts cleared and outputs stay
+       off until a full window of new samples is held.
+     - Bench run ``toggle``.
+   * - DR-7
+     - A reset of one domain alone broke the sample FIFOs (all Gray bits
+       falling at once) and left an AHB memory access unanswered.
+     - high
+     - Either reset clears both FIFO pointers, each side released in its own
+       domain; a core-ready flag in ``hclk`` turns memory transfers into
+       ERROR responses; the bridge's holding registers have no reset.
+     - Bench runs ``rst_adc``, ``rst_core`` and ``rst_hclk``; FIFO unit test.
+   * - DR-8
+     - Holding ``sv_ready`` low could let the next stash overwrite unread
+       words, or new samples overwrite the oldest quarter before the early
+       half had read it.
+     - high
+     - Slot-ownership interlock, a stall budget derived with the cycle model,
+       and a drop of the stalled symbol beyond it with a sticky overrun bit.
+     - Bench runs ``stall_in`` and ``stall_out``.
+   * - DR-9
+     - A grid of Metal1 rails and TopMetal1 straps could not reach three rails
+       in four past the reserved Metal5 tracks.
+     - high
+     - A narrow Metal4 stripe under each TopMetal1 strap ties every rail; via
+       stacks stand only where their Metal5 pads clear the reserved tracks;
+       Metal5 straps are at most 1.0 um wide.
+     - Rules script on the placed and routed layouts; sign-off checks grid
+       and ir.
+   * - DR-10
+     - The first outline met 52% only before growth, with a dense partition.
+     - medium
+     - The outline is sized for the final layout and redone from each
+       synthesis until RTL freeze (``doc/floorplan.rst``).
+     - Floorplan check script on the placed layout; utilization on the
+       routed layout.
+   * - DR-11
+     - The cell estimates did not match the units in this kit, which has no
+       full adder.
+     - medium
+     - The twiddle steps share one complex multiplier, the top is carried at
+       about 20,000 cells, and both estimates are corrected from the first
+       synthesis.
+     - Cell counts of the first synthesis in ``runs/``.

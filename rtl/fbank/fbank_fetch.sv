@@ -1,0 +1,274 @@
+// Window read sequencer and memory port registers.
+// We walk one half-window job at a time as a stream of chunks, one chunk being four
+// consecutive samples and four taps of one term of one group, and issue one read of each
+// memory per chunk. Ingest writes take the delay-line ports ahead of any read. When the
+// window base is at an odd sample, a first pass of prime reads fetches the sample that the
+// first row of chunks would otherwise need as a second word from the same memory.
+
+module fbank_fetch #(
+  parameter int LANES = irx_pkg::WINDOW_LANES,
+  parameter int CREDITS = 3
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+
+  input  logic        job_valid,
+  input  logic        job_late,
+  input  logic [10:0] job_base,
+  input  logic        job_slot,
+  input  logic        job_deliver,
+  output logic        job_take,
+  output logic        busy,
+  output logic        busy_early,
+
+  input  logic        wr_req,
+  input  logic [8:0]  wr_group,
+  input  logic [23:0] wr_data_even,
+  input  logic [23:0] wr_data_odd,
+
+  input  logic        cfg_write,
+  input  logic [7:0]  cfg_addr,
+  input  logic [63:0] cfg_data,
+
+  input  logic        group_sent,
+
+  output logic        even_ce,
+  output logic        even_we,
+  output logic [8:0]  even_addr,
+  output logic [31:0] even_wdata,
+  output logic        odd_ce,
+  output logic        odd_we,
+  output logic [8:0]  odd_addr,
+  output logic [31:0] odd_wdata,
+  output logic        proto_ce,
+  output logic        proto_we,
+  output logic [7:0]  proto_addr,
+  output logic [63:0] proto_wdata,
+
+  output logic        rd_valid,
+  output logic        rd_prime,
+  output logic        rd_late,
+  output logic [1:0]  rd_phase,
+  output logic        rd_forward,
+  output logic        rd_tap_reverse,
+  output logic        rd_negate,
+  output logic [1:0]  rd_term,
+  output logic [5:0]  rd_group,
+  output logic        rd_slot,
+  output logic        rd_deliver
+);
+
+  logic       active;
+  logic       late;
+  logic [8:0] base_group;
+  logic [1:0] phase;
+  logic       slot;
+  logic       deliver;
+  logic       priming;
+  logic [7:0] index;
+  logic [2:0] history;
+  logic [$clog2(CREDITS+1)-1:0] credits;
+
+  // Chunk descriptor
+  logic [1:0] term;
+  logic [5:0] group;
+  logic       forward;
+  logic [8:0] sample_offset;
+  logic [7:0] tap_offset;
+  logic       tap_forward;
+  logic       negate;
+  logic [8:0] chunk_group;
+  logic [8:0] even_read_addr;
+  logic [8:0] odd_read_addr;
+  logic [7:0] proto_read_addr;
+  logic       even_read;
+  logic       odd_read;
+
+  assign term = index[1:0];
+  assign group = late ? index[7:2] : {index[4:2], index[7:5]};
+  assign forward = late ? term[1] : ~term[1];
+
+  always_comb begin
+    case ({late, term})
+      3'b000: sample_offset = 9'd0;
+      3'b001: sample_offset = 9'd256;
+      3'b010: sample_offset = 9'd127;
+      3'b011: sample_offset = 9'd383;
+      3'b100: sample_offset = 9'd191;
+      3'b101: sample_offset = 9'd447;
+      3'b110: sample_offset = 9'd192;
+      default: sample_offset = 9'd448;
+    endcase
+  end
+
+  always_comb begin
+    case ({late, term})
+      3'b000: tap_offset = 8'd0;
+      3'b001: tap_offset = 8'd255;
+      3'b010: tap_offset = 8'd127;
+      3'b011: tap_offset = 8'd128;
+      3'b100: tap_offset = 8'd191;
+      3'b101: tap_offset = 8'd64;
+      3'b110: tap_offset = 8'd192;
+      default: tap_offset = 8'd63;
+    endcase
+  end
+
+  assign tap_forward = late ? (term == 2'd1 || term == 2'd2) : (term == 2'd0 || term == 2'd3);
+  assign negate = late ? ~term[0] : (term == 2'd1 || term == 2'd2);
+
+  assign chunk_group = base_group + sample_offset + (forward ? {3'd0, group} : -{3'd0, group});
+  assign proto_read_addr = tap_offset + (tap_forward ? {2'd0, group} : -{2'd0, group});
+
+  // Word addresses for the slip phase
+  always_comb begin
+    if (priming) begin
+      even_read = (phase == 2'd1);
+      odd_read = (phase == 2'd3);
+      even_read_addr = chunk_group + {8'd0, ~forward};
+      odd_read_addr = chunk_group + {8'd0, ~forward};
+    end else begin
+      even_read = 1'b1;
+      odd_read = 1'b1;
+      even_read_addr = chunk_group + {8'd0, phase[1] | (phase[0] & forward)};
+      odd_read_addr = chunk_group + {8'd0, phase == 2'd3 && forward};
+    end
+  end
+
+  // Issue rule
+  logic group_first;
+  logic credit_ok;
+  logic rate_ok;
+  logic issue;
+  logic last_prime;
+  logic last_chunk;
+
+  assign group_first = ~priming && term == 2'd0;
+  assign credit_ok = ~group_first || credits != '0;
+  // Three lanes take three products a cycle, so we never issue four chunks in a row
+  assign rate_ok = (LANES == 4) || priming || ~&history;
+  assign issue = active && ~clear && ~wr_req && credit_ok && rate_ok;
+  assign last_prime = late ? (index == 8'd3) : (index == 8'd31);
+  assign last_chunk = index == 8'd255;
+  assign job_take = ~active && job_valid && ~clear;
+  assign busy = active;
+  assign busy_early = active && ~late;
+
+  // Job state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      late <= 1'b0;
+      base_group <= '0;
+      phase <= '0;
+      slot <= 1'b0;
+      deliver <= 1'b0;
+      priming <= 1'b0;
+      index <= '0;
+      history <= '0;
+    end else if (clear) begin
+      active <= 1'b0;
+      priming <= 1'b0;
+      index <= '0;
+      history <= '0;
+    end else begin
+      history <= {history[1:0], issue && ~priming};
+      if (job_take) begin
+        active <= 1'b1;
+        late <= job_late;
+        base_group <= job_base[10:2];
+        phase <= job_base[1:0];
+        slot <= job_slot;
+        deliver <= job_deliver;
+        priming <= job_base[0];
+        index <= '0;
+      end else if (issue) begin
+        if (priming && last_prime) begin
+          priming <= 1'b0;
+          index <= '0;
+        end else begin
+          index <= index + 8'd1;
+        end
+        if (~priming && last_chunk) begin
+          active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Group credits for the output buffer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credits <= CREDITS[$clog2(CREDITS+1)-1:0];
+    end else if (clear) begin
+      credits <= CREDITS[$clog2(CREDITS+1)-1:0];
+    end else if (issue && group_first && ~group_sent) begin
+      credits <= credits - 1'b1;
+    end else if (group_sent && ~(issue && group_first)) begin
+      credits <= credits + 1'b1;
+    end
+  end
+
+  // Memory port registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      even_ce <= 1'b0;
+      even_we <= 1'b0;
+      odd_ce <= 1'b0;
+      odd_we <= 1'b0;
+      proto_ce <= 1'b0;
+      proto_we <= 1'b0;
+    end else begin
+      even_ce <= wr_req || (issue && even_read);
+      even_we <= wr_req;
+      odd_ce <= wr_req || (issue && odd_read);
+      odd_we <= wr_req;
+      proto_ce <= cfg_write || (issue && ~priming);
+      proto_we <= cfg_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_req) begin
+      even_addr <= wr_group;
+      odd_addr <= wr_group;
+      even_wdata <= {{4{wr_data_even[23]}}, wr_data_even[23:12], {4{wr_data_even[11]}}, wr_data_even[11:0]};
+      odd_wdata <= {{4{wr_data_odd[23]}}, wr_data_odd[23:12], {4{wr_data_odd[11]}}, wr_data_odd[11:0]};
+    end else if (issue) begin
+      even_addr <= even_read_addr;
+      odd_addr <= odd_read_addr;
+    end
+    if (cfg_write) begin
+      proto_addr <= cfg_addr;
+      proto_wdata <= cfg_data;
+    end else if (issue && ~priming) begin
+      proto_addr <= proto_read_addr;
+    end
+  end
+
+  // Read descriptor, aligned with the port registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+    end else begin
+      rd_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      rd_prime <= priming;
+      rd_late <= late;
+      rd_phase <= phase;
+      rd_forward <= forward;
+      rd_tap_reverse <= ~tap_forward;
+      rd_negate <= negate;
+      rd_term <= term;
+      rd_group <= group;
+      rd_slot <= slot;
+      rd_deliver <= deliver;
+    end
+  end
+
+endmodule

@@ -1,0 +1,189 @@
+// Read data capture and realignment of a chunk onto the lanes.
+// Each chunk holds four consecutive samples that start at the window base phase, so after
+// a slip they straddle memory words. For an odd phase one sample of each chunk comes from
+// a word that the same term read one row earlier, and we keep those samples in a shift
+// register as long as a row: 32 chunks for the early half, 4 for the late half.
+
+module fbank_realign (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+
+  input  logic        rd_valid,
+  input  logic        rd_prime,
+  input  logic        rd_late,
+  input  logic [1:0]  rd_phase,
+  input  logic        rd_forward,
+  input  logic        rd_tap_reverse,
+  input  logic        rd_negate,
+  input  logic [1:0]  rd_term,
+  input  logic [5:0]  rd_group,
+  input  logic        rd_slot,
+  input  logic        rd_deliver,
+
+  input  logic [31:0] even_rdata,
+  input  logic [31:0] odd_rdata,
+  input  logic [63:0] proto_rdata,
+
+  output logic        chunk_valid,
+  output logic [11:0] chunk_sample [4],
+  output logic [15:0] chunk_tap [4],
+  output logic        chunk_negate,
+  output logic        chunk_first,
+  output logic        chunk_last,
+  output logic        chunk_late,
+  output logic [5:0]  chunk_group,
+  output logic        chunk_slot,
+  output logic        chunk_deliver,
+  output logic        busy
+);
+
+  // Descriptor during the memory access
+  logic       access_valid;
+  logic       access_prime;
+  logic       access_late;
+  logic [1:0] access_phase;
+  logic       access_forward;
+  logic       access_tap_reverse;
+  logic       access_negate;
+  logic [1:0] access_term;
+  logic [5:0] access_group;
+  logic       access_slot;
+  logic       access_deliver;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_valid <= 1'b0;
+    end else begin
+      access_valid <= rd_valid && ~clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_valid) begin
+      access_prime <= rd_prime;
+      access_late <= rd_late;
+      access_phase <= rd_phase;
+      access_forward <= rd_forward;
+      access_tap_reverse <= rd_tap_reverse;
+      access_negate <= rd_negate;
+      access_term <= rd_term;
+      access_group <= rd_group;
+      access_slot <= rd_slot;
+      access_deliver <= rd_deliver;
+    end
+  end
+
+  // Read data registers
+  logic        data_valid;
+  logic        data_prime;
+  logic        data_late;
+  logic [1:0]  data_phase;
+  logic        data_forward;
+  logic        data_tap_reverse;
+  logic        data_negate;
+  logic [1:0]  data_term;
+  logic [5:0]  data_group;
+  logic        data_slot;
+  logic        data_deliver;
+  logic [23:0] even_word;
+  logic [23:0] odd_word;
+  logic [63:0] proto_word;
+
+  // The upper four bits of each stored sample are its sign extension
+  logic [15:0] unused_sign_bits;
+  assign unused_sign_bits = {even_rdata[31:28], even_rdata[15:12], odd_rdata[31:28], odd_rdata[15:12]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_valid <= 1'b0;
+    end else begin
+      data_valid <= access_valid && ~clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      data_prime <= access_prime;
+      data_late <= access_late;
+      data_phase <= access_phase;
+      data_forward <= access_forward;
+      data_tap_reverse <= access_tap_reverse;
+      data_negate <= access_negate;
+      data_term <= access_term;
+      data_group <= access_group;
+      data_slot <= access_slot;
+      data_deliver <= access_deliver;
+      even_word <= {even_rdata[27:16], even_rdata[11:0]};
+      odd_word <= {odd_rdata[27:16], odd_rdata[11:0]};
+    end
+    if (access_valid && ~access_prime) begin
+      proto_word <= proto_rdata;
+    end
+  end
+
+  // Leftover samples from the previous row
+  logic [11:0] leftover [32];
+  logic [11:0] leftover_in;
+  logic [11:0] leftover_out;
+  logic [23:0] leftover_word;
+
+  assign leftover_in = data_late ? leftover[3] : leftover[31];
+  assign leftover_word = (data_phase == 2'd1) ? even_word : odd_word;
+  assign leftover_out = data_forward ? leftover_word[23:12] : leftover_word[11:0];
+
+  always_ff @(posedge clk) begin
+    if (data_valid && data_phase[0]) begin
+      leftover[0] <= leftover_out;
+      for (int i = 1; i < 32; i++) begin
+        leftover[i] <= leftover[i-1];
+      end
+    end
+  end
+
+  // Samples in lane order
+  logic [11:0] even_lo;
+  logic [11:0] even_hi;
+  logic [11:0] odd_lo;
+  logic [11:0] odd_hi;
+
+  assign even_lo = even_word[11:0];
+  assign even_hi = even_word[23:12];
+  assign odd_lo = odd_word[11:0];
+  assign odd_hi = odd_word[23:12];
+
+  always_comb begin
+    case ({data_forward, data_phase})
+      3'b100: chunk_sample = '{even_lo, even_hi, odd_lo, odd_hi};
+      3'b101: chunk_sample = '{leftover_in, odd_lo, odd_hi, even_lo};
+      3'b110: chunk_sample = '{odd_lo, odd_hi, even_lo, even_hi};
+      3'b111: chunk_sample = '{leftover_in, even_lo, even_hi, odd_lo};
+      3'b000: chunk_sample = '{odd_hi, odd_lo, even_hi, even_lo};
+      3'b001: chunk_sample = '{leftover_in, odd_hi, odd_lo, even_hi};
+      3'b010: chunk_sample = '{even_hi, even_lo, odd_hi, odd_lo};
+      default: chunk_sample = '{leftover_in, even_hi, even_lo, odd_hi};
+    endcase
+  end
+
+  // Taps in lane order
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (data_tap_reverse) begin
+        chunk_tap[i] = proto_word[16*(3-i) +: 16];
+      end else begin
+        chunk_tap[i] = proto_word[16*i +: 16];
+      end
+    end
+  end
+
+  assign chunk_valid = data_valid && ~data_prime;
+  assign chunk_negate = data_negate;
+  assign chunk_first = data_term == 2'd0;
+  assign chunk_last = data_term == 2'd3;
+  assign chunk_late = data_late;
+  assign chunk_group = data_group;
+  assign chunk_slot = data_slot;
+  assign chunk_deliver = data_deliver;
+  assign busy = access_valid || data_valid;
+
+endmodule

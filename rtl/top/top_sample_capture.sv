@@ -1,0 +1,68 @@
+// ADC sample capture and FIFO write enable
+//
+// Samples and the symbol start are registered at the pins. Writing follows
+// the receive enable, synchronized into the ADC clock, but starts and stops
+// only at a symbol start, so the FIFOs always hold whole symbols from the
+// front end's point of view. A FIFO clear also waits for the next symbol start.
+
+module top_sample_capture (
+  input  logic        clk_adc,
+  input  logic        rst_adc_n,
+  input  logic        fifo_wr_rst_n,
+
+  input  logic [11:0] adc_ln,
+  input  logic [11:0] adc_lpe,
+  input  logic [11:0] adc_npe,
+  input  logic [11:0] adc_cm,
+  input  logic        adc_sym_start,
+
+  input  logic        rx_en,
+
+  output logic        wr_en,
+  output logic [12:0] wr_data [4],
+  output logic        write_active
+);
+
+  logic [11:0] sample [4];
+  logic        sym_start;
+  logic        rx_en_adc;
+
+  // Pin registers
+  always_ff @(posedge clk_adc) begin
+    sample[0] <= adc_ln;
+    sample[1] <= adc_lpe;
+    sample[2] <= adc_npe;
+    sample[3] <= adc_cm;
+  end
+
+  always_ff @(posedge clk_adc or negedge rst_adc_n) begin
+    if (!rst_adc_n) begin
+      sym_start <= 1'b0;
+    end else begin
+      sym_start <= adc_sym_start;
+    end
+  end
+
+  irx_sync u_rx_en_sync (
+    .clk   (clk_adc),
+    .rst_n (rst_adc_n),
+    .d     (rx_en),
+    .q     (rx_en_adc)
+  );
+
+  // Write window
+  assign wr_en = sym_start ? rx_en_adc : write_active;
+
+  always_ff @(posedge clk_adc or negedge fifo_wr_rst_n) begin
+    if (!fifo_wr_rst_n) begin
+      write_active <= 1'b0;
+    end else begin
+      write_active <= wr_en;
+    end
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_word
+    assign wr_data[port] = {sym_start, sample[port]};
+  end
+
+endmodule

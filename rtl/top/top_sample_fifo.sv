@@ -1,0 +1,107 @@
+// Asynchronous sample FIFO, 16 words, Gray-coded pointers
+//
+// The write side runs on the ADC clock and the read side on the gated core
+// clock. Both sides are held in reset while either domain is, so the pointers
+// clear together and each side restarts from an empty FIFO. The read side
+// keeps the head word in a register, so the partitions see registered data.
+
+module top_sample_fifo (
+  input  logic        wr_clk,
+  input  logic        wr_rst_n,
+  input  logic        wr_en,
+  input  logic [12:0] wr_data,
+  output logic        wr_overflow,
+
+  input  logic        rd_clk,
+  input  logic        rd_rst_n,
+  input  logic        rd_pop,
+  output logic        rd_valid,
+  output logic        rd_empty,
+  output logic [12:0] rd_data
+);
+
+  logic [12:0] words [16];
+
+  logic [4:0] wr_bin;
+  logic [4:0] wr_gray;
+  logic [4:0] wr_bin_next;
+  logic [4:0] rd_gray_at_wr;
+  logic       full;
+  logic       write;
+
+  logic [4:0] rd_bin;
+  logic [4:0] rd_gray;
+  logic [4:0] rd_bin_next;
+  logic [4:0] wr_gray_at_rd;
+  logic       store_empty;
+  logic       load;
+
+  // Write side
+  irx_sync #(.WIDTH(5)) u_rd_ptr_sync (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     (rd_gray),
+    .q     (rd_gray_at_wr)
+  );
+
+  assign full = (wr_gray == {~rd_gray_at_wr[4:3], rd_gray_at_wr[2:0]});
+  assign write = wr_en & ~full;
+  assign wr_overflow = wr_en & full;
+  assign wr_bin_next = wr_bin + 5'd1;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_bin <= '0;
+      wr_gray <= '0;
+    end else if (write) begin
+      wr_bin <= wr_bin_next;
+      wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (write) begin
+      words[wr_bin[3:0]] <= wr_data;
+    end
+  end
+
+  // Read side
+  irx_sync #(.WIDTH(5)) u_wr_ptr_sync (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     (wr_gray),
+    .q     (wr_gray_at_rd)
+  );
+
+  assign store_empty = (rd_gray == wr_gray_at_rd);
+  assign load = ~store_empty & (~rd_valid | rd_pop);
+  assign rd_bin_next = rd_bin + 5'd1;
+  assign rd_empty = ~rd_valid & store_empty;
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_bin <= '0;
+      rd_gray <= '0;
+      rd_valid <= 1'b0;
+    end else begin
+      if (load) begin
+        rd_bin <= rd_bin_next;
+        rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+      end
+      if (load) begin
+        rd_valid <= 1'b1;
+      end else if (rd_pop) begin
+        rd_valid <= 1'b0;
+      end
+    end
+  end
+
+  // The word was written at least two read clocks before its pointer
+  // arrived through the synchronizer, so it is stable here.
+  always_ff @(posedge rd_clk) begin
+    if (load) begin
+      rd_data <= words[rd_bin[3:0]];
+    end
+  end
+
+endmodule
