@@ -70,7 +70,7 @@ Top-level ports
      - 16
      - ``clk_core``
      - west
-     - sample-clock correction, two's complement, units of 2^-16 sample period
+     - sample-clock correction, two's complement, units of 2^-16 sample period; a positive value asks the front end to sample later, the same sense as a slip with ``slip_dir`` 1
    * - ``fe_corr_valid``
      - out
      - 1
@@ -163,7 +163,8 @@ Sample-clock correction
 
 Once per delivered symbol, after its last pilot neighbour (subband 458) has
 passed the combiner, the timing loop updates and ``fe_corr_valid`` pulses for
-one cycle with the new ``fe_corr``. ``fe_corr`` holds its value between
+one cycle with the new ``fe_corr``. A symbol that is dropped after subband 458
+has passed still counts. ``fe_corr`` holds its value between
 pulses. When the loop's phase passes half a sample, the window slips by one
 whole sample, and ``fe_corr`` wraps by one sample at the same update.
 
@@ -207,7 +208,8 @@ Resets of one domain
        bridge are reset. Memory contents are kept. ``sv_valid`` and
        ``fe_corr_valid`` are low during the reset. ``STATUS.CORE_READY`` is
        low from at most three ``hclk`` cycles after the assertion until
-       three ``hclk`` cycles after the release, and while it is low every
+       at most three ``clk_core`` cycles and three ``hclk`` cycles after the
+       release, and while it is low every
        memory transfer (``PROTO_HI`` and ``WEIGHT_DATA5`` writes) gets an
        ERROR response. If ``CTRL.RX_EN`` is still 1 after the release, the
        datapath starts as after an enable.

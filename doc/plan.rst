@@ -92,7 +92,7 @@ Pilot timing recovery
 Pilots are the subbands ``P = {41 + 16 i : i = 0..26}``. Per delivered
 symbol, from the L-N port's subbands ``X_0``, the timing error is
 
-``e = sum over p in P of sgn(X_0[p]) (X_0[p+1] - X_0[p-1])``,
+``e = sum over p in P of sgn(X_0[p]) (X_0[p-1] - X_0[p+1])``,
 
 with ``sgn(v) = +1`` for v >= 0 and -1 otherwise. The loop keeps an
 integrator ``I`` and a phase ``F`` (24-bit two's complement, saturating,
@@ -136,7 +136,10 @@ index.
 * Readout reads words 20 to 236 in order, two subbands a read.
 
 Every write of symbol s into its slot waits until the readout of symbol s-2
-has read that word or has ended.
+has read that word or has ended. A word that the readout never reads (0 to 19
+and 237 to 255) is free as soon as that readout has started, since the first
+stash words (8 to 15) would otherwise wait for the whole readout and the early
+half would miss its deadline.
 
 Symbol control
 ==============
@@ -153,9 +156,76 @@ processed but not delivered; the fourth and later are delivered.
 Stall budget and drop
 ---------------------
 
-The readout of symbol s is dropped if it has not ended when the partition has
-written 256 samples of symbol s+2 into the delay line, since the early half of
-symbol s+2 must then be able to stash into the slot that s still holds and
-finish before symbol s+3 starts overwriting its oldest quarter. The stall
-budget follows from this rule and the schedule, and is derived with the cycle
-model (section Schedule).
+The readout of symbol s is dropped in the first cycle in which the early half
+of symbol s+2 could no longer finish before symbol s+3 starts overwriting its
+oldest quarter. With n samples of symbol s+2 written, g of its 64 early-half
+groups done, and ``L`` the length of symbol s+2 (512, or 511 or 513 after a
+slip), the condition is
+
+``48 (L - n) < G (64 - g) + 600``
+
+with G = 115 for four window lanes and G = 154 for three. Both sides are 25
+times a number of cycles: a sample arrives every 48/25 cycles, a group takes
+16/``WINDOW_LANES`` lane cycles plus 15% for delay-line writes, and 24 cycles
+are margin. A stall up to the stall budget (section Schedule) never meets
+this condition.
+
+Schedule
+========
+
+The cycle model (``model/cycle_model.py``) runs the partition cycle by cycle
+with the fixed priorities below. Port A (writes) serves the joined values,
+then the stash, then the engine. Port B (reads) serves the readout, then the
+join's stash reads, then the engine. The window lanes run the late half of a
+symbol before the early half of the next. The stash has a queue of 16 words,
+so the lanes can run ahead of port A, and the engine may have up to four
+transforms read and not yet written. With a stash queue of six words or an
+engine limited to two transforms in flight, the schedule drifts by about 15
+cycles a symbol and the sample FIFO overflows.
+
+Times are in ``clk_core`` cycles after the ``clk_adc`` edge of a symbol's last
+sample, in steady state, over 30 symbols. Each range is under 20 cycles wide
+and does not grow, so nothing drifts. Negative times are before that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4 lanes
+     - 3 lanes
+   * - port A writes per symbol (of 983)
+     - 896 (91%)
+     - 896 (91%)
+   * - port B reads per symbol (of 983)
+     - 857 (87%)
+     - 857 (87%)
+   * - early half done (deadline about +30)
+     - -184 to -172
+     - -73 to -61
+   * - late half and join done
+     - 309 to 313
+     - 408 to 412
+   * - pass 1 done
+     - 793 to 811
+     - 892 to 908
+   * - pass 2 done
+     - 1,352 to 1,365
+     - 1,451 to 1,462
+   * - readout of word 236 done
+     - 1,786 to 1,799
+     - 1,885 to 1,896
+   * - latency to ``sv_last`` (15 cycles of combiner and output added)
+     - 1,801 to 1,814
+     - 1,900 to 1,911
+   * - stall budget (``sv_ready`` low, worst start)
+     - 160
+     - 47
+   * - largest stall without loss if there were no drop
+     - 188
+     - 76
+
+Passes 1 and 2 take longer than their 256 port cycles because the engine has
+the lowest priority on both ports. The latency is still well inside 2,400
+cycles. The stall budget is the longest single stall, at the worst of 12
+starting points in one symbol period, that drops nothing. Every longer stall
+tried drops the stalled symbol and loses no sample.

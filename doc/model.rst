@@ -1,0 +1,172 @@
+=================
+Reference models
+=================
+
+The reference model in ``model/irx_model.py`` computes the datapath bit for
+bit as the plan defines it (``doc/plan.rst``, section Arithmetic): window and
+fold, pairing, pre-twiddle, the two 16-point passes with the inter-pass
+twiddle, post-twiddle and subband extraction for each port, then the
+combiner, the pilot timing loop and the symbol control (512, 511 or 513
+samples, a slip from the update of symbol s applied to symbol s+3, and three
+priming symbols after a start). It needs only Python 3 and numpy. A second
+version of the transform, ``analyze_buffer``, walks the transform buffer word
+by word in the plan's layout (stash, join, in-place passes, pair-order pass 2,
+readout) and tags every word, so a read of a word that was overwritten too
+early fails. Both versions give the same subbands.
+
+The cycle model in ``model/cycle_model.py`` runs the partition schedule cycle
+by cycle and gives the figures in the plan's section Schedule.
+
+Running them
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make model-reference``
+     - replays the cases, regenerates them and compares, runs the word-length
+       study, the loop check and the cycle model (about 5 minutes), output in
+       ``build/model/``
+   * - ``make model-cases``
+     - rewrites ``tests/cases/`` from ``model/make_cases.py`` and replays them
+   * - ``python3 model/check_cases.py tests/cases``
+     - replays every case's ``adc.hex`` through the model and compares every
+       expected file
+
+Both targets come from ``model/Makefile.inc`` and pin numpy to one thread.
+
+Test signal
+===========
+
+The transmitter places random BPSK values on subbands 41 to 472, with the
+pilots (41 + 16 i) taken from a fixed sequence, and synthesizes them with the
+transpose of the analysis bank in floating point. The prototype is the
+extended lapped transform window for overlap factor 2 (H. S. Malvar, *Signal
+Processing with Lapped Transforms*, Artech House, 1992), scaled to a peak of
+0.99 and rounded to Q1.15. With the plan's modulation it reconstructs
+perfectly, so the only self-interference comes from the channel and the
+rounding of the taps. Each port sees its own short channel (three or four
+taps one sample apart), which gives the intercarrier leakage that the
+combiner removes, plus noise 30 dB below the signal. The front end samples
+the band-limited port signals at any time, so a clock offset and a
+fractional delay can be set, and it rounds to 12 bits at an rms of 512 (12 dB
+below full scale). In the workload case the front end applies each
+``fe_corr`` from the first sample of symbol s+3, as the slip does. The
+weights are a least-squares fit (Q2.14) on a separate 40-symbol training run.
+
+Word lengths
+============
+
+Each stage is compared with the same steps in floating point from the same
+12-bit samples and taps, over 12 symbols of the four ports. The floating
+point chain itself agrees with the DCT-IV cosine formula and with the
+modulated prototype to within 1e-9. The ADC column is the subband SNR that the
+12-bit input alone allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Backoff
+     - WIN_SHIFT, PASS_SHIFT
+     - z
+     - pass 1
+     - pass 2
+     - X
+     - out
+     - ADC
+     - saturated values
+   * - 12 dB
+     - 13, 2
+     - 76.4
+     - 70.5
+     - 69.4
+     - 69.4
+     - 73.3
+     - 55.8
+     - none
+   * - 12 dB
+     - 12, 2
+     - 82.4
+     - 76.5
+     - 75.5
+     - 75.4
+     - 79.3
+     - 55.8
+     - none
+   * - 12 dB
+     - 14, 2
+     - 70.4
+     - 64.5
+     - 63.5
+     - 63.5
+     - 67.3
+     - 55.8
+     - none
+   * - 12 dB
+     - 13, 1
+     - 76.4
+     - 72.4
+     - 72.2
+     - 72.9
+     - 77.3
+     - 55.8
+     - none
+   * - 12 dB
+     - 13, 3
+     - 76.4
+     - 66.6
+     - 62.3
+     - 60.9
+     - 64.3
+     - 55.8
+     - none
+   * - 6 dB
+     - 13, 2
+     - 82.1
+     - 76.2
+     - 75.1
+     - 75.0
+     - 78.8
+     - 20.8
+     - none (2.2% of input samples clip)
+   * - 6 dB
+     - 12, 2
+     - 88.2
+     - 46.6
+     - 46.6
+     - 47.2
+     - 49.2
+     - 20.8
+     - 0.02% in pass 1
+   * - 6 dB
+     - 13, 1
+     - 82.1
+     - 46.6
+     - 29.3
+     - 29.0
+     - 26.2
+     - 20.8
+     - 0.02% in pass 1, 2.0% in pass 2
+
+All SNRs are in dB. We keep WIN_SHIFT = 13 and PASS_SHIFT = 2. At the normal
+backoff the arithmetic noise is 14 dB below the converter's own, and nothing
+saturates even at 6 dB, where the converter already clips 2.2% of the
+samples. One step less shift gains 3 to 6 dB that the converter cannot use
+and saturates in pass 1 or pass 2 once the input is driven 6 dB harder. One
+step more costs 6 to 8 dB of margin. The full table, with 9 dB, is
+``build/model/wordlength.txt``.
+
+Timing loop
+===========
+
+The timing error ``e`` of the plan rises as the signal arrives later, with a
+slope of about 45,000 per sample at this signal level and a noise of about
+21,000 per symbol. A positive ``fe_corr`` asks the front end to sample later,
+the same sense as a 513-sample symbol. In closed loop (50 ppm, 0.3 sample
+initial delay, ``KP_SHIFT`` 2, ``KI_SHIFT`` 6, 60 symbols) the residual
+timing error of the last 20 symbols has a mean of -0.03 and an rms of 0.15
+sample. With the opposite sign the error grows to 3 samples. The reset gains
+(4 and 10) are too slow for this signal level: at 50 ppm the loop has not
+caught up after 60 symbols, so the cases set their own gains.

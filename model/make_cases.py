@@ -1,0 +1,250 @@
+#!/usr/bin/env python3
+"""Writes the top-level testbench cases under tests/cases/<name>/."""
+
+import argparse
+import filecmp
+import os
+import pathlib
+import sys
+
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+
+import numpy as np  # noqa: E402
+
+import irx_model as model  # noqa: E402
+import signal_gen as sg  # noqa: E402
+
+COMMAND = "python3 model/make_cases.py"
+
+# name: input symbols, clock offset (ppm), delay (samples), KP_SHIFT, KI_SHIFT, seed, front-end correction
+CASES = {
+    "workload": dict(symbols=22, ppm=150.0, delay=1.0, kp=2, ki=6, seed=5, correction=True),
+    "noslip": dict(symbols=16, ppm=0.0, delay=0.0, kp=31, ki=31, seed=21, correction=False),
+    "short": dict(symbols=7, ppm=0.0, delay=0.0, kp=31, ki=31, seed=33, correction=False),
+}
+TRAINING = dict(symbols=40, ppm=0.0, delay=0.0, seed=99)
+TARGET = 4096.0
+
+
+def hex_lines(values, digits):
+    mask = (1 << (4 * digits)) - 1
+    return "".join(f"{int(v) & mask:0{digits}x}\n" for v in values)
+
+
+def train_weights(taps):
+    """Least-squares weights (Q2.14) from a training run with known data."""
+    tx = sg.Transmitter(TRAINING["symbols"], seed=TRAINING["seed"])
+    front_end = sg.FrontEnd(tx, TRAINING["ppm"], TRAINING["delay"], seed=TRAINING["seed"] + 1)
+    identity = np.zeros((model.SUBBANDS, 3, 4), dtype=np.int64)
+    receiver = model.Receiver(taps, identity, 31, 31)
+    sg.run(tx, front_end, receiver, TRAINING["symbols"], apply_correction=False)
+
+    weights = np.zeros((model.SUBBANDS, 3, 4), dtype=np.int64)
+    for k in range(model.FIRST_ACTIVE, model.LAST_ACTIVE + 1):
+        rows = []
+        wanted = []
+        for record in receiver.delivered:
+            ports = record["ports"]
+            rows.append([ports[p][k - 1 + d] for d in range(3) for p in range(4)])
+            wanted.append(TARGET * tx.symbol_data(record["symbol"])[k])
+        a = np.array(rows, dtype=float)
+        b = np.array(wanted)
+        # small ridge term keeps the weak common-mode port from taking large weights
+        ridge = 1e-3 * np.trace(a.T @ a) / a.shape[1]
+        solution = np.linalg.solve(a.T @ a + ridge * np.eye(12), a.T @ b)
+        weights[k] = np.clip(np.round(solution * 16384), -32768, 32767).astype(np.int64).reshape(3, 4)
+    return weights
+
+
+def weight_words(weights):
+    words = []
+    for k in range(model.SUBBANDS):
+        value = 0
+        for d in range(3):
+            for p in range(4):
+                value |= (int(weights[k, d, p]) & 0xFFFF) << (64 * d + 16 * p)
+        words.append(value)
+    return words
+
+
+def proto_words(taps):
+    words = []
+    for a in range(256):
+        value = 0
+        for j in range(4):
+            value |= (int(taps[4 * a + j]) & 0xFFFF) << (16 * j)
+        words.append(value)
+    return words
+
+
+def adc_words(lines, marks):
+    words = []
+    for row, mark in zip(lines, marks):
+        value = int(mark) << 48
+        for p in range(4):
+            value |= (int(row[p]) & 0xFFF) << (12 * p)
+        words.append(value)
+    return words
+
+
+def symbol_windows(taps, weights, lines, first_mark):
+    """Output and timing error of every absolute symbol position j >= 3."""
+    h = model.full_prototype(taps)
+    positions = []
+    j = 3
+    while first_mark + 512 * j + 512 <= len(lines):
+        end = first_mark + 512 * j + 512
+        window = lines[end - model.WINDOW:end]
+        ports = [model.analyze(h, window[:, p]) for p in range(4)]
+        positions.append((j, model.combine(weights, ports), model.timing_error(ports[0])))
+        j += 1
+    return positions
+
+
+def output_snr(tx, records):
+    error = 0.0
+    power = 0.0
+    for record in records:
+        wanted = TARGET * tx.symbol_data(record["symbol"])[model.FIRST_ACTIVE:model.LAST_ACTIVE + 1]
+        error += np.sum((record["out"] - wanted) ** 2)
+        power += np.sum(wanted ** 2)
+    return 10 * np.log10(power / error)
+
+
+def write_case(directory, name, setup, taps, weights):
+    directory.mkdir(parents=True, exist_ok=True)
+    tx = sg.Transmitter(setup["symbols"], seed=setup["seed"])
+    front_end = sg.FrontEnd(tx, setup["ppm"], setup["delay"], seed=setup["seed"] + 1)
+    receiver = model.Receiver(taps, weights, setup["kp"], setup["ki"])
+    lines, marks = sg.run(tx, front_end, receiver, setup["symbols"], apply_correction=setup["correction"])
+
+    sv = []
+    corr = []
+    for record in receiver.delivered:
+        for offset, value in enumerate(record["out"]):
+            sv.append(((model.FIRST_ACTIVE + offset) << 16) | (int(value) & 0xFFFF))
+        corr.append((record["slip"] << 17) | (record["direction"] << 16) | record["corr"])
+
+    with_positions = setup["kp"] == 31 and setup["ki"] == 31
+    positions = symbol_windows(taps, weights, lines, sg.FIRST_MARK) if with_positions else []
+
+    params = [len(lines), len(sv), len(corr), model.loop_register(setup["kp"], setup["ki"]),
+              sg.FIRST_MARK, len(receiver.delivered),
+              positions[0][0] if positions else 0, len(positions)]
+
+    (directory / "proto.hex").write_text(hex_lines(proto_words(taps), 16))
+    (directory / "weights.hex").write_text(hex_lines(weight_words(weights), 48))
+    (directory / "adc.hex").write_text(hex_lines(adc_words(lines, marks), 13))
+    (directory / "expect_sv.hex").write_text(hex_lines(sv, 7))
+    (directory / "expect_corr.hex").write_text(hex_lines(corr, 5))
+    (directory / "params.hex").write_text(hex_lines(params, 8))
+    if positions:
+        sym = []
+        for _, out, _ in positions:
+            sym.extend(((model.FIRST_ACTIVE + i) << 16) | (int(v) & 0xFFFF) for i, v in enumerate(out))
+        (directory / "expect_sym.hex").write_text(hex_lines(sym, 7))
+        (directory / "expect_sym_err.hex").write_text(hex_lines([e for _, _, e in positions], 8))
+
+    slips = [(r["symbol"], r["direction"]) for r in receiver.delivered if r["slip"]]
+    (directory / "README.rst").write_text(readme(name, setup, params, slips, positions))
+    return dict(lines=len(lines), delivered=len(receiver.delivered), slips=slips,
+                snr=output_snr(tx, receiver.delivered),
+                clipped=float(np.mean(np.abs(lines) >= 2047)))
+
+
+def readme(name, setup, params, slips, positions):
+    slip_text = ", ".join(f"update of symbol {s} gives slip_dir {d} (symbol {s + 3} has {513 if d else 511} samples)"
+                          for s, d in slips) or "none"
+    text = f"""Case {name}
+{'=' * (5 + len(name))}
+
+Generated by ``{COMMAND}``; do not edit. The files are read with
+``$readmemh``.
+
+Signal: {setup['symbols']} symbols after the first mark, clock offset
+{setup['ppm']:g} ppm, initial delay {setup['delay']:g} samples, 30 dB noise,
+LOOP = 0x{params[3]:04x} (KP_SHIFT {setup['kp']}, KI_SHIFT {setup['ki']}).
+"""
+    if setup["correction"]:
+        text += """The front end applied each ``fe_corr`` from the first sample of symbol
+s+3 (s being the symbol whose update produced it), so the samples already
+contain the loop's correction and the bench does not feed it back.
+"""
+    text += f"""
+``adc_sym_start`` is high on line {params[4]} and every 512 lines after it.
+Symbols are counted from that line (symbol 0). Symbols 0 to 2 prime the
+delay line, and the {params[5]} symbols from 3 on are delivered.
+
+Slips: {slip_text}.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Lines
+     - Content
+   * - ``proto.hex``
+     - 256
+     - prototype word a = {{H[4a+3], H[4a+2], H[4a+1], H[4a]}}
+   * - ``weights.hex``
+     - 512
+     - weight staging value of subband k, as written through WEIGHT_DATA0 to 5
+   * - ``adc.hex``
+     - {params[0]}
+     - {{3'b0, sym_start, cm, npe, lpe, ln}}, one line per ``clk_adc`` cycle
+   * - ``expect_sv.hex``
+     - {params[1]}
+     - {{subband[8:0], data[15:0]}} of every delivered soft value, in order
+   * - ``expect_corr.hex``
+     - {params[2]}
+     - {{slip, slip_dir, fe_corr[15:0]}} of every timing update
+   * - ``params.hex``
+     - 8
+     - adc lines, soft values, updates, LOOP, first mark line, delivered
+       symbols, first position and count in ``expect_sym.hex``
+"""
+    if positions:
+        text += f"""   * - ``expect_sym.hex``
+     - {432 * len(positions)}
+     - 432 soft values for each symbol position j = {positions[0][0]} to
+       {positions[-1][0]}, the window ending on line {params[4]} + 512 j + 511
+   * - ``expect_sym_err.hex``
+     - {len(positions)}
+     - timing error e (32 bits) of the same positions
+
+With these gains the loop never slips, so each delivered symbol depends only
+on its own window. After a restart at mark j, the first delivered symbol is
+position j + 3, and ``fe_corr`` follows from the errors of the positions
+delivered since the restart.
+"""
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--check", metavar="DIRECTORY",
+                        help="compare the generated cases with DIRECTORY and fail on a difference")
+    args = parser.parse_args()
+
+    taps = sg.prototype_taps()
+    weights = train_weights(taps)
+    out = pathlib.Path(args.out)
+    failed = False
+    for name, setup in CASES.items():
+        summary = write_case(out / name, name, setup, taps, weights)
+        print(f"case {name}: {summary['lines']} adc lines, {summary['delivered']} symbols delivered, "
+              f"slips {summary['slips']}, output SNR {summary['snr']:.1f} dB, "
+              f"clipped samples {summary['clipped']:.1e}")
+        if args.check:
+            reference = pathlib.Path(args.check) / name
+            for path in sorted((out / name).iterdir()):
+                if not (reference / path.name).exists() or not filecmp.cmp(path, reference / path.name, shallow=False):
+                    print(f"DIFFERENT {name}/{path.name}")
+                    failed = True
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
