@@ -1,0 +1,357 @@
+==========
+Floorplan
+==========
+
+The inner receiver is a 2:1 rectangle. The four filter-bank partitions stand
+in a row along the south edge, and the top's own logic fills a band along
+the north edge above them. Inside a partition the memories are stacked as
+strips with their pins facing the logic that uses them. All sizes below come from the first synthesis of
+the full RTL. The settings live in ``flow/fbank/config.mk`` and
+``flow/top/config.mk``, and the scripts that place the macros and pins find
+them by master and port name.
+
+Sizes
+=====
+
+The outline is sized for the finished layout, since the utilization target
+(52%) holds for the signed-off block. Utilization counts placed standard-cell
+area (fill and decap aside) plus macro area, over the core area of the whole
+block, with each partition counted by its content.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Memory
+     - Use
+     - Size (um)
+     - Area (um2)
+     - Count
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - delay line, even and odd words
+     - 416.64 x 191.34
+     - 79,720
+     - 2 a partition
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - prototype
+     - 784.48 x 118.78
+     - 93,181
+     - 1 a partition
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - transform buffer
+     - 685.49 x 219.77
+     - 150,650
+     - 1 a partition
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - weights
+     - 784.48 x 191.34
+     - 150,102
+     - 3 in the top
+
+A partition holds 403,270 um2 of memory and the top 450,307 um2, so the 19
+macros take 2.06 mm2.
+
+.. list-table:: Standard cells
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Registers
+     - Area at synthesis (um2)
+     - Area placed (um2)
+     - Growth to the end
+     - Area expected (um2)
+   * - ``irx_fbank``
+     - 28,135
+     - 4,451
+     - 458,308
+     - 550,241
+     - 7%
+     - 588,757
+   * - ``irx_top`` (own cells)
+     - 27,424
+     - 3,130
+     - 378,487
+     - 458,617
+     - 10%
+     - 504,479
+
+The placed area is that of the placement stage, after the scan flops have
+replaced the plain ones and the ports and long nets have been buffered; it
+is 20% above the synthesis area at both levels. The growth to the end allows
+for the clock trees, hold buffers at the memory inputs and timing repair.
+These figures are estimates until the first routed run.
+
+The block then holds 4 x (588,757 + 403,270) + 504,479 + 450,307 = 4.92 mm2,
+which asks for a core of 9.47 mm2 at 52%. The first estimate of the plan
+(3,910 x 1,955 um) assumed about 18,000 cells a partition and is too small
+for the RTL as written: it would reach about 65% with the same content.
+
+Outline
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Utilization placed
+     - Utilization expected
+   * - ``irx_top``
+     - 4,380.48 x 2,192.40
+     - 9.60, 15.12 to 4,370.88, 2,181.06
+     - 50.0%
+     - 52.1%
+   * - ``irx_fbank``
+     - 1,068.00 x 1,738.80
+     - 7.68, 7.56 to 1,060.32, 1,731.24
+     - 52.6%
+     - 54.7%
+   * - top band
+     - 4,361.28 x 427.14
+     -
+     - 48.8%
+     - 51.3%
+
+We split the core between the partitions and the top band so that both end
+near the target, the partitions a little above it, since their logic sits in
+two bands between long memory strips and routes mostly within a band.
+
+The width comes first. Four partitions and three channels fill the core
+exactly: 4 x 1,068.00 + 3 x 29.76 = 4,361.28 um. The channels are 62 sites
+wide, the largest number of sites under the specification's 30 um, and the
+partition width is a whole number of sites (2,225). For a 2:1 die with a
+9.47 mm2 core the die is about 4,380 x 2,190 um, and the partition width
+follows from it.
+
+The partition height is a multiple of 15.12 um (115 steps, 1,738.80 um), so
+that a partition placed on that grid has its rows (3.78 um) and the
+reserved Metal5 tracks (1.68 um) in line with the top's; 15.12 um is the
+least common multiple of the two. The top band takes the rest of a core of
+573 rows, 427.14 um.
+
+The margins hold what stands outside the core. A partition keeps 16 sites
+and two rows between its core and its edge, room for the pins and the
+top's wires along the edge. The top keeps 20 sites at the sides and three
+rows at the north for its supply ring (below), and 15.12 um at the south,
+which puts the partitions on the 15.12 um grid.
+
+Partition
+=========
+
+.. list-table:: Memories of ``irx_fbank``, lower-left corners in um
+   :header-rows: 1
+
+   * - Instance (by master)
+     - x
+     - y
+     - Orientation
+     - Pins face
+   * - delay line, even words
+     - 222.24
+     - 7.56
+     - MX
+     - north, window band
+   * - delay line, odd words
+     - 643.68
+     - 7.56
+     - MX
+     - north, window band
+   * - prototype
+     - 275.52
+     - 733.32
+     - R0
+     - south, window band
+   * - transform buffer
+     - 374.40
+     - 852.10
+     - MX
+     - north, transform band
+
+Every signal pin of the kit's memories is on the south edge of its master,
+so a strip whose pins face north is mirrored (MX). The strips stand against
+the east edge of the core. The two delay-line memories are 10 sites apart,
+even words west. The prototype and the transform buffer stand back to back,
+the buffer directly on the prototype.
+
+The height between the strips is divided between the two bands: the window band
+(ingest, window lanes and control) takes 45% of the 1,193.79 um left, and
+the transform band the rest. The share is that of the placed cell area
+below and above the strips, so both bands come out near 40% full. The
+prototype's place is snapped down to the row grid.
+
+The west side of the core is the channel for the signals between the two
+bands (samples in, folded values out, the coefficient port and the clock
+trunk). It is 214.56 um wide beside the delay-line pair, 267.84 um beside
+the prototype and 366.72 um beside the transform buffer.
+
+Cells keep 10 sites off the sides of a memory and two rows off its top and
+bottom (``MACRO_PLACE_HALO``), which leaves the memories' Metal2 pins room
+to fan out.
+
+All partition pins are on the north edge, on Metal4. The clock, reset,
+sample, slip, coefficient and enable ports stand over the west channel,
+west of the transform buffer; the subband stream, status and scan ports
+take the rest of the edge. Buses keep their bit order.
+
+Top
+===
+
+.. list-table:: Macros of ``irx_top``, lower-left corners in um
+   :header-rows: 1
+
+   * - Instance (by master)
+     - x
+     - y
+     - Orientation
+   * - ``u_fbank0`` to ``u_fbank3``
+     - 9.60 + 1,097.76 k
+     - 15.12
+     - R0, pins north
+   * - weight memory 0
+     - 1,375.52
+     - 1,988.28
+     - R0, pins south
+   * - weight memories 1 and 2
+     - 2,220.48 and 3,065.44
+     - 1,988.28
+     - R0, pins south
+
+The partitions go west to east in the order of their instance names, so
+``u_fbank0`` (L-N) is next to the ADC pins. The channels between them carry
+no signal of their own and get placement blockages.
+
+The weight memories line the north edge of the core with their pins facing
+the combiner below them. A gap of 126 sites (60.48 um) at the middle of the
+edge holds the ``clk_core`` pin, and below it the root buffer and the root
+clock gate; the other weight memories stand 126 sites apart too, for the
+combiner's wires. West of the memories, 1,366 um of the band hold the
+sample FIFOs and the register file; east of them, 521 um hold the output
+stage.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - west
+     - ``adc_*``, ``clk_adc``, ``rst_adc_n``, ``fe_corr*``
+   * - east
+     - ``sv_*``
+   * - north, west of the weight memories
+     - ``h*`` (AHB-Lite, ``hclk``, ``hresetn``)
+   * - north, in the middle gap
+     - ``clk_core``
+   * - north
+     - ``rst_core_n``, ``scan_en``, ``test_mode``, ``scan_in*``, ``scan_out*``
+
+Pins on the north and south edges are on Metal4, those on the east and west
+edges on Metal3.
+
+Grids
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Pitch (um)
+     - Reason
+   * - sites
+     - 0.48
+     - the cells' site
+   * - rows
+     - 3.78
+     - the cells' height
+   * - tracks, Metal1 to Metal5
+     - 0.48 in x, 0.42 in y
+     - the cells' pin grid (the platform's Metal5 tracks would miss it)
+   * - reserved Metal5 tracks
+     - 1.68
+     - every fourth Metal5 track, counted from the die's origin
+   * - partition places
+     - 15.12
+     - rows and reserved tracks both
+   * - TopMetal1 straps
+     - 75.60 a pair, 2.20 wide
+     - five steps of 15.12
+   * - Metal4 stripes
+     - under each strap, 1.20 wide
+     - ties every rail it crosses
+   * - via stacks, Metal4 to TopMetal1
+     - 15.12 along each strap
+     - nine reserved-track steps
+   * - Metal5 straps over memories
+     - 15.12 a pair, 1.00 wide
+     - between reserved tracks
+   * - TopMetal2 straps (top)
+     - 75.60 a pair, 4.00 wide
+     -
+
+Power grid
+==========
+
+Both levels have Metal1 rails and TopMetal1 straps; the partition's straps
+are its supply pins. A reserved Metal5 track every 1.68 um leaves 1.48 um
+of free Metal5 between two tracks, and a TopVia1 needs a Metal5 pad 0.62 um
+high. Centred between two tracks the pad keeps 0.43 um to each, but rails
+are 3.78 um apart, so only one rail in four would fall where a pad fits. A
+narrow Metal4 stripe under each strap therefore ties every rail it crosses,
+and the stacks from Metal4 to TopMetal1 (one TopVia1 cut over three Via4
+cuts) stand only at the centres between reserved tracks, one every 15.12 um.
+With one stack carrying up to 1.2 mA by the current limits of its cuts, a
+partition has over 1,000 stacks on each net, far more than its current
+needs.
+
+The memories' supply pins are on Metal4, inside the strips. Metal5 straps
+1.00 um wide cross them, centred between reserved tracks, where they keep
+the 0.24 um spacing that a wide Metal5 wire needs; the straps of a pair are
+four track steps apart. Every memory of one master must then stand at the
+same place against the reserved tracks, which the power-grid script checks.
+
+The top adds TopMetal2 straps over the whole die, which are its supply pins,
+and joins the partitions' TopMetal1 pins from them by vias. Over the
+partitions these straps meet nothing of the top's own, so a ring of
+TopMetal1 and TopMetal2 (2.00 um wide, 2.00 um apart) in the core margin
+joins their ends. The grid generator keeps its shapes about 3.3 um away from
+a partition's TopMetal1 obstruction, so the ring stands 3.50 um outside the
+core.
+
+The flow stops if any supply shape on Metal5 comes nearer a reserved track
+than the spacing its width asks for, and the reserved tracks are then
+blocked over the whole die for all later wires.
+
+Scan chains
+===========
+
+The chains are stitched by location after the first global placement. The
+flops of a clock are laid on a path that snakes through horizontal bands,
+each twice the mean distance between flops high, and the path is cut into
+that clock's chains. No chain ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Clock
+     - Flops a chain
+   * - ``irx_fbank``
+     - 0 to 3
+     - ``clk_core``
+     - 1,112 to 1,113
+   * - ``irx_top``
+     - 16 to 19
+     - ``clk_core``
+     - 399 to 400
+   * - ``irx_top``
+     - 20
+     - ``clk_adc``
+     - 972
+   * - ``irx_top``
+     - 21
+     - ``hclk``
+     - 560
+
+With four chains for 4,451 flops the partition's chains are 11% over the
+1,000 flops of the plan. The flow allows up to 1,200 and stops above that.

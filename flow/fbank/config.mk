@@ -1,0 +1,69 @@
+# Filter-bank partition, placed four times in the top
+
+export DESIGN_NAME     = irx_fbank
+export DESIGN_NICKNAME = irx_fbank
+export PLATFORM        = ihp-sg13g2
+
+export SDC_FILE = $(FBANK_SDC)
+
+# Memories
+export FBANK_DELAY_MEMORY     = RM_IHPSG13_1P_512x32_c2_bm_bist
+export FBANK_PROTOTYPE_MEMORY = RM_IHPSG13_1P_256x64_c2_bm_bist
+export FBANK_TRANSFORM_MEMORY = RM_IHPSG13_2P_512x32_c2_bm_bist
+FBANK_MEMORIES = $(FBANK_DELAY_MEMORY) $(FBANK_PROTOTYPE_MEMORY) $(FBANK_TRANSFORM_MEMORY)
+
+export ADDITIONAL_LEFS      = $(foreach m,$(FBANK_MEMORIES),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(FBANK_MEMORIES),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(FBANK_MEMORIES),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(FBANK_MEMORIES),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(FBANK_MEMORIES),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+
+# Floorplan (doc/floorplan.rst derives the numbers)
+export DIE_AREA  = 0 0 1068.00 1738.80
+export CORE_AREA = 7.68 7.56 1060.32 1731.24
+export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
+export FBANK_MEMORY_GAP_SITES  = 10
+export FBANK_WINDOW_BAND_SHARE = 0.45
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/fbank_macros.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_replace.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/scripts/rows.tcl
+# Halo round the macros, for the rows and the macro step's soft blockages:
+# ten sites at the sides and two rows above and below, where the memories'
+# pins fan out on Metal2
+export MACRO_PLACE_HALO = 4.80 7.56
+
+# Power grid
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/pdn_stacks.tcl
+export PDN_TCL     = $(FLOW_DIR)/scripts/pdn_fbank.tcl
+export PDN_RAIL_WIDTH         = 0.44
+export PDN_STRIPE_WIDTH       = 1.20
+export PDN_STRAP_WIDTH        = 2.20
+export PDN_STRAP_PITCH        = 75.60
+export PDN_STRAP_OFFSET       = 13.60
+export PDN_STACK_PITCH        = 15.12
+export PDN_MEMORY_STRAP_WIDTH = 1.00
+export PDN_MEMORY_STRAP_PITCH = 15.12
+
+# Pins
+export IO_PLACER_V = Metal4
+export IO_PLACER_H = Metal3
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins_fbank.tcl
+
+# Placement
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/scripts/padding.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/scripts/padding.tcl
+export PRE_RESIZE_TCL                = $(FLOW_DIR)/scripts/padding.tcl
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/scripts/padding.tcl
+export PLACE_DENSITY = 0.60
+export SCAN_CHAINS     = clk_core:0-3
+# "About 1,000" flops a chain, read as at most a fifth over
+export SCAN_MAX_LENGTH = 1200
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,18 @@
+# Abstract and timing view of a placed partition, one corner a session
+source $::env(SCRIPTS_DIR)/load.tcl
+# With several corners loaded every view would get the slow clock-to-output.
+# The views SDC has no driving cell, which would enter every arc.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The clock is still ideal here; the model holds no source latency.
+set_clock_latency -source 0 [all_clocks]
+set corner $::env(CORNERS)
+write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
+  $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if { [env_var_equals VIEW_ABSTRACT 1] } {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+}
