@@ -113,13 +113,13 @@ Top-level ports
      -
      - north
      - scan shift enable, test mode (clock gates open, resets from their pins)
-   * - ``scan_in[21:0]``, ``scan_out[21:0]``
+   * - ``scan_in[25:0]``, ``scan_out[25:0]``
      - in, out
-     - 22 each
+     - 26 each
      - the chain's clock
      - north
-     - chains 4i to 4i+3 run through ``u_fbank<i>``; chains 16 to 19 are the
-       top's ``clk_core`` chains, 20 its ``clk_adc`` chain, 21 its ``hclk`` chain
+     - chains 5i to 5i+4 run through ``u_fbank<i>``; chains 20 to 23 are the
+       top's ``clk_core`` chains, 24 its ``clk_adc`` chain, 25 its ``hclk`` chain
 
 Sample input
 ------------
@@ -435,13 +435,13 @@ synchronized core reset.
      - out
      - 1
      - one-cycle pulse when a symbol is dropped
-   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``
+   * - ``scan_en``, ``test_mode``, ``scan_in[4:0]``
      - in
-     - 1, 1, 4
+     - 1, 1, 5
      - scan controls and chain inputs
-   * - ``scan_out[3:0]``
+   * - ``scan_out[4:0]``
      - out
-     - 4
+     - 5
      - chain outputs
 
 Sample stream

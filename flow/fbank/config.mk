@@ -60,9 +60,9 @@ export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/scripts/padding.tcl
 export PRE_RESIZE_TCL                = $(FLOW_DIR)/scripts/padding.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/scripts/padding.tcl
 export PLACE_DENSITY = 0.60
-export SCAN_CHAINS     = clk_core:0-3
-# "About 1,000" flops a chain, read as at most a fifth over
-export SCAN_MAX_LENGTH = 1200
+export SCAN_CHAINS     = clk_core:0-4
+# "About 1,000" flops a chain
+export SCAN_MAX_LENGTH = 1000
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -67,9 +67,9 @@ export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/scripts/padding.tcl
 export PRE_RESIZE_TCL                = $(FLOW_DIR)/scripts/padding.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/scripts/padding.tcl
 export PLACE_DENSITY = 0.60
-export SCAN_CHAINS     = clk_core:16-19 clk_adc:20 hclk:21
-# "About 1,000" flops a chain, read as at most a fifth over
-export SCAN_MAX_LENGTH = 1200
+export SCAN_CHAINS     = clk_core:20-23 clk_adc:24 hclk:25
+# "About 1,000" flops a chain
+export SCAN_MAX_LENGTH = 1000
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

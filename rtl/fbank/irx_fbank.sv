@@ -29,12 +29,12 @@ module irx_fbank #(
   output logic        sts_overrun,
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [3:0]  scan_in,
-  output logic [3:0]  scan_out
+  input  logic [4:0]  scan_in,
+  output logic [4:0]  scan_out
 );
 
   // Scan chains are stitched after synthesis
-  logic [5:0] unused_scan;
+  logic [6:0] unused_scan;
   assign unused_scan = {scan_en, test_mode, scan_in};
   assign scan_out = '0;
 

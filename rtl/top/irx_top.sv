@@ -36,8 +36,8 @@ module irx_top (
 
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [21:0] scan_in,
-  output logic [21:0] scan_out
+  input  logic [25:0] scan_in,
+  output logic [25:0] scan_out
 );
 
   logic         core_rst_n;
@@ -292,8 +292,8 @@ module irx_top (
     .sts_overrun   (sts_overrun[0]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[3:0]),
-    .scan_out      (scan_out[3:0])
+    .scan_in       (scan_in[4:0]),
+    .scan_out      (scan_out[4:0])
   );
 
   irx_fbank u_fbank1 (
@@ -320,8 +320,8 @@ module irx_top (
     .sts_overrun   (sts_overrun[1]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[7:4]),
-    .scan_out      (scan_out[7:4])
+    .scan_in       (scan_in[9:5]),
+    .scan_out      (scan_out[9:5])
   );
 
   irx_fbank u_fbank2 (
@@ -348,8 +348,8 @@ module irx_top (
     .sts_overrun   (sts_overrun[2]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[11:8]),
-    .scan_out      (scan_out[11:8])
+    .scan_in       (scan_in[14:10]),
+    .scan_out      (scan_out[14:10])
   );
 
   irx_fbank u_fbank3 (
@@ -376,12 +376,12 @@ module irx_top (
     .sts_overrun   (sts_overrun[3]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[15:12]),
-    .scan_out      (scan_out[15:12])
+    .scan_in       (scan_in[19:15]),
+    .scan_out      (scan_out[19:15])
   );
 
   // The top's own chains are stitched by the scan step
-  assign scan_out[21:16] = '0;
+  assign scan_out[25:20] = '0;
 
   // Combiner, timing loop and output
   assign overrun_any = |sts_overrun;
