@@ -1,0 +1,8 @@
+# Simulator command lines
+
+SIM_EXE ?= poppy
+
+# Gate-level scan shift: compiled and run at once, from X, with the kit's
+# cell models and without their timing
+# $(call scan_sim,INCLUDE_DIR,FILE_LIST,TOP,THREADS)
+scan_sim = $(SIM_EXE) sim --threads $(4) --build-threads $(4) --seed 1 -nospecify +incdir+$(1) -f $(2) --top $(3)
