@@ -121,13 +121,25 @@ index.
   the slot in increasing word order. Group e writes ``{z[257+4e], z[256+4e]}``
   to word ``T(128+2e)`` and ``{z[259+4e], z[258+4e]}`` to word ``T(129+2e)``
   (odd value in bits [31:16]).
-* Join. The late half runs in groups g = 0 to 63 of ``z[4g .. 4g+3]``. Group
-  g reads words ``T(254-2g)`` and ``T(255-2g)``, forms and pre-twiddles
-  ``t[2g]``, ``t[2g+1]``, ``t[254-2g]``, ``t[255-2g]``, and writes each
-  ``t[m]`` to word ``T(m)``. Two of these are the stash words just read, and
-  the other two were never stashed.
+* Join. The late half runs in groups of ``z[4g .. 4g+3]``. Group g reads
+  words ``T(254-2g)`` and ``T(255-2g)``, forms and pre-twiddles ``t[2g]``,
+  ``t[2g+1]``, ``t[254-2g]``, ``t[255-2g]``, and writes each ``t[m]`` to
+  word ``T(m)``. Two of these are the stash words just read, and the other
+  two were never stashed. The class of a group is g mod 8, and the groups
+  run by class pair: {0, 7}, then {1, 6}, {2, 5} and {3, 4}. Within each of
+  the first three pairs the order is 8j + a, 8j + 7 - a for j = 0 to 7
+  (a being the low class); the last pair runs 3, 11, ..., 59 and then 4, 12,
+  ..., 60. This order lets the window reuse the neighbouring word of a
+  group after a slip.
 * Pass 1 transform n2 reads words ``16 n2`` to ``16 n2 + 15`` (that is,
-  ``t[16 n1 + n2]``) and writes ``A[n2][k1]`` to word ``16 n2 + k1``, in place.
+  ``t[16 n1 + n2]``) and writes ``A[n2][k1]`` to word ``16 n2 + k1``, in
+  place. Rows 2a and 2a+1 hold exactly the values of the class pair
+  {a, 7-a}, so the transforms run in the order 0, 1, 14, 15, 2, 3, 12, 13,
+  4, 5, 10, 11, 6, 7, 8, 9, and a transform starts as soon as the join has
+  written all 64 values of its pair. Pass 1 of a symbol therefore overlaps
+  its join. The stash words that a group of class c reads lie in rows 14-2c
+  and 15-2c, which are rows of its own pair, so no pass-1 write overwrites
+  a stash word that a later join still needs.
 * Pass 2 runs its transforms in the order k1 = 0, 15, 1, 14, ..., 7, 8.
   Transform k1 reads words ``16 n2 + k1``. The results of the first of each
   pair are held (16 complex values) until the second is done; then both
@@ -136,7 +148,13 @@ index.
 * Readout reads words 20 to 236 in order, two subbands a read.
 
 Every write of symbol s into its slot waits until the readout of symbol s-2
-has read that word or has ended. A word that the readout never reads (0 to 19
+has read that word or has ended, and the stash of symbol s also waits until
+the passes of symbol s-2 are done.
+
+Port A (writes) is granted in the order join and stash (in the order the
+window delivers them), then the passes. Port B (reads) is granted in the
+order join, readout, passes. A pass job that loses its port stalls the
+engine. A word that the readout never reads (0 to 19
 and 237 to 255) is free as soon as that readout has started, since the first
 stash words (8 to 15) would otherwise wait for the whole readout and the early
 half would miss its deadline.
@@ -156,76 +174,16 @@ processed but not delivered; the fourth and later are delivered.
 Stall budget and drop
 ---------------------
 
-The readout of symbol s is dropped in the first cycle in which the early half
-of symbol s+2 could no longer finish before symbol s+3 starts overwriting its
-oldest quarter. With n samples of symbol s+2 written, g of its 64 early-half
-groups done, and ``L`` the length of symbol s+2 (512, or 511 or 513 after a
-slip), the condition is
+The readout of symbol s is dropped if it has not ended when the partition has
+written 320 samples (``DROP_CHECK_SAMPLES``) of symbol s+2 into the delay
+line, since the early half of symbol s+2 must then be able to stash into the
+slot that s still holds and finish before symbol s+3 starts overwriting its
+oldest quarter. A symbol that is still in the passes or waits for the
+readout at that point is dropped as well, without any output. A drop raises
+the overrun pulse, and the next symbol starts at subband 40.
 
-``48 (L - n) < G (64 - g) + 600``
-
-with G = 115 for four window lanes and G = 154 for three. Both sides are 25
-times a number of cycles: a sample arrives every 48/25 cycles, a group takes
-16/``WINDOW_LANES`` lane cycles plus 15% for delay-line writes, and 24 cycles
-are margin. A stall up to the stall budget (section Schedule) never meets
-this condition.
-
-Schedule
-========
-
-The cycle model (``model/cycle_model.py``) runs the partition cycle by cycle
-with the fixed priorities below. Port A (writes) serves the joined values,
-then the stash, then the engine. Port B (reads) serves the readout, then the
-join's stash reads, then the engine. The window lanes run the late half of a
-symbol before the early half of the next. The stash has a queue of 16 words,
-so the lanes can run ahead of port A, and the engine may have up to four
-transforms read and not yet written. With a stash queue of six words or an
-engine limited to two transforms in flight, the schedule drifts by about 15
-cycles a symbol and the sample FIFO overflows.
-
-Times are in ``clk_core`` cycles after the ``clk_adc`` edge of a symbol's last
-sample, in steady state, over 30 symbols. Each range is under 20 cycles wide
-and does not grow, so nothing drifts. Negative times are before that edge.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - 4 lanes
-     - 3 lanes
-   * - port A writes per symbol (of 983)
-     - 896 (91%)
-     - 896 (91%)
-   * - port B reads per symbol (of 983)
-     - 857 (87%)
-     - 857 (87%)
-   * - early half done (deadline about +30)
-     - -184 to -172
-     - -73 to -61
-   * - late half and join done
-     - 309 to 313
-     - 408 to 412
-   * - pass 1 done
-     - 793 to 811
-     - 892 to 908
-   * - pass 2 done
-     - 1,352 to 1,365
-     - 1,451 to 1,462
-   * - readout of word 236 done
-     - 1,786 to 1,799
-     - 1,885 to 1,896
-   * - latency to ``sv_last`` (15 cycles of combiner and output added)
-     - 1,801 to 1,814
-     - 1,900 to 1,911
-   * - stall budget (``sv_ready`` low, worst start)
-     - 160
-     - 47
-   * - largest stall without loss if there were no drop
-     - 188
-     - 76
-
-Passes 1 and 2 take longer than their 256 port cycles because the engine has
-the lowest priority on both ports. The latency is still well inside 2,400
-cycles. The stall budget is the longest single stall, at the worst of 12
-starting points in one symbol period, that drops nothing. Every longer stall
-tried drops the stalled symbol and loses no sample.
+With four lanes, an even window base and ``sv_ready`` held high, the last
+readout transfer of a symbol comes 1,431 cycles after its last delay-line
+write, and the drop check of that symbol comes 1,597 cycles after it. A
+single stall of up to 160 cycles anywhere in a readout loses nothing, and
+this is the stall budget. A longer stall drops exactly that symbol.

@@ -7,8 +7,8 @@
 // samples overwrite its oldest quarter, and the readout paces the subband
 // stream, so the passes take the cycles left over. A write into a slot whose
 // previous symbol still waits for or runs its readout is held until the
-// readout has read that word; stash and join writes also wait while the slot's
-// previous symbol is still in the passes.
+// readout has read that word, and a stash also waits while the slot's previous
+// symbol is still in the passes. The passes of a slot start with its join.
 
 module fbank_bufctl (
   input  logic        clk,
@@ -50,7 +50,6 @@ module fbank_bufctl (
   input  logic [7:0]  pass_job_word,
   input  logic        pass_job_write,
   output logic        pass_job_grant,
-  input  logic [2:0]  writes_ahead,
 
   // Ownership events
   input  logic        group_accept,
@@ -58,6 +57,9 @@ module fbank_bufctl (
   input  logic        join_done,
   input  logic        join_done_slot,
   input  logic        join_deliver,
+  input  logic        drop_check,
+  input  logic        drop_check_slot,
+  output logic        drop_overrun,
   input  logic        abandon,
   input  logic        abandon_slot,
   input  logic        pass_start,
@@ -70,7 +72,6 @@ module fbank_bufctl (
   input  logic        readout_end,
   input  logic        readout_end_slot,
 
-  output logic [1:0]  slot_filled,
   output logic [1:0]  slot_ready,
   output logic        owned
 );
@@ -93,8 +94,7 @@ module fbank_bufctl (
   logic [5:0] tag_2;
   logic       fill_allowed;
   logic       pass_allowed;
-  logic       stash_waiting;
-  logic       make_gap;
+  logic       drop_waiting;
 
   // Read arbitration
   assign join_rd_grant = join_rd_req;
@@ -158,22 +158,35 @@ module fbank_bufctl (
   assign ret_pass = (source_3 == FROM_PASS);
 
   // Interlock and write arbitration
-  function automatic logic readout_holds(input logic slot, input logic [7:0] word);
-    return ready[slot] && !(readout_active && readout_slot == slot && word < readout_word);
+  function automatic logic readout_holds(input logic [1:0] held, input logic reading,
+                                         input logic reading_slot, input logic [7:0] reading_word,
+                                         input logic slot, input logic [7:0] word);
+    return held[slot] && !(reading && reading_slot == slot && word < reading_word);
   endfunction
 
-  assign fill_allowed = !readout_holds(join_job_slot, join_job_word)
-                      && !filled[join_job_slot] && !passing[join_job_slot];
-  assign pass_allowed = !pass_job_write || !readout_holds(pass_job_slot, pass_job_word);
+  // The join of a slot runs alongside its own passes, but a stash waits until the passes of
+  // the slot's previous symbol are done
+  assign fill_allowed = !readout_holds(ready, readout_active, readout_slot, readout_word, join_job_slot, join_job_word)
+                      && !(join_job_stash && (filled[join_job_slot] || passing[join_job_slot]));
+  assign pass_allowed = !pass_job_write
+                      || !readout_holds(ready, readout_active, readout_slot, readout_word, pass_job_slot, pass_job_word);
 
-  // A stash word needs a pipeline cycle without a write three stages ahead. When none is
-  // on its way, a writing pass job is held back for one cycle to make one.
-  assign stash_waiting = join_job_req && join_job_stash && fill_allowed;
-  assign join_job_grant = join_job_req && fill_allowed && (!join_job_stash || !writes_ahead[2]);
-  assign make_gap = stash_waiting && (writes_ahead == 3'b111);
-  assign pass_job_grant = pass_job_req && pass_allowed
-                        && !(join_job_grant && !join_job_stash)
-                        && !(make_gap && pass_job_write);
+  assign join_job_grant = join_job_req && fill_allowed;
+  assign pass_job_grant = pass_job_req && pass_allowed && !join_job_grant;
+
+  // A symbol that is still in the passes or waits for the readout when its drop check comes
+  // is dropped here; one whose readout runs is dropped by the readout.
+  assign drop_waiting = drop_check && !(readout_active && readout_slot == drop_check_slot)
+                      && (ready[drop_check_slot] || (deliver[drop_check_slot]
+                          && (filled[drop_check_slot] || passing[drop_check_slot])));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_overrun <= 1'b0;
+    end else begin
+      drop_overrun <= drop_waiting && !clear;
+    end
+  end
 
   // Slot ownership
   always_ff @(posedge clk or negedge rst_n) begin
@@ -197,7 +210,7 @@ module fbank_bufctl (
       end
       if (join_done) begin
         filling[join_done_slot] <= 1'b0;
-        filled[join_done_slot] <= 1'b1;
+        filled[join_done_slot] <= !passing[join_done_slot] && !(pass_start && pass_start_slot == join_done_slot);
         deliver[join_done_slot] <= join_deliver;
       end
       if (pass_start) begin
@@ -211,16 +224,19 @@ module fbank_bufctl (
       if (readout_end) begin
         ready[readout_end_slot] <= 1'b0;
       end
+      if (drop_waiting) begin
+        ready[drop_check_slot] <= 1'b0;
+        deliver[drop_check_slot] <= 1'b0;
+      end
     end
   end
 
-  assign slot_filled = filled;
-  assign slot_ready = ready;
+  assign slot_ready = ready & ~({drop_waiting, drop_waiting} & {drop_check_slot, !drop_check_slot});
   assign owned = |{filling, filled, passing, ready};
 
   // The passes take one symbol at a time, and a readout only runs on a ready slot
-  assert property (@(posedge clk) disable iff (!rst_n || clear) !(pass_start && !filled[pass_start_slot]));
+  assert property (@(posedge clk) disable iff (!rst_n || clear) !(pass_start && !filled[pass_start_slot] && !filling[pass_start_slot]));
   assert property (@(posedge clk) disable iff (!rst_n || clear) !(readout_active && !ready[readout_slot]));
-  assert property (@(posedge clk) disable iff (!rst_n || clear) !(join_done && (filled[join_done_slot] || passing[join_done_slot])));
+  assert property (@(posedge clk) disable iff (!rst_n || clear) !(join_done && filled[join_done_slot]));
 
 endmodule

@@ -2,8 +2,10 @@
 // We walk one half-window job at a time as a stream of chunks, one chunk being four
 // consecutive samples and four taps of one term of one group, and issue one read of each
 // memory per chunk. Ingest writes take the delay-line ports ahead of any read. When the
-// window base is at an odd sample, a first pass of prime reads fetches the sample that the
-// first row of chunks would otherwise need as a second word from the same memory.
+// window base is at an odd sample, a chunk needs a second word from one memory, which its
+// lower neighbour group read, and the realign stage keeps those words. Prime reads fetch the
+// ones that no earlier chunk read: a row of them ahead of the early half, and one word a term
+// ahead of group 0 and of each late group of classes 5, 6 and 7.
 
 module fbank_fetch #(
   parameter int LANES = irx_pkg::WINDOW_LANES,
@@ -54,6 +56,8 @@ module fbank_fetch #(
   output logic        rd_tap_reverse,
   output logic        rd_negate,
   output logic [1:0]  rd_term,
+  output logic        rd_chain_take,
+  output logic        rd_chain_push,
   output logic [5:0]  rd_group,
   output logic        rd_slot,
   output logic        rd_deliver
@@ -85,9 +89,34 @@ module fbank_fetch #(
   logic       even_read;
   logic       odd_read;
 
+  // Late groups run by class pairs {0,7}, {1,6}, {2,5}, {3,4}, so that the transform can
+  // start on a pair's rows while the next pair is still being joined. In the first three pairs
+  // step index[7:2] is {pair, j, side}, in the last {pair, side, j}, and the group is 8 j plus
+  // the pair's low class, or its high class on side 1.
+  logic [1:0] late_pair;
+  logic       late_side;
+  logic [2:0] late_j;
+  logic [2:0] late_class;
+  logic       chain_take;
+  logic       chain_push;
+
   assign term = index[1:0];
-  assign group = late ? index[7:2] : {index[4:2], index[7:5]};
+  assign late_pair = index[7:6];
+  assign late_side = (late_pair == 2'd3) ? index[5] : index[2];
+  assign late_j = (late_pair == 2'd3) ? index[4:2] : index[5:3];
+  assign late_class = {1'b0, late_pair} ^ {3{late_side}};
+  assign group = late ? {late_j, late_class} : {index[4:2], index[7:5]};
   assign forward = late ? term[1] : ~term[1];
+
+  // The neighbour word of a low-side group (and of both sides in the last pair) comes from the
+  // same j one pair earlier, 32 such chunks back; every other late group takes it from the group
+  // just before it, or from its own prime reads.
+  function automatic logic needs_prime(input logic [5:0] step);
+    return (step == 6'd0) || (step[5:4] != 2'd3 && step[0]);
+  endfunction
+
+  assign chain_take = ~late || (late_pair != 2'd0 && (~late_side || late_pair == 2'd3));
+  assign chain_push = ~late || (~priming && (~late_side || late_pair == 2'd3));
 
   always_comb begin
     case ({late, term})
@@ -149,7 +178,7 @@ module fbank_fetch #(
   // Three lanes take three products a cycle, so we never issue four chunks in a row
   assign rate_ok = (LANES == 4) || priming || ~&history;
   assign issue = active && ~clear && ~wr_req && credit_ok && rate_ok;
-  assign last_prime = late ? (index == 8'd3) : (index == 8'd31);
+  assign last_prime = late ? (term == 2'd3) : (index == 8'd31);
   assign last_chunk = index == 8'd255;
   assign job_take = ~active && job_valid && ~clear;
   assign busy = active;
@@ -186,9 +215,12 @@ module fbank_fetch #(
       end else if (issue) begin
         if (priming && last_prime) begin
           priming <= 1'b0;
-          index <= '0;
+          index <= late ? {index[7:2], 2'd0} : 8'd0;
         end else begin
           index <= index + 8'd1;
+        end
+        if (~priming && late && term == 2'd3 && ~last_chunk) begin
+          priming <= phase[0] && needs_prime(index[7:2] + 6'd1);
         end
         if (~priming && last_chunk) begin
           active <= 1'b0;
@@ -265,6 +297,8 @@ module fbank_fetch #(
       rd_tap_reverse <= ~tap_forward;
       rd_negate <= negate;
       rd_term <= term;
+      rd_chain_take <= chain_take;
+      rd_chain_push <= chain_push;
       rd_group <= group;
       rd_slot <= slot;
       rd_deliver <= deliver;

@@ -77,7 +77,8 @@ module fbank_group_buffer #(
   assign zv_data = entry_data[0];
   assign zv_slot = entry_slot[0];
   assign zv_deliver = entry_deliver[0];
-  assign zv_last = entry_group[0] == 6'd63;
+  // The late half ends with group 60, the last of class pair {3,4}
+  assign zv_last = entry_late[0] ? (entry_group[0] == 6'd60) : (entry_group[0] == 6'd63);
 
   // The fetch holds a credit for every group in flight, so a push never finds the buffer full
   assert property (@(posedge clk) disable iff (!rst_n) push && ~pop |-> count != COUNT_WIDTH'(DEPTH));

@@ -1,21 +1,20 @@
 // Pass sequencer around the 16-point engine
 //
-// A filled slot runs pass 1 (transform n2 reads words 16 n2 to 16 n2 + 15)
-// and then pass 2 (transforms in the order 0, 15, 1, 14 to 7, 8, transform k1
-// reading words 16 n2 + k1). Reads land in a six-word queue in front of the
-// engine. A pass-2 read waits until pass 1 has written its word, which the
-// engine always produces earlier in its own order, so this never waits on the
-// engine itself. The engine runs empty frames to drain when no frame is
-// queued. Engine results become write jobs; after the last pass-2 result,
-// sixteen flush jobs write out the held mirrored words.
+// Pass 1 of a slot starts with its join. Its transforms run by class pair in the order
+// 0, 1, 14, 15, 2, 3, 12, 13 to 8, 9, and a transform reads its row (words 16 n2 to
+// 16 n2 + 15) once the join has written all 64 values of its pair. Pass 2 follows with the
+// transforms 0, 15, 1, 14 to 7, 8, transform k1 reading words 16 n2 + k1, each read
+// waiting until pass 1 has written its word. Reads land in a six-word queue in front of
+// the engine, which runs empty frames to drain when no frame is queued. Engine results
+// become write jobs; after the last pass-2 result, sixteen flush jobs write out the held
+// mirrored words.
 
 module fbank_pass (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
 
-  input  logic [1:0]  slot_filled,
-  input  logic [1:0]  slot_busy,
+  input  logic        done_join,
   output logic        start,
   output logic        start_slot,
 
@@ -56,11 +55,19 @@ module fbank_pass (
   logic [3:0] read_column;
   logic [8:0] pass1_written;
   logic       column_written;
+  logic       pair_joined;
+  logic [3:0] read_row;
   logic       read_fire;
+
+  // Join progress per slot, and the slots whose passes have started
+  logic [8:0] joined [2];
+  logic [1:0] running;
 
   // Input queue
   logic [31:0] queue_data [QUEUE_DEPTH];
   logic [5:0]  queue_tag [QUEUE_DEPTH];
+  logic [31:0] head_data;
+  logic [5:0]  head_tag;
   logic [2:0]  queue_head;
   logic [2:0]  queue_tail;
   logic [2:0]  queue_count;
@@ -98,27 +105,65 @@ module fbank_pass (
     return (index == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : index + 3'd1;
   endfunction
 
-  // Symbol start
+  // Pass-1 step q runs row {q[1], q[3:2] or its complement, q[0]}; position() is its inverse
+  function automatic logic [3:0] pass1_row(input logic [3:0] step);
+    return {step[1], step[3:2] ^ {2{step[1]}}, step[0]};
+  endfunction
+
+  function automatic logic [3:0] pass1_position(input logic [3:0] row);
+    return {row[2:1] ^ {2{row[3]}}, row[3], row[0]};
+  endfunction
+
+  // Symbol start, as soon as the join of a slot has written its first value
   always_comb begin
     start = 1'b0;
     start_slot = 1'b0;
     if (!reading && !clear) begin
-      if (slot_filled[0] && !slot_busy[0]) begin
+      if (joined[0] != 9'd0 && !running[0]) begin
         start = 1'b1;
-      end else if (slot_filled[1] && !slot_busy[1]) begin
+      end else if (joined[1] != 9'd0 && !running[1]) begin
         start = 1'b1;
         start_slot = 1'b1;
       end
     end
   end
 
-  // Read addresses; a pass-2 read of word 16 n2 + k1 needs pass-1 write number 16 n2 + position(k1)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      joined[0] <= '0;
+      joined[1] <= '0;
+      running <= '0;
+    end else if (clear) begin
+      joined[0] <= '0;
+      joined[1] <= '0;
+      running <= '0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (pass_done && pass_done_slot == 1'(slot)) begin
+          joined[slot] <= '0;
+          running[slot] <= 1'b0;
+        end else begin
+          if (done_join && done_slot == 1'(slot)) begin
+            joined[slot] <= joined[slot] + 9'd1;
+          end
+          if (start && start_slot == 1'(slot)) begin
+            running[slot] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Read addresses. A pass-1 row waits for the 64 join writes of its pair, and a pass-2 read
+  // of word 16 n2 + k1 for pass-1 write number 16 position(n2) + position of k1 in the engine.
+  assign read_row = pass1_row(read_frame);
+  assign pair_joined = (joined[read_slot][8:6] > {1'b0, read_frame[3:2]});
   assign read_column = read_frame[0] ? 4'd15 - {1'b0, read_frame[3:1]} : {1'b0, read_frame[3:1]};
-  assign column_written = (pass1_written > {1'b0, read_index, read_column[1:0], read_column[3:2]});
-  assign rd_req = reading && (!read_pass || column_written)
+  assign column_written = (pass1_written > {1'b0, pass1_position(read_index), read_column[1:0], read_column[3:2]});
+  assign rd_req = reading && (read_pass ? column_written : pair_joined)
                 && (4'(queue_count) + 4'(in_flight) < 4'(QUEUE_DEPTH));
-  assign rd_addr = read_pass ? {read_slot, read_index, read_column} : {read_slot, read_frame, read_index};
-  assign rd_tag = {read_pass, read_frame, read_slot};
+  assign rd_addr = read_pass ? {read_slot, read_index, read_column} : {read_slot, read_row, read_index};
+  assign rd_tag = {read_pass, read_pass ? read_frame : read_row, read_slot};
   assign read_fire = rd_req && rd_grant;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -188,6 +233,18 @@ module fbank_pass (
     end
   end
 
+  // Head entry; the pointers never reach 6 or 7
+  always_comb begin
+    head_data = queue_data[0];
+    head_tag = queue_tag[0];
+    for (int i = 1; i < QUEUE_DEPTH; i++) begin
+      if (queue_head == 3'(i)) begin
+        head_data = queue_data[i];
+        head_tag = queue_tag[i];
+      end
+    end
+  end
+
   // Engine: a frame starts at phase 0 with a queued word. It runs empty frames to push
   // results out only when no more reads are due, since an empty frame costs 16 cycles.
   assign reads_due = reading || (in_flight != 3'd0);
@@ -205,8 +262,8 @@ module fbank_pass (
     .clear      (clear),
     .advance    (advance),
     .in_real    (queue_count != 3'd0),
-    .in_tag     (queue_tag[queue_head]),
-    .in_data    (queue_data[queue_head]),
+    .in_tag     (head_tag),
+    .in_data    (head_data),
     .phase      (phase),
     .frame_real (frame_real),
     .holding    (holding),
@@ -216,7 +273,7 @@ module fbank_pass (
     .out_data   (out_data)
   );
 
-  // Write jobs from engine results; out_tag is {pass, frame, slot}
+  // Write jobs from engine results; out_tag is {pass, row or pass-2 frame, slot}
   assign out_pass = out_tag[5];
   assign out_frame = out_tag[4:1];
   assign out_slot = out_tag[0];
@@ -289,6 +346,12 @@ module fbank_pass (
   end
 
   assign pass_done = done_pass2 && (pass2_written == 9'd255);
+
+  // A pass-1 row is overwritten in place only after its pair has been joined, so no stash
+  // word that a later join reads is lost
+  assert property (@(posedge clk) disable iff (!rst_n || clear)
+    !(job_grant && job_mode == 2'd0 && !flushing
+      && joined[job_slot][8:6] <= {1'b0, out_frame[2:1] ^ {2{out_frame[3]}}}));
   assign pass_done_slot = done_slot;
   assign idle = !reading && (queue_count == 3'd0) && (in_flight == 3'd0) && !holding && !flushing
               && (pass2_written == 9'd0);

@@ -1,8 +1,9 @@
 // Read data capture and realignment of a chunk onto the lanes.
 // Each chunk holds four consecutive samples that start at the window base phase, so after
 // a slip they straddle memory words. For an odd phase one sample of each chunk comes from
-// a word that the same term read one row earlier, and we keep those samples in a shift
-// register as long as a row: 32 chunks for the early half, 4 for the late half.
+// a word that the same term of the neighbour group read earlier. We keep those samples in
+// two shift registers: a long one of 32 chunks (one row of the early half, or one class of
+// late groups) and a short one of 4 chunks (the late group just before, or prime reads).
 
 module fbank_realign (
   input  logic        clk,
@@ -17,6 +18,8 @@ module fbank_realign (
   input  logic        rd_tap_reverse,
   input  logic        rd_negate,
   input  logic [1:0]  rd_term,
+  input  logic        rd_chain_take,
+  input  logic        rd_chain_push,
   input  logic [5:0]  rd_group,
   input  logic        rd_slot,
   input  logic        rd_deliver,
@@ -47,6 +50,8 @@ module fbank_realign (
   logic       access_tap_reverse;
   logic       access_negate;
   logic [1:0] access_term;
+  logic       access_chain_take;
+  logic       access_chain_push;
   logic [5:0] access_group;
   logic       access_slot;
   logic       access_deliver;
@@ -68,6 +73,8 @@ module fbank_realign (
       access_tap_reverse <= rd_tap_reverse;
       access_negate <= rd_negate;
       access_term <= rd_term;
+      access_chain_take <= rd_chain_take;
+      access_chain_push <= rd_chain_push;
       access_group <= rd_group;
       access_slot <= rd_slot;
       access_deliver <= rd_deliver;
@@ -83,6 +90,8 @@ module fbank_realign (
   logic        data_tap_reverse;
   logic        data_negate;
   logic [1:0]  data_term;
+  logic        data_chain_take;
+  logic        data_chain_push;
   logic [5:0]  data_group;
   logic        data_slot;
   logic        data_deliver;
@@ -111,6 +120,8 @@ module fbank_realign (
       data_tap_reverse <= access_tap_reverse;
       data_negate <= access_negate;
       data_term <= access_term;
+      data_chain_take <= access_chain_take;
+      data_chain_push <= access_chain_push;
       data_group <= access_group;
       data_slot <= access_slot;
       data_deliver <= access_deliver;
@@ -122,21 +133,32 @@ module fbank_realign (
     end
   end
 
-  // Leftover samples from the previous row
-  logic [11:0] leftover [32];
+  // Leftover samples of the neighbour groups
+  logic [11:0] leftover_long [32];
+  logic [11:0] leftover_short [4];
   logic [11:0] leftover_in;
   logic [11:0] leftover_out;
   logic [23:0] leftover_word;
+  logic        shift_long;
+  logic        shift_short;
 
-  assign leftover_in = data_late ? leftover[3] : leftover[31];
+  assign leftover_in = data_chain_take ? leftover_long[31] : leftover_short[3];
   assign leftover_word = (data_phase == 2'd1) ? even_word : odd_word;
   assign leftover_out = data_forward ? leftover_word[23:12] : leftover_word[11:0];
+  assign shift_long = data_valid && data_phase[0] && (data_chain_take || data_chain_push);
+  assign shift_short = data_valid && data_phase[0] && !(data_chain_take && data_chain_push);
 
   always_ff @(posedge clk) begin
-    if (data_valid && data_phase[0]) begin
-      leftover[0] <= leftover_out;
+    if (shift_long) begin
+      leftover_long[0] <= leftover_out;
       for (int i = 1; i < 32; i++) begin
-        leftover[i] <= leftover[i-1];
+        leftover_long[i] <= leftover_long[i-1];
+      end
+    end
+    if (shift_short) begin
+      leftover_short[0] <= leftover_out;
+      for (int i = 1; i < 4; i++) begin
+        leftover_short[i] <= leftover_short[i-1];
       end
     end
   end

@@ -89,9 +89,8 @@ module fbank_transform (
   logic        pass_idle;
 
   // Write path
-  logic [2:0]  writes_ahead;
-  logic [1:0]  slot_busy;
   logic [1:0]  stash_busy;
+  logic        done_join;
   logic        done_pass1;
   logic        done_pass2;
   logic        done_slot;
@@ -106,9 +105,10 @@ module fbank_transform (
   logic [7:0]  readout_word;
   logic        readout_finish;
   logic        readout_kill;
-  logic [1:0]  slot_filled;
   logic [1:0]  slot_ready;
   logic        owned;
+  logic        readout_overrun;
+  logic        waiting_overrun;
 
   fbank_join u_join (
     .clk            (clk_core),
@@ -149,8 +149,7 @@ module fbank_transform (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
     .clear          (tf_clear),
-    .slot_filled    (slot_filled),
-    .slot_busy      (slot_busy),
+    .done_join      (done_join),
     .start          (pass_start),
     .start_slot     (pass_start_slot),
     .rd_req         (pass_rd_req),
@@ -197,10 +196,9 @@ module fbank_transform (
     .pass_held  (pass_job_held),
     .wr_ce      (wr_ce),
     .wr_addr    (wr_addr),
-    .wr_data      (wr_data),
-    .writes_ahead (writes_ahead),
-    .slot_busy  (slot_busy),
+    .wr_data    (wr_data),
     .stash_busy (stash_busy),
+    .done_join  (done_join),
     .done_pass1 (done_pass1),
     .done_pass2 (done_pass2),
     .done_slot  (done_slot),
@@ -229,7 +227,7 @@ module fbank_transform (
     .next_word       (readout_word),
     .finish          (readout_finish),
     .kill            (readout_kill),
-    .overrun         (tf_overrun)
+    .overrun         (readout_overrun)
   );
 
   fbank_bufctl u_bufctl (
@@ -266,12 +264,14 @@ module fbank_transform (
     .pass_job_word    (pass_job_word),
     .pass_job_write   (pass_job_write),
     .pass_job_grant   (pass_job_grant),
-    .writes_ahead     (writes_ahead),
     .group_accept     (group_accept),
     .group_slot       (group_slot),
     .join_done        (join_done),
     .join_done_slot   (join_done_slot),
     .join_deliver     (join_deliver),
+    .drop_check       (drop_check),
+    .drop_check_slot  (drop_check_slot),
+    .drop_overrun     (waiting_overrun),
     .abandon          (sym_abandon),
     .abandon_slot     (sym_abandon_slot),
     .pass_start       (pass_start),
@@ -283,7 +283,6 @@ module fbank_transform (
     .readout_word     (readout_word),
     .readout_end      (readout_finish),
     .readout_end_slot (readout_slot),
-    .slot_filled      (slot_filled),
     .slot_ready       (slot_ready),
     .owned            (owned)
   );
@@ -297,6 +296,8 @@ module fbank_transform (
     .rd_addr (rd_addr),
     .rd_data (rd_data)
   );
+
+  assign tf_overrun = readout_overrun || waiting_overrun;
 
   assign tf_idle = !owned && join_empty && pass_idle && writeback_empty && !readout_active;
 

@@ -69,6 +69,8 @@ module fbank_window #(
   logic       rd_tap_reverse;
   logic       rd_negate;
   logic [1:0] rd_term;
+  logic       rd_chain_take;
+  logic       rd_chain_push;
   logic [5:0] rd_group;
   logic       rd_slot;
   logic       rd_deliver;
@@ -118,6 +120,8 @@ module fbank_window #(
     .rd_tap_reverse (rd_tap_reverse),
     .rd_negate      (rd_negate),
     .rd_term        (rd_term),
+    .rd_chain_take  (rd_chain_take),
+    .rd_chain_push  (rd_chain_push),
     .rd_group       (rd_group),
     .rd_slot        (rd_slot),
     .rd_deliver     (rd_deliver)
@@ -148,6 +152,8 @@ module fbank_window #(
     .rd_tap_reverse (rd_tap_reverse),
     .rd_negate      (rd_negate),
     .rd_term        (rd_term),
+    .rd_chain_take  (rd_chain_take),
+    .rd_chain_push  (rd_chain_push),
     .rd_group       (rd_group),
     .rd_slot        (rd_slot),
     .rd_deliver     (rd_deliver),

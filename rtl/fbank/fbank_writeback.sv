@@ -1,10 +1,8 @@
 // Port A write pipeline: twiddle lookup, shared multiplier and pass-2 word pairing
 //
 // One granted job enters a cycle and reaches the buffer's write port five
-// cycles later; the pipeline never stalls. Stash words take a short lane that
-// writes two cycles after the grant, into a cycle that the pipeline leaves
-// free, so a stash word can ride along with a pass-2 job that has nothing to
-// write. Flush jobs bypass the multiplier. Pass 2 holds the first transform of each pair as words
+// cycles later; the pipeline never stalls. Stash and flush words bypass the
+// multiplier. Pass 2 holds the first transform of each pair as words
 // {sat(-Im), Re} indexed by k2; the second transform writes one word per
 // value and turns the held entry into the mirrored word, which the next
 // pair's first transform (or the final flush) writes out.
@@ -34,9 +32,8 @@ module fbank_writeback (
   output logic [8:0]  wr_addr,
   output logic [31:0] wr_data,
 
-  output logic [2:0]  writes_ahead,
-  output logic [1:0]  slot_busy,
   output logic [1:0]  stash_busy,
+  output logic        done_join,
   output logic        done_pass1,
   output logic        done_pass2,
   output logic        done_slot,
@@ -72,10 +69,6 @@ module fbank_writeback (
   logic [31:0] result_s4;
   logic [2:0]  write_kind;
   logic        write_slot;
-  logic        stash_valid;
-  logic        stash_slot;
-  logic [7:0]  stash_word;
-  logic [31:0] stash_data;
 
   logic [15:0] cos_value;
   logic [15:0] sin_value;
@@ -92,9 +85,9 @@ module fbank_writeback (
   // Entry
   always_comb begin
     entry_tag = '0;
-    if (join_grant && !join_stash) begin
+    if (join_grant) begin
       entry_tag.valid = 1'b1;
-      entry_tag.kind = KIND_JOIN;
+      entry_tag.kind = join_stash ? KIND_STASH : KIND_JOIN;
       entry_tag.slot = join_slot;
       entry_tag.word = join_word;
       entry_tag.write = 1'b1;
@@ -114,7 +107,7 @@ module fbank_writeback (
   end
 
   always_ff @(posedge clk) begin
-    if (join_grant && !join_stash) begin
+    if (join_grant) begin
       data_s1 <= join_data;
       angle_s1 <= join_angle;
     end else if (pass_grant) begin
@@ -147,7 +140,7 @@ module fbank_writeback (
   always_ff @(posedge clk) begin
     data_s2 <= data_s1;
     twiddle_s2 <= twiddle;
-    bypass_s2 <= (tag_s1.kind == KIND_FLUSH);
+    bypass_s2 <= (tag_s1.kind == KIND_FLUSH) || (tag_s1.kind == KIND_STASH);
   end
 
   fbank_cmul u_cmul (
@@ -157,27 +150,6 @@ module fbank_writeback (
     .bypass (bypass_s2),
     .result (result_s4)
   );
-
-  // Stash lane
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stash_valid <= 1'b0;
-    end else if (clear) begin
-      stash_valid <= 1'b0;
-    end else begin
-      stash_valid <= join_grant && join_stash;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (join_grant && join_stash) begin
-      stash_slot <= join_slot;
-      stash_word <= join_word;
-      stash_data <= join_data;
-    end
-  end
-
-  assign writes_ahead = {tag_s3.valid && tag_s3.write, tag_s2.valid && tag_s2.write, tag_s1.valid && tag_s1.write};
 
   // Job tags alongside the data
   always_ff @(posedge clk or negedge rst_n) begin
@@ -221,9 +193,6 @@ module fbank_writeback (
         default: wr_data <= result_s4;
       endcase
       wr_addr <= {tag_s4.slot, tag_s4.word};
-    end else begin
-      wr_data <= stash_data;
-      wr_addr <= {stash_slot, stash_word};
     end
   end
 
@@ -236,30 +205,20 @@ module fbank_writeback (
     end else if (clear) begin
       wr_ce <= 1'b0;
     end else begin
-      wr_ce <= (tag_s4.valid && tag_s4.write) || stash_valid;
-      write_kind <= (tag_s4.valid && tag_s4.write) ? tag_s4.kind : KIND_STASH;
-      write_slot <= (tag_s4.valid && tag_s4.write) ? tag_s4.slot : stash_slot;
+      wr_ce <= tag_s4.valid && tag_s4.write;
+      write_kind <= tag_s4.kind;
+      write_slot <= tag_s4.slot;
     end
   end
 
+  assign done_join = wr_ce && (write_kind == KIND_JOIN);
   assign done_pass1 = wr_ce && (write_kind == KIND_PASS1);
   assign done_pass2 = wr_ce && write_kind[2];
   assign done_slot = write_slot;
 
-  // Writes in flight, per slot
+  // Stash writes in flight, per slot
   always_comb begin
-    slot_busy = '0;
     stash_busy = '0;
-    if (stash_valid) begin
-      slot_busy[stash_slot] = 1'b1;
-      stash_busy[stash_slot] = 1'b1;
-    end
-    if (wr_ce) begin
-      slot_busy[write_slot] = 1'b1;
-      if (write_kind == KIND_STASH) begin
-        stash_busy[write_slot] = 1'b1;
-      end
-    end
     for (int stage = 0; stage < 4; stage++) begin
       job_tag_t tag;
       case (stage)
@@ -268,15 +227,15 @@ module fbank_writeback (
         2: tag = tag_s3;
         default: tag = tag_s4;
       endcase
-      if (tag.valid && tag.write) begin
-        slot_busy[tag.slot] = 1'b1;
+      if (tag.valid && tag.kind == KIND_STASH) begin
+        stash_busy[tag.slot] = 1'b1;
       end
+    end
+    if (wr_ce && write_kind == KIND_STASH) begin
+      stash_busy[write_slot] = 1'b1;
     end
   end
 
-  assign empty = !(tag_s1.valid || tag_s2.valid || tag_s3.valid || tag_s4.valid || stash_valid || wr_ce);
-
-  // The stash lane only writes into a cycle that the pipeline leaves free
-  assert property (@(posedge clk) disable iff (!rst_n || clear) !(stash_valid && tag_s4.valid && tag_s4.write));
+  assign empty = !(tag_s1.valid || tag_s2.valid || tag_s3.valid || tag_s4.valid || wr_ce);
 
 endmodule

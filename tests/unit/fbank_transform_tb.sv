@@ -15,7 +15,7 @@ module fbank_transform_tb;
   localparam int NOT_DELIVERED = 3;
   localparam int DROPPED = 6;
   localparam int ABANDONED = 8;
-  localparam int STALL_CYCLES = 1200;
+  localparam int STALL_CYCLES = 400;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -98,7 +98,7 @@ module fbank_transform_tb;
     zv_data = group_data(symbol, early ? 256 + 4 * index : 4 * index);
     zv_slot = 1'(symbol);
     zv_deliver = delivered[symbol];
-    zv_last = (index == 63);
+    zv_last = (index == (early ? 63 : 60));
     accepted = 1'b0;
     while (!accepted) begin
       accepted = zv_ready;
@@ -106,7 +106,7 @@ module fbank_transform_tb;
       @(negedge clk);
     end
     zv_valid = 1'b0;
-    if (!early && index == 63) begin
+    if (!early && index == 60) begin
       late_end[symbol] = cycle;
     end
     // the lanes take four to six cycles for the next group
@@ -153,8 +153,10 @@ module fbank_transform_tb;
       while (cycle < late_start[s]) begin
         @(posedge clk);
       end
-      for (int g = 0; g < 64; g++) begin
-        send_group(s, 1'b0, g);
+      // Late groups by class pair {0,7}, {1,6}, {2,5}, {3,4}, as the window sends them
+      for (int i = 0; i < 64; i++) begin
+        send_group(s, 1'b0, (i < 48) ? 8 * ((i / 2) % 8) + ((i / 16) ^ ((i % 2) * 7))
+                                     : 8 * (i % 8) + (((i / 8) % 2) ? 4 : 3));
       end
     end
   end

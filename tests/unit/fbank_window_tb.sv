@@ -178,7 +178,9 @@ module fbank_window_tb #(
       expect_t item;
       item.symbol = s;
       item.late = late;
-      item.group = late ? i : ((i % 8) * 8 + (i / 8));
+      item.group = !late ? ((i % 8) * 8 + (i / 8))
+                 : (i < 48) ? (8 * ((i / 2) % 8) + ((i / 16) ^ ((i % 2) * 7)))
+                 : (8 * (i % 8) + (((i / 8) % 2) ? 4 : 3));
       expected.push_back(item);
     end
   endtask
@@ -194,7 +196,7 @@ module fbank_window_tb #(
       end else begin
         item = expected.pop_front();
         if (zv_early != !item.late || zv_group != 6'(item.group) || zv_slot != item.symbol[0]
-            || zv_deliver != (item.symbol >= 3) || zv_last != (item.group == 63)) begin
+            || zv_deliver != (item.symbol >= 3) || zv_last != (item.group == (item.late ? 60 : 63))) begin
           $display("ERROR: symbol %0d: got early %0d group %0d slot %0d deliver %0d last %0d, expected %s group %0d",
                  item.symbol, zv_early, zv_group, zv_slot, zv_deliver, zv_last,
                  item.late ? "late" : "early", item.group);
