@@ -129,8 +129,12 @@ index.
   run by class pair: {0, 7}, then {1, 6}, {2, 5} and {3, 4}. Within each of
   the first three pairs the order is 8j + a, 8j + 7 - a for j = 0 to 7
   (a being the low class); the last pair runs 3, 11, ..., 59 and then 4, 12,
-  ..., 60. This order lets the window reuse the neighbouring word of a
-  group after a slip.
+  ..., 60. After a slip to an odd window base, each four-sample read of a
+  group spans three delay-line words and shares the outer two with its
+  neighbour groups. Classes 0 to 4 take the shared sample below from the
+  group of the class before, and classes 6 and 5 take the one above from
+  the group of the class after, which ran one pair earlier. Only group 0
+  and the class-7 groups need an extra read, 36 reads a late half.
 * Pass 1 transform n2 reads words ``16 n2`` to ``16 n2 + 15`` (that is,
   ``t[16 n1 + n2]``) and writes ``A[n2][k1]`` to word ``16 n2 + k1``, in
   place. Rows 2a and 2a+1 hold exactly the values of the class pair
@@ -152,12 +156,15 @@ has read that word or has ended, and the stash of symbol s also waits until
 the passes of symbol s-2 are done.
 
 Port A (writes) is granted in the order join and stash (in the order the
-window delivers them), then the passes. Port B (reads) is granted in the
-order join, readout, passes. A pass job that loses its port stalls the
-engine. A word that the readout never reads (0 to 19
-and 237 to 255) is free as soon as that readout has started, since the first
-stash words (8 to 15) would otherwise wait for the whole readout and the early
-half would miss its deadline.
+window delivers them), then the passes. When the passes of symbol s and the
+join of symbol s+1 both want port A, they take turns, because the readout of
+s waits for its passes while a stalled join only delays the window, which has
+time to spare. Port B (reads) is granted in the order join, readout, passes.
+A pass job that loses its port stalls the engine. Words 0 to 19, which the
+readout never reads, are free as soon as that readout has started, so the
+first stash words (8 to 15) need not wait for the whole readout. The passes
+of a symbol start only once the engine has drained the previous symbol, since
+the engine pushes its last frame out only while no reads are due.
 
 Symbol control
 ==============
@@ -171,6 +178,46 @@ to symbol s+3; the model assumes this.
 The first three complete symbols after a start fill the delay line and are
 processed but not delivered; the fourth and later are delivered.
 
+Schedule
+--------
+
+The table gives the steady state with four lanes and ``sv_ready`` held
+high, in cycles after a symbol's last delay-line write. The passes of a
+symbol start while the join still runs, and its readout starts as soon as
+its passes are done. At an odd base the late half is longer by its 36 extra
+reads, and the passes lose more of port A to the next symbol's join.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Even base
+     - Odd base
+   * - late half read by the window
+     - 296
+     - 339
+   * - join done
+     - 310
+     - 353
+   * - passes start
+     - 23
+     - 76
+   * - pass 1 done
+     - 715
+     - 778
+   * - pass 2 done
+     - 990
+     - 1,095
+   * - last readout transfer
+     - 1,431
+     - 1,536
+
+Symbols leave every 983.04 cycles on average at both bases. With slip
+requests in both directions every few symbols, two in a row among them, the
+last transfer stays within 1,532 cycles and nothing is dropped. With three
+lanes an even base keeps the pace (up to 1,589 cycles), but an odd base
+does not.
+
 Stall budget and drop
 ---------------------
 
@@ -182,8 +229,10 @@ oldest quarter. A symbol that is still in the passes or waits for the
 readout at that point is dropped as well, without any output. A drop raises
 the overrun pulse, and the next symbol starts at subband 40.
 
-With four lanes, an even window base and ``sv_ready`` held high, the last
-readout transfer of a symbol comes 1,431 cycles after its last delay-line
-write, and the drop check of that symbol comes 1,597 cycles after it. A
-single stall of up to 160 cycles anywhere in a readout loses nothing, and
-this is the stall budget. A longer stall drops exactly that symbol.
+The drop check of a symbol comes 1,597 cycles after its last delay-line
+write. With four lanes and ``sv_ready`` held high, the last readout transfer
+comes 1,431 cycles after that write at an even window base and 1,536 at an
+odd one (see Schedule). A single stall of up to 60 cycles anywhere in a
+readout loses nothing at either base, and this is the stall budget. At an
+even base the margin is 165 cycles. A longer stall drops exactly that symbol,
+and the next one is delivered in full.

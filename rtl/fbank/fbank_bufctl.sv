@@ -5,10 +5,12 @@
 // multiplier): stash and join, then the passes. The join and the stash pace
 // the window lanes and must finish the early half before the next symbol's
 // samples overwrite its oldest quarter, and the readout paces the subband
-// stream, so the passes take the cycles left over. A write into a slot whose
-// previous symbol still waits for or runs its readout is held until the
-// readout has read that word, and a stash also waits while the slot's previous
-// symbol is still in the passes. The passes of a slot start with its join.
+// stream, so the passes take the cycles left over, except that the passes of
+// one symbol and the join of the next take turns on port A. A write into a
+// slot whose previous symbol still waits for or runs its readout is held until
+// the readout has read that word, and a stash also waits while the slot's
+// previous symbol is still in the passes. The passes of a slot start with its
+// join.
 
 module fbank_bufctl (
   input  logic        clk,
@@ -94,6 +96,9 @@ module fbank_bufctl (
   logic [5:0] tag_2;
   logic       fill_allowed;
   logic       pass_allowed;
+  logic       join_yields;
+  logic       contest;
+  logic       pass_turn;
   logic       drop_waiting;
 
   // Read arbitration
@@ -171,7 +176,12 @@ module fbank_bufctl (
   assign pass_allowed = !pass_job_write
                       || !readout_holds(ready, readout_active, readout_slot, readout_word, pass_job_slot, pass_job_word);
 
-  assign join_job_grant = join_job_req && fill_allowed;
+  // The passes of the older symbol and the next symbol's join take turns, since the readout
+  // waits for those passes while the join only holds up the window, which has time to spare
+  assign contest = join_job_req && fill_allowed && pass_job_req && pass_allowed && !join_job_stash
+                 && pass_job_slot != join_job_slot;
+  assign join_yields = contest && pass_turn;
+  assign join_job_grant = join_job_req && fill_allowed && !join_yields;
   assign pass_job_grant = pass_job_req && pass_allowed && !join_job_grant;
 
   // A symbol that is still in the passes or waits for the readout when its drop check comes
@@ -179,6 +189,16 @@ module fbank_bufctl (
   assign drop_waiting = drop_check && !(readout_active && readout_slot == drop_check_slot)
                       && (ready[drop_check_slot] || (deliver[drop_check_slot]
                           && (filled[drop_check_slot] || passing[drop_check_slot])));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_turn <= 1'b0;
+    end else if (clear) begin
+      pass_turn <= 1'b0;
+    end else if (contest) begin
+      pass_turn <= !pass_turn;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -2,10 +2,11 @@
 // We walk one half-window job at a time as a stream of chunks, one chunk being four
 // consecutive samples and four taps of one term of one group, and issue one read of each
 // memory per chunk. Ingest writes take the delay-line ports ahead of any read. When the
-// window base is at an odd sample, a chunk needs a second word from one memory, which its
-// lower neighbour group read, and the realign stage keeps those words. Prime reads fetch the
-// ones that no earlier chunk read: a row of them ahead of the early half, and one word a term
-// ahead of group 0 and of each late group of classes 5, 6 and 7.
+// window base is at an odd sample, a chunk spans three words, two of them in one memory, and
+// shares its outer words with its neighbour groups. A chunk reads one shared word and takes
+// one sample of the other from the realign stage, which kept it from the neighbour's read.
+// Prime reads fetch the shared words that no earlier chunk read: a row of them ahead of the
+// early half, and one word a term ahead of late group 0 and of each late group of class 7.
 
 module fbank_fetch #(
   parameter int LANES = irx_pkg::WINDOW_LANES,
@@ -58,6 +59,8 @@ module fbank_fetch #(
   output logic [1:0]  rd_term,
   output logic        rd_chain_take,
   output logic        rd_chain_push,
+  output logic        rd_upper,
+  output logic        rd_side_prime,
   output logic [5:0]  rd_group,
   output logic        rd_slot,
   output logic        rd_deliver
@@ -99,6 +102,9 @@ module fbank_fetch #(
   logic [2:0] late_class;
   logic       chain_take;
   logic       chain_push;
+  logic       upper;
+  logic       side_prime;
+  logic       align_forward;
 
   assign term = index[1:0];
   assign late_pair = index[7:6];
@@ -108,15 +114,22 @@ module fbank_fetch #(
   assign group = late ? {late_j, late_class} : {index[4:2], index[7:5]};
   assign forward = late ? term[1] : ~term[1];
 
-  // The neighbour word of a low-side group (and of both sides in the last pair) comes from the
-  // same j one pair earlier, 32 such chunks back; every other late group takes it from the group
-  // just before it, or from its own prime reads.
+  // Classes 0 to 4 read the word they share with the group above and take a sample of the one
+  // below. A low-side group (and both sides of the last pair) takes it from the same j one pair
+  // earlier, 32 such chunks back, and class 0 from the class-7 group just before it. Class 7
+  // primes its lower word, since class 6 comes later. Classes 6 and 5 run the other way round
+  // (upper chunks): they read the word below and take a sample of the one above, which the
+  // group of the same j one pair earlier left on the side chain, the class-7 prime pushing the
+  // sample that class 6 needs.
   function automatic logic needs_prime(input logic [5:0] step);
-    return (step == 6'd0) || (step[5:4] != 2'd3 && step[0]);
+    return (step == 6'd0) || (step[5:4] == 2'd0 && step[0]);
   endfunction
 
   assign chain_take = ~late || (late_pair != 2'd0 && (~late_side || late_pair == 2'd3));
   assign chain_push = ~late || (~priming && (~late_side || late_pair == 2'd3));
+  assign upper = late && ~priming && late_side && (late_pair == 2'd1 || late_pair == 2'd2);
+  assign side_prime = late && priming && late_side && late_pair == 2'd0;
+  assign align_forward = forward ^ upper;
 
   always_comb begin
     case ({late, term})
@@ -160,8 +173,8 @@ module fbank_fetch #(
     end else begin
       even_read = 1'b1;
       odd_read = 1'b1;
-      even_read_addr = chunk_group + {8'd0, phase[1] | (phase[0] & forward)};
-      odd_read_addr = chunk_group + {8'd0, phase == 2'd3 && forward};
+      even_read_addr = chunk_group + {8'd0, phase[1] | (phase[0] & align_forward)};
+      odd_read_addr = chunk_group + {8'd0, phase == 2'd3 && align_forward};
     end
   end
 
@@ -299,6 +312,8 @@ module fbank_fetch #(
       rd_term <= term;
       rd_chain_take <= chain_take;
       rd_chain_push <= chain_push;
+      rd_upper <= upper && phase[0];
+      rd_side_prime <= side_prime;
       rd_group <= group;
       rd_slot <= slot;
       rd_deliver <= deliver;

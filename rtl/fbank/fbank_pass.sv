@@ -114,11 +114,13 @@ module fbank_pass (
     return {row[2:1] ^ {2{row[3]}}, row[3], row[0]};
   endfunction
 
-  // Symbol start, as soon as the join of a slot has written its first value
+  // Symbol start, as soon as the join of a slot has written its first value. The engine must
+  // be empty first: it drains its last frame only while no reads are due, so a new symbol
+  // waiting for its first pair would otherwise hold back the previous symbol's last results.
   always_comb begin
     start = 1'b0;
     start_slot = 1'b0;
-    if (!reading && !clear) begin
+    if (!reading && !holding && queue_count == 3'd0 && in_flight == 3'd0 && !clear) begin
       if (joined[0] != 9'd0 && !running[0]) begin
         start = 1'b1;
       end else if (joined[1] != 9'd0 && !running[1]) begin

@@ -1,9 +1,11 @@
 // Read data capture and realignment of a chunk onto the lanes.
 // Each chunk holds four consecutive samples that start at the window base phase, so after
 // a slip they straddle memory words. For an odd phase one sample of each chunk comes from
-// a word that the same term of the neighbour group read earlier. We keep those samples in
-// two shift registers: a long one of 32 chunks (one row of the early half, or one class of
-// late groups) and a short one of 4 chunks (the late group just before, or prime reads).
+// a word that the same term of a neighbour group read earlier. We keep those samples in
+// three shift registers: a long one of 32 chunks (one row of the early half, or one class
+// of late groups), a side one of 32 chunks for the upper chunks of classes 6 and 5, and a
+// short one of 4 chunks (the late group just before, or prime reads). An upper chunk reads
+// the words that a lower chunk of the other direction reads and takes its samples reversed.
 
 module fbank_realign (
   input  logic        clk,
@@ -20,6 +22,8 @@ module fbank_realign (
   input  logic [1:0]  rd_term,
   input  logic        rd_chain_take,
   input  logic        rd_chain_push,
+  input  logic        rd_upper,
+  input  logic        rd_side_prime,
   input  logic [5:0]  rd_group,
   input  logic        rd_slot,
   input  logic        rd_deliver,
@@ -52,6 +56,8 @@ module fbank_realign (
   logic [1:0] access_term;
   logic       access_chain_take;
   logic       access_chain_push;
+  logic       access_upper;
+  logic       access_side_prime;
   logic [5:0] access_group;
   logic       access_slot;
   logic       access_deliver;
@@ -75,6 +81,8 @@ module fbank_realign (
       access_term <= rd_term;
       access_chain_take <= rd_chain_take;
       access_chain_push <= rd_chain_push;
+      access_upper <= rd_upper;
+      access_side_prime <= rd_side_prime;
       access_group <= rd_group;
       access_slot <= rd_slot;
       access_deliver <= rd_deliver;
@@ -92,6 +100,8 @@ module fbank_realign (
   logic [1:0]  data_term;
   logic        data_chain_take;
   logic        data_chain_push;
+  logic        data_upper;
+  logic        data_side_prime;
   logic [5:0]  data_group;
   logic        data_slot;
   logic        data_deliver;
@@ -122,6 +132,8 @@ module fbank_realign (
       data_term <= access_term;
       data_chain_take <= access_chain_take;
       data_chain_push <= access_chain_push;
+      data_upper <= access_upper;
+      data_side_prime <= access_side_prime;
       data_group <= access_group;
       data_slot <= access_slot;
       data_deliver <= access_deliver;
@@ -135,20 +147,34 @@ module fbank_realign (
 
   // Leftover samples of the neighbour groups
   logic [11:0] leftover_long [32];
+  logic [11:0] leftover_side [32];
   logic [11:0] leftover_short [4];
   logic [11:0] leftover_in;
   logic [11:0] leftover_out;
+  logic [11:0] leftover_other;
   logic [23:0] leftover_word;
+  logic        align_forward;
   logic        shift_long;
+  logic        shift_side;
   logic        shift_short;
 
-  assign leftover_in = data_chain_take ? leftover_long[31] : leftover_short[3];
+  // A prime read serves a lower chunk and, on the side chain, the upper chunk below it
+  assign align_forward = data_forward ^ data_upper;
+  assign leftover_in = data_upper ? leftover_side[31] : (data_chain_take ? leftover_long[31] : leftover_short[3]);
   assign leftover_word = (data_phase == 2'd1) ? even_word : odd_word;
-  assign leftover_out = data_forward ? leftover_word[23:12] : leftover_word[11:0];
+  assign leftover_out = align_forward ? leftover_word[23:12] : leftover_word[11:0];
+  assign leftover_other = align_forward ? leftover_word[11:0] : leftover_word[23:12];
   assign shift_long = data_valid && data_phase[0] && (data_chain_take || data_chain_push);
-  assign shift_short = data_valid && data_phase[0] && !(data_chain_take && data_chain_push);
+  assign shift_side = data_valid && data_phase[0] && (data_upper || data_side_prime);
+  assign shift_short = data_valid && data_phase[0] && !(data_chain_take && data_chain_push) && !data_upper;
 
   always_ff @(posedge clk) begin
+    if (shift_side) begin
+      leftover_side[0] <= data_side_prime ? leftover_other : leftover_out;
+      for (int i = 1; i < 32; i++) begin
+        leftover_side[i] <= leftover_side[i-1];
+      end
+    end
     if (shift_long) begin
       leftover_long[0] <= leftover_out;
       for (int i = 1; i < 32; i++) begin
@@ -174,17 +200,25 @@ module fbank_realign (
   assign odd_lo = odd_word[11:0];
   assign odd_hi = odd_word[23:12];
 
+  logic [11:0] aligned [4];
+
   always_comb begin
-    case ({data_forward, data_phase})
-      3'b100: chunk_sample = '{even_lo, even_hi, odd_lo, odd_hi};
-      3'b101: chunk_sample = '{leftover_in, odd_lo, odd_hi, even_lo};
-      3'b110: chunk_sample = '{odd_lo, odd_hi, even_lo, even_hi};
-      3'b111: chunk_sample = '{leftover_in, even_lo, even_hi, odd_lo};
-      3'b000: chunk_sample = '{odd_hi, odd_lo, even_hi, even_lo};
-      3'b001: chunk_sample = '{leftover_in, odd_hi, odd_lo, even_hi};
-      3'b010: chunk_sample = '{even_hi, even_lo, odd_hi, odd_lo};
-      default: chunk_sample = '{leftover_in, even_hi, even_lo, odd_hi};
+    case ({align_forward, data_phase})
+      3'b100: aligned = '{even_lo, even_hi, odd_lo, odd_hi};
+      3'b101: aligned = '{leftover_in, odd_lo, odd_hi, even_lo};
+      3'b110: aligned = '{odd_lo, odd_hi, even_lo, even_hi};
+      3'b111: aligned = '{leftover_in, even_lo, even_hi, odd_lo};
+      3'b000: aligned = '{odd_hi, odd_lo, even_hi, even_lo};
+      3'b001: aligned = '{leftover_in, odd_hi, odd_lo, even_hi};
+      3'b010: aligned = '{even_hi, even_lo, odd_hi, odd_lo};
+      default: aligned = '{leftover_in, even_hi, even_lo, odd_hi};
     endcase
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      chunk_sample[i] = data_upper ? aligned[3-i] : aligned[i];
+    end
   end
 
   // Taps in lane order

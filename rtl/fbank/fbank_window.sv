@@ -71,6 +71,8 @@ module fbank_window #(
   logic [1:0] rd_term;
   logic       rd_chain_take;
   logic       rd_chain_push;
+  logic       rd_upper;
+  logic       rd_side_prime;
   logic [5:0] rd_group;
   logic       rd_slot;
   logic       rd_deliver;
@@ -122,6 +124,8 @@ module fbank_window #(
     .rd_term        (rd_term),
     .rd_chain_take  (rd_chain_take),
     .rd_chain_push  (rd_chain_push),
+    .rd_upper       (rd_upper),
+    .rd_side_prime  (rd_side_prime),
     .rd_group       (rd_group),
     .rd_slot        (rd_slot),
     .rd_deliver     (rd_deliver)
@@ -154,6 +158,8 @@ module fbank_window #(
     .rd_term        (rd_term),
     .rd_chain_take  (rd_chain_take),
     .rd_chain_push  (rd_chain_push),
+    .rd_upper       (rd_upper),
+    .rd_side_prime  (rd_side_prime),
     .rd_group       (rd_group),
     .rd_slot        (rd_slot),
     .rd_deliver     (rd_deliver),
