@@ -1,0 +1,4 @@
+# Inner receiver port environment
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.02 [all_outputs]
