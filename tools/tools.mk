@@ -30,3 +30,11 @@ endef
 
 # Hooks with the layout tool's own commands
 export CLOCK_TRUNK_LAYERS_HOOK := $(PROJECT_DIR)/tools/hooks/trunk_layers.tcl
+
+# The machine's own tools, which CI cannot install: stop at once if one is missing
+MACHINE_TOOLS := signoff $(SYNTH_EXE) $(PNR_EXE) eqcheck poppy verilator openroad klayout
+.PHONY: tools-check
+tools-check:
+	@for tool in $(MACHINE_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "cannot run: $$tool is not installed" >&2; exit 1; }; \
+	done
