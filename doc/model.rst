@@ -14,8 +14,29 @@ by word in the plan's layout (stash, join, in-place passes, pair-order pass 2,
 readout) and tags every word, so a read of a word that was overwritten too
 early fails. Both versions give the same subbands.
 
-The cycle model in ``model/cycle_model.py`` runs the partition schedule cycle
-by cycle and gives the figures in the plan's section Schedule.
+The cycle model in ``model/cycle_model.py`` gives the figures in the plan's
+section Schedule. It follows the partition's control registers cycle by cycle
+and leaves out the data: the symbol sequencer with its hold on a symbol's last
+sample, the window's read issue with its group credits, the prime reads at an
+odd base and the three-lane rate, the join queue, both buffer ports with
+their priorities, interlock and turns, the writeback pipeline, the passes
+with the engine's advance and drain, the readout queue and the drop check.
+``DROP_CHECK_SAMPLES`` is read from ``rtl/irx_pkg.sv``. The top's sample path
+(capture, FIFO and pointer synchronizer) and its combiner and output stage
+are modeled as well, so the latency runs from the ADC edge of a symbol's last
+sample to its ``sv_last``, and a stall is applied to ``sv_ready``. The stall
+budget is the longest single stall that drops no symbol, found by bisection
+at four starting points in each of the three readouts with the least margin.
+
+Each case runs 44 symbols with four and three lanes at an even base, at an
+odd base (one 513-sample symbol early on) and with slips both ways. Against
+the RTL of the partition in simulation with the same patterns, every phase
+time agrees to within 3 cycles, the difference being where the samples fall
+within a clock cycle, and the stall budgets agree exactly. Where a symbol
+ends within a few cycles of its drop check, as with three lanes and slips,
+the two can drop different symbols. For the workload case (symbol 16 has 513
+samples and symbol 18 has 511) the model gives a worst latency of 1,535
+cycles.
 
 Running them
 ============
@@ -27,8 +48,12 @@ Running them
      - Result
    * - ``make model-reference``
      - replays the cases, regenerates them and compares, runs the word-length
-       study, the loop check and the cycle model (about 5 minutes), output in
+       study, the loop check and the cycle model (about 3 minutes), output in
        ``build/model/``
+   * - ``python3 model/cycle_model.py --out DIR``
+     - the cycle model alone (under a minute), summary in
+       ``DIR/cycle_model.txt`` and the phase times of every symbol in
+       ``DIR/cycle_model_symbols.csv``
    * - ``make model-cases``
      - rewrites ``tests/cases/`` from ``model/make_cases.py`` and replays them
    * - ``python3 model/check_cases.py tests/cases``

@@ -181,42 +181,87 @@ processed but not delivered; the fourth and later are delivered.
 Schedule
 --------
 
-The table gives the steady state with four lanes and ``sv_ready`` held
-high, in cycles after a symbol's last delay-line write. The passes of a
-symbol start while the join still runs, and its readout starts as soon as
-its passes are done. At an odd base the late half is longer by its 36 extra
-reads, and the passes lose more of port A to the next symbol's join.
+The figures below come from the cycle model (``model/cycle_model.py``),
+which follows the partition's control registers cycle by cycle together with
+the top's sample path and output stage. Times are counted from the cycle in
+which the partition takes a symbol's last sample, with ``sv_ready`` held
+high, over 32 symbols in steady state. The RTL simulation gives the same
+times to within 3 cycles, the difference being where the samples fall within
+a clock cycle.
+
+The passes of a symbol start with its first joined value, once the engine
+has pushed out the previous symbol, and each pass-1 transform reads its row
+as soon as the join has written the 64 values of its class pair. Pass 1
+therefore runs alongside the join, which reads the late half in class-pair
+order. The readout starts in the cycle after pass 2 is done. At an odd
+window base the window makes 36 extra delay-line reads in the late half, so
+the join ends 43 cycles later. The passes then also share port A with the
+next symbol's join for longer, and the last transfer comes about 105 cycles
+later than at an even base. With three lanes the window issues at most three
+reads in four cycles, and the last transfer comes about 155 cycles later
+than with four.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Even base
-     - Odd base
+     - 4 lanes, even base
+     - 4 lanes, odd base
+     - 3 lanes, even base
    * - late half read by the window
      - 296
      - 339
+     - 385 to 388
    * - join done
      - 310
      - 353
+     - 400 to 403
    * - passes start
      - 23
-     - 76
+     - 74 to 78
+     - 123 to 127
    * - pass 1 done
-     - 715
-     - 778
+     - 715 to 716
+     - 778 to 779
+     - 799 to 800
    * - pass 2 done
-     - 990
-     - 1,095
+     - 990 to 991
+     - 1,094 to 1,097
+     - 1,143 to 1,146
    * - last readout transfer
-     - 1,431
-     - 1,536
+     - 1,430 to 1,431
+     - 1,534 to 1,539
+     - 1,583 to 1,588
+   * - drop check
+     - 1,597 to 1,598
+     - 1,597 to 1,598
+     - 1,597 to 1,598
+   * - latency, ADC edge to ``sv_last``
+     - 1,441 to 1,443
+     - 1,545 to 1,551
+     - 1,594 to 1,600
+   * - stall budget
+     - 167
+     - 59
+     - 13
 
-Symbols leave every 983.04 cycles on average at both bases. With slip
-requests in both directions every few symbols, two in a row among them, the
-last transfer stays within 1,532 cycles and nothing is dropped. With three
-lanes an even base keeps the pace (up to 1,589 cycles), but an odd base
-does not.
+The latency adds 11 or 12 cycles of the top to the last transfer: the
+capture register, the FIFO write and its pointer synchronizer in front, and
+the five combiner stages and the output register behind.
+
+Each symbol takes 912 cycles of port A (896 writes, plus the 16 jobs of the
+first pass-2 transform, which only fill the held words) and 857 reads of
+port B, that is 93% and 87% of the 983.04-cycle symbol period. The delay
+line is busy 640 cycles a symbol at an even base (128 writes and 512 reads)
+and 709 at an odd one, which adds a write for the symbol's partial group and
+68 reads of shared words (32 in the early half and 36 in the late half).
+
+Symbols leave every 983.03 cycles on average at an even base and 983.13 at
+an odd one, and the latency keeps within the ranges above, so nothing
+drifts. With slips in both directions every few symbols, two in a row among
+them, the last transfer stays within 1,539 cycles and nothing is dropped.
+With three lanes an even base keeps the pace, but at an odd base every
+symbol misses its drop check.
 
 Stall budget and drop
 ---------------------
@@ -229,10 +274,11 @@ oldest quarter. A symbol that is still in the passes or waits for the
 readout at that point is dropped as well, without any output. A drop raises
 the overrun pulse, and the next symbol starts at subband 40.
 
-The drop check of a symbol comes 1,597 cycles after its last delay-line
-write. With four lanes and ``sv_ready`` held high, the last readout transfer
-comes 1,431 cycles after that write at an even window base and 1,536 at an
-odd one (see Schedule). A single stall of up to 60 cycles anywhere in a
-readout loses nothing at either base, and this is the stall budget. At an
-even base the margin is 165 cycles. A longer stall drops exactly that symbol,
-and the next one is delivered in full.
+The drop check of a symbol comes 1,597 or 1,598 cycles after the partition
+takes its last sample. With four lanes and ``sv_ready`` held high, the last
+readout transfer comes up to 1,431 cycles after that sample at an even
+window base and up to 1,539 at an odd one (see Schedule). A single stall of
+up to 59 cycles anywhere in a readout loses nothing at either base, and this
+is the stall budget. At an even base the margin is 167 cycles. A longer stall
+of less than about 830 cycles drops exactly that symbol, and the next one is
+delivered in full.

@@ -1,405 +1,910 @@
 #!/usr/bin/env python3
-"""Cycle model of the partition schedule: window, transform buffer ports, engine and readout."""
+"""Cycle model of the partition schedule, with the top's sample path and output stage."""
 
 import argparse
+import copy
 import math
 import pathlib
+import re
 import sys
 
-CLOCK_RATIO = 120.0 / 62.5
-CAPTURE = 15
-OUTPUT = 15
-ENGINE_LATENCY = 10
-DROP_GROUP = {4: 115, 3: 154}
-DROP_MARGIN = 600
-FIFO_DEPTH = 16
-FIRST_READ = 20
-LAST_READ = 236
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CORE_PERIOD = 25.0 / 3
+ADC_PERIOD = 16.0
+ADC_OFFSET = 5.0
 SYMBOL = 512
+PERIOD = SYMBOL * ADC_PERIOD / CORE_PERIOD
+FIRST_WORD = 20
+LAST_WORD = 236
+FIRST_SUBBAND = 40
+LAST_SUBBAND = 473
+ACTIVE_FIRST = 41
+ACTIVE_LAST = 472
+CREDITS = 3
+PASS_QUEUE = 6
+READOUT_QUEUE = 4
+FIFO_DEPTH = 16
+PRIMING = 3
+
+# Writeback job kinds
+STASH, JOIN, PASS1, FIRST, SECOND, FLUSH = range(6)
+
+
+def package_value(name):
+    text = (ROOT / "rtl" / "irx_pkg.sv").read_text()
+    found = re.search(rf"parameter\s+int\s+{name}\s*=\s*(\d+)\s*;", text)
+    if not found:
+        raise SystemExit(f"cycle_model: {name} not found in rtl/irx_pkg.sv")
+    return int(found.group(1))
+
+
+DROP_CHECK_SAMPLES = package_value("DROP_CHECK_SAMPLES")
 
 
 def swap_nibbles(m):
     return 16 * (m % 16) + m // 16
 
 
-STASH_ORDER = []
-for _r in range(8):
-    for _c in range(8):
-        _e = _r + 8 * _c
-        STASH_ORDER.append((swap_nibbles(128 + 2 * _e), swap_nibbles(129 + 2 * _e)))
-JOIN_READS = [(swap_nibbles(254 - 2 * g), swap_nibbles(255 - 2 * g)) for g in range(64)]
-JOIN_WRITES = [tuple(swap_nibbles(m) for m in (2 * g, 2 * g + 1, 254 - 2 * g, 255 - 2 * g)) for g in range(64)]
-PASS1 = [([16 * n2 + n1 for n1 in range(16)], [16 * n2 + k1 for k1 in range(16)]) for n2 in range(16)]
-PASS2 = []
-for _first in range(8):
-    _columns = [16 * n2 + k1 for k1 in (_first, 15 - _first) for n2 in range(16)]
-    PASS2.append((_columns, _columns))
-READOUT = list(range(FIRST_READ, LAST_READ + 1))
+def pass1_row(step):
+    high = (step >> 1) & 1
+    return 8 * high + 2 * (((step >> 2) & 3) ^ (3 * high)) + (step & 1)
 
 
-class Symbol:
-    def __init__(self, index):
-        self.index = index
-        self.written = 0
-        self.early_group = 0
-        self.early_products = 0
-        self.early_done = None
-        self.late_group = 0
-        self.late_products = 0
-        self.late_reads = 0
-        self.late_done = None
-        self.join_done = None
-        self.pass1_done = None
-        self.pass2_done = None
-        self.readout_start = None
-        self.readout_word = 0
-        self.readout_phase = 0
-        self.readout_done = None
-        self.read_words = set()
-        self.dropped = False
-        self.times = {}
+def pass1_position(row):
+    high = row >> 3
+    return 4 * (((row >> 1) & 3) ^ (3 * high)) + 2 * high + (row & 1)
 
 
-class Partition:
-    """One partition, cycle by cycle.
+def late_group(index):
+    pair = index >> 6
+    if pair == 3:
+        side, j = (index >> 5) & 1, (index >> 2) & 7
+    else:
+        side, j = (index >> 2) & 1, (index >> 3) & 7
+    return 8 * j + (pair ^ (7 * side))
 
-    rule 'started': a word that the readout never reads is free for the
-    next writer of the slot from the start of the readout. rule 'ended': it
-    is free only when the readout has ended.
+
+def needs_prime(step):
+    return step == 0 or (step >> 4 == 0 and step & 1 == 1)
+
+
+class Entry:
+    """One z group in the join queue."""
+
+    def __init__(self, group):
+        self.early, self.group, self.slot, self.last, self.deliver, self.symbol = group
+        self.reads = 0
+        self.jobs = 0
+        self.has_low = False
+        self.has_high = False
+
+
+class Model:
+    """Partition, sample path and output stage, cycle by cycle.
+
+    Cycle c ends with clock edge c, and every event is recorded in the cycle in
+    which its enable is high. Symbol s has lengths[s] samples.
     """
 
-    def __init__(self, lanes, symbols, stall=None, drop_samples=None, rule="started",
-                 port_a=("join", "stash", "engine"), port_b=("join", "engine"), engine_depth=4,
-                 stash_depth=16):
+    def __init__(self, lanes, lengths, sv_stall=None):
         self.lanes = lanes
-        self.stash_depth = stash_depth
-        self.order_a = port_a
-        self.order_b = port_b
-        self.engine_depth = engine_depth
-        self.count = symbols
-        self.stall = stall
-        self.drop_samples = drop_samples
-        self.rule = rule
-        self.symbols = [Symbol(s) for s in range(symbols)]
-        self.groups_written = 0
+        self.lengths = tuple(lengths)
+        self.count_symbols = len(lengths)
+        self.total = sum(lengths)
+        self.sv_stall = sv_stall
+        # From the issue of a group's last chunk to its push into the group buffer: fetch, access, data,
+        # operand and product registers and the accumulator's done flag. Three lanes take the group's
+        # last value a cycle later.
+        self.window_delay = 6 if lanes == 4 else 7
+        self.events = [dict() for _ in lengths]
+        self.cycle = 0
+
+        # Sample path. A sample is captured at its ADC edge and written into the FIFO at the next one;
+        # the write pointer then passes two synchronizer flops and the read register, so the
+        # partition can take the sample in the fourth core cycle after the write.
+        edges = [ADC_OFFSET + n * ADC_PERIOD for n in range(self.total)]
+        self.adc_cycle = tuple(math.floor(edge / CORE_PERIOD) for edge in edges)
+        self.write_cycle = tuple(math.floor((edge + ADC_PERIOD) / CORE_PERIOD) for edge in edges)
+        self.valid_cycle = tuple(write + 4 for write in self.write_cycle)
+        self.next_sample = 0
+        self.written = 0
+        self.backlog_peak = 0
         self.overflow = False
-        self.stash_queue = []
-        self.join_queue = []
-        self.engine_reads = []
-        self.engine_pending = []
-        self.engine_writes = []
-        self.engine_work = []
-        self.engine_symbol = 0
-        self.readout_symbol = 0
-        self.port_a = 0
-        self.port_b = 0
-        self.load = {}
 
-    def arrival(self, sample):
-        return math.floor(CLOCK_RATIO * sample) + CAPTURE
+        # Control and ingest
+        self.count = 0
+        self.length = SYMBOL
+        self.rx_symbol = 0
+        self.symbol_phase = 0
+        self.symbol_slot = 0
+        self.seen = 0
+        self.smp_ready = True
+        self.early_valid = False
+        self.early_ready = False
+        self.early_job = None
+        self.late_valid = False
+        self.late_job = None
+        self.drop_check = False
+        self.drop_slot = 0
+        self.write_pointer = 0
+        self.wr_req = False
+        self.held_cycles = 0
+        self.held_peak = 0
 
-    def slot_free(self, symbol, word):
-        if symbol < 2:
-            return True
-        older = self.symbols[symbol - 2]
-        if older.readout_done is not None:
-            return True
-        if word in older.read_words:
-            return True
-        if FIRST_READ <= word <= LAST_READ:
-            return False
-        return self.rule == "started" and older.readout_start is not None
+        # Fetch and window pipeline
+        self.f_active = False
+        self.f_late = False
+        self.f_phase = 0
+        self.f_slot = 0
+        self.f_deliver = False
+        self.f_symbol = 0
+        self.f_priming = False
+        self.f_index = 0
+        self.history = 0
+        self.credits = CREDITS
+        self.window_pipe = {}
+        self.buffer = []
 
-    def run(self):
-        end = self.arrival(SYMBOL * self.count) + 6000
-        for cycle in range(end):
-            self.step(cycle)
-            last = self.symbols[-1]
-            if last.readout_done is not None or self.overflow:
-                break
+        # Join
+        self.entries = []
+        self.zv_ready = True
+
+        # Writeback stages s1 to s4 and the write register
+        self.stages = [None, None, None, None]
+        self.write = None
+
+        # Read port: requester of each read in flight, three cycles to the data
+        self.sources = [None, None, None]
+
+        # Passes and engine
+        self.joined = [0, 0]
+        self.running = [False, False]
+        self.pass_symbol = [None, None]
+        self.reading = False
+        self.read_slot = 0
+        self.read_pass = 0
+        self.read_frame = 0
+        self.read_index = 0
+        self.pass1_written = 0
+        self.pass2_written = 0
+        self.queue = []
+        self.in_flight = 0
+        self.advances = 0
+        self.frames = []
+        self.frame_real = False
+        self.flushing = False
+        self.flush_index = 0
+        self.flush_slot = 0
+
+        # Slot ownership
+        self.filling = [False, False]
+        self.filled = [False, False]
+        self.passing = [False, False]
+        self.ready = [False, False]
+        self.deliver = [False, False]
+        self.join_symbol = [None, None]
+        self.pass_turn = False
+        self.drop_overrun = False
+
+        # Readout
+        self.r_active = False
+        self.r_slot = 0
+        self.r_symbol = None
+        self.next_word = FIRST_WORD
+        self.r_queue = 0
+        self.r_in_flight = 0
+        self.high_half = False
+        self.sb_valid = False
+        self.sb_last = False
+        self.sb_subband = 0
+        self.next_subband = FIRST_SUBBAND
+        self.readout_overrun = False
+
+        # Combiner stages 0 to 4 (valid, subband, symbol of a last subband) and output stage
+        self.flush = False
+        self.centre = 0
+        self.centre_active = False
+        self.comb = [(False, 0, None)] * 5
+        self.sv_valid = False
+        self.sv_subband = 0
+        self.sv_last = None
+        self.skid_valid = False
+        self.skid_subband = 0
+        self.skid_last = None
+
+        # Port use, one entry per cycle
+        self.use = []
+
+    # The engine moves only on advance. A frame whose inputs came on advances n to n + 15 has its
+    # results in the output register after advances n + 18 to n + 33.
+    def engine_output(self):
+        last = self.advances - 1
+        for start, tag in self.frames:
+            offset = last - start - 18
+            if 0 <= offset < 16:
+                return tag, offset // 4 + 4 * (offset % 4)
+        return None
+
+    def engine_holding(self):
+        last = self.advances - 1
+        return any(start <= last <= start + 33 for start, _ in self.frames)
+
+    def snapshot(self, sv_stall):
+        shared = {id(value): value for value in (self.lengths, self.adc_cycle, self.write_cycle, self.valid_cycle)}
+        use = self.use
+        self.use = []
+        copied = copy.deepcopy(self, shared)
+        self.use = use
+        copied.sv_stall = sv_stall
+        return copied
+
+    def mark(self, symbol, name, cycle=None):
+        if symbol is not None and 0 <= symbol < self.count_symbols and name not in self.events[symbol]:
+            self.events[symbol][name] = self.cycle if cycle is None else cycle
+
+    def run(self, until=None):
+        end = until if until is not None else self.valid_cycle[-1] + 4000
+        while self.cycle < end:
+            self.step()
         return self
 
-    def step(self, cycle):
-        a_used = False
-        b_used = False
-        total_samples = SYMBOL * self.count
+    def step(self):
+        self.cycle += 1
+        c = self.cycle
+        lanes = self.lanes
 
-        # delay-line write of four samples
-        group = self.groups_written
-        write_cycle = False
-        if group * 4 < total_samples:
-            arrived = min(total_samples, max(0, math.floor((cycle - CAPTURE) / CLOCK_RATIO) + 1))
-            if arrived - group * 4 > FIFO_DEPTH + 4:
-                self.overflow = True
-            symbol = group * 4 // SYMBOL
-            allowed = symbol == 0 or "early_lanes_done" in self.symbols[symbol - 1].times
-            allowed = allowed and (symbol < 2 or self.symbols[symbol - 2].late_done is not None)
-            if self.arrival(group * 4 + 3) <= cycle and allowed:
-                write_cycle = True
-                self.groups_written += 1
-                sym = self.symbols[symbol]
-                sym.written += 4
-                if sym.written == SYMBOL:
-                    sym.times["last_write"] = cycle
-        self.check_drop(cycle)
+        # Sample presented by the FIFO
+        smp_valid = self.next_sample < self.total and self.valid_cycle[self.next_sample] <= c
+        while self.written < self.total and self.write_cycle[self.written] < c:
+            self.written += 1
+        backlog = self.written - self.next_sample
+        self.backlog_peak = max(self.backlog_peak, backlog)
+        self.overflow |= backlog > FIFO_DEPTH
 
-        # readout, one word every two output cycles
-        out = self.symbols[self.readout_symbol] if self.readout_symbol < self.count else None
-        stalled = self.stall is not None and self.stall[0] <= cycle < self.stall[0] + self.stall[1]
-        if out is not None and out.pass2_done is not None and out.readout_done is None and not stalled:
-            if out.readout_start is None:
-                out.readout_start = cycle
-            if out.readout_phase == 0:
-                word = READOUT[out.readout_word]
-                b_used = True
-                out.read_words.add(word)
-                out.readout_phase = 1
+        # Control
+        accept = smp_valid and self.smp_ready
+        first = self.count == 0
+        length_next = self.lengths[self.rx_symbol] if accept and first else self.length
+        symbol_last = accept and not first and self.count + 1 == self.length
+        count_next = ((0 if symbol_last else self.count + 1) if accept else self.count)
+        deliver = self.seen == PRIMING
+        job_valid = self.late_valid or (self.early_valid and self.early_ready)
+        job_take = not self.f_active and job_valid
+        take_late = job_take and self.late_valid
+        take_early = job_take and not self.late_valid
+        job = self.late_job if self.late_valid else self.early_job
+        early_valid_next = self.early_valid or (accept and first)
+        busy_early = self.f_active and not self.f_late
+        hold_last = count_next != 0 and count_next + 1 == length_next and (early_valid_next or busy_early)
+
+        # Fetch
+        term = self.f_index & 3
+        priming = self.f_priming
+        group_first = not priming and term == 0
+        credit_ok = not group_first or self.credits > 0
+        rate_ok = lanes == 4 or priming or self.history != 7
+        issue = self.f_active and not self.wr_req and credit_ok and rate_ok
+        last_prime = (term == 3) if self.f_late else (self.f_index == 31)
+        last_chunk = self.f_index == 255
+
+        # Group buffer towards the join
+        group_sent = bool(self.buffer) and self.zv_ready
+
+        # Returned reads
+        returned = self.sources[2]
+        ret_join = returned is not None and returned[0] == "join"
+        ret_readout = returned is not None and returned[0] == "readout"
+        ret_pass = returned is not None and returned[0] == "pass"
+
+        # Writeback completions
+        written = self.write
+        done_join = written is not None and written[0] == JOIN
+        done_pass1 = written is not None and written[0] == PASS1
+        done_pass2 = written is not None and written[0] in (FIRST, SECOND, FLUSH)
+        done_slot = written[1] if written is not None else 0
+        pass_done = done_pass2 and self.pass2_written == 255
+        stash_busy = [False, False]
+        for tag in self.stages + [written]:
+            if tag is not None and tag[0] == STASH:
+                stash_busy[tag[1]] = True
+
+        # Join reads and jobs
+        entries = self.entries
+        reader = None
+        if entries:
+            head = entries[0]
+            if head.early:
+                reader = None
+            elif head.reads < 2:
+                reader = head
+            elif len(entries) > 1 and not entries[1].early and entries[1].reads < 2:
+                reader = entries[1]
+        join_rd_req = reader is not None and not stash_busy[reader.slot]
+        join_job_req = False
+        join_stash = False
+        join_slot = 0
+        join_word = 0
+        join_last_job = False
+        if entries:
+            head = entries[0]
+            join_stash = head.early
+            join_slot = head.slot
+            g = head.group
+            if head.early:
+                join_job_req = True
+                join_word = swap_nibbles(128 + 2 * g + (head.jobs & 1))
+                join_last_job = head.jobs == 1
             else:
-                out.readout_phase = 0
-                out.readout_word += 1
-                if out.readout_word == len(READOUT):
-                    out.readout_done = cycle
-                    out.times["readout_done"] = cycle
-                    self.readout_symbol += 1
+                join_job_req = head.has_high if head.jobs >= 2 else head.has_low
+                m = (2 * g + 1, 254 - 2 * g, 2 * g, 255 - 2 * g)[head.jobs]
+                join_word = swap_nibbles(m)
+                join_last_job = head.jobs == 3
 
-        # window lanes: late half before early half
-        if not write_cycle:
-            self.lanes_step(cycle)
+        # Output stage and combiner
+        stall = self.sv_stall is not None and self.sv_stall[0] <= c < self.sv_stall[0] + self.sv_stall[1]
+        sv_ready = not stall
+        flush = self.flush
+        comb_advance = not self.skid_valid and not flush
+        sb_ready = self.sb_valid and comb_advance
+        sb_subband = self.sb_subband
+        sb_symbol = self.r_symbol
 
-        # port B after the readout, port A, each in fixed priority
-        readers = dict(join=self.join_read, engine=self.engine_read)
-        for name in self.order_b:
-            if not b_used:
-                b_used = readers[name](cycle)
-        writers = dict(join=self.join_write, stash=self.stash_write, engine=self.engine_write)
-        for name in self.order_a:
-            if not a_used:
-                a_used = writers[name](cycle)
+        # Readout
+        last_transfer = self.sb_valid and sb_ready and self.sb_last
+        kill = self.drop_check and self.r_active and self.drop_slot == self.r_slot and not last_transfer
+        finish = last_transfer or kill
+        ro_rd_req = (self.r_active and not kill and self.next_word <= LAST_WORD
+                     and self.r_queue + self.r_in_flight < READOUT_QUEUE)
+        load = self.r_active and not kill and self.r_queue > 0 and (not self.sb_valid or sb_ready)
 
-        self.engine_progress(cycle)
-        self.port_a += a_used
-        self.port_b += b_used
-        self.load[cycle] = (a_used, b_used)
+        # Passes: symbol start, reads and engine
+        reads_due = self.reading or self.in_flight > 0
+        holding = self.engine_holding()
+        start = False
+        start_slot = 0
+        if not self.reading and not holding and not self.queue and self.in_flight == 0:
+            if self.joined[0] != 0 and not self.running[0]:
+                start = True
+            elif self.joined[1] != 0 and not self.running[1]:
+                start, start_slot = True, 1
+        pass_rd_req = False
+        if self.reading:
+            frame = self.read_frame
+            if self.read_pass:
+                column = 15 - (frame >> 1) if frame & 1 else frame >> 1
+                ready_word = self.pass1_written > (16 * pass1_position(self.read_index)
+                                                   + 4 * (column & 3) + (column >> 2))
+            else:
+                ready_word = (self.joined[self.read_slot] >> 6) > (frame >> 2)
+            pass_rd_req = ready_word and len(self.queue) + self.in_flight < PASS_QUEUE
+        phase = self.advances % 16
+        engine_real = bool(self.queue) if phase == 0 else self.frame_real
+        can_move = ((phase != 0 or bool(self.queue) or (holding and not reads_due))
+                    and (not engine_real or bool(self.queue)))
+        output = self.engine_output()
+        pass_job_req = False
+        pass_kind = PASS1
+        pass_slot = 0
+        pass_word = 0
+        pass_write = True
+        if self.flushing:
+            pass_job_req = True
+            pass_kind = FLUSH
+            pass_slot = self.flush_slot
+            pass_word = 16 * self.flush_index + 7
+        elif output is not None:
+            (stage, frame, pass_slot), index = output
+            pass_job_req = can_move
+            if stage == 2:
+                pair, second = frame >> 1, frame & 1
+                column = 15 - pair if second else pair
+                pass_kind = SECOND if second else FIRST
+                pass_word = 16 * index + (column if second else column - 1)
+                pass_write = second or pair != 0
+            else:
+                pass_word = 16 * frame + index
 
-    def check_drop(self, cycle):
-        if self.drop_samples is None:
-            return
-        index = self.readout_symbol
-        if index + 2 >= self.count or self.symbols[index].readout_done is not None:
-            return
-        later = self.symbols[index + 2]
-        if self.drop_samples == "progress":
-            # 25 x cycles: a sample is 48/25 cycles, a group 16/lanes lane cycles plus 15% delay-line writes
-            late = 48 * (SYMBOL - later.written) < DROP_GROUP[self.lanes] * (64 - later.early_group) + DROP_MARGIN
+        # Read port, fixed priority
+        join_rd_grant = join_rd_req
+        ro_grant = ro_rd_req and not join_rd_req
+        pass_rd_grant = pass_rd_req and not join_rd_req and not ro_rd_req
+
+        # Write port: interlock, priority, and turns between passes and the next join
+        def holds(slot, word):
+            return self.ready[slot] and not (self.r_active and self.r_slot == slot and word < self.next_word)
+
+        fill_allowed = (not holds(join_slot, join_word)
+                        and not (join_stash and (self.filled[join_slot] or self.passing[join_slot])))
+        pass_allowed = not pass_write or not holds(pass_slot, pass_word)
+        contest = (join_job_req and fill_allowed and pass_job_req and pass_allowed and not join_stash
+                   and pass_slot != join_slot)
+        join_grant = join_job_req and fill_allowed and not (contest and self.pass_turn)
+        pass_grant = pass_job_req and pass_allowed and not join_grant
+        engine_taken = pass_grant and not self.flushing
+        advance = can_move and (output is None or engine_taken)
+        queue_pop = advance and engine_real
+        join_pop = join_grant and join_last_job
+
+        # Drop check of a symbol that waits for or runs its passes
+        dc = self.drop_slot
+        drop_waiting = (self.drop_check and not (self.r_active and self.r_slot == dc)
+                        and (self.ready[dc] or (self.deliver[dc] and (self.filled[dc] or self.passing[dc]))))
+        slot_ready = [self.ready[i] and not (drop_waiting and dc == i) for i in (0, 1)]
+        ro_start = not self.r_active and (slot_ready[0] or slot_ready[1])
+        overrun = self.readout_overrun or self.drop_overrun
+
+        self.use.append((bool(self.wr_req), issue and not priming, issue and priming, join_grant or pass_grant,
+                         written is not None, join_rd_grant or ro_grant or pass_rd_grant, self.f_active))
+
+        # Register updates
+
+        # Control
+        if accept:
+            self.next_sample += 1
+        self.held_cycles = self.held_cycles + 1 if smp_valid and not self.smp_ready else 0
+        self.held_peak = max(self.held_peak, self.held_cycles)
+        self.smp_ready = not hold_last
+        if accept and first:
+            self.symbol_phase = (self.write_pointer + length_next) % 4
+            self.early_valid = True
+            self.early_ready = False
+            self.early_job = (False, self.symbol_phase, self.symbol_slot, deliver, self.rx_symbol)
         else:
-            late = later.written >= self.drop_samples
-        if late:
-            sym = self.symbols[index]
-            sym.dropped = True
-            sym.readout_done = cycle
-            self.readout_symbol += 1
+            if self.early_valid and self.wr_req:
+                self.early_ready = True
+            if take_early:
+                self.early_valid = False
+        if symbol_last:
+            self.mark(self.rx_symbol, "last")
+            self.mark(self.rx_symbol, "adc", self.adc_cycle[self.next_sample - 1])
+            self.late_valid = True
+            self.late_job = (True, self.symbol_phase, self.symbol_slot, deliver, self.rx_symbol)
+            self.symbol_slot ^= 1
+            if not deliver:
+                self.seen += 1
+            self.rx_symbol += 1
+        elif take_late:
+            self.late_valid = False
+        self.drop_check = accept and count_next == DROP_CHECK_SAMPLES
+        if self.drop_check:
+            self.drop_slot = self.symbol_slot
+            self.mark(self.rx_symbol - 2, "drop_check")
+        self.count = count_next
+        self.length = length_next
 
-    def active(self):
-        first = max(0, self.readout_symbol - 1)
-        last = min(self.count, self.groups_written * 4 // SYMBOL + 2)
-        return self.symbols[first:last]
+        # Ingest
+        self.wr_req = accept and (self.write_pointer % 4 == 3 or symbol_last)
+        if accept:
+            self.write_pointer += 1
 
-    def lanes_step(self, cycle):
-        for sym in self.active():
-            if sym.written == SYMBOL and sym.late_done is None:
-                if sym.index >= 1 and self.symbols[sym.index - 1].late_done is None:
-                    break
-                if len(self.join_queue) > 8:
-                    return
-                g = sym.late_group
-                if sym.late_reads < 2 * (g + 1):
-                    return
-                sym.late_products += self.lanes
-                if sym.late_products >= 16 * (g + 1):
-                    for word in JOIN_WRITES[g]:
-                        self.join_queue.append((sym, word))
-                    sym.late_group += 1
-                    if sym.late_group == 64:
-                        sym.late_done = cycle
-                        sym.times["late_done"] = cycle
-                return
-        for sym in self.active():
-            if sym.early_done is None and sym.early_group < 64:
-                ready = sym.index == 0 or self.symbols[sym.index - 1].written == SYMBOL
-                if not ready or len(self.stash_queue) + 2 > self.stash_depth:
-                    return
-                g = sym.early_group
-                sym.early_products += self.lanes
-                if sym.early_products >= 16 * (g + 1):
-                    for word in STASH_ORDER[g]:
-                        self.stash_queue.append((sym, word))
-                    sym.early_group += 1
-                    if sym.early_group == 64:
-                        sym.times["early_lanes_done"] = cycle
-                return
+        # Fetch
+        self.history = ((self.history << 1) | int(issue and not priming)) & 7
+        if job_take:
+            self.f_late, self.f_phase, self.f_slot, self.f_deliver, self.f_symbol = job
+            self.f_active = True
+            self.f_priming = bool(self.f_phase & 1)
+            self.f_index = 0
+            self.mark(self.f_symbol, "late_take" if self.f_late else "early_take")
+        elif issue:
+            index = self.f_index
+            if not priming and term == 3:
+                group = late_group(index) if self.f_late else 8 * ((index >> 2) & 7) + (index >> 5)
+                last = group == (60 if self.f_late else 63)
+                self.window_pipe[c + self.window_delay] = (
+                    not self.f_late, group, self.f_slot, last, self.f_deliver, self.f_symbol)
+            if priming and last_prime:
+                self.f_priming = False
+                self.f_index = index & ~3 if self.f_late else 0
+            else:
+                self.f_index = index + 1
+            if not priming and self.f_late and term == 3 and not last_chunk:
+                self.f_priming = bool(self.f_phase & 1) and needs_prime(((index >> 2) + 1) & 63)
+            if not priming and last_chunk:
+                self.f_active = False
+                self.mark(self.f_symbol, "fetch_end" if self.f_late else "early_fetch_end", c + 1)
+        if issue and group_first and not group_sent:
+            self.credits -= 1
+        elif group_sent and not (issue and group_first):
+            self.credits += 1
 
-    def join_read(self, cycle):
-        for sym in self.active():
-            if sym.written == SYMBOL and sym.late_reads < 128:
-                if sym.index >= 1 and self.symbols[sym.index - 1].late_reads < 128:
-                    return False
-                g = sym.late_reads // 2
-                if g > sym.late_group + 1 or sym.early_done is None:
-                    return False
-                sym.late_reads += 1
-                return True
-        return False
+        # Group buffer
+        if group_sent:
+            group = self.buffer.pop(0)
+            if not group[0] and group[3]:
+                self.mark(group[5], "zv_last")
+        pushed = self.window_pipe.pop(c, None)
+        if pushed is not None:
+            self.buffer.append(pushed)
 
-    def stash_write(self, cycle):
-        if not self.stash_queue:
-            return False
-        sym, word = self.stash_queue[0]
-        if not self.slot_free(sym.index, word):
-            return False
-        self.stash_queue.pop(0)
-        if sym.early_group == 64 and not any(s is sym for s, _ in self.stash_queue):
-            sym.early_done = cycle
-            sym.times["early_done"] = cycle
-        return True
+        # Join queue
+        if join_pop:
+            head = entries.pop(0)
+            if head.early and head.last:
+                self.mark(head.symbol, "stash_done")
+        elif join_grant:
+            entries[0].jobs += 1
+        join_done = join_pop and not head.early and head.last
+        if join_done:
+            self.mark(head.symbol, "join_done")
+        if ret_join:
+            if returned[2]:
+                returned[1].has_high = True
+            else:
+                returned[1].has_low = True
+        if group_sent:
+            entries.append(Entry(group))
+        self.zv_ready = len(entries) < 2
 
-    def join_write(self, cycle):
-        if not self.join_queue:
-            return False
-        sym, word = self.join_queue.pop(0)
-        if sym.late_done is not None and not any(s is sym for s, _ in self.join_queue):
-            sym.join_done = cycle
-            sym.times["join_done"] = cycle
-            for reads, writes in PASS1:
-                self.engine_work.append((sym, 1, reads, writes))
-            for reads, writes in PASS2:
-                self.engine_work.append((sym, 2, reads, writes))
-        return True
+        # Writeback pipeline
+        self.write = self.stages[3] if self.stages[3] is not None and self.stages[3][2] else None
+        self.stages[1:] = self.stages[:3]
+        if join_grant:
+            self.stages[0] = (STASH if join_stash else JOIN, join_slot, True)
+        elif pass_grant:
+            self.stages[0] = (pass_kind, pass_slot, pass_write)
+        else:
+            self.stages[0] = None
 
-    def engine_read(self, cycle):
-        if not self.engine_work:
-            return False
-        sym, stage, reads, writes = self.engine_work[0]
-        if stage == 2 and sym.pass1_done is None:
-            return False
-        if len(self.engine_pending) >= self.engine_depth:
-            return False
-        self.engine_reads.append(reads[len(self.engine_reads)])
-        if len(self.engine_reads) == len(reads):
-            self.engine_pending.append((cycle + ENGINE_LATENCY, sym, stage, list(writes)))
-            self.engine_reads = []
-            self.engine_work.pop(0)
-        return True
+        # Read port requesters
+        killed = [s if not (kill and s is not None and s[0] == "readout") else None for s in self.sources]
+        self.sources[2] = killed[1]
+        self.sources[1] = killed[0]
+        if join_rd_grant:
+            self.sources[0] = ("join", reader, reader.reads & 1)
+            reader.reads += 1
+        elif ro_grant:
+            self.sources[0] = None if kill else ("readout",)
+        elif pass_rd_grant:
+            pass1_tag = self.read_frame if self.read_pass else pass1_row(self.read_frame)
+            self.sources[0] = ("pass", (2 if self.read_pass else 1, pass1_tag, self.read_slot))
+        else:
+            self.sources[0] = None
 
-    def engine_progress(self, cycle):
-        if self.engine_pending and not self.engine_writes and self.engine_pending[0][0] <= cycle:
-            _, sym, stage, writes = self.engine_pending.pop(0)
-            self.engine_writes = [(sym, stage, word) for word in writes]
+        # Pass sequencer
+        for slot in (0, 1):
+            if pass_done and done_slot == slot:
+                self.joined[slot] = 0
+                self.running[slot] = False
+            else:
+                if done_join and done_slot == slot:
+                    self.joined[slot] += 1
+                if start and start_slot == slot:
+                    self.running[slot] = True
+        if start:
+            self.reading = True
+            self.read_slot = start_slot
+            self.read_pass = 0
+            self.read_frame = 0
+            self.read_index = 0
+            self.pass1_written = 0
+            self.pass_symbol[start_slot] = self.join_symbol[start_slot]
+            self.mark(self.join_symbol[start_slot], "pass_start")
+        else:
+            if done_pass1:
+                self.pass1_written += 1
+                if self.pass1_written == 256:
+                    self.mark(self.pass_symbol[done_slot], "pass1_done")
+            if pass_rd_grant:
+                self.read_index = (self.read_index + 1) & 15
+                if self.read_index == 0:
+                    self.read_frame = (self.read_frame + 1) & 15
+                    if self.read_frame == 0:
+                        self.reading = not self.read_pass
+                        self.read_pass = 1
+        if ret_pass:
+            self.queue.append(returned[1])
+        head_tag = self.queue[0] if self.queue else None
+        if queue_pop:
+            self.queue.pop(0)
+        self.in_flight += int(pass_rd_grant) - int(ret_pass)
+        if advance:
+            if phase == 0:
+                self.frame_real = head_tag is not None
+                if self.frame_real:
+                    self.frames.append((self.advances, head_tag))
+            self.advances += 1
+            self.frames = [f for f in self.frames if self.advances - 1 <= f[0] + 33]
+        if self.flushing:
+            if pass_grant:
+                self.flushing = self.flush_index != 15
+                self.flush_index += 1
+        elif engine_taken and output[0][0] == 2 and output[0][1] == 15 and output[1] == 15:
+            self.flushing = True
+            self.flush_index = 0
+            self.flush_slot = output[0][2]
+        if done_pass2:
+            self.pass2_written = 0 if self.pass2_written == 255 else self.pass2_written + 1
+        if pass_done:
+            self.mark(self.pass_symbol[done_slot], "pass_done")
 
-    def engine_write(self, cycle):
-        if not self.engine_writes:
-            return False
-        sym, stage, word = self.engine_writes.pop(0)
-        if not self.engine_writes:
-            remaining = [w for w in self.engine_work if w[0] is sym and w[1] == stage]
-            pending = [p for p in self.engine_pending if p[1] is sym and p[2] == stage]
-            if not remaining and not pending:
-                if stage == 1:
-                    sym.pass1_done = cycle
-                    sym.times["pass1_done"] = cycle
-                else:
-                    sym.pass2_done = cycle
-                    sym.times["pass2_done"] = cycle
-        return True
+        # Slot ownership
+        if group_sent:
+            self.filling[group[2]] = True
+            if not group[0]:
+                self.join_symbol[group[2]] = group[5]
+        if join_done:
+            s = head.slot
+            self.filling[s] = False
+            self.filled[s] = not self.passing[s] and not (start and start_slot == s)
+            self.deliver[s] = head.deliver
+        if start:
+            self.filled[start_slot] = False
+            self.passing[start_slot] = True
+        if pass_done:
+            self.passing[done_slot] = False
+            self.ready[done_slot] = self.deliver[done_slot]
+        if finish:
+            self.ready[self.r_slot] = False
+        if drop_waiting:
+            self.ready[dc] = False
+            self.deliver[dc] = False
+            self.mark(self.join_symbol[dc], "dropped")
+        if contest:
+            self.pass_turn = not self.pass_turn
+        self.drop_overrun = drop_waiting
+
+        # Readout
+        if ro_start:
+            self.r_active = True
+            self.r_slot = 0 if slot_ready[0] else 1
+            self.r_symbol = self.pass_symbol[self.r_slot]
+            self.next_word = FIRST_WORD
+            self.next_subband = FIRST_SUBBAND
+            self.high_half = False
+            self.mark(self.r_symbol, "ro_start")
+        elif finish:
+            self.r_active = False
+            self.mark(self.r_symbol, "ro_end")
+            if kill:
+                self.mark(self.r_symbol, "dropped")
+            else:
+                self.mark(self.r_symbol, "sb_last")
+        self.readout_overrun = kill
+        if kill:
+            self.r_queue = 0
+            self.r_in_flight = 0
+            self.sb_valid = False
+        else:
+            if ro_grant:
+                self.next_word += 1
+            self.r_in_flight += int(ro_grant) - int(ret_readout)
+            self.r_queue += int(ret_readout) - int(load and self.high_half)
+            if load:
+                self.sb_valid = True
+                self.sb_subband = self.next_subband
+                self.sb_last = self.next_subband == LAST_SUBBAND
+                self.next_subband += 1
+                self.high_half = not self.high_half
+            elif self.sb_valid and sb_ready:
+                self.sb_valid = False
+
+        # Combiner: stage 0 waits for the weights, four more stages, flush of a dropped symbol
+        keep = []
+        kept = False
+        for valid, _, last in self.comb:
+            kept = kept or (valid and last is not None)
+            keep.append(kept)
+        pipe_has_last = kept
+        out_valid, out_subband, out_last = self.comb[4]
+        out_valid = out_valid and comb_advance
+        if flush:
+            self.comb = [(valid and k, subband, last) for (valid, subband, last), k in zip(self.comb, keep)]
+            self.centre_active = False
+        elif comb_advance:
+            last = sb_symbol if self.centre == ACTIVE_LAST else None
+            self.comb = [(sb_ready and self.centre_active, self.centre, last)] + self.comb[:4]
+            if sb_ready:
+                self.centre = sb_subband
+                self.centre_active = ACTIVE_FIRST <= sb_subband <= ACTIVE_LAST
+        self.flush = overrun
+
+        # Output register and skid entry
+        pop = self.sv_valid and sv_ready
+        if pop and self.sv_last is not None:
+            self.mark(self.sv_last, "sv_last")
+        main_load = not self.sv_valid or pop
+        skid_load = out_valid and (self.skid_valid or not main_load)
+        skid_last = self.skid_last if self.skid_valid else None
+        if flush:
+            keep_skid = self.skid_last is not None or pipe_has_last
+            keep_main = self.sv_last is not None or skid_last is not None or pipe_has_last
+            sv_valid = (self.skid_valid and keep_skid) if main_load else keep_main
+            skid_valid = False if main_load else (self.skid_valid and keep_skid)
+        elif main_load:
+            sv_valid = self.skid_valid or out_valid
+            skid_valid = self.skid_valid and out_valid
+        else:
+            sv_valid = self.sv_valid
+            skid_valid = self.skid_valid or out_valid
+        if main_load:
+            if self.skid_valid:
+                self.sv_subband, self.sv_last = self.skid_subband, self.skid_last
+            elif out_valid:
+                self.sv_subband, self.sv_last = out_subband, out_last
+        if skid_load:
+            self.skid_subband, self.skid_last = out_subband, out_last
+        self.sv_valid = sv_valid
+        self.skid_valid = skid_valid
 
 
-def adc_time(sample):
-    return CLOCK_RATIO * sample
+# ---- figures ----
+
+PATTERNS = {
+    "even": {},
+    "odd": {6: 1},
+    "slips": {7: 1, 10: -1, 12: 1, 13: 1, 16: -1, 17: -1, 20: 1},
+}
+PHASES = (
+    ("early half read by the window", "early_fetch_end"),
+    ("stash done", "stash_done"),
+    ("late half read by the window", "fetch_end"),
+    ("join done", "join_done"),
+    ("passes start", "pass_start"),
+    ("pass 1 done", "pass1_done"),
+    ("pass 2 done", "pass_done"),
+    ("readout starts", "ro_start"),
+    ("last readout transfer", "sb_last"),
+    ("drop check", "drop_check"),
+)
 
 
-def steady(lanes, symbols=40):
-    part = Partition(lanes, symbols).run()
-    rows = []
-    for sym in part.symbols[8:symbols - 2]:
-        last = adc_time(SYMBOL * (sym.index + 1) - 1)
-        t = sym.times
-        rows.append({name: t[key] - last for name, key in (
-            ("early half", "early_lanes_done"), ("stash", "early_done"), ("late half", "late_done"),
-            ("join", "join_done"), ("pass 1", "pass1_done"), ("pass 2", "pass2_done"),
-            ("readout", "readout_done"))})
-        rows[-1]["latency"] = t["readout_done"] + OUTPUT - last
-    first = math.floor(adc_time(SYMBOL * 10))
-    last = math.floor(adc_time(SYMBOL * 30))
-    a = sum(part.load[c][0] for c in range(first, last)) / 20
-    b = sum(part.load[c][1] for c in range(first, last)) / 20
-    return part, rows, a, b
+def lengths(pattern, count):
+    result = [SYMBOL] * count
+    for symbol, direction in PATTERNS[pattern].items():
+        result[symbol] += direction
+    return result
 
 
-def loses(lanes, start, length, drop_samples):
-    part = Partition(lanes, 13, stall=(start, length), drop_samples=drop_samples).run()
-    return part.overflow, any(s.dropped for s in part.symbols)
+def steady_symbols(model):
+    return range(10, model.count_symbols - 2)
 
 
-def budgets(lanes, drop_samples, offsets):
-    """Largest stall that neither overflows nor drops, and whether any stall overflows without a drop."""
-    base = math.floor(adc_time(SYMBOL * 8))
+def loads(model, first, last):
+    """Mean use per symbol between the last samples of two symbols."""
+    begin = model.events[first]["last"]
+    end = model.events[last]["last"]
+    totals = [sum(column) for column in zip(*model.use[begin:end])]
+    count = last - first
+    return dict(delay_line_writes=totals[0] / count, window_reads=totals[1] / count, prime_reads=totals[2] / count,
+                port_a_grants=totals[3] / count, port_a_writes=totals[4] / count, port_b_reads=totals[5] / count,
+                fetch_busy=totals[6] / count)
+
+
+def span(values):
+    low, high = min(values), max(values)
+    return f"{low}" if low == high else f"{low} to {high}"
+
+
+def summary(model):
+    symbols = [s for s in steady_symbols(model)]
+    events = model.events
+    delivered = [s for s in symbols if "sv_last" in events[s]]
+    dropped = [s for s in range(PRIMING, model.count_symbols - 2) if "dropped" in events[s]]
+    phases = {}
+    for name, key in PHASES:
+        values = [events[s][key] - events[s]["last"] for s in delivered if key in events[s]]
+        if values:
+            phases[name] = span(values)
+    partition = [events[s]["sb_last"] - events[s]["last"] for s in delivered]
+    latency = [events[s]["sv_last"] - events[s]["adc"] for s in delivered]
+    third = max(1, len(latency) // 3)
+    interval = None
+    if len(delivered) > 1:
+        interval = (events[delivered[-1]]["sv_last"] - events[delivered[0]]["sv_last"]) / (delivered[-1] - delivered[0])
+    return dict(phases=phases, partition=partition, latency=latency, dropped=dropped, interval=interval,
+                drift=(sum(latency[-third:]) / third - sum(latency[:third]) / third) if latency else None,
+                delivered=len(delivered), steady=len(symbols), loads=loads(model, symbols[0], symbols[-1]),
+                backlog=model.backlog_peak, held=model.held_peak, overflow=model.overflow)
+
+
+def stall_trial(base, start, length, symbol):
+    model = base.snapshot((start, length))
+    model.run(model.events[symbol]["last"] + 4 * PERIOD + 1600)
+    lost = [s for s in range(symbol - 1, symbol + 4) if "dropped" in model.events[s]]
+    missing = [s for s in range(symbol + 1, symbol + 3) if "sv_last" not in model.events[s]]
+    return lost, model.overflow or bool(missing)
+
+
+def stall_budget(lanes, pattern, count=30):
+    """Largest single sv_ready stall that loses nothing, tried in the readouts with the least margin."""
+    reference = Model(lanes, lengths(pattern, count)).run()
+    events = reference.events
+    candidates = [s for s in range(10, count - 6) if "sb_last" in events[s]]
+    candidates.sort(key=lambda s: events[s]["drop_check"] - events[s]["sb_last"])
+    starts = []
+    for symbol in candidates[:3]:
+        begin = events[symbol]["ro_start"]
+        end = events[symbol]["sb_last"]
+        for offset in (-30, 0, (end - begin) // 2, end - begin - 8):
+            starts.append((begin + offset, symbol))
+    starts.sort()
+    base = Model(lanes, lengths(pattern, count))
     worst = None
-    unsafe = False
-    for offset in offsets:
-        low, high = 0, 1500
+    for start, symbol in starts:
+        base.run(start - 1)
+        low, high = 0, 1200
         while low < high:
             middle = (low + high + 1) // 2
-            overflow, dropped = loses(lanes, base + offset, middle, drop_samples)
-            if overflow or dropped:
+            lost, broken = stall_trial(base, start, middle, symbol)
+            if lost or broken:
                 high = middle - 1
             else:
                 low = middle
-        worst = low if worst is None else min(worst, low)
-        if drop_samples is not None:
-            for length in range(low + 1, low + 1200, 40):
-                overflow, dropped = loses(lanes, base + offset, length, drop_samples)
-                unsafe |= overflow
-    return worst, unsafe
+        if worst is None or low < worst[0]:
+            worst = (low, start, symbol, base.snapshot(None))
+    budget, start, symbol, snapshot = worst
+
+    # Longer stalls at the same start: the longest that drops exactly the stalled symbol
+    clean = budget
+    for length in range(budget + 1, 1400, 10):
+        lost, broken = stall_trial(snapshot, start, length, symbol)
+        if lost != [symbol] or broken:
+            break
+        clean = length
+    return budget, start - events[symbol]["ro_start"], symbol, clean
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/model")
-    parser.add_argument("--offsets", type=int, default=8, help="stall starts tried in one symbol period")
-    parser.add_argument("--drop", nargs="*", default=["256", "progress"])
+    parser.add_argument("--symbols", type=int, default=44)
+    parser.add_argument("--no-budget", action="store_true", help="skip the stall budget search")
     args = parser.parse_args()
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     lines = []
 
-    def say(text):
+    def say(text=""):
         lines.append(text)
         print(text, flush=True)
 
+    say(f"drop check at {DROP_CHECK_SAMPLES} samples of symbol s+2 (rtl/irx_pkg.sv); times in cycles after the "
+        f"cycle in which the partition takes a symbol's last sample, symbols 10 to {args.symbols - 3}")
+    table = ["lanes,pattern,symbol,samples," + ",".join(key for _, key in PHASES) + ",adc_to_sv_last,dropped"]
     for lanes in (4, 3):
-        part, rows, a, b = steady(lanes)
-        say(f"lanes {lanes}: overflow {part.overflow}; per symbol port A {a:.0f} writes ({100 * a / 983.04:.0f}%), "
-            f"port B {b:.0f} reads ({100 * b / 983.04:.0f}%)")
-        for name in rows[0]:
-            values = [r[name] for r in rows]
-            say(f"  {name:10s} {min(values):7.1f} to {max(values):7.1f} cycles after the last sample (symbols 8 to 37)")
+        for pattern in ("even", "odd", "slips"):
+            model = Model(lanes, lengths(pattern, args.symbols)).run()
+            result = summary(model)
+            load = result["loads"]
+            say()
+            say(f"lanes {lanes}, {pattern} base: delivered {result['delivered']} of {result['steady']}, "
+                f"dropped {result['dropped'] or 'none'}, FIFO backlog peak {result['backlog']}, "
+                f"longest smp_ready hold {result['held']}, overflow {result['overflow']}")
+            say(f"  per symbol: delay line {load['delay_line_writes']:.0f} writes + {load['window_reads']:.0f} reads "
+                f"+ {load['prime_reads']:.0f} prime reads, prototype {load['window_reads']:.0f} reads, "
+                f"window busy {load['fetch_busy']:.0f}, port A {load['port_a_grants']:.0f} grants "
+                f"({load['port_a_writes']:.0f} writes, {100 * load['port_a_grants'] / PERIOD:.0f}%), "
+                f"port B {load['port_b_reads']:.0f} reads ({100 * load['port_b_reads'] / PERIOD:.0f}%)")
+            for name, value in result["phases"].items():
+                say(f"  {name:30s} {value}")
+            if result["latency"]:
+                say(f"  {'partition, last transfer':30s} {span(result['partition'])}")
+                say(f"  {'ADC edge to sv_last':30s} {span(result['latency'])}")
+                drift = "" if PATTERNS[pattern] and pattern != "odd" else (
+                    f", latency drift {result['drift']:+.1f} cycles from the first to the last third")
+                say(f"  sv_last interval {result['interval']:.2f} cycles (symbol period {PERIOD:.2f}){drift}")
+            for symbol, events in enumerate(model.events[:-2]):
+                if "last" not in events:
+                    continue
+                times = [str(events[key] - events["last"]) if key in events else "" for _, key in PHASES]
+                latency = str(events["sv_last"] - events["adc"]) if "sv_last" in events else ""
+                table.append(f"{lanes},{pattern},{symbol},{model.lengths[symbol]}," + ",".join(times)
+                             + f",{latency},{int('dropped' in events)}")
 
-    offsets = [round(983 * i / args.offsets) for i in range(args.offsets)]
-    for lanes in (4, 3):
-        for rule in ("started", "ended"):
-            part = Partition(lanes, 24, rule=rule).run()
-            say(f"lanes {lanes}: words outside {FIRST_READ} to {LAST_READ} free when the older readout has {rule}: "
-                f"{'FIFO overflow' if part.overflow else 'steady'}")
+    workload = Model(4, [SYMBOL] * 16 + [SYMBOL + 1, SYMBOL, SYMBOL - 1] + [SYMBOL] * 3).run()
+    latency = [e["sv_last"] - e["adc"] for e in workload.events if "sv_last" in e]
+    say()
+    say(f"workload case (symbol 16 has 513 samples, symbol 18 has 511): worst ADC edge to sv_last {max(latency)}")
 
-    for lanes in (4, 3):
-        value, _ = budgets(lanes, None, offsets)
-        say(f"lanes {lanes}: stall budget without a drop rule {value} cycles")
-        for drop in args.drop:
-            drop = int(drop) if drop.isdigit() else drop
-            value, unsafe = budgets(lanes, drop, offsets)
-            rule = f"{drop} samples of s+2 written" if drop != "progress" else "early half of s+2 out of time"
-            say(f"lanes {lanes}: drop when {rule}: budget {value} cycles, "
-                f"{'a longer stall can overflow' if unsafe else 'every longer stall drops cleanly'}")
+    if not args.no_budget:
+        say()
+        for lanes, pattern in ((4, "even"), (4, "odd"), (3, "even")):
+            budget, offset, symbol, clean = stall_budget(lanes, pattern)
+            say(f"lanes {lanes}, {pattern} base: stall budget {budget} cycles of sv_ready low, worst start "
+                f"{offset} cycles after the readout of symbol {symbol} starts; stalls of {budget + 1} to {clean} "
+                f"cycles drop exactly that symbol")
     (out / "cycle_model.txt").write_text("\n".join(lines) + "\n")
+    (out / "cycle_model_symbols.csv").write_text("\n".join(table) + "\n")
     return 0
 
 
