@@ -198,10 +198,13 @@ Resets of one domain
      - What happens
    * - ``rst_adc_n``
      - All four sample FIFOs clear both pointers. The core domain treats this
-       as a break in the input: the partitions drop the partial symbol,
-       deliver the complete ones, and restart as after an enable once the
-       FIFOs deliver again. FIFO writes resume at the next ``adc_sym_start``
-       after the release. Registers in ``hclk`` keep their values.
+       as a break in the input: the partitions drop the partial symbol and
+       deliver the complete ones. Samples are discarded until the release
+       and until the last complete symbol's ``sv_last`` has been
+       transferred; the partitions then restart, as after an enable, at the
+       first ``adc_sym_start`` after both. A reset in the first half of a
+       symbol therefore usually costs one more symbol than a reset in its
+       second half. Registers in ``hclk`` keep their values.
    * - ``rst_core_n``
      - The partitions, the combiner, the timing loop, the FIFO read sides
        (and, through them, both FIFO pointers) and the core side of the
@@ -257,7 +260,9 @@ word-aligned address.
      - ``STATUS``
      - RO, W1C
      - 0
-     - [0] ``RX_ACTIVE`` (RO): datapath clocked and not idle;
+     - [0] ``RX_ACTIVE`` (RO): the partitions are taking samples or still
+       delivering symbols (0 while receive is enabled but no symbol start has
+       arrived yet);
        [1] ``CORE_READY`` (RO): core domain out of reset;
        [2] ``OVERRUN`` (W1C): a symbol was dropped;
        [3] ``FIFO_OVERFLOW`` (W1C): a sample write was lost;
