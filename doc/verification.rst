@@ -1,0 +1,206 @@
+============
+Verification
+============
+
+The top-level testbench ``irx_tb`` drives ``irx_top`` through its ports only,
+as the firmware, the front end and the decoder would, and checks every soft
+value and every ``fe_corr`` update bit for bit against the cases that the
+fixed-point model writes (``tests/cases/``, described in ``doc/model.rst``).
+It was written from the port and register description (``doc/interface.rst``)
+and the plan, not from the RTL. Every partition is tested where it stands,
+since all four feed every soft value.
+
+Testbench
+=========
+
+``tb/irx_tb.sv`` holds the clocks, resets and the design. ``clk_core`` takes
+its period from ``+period_ns`` (8.333 ns by default), ``clk_adc`` runs at
+16.0 ns and ``hclk`` at 10.0 ns, each with its own phase, so the three never
+share edges. Scan inputs are held at 0. The bench is split into:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``tb/irx_tb_ahb.sv``
+     - AHB-Lite master: a list of transfers run with pipelined address and
+       data phases, checking the response protocol (wait states, two-cycle
+       ERROR); after the first ERROR cycle the next transfer is cancelled and
+       issued again
+   * - ``tb/irx_tb_adc.sv``
+     - sample driver: one line of ``adc.hex`` on the four ports and
+       ``adc_sym_start`` in every ``clk_adc`` cycle
+   * - ``tb/irx_tb_vectors.svh``
+     - reads a case with ``$readmemh`` and derives each delivered symbol's
+       last sample line from the slips in ``expect_corr.hex``
+   * - ``tb/irx_tb_checks.svh``
+     - output monitor, scoreboard, the bench's copy of the timing loop, and
+       the figures
+   * - ``tb/irx_tb_runs.svh``
+     - the runs, chosen by ``+test=NAME``
+
+The monitor judges the outputs from the first reset on, in every
+``clk_core`` cycle: ``sv_valid`` and ``fe_corr_valid`` low during
+``rst_core_n``, ``sv_data``, ``sv_subband`` and ``sv_last`` held while
+``sv_valid`` is high and ``sv_ready`` low, ``fe_corr`` held between pulses and
+each pulse one cycle long. The scoreboard holds the expected symbols in
+order. A symbol starts at subband 41 and ends with ``sv_last`` on 472. In
+the workload its values and updates are compared with ``expect_sv.hex`` and
+``expect_corr.hex``. The other runs use the case without slips and look up
+each symbol by position in ``expect_sym.hex``, so they can restart at any
+mark. The bench then computes ``fe_corr`` itself from the timing errors in
+``expect_sym_err.hex``, clearing the loop at each restart, and accepts,
+without checking their values, symbols whose window reaches past the end of
+the case.
+
+Weight rewrites are checked per subband. A value transferred before the
+rewrite of its subband started must use the old set, one transferred more
+than 64 ``clk_core`` cycles after the commit ended must use the new set, and
+one in between may use either set but never a mix. The second set is all
+zero, so its soft values are exactly 0, and a partly written set gives
+neither value.
+
+Each run starts with the three resets high for four ``clk_adc`` cycles, so
+that a netlist simulated from a random state has every reset synchronizer
+settled, and then asserts them together. Without this, a synchronizer whose
+output starts low gives the flip-flop models behind it no edge, and they keep
+their random state. Outputs are judged from the assertion on.
+
+Every run has a watchdog and ends with exactly one line ``BENCH PASS`` or
+``BENCH FAIL``. A failure prints the run, the time, the ``clk_core`` cycle
+and what differed. ``+verbose`` also prints the start, end and latency of
+each symbol.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 16
+
+   * - Run
+     - What it does and checks
+     - Covers
+   * - ``workload``
+     - Loads the prototype and all weights with receive disabled, enables,
+       and streams the case with slips (19 symbols, slips both ways) with
+       ``sv_ready`` high. Checks every value and update, the slip count in
+       ``FE_CORR`` and ``STATUS``, and prints the figures below.
+     - DR-1, DR-2, DR-3, DR-5
+   * - ``idle``
+     - Receive disabled while the same samples arrive for as long as the
+       workload streams. One prototype word and one weight commit must
+       complete with the clock gate closed. No ``sv_valid`` or
+       ``fe_corr_valid``, and ``STATUS`` stays idle.
+     - DR-5, idle power
+   * - ``weights``
+     - Rewrites subbands 41 to 256 to the zero set while symbols stream, and
+       then back, and checks each value against the old or new set.
+     - DR-4
+   * - ``toggle``
+     - Enables in mid-symbol (symbol 4 is the first delivered), disables in
+       mid-symbol while ``sv_ready`` has one-cycle gaps (symbols up to the
+       disabled one are delivered complete, then the outputs stay low). A
+       prototype write while draining gets ERROR and writes nothing. Commits
+       zero weights with receive disabled, then plays the case again, enables
+       and disables while priming (nothing delivered), and enables again.
+     - DR-5, DR-6
+   * - ``rst_adc``
+     - ``rst_adc_n`` alone for 12 cycles in mid-symbol 5, with samples right
+       after the release. Symbols 3 and 4 are delivered, then symbol 9 (the
+       fourth after mark 6); ``CTRL`` and ``LOOP`` keep their values.
+     - DR-7
+   * - ``rst_core``
+     - ``rst_core_n`` alone in mid-symbol 6 while a weight commit is in its
+       data phase (OKAY or ERROR, but an answer). ``CORE_READY`` is low and a
+       commit gets ERROR during the reset; a commit in the first ``hclk``
+       cycle after the release gets ERROR; ``CORE_READY`` rises within three
+       ``clk_core`` and three ``hclk`` cycles; the memories kept their
+       contents; symbol 10 (the fourth after mark 7) is the first delivered.
+     - DR-7
+   * - ``rst_hclk``
+     - ``hresetn`` alone in mid-symbol 5 while a weight commit holds the bus.
+       ``hreadyout`` stays high and a write is ignored during the reset;
+       transfers from the first cycle after the release are answered OKAY,
+       those in the synchronizer's two cycles change nothing, ``LOOP`` and
+       ``CTRL`` are back to their reset values, symbols 3 to 5 are delivered
+       and the datapath idles; enabling again delivers symbol 12 first.
+     - DR-7
+   * - ``stall_in``
+     - Eight stalls of exactly the stall budget, started at eight points of
+       one symbol period, one of them with a weight commit during the stall.
+       Nothing is dropped and every value is correct.
+     - DR-8, DR-4
+   * - ``stall_out``
+     - Holds ``sv_ready`` low inside symbol 5 until the symbol is dropped.
+       The drop comes no earlier than the budget, the symbol ends without
+       ``sv_last``, exactly one symbol is lost, ``STATUS.OVERRUN`` is set and
+       cleared only by writing a one, and symbols 6 to 15 are correct.
+     - DR-8
+   * - ``ahb``
+     - Reset values, every register, reserved bits, read-only registers,
+       byte and halfword writes on each lane, reads of every size, two-cycle
+       ERROR for unmapped addresses and ``hsize`` above 2 with nothing
+       changed, a transfer after an ERROR, a read right after a write,
+       ``PROTO_ADDR`` and ``WEIGHT_SUBBAND`` increments and wraps,
+       ``PROTO_HI`` refused while ``RX_EN`` is 1 (also in the transfer right
+       after the ``CTRL`` write), an address phase held by another slave's
+       wait state, IDLE and deselected transfers.
+     - register map
+
+The stall budget (160 cycles for four window lanes, 47 for three) is the
+plan's (section Schedule) and is set in ``tb/irx_tb.sv``.
+
+Figures
+=======
+
+The workload prints ``FIGURE symbol_cycles``, the mean interval between the
+``sv_last`` transfers of consecutive symbols from the second delivered symbol
+on, rounded to the nearest cycle, and ``FIGURE latency_cycles``, the worst
+count of ``clk_core`` edges from the ``clk_adc`` edge that takes a symbol's
+last sample to the edge that transfers its ``sv_last``. Both are checked
+against the specification's 983 and 2,400 cycles. The workload and the idle
+run both print ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``, the
+times at which the last samples of the first and the last delivered symbol
+are taken. The two windows are of equal length, one at full load and one
+idle.
+
+Results
+=======
+
+On the current RTL the ten runs take 2.1 s together in Verilator (about
+0.3 s each, the ``ahb`` run 0.01 s). All but ``rst_adc`` pass from a zero
+start, from all ones, and from six random starts
+(``+verilator+rand+reset+2``) with the RTL's assertions disabled. With them
+enabled, two of the random starts stop on an RTL assertion in the cycles
+before the first reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+     - Limit
+   * - ``symbol_cycles``
+     - 983
+     - 983
+   * - ``latency_cycles``
+     - 1,535
+     - 2,400
+   * - ``rst_adc``
+     - fails: the first symbol delivered after the reset is position 10, not 9
+     -
+
+Building
+========
+
+The bench needs, after the RTL files, the memory models of the kit with
+``FUNCTIONAL`` defined (``RM_IHPSG13_1P_512x32_c2_bm_bist.v``,
+``RM_IHPSG13_1P_256x64_c2_bm_bist.v``, ``RM_IHPSG13_1P_512x64_c2_bm_bist.v``,
+``RM_IHPSG13_2P_512x32_c2_bm_bist.v``,
+``RM_IHPSG13_1P_core_behavioral_bm_bist.v`` and
+``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v``), the kit's cell models
+for the clock gate (``sg13g2_stdcell.v`` and ``sg13g2_udp.v``), and then
+``tb/irx_tb_ahb.sv``, ``tb/irx_tb_adc.sv`` and ``tb/irx_tb.sv`` with ``tb``
+on the include path. It reads ``tests/cases/`` from the project's root.

@@ -1,0 +1,349 @@
+// Output checks, scoreboard and figures (included in irx_tb)
+
+  // Failures
+  string run_name;
+  int    error_count;
+  string first_error;
+
+  // Output monitor
+  int          core_cycle;
+  logic        armed;
+  logic        expect_quiet;
+  logic        drop_allowed;
+  logic        stalled;
+  logic [25:0] stalled_out;
+  logic        corr_known;
+  logic [15:0] corr_held;
+  logic        corr_pulse_last;
+  int          drops;
+  int          drop_cycle;
+  int          transfers;
+  int          corr_pulses;
+  logic        verbose;
+
+  // Scoreboard: queued symbols (record index, loop restart before it)
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_STREAM = 1;
+  localparam int CHECK_PLAN = 2;
+  int   check_mode;
+  int   plan_records [$];
+  int   corr_records [$];
+  logic corr_restarts [$];
+  int   current_record;
+  int   expected_subband;
+  int   started_records [$];
+  int   completed_records [$];
+  int   completed_cycles [$];
+  int   completed_latency [$];
+
+  // Weight sets in force before and after a rewrite of each subband
+  logic [191:0] weights_old [512];
+  logic [191:0] weights_new [512];
+  real  weight_old_until_ns [512];
+  real  weight_new_from_ns [512];
+  int   either_window_values;
+
+  // Timing loop of the bench
+  int loop_kp;
+  int loop_ki;
+  int loop_integrator;
+  int loop_phase;
+
+  // Core cycle of the edge that took each adc line
+  int line_cycle [adc.MAX_LINES];
+
+  initial begin
+    run_name = "";
+    error_count = 0;
+    first_error = "";
+    core_cycle = 0;
+    armed = 1'b0;
+    expect_quiet = 1'b0;
+    drop_allowed = 1'b0;
+    stalled = 1'b0;
+    stalled_out = '0;
+    corr_known = 1'b0;
+    corr_held = '0;
+    corr_pulse_last = 1'b0;
+    drops = 0;
+    drop_cycle = 0;
+    transfers = 0;
+    corr_pulses = 0;
+    verbose = $test$plusargs("verbose");
+    extra_symbols = 0;
+    check_mode = CHECK_NONE;
+    current_record = -1;
+    expected_subband = FIRST_ACTIVE;
+    either_window_values = 0;
+    loop_kp = 4;
+    loop_ki = 10;
+    loop_integrator = 0;
+    loop_phase = 0;
+    for (int k = 0; k < 512; k++) begin
+      weight_old_until_ns[k] = 1.0e30;
+      weight_new_from_ns[k] = 1.0e30;
+    end
+    for (int i = 0; i < adc.MAX_LINES; i++)
+      line_cycle[i] = 0;
+  end
+
+  function automatic void end_run();
+    if (first_error != "")
+      $display("first failure: %s", first_error);
+    $display("%s: %0d errors, %0d transfers, %0d symbols checked, %0d past the case, %0d fe_corr updates, %0d drops, %0t ns",
+             run_name, error_count, transfers, completed_records.size(), extra_symbols, corr_pulses, drops, $realtime);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void fail(input string text);
+    string line;
+    error_count++;
+    line = $sformatf("%s: %s at %0.3f ns (clk_core cycle %0d)", run_name, text, $realtime, core_cycle);
+    if (first_error == "")
+      first_error = line;
+    if (error_count <= MAX_ERRORS)
+      $display("ERROR %s", line);
+    if (error_count == MAX_ERRORS)
+      end_run();
+  endfunction
+
+  function automatic void check(input logic condition, input string text);
+    if (!condition)
+      fail(text);
+  endfunction
+
+  // Timing loop arithmetic
+  function automatic int sat24(input longint value);
+    if (value > 8388607)
+      return 8388607;
+    if (value < -8388608)
+      return -8388608;
+    return int'(value);
+  endfunction
+
+  // Expected value with the weights in force: the case's set, or all zero
+  function automatic logic [15:0] value_with(input int record, input int subband, input logic [191:0] weights);
+    if (weights == '0)
+      return 16'h0;
+    if (weights != weights_case[subband])
+      fail($sformatf("no expected value for subband %0d with these weights", subband));
+    return record_out[record * ACTIVE_COUNT + subband - FIRST_ACTIVE];
+  endfunction
+
+  function automatic logic [15:0] loop_update(input int record, input logic restart);
+    int error;
+    if (restart) begin
+      loop_integrator = 0;
+      loop_phase = 0;
+    end
+    error = record_error[record];
+    loop_integrator = sat24(longint'(loop_integrator) + longint'(error >>> loop_ki));
+    loop_phase = sat24(longint'(loop_phase) + longint'(error >>> loop_kp) + longint'(loop_integrator));
+    if (loop_phase >= 32768)
+      loop_phase -= 65536;
+    else if (loop_phase < -32768)
+      loop_phase += 65536;
+    return loop_phase[15:0];
+  endfunction
+
+  // Scoreboard
+  function automatic void expect_symbol(input int record, input logic restart);
+    plan_records.push_back(record);
+    corr_records.push_back(record);
+    corr_restarts.push_back(restart);
+  endfunction
+
+  function automatic void clear_plan();
+    plan_records.delete();
+    corr_records.delete();
+    corr_restarts.delete();
+  endfunction
+
+  function automatic void check_value(input int record, input int subband, input logic [15:0] data);
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    old_value = value_with(record, subband, weights_old[subband]);
+    new_value = value_with(record, subband, weights_new[subband]);
+    if ($realtime < weight_old_until_ns[subband]) begin
+      check(data == old_value, $sformatf("symbol %0d subband %0d: sv_data %04h, expected %04h",
+                                         record_symbol[record], subband, data, old_value));
+    end else if ($realtime >= weight_new_from_ns[subband]) begin
+      check(data == new_value, $sformatf("symbol %0d subband %0d: sv_data %04h, expected %04h (new weights)",
+                                         record_symbol[record], subband, data, new_value));
+    end else begin
+      either_window_values++;
+      check(data == old_value || data == new_value,
+            $sformatf("symbol %0d subband %0d: sv_data %04h, expected %04h (old) or %04h (new weights)",
+                      record_symbol[record], subband, data, old_value, new_value));
+    end
+  endfunction
+
+  // Symbols whose window reaches past the end of the case are not checked
+  localparam int BEYOND_CASE = -2;
+  int extra_symbols;
+
+  function automatic logic beyond_case();
+    return check_mode != CHECK_NONE && adc.next_line >= adc.line_count;
+  endfunction
+
+  function automatic void accept_transfer();
+    transfers++;
+    if (check_mode == CHECK_NONE) begin
+      fail("sv transfer where none is expected");
+      return;
+    end
+    if (current_record == BEYOND_CASE) begin
+      if (sv_last)
+        current_record = -1;
+      return;
+    end
+    if (current_record < 0) begin
+      if (plan_records.size() == 0 && beyond_case()) begin
+        extra_symbols++;
+        current_record = sv_last ? -1 : BEYOND_CASE;
+        return;
+      end
+      if (plan_records.size() == 0) begin
+        fail($sformatf("sv transfer of subband %0d with no symbol expected", sv_subband));
+        return;
+      end
+      current_record = plan_records.pop_front();
+      started_records.push_back(current_record);
+      if (verbose)
+        $display("%s: symbol %0d starts at clk_core cycle %0d", run_name, record_symbol[current_record], core_cycle);
+      expected_subband = FIRST_ACTIVE;
+    end
+    if (sv_subband != 9'(expected_subband)) begin
+      fail($sformatf("symbol %0d: sv_subband %0d, expected %0d", record_symbol[current_record],
+                     sv_subband, expected_subband));
+      expected_subband = int'(sv_subband);
+    end
+    if (sv_last != (expected_subband == LAST_ACTIVE))
+      fail($sformatf("symbol %0d subband %0d: sv_last %0b", record_symbol[current_record], sv_subband, sv_last));
+    check_value(current_record, expected_subband, sv_data);
+    if (expected_subband >= LAST_ACTIVE) begin
+      if (verbose)
+        $display("%s: symbol %0d delivered at clk_core cycle %0d, latency %0d", run_name,
+                 record_symbol[current_record], core_cycle, core_cycle - line_cycle[record_end_line[current_record]]);
+      completed_records.push_back(current_record);
+      completed_cycles.push_back(core_cycle);
+      completed_latency.push_back(core_cycle - line_cycle[record_end_line[current_record]]);
+      current_record = -1;
+    end else begin
+      expected_subband++;
+    end
+  endfunction
+
+  function automatic void accept_drop();
+    drops++;
+    drop_cycle = core_cycle;
+    if (current_record < 0) begin
+      fail("sv_valid fell without a transfer outside a symbol");
+      return;
+    end
+    $display("%s: symbol %0d dropped after subband %0d at clk_core cycle %0d", run_name,
+             record_symbol[current_record], expected_subband - 1, core_cycle);
+    if (corr_records.size() > 0 && corr_records[0] == current_record) begin
+      void'(corr_records.pop_front());
+      void'(corr_restarts.pop_front());
+    end
+    current_record = -1;
+  endfunction
+
+  function automatic logic record_started(input int record);
+    foreach (started_records[i])
+      if (started_records[i] == record)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void accept_corr();
+    int record;
+    logic restart;
+    logic [15:0] expected;
+    corr_pulses++;
+    if (corr_records.size() == 0 && plan_records.size() == 0 && beyond_case())
+      return;
+    if (check_mode == CHECK_NONE || corr_records.size() == 0) begin
+      fail("fe_corr_valid with no symbol expected");
+      return;
+    end
+    record = corr_records.pop_front();
+    restart = corr_restarts.pop_front();
+    if (!record_started(record))
+      fail($sformatf("fe_corr_valid for symbol %0d before any of its values", record_symbol[record]));
+    if (check_mode == CHECK_STREAM)
+      expected = record_corr[record];
+    else
+      expected = loop_update(record, restart);
+    check(fe_corr == expected, $sformatf("symbol %0d: fe_corr %04h, expected %04h", record_symbol[record],
+                                         fe_corr, expected));
+  endfunction
+
+  always @(posedge clk_core) begin
+    core_cycle = core_cycle + 1;
+    if (armed) begin
+      if (!rst_core_n) begin
+        check(!sv_valid, "sv_valid high during rst_core_n");
+        check(!fe_corr_valid, "fe_corr_valid high during rst_core_n");
+        stalled = 1'b0;
+        corr_known = 1'b0;
+        corr_pulse_last = 1'b0;
+      end else begin
+        if (expect_quiet) begin
+          check(!sv_valid, "sv_valid high while no output is expected");
+          check(!fe_corr_valid, "fe_corr_valid high while no output is expected");
+        end
+
+        // Hold rule
+        if (stalled) begin
+          if (!sv_valid) begin
+            if (drop_allowed)
+              accept_drop();
+            else
+              fail("sv_valid fell without a transfer");
+          end else if ({sv_last, sv_subband, sv_data} != stalled_out) begin
+            fail("sv_data, sv_subband or sv_last changed while stalled");
+          end
+        end
+        if (sv_valid && sv_ready)
+          accept_transfer();
+        stalled = sv_valid && !sv_ready;
+        stalled_out = {sv_last, sv_subband, sv_data};
+
+        // Correction
+        if (fe_corr_valid) begin
+          if (corr_pulse_last)
+            fail("fe_corr_valid high for two cycles");
+          accept_corr();
+          corr_held = fe_corr;
+        end else if (corr_known && fe_corr != corr_held) begin
+          fail($sformatf("fe_corr changed from %04h to %04h without fe_corr_valid", corr_held, fe_corr));
+        end
+        if (!corr_known || fe_corr_valid) begin
+          corr_known = 1'b1;
+          corr_held = fe_corr;
+        end
+        corr_pulse_last = fe_corr_valid;
+      end
+    end
+  end
+
+  // Core cycle of each adc line as it is taken
+  always @(posedge clk_adc) begin
+    if (adc.port_line >= 0)
+      line_cycle[adc.port_line] = core_cycle;
+  end
+
+  // Checks after the last symbol: every completed symbol had its update
+  task automatic check_updates_complete();
+    repeat (64) @(posedge clk_core);
+    check(current_record < 0 || current_record == BEYOND_CASE, "a symbol was left unfinished");
+    check(plan_records.size() == 0, $sformatf("%0d expected symbols were not delivered", plan_records.size()));
+    check(corr_records.size() == 0, $sformatf("%0d expected fe_corr updates did not come", corr_records.size()));
+    reg_expect(STATUS, 32'h8, 32'h0, "FIFO_OVERFLOW at the end");
+  endtask

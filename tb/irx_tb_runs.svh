@@ -1,0 +1,918 @@
+// Runs of the testbench (included in irx_tb)
+
+  // Register access
+  task automatic check_bus(input string what);
+    if (ahb.violations != 0) begin
+      fail($sformatf("%s: AHB protocol: %s", what, ahb.violation_text));
+      ahb.violations = 0;
+      ahb.violation_text = "";
+    end
+  endtask
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
+    logic error;
+    ahb.write(addr, data, error);
+    check_bus($sformatf("write %03h", addr));
+    check(!error, $sformatf("write of %08h to %03h answered ERROR", data, addr));
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    logic error;
+    ahb.read(addr, data, error);
+    check_bus($sformatf("read %03h", addr));
+    check(!error, $sformatf("read of %03h answered ERROR", addr));
+  endtask
+
+  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    check((data & mask) == (value & mask), $sformatf("%s: register %03h reads %08h, expected %08h under mask %08h",
+                                                     what, addr, data, value, mask));
+  endtask
+
+  task automatic wait_status(input int index, input logic value, input int limit, input string what);
+    logic [31:0] data;
+    for (int i = 0; i < limit; i++) begin
+      reg_read(STATUS, data);
+      if (data[index] == value)
+        return;
+    end
+    fail($sformatf("%s: STATUS[%0d] not %0b after %0d reads", what, index, value, limit));
+  endtask
+
+  task automatic set_loop_gains();
+    loop_kp = case_kp;
+    loop_ki = case_ki;
+    if (case_kp != 4 || case_ki != 10)
+      reg_write(LOOP, 32'((case_ki << 8) | case_kp));
+  endtask
+
+  // Memory loading
+  task automatic load_prototype();
+    ahb.clear();
+    ahb.add(1'b1, PROTO_ADDR, 3'd2, 32'd0);
+    for (int a = 0; a < 256; a++) begin
+      ahb.add(1'b1, PROTO_LO, 3'd2, proto[a][31:0]);
+      ahb.add(1'b1, PROTO_HI, 3'd2, proto[a][63:32]);
+    end
+    ahb.execute();
+    check_bus("prototype load");
+    for (int i = 0; i < ahb.op_count; i++)
+      check(!ahb.op_error[i], $sformatf("prototype load: transfer %0d answered ERROR", i));
+    reg_expect(PROTO_ADDR, 32'hFF, 32'd0, "PROTO_ADDR after 256 words");
+  endtask
+
+  task automatic add_weight_writes(input logic [191:0] weights);
+    for (int j = 0; j < 6; j++)
+      ahb.add(1'b1, WEIGHT_DATA0 + 16'(4 * j), 3'd2, weights[32 * j +: 32]);
+  endtask
+
+  task automatic load_weights(input int first, input int last);
+    ahb.clear();
+    ahb.add(1'b1, WEIGHT_SUBBAND, 3'd2, 32'(first));
+    for (int k = first; k <= last; k++)
+      add_weight_writes(weights_old[k]);
+    ahb.execute();
+    check_bus("weight load");
+    for (int i = 0; i < ahb.op_count; i++)
+      check(!ahb.op_error[i], $sformatf("weight load: transfer %0d answered ERROR", i));
+    reg_expect(WEIGHT_SUBBAND, 32'h1FF, 32'(last + 1), "WEIGHT_SUBBAND after the load");
+  endtask
+
+  // Rewrites subbands one at a time, so each has its own window of either set
+  task automatic rewrite_weights(input int first, input int last);
+    reg_write(WEIGHT_SUBBAND, 32'(first));
+    for (int k = first; k <= last; k++) begin
+      weight_old_until_ns[k] = $realtime;
+      ahb.clear();
+      add_weight_writes(weights_new[k]);
+      ahb.execute();
+      check_bus("weight rewrite");
+      for (int i = 0; i < ahb.op_count; i++)
+        check(!ahb.op_error[i], $sformatf("weight rewrite of subband %0d answered ERROR", k));
+      weight_new_from_ns[k] = ahb.op_done_ns[5] + COMBINE_MARGIN * core_period;
+    end
+  endtask
+
+  // Timing
+  task automatic wait_line(input int line);
+    for (int i = 0; i < adc.MAX_LINES; i++) begin
+      @(posedge clk_adc);
+      if (adc.port_line == line)
+        return;
+    end
+    fail($sformatf("adc line %0d never taken", line));
+  endtask
+
+  function automatic int symbol_line(input int symbol);
+    return first_mark + 512 * symbol;
+  endfunction
+
+  task automatic wait_completed(input int count, input int limit, input string what);
+    for (int i = 0; i < limit && completed_records.size() < count; i++)
+      @(posedge clk_core);
+    check(completed_records.size() >= count, $sformatf("%s: %0d of %0d symbols delivered", what,
+                                                       completed_records.size(), count));
+  endtask
+
+  task automatic wait_plan_done(input int limit, input string what);
+    for (int i = 0; i < limit && (plan_records.size() != 0 || current_record >= 0); i++)
+      @(posedge clk_core);
+    check(plan_records.size() == 0 && current_record < 0,
+          $sformatf("%s: %0d symbols still expected", what, plan_records.size() + (current_record >= 0)));
+  endtask
+
+  task automatic wait_transfer(input int symbol, input int subband);
+    forever begin
+      @(posedge clk_core);
+      if (current_record >= 0 && record_symbol[current_record] == symbol && expected_subband > subband)
+        return;
+    end
+  endtask
+
+  task automatic start_watchdog(input real limit_ns);
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: run not finished after %0.0f ns", limit_ns));
+        end_run();
+      end
+    join_none
+  endtask
+
+  // The resets are first held high for a few cycles, so that every reset
+  // synchronizer leaves its random start state and its output falls when
+  // the reset is asserted; an asynchronous reset that starts low gives
+  // the models of the flops behind it no edge to act on.
+  task automatic bring_up();
+    repeat (4) @(posedge clk_adc);
+    #5.5;
+    rst_core_n = 1'b0;
+    rst_adc_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (6) @(posedge clk_adc);
+    armed = 1'b1;
+    #1.7;
+    hresetn = 1'b1;
+    #2.9;
+    rst_adc_n = 1'b1;
+    #1.9;
+    rst_core_n = 1'b1;
+    if (verbose)
+      $display("%s: resets released at %0.3f ns", run_name, $realtime);
+    repeat (4) @(posedge hclk);
+    wait_status(CORE_READY, 1'b1, 20, "CORE_READY after reset");
+  endtask
+
+  task automatic require_case(input string name, input logic need_errors);
+    if (!load_case(name)) begin
+      fail($sformatf("vectors of case %s missing or unreadable", name));
+      end_run();
+    end
+    if (need_errors && !errors_loaded) begin
+      fail($sformatf("case %s has no values by symbol position", name));
+      end_run();
+    end
+    weights_old = weights_case;
+    foreach (weights_new[k])
+      weights_new[k] = '0;
+  endtask
+
+  // Common start of the runs on the case without slips
+  task automatic prepare_noslip();
+    require_case("noslip", 1'b1);
+    start_watchdog(600_000.0);
+    bring_up();
+    set_loop_gains();
+    load_prototype();
+    load_weights(FIRST_ACTIVE, LAST_ACTIVE);
+    check_mode = CHECK_PLAN;
+  endtask
+
+  // Streams a case from its first line with receive enabled before the first mark
+  task automatic start_stream();
+    reg_write(CTRL, 32'd1);
+    repeat (8) @(posedge clk_adc);
+    adc.play(0);
+  endtask
+
+  task automatic plan_from(input int symbol, input logic restart);
+    for (int r = record_of_symbol(symbol); r >= 0 && r < record_count; r++)
+      expect_symbol(r, restart && record_symbol[r] == symbol);
+  endtask
+
+  // Figures
+  task automatic print_figures();
+    int count;
+    real mean;
+    int worst;
+    count = completed_cycles.size();
+    if (count < 3) begin
+      fail("too few symbols for the figures");
+      return;
+    end
+    mean = real'(completed_cycles[count - 1] - completed_cycles[1]) / real'(count - 2);
+    worst = 0;
+    foreach (completed_latency[i])
+      if (completed_latency[i] > worst)
+        worst = completed_latency[i];
+    $display("FIGURE symbol_cycles %0d", int'(mean));
+    $display("FIGURE latency_cycles %0d", worst);
+    check(int'(mean) <= SYMBOL_LIMIT, $sformatf("mean symbol interval %0.2f cycles", mean));
+    check(worst <= LATENCY_LIMIT, $sformatf("worst latency %0d cycles", worst));
+  endtask
+
+  // workload: the model's case streamed end to end with sv_ready high
+  task automatic run_workload();
+    int slips;
+    logic [31:0] data;
+    require_case("workload", 1'b0);
+    start_watchdog(400_000.0);
+    bring_up();
+    set_loop_gains();
+    reg_expect(STATUS, 32'h1F, 32'h02, "STATUS before loading");
+    load_prototype();
+    load_weights(FIRST_ACTIVE, LAST_ACTIVE);
+    check_mode = CHECK_STREAM;
+    plan_from(PRIMING, 1'b1);
+    start_stream();
+    wait_line(record_end_line[0]);
+    $display("FIGURE power_from_ns %0d", int'($realtime));
+    wait_line(record_end_line[record_count - 1]);
+    $display("FIGURE power_to_ns %0d", int'($realtime));
+    wait_plan_done(4 * LATENCY_LIMIT, "workload");
+    check_updates_complete();
+    slips = 0;
+    for (int r = 0; r < record_count; r++)
+      slips += int'(record_slip[r]);
+    reg_read(FE_CORR, data);
+    check(data[15:0] == record_corr[record_count - 1], $sformatf("FE_CORR[15:0] %04h", data[15:0]));
+    check(int'(data[31:16]) == slips, $sformatf("FE_CORR slips %0d, expected %0d", data[31:16], slips));
+    reg_expect(STATUS, 32'h1F, 32'h13, "STATUS after the workload");
+    print_figures();
+  endtask
+
+  // idle: receive disabled while the same samples arrive
+  task automatic run_idle();
+    require_case("workload", 1'b0);
+    start_watchdog(400_000.0);
+    bring_up();
+
+    // A prototype word and a weight commit with the gate closed must complete
+    reg_write(PROTO_ADDR, 32'd0);
+    reg_write(PROTO_LO, proto[0][31:0]);
+    reg_write(PROTO_HI, proto[0][63:32]);
+    reg_expect(PROTO_ADDR, 32'hFF, 32'd1, "PROTO_ADDR after one word");
+    reg_write(WEIGHT_SUBBAND, 32'(FIRST_ACTIVE));
+    ahb.clear();
+    add_weight_writes(weights_case[FIRST_ACTIVE]);
+    ahb.execute();
+    check_bus("weight commit while idle");
+    reg_expect(WEIGHT_SUBBAND, 32'h1FF, 32'(FIRST_ACTIVE + 1), "WEIGHT_SUBBAND after one commit");
+
+    expect_quiet = 1'b1;
+    adc.play(0);
+    wait_line(record_end_line[0]);
+    $display("FIGURE power_from_ns %0d", int'($realtime));
+    for (int r = 1; r < record_count; r++) begin
+      wait_line(record_end_line[r]);
+      reg_expect(STATUS, 32'h1F, 32'h02, "STATUS while idle");
+    end
+    $display("FIGURE power_to_ns %0d", int'($realtime));
+  endtask
+
+  // weights: every subband rewritten while symbols stream, to zero and back
+  task automatic swap_weight_sets(input int first, input int last);
+    logic [191:0] held;
+    for (int k = first; k <= last; k++) begin
+      held = weights_old[k];
+      weights_old[k] = weights_new[k];
+      weights_new[k] = held;
+      weight_old_until_ns[k] = 1.0e30;
+      weight_new_from_ns[k] = 1.0e30;
+    end
+  endtask
+
+  task automatic run_weights();
+    prepare_noslip();
+    plan_from(PRIMING, 1'b1);
+    start_stream();
+    wait_completed(1, 8 * LATENCY_LIMIT, "first symbol");
+    rewrite_weights(FIRST_ACTIVE, REWRITE_LAST);
+    repeat (2 * COMBINE_MARGIN) @(posedge clk_core);
+    swap_weight_sets(FIRST_ACTIVE, REWRITE_LAST);
+    wait_completed(completed_records.size() + 1, 4 * LATENCY_LIMIT, "symbol with new weights");
+    rewrite_weights(FIRST_ACTIVE, REWRITE_LAST);
+    $display("%s: %0d values fell in a rewrite window", run_name, either_window_values);
+    wait_plan_done(16 * LATENCY_LIMIT, "weights");
+    check_updates_complete();
+    check(either_window_values > 0, "no value was combined while its subband was rewritten");
+  endtask
+
+  // toggle: receive enabled and disabled in mid-symbol, also while priming.
+  // The case is played again after each idle spell, since a restart depends
+  // only on the samples from its mark on.
+  task automatic run_toggle();
+    logic error;
+    logic [31:0] data;
+    prepare_noslip();
+    adc.play(0);
+
+    // Enable in symbol 0: writes start with symbol 1, symbol 4 is the first delivered
+    ready_gaps = 1'b1;
+    wait_line(symbol_line(0) + 256);
+    for (int s = 4; s <= 6; s++)
+      expect_symbol(record_of_symbol(s), s == 4);
+    reg_write(CTRL, 32'd1);
+
+    // Disable in symbol 6: 4 to 6 are delivered, then the outputs stay low
+    wait_line(symbol_line(6) + 256);
+    reg_write(CTRL, 32'd0);
+    reg_expect(STATUS, 32'h1, 32'h1, "RX_ACTIVE while draining");
+
+    // A prototype write while draining is refused and writes nothing
+    reg_write(PROTO_ADDR, 32'd100);
+    reg_write(PROTO_LO, 32'h0F0F_0F0F);
+    ahb.write(PROTO_HI, 32'h7070_7070, error);
+    check_bus("PROTO_HI while draining");
+    check(error, "PROTO_HI while RX_ACTIVE answered OKAY");
+    reg_expect(PROTO_ADDR, 32'hFF, 32'd100, "PROTO_ADDR after the refused write");
+    wait_status(RX_ACTIVE, 1'b0, 600, "drain after disable");
+    check(completed_records.size() == 3 && current_record < 0, "symbols 4 to 6 not all delivered before idle");
+    ready_gaps = 1'b0;
+    #2.0;
+    sv_ready = 1'b1;
+    expect_quiet = 1'b1;
+
+    // With receive disabled, subbands 41 to 80 get zero weights
+    for (int k = FIRST_ACTIVE; k <= 80; k++)
+      weights_old[k] = '0;
+    ahb.clear();
+    ahb.add(1'b1, WEIGHT_SUBBAND, 3'd2, 32'(FIRST_ACTIVE));
+    for (int k = FIRST_ACTIVE; k <= 80; k++)
+      add_weight_writes('0);
+    ahb.execute();
+    check_bus("weights while disabled");
+    for (int i = 0; i < ahb.op_count; i++)
+      check(!ahb.op_error[i], "weight commit while disabled answered ERROR");
+    reg_expect(WEIGHT_SUBBAND, 32'h1FF, 32'd81, "WEIGHT_SUBBAND after the commits");
+
+    // Second pass: enable in symbol 0 and disable in symbol 2, before anything is delivered
+    adc.play(0);
+    wait_line(symbol_line(0) + 256);
+    expect_quiet = 1'b0;
+    reg_write(CTRL, 32'd1);
+    wait_line(symbol_line(2) + 256);
+    reg_write(CTRL, 32'd0);
+    wait_status(RX_ACTIVE, 1'b0, 600, "drain while priming");
+    reg_expect(STATUS, 32'h10, 32'h0, "PRIMED after the disable");
+    check(completed_records.size() == 3 && current_record < 0, "a symbol delivered while priming");
+
+    // Enable in symbol 5: symbol 9 is the first delivered
+    wait_line(symbol_line(5) + 256);
+    plan_from(9, 1'b1);
+    reg_write(CTRL, 32'd1);
+    wait_plan_done(16 * LATENCY_LIMIT, "after the enable");
+    check_updates_complete();
+    reg_expect(STATUS, 32'h1F, 32'h13, "STATUS after the toggles");
+    reg_read(FE_CORR, data);
+    check(data[15:0] == corr_held, "FE_CORR register differs from the last fe_corr");
+  endtask
+
+  // rst_adc: rst_adc_n alone in symbol 5
+  task automatic run_rst_adc();
+    prepare_noslip();
+    expect_symbol(record_of_symbol(3), 1'b1);
+    expect_symbol(record_of_symbol(4), 1'b0);
+    plan_from(9, 1'b1);
+    start_stream();
+
+    wait_line(symbol_line(5) + 256);
+    #3.3;
+    rst_adc_n = 1'b0;
+    repeat (12) @(posedge clk_adc);
+    #5.1;
+    rst_adc_n = 1'b1;
+
+    // Samples keep coming from the first cycle on; hclk registers kept their values
+    reg_expect(CTRL, 32'h1, 32'h1, "CTRL after rst_adc_n");
+    reg_expect(LOOP, 32'h1F1F, 32'((case_ki << 8) | case_kp), "LOOP after rst_adc_n");
+    wait_plan_done(20 * LATENCY_LIMIT, "after rst_adc_n");
+    check_updates_complete();
+  endtask
+
+  // rst_core: rst_core_n alone in symbol 6, with memory transfers around it
+  task automatic run_rst_core();
+    logic error;
+    int k;
+    real release_ns;
+    prepare_noslip();
+    plan_from(PRIMING, 1'b1);
+    start_stream();
+
+    // A weight commit whose data phase meets the assertion ends OKAY or ERROR
+    k = 200;
+    wait_line(symbol_line(6) + 256);
+    reg_write(WEIGHT_SUBBAND, 32'(k));
+    ahb.clear();
+    add_weight_writes(weights_old[k]);
+    fork
+      ahb.execute();
+      begin
+        while (!(hsel && haddr == WEIGHT_DATA5))
+          @(posedge hclk);
+        @(posedge hclk);
+        #2.3;
+        rst_core_n = 1'b0;
+        clear_plan();
+        if (current_record >= 0)
+          current_record = -1;
+      end
+    join
+    check_bus("weight commit meeting rst_core_n");
+
+    // During the reset
+    repeat (4) @(posedge hclk);
+    reg_expect(STATUS, 32'h2, 32'h0, "CORE_READY during rst_core_n");
+    ahb.write(WEIGHT_DATA5, weights_old[k][191:160], error);
+    check_bus("WEIGHT_DATA5 during rst_core_n");
+    check(error, "WEIGHT_DATA5 during rst_core_n answered OKAY");
+    repeat (20) @(posedge clk_core);
+
+    // A memory transfer in the first hclk cycle after the release gets ERROR, and
+    // CORE_READY rises within three clk_core and three hclk cycles
+    plan_from(10, 1'b1);
+    ahb.clear();
+    ahb.add(1'b1, WEIGHT_DATA5, 3'd2, weights_old[k][191:160]);
+    for (int i = 0; i < 10; i++)
+      ahb.add(1'b0, STATUS, 3'd2, 32'd0);
+    @(posedge hclk);
+    #8.0;
+    fork
+      ahb.execute();
+      begin
+        @(posedge hclk);
+        #0.5;
+        rst_core_n = 1'b1;
+        release_ns = $realtime;
+      end
+    join
+    check_bus("transfers after rst_core_n");
+    check(ahb.op_error[0], "WEIGHT_DATA5 right after rst_core_n answered OKAY");
+    for (int i = 1; i < ahb.op_count; i++) begin
+      check(!ahb.op_error[i], "STATUS read after rst_core_n answered ERROR");
+      if (i > 1)
+        check(ahb.op_rdata[i][CORE_READY] || !ahb.op_rdata[i - 1][CORE_READY], "CORE_READY fell again");
+      if (ahb.op_done_ns[i] - release_ns > 3 * core_period + 3 * 10.0 + 20.0)
+        check(ahb.op_rdata[i][CORE_READY], $sformatf("CORE_READY low %0.1f ns after the release",
+                                                     ahb.op_done_ns[i] - release_ns));
+    end
+    wait_status(CORE_READY, 1'b1, 8, "CORE_READY after rst_core_n");
+
+    // Memory contents were kept; the repeated commit writes the same weights
+    reg_write(WEIGHT_SUBBAND, 32'(k));
+    ahb.clear();
+    add_weight_writes(weights_old[k]);
+    ahb.execute();
+    check_bus("repeated weight commit");
+    for (int i = 0; i < 6; i++)
+      check(!ahb.op_error[i], "repeated weight commit answered ERROR");
+    reg_expect(CTRL, 32'h1, 32'h1, "CTRL after rst_core_n");
+    wait_plan_done(20 * LATENCY_LIMIT, "after rst_core_n");
+    check_updates_complete();
+  endtask
+
+  // rst_hclk: hresetn alone in symbol 5 with a weight commit pending
+  task automatic run_rst_hclk();
+    int k;
+    prepare_noslip();
+    for (int s = 3; s <= 5; s++)
+      expect_symbol(record_of_symbol(s), s == 3);
+    start_stream();
+
+    // The commit may land or not, but never in part
+    k = 300;
+    wait_line(symbol_line(5) + 200);
+    reg_write(WEIGHT_SUBBAND, 32'(k));
+    weight_old_until_ns[k] = $realtime;
+    ahb.clear();
+    add_weight_writes(weights_new[k]);
+    fork
+      ahb.execute();
+      begin
+        while (!(hsel && haddr == WEIGHT_DATA5))
+          @(posedge hclk);
+        repeat (2) @(posedge hclk);
+        #4.1;
+        hresetn = 1'b0;
+        loop_kp = int'(LOOP_RESET[4:0]);
+        loop_ki = int'(LOOP_RESET[12:8]);
+      end
+    join
+
+    // During the reset the slave ignores transfers and holds hreadyout high
+    ahb.hsel = 1'b1;
+    ahb.htrans = 2'b10;
+    ahb.haddr = CTRL;
+    ahb.hwrite = 1'b1;
+    ahb.hsize = 3'd2;
+    for (int i = 0; i < 8; i++) begin
+      @(posedge hclk);
+      check(hreadyout && !hresp, "hreadyout low or hresp high during hresetn");
+      #1.0;
+      ahb.hwdata = 32'd1;
+    end
+    ahb.hsel = 1'b0;
+    ahb.htrans = 2'b00;
+
+    // Transfers from the first cycle after the release: the first two meet the synchronizer
+    ahb.clear();
+    ahb.add(1'b1, CTRL, 3'd2, 32'd1);
+    ahb.add(1'b0, ID, 3'd2, 32'd0);
+    ahb.add(1'b0, CTRL, 3'd2, 32'd0);
+    ahb.add(1'b0, LOOP, 3'd2, 32'd0);
+    ahb.add(1'b0, STATUS, 3'd2, 32'd0);
+    ahb.add(1'b0, ID, 3'd2, 32'd0);
+    @(posedge hclk);
+    #8.0;
+    fork
+      ahb.execute();
+      begin
+        @(posedge hclk);
+        #0.5;
+        hresetn = 1'b1;
+      end
+    join
+    check_bus("transfers after hresetn");
+    for (int i = 0; i < 6; i++)
+      check(!ahb.op_error[i], $sformatf("transfer %0d after hresetn answered ERROR", i));
+    check(ahb.op_rdata[2][0] == 1'b0, "CTRL write in the first cycle after hresetn was taken");
+    check(ahb.op_rdata[3] == LOOP_RESET, $sformatf("LOOP after hresetn %08h", ahb.op_rdata[3]));
+    check((ahb.op_rdata[4] & 32'h0E) == 32'h02, $sformatf("STATUS after hresetn %08h", ahb.op_rdata[4]));
+    check(ahb.op_rdata[5] == ID_VALUE, $sformatf("ID after hresetn %08h", ahb.op_rdata[5]));
+
+    // RX_EN is 0 again: symbols 3 to 5 are delivered, then the datapath idles
+    wait_status(RX_ACTIVE, 1'b0, 600, "drain after hresetn");
+    check(completed_records.size() == 3 && current_record < 0, "symbols 3 to 5 not all delivered");
+    expect_quiet = 1'b1;
+
+    // Enable again in symbol 8: symbol 12 is the first delivered
+    wait_line(symbol_line(8) + 256);
+    expect_quiet = 1'b0;
+    set_loop_gains();
+    plan_from(12, 1'b1);
+    reg_write(CTRL, 32'd1);
+    wait_plan_done(20 * LATENCY_LIMIT, "after hresetn");
+    check_updates_complete();
+  endtask
+
+  // Short gaps in sv_ready, one cycle in 13, well inside the budget
+  logic ready_gaps;
+
+  initial ready_gaps = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (ready_gaps) begin
+      #1.0;
+      sv_ready = (core_cycle % 13) != 0;
+    end
+  end
+
+  // stall_in: stalls of exactly the budget, started at eight points of a symbol period, lose nothing
+  task automatic stall_for(input int cycles);
+    @(posedge clk_core);
+    #1.0;
+    sv_ready = 1'b0;
+    repeat (cycles) @(posedge clk_core);
+    #1.0;
+    sv_ready = 1'b1;
+  endtask
+
+  task automatic run_stall_in();
+    prepare_noslip();
+    plan_from(PRIMING, 1'b1);
+    start_stream();
+
+    for (int i = 0; i < 8; i++) begin
+      wait_completed(i + 1, 4 * LATENCY_LIMIT, "symbol before a stall");
+      repeat (i * SYMBOL_LIMIT / 8) @(posedge clk_core);
+      if (i == 2) begin
+        // A weight commit while sv_ready is low completes
+        fork
+          stall_for(STALL_BUDGET);
+          begin
+            reg_write(WEIGHT_SUBBAND, 32'd100);
+            ahb.clear();
+            add_weight_writes(weights_old[100]);
+            ahb.execute();
+            check_bus("weight commit during a stall");
+            check(!ahb.op_error[5] && !sv_ready, "weight commit during a stall");
+          end
+        join
+      end else begin
+        stall_for(STALL_BUDGET);
+      end
+    end
+    wait_plan_done(20 * LATENCY_LIMIT, "stall_in");
+    check_updates_complete();
+    reg_expect(STATUS, 32'h0C, 32'h0, "OVERRUN after stalls inside the budget");
+  endtask
+
+  // stall_out: a stall past the budget drops exactly one symbol
+  task automatic run_stall_out();
+    int stall_start;
+    prepare_noslip();
+    plan_from(PRIMING, 1'b1);
+    start_stream();
+
+    wait_transfer(5, FIRST_ACTIVE);
+    drop_allowed = 1'b1;
+    @(posedge clk_core);
+    #1.0;
+    sv_ready = 1'b0;
+    stall_start = core_cycle;
+    while (drops == 0 && core_cycle - stall_start < STALL_BUDGET + 2 * SYMBOL_LIMIT)
+      @(posedge clk_core);
+    check(drops == 1, "no symbol dropped by a stall past the budget");
+    check(drop_cycle - stall_start >= STALL_BUDGET, $sformatf("symbol dropped after a stall of %0d cycles",
+                                                              drop_cycle - stall_start));
+    repeat (4) @(posedge clk_core);
+    #1.0;
+    sv_ready = 1'b1;
+    reg_expect(STATUS, 32'h04, 32'h04, "OVERRUN after the drop");
+
+    // W1C: zeros and the read-only bits change nothing, a one clears
+    reg_write(STATUS, 32'h0000_0013);
+    reg_expect(STATUS, 32'h06, 32'h06, "STATUS after writing zero to OVERRUN");
+    reg_write(STATUS, 32'h0000_0004);
+    reg_expect(STATUS, 32'h06, 32'h02, "STATUS after clearing OVERRUN");
+
+    drop_allowed = 1'b0;
+    wait_plan_done(20 * LATENCY_LIMIT, "after the drop");
+    check_updates_complete();
+    check(drops == 1, $sformatf("%0d symbols dropped", drops));
+  endtask
+
+  // ahb: registers, access sizes, ERROR responses and ordering on the bus
+  task automatic expect_error_response(input logic write, input logic [15:0] addr, input logic [2:0] size,
+                                       input string what);
+    ahb.clear();
+    ahb.add(write, addr, size, 32'hFFFF_FFFF);
+    ahb.execute();
+    check_bus(what);
+    check(ahb.op_error[0], $sformatf("%s: OKAY", what));
+    check(ahb.op_waits[0] == 1, $sformatf("%s: ERROR took %0d cycles", what, ahb.op_waits[0] + 1));
+  endtask
+
+  task automatic snapshot(output logic [31:0] values [16]);
+    logic [15:0] addresses [16];
+    addresses = '{ID, CTRL, STATUS, LOOP, FE_CORR, PROTO_ADDR, PROTO_LO, PROTO_HI, WEIGHT_SUBBAND,
+                  16'h040, 16'h044, 16'h048, 16'h04C, 16'h050, 16'h054, ID};
+    for (int i = 0; i < 16; i++)
+      reg_read(addresses[i], values[i]);
+  endtask
+
+  task automatic run_ahb();
+    logic [15:0] rw_addresses [9];
+    logic [31:0] rw_masks [9];
+    logic [31:0] values_before [16];
+    logic [31:0] values_after [16];
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic error;
+    logic [15:0] unmapped [14];
+
+    start_watchdog(200_000.0);
+    bring_up();
+
+    // Reset values
+    reg_expect(ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    reg_expect(CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL reset");
+    reg_expect(STATUS, 32'hFFFF_FFFF, 32'h2, "STATUS reset");
+    reg_expect(LOOP, 32'hFFFF_FFFF, LOOP_RESET, "LOOP reset");
+    reg_expect(FE_CORR, 32'hFFFF_FFFF, 32'h0, "FE_CORR reset");
+    reg_expect(PROTO_ADDR, 32'hFFFF_FFFF, 32'h0, "PROTO_ADDR reset");
+    reg_expect(PROTO_LO, 32'hFFFF_FFFF, 32'h0, "PROTO_LO reset");
+    reg_expect(PROTO_HI, 32'hFFFF_FFFF, 32'h0, "PROTO_HI reset");
+    reg_expect(WEIGHT_SUBBAND, 32'hFFFF_FFFF, 32'h0, "WEIGHT_SUBBAND reset");
+    for (int j = 0; j < 6; j++)
+      reg_expect(WEIGHT_DATA0 + 16'(4 * j), 32'hFFFF_FFFF, 32'h0, "WEIGHT_DATA reset");
+
+    // Read-write registers without side effects, reserved bits read 0
+    rw_addresses = '{LOOP, PROTO_ADDR, PROTO_LO, WEIGHT_SUBBAND, 16'h040, 16'h044, 16'h048, 16'h04C, 16'h050};
+    rw_masks = '{32'h1F1F, 32'hFF, 32'hFFFF_FFFF, 32'h1FF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    foreach (rw_addresses[i]) begin
+      reg_write(rw_addresses[i], 32'hFFFF_FFFF);
+      reg_expect(rw_addresses[i], 32'hFFFF_FFFF, rw_masks[i], "all ones");
+      reg_write(rw_addresses[i], 32'hA5C3_5A3C);
+      reg_expect(rw_addresses[i], 32'hFFFF_FFFF, 32'hA5C3_5A3C & rw_masks[i], "pattern");
+      reg_write(rw_addresses[i], 32'h5A3C_A5C3);
+      reg_expect(rw_addresses[i], 32'hFFFF_FFFF, 32'h5A3C_A5C3 & rw_masks[i], "inverse pattern");
+    end
+    reg_write(CTRL, 32'hFFFF_FFFE);
+    reg_expect(CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL reserved bits");
+
+    // Read-only registers ignore writes
+    reg_write(ID, 32'h0);
+    reg_expect(ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    reg_write(FE_CORR, 32'hFFFF_FFFF);
+    reg_expect(FE_CORR, 32'hFFFF_FFFF, 32'h0, "FE_CORR after a write");
+    reg_write(STATUS, 32'hFFFF_FFFF);
+    reg_expect(STATUS, 32'hFFFF_FFFF, 32'h2, "STATUS after writing ones");
+
+    // Byte and halfword writes merge into the addressed lanes
+    reg_write(PROTO_LO, 32'h0);
+    expected = 32'h0;
+    for (int b = 0; b < 4; b++) begin
+      ahb.clear();
+      ahb.add(1'b1, PROTO_LO + 16'(b), 3'd0, {4{8'(8'h11 * (b + 1))}} ^ ~(32'hFF << (8 * b)));
+      ahb.execute();
+      check_bus("byte write");
+      expected[8 * b +: 8] = 8'(8'h11 * (b + 1));
+      reg_expect(PROTO_LO, 32'hFFFF_FFFF, expected, $sformatf("byte write at offset %0d", b));
+    end
+    for (int h = 0; h < 2; h++) begin
+      ahb.clear();
+      ahb.add(1'b1, PROTO_LO + 16'(2 * h), 3'd1, h == 0 ? 32'hDEAD_BEEF : 32'hCAFE_F00D);
+      ahb.execute();
+      check_bus("halfword write");
+      expected[16 * h +: 16] = h == 0 ? 16'hBEEF : 16'hCAFE;
+      reg_expect(PROTO_LO, 32'hFFFF_FFFF, expected, $sformatf("halfword write at offset %0d", 2 * h));
+    end
+    reg_write(LOOP, 32'h0);
+    ahb.clear();
+    ahb.add(1'b1, LOOP + 16'd1, 3'd0, 32'hFFFF_FFFF);
+    ahb.execute();
+    reg_expect(LOOP, 32'hFFFF_FFFF, 32'h1F00, "LOOP byte write to KI_SHIFT");
+    ahb.clear();
+    ahb.add(1'b1, LOOP + 16'd2, 3'd1, 32'hFFFF_FFFF);
+    ahb.add(1'b1, LOOP, 3'd0, 32'hFFFF_FF05);
+    ahb.execute();
+    reg_expect(LOOP, 32'hFFFF_FFFF, 32'h1F05, "LOOP halfword and byte writes");
+    reg_write(LOOP, LOOP_RESET);
+
+    // Reads of every size return the whole register
+    for (int b = 0; b < 4; b++) begin
+      ahb.clear();
+      ahb.add(1'b0, ID + 16'(b), 3'd0, 32'h0);
+      ahb.add(1'b0, PROTO_LO + 16'(b & 2), 3'd1, 32'h0);
+      ahb.execute();
+      check_bus("narrow reads");
+      check(ahb.op_rdata[0] == ID_VALUE, $sformatf("byte read of ID at offset %0d: %08h", b, ahb.op_rdata[0]));
+      check(ahb.op_rdata[1] == expected, $sformatf("halfword read of PROTO_LO at offset %0d: %08h",
+                                                   b & 2, ahb.op_rdata[1]));
+    end
+
+    // Unmapped addresses and wide transfers: two-cycle ERROR, nothing changes
+    snapshot(values_before);
+    unmapped = '{16'h014, 16'h018, 16'h01C, 16'h02C, 16'h034, 16'h038, 16'h03C, 16'h058, 16'h05C, 16'h060,
+                 16'h104, 16'h1004, 16'h8008, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      expect_error_response(1'b1, unmapped[i], 3'd2, $sformatf("write to %04h", unmapped[i]));
+      expect_error_response(1'b0, unmapped[i], 3'd2, $sformatf("read of %04h", unmapped[i]));
+    end
+    expect_error_response(1'b1, 16'h015, 3'd0, "byte write to 015");
+    for (int size = 3; size < 8; size++) begin
+      expect_error_response(1'b1, LOOP, 3'(size), $sformatf("write of hsize %0d", size));
+      expect_error_response(1'b0, ID, 3'(size), $sformatf("read of hsize %0d", size));
+      expect_error_response(1'b1, CTRL, 3'(size), $sformatf("write of hsize %0d to CTRL", size));
+      expect_error_response(1'b1, WEIGHT_DATA5, 3'(size), $sformatf("write of hsize %0d to WEIGHT_DATA5", size));
+    end
+    snapshot(values_after);
+    foreach (values_before[i])
+      check(values_before[i] == values_after[i], $sformatf("register %0d changed by an ERROR transfer: %08h to %08h", i,
+                                             values_before[i], values_after[i]));
+
+    // An ERROR between two transfers: the following transfer is issued again and completes
+    ahb.clear();
+    ahb.add(1'b1, PROTO_LO, 3'd2, 32'h1357_9BDF);
+    ahb.add(1'b1, 16'h01C, 3'd2, 32'h0);
+    ahb.add(1'b0, PROTO_LO, 3'd2, 32'h0);
+    ahb.execute();
+    check_bus("transfers around an ERROR");
+    check(!ahb.op_error[0] && ahb.op_error[1] && !ahb.op_error[2], "responses around an ERROR");
+    check(ahb.op_rdata[2] == 32'h1357_9BDF, $sformatf("read after an ERROR: %08h", ahb.op_rdata[2]));
+
+    // Back-to-back write and read of one register
+    ahb.clear();
+    ahb.add(1'b1, LOOP, 3'd2, 32'h0000_0301);
+    ahb.add(1'b0, LOOP, 3'd2, 32'h0);
+    ahb.add(1'b1, LOOP, 3'd0, 32'h0000_0007);
+    ahb.add(1'b0, LOOP, 3'd2, 32'h0);
+    ahb.execute();
+    check_bus("back-to-back");
+    check(ahb.op_rdata[1] == 32'h0301, $sformatf("read right after a write: %08h", ahb.op_rdata[1]));
+    check(ahb.op_rdata[3] == 32'h0307, $sformatf("read right after a byte write: %08h", ahb.op_rdata[3]));
+    reg_write(LOOP, LOOP_RESET);
+
+    // Prototype words: commit, merged bytes, increment and wrap
+    reg_write(PROTO_ADDR, 32'd255);
+    reg_write(PROTO_LO, 32'h0);
+    reg_write(PROTO_HI, 32'h0);
+    reg_expect(PROTO_ADDR, 32'hFFFF_FFFF, 32'd0, "PROTO_ADDR wraps after 255");
+    reg_write(PROTO_ADDR, 32'd17);
+    ahb.clear();
+    ahb.add(1'b1, PROTO_HI + 16'd3, 3'd0, 32'h7F00_0000);
+    ahb.execute();
+    check_bus("byte write to PROTO_HI");
+    check(!ahb.op_error[0], "byte write to PROTO_HI answered ERROR");
+    reg_expect(PROTO_ADDR, 32'hFFFF_FFFF, 32'd18, "PROTO_ADDR after a byte commit");
+    reg_expect(PROTO_HI, 32'hFFFF_FFFF, 32'h7F00_0000, "PROTO_HI after a byte write");
+
+    // PROTO_HI while RX_EN is 1, also in the transfer right after the CTRL write
+    reg_write(PROTO_ADDR, 32'd7);
+    ahb.clear();
+    ahb.add(1'b1, CTRL, 3'd2, 32'd1);
+    ahb.add(1'b1, PROTO_HI, 3'd2, 32'h1111_1111);
+    ahb.add(1'b1, PROTO_HI, 3'd1, 32'h2222_2222);
+    ahb.execute();
+    check_bus("PROTO_HI with RX_EN");
+    check(!ahb.op_error[0] && ahb.op_error[1] && ahb.op_error[2], "PROTO_HI with RX_EN set not refused");
+    reg_expect(PROTO_ADDR, 32'hFFFF_FFFF, 32'd7, "PROTO_ADDR after refused writes");
+    reg_write(CTRL, 32'd0);
+    wait_status(RX_ACTIVE, 1'b0, 100, "idle after disable");
+    reg_write(PROTO_HI, 32'h0);
+    reg_expect(PROTO_ADDR, 32'hFFFF_FFFF, 32'd8, "PROTO_ADDR after a commit");
+
+    // Weight commits: halfword to WEIGHT_DATA5 commits, increment and wrap
+    reg_write(WEIGHT_SUBBAND, 32'd511);
+    reg_write(WEIGHT_DATA5, 32'h0);
+    reg_expect(WEIGHT_SUBBAND, 32'hFFFF_FFFF, 32'd0, "WEIGHT_SUBBAND wraps after 511");
+    ahb.clear();
+    ahb.add(1'b1, WEIGHT_DATA5 + 16'd2, 3'd1, 32'h4000_0000);
+    ahb.add(1'b0, WEIGHT_SUBBAND, 3'd2, 32'h0);
+    ahb.add(1'b0, WEIGHT_DATA5, 3'd2, 32'h0);
+    ahb.execute();
+    check_bus("halfword commit");
+    check(!ahb.op_error[0], "halfword write to WEIGHT_DATA5 answered ERROR");
+    check(ahb.op_rdata[1] == 32'd1, $sformatf("WEIGHT_SUBBAND after a halfword commit: %0d", ahb.op_rdata[1]));
+    check(ahb.op_rdata[2] == 32'h4000_0000, $sformatf("WEIGHT_DATA5 after a halfword write: %08h",
+                                                     ahb.op_rdata[2]));
+
+    // An address phase held by another slave's wait state is taken only when hready rises
+    @(posedge hclk);
+    #1.0;
+    other_slave_wait = 1'b1;
+    ahb.clear();
+    ahb.add(1'b1, 16'h01C, 3'd2, 32'h0);
+    ahb.add(1'b0, CTRL, 3'd2, 32'h0);
+    fork
+      ahb.execute();
+      begin
+        repeat (4) begin
+          @(posedge hclk);
+          check(!hresp && hreadyout, "slave answered an address phase while hready was low");
+        end
+        #1.0;
+        other_slave_wait = 1'b0;
+      end
+    join
+    check_bus("address phase under hready low");
+    check(ahb.op_error[0] && ahb.op_waits[0] == 1, "ERROR after hready rose");
+    check(!ahb.op_error[1] && ahb.op_rdata[1] == 32'd0, "read after the held address phase");
+
+    // IDLE transfers and transfers to another slave change nothing
+    @(posedge hclk);
+    #1.0;
+    ahb.hsel = 1'b1;
+    ahb.htrans = 2'b00;
+    ahb.haddr = LOOP;
+    ahb.hwrite = 1'b1;
+    @(posedge hclk);
+    #1.0;
+    ahb.hwdata = 32'h0;
+    ahb.hsel = 1'b0;
+    ahb.htrans = 2'b10;
+    @(posedge hclk);
+    check(hreadyout && !hresp, "response to an IDLE transfer");
+    #1.0;
+    ahb.htrans = 2'b00;
+    @(posedge hclk);
+    check(hreadyout && !hresp, "response to another slave's transfer");
+    reg_expect(LOOP, 32'hFFFF_FFFF, LOOP_RESET, "LOOP after IDLE and deselected transfers");
+  endtask
+
+  // Run selection
+  initial begin
+    string test;
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    run_name = test;
+    $display("run %s", test);
+    case (test)
+      "workload":   run_workload();
+      "idle":       run_idle();
+      "weights":    run_weights();
+      "toggle":     run_toggle();
+      "rst_adc":    run_rst_adc();
+      "rst_core":   run_rst_core();
+      "rst_hclk":   run_rst_hclk();
+      "stall_in":   run_stall_in();
+      "stall_out":  run_stall_out();
+      "ahb":        run_ahb();
+      default:      fail($sformatf("unknown run %s", test));
+    endcase
+    end_run();
+  end

@@ -1,0 +1,150 @@
+// Test vectors of the fixed-point model (included in irx_tb)
+
+  localparam int MAX_RECORDS = 48;
+  localparam int PRIMING = 3;
+
+  // Case contents
+  string        case_dir;
+  logic [31:0]  params [8];
+  logic [63:0]  proto [256];
+  logic [191:0] weights_case [512];
+  int           case_kp;
+  int           case_ki;
+  int           first_mark;
+
+  // One record per symbol that the model delivers, by symbol position
+  int          record_count;
+  int          record_symbol [MAX_RECORDS];
+  int          record_end_line [MAX_RECORDS];
+  int          record_error [MAX_RECORDS];
+  logic [15:0] record_corr [MAX_RECORDS];
+  logic        record_slip [MAX_RECORDS];
+  logic        record_direction [MAX_RECORDS];
+  logic [15:0] record_out [MAX_RECORDS * ACTIVE_COUNT];
+  logic        errors_loaded;
+
+  function automatic int record_of_symbol(input int symbol);
+    for (int r = 0; r < record_count; r++)
+      if (record_symbol[r] == symbol)
+        return r;
+    fail($sformatf("no record of symbol %0d in case %s", symbol, case_dir));
+    return 0;
+  endfunction
+
+  // Reads a hex file into file_words; the top bit stays set on lines that were not read
+  logic [192:0] file_words [adc.MAX_LINES];
+
+  function automatic int read_hex(input string name, input int width, input int lines);
+    string path;
+    int count;
+    path = {case_dir, "/", name};
+    for (int i = 0; i < adc.MAX_LINES; i++)
+      file_words[i] = 193'(1) << 192;
+    $readmemh(path, file_words);
+    count = 0;
+    while (count < adc.MAX_LINES && !file_words[count][192])
+      count++;
+    if (count != lines) begin
+      fail($sformatf("%s: %0d lines, expected %0d", path, count, lines));
+      return 0;
+    end
+    for (int i = 0; i < count; i++)
+      if ((file_words[i] >> width) != 0) begin
+        fail($sformatf("%s: line %0d wider than %0d bits", path, i + 1, width));
+        return 0;
+      end
+    return count;
+  endfunction
+
+  // Soft values of one record, checked against their subband numbers
+  function automatic void read_values(input int record, input int base);
+    for (int i = 0; i < ACTIVE_COUNT; i++) begin
+      if (file_words[base + i][24:16] != 9'(FIRST_ACTIVE + i))
+        fail($sformatf("%s: line %0d has subband %0d", case_dir, base + i + 1, file_words[base + i][24:16]));
+      record_out[record * ACTIVE_COUNT + i] = file_words[base + i][15:0];
+    end
+  endfunction
+
+  function automatic logic load_case(input string name);
+    int lengths [64];
+    int line;
+    case_dir = {"tests/cases/", name};
+    errors_loaded = 1'b0;
+    record_count = 0;
+
+    if (read_hex("params.hex", 32, 8) == 0)
+      return 1'b0;
+    for (int i = 0; i < 8; i++)
+      params[i] = file_words[i][31:0];
+    case_kp = int'(params[3][4:0]);
+    case_ki = int'(params[3][12:8]);
+    first_mark = int'(params[4]);
+    record_count = int'(params[5]);
+    if (record_count > MAX_RECORDS || int'(params[1]) != record_count * ACTIVE_COUNT ||
+        int'(params[2]) != record_count || int'(params[0]) > adc.MAX_LINES) begin
+      fail($sformatf("%s: params.hex out of range", case_dir));
+      return 1'b0;
+    end
+
+    if (read_hex("proto.hex", 64, 256) == 0)
+      return 1'b0;
+    for (int a = 0; a < 256; a++)
+      proto[a] = file_words[a][63:0];
+    if (read_hex("weights.hex", 192, 512) == 0)
+      return 1'b0;
+    for (int k = 0; k < 512; k++)
+      weights_case[k] = file_words[k][191:0];
+    if (read_hex("adc.hex", 49, int'(params[0])) == 0)
+      return 1'b0;
+    for (int i = 0; i < int'(params[0]); i++)
+      adc.lines[i] = file_words[i][48:0];
+    adc.line_count = int'(params[0]);
+
+    // Delivered symbols in order, from the first mark on
+    if (read_hex("expect_corr.hex", 18, record_count) == 0)
+      return 1'b0;
+    for (int r = 0; r < record_count; r++) begin
+      record_symbol[r] = PRIMING + r;
+      record_slip[r] = file_words[r][17];
+      record_direction[r] = file_words[r][16];
+      record_corr[r] = file_words[r][15:0];
+    end
+    if (read_hex("expect_sv.hex", 25, record_count * ACTIVE_COUNT) == 0)
+      return 1'b0;
+    for (int r = 0; r < record_count; r++)
+      read_values(r, r * ACTIVE_COUNT);
+
+    // Symbol lengths: a slip from the update of symbol s sets the length of s+3
+    foreach (lengths[j])
+      lengths[j] = 512;
+    for (int r = 0; r < record_count; r++)
+      if (record_slip[r] && record_symbol[r] + 3 < 64)
+        lengths[record_symbol[r] + 3] = record_direction[r] ? 513 : 511;
+    line = first_mark;
+    for (int j = 0; j < PRIMING + record_count; j++) begin
+      line += lengths[j];
+      for (int r = 0; r < record_count; r++)
+        if (record_symbol[r] == j)
+          record_end_line[r] = line - 1;
+    end
+
+    // Soft values and timing errors by symbol position, where the case has them
+    if (params[7] != 0) begin
+      if (int'(params[6]) != PRIMING || int'(params[7]) != record_count) begin
+        fail($sformatf("%s: expect_sym.hex positions %0d to %0d", case_dir, params[6], params[6] + params[7] - 1));
+        return 1'b0;
+      end
+      if (read_hex("expect_sym.hex", 25, record_count * ACTIVE_COUNT) == 0)
+        return 1'b0;
+      for (int r = 0; r < record_count; r++)
+        read_values(r, r * ACTIVE_COUNT);
+      if (read_hex("expect_sym_err.hex", 32, record_count) == 0)
+        return 1'b0;
+      for (int r = 0; r < record_count; r++)
+        record_error[r] = int'(file_words[r][31:0]);
+      errors_loaded = 1'b1;
+    end
+    $display("case %s: %0d adc lines, %0d symbols delivered from symbol %0d, LOOP %04h", case_dir,
+             adc.line_count, record_count, PRIMING, params[3]);
+    return 1'b1;
+  endfunction
