@@ -61,7 +61,8 @@ set_output_delay {*}$ahb -max 5.0 $ahb_outputs
 set_output_delay {*}$ahb -min 0.0 $ahb_outputs
 
 # Scan pins
-# Chains 0 to 19 run on clk_core, chain 20 on clk_adc and chain 21 on hclk.
+# Chains 0 to 23 run on clk_core (0 to 19 through the partitions), chain 24
+# on clk_adc and chain 25 on hclk.
 proc chain_ports {name first last} {
   set names {}
   for {set chain $first} {$chain <= $last} {incr chain} {
@@ -70,19 +71,19 @@ proc chain_ports {name first last} {
   return [get_ports $names]
 }
 
-set core_scan_inputs [concat [get_ports {scan_en test_mode}] [chain_ports scan_in 0 19]]
+set core_scan_inputs [concat [get_ports {scan_en test_mode}] [chain_ports scan_in 0 23]]
 set_input_delay {*}$core -max 4.0 $core_scan_inputs
 set_input_delay {*}$core -min 0.0 $core_scan_inputs
-set_output_delay {*}$core -max 4.0 [chain_ports scan_out 0 19]
-set_output_delay {*}$core -min 0.0 [chain_ports scan_out 0 19]
-set_input_delay {*}$adc -max 4.0 [chain_ports scan_in 20 20]
-set_input_delay {*}$adc -min 0.0 [chain_ports scan_in 20 20]
-set_output_delay {*}$adc -max 4.0 [chain_ports scan_out 20 20]
-set_output_delay {*}$adc -min 0.0 [chain_ports scan_out 20 20]
-set_input_delay {*}$ahb -max 4.0 [chain_ports scan_in 21 21]
-set_input_delay {*}$ahb -min 0.0 [chain_ports scan_in 21 21]
-set_output_delay {*}$ahb -max 4.0 [chain_ports scan_out 21 21]
-set_output_delay {*}$ahb -min 0.0 [chain_ports scan_out 21 21]
+set_output_delay {*}$core -max 4.0 [chain_ports scan_out 0 23]
+set_output_delay {*}$core -min 0.0 [chain_ports scan_out 0 23]
+set_input_delay {*}$adc -max 4.0 [chain_ports scan_in 24 24]
+set_input_delay {*}$adc -min 0.0 [chain_ports scan_in 24 24]
+set_output_delay {*}$adc -max 4.0 [chain_ports scan_out 24 24]
+set_output_delay {*}$adc -min 0.0 [chain_ports scan_out 24 24]
+set_input_delay {*}$ahb -max 4.0 [chain_ports scan_in 25 25]
+set_input_delay {*}$ahb -min 0.0 [chain_ports scan_in 25 25]
+set_output_delay {*}$ahb -max 4.0 [chain_ports scan_out 25 25]
+set_output_delay {*}$ahb -min 0.0 [chain_ports scan_out 25 25]
 
 # Resets
 # Each reset is asserted asynchronously and released through a two-stage

@@ -41,11 +41,11 @@ set core [at_mean_arrival clk_core]
 set adc [at_mean_arrival clk_adc]
 set ahb [at_mean_arrival hclk]
 
-tester_pins $core [concat [get_ports sv_ready] [chain_ports scan_in 0 19]] \
-  [concat [get_ports {fe_corr* sv_valid sv_data* sv_subband* sv_last}] [chain_ports scan_out 0 19]]
-tester_pins $adc [concat [get_ports adc_*] [chain_ports scan_in 20 20]] [chain_ports scan_out 20 20]
-tester_pins $ahb [concat [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}] [chain_ports scan_in 21 21]] \
-  [concat [get_ports {hrdata* hreadyout hresp}] [chain_ports scan_out 21 21]]
+tester_pins $core [concat [get_ports sv_ready] [chain_ports scan_in 0 23]] \
+  [concat [get_ports {fe_corr* sv_valid sv_data* sv_subband* sv_last}] [chain_ports scan_out 0 23]]
+tester_pins $adc [concat [get_ports adc_*] [chain_ports scan_in 24 24]] [chain_ports scan_out 24 24]
+tester_pins $ahb [concat [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}] [chain_ports scan_in 25 25]] \
+  [concat [get_ports {hrdata* hreadyout hresp}] [chain_ports scan_out 25 25]]
 
 # Resets
 # Test mode takes each reset from its pin straight to every flop of its
