@@ -6,3 +6,9 @@ SIM_EXE ?= poppy
 # cell models and without their timing
 # $(call scan_sim,INCLUDE_DIR,FILE_LIST,TOP,THREADS)
 scan_sim = $(SIM_EXE) sim --threads $(4) --build-threads $(4) --seed 1 -nospecify +incdir+$(1) -f $(2) --top $(3)
+
+# Four-state simulation of RTL or netlists from X, with the kit's cell models
+# and without their timing
+# $(call sim_four_state,FILE_LIST,TOPS,INCLUDE_DIRS,THREADS)
+sim_four_state = $(SIM_EXE) sim --threads $(4) --build-threads $(4) -nospecify \
+  $(foreach dir,$(3),+incdir+$(dir)) -f $(1) $(foreach top,$(2),--top $(top))
