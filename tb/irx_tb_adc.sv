@@ -24,8 +24,8 @@ module irx_tb_adc (
   logic playing;
   int   edges;
 
+  // line_count is set by the case loader at time 0, so it is not cleared here
   initial begin
-    line_count = 0;
     next_line = 0;
     port_line = -1;
     playing = 1'b0;
