@@ -30,6 +30,7 @@ endef
 
 # Hooks with the layout tool's own commands
 export CLOCK_TRUNK_LAYERS_HOOK := $(PROJECT_DIR)/tools/hooks/trunk_layers.tcl
+export ABSTRACT_LEF_HOOK := $(PROJECT_DIR)/tools/hooks/abstract_lef.tcl
 
 # The machine's own tools, which CI cannot install: stop at once if one is missing
 MACHINE_TOOLS := signoff $(SYNTH_EXE) $(PNR_EXE) eqcheck poppy verilator openroad klayout
