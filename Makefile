@@ -50,10 +50,14 @@ FBANK_PLACED_ODB := $(call RESULTS,fbank,irx_fbank)/3_place.odb
 FBANK_GLOBAL_PLACED_DEF := $(FBANK)/irx_fbank_global_placed.def
 FBANK_PLACED_DEF := $(FBANK)/irx_fbank_placed.def
 export FBANK_VIEWS_DIR := $(FBANK)/views
+export FBANK_GDS := $(FBANK)/final.gds
 FBANK_VIEWS_SDC ?= $(PROJECT_DIR)/constraints/irx_fbank.views.sdc
 FBANK_VIEWS := $(FBANK_VIEWS_DIR)/irx_fbank.lef \
                $(foreach c,slow fast typ,$(FBANK_VIEWS_DIR)/irx_fbank_$(c).lib)
 TOP_NETLIST := $(TOP)/synth/irx_top.v
+TOP_VIEWS_DIR := $(TOP)/views
+# The top's views are of functional mode, with scan held off.
+TOP_VIEWS_SDC ?= $(PROJECT_DIR)/constraints/irx_top.func.sdc
 TOP_FLOORPLAN_ODB := $(call RESULTS,top,irx_top)/2_floorplan.odb
 TOP_PLACED_ODB := $(call RESULTS,top,irx_top)/3_place.odb
 TOP_GLOBAL_PLACED_DEF := $(TOP)/irx_top_global_placed.def
@@ -142,19 +146,6 @@ $(FBANK_GLOBAL_PLACED_DEF): $(FBANK_PLACED_ODB)
 $(FBANK_PLACED_DEF): $(FBANK_PLACED_ODB) $(FBANK_GLOBAL_PLACED_DEF)
 	$(call export_stage,fbank,3_place.odb,$@,$(FBANK)/place_report.txt,1)
 
-# Views of the placed partition for the top: the abstract, and one timing
-# view for each corner, each from a session of its own
-.PHONY: views-fbank-placed
-views-fbank-placed: $(FBANK_VIEWS)
-
-$(FBANK_VIEWS) &: $(FBANK_PLACED_ODB) $(FBANK_VIEWS_SDC) $(SCRIPTS)/write_views.tcl
-	mkdir -p $(FBANK_VIEWS_DIR)
-	$(foreach corner,slow fast typ,\
-	  VIEW_SOURCE=3_place VIEW_SDC=$(FBANK_VIEWS_SDC) VIEW_DIR=$(FBANK_VIEWS_DIR) \
-	  VIEW_ABSTRACT=$(if $(filter slow,$(corner)),1,0) \
-	  $(call layout,fbank,run CORNERS=$(corner) RUN_SCRIPT=$(SCRIPTS)/write_views.tcl \
-	    RUN_LOG_NAME_STEM=views_$(corner)) > $(FBANK_VIEWS_DIR)/views_$(corner).log 2>&1 &&) true
-
 # --------------------------------------------------------------------------
 # Top
 
@@ -197,12 +188,143 @@ $(TOP_PLACED_DEF): $(TOP_PLACED_ODB) $(TOP_GLOBAL_PLACED_DEF)
 	$(call export_stage,top,3_place.odb,$@,$(TOP)/place_report.txt,1)
 
 # --------------------------------------------------------------------------
-# Later stages
+# Clock tree, routing and finishing, the same stages at both levels
 
-.PHONY: cts-fbank route-fbank gds-fbank views-fbank cts-top route-top gds-top views-top
-cts-fbank route-fbank gds-fbank views-fbank cts-top route-top gds-top views-top:
-	@echo "$@ is not part of the flow yet" >&2
-	@exit 1
+CTS_SCRIPTS := padding.tcl clock_util.tcl memory_clocks.tcl clock_trunks.tcl \
+               trunk_pins.tcl cts_pre.tcl cts_post.tcl
+ROUTE_SCRIPTS := padding.tcl clock_util.tcl clock_trunks.tcl trunk_pins.tcl \
+                 trunk_access.tcl global_route_pre.tcl global_route_pre_top.tcl \
+                 partition_antennas.tcl report_stage.tcl
+# Detailed routing starts only from a global route without overflow whose
+# setup slack at the slow corner is no worse than this (ns).
+ROUTE_START_SLACK ?= -0.1
+STATUS := $(BUILD)/STATUS.txt
+PICTURE_EXE ?= openroad
+PICTURE_WIDTH ?= 360
+
+# $(call report_stage,LEVEL,ODB,SDC,PARASITICS,NAME[,SPEF]): figures and
+# paths of a saved stage, in NAME_figures.txt and NAME_report.txt
+define report_stage
+	STAGE_ODB=$(2) STAGE_SDC=$(3) STAGE_PARASITICS=$(4) STAGE_SPEF=$(6) \
+	STAGE_FIGURES=$(BUILD)/$(1)/$(5)_figures.txt STAGE_REPORT=$(BUILD)/$(1)/$(5)_report.txt \
+	  $(call layout,$(1),run RUN_SCRIPT=$(SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=report_$(5)) \
+	  > /dev/null
+endef
+
+# $(call record_status,LEVEL,NAME,LOGS): one line of STATUS.txt from a
+# stage's figures, the global router's overflow (none is left, or the
+# stage fails) and edges over the adjusted capacity, the detailed router's
+# violations, and the run time of the stage's logs
+define record_status
+	@overflow=-; drc=-; \
+	 case $(2) in \
+	   grt) overflow="0, $$(grep -o '[0-9]* gcell edges exceed the adjusted' $($(1)_LOGS)/5_1_grt.log \
+	          | tail -1 | cut -d' ' -f1) edges over the adjusted capacity" ;; \
+	   route|final) drc=$$(cat $($(1)_REPORTS)/5_route_drc.rpt 2> /dev/null | grep -c '^violation type') ;; \
+	 esac; \
+	 { printf '%-6s %-5s ' $(2) $(1); \
+	   awk -v overflow="$$overflow" -v drc="$$drc" \
+	     '$$2 == "setup" { printf "%s setup %s/%s hold %s/%s | ", $$1, $$3, $$4, $$6, $$7 } \
+	      $$1 == "cells" { cells = $$2; area = $$4 } \
+	      END { printf "overflow %s | drc %s | cells %s | area %s um2 | ", overflow, drc, cells, area }' \
+	     $(BUILD)/$(1)/$(2)_figures.txt; \
+	   cat $(3) | awk -F'[: ]+' '/^Elapsed time:/ { n = split($$3 ":" $$4 ":" $$5, t, ":"); \
+	     s += (n == 3 && $$5 ~ /^[0-9.]+$$/) ? t[1] * 3600 + t[2] * 60 + t[3] : t[1] * 60 + t[2] } \
+	     END { printf "runtime %d s\n", s }'; } | tee -a $(STATUS)
+endef
+
+# $(call later_stages,LEVEL,DESIGN,PREFIX): clock tree to GDS of a level
+define later_stages
+$(1)_RESULTS := $(call RESULTS,$(1),$(2))
+$(1)_LOGS := $(BUILD)/$(1)/orfs/logs/ihp-sg13g2/$(2)/base
+$(1)_REPORTS := $(BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(2)/base
+
+.PHONY: cts-$(1) route-$(1) gds-$(1)
+cts-$(1): $(BUILD)/$(1)/cts_figures.txt
+route-$(1): $(BUILD)/$(1)/route_figures.txt
+gds-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def $(BUILD)/$(1)/$(2).png
+
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.stamp FORCE
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/place.stamp $(FLOW_DIR)/$(1)/config.mk \
+	  $(addprefix $(SCRIPTS)/,$(CTS_SCRIPTS)) $(CLOCK_TRUNK_LAYERS_HOOK),)
+
+$$($(1)_RESULTS)/4_cts.odb: $(BUILD)/$(1)/cts.stamp $$($(3)_PLACED_ODB)
+	$$(call layout,$(1),do-cts)
+
+$(BUILD)/$(1)/cts_figures.txt: $$($(1)_RESULTS)/4_cts.odb $(SCRIPTS)/report_stage.tcl
+	$$(call report_stage,$(1),4_cts.odb,4_cts.sdc,placement,cts)
+	$$(call record_status,$(1),cts,$$($(1)_LOGS)/4_1_cts.log)
+
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.stamp FORCE
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/cts.stamp $(addprefix $(SCRIPTS)/,$(ROUTE_SCRIPTS)),)
+
+$$($(1)_RESULTS)/5_1_grt.odb: $(BUILD)/$(1)/route.stamp $(BUILD)/$(1)/cts_figures.txt
+	$$(call layout,$(1),do-5_1_grt)
+
+# Global route is judged before the detailed route starts.
+$(BUILD)/$(1)/grt_figures.txt: $$($(1)_RESULTS)/5_1_grt.odb $(SCRIPTS)/report_stage.tcl
+	$$(call report_stage,$(1),5_1_grt.odb,5_1_grt.sdc,global_route,grt)
+	$$(call record_status,$(1),grt,$$($(1)_LOGS)/5_1_grt.log)
+	@awk -v limit=$(ROUTE_START_SLACK) '$$$$1 == "slow" && $$$$3 < limit { \
+	  print "Setup slack " $$$$3 " ns at global route, under " limit " ns: detailed routing not started"; \
+	  exit 1 }' $$@
+
+$$($(1)_RESULTS)/5_route.odb: $(BUILD)/$(1)/grt_figures.txt
+	$$(call layout,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(BUILD)/$(1)/route_figures.txt: $$($(1)_RESULTS)/5_route.odb $(SCRIPTS)/report_stage.tcl
+	$$(call report_stage,$(1),5_route.odb,5_route.sdc,extraction,route,$(BUILD)/$(1)/route.spef)
+	$$(call record_status,$(1),route,$$($(1)_LOGS)/5_2_route.log $$($(1)_LOGS)/5_3_fillcell.log)
+
+$$($(1)_RESULTS)/6_final.gds: $(BUILD)/$(1)/route_figures.txt
+	$$(call layout,$(1),do-finish do-gds)
+
+# The final DEF goes with its GDS, so that the two never come from
+# different runs.
+$(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def &: $$($(1)_RESULTS)/6_final.gds
+	cp $$< $(BUILD)/$(1)/final.gds
+	cp $$($(1)_RESULTS)/6_final.def $(BUILD)/$(1)/final.def
+	$$(call report_stage,$(1),6_final.odb,6_final.sdc,spef,final,$$($(1)_RESULTS)/6_final.spef)
+	$$(call record_status,$(1),final,$$($(1)_LOGS)/6_*.log)
+
+# The picture comes from OpenROAD itself, since the layout tool draws none.
+$(BUILD)/$(1)/$(2).png: $(BUILD)/$(1)/final.def $(SCRIPTS)/save_picture.tcl
+	PICTURE_DEF=$$< PICTURE_FILE=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $$(call layout,$(1),run OPENROAD_EXE=$(PICTURE_EXE) RUN_SCRIPT=$(SCRIPTS)/save_picture.tcl \
+	    RUN_LOG_NAME_STEM=picture) > /dev/null
+endef
+
+$(eval $(call later_stages,fbank,irx_fbank,FBANK))
+$(eval $(call later_stages,top,irx_top,TOP))
+
+# The partitions' layouts go into the top's GDS.
+$(top_RESULTS)/6_final.gds: $(FBANK_GDS)
+
+# Hand-off views of a finished level: the abstract, one timing view for each
+# corner, each from a session of its own, the netlist and the parasitics.
+# The partition's are the top's view of it.
+# $(call views,LEVEL,DESIGN,DIR,SDC)
+define views
+.PHONY: views-$(1)
+views-$(1): $(3)/$(2).lef
+
+$(3)/$(2).lef $(foreach corner,slow fast typ,$(3)/$(2)_$(corner).lib) &: \
+    $(BUILD)/$(1)/final.gds $(4) $(SCRIPTS)/write_views.tcl $(ABSTRACT_LEF_HOOK)
+	mkdir -p $(3)
+	$(foreach corner,slow fast typ,\
+	  VIEW_SOURCE=6_final VIEW_SPEF=$$($(1)_RESULTS)/6_final.spef VIEW_SDC=$(4) \
+	  VIEW_DIR=$(3) VIEW_ABSTRACT=$(if $(filter slow,$(corner)),1,0) \
+	  $$(call layout,$(1),run CORNERS=$(corner) RUN_SCRIPT=$(SCRIPTS)/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$(corner)) > $(3)/views_$(corner).log 2>&1 &&) true
+	cp $$($(1)_RESULTS)/6_final.v $(3)/$(2).v
+	cp $$($(1)_RESULTS)/6_final.spef $(3)/$(2).spef
+endef
+
+$(eval $(call views,fbank,irx_fbank,$(FBANK_VIEWS_DIR),$(FBANK_VIEWS_SDC)))
+$(eval $(call views,top,irx_top,$(TOP_VIEWS_DIR),$(TOP_VIEWS_SDC)))
+
+.PHONY: layout
+layout: gds-fbank gds-top
 
 .PHONY: place clean-flow
 place: place-fbank place-top

@@ -79,7 +79,11 @@ The placed area is that of the placement stage, after the scan flops have
 replaced the plain ones and the ports and long nets have been buffered; it
 is 20% above the synthesis area at both levels. The growth to the end allows
 for the clock trees, hold buffers at the memory inputs and timing repair.
-These figures are estimates until the first routed run.
+
+The first routed run, on RTL that was still changing, ended with 606,708 um2
+of standard cells in a partition (34,761 cells) and 466,803 um2 in the top
+(32,510 cells). That is 55.7% of a partition's core and 52.5% of the
+block's, against 54.7% and 52.1% expected.
 
 The block then holds 4 x (588,757 + 403,270) + 504,479 + 450,307 = 4.92 mm2,
 which asks for a core of 9.47 mm2 at 52%. The first estimate of the plan
@@ -164,7 +168,7 @@ Partition
      - south, window band
    * - transform buffer
      - 374.40
-     - 852.10
+     - 854.28
      - MX
      - north, transform band
 
@@ -172,7 +176,9 @@ Every signal pin of the kit's memories is on the south edge of its master,
 so a strip whose pins face north is mirrored (MX). The strips stand against
 the east edge of the core. The two delay-line memories are 10 sites apart,
 even words west. The prototype and the transform buffer stand back to back,
-the buffer directly on the prototype.
+the buffer on the first row line above the prototype (2.18 um higher). The
+two memories' Metal4 supply pins reach their facing edges, so abutted
+memories would short VDD to VSS there.
 
 The height between the strips is divided between the two bands: the window band
 (ingest, window lanes and control) takes 45% of the 1,193.79 um left, and
@@ -321,6 +327,62 @@ The flow stops if any supply shape on Metal5 comes nearer a reserved track
 than the spacing its width asks for, and the reserved tracks are then
 blocked over the whole die for all later wires.
 
+Clock trees
+===========
+
+Each level builds its trees after placement, with clusters of at most
+eight sinks, the fanout limit of the kit's Liberty. The tree builder's own
+non-default rule is off, because the trunk rule replaces it.
+
+A trunk is every clock net on the way from a clock port to a partition's
+clock pin, or to the input of a buffer or inverter that drives further
+cells. Nets that reach only register, memory or clock-gate pins are leaves.
+Every trunk gets the rule ``clock_trunk`` (Metal4 and Metal5 at the
+layer's width and twice its spacing) and is routed on those two layers
+only. Below Metal4 a trunk may only reach its pins, within 1.0 um of each.
+Two things break that unless the flow acts:
+
+* A trunk pin under a Metal4 supply stripe is reached over a Metal3 jog of
+  about 1.4 um. Before routing, every clock cell with such a pin moves by
+  the fewest sites that keep its trunk pins 0.6 um clear of the stripes.
+* Another trunk passing over a pin at double spacing forces the same jog.
+  After detailed routing, the cell of each such pin moves by the length of
+  its jog and the nets of every moved cell are routed again, for up to
+  five rounds. The routed partitions so far needed one to three rounds of
+  one or two cells.
+
+The memories' clock pins are taken off the clock before the tree is built,
+so that the builder gives them no branch of their own. Afterwards each
+memory gets a buffer of its own beside its clock pins, a twin of the nearest
+leaf buffer on that buffer's input net, so it is clocked at the same depth
+as the registers. A leaf net itself seldom has room under the fanout limit.
+In the top the weight memories hang on the tree behind the root clock gate,
+as the RTL clocks them.
+
+The top's tree takes each partition's clock pin as a sink whose own latency
+comes from the partition's timing view (``max_clock_tree_path``), so the
+top's registers are clocked about as late as the partitions' registers (1.1
+ns at a partition pin, 2.5 ns at the top's registers, at the slow corner).
+
+Routing
+=======
+
+Both levels route signals on Metal2 to Metal5. Global routing keeps back
+65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5, which leaves the
+crowded lower layers to pin access. Detailed routing starts only from a
+global route without overflow whose setup slack at the slow corner is no
+worse than -0.1 ns.
+
+The top's checks see a partition only through its abstract. Each partition
+input therefore gets an antenna diode (``sg13g2_antennanp``) beside its pin,
+and each gate that a partition drives gets one beside it, before global
+routing. The abstract keeps the real shapes of a 3 um band along the
+partition's edge and blocks the rest of each layer, so that the top's
+router can reach the pins on the north edge.
+
+Only fill cells (``sg13g2_fill_1``, ``sg13g2_fill_2``) fill the rows, since
+the kit's decap cells break Metal1 spacing.
+
 Scan chains
 ===========
 
@@ -337,21 +399,21 @@ that clock's chains. No chain ends on the first stage of a synchronizer.
      - Clock
      - Flops a chain
    * - ``irx_fbank``
-     - 0 to 3
+     - 0 to 4
      - ``clk_core``
-     - 1,112 to 1,113
+     - 975
    * - ``irx_top``
-     - 16 to 19
+     - 20 to 23
      - ``clk_core``
      - 399 to 400
    * - ``irx_top``
-     - 20
+     - 24
      - ``clk_adc``
      - 972
    * - ``irx_top``
-     - 21
+     - 25
      - ``hclk``
      - 560
 
-With four chains for 4,451 flops the partition's chains are 11% over the
-1,000 flops of the plan. The flow allows up to 1,200 and stops above that.
+The top's chains 0 to 19 are the partitions' own, five each, brought to the
+top's pins. The flow stops when a chain would hold over 1,000 flops.

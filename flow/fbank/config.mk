@@ -5,6 +5,9 @@ export DESIGN_NICKNAME = irx_fbank
 export PLATFORM        = ihp-sg13g2
 
 export SDC_FILE = $(FBANK_SDC)
+# The flow drops SDC_FILE after placement; the clock tree step reads the
+# constraints again under this name.
+export LAYOUT_SDC = $(FBANK_SDC)
 
 # Memories
 export FBANK_DELAY_MEMORY     = RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -19,6 +22,7 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(FBANK_MEMORIES),$(SRAM_DIR)/lib/$(m)
 export ADDITIONAL_TYP_LIBS  = $(foreach m,$(FBANK_MEMORIES),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
+export CLOCK_MEMORY_MASTERS = $(FBANK_MEMORIES)
 
 # Floorplan (doc/floorplan.rst derives the numbers)
 export DIE_AREA  = 0 0 1068.00 1738.80
@@ -64,6 +68,33 @@ export SCAN_CHAINS     = clk_core:0-4
 # "About 1,000" flops a chain
 export SCAN_MAX_LENGTH = 1000
 
+# Clock tree
+# Clusters of eight at most, the kit's fanout limit, which binds clocks too.
+# The trunk rule replaces the tree builder's own.
+export CLOCK_MAX_FANOUT = 8
+export CTS_ARGS = -sink_clustering_size $(CLOCK_MAX_FANOUT) -apply_ndr none
+export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TRUNK_NDR = clock_trunk
+# Clock cells keep their trunk pins this far (um) from the Metal4 stripes.
+export TRUNK_PIN_CLEARANCE = 0.6
+# Hold into the memories at the fast corner
+export HOLD_SLACK_MARGIN = 0.1
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# Slew and capacitance repair keeps 20% in hand: sign-off extracts the slow
+# corner at maximum RC, about 11% above the flow's extraction.
+export CAP_MARGIN  = 20
+export SLEW_MARGIN = 20
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_pre.tcl
+# Antenna diodes from the router are legalized with the same padding.
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/scripts/padding.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/trunk_access.tcl
+# Longest reach (um) of a trunk's wire below Metal4 past its pin
+export TRUNK_PIN_ACCESS = 1.0
+# Plain fill only: the kit's decap cells break Metal1 spacing (M1.b).
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -40,5 +40,9 @@ set y [snap_down [expr { $y - [$core yMin] }] $row]
 set y [expr { $y + [$core yMin] }]
 
 place_fixed $prototype [snap_down [expr { [$core xMax] - [master_width $prototype] }] $site] $y R0
-set y [expr { $y + [master_height $prototype] }]
+
+# The buffer stands on the next row line above the prototype. Abutted, the
+# two memories' Metal4 supply pins would touch, VDD on VSS.
+set y [expr { $y + [master_height $prototype] - [$core yMin] }]
+set y [expr { [snap_up $y $row] + [$core yMin] }]
 place_fixed $transform [snap_down [expr { [$core xMax] - [master_width $transform] }] $site] $y MX

@@ -5,13 +5,16 @@ export DESIGN_NICKNAME = irx_top
 export PLATFORM        = ihp-sg13g2
 
 export SDC_FILE = $(TOP_SDC)
+# The flow drops SDC_FILE after placement; the clock tree step reads the
+# constraints again under this name.
+export LAYOUT_SDC = $(TOP_SDC)
 
 # Memories and partitions
 export TOP_WEIGHT_MEMORY = RM_IHPSG13_1P_512x64_c2_bm_bist
 export TOP_PARTITION     = irx_fbank
 
 export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(TOP_WEIGHT_MEMORY).lef $(FBANK_VIEWS_DIR)/irx_fbank.lef
-export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(TOP_WEIGHT_MEMORY).gds
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(TOP_WEIGHT_MEMORY).gds $(FBANK_GDS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(TOP_WEIGHT_MEMORY)_slow_1p08V_125C.lib \
                               $(FBANK_VIEWS_DIR)/irx_fbank_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(TOP_WEIGHT_MEMORY)_fast_1p32V_m55C.lib \
@@ -20,6 +23,7 @@ export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(TOP_WEIGHT_MEMORY)_typ_1p20V_25C
                               $(FBANK_VIEWS_DIR)/irx_fbank_typ.lib
 export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
+export CLOCK_MEMORY_MASTERS = $(TOP_WEIGHT_MEMORY)
 
 # Floorplan (doc/floorplan.rst derives the numbers)
 export DIE_AREA  = 0 0 4380.48 2192.40
@@ -71,6 +75,35 @@ export SCAN_CHAINS     = clk_core:20-23 clk_adc:24 hclk:25
 # "About 1,000" flops a chain
 export SCAN_MAX_LENGTH = 1000
 
+# Clock tree
+# Clusters of eight at most, the kit's fanout limit, which binds clocks too.
+# The trunk rule replaces the tree builder's own. The partitions are sinks
+# whose own latency comes from their timing views.
+export CLOCK_MAX_FANOUT = 8
+export CTS_ARGS = -sink_clustering_size $(CLOCK_MAX_FANOUT) -apply_ndr none
+export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TRUNK_NDR = clock_trunk
+# Clock cells keep their trunk pins this far (um) from the Metal4 stripes.
+export TRUNK_PIN_CLEARANCE = 0.6
+# Hold into the memories at the fast corner
+export HOLD_SLACK_MARGIN = 0.1
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# Slew and capacitance repair keeps 20% in hand: sign-off extracts the slow
+# corner at maximum RC, about 11% above the flow's extraction.
+export CAP_MARGIN  = 20
+export SLEW_MARGIN = 20
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_pre_top.tcl
+export PARTITION_DIODE = sg13g2_antennanp
+# Antenna diodes from the router are legalized with the same padding.
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/scripts/padding.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/trunk_access.tcl
+# Longest reach (um) of a trunk's wire below Metal4 past its pin
+export TRUNK_PIN_ACCESS = 1.0
+# Plain fill only: the kit's decap cells break Metal1 spacing (M1.b).
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
