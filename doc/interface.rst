@@ -202,9 +202,10 @@ Resets of one domain
        deliver the complete ones. Samples are discarded until the release
        and until the last complete symbol's ``sv_last`` has been
        transferred; the partitions then restart, as after an enable, at the
-       first ``adc_sym_start`` after both. A reset in the first half of a
-       symbol therefore usually costs one more symbol than a reset in its
-       second half. Registers in ``hclk`` keep their values.
+       first ``adc_sym_start`` after both. A symbol is delivered about 800
+       samples after its last sample, so in running traffic the restart
+       takes the second symbol start after a short reset. Registers in
+       ``hclk`` keep their values.
    * - ``rst_core_n``
      - The partitions, the combiner, the timing loop, the FIFO read sides
        (and, through them, both FIFO pointers) and the core side of the

@@ -252,6 +252,7 @@ module irx_top (
     .rx_en            (rx_en),
     .write_active     (write_active),
     .fifo_valid       (fifo_valid),
+    .fifo_sym_start   ({fifo_data[3][12], fifo_data[2][12], fifo_data[1][12], fifo_data[0][12]}),
     .fifo_empty       (fifo_empty),
     .fifo_pop         (fifo_pop),
     .smp_ready        (smp_ready),

@@ -141,7 +141,7 @@ module top_combiner
   // Weight memories, d = 0, 1, 2 for subbands k-1, k, k+1. The read at
   // address k happens on the edge that takes subband k+1, and the memory
   // is not read again until the stage below has registered the data.
-  assign commit_go = commit_block & commit_req & ~(valid0 & ~advance);
+  assign commit_go = commit_block & commit_req;
   assign mem_ce = commit_write | (centre_active & ~(valid0 & ~advance));
   assign mem_we = commit_write;
 
@@ -166,8 +166,10 @@ module top_combiner
     );
   end
 
-  // Weight commit. Intake stops for a cycle first, so that no read is left
-  // waiting for stage 1 when the write changes the memory outputs.
+  // Weight commit. Intake stops for a cycle first. The write goes ahead even
+  // while a read waits for stage 1 in a stall: the memory holds its read data
+  // through a write with A_REN low (the kit's datasheet, write cycle), so the
+  // waiting subband keeps its old weights and the next one reads the new.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_block <= 1'b0;

@@ -5,7 +5,8 @@
 // the last symbol reaches the partitions whole. A FIFO clear by an ADC reset
 // is a break in the input: the run signal drops until the FIFOs deliver again
 // and the partitions have drained. Samples read while the datapath is stopped
-// are discarded, which keeps stale words out of the next start. The root
+// are discarded up to the next symbol start, which keeps stale words out of
+// the next start and keeps the run signal low until that start is at hand. The root
 // gate closes only when the partitions are idle and the top's own pipeline,
 // output buffer and timing loop are empty, so no valid is left frozen high.
 
@@ -18,6 +19,7 @@ module top_core_control (
   input  logic       write_active,
 
   input  logic [3:0] fifo_valid,
+  input  logic [3:0] fifo_sym_start,
   input  logic [3:0] fifo_empty,
   output logic       fifo_pop,
 
@@ -42,6 +44,7 @@ module top_core_control (
   logic run_previous;
   logic all_idle;
   logic all_valid;
+  logic head_sym_start;
   logic all_empty;
   logic may_start;
   logic must_stop;
@@ -63,6 +66,7 @@ module top_core_control (
 
   assign all_idle = &sts_idle;
   assign all_valid = &fifo_valid;
+  assign head_sym_start = all_valid & (&fifo_sym_start);
   assign all_empty = &fifo_empty;
 
   // Input break, set by every FIFO clear
@@ -75,7 +79,7 @@ module top_core_control (
   end
 
   // Run state
-  assign may_start = rx_en_core & all_idle & ~input_break;
+  assign may_start = rx_en_core & all_idle & ~input_break & head_sym_start;
   assign must_stop = input_break | (~rx_en_core & ~write_active_core & all_empty);
 
   always_ff @(posedge clk or negedge rst_n) begin
