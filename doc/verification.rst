@@ -46,20 +46,24 @@ The monitor judges the outputs from the first reset on, in every
 ``sv_valid`` is high and ``sv_ready`` low, ``fe_corr`` held between pulses and
 each pulse one cycle long. The scoreboard holds the expected symbols in
 order. A symbol starts at subband 41 and ends with ``sv_last`` on 472. In
-the workload its values and updates are compared with ``expect_sv.hex`` and
-``expect_corr.hex``. The other runs use the case without slips and look up
-each symbol by position in ``expect_sym.hex``, so they can restart at any
-mark. The bench then computes ``fe_corr`` itself from the timing errors in
-``expect_sym_err.hex``, clearing the loop at each restart, and accepts,
-without checking their values, symbols whose window reaches past the end of
-the case.
+the workload and ``stall_in`` its values and updates are compared with
+``expect_sv.hex`` and ``expect_corr.hex``. The other runs use the case without
+slips and look up each symbol by position in ``expect_sym.hex``, so they can
+restart at any mark. The bench then computes ``fe_corr`` itself from the
+timing errors in ``expect_sym_err.hex``, clearing the loop at each restart,
+and accepts, without checking their values, symbols whose window reaches past
+the end of the case. That case also holds the subbands 40 to 473 of all four
+ports at every position (``expect_ports.hex``), from which the bench combines
+any weight set with the plan's arithmetic. When it loads the case, it checks
+that the case's own weights give ``expect_sym.hex`` this way.
 
 Weight rewrites are checked per subband. A value transferred before the
 rewrite of its subband started must use the old set, one transferred more
 than 64 ``clk_core`` cycles after the commit ended must use the new set, and
-one in between may use either set but never a mix. The second set is all
-zero, so its soft values are exactly 0, and a partly written set gives
-neither value.
+one in between may use either set but never a mix. The second set is the
+case's own with the weights of subbands k-1 and k+1 swapped and the ports
+rotated by one (``W'[d][p] = W[2-d][(p+1) mod 4]``), so a partly written set
+gives neither value.
 
 Each run starts with the three resets high for four ``clk_adc`` cycles, so
 that a netlist simulated from a random state has every reset synchronizer
@@ -95,8 +99,8 @@ Runs
        ``fe_corr_valid``, and ``STATUS`` stays idle.
      - DR-5, idle power
    * - ``weights``
-     - Rewrites subbands 41 to 256 to the zero set while symbols stream, and
-       then back, and checks each value against the old or new set.
+     - Rewrites subbands 41 to 256 to the second set while symbols stream,
+       and then back, and checks each value against the old or new set.
      - DR-4
    * - ``toggle``
      - Enables in mid-symbol (symbol 4 is the first delivered), disables in
@@ -107,9 +111,17 @@ Runs
        and disables while priming (nothing delivered), and enables again.
      - DR-5, DR-6
    * - ``rst_adc``
-     - ``rst_adc_n`` alone for 12 cycles in mid-symbol 5, with samples right
-       after the release. Symbols 3 and 4 are delivered, then symbol 9 (the
-       fourth after mark 6); ``CTRL`` and ``LOOP`` keep their values.
+     - ``rst_adc_n`` alone for 12 cycles in the early half of symbol 5, with
+       samples right after the release. Symbols 3 and 4 are delivered. The
+       bench notes the line at the release and at the transfer of symbol 4's
+       ``sv_last``, and expects the restart at the first mark after both
+       (mark 7), so that symbol 10 comes next and the rest follow.
+       ``RX_ACTIVE`` is 1 while symbol 4 is due and 0 from its ``sv_last``
+       to mark 7. Receive is then disabled in symbol 14, the case is played
+       again, receive is enabled in symbol 0 (``RX_ACTIVE`` 0 until mark 1),
+       and ``rst_adc_n`` is asserted in the late half of symbol 2. Nothing is
+       left to deliver then, so the restart is at mark 3 and symbol 6 comes
+       next. ``CTRL`` and ``LOOP`` keep their values.
      - DR-7
    * - ``rst_core``
      - ``rst_core_n`` alone in mid-symbol 6 while a weight commit is in its
@@ -128,12 +140,15 @@ Runs
        and the datapath idles; enabling again delivers symbol 12 first.
      - DR-7
    * - ``stall_in``
-     - Eight stalls of exactly the stall budget, started at eight points of
-       one symbol period, one of them with a weight commit during the stall.
-       Nothing is dropped and every value is correct.
+     - Stalls of exactly the stall budget on the case with slips: eight
+       starting points spread over one symbol period at an even window base,
+       one with a weight commit during the stall, one before the pilot update
+       of each of the two symbols that ask for a slip, one in each readout at
+       an odd base (symbols 16 and 17) and one in the 511-sample symbol 18.
+       Nothing is dropped and every value and update is correct.
      - DR-8, DR-4
    * - ``stall_out``
-     - Holds ``sv_ready`` low inside symbol 5 until the symbol is dropped.
+     - Holds ``sv_ready`` low for 600 cycles from subband 100 of symbol 5.
        The drop comes no earlier than the budget, the symbol ends without
        ``sv_last``, exactly one symbol is lost, ``STATUS.OVERRUN`` is set and
        cleared only by writing a one, and symbols 6 to 15 are correct.
@@ -149,8 +164,18 @@ Runs
        wait state, IDLE and deselected transfers.
      - register map
 
-The stall budget (160 cycles for four window lanes, 47 for three) is the
-plan's (section Schedule) and is set in ``tb/irx_tb.sv``.
+The stall budget is the plan's figure for four window lanes at the worst
+window base, 59 cycles (section Stall budget and drop), and is set in
+``tb/irx_tb.sv``. Only the case with slips reaches an odd base, so
+``stall_in`` uses it. A mark that comes within 8 lines after the release of
+``rst_adc_n`` or after the last ``sv_last`` may be missed by the
+synchronizers, and the bench then also accepts a restart at the next mark,
+telling the two apart by the first value. With a latency of about 750
+samples, the last complete symbol is still in flight whenever a short
+``rst_adc_n`` ends in a stream, so such a reset restarts at the second mark
+after it in either half of a symbol. A restart at the first mark after the
+release is reached only while priming, which is why the second reset of
+``rst_adc`` is placed there.
 
 Figures
 =======
@@ -170,11 +195,11 @@ Results
 =======
 
 On the current RTL the ten runs take 2.1 s together in Verilator (about
-0.3 s each, the ``ahb`` run 0.01 s). All but ``rst_adc`` pass from a zero
-start, from all ones, and from six random starts
-(``+verilator+rand+reset+2``) with the RTL's assertions disabled. With them
-enabled, two of the random starts stop on an RTL assertion in the cycles
-before the first reset.
+0.3 s each, the ``ahb`` run 0.01 s). Eight pass, from a zero start, from all
+ones and from three random starts (``+verilator+rand+reset+2``, seeds 1 to
+3) with the RTL's assertions disabled. ``rst_adc`` and ``stall_in`` fail in
+the same way from every start, each on one check, and pass all their other
+checks. Random starts with the assertions enabled were not repeated.
 
 .. list-table::
    :header-rows: 1
@@ -188,8 +213,28 @@ before the first reset.
    * - ``latency_cycles``
      - 1,535
      - 2,400
-   * - ``rst_adc``
-     - fails: the first symbol delivered after the reset is position 10, not 9
+   * - ``rst_adc`` restarts
+     - mark 7 after symbol 4's ``sv_last`` (line 3,370), then mark 3 after
+       the release (line 1,501), as specified
+     -
+   * - ``rst_adc``, ``RX_ACTIVE``
+     - fails: 1 from symbol 4's ``sv_last`` until mark 7 (lines 3,379 to
+       3,648, at 153.6 us), where the partitions wait for a mark
+     - 0
+   * - ``stall_in``, latency at an odd base with a stall of 59 cycles
+     - 1,570 (1,535 without), nothing dropped
+     - drop check
+   * - ``stall_in``, weight commit during a stall
+     - fails: the ``WEIGHT_DATA5`` write ends 554 ns after the stall starts,
+       about 60 ns after ``sv_ready`` rises; the same write takes 120 ns while
+       values stream
+     - within the stall
+   * - ``stall_out``
+     - symbol 5 dropped 536 cycles into the stall of 600, symbols 6 to 15
+       complete
+     - no earlier than 59
+   * - ``weights``
+     - 1,494 values checked against the second set, 38 in a rewrite window
      -
 
 Building
@@ -204,3 +249,6 @@ The bench needs, after the RTL files, the memory models of the kit with
 for the clock gate (``sg13g2_stdcell.v`` and ``sg13g2_udp.v``), and then
 ``tb/irx_tb_ahb.sv``, ``tb/irx_tb_adc.sv`` and ``tb/irx_tb.sv`` with ``tb``
 on the include path. It reads ``tests/cases/`` from the project's root.
+After a change to the model, ``python3 model/make_cases.py --out tests/cases``
+writes the cases again and ``python3 model/check_cases.py tests/cases``
+replays them.

@@ -60,6 +60,8 @@ def check(directory):
         lines = np.array(lines, dtype=np.int64)
         expected = read_hex(directory / "expect_sym.hex")
         errors = read_hex(directory / "expect_sym_err.hex")
+        port_lines = read_hex(directory / "expect_ports.hex")
+        span = model.LAST_OUT - model.FIRST_OUT + 1
         for index in range(params[7]):
             j = params[6] + index
             end = params[4] + 512 * j + 512
@@ -71,6 +73,12 @@ def check(directory):
                 problems.append(f"expect_sym position {j}")
             if signed(errors[index], 32) != model.timing_error(ports[0]):
                 problems.append(f"expect_sym_err position {j}")
+            words = [sum((int(ports[p][k]) & 0xFFFF) << (16 * p) for p in range(4))
+                     for k in range(model.FIRST_OUT, model.LAST_OUT + 1)]
+            if words != port_lines[span * index:span * index + span]:
+                problems.append(f"expect_ports position {j}")
+        if len(port_lines) != span * params[7]:
+            problems.append("expect_ports length")
     return problems
 
 

@@ -97,9 +97,21 @@ def symbol_windows(taps, weights, lines, first_mark):
         end = first_mark + 512 * j + 512
         window = lines[end - model.WINDOW:end]
         ports = [model.analyze(h, window[:, p]) for p in range(4)]
-        positions.append((j, model.combine(weights, ports), model.timing_error(ports[0])))
+        positions.append((j, model.combine(weights, ports), model.timing_error(ports[0]), ports))
         j += 1
     return positions
+
+
+def port_words(positions):
+    """Subbands 40 to 473 of the four ports at each position, one line a subband."""
+    words = []
+    for _, _, _, ports in positions:
+        for k in range(model.FIRST_OUT, model.LAST_OUT + 1):
+            value = 0
+            for p in range(4):
+                value |= (int(ports[p][k]) & 0xFFFF) << (16 * p)
+            words.append(value)
+    return words
 
 
 def output_snr(tx, records):
@@ -141,10 +153,11 @@ def write_case(directory, name, setup, taps, weights):
     (directory / "params.hex").write_text(hex_lines(params, 8))
     if positions:
         sym = []
-        for _, out, _ in positions:
+        for _, out, _, _ in positions:
             sym.extend(((model.FIRST_ACTIVE + i) << 16) | (int(v) & 0xFFFF) for i, v in enumerate(out))
         (directory / "expect_sym.hex").write_text(hex_lines(sym, 7))
-        (directory / "expect_sym_err.hex").write_text(hex_lines([e for _, _, e in positions], 8))
+        (directory / "expect_sym_err.hex").write_text(hex_lines([e for _, _, e, _ in positions], 8))
+        (directory / "expect_ports.hex").write_text(hex_lines(port_words(positions), 16))
 
     slips = [(r["symbol"], r["direction"]) for r in receiver.delivered if r["slip"]]
     (directory / "README.rst").write_text(readme(name, setup, params, slips, positions))
@@ -212,6 +225,10 @@ Slips: {slip_text}.
    * - ``expect_sym_err.hex``
      - {len(positions)}
      - timing error e (32 bits) of the same positions
+   * - ``expect_ports.hex``
+     - {434 * len(positions)}
+     - {{X3[k], X2[k], X1[k], X0[k]}} of the four ports for k = 40 to 473 at
+       the same positions, from which a bench can combine with any weights
 
 With these gains the loop never slips, so each delivered symbol depends only
 on its own window. After a restart at mark j, the first delivered symbol is

@@ -5,8 +5,10 @@
 module irx_tb;
 
   // Limits and bench settings
-  // Stall budget of the plan's schedule for four window lanes (47 for three)
-  localparam int STALL_BUDGET = 160;
+  // Stall budget of four window lanes at the worst (odd) window base; an even base has 167
+  localparam int STALL_BUDGET = 59;
+  localparam int STALL_PAST_BUDGET = 600;
+  localparam int SYNC_SLACK_LINES = 8;
   localparam int LATENCY_LIMIT = 2400;
   localparam int SYMBOL_LIMIT = 983;
   localparam int COMBINE_MARGIN = 64;
@@ -73,8 +75,8 @@ module irx_tb;
   logic        hresp;
   logic        scan_en;
   logic        test_mode;
-  logic [21:0] scan_in;
-  logic [21:0] scan_out;
+  logic [25:0] scan_in;
+  logic [25:0] scan_out;
 
   // Another slave holding the bus (hready low) when set
   logic other_slave_wait;

@@ -73,7 +73,7 @@ module irx_tb_ahb (
   function automatic void violation(input string text);
     violations++;
     if (violation_text == "")
-      violation_text = $sformatf("%s at %0t ns (hclk cycle %0d)", text, $realtime, hclk_cycles);
+      violation_text = $sformatf("%s at %0.3f ns (hclk cycle %0d)", text, $realtime, hclk_cycles);
   endfunction
 
   task automatic drive_address(input int index);

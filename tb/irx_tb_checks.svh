@@ -35,6 +35,7 @@
   int   completed_records [$];
   int   completed_cycles [$];
   int   completed_latency [$];
+  int   completed_lines [$];
 
   // Weight sets in force before and after a rewrite of each subband
   logic [191:0] weights_old [512];
@@ -42,6 +43,7 @@
   real  weight_old_until_ns [512];
   real  weight_new_from_ns [512];
   int   either_window_values;
+  int   new_set_values;
 
   // Timing loop of the bench
   int loop_kp;
@@ -75,6 +77,9 @@
     current_record = -1;
     expected_subband = FIRST_ACTIVE;
     either_window_values = 0;
+    new_set_values = 0;
+    choice_symbol = -1;
+    taken_line = -1;
     loop_kp = 4;
     loop_ki = 10;
     loop_integrator = 0;
@@ -90,7 +95,7 @@
   function automatic void end_run();
     if (first_error != "")
       $display("first failure: %s", first_error);
-    $display("%s: %0d errors, %0d transfers, %0d symbols checked, %0d past the case, %0d fe_corr updates, %0d drops, %0t ns",
+    $display("%s: %0d errors, %0d transfers, %0d symbols checked, %0d past the case, %0d fe_corr updates, %0d drops, %0.0f ns",
              run_name, error_count, transfers, completed_records.size(), extra_symbols, corr_pulses, drops, $realtime);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -125,13 +130,24 @@
     return int'(value);
   endfunction
 
-  // Expected value with the weights in force: the case's set, or all zero
+  // Expected value with the weights in force: the case's own, or combined here from the port subbands
   function automatic logic [15:0] value_with(input int record, input int subband, input logic [191:0] weights);
-    if (weights == '0)
-      return 16'h0;
-    if (weights != weights_case[subband])
+    if (weights == weights_case[subband])
+      return record_out[record * ACTIVE_COUNT + subband - FIRST_ACTIVE];
+    if (!ports_loaded) begin
       fail($sformatf("no expected value for subband %0d with these weights", subband));
-    return record_out[record * ACTIVE_COUNT + subband - FIRST_ACTIVE];
+      return 16'h0;
+    end
+    return combine(record, subband, weights);
+  endfunction
+
+  // Second weight set of a subband: neighbours swapped and ports rotated by one
+  function automatic logic [191:0] permuted_weights(input logic [191:0] weights);
+    logic [191:0] result;
+    for (int d = 0; d < 3; d++)
+      for (int p = 0; p < 4; p++)
+        result[64 * d + 16 * p +: 16] = weights[64 * (2 - d) + 16 * ((p + 1) % 4) +: 16];
+    return result;
   endfunction
 
   function automatic logic [15:0] loop_update(input int record, input logic restart);
@@ -157,6 +173,11 @@
     corr_restarts.push_back(restart);
   endfunction
 
+  function automatic void plan_from(input int symbol, input logic restart);
+    for (int r = record_of_symbol(symbol); r >= 0 && r < record_count; r++)
+      expect_symbol(r, restart && record_symbol[r] == symbol);
+  endfunction
+
   function automatic void clear_plan();
     plan_records.delete();
     corr_records.delete();
@@ -166,12 +187,17 @@
   function automatic void check_value(input int record, input int subband, input logic [15:0] data);
     logic [15:0] old_value;
     logic [15:0] new_value;
-    old_value = value_with(record, subband, weights_old[subband]);
-    new_value = value_with(record, subband, weights_new[subband]);
     if ($realtime < weight_old_until_ns[subband]) begin
+      old_value = value_with(record, subband, weights_old[subband]);
       check(data == old_value, $sformatf("symbol %0d subband %0d: sv_data %04h, expected %04h",
                                          record_symbol[record], subband, data, old_value));
-    end else if ($realtime >= weight_new_from_ns[subband]) begin
+      return;
+    end
+    old_value = value_with(record, subband, weights_old[subband]);
+    new_value = value_with(record, subband, weights_new[subband]);
+    if ($realtime >= weight_new_from_ns[subband]) begin
+      if (new_value != old_value)
+        new_set_values++;
       check(data == new_value, $sformatf("symbol %0d subband %0d: sv_data %04h, expected %04h (new weights)",
                                          record_symbol[record], subband, data, new_value));
     end else begin
@@ -190,6 +216,24 @@
     return check_mode != CHECK_NONE && adc.next_line >= adc.line_count;
   endfunction
 
+  // Restart after an ADC reset whose mark fell inside the synchronizer's slack: the
+  // first delivered symbol is choice_symbol or the one after, told apart by subband 41
+  int choice_symbol;
+
+  function automatic void resolve_choice();
+    int first;
+    int second;
+    first = record_of_symbol(choice_symbol);
+    second = record_of_symbol(choice_symbol + 1);
+    if (sv_data != value_with(first, FIRST_ACTIVE, weights_old[FIRST_ACTIVE]) &&
+        sv_data == value_with(second, FIRST_ACTIVE, weights_old[FIRST_ACTIVE]))
+      first = second;
+    $display("%s: restart at mark %0d, symbol %0d delivered first", run_name, record_symbol[first] - PRIMING,
+             record_symbol[first]);
+    plan_from(record_symbol[first], 1'b1);
+    choice_symbol = -1;
+  endfunction
+
   function automatic void accept_transfer();
     transfers++;
     if (check_mode == CHECK_NONE) begin
@@ -202,6 +246,8 @@
       return;
     end
     if (current_record < 0) begin
+      if (plan_records.size() == 0 && choice_symbol >= 0)
+        resolve_choice();
       if (plan_records.size() == 0 && beyond_case()) begin
         extra_symbols++;
         current_record = sv_last ? -1 : BEYOND_CASE;
@@ -231,6 +277,7 @@
                  record_symbol[current_record], core_cycle, core_cycle - line_cycle[record_end_line[current_record]]);
       completed_records.push_back(current_record);
       completed_cycles.push_back(core_cycle);
+      completed_lines.push_back(taken_line + 1);
       completed_latency.push_back(core_cycle - line_cycle[record_end_line[current_record]]);
       current_record = -1;
     end else begin
@@ -333,8 +380,11 @@
     end
   end
 
-  // Core cycle of each adc line as it is taken
+  // Core cycle of each adc line as it is taken, and the last line taken
+  int taken_line;
+
   always @(posedge clk_adc) begin
+    taken_line = adc.port_line;
     if (adc.port_line >= 0)
       line_cycle[adc.port_line] = core_cycle;
   end

@@ -63,9 +63,14 @@
     reg_expect(PROTO_ADDR, 32'hFF, 32'd0, "PROTO_ADDR after 256 words");
   endtask
 
-  task automatic add_weight_writes(input logic [191:0] weights);
-    for (int j = 0; j < 6; j++)
+  task automatic add_staging_writes(input logic [191:0] weights);
+    for (int j = 0; j < 5; j++)
       ahb.add(1'b1, WEIGHT_DATA0 + 16'(4 * j), 3'd2, weights[32 * j +: 32]);
+  endtask
+
+  task automatic add_weight_writes(input logic [191:0] weights);
+    add_staging_writes(weights);
+    ahb.add(1'b1, WEIGHT_DATA5, 3'd2, weights[191:160]);
   endtask
 
   task automatic load_weights(input int first, input int last);
@@ -117,9 +122,9 @@
   endtask
 
   task automatic wait_plan_done(input int limit, input string what);
-    for (int i = 0; i < limit && (plan_records.size() != 0 || current_record >= 0); i++)
+    for (int i = 0; i < limit && (plan_records.size() != 0 || current_record >= 0 || choice_symbol >= 0); i++)
       @(posedge clk_core);
-    check(plan_records.size() == 0 && current_record < 0,
+    check(plan_records.size() == 0 && current_record < 0 && choice_symbol < 0,
           $sformatf("%s: %0d symbols still expected", what, plan_records.size() + (current_record >= 0)));
   endtask
 
@@ -128,6 +133,10 @@
       @(posedge clk_core);
       if (current_record >= 0 && record_symbol[current_record] == symbol && expected_subband > subband)
         return;
+      if (current_record >= 0 && record_symbol[current_record] > symbol) begin
+        fail($sformatf("transfer of symbol %0d subband %0d passed before it was awaited", symbol, subband));
+        return;
+      end
     end
   endtask
 
@@ -176,7 +185,7 @@
     end
     weights_old = weights_case;
     foreach (weights_new[k])
-      weights_new[k] = '0;
+      weights_new[k] = permuted_weights(weights_case[k]);
   endtask
 
   // Common start of the runs on the case without slips
@@ -195,11 +204,6 @@
     reg_write(CTRL, 32'd1);
     repeat (8) @(posedge clk_adc);
     adc.play(0);
-  endtask
-
-  task automatic plan_from(input int symbol, input logic restart);
-    for (int r = record_of_symbol(symbol); r >= 0 && r < record_count; r++)
-      expect_symbol(r, restart && record_symbol[r] == symbol);
   endtask
 
   // Figures
@@ -282,7 +286,7 @@
     $display("FIGURE power_to_ns %0d", int'($realtime));
   endtask
 
-  // weights: every subband rewritten while symbols stream, to zero and back
+  // weights: subbands rewritten to a second set while symbols stream, and back
   task automatic swap_weight_sets(input int first, input int last);
     logic [191:0] held;
     for (int k = first; k <= last; k++) begin
@@ -308,6 +312,8 @@
     wait_plan_done(16 * LATENCY_LIMIT, "weights");
     check_updates_complete();
     check(either_window_values > 0, "no value was combined while its subband was rewritten");
+    check(new_set_values > 0, "no value was checked against the second weight set");
+    $display("%s: %0d values checked against the second set", run_name, new_set_values);
   endtask
 
   // toggle: receive enabled and disabled in mid-symbol, also while priming.
@@ -380,26 +386,133 @@
     check(data[15:0] == corr_held, "FE_CORR register differs from the last fe_corr");
   endtask
 
-  // rst_adc: rst_adc_n alone in symbol 5
-  task automatic run_rst_adc();
-    prepare_noslip();
-    expect_symbol(record_of_symbol(3), 1'b1);
-    expect_symbol(record_of_symbol(4), 1'b0);
-    plan_from(9, 1'b1);
-    start_stream();
+  // rst_adc: rst_adc_n alone, in the early half of symbol 5 while symbol 4 is still
+  // in flight, and later in the late half of a priming symbol, when no symbol is
+  // left to deliver
+  function automatic void drop_plan_after(input int line);
+    while (plan_records.size() > 0 && record_end_line[plan_records[$]] >= line)
+      void'(plan_records.pop_back());
+    while (corr_records.size() > 0 && record_end_line[corr_records[$]] >= line) begin
+      void'(corr_records.pop_back());
+      void'(corr_restarts.pop_back());
+    end
+  endfunction
 
-    wait_line(symbol_line(5) + 256);
+  function automatic int completed_index(input int record);
+    for (int i = completed_records.size() - 1; i >= 0; i--)
+      if (completed_records[i] == record)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic wait_line_passed(input int line);
+    if (taken_line < line)
+      wait_line(line);
+  endtask
+
+  task automatic reset_adc(input int line);
+    int pending;
+    int release_line;
+    int event_line;
+    int mark;
+    logic either;
+    logic [31:0] data;
+    int first_line;
+
+    wait_line(line);
     #3.3;
     rst_adc_n = 1'b0;
+
+    // The partial symbol and all later ones are lost, the complete ones are still delivered
+    drop_plan_after(line);
+    pending = plan_records.size() > 0 ? plan_records[$] : current_record;
     repeat (12) @(posedge clk_adc);
     #5.1;
     rst_adc_n = 1'b1;
+    release_line = taken_line + 1;
 
     // Samples keep coming from the first cycle on; hclk registers kept their values
     reg_expect(CTRL, 32'h1, 32'h1, "CTRL after rst_adc_n");
     reg_expect(LOOP, 32'h1F1F, 32'((case_ki << 8) | case_kp), "LOOP after rst_adc_n");
+    if (pending >= 0)
+      reg_expect(STATUS, 32'h1, 32'h1, "RX_ACTIVE with a symbol still to deliver after rst_adc_n");
+
+    // The restart waits for the release and for the last complete symbol's sv_last
+    event_line = release_line;
+    if (pending >= 0) begin
+      for (int i = 0; i < 4 * LATENCY_LIMIT && completed_index(pending) < 0; i++)
+        @(posedge clk_core);
+      if (completed_index(pending) < 0) begin
+        fail($sformatf("symbol %0d not delivered after rst_adc_n", record_symbol[pending]));
+        return;
+      end
+      if (completed_lines[completed_index(pending)] > event_line)
+        event_line = completed_lines[completed_index(pending)];
+    end
+    mark = (event_line - first_mark + 511) / 512;
+
+    // The release and the sv_last transfer reach the sample capture through
+    // synchronizers, so a mark within a few lines of the later one may be
+    // missed, and then the next mark starts the partitions instead.
+    either = symbol_line(mark) - event_line < SYNC_SLACK_LINES;
+    if (pending >= 0)
+      $display("%s: rst_adc_n released before line %0d, sv_last of symbol %0d before line %0d", run_name,
+               release_line, record_symbol[pending], event_line);
+    else
+      $display("%s: rst_adc_n released before line %0d, no symbol left to deliver", run_name, release_line);
+    if (either) begin
+      $display("%s: restart at mark %0d or %0d", run_name, mark, mark + 1);
+      choice_symbol = mark + PRIMING;
+      return;
+    end
+    $display("%s: restart at mark %0d", run_name, mark);
+    plan_from(mark + PRIMING, 1'b1);
+
+    // Once the last symbol is out, receive is enabled with no symbol start taken
+    if (pending >= 0 && symbol_line(mark) - event_line > 4 * SYNC_SLACK_LINES) begin
+      wait_line_passed(event_line + SYNC_SLACK_LINES);
+      reg_read(STATUS, data);
+      if (data[RX_ACTIVE]) begin
+        first_line = taken_line;
+        while (data[RX_ACTIVE] && taken_line < symbol_line(mark) - 2)
+          reg_read(STATUS, data);
+        fail($sformatf("RX_ACTIVE 1 at line %0d, after the last sv_last and before the restart mark (line %0d), %s",
+                       first_line, symbol_line(mark),
+                       data[RX_ACTIVE] ? "until the mark" : $sformatf("until line %0d", taken_line)));
+      end
+    end
+    wait_line(symbol_line(mark) + 2 * SYNC_SLACK_LINES);
+    reg_expect(STATUS, 32'h1, 32'h1, "RX_ACTIVE after the restart mark");
+  endtask
+
+  task automatic run_rst_adc();
+    prepare_noslip();
+    plan_from(PRIMING, 1'b1);
+    start_stream();
+    reset_adc(symbol_line(5) + 160);
+
+    // Disable in symbol 14, so that symbol 14 is the last delivered
+    wait_line(symbol_line(14) + 256);
+    drop_plan_after(symbol_line(15));
+    reg_write(CTRL, 32'd0);
+    wait_status(RX_ACTIVE, 1'b0, 600, "drain after disable");
+    wait_plan_done(LATENCY_LIMIT, "before the second rst_adc_n");
+    expect_quiet = 1'b1;
+
+    // Play the case again and enable in symbol 0: symbols 1 to 3 prime
+    adc.play(0);
+    wait_line(symbol_line(0) + 256);
+    expect_quiet = 1'b0;
+    reg_write(CTRL, 32'd1);
+    reg_expect(STATUS, 32'h1, 32'h0, "RX_ACTIVE after the enable, before a mark");
+    wait_line(symbol_line(1) + 2 * SYNC_SLACK_LINES);
+    reg_expect(STATUS, 32'h1, 32'h1, "RX_ACTIVE after the first mark");
+
+    // Symbol 1 is complete but never delivered, so the first mark after the release counts
+    reset_adc(symbol_line(2) + 400);
     wait_plan_done(20 * LATENCY_LIMIT, "after rst_adc_n");
     check_updates_complete();
+    reg_expect(STATUS, 32'h1B, 32'h13, "STATUS after rst_adc_n");
   endtask
 
   // rst_core: rst_core_n alone in symbol 6, with memory transfers around it
@@ -579,7 +692,8 @@
     end
   end
 
-  // stall_in: stalls of exactly the budget, started at eight points of a symbol period, lose nothing
+  // stall_in: stalls of exactly the budget lose nothing. The case with slips is used,
+  // so that symbols 16 and 17, whose windows start at an odd base, are stalled too.
   task automatic stall_for(input int cycles);
     @(posedge clk_core);
     #1.0;
@@ -590,56 +704,95 @@
   endtask
 
   task automatic run_stall_in();
-    prepare_noslip();
+    real stall_start_ns;
+    logic error;
+    require_case("workload", 1'b0);
+    start_watchdog(400_000.0);
+    bring_up();
+    set_loop_gains();
+    load_prototype();
+    load_weights(FIRST_ACTIVE, LAST_ACTIVE);
+    check_mode = CHECK_STREAM;
     plan_from(PRIMING, 1'b1);
     start_stream();
 
-    for (int i = 0; i < 8; i++) begin
-      wait_completed(i + 1, 4 * LATENCY_LIMIT, "symbol before a stall");
-      repeat (i * SYMBOL_LIMIT / 8) @(posedge clk_core);
-      if (i == 2) begin
-        // A weight commit while sv_ready is low completes
-        fork
-          stall_for(STALL_BUDGET);
-          begin
-            reg_write(WEIGHT_SUBBAND, 32'd100);
-            ahb.clear();
-            add_weight_writes(weights_old[100]);
-            ahb.execute();
-            check_bus("weight commit during a stall");
-            check(!ahb.op_error[5] && !sv_ready, "weight commit during a stall");
-          end
-        join
-      end else begin
-        stall_for(STALL_BUDGET);
-      end
+    // Even base: eight starting points spread over one symbol period
+    for (int s = 4; s < 12; s++) begin
+      wait_completed(s - PRIMING, 4 * LATENCY_LIMIT, "symbol before a stall");
+      repeat ((s - 4) * SYMBOL_LIMIT / 8) @(posedge clk_core);
+      stall_for(STALL_BUDGET);
     end
+
+    // A weight commit while sv_ready is low completes; the staging words go first
+    // because six writes take longer than the budget. A commit while values
+    // stream gives the time for comparison.
+    reg_write(WEIGHT_SUBBAND, 32'd99);
+    ahb.clear();
+    add_staging_writes(weights_old[99]);
+    ahb.execute();
+    check_bus("weight staging while values stream");
+    wait_transfer(12, 60);
+    stall_start_ns = $realtime;
+    ahb.write(WEIGHT_DATA5, weights_old[99][191:160], error);
+    check(!error, "weight commit while values stream answered ERROR");
+    $display("%s: weight commit took %0.1f ns while values stream", run_name, ahb.op_done_ns[0] - stall_start_ns);
+    ahb.clear();
+    add_staging_writes(weights_old[100]);
+    ahb.execute();
+    check_bus("weight staging before a stall");
+    wait_transfer(12, 300);
+    fork
+      stall_for(STALL_BUDGET);
+      begin
+        @(posedge clk_core);
+        #1.0;
+        stall_start_ns = $realtime;
+        ahb.write(WEIGHT_DATA5, weights_old[100][191:160], error);
+        check_bus("weight commit during a stall");
+        check(!error, "weight commit during a stall answered ERROR");
+        check(!sv_ready, $sformatf("weight commit during a stall of %0d cycles took %0.1f ns", STALL_BUDGET,
+                                   ahb.op_done_ns[0] - stall_start_ns));
+      end
+    join
+    reg_expect(WEIGHT_SUBBAND, 32'h1FF, 32'd101, "WEIGHT_SUBBAND after the commit during a stall");
+
+    // Before the pilot update of each symbol that asks for a slip, and at an odd base
+    wait_transfer(13, 400);
+    stall_for(STALL_BUDGET);
+    wait_transfer(15, 300);
+    stall_for(STALL_BUDGET);
+    wait_transfer(16, FIRST_ACTIVE);
+    stall_for(STALL_BUDGET);
+    wait_transfer(17, LAST_PILOT_NEIGHBOUR + 10);
+    stall_for(STALL_BUDGET);
+    wait_transfer(18, 250);
+    stall_for(STALL_BUDGET);
+
     wait_plan_done(20 * LATENCY_LIMIT, "stall_in");
     check_updates_complete();
     reg_expect(STATUS, 32'h0C, 32'h0, "OVERRUN after stalls inside the budget");
   endtask
 
-  // stall_out: a stall past the budget drops exactly one symbol
+  // stall_out: a stall well past the budget drops exactly one symbol
   task automatic run_stall_out();
     int stall_start;
     prepare_noslip();
     plan_from(PRIMING, 1'b1);
     start_stream();
 
-    wait_transfer(5, FIRST_ACTIVE);
+    wait_transfer(5, 100);
     drop_allowed = 1'b1;
     @(posedge clk_core);
     #1.0;
     sv_ready = 1'b0;
     stall_start = core_cycle;
-    while (drops == 0 && core_cycle - stall_start < STALL_BUDGET + 2 * SYMBOL_LIMIT)
-      @(posedge clk_core);
-    check(drops == 1, "no symbol dropped by a stall past the budget");
-    check(drop_cycle - stall_start >= STALL_BUDGET, $sformatf("symbol dropped after a stall of %0d cycles",
-                                                              drop_cycle - stall_start));
-    repeat (4) @(posedge clk_core);
+    repeat (STALL_PAST_BUDGET) @(posedge clk_core);
     #1.0;
     sv_ready = 1'b1;
+    check(drops == 1, $sformatf("%0d symbols dropped by a stall of %0d cycles", drops, STALL_PAST_BUDGET));
+    check(drops == 0 || drop_cycle - stall_start >= STALL_BUDGET,
+          $sformatf("symbol dropped after a stall of %0d cycles", drop_cycle - stall_start));
+    $display("%s: symbol dropped %0d cycles into the stall", run_name, drop_cycle - stall_start);
     reg_expect(STATUS, 32'h04, 32'h04, "OVERRUN after the drop");
 
     // W1C: zeros and the read-only bits change nothing, a one clears

@@ -23,6 +23,12 @@
   logic [15:0] record_out [MAX_RECORDS * ACTIVE_COUNT];
   logic        errors_loaded;
 
+  // Port subbands 40 to 473 by symbol position, {X3, X2, X1, X0} a line
+  localparam int FIRST_OUT = 40;
+  localparam int PORT_SPAN = 434;
+  logic [63:0] record_ports [MAX_RECORDS * PORT_SPAN];
+  logic        ports_loaded;
+
   function automatic int record_of_symbol(input int symbol);
     for (int r = 0; r < record_count; r++)
       if (record_symbol[r] == symbol)
@@ -65,11 +71,31 @@
     end
   endfunction
 
+  // Combiner of the plan: 12 exact products, rounded by 14 bits and saturated
+  function automatic logic [15:0] combine(input int record, input int subband, input logic [191:0] weights);
+    longint sum;
+    longint rounded;
+    logic [63:0] ports;
+    sum = 0;
+    for (int d = 0; d < 3; d++) begin
+      ports = record_ports[record * PORT_SPAN + subband - 1 + d - FIRST_OUT];
+      for (int p = 0; p < 4; p++)
+        sum += longint'($signed(weights[64 * d + 16 * p +: 16])) * longint'($signed(ports[16 * p +: 16]));
+    end
+    rounded = (sum + 8192) >>> 14;
+    if (rounded > 32767)
+      return 16'h7FFF;
+    if (rounded < -32768)
+      return 16'h8000;
+    return rounded[15:0];
+  endfunction
+
   function automatic logic load_case(input string name);
     int lengths [64];
     int line;
     case_dir = {"tests/cases/", name};
     errors_loaded = 1'b0;
+    ports_loaded = 1'b0;
     record_count = 0;
 
     if (read_hex("params.hex", 32, 8) == 0)
@@ -143,6 +169,20 @@
       for (int r = 0; r < record_count; r++)
         record_error[r] = int'(file_words[r][31:0]);
       errors_loaded = 1'b1;
+      if (read_hex("expect_ports.hex", 64, record_count * PORT_SPAN) == 0)
+        return 1'b0;
+      for (int i = 0; i < record_count * PORT_SPAN; i++)
+        record_ports[i] = file_words[i][63:0];
+      ports_loaded = 1'b1;
+
+      // The bench's own combiner must give the case's values with the case's weights
+      for (int r = 0; r < record_count; r++)
+        for (int k = FIRST_ACTIVE; k <= LAST_ACTIVE; k++)
+          if (combine(r, k, weights_case[k]) != record_out[r * ACTIVE_COUNT + k - FIRST_ACTIVE]) begin
+            fail($sformatf("%s: expect_ports.hex and expect_sym.hex disagree at position %0d subband %0d",
+                           case_dir, record_symbol[r], k));
+            return 1'b0;
+          end
     end
     $display("case %s: %0d adc lines, %0d symbols delivered from symbol %0d, LOOP %04h", case_dir,
              adc.line_count, record_count, PRIMING, params[3]);
