@@ -1,0 +1,100 @@
+====
+Runs
+====
+
+One row for each run that decided something. Slack is in ns at the slow
+corner (setup) and the fast corner (hold), from the flow's own timing after
+the stage named, unless the row says sign-off. Area is standard-cell area
+in um2. The records beside this table give the cause and the fix of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - ``r01``
+     - 12cd91f
+     - both
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 27,098 / 27,532
+     - -
+   * - ``r02``
+     - 5300858
+     - ``irx_fbank``
+     - global placement
+     - -0.020
+     - -0.020
+     - -
+     - -
+     - -
+     - 28,418
+     - 460,433 (synthesis)
+   * - ``r02``
+     - 5300858
+     - ``irx_top``
+     - global placement
+     - -2.59
+     - -11.1
+     - -
+     - -
+     - -
+     - 27,431
+     - 378,487 (synthesis)
+   * - ``r03``
+     - c108a92
+     - ``irx_fbank``
+     - RTL smoke run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``r04``
+     - 2649f40
+     - ``irx_fbank``
+     - detailed route
+     - +0.465
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 34,463
+     - 605,730
+   * - ``r04``
+     - 2649f40
+     - ``irx_top``
+     - global route, stopped
+     - -1.201
+     - -350.8
+     - +0.104
+     - 0
+     - -
+     - 32,758
+     - 471,261
+   * - ``r05``
+     - b809351
+     - ``irx_top``
+     - detailed route
+     - +0.400
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 32,563
+     - 467,907
