@@ -153,7 +153,7 @@ Backpressure
 ------------
 
 ``sv_ready`` low stalls the readout of all four partitions together. A stall
-of up to the stall budget (see the plan, section Schedule) loses nothing. A
+of up to the stall budget (see the plan, section Stall budget and drop) loses nothing. A
 longer stall drops the stalled symbol: its stream ends without ``sv_last``,
 ``STATUS.OVERRUN`` is set, and the next symbol that is delivered starts at
 subband 41 and is complete.

@@ -11,6 +11,135 @@ combines the four ports subband by subband to cancel intercarrier
 interference, tracks symbol timing from the pilots, and streams the results
 out. Ports and registers are in ``doc/interface.rst``.
 
+Levels and units
+================
+
+The block is built at two levels. The top, ``irx_top``, holds the sample
+path, the combiner, the timing recovery, the output stage and the registers,
+and places the filter-bank partition ``irx_fbank`` four times as a hardened
+block. Each partition serves one coupler port, and the four run in lockstep.
+
+.. list-table:: Partition instances
+   :header-rows: 1
+
+   * - Instance
+     - Port
+     - Samples from
+     - Scan chains at the top
+   * - ``u_fbank0``
+     - L-N
+     - ``adc_ln``
+     - 0 to 4
+   * - ``u_fbank1``
+     - L-PE
+     - ``adc_lpe``
+     - 5 to 9
+   * - ``u_fbank2``
+     - N-PE
+     - ``adc_npe``
+     - 10 to 14
+   * - ``u_fbank3``
+     - common mode
+     - ``adc_cm``
+     - 15 to 19
+
+A partition has 137 signal pins, all on its north edge and all on
+``clk_core`` from behind the root clock gate. They are the clock, the sample
+stream (``smp_*``), the slip request (``slip_req``, ``slip_dir``), the subband
+stream (``sb_*``), the prototype write port (``cfg_*``), ``rx_enable``, the
+status outputs (``sts_*``), the top's synchronized core reset, ``scan_en``,
+``test_mode`` and five scan chains. ``doc/interface.rst`` (section Partition
+ports) gives their behaviour.
+
+.. list-table:: Units and their memories
+   :header-rows: 1
+
+   * - Level
+     - Unit (instance)
+     - Function
+     - Memory
+   * - partition
+     - control (``u_control``)
+     - symbol sequencer, whole-sample slip, enable, status, prototype port
+     -
+   * - partition
+     - ingest (``u_ingest``)
+     - packs samples two to a word and writes the delay line
+     - two 1P 512x32, even and odd words (``u_dline_even``, ``u_dline_odd``)
+   * - partition
+     - window (``u_window``)
+     - four multiply-accumulate lanes, realignment after a slip, folds
+     - 1P 256x64, the prototype (``u_proto``)
+   * - partition
+     - transform (``u_transform``)
+     - join and pre-twiddle, two 16-point passes, one complex multiplier
+       for all three twiddle steps, buffer control, readout of subbands 40
+       to 473
+     - 2P 512x32, the transform buffer (``u_transform.u_tbuf``)
+   * - top
+     - capture and sample FIFOs (``u_capture``, ``u_fifo0`` to ``u_fifo3``)
+     - capture register in ``clk_adc``, four asynchronous FIFOs
+     - flip-flops, 16 words of 13 bits each
+   * - top
+     - run control (``u_ctrl``)
+     - hands samples to the partitions, starts and drains them, enables the
+       root clock gate
+     -
+   * - top
+     - combiner (``u_comb``)
+     - 12 products a subband, one subband a cycle
+     - three 1P 512x64, one for each offset k-1, k, k+1
+       (``u_comb.g_wmem[0]`` to ``[2]``)
+   * - top
+     - timing loop (``u_tloop``)
+     - pilot timing error, loop filter, ``fe_corr`` and the slip request
+     -
+   * - top
+     - output stage (``u_out``)
+     - skid buffer on ``sv_*``
+     -
+   * - top
+     - registers (``u_regs``) and bridge (``u_bridge``)
+     - AHB-Lite slave in ``hclk``, request and acknowledge to the memories
+       in ``clk_core``
+     -
+
+The requirements estimated about 18,000 cells for a partition and 16,000 for
+the top's own logic. The first synthesis of the full RTL (run r01, commit
+12cd91f) came to about 1.5 and 1.7 times these, and the routed layouts add
+the scan flops, clock trees, buffers and hold repair.
+
+.. list-table:: Cells
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - First synthesis (r01)
+     - Routed
+   * - ``irx_fbank``
+     - 18,000
+     - 27,098
+     - 34,463 (r04)
+   * - ``irx_top``, own cells
+     - 16,000
+     - 27,532
+     - 32,563 (r05)
+   * - block
+     - 88,000
+     - 135,924
+     - 170,415
+
+The kit has no full-adder cell, so arithmetic takes more cells than the
+estimates assumed, and the combiner's 12 multipliers make up most of the top.
+In a partition the 16-point engine forms the exact sums that the section
+Arithmetic defines, so its twiddle products are 34 bits wide and its
+accumulators 37, and it takes 10,735 cells. The twiddle multiplier takes
+4,632 and the four window lanes 7,127. We kept the function and sized the
+floorplan for it (``doc/floorplan.rst``). Three lanes would not save area,
+since the feeder that turns four-sample groups into three products a cycle
+costs about 1,100 cells, more than the lane it removes (about 820), so
+``WINDOW_LANES`` is 4.
+
 Arithmetic
 ==========
 
@@ -282,3 +411,438 @@ up to 59 cycles anywhere in a readout loses nothing at either base, and this
 is the stall budget. At an even base the margin is 167 cycles. A longer stall
 of less than about 830 cycles drops exactly that symbol, and the next one is
 delivered in full.
+
+Clocking and resets
+===================
+
+The block has three clocks, mutually asynchronous, and no path assumes a
+phase between them. Setup uncertainty is 3% of each period and hold
+uncertainty 50 ps. Every mode derates cell and net delays by 5% (0.95 early,
+1.05 late). Setup is signed off at the slow corner (1.08 V, 125 C) and hold
+at the slow and the fast corner (1.32 V, -40 C, where the memories have only
+a -55 C view).
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Hold uncertainty (ns)
+     - Reset
+     - Logic
+   * - ``clk_core``
+     - 8.333
+     - 0.25
+     - 0.05
+     - ``rst_core_n``
+     - partitions, FIFO read sides, run control, combiner, timing loop,
+       output stage, core side of the bridge
+   * - ``clk_adc``
+     - 16.0
+     - 0.48
+     - 0.05
+     - ``rst_adc_n``
+     - capture, FIFO write sides
+   * - ``hclk``
+     - 10.0
+     - 0.30
+     - 0.05
+     - ``hresetn``
+     - AHB-Lite slave, register file, AHB side of the bridge
+   * - all three in scan shift
+     - 40.0
+     - 1.2
+     - 0.05
+     -
+     -
+
+Clock gating
+------------
+
+The root clock gate ``u_core_gate`` (the ``irx_clock_gate`` wrapper of
+``sg13g2_slgcp_1``) stands below the ``clk_core`` pin at the middle of the
+north edge. Its output clocks the four partitions, the FIFO read sides, the
+combiner with its weight memories, the timing loop, the output stage and the
+core side of a bridge transfer. The run control opens it while receive is
+enabled, while samples are still written or read, while a partition or the
+top's pipeline still holds a symbol, and while a firmware transfer is pending
+(DR-5). With receive disabled and the datapath drained, the gate is closed
+and only this logic stays clocked:
+
+* the ``clk_core`` root up to the gate, the run control, the core reset
+  synchronizers, the bridge's request synchronizer and core-ready flag, and
+  the source sides of the overrun and correction event handshakes
+* all of ``clk_adc``, since samples keep arriving (FIFO writes stop through
+  the receive enable synchronized into ``clk_adc``)
+* all of ``hclk``
+
+Synthesis infers further gates (``sg13g2_slgcp_1``) for groups of four or
+more register bits, 924 in a partition and three in the top. The scan step
+ties the test enable of each to ``test_mode``, and the RTL gives the root
+gate ``test_mode`` as well, so every gate is open in test mode.
+
+Resets
+------
+
+Each reset pin is asserted asynchronously and released through a two-stage
+synchronizer (``irx_reset_sync``) in the domain it clears. In test mode each
+synchronizer passes its pin straight through, so the tester controls the
+reset. The partitions take the top's synchronized core reset and have no
+synchronizer of their own. What a reset of one domain alone does at the
+ports is specified in ``doc/interface.rst`` (section Resets of one domain).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronizer
+     - Clears
+   * - ``rst_core_n``
+     - ``u_rst_core_sync`` in ``clk_core``
+     - partitions, run control, combiner, timing loop, output stage, core
+       side of the bridge, source sides of the core events
+   * - ``rst_adc_n``
+     - ``u_rst_adc_sync`` in ``clk_adc``
+     - capture, source side of the overflow event
+   * - ``hresetn``
+     - ``u_rst_hclk_sync`` in ``hclk``
+     - AHB-Lite slave, register file, AHB side of the bridge, destination
+       sides of the events
+   * - both synchronized resets of ``clk_core`` and ``clk_adc``, ANDed
+     - ``u_rst_fifo_wr_sync`` in ``clk_adc``, ``u_rst_fifo_rd_sync`` in
+       ``clk_core``
+     - both pointers of the four sample FIFOs, each side released in its own
+       clock
+
+The constraints bound each reset pin by its domain's period
+(``set_max_delay``) and check no hold on it, since the pin is asynchronous.
+
+Clock-domain crossings
+----------------------
+
+Every signal between the clocks takes one of the crossings below. The
+constraints bound each pair of clocks by the shorter period, ignoring clock
+latency, which keeps the bits of a Gray pointer within one cycle of each
+other and a held word settled before it is announced. Hold is not checked
+between the clocks. The sign-off crossing check reads the same list from
+``signoff/irx_top.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - sample FIFO write and read pointers (``u_fifo*``)
+     - ``clk_adc``, ``clk_core`` both ways
+     - 5-bit Gray code through a two-stage synchronizer
+   * - sample FIFO words
+     - ``clk_adc`` to ``clk_core``
+     - read only after the write pointer has passed its synchronizer
+   * - receive enable (``u_regs.rx_en``)
+     - ``hclk`` to ``clk_core`` and to ``clk_adc``
+     - two-stage synchronizer in each, acting at a symbol boundary
+   * - FIFO write window (``u_capture.write_active``)
+     - ``clk_adc`` to ``clk_core``
+     - two-stage synchronizer
+   * - memory transfer (``u_bridge``)
+     - ``hclk`` to ``clk_core``
+     - four-phase request and acknowledge, each through a two-stage
+       synchronizer, holding registers unchanged until the acknowledge
+       returns
+   * - core-ready flag (``u_bridge.core_alive``)
+     - ``clk_core`` to ``hclk``
+     - two-stage synchronizer
+   * - ``RX_ACTIVE`` and ``PRIMED`` levels (``u_ctrl``)
+     - ``clk_core`` to ``hclk``
+     - two-stage synchronizer
+   * - overrun, FIFO overflow and correction events (``u_*_event``)
+     - ``clk_core`` or ``clk_adc`` to ``hclk``
+     - four-phase handshake
+   * - ``fe_corr`` and slip count (``u_tloop``)
+     - ``clk_core`` to ``hclk``
+     - held for a symbol, captured on the synchronized correction event
+   * - loop gains (``u_regs.kp_shift``, ``ki_shift``)
+     - ``hclk`` to ``clk_core``
+     - two-stage synchronizer, taken once two samples agree
+   * - resets
+     - pin to its domain
+     - asynchronous assertion, synchronized release (above)
+
+Scan
+----
+
+Every flop is replaced by its scan twin after the floorplan, and the chains
+are stitched by location after the first global placement. A chain never
+mixes clocks and never ends on the first stage of a synchronizer. The flow
+stops when a chain would hold over 1,000 flops. The counts below are those
+of the routed layouts (r04 and r05).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+     - Flops a chain
+   * - 5 in each partition (top 0 to 19)
+     - ``irx_fbank``
+     - ``clk_core``
+     - 975
+   * - 20 to 23
+     - ``irx_top``
+     - ``clk_core``
+     - 399 or 400
+   * - 24
+     - ``irx_top``
+     - ``clk_adc``
+     - 972
+   * - 25
+     - ``irx_top``
+     - ``hclk``
+     - 560
+
+In scan shift ``scan_en`` and ``test_mode`` are 1 and all three clocks run at
+40 ns (25 MHz) from the tester. ``scan_en`` selects the scan input of every
+flop. ``test_mode`` opens every clock gate and takes each reset from its pin.
+Shift is the only test mode that is signed off. The flow leaves both pins
+free, so the paths through the scan and test multiplexers are repaired at
+the functional periods as well.
+
+Timing budgets
+==============
+
+Top ports
+---------
+
+The port budgets come from the requirements. Each is the share of the period
+that the outside of the block takes, set as the input or output delay, and
+the block keeps the rest less the setup uncertainty. The minimum delay is 0
+at every port. The delays count from the mean clock arrival at the block's
+registers (``at_mean_arrival`` in the constraints), not from the clock pin,
+so a budget does not change with the block's clock insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside (ns)
+     - Inside (ns)
+   * - ``adc_*`` (samples and ``adc_sym_start``), in
+     - ``clk_adc``
+     - 6.4
+     - 9.12
+   * - ``fe_corr``, ``fe_corr_valid``, out
+     - ``clk_core``
+     - 3.75
+     - 4.33
+   * - ``sv_valid``, ``sv_data``, ``sv_subband``, ``sv_last``, out, and
+       ``sv_ready``, in
+     - ``clk_core``
+     - 3.75
+     - 4.33
+   * - AHB-Lite, in and out
+     - ``hclk``
+     - 5.0
+     - 4.70
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` in functional
+       mode
+     - the chain's clock
+     - 4.0
+     - 4.08 on ``clk_core``
+   * - every port in scan shift
+     - tester, 40 ns
+     - 10.0
+     - 28.8
+
+The scan budgets are our own. In functional mode a scan pin meets only the
+first or last flop of a chain, so it keeps about half of the ``clk_core``
+period. In shift the tester drives and strobes every pin at a quarter of the
+period.
+
+Partition ports
+---------------
+
+Every partition port meets a register of the top on ``clk_core``. The wires
+across the top band to the far partition take about 2 ns, so we give the top
+4.5 ns on each side and the partition the rest, 3.58 ns after uncertainty,
+for an input to reach its first register or an output to leave its last.
+In shift both sides get 10 ns, as at the top. Flat timing of both levels
+together (``make flat-timing``) checks that the split holds. Its last run,
+on the partition of r04 and the top's trial route of r04, passed in both
+modes at both corners, with at least 0.56 ns of setup slack on the paths
+across a partition pin.
+
+Latency
+-------
+
+The requirement is at most 2,400 ``clk_core`` cycles from the ``clk_adc``
+edge that presents a symbol's last sample to the ``clk_core`` edge that
+transfers its ``sv_last``. The schedule (section Schedule) gives 1,441 to
+1,443 cycles at an even window base and 1,545 to 1,551 at an odd one, with
+four lanes and ``sv_ready`` held high, which leaves at least 849 cycles. The
+testbench's workload measured 1,535 (``doc/verification.rst``, section
+Results).
+
+SRAM read path
+--------------
+
+The kit's memories give their read data late in the cycle. At the slow
+corner their clock-to-output is 5.2 to 6.7 ns over the loads of their
+Liberty tables, and after the 5% derate and 0.25 ns of uncertainty little of
+the 8.333 ns period is left. Every read port therefore drives a register
+directly, with no logic between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Clock to output, slow (ns)
+     - Derated (ns)
+     - Left for wire and setup (ns)
+   * - 1P 512x32 (delay line)
+     - 6.38 to 6.52
+     - 6.70 to 6.84
+     - 1.24 to 1.38
+   * - 1P 256x64 (prototype)
+     - 5.15 to 5.29
+     - 5.41 to 5.55
+     - 2.53 to 2.67
+   * - 2P 512x32 (transform buffer)
+     - 6.56 to 6.70
+     - 6.88 to 7.03
+     - 1.05 to 1.20
+   * - 1P 512x64 (weights)
+     - 6.42 to 6.56
+     - 6.74 to 6.88
+     - 1.20 to 1.35
+
+Each memory is clocked by a buffer of its own beside its clock pins, a twin
+of the nearest leaf buffer (``doc/floorplan.rst``, section Clock trees). In
+the partition of r04 the clock reaches the memories about 0.3 ns before the
+registers at the slow corner, which the read path gains.
+
+The write side needs hold instead. Detailed routing and sign-off's
+extraction took up to 80 ps from the hold at the memory inputs after a repair
+to 0.10 ns, so the partition repairs hold to 0.15 ns.
+
+Floorplan and power
+===================
+
+``doc/floorplan.rst`` derives the floorplan from the data flow and the first
+synthesis. The die is a 2:1 rectangle with the four partitions in a row
+along the south edge and the top's logic in a band along the north edge. The
+figures below are those of the flow settings (``flow/*/config.mk``). The
+routed runs so far (r04, r05) used an outline 38.40 um narrower and 15.12 um
+lower, 4,380.48 x 2,192.40 um, with partitions 1,068.00 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 4,418.88 x 2,207.52 um
+   * - core
+     - 9.60, 15.12 to 4,409.28, 2,196.18 um
+   * - partition
+     - 1,077.60 x 1,738.80 um, core 7.68, 7.56 to 1,069.92, 1,731.24 um
+   * - channels between partitions
+     - 29.76 um (62 sites)
+   * - top band
+     - 442.26 um high (117 rows)
+   * - partition placement grid
+     - 15.12 um in y, four rows and nine reserved tracks
+   * - grid straps, both levels
+     - TopMetal1 pairs every 75.60 um, 2.20 um wide, each over a 1.20 um
+       Metal4 stripe that ties the Metal1 rails
+   * - grid straps, top only
+     - TopMetal2 pairs every 75.60 um, 4.00 um wide, over the whole die
+
+The requirement allows 3% static drop per rail. We split it as 1% inside a
+partition and 2% at the top, because the two drops add. A partition's grid
+is measured from its own TopMetal1 pins, and the top's grid from its
+TopMetal2 pins down to the partitions' pins, so a cell in a partition sees
+the sum. The sign-off ir check on the routed partition of r04 gave 0.16% on
+``VDD`` and 0.11% on ``VSS`` (typical corner, workload activity). The top's
+drop has not been measured yet.
+
+The three manufacturability rules are applied by our flow scripts at build
+time and checked by ``scripts/check_rules.tcl`` (``make rules-fbank``,
+``make rules-top``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - How the flow applies it
+     - Routed layouts (r04, r05)
+   * - clock trunks, from each root to every partition clock pin and to the
+       last buffer before the leaf clusters, on Metal4 and Metal5 at double
+       spacing
+     - after the clock tree, ``clock_trunks.tcl`` gives every trunk net the
+       rule ``clock_trunk`` and the layers Metal4 to Metal5,
+       ``trunk_pins.tcl`` moves clock cells whose trunk pins lie under a
+       Metal4 stripe, and after detailed routing ``trunk_access.tcl`` moves
+       and reroutes any cell whose trunk reaches its pin below Metal4 over
+       more than 1.0 um
+     - 1,122 trunk nets in a partition, 118 in the top, no violation
+   * - one site of padding on each side of every cell with five or more
+       signal pins
+     - ``padding.tcl`` pads the 19 such masters (clock pins count) in every
+       step that places or moves cells, detailed routing included
+     - 8,313 and 7,972 padded cells, no violation
+   * - one Metal5 track in four reserved over the whole outline
+     - after the power grid, ``reserve_m5.tcl`` blocks every fourth Metal5
+       track from y = 0 (1.68 um apart) across the die, and the grid
+       script stops the flow if a supply shape comes too near one
+     - 1,036 and 1,306 tracks, no violation
+
+Size and margins
+================
+
+Utilization is the placed standard-cell area, fill aside, plus the macro
+area, over the core area of the whole block, with each partition counted by
+what it holds rather than by its outline. The target is at most 52%, and
+``scripts/check_floorplan.tcl`` judges it on the top's layout. Note that
+sign-off's own utilization figure for the top counts each partition as a
+macro of its full outline, which is not this figure.
+
+The outline was sized from the first synthesis with allowances for the
+growth after placement (``doc/floorplan.rst``, section Sizes). The placed
+area is about 20% above the synthesized area at both levels, and we allowed
+7% more in a partition and 10% in the top for clock trees, hold buffers and
+timing repair. The routed layouts used more than that in the partitions and
+less in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed (um2)
+     - Allowance
+     - Expected (um2)
+     - Routed (um2)
+     - Growth from placement
+   * - ``irx_fbank``
+     - 550,241
+     - 7%
+     - 588,757
+     - 605,730 (r04)
+     - 10.1%
+   * - ``irx_top``, own cells
+     - 458,617
+     - 10%
+     - 504,479
+     - 467,907 (r05)
+     - 2.0%
+
+With four partitions and the macros, the routed content is 4.96 mm2. On the
+outline of r04 and r05 (core 9.45 mm2) that is 52.5%, over the target. The
+flow settings now widen each partition by 20 sites and the top band by four
+rows, which gives a core of 9.60 mm2 and puts the same content at 51.7%, and
+a partition at 55.1% of its own core. A trial flow run on these settings,
+not yet recorded in ``runs/``, routed both levels to 51.8%, which leaves
+about 16,000 um2 (0.2 points) before the block reaches 52%.
