@@ -162,6 +162,7 @@
     hresetn = 1'b0;
     repeat (6) @(posedge clk_adc);
     armed = 1'b1;
+    $asserton;
     #1.7;
     hresetn = 1'b1;
     #2.9;
