@@ -51,3 +51,4 @@ ci: tools-check bench
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory early-top
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory rules-fbank

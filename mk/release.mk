@@ -1,0 +1,63 @@
+# Whole rebuild with sign-off, and the hand-off views for chip integration
+
+HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
+SIGNOFF_LOGS ?= $(PROJECT_DIR)/build/signoff-logs
+
+# Every step of a sign-off rebuild, in order. The own checks of the routed
+# layouts take the final DEFs with no stage word.
+SIGNOFF_STEPS := layout views-fbank views-top \
+  signoff-fbank signoff-top \
+  rules-routed-fbank rules-routed-top floorplan-routed-fbank floorplan-routed-top \
+  eq-fbank eq-top scan-fbank scan-top xstate-rtl xstate-synth idle-power \
+  flat-timing flat-clocks ir-levels
+
+.PHONY: signoff signoff-fbank signoff-top handoff
+.PHONY: rules-routed-fbank rules-routed-top floorplan-routed-fbank floorplan-routed-top
+
+# A failed step is recorded and the rest still run; the target fails at the
+# end if any step failed, and the summary names each.
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/summary.txt
+	@for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	    echo "PASS $$step" | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	  else \
+	    echo "FAIL $$step (build/signoff-logs/$$step.log)" | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	  fi; \
+	done
+	@! grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt
+
+# The partition first: the top's levels check reads its run
+signoff-fbank:
+	$(SIGNOFF) run $(FBANK_CONFIG) -j $(SIGNOFF_THREADS)
+
+signoff-top:
+	$(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_THREADS)
+
+rules-routed-fbank:
+	$(MAKE) --no-print-directory rules-fbank FBANK_RULES_DEF=$(PROJECT_DIR)/build/flow/fbank/final.def FBANK_RULES_STAGE=
+
+rules-routed-top:
+	$(MAKE) --no-print-directory rules-top TOP_RULES_DEF=$(PROJECT_DIR)/build/flow/top/final.def TOP_RULES_STAGE=
+
+floorplan-routed-fbank:
+	$(MAKE) --no-print-directory check-floorplan-fbank FBANK_FLOORPLAN_DEF=$(PROJECT_DIR)/build/flow/fbank/final.def
+
+floorplan-routed-top:
+	$(MAKE) --no-print-directory check-floorplan-top TOP_FLOORPLAN_DEF=$(PROJECT_DIR)/build/flow/top/final.def \
+	  TOP_PARTITION_DEF=$(PROJECT_DIR)/build/flow/fbank/final.def
+
+# Views for chip integration: GDS, abstract, Liberty for each corner,
+# netlist, parasitics, constraints by mode and the rules report
+handoff: gds-top views-top rules-routed-top
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/constraints
+	cp $(PROJECT_DIR)/build/flow/top/final.gds $(HANDOFF_DIR)/irx_top.gds
+	cp $(TOP_VIEWS_DIR)/irx_top.lef $(TOP_VIEWS_DIR)/irx_top_*.lib $(TOP_VIEWS_DIR)/irx_top.v \
+	  $(TOP_VIEWS_DIR)/irx_top.spef $(HANDOFF_DIR)/
+	cp $(FBANK_VIEWS_DIR)/irx_fbank.v $(FBANK_VIEWS_DIR)/irx_fbank.spef $(HANDOFF_DIR)/
+	cp $(PROJECT_DIR)/constraints/irx_top.func.sdc $(PROJECT_DIR)/constraints/irx_top.shift.sdc \
+	  $(PROJECT_DIR)/constraints/irx_top.ports.sdc $(HANDOFF_DIR)/constraints/
+	cp $(CHECKS_OUT)/rules-top.rpt $(HANDOFF_DIR)/irx_top.rules.rpt
+	ls -l $(HANDOFF_DIR)
