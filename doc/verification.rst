@@ -16,7 +16,9 @@ Testbench
 ``tb/irx_tb.sv`` holds the clocks, resets and the design. ``clk_core`` takes
 its period from ``+period_ns`` (8.333 ns by default), ``clk_adc`` runs at
 16.0 ns and ``hclk`` at 10.0 ns, each with its own phase, so the three never
-share edges. Scan inputs are held at 0. The bench is split into:
+share edges. Scan inputs are held at 0. One run holds ``clk_core`` low for
+64 ``clk_adc`` cycles, so that the sample FIFOs fill. The bench is split
+into:
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +111,11 @@ Runs
        prototype write while draining gets ERROR and writes nothing. Commits
        zero weights with receive disabled, then plays the case again, enables
        and disables while priming (nothing delivered), and enables again.
+       While priming, ``clk_core`` is held for 64 ``clk_adc`` cycles in
+       symbol 1: ``STATUS.FIFO_OVERFLOW`` is set and cleared only by writing
+       a one, the partitions take symbols 1 to 3 as two whole symbols and a
+       partial one, which is dropped, and the next enable still delivers
+       symbol 9 first.
      - DR-5, DR-6
    * - ``rst_adc``
      - ``rst_adc_n`` alone for 12 cycles in the early half of symbol 5, with
@@ -121,7 +128,9 @@ Runs
        again, receive is enabled in symbol 0 (``RX_ACTIVE`` 0 until mark 1),
        and ``rst_adc_n`` is asserted in the late half of symbol 2. Nothing is
        left to deliver then, so the restart is at mark 3 and symbol 6 comes
-       next. ``CTRL`` and ``LOOP`` keep their values.
+       next. A third reset, 40 samples into symbol 9, comes before the window
+       has started that symbol; symbol 8 is delivered and the restart is at
+       mark 11. ``CTRL`` and ``LOOP`` keep their values.
      - DR-7
    * - ``rst_core``
      - ``rst_core_n`` alone in mid-symbol 6 while a weight commit is in its
@@ -150,12 +159,19 @@ Runs
    * - ``stall_out``
      - Holds ``sv_ready`` low for 600 cycles from subband 100 of symbol 5.
        The drop comes no earlier than the budget, the symbol ends without
-       ``sv_last``, exactly one symbol is lost, ``STATUS.OVERRUN`` is set and
-       cleared only by writing a one, and symbols 6 to 15 are correct.
+       ``sv_last``, exactly one symbol is lost, and ``STATUS.OVERRUN`` is set
+       and cleared only by writing a one. Stalls of 400 and 401 cycles from
+       subband 100 of symbols 10 and 13 end before the drop check (about 540
+       cycles after the stall starts, by the plan's schedule), so each of
+       these symbols stops in mid-stream while values flow, at a different
+       phase of the readout, and the next starts at subband 41. All other
+       symbols from 6 to 15 are correct.
      - DR-8
    * - ``ahb``
      - Reset values, every register, reserved bits, read-only registers,
-       byte and halfword writes on each lane, reads of every size, two-cycle
+       byte and halfword writes on each lane, writes to other lanes that leave
+       ``CTRL``, ``PROTO_ADDR`` and ``WEIGHT_SUBBAND`` unchanged whatever the
+       bus carries in their own lanes, reads of every size, two-cycle
        ERROR for unmapped addresses and ``hsize`` above 2 with nothing
        changed, a transfer after an ERROR, a read right after a write,
        ``PROTO_ADDR`` and ``WEIGHT_SUBBAND`` increments and wraps,
@@ -194,12 +210,11 @@ idle.
 Results
 =======
 
-On the current RTL the ten runs take 2.1 s together in Verilator (about
-0.3 s each, the ``ahb`` run 0.01 s). Eight pass, from a zero start, from all
-ones and from three random starts (``+verilator+rand+reset+2``, seeds 1 to
-3) with the RTL's assertions disabled. ``rst_adc`` and ``stall_in`` fail in
-the same way from every start, each on one check, and pass all their other
-checks. Random starts with the assertions enabled were not repeated.
+On the current RTL the ten runs pass and take 2.6 s together in Verilator
+(about 0.3 s each, the ``ahb`` run 0.02 s). They pass from a zero start,
+from all ones and from three random starts (``+verilator+rand+reset+2``,
+seeds 1 to 3) with the RTL's assertions disabled. Random starts with the
+assertions enabled were not repeated.
 
 .. list-table::
    :header-rows: 1
@@ -218,24 +233,127 @@ checks. Random starts with the assertions enabled were not repeated.
        the release (line 1,501), as specified
      -
    * - ``rst_adc``, ``RX_ACTIVE``
-     - fails: 1 from symbol 4's ``sv_last`` until mark 7 (lines 3,379 to
-       3,648, at 153.6 us), where the partitions wait for a mark
+     - 0 from symbol 4's ``sv_last`` until mark 7
      - 0
+   * - ``rst_adc``, third reset
+     - symbol 8 delivered (``sv_last`` before line 5,386), restart at mark 11
+     -
    * - ``stall_in``, latency at an odd base with a stall of 59 cycles
      - 1,570 (1,535 without), nothing dropped
      - drop check
    * - ``stall_in``, weight commit during a stall
-     - fails: the ``WEIGHT_DATA5`` write ends 554 ns after the stall starts,
-       about 60 ns after ``sv_ready`` rises; the same write takes 120 ns while
-       values stream
+     - the ``WEIGHT_DATA5`` write ends while ``sv_ready`` is still low; the
+       same write takes 120 ns while values stream
      - within the stall
    * - ``stall_out``
-     - symbol 5 dropped 536 cycles into the stall of 600, symbols 6 to 15
-       complete
+     - symbol 5 dropped 536 cycles into the stall of 600; symbols 10 and 13
+       dropped after subbands 236 and 235, once values flowed again; the
+       other symbols from 6 to 15 complete
      - no earlier than 59
+   * - ``toggle``, ``clk_core`` held for 64 ``clk_adc`` cycles
+     - ``FIFO_OVERFLOW`` set, cleared by writing a one, symbol 9 delivered
+       first after the next enable
+     -
    * - ``weights``
      - 1,494 values checked against the second set, 38 in a rewrite window
      -
+
+Coverage and mutants
+====================
+
+Coverage and mutants are measured by the sign-off command over all ten runs
+of this bench, at the top and at the partition level, where ``u_fbank0`` is
+the design under test. No code is excluded from coverage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants caught, all modules
+     - Mutants caught, control
+   * - ``irx_top``
+     - 98.5 %
+     - 98.1 %
+     - 27 of 30
+     - 16 of 20
+   * - ``irx_fbank``
+     - 99.0 %
+     - 98.4 %
+     - 29 of 30
+     - 16 of 20
+   * - limit
+     - 90 %
+     - 90 %
+     - 26 of 30
+     - 14 of 20
+
+The code left uncovered needs values or timing that the bench cannot give
+with the model's cases:
+
+* saturation in the window sums, the shared multiplier, the pass-2 negation,
+  the combiner and the timing loop, since no case comes near full scale, and
+  the loop's 24-bit integrator would need hundreds of symbols of the cases'
+  timing errors;
+* window base phases 2 and 3, since the case with slips slips once each way
+  and so reaches phases 0 and 1 only;
+* a partition waiting for a symbol start for more than one cycle, or cleared
+  with its enable low, since the top starts the partitions only with a symbol
+  start at the head of every FIFO;
+* a readout read granted in the very cycle of a drop, a drop of a symbol that
+  still waits for its readout, and a memory transfer that ``hresetn`` meets
+  in the two ``clk_core`` cycles before it completes;
+* the reset synchronizers' bypass in test mode, which the scan shift bench
+  exercises.
+
+The mutants that survive change no value that a port shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, number
+     - Change
+     - Why no port shows it
+   * - top 1
+     - pass read queue counts one word more in flight
+     - the queue stays one word shorter; every symbol's latency in the
+       workload is unchanged
+   * - top 9
+     - window saturation of one lane decided from its neighbour's sum
+     - seen only with a saturating window sum, which no case has
+   * - top 24
+     - first stage of the core reset synchronizer not reset
+     - the core domain leaves reset one ``clk_core`` cycle early; the
+       specification bounds ``CORE_READY`` after a release from above only
+   * - top 92
+     - multiplier input register loads when no job enters
+     - the value travels with an invalid tag and is never written
+   * - top 100
+     - class-4 groups at an odd base also shift the short sample chain
+     - nothing reads the short chain again before the next job primes it
+   * - top 102
+     - ``symbol_base`` not held in the clear cycle
+     - a clear comes only while the partition is idle, when no sample is
+       accepted, so the register keeps its value anyway
+   * - top 110
+     - extra odd delay-line reads while priming
+     - the realign stage does not use their data
+   * - fbank 13
+     - an abandon of either slot also clears ``filling`` of slot 1
+     - an abandon comes only after the early half has been sent, long after
+       the join of the other slot has ended
+   * - fbank 96
+     - partition always ready for a prototype word
+     - the registers refuse ``PROTO_HI`` while ``RX_EN`` or ``RX_ACTIVE`` is
+       set, so a word reaches a partition only while it is idle
+   * - fbank 102
+     - engine's ``previous_valid`` not reset
+     - the clear at the enable clears it before the engine is first used
+   * - fbank 110, 111
+     - join queue head neither cleared nor reset
+     - the queue's tail follows from its head, so an empty queue works from
+       either head
 
 Building
 ========

@@ -8,6 +8,8 @@ module irx_tb;
   // Stall budget of four window lanes at the worst (odd) window base; an even base has 167
   localparam int STALL_BUDGET = 59;
   localparam int STALL_PAST_BUDGET = 600;
+  localparam int STALL_BEFORE_DROP = 400;
+  localparam int FIFO_HOLD_CYCLES = 64;
   localparam int SYNC_SLACK_LINES = 8;
   localparam int LATENCY_LIMIT = 2400;
   localparam int SYMBOL_LIMIT = 983;
@@ -87,10 +89,18 @@ module irx_tb;
       $display("clk_core period %0.3f ns", core_period);
   end
 
+  // While core_clock_held is set, clk_core stays low
+  logic core_clock_held;
+
   initial begin
+    core_clock_held = 1'b0;
     clk_core = 1'b0;
     #1.3;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period / 2.0);
+      if (clk_core || !core_clock_held)
+        clk_core = ~clk_core;
+    end
   end
 
   initial begin

@@ -17,6 +17,7 @@
   logic        corr_pulse_last;
   int          drops;
   int          drop_cycle;
+  int          drop_subband;
   int          transfers;
   int          corr_pulses;
   logic        verbose;
@@ -69,6 +70,7 @@
     corr_pulse_last = 1'b0;
     drops = 0;
     drop_cycle = 0;
+    drop_subband = 0;
     transfers = 0;
     corr_pulses = 0;
     verbose = $test$plusargs("verbose");
@@ -245,6 +247,10 @@
         current_record = -1;
       return;
     end
+
+    // A drop while values flow shows as a new symbol before the last subband
+    if (drop_allowed && current_record >= 0 && sv_subband == 9'(FIRST_ACTIVE) && expected_subband != FIRST_ACTIVE)
+      accept_drop();
     if (current_record < 0) begin
       if (plan_records.size() == 0 && choice_symbol >= 0)
         resolve_choice();
@@ -288,6 +294,7 @@
   function automatic void accept_drop();
     drops++;
     drop_cycle = core_cycle;
+    drop_subband = expected_subband - 1;
     if (current_record < 0) begin
       fail("sv_valid fell without a transfer outside a symbol");
       return;

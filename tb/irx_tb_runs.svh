@@ -140,6 +140,15 @@
     end
   endtask
 
+  // Stops clk_core from the given line on, while adc_cycles samples arrive
+  task automatic hold_core_clock(input int line, input int adc_cycles);
+    wait_line(line);
+    @(negedge clk_core);
+    core_clock_held = 1'b1;
+    repeat (adc_cycles) @(posedge clk_adc);
+    core_clock_held = 1'b0;
+  endtask
+
   task automatic start_watchdog(input real limit_ns);
     fork
       begin
@@ -365,16 +374,27 @@
       check(!ahb.op_error[i], "weight commit while disabled answered ERROR");
     reg_expect(WEIGHT_SUBBAND, 32'h1FF, 32'd81, "WEIGHT_SUBBAND after the commits");
 
-    // Second pass: enable in symbol 0 and disable in symbol 2, before anything is delivered
+    // Second pass: enable in symbol 0 and disable in symbol 3, before anything is delivered.
+    // The core clock is held in symbol 1 for longer than the FIFOs last, so writes are lost
+    // and the partitions take symbols 1 to 3 as two whole symbols and a partial one.
     adc.play(0);
     wait_line(symbol_line(0) + 256);
     expect_quiet = 1'b0;
     reg_write(CTRL, 32'd1);
-    wait_line(symbol_line(2) + 256);
+    reg_expect(STATUS, 32'h8, 32'h0, "FIFO_OVERFLOW before the core clock is held");
+    hold_core_clock(symbol_line(1) + 100, FIFO_HOLD_CYCLES);
+    reg_expect(STATUS, 32'h8, 32'h8, "FIFO_OVERFLOW after the core clock was held");
+    wait_line(symbol_line(3) + 256);
     reg_write(CTRL, 32'd0);
     wait_status(RX_ACTIVE, 1'b0, 600, "drain while priming");
     reg_expect(STATUS, 32'h10, 32'h0, "PRIMED after the disable");
     check(completed_records.size() == 3 && current_record < 0, "a symbol delivered while priming");
+
+    // FIFO_OVERFLOW is cleared only by writing a one to it
+    reg_write(STATUS, 32'h0000_0017);
+    reg_expect(STATUS, 32'h8, 32'h8, "FIFO_OVERFLOW after writing zero to it");
+    reg_write(STATUS, 32'h0000_0008);
+    reg_expect(STATUS, 32'h8, 32'h0, "FIFO_OVERFLOW after writing one to it");
 
     // Enable in symbol 5: symbol 9 is the first delivered
     wait_line(symbol_line(5) + 256);
@@ -388,8 +408,8 @@
   endtask
 
   // rst_adc: rst_adc_n alone, in the early half of symbol 5 while symbol 4 is still
-  // in flight, and later in the late half of a priming symbol, when no symbol is
-  // left to deliver
+  // in flight, later in the late half of a priming symbol, when no symbol is left
+  // to deliver, and last a few samples into a symbol
   function automatic void drop_plan_after(input int line);
     while (plan_records.size() > 0 && record_end_line[plan_records[$]] >= line)
       void'(plan_records.pop_back());
@@ -511,6 +531,9 @@
 
     // Symbol 1 is complete but never delivered, so the first mark after the release counts
     reset_adc(symbol_line(2) + 400);
+
+    // Early in symbol 9, before the window has taken its early half
+    reset_adc(symbol_line(9) + 40);
     wait_plan_done(20 * LATENCY_LIMIT, "after rst_adc_n");
     check_updates_complete();
     reg_expect(STATUS, 32'h1B, 32'h13, "STATUS after rst_adc_n");
@@ -774,7 +797,7 @@
     reg_expect(STATUS, 32'h0C, 32'h0, "OVERRUN after stalls inside the budget");
   endtask
 
-  // stall_out: a stall well past the budget drops exactly one symbol
+  // stall_out: stalls well past the budget drop exactly the stalled symbol
   task automatic run_stall_out();
     int stall_start;
     prepare_noslip();
@@ -802,10 +825,30 @@
     reg_write(STATUS, 32'h0000_0004);
     reg_expect(STATUS, 32'h06, 32'h02, "STATUS after clearing OVERRUN");
 
+    // Stalls that end before the drop check still drop their symbol, which then
+    // stops in mid-stream while values flow again; the second one ends a cycle
+    // later, so that the drop meets the readout at another phase
+    for (int i = 0; i < 2; i++) begin
+      wait_transfer(10 + 3 * i, 100);
+      @(posedge clk_core);
+      #1.0;
+      sv_ready = 1'b0;
+      repeat (STALL_BEFORE_DROP + i) @(posedge clk_core);
+      #1.0;
+      sv_ready = 1'b1;
+      for (int j = 0; j < 2 * LATENCY_LIMIT && drops < 2 + i; j++)
+        @(posedge clk_core);
+      check(drops == 2 + i, $sformatf("symbol %0d not dropped after a stall of %0d cycles", 10 + 3 * i,
+                                      STALL_BEFORE_DROP + i));
+      check(drop_subband > 101, $sformatf("symbol %0d dropped after subband %0d, during the stall", 10 + 3 * i,
+                                          drop_subband));
+    end
+    reg_expect(STATUS, 32'h04, 32'h04, "OVERRUN after the drops in mid-stream");
+
     drop_allowed = 1'b0;
-    wait_plan_done(20 * LATENCY_LIMIT, "after the drop");
+    wait_plan_done(20 * LATENCY_LIMIT, "after the drops");
     check_updates_complete();
-    check(drops == 1, $sformatf("%0d symbols dropped", drops));
+    check(drops == 3, $sformatf("%0d symbols dropped", drops));
   endtask
 
   // ahb: registers, access sizes, ERROR responses and ordering on the bus
@@ -906,6 +949,26 @@
     ahb.execute();
     reg_expect(LOOP, 32'hFFFF_FFFF, 32'h1F05, "LOOP halfword and byte writes");
     reg_write(LOOP, LOOP_RESET);
+
+    // Writes to other lanes leave a field alone, whatever the bus carries in its lane
+    reg_write(PROTO_ADDR, 32'h0000_005A);
+    reg_write(WEIGHT_SUBBAND, 32'h0000_01FF);
+    ahb.clear();
+    for (int b = 1; b < 4; b++)
+      ahb.add(1'b1, CTRL + 16'(b), 3'd0, 32'hFFFF_FFFF);
+    ahb.add(1'b1, CTRL + 16'd2, 3'd1, 32'hFFFF_FFFF);
+    ahb.add(1'b1, PROTO_ADDR + 16'd1, 3'd0, 32'hFFFF_00FF);
+    ahb.add(1'b1, PROTO_ADDR + 16'd2, 3'd1, 32'h0000_FFFF);
+    ahb.add(1'b1, WEIGHT_SUBBAND, 3'd0, 32'hFFFF_FE00);
+    ahb.add(1'b0, WEIGHT_SUBBAND, 3'd2, 32'h0);
+    ahb.add(1'b1, WEIGHT_SUBBAND + 16'd1, 3'd0, 32'hFFFF_00FF);
+    ahb.add(1'b1, WEIGHT_SUBBAND + 16'd2, 3'd1, 32'h0000_FFFF);
+    ahb.execute();
+    check_bus("writes to other lanes");
+    check(ahb.op_rdata[7] == 32'h100, $sformatf("WEIGHT_SUBBAND after a byte write to lane 0: %08h", ahb.op_rdata[7]));
+    reg_expect(CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after writes to lanes 1 to 3");
+    reg_expect(PROTO_ADDR, 32'hFFFF_FFFF, 32'h5A, "PROTO_ADDR after writes to lanes 1 to 3");
+    reg_expect(WEIGHT_SUBBAND, 32'hFFFF_FFFF, 32'h0, "WEIGHT_SUBBAND after writes to lanes 1 to 3");
 
     // Reads of every size return the whole register
     for (int b = 0; b < 4; b++) begin
