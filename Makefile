@@ -323,8 +323,10 @@ endef
 $(eval $(call views,fbank,irx_fbank,$(FBANK_VIEWS_DIR),$(FBANK_VIEWS_SDC)))
 $(eval $(call views,top,irx_top,$(TOP_VIEWS_DIR),$(TOP_VIEWS_SDC)))
 
+# Both levels to GDS and hand-off views, with the placed DEFs that the
+# equivalence, scan and floorplan checks read
 .PHONY: layout
-layout: gds-fbank gds-top
+layout: place gds-fbank gds-top views-top
 
 .PHONY: place clean-flow
 place: place-fbank place-top

@@ -80,15 +80,16 @@ replaced the plain ones and the ports and long nets have been buffered; it
 is 20% above the synthesis area at both levels. The growth to the end allows
 for the clock trees, hold buffers at the memory inputs and timing repair.
 
-The first routed run, on RTL that was still changing, ended with 606,708 um2
-of standard cells in a partition (34,761 cells) and 466,803 um2 in the top
-(32,510 cells). That is 55.7% of a partition's core and 52.5% of the
-block's, against 54.7% and 52.1% expected.
-
-The block then holds 4 x (588,757 + 403,270) + 504,479 + 450,307 = 4.92 mm2,
-which asks for a core of 9.47 mm2 at 52%. The first estimate of the plan
-(3,910 x 1,955 um) assumed about 18,000 cells a partition and is too small
-for the RTL as written: it would reach about 65% with the same content.
+The routed layouts end with 610,134 um2 of standard cells in a partition
+(35,062 cells) and 469,647 um2 in the top (32,241 cells). The partition is
+above its expected area because it repairs hold into its memories to
+0.15 ns. The block then holds 4 x (610,134 + 403,270) + 469,647 + 450,307 =
+4.97 mm2, which asks for a core of 9.56 mm2 at 52%. An earlier outline with
+a core of 9.45 mm2 reached 52.5% with this content, so each partition was
+made 20 sites wider and the top band four rows taller. The first estimate of
+the plan (3,910 x 1,955 um) assumed about 18,000 cells a partition and is
+too small for the RTL as written: it would reach about 65% with the same
+content.
 
 Outline
 =======
@@ -99,40 +100,36 @@ Outline
    * - Level
      - Die (um)
      - Core (um)
-     - Utilization placed
-     - Utilization expected
-   * - ``irx_top``
-     - 4,380.48 x 2,192.40
-     - 9.60, 15.12 to 4,370.88, 2,181.06
-     - 50.0%
-     - 52.1%
+     - Utilization routed
+   * - ``irx_top`` (whole block)
+     - 4,418.88 x 2,207.52
+     - 9.60, 15.12 to 4,409.28, 2,196.18
+     - 51.8%
    * - ``irx_fbank``
-     - 1,068.00 x 1,738.80
-     - 7.68, 7.56 to 1,060.32, 1,731.24
-     - 52.6%
-     - 54.7%
+     - 1,077.60 x 1,738.80
+     - 7.68, 7.56 to 1,069.92, 1,731.24
+     - 55.3%
    * - top band
-     - 4,361.28 x 427.14
+     - 4,399.68 x 442.26
      -
-     - 48.8%
-     - 51.3%
+     - 47.3%
 
 We split the core between the partitions and the top band so that both end
 near the target, the partitions a little above it, since their logic sits in
 two bands between long memory strips and routes mostly within a band.
 
 The width comes first. Four partitions and three channels fill the core
-exactly: 4 x 1,068.00 + 3 x 29.76 = 4,361.28 um. The channels are 62 sites
+exactly: 4 x 1,077.60 + 3 x 29.76 = 4,399.68 um. The channels are 62 sites
 wide, the largest number of sites under the specification's 30 um, and the
-partition width is a whole number of sites (2,225). For a 2:1 die with a
-9.47 mm2 core the die is about 4,380 x 2,190 um, and the partition width
-follows from it.
+partition width is a whole number of sites (2,245). For a 2:1 die with a
+core of about 9.6 mm2 the die is about 4,420 x 2,210 um, and the partition
+width follows from it.
 
 The partition height is a multiple of 15.12 um (115 steps, 1,738.80 um), so
 that a partition placed on that grid has its rows (3.78 um) and the
 reserved Metal5 tracks (1.68 um) in line with the top's; 15.12 um is the
 least common multiple of the two. The top band takes the rest of a core of
-573 rows, 427.14 um.
+577 rows, 442.26 um.
 
 The margins hold what stands outside the core. A partition keeps 16 sites
 and two rows between its core and its edge, room for the pins and the
@@ -152,22 +149,22 @@ Partition
      - Orientation
      - Pins face
    * - delay line, even words
-     - 222.24
+     - 231.84
      - 7.56
      - MX
      - north, window band
    * - delay line, odd words
-     - 643.68
+     - 653.28
      - 7.56
      - MX
      - north, window band
    * - prototype
-     - 275.52
+     - 285.12
      - 733.32
      - R0
      - south, window band
    * - transform buffer
-     - 374.40
+     - 384.00
      - 854.28
      - MX
      - north, transform band
@@ -188,8 +185,8 @@ prototype's place is snapped down to the row grid.
 
 The west side of the core is the channel for the signals between the two
 bands (samples in, folded values out, the coefficient port and the clock
-trunk). It is 214.56 um wide beside the delay-line pair, 267.84 um beside
-the prototype and 366.72 um beside the transform buffer.
+trunk). It is 224.16 um wide beside the delay-line pair, 277.44 um beside
+the prototype and 376.32 um beside the transform buffer.
 
 Cells keep 10 sites off the sides of a memory and two rows off its top and
 bottom (``MACRO_PLACE_HALO``), which leaves the memories' Metal2 pins room
@@ -211,16 +208,16 @@ Top
      - y
      - Orientation
    * - ``u_fbank0`` to ``u_fbank3``
-     - 9.60 + 1,097.76 k
+     - 9.60 + 1,107.36 k
      - 15.12
      - R0, pins north
    * - weight memory 0
-     - 1,375.52
-     - 1,988.28
+     - 1,394.72
+     - 2,003.40
      - R0, pins south
    * - weight memories 1 and 2
-     - 2,220.48 and 3,065.44
-     - 1,988.28
+     - 2,239.68 and 3,084.64
+     - 2,003.40
      - R0, pins south
 
 The partitions go west to east in the order of their instance names, so
@@ -231,8 +228,8 @@ The weight memories line the north edge of the core with their pins facing
 the combiner below them. A gap of 126 sites (60.48 um) at the middle of the
 edge holds the ``clk_core`` pin, and below it the root buffer and the root
 clock gate; the other weight memories stand 126 sites apart too, for the
-combiner's wires. West of the memories, 1,366 um of the band hold the
-sample FIFOs and the register file; east of them, 521 um hold the output
+combiner's wires. West of the memories, 1,385 um of the band hold the
+sample FIFOs and the register file; east of them, 540 um hold the output
 stage.
 
 .. list-table:: Top pins
@@ -363,6 +360,11 @@ The top's tree takes each partition's clock pin as a sink whose own latency
 comes from the partition's timing view (``max_clock_tree_path``), so the
 top's registers are clocked about as late as the partitions' registers (1.1
 ns at a partition pin, 2.5 ns at the top's registers, at the slow corner).
+
+Timing repair after the tree and again after global routing keeps 0.15 ns
+of hold at the fast corner in the partition and 0.10 ns at the top.
+Detailed routing and sign-off's extraction at minimum RC took up to 80 ps
+from the hold of the partition's memory inputs after a repair to 0.10 ns.
 
 Routing
 =======

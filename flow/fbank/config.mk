@@ -25,8 +25,8 @@ export CORNERS = slow fast
 export CLOCK_MEMORY_MASTERS = $(FBANK_MEMORIES)
 
 # Floorplan (doc/floorplan.rst derives the numbers)
-export DIE_AREA  = 0 0 1068.00 1738.80
-export CORE_AREA = 7.68 7.56 1060.32 1731.24
+export DIE_AREA  = 0 0 1077.60 1738.80
+export CORE_AREA = 7.68 7.56 1069.92 1731.24
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FBANK_MEMORY_GAP_SITES  = 10
 export FBANK_WINDOW_BAND_SHARE = 0.45
@@ -79,8 +79,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TRUNK_NDR = clock_trunk
 # Clock cells keep their trunk pins this far (um) from the Metal4 stripes.
 export TRUNK_PIN_CLEARANCE = 0.6
-# Hold into the memories at the fast corner
-export HOLD_SLACK_MARGIN = 0.1
+# Hold into the memories at the fast corner. Detailed routing and sign-off's
+# extraction took up to 80 ps from the memory inputs' hold after a repair at
+# 0.10 ns, so the partition repairs to 0.15 ns.
+export HOLD_SLACK_MARGIN = 0.15
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

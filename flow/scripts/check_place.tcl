@@ -2,9 +2,45 @@
 set block [ord::get_db_block]
 set failures {}
 
-# Endpoints
-if { ![check_setup -unconstrained_endpoints -verbose] } {
-  lappend failures "unconstrained endpoints"
+# Endpoints. The flow's constraints may leave inputs untimed on purpose
+# (UNTIMED_INPUTS: scan_en and test_mode at the top, which sign-off holds
+# by case analysis in each mode). An endpoint that only those inputs reach
+# is not counted; any other unconstrained endpoint stops the flow.
+set untimed_inputs {}
+if { [env_var_exists_and_non_empty UNTIMED_INPUTS] } {
+  set untimed_inputs $::env(UNTIMED_INPUTS)
+}
+sta::redirect_string_begin
+set constrained [check_setup -unconstrained_endpoints -verbose]
+set listing [sta::redirect_string_end]
+if { !$constrained } {
+  set unconstrained 0
+  set left_untimed 0
+  foreach { line name } [regexp -all -inline -line {^  (\S+)$} $listing] {
+    set endpoint [get_pins -quiet $name]
+    if { $endpoint == "" } {
+      set endpoint [get_ports $name]
+    }
+    set others 0
+    set starts [get_fanin -to $endpoint -startpoints_only]
+    foreach start $starts {
+      if { [lsearch -exact $untimed_inputs [get_full_name $start]] < 0 } {
+        incr others
+      }
+    }
+    if { $others > 0 || [llength $starts] == 0 } {
+      puts "unconstrained endpoint: $name"
+      incr unconstrained
+    } else {
+      incr left_untimed
+    }
+  }
+  if { $unconstrained > 0 } {
+    lappend failures "$unconstrained unconstrained endpoints"
+  }
+  if { $left_untimed > 0 } {
+    utl::info FLW 982 "$left_untimed endpoints reached only from $untimed_inputs are left untimed."
+  }
 }
 
 # Constraints that matched nothing, as the reader of the synthesis

@@ -21,6 +21,9 @@ foreach root [clock_root_nets $block] {
   lappend clock_nets {*}[dict keys [clock_tree_parents $root]]
 }
 
+# Numbered names: one built from a bus pin (smp_data[0]) keeps its
+# brackets, and the extracted parasitics then name an instance that the
+# written netlist does not match.
 proc add_diode { block diode diode_pin net x y name } {
   set inst [odb::dbInst_create $block $diode $name]
   [$inst findITerm $diode_pin] connect $net
@@ -42,8 +45,7 @@ foreach partition [$block getInsts] {
     }
     if { [$iterm isInputSignal] } {
       lassign [$iterm getAvgXY] found x y
-      add_diode $block $diode $diode_pin $net $x $edge \
-        "[$partition getName]_[[$iterm getMTerm] getName]_diode"
+      add_diode $block $diode $diode_pin $net $x $edge partition_diode_$count
       incr count
     } elseif { [$iterm isOutputSignal] } {
       foreach load [$net getITerms] {
@@ -52,7 +54,7 @@ foreach partition [$block getInsts] {
           continue
         }
         lassign [$inst getLocation] x y
-        add_diode $block $diode $diode_pin $net $x $y "[$inst getName]_[[$load getMTerm] getName]_diode"
+        add_diode $block $diode $diode_pin $net $x $y partition_diode_$count
         incr count
       }
     }

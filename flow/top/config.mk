@@ -26,8 +26,8 @@ export CORNERS = slow fast
 export CLOCK_MEMORY_MASTERS = $(TOP_WEIGHT_MEMORY)
 
 # Floorplan (doc/floorplan.rst derives the numbers)
-export DIE_AREA  = 0 0 4380.48 2192.40
-export CORE_AREA = 9.60 15.12 4370.88 2181.06
+export DIE_AREA  = 0 0 4418.88 2207.52
+export CORE_AREA = 9.60 15.12 4409.28 2196.18
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export TOP_CHANNEL_SITES    = 62
 export TOP_WEIGHT_GAP_SITES = 126
@@ -72,6 +72,10 @@ export PRE_RESIZE_TCL                = $(FLOW_DIR)/scripts/padding.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/scripts/padding.tcl
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS     = clk_core:20-23 clk_adc:24 hclk:25
+# The layout constraints do not time these inputs (sign-off holds them in
+# each mode), so the placement check leaves the endpoints that only they
+# reach.
+export UNTIMED_INPUTS  = scan_en test_mode
 # "About 1,000" flops a chain
 export SCAN_MAX_LENGTH = 1000
 
