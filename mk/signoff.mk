@@ -24,9 +24,10 @@ bench:
 	$(call signoff_run,$(FBANK_CONFIG),irx_fbank-bench,--only $(BENCH_CHECKS))
 	$(call signoff_run,$(TOP_CONFIG),irx_top-bench,--only $(BENCH_CHECKS))
 
+# Coverage is held from RTL freeze on
 mutants:
-	$(call signoff_run,$(FBANK_CONFIG),irx_fbank-mutants,--only mutants)
-	$(call signoff_run,$(TOP_CONFIG),irx_top-mutants,--only mutants)
+	$(call signoff_run,$(FBANK_CONFIG),irx_fbank-mutants,--only coverage,mutants)
+	$(call signoff_run,$(TOP_CONFIG),irx_top-mutants,--only coverage,mutants)
 
 # Constraints before routing: the partition as placed, and the top as
 # synthesized, since CI places only the partition (TOP_EARLY_INPUT can name
