@@ -360,10 +360,12 @@ proc check_trunks { } {
 
   # Double-spacing rules defined in the layout
   set trunk_rules {}
+  set named_rules 0
   foreach rule [$block getNonDefaultRules] {
     if { $trunk_rule_name != "" && [$rule getName] != $trunk_rule_name } {
       continue
     }
+    incr named_rules
     set fault [ndr_fault $rule]
     if { $fault == "" } {
       lappend trunk_rules [$rule getName]
@@ -376,7 +378,14 @@ proc check_trunks { } {
   } else {
     set rule_text "a double-spacing rule"
   }
-  if { [llength $trunk_rules] == 0 } {
+  # The flow defines its rule with the tree, so before the tree a layout
+  # without the rule is not judged; a rule that is there must be right.
+  if { [llength $trunk_rules] == 0 && $pre_cts && $named_rules == 0 } {
+    say "trunks: pre-CTS stage and $rule_text not yet defined (the flow defines it\
+      with the clock tree); the rule, the trunk nets and their routing are\
+      judged on the routed layout"
+    return
+  } elseif { [llength $trunk_rules] == 0 } {
     violation trunks "$rule_text is not defined with double spacing on [join $::trunk_layers { and }]"
   } else {
     say "trunks: double-spacing rules defined: [join $trunk_rules {, }]"

@@ -6,8 +6,10 @@ read_def $::env(FAULT_INPUT)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# A rule needs every routing layer to be read back from DEF.
-set rule [odb::dbTechNonDefaultRule_create $block TRUNK_SINGLE]
+# The flow's own rule name (TRUNK_NDR in flow/fbank/config.mk), defined
+# too early and with single spacing. A rule needs every routing layer to be
+# read back from DEF.
+set rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
 foreach layer [$tech getLayers] {
   if { [$layer getType] != "ROUTING" } {
     continue
