@@ -89,6 +89,17 @@ in um2. The records beside this table give the cause and the fix of each.
      - 471,261
    * - ``r05``
      - b809351
+     - ``irx_fbank``
+     - detailed route
+     - +0.465
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 34,463
+     - 605,730
+   * - ``r05``
+     - b809351
      - ``irx_top``
      - detailed route
      - +0.400
@@ -98,3 +109,36 @@ in um2. The records beside this table give the cause and the fix of each.
      - 0
      - 32,563
      - 467,907
+   * - ``r05``
+     - 0ccbeed
+     - ``irx_fbank``
+     - detailed route
+     - +0.318
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 35,062
+     - 610,009
+   * - ``r05``
+     - 0ccbeed
+     - ``irx_top``
+     - detailed route
+     - +0.391
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 32,241
+     - 466,675
+   * - ``r06``
+     - 0ccbeed
+     - ``irx_fbank``
+     - sign-off, PASS
+     - +0.268
+     - 0
+     - +0.064
+     - -
+     - 0
+     - 35,085
+     - 610,134
