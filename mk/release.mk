@@ -1,5 +1,6 @@
 # Whole rebuild with sign-off, and the hand-off views for chip integration
 
+PYTHON_EXE ?= /opt/eda/bin/python3
 HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
 SIGNOFF_LOGS ?= $(PROJECT_DIR)/build/signoff-logs
 
@@ -61,3 +62,9 @@ handoff: gds-top views-top rules-routed-top
 	  $(PROJECT_DIR)/constraints/irx_top.ports.sdc $(HANDOFF_DIR)/constraints/
 	cp $(CHECKS_OUT)/rules-top.rpt $(HANDOFF_DIR)/irx_top.rules.rpt
 	ls -l $(HANDOFF_DIR)
+
+# The README's picture of the top, from its GDS
+.PHONY: picture
+picture: gds-top
+	$(PYTHON_EXE) scripts/picture/layout_png.py $(PROJECT_DIR)/build/flow/top/final.gds \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp doc/irx_top.png 640
