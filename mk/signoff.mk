@@ -8,6 +8,7 @@ TOP_CONFIG := signoff/irx_top.toml
 TOP_SYNTH_NETLIST ?= $(TOP_NETLIST)
 TOP_EARLY_INPUT ?= $(TOP_SYNTH_NETLIST)
 BENCH_CHECKS := lock,design,bench
+MUTANT_CHECKS := coverage,mutants
 
 # $(call signoff_run,CONFIG,OUT,ARGUMENTS)
 signoff_run = $(SIGNOFF) run $(1) --out $(SIGNOFF_OUT)/$(2) -j $(SIGNOFF_THREADS) $(3)
@@ -26,8 +27,8 @@ bench:
 
 # Coverage is held from RTL freeze on
 mutants:
-	$(call signoff_run,$(FBANK_CONFIG),irx_fbank-mutants,--only coverage,mutants)
-	$(call signoff_run,$(TOP_CONFIG),irx_top-mutants,--only coverage,mutants)
+	$(call signoff_run,$(FBANK_CONFIG),irx_fbank-mutants,--only $(MUTANT_CHECKS))
+	$(call signoff_run,$(TOP_CONFIG),irx_top-mutants,--only $(MUTANT_CHECKS))
 
 # Constraints before routing: the partition as placed, and the top as
 # synthesized, since CI places only the partition (TOP_EARLY_INPUT can name
