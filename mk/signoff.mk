@@ -21,14 +21,23 @@ check_passed = python3 -c 'import json, sys; sys.exit(json.load(open("$(SIGNOFF_
 lock:
 	$(SIGNOFF) lock
 
+# $(call both_levels,NAME,ARGUMENTS): the two levels' runs side by side,
+# each with its own log; fails if either fails
+define both_levels
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(call signoff_run,$(FBANK_CONFIG),irx_fbank-$(1),$(2)) > $(SIGNOFF_OUT)/irx_fbank-$(1).log 2>&1 & fbank=$$!; \
+	 $(call signoff_run,$(TOP_CONFIG),irx_top-$(1),$(2)) > $(SIGNOFF_OUT)/irx_top-$(1).log 2>&1 & top=$$!; \
+	 wait $$fbank; fbank_status=$$?; wait $$top; top_status=$$?; \
+	 cat $(SIGNOFF_OUT)/irx_fbank-$(1).log $(SIGNOFF_OUT)/irx_top-$(1).log; \
+	 test $$fbank_status -eq 0 && test $$top_status -eq 0
+endef
+
 bench:
-	$(call signoff_run,$(FBANK_CONFIG),irx_fbank-bench,--only $(BENCH_CHECKS))
-	$(call signoff_run,$(TOP_CONFIG),irx_top-bench,--only $(BENCH_CHECKS))
+	$(call both_levels,bench,--only $(BENCH_CHECKS))
 
 # Coverage is held from RTL freeze on
 mutants:
-	$(call signoff_run,$(FBANK_CONFIG),irx_fbank-mutants,--only $(MUTANT_CHECKS))
-	$(call signoff_run,$(TOP_CONFIG),irx_top-mutants,--only $(MUTANT_CHECKS))
+	$(call both_levels,mutants,--only $(MUTANT_CHECKS))
 
 # Constraints before routing: the partition as placed, and the top as
 # synthesized, since CI places only the partition (TOP_EARLY_INPUT can name
