@@ -324,6 +324,42 @@ The flow stops if any supply shape on Metal5 comes nearer a reserved track
 than the spacing its width asks for, and the reserved tracks are then
 blocked over the whole die for all later wires.
 
+Static drop
+-----------
+
+The drops of the two levels add, so we share the specification's 3% for
+each rail out as 1.0% for a partition and 2.0% for the top. Sign-off feeds
+a partition over its TopMetal1 pins. For the top we take the chip as
+wire-bonded with the kit's pad ring, whose core ring meets both ends of
+every TopMetal2 strap at the block's west and east edges. Those 58 strap
+ends of each net are the top's feed points in ``signoff/irx_top.toml``, and
+nothing feeds the block inside its edges. All current then crosses the die
+along the horizontal TopMetal2 straps (16 ohm from end to end), and the
+drop is largest halfway along them, over ``u_fbank1`` and ``u_fbank2``.
+
+.. list-table:: Static drop at sign-off, typical corner, on the workload
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - VDD
+     - VSS
+     - Share
+   * - ``irx_fbank``
+     - 52.0
+     - 1.72 mV (0.14%)
+     - 1.28 mV (0.11%)
+     - 1.0%
+   * - ``irx_top``
+     - 244.4
+     - 15.2 mV (1.27%)
+     - 15.0 mV (1.25%)
+     - 2.0%
+
+The top counts each partition with the power of its own sign-off run, so a
+cell in a partition sees at most about 1.4% of drop from the block's edge.
+The grid therefore stays as it is, with 0.7% of the top's share in hand.
+
 Clock trees
 ===========
 

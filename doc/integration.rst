@@ -11,7 +11,9 @@ partition ``irx_fbank`` stand along the south edge. The plan
 (``doc/plan.rst``) describes the design, and ``doc/interface.rst`` specifies
 what is seen at the ports and registers.
 
-The block is not signed off yet. The open items are listed at the end.
+The partition has passed sign-off (run r06). The top has passed a partial
+sign-off run and its whole run is still going, so the block is not signed
+off yet. The open items are listed at the end.
 
 Hand-off views
 ==============
@@ -65,11 +67,11 @@ replace those delays.
 Outline and pins
 ================
 
-The die is 4,418.88 x 2,207.52 um in the current flow settings. The layouts
-routed so far (r05) are 4,380.48 x 2,192.40 um. Pins on the west and east
-edges are on Metal3, those on the north edge on Metal4, and the south edge
-has none. Buses keep their bit order. The positions below are those of the
-r05 layout, and the LEF gives the final ones.
+The die is 4,418.88 x 2,207.52 um, with partitions of 1,077.60 x 1,738.80 um
+(commit 153e7f4, routed in r05). Pins on the west and east edges are on
+Metal3, those on the north edge on Metal4, and the south edge has none.
+Buses keep their bit order. The positions below are those of the r05
+layout of commit 153e7f4, and the LEF gives the final ones.
 
 .. list-table::
    :header-rows: 1
@@ -80,17 +82,17 @@ r05 layout, and the LEF gives the final ones.
    * - west
      - ``adc_ln``, ``adc_lpe``, ``adc_npe``, ``adc_cm``, ``adc_sym_start``,
        ``clk_adc``, ``rst_adc_n``, ``fe_corr``, ``fe_corr_valid``
-     - along the top band, y 1,887 to 2,175 um
+     - along the top band, y 1,895 to 2,194 um
    * - east
      - ``sv_valid``, ``sv_data``, ``sv_subband``, ``sv_last``, ``sv_ready``
-     - along the top band, y 1,920 to 2,106 um
+     - along the top band, y 1,929 to 2,111 um
    * - north
      - ``h*`` (AHB-Lite, ``hclk``, ``hresetn``)
-     - west of the weight memories, x 1,289 to 1,375 um (``htrans[0]``,
+     - west of the weight memories, x 1,308 to 1,394 um (``htrans[0]``,
        which the slave does not read, at x 2.4 um)
    * - north
      - ``clk_core``
-     - in the gap between the first two weight memories, x 2,213 um
+     - in the gap between the first two weight memories, x 2,239 um
    * - north
      - ``rst_core_n``, ``scan_en``, ``test_mode``, ``scan_in[25:0]``,
        ``scan_out[25:0]``
@@ -130,10 +132,10 @@ for ``clk_core`` at 120 MHz against ``clk_adc`` at 62.5 MHz, that is
      - 0.24 to 0.29
 
 The insertion delays are from the pin to the registers, from the flat clock
-report (``make flat-clocks``) on the partition of r04 and the top's trial
-route of r04. The port budgets count from the mean arrival at the registers,
-so the chip's registers at these ports should be clocked about as late, or
-the chip must budget the difference. The budgets themselves are in the plan
+report (``make flat-clocks``) on the older layouts of r04 (the partition's
+route and the top's trial route). The port budgets count from the mean
+arrival at the registers, so the chip's registers at these ports should
+be clocked about as late, or the chip must budget the difference. The budgets themselves are in the plan
 (section Timing budgets).
 
 Each reset is released through a synchronizer inside, so the chip may assert
@@ -148,7 +150,7 @@ Power
 The block has one supply net pair, ``VDD`` and ``VSS``, with pins on
 TopMetal2. They are horizontal straps across the whole width of the die,
 4.00 um wide, a ``VDD`` and a ``VSS`` strap every 75.60 um with 37.80 um
-between them (30 ``VDD`` and 31 ``VSS`` straps in the r05 layout). Inside,
+between them (31 of each in the r05 layout of commit 153e7f4). Inside,
 the block uses every layer from Metal1 to TopMetal2, with TopMetal1 and
 TopMetal2 for its grid.
 
@@ -156,10 +158,15 @@ The requirement allows 3% static drop per rail at the cells. We budget 1%
 inside a partition, measured from its TopMetal1 pins, and 2% in the top,
 measured from the block's TopMetal2 pins, since the two drops add. The chip's
 drop up to the TopMetal2 pins adds to both, so the chip may spend what the
-measured drops leave of the 3%. The sign-off ir check on the routed
-partition of r04 gave 0.16% on ``VDD`` and 0.11% on ``VSS`` (typical
-corner). The top has not been measured, so no share can be given to the chip
-yet.
+measured drops leave of the 3%. At the typical corner with the workload's
+activity, sign-off measured 0.14% on ``VDD`` and 0.11% on ``VSS`` in the
+partition (r06), and the top dropped 1.27% on ``VDD`` and 1.25% on ``VSS``
+(r05, confirmed on ``VDD`` by the top's partial sign-off run). A cell in a
+partition thus sees about 1.4%, which leaves the chip about 1.6% of each
+rail. The top's figure holds only if the chip feeds every TopMetal2 strap at
+both ends, on the block's west and east edges, as a core ring inside the
+kit's pad ring does. Its drop builds along the 4.4 mm straps between those
+ends.
 
 .. list-table::
    :header-rows: 1
@@ -186,14 +193,18 @@ yet.
      - as above
      - estimate
    * - one partition at full load, all cells and memories
-     - 51.8 mW (memories 17.0 mW, clock 9.6 mW)
-     - sign-off power check on the routed partition of r04, typical corner,
+     - 51.98 mW
+     - sign-off power check on the partition of commit 153e7f4 (r06),
+       typical corner, activity of the workload run
+     - signed off, typical corner only
+   * - block at full load, the top with the four partitions
+     - 244.35 mW
+     - the top's partial sign-off run on commit 153e7f4, typical corner,
        activity of the workload run
      - typical corner only
 
 With the root clock gate held open (``make idle-power-faults``), the same
-idle run gives 32.6% of full load, so the gate carries the idle figure. No routed power figure exists for
-the whole block.
+idle run gives 32.6% of full load, so the gate carries the idle figure.
 
 Reserved Metal5 tracks
 ======================
@@ -279,29 +290,17 @@ tied off in their wrappers, so the block offers no memory test.
 Open items
 ==========
 
-``signoff/pending`` lists nothing, but no level has passed sign-off. These
-items are known:
+The partition passed a whole sign-off run on the layout of commit 153e7f4
+(r06), with DRC, LVS and antenna clean. These items are still open:
 
-* The top's last sign-off run was on its trial route of r04, with the
-  earlier scan numbering in the mode SDCs. It failed shift setup (-3.96 ns,
-  at ``scan_out[21]``) and the constrained check (no port delay on
-  ``scan_in`` and ``scan_out`` 22 to 25). Commit 621f8df fixed the
-  numbering, and the top has not been signed off again since.
-* DRC and LVS have not been run on the top. The partition's DRC deck was
-  clean on an earlier GDS and has not been repeated on the current one. Its
-  LVS passed, with the memories as black boxes.
-* The top's static drop has not been measured, and ``make ir-levels`` has no
-  figure to add.
-* The r05 layout is at 52.5% utilization, over the 52% target. The wider
-  outline in the flow settings gave 51.8% in a trial run that is not yet
-  recorded in ``runs/``.
-* ``make views-top`` has not been run. The abstract hook blocks the
-  interior of every layer, as the partition's LEF shows for Metal5, so the
-  top's LEF would also cover the reserved tracks that the chip is to use.
-* The scan shift simulation last passed with four chains a partition (22
-  chains at the top) and has not been run on the 26 chains of r04 and r05.
-* Two testbench runs fail one check each, ``rst_adc`` on ``RX_ACTIVE`` and
-  ``stall_in`` on a weight commit during a stall
-  (``doc/verification.rst``, section Results).
-* The power figures above come from synthesized netlists or from one
-  partition, and none is of the routed block at the slow corner.
+* The top's whole sign-off run, with DRC, LVS and the record, is still
+  going. Its partial run on commit 153e7f4 (placement through the levels
+  check) passes, with 0.342 ns of setup slack at the slow corner and
+  0.075 ns of hold at the fast corner.
+* The top's abstract LEF (``views/irx_top.lef``) obstructs all of Metal5
+  over the whole die, the reserved tracks included, because the abstract
+  hook blocks the interior of every layer. A chip router that reads it
+  cannot use the tracks kept for the front-end-to-MAC nets, so the
+  abstract must leave them open.
+* The power figures above are of the typical corner, or come from
+  synthesized netlists, and none is of the routed block at the slow corner.

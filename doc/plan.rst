@@ -107,7 +107,10 @@ ports) gives their behaviour.
 The requirements estimated about 18,000 cells for a partition and 16,000 for
 the top's own logic. The first synthesis of the full RTL (run r01, commit
 12cd91f) came to about 1.5 and 1.7 times these, and the routed layouts add
-the scan flops, clock trees, buffers and hold repair.
+the scan flops, clock trees, buffers and hold repair. The routed figures
+below are those of the flow on the layouts of commit 153e7f4 (run r05) and
+of sign-off's placement check on the same layouts (run r06 for the
+partition, the top's partial sign-off run for the top).
 
 .. list-table:: Cells
    :header-rows: 1
@@ -115,19 +118,23 @@ the scan flops, clock trees, buffers and hold repair.
    * - Level
      - Estimate
      - First synthesis (r01)
-     - Routed
+     - Routed, flow (r05)
+     - Placed, sign-off
    * - ``irx_fbank``
      - 18,000
      - 27,098
-     - 34,463 (r04)
+     - 35,062
+     - 35,085 (r06)
    * - ``irx_top``, own cells
      - 16,000
      - 27,532
-     - 32,563 (r05)
+     - 32,241
+     - 32,787 (partial run)
    * - block
      - 88,000
      - 135,924
-     - 170,415
+     - 172,489
+     - 173,127
 
 The kit has no full-adder cell, so arithmetic takes more cells than the
 estimates assumed, and the combiner's 12 multipliers make up most of the top.
@@ -577,7 +584,7 @@ Every flop is replaced by its scan twin after the floorplan, and the chains
 are stitched by location after the first global placement. A chain never
 mixes clocks and never ends on the first stage of a synchronizer. The flow
 stops when a chain would hold over 1,000 flops. The counts below are those
-of the routed layouts (r04 and r05).
+of the routed layouts of commit 153e7f4 (r05), which sign-off ran on (r06).
 
 .. list-table::
    :header-rows: 1
@@ -670,10 +677,13 @@ across the top band to the far partition take about 2 ns, so we give the top
 4.5 ns on each side and the partition the rest, 3.58 ns after uncertainty,
 for an input to reach its first register or an output to leave its last.
 In shift both sides get 10 ns, as at the top. Flat timing of both levels
-together (``make flat-timing``) checks that the split holds. Its last run,
-on the partition of r04 and the top's trial route of r04, passed in both
-modes at both corners, with at least 0.56 ns of setup slack on the paths
-across a partition pin.
+together (``make flat-timing``) checks that the split holds. Its last run
+on record was on the older layouts of r04 (the partition's route and the
+top's trial route), where it passed in both modes at both corners with at
+least 0.56 ns of setup slack on the paths across a partition pin. On the
+layouts of commit 153e7f4 each level meets its own budgets at sign-off:
+the partition with 0.268 ns of setup and 0.064 ns of hold slack (r06), the
+top with 0.342 ns and 0.075 ns in its partial run.
 
 Latency
 -------
@@ -721,12 +731,15 @@ directly, with no logic between.
 
 Each memory is clocked by a buffer of its own beside its clock pins, a twin
 of the nearest leaf buffer (``doc/floorplan.rst``, section Clock trees). In
-the partition of r04 the clock reaches the memories about 0.3 ns before the
+the partition of r04 the clock reached the memories about 0.3 ns before the
 registers at the slow corner, which the read path gains.
 
 The write side needs hold instead. Detailed routing and sign-off's
-extraction took up to 80 ps from the hold at the memory inputs after a repair
-to 0.10 ns, so the partition repairs hold to 0.15 ns.
+extraction took up to 80 ps from the hold at the memory inputs after a
+repair to 0.10 ns. The first sign-off run of the partition (r06, layout
+before commit 153e7f4) was left with 0.020 ns at the fast corner, on a write
+input of the prototype memory. The partition now repairs hold to 0.15 ns,
+and its sign-off run on commit 153e7f4 ends with 0.064 ns (r06).
 
 Floorplan and power
 ===================
@@ -734,9 +747,9 @@ Floorplan and power
 ``doc/floorplan.rst`` derives the floorplan from the data flow and the first
 synthesis. The die is a 2:1 rectangle with the four partitions in a row
 along the south edge and the top's logic in a band along the north edge. The
-figures below are those of the flow settings (``flow/*/config.mk``). The
-routed runs so far (r04, r05) used an outline 38.40 um narrower and 15.12 um
-lower, 4,380.48 x 2,192.40 um, with partitions 1,068.00 um wide.
+figures below are those of the flow settings (``flow/*/config.mk``) and of
+the layouts routed on them at commit 153e7f4 (r05), which both levels'
+sign-off runs use.
 
 .. list-table::
    :header-rows: 1
@@ -765,9 +778,35 @@ The requirement allows 3% static drop per rail. We split it as 1% inside a
 partition and 2% at the top, because the two drops add. A partition's grid
 is measured from its own TopMetal1 pins, and the top's grid from its
 TopMetal2 pins down to the partitions' pins, so a cell in a partition sees
-the sum. The sign-off ir check on the routed partition of r04 gave 0.16% on
-``VDD`` and 0.11% on ``VSS`` (typical corner, workload activity). The top's
-drop has not been measured yet.
+the sum. We take the chip as wire-bonded with the kit's pad ring, which
+feeds the top only at both ends of each TopMetal2 strap, on the block's west
+and east edges.
+
+.. list-table:: Static drop at sign-off, typical corner, workload activity
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - VDD
+     - VSS
+     - Share
+     - Run
+   * - ``irx_fbank``
+     - 51.98
+     - 0.14%
+     - 0.11%
+     - 1.0%
+     - r06
+   * - ``irx_top``, with the four partitions
+     - 244.35
+     - 1.27%
+     - 1.25%
+     - 2.0%
+     - r05 (drop), partial sign-off run (power, VDD)
+
+A cell in a partition therefore sees at most about 1.4% on ``VDD``. The
+top's drop builds along the 4.4 mm straps between the two edge feeds, and
+feeding it over every strap instead would have shown only 0.27% (r05).
 
 The three manufacturability rules are applied by our flow scripts at build
 time and checked by ``scripts/check_rules.tcl`` (``make rules-fbank``,
@@ -778,7 +817,7 @@ time and checked by ``scripts/check_rules.tcl`` (``make rules-fbank``,
 
    * - Rule
      - How the flow applies it
-     - Routed layouts (r04, r05)
+     - Routed layouts
    * - clock trunks, from each root to every partition clock pin and to the
        last buffer before the leaf clusters, on Metal4 and Metal5 at double
        spacing
@@ -788,17 +827,19 @@ time and checked by ``scripts/check_rules.tcl`` (``make rules-fbank``,
        Metal4 stripe, and after detailed routing ``trunk_access.tcl`` moves
        and reroutes any cell whose trunk reaches its pin below Metal4 over
        more than 1.0 um
-     - 1,122 trunk nets in a partition, 118 in the top, no violation
+     - no violation at either level (r05, commit 153e7f4), and 1,122 trunk
+       nets in a partition and 118 in the top on the earlier outline (r04)
    * - one site of padding on each side of every cell with five or more
        signal pins
      - ``padding.tcl`` pads the 19 such masters (clock pins count) in every
        step that places or moves cells, detailed routing included
-     - 8,313 and 7,972 padded cells, no violation
+     - no violation at either level (r05, commit 153e7f4)
    * - one Metal5 track in four reserved over the whole outline
      - after the power grid, ``reserve_m5.tcl`` blocks every fourth Metal5
        track from y = 0 (1.68 um apart) across the die, and the grid
        script stops the flow if a supply shape comes too near one
-     - 1,036 and 1,306 tracks, no violation
+     - 1,036 tracks in a partition and 1,315 in the top, no violation (r05,
+       commit 153e7f4)
 
 Size and margins
 ================
@@ -814,8 +855,8 @@ The outline was sized from the first synthesis with allowances for the
 growth after placement (``doc/floorplan.rst``, section Sizes). The placed
 area is about 20% above the synthesized area at both levels, and we allowed
 7% more in a partition and 10% in the top for clock trees, hold buffers and
-timing repair. The routed layouts used more than that in the partitions and
-less in the top.
+timing repair. The partition grew more than that, mostly because it repairs
+hold into its memories to 0.15 ns, and the top less.
 
 .. list-table::
    :header-rows: 1
@@ -824,25 +865,30 @@ less in the top.
      - Placed (um2)
      - Allowance
      - Expected (um2)
-     - Routed (um2)
+     - Routed, flow (r05)
+     - Sign-off (um2)
      - Growth from placement
    * - ``irx_fbank``
      - 550,241
      - 7%
      - 588,757
-     - 605,730 (r04)
-     - 10.1%
+     - 610,009
+     - 610,134 (r06)
+     - 10.9%
    * - ``irx_top``, own cells
      - 458,617
      - 10%
      - 504,479
-     - 467,907 (r05)
-     - 2.0%
+     - 466,675
+     - 469,647 (partial run)
+     - 2.4%
 
-With four partitions and the macros, the routed content is 4.96 mm2. On the
-outline of r04 and r05 (core 9.45 mm2) that is 52.5%, over the target. The
-flow settings now widen each partition by 20 sites and the top band by four
-rows, which gives a core of 9.60 mm2 and puts the same content at 51.7%, and
-a partition at 55.1% of its own core. A trial flow run on these settings,
-not yet recorded in ``runs/``, routed both levels to 51.8%, which leaves
-about 16,000 um2 (0.2 points) before the block reaches 52%.
+With four partitions and the macros, the signed-off content is
+4 x (610,134 + 403,270) + 469,647 + 450,307 um2, or 4.97 mm2. The first
+rebuild of r05, on an outline with a core of 9.45 mm2, reached 52.5% with
+about this content and failed the floorplan check. Commit 153e7f4 made each
+partition 20 sites wider (1,077.60 um) and the top band four rows taller,
+which gives a die of 4,418.88 x 2,207.52 um and a core of 9.60 mm2. On it
+the block is at 51.8% (r05, floorplan check passed) and a partition at
+55.3% of its own core. That leaves about 16,000 um2 before the block reaches
+52%.

@@ -66,7 +66,7 @@ in um2. The records beside this table give the cause and the fix of each.
      - -
      - -
    * - ``r04``
-     - 2649f40
+     - 92719be
      - ``irx_fbank``
      - detailed route
      - +0.465
@@ -77,7 +77,7 @@ in um2. The records beside this table give the cause and the fix of each.
      - 34,463
      - 605,730
    * - ``r04``
-     - 2649f40
+     - 92719be
      - ``irx_top``
      - global route, stopped
      - -1.201
@@ -88,7 +88,7 @@ in um2. The records beside this table give the cause and the fix of each.
      - 32,758
      - 471,261
    * - ``r05``
-     - b809351
+     - 161acd0
      - ``irx_fbank``
      - detailed route
      - +0.465
@@ -99,7 +99,7 @@ in um2. The records beside this table give the cause and the fix of each.
      - 34,463
      - 605,730
    * - ``r05``
-     - b809351
+     - 161acd0
      - ``irx_top``
      - detailed route
      - +0.400
@@ -110,7 +110,7 @@ in um2. The records beside this table give the cause and the fix of each.
      - 32,563
      - 467,907
    * - ``r05``
-     - 0ccbeed
+     - 153e7f4
      - ``irx_fbank``
      - detailed route
      - +0.318
@@ -121,7 +121,7 @@ in um2. The records beside this table give the cause and the fix of each.
      - 35,062
      - 610,009
    * - ``r05``
-     - 0ccbeed
+     - 153e7f4
      - ``irx_top``
      - detailed route
      - +0.391
@@ -132,7 +132,7 @@ in um2. The records beside this table give the cause and the fix of each.
      - 32,241
      - 466,675
    * - ``r06``
-     - 0ccbeed
+     - 153e7f4
      - ``irx_fbank``
      - sign-off, PASS
      - +0.268
@@ -142,3 +142,14 @@ in um2. The records beside this table give the cause and the fix of each.
      - 0
      - 35,085
      - 610,134
+   * - ``r07``
+     - 39afd24
+     - both
+     - function and own checks
+     - +0.268 (flat)
+     - 0
+     - +0.064 (flat)
+     - -
+     - -
+     - -
+     - -

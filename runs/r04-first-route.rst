@@ -1,7 +1,7 @@
 r04: first routing of both levels
 =================================
 
-The partition was taken to GDS with its views (commit 2649f40): slow setup
+The partition was taken to GDS with its views (commit 92719be): slow setup
 +0.465 ns, fast hold +0.049 ns, no overflow at global route, no router
 violations, and the rules script found no trunk, padding or reserved-track
 violation. Along the way three faults of the flow were found and fixed:

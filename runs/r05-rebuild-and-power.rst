@@ -2,7 +2,7 @@ r05: rebuild of both levels, outline and power feed
 ===================================================
 
 Both levels were rebuilt from the committed sources after the constraint
-fixes of r04 (RTL of commit b809351). Both routed with no router
+fixes of r04 (RTL of commit 161acd0). Both routed with no router
 violations, and the rules check found no trunk, padding or reserved-track
 violation at either level. The floorplan check failed on the block's
 utilization:
@@ -15,7 +15,7 @@ The content had grown past the outline's estimate: 605,926 um2 of cells a
 partition against 588,757 expected, half of the growth in the 4,875 scan
 flops and the rest in tie cells and buffers. Each partition was made 20
 sites wider (1,077.60 um) and the die 4,418.88 x 2,207.52 um (commit
-0ccbeed). The same commit raised the partition's hold margin from 0.10 to
+153e7f4). The same commit raised the partition's hold margin from 0.10 to
 0.15 ns, since the memory inputs lost up to 80 ps between repair and
 sign-off, and renamed the top's antenna diodes, whose bus-pin names stopped
 sign-off's power run ("net u_fbank0_cfg_data\[30\]_diode not found").

@@ -13,12 +13,12 @@ every check but ``record``, which has no row until a run records one:
 
 Its hold slack was thin, 0.020 ns at the fast corner on
 ``u_window.u_fetch.proto_wdata[1]`` into the prototype memory, which led to
-the larger hold margin of commit 0ccbeed. The flow's own vectorless drop
+the larger hold margin of commit 153e7f4. The flow's own vectorless drop
 estimate of 55 mV (4.6%) had raised a question about the grid; sign-off's
 drop with the workload's activity, fed over the partition's TopMetal1 pins,
 is 0.16%, so the grid was left as it is.
 
-The second, with ``--record`` on the layout of commit 0ccbeed (57 minutes):
+The second, with ``--record`` on the layout of commit 153e7f4 (57 minutes):
 
 .. code-block:: text
 
