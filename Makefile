@@ -309,11 +309,13 @@ define views
 views-$(1): $(3)/$(2).lef
 
 $(3)/$(2).lef $(foreach corner,slow fast typ,$(3)/$(2)_$(corner).lib) &: \
-    $(BUILD)/$(1)/final.gds $(4) $(SCRIPTS)/write_views.tcl $(ABSTRACT_LEF_HOOK)
+    $(BUILD)/$(1)/final.gds $(4) $(SCRIPTS)/write_views.tcl $(SCRIPTS)/open_reserved_tracks.tcl \
+    $(ABSTRACT_LEF_HOOK)
 	mkdir -p $(3)
 	$(foreach corner,slow fast typ,\
 	  VIEW_SOURCE=6_final VIEW_SPEF=$$($(1)_RESULTS)/6_final.spef VIEW_SDC=$(4) \
 	  VIEW_DIR=$(3) VIEW_ABSTRACT=$(if $(filter slow,$(corner)),1,0) \
+	  VIEW_OPEN_TRACKS=$(if $(filter top,$(1)),1,0) \
 	  $$(call layout,$(1),run CORNERS=$(corner) RUN_SCRIPT=$(SCRIPTS)/write_views.tcl \
 	    RUN_LOG_NAME_STEM=views_$(corner)) > $(3)/views_$(corner).log 2>&1 &&) true
 	cp $$($(1)_RESULTS)/6_final.v $(3)/$(2).v

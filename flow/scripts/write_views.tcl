@@ -19,4 +19,8 @@ write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
 if { [env_var_equals VIEW_ABSTRACT 1] } {
   set ::abstract_lef_file $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
   source $::env(ABSTRACT_LEF_HOOK)
+  if { [env_var_equals VIEW_OPEN_TRACKS 1] } {
+    source [file join [file dirname [info script]] open_reserved_tracks.tcl]
+    open_reserved_tracks $::abstract_lef_file
+  }
 }
