@@ -12,6 +12,13 @@ synth = "build/flow/top/synth/irx_top.v"
 def = "$layout"
 gds = "build/flow/top/final.gds"
 
+# The kit's extra rules are left out, as a release leaves them out above
+# 10,000 cells. Their latch-up deck (LU.c, LU.c1) had not finished after 180
+# minutes on the top, where the other five extra decks found nothing, and the
+# partitions pass all of them in their own runs.
+[decks]
+extra_rules = false
+
 # Modes
 [[mode]]
 name = "func"
