@@ -68,3 +68,18 @@ handoff: gds-top views-top rules-routed-top
 picture: gds-top
 	$(PYTHON_EXE) scripts/picture/layout_png.py $(PROJECT_DIR)/build/flow/top/final.gds \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp doc/irx_top.png 640
+
+# Idle power and the four-state run on the routed netlists, the power with
+# each level's extracted parasitics
+ROUTED_OUT ?= $(OWN_OUT)/routed
+ROUTED_NETLISTS = GATE_FBANK_NETLIST=$(FBANK_VIEWS_DIR)/irx_fbank.v GATE_TOP_NETLIST=$(TOP_VIEWS_DIR)/irx_top.v
+ROUTED_SPEF = - $(TOP_VIEWS_DIR)/irx_top.spef \
+  $(foreach i,0 1 2 3,u_fbank$(i) $(FBANK_VIEWS_DIR)/irx_fbank.spef)
+
+.PHONY: idle-power-routed xstate-routed
+idle-power-routed: views-top
+	$(MAKE) --no-print-directory idle-power $(ROUTED_NETLISTS) POWER_OUT=$(ROUTED_OUT)/power \
+	  POWER_SPEF='$(ROUTED_SPEF)'
+
+xstate-routed: views-top
+	$(MAKE) --no-print-directory xstate-synth $(ROUTED_NETLISTS) XSTATE_OUT=$(ROUTED_OUT)/xstate
