@@ -12,3 +12,7 @@ scan_sim = $(SIM_EXE) sim --threads $(4) --build-threads $(4) --seed 1 -nospecif
 # $(call sim_four_state,FILE_LIST,TOPS,INCLUDE_DIRS,THREADS)
 sim_four_state = $(SIM_EXE) sim --threads $(4) --build-threads $(4) -nospecify \
   $(foreach dir,$(3),+incdir+$(dir)) -f $(1) $(foreach top,$(2),--top $(top))
+
+# Unit testbench of RTL sources, compiled and run at once
+# $(call sim_unit,INCLUDE_DIR,FILES,TOP,THREADS)
+sim_unit = $(SIM_EXE) sim --threads $(4) --build-threads $(4) +incdir+$(1) $(2) --top $(3)
