@@ -86,17 +86,22 @@ set_output_delay {*}$ahb -max 4.0 [chain_ports scan_out 25 25]
 set_output_delay {*}$ahb -min 0.0 [chain_ports scan_out 25 25]
 
 # Resets
-# Each reset is asserted asynchronously and released through a two-stage
-# synchronizer in its own domain (crossings, scheme reset; the bench's runs
-# rst_core, rst_adc and rst_hclk assert each one alone in mid-traffic). Its
-# pin therefore gets a bound of its domain's period and no hold check. With test_mode free in the flow
-# the pin also reaches every flop of its domain, within the same bound.
+# rst_core_n and rst_adc_n are asserted asynchronously and released through a
+# two-stage synchronizer in their own domain (crossings, scheme reset; the
+# bench's runs rst_core and rst_adc assert each one alone in mid-traffic).
+# Each pin therefore gets a bound of its domain's period and no hold check.
+# With test_mode free in the flow the pin also reaches every flop of its
+# domain, within the same bound.
 set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] 8.333
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_adc_n] 16.0
 set_false_path -hold -from [get_ports rst_adc_n]
-set_max_delay -ignore_clock_latency -from [get_ports hresetn] 10.0
-set_false_path -hold -from [get_ports hresetn]
+
+# The AHB system releases hresetn in step with hclk, and the pin goes
+# straight to the hclk flops. It is an input of hclk with the other AHB
+# inputs' budget, so recovery and removal at those flops are timed from it.
+set_input_delay {*}$ahb -max 5.0 [get_ports hresetn]
+set_input_delay {*}$ahb -min 0.0 [get_ports hresetn]
 
 # Clock-domain crossings
 # The three clocks are asynchronous. Every signal between them passes a

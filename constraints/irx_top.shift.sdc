@@ -49,9 +49,9 @@ tester_pins $ahb [concat [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* h
 
 # Resets
 # Test mode takes each reset from its pin straight to every flop of its
-# domain (crossings, scheme other in shift). The flow closes these trees to
-# the functional bounds with test_mode free, so shift keeps the same bounds
-# and, as in functional mode, no hold check on an asynchronous pin.
+# domain (crossings, scheme other in shift). The pins hold still while the
+# chains shift, so each keeps a bound of its domain's functional period,
+# which the flow meets with test_mode free, and no hold check.
 set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] 8.333
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_adc_n] 16.0

@@ -74,9 +74,10 @@ plan, and the test or run that covers it. Bench runs are named by their
      - A reset of one domain alone broke the sample FIFOs (all Gray bits
        falling at once) and left an AHB memory access unanswered.
      - high
-     - Either reset clears both FIFO pointers, each side released in its own
-       domain; a core-ready flag in ``hclk`` turns memory transfers into
-       ERROR responses; the bridge's holding registers have no reset.
+     - Either reset clears both FIFO pointers (since done by the clear
+       handshake of DR-12); a core-ready flag in ``hclk`` turns memory
+       transfers into ERROR responses; the bridge's holding registers have no
+       reset.
      - Bench runs ``rst_adc``, ``rst_core`` and ``rst_hclk``; FIFO unit test.
    * - DR-8
      - Holding ``sv_ready`` low could let the next stash overwrite unread
@@ -110,3 +111,26 @@ plan, and the test or run that covers it. Bench runs are named by their
        about 20,000 cells, and both estimates are corrected from the first
        synthesis.
      - Cell counts of the first synthesis in ``runs/``.
+   * - DR-12
+     - ``rst_adc_n`` alone in running traffic cleared the FIFO read pointers
+       asynchronously, at any point of the ``clk_core`` period. The change
+       could fall in the setup or hold window of the flops fed by the empty
+       flags, the common read and ``smp_valid``, so one partition might take a
+       sample that another misses, or a control flop might go metastable.
+     - high
+     - Each FIFO side is reset by its own domain alone. The other domain's
+       reset arrives as a request through a two-stage synchronizer, which
+       blocks the side and clears it on its own clock until acknowledged. The
+       pointers cross through three stages, one more than the request (plan,
+       FIFO clears).
+     - FIFO unit test (``make unit-fifo``) with first stages that resolve
+       late; bench runs ``rst_adc`` and ``rst_core``.
+   * - DR-13
+     - A master that starts an AHB write in the first cycle after ``hresetn``
+       rises lost the write with an OKAY response, since the reset
+       synchronizer held the slave in reset for two more edges.
+     - medium
+     - The ``hclk`` logic takes ``hresetn`` straight from the pin, which
+       AHB-Lite releases in step with ``hclk``. The constraints time it as an
+       AHB input, so recovery and removal are checked.
+     - Bench run ``rst_hclk``; recovery and removal in the timing sign-off.

@@ -138,10 +138,13 @@ arrival at the registers, so the chip's registers at these ports should
 be clocked about as late, or the chip must budget the difference. The budgets themselves are in the plan
 (section Timing budgets).
 
-Each reset is released through a synchronizer inside, so the chip may assert
-and release it without regard to the clocks. What a reset of one domain
-alone does is specified in ``doc/interface.rst`` (section Resets of one
-domain). In scan shift the tester supplies all three clocks at
+``rst_core_n`` and ``rst_adc_n`` are released through a synchronizer inside,
+so the chip may assert and release them without regard to the clocks.
+``hresetn`` goes straight to the ``hclk`` registers. The chip may assert it
+at any time but must release it in step with ``hclk``, as the AHB-Lite
+system's reset is, within the AHB inputs' budget. What a reset of one domain
+alone does is specified in *Inner receiver ports and registers* (section
+Resets of one domain). In scan shift the tester supplies all three clocks at
 25 MHz and holds the resets high.
 
 Power
@@ -278,8 +281,9 @@ limit of 1,000.
    * - ``test_mode``
      - 0
      - 1
-     - every clock gate is open, and each reset goes from its pin to its
-       flops past the synchronizer
+     - every clock gate is open, and ``rst_core_n`` and ``rst_adc_n`` go
+       from their pins to their flops past the synchronizer, as ``hresetn``
+       always does
 
 Shift is timed at 40 ns on all three clocks, with every pin driven and
 strobed at 10 ns. Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is

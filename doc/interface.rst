@@ -36,10 +36,12 @@ Clocks and resets
      - ``hresetn``
      - AHB-Lite slave, register file, AHB side of the bridge
 
-The three clocks are mutually asynchronous. Each reset is asserted
-asynchronously and released through a two-stage synchronizer in its own clock
-domain. In scan shift (``scan_en`` and ``test_mode`` at 1) all three clocks run
-at 40 ns.
+The three clocks are mutually asynchronous. ``rst_core_n`` and ``rst_adc_n``
+may be asserted and released at any time, and are released inside through a
+two-stage synchronizer in their own clock domain. ``hresetn`` may be asserted
+at any time but must be released in step with ``hclk``, as AHB-Lite requires,
+with the other AHB inputs' timing. In scan shift (``scan_en`` and
+``test_mode`` at 1) all three clocks run at 40 ns.
 
 Top-level ports
 ===============
@@ -101,12 +103,18 @@ Top-level ports
      - ``hclk``
      - north
      - AHB-Lite slave outputs
-   * - ``clk_core``, ``rst_core_n``, ``clk_adc``, ``rst_adc_n``, ``hclk``, ``hresetn``
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - north
+     - AHB-Lite reset, released in step with ``hclk``
+   * - ``clk_core``, ``rst_core_n``, ``clk_adc``, ``rst_adc_n``, ``hclk``
      - in
      - 1 each
      -
      - north (ADC pair west)
-     - clocks and resets
+     - clocks and asynchronous resets
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
@@ -221,7 +229,8 @@ Resets of one domain
      - The AHB slave and the register file are reset. ``CTRL.RX_EN`` returns
        to 0, so the datapath drains and the gate closes as on a disable. A
        memory transfer already passed to the core domain is completed there,
-       and its response is lost.
+       and its response is lost. The slave takes a transfer whose address
+       phase is at the first ``hclk`` edge after the release.
 
 No port accepts a transfer while the logic behind it is in reset: samples are
 not written during ``rst_adc_n`` or ``rst_core_n``, ``sv_valid`` is low during

@@ -35,7 +35,7 @@ time agrees to within 3 cycles, the difference being where the samples fall
 within a clock cycle, and the stall budgets agree exactly. Where a symbol
 ends within a few cycles of its drop check, as with three lanes and slips,
 the two can drop different symbols. For the workload case (symbol 16 has 513
-samples and symbol 18 has 511) the model gives a worst latency of 1,535
+samples and symbol 18 has 511) the model gives a worst latency of 1,536
 cycles.
 
 Running them

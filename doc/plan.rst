@@ -373,17 +373,17 @@ than with four.
      - 1,597 to 1,598
      - 1,597 to 1,598
    * - latency, ADC edge to ``sv_last``
-     - 1,441 to 1,443
-     - 1,545 to 1,551
-     - 1,594 to 1,600
+     - 1,442 to 1,444
+     - 1,546 to 1,552
+     - 1,595 to 1,601
    * - stall budget
      - 167
      - 59
      - 13
 
-The latency adds 11 or 12 cycles of the top to the last transfer: the
-capture register, the FIFO write and its pointer synchronizer in front, and
-the five combiner stages and the output register behind.
+The latency adds 12 or 13 cycles of the top to the last transfer: the
+capture register, the FIFO write and its three-stage pointer synchronizer
+in front, and the five combiner stages and the output register behind.
 
 Each symbol takes 912 cycles of port A (896 writes, plus the 16 jobs of the
 first pass-2 transform, which only fill the held words) and 857 reads of
@@ -473,13 +473,15 @@ north edge. Its output clocks the four partitions, the FIFO read sides, the
 combiner with its weight memories, the timing loop, the output stage and the
 core side of a bridge transfer. The run control opens it while receive is
 enabled, while samples are still written or read, while a partition or the
-top's pipeline still holds a symbol, and while a firmware transfer is pending
-(DR-5). With receive disabled and the datapath drained, the gate is closed
-and only this logic stays clocked:
+top's pipeline still holds a symbol, while a firmware transfer is pending
+(DR-5), and while a FIFO clear is under way (DR-12). With receive disabled
+and the datapath drained, the gate is closed and only this logic stays
+clocked:
 
 * the ``clk_core`` root up to the gate, the run control, the core reset
-  synchronizers, the bridge's request synchronizer and core-ready flag, and
-  the source sides of the overrun and correction event handshakes
+  synchronizer, the core side of the FIFO clear handshake except its
+  acknowledge, the bridge's request synchronizer and core-ready flag, and the
+  source sides of the overrun and correction event handshakes
 * all of ``clk_adc``, since samples keep arriving (FIFO writes stop through
   the receive enable synchronized into ``clk_adc``)
 * all of ``hclk``
@@ -492,38 +494,91 @@ gate ``test_mode`` as well, so every gate is open in test mode.
 Resets
 ------
 
-Each reset pin is asserted asynchronously and released through a two-stage
-synchronizer (``irx_reset_sync``) in the domain it clears. In test mode each
-synchronizer passes its pin straight through, so the tester controls the
-reset. The partitions take the top's synchronized core reset and have no
-synchronizer of their own. What a reset of one domain alone does at the
-ports is specified in ``doc/interface.rst`` (section Resets of one domain).
+``rst_core_n`` and ``rst_adc_n`` are asserted asynchronously and released
+through a two-stage synchronizer (``irx_reset_sync``) in the domain they
+clear. In test mode each synchronizer passes its pin straight through, so
+the tester controls the reset. The partitions take the top's synchronized
+core reset and have no synchronizer of their own. What a reset of one domain
+alone does at the ports is specified in *Inner receiver ports and registers*
+(section Resets of one domain).
+
+``hresetn`` is a deliberate exception to the two-stage release (DR-13).
+AHB-Lite has the bus system release it in step with ``hclk``, and a master
+may start a transfer in the first cycle after the release. Behind a
+synchronizer the slave would stay in reset for two more edges and drop that
+transfer with an OKAY response, so the ``hclk`` logic takes ``hresetn``
+straight from the pin. The constraints time it as an input of ``hclk`` with
+the north edge's 5.0 ns budget, which checks recovery and removal at those
+flops. It enters no other domain as a reset, since the bridge and the event
+handshakes cross on their request and acknowledge signals alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
-     - Synchronizer
+     - Released by
      - Clears
    * - ``rst_core_n``
      - ``u_rst_core_sync`` in ``clk_core``
-     - partitions, run control, combiner, timing loop, output stage, core
-       side of the bridge, source sides of the core events
+     - partitions, run control, FIFO read sides, combiner, timing loop,
+       output stage, core side of the bridge and of the FIFO clear
+       handshake, source sides of the core events
    * - ``rst_adc_n``
      - ``u_rst_adc_sync`` in ``clk_adc``
-     - capture, source side of the overflow event
+     - capture, FIFO write sides, ADC side of the FIFO clear handshake,
+       source side of the overflow event
    * - ``hresetn``
-     - ``u_rst_hclk_sync`` in ``hclk``
+     - the pin, in step with ``hclk``
      - AHB-Lite slave, register file, AHB side of the bridge, destination
        sides of the events
-   * - both synchronized resets of ``clk_core`` and ``clk_adc``, ANDed
-     - ``u_rst_fifo_wr_sync`` in ``clk_adc``, ``u_rst_fifo_rd_sync`` in
-       ``clk_core``
-     - both pointers of the four sample FIFOs, each side released in its own
-       clock
 
-The constraints bound each reset pin by its domain's period
-(``set_max_delay``) and check no hold on it, since the pin is asynchronous.
+The constraints bound ``rst_core_n`` and ``rst_adc_n`` by their domain's
+period (``set_max_delay``) and check no hold on them, since these pins are
+asynchronous.
+
+FIFO clears
+~~~~~~~~~~~
+
+A reset of either domain empties the four sample FIFOs, yet each side of a
+FIFO is reset only by its own domain's reset (DR-12). Otherwise a pointer,
+an empty flag or ``smp_valid`` could change anywhere in the period of a clock
+whose logic keeps running, and one partition might take a sample that
+another misses. The other domain's reset reaches a side through the clear
+handshake ``u_fifo_clear`` instead, which works as follows.
+
+* A reset clears its own side at once and sets that side's request, which
+  stays set until the other side acknowledges it and the reset has been
+  released.
+* The other side sees the request through a two-stage synchronizer. While it
+  does, it neither writes nor reads, and on its own clock edges it clears its
+  pointers, the stages of its pointer synchronizer behind the first, and the
+  state that follows the FIFO (``write_active`` on the write side, the read
+  registers' valid flags and the input break of the run control on the read
+  side). Its acknowledge rises from the first of these edges.
+* The side that was reset stays blocked while its request is set, so it
+  restarts only after the other side has cleared. The other side resumes
+  when it sees the request fall.
+
+The read sides run on the gated core clock. The run control therefore holds
+the root gate open while a clear is pending, and the read side's acknowledge
+is a flop on the gated clock, so it rises only on an edge that has cleared
+the read sides.
+
+The asynchronous clear of one side changes several bits of its Gray pointer
+at once. The pointer synchronizers therefore have three stages, one more
+than the request's. A pointer sampled during the change reaches the other
+side's logic no earlier than the request, which blocks that side and empties
+the stages behind the first, so the value is never used.
+
+For example, a short ``rst_adc_n`` in mid-traffic clears the write sides at
+once and sets the ADC request. Two or three ``clk_core`` edges later the read
+sides stop, clear and acknowledge. When the acknowledge has passed its
+synchronizer and the synchronized ADC reset has been released, the ADC
+request falls and the write sides may write again, from the next
+``adc_sym_start``. The read sides resume two or three ``clk_core`` edges
+later. A ``rst_core_n`` works the same way from the other side. The write
+sides keep writing for up to three ``clk_adc`` cycles until they see its
+request, and those samples are cleared with the rest.
 
 Clock-domain crossings
 ----------------------
@@ -543,7 +598,11 @@ between the clocks. The sign-off crossing check reads the same list from
      - Scheme
    * - sample FIFO write and read pointers (``u_fifo*``)
      - ``clk_adc``, ``clk_core`` both ways
-     - 5-bit Gray code through a two-stage synchronizer
+     - 5-bit Gray code through a three-stage synchronizer, cleared behind
+       the first stage by a FIFO clear
+   * - FIFO clear requests and acknowledges (``u_fifo_clear``)
+     - ``clk_adc``, ``clk_core`` both ways
+     - four-phase handshake, each signal through a two-stage synchronizer
    * - sample FIFO words
      - ``clk_adc`` to ``clk_core``
      - read only after the write pointer has passed its synchronizer
@@ -573,7 +632,7 @@ between the clocks. The sign-off crossing check reads the same list from
    * - loop gains (``u_regs.kp_shift``, ``ki_shift``)
      - ``hclk`` to ``clk_core``
      - two-stage synchronizer, taken once two samples agree
-   * - resets
+   * - ``rst_core_n``, ``rst_adc_n``
      - pin to its domain
      - asynchronous assertion, synchronized release (above)
 
@@ -650,7 +709,7 @@ so a budget does not change with the block's clock insertion delay.
      - ``clk_core``
      - 3.75
      - 4.33
-   * - AHB-Lite, in and out
+   * - AHB-Lite, in and out, with ``hresetn``
      - ``hclk``
      - 5.0
      - 4.70
@@ -690,10 +749,10 @@ Latency
 
 The requirement is at most 2,400 ``clk_core`` cycles from the ``clk_adc``
 edge that presents a symbol's last sample to the ``clk_core`` edge that
-transfers its ``sv_last``. The schedule (section Schedule) gives 1,441 to
-1,443 cycles at an even window base and 1,545 to 1,551 at an odd one, with
-four lanes and ``sv_ready`` held high, which leaves at least 849 cycles. The
-testbench's workload measured 1,535 (``doc/verification.rst``, section
+transfers its ``sv_last``. The schedule (section Schedule) gives 1,442 to
+1,444 cycles at an even window base and 1,546 to 1,552 at an odd one, with
+four lanes and ``sv_ready`` held high, which leaves at least 848 cycles. The
+testbench's workload measured 1,536 (``doc/verification.rst``, section
 Results).
 
 SRAM read path

@@ -210,11 +210,18 @@ idle.
 Results
 =======
 
-On the current RTL the ten runs pass and take 2.6 s together in Verilator
-(about 0.3 s each, the ``ahb`` run 0.02 s). They pass from a zero start,
-from all ones and from three random starts (``+verilator+rand+reset+2``,
-seeds 1 to 3) with the RTL's assertions disabled. Random starts with the
-assertions enabled were not repeated.
+Before the reset changes of DR-12 and DR-13 the ten runs passed and took
+2.6 s together in Verilator (about 0.3 s each, the ``ahb`` run 0.02 s). They
+passed from a zero start, from all ones and from three random starts
+(``+verilator+rand+reset+2``, seeds 1 to 3) with the RTL's assertions
+disabled. Random starts with the assertions enabled were not repeated.
+
+On the RTL with those changes, nine runs pass from a zero start and the
+random starts were not repeated. ``rst_hclk`` fails, since it still expects
+a ``CTRL`` write at the first ``hclk`` edge after ``hresetn`` rises to be
+ignored, while the slave now takes it (DR-13). The figures below are from
+the changed RTL where they moved (``latency_cycles``) and from before it
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +233,7 @@ assertions enabled were not repeated.
      - 983
      - 983
    * - ``latency_cycles``
-     - 1,535
+     - 1,536
      - 2,400
    * - ``rst_adc`` restarts
      - mark 7 after symbol 4's ``sv_last`` (line 3,370), then mark 3 after
@@ -354,6 +361,39 @@ The mutants that survive change no value that a port shows:
      - join queue head neither cleared nor reset
      - the queue's tail follows from its head, so an empty queue works from
        either head
+
+Sample FIFO unit test
+=====================
+
+``make unit-fifo`` runs ``tests/unit/top_sample_fifo_tb.sv`` on one sample
+FIFO with its clear handshake, the two reset synchronizers and a model of the
+root clock gate, which closes now and then. The writer and the reader run at
+random rates, first with the reader faster and then slower than the writer,
+so that writes are lost to a full FIFO. Then 400 resets follow at random
+phases and lengths: ``rst_adc_n`` alone, ``rst_core_n`` alone, both at once,
+and both overlapping. Where the input of a handshake synchronizer changed
+less than 2 ns before an edge, its first stage takes the old value in half
+the cases, as a flop that went metastable may resolve.
+
+The test checks that every word is read once and in order, that nothing
+written before a clear is read once the read side has cleared, that no
+pointer, read flag or clear changes between the edges of its own clock
+outside its own reset, that the pointers move one Gray bit at a time, and
+that the handshake has finished and reading has resumed after the last
+reset. It was also run on two faulty copies of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - as designed
+     - PASS: 23,722 words read in order, 3,392 lost writes flagged,
+       172 late first stages
+   * - pointer synchronizers of two stages
+     - FAIL: 4 words from before a clear read after it
+   * - requests that fall without waiting for the acknowledge
+     - FAIL: 2,205 words read out of order or from before a clear
 
 Building
 ========

@@ -100,12 +100,12 @@ class Model:
         self.cycle = 0
 
         # Sample path. A sample is captured at its ADC edge and written into the FIFO at the next one;
-        # the write pointer then passes two synchronizer flops and the read register, so the
-        # partition can take the sample in the fourth core cycle after the write.
+        # the write pointer then passes three synchronizer flops and the read register, so the
+        # partition can take the sample in the fifth core cycle after the write.
         edges = [ADC_OFFSET + n * ADC_PERIOD for n in range(self.total)]
         self.adc_cycle = tuple(math.floor(edge / CORE_PERIOD) for edge in edges)
         self.write_cycle = tuple(math.floor((edge + ADC_PERIOD) / CORE_PERIOD) for edge in edges)
-        self.valid_cycle = tuple(write + 4 for write in self.write_cycle)
+        self.valid_cycle = tuple(write + 5 for write in self.write_cycle)
         self.next_sample = 0
         self.written = 0
         self.backlog_peak = 0

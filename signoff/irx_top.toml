@@ -37,6 +37,13 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# The AHB system releases hresetn in step with hclk, and the pin goes straight
+# to the hclk flops, so it keeps the budget of the other AHB inputs.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
@@ -149,7 +156,14 @@ sources.VSS = [
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo*.wr_gray*", "u_fifo*.rd_gray*"]
-reason = "Gray-coded sample FIFO pointers, one bit changes a write or a read"
+stages = 3
+gated_by = ["u_fifo_clear.adc_request", "u_fifo_clear.core_request", "u_fifo_clear.u_adc_request_sync.sync_stage2", "u_fifo_clear.u_core_request_sync.sync_stage2"]
+reason = "Gray-coded sample FIFO pointers, one bit changes a write or a read; a reset of the other side clears them at once, so they take one stage more than the clear request, which blocks this side and empties the stages behind the first"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_clear.adc_request", "u_fifo_clear.adc_ack", "u_fifo_clear.core_request", "u_fifo_clear.core_ack"]
+reason = "FIFO clear handshake: each side's reset raises a request that is held until the other side acknowledges having cleared"
 
 [[crossing]]
 scheme = "qualified"
@@ -198,9 +212,9 @@ reason = "loop gains, taken in clk_core only once two synchronized samples agree
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_adc_n", "hresetn", "u_rst_core_sync.sync_stage2", "u_rst_adc_sync.sync_stage2"]
+from = ["rst_core_n", "rst_adc_n"]
 modes = ["func"]
-reason = "each reset pin, and the FIFO clear formed from both synchronized resets, is released through a two-stage synchronizer in the domain it clears"
+reason = "each reset pin is released through a two-stage synchronizer in the domain it clears; hresetn is released in step with hclk and timed as an input of hclk"
 
 [[crossing]]
 scheme = "other"

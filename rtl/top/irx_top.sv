@@ -42,10 +42,9 @@ module irx_top (
 
   logic         core_rst_n;
   logic         adc_rst_n;
-  logic         hclk_rst_n;
-  logic         fifo_clear_n;
-  logic         fifo_wr_rst_n;
-  logic         fifo_rd_rst_n;
+  logic         fifo_wr_clear;
+  logic         fifo_rd_clear;
+  logic         fifo_clear_busy;
   logic         core_gate_enable;
   logic         core_gclk;
 
@@ -122,7 +121,7 @@ module irx_top (
   logic         bridge_fail;
   logic         core_ready;
 
-  // Resets, one synchronizer per domain
+  // Resets of clk_core and clk_adc, one synchronizer each
   irx_reset_sync u_rst_core_sync (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
@@ -137,31 +136,6 @@ module irx_top (
     .rst_out_n (adc_rst_n)
   );
 
-  irx_reset_sync u_rst_hclk_sync (
-    .clk       (hclk),
-    .rst_in_n  (hresetn),
-    .test_mode (test_mode),
-    .rst_out_n (hclk_rst_n)
-  );
-
-  // The FIFOs clear while either side is in reset, and each side is
-  // released in its own clock.
-  assign fifo_clear_n = core_rst_n & adc_rst_n;
-
-  irx_reset_sync u_rst_fifo_wr_sync (
-    .clk       (clk_adc),
-    .rst_in_n  (fifo_clear_n),
-    .test_mode (test_mode),
-    .rst_out_n (fifo_wr_rst_n)
-  );
-
-  irx_reset_sync u_rst_fifo_rd_sync (
-    .clk       (clk_core),
-    .rst_in_n  (fifo_clear_n),
-    .test_mode (test_mode),
-    .rst_out_n (fifo_rd_rst_n)
-  );
-
   // Root clock gate of the core datapath
   irx_clock_gate u_core_gate (
     .clk         (clk_core),
@@ -170,11 +144,23 @@ module irx_top (
     .gclk        (core_gclk)
   );
 
+  // FIFO clears, each side in its own clock
+  top_fifo_clear u_fifo_clear (
+    .clk_adc    (clk_adc),
+    .adc_rst_n  (adc_rst_n),
+    .wr_clear   (fifo_wr_clear),
+    .clk_core   (clk_core),
+    .core_gclk  (core_gclk),
+    .core_rst_n (core_rst_n),
+    .rd_clear   (fifo_rd_clear),
+    .rd_busy    (fifo_clear_busy)
+  );
+
   // Sample input
   top_sample_capture u_capture (
     .clk_adc       (clk_adc),
     .rst_adc_n     (adc_rst_n),
-    .fifo_wr_rst_n (fifo_wr_rst_n),
+    .fifo_clear    (fifo_wr_clear),
     .adc_ln        (adc_ln),
     .adc_lpe       (adc_lpe),
     .adc_npe       (adc_npe),
@@ -188,12 +174,14 @@ module irx_top (
 
   top_sample_fifo u_fifo0 (
     .wr_clk      (clk_adc),
-    .wr_rst_n    (fifo_wr_rst_n),
+    .wr_rst_n    (adc_rst_n),
+    .wr_clear    (fifo_wr_clear),
     .wr_en       (wr_en),
     .wr_data     (wr_data[0]),
     .wr_overflow (wr_overflow[0]),
     .rd_clk      (core_gclk),
-    .rd_rst_n    (fifo_rd_rst_n),
+    .rd_rst_n    (core_rst_n),
+    .rd_clear    (fifo_rd_clear),
     .rd_pop      (fifo_pop),
     .rd_valid    (fifo_valid[0]),
     .rd_empty    (fifo_empty[0]),
@@ -202,12 +190,14 @@ module irx_top (
 
   top_sample_fifo u_fifo1 (
     .wr_clk      (clk_adc),
-    .wr_rst_n    (fifo_wr_rst_n),
+    .wr_rst_n    (adc_rst_n),
+    .wr_clear    (fifo_wr_clear),
     .wr_en       (wr_en),
     .wr_data     (wr_data[1]),
     .wr_overflow (wr_overflow[1]),
     .rd_clk      (core_gclk),
-    .rd_rst_n    (fifo_rd_rst_n),
+    .rd_rst_n    (core_rst_n),
+    .rd_clear    (fifo_rd_clear),
     .rd_pop      (fifo_pop),
     .rd_valid    (fifo_valid[1]),
     .rd_empty    (fifo_empty[1]),
@@ -216,12 +206,14 @@ module irx_top (
 
   top_sample_fifo u_fifo2 (
     .wr_clk      (clk_adc),
-    .wr_rst_n    (fifo_wr_rst_n),
+    .wr_rst_n    (adc_rst_n),
+    .wr_clear    (fifo_wr_clear),
     .wr_en       (wr_en),
     .wr_data     (wr_data[2]),
     .wr_overflow (wr_overflow[2]),
     .rd_clk      (core_gclk),
-    .rd_rst_n    (fifo_rd_rst_n),
+    .rd_rst_n    (core_rst_n),
+    .rd_clear    (fifo_rd_clear),
     .rd_pop      (fifo_pop),
     .rd_valid    (fifo_valid[2]),
     .rd_empty    (fifo_empty[2]),
@@ -230,12 +222,14 @@ module irx_top (
 
   top_sample_fifo u_fifo3 (
     .wr_clk      (clk_adc),
-    .wr_rst_n    (fifo_wr_rst_n),
+    .wr_rst_n    (adc_rst_n),
+    .wr_clear    (fifo_wr_clear),
     .wr_en       (wr_en),
     .wr_data     (wr_data[3]),
     .wr_overflow (wr_overflow[3]),
     .rd_clk      (core_gclk),
-    .rd_rst_n    (fifo_rd_rst_n),
+    .rd_rst_n    (core_rst_n),
+    .rd_clear    (fifo_rd_clear),
     .rd_pop      (fifo_pop),
     .rd_valid    (fifo_valid[3]),
     .rd_empty    (fifo_empty[3]),
@@ -248,7 +242,8 @@ module irx_top (
   top_core_control u_ctrl (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
-    .fifo_rd_rst_n    (fifo_rd_rst_n),
+    .fifo_clear       (fifo_rd_clear),
+    .fifo_clear_busy  (fifo_clear_busy),
     .rx_en            (rx_en),
     .write_active     (write_active),
     .fifo_valid       (fifo_valid),
@@ -461,9 +456,12 @@ module irx_top (
   assign datapath_busy = comb_busy | out_busy | tloop_busy;
 
   // Registers and the crossings into hclk
+  // The AHB system releases hresetn in step with hclk, so the hclk logic
+  // takes it straight from the pin. A synchronizer would hold the slave in
+  // reset for two edges in which the master may already start a transfer.
   top_ahb_regs u_regs (
     .hclk            (hclk),
-    .hresetn         (hclk_rst_n),
+    .hresetn         (hresetn),
     .hsel            (hsel),
     .haddr           (haddr),
     .htrans          (htrans),
@@ -494,7 +492,7 @@ module irx_top (
 
   top_core_bridge u_bridge (
     .hclk             (hclk),
-    .hrst_n           (hclk_rst_n),
+    .hrst_n           (hresetn),
     .start            (bridge_start),
     .start_weight     (bridge_weight),
     .start_addr       (bridge_addr),
@@ -523,7 +521,7 @@ module irx_top (
     .src_rst_n (core_rst_n),
     .src_event (overrun_any),
     .dst_clk   (hclk),
-    .dst_rst_n (hclk_rst_n),
+    .dst_rst_n (hresetn),
     .dst_event (overrun_event)
   );
 
@@ -532,7 +530,7 @@ module irx_top (
     .src_rst_n (adc_rst_n),
     .src_event (overflow_any),
     .dst_clk   (hclk),
-    .dst_rst_n (hclk_rst_n),
+    .dst_rst_n (hresetn),
     .dst_event (overflow_event)
   );
 
@@ -541,7 +539,7 @@ module irx_top (
     .src_rst_n (core_rst_n),
     .src_event (fe_update),
     .dst_clk   (hclk),
-    .dst_rst_n (hclk_rst_n),
+    .dst_rst_n (hresetn),
     .dst_event (fe_update_event)
   );
 

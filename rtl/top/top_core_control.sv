@@ -8,12 +8,14 @@
 // are discarded up to the next symbol start, which keeps stale words out of
 // the next start and keeps the run signal low until that start is at hand. The root
 // gate closes only when the partitions are idle and the top's own pipeline,
-// output buffer and timing loop are empty, so no valid is left frozen high.
+// output buffer and timing loop are empty, so no valid is left frozen high. It
+// also stays open through a FIFO clear, which the read sides take on its clock.
 
 module top_core_control (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       fifo_rd_rst_n,
+  input  logic       fifo_clear,
+  input  logic       fifo_clear_busy,
 
   input  logic       rx_en,
   input  logic       write_active,
@@ -70,8 +72,10 @@ module top_core_control (
   assign all_empty = &fifo_empty;
 
   // Input break, set by every FIFO clear
-  always_ff @(posedge clk or negedge fifo_rd_rst_n) begin
-    if (!fifo_rd_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_break <= 1'b1;
+    end else if (fifo_clear) begin
       input_break <= 1'b1;
     end else if (all_valid) begin
       input_break <= 1'b0;
@@ -113,7 +117,7 @@ module top_core_control (
       rx_active <= run | ~all_idle | datapath_busy;
       primed <= &sts_primed;
       gate_enable <= rx_en_core | write_active_core | run | ~all_idle | datapath_busy | ~all_empty
-                   | transfer_pending;
+                   | transfer_pending | fifo_clear_busy;
     end
   end
 

@@ -8,7 +8,7 @@
 module top_sample_capture (
   input  logic        clk_adc,
   input  logic        rst_adc_n,
-  input  logic        fifo_wr_rst_n,
+  input  logic        fifo_clear,
 
   input  logic [11:0] adc_ln,
   input  logic [11:0] adc_lpe,
@@ -53,8 +53,10 @@ module top_sample_capture (
   // Write window
   assign wr_en = sym_start ? rx_en_adc : write_active;
 
-  always_ff @(posedge clk_adc or negedge fifo_wr_rst_n) begin
-    if (!fifo_wr_rst_n) begin
+  always_ff @(posedge clk_adc or negedge rst_adc_n) begin
+    if (!rst_adc_n) begin
+      write_active <= 1'b0;
+    end else if (fifo_clear) begin
       write_active <= 1'b0;
     end else begin
       write_active <= wr_en;

@@ -1,19 +1,22 @@
 // Asynchronous sample FIFO, 16 words, Gray-coded pointers
 //
 // The write side runs on the ADC clock and the read side on the gated core
-// clock. Both sides are held in reset while either domain is, so the pointers
-// clear together and each side restarts from an empty FIFO. The read side
-// keeps the head word in a register, so the partitions see registered data.
+// clock. Each side is reset by its own domain's reset alone, and is cleared
+// synchronously, with its transfers blocked, while its clear input is high,
+// so both sides restart from an empty FIFO. The read side keeps the head word
+// in a register, so the partitions see registered data.
 
 module top_sample_fifo (
   input  logic        wr_clk,
   input  logic        wr_rst_n,
+  input  logic        wr_clear,
   input  logic        wr_en,
   input  logic [12:0] wr_data,
   output logic        wr_overflow,
 
   input  logic        rd_clk,
   input  logic        rd_rst_n,
+  input  logic        rd_clear,
   input  logic        rd_pop,
   output logic        rd_valid,
   output logic        rd_empty,
@@ -37,20 +40,29 @@ module top_sample_fifo (
   logic       load;
 
   // Write side
-  irx_sync #(.WIDTH(5)) u_rd_ptr_sync (
+  // The other side's reset clears its pointer asynchronously, so several bits
+  // may change at once. The same reset sets the request that raises the clear
+  // here, through a two-stage synchronizer. The pointer gets one stage more,
+  // so a value sampled during the change comes out no earlier than the clear
+  // and is never used. The clear then empties the stages behind the first.
+  irx_sync_clear #(.WIDTH(5), .STAGES(3)) u_rd_ptr_sync (
     .clk   (wr_clk),
     .rst_n (wr_rst_n),
+    .clear (wr_clear),
     .d     (rd_gray),
     .q     (rd_gray_at_wr)
   );
 
   assign full = (wr_gray == {~rd_gray_at_wr[4:3], rd_gray_at_wr[2:0]});
-  assign write = wr_en & ~full;
-  assign wr_overflow = wr_en & full;
+  assign write = wr_en & ~full & ~wr_clear;
+  assign wr_overflow = wr_en & full & ~wr_clear;
   assign wr_bin_next = wr_bin + 5'd1;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
+      wr_bin <= '0;
+      wr_gray <= '0;
+    end else if (wr_clear) begin
       wr_bin <= '0;
       wr_gray <= '0;
     end else if (write) begin
@@ -65,21 +77,26 @@ module top_sample_fifo (
     end
   end
 
-  // Read side
-  irx_sync #(.WIDTH(5)) u_wr_ptr_sync (
+  // Read side, with the same three stages
+  irx_sync_clear #(.WIDTH(5), .STAGES(3)) u_wr_ptr_sync (
     .clk   (rd_clk),
     .rst_n (rd_rst_n),
+    .clear (rd_clear),
     .d     (wr_gray),
     .q     (wr_gray_at_rd)
   );
 
   assign store_empty = (rd_gray == wr_gray_at_rd);
-  assign load = ~store_empty & (~rd_valid | rd_pop);
+  assign load = ~store_empty & (~rd_valid | rd_pop) & ~rd_clear;
   assign rd_bin_next = rd_bin + 5'd1;
   assign rd_empty = ~rd_valid & store_empty;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
+      rd_bin <= '0;
+      rd_gray <= '0;
+      rd_valid <= 1'b0;
+    end else if (rd_clear) begin
       rd_bin <= '0;
       rd_gray <= '0;
       rd_valid <= 1'b0;
@@ -96,7 +113,7 @@ module top_sample_fifo (
     end
   end
 
-  // The word was written at least two read clocks before its pointer
+  // The word was written at least three read clocks before its pointer
   // arrived through the synchronizer, so it is stable here.
   always_ff @(posedge rd_clk) begin
     if (load) begin

@@ -70,7 +70,7 @@ Measured on the layouts of commit 153e7f4 unless the source says otherwise.
 | Hold at fast, 50 ps uncertainty | slack >= 0 | +0.064 ns partition, +0.075 ns top | sign-off |
 | Flat timing across the hierarchy | slack >= 0 | +0.268 ns setup, +0.064 ns hold (func), both modes pass | `make flat-timing` on the sign-off layouts |
 | Symbol pace | 983 cycles a symbol | 983 | bench `workload`, `FIGURE symbol_cycles` |
-| Latency, last sample to `sv_last` | 2,400 cycles | 1,535 | bench `workload`, `FIGURE latency_cycles` |
+| Latency, last sample to `sv_last` | 2,400 cycles | 1,536 | bench `workload`, `FIGURE latency_cycles` |
 | Static IR drop, partition share | 1.0% | 0.14% VDD, 0.11% VSS | sign-off `r06` |
 | Static IR drop, top share | 2.0% | 1.27% VDD | sign-off, top partial run |
 | Static IR drop, levels added | 3% a rail | 1.41% VDD, 1.36% VSS | `make ir-levels`, partition run and top partial run |
