@@ -2,10 +2,13 @@
 Verification
 ============
 
-The top-level testbench ``irx_tb`` drives ``irx_top`` through its ports only,
+The top-level testbench ``irx_tb`` drives ``irx_top`` through its ports,
 as the firmware, the front end and the decoder would, and checks every soft
 value and every ``fe_corr`` update bit for bit against the cases that the
 fixed-point model writes (``tests/cases/``, described in ``doc/model.rst``).
+Two rules cannot be seen at the ports, so the project's own runs of the
+bench add a module that watches a few signals inside the design (see Checks
+inside the design).
 It was written from the port and register description (``doc/interface.rst``)
 and the plan, not from the RTL. Every partition is tested where it stands,
 since all four feed every soft value.
@@ -32,22 +35,30 @@ into:
        issued again
    * - ``tb/irx_tb_adc.sv``
      - sample driver: one line of ``adc.hex`` on the four ports and
-       ``adc_sym_start`` in every ``clk_adc`` cycle
+       ``adc_sym_start`` in every ``clk_adc`` cycle; it can pass on only the
+       first mark of each play, as a front end that marks an acquisition once
    * - ``tb/irx_tb_vectors.svh``
      - reads a case with ``$readmemh`` and derives each delivered symbol's
        last sample line from the slips in ``expect_corr.hex``
    * - ``tb/irx_tb_checks.svh``
      - output monitor, scoreboard, the bench's copy of the timing loop, and
        the figures
+   * - ``tb/irx_tb_probes.sv``
+     - a second top, ``irx_tb_probes``, with the checks on signals inside the
+       design; it reports through the bench's own failure count
    * - ``tb/irx_tb_runs.svh``
      - the runs, chosen by ``+test=NAME``
 
 The monitor judges the outputs from the first reset on, in every
 ``clk_core`` cycle: ``sv_valid`` and ``fe_corr_valid`` low during
-``rst_core_n``, ``sv_data``, ``sv_subband`` and ``sv_last`` held while
-``sv_valid`` is high and ``sv_ready`` low, ``fe_corr`` held between pulses and
-each pulse one cycle long. The scoreboard holds the expected symbols in
-order. A symbol starts at subband 41 and ends with ``sv_last`` on 472. In
+``rst_core_n``, ``sv_valid``, ``sv_data``, ``sv_subband`` and ``sv_last`` held
+while ``sv_valid`` is high and ``sv_ready`` low, with no exception for drops,
+``fe_corr`` held between pulses and each pulse one cycle long. The scoreboard
+holds the expected symbols in order. A symbol starts at subband 41 and ends
+with ``sv_last`` on 472, or, where a drop is expected, with one end transfer
+(``sv_last`` 1, ``sv_subband`` 0, ``sv_data`` 0) after its last presented
+value. A symbol that stops in mid-stream without an end transfer fails, as
+does an end transfer where no drop is expected. In
 the workload and ``stall_in`` its values and updates are compared with
 ``expect_sv.hex`` and ``expect_corr.hex``. The other runs use the case without
 slips and look up each symbol by position in ``expect_sym.hex``, so they can
@@ -77,6 +88,30 @@ Every run has a watchdog and ends with exactly one line ``BENCH PASS`` or
 ``BENCH FAIL``. A failure prints the run, the time, the ``clk_core`` cycle
 and what differed. ``+verbose`` also prints the start, end and latency of
 each symbol.
+
+Checks inside the design
+------------------------
+
+The sample FIFOs are the one place where a reset of one domain reaches
+logic that keeps running in the other. The bench notes the time of every
+``clk_core`` and ``clk_adc`` edge and fails when a signal of a FIFO side
+changes at any other time while that side's own reset pin is high. The read
+side is ``rd_bin``, ``rd_gray``, ``rd_valid`` and ``rd_empty`` of
+``u_fifo0`` to ``u_fifo3``, with ``smp_valid``, ``fifo_pop``, ``run`` and
+``u_ctrl.input_break``, against ``clk_core`` and ``rst_core_n``. The write
+side is ``wr_bin`` and ``wr_gray`` of the four FIFOs and
+``u_capture.write_active``, against ``clk_adc`` and ``rst_adc_n``.
+
+The root clock gate's enable (``u_ctrl.gate_enable``) must be low after at
+most 16 ``clk_core`` cycles in which the bench expects no output and no
+memory transfer is pending, which is the case after every drain and with
+receive disabled. In any ``clk_core`` cycle in which it is low,
+``sv_valid`` and ``fe_corr_valid`` must be low.
+
+The sign-off's runs drive the design through its ports only and leave this
+module out, and its names are those of the RTL. ``make bench-run-NAME`` runs
+``+test=NAME`` on the RTL with the module, and ``make bench-runs`` runs the
+sign-off's list of runs that way.
 
 Runs
 ====
@@ -115,7 +150,13 @@ Runs
        symbol 1: ``STATUS.FIFO_OVERFLOW`` is set and cleared only by writing
        a one, the partitions take symbols 1 to 3 as two whole symbols and a
        partial one, which is dropped, and the next enable still delivers
-       symbol 9 first.
+       symbol 9 first. Receive is then disabled in symbol 14, and the case
+       with slips is played four times from a fresh enable, each time
+       disabled next to a slip: right after the update of symbol 13 (slip to
+       513 samples), 20 samples into the 513-sample symbol 16, right after
+       the update of symbol 15 (slip to 511) and 20 samples into the
+       511-sample symbol 18. Every disable is followed by the drain check
+       below.
      - DR-5, DR-6
    * - ``rst_adc``
      - ``rst_adc_n`` alone for 12 cycles in the early half of symbol 5, with
@@ -129,8 +170,11 @@ Runs
        and ``rst_adc_n`` is asserted in the late half of symbol 2. Nothing is
        left to deliver then, so the restart is at mark 3 and symbol 6 comes
        next. A third reset, 40 samples into symbol 9, comes before the window
-       has started that symbol; symbol 8 is delivered and the restart is at
-       mark 11. ``CTRL`` and ``LOOP`` keep their values.
+       has started that symbol; symbol 8 is delivered during the reset, which
+       is released just before the edge that takes mark 11, and the restart
+       must be at that mark. The three resets are asserted 0.15, 0.45 and 0.75
+       of a ``clk_core`` period after a ``clk_core`` edge. ``CTRL`` and
+       ``LOOP`` keep their values.
      - DR-7
    * - ``rst_core``
      - ``rst_core_n`` alone in mid-symbol 6 while a weight commit is in its
@@ -142,11 +186,12 @@ Runs
      - DR-7
    * - ``rst_hclk``
      - ``hresetn`` alone in mid-symbol 5 while a weight commit holds the bus.
-       ``hreadyout`` stays high and a write is ignored during the reset;
-       transfers from the first cycle after the release are answered OKAY,
-       those in the synchronizer's two cycles change nothing, ``LOOP`` and
-       ``CTRL`` are back to their reset values, symbols 3 to 5 are delivered
-       and the datapath idles; enabling again delivers symbol 12 first.
+       ``hreadyout`` stays high and a write is ignored during the reset.
+       Transfers from the first cycle after the release must all act: a
+       write of ``PROTO_LO`` in the first cycle reads back, and ``ID``, read
+       in the second, gives its value. ``LOOP`` and ``CTRL`` are back to
+       their reset values, symbols 3 to 5 are delivered and the datapath
+       idles; enabling again delivers symbol 12 first.
      - DR-7
    * - ``stall_in``
      - Stalls of exactly the stall budget on the case with slips: eight
@@ -157,15 +202,17 @@ Runs
        Nothing is dropped and every value and update is correct.
      - DR-8, DR-4
    * - ``stall_out``
-     - Holds ``sv_ready`` low for 600 cycles from subband 100 of symbol 5.
-       The drop comes no earlier than the budget, the symbol ends without
-       ``sv_last``, exactly one symbol is lost, and ``STATUS.OVERRUN`` is set
-       and cleared only by writing a one. Stalls of 400 and 401 cycles from
-       subband 100 of symbols 10 and 13 end before the drop check (about 540
-       cycles after the stall starts, by the plan's schedule), so each of
-       these symbols stops in mid-stream while values flow, at a different
-       phase of the readout, and the next starts at subband 41. All other
-       symbols from 6 to 15 are correct.
+     - Holds ``sv_ready`` low for 600 cycles from about subband 100 of
+       symbol 5. ``STATUS.OVERRUN`` is 0 when the budget has passed and 1 at
+       the end of the stall. The value waiting on ``sv_*`` when the stall
+       starts is held and transferred, and the next transfer is the end
+       transfer, so the rest of the symbol is discarded. Exactly one symbol
+       is lost, and ``OVERRUN`` is cleared only by writing a one. Stalls of
+       400 and 401 cycles from subband 100 of symbols 10 and 13 end before
+       the drop check (about 540 cycles after the stall starts, by the
+       plan's schedule), so each of these symbols ends with an end transfer
+       while values flow, at a different phase of the readout, and the next
+       starts at subband 41. All other symbols from 6 to 15 are correct.
      - DR-8
    * - ``ahb``
      - Reset values, every register, reserved bits, read-only registers,
@@ -177,21 +224,69 @@ Runs
        ``PROTO_ADDR`` and ``WEIGHT_SUBBAND`` increments and wraps,
        ``PROTO_HI`` refused while ``RX_EN`` is 1 (also in the transfer right
        after the ``CTRL`` write), an address phase held by another slave's
-       wait state, IDLE and deselected transfers.
+       wait state, IDLE and deselected transfers. Last, ``hresetn`` is
+       asserted twice during back-to-back reads; after the first release
+       ``ID`` is read in the first cycle, after the second ``LOOP`` is
+       written in the first cycle and read back at once.
      - register map
+   * - ``acquisition``
+     - Runs the case without slips with one mark, then feeds the case again
+       from its first line, so that its mark comes 200 samples into symbol 7
+       of the running count. From the mark on the outputs must be those of a
+       fresh start: the new symbol 3 is the first delivered, with the timing
+       loop cleared. Symbols of the earlier alignment that ended before the
+       new lines may be delivered whole or ended with an end transfer, and
+       nothing with samples from both alignments may be delivered.
+     - new acquisition
 
 The stall budget is the plan's figure for four window lanes at the worst
 window base, 59 cycles (section Stall budget and drop), and is set in
 ``tb/irx_tb.sv``. Only the case with slips reaches an odd base, so
-``stall_in`` uses it. A mark that comes within 8 lines after the release of
-``rst_adc_n`` or after the last ``sv_last`` may be missed by the
-synchronizers, and the bench then also accepts a restart at the next mark,
-telling the two apart by the first value. With a latency of about 750
-samples, the last complete symbol is still in flight whenever a short
-``rst_adc_n`` ends in a stream, so such a reset restarts at the second mark
-after it in either half of a symbol. A restart at the first mark after the
-release is reached only while priming, which is why the second reset of
-``rst_adc`` is placed there.
+``stall_in`` uses it. A mark that comes within 8 lines after the last
+``sv_last`` may be missed by the synchronizers, and the bench then also
+accepts a restart at the next mark, telling the two apart by the first
+value. A mark in the first cycle after the release of ``rst_adc_n`` gets no
+such slack, since no port may refuse a transfer once its reset has ended.
+With a latency of about 750 samples, the last complete symbol is still in
+flight whenever a short ``rst_adc_n`` ends in a stream, so such a reset
+restarts at the second mark after it in either half of a symbol. A restart
+at the first mark after the release is reached while priming, which is why
+the second reset of ``rst_adc`` is placed there, or after a longer reset, as
+in the third.
+
+The ``acquisition`` run is not in the sign-off's list of runs, because the
+design does not restart on a mark while it runs. It has its own make target,
+``make review-acquisition``, which fails until it passes.
+
+Drain after a disable
+---------------------
+
+After every disable in ``toggle`` the bench reads ``STATUS`` until
+``RX_ACTIVE`` is 0 and fails if that takes longer than the following bound,
+which is about 3.5 symbol times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Bound
+   * - disable crosses into ``clk_adc``
+     - 3 ``clk_adc`` cycles, 48 ns
+   * - writes stop at the next mark
+     - 512 samples, 8,192 ns
+   * - the last complete symbol is delivered
+     - 2,400 ``clk_core`` cycles, 20,000 ns
+   * - ``RX_ACTIVE`` reaches ``hclk``, and the read
+     - 3 ``clk_core`` and 3 ``hclk`` cycles, 55 ns, and 100 ns
+   * - total
+     - 28,394 ns
+
+When ``RX_ACTIVE`` reads 0, every symbol whose last sample was written must
+have been delivered exactly, with its update, and no other. From then on
+``sv_valid`` and ``fe_corr_valid`` must stay low, and the bench leaves the
+bus idle for 20 ``clk_core`` cycles, in which the root clock gate's enable
+must fall. A disable is at least 8 lines before the next mark, so the mark
+at which writes stop is known.
 
 Figures
 =======
@@ -210,11 +305,76 @@ idle.
 Results
 =======
 
-On the current RTL the ten runs pass and take 2.6 s together in Verilator
-(about 0.3 s each, the ``ahb`` run 0.02 s). They pass from a zero start,
-from all ones and from three random starts (``+verilator+rand+reset+2``,
-seeds 1 to 3) with the RTL's assertions disabled. Random starts with the
-assertions enabled were not repeated.
+On the current RTL the sign-off's runs of the bench (lock, design and bench
+checks) and ``make bench-runs`` and ``make review-acquisition`` give the
+results below. The sign-off builds the bench in Verilator in about 1.5
+minutes, and its ten runs then take about 3.5 s together; ``toggle`` now
+simulates 1.01 ms instead of 0.32 ms. ``make bench-runs`` takes about 20 s on two
+threads, of which ``toggle`` takes 10 s. Random starts were not repeated with
+the present bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 48
+
+   * - Run
+     - Sign-off
+     - Inside checks
+     - First failure
+   * - ``workload``, ``idle``, ``weights``, ``toggle``, ``stall_in``
+     - pass
+     - pass
+     -
+   * - ``rst_adc``
+     - fail
+     - fail
+     - Inside, the FIFO read side changes 1.250, 3.750 and 6.250 ns after a
+       ``clk_core`` edge at the three assertions of ``rst_adc_n``. At the
+       ports, mark 11 in the first ``clk_adc`` cycle after the third release
+       is missed: ``RX_ACTIVE`` is 0 after it, the partitions start at mark
+       12, and symbol 15's values come where symbol 14's are expected.
+   * - ``rst_core``
+     - pass
+     - fail
+     - The FIFO write side is cleared 8.900 ns after a ``clk_adc`` edge when
+       ``rst_core_n`` is asserted.
+   * - ``rst_hclk``
+     - fail
+     - fail
+     - ``ID``, read in the second cycle after the release, gives 0, and
+       ``PROTO_LO``, written in the first, reads 0.
+   * - ``stall_out``
+     - fail
+     - fail
+     - ``sv_valid`` falls during the stall with subband 103 of symbol 5
+       waiting, and no end transfer follows; symbols 10 and 13 stop after
+       subbands 236 and 235 without one.
+   * - ``ahb``
+     - fail
+     - fail
+     - ``ID``, read in the first cycle after ``hresetn``, gives 0, and
+       ``LOOP``, written in the first cycle, keeps 0x0A04.
+   * - ``acquisition``
+     - not run
+     - fail
+     - The mark is ignored; symbol 6 of the earlier alignment is delivered,
+       then symbol 7, which holds samples of both, comes where the new
+       symbol 3 is expected (subband 41 is 0xF167, expected 0xEF5D).
+
+The new checks that pass on the current RTL were each seen to fail on a
+copy of the RTL or the bench with a planted fault: a root clock gate enable
+held high, a gate forced closed while values flow, a drain bound of 1 us and
+a writes stop one mark later than the bench expects. The failing checks
+were also run on copies of the RTL with a rough change of their own. With
+the AHB slave released straight from ``hresetn``, ``rst_hclk`` and ``ahb``
+pass. With an output stage that holds the waiting value through a drop and
+then makes the end transfer, ``stall_out`` passes with three drops and
+three end transfers. With each FIFO side cleared from a copy of the other
+domain's reset taken through two flip-flops of its own clock, ``rst_core``
+passes and ``rst_adc`` fails only at mark 11; it still fails there with the
+ADC domain's reset synchronizers bypassed, because the receive enable
+synchronized into ``clk_adc`` is also cleared by ``rst_adc_n``. The
+``acquisition`` run has not been seen to pass.
 
 .. list-table::
    :header-rows: 1
@@ -236,8 +396,14 @@ assertions enabled were not repeated.
      - 0 from symbol 4's ``sv_last`` until mark 7
      - 0
    * - ``rst_adc``, third reset
-     - symbol 8 delivered (``sv_last`` before line 5,386), restart at mark 11
-     -
+     - symbol 8 delivered during the reset, mark 11 in the first cycle
+       after the release missed
+     - mark 11
+   * - ``toggle``, drain after a disable
+     - ``RX_ACTIVE`` 0 after 4.7 to 19.8 us; symbols 16 and 17, one sample
+       short at the stop, are dropped, and the 511-sample symbol 18 is
+       delivered
+     - 28.4 us
    * - ``stall_in``, latency at an odd base with a stall of 59 cycles
      - 1,570 (1,535 without), nothing dropped
      - drop check
@@ -245,11 +411,6 @@ assertions enabled were not repeated.
      - the ``WEIGHT_DATA5`` write ends while ``sv_ready`` is still low; the
        same write takes 120 ns while values stream
      - within the stall
-   * - ``stall_out``
-     - symbol 5 dropped 536 cycles into the stall of 600; symbols 10 and 13
-       dropped after subbands 236 and 235, once values flowed again; the
-       other symbols from 6 to 15 complete
-     - no earlier than 59
    * - ``toggle``, ``clk_core`` held for 64 ``clk_adc`` cycles
      - ``FIFO_OVERFLOW`` set, cleared by writing a one, symbol 9 delivered
        first after the next enable
@@ -366,7 +527,9 @@ The bench needs, after the RTL files, the memory models of the kit with
 ``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v``), the kit's cell models
 for the clock gate (``sg13g2_stdcell.v`` and ``sg13g2_udp.v``), and then
 ``tb/irx_tb_ahb.sv``, ``tb/irx_tb_adc.sv`` and ``tb/irx_tb.sv`` with ``tb``
-on the include path. It reads ``tests/cases/`` from the project's root.
+on the include path. The checks inside the design add
+``tb/irx_tb_probes.sv`` and its module ``irx_tb_probes`` as a second top.
+It reads ``tests/cases/`` from the project's root.
 After a change to the model, ``python3 model/make_cases.py --out tests/cases``
 writes the cases again and ``python3 model/check_cases.py tests/cases``
 replays them.

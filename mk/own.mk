@@ -166,3 +166,39 @@ idle-power-faults: $(POWER_OUT)/workload/figures.txt
 	  echo "idle power $(POWER_FAULT): FAIL, the fault changed nothing in $(GATE_TOP_NETLIST)"; exit 1; fi
 	$(call power_activity,$(POWER_FAULT_OUT),$(POWER_FAULT_NETLISTS),idle)
 	$(call power_ratio,$(POWER_OUT)/workload/figures.txt,$(POWER_FAULT_OUT)/figures.txt,$(POWER_FAULT_OUT)/idle_power.rpt,fail)
+
+# --------------------------------------------------------------------------
+# Runs of the top-level testbench on RTL, each with the checks on signals
+# inside the design (tb/irx_tb_probes.sv), which the sign-off's runs leave
+# out. make bench-run-NAME runs +test=NAME and fails unless its last verdict
+# is BENCH PASS; make bench-runs runs the sign-off's list of runs.
+
+BENCH_OUT ?= $(OWN_OUT)/bench
+BENCH_THREADS ?= 2
+BENCH_TIMEOUT ?= 1800
+BENCH_PERIOD_NS ?= 8.333
+BENCH_PROBES := tb/irx_tb_probes.sv
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("$(PROJECT_DIR)/design.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench-runs review-acquisition
+
+bench-run-%:
+	$(call file_list,$(BENCH_OUT)/$*/files.f,$(OWN_RTL) $(OWN_MODELS) $(abspath $(BENCH_FILES) $(BENCH_PROBES)))
+	@cd $(PROJECT_DIR) && timeout $(BENCH_TIMEOUT) \
+	  $(call sim_four_state,$(BENCH_OUT)/$*/files.f,$(BENCH_TOP) irx_tb_probes,$(BENCH_INCLUDE),$(BENCH_THREADS)) \
+	  +define+FUNCTIONAL +test=$* +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(BENCH_OUT)/$*/sim.log 2>&1; status=$$?; \
+	  grep -E '^(ERROR|run |first failure|BENCH|FIGURE)|: [0-9]+ errors' $(BENCH_OUT)/$*/sim.log; \
+	  if [ $$status -ne 0 ] || [ "$$(grep '^BENCH ' $(BENCH_OUT)/$*/sim.log | tail -n 1)" != "BENCH PASS" ]; then \
+	    echo "bench run $*: FAIL (exit $$status), see $(BENCH_OUT)/$*/sim.log"; exit 1; fi
+
+bench-runs:
+	@failed=; for run in $(BENCH_RUNS); do \
+	  $(MAKE) --no-print-directory bench-run-$$run > /dev/null 2>&1 || failed="$$failed $$run"; \
+	  echo "bench run $$run: $$(grep '^BENCH ' $(BENCH_OUT)/$$run/sim.log | tail -n 1)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench runs failed:$$failed"; exit 1; fi
+
+# The acquisition run checks a new symbol start on a running receiver. It is
+# kept out of the sign-off's list of runs until the design restarts on it.
+review-acquisition: bench-run-acquisition

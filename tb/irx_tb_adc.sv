@@ -24,12 +24,19 @@ module irx_tb_adc (
   logic playing;
   int   edges;
 
+  // When set, only the first mark of each play reaches adc_sym_start, as
+  // from a front end that marks an acquisition once
+  logic first_mark_only;
+  logic mark_sent;
+
   // line_count is set by the case loader at time 0, so it is not cleared here
   initial begin
     next_line = 0;
     port_line = -1;
     playing = 1'b0;
     edges = 0;
+    first_mark_only = 1'b0;
+    mark_sent = 1'b0;
     adc_ln = '0;
     adc_lpe = '0;
     adc_npe = '0;
@@ -43,6 +50,10 @@ module irx_tb_adc (
     #(DRIVE_DELAY);
     if (playing && next_line < line_count) begin
       {adc_sym_start, adc_cm, adc_npe, adc_lpe, adc_ln} = lines[next_line];
+      if (first_mark_only && mark_sent)
+        adc_sym_start = 1'b0;
+      if (adc_sym_start)
+        mark_sent = 1'b1;
       port_line = next_line;
       next_line++;
     end else begin
@@ -57,6 +68,7 @@ module irx_tb_adc (
 
   function automatic void play(input int first_line);
     next_line = first_line;
+    mark_sent = 1'b0;
     playing = 1'b1;
   endfunction
 

@@ -18,6 +18,7 @@
   int          drops;
   int          drop_cycle;
   int          drop_subband;
+  int          end_transfers;
   int          transfers;
   int          corr_pulses;
   logic        verbose;
@@ -32,6 +33,10 @@
   logic corr_restarts [$];
   int   current_record;
   int   expected_subband;
+  // Leading plan entries that may be delivered whole or not at all, and the
+  // leading update entries that may come or not
+  int   optional_count;
+  int   optional_corr_count;
   int   started_records [$];
   int   completed_records [$];
   int   completed_cycles [$];
@@ -71,6 +76,9 @@
     drops = 0;
     drop_cycle = 0;
     drop_subband = 0;
+    end_transfers = 0;
+    optional_count = 0;
+    optional_corr_count = 0;
     transfers = 0;
     corr_pulses = 0;
     verbose = $test$plusargs("verbose");
@@ -97,8 +105,9 @@
   function automatic void end_run();
     if (first_error != "")
       $display("first failure: %s", first_error);
-    $display("%s: %0d errors, %0d transfers, %0d symbols checked, %0d past the case, %0d fe_corr updates, %0d drops, %0.0f ns",
-             run_name, error_count, transfers, completed_records.size(), extra_symbols, corr_pulses, drops, $realtime);
+    $display("%s: %0d errors, %0d transfers, %0d symbols checked, %0d past the case, %0d fe_corr updates, %0d drops, %0d end transfers, %0.0f ns",
+             run_name, error_count, transfers, completed_records.size(), extra_symbols, corr_pulses, drops,
+             end_transfers, $realtime);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -236,10 +245,58 @@
     choice_symbol = -1;
   endfunction
 
+  // An optional symbol is taken when the first value is its subband 41;
+  // otherwise it is passed over with its update
+  function automatic void skip_optional();
+    int record;
+    while (optional_count > 0 && plan_records.size() > 0) begin
+      record = plan_records[0];
+      if (sv_subband == 9'(FIRST_ACTIVE) &&
+          sv_data == value_with(record, FIRST_ACTIVE, weights_old[FIRST_ACTIVE])) begin
+        optional_count--;
+        return;
+      end
+      $display("%s: symbol %0d of the earlier alignment not delivered", run_name, record_symbol[record]);
+      void'(plan_records.pop_front());
+      optional_count--;
+    end
+
+    // The symbols now come from the new alignment; updates still due for the earlier one may be lost
+    while (optional_corr_count > 0 && corr_records.size() > 0) begin
+      void'(corr_records.pop_front());
+      void'(corr_restarts.pop_front());
+      optional_corr_count--;
+    end
+    optional_corr_count = 0;
+  endfunction
+
+  // End of a dropped symbol: one transfer with sv_last 1, subband 0, data 0
+  function automatic void accept_end_transfer();
+    end_transfers++;
+    if (!drop_allowed) begin
+      fail("end transfer of a dropped symbol where no drop is expected");
+      return;
+    end
+    check(sv_data == 16'h0, $sformatf("end transfer with sv_data %04h", sv_data));
+    if (current_record == BEYOND_CASE) begin
+      current_record = -1;
+      return;
+    end
+    if (current_record < 0) begin
+      fail("end transfer with no symbol in progress");
+      return;
+    end
+    accept_drop();
+  endfunction
+
   function automatic void accept_transfer();
     transfers++;
     if (check_mode == CHECK_NONE) begin
       fail("sv transfer where none is expected");
+      return;
+    end
+    if (sv_last && sv_subband == 9'd0) begin
+      accept_end_transfer();
       return;
     end
     if (current_record == BEYOND_CASE) begin
@@ -248,12 +305,17 @@
       return;
     end
 
-    // A drop while values flow shows as a new symbol before the last subband
-    if (drop_allowed && current_record >= 0 && sv_subband == 9'(FIRST_ACTIVE) && expected_subband != FIRST_ACTIVE)
+    // A symbol whose values were presented must end with sv_last or an end transfer
+    if (current_record >= 0 && sv_subband == 9'(FIRST_ACTIVE) && expected_subband != FIRST_ACTIVE) begin
+      fail($sformatf("symbol %0d stopped after subband %0d without an end transfer", record_symbol[current_record],
+                     expected_subband - 1));
       accept_drop();
+    end
     if (current_record < 0) begin
       if (plan_records.size() == 0 && choice_symbol >= 0)
         resolve_choice();
+      if (optional_count > 0 || optional_corr_count > 0)
+        skip_optional();
       if (plan_records.size() == 0 && beyond_case()) begin
         extra_symbols++;
         current_record = sv_last ? -1 : BEYOND_CASE;
@@ -328,6 +390,8 @@
     end
     record = corr_records.pop_front();
     restart = corr_restarts.pop_front();
+    if (optional_corr_count > 0)
+      optional_corr_count--;
     if (!record_started(record))
       fail($sformatf("fe_corr_valid for symbol %0d before any of its values", record_symbol[record]));
     if (check_mode == CHECK_STREAM)
@@ -353,16 +417,12 @@
           check(!fe_corr_valid, "fe_corr_valid high while no output is expected");
         end
 
-        // Hold rule
+        // Hold rule, drops included
         if (stalled) begin
-          if (!sv_valid) begin
-            if (drop_allowed)
-              accept_drop();
-            else
-              fail("sv_valid fell without a transfer");
-          end else if ({sv_last, sv_subband, sv_data} != stalled_out) begin
+          if (!sv_valid)
+            fail($sformatf("sv_valid fell without a transfer of subband %0d", stalled_out[24:16]));
+          else if ({sv_last, sv_subband, sv_data} != stalled_out)
             fail("sv_data, sv_subband or sv_last changed while stalled");
-          end
         end
         if (sv_valid && sv_ready)
           accept_transfer();

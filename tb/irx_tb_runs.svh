@@ -149,11 +149,16 @@
     core_clock_held = 1'b0;
   endtask
 
+  // The limit can be raised while the run goes on
+  real watchdog_limit_ns;
+
   task automatic start_watchdog(input real limit_ns);
+    watchdog_limit_ns = limit_ns;
     fork
       begin
-        #(limit_ns);
-        fail($sformatf("watchdog: run not finished after %0.0f ns", limit_ns));
+        while ($realtime < watchdog_limit_ns)
+          #(watchdog_limit_ns - $realtime);
+        fail($sformatf("watchdog: run not finished after %0.0f ns", watchdog_limit_ns));
         end_run();
       end
     join_none
@@ -326,12 +331,81 @@
     $display("%s: %0d values checked against the second set", run_name, new_set_values);
   endtask
 
-  // toggle: receive enabled and disabled in mid-symbol, also while priming.
-  // The case is played again after each idle spell, since a restart depends
-  // only on the samples from its mark on.
+  // Drain after a disable. Writes stop at the next mark, at most one symbol
+  // after the disable has crossed into clk_adc, and the last complete symbol
+  // is delivered within the latency limit; RX_ACTIVE then reaches hclk
+  // through synchronizers and is read over the bus.
+  function automatic real drain_limit_ns();
+    return 512 * 16.0 + 3 * 16.0 + LATENCY_LIMIT * core_period + 3 * core_period + 3 * 10.0 + 100.0;
+  endfunction
+
+  // After RX_ACTIVE falls every expected symbol and update is out, and the
+  // outputs stay low
+  task automatic wait_drained(input real disable_ns, input string what);
+    logic [31:0] data;
+    data = 32'h1;
+    while (data[RX_ACTIVE] && $realtime - disable_ns <= drain_limit_ns())
+      reg_read(STATUS, data);
+    if (data[RX_ACTIVE]) begin
+      fail($sformatf("%s: RX_ACTIVE still 1 %0.0f ns after the disable", what, $realtime - disable_ns));
+      return;
+    end
+    $display("%s: %s, RX_ACTIVE 0 %0.0f ns after the disable (limit %0.0f ns)", run_name, what,
+             $realtime - disable_ns, drain_limit_ns());
+    check(plan_records.size() == 0 && current_record < 0,
+          $sformatf("%s: RX_ACTIVE 0 with %0d symbols still expected", what,
+                    plan_records.size() + (current_record >= 0)));
+    check(corr_records.size() == 0, $sformatf("%s: RX_ACTIVE 0 with %0d fe_corr updates still expected", what,
+                                              corr_records.size()));
+    expect_quiet = 1'b1;
+
+    // No transfer for a while, in which the root clock gate must close
+    repeat (20) @(posedge clk_core);
+  endtask
+
+  // Disables receive now, while the given line is taken. Writes stop before
+  // the next mark, so every symbol ending before it is delivered and no later one.
+  task automatic disable_at(input int line, input string what);
+    int stop_line;
+    real disable_ns;
+    stop_line = symbol_line((line - first_mark) / 512 + 1);
+    check(stop_line - line > SYNC_SLACK_LINES, $sformatf("%s: disable too close to the mark at line %0d",
+                                                         what, stop_line));
+    drop_plan_after(stop_line);
+    reg_write(CTRL, 32'd0);
+    disable_ns = $realtime;
+    wait_drained(disable_ns, $sformatf("%s, writes stopped before line %0d", what, stop_line));
+  endtask
+
+  task automatic wait_update(input int symbol);
+    while (corr_records.size() > 0 && record_symbol[corr_records[0]] <= symbol)
+      @(posedge clk_core);
+  endtask
+
+  // One pass of the case with slips from a fresh enable, disabled at the given line
+  task automatic slip_pass(input int update_symbol, input int line, input string what);
+    check_mode = CHECK_STREAM;
+    expect_quiet = 1'b0;
+    plan_from(PRIMING, 1'b1);
+    start_stream();
+    if (update_symbol >= 0) begin
+      wait_update(update_symbol);
+      line = taken_line + 1;
+    end else begin
+      wait_line(line);
+    end
+    disable_at(line, what);
+    reg_expect(STATUS, 32'h8, 32'h0, $sformatf("%s: FIFO_OVERFLOW", what));
+  endtask
+
+  // toggle: receive enabled and disabled in mid-symbol, also while priming,
+  // and next to the slips of the case with slips. The case is played again
+  // after each idle spell, since a restart depends only on the samples from
+  // its mark on.
   task automatic run_toggle();
     logic error;
     logic [31:0] data;
+    real disable_ns;
     prepare_noslip();
     adc.play(0);
 
@@ -345,6 +419,7 @@
     // Disable in symbol 6: 4 to 6 are delivered, then the outputs stay low
     wait_line(symbol_line(6) + 256);
     reg_write(CTRL, 32'd0);
+    disable_ns = $realtime;
     reg_expect(STATUS, 32'h1, 32'h1, "RX_ACTIVE while draining");
 
     // A prototype write while draining is refused and writes nothing
@@ -354,12 +429,11 @@
     check_bus("PROTO_HI while draining");
     check(error, "PROTO_HI while RX_ACTIVE answered OKAY");
     reg_expect(PROTO_ADDR, 32'hFF, 32'd100, "PROTO_ADDR after the refused write");
-    wait_status(RX_ACTIVE, 1'b0, 600, "drain after disable");
+    wait_drained(disable_ns, "disable in symbol 6");
     check(completed_records.size() == 3 && current_record < 0, "symbols 4 to 6 not all delivered before idle");
     ready_gaps = 1'b0;
     #2.0;
     sv_ready = 1'b1;
-    expect_quiet = 1'b1;
 
     // With receive disabled, subbands 41 to 80 get zero weights
     for (int k = FIRST_ACTIVE; k <= 80; k++)
@@ -386,7 +460,8 @@
     reg_expect(STATUS, 32'h8, 32'h8, "FIFO_OVERFLOW after the core clock was held");
     wait_line(symbol_line(3) + 256);
     reg_write(CTRL, 32'd0);
-    wait_status(RX_ACTIVE, 1'b0, 600, "drain while priming");
+    disable_ns = $realtime;
+    wait_drained(disable_ns, "disable while priming");
     reg_expect(STATUS, 32'h10, 32'h0, "PRIMED after the disable");
     check(completed_records.size() == 3 && current_record < 0, "a symbol delivered while priming");
 
@@ -399,12 +474,35 @@
     // Enable in symbol 5: symbol 9 is the first delivered
     wait_line(symbol_line(5) + 256);
     plan_from(9, 1'b1);
+    expect_quiet = 1'b0;
     reg_write(CTRL, 32'd1);
-    wait_plan_done(16 * LATENCY_LIMIT, "after the enable");
-    check_updates_complete();
+
+    // Disable in symbol 14: symbols 9 to 14 are delivered
+    wait_line(symbol_line(14) + 200);
     reg_expect(STATUS, 32'h1F, 32'h13, "STATUS after the toggles");
+    wait_line(symbol_line(14) + 256);
+    disable_at(symbol_line(14) + 256, "disable in symbol 14");
+    check_updates_complete();
+    reg_expect(STATUS, 32'h1F, 32'h02, "STATUS after the disable in symbol 14");
     reg_read(FE_CORR, data);
     check(data[15:0] == corr_held, "FE_CORR register differs from the last fe_corr");
+
+    // Disables next to the slips of the case with slips, each pass from a fresh
+    // enable before its first mark. The update of symbol 13 asks for a slip to
+    // 513 samples in symbol 16, that of symbol 15 for 511 in symbol 18. Marks
+    // stay 512 lines apart, so the 513-sample symbol 16 and the 512-sample
+    // symbol 17 end on a mark line and are cut short by one sample when writes
+    // stop there; symbol 18 ends right before mark 19.
+    require_case("workload", 1'b0);
+    watchdog_limit_ns += 800_000.0;
+    set_loop_gains();
+    load_prototype();
+    load_weights(FIRST_ACTIVE, LAST_ACTIVE);
+    slip_pass(13, 0, "disable after the update asking for 513 samples");
+    slip_pass(-1, symbol_line(16) + 20, "disable in the 513-sample symbol 16");
+    slip_pass(15, 0, "disable after the update asking for 511 samples");
+    slip_pass(-1, symbol_line(18) + 20, "disable in the 511-sample symbol 18");
+    check_updates_complete();
   endtask
 
   // rst_adc: rst_adc_n alone, in the early half of symbol 5 while symbol 4 is still
@@ -431,7 +529,11 @@
       wait_line(line);
   endtask
 
-  task automatic reset_adc(input int line);
+  // The reset is asserted at the given fraction of a clk_core period after a
+  // clk_core edge. It lasts 12 clk_adc cycles, or, with release_mark set, it
+  // ends just before the edge that takes that mark, which must then restart
+  // the partitions.
+  task automatic reset_adc(input int line, input real core_phase, input int release_mark);
     int pending;
     int release_line;
     int event_line;
@@ -441,13 +543,18 @@
     int first_line;
 
     wait_line(line);
-    #3.3;
+    @(posedge clk_core);
+    #(core_phase * core_period);
     rst_adc_n = 1'b0;
 
     // The partial symbol and all later ones are lost, the complete ones are still delivered
     drop_plan_after(line);
     pending = plan_records.size() > 0 ? plan_records[$] : current_record;
-    repeat (12) @(posedge clk_adc);
+    if (release_mark >= 0) begin
+      wait_line(symbol_line(release_mark) - 1);
+    end else begin
+      repeat (12) @(posedge clk_adc);
+    end
     #5.1;
     rst_adc_n = 1'b1;
     release_line = taken_line + 1;
@@ -455,7 +562,7 @@
     // Samples keep coming from the first cycle on; hclk registers kept their values
     reg_expect(CTRL, 32'h1, 32'h1, "CTRL after rst_adc_n");
     reg_expect(LOOP, 32'h1F1F, 32'((case_ki << 8) | case_kp), "LOOP after rst_adc_n");
-    if (pending >= 0)
+    if (pending >= 0 && completed_index(pending) < 0)
       reg_expect(STATUS, 32'h1, 32'h1, "RX_ACTIVE with a symbol still to deliver after rst_adc_n");
 
     // The restart waits for the release and for the last complete symbol's sv_last
@@ -472,10 +579,18 @@
     end
     mark = (event_line - first_mark + 511) / 512;
 
-    // The release and the sv_last transfer reach the sample capture through
-    // synchronizers, so a mark within a few lines of the later one may be
-    // missed, and then the next mark starts the partitions instead.
+    // The sv_last transfer reaches the sample capture through synchronizers,
+    // so a mark within a few lines after it may be missed, and then the next
+    // mark starts the partitions instead. The capture leaves reset two clk_adc
+    // edges after rst_adc_n rises, so a mark in the first cycle after the
+    // release is never written and the restart takes the next one.
     either = symbol_line(mark) - event_line < SYNC_SLACK_LINES;
+    if (release_mark >= 0) begin
+      check(event_line == release_line, $sformatf("a symbol still due at the release before mark %0d",
+                                                  release_mark));
+      either = 1'b0;
+      mark = release_mark + 1;
+    end
     if (pending >= 0)
       $display("%s: rst_adc_n released before line %0d, sv_last of symbol %0d before line %0d", run_name,
                release_line, record_symbol[pending], event_line);
@@ -510,7 +625,7 @@
     prepare_noslip();
     plan_from(PRIMING, 1'b1);
     start_stream();
-    reset_adc(symbol_line(5) + 160);
+    reset_adc(symbol_line(5) + 160, 0.15, -1);
 
     // Disable in symbol 14, so that symbol 14 is the last delivered
     wait_line(symbol_line(14) + 256);
@@ -530,10 +645,11 @@
     reg_expect(STATUS, 32'h1, 32'h1, "RX_ACTIVE after the first mark");
 
     // Symbol 1 is complete but never delivered, so the first mark after the release counts
-    reset_adc(symbol_line(2) + 400);
+    reset_adc(symbol_line(2) + 400, 0.45, -1);
 
-    // Early in symbol 9, before the window has taken its early half
-    reset_adc(symbol_line(9) + 40);
+    // Early in symbol 9, before the window has taken its early half, and held
+    // past the sv_last of symbol 8 until mark 11 comes in the first cycle after the release
+    reset_adc(symbol_line(9) + 40, 0.75, 11);
     wait_plan_done(20 * LATENCY_LIMIT, "after rst_adc_n");
     check_updates_complete();
     reg_expect(STATUS, 32'h1B, 32'h13, "STATUS after rst_adc_n");
@@ -620,6 +736,21 @@
     check_updates_complete();
   endtask
 
+  // Runs the transfer list from the first hclk cycle after hresetn rises:
+  // the first address phase is taken at the first edge after the release
+  task automatic run_after_bus_release();
+    @(posedge hclk);
+    #8.0;
+    fork
+      ahb.execute();
+      begin
+        @(posedge hclk);
+        #0.5;
+        hresetn = 1'b1;
+      end
+    join
+  endtask
+
   // rst_hclk: hresetn alone in symbol 5 with a weight commit pending
   task automatic run_rst_hclk();
     int k;
@@ -663,31 +794,25 @@
     ahb.hsel = 1'b0;
     ahb.htrans = 2'b00;
 
-    // Transfers from the first cycle after the release: the first two meet the synchronizer
+    // Transfers from the first cycle after the release, which must all act.
+    // PROTO_LO is written, since it has no effect on the symbols in flight.
     ahb.clear();
-    ahb.add(1'b1, CTRL, 3'd2, 32'd1);
+    ahb.add(1'b1, PROTO_LO, 3'd2, 32'h3C5A_96E1);
     ahb.add(1'b0, ID, 3'd2, 32'd0);
     ahb.add(1'b0, CTRL, 3'd2, 32'd0);
     ahb.add(1'b0, LOOP, 3'd2, 32'd0);
     ahb.add(1'b0, STATUS, 3'd2, 32'd0);
-    ahb.add(1'b0, ID, 3'd2, 32'd0);
-    @(posedge hclk);
-    #8.0;
-    fork
-      ahb.execute();
-      begin
-        @(posedge hclk);
-        #0.5;
-        hresetn = 1'b1;
-      end
-    join
+    ahb.add(1'b0, PROTO_LO, 3'd2, 32'd0);
+    run_after_bus_release();
     check_bus("transfers after hresetn");
     for (int i = 0; i < 6; i++)
       check(!ahb.op_error[i], $sformatf("transfer %0d after hresetn answered ERROR", i));
-    check(ahb.op_rdata[2][0] == 1'b0, "CTRL write in the first cycle after hresetn was taken");
+    check(ahb.op_rdata[1] == ID_VALUE, $sformatf("ID after hresetn %08h", ahb.op_rdata[1]));
+    check(ahb.op_rdata[2][0] == 1'b0, "CTRL.RX_EN 1 after hresetn");
     check(ahb.op_rdata[3] == LOOP_RESET, $sformatf("LOOP after hresetn %08h", ahb.op_rdata[3]));
     check((ahb.op_rdata[4] & 32'h0E) == 32'h02, $sformatf("STATUS after hresetn %08h", ahb.op_rdata[4]));
-    check(ahb.op_rdata[5] == ID_VALUE, $sformatf("ID after hresetn %08h", ahb.op_rdata[5]));
+    check(ahb.op_rdata[5] == 32'h3C5A_96E1, $sformatf("PROTO_LO written in the first cycle after hresetn reads %08h",
+                                                      ahb.op_rdata[5]));
 
     // RX_EN is 0 again: symbols 3 to 5 are delivered, then the datapath idles
     wait_status(RX_ACTIVE, 1'b0, 600, "drain after hresetn");
@@ -800,23 +925,40 @@
   // stall_out: stalls well past the budget drop exactly the stalled symbol
   task automatic run_stall_out();
     int stall_start;
+    int held_subband;
+    logic [31:0] data;
     prepare_noslip();
     plan_from(PRIMING, 1'b1);
     start_stream();
 
+    // The value waiting when the stall starts is held and transferred after
+    // it; the rest of the dropped symbol is discarded, so the next transfer is
+    // the end transfer
     wait_transfer(5, 100);
     drop_allowed = 1'b1;
     @(posedge clk_core);
     #1.0;
     sv_ready = 1'b0;
     stall_start = core_cycle;
-    repeat (STALL_PAST_BUDGET) @(posedge clk_core);
+    held_subband = sv_valid ? int'(sv_subband) : expected_subband - 1;
+    repeat (STALL_BUDGET) @(posedge clk_core);
+    reg_read(STATUS, data);
+    check(!data[OVERRUN], "OVERRUN set within the stall budget");
+    while (core_cycle - stall_start < STALL_PAST_BUDGET)
+      @(posedge clk_core);
+    reg_read(STATUS, data);
+    check(data[OVERRUN], "OVERRUN not set by the end of a stall past the budget");
     #1.0;
     sv_ready = 1'b1;
-    check(drops == 1, $sformatf("%0d symbols dropped by a stall of %0d cycles", drops, STALL_PAST_BUDGET));
-    check(drops == 0 || drop_cycle - stall_start >= STALL_BUDGET,
-          $sformatf("symbol dropped after a stall of %0d cycles", drop_cycle - stall_start));
-    $display("%s: symbol dropped %0d cycles into the stall", run_name, drop_cycle - stall_start);
+    for (int i = 0; i < 64 && drops == 0; i++)
+      @(posedge clk_core);
+    check(drops == 1, $sformatf("%0d symbols ended within 64 cycles after a stall of %0d cycles", drops,
+                                STALL_PAST_BUDGET));
+    check(drops == 0 || drop_subband == held_subband,
+          $sformatf("dropped symbol ended after subband %0d, the value waiting at the stall was subband %0d",
+                    drop_subband, held_subband));
+    if (drops == 1)
+      $display("%s: symbol 5 stalled at subband %0d, ended after subband %0d", run_name, held_subband, drop_subband);
     reg_expect(STATUS, 32'h04, 32'h04, "OVERRUN after the drop");
 
     // W1C: zeros and the read-only bits change nothing, a one clears
@@ -868,6 +1010,23 @@
                   16'h040, 16'h044, 16'h048, 16'h04C, 16'h050, 16'h054, ID};
     for (int i = 0; i < 16; i++)
       reg_read(addresses[i], values[i]);
+  endtask
+
+  // hresetn asserted while reads run back to back; the list is abandoned
+  task automatic bus_reset_in_traffic();
+    ahb.clear();
+    for (int i = 0; i < 16; i++)
+      ahb.add(1'b0, (i % 2) ? LOOP : ID, 3'd2, 32'd0);
+    fork
+      ahb.execute();
+      begin
+        repeat (6) @(posedge hclk);
+        #3.7;
+        hresetn = 1'b0;
+      end
+    join
+    repeat (4) @(posedge hclk);
+    check(hreadyout && !hresp, "hreadyout low or hresp high during hresetn");
   endtask
 
   task automatic run_ahb();
@@ -1109,6 +1268,61 @@
     @(posedge hclk);
     check(hreadyout && !hresp, "response to another slave's transfer");
     reg_expect(LOOP, 32'hFFFF_FFFF, LOOP_RESET, "LOOP after IDLE and deselected transfers");
+
+    // hresetn in mid-traffic, then a read of ID in the first cycle after the release
+    bus_reset_in_traffic();
+    ahb.clear();
+    ahb.add(1'b0, ID, 3'd2, 32'd0);
+    ahb.add(1'b0, LOOP, 3'd2, 32'd0);
+    run_after_bus_release();
+    check_bus("read of ID after hresetn");
+    check(!ahb.op_error[0] && ahb.op_rdata[0] == ID_VALUE,
+          $sformatf("read of ID in the first cycle after hresetn: %08h%s", ahb.op_rdata[0],
+                    ahb.op_error[0] ? ", ERROR" : ""));
+    check(ahb.op_rdata[1] == LOOP_RESET, $sformatf("LOOP after hresetn %08h", ahb.op_rdata[1]));
+
+    // Again, with a write of LOOP in the first cycle, read back at once
+    bus_reset_in_traffic();
+    ahb.clear();
+    ahb.add(1'b1, LOOP, 3'd2, 32'h0000_0305);
+    ahb.add(1'b0, LOOP, 3'd2, 32'd0);
+    run_after_bus_release();
+    check_bus("write of LOOP after hresetn");
+    check(!ahb.op_error[0], "write of LOOP in the first cycle after hresetn answered ERROR");
+    check(ahb.op_rdata[1] == 32'h0000_0305, $sformatf("LOOP written in the first cycle after hresetn reads %08h",
+                                                      ahb.op_rdata[1]));
+    reg_expect(LOOP, 32'hFFFF_FFFF, 32'h0000_0305, "LOOP after the first-cycle write");
+    reg_write(LOOP, LOOP_RESET);
+  endtask
+
+  // acquisition: a new acquisition on a running receiver. The front end marks
+  // each acquisition once, with its first sample. The case is fed again from
+  // its first line while the receiver runs, so that its first mark comes 200
+  // samples into symbol 7 of the running count. From the mark on, the outputs
+  // are those of a fresh start: symbol 3 of the new acquisition is the first
+  // delivered, with the timing loop cleared. Symbols of the earlier alignment
+  // that ended before the new lines may still be delivered whole or ended;
+  // nothing with samples from both may be delivered.
+  task automatic run_acquisition();
+    int cut_line;
+    prepare_noslip();
+    adc.first_mark_only = 1'b1;
+    plan_from(PRIMING, 1'b1);
+    start_stream();
+
+    cut_line = symbol_line(7) + 200 - first_mark;
+    wait_line(cut_line - 1);
+    adc.play(0);
+    drop_plan_after(cut_line);
+    optional_count = plan_records.size();
+    optional_corr_count = corr_records.size();
+    drop_allowed = 1'b1;
+    $display("%s: new acquisition from line %0d, its mark 200 samples into symbol 7, %0d symbols of the earlier one still due",
+             run_name, cut_line, optional_count + (current_record >= 0));
+    plan_from(PRIMING, 1'b1);
+    wait_plan_done(24 * LATENCY_LIMIT, "after the new acquisition");
+    check_updates_complete();
+    reg_expect(STATUS, 32'h1F, 32'h13, "STATUS after the new acquisition");
   endtask
 
   // Run selection
@@ -1129,6 +1343,7 @@
       "stall_in":   run_stall_in();
       "stall_out":  run_stall_out();
       "ahb":        run_ahb();
+      "acquisition": run_acquisition();
       default:      fail($sformatf("unknown run %s", test));
     endcase
     end_run();
