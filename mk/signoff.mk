@@ -48,18 +48,21 @@ early-fbank:
 early-top:
 	$(call signoff_run,$(TOP_CONFIG),irx_top-early,--early $(TOP_EARLY_INPUT))
 
-# Mutants only count once the bench passes on both levels, so until then
-# they are reported as not run.
-ci: tools-check bench
-	if $(call check_passed,irx_fbank-bench,bench) && $(call check_passed,irx_top-bench,bench); then \
-	  $(MAKE) --no-print-directory mutants; \
-	else \
-	  echo "mutants not run: the bench does not pass on both levels yet"; \
-	fi
-	$(MAKE) --no-print-directory place-fbank
-	$(MAKE) --no-print-directory eq-fbank
-	$(MAKE) --no-print-directory early-fbank
-	$(MAKE) --no-print-directory synth-top
-	$(MAKE) --no-print-directory early-top
-	$(MAKE) --no-print-directory check-floorplan
+# The bench and the unit tests run beside the partition's synthesis and
+# placement, with three threads for each level's sign-off run so that the
+# machine's 15 cores are not oversubscribed. The mutants follow once the
+# bench has passed on both levels.
+.PHONY: ci-tests ci-layout
+ci: tools-check
+	$(MAKE) --no-print-directory -j 3 bench ci-tests ci-layout SIGNOFF_THREADS=3
+	$(MAKE) --no-print-directory -j 2 mutants eq-fbank
+	$(MAKE) --no-print-directory -j 3 early-fbank early-top check-floorplan
 	$(MAKE) --no-print-directory rules-fbank
+
+ci-tests:
+	$(MAKE) --no-print-directory unit-fifo
+	$(MAKE) --no-print-directory bench-runs BENCH_THREADS=1
+
+ci-layout:
+	$(MAKE) --no-print-directory place-fbank
+	$(MAKE) --no-print-directory synth-top
