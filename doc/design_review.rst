@@ -110,3 +110,19 @@ plan, and the test or run that covers it. Bench runs are named by their
        about 20,000 cells, and both estimates are corrected from the first
        synthesis.
      - Cell counts of the first synthesis in ``runs/``.
+   * - DR-12
+     - Under a steady clock offset of 25 ppm (0.0128 sample a symbol) the
+       phase passed half a sample after about 39 symbols, so the window
+       slipped and ``fe_corr`` wrapped to -0.5. A front end that rotates
+       through the wrap then left the window one sample wrong, and one that
+       steps back a period repeated a sample inside the delay line. It
+       recurred every 78 symbols, and a bench with a fixed ``clk_adc`` that
+       only compares ``fe_corr`` passed.
+     - high
+     - ``fe_corr`` is the sampling phase modulo one sample, which the front
+       end follows through the wrap. The phase wraps freely, and only a loop
+       step of half a sample or more slips the window, which then takes that
+       whole sample from the step (plan, Pilot timing recovery).
+     - ``make model-drift`` (200 symbols at 25 ppm, no slip, output SNR as
+       without drift); bench runs ``workload`` and ``stall_in`` against the
+       model.

@@ -103,7 +103,10 @@ Clocks and resets
 
 The chip provides three clocks, asynchronous to each other, and one
 active-low reset for each. ``clk_adc`` is the front end's
-sample clock, which ``fe_corr`` steers. The schedule of the plan is derived
+sample clock, which ``fe_corr`` steers. The front end must follow
+``fe_corr`` as a phase modulo one sample, rotating through the wrap without
+repeating or skipping a sample (Inner receiver ports and registers, section
+Sample-clock correction). The schedule of the plan is derived
 for ``clk_core`` at 120 MHz against ``clk_adc`` at 62.5 MHz, that is
 983.04 core cycles a 512-sample symbol.
 

@@ -70,7 +70,7 @@ Top-level ports
      - 16
      - ``clk_core``
      - west
-     - sample-clock correction, two's complement, units of 2^-16 sample period; a positive value asks the front end to sample later, the same sense as a slip with ``slip_dir`` 1
+     - sampling phase modulo one sample period, units of 2^-16 sample period; the front end follows it continuously through the wrap (see Sample-clock correction); an increase asks the front end to sample later, the same sense as a slip with ``slip_dir`` 1
    * - ``fe_corr_valid``
      - out
      - 1
@@ -165,8 +165,23 @@ Once per delivered symbol, after its last pilot neighbour (subband 458) has
 passed the combiner, the timing loop updates and ``fe_corr_valid`` pulses for
 one cycle with the new ``fe_corr``. A symbol that is dropped after subband 458
 has passed still counts. ``fe_corr`` holds its value between
-pulses. When the loop's phase passes half a sample, the window slips by one
-whole sample, and ``fe_corr`` wraps by one sample at the same update.
+pulses.
+
+``fe_corr`` is the sampling phase modulo one sample period. The front end
+must follow it continuously. At every pulse it takes the change from the
+previous value modulo 65536 into [-32768, 32767], that is within half a
+sample, and moves its sampling phase by that much, rotating through the
+wrap. It never repeats or skips a sampling instant for a wrap. For example,
+a change from 0x7F00 to 0x8100 is a step of +512 (2^-7 sample later), and a
+change from 0x0100 to 0xFF00 is a step of -512. ``fe_corr`` is 0 after
+reset. An enable clears the loop's phase while ``fe_corr`` holds, so the
+first update after it moves the sampling phase by at most half a sample
+from the held value, and the loop acquires again from there.
+
+The window slips by one whole sample only when the loop's step of that
+update is half a sample or more (the plan, section Pilot timing recovery).
+The slip then takes the whole sample and ``fe_corr`` changes by the rest,
+so the slip and the front end never correct the same error twice.
 
 Receive enable and disable
 --------------------------

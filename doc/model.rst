@@ -6,9 +6,10 @@ The reference model in ``model/irx_model.py`` computes the datapath bit for
 bit as the plan defines it (``doc/plan.rst``, section Arithmetic): window and
 fold, pairing, pre-twiddle, the two 16-point passes with the inter-pass
 twiddle, post-twiddle and subband extraction for each port, then the
-combiner, the pilot timing loop and the symbol control (512, 511 or 513
-samples, a slip from the update of symbol s applied to symbol s+3, and three
-priming symbols after a start). It needs only Python 3 and numpy. A second
+combiner, the pilot timing loop with its wrapping phase and step-driven
+slips, and the symbol control (512, 511 or 513 samples, a slip from the
+update of symbol s applied to symbol s+3, and three priming symbols after a
+start). It needs only Python 3 and numpy. A second
 version of the transform, ``analyze_buffer``, walks the transform buffer word
 by word in the plan's layout (stash, join, in-place passes, pair-order pass 2,
 readout) and tags every word, so a read of a word that was overwritten too
@@ -54,13 +55,16 @@ Running them
      - the cycle model alone (under a minute), summary in
        ``DIR/cycle_model.txt`` and the phase times of every symbol in
        ``DIR/cycle_model_symbols.csv``
+   * - ``make model-drift``
+     - closed loop at 25 ppm over 200 symbols against the same loop without
+       drift (under a minute), output in ``build/model/drift.txt``
    * - ``make model-cases``
      - rewrites ``tests/cases/`` from ``model/make_cases.py`` and replays them
    * - ``python3 model/check_cases.py tests/cases``
      - replays every case's ``adc.hex`` through the model and compares every
        expected file
 
-Both targets come from ``model/Makefile.inc`` and pin numpy to one thread.
+The targets come from ``model/Makefile.inc`` and pin numpy to one thread.
 
 Test signal
 ===========
@@ -75,10 +79,14 @@ perfectly, so the only self-interference comes from the channel and the
 rounding of the taps. Each port sees its own short channel (three or four
 taps one sample apart), which gives the intercarrier leakage that the
 combiner removes, plus noise 30 dB below the signal. The front end samples
-the band-limited port signals at any time, so a clock offset and a
-fractional delay can be set, and it rounds to 12 bits at an rms of 512 (12 dB
-below full scale). In the workload case the front end applies each
-``fe_corr`` from the first sample of symbol s+3, as the slip does. The
+the port signals at any time with a 128-tap Kaiser-windowed sinc
+interpolator (62 dB below the signal, exact at whole samples), so a clock
+offset and a fractional delay can be set,
+and it rounds to 12 bits at an rms of 512 (12 dB below full scale). In
+closed loop the front end follows each ``fe_corr`` from the first sample of
+symbol s+3, as the slip does. It takes the change from the previous value
+within half a sample and adds it to its sampling phase, so the phase rotates
+through the wrap as the interface specifies. The
 weights are a least-squares fit (Q2.14) on a separate 40-symbol training run.
 
 Word lengths
@@ -187,11 +195,60 @@ Timing loop
 ===========
 
 The timing error ``e`` of the plan rises as the signal arrives later, with a
-slope of about 45,000 per sample at this signal level and a noise of about
-21,000 per symbol. A positive ``fe_corr`` asks the front end to sample later,
-the same sense as a 513-sample symbol. In closed loop (50 ppm, 0.3 sample
-initial delay, ``KP_SHIFT`` 2, ``KI_SHIFT`` 6, 60 symbols) the residual
-timing error of the last 20 symbols has a mean of -0.03 and an rms of 0.15
-sample. With the opposite sign the error grows to 3 samples. The reset gains
-(4 and 10) are too slow for this signal level: at 50 ppm the loop has not
-caught up after 60 symbols, so the cases set their own gains.
+slope of about 41,000 per sample near lock at this signal level and a noise
+of about 19,000 per symbol, most of it from the data on the pilots'
+neighbours. Its mean peaks at about +13,000 and -7,500 a quarter sample
+either side of the ideal instant and falls back toward zero at one sample,
+and it is zero when the front end samples about 0.13 sample late, because
+of the channels' own spread.
+A positive change of ``fe_corr`` asks the front end to sample later, the same
+sense as a 513-sample symbol.
+
+In closed loop (50 ppm, 0.3 sample initial delay, ``KP_SHIFT`` 2,
+``KI_SHIFT`` 6, 60 symbols) the residual timing error of the last 20 symbols
+has a mean of -0.20 and an rms of 0.26 sample, nothing slips, and with the
+opposite sign the error grows to 3.6 samples. The reset gains (4 and 10) are
+too slow for this signal level: at 50 ppm the loop has not caught up after
+60 symbols, so the cases set their own gains.
+
+Because the error never shows more than about a quarter sample, a step of
+half a sample needs a loop gain near one, that is ``KP_SHIFT`` 0, and then
+noise peaks slip the window now and then. With ``KP_SHIFT`` 1 or more the loop
+does not slip at all. The workload case uses ``KP_SHIFT`` 0 and ``KI_SHIFT``
+5, at 25 ppm and a 0.5 sample initial delay, so that it slips once each way
+(updates of symbols 13 and 15) and the bench reaches an odd window base. Its
+output SNR is poor (1.1 dB), which does not matter for the throughput and
+activity it measures.
+
+``make model-drift`` runs the closed loop with ``KP_SHIFT`` 4 and
+``KI_SHIFT`` 8 for 200 symbols at 25 ppm and again without drift. It fails on
+any slip, on fewer than two wraps of ``fe_corr``, or if the output SNR from
+symbol 60 on is more than 3 dB below that without drift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wraps of ``fe_corr``
+     - Slips
+     - Output SNR from symbol 60
+   * - 25 ppm
+     - 4
+     - none
+     - 11.1 dB
+   * - no drift
+     - 0
+     - none
+     - 11.1 dB
+   * - 25 ppm, phase wrap also slips
+     - 14
+     - 14, from the update of symbol 51
+     - 1.7 dB
+
+The last row is the earlier rule, in which the wrap of the phase slipped the
+window, run once with a front end that follows through the wrap. The window
+ends one sample wrong after the first wrap, which the error cannot see, and
+the loop slips back and forth from then on. Without a loop and at the ideal
+instant the output SNR is about 30 dB (29.7 dB in the case without slips),
+so the loop's own jitter from the noisy error costs most of the SNR in every
+row.

@@ -231,15 +231,35 @@ symbol, from the L-N port's subbands ``X_0``, the timing error is
 ``e = sum over p in P of sgn(X_0[p]) (X_0[p-1] - X_0[p+1])``,
 
 with ``sgn(v) = +1`` for v >= 0 and -1 otherwise. The loop keeps an
-integrator ``I`` and a phase ``F`` (24-bit two's complement, saturating,
-units of 2^-16 sample), both cleared at reset and on enable. After subband
-458 of a symbol:
+integrator ``I`` (24-bit two's complement, saturating) and a phase ``F``
+(16 bits, modulo one sample), both in units of 2^-16 sample and cleared at
+reset and on enable. After subband 458 of a symbol:
 
 * ``I = sat24(I + (e >>> KI_SHIFT))``;
-* ``F = sat24(F + (e >>> KP_SHIFT) + I)``;
-* if ``F >= 32768``: slip with ``slip_dir = 1`` and ``F = F - 65536``;
-  if ``F < -32768``: slip with ``slip_dir = 0`` and ``F = F + 65536``;
-* ``fe_corr = F[15:0]`` and ``fe_corr_valid`` pulses.
+* the step ``D = (e >>> KP_SHIFT) + I``, limited to ``-98304 <= D <= 98303``
+  (1.5 samples);
+* if ``D >= 32768``: slip with ``slip_dir = 1`` and ``D = D - 65536``;
+  if ``D < -32768``: slip with ``slip_dir = 0`` and ``D = D + 65536``;
+* ``F = (F + D) mod 65536``, ``fe_corr = F`` and ``fe_corr_valid`` pulses.
+
+``fe_corr`` is the sampling phase modulo one sample period, and the front
+end follows it through the wrap. It takes the change between two successive
+values into [-0.5, 0.5) sample and rotates its phase by that much, so no
+sampling instant is repeated or skipped. The window therefore moves only for
+a step of half a sample or more. That whole sample is taken by the slip and
+the rest of the step, which then lies within half a sample, by the front
+end. A wrap of ``fe_corr`` alone never slips. Under a steady clock offset
+the phase rotates through the wrap every 1 / (512 x offset) symbols (78
+symbols at 25 ppm) while the window stays put. Had the wrap also slipped
+the window, the same drift would be corrected twice and the window would
+be one sample wrong after every wrap.
+
+The slip is decided on the whole step, not on the proportional term alone,
+because the front end sees only the step modulo one sample. A step of 0.51
+sample made of a proportional term of 0.49 and an integrator of 0.02 would
+otherwise reach the front end as -0.49 without a slip. The limit keeps the
+split exact for large errors, as a slip moves the window by one sample at
+most.
 
 ``>>>`` is an arithmetic right shift (rounding toward minus infinity).
 

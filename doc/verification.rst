@@ -293,9 +293,10 @@ The code left uncovered needs values or timing that the bench cannot give
 with the model's cases:
 
 * saturation in the window sums, the shared multiplier, the pass-2 negation,
-  the combiner and the timing loop, since no case comes near full scale, and
-  the loop's 24-bit integrator would need hundreds of symbols of the cases'
-  timing errors;
+  the combiner and the timing loop, since no case comes near full scale, the
+  loop's 24-bit integrator would need hundreds of symbols of the cases'
+  timing errors, and its step limit of 1.5 samples lies beyond any timing
+  error that the pilots give;
 * window base phases 2 and 3, since the case with slips slips once each way
   and so reaches phases 0 and 1 only;
 * a partition waiting for a symbol start for more than one cycle, or cleared

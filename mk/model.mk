@@ -3,4 +3,4 @@
 include $(PROJECT_DIR)/model/Makefile.inc
 
 .PHONY: model
-model: model-reference
+model: model-reference model-drift

@@ -13,6 +13,7 @@ PILOTS = 41 + 16 * np.arange(27)
 TIMING_SUBBAND = 458
 WIN_SHIFT = 13
 PASS_SHIFT = 2
+STEP_LIMIT = 3 << 15
 
 
 # fixed-point primitives
@@ -264,15 +265,16 @@ class TimingLoop:
 
     def update(self, error):
         self.integrator = sat24(self.integrator + (error >> self.ki_shift))
-        self.phase = sat24(self.phase + (error >> self.kp_shift) + self.integrator)
+        step = max(-STEP_LIMIT, min(STEP_LIMIT - 1, (error >> self.kp_shift) + self.integrator))
         slip, direction = 0, 0
-        if self.phase >= 32768:
+        if step >= 32768:
             slip, direction = 1, 1
-            self.phase -= 65536
-        elif self.phase < -32768:
+            step -= 65536
+        elif step < -32768:
             slip, direction = 1, 0
-            self.phase += 65536
-        return slip, direction, self.phase & 0xFFFF
+            step += 65536
+        self.phase = (self.phase + step) & 0xFFFF
+        return slip, direction, self.phase
 
 
 def loop_register(kp_shift, ki_shift):

@@ -19,7 +19,7 @@ COMMAND = "python3 model/make_cases.py"
 
 # name: input symbols, clock offset (ppm), delay (samples), KP_SHIFT, KI_SHIFT, seed, front-end correction
 CASES = {
-    "workload": dict(symbols=22, ppm=150.0, delay=1.0, kp=2, ki=6, seed=5, correction=True),
+    "workload": dict(symbols=22, ppm=25.0, delay=0.5, kp=0, ki=5, seed=44, correction=True),
     "noslip": dict(symbols=16, ppm=0.0, delay=0.0, kp=31, ki=31, seed=21, correction=False),
     "short": dict(symbols=7, ppm=0.0, delay=0.0, kp=31, ki=31, seed=33, correction=False),
 }
@@ -180,9 +180,10 @@ Signal: {setup['symbols']} symbols after the first mark, clock offset
 LOOP = 0x{params[3]:04x} (KP_SHIFT {setup['kp']}, KI_SHIFT {setup['ki']}).
 """
     if setup["correction"]:
-        text += """The front end applied each ``fe_corr`` from the first sample of symbol
-s+3 (s being the symbol whose update produced it), so the samples already
-contain the loop's correction and the bench does not feed it back.
+        text += """The front end followed each ``fe_corr`` from the first sample of symbol
+s+3 (s being the symbol whose update produced it), taking the change from
+the previous value within half a sample, so the samples already contain the
+loop's correction and the bench does not feed it back.
 """
     text += f"""
 ``adc_sym_start`` is high on line {params[4]} and every 512 lines after it.

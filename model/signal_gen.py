@@ -8,6 +8,8 @@ SUBBANDS = model.SUBBANDS
 WINDOW = model.WINDOW
 ACTIVE = np.arange(model.FIRST_ACTIVE, model.LAST_ACTIVE + 1)
 FIRST_MARK = 64
+INTERPOLATION = 128
+KAISER_BETA = 10.0
 
 # port impulse responses, taps one sample apart
 CHANNEL = [
@@ -86,23 +88,25 @@ class FrontEnd:
         self.offset = clock_offset_ppm * 1e-6
         self.delay = delay
         self.rng = np.random.default_rng(seed)
-        ports = [np.convolve(transmitter.signal, taps)[:transmitter.signal.size] for taps in CHANNEL]
+        self.ports = np.stack([np.convolve(transmitter.signal, taps)[:transmitter.signal.size]
+                               for taps in CHANNEL])
         reference = np.std(transmitter.signal[transmitter.margin:-transmitter.margin])
         self.scale = rms / reference
         self.noise = rms * 10 ** (-snr_db / 20)
-        self.length = transmitter.signal.size
-        self.spectra = np.stack([np.fft.rfft(p) for p in ports])
-        self.frequencies = np.arange(self.spectra.shape[1]) / self.length
 
     def clean(self, times):
-        """Band-limited values of the four ports at the given grid times."""
-        weights = np.full(self.frequencies.size, 2.0)
-        weights[0] = 1.0
-        if self.length % 2 == 0:
-            weights[-1] = 1.0
-        phase = np.exp(2j * np.pi * np.outer(times, self.frequencies))
-        values = (phase * weights) @ self.spectra.T
-        return values.real / self.length * self.scale
+        """Values of the four ports at the given grid times, interpolated with a
+        Kaiser-windowed sinc of INTERPOLATION taps."""
+        times = np.asarray(times, dtype=float)
+        whole = np.floor(times).astype(np.int64)
+        offsets = np.arange(1 - INTERPOLATION // 2, INTERPOLATION // 2 + 1)
+        distance = (times - whole)[:, None] - offsets[None, :]
+        window = np.kaiser(INTERPOLATION + 1, KAISER_BETA)
+        position = np.clip(INTERPOLATION / 2 + distance, 0, INTERPOLATION)
+        taper = np.interp(position, np.arange(INTERPOLATION + 1), window)
+        kernel = np.sinc(distance) * taper
+        index = np.clip(whole[:, None] + offsets[None, :], 0, self.ports.shape[1] - 1)
+        return np.einsum("nt,pnt->np", kernel, self.ports[:, index]) * self.scale
 
     def sample(self, lines, correction):
         times = self.tx.margin + lines * (1 + self.offset) + correction - self.delay
@@ -115,10 +119,19 @@ class FrontEnd:
         return np.clip(np.round(values), -2048, 2047).astype(np.int64)
 
 
+def follow(previous, corr):
+    """Change of the sampling phase from one fe_corr to the next, in samples.
+
+    The front end rotates its phase through the wrap, so the change is taken
+    modulo one sample into [-0.5, 0.5).
+    """
+    return (((corr - previous + 32768) & 0xFFFF) - 32768) / 65536.0
+
+
 def run(transmitter, front_end, receiver, symbols, apply_correction=True):
-    """Closed loop over whole symbols: the phase from the update of symbol s
-    is applied by the front end from the first line of symbol s+3, where its
-    slip (if any) also takes effect.
+    """Closed loop over whole symbols: the correction from the update of
+    symbol s is applied by the front end from the first line of symbol s+3,
+    where its slip (if any) also takes effect.
 
     Returns the converter lines (n x 4) and the start marks.
     """
@@ -137,6 +150,8 @@ def run(transmitter, front_end, receiver, symbols, apply_correction=True):
 
     emit(0, FIRST_MARK, 0.0)
     corrections = {}
+    corr = 0
+    total = 0.0
     line = FIRST_MARK
     for j in range(symbols):
         length = receiver.symbol_length(j)
@@ -145,8 +160,9 @@ def run(transmitter, front_end, receiver, symbols, apply_correction=True):
         line += length
         if receiver.delivered and receiver.delivered[-1]["symbol"] == j:
             record = receiver.delivered[-1]
-            signed = record["corr"] - 65536 if record["corr"] >= 32768 else record["corr"]
-            corrections[j + 3] = signed / 65536.0
+            total += follow(corr, record["corr"])
+            corr = record["corr"]
+            corrections[j + 3] = total
         if j in corrections:
             corrections["last"] = corrections[j]
     return np.array(lines, dtype=np.int64), np.array(marks, dtype=bool)

@@ -94,11 +94,14 @@ def loop_check(polarity, kp, ki, ppm, delay, symbols):
     sg.run(tx, front_end, receiver, symbols)
     applied = {}
     slips = 0
+    followed = 0.0
+    corr = 0
     for record in receiver.delivered:
         if record["slip"]:
             slips += 1 if record["direction"] else -1
-        phase = record["corr"] - 65536 if record["corr"] >= 32768 else record["corr"]
-        applied[record["symbol"] + 3] = slips + phase / 65536
+        followed += sg.follow(corr, record["corr"])
+        corr = record["corr"]
+        applied[record["symbol"] + 3] = slips + followed
     residual = []
     current = 0.0
     for record in receiver.delivered:

@@ -152,19 +152,23 @@
     return result;
   endfunction
 
+  // The phase is kept modulo one sample, so the whole sample that a slip takes
+  // from the step does not change it
   function automatic logic [15:0] loop_update(input int record, input logic restart);
     int error;
+    longint step;
     if (restart) begin
       loop_integrator = 0;
       loop_phase = 0;
     end
     error = record_error[record];
     loop_integrator = sat24(longint'(loop_integrator) + longint'(error >>> loop_ki));
-    loop_phase = sat24(longint'(loop_phase) + longint'(error >>> loop_kp) + longint'(loop_integrator));
-    if (loop_phase >= 32768)
-      loop_phase -= 65536;
-    else if (loop_phase < -32768)
-      loop_phase += 65536;
+    step = longint'(error >>> loop_kp) + longint'(loop_integrator);
+    if (step > 98303)
+      step = 98303;
+    else if (step < -98304)
+      step = -98304;
+    loop_phase = (loop_phase + int'(step)) & 32'hFFFF;
     return loop_phase[15:0];
   endfunction
 

@@ -1,10 +1,11 @@
 // Pilot timing recovery: timing error, second-order loop and window slips
 //
 // The timing error of a symbol is summed from the L-N port's pilot subbands
-// as the combiner takes them. After the last pilot the integrator, the phase
-// and the slip decision are updated in three steps, and fe_corr takes the new
-// phase. A phase past half a sample slips the window of all four partitions
-// by one sample and wraps the phase by one sample.
+// as the combiner takes them. After the last pilot the integrator and the
+// symbol's step (proportional term plus integrator, limited to 1.5 samples)
+// are formed, and the step is added to the 16-bit phase, which wraps freely
+// because the front end follows it through the wrap. Only a step of half a
+// sample or more slips the window of all four partitions by one sample.
 
 module top_timing_loop
   import irx_pkg::*;
@@ -33,8 +34,10 @@ module top_timing_loop
   localparam int LOOP_BITS = 24;
   localparam logic signed [LOOP_BITS-1:0] LOOP_MAX = {1'b0, {(LOOP_BITS-1){1'b1}}};
   localparam logic signed [LOOP_BITS-1:0] LOOP_MIN = {1'b1, {(LOOP_BITS-1){1'b0}}};
-  localparam logic signed [LOOP_BITS-1:0] HALF_SAMPLE = LOOP_BITS'(32768);
-  localparam logic signed [LOOP_BITS-1:0] ONE_SAMPLE = LOOP_BITS'(65536);
+  localparam int STEP_BITS = 18;
+  localparam logic signed [LOOP_BITS:0] STEP_MAX = (LOOP_BITS+1)'(98303);
+  localparam logic signed [LOOP_BITS:0] STEP_MIN = -(LOOP_BITS+1)'(98304);
+  localparam logic signed [STEP_BITS-1:0] HALF_SAMPLE = STEP_BITS'(32768);
 
   logic [9:0] gains_sync;
   logic [9:0] gains_previous;
@@ -56,14 +59,14 @@ module top_timing_loop
   logic                        step_saturate;
   logic                        step_slip;
   logic signed [LOOP_BITS-1:0] integrator;
-  logic signed [LOOP_BITS-1:0] phase;
-  logic signed [LOOP_BITS:0]   phase_partial;
-  logic signed [LOOP_BITS-1:0] phase_saturated;
   logic signed [LOOP_BITS-1:0] error_wide;
   logic signed [LOOP_BITS-1:0] error_ki;
   logic signed [LOOP_BITS-1:0] error_kp;
   logic signed [LOOP_BITS:0]   integrator_sum;
-  logic signed [LOOP_BITS+1:0] phase_sum;
+  logic signed [LOOP_BITS:0]   phase_step_sum;
+  logic signed [STEP_BITS-1:0] phase_step;
+  logic [15:0]                 phase;
+  logic [15:0]                 phase_next;
 
   // Loop gains from the register file. A new value is used only once two
   // synchronized samples agree, so a change never mixes old and new bits.
@@ -132,7 +135,6 @@ module top_timing_loop
   assign error_ki = error_wide >>> ki_shift;
   assign error_kp = error_wide >>> kp_shift;
   assign integrator_sum = (LOOP_BITS+1)'(integrator) + (LOOP_BITS+1)'(error_ki);
-  assign phase_sum = (LOOP_BITS+2)'(phase_partial) + (LOOP_BITS+2)'(integrator);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,25 +173,30 @@ module top_timing_loop
 
   always_ff @(posedge clk) begin
     if (step_phase) begin
-      phase_partial <= (LOOP_BITS+1)'(phase) + (LOOP_BITS+1)'(error_kp);
+      phase_step_sum <= (LOOP_BITS+1)'(error_kp) + (LOOP_BITS+1)'(integrator);
     end
   end
 
+  // Step limit of 1.5 samples, so that the part the front end sees stays
+  // within half a sample after a slip
   always_ff @(posedge clk) begin
     if (step_saturate) begin
-      if (phase_sum > (LOOP_BITS+2)'(LOOP_MAX)) begin
-        phase_saturated <= LOOP_MAX;
-      end else if (phase_sum < (LOOP_BITS+2)'(LOOP_MIN)) begin
-        phase_saturated <= LOOP_MIN;
+      if (phase_step_sum > STEP_MAX) begin
+        phase_step <= STEP_BITS'(STEP_MAX);
+      end else if (phase_step_sum < STEP_MIN) begin
+        phase_step <= STEP_BITS'(STEP_MIN);
       end else begin
-        phase_saturated <= phase_sum[LOOP_BITS-1:0];
+        phase_step <= phase_step_sum[STEP_BITS-1:0];
       end
     end
   end
 
   assign busy = term_valid | step_integrate | step_phase | step_saturate | step_slip | fe_corr_valid | slip_req;
 
-  // Slip decision and outputs
+  // Phase modulo one sample. The whole sample that a slip takes from the
+  // step drops out of the low 16 bits.
+  assign phase_next = phase + phase_step[15:0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
@@ -207,19 +214,16 @@ module top_timing_loop
       fe_corr_valid <= step_slip;
       slip_req <= 1'b0;
       if (step_slip) begin
-        fe_corr <= phase_saturated[15:0];
-        if (phase_saturated >= HALF_SAMPLE) begin
-          phase <= phase_saturated - ONE_SAMPLE;
+        phase <= phase_next;
+        fe_corr <= phase_next;
+        if (phase_step >= HALF_SAMPLE) begin
           slip_req <= 1'b1;
           slip_dir <= 1'b1;
           slip_count <= slip_count + 16'd1;
-        end else if (phase_saturated < -HALF_SAMPLE) begin
-          phase <= phase_saturated + ONE_SAMPLE;
+        end else if (phase_step < -HALF_SAMPLE) begin
           slip_req <= 1'b1;
           slip_dir <= 1'b0;
           slip_count <= slip_count + 16'd1;
-        end else begin
-          phase <= phase_saturated;
         end
       end
     end
