@@ -82,7 +82,7 @@ Top-level ports
      - 1, 16, 9, 1
      - ``clk_core``
      - east
-     - soft-value stream: value, subband index 41 to 472, last subband of a symbol
+     - soft-value stream: value, subband index 41 to 472 (0 ends a dropped symbol), last subband of a symbol
    * - ``sv_ready``
      - in
      - 1
@@ -138,10 +138,12 @@ Soft-value output
 
 A transfer happens on a ``clk_core`` edge with ``sv_valid`` and ``sv_ready``
 high. Once ``sv_valid`` is high it stays high, with ``sv_data``, ``sv_subband``
-and ``sv_last`` unchanged, until the transfer; the one exception is the drop
-described under Backpressure. ``sv_ready`` may change in any cycle. Each
-symbol gives 432 transfers, for subbands 41 to 472 in increasing order;
-``sv_last`` is high on subband 472. ``sv_data`` is two's complement.
+and ``sv_last`` unchanged, until the transfer. This holds without exception,
+also when a symbol is dropped. ``sv_ready`` may change in any cycle. Each
+delivered symbol gives 432 transfers, for subbands 41 to 472 in increasing
+order, and ``sv_last`` is high on subband 472. ``sv_data`` is two's
+complement. Subband 0 is never active. It appears only in the end transfer
+of a dropped symbol (see Backpressure).
 
 Latency, from the ``clk_adc`` edge that presents a symbol's last sample to the
 ``clk_core`` edge that transfers its ``sv_last``, is at most 2,400
@@ -153,10 +155,27 @@ Backpressure
 ------------
 
 ``sv_ready`` low stalls the readout of all four partitions together. A stall
-of up to the stall budget (see the plan, section Stall budget and drop) loses nothing. A
-longer stall drops the stalled symbol: its stream ends without ``sv_last``,
-``STATUS.OVERRUN`` is set, and the next symbol that is delivered starts at
-subband 41 and is complete.
+of up to the stall budget (see the plan, section Stall budget and drop) loses
+nothing. A longer stall drops the stalled symbol and sets
+``STATUS.OVERRUN``. The stream then behaves as follows:
+
+* A value that is on ``sv_*`` when the symbol is dropped stays there until it
+  is transferred.
+* Values of the dropped symbol that have not yet been presented on ``sv_*``
+  are discarded.
+* If at least one value of the dropped symbol was presented, the symbol ends
+  with exactly one more transfer, with ``sv_subband`` 0, ``sv_last`` 1 and
+  ``sv_data`` 0. A symbol dropped before any of its values reached ``sv_*``
+  gets no end transfer.
+* The next symbol that is delivered comes after the end transfer, starts at
+  subband 41 and is complete.
+
+For example, the decoder takes subbands 41 to 140 of symbol s and then
+holds ``sv_ready`` low beyond the stall budget. Subband 141 of s is on
+``sv_*`` when s is dropped. Once ``sv_ready`` rises, the decoder sees
+subband 141, then the end transfer (subband 0, ``sv_last``), then subbands 41
+to 472 of the next delivered symbol. The decoder can therefore close every
+symbol on ``sv_last`` and tell a dropped one by its subband.
 
 Sample-clock correction
 -----------------------

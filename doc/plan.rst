@@ -416,8 +416,24 @@ readout transfer comes up to 1,431 cycles after that sample at an even
 window base and up to 1,539 at an odd one (see Schedule). A single stall of
 up to 59 cycles anywhere in a readout loses nothing at either base, and this
 is the stall budget. At an even base the margin is 167 cycles. A longer stall
-of less than about 830 cycles drops exactly that symbol, and the next one is
+of less than about 820 cycles drops exactly that symbol, and the next one is
 delivered in full.
+
+At the top, the combiner applies the overrun pulse one cycle after the
+partitions give it. It clears the stages that hold the dropped symbol and
+keeps those up to the newest last subband, since they belong to a complete
+symbol. The output stage never clears its output register, because a value
+that the decoder has seen may not be withdrawn, and clears its skid entry
+unless a last subband is still to come behind it. If the decoder has seen a
+value of the dropped symbol without its last subband, the output stage then
+adds an end entry (subband 0, last, data 0). It goes into the output register
+when that is free, or else into the skid entry, where it holds the combiner
+until the register takes it. Either way the next symbol's values follow it
+in order. A symbol that had no value on the output gets no end entry. The
+held value and the end entry go out ahead of the next symbol, and the cycle
+model counts them in the figure of about 820 cycles above. The timing loop
+reads the combiner's taps as before, so a drop changes neither the
+corrections nor their order.
 
 Clocking and resets
 ===================

@@ -158,9 +158,10 @@ Runs
      - DR-8, DR-4
    * - ``stall_out``
      - Holds ``sv_ready`` low for 600 cycles from subband 100 of symbol 5.
-       The drop comes no earlier than the budget, the symbol ends without
-       ``sv_last``, exactly one symbol is lost, and ``STATUS.OVERRUN`` is set
-       and cleared only by writing a one. Stalls of 400 and 401 cycles from
+       ``sv_valid`` never falls without a transfer, the dropped symbol ends
+       with one end transfer (subband 0, ``sv_last``, zero data) no earlier
+       than the budget, exactly one symbol is lost, and ``STATUS.OVERRUN`` is
+       set and cleared only by writing a one. Stalls of 400 and 401 cycles from
        subband 100 of symbols 10 and 13 end before the drop check (about 540
        cycles after the stall starts, by the plan's schedule), so each of
        these symbols stops in mid-stream while values flow, at a different
@@ -246,9 +247,10 @@ assertions enabled were not repeated.
        same write takes 120 ns while values stream
      - within the stall
    * - ``stall_out``
-     - symbol 5 dropped 536 cycles into the stall of 600; symbols 10 and 13
-       dropped after subbands 236 and 235, once values flowed again; the
-       other symbols from 6 to 15 complete
+     - symbol 5 ends with its end transfer after subband 103, two cycles
+       after the stall of 600; symbols 10 and 13 end after subbands 236 and
+       235, once values flowed again; ``sv_valid`` never fell without a
+       transfer; the other symbols from 6 to 15 complete
      - no earlier than 59
    * - ``toggle``, ``clk_core`` held for 64 ``clk_adc`` cycles
      - ``FIFO_OVERFLOW`` set, cleared by writing a one, symbol 9 delivered
@@ -257,6 +259,41 @@ assertions enabled were not repeated.
    * - ``weights``
      - 1,494 values checked against the second set, 38 in a rewrite window
      -
+
+Unit simulations
+================
+
+Two unit simulations of the top sit in ``tests/unit/`` and run outside the
+sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Result
+   * - ``make unit-combiner``
+     - Combiner and output stage against a direct model of the sum, with
+       random gaps, stalls and weight commits. Three drops: one with a value
+       waiting on ``sv_*``, one while values flow with random stalls, and one
+       while the previous symbol's last subband waits on ``sv_*``. Every
+       value holds until its transfer, the first two drops end with one end
+       transfer each and the third with none.
+     - pass, 4,601 values checked; the output stage without the end entry
+       fails it with a withdrawn value, no end transfers and subband 41
+       after 182
+   * - ``make unit-disable``
+     - ``irx_top`` on the workload case with receive disabled in mid-symbol
+       16, 17, 18 or 19 (``DISABLE_SYMBOLS``), around the 513-sample symbol
+       16 and the 511-sample symbol 18. The partitions report idle,
+       ``STATUS.RX_ACTIVE`` reads 0 and the root gate's enable falls within
+       4,000 ``clk_core`` cycles of the ``CTRL`` write, and no output or FIFO
+       write follows.
+     - pass; the gate closes 475, 516, 1,426 and 1,402 cycles after the last
+       FIFO write, and the last symbol delivered is 15, 16, 18 and 19. The
+       partial symbols 16 (512 of 513 samples) and 17 (511 of 512) are
+       dropped. A limit of 400 cycles (``UNIT_PLUSARGS=+drain_limit=400``)
+       fails, as it should.
 
 Coverage and mutants
 ====================

@@ -20,6 +20,7 @@ FIRST_SUBBAND = 40
 LAST_SUBBAND = 473
 ACTIVE_FIRST = 41
 ACTIVE_LAST = 472
+END_ENTRY = -1
 CREDITS = 3
 PASS_QUEUE = 6
 READOUT_QUEUE = 4
@@ -208,6 +209,7 @@ class Model:
         self.sv_valid = False
         self.sv_subband = 0
         self.sv_last = None
+        self.symbol_open = False
         self.skid_valid = False
         self.skid_subband = 0
         self.skid_last = None
@@ -698,18 +700,26 @@ class Model:
                 self.centre_active = ACTIVE_FIRST <= sb_subband <= ACTIVE_LAST
         self.flush = overrun
 
-        # Output register and skid entry
+        # Output register and skid entry, and the end entry of a dropped symbol
+        # that the decoder has seen (subband 0, its last field END_ENTRY)
         pop = self.sv_valid and sv_ready
-        if pop and self.sv_last is not None:
+        if pop and self.sv_last is not None and self.sv_subband != 0:
             self.mark(self.sv_last, "sv_last")
+        presented_open = (self.sv_last is None) if self.sv_valid else self.symbol_open
+        if pop:
+            self.symbol_open = self.sv_last is None
         main_load = not self.sv_valid or pop
         skid_load = out_valid and (self.skid_valid or not main_load)
         skid_last = self.skid_last if self.skid_valid else None
+        end_entry = flush and presented_open and skid_last is None and not pipe_has_last
         if flush:
             keep_skid = self.skid_last is not None or pipe_has_last
-            keep_main = self.sv_last is not None or skid_last is not None or pipe_has_last
-            sv_valid = (self.skid_valid and keep_skid) if main_load else keep_main
-            skid_valid = False if main_load else (self.skid_valid and keep_skid)
+            if main_load:
+                sv_valid = (self.skid_valid and keep_skid) or end_entry
+                skid_valid = False
+            else:
+                sv_valid = self.sv_valid
+                skid_valid = (self.skid_valid and keep_skid) or end_entry
         elif main_load:
             sv_valid = self.skid_valid or out_valid
             skid_valid = self.skid_valid and out_valid
@@ -717,11 +727,15 @@ class Model:
             sv_valid = self.sv_valid
             skid_valid = self.skid_valid or out_valid
         if main_load:
-            if self.skid_valid:
+            if end_entry:
+                self.sv_subband, self.sv_last = 0, END_ENTRY
+            elif self.skid_valid:
                 self.sv_subband, self.sv_last = self.skid_subband, self.skid_last
             elif out_valid:
                 self.sv_subband, self.sv_last = out_subband, out_last
-        if skid_load:
+        if end_entry and not main_load:
+            self.skid_subband, self.skid_last = 0, END_ENTRY
+        elif skid_load:
             self.skid_subband, self.skid_last = out_subband, out_last
         self.sv_valid = sv_valid
         self.skid_valid = skid_valid

@@ -248,9 +248,15 @@
       return;
     end
 
-    // A drop while values flow shows as a new symbol before the last subband
-    if (drop_allowed && current_record >= 0 && sv_subband == 9'(FIRST_ACTIVE) && expected_subband != FIRST_ACTIVE)
+    // A dropped symbol ends with one transfer of subband 0, sv_last and zero data
+    if (sv_subband == '0) begin
+      if (!drop_allowed)
+        fail("end transfer of a dropped symbol where no drop is allowed");
+      check(sv_last && sv_data == '0, $sformatf("end transfer of a dropped symbol: sv_last %0b, sv_data %04h",
+                                               sv_last, sv_data));
       accept_drop();
+      return;
+    end
     if (current_record < 0) begin
       if (plan_records.size() == 0 && choice_symbol >= 0)
         resolve_choice();
@@ -296,7 +302,7 @@
     drop_cycle = core_cycle;
     drop_subband = expected_subband - 1;
     if (current_record < 0) begin
-      fail("sv_valid fell without a transfer outside a symbol");
+      fail("end transfer of a dropped symbol outside a symbol");
       return;
     end
     $display("%s: symbol %0d dropped after subband %0d at clk_core cycle %0d", run_name,
@@ -356,10 +362,7 @@
         // Hold rule
         if (stalled) begin
           if (!sv_valid) begin
-            if (drop_allowed)
-              accept_drop();
-            else
-              fail("sv_valid fell without a transfer");
+            fail("sv_valid fell without a transfer");
           end else if ({sv_last, sv_subband, sv_data} != stalled_out) begin
             fail("sv_data, sv_subband or sv_last changed while stalled");
           end

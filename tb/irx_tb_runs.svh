@@ -813,6 +813,9 @@
     repeat (STALL_PAST_BUDGET) @(posedge clk_core);
     #1.0;
     sv_ready = 1'b1;
+    // The end transfer follows the value that waited through the stall
+    for (int j = 0; j < 8 && drops < 1; j++)
+      @(posedge clk_core);
     check(drops == 1, $sformatf("%0d symbols dropped by a stall of %0d cycles", drops, STALL_PAST_BUDGET));
     check(drops == 0 || drop_cycle - stall_start >= STALL_BUDGET,
           $sformatf("symbol dropped after a stall of %0d cycles", drop_cycle - stall_start));

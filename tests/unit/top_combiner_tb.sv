@@ -67,6 +67,9 @@ module top_combiner_tb;
   int expected_subband = 41;
   int either_checked = 0;
   int stall_percent = 0;
+  int ends = 0;
+  logic ready_random = 1'b1;
+  logic hold_last = 1'b0;
 
   function automatic logic [15:0] reference(input int k, input logic [191:0] w);
     longint sum = 0;
@@ -84,7 +87,16 @@ module top_combiner_tb;
 
   // Output checker
   always @(posedge clk) begin
-    if (rst_n && sv_valid && sv_ready) begin
+    if (rst_n && sv_valid && sv_ready && sv_subband == 0) begin
+      // End of a dropped symbol
+      if (!sv_last || sv_data != 0 || expected_subband == 41) begin
+        $error("end transfer with sv_last %0b, sv_data %0d, after subband %0d", sv_last, sv_data,
+               expected_subband - 1);
+        errors++;
+      end
+      ends++;
+      expected_subband = 41;
+    end else if (rst_n && sv_valid && sv_ready) begin
       logic [15:0] expected_new;
       logic [15:0] expected_old;
       expected_new = reference(int'(sv_subband), weights[sv_subband]);
@@ -111,21 +123,24 @@ module top_combiner_tb;
     end
   end
 
-  // sv_valid must hold with its data until the transfer
+  // sv_valid must hold with its data until the transfer, drops included
   logic        held_valid = 1'b0;
   logic [25:0] held_word;
   always @(posedge clk) begin
-    if (held_valid && !flushing && !(sv_valid && {sv_data, sv_subband, sv_last} == held_word)) begin
+    if (held_valid && !(sv_valid && {sv_data, sv_subband, sv_last} == held_word)) begin
       $error("sv_valid or data changed before the transfer");
       errors++;
     end
-    held_valid <= sv_valid && !sv_ready && !flushing;
+    held_valid <= sv_valid && !sv_ready;
     held_word <= {sv_data, sv_subband, sv_last};
   end
 
+  // Random stalls, and a hold of every last subband while hold_last is set
   always @(posedge clk) begin
-    sv_ready <= ($urandom_range(99) >= stall_percent);
+    ready_random <= ($urandom_range(99) >= stall_percent);
   end
+
+  assign sv_ready = ready_random && !(hold_last && sv_valid && sv_last);
 
   // Extreme values now and then, to reach the saturation
   function automatic logic [15:0] random_value();
@@ -182,6 +197,23 @@ module top_combiner_tb;
     sb_valid = '0;
   endtask
 
+  // Overrun from the partitions: the subband stream falls without a transfer
+  task automatic drop_symbol();
+    @(negedge clk);
+    sb_valid = '0;
+    drop = 1'b1;
+    @(negedge clk);
+    drop = 1'b0;
+  endtask
+
+  task automatic expect_ends(input int count, input string name);
+    $display("drop with %s: %0d end transfers so far", name, ends);
+    if (ends != count) begin
+      $error("drop with %s: %0d end transfers, expected %0d", name, ends, count);
+      errors++;
+    end
+  endtask
+
   // A firmware writer that commits new weights while symbols stream
   bit firmware_running = 0;
   initial begin
@@ -224,7 +256,7 @@ module top_combiner_tb;
     firmware_running = 0;
     repeat (100) @(posedge clk);
 
-    // Drop: stall the output mid-symbol, report an overrun, resume
+    // Drop with a value waiting on sv_*: the value is taken, then the end
     stall_percent = 0;
     fork
       send_symbol(0);
@@ -233,21 +265,50 @@ module top_combiner_tb;
     stall_percent = 100;
     repeat (150) @(posedge clk);
     disable fork;
-    @(negedge clk);
-    sb_valid = '0;
-    drop = 1'b1;
-    @(negedge clk);
-    drop = 1'b0;
+    drop_symbol();
     repeat (3) @(posedge clk);
     stall_percent = 0;
     repeat (20) @(posedge clk);
-    expected_subband = 41;
+    expect_ends(1, "a value waiting");
+    done_symbols = sent_symbols;
+    send_symbol(0);
+
+    // Drop while values flow with random stalls
+    stall_percent = 30;
+    fork
+      send_symbol(0);
+    join_none
+    repeat (200) @(posedge clk);
+    disable fork;
+    drop_symbol();
+    repeat (30) @(posedge clk);
+    expect_ends(2, "values flowing");
+    done_symbols = sent_symbols;
+    stall_percent = 0;
+    send_symbol(0);
+    repeat (20) @(posedge clk);
+
+    // Drop of a symbol that never reached sv_*: the last subband before it
+    // waits on sv_* while the first values of the next fill the pipeline
+    hold_last = 1'b1;
+    send_symbol(0);
+    wait (sv_valid && sv_last);
+    fork
+      send_symbol(0);
+    join_none
+    repeat (40) @(posedge clk);
+    disable fork;
+    drop_symbol();
+    repeat (5) @(posedge clk);
+    hold_last = 1'b0;
+    repeat (20) @(posedge clk);
+    expect_ends(2, "no value of the dropped symbol on sv_*");
     done_symbols = sent_symbols;
     send_symbol(0);
     repeat (50) @(posedge clk);
 
-    if (checked < 7 * 432 || done_symbols != sent_symbols || errors != 0) begin
-      $error("FAIL: %0d values checked, %0d errors", checked, errors);
+    if (checked < 9 * 432 || done_symbols != sent_symbols || errors != 0 || ends != 2) begin
+      $error("FAIL: %0d values checked, %0d end transfers, %0d errors", checked, ends, errors);
     end else begin
       $display("PASS: %0d values checked (%0d where the weights changed), no errors", checked, either_checked);
     end

@@ -1,0 +1,51 @@
+# Unit simulations of top blocks
+
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PDK_ROOT ?= /opt/pdk
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+ifndef sim_four_state
+include $(PROJECT_DIR)/tools/sim.mk
+endif
+
+UNIT_OUT ?= $(PROJECT_DIR)/build/unit
+UNIT_THREADS ?= 1
+UNIT_TIMEOUT ?= 900
+
+UNIT_RTL := $(abspath rtl/irx_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
+  $(sort $(wildcard rtl/fbank/*.sv)) $(sort $(wildcard rtl/top/*.sv)))
+UNIT_MEMORIES := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+                 RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+UNIT_MODELS := $(foreach m,$(UNIT_MEMORIES),$(SRAM_DIR)/verilog/$(m).v) \
+               $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
+
+# Symbols in which receive is disabled: after the 513-sample symbol 16 and
+# after the 511-sample symbol 18 of the workload case
+DISABLE_SYMBOLS ?= 16 17 18 19
+UNIT_PLUSARGS ?=
+
+.PHONY: unit-combiner unit-disable
+
+# $(call unit_files,NAME,BENCH_FILES)
+define unit_files
+	@mkdir -p $(UNIT_OUT)/$(1)
+	@printf '%s\n' +define+FUNCTIONAL $(UNIT_RTL) $(UNIT_MODELS) $(2) > $(UNIT_OUT)/$(1)/files.f
+endef
+
+unit-combiner:
+	$(call unit_files,combiner,$(PROJECT_DIR)/tests/unit/top_combiner_tb.sv)
+	cd $(PROJECT_DIR) && timeout $(UNIT_TIMEOUT) $(call sim_four_state,$(UNIT_OUT)/combiner/files.f,top_combiner_tb,,$(UNIT_THREADS)) \
+	  > $(UNIT_OUT)/combiner/sim.log 2>&1; \
+	  grep -E '^(PASS|FAIL|ERROR)' $(UNIT_OUT)/combiner/sim.log; grep -q '^PASS' $(UNIT_OUT)/combiner/sim.log
+
+unit-disable:
+	$(call unit_files,disable,$(abspath tb/irx_tb_adc.sv tb/irx_tb_ahb.sv tests/unit/top_disable_tb.sv))
+	@cd $(PROJECT_DIR) && status=0; for symbol in $(DISABLE_SYMBOLS); do \
+	  log=$(UNIT_OUT)/disable/symbol$$symbol.log; \
+	  timeout $(UNIT_TIMEOUT) $(call sim_four_state,$(UNIT_OUT)/disable/files.f,top_disable_tb,,$(UNIT_THREADS)) \
+	    +disable_symbol=$$symbol $(UNIT_PLUSARGS) > $$log 2>&1; \
+	  grep -E '^(disable|last FIFO|drain|PASS|FAIL|ERROR)|symbols delivered,' $$log; \
+	  grep -q '^PASS' $$log || status=1; \
+	done; exit $$status
