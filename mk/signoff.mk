@@ -61,6 +61,10 @@ ci: tools-check
 
 ci-tests:
 	$(MAKE) --no-print-directory unit-fifo
+	$(MAKE) --no-print-directory unit-combiner
+	$(MAKE) --no-print-directory unit-disable
+	$(MAKE) --no-print-directory model-drift
+	$(MAKE) --no-print-directory model-reference
 	$(MAKE) --no-print-directory bench-runs BENCH_THREADS=1
 
 ci-layout:

@@ -97,7 +97,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, the bench runs with inside checks, the FIFO unit test, mutants, partition through placement, equivalence, early sign-off of both levels, floorplan and rules checks |
+| `make ci` | the test command: bench, the bench runs with inside checks, the unit tests, the model checks, mutants, partition through placement, equivalence, early sign-off of both levels, floorplan and rules checks |
 | `make layout` | both levels to GDS, with the partition's views |
 | `make signoff` | the whole rebuild, the sign-off command at both levels and the project's own checks |
 | `make handoff` | GDS, abstract, Liberty by corner, netlist, parasitics, constraints and rules report for chip integration, in `build/handoff/` |
