@@ -150,3 +150,29 @@ plan, and the test or run that covers it. Bench runs are named by their
      - ``make model-drift`` (200 symbols at 25 ppm, no slip, output SNR as
        without drift); bench runs ``workload`` and ``stall_in`` against the
        model.
+   * - DR-15
+     - The decoder held ``sv_ready`` low past the stall budget with a value
+       waiting on ``sv_*``. The drop withdrew that value without a transfer,
+       and the next symbol followed with no ``sv_last`` between them, so a
+       decoder that frames on ``sv_last`` took parts of two symbols as one.
+     - high
+     - ``sv_valid`` never falls without a transfer. The waiting value is held
+       until taken, the rest of the dropped symbol is discarded, and the
+       symbol ends with one transfer of ``sv_last`` 1, subband 0 and data 0
+       (interface, Backpressure).
+     - Bench run ``stall_out`` with the hold rule for every transfer;
+       ``make unit-combiner``.
+   * - DR-16
+     - The plan used ``adc_sym_start`` only to start. A running receiver
+       ignores it, so a new packet at another alignment is taken with the old
+       one, and up to four symbols mix samples of both. Restarting on every
+       mark would instead undo each slip.
+     - medium
+     - Open. As built, a new acquisition needs a disable and an enable, or
+       an ADC reset (interface, Sample input). The intended fix has the front
+       end mark the first symbol of each acquisition only, with each mark
+       restarting all four sequencers together and outputs held off until
+       2,048 new samples are in; the write start and stop and the restart
+       after an ADC reset must then stop waiting for later marks.
+     - Bench run ``acquisition`` (``make review-acquisition``), a listed
+       miss.

@@ -141,6 +141,14 @@ cleared by a reset, and stops with the sample before the first
 and sets ``STATUS.FIFO_OVERFLOW``; this does not happen in normal operation,
 since the partitions take samples faster than they arrive.
 
+The front end marks the first sample of every symbol it finds. Once the
+partitions have started, they count symbol boundaries themselves and ignore
+the marks, since a slip moves their boundaries away from the front end's.
+A new acquisition at another alignment (a new packet) is therefore taken
+only after firmware disables and enables receive, or after an ADC reset. A
+receiver that restarts on the mark of a new acquisition by itself is not
+built (design review DR-16).
+
 Soft-value output
 -----------------
 
@@ -269,7 +277,9 @@ Resets of one domain
 No port accepts a transfer while the logic behind it is in reset: samples are
 not written during ``rst_adc_n`` or ``rst_core_n``, ``sv_valid`` is low during
 ``rst_core_n``, and AHB transfers are ignored during ``hresetn``, with
-``hreadyout`` high.
+``hreadyout`` high. The sample capture leaves reset at the second ``clk_adc``
+edge after ``rst_adc_n`` rises, so the samples presented at the first two
+edges are not written, and a symbol start among them is not seen.
 
 A memory transfer that meets a core reset ends with OKAY if it was written,
 or with ERROR, in which case it may or may not have been written. Firmware

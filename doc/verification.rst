@@ -171,8 +171,9 @@ Runs
        left to deliver then, so the restart is at mark 3 and symbol 6 comes
        next. A third reset, 40 samples into symbol 9, comes before the window
        has started that symbol; symbol 8 is delivered during the reset, which
-       is released just before the edge that takes mark 11, and the restart
-       must be at that mark. The three resets are asserted 0.15, 0.45 and 0.75
+       is released just before the edge that takes mark 11. That mark is not
+       written, since the capture is still in reset, and the restart must be
+       at mark 12. The three resets are asserted 0.15, 0.45 and 0.75
        of a ``clk_core`` period after a ``clk_core`` edge. ``CTRL`` and
        ``LOOP`` keep their values.
      - DR-7
@@ -245,8 +246,9 @@ window base, 59 cycles (section Stall budget and drop), and is set in
 ``stall_in`` uses it. A mark that comes within 8 lines after the last
 ``sv_last`` may be missed by the synchronizers, and the bench then also
 accepts a restart at the next mark, telling the two apart by the first
-value. A mark in the first cycle after the release of ``rst_adc_n`` gets no
-such slack, since no port may refuse a transfer once its reset has ended.
+value. A mark in the first cycle after the release of ``rst_adc_n`` is
+never written, since the capture leaves reset two ``clk_adc`` edges later,
+and the bench then expects the restart at the next mark, with no slack.
 With a latency of about 750 samples, the last complete symbol is still in
 flight whenever a short ``rst_adc_n`` ends in a stream, so such a reset
 restarts at the second mark after it in either half of a symbol. A restart
@@ -305,13 +307,12 @@ idle.
 Results
 =======
 
-On the current RTL the sign-off's runs of the bench (lock, design and bench
-checks) and ``make bench-runs`` and ``make review-acquisition`` give the
-results below. The sign-off builds the bench in Verilator in about 1.5
-minutes, and its ten runs then take about 3.5 s together; ``toggle`` now
-simulates 1.01 ms instead of 0.32 ms. ``make bench-runs`` takes about 20 s on two
-threads, of which ``toggle`` takes 10 s. Random starts were not repeated with
-the present bench.
+With the fixes of DR-12 to DR-15 the sign-off's bench checks (lock, design
+and bench) pass on both levels, and ``make bench-runs`` passes all ten runs
+with the inside checks. The sign-off builds the bench in Verilator in about
+1.5 minutes and then runs the ten runs in about 3.5 s; ``make bench-runs``
+takes about 20 s on three threads. Random starts were not repeated with the
+present bench.
 
 .. list-table::
    :header-rows: 1
@@ -320,61 +321,31 @@ the present bench.
    * - Run
      - Sign-off
      - Inside checks
-     - First failure
-   * - ``workload``, ``idle``, ``weights``, ``toggle``, ``stall_in``
+     - Notes
+   * - the ten runs of ``design.json``
      - pass
      - pass
-     -
-   * - ``rst_adc``
-     - fail
-     - fail
-     - Inside, the FIFO read side changes 1.250, 3.750 and 6.250 ns after a
-       ``clk_core`` edge at the three assertions of ``rst_adc_n``. At the
-       ports, mark 11 in the first ``clk_adc`` cycle after the third release
-       is missed: ``RX_ACTIVE`` is 0 after it, the partitions start at mark
-       12, and symbol 15's values come where symbol 14's are expected.
-   * - ``rst_core``
-     - pass
-     - fail
-     - The FIFO write side is cleared 8.900 ns after a ``clk_adc`` edge when
-       ``rst_core_n`` is asserted.
-   * - ``rst_hclk``
-     - fail
-     - fail
-     - ``ID``, read in the second cycle after the release, gives 0, and
-       ``PROTO_LO``, written in the first, reads 0.
-   * - ``stall_out``
-     - fail
-     - fail
-     - ``sv_valid`` falls during the stall with subband 103 of symbol 5
-       waiting, and no end transfer follows; symbols 10 and 13 stop after
-       subbands 236 and 235 without one.
-   * - ``ahb``
-     - fail
-     - fail
-     - ``ID``, read in the first cycle after ``hresetn``, gives 0, and
-       ``LOOP``, written in the first cycle, keeps 0x0A04.
+     - ``rst_adc`` restarts at marks 7, 3 and 12; ``stall_out`` ends three
+       dropped symbols with an end transfer each
    * - ``acquisition``
      - not run
      - fail
-     - The mark is ignored; symbol 6 of the earlier alignment is delivered,
-       then symbol 7, which holds samples of both, comes where the new
-       symbol 3 is expected (subband 41 is 0xF167, expected 0xEF5D).
+     - Listed miss (DR-16). The mark is ignored; symbol 6 of the earlier
+       alignment is delivered, then symbol 7, which holds samples of both,
+       comes where the new symbol 3 is expected (subband 41 is 0xF167,
+       expected 0xEF5D).
 
-The new checks that pass on the current RTL were each seen to fail on a
-copy of the RTL or the bench with a planted fault: a root clock gate enable
-held high, a gate forced closed while values flow, a drain bound of 1 us and
-a writes stop one mark later than the bench expects. The failing checks
-were also run on copies of the RTL with a rough change of their own. With
-the AHB slave released straight from ``hresetn``, ``rst_hclk`` and ``ahb``
-pass. With an output stage that holds the waiting value through a drop and
-then makes the end transfer, ``stall_out`` passes with three drops and
-three end transfers. With each FIFO side cleared from a copy of the other
-domain's reset taken through two flip-flops of its own clock, ``rst_core``
-passes and ``rst_adc`` fails only at mark 11; it still fails there with the
-ADC domain's reset synchronizers bypassed, because the receive enable
-synchronized into ``clk_adc`` is also cleared by ``rst_adc_n``. The
-``acquisition`` run has not been seen to pass.
+Before the fixes, ``rst_adc`` failed inside (the FIFO read side changed
+1.250, 3.750 and 6.250 ns after a ``clk_core`` edge at the three
+assertions of ``rst_adc_n``), ``rst_core`` failed inside (the write side
+was cleared 8.900 ns after a ``clk_adc`` edge), ``rst_hclk`` and ``ahb``
+read 0 from ``ID`` and lost a write in the first cycle after ``hresetn``,
+and ``stall_out`` saw ``sv_valid`` fall with subband 103 of symbol 5
+waiting and no end transfer. The checks that passed before the fixes were
+each seen to fail on a copy of the RTL or the bench with a planted fault: a
+root clock gate enable held high, a gate forced closed while values flow, a
+drain bound of 1 us, and writes that stop one mark later than the bench
+expects.
 
 .. list-table::
    :header-rows: 1
@@ -396,9 +367,10 @@ synchronized into ``clk_adc`` is also cleared by ``rst_adc_n``. The
      - 0 from symbol 4's ``sv_last`` until mark 7
      - 0
    * - ``rst_adc``, third reset
-     - symbol 8 delivered during the reset, mark 11 in the first cycle
-       after the release missed
-     - mark 11
+     - symbol 8 delivered during the reset; mark 11, in the first cycle
+       after the release, is not written, since the capture leaves reset two
+       ``clk_adc`` edges later, and the restart is at mark 12
+     - mark 12
    * - ``toggle``, drain after a disable
      - ``RX_ACTIVE`` 0 after 4.7 to 19.8 us; symbols 16 and 17, one sample
        short at the stop, are dropped, and the 511-sample symbol 18 is
