@@ -67,6 +67,8 @@ ci-tests:
 	$(MAKE) --no-print-directory model-reference
 	$(MAKE) --no-print-directory bench-runs BENCH_THREADS=1
 
+# The flow's own make must not share the parallel jobs, or it runs its
+# stages side by side.
 ci-layout:
-	$(MAKE) --no-print-directory place-fbank
-	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory -j1 place-fbank
+	$(MAKE) --no-print-directory -j1 synth-top
