@@ -81,6 +81,14 @@ if {![file exists $activity] || $dumped_to eq ""} {
 if {$dumped_to < $to - 1.0} {
   fail "the activity ends at $dumped_to ns, before the window's end at $to ns (see $dump_log)"
 }
+# The memory models' real variables change to fractional times, whose
+# values the timing tool's activity reader can't parse (stoll). No power
+# depends on them, so their value changes are dropped.
+set filtered $activity.tmp
+if {[catch {exec grep -v {^r} $activity > $filtered} message]} {
+  fail "the activity could not be filtered ($message)"
+}
+file rename -force $filtered $activity
 set activity_mb [expr {[file size $activity] / 1048576}]
 puts "power $run: window $from to $to ns ($window_source), activity $activity_mb MB in $dump_seconds s"
 
