@@ -1,5 +1,5 @@
 name,figure,value
-irx_fbank,bench_latency_cycles,1535
+irx_fbank,bench_latency_cycles,1536
 irx_fbank,bench_power_from_ns,129115
 irx_fbank,bench_power_to_ns,276571
 irx_fbank,bench_symbol_cycles,983
@@ -10,7 +10,7 @@ irx_fbank,excepted_endpoints,0
 irx_fbank,exceptions,4
 irx_fbank,hold_slack_ns,0.063786
 irx_fbank,period_ns,8.333
-irx_fbank,power_mw,51.9833
+irx_fbank,power_mw,51.9858
 irx_fbank,setup_slack_ns,0.268241
 irx_fbank,synth_cells,29118
 irx_fbank,timed_endpoints,22708
