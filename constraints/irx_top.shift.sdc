@@ -49,15 +49,17 @@ tester_pins $ahb [concat [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* h
 
 # Resets
 # Test mode takes each reset from its pin straight to every flop of its
-# domain (crossings, scheme other in shift). The pins hold still while the
-# chains shift, so each keeps a bound of its domain's functional period,
-# which the flow meets with test_mode free, and no hold check.
-set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] 8.333
-set_false_path -hold -from [get_ports rst_core_n]
-set_max_delay -ignore_clock_latency -from [get_ports rst_adc_n] 16.0
-set_false_path -hold -from [get_ports rst_adc_n]
-set_max_delay -ignore_clock_latency -from [get_ports hresetn] 10.0
-set_false_path -hold -from [get_ports hresetn]
+# domain (crossings, scheme other in shift). The tester drives the reset
+# pins like its other pins, so their recovery is timed against the shift
+# clock with the same budget. They hold still while the chains shift, so
+# removal is not checked.
+set_input_delay {*}$core -max 10.0 [get_ports rst_core_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_core_n]
+set_input_delay {*}$adc -max 10.0 [get_ports rst_adc_n]
+set_input_delay {*}$adc -min 0.0 [get_ports rst_adc_n]
+set_input_delay {*}$ahb -max 10.0 [get_ports hresetn]
+set_input_delay {*}$ahb -min 0.0 [get_ports hresetn]
+set_false_path -hold -from [get_ports {rst_core_n rst_adc_n hresetn}]
 
 # Clock-domain crossings
 # The chains never mix clocks, so shift moves nothing between them. What
