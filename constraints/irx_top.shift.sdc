@@ -50,16 +50,14 @@ tester_pins $ahb [concat [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* h
 # Resets
 # Test mode takes each reset from its pin straight to every flop of its
 # domain (crossings, scheme other in shift). The tester drives the reset
-# pins like its other pins, so their recovery is timed against the shift
-# clock with the same budget. They hold still while the chains shift, so
-# removal is not checked.
+# pins like its other pins, so their recovery and removal are timed against
+# the shift clock with the same budget.
 set_input_delay {*}$core -max 10.0 [get_ports rst_core_n]
 set_input_delay {*}$core -min 0.0 [get_ports rst_core_n]
 set_input_delay {*}$adc -max 10.0 [get_ports rst_adc_n]
 set_input_delay {*}$adc -min 0.0 [get_ports rst_adc_n]
 set_input_delay {*}$ahb -max 10.0 [get_ports hresetn]
 set_input_delay {*}$ahb -min 0.0 [get_ports hresetn]
-set_false_path -hold -from [get_ports {rst_core_n rst_adc_n hresetn}]
 
 # Clock-domain crossings
 # The chains never mix clocks, so shift moves nothing between them. What
