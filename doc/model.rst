@@ -220,6 +220,12 @@ does not slip at all. The workload case uses ``KP_SHIFT`` 0 and ``KI_SHIFT``
 output SNR is poor (1.1 dB), which does not matter for the throughput and
 activity it measures.
 
+The case ``fullscale`` checks the saturation of the window sums, which the
+cases from the test signal never reach. Its prototype has four taps at full scale, and its
+samples are 0 except four at -2048, so that exactly one folded value of
+symbol 3 saturates and the other three of its group do not. Its README gives
+the taps and lines.
+
 ``make model-drift`` runs the closed loop with ``KP_SHIFT`` 4 and
 ``KI_SHIFT`` 8 for 200 symbols at 25 ppm and again without drift. It fails on
 any slip, on fewer than two wraps of ``fe_corr``, or if the output SNR from

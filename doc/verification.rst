@@ -203,7 +203,12 @@ Runs
        Nothing is dropped and every value and update is correct.
      - DR-8, DR-4
    * - ``stall_out``
-     - Holds ``sv_ready`` low for 600 cycles from about subband 100 of
+     - First plays the case ``fullscale`` from a fresh enable. Its prototype
+       and samples bring one folded value of symbol 3 in every partition to
+       the window's saturation limit, while the other three values of its
+       group stay in range, and symbols 3 and 4 must match the model. The
+       run then loads the prototype of the case without slips again and
+       holds ``sv_ready`` low for 600 cycles from about subband 100 of
        symbol 5. ``STATUS.OVERRUN`` is 0 when the budget has passed and 1 at
        the end of the stall. The value waiting on ``sv_*`` when the stall
        starts is held and transferred, and the next transfer is the end
@@ -384,10 +389,11 @@ expects.
        same write takes 120 ns while values stream
      - within the stall
    * - ``stall_out``
-     - symbol 5 ends with its end transfer after subband 103, two cycles
-       after the stall of 600; symbols 10 and 13 end after subbands 236 and
-       235, once values flowed again; ``sv_valid`` never fell without a
-       transfer; the other symbols from 6 to 15 complete
+     - symbols 3 and 4 of the case ``fullscale`` match the model; symbol 5
+       of the case without slips ends with its end transfer after subband
+       103, two cycles after the stall of 600; symbols 10 and 13 end after
+       subbands 235 and 234, once values flowed again; ``sv_valid`` never
+       fell without a transfer; the other symbols from 6 to 15 complete
      - no earlier than 59
    * - ``toggle``, ``clk_core`` held for 64 ``clk_adc`` cycles
      - ``FIFO_OVERFLOW`` set, cleared by writing a one, symbol 9 delivered
@@ -437,7 +443,9 @@ Coverage and mutants
 
 Coverage and mutants are measured by the sign-off command over all ten runs
 of this bench, at the top and at the partition level, where ``u_fbank0`` is
-the design under test. No code is excluded from coverage.
+the design under test. No code is excluded from coverage. The figures are
+those of the sign-off runs before the case ``fullscale`` was added to
+``stall_out``, so they count the window's saturation as uncovered.
 
 .. list-table::
    :header-rows: 1
@@ -448,13 +456,13 @@ the design under test. No code is excluded from coverage.
      - Mutants caught, all modules
      - Mutants caught, control
    * - ``irx_top``
-     - 98.5 %
-     - 98.1 %
+     - 98.57 %
+     - 98.17 %
      - 27 of 30
      - 16 of 20
    * - ``irx_fbank``
-     - 99.0 %
-     - 98.4 %
+     - 98.95 %
+     - 98.42 %
      - 29 of 30
      - 16 of 20
    * - limit
@@ -466,8 +474,8 @@ the design under test. No code is excluded from coverage.
 The code left uncovered needs values or timing that the bench cannot give
 with the model's cases:
 
-* saturation in the window sums, the shared multiplier, the pass-2 negation,
-  the combiner and the timing loop, since no case comes near full scale, the
+* saturation in the shared multiplier, the pass-2 negation, the combiner
+  and the timing loop, since no case comes near full scale there, the
   loop's 24-bit integrator would need hundreds of symbols of the cases'
   timing errors, and its step limit of 1.5 samples lies beyond any timing
   error that the pilots give;
@@ -482,53 +490,81 @@ with the model's cases:
 * the reset synchronizers' bypass in test mode, which the scan shift bench
   exercises.
 
-The mutants that survive change no value that a port shows:
+The mutants below survived the sign-off's draw. We applied each one by hand
+to a copy of the RTL and ran the ten runs, and compared every change of the
+top's outputs with the runs on the RTL as designed. The window saturation
+mutant now fails ``stall_out``. The others change no port or change only the
+cycle of an event within the freedom that the specification leaves.
 
 .. list-table::
    :header-rows: 1
 
    * - Level, number
      - Change
-     - Why no port shows it
+     - Why no port shows it, or the test that now catches it
    * - top 1
-     - pass read queue counts one word more in flight
-     - the queue stays one word shorter; every symbol's latency in the
-       workload is unchanged
-   * - top 9
+     - pass read queue counts one word more in flight when an even number
+       of reads is in flight
+     - The passes hold back a read one word earlier. With ``sv_ready`` high
+       nothing changes (``workload`` gives the same outputs in the same
+       cycles). After a stall or a weight commit the next symbols may come 1
+       or 2 cycles later. A stall within the budget uses the margin of the
+       symbol being read out, whose passes are already done, while the later
+       symbols keep margins of about 60 cycles.
+   * - top 10
      - window saturation of one lane decided from its neighbour's sum
-     - seen only with a saturating window sum, which no case has
-   * - top 24
+     - ``stall_out``, case ``fullscale``: subband 41 of symbol 3 reads
+       0xF4AF instead of 0xF347, and every other subband of the symbol
+       differs too.
+   * - top 23
      - first stage of the core reset synchronizer not reset
-     - the core domain leaves reset one ``clk_core`` cycle early; the
-       specification bounds ``CORE_READY`` after a release from above only
+     - The core domain leaves reset one ``clk_core`` cycle early. All that
+       follows a release either crosses into ``hclk`` or waits for a symbol
+       start, and the specification bounds ``CORE_READY`` after a release
+       from above only. In ``rst_core`` the short ``RX_ACTIVE`` pulse after
+       the release ends one ``STATUS`` read earlier.
    * - top 92
-     - multiplier input register loads when no job enters
-     - the value travels with an invalid tag and is never written
-   * - top 100
+     - multiplier angle register loads a pass job's angle when no job enters
+     - The value travels with an invalid tag, and the held words and the
+       write data load only with a valid one.
+   * - top 99
      - class-4 groups at an odd base also shift the short sample chain
-     - nothing reads the short chain again before the next job primes it
-   * - top 102
+     - The four prime reads ahead of the next late half's group 0 refill
+       the whole chain before any chunk takes from it.
+   * - top 101
      - ``symbol_base`` not held in the clear cycle
-     - a clear comes only while the partition is idle, when no sample is
-       accepted, so the register keeps its value anyway
+     - ``smp_ready`` is low in the clear cycle, since it is registered from
+       a state that was idle or draining, so no sample is accepted and the
+       register keeps its value anyway.
    * - top 110
      - extra odd delay-line reads while priming
-     - the realign stage does not use their data
+     - A prime read at phase 1 uses the even word only, and ingest writes
+       take the port ahead of any read, so no write is lost.
    * - fbank 13
      - an abandon of either slot also clears ``filling`` of slot 1
-     - an abandon comes only after the early half has been sent, long after
-       the join of the other slot has ended
+     - The abandon comes after the dropped symbol's early half has been
+       sent, which the window does after the late half of the symbol
+       before. That symbol's join is then done, so its ``filling`` bit is
+       already 0.
    * - fbank 96
-     - partition always ready for a prototype word
-     - the registers refuse ``PROTO_HI`` while ``RX_EN`` or ``RX_ACTIVE`` is
-       set, so a word reaches a partition only while it is idle
+     - ``u_fbank0`` always ready for a prototype word
+     - The top still waits until all four partitions are ready, so every
+       transfer ends in the same cycle. Since the registers refuse
+       ``PROTO_HI`` while ``RX_EN`` or ``RX_ACTIVE`` is set, the word reaches
+       ``u_fbank0`` early only when a first symbol start came within the
+       status synchronizer's delay before the write. That symbol is never
+       delivered, and the memory ends with the same word.
    * - fbank 102
      - engine's ``previous_valid`` not reset
-     - the clear at the enable clears it before the engine is first used
+     - A frame that a core reset leaves in the engine may run out after the
+       release and write row 0 of slot 0 before the clear at the next start.
+       The first symbol stashes and joins every word of that slot before
+       the passes read it.
    * - fbank 110, 111
      - join queue head neither cleared nor reset
-     - the queue's tail follows from its head, so an empty queue works from
-       either head
+     - The queue's tail follows from its head and the two entries are alike,
+       so an empty queue works from either head, and a clear or a reset
+       empties it.
 
 Sample FIFO unit test
 =====================

@@ -922,12 +922,51 @@
     reg_expect(STATUS, 32'h0C, 32'h0, "OVERRUN after stalls inside the budget");
   endtask
 
+  // Writes the prototype words of the case that differ from those loaded
+  task automatic write_changed_words(input logic [63:0] loaded [256]);
+    for (int a = 0; a < 256; a++) begin
+      if (proto[a] != loaded[a]) begin
+        reg_write(PROTO_ADDR, 32'(a));
+        reg_write(PROTO_LO, proto[a][31:0]);
+        reg_write(PROTO_HI, proto[a][63:32]);
+      end
+    end
+  endtask
+
+  // Full-scale window sum: in the case fullscale one folded value of symbol 3
+  // saturates while the other three of its group do not. The case differs from
+  // noslip in four prototype taps, which are written alone and then restored.
+  task automatic full_scale_symbols();
+    logic [63:0] loaded [256];
+    loaded = proto;
+    require_case("fullscale", 1'b1);
+    write_changed_words(loaded);
+    plan_from(PRIMING, 1'b1);
+    start_stream();
+    wait_line(symbol_line(4) + 256);
+    disable_at(symbol_line(4) + 256, "disable after the full-scale symbol");
+    check(completed_records.size() == 2, $sformatf("%0d symbols of the full-scale case delivered",
+                                                   completed_records.size()));
+    check_updates_complete();
+
+    loaded = proto;
+    require_case("noslip", 1'b1);
+    write_changed_words(loaded);
+    expect_quiet = 1'b0;
+    started_records.delete();
+    completed_records.delete();
+    completed_cycles.delete();
+    completed_latency.delete();
+    completed_lines.delete();
+  endtask
+
   // stall_out: stalls well past the budget drop exactly the stalled symbol
   task automatic run_stall_out();
     int stall_start;
     int held_subband;
     logic [31:0] data;
     prepare_noslip();
+    full_scale_symbols();
     plan_from(PRIMING, 1'b1);
     start_stream();
 
