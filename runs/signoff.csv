@@ -22,13 +22,13 @@ irx_top,bench_symbol_cycles,983
 irx_top,cell_area_um2,467057
 irx_top,core_area_um2,9.59597e+06
 irx_top,die_area_um2,9.75477e+06
-irx_top,excepted_endpoints,4318
-irx_top,exceptions,38
+irx_top,excepted_endpoints,2584
+irx_top,exceptions,32
 irx_top,hold_slack_ns,0.062242
 irx_top,max_delays_ns,34.333
 irx_top,period_ns,8.333
 irx_top,power_mw,242.533
 irx_top,setup_slack_ns,0.543998
 irx_top,synth_cells,26499
-irx_top,timed_endpoints,16054
+irx_top,timed_endpoints,16050
 irx_top,wire_length_um,2.48675e+06
