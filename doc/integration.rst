@@ -182,35 +182,37 @@ ends.
      - Source
      - Status
    * - block at full load, standard cells
-     - 100.7 mW
-     - ``make idle-power``, synthesized netlists, slow corner, ideal clock
-       network, activity of the testbench's workload run
-     - estimate
+     - 136.0 mW
+     - ``make idle-power-routed``, routed netlists of both levels with
+       their extracted parasitics, slow corner, activity of the
+       testbench's workload run
+     - measured (r08)
    * - block at full load, memories
      - 64.2 mW
      - as above
-     - estimate
+     - measured (r08)
    * - block idle (receive disabled, samples arriving), standard cells
-     - 5.5 mW
+     - 4.37 mW
      - as above, activity of the idle run
-     - estimate
+     - measured (r08)
    * - idle against full load, standard cells
-     - 5.5% (the requirement allows 15%)
+     - 3.21% (the requirement allows 15%)
      - as above
-     - estimate
+     - measured (r08)
    * - one partition at full load, all cells and memories
-     - 51.98 mW
-     - sign-off power check on the partition of commit 153e7f4 (r06),
-       typical corner, activity of the workload run
+     - 51.99 mW
+     - sign-off power check on the partition (r08), typical corner,
+       activity of the workload run
      - signed off, typical corner only
    * - block at full load, the top with the four partitions
-     - 244.35 mW
-     - the top's partial sign-off run on commit 153e7f4, typical corner,
-       activity of the workload run
-     - typical corner only
+     - 242.5 mW
+     - sign-off power check on the top (r08), typical corner, activity of
+       the workload run
+     - signed off, typical corner only
 
-With the root clock gate held open (``make idle-power-faults``), the same
-idle run gives 32.6% of full load, so the gate carries the idle figure.
+With the root clock gate held open (``make idle-power-faults``, on the
+synthesized netlists), the idle run gives 32.6% of full load, so the gate
+carries the idle figure.
 
 Reserved Metal5 tracks
 ======================
@@ -297,17 +299,15 @@ tied off in their wrappers, so the block offers no memory test.
 Open items
 ==========
 
-The partition passed a whole sign-off run on the layout of commit 153e7f4
-(r06), with DRC, LVS and antenna clean. These items are still open:
+Both levels passed a whole sign-off run on the layouts of commit 2670c87
+(r08), with DRC, LVS and antenna clean; the top's run leaves out the kit's
+extra DRC rules, as a release does above 10,000 cells. The top's abstract
+leaves the reserved Metal5 tracks open: a band of a minimum wire and its
+spacing is cut out of the Metal5 obstruction at each one. These items are
+still open:
 
-* The top's whole sign-off run, with DRC, LVS and the record, is still
-  going. Its partial run on commit 153e7f4 (placement through the levels
-  check) passes, with 0.342 ns of setup slack at the slow corner and
-  0.075 ns of hold at the fast corner.
-* The top's abstract LEF (``views/irx_top.lef``) obstructs all of Metal5
-  over the whole die, the reserved tracks included, because the abstract
-  hook blocks the interior of every layer. A chip router that reads it
-  cannot use the tracks kept for the front-end-to-MAC nets, so the
-  abstract must leave them open.
-* The power figures above are of the typical corner, or come from
-  synthesized netlists, and none is of the routed block at the slow corner.
+* A running receiver ignores the front end's symbol starts, so a new
+  acquisition at another alignment needs a disable and an enable, or an
+  ADC reset (design review DR-16).
+* The power figures of the sign-off runs are of the typical corner; the
+  slow-corner figures come from the project's own power run.

@@ -443,9 +443,10 @@ Coverage and mutants
 
 Coverage and mutants are measured by the sign-off command over all ten runs
 of this bench, at the top and at the partition level, where ``u_fbank0`` is
-the design under test. No code is excluded from coverage. The figures are
-those of the sign-off runs before the case ``fullscale`` was added to
-``stall_out``, so they count the window's saturation as uncovered.
+the design under test. No code is excluded from coverage. The top's
+figures are those of its sign-off run with the case ``fullscale`` in
+``stall_out`` (r08); the partition's are of its run before that case was
+added, so they count the window's saturation as uncovered.
 
 .. list-table::
    :header-rows: 1
@@ -456,8 +457,8 @@ those of the sign-off runs before the case ``fullscale`` was added to
      - Mutants caught, all modules
      - Mutants caught, control
    * - ``irx_top``
-     - 98.57 %
-     - 98.17 %
+     - 98.61 %
+     - 98.25 %
      - 27 of 30
      - 16 of 20
    * - ``irx_fbank``
@@ -513,9 +514,11 @@ cycle of an event within the freedom that the specification leaves.
        symbols keep margins of about 60 cycles.
    * - top 10
      - window saturation of one lane decided from its neighbour's sum
-     - ``stall_out``, case ``fullscale``: subband 41 of symbol 3 reads
-       0xF4AF instead of 0xF347, and every other subband of the symbol
-       differs too.
+     - Applied by hand to ``u_fbank3`` or ``u_fbank0``, it fails
+       ``stall_out`` with the case ``fullscale``: subband 41 of symbol 3
+       reads 0xF4AF instead of 0xF347. The sign-off's draw on the bench with
+       that case still lists it as a survivor, so the draw's change is not
+       the same as the one applied by hand; this stays open.
    * - top 23
      - first stage of the core reset synchronizer not reset
      - The core domain leaves reset one ``clk_core`` cycle early. All that

@@ -9,7 +9,7 @@ SIGNOFF_LOGS ?= $(PROJECT_DIR)/build/signoff-logs
 SIGNOFF_STEPS := layout views-fbank views-top \
   signoff-fbank signoff-top \
   rules-routed-fbank rules-routed-top floorplan-routed-fbank floorplan-routed-top \
-  eq-fbank eq-top scan-fbank scan-top xstate-rtl xstate-synth idle-power \
+  eq-fbank eq-top scan-fbank scan-top xstate-rtl xstate-synth xstate-routed idle-power-routed \
   flat-timing flat-clocks ir-levels
 
 .PHONY: signoff signoff-fbank signoff-top handoff

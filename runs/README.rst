@@ -153,3 +153,47 @@ in um2. The records beside this table give the cause and the fix of each.
      - -
      - -
      - -
+   * - ``r08``
+     - 2670c87
+     - ``irx_top``
+     - detailed route
+     - +0.550
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 31,357
+     - 464,058
+   * - ``r08``
+     - 2670c87
+     - ``irx_fbank``
+     - sign-off, PASS
+     - +0.268
+     - 0
+     - +0.064
+     - -
+     - 0
+     - 35,085
+     - 610,134
+   * - ``r08``
+     - 24580a9
+     - ``irx_top``
+     - sign-off, PASS
+     - +0.544
+     - 0
+     - +0.062
+     - -
+     - 0
+     - 31,908
+     - 467,057
+   * - ``r08``
+     - 2747892
+     - both
+     - own checks
+     - +0.268 (flat)
+     - 0
+     - +0.062 (flat)
+     - -
+     - -
+     - -
+     - -
