@@ -146,8 +146,8 @@ The routed idle power first stopped in the timing tool's activity reader
 (``Error: stoll``) on the fractional times of the memory models' real
 variables; these are now dropped from the dump (commit 8bd5575).
 
-CI (``.ci/run`` on a clean clone of commit bdb1eaa with an empty HOME)
-passed in 934 s, after the bench, unit tests and model checks were put
-beside the partition's placement. Its first attempt failed in 144 s,
+CI (``.ci/run`` on a clean clone with an empty HOME) passed in 934 s on
+commit bdb1eaa, after the bench, unit tests and model checks were put
+beside the partition's placement, and in 870 s on commit c6aed3f. Its first attempt failed in 144 s,
 because the flow's own make shared CI's parallel jobs and started the
 floorplan before synthesis; it now runs with one job.

@@ -100,8 +100,8 @@ unless the source says otherwise.
 | Memories | 19 | 19 | layout |
 | Placed cells | about 88,000 | 172,248 (4 x 35,085 + 31,908) | sign-off placement |
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed in 934 s on
-commit bdb1eaa.
+CI (`.ci/run` on a clean clone with an empty HOME) passed in 870 s on
+commit c6aed3f.
 
 ## Building
 
