@@ -443,10 +443,9 @@ Coverage and mutants
 
 Coverage and mutants are measured by the sign-off command over all ten runs
 of this bench, at the top and at the partition level, where ``u_fbank0`` is
-the design under test. No code is excluded from coverage. The top's
-figures are those of its sign-off run with the case ``fullscale`` in
-``stall_out`` (r08); the partition's are of its run before that case was
-added, so they count the window's saturation as uncovered.
+the design under test. No code is excluded from coverage. The figures are
+those of the sign-off runs with the case ``fullscale`` in ``stall_out``
+(r08).
 
 .. list-table::
    :header-rows: 1
@@ -462,8 +461,8 @@ added, so they count the window's saturation as uncovered.
      - 27 of 30
      - 16 of 20
    * - ``irx_fbank``
-     - 98.95 %
-     - 98.42 %
+     - 99.01 %
+     - 98.52 %
      - 29 of 30
      - 16 of 20
    * - limit

@@ -54,6 +54,11 @@ The top's run that counts is the third, on the shift constraints of commit
    SIGNOFF PASS irx_fbank: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
    SIGNOFF PASS irx_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+The partition was run whole once more on the final bench of commit
+60d908a, into a folder of its own so that the top's levels check kept the
+first run: ``SIGNOFF PASS irx_fbank: 29 passed``, its record within 2%,
+lines 99.01% and branches 98.52% with the case ``fullscale``.
+
 A first run of the top, started beside the partition's, stopped at lvs
 (``nothing shows that this macro is clean``), since the partition's run had
 not yet passed its DRC and LVS on the same GDS. The second, after the

@@ -23,6 +23,8 @@ same as that of commit 153e7f4) and on the top `irx_top` (layout of commit
 2670c87, constraints and bench of commit 24580a9); record `r08` in
 `runs/`, figures in `runs/signoff.csv`. The top's run leaves out the kit's extra DRC rules,
 as a release does above 10,000 cells; the partition's run includes them.
+The partition passed a second whole run on the final bench of commit
+60d908a (29 checks, its record within 2%).
 The project's own checks of both routed levels pass (table below).
 
 RTL freeze was declared at commit 161acd0. Four changes came after it, each
@@ -93,7 +95,7 @@ unless the source says otherwise.
 | Outline | 2:1 | 4,418.88 x 2,207.52 um | `doc/floorplan.rst` |
 | Rules: trunks, padding, reserved tracks | 0 | 0, 0, 0 on both routed levels | `make rules-routed-fbank rules-routed-top` |
 | Scan chains | about 1,000 flops | 975 a partition chain, 26 chains pass the shift | `make scan-fbank scan-top` |
-| Coverage, lines and branches | 90% | 98.95% and 98.42% partition, 98.61% and 98.25% top | sign-off coverage |
+| Coverage, lines and branches | 90% | 99.01% and 98.52% partition, 98.61% and 98.25% top | sign-off coverage |
 | Mutants, all and control | 26 of 30, 14 of 20 | 29 and 16 partition, 27 and 16 top | sign-off mutants |
 | Control outputs known after reset | none unknown | none unknown, RTL and routed netlists | `make xstate-rtl xstate-routed` |
 | Equivalence, netlist and RTL | equal | equal, both levels | `make eq-fbank eq-top` |
