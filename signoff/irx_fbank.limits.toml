@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Partition outline, four in a row along the south edge with 30 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 1875000

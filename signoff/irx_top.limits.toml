@@ -107,3 +107,8 @@ max = 983
 [[goal]]
 figure = "bench_latency_cycles"
 max = 2400
+
+# Outline at 52% utilization of the measured standard-cell and macro area
+[[goal]]
+figure = "die_area_um2"
+max = 9760000
