@@ -66,7 +66,7 @@ Top-level ports
      - 1
      - ``clk_adc``
      - west
-     - high with the first sample of a symbol, as found by coarse detection
+     - high with the first sample of an acquisition (the first symbol start that coarse detection finds in a packet), low otherwise
    * - ``fe_corr``
      - out
      - 16
@@ -136,26 +136,59 @@ Every ``clk_adc`` edge presents one sample on each of the four ports. While
 receive is enabled, the top writes each sample and ``adc_sym_start`` into the
 port's sample FIFO (16 words of 13 bits). Writing starts with the first sample
 that has ``adc_sym_start`` high after receive is enabled, or after a FIFO was
-cleared by a reset, and stops with the sample before the first
-``adc_sym_start`` after receive is disabled. A write into a full FIFO is lost
-and sets ``STATUS.FIFO_OVERFLOW``; this does not happen in normal operation,
-since the partitions take samples faster than they arrive.
+cleared by a reset, and stops within three ``clk_adc`` cycles after receive
+is disabled. A write into a full FIFO is lost and sets
+``STATUS.FIFO_OVERFLOW``; this does not happen in normal operation, since the
+partitions take samples faster than they arrive.
 
-The front end marks the first sample of every symbol it finds. Once the
-partitions have started, they count symbol boundaries themselves and ignore
-the marks, since a slip moves their boundaries away from the front end's.
-A new acquisition at another alignment (a new packet) is therefore taken
-only after firmware disables and enables receive, or after an ADC reset. A
-receiver that restarts on the mark of a new acquisition by itself is not
-built (design review DR-16).
+The front end marks the first sample of each acquisition, that is the first
+symbol start that its coarse detection finds in a packet, and no other
+sample. From a mark on, the partitions count symbol boundaries themselves
+(512 samples, or 511 or 513 after a slip), since a slip moves their
+boundaries away from any count that the front end could keep. A front end
+that marked every symbol would restart the receiver on each of them.
+
+New acquisition
+~~~~~~~~~~~~~~~
+
+A mark that arrives while the receiver runs starts a new acquisition at once,
+without firmware action. All four partitions restart together on the marked
+sample, which becomes the first sample of symbol 0, exactly as after an
+enable:
+
+* Every symbol of the earlier acquisition whose ``sv_last`` has not been
+  transferred is abandoned, whatever stage it is in. If a value of it was
+  presented on ``sv_*``, the stream ends it as it ends a dropped symbol
+  (see Backpressure): the value on ``sv_*`` stays until it is transferred,
+  and exactly one end transfer follows (``sv_subband`` 0, ``sv_last`` 1,
+  ``sv_data`` 0). An abandoned symbol of which no value was presented gives
+  nothing. A restart does not set ``STATUS.OVERRUN``.
+* Symbols 0 to 2 of the new acquisition fill the delay line and are not
+  delivered. Symbol 3 is the first delivered, complete from subband 41.
+  ``STATUS.PRIMED`` falls at the restart and rises with that symbol.
+  ``STATUS.RX_ACTIVE`` stays 1.
+* The timing loop clears its integrator and phase at the restart, as on an
+  enable, and ``fe_corr`` holds its value. There is no ``fe_corr_valid``
+  pulse and no slip until the loop's first update from symbol 3 of the new
+  acquisition. A slip that the earlier acquisition requested and that has
+  not yet moved a boundary is cancelled.
+* A mark inside a symbol that a slip has lengthened or shortened, or during
+  a stall of ``sv_ready``, is taken in the same way. The stall holds only the
+  output: samples are taken throughout, and the held value and the end
+  transfer go out when ``sv_ready`` rises, ahead of symbol 3.
+
+A mark is taken on the first sample that the partitions see with it. If the
+front end marks again before symbol 3 of an acquisition has been delivered,
+the receiver restarts on the later mark.
 
 Soft-value output
 -----------------
 
 A transfer happens on a ``clk_core`` edge with ``sv_valid`` and ``sv_ready``
 high. Once ``sv_valid`` is high it stays high, with ``sv_data``, ``sv_subband``
-and ``sv_last`` unchanged, until the transfer. This holds without exception,
-also when a symbol is dropped. ``sv_ready`` may change in any cycle. Each
+and ``sv_last`` unchanged, until the transfer. This holds also when a
+symbol is dropped or abandoned, and is broken only by ``rst_core_n`` (see Core
+reset and the soft-value stream). ``sv_ready`` may change in any cycle. Each
 delivered symbol gives 432 transfers, for subbands 41 to 472 in increasing
 order, and ``sv_last`` is high on subband 472. ``sv_data`` is two's
 complement. Subband 0 is never active. It appears only in the end transfer
@@ -221,16 +254,17 @@ so the slip and the front end never correct the same error twice.
 Receive enable and disable
 --------------------------
 
-``CTRL.RX_EN`` takes effect at a symbol boundary.
+``CTRL.RX_EN`` reaches the ADC and core domains through synchronizers, within
+three cycles of each.
 
-On disable, FIFO writes stop at the next ``adc_sym_start``. The partitions
+On disable, FIFO writes stop within three ``clk_adc`` cycles. The partitions
 finish and deliver every symbol whose last sample they received, drop a
 partial symbol, and then report idle. ``sv_valid`` and ``fe_corr_valid`` are
 then low, and only after that does the root clock gate of ``clk_core`` close
 over the partitions, the combiner and the timing recovery.
 
 On enable, the gate opens, the datapath starts from a cleared state, FIFO
-writes start at the next ``adc_sym_start``, and outputs and timing-loop
+writes start at the next mark (``adc_sym_start``), and outputs and timing-loop
 updates stay off until the delay line holds a full window of new samples.
 The first three symbols after enable are therefore not delivered, and the
 fourth is.
@@ -252,10 +286,8 @@ Resets of one domain
        deliver the complete ones. Samples are discarded until the release
        and until the last complete symbol's ``sv_last`` has been
        transferred; the partitions then restart, as after an enable, at the
-       first ``adc_sym_start`` after both. A symbol is delivered about 800
-       samples after its last sample, so in running traffic the restart
-       takes the second symbol start after a short reset. Registers in
-       ``hclk`` keep their values.
+       first mark (``adc_sym_start``) after both, that is with the next
+       acquisition. Registers in ``hclk`` keep their values.
    * - ``rst_core_n``
      - The partitions, the combiner, the timing loop, the FIFO read sides
        (and, through them, both FIFO pointers) and the core side of the
@@ -266,7 +298,9 @@ Resets of one domain
        release, and while it is low every
        memory transfer (``PROTO_HI`` and ``WEIGHT_DATA5`` writes) gets an
        ERROR response. If ``CTRL.RX_EN`` is still 1 after the release, the
-       datapath starts as after an enable.
+       datapath starts as after an enable, at the next mark. The soft-value
+       port is cleared by the reset (see Core reset and the soft-value
+       stream).
    * - ``hresetn``
      - The AHB slave and the register file are reset. ``CTRL.RX_EN`` returns
        to 0, so the datapath drains and the gate closes as on a disable. A
@@ -280,6 +314,22 @@ not written during ``rst_adc_n`` or ``rst_core_n``, ``sv_valid`` is low during
 ``hreadyout`` high. The sample capture leaves reset at the second ``clk_adc``
 edge after ``rst_adc_n`` rises, so the samples presented at the first two
 edges are not written, and a symbol start among them is not seen.
+
+Core reset and the soft-value stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_core_n`` resets the output register with the rest of the core domain,
+so ``sv_valid`` falls with the assertion, even in the middle of a symbol and
+with a value not yet transferred. This is the only case in which
+``sv_valid`` falls without a transfer. A symbol cut by the reset gets no end
+transfer and is never completed, and no value from before the reset comes
+out after it. The decoder's soft-value input must therefore be reset with
+the core domain: it takes ``rst_core_n`` (or a reset asserted with it), and
+on that reset discards the values of a symbol that has not ended with
+``sv_last``. After the release, ``sv_valid`` stays low until symbol 3 of the
+next acquisition, whose first transfer is subband 41. ``STATUS.RX_ACTIVE``
+and ``STATUS.PRIMED`` read 0 in every cycle from the assertion until the
+partitions take the first marked sample after the release.
 
 A memory transfer that meets a core reset ends with OKAY if it was written,
 or with ERROR, in which case it may or may not have been written. Firmware
@@ -315,8 +365,9 @@ word-aligned address.
      - RO, W1C
      - 0
      - [0] ``RX_ACTIVE`` (RO): the partitions are taking samples or still
-       delivering symbols (0 while receive is enabled but no symbol start has
-       arrived yet);
+       delivering symbols (0 while receive is enabled but no mark has
+       arrived yet, and after a core reset until the first mark after its
+       release);
        [1] ``CORE_READY`` (RO): core domain out of reset;
        [2] ``OVERRUN`` (W1C): a symbol was dropped;
        [3] ``FIFO_OVERFLOW`` (W1C): a sample write was lost;
