@@ -4,37 +4,58 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
 SIGNOFF_LOGS ?= $(PROJECT_DIR)/build/signoff-logs
 
-# Every step of a sign-off rebuild, in order. The own checks of the routed
-# layouts take the final DEFs with no stage word.
-SIGNOFF_STEPS := layout views-fbank views-top \
-  signoff-fbank signoff-top \
-  rules-routed-fbank rules-routed-top floorplan-routed-fbank floorplan-routed-top \
-  eq-fbank eq-top scan-fbank scan-top xstate-rtl xstate-synth xstate-routed idle-power-routed \
-  flat-timing flat-clocks ir-levels
+# Every step of a sign-off rebuild, in four phases. Within a phase the first
+# step (a sign-off run) goes in the background and the others, which read the
+# same finished layout, run one after another beside it. The own checks of
+# the routed layouts take the final DEFs with no stage word. Flat timing and
+# the levels' drop read both sign-off runs, so they come last.
+SIGNOFF_PHASE1 := layout views-fbank views-top
+SIGNOFF_PHASE2 := signoff-fbank rules-routed-fbank floorplan-routed-fbank eq-fbank scan-fbank \
+  xstate-rtl xstate-synth
+SIGNOFF_PHASE3 := signoff-top rules-routed-top floorplan-routed-top eq-top scan-top \
+  xstate-routed idle-power-routed
+SIGNOFF_PHASE4 := flat-timing flat-clocks ir-levels
+
+# Sign-off runs at the release bars: make signoff SIGNOFF_ARGS=--release
+SIGNOFF_ARGS ?=
+SIGNOFF_RUN_THREADS ?= 8
 
 .PHONY: signoff signoff-fbank signoff-top handoff
 .PHONY: rules-routed-fbank rules-routed-top floorplan-routed-fbank floorplan-routed-top
+
+# $(call signoff_step,STEP): run one step with its log, and record the outcome
+signoff_step = if $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then \
+    echo "PASS $(1)" | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+  else \
+    echo "FAIL $(1) (build/signoff-logs/$(1).log)" | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+  fi
+
+# $(call signoff_phase,STEPS): the first step beside the rest
+signoff_phase = ( $(call signoff_step,$(firstword $(1))) ) & \
+  for step in $(wordlist 2,$(words $(1)),$(1)); do \
+    $(call signoff_step,$$step); \
+  done; \
+  wait
 
 # A failed step is recorded and the rest still run; the target fails at the
 # end if any step failed, and the summary names each.
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/summary.txt
-	@for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
-	    echo "PASS $$step" | tee -a $(SIGNOFF_LOGS)/summary.txt; \
-	  else \
-	    echo "FAIL $$step (build/signoff-logs/$$step.log)" | tee -a $(SIGNOFF_LOGS)/summary.txt; \
-	  fi; \
-	done
+	@echo "commit $$(git -C $(PROJECT_DIR) rev-parse --short HEAD)$$(git -C $(PROJECT_DIR) diff --quiet HEAD || echo ' with changes'), sign-off arguments '$(SIGNOFF_ARGS)'" \
+	  | tee $(SIGNOFF_LOGS)/summary.txt
+	@for step in $(SIGNOFF_PHASE1); do $(call signoff_step,$$step); done
+	@$(call signoff_phase,$(SIGNOFF_PHASE2))
+	@$(call signoff_phase,$(SIGNOFF_PHASE3))
+	@for step in $(SIGNOFF_PHASE4); do $(call signoff_step,$$step); done
 	@! grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt
 
 # The partition first: the top's levels check reads its run
 signoff-fbank:
-	$(SIGNOFF) run $(FBANK_CONFIG) -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run $(FBANK_CONFIG) -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_ARGS)
 
 signoff-top:
-	$(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_ARGS)
 
 rules-routed-fbank:
 	$(MAKE) --no-print-directory rules-fbank FBANK_RULES_DEF=$(PROJECT_DIR)/build/flow/fbank/final.def FBANK_RULES_STAGE=
