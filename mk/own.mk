@@ -178,6 +178,7 @@ BENCH_THREADS ?= 2
 BENCH_TIMEOUT ?= 1800
 BENCH_PERIOD_NS ?= 8.333
 BENCH_PROBES := tb/irx_tb_probes.sv
+BENCH_PLUSARGS ?=
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("$(PROJECT_DIR)/design.json"))["bench"]["plusargs"]))')
 
 .PHONY: bench-runs review-acquisition
@@ -186,7 +187,7 @@ bench-run-%:
 	$(call file_list,$(BENCH_OUT)/$*/files.f,$(OWN_RTL) $(OWN_MODELS) $(abspath $(BENCH_FILES) $(BENCH_PROBES)))
 	@cd $(PROJECT_DIR) && timeout $(BENCH_TIMEOUT) \
 	  $(call sim_four_state,$(BENCH_OUT)/$*/files.f,$(BENCH_TOP) irx_tb_probes,$(BENCH_INCLUDE),$(BENCH_THREADS)) \
-	  +define+FUNCTIONAL +test=$* +period_ns=$(BENCH_PERIOD_NS) \
+	  +define+FUNCTIONAL +test=$* +period_ns=$(BENCH_PERIOD_NS) $(BENCH_PLUSARGS) \
 	  > $(BENCH_OUT)/$*/sim.log 2>&1; status=$$?; \
 	  grep -E '^(ERROR|run |first failure|BENCH|FIGURE)|: [0-9]+ errors' $(BENCH_OUT)/$*/sim.log; \
 	  if [ $$status -ne 0 ] || [ "$$(grep '^BENCH ' $(BENCH_OUT)/$*/sim.log | tail -n 1)" != "BENCH PASS" ]; then \
@@ -198,6 +199,29 @@ bench-runs:
 	  echo "bench run $$run: $$(grep '^BENCH ' $(BENCH_OUT)/$$run/sim.log | tail -n 1)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bench runs failed:$$failed"; exit 1; fi
+
+# Three window lanes, which the specification also accepts. The runs take a
+# copy of the package with WINDOW_LANES set to 3 and the plan's three-lane
+# stall budget, that of an even base, since an odd base has none. The
+# workload case slips both ways. A listed miss, kept out of CI.
+LANES3_OUT ?= $(OWN_OUT)/lanes3
+LANES3_RUNS := workload stall_in stall_out
+LANES3_STALL_BUDGET := 13
+LANES3_RTL = $(LANES3_OUT)/irx_pkg.sv $(filter-out %/irx_pkg.sv,$(OWN_RTL))
+
+.PHONY: bench-lanes3
+bench-lanes3:
+	@mkdir -p $(LANES3_OUT)
+	@sed 's/WINDOW_LANES = 4;/WINDOW_LANES = 3;/' $(RTL_PACKAGE) > $(LANES3_OUT)/irx_pkg.sv
+	@grep -q 'WINDOW_LANES = 3;' $(LANES3_OUT)/irx_pkg.sv \
+	  || { echo "bench-lanes3: FAIL, no WINDOW_LANES = 4 in $(RTL_PACKAGE)"; exit 1; }
+	@failed=; for run in $(LANES3_RUNS); do \
+	  $(MAKE) --no-print-directory bench-run-$$run BENCH_OUT=$(LANES3_OUT) OWN_RTL='$(LANES3_RTL)' \
+	    BENCH_PLUSARGS=+stall_budget=$(LANES3_STALL_BUDGET) > $(LANES3_OUT)/$$run.out 2>&1 || failed="$$failed $$run"; \
+	  echo "three lanes, $$run: $$(grep '^BENCH ' $(LANES3_OUT)/$$run/sim.log | tail -n 1)"; \
+	  grep -E '^FIGURE|^ERROR' $(LANES3_OUT)/$$run/sim.log | head -n 8; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-lanes3: FAIL in$$failed"; exit 1; fi
 
 # The acquisition run checks a new symbol start on a running receiver. It is
 # kept out of the sign-off's list of runs until the design restarts on it.

@@ -5,8 +5,6 @@
 module irx_tb;
 
   // Limits and bench settings
-  // Stall budget of four window lanes at the worst (odd) window base; an even base has 167
-  localparam int STALL_BUDGET = 59;
   localparam int STALL_PAST_BUDGET = 600;
   localparam int STALL_BEFORE_DROP = 400;
   localparam int FIFO_HOLD_CYCLES = 64;
@@ -87,6 +85,16 @@ module irx_tb;
     core_period = 8.333;
     if ($value$plusargs("period_ns=%f", core_period))
       $display("clk_core period %0.3f ns", core_period);
+  end
+
+  // Stall budget of four window lanes at the worst (odd) window base; +stall_budget
+  // sets that of another lane count
+  int stall_budget;
+
+  initial begin
+    stall_budget = 59;
+    if ($value$plusargs("stall_budget=%d", stall_budget))
+      $display("stall budget %0d cycles", stall_budget);
   end
 
   // While core_clock_held is set, clk_core stays low

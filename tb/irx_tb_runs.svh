@@ -869,7 +869,7 @@
     for (int s = 4; s < 12; s++) begin
       wait_completed(s - PRIMING, 4 * LATENCY_LIMIT, "symbol before a stall");
       repeat ((s - 4) * SYMBOL_LIMIT / 8) @(posedge clk_core);
-      stall_for(STALL_BUDGET);
+      stall_for(stall_budget);
     end
 
     // A weight commit while sv_ready is low completes; the staging words go first
@@ -891,7 +891,7 @@
     check_bus("weight staging before a stall");
     wait_transfer(12, 300);
     fork
-      stall_for(STALL_BUDGET);
+      stall_for(stall_budget);
       begin
         @(posedge clk_core);
         #1.0;
@@ -899,7 +899,7 @@
         ahb.write(WEIGHT_DATA5, weights_old[100][191:160], error);
         check_bus("weight commit during a stall");
         check(!error, "weight commit during a stall answered ERROR");
-        check(!sv_ready, $sformatf("weight commit during a stall of %0d cycles took %0.1f ns", STALL_BUDGET,
+        check(!sv_ready, $sformatf("weight commit during a stall of %0d cycles took %0.1f ns", stall_budget,
                                    ahb.op_done_ns[0] - stall_start_ns));
       end
     join
@@ -907,15 +907,15 @@
 
     // Before the pilot update of each symbol that asks for a slip, and at an odd base
     wait_transfer(13, 400);
-    stall_for(STALL_BUDGET);
+    stall_for(stall_budget);
     wait_transfer(15, 300);
-    stall_for(STALL_BUDGET);
+    stall_for(stall_budget);
     wait_transfer(16, FIRST_ACTIVE);
-    stall_for(STALL_BUDGET);
+    stall_for(stall_budget);
     wait_transfer(17, LAST_PILOT_NEIGHBOUR + 10);
-    stall_for(STALL_BUDGET);
+    stall_for(stall_budget);
     wait_transfer(18, 250);
-    stall_for(STALL_BUDGET);
+    stall_for(stall_budget);
 
     wait_plan_done(20 * LATENCY_LIMIT, "stall_in");
     check_updates_complete();
@@ -980,7 +980,7 @@
     sv_ready = 1'b0;
     stall_start = core_cycle;
     held_subband = sv_valid ? int'(sv_subband) : expected_subband - 1;
-    repeat (STALL_BUDGET) @(posedge clk_core);
+    repeat (stall_budget) @(posedge clk_core);
     reg_read(STATUS, data);
     check(!data[OVERRUN], "OVERRUN set within the stall budget");
     while (core_cycle - stall_start < STALL_PAST_BUDGET)
