@@ -795,17 +795,21 @@ def summary(model):
     delivered = [s for s in symbols if "sv_last" in events[s]]
     dropped = [s for s in range(PRIMING, model.count_symbols - 2) if "dropped" in events[s]]
     phases = {}
+    lost = {}
     for name, key in PHASES:
         values = [events[s][key] - events[s]["last"] for s in delivered if key in events[s]]
         if values:
             phases[name] = span(values)
+        values = [events[s][key] - events[s]["last"] for s in symbols if "dropped" in events[s] and key in events[s]]
+        if values:
+            lost[name] = span(values)
     partition = [events[s]["sb_last"] - events[s]["last"] for s in delivered]
     latency = [events[s]["sv_last"] - events[s]["adc"] for s in delivered]
     third = max(1, len(latency) // 3)
     interval = None
     if len(delivered) > 1:
         interval = (events[delivered[-1]]["sv_last"] - events[delivered[0]]["sv_last"]) / (delivered[-1] - delivered[0])
-    return dict(phases=phases, partition=partition, latency=latency, dropped=dropped, interval=interval,
+    return dict(phases=phases, lost=lost, partition=partition, latency=latency, dropped=dropped, interval=interval,
                 drift=(sum(latency[-third:]) / third - sum(latency[:third]) / third) if latency else None,
                 delivered=len(delivered), steady=len(symbols), loads=loads(model, symbols[0], symbols[-1]),
                 backlog=model.backlog_peak, held=model.held_peak, overflow=model.overflow)
@@ -891,6 +895,10 @@ def main():
                 f"port B {load['port_b_reads']:.0f} reads ({100 * load['port_b_reads'] / PERIOD:.0f}%)")
             for name, value in result["phases"].items():
                 say(f"  {name:30s} {value}")
+            if result["lost"]:
+                say("  dropped symbols, up to the drop:")
+                for name, value in result["lost"].items():
+                    say(f"    {name:30s} {value}")
             if result["latency"]:
                 say(f"  {'partition, last transfer':30s} {span(result['partition'])}")
                 say(f"  {'ADC edge to sv_last':30s} {span(result['latency'])}")
