@@ -337,13 +337,15 @@ processed but not delivered; the fourth and later are delivered.
 Schedule
 --------
 
-The figures below come from the cycle model (``model/cycle_model.py``),
+The figures below come from the cycle model (``model/cycle_model.py``,
+run as ``python3 model/cycle_model.py`` or by ``make model-reference``),
 which follows the partition's control registers cycle by cycle together with
 the top's sample path and output stage. Times are counted from the cycle in
 which the partition takes a symbol's last sample, with ``sv_ready`` held
-high, over 32 symbols in steady state. The RTL simulation gives the same
-times to within 3 cycles, the difference being where the samples fall within
-a clock cycle.
+high, over 32 symbols in steady state. The column for three lanes at an odd
+base gives the times of its dropped symbols up to the drop. The RTL
+simulation gives the same times to within 3 cycles, the difference being
+where the samples fall within a clock cycle.
 
 The passes of a symbol start with its first joined value, once the engine
 has pushed out the previous symbol, and each pass-1 transform reads its row
@@ -355,7 +357,8 @@ the join ends 43 cycles later. The passes then also share port A with the
 next symbol's join for longer, and the last transfer comes about 105 cycles
 later than at an even base. With three lanes the window issues at most three
 reads in four cycles, and the last transfer comes about 155 cycles later
-than with four.
+than with four. At an odd base a three-lane symbol would end after its drop
+check and is dropped (subsection Three lanes).
 
 .. list-table::
    :header-rows: 1
@@ -364,31 +367,39 @@ than with four.
      - 4 lanes, even base
      - 4 lanes, odd base
      - 3 lanes, even base
+     - 3 lanes, odd base
    * - late half read by the window
      - 296
      - 339
      - 385 to 388
+     - 398 to 405
    * - join done
      - 310
      - 353
      - 400 to 403
+     - 413 to 420
    * - passes start
      - 23
      - 74 to 78
      - 123 to 127
+     - 144 to 160
    * - pass 1 done
      - 715 to 716
      - 778 to 779
      - 799 to 800
+     - 813 to 822
    * - pass 2 done
      - 990 to 991
      - 1,094 to 1,097
      - 1,143 to 1,146
+     - 1,164 to 1,179
    * - last readout transfer
      - 1,430 to 1,431
      - 1,534 to 1,539
      - 1,583 to 1,588
+     - dropped
    * - drop check
+     - 1,597 to 1,598
      - 1,597 to 1,598
      - 1,597 to 1,598
      - 1,597 to 1,598
@@ -396,10 +407,12 @@ than with four.
      - 1,442 to 1,444
      - 1,546 to 1,552
      - 1,595 to 1,601
+     -
    * - stall budget
      - 167
      - 59
      - 13
+     - none
 
 The latency adds 12 or 13 cycles of the top to the last transfer: the
 capture register, the FIFO write and its three-stage pointer synchronizer
@@ -416,8 +429,54 @@ Symbols leave every 983.03 cycles on average at an even base and 983.13 at
 an odd one, and the latency keeps within the ranges above, so nothing
 drifts. With slips in both directions every few symbols, two in a row among
 them, the last transfer stays within 1,539 cycles and nothing is dropped.
-With three lanes an even base keeps the pace, but at an odd base every
-symbol misses its drop check.
+
+Three lanes
+-----------
+
+With ``WINDOW_LANES`` set to 3 the lanes take three products a cycle. A
+chunk holds four, so the fetch leaves a cycle free after every three chunks,
+and a half of 256 chunks needs at least 342 cycles (256 with four lanes).
+Both halves need 683 lane cycles a symbol.
+
+Each delay-line memory serves one access a cycle, and an ingest write takes
+both. At an even base a symbol needs 640 such cycles (512 chunk reads and
+128 writes), fewer than the lanes need, and most writes fall into the free
+cycles. At an odd base it needs 709, since the 68 prime reads and a write
+are added, so the three-lane window is then bound by its reads. The prime
+reads cannot be spread over a half, because each must come before the chunk
+that takes its sample:
+
+* the 36 prime reads of the late half all belong to the class pair {0, 7}
+  (group 0 and the eight groups of class 7), which then takes at least 100
+  read cycles for 64 chunks against 86 lane cycles;
+* the 32 prime reads of the early half come before its first row, which
+  takes at least 64 read cycles for 32 chunks against 43 lane cycles.
+
+An odd base therefore costs the three-lane window at least 35 cycles a
+symbol more than an even base (14 and 21), in whatever order a half is
+issued. The
+present fetch, which sends the prime reads in blocks of four and of 32, is
+busy 783 cycles a symbol at an odd base against 731 at an even one.
+
+These cycles are lost while the readout of the symbol before holds half of
+port B. The passes then get at most the other half, and port A idles in
+every cycle that neither they nor the join and the stash take. A late group
+fills four port-A cycles and takes two port-B reads, and an early group
+fills two port-A cycles, so each group that the window delivers in that
+stretch saves about two idle port-A cycles. Port A can idle only 71 cycles
+a symbol (983 less 912), so the cycles that the window loses there move the
+end of pass 2 later.
+
+With three lanes at an even base the readout ends 1,583 to 1,588 cycles
+after the symbol's last sample, only 9 to 15 cycles before its drop check.
+At an odd base pass 2 ends 1,164 to 1,179 cycles after the last sample, and
+the readout of about 440 cycles would end 7 to 23 cycles after the drop
+check, so every symbol is dropped. This window cannot keep the pace with
+three lanes at an odd base. To give an odd base the even base's figures, the
+prime reads would have to be taken outside the halves, for example in the
+cycles in which the window waits for a symbol's last sample, with storage
+beside the realign chains for the samples they return. Four lanes, the
+value in use, keep the pace at every base.
 
 Stall budget and drop
 ---------------------
@@ -437,7 +496,8 @@ window base and up to 1,539 at an odd one (see Schedule). A single stall of
 up to 59 cycles anywhere in a readout loses nothing at either base, and this
 is the stall budget. At an even base the margin is 167 cycles. A longer stall
 of less than about 820 cycles drops exactly that symbol, and the next one is
-delivered in full.
+delivered in full. With three lanes the budget is 13 cycles at an even base,
+and an odd base has none.
 
 At the top, the combiner applies the overrun pulse one cycle after the
 partitions give it. It clears the stages that hold the dropped symbol and

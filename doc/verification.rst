@@ -246,8 +246,8 @@ Runs
      - new acquisition
 
 The stall budget is the plan's figure for four window lanes at the worst
-window base, 59 cycles (section Stall budget and drop), and is set in
-``tb/irx_tb.sv``. Only the case with slips reaches an odd base, so
+window base, 59 cycles (section Stall budget and drop). It is set in
+``tb/irx_tb.sv`` and can be changed with ``+stall_budget``. Only the case with slips reaches an odd base, so
 ``stall_in`` uses it. A mark that comes within 8 lines after the last
 ``sv_last`` may be missed by the synchronizers, and the bench then also
 accepts a restart at the next mark, telling the two apart by the first
@@ -264,6 +264,18 @@ in the third.
 The ``acquisition`` run is not in the sign-off's list of runs, because the
 design does not restart on a mark while it runs. It has its own make target,
 ``make review-acquisition``, which fails until it passes.
+
+The specification also accepts three window lanes. ``make bench-lanes3``
+runs ``workload``, ``stall_in`` and ``stall_out`` on a copy of the package
+with ``WINDOW_LANES`` set to 3, with the plan's three-lane budget of 13
+cycles. It is a listed miss and stays out of CI, because three lanes drop
+every symbol at an odd window base (plan, section Three lanes). On the
+present RTL the workload drops symbols 15 to 17, whose windows start at an
+odd base, and ends with a mean symbol interval of 1,201 cycles against 983.
+From the first drop on, the timing loop misses pilots, so its corrections
+and the later slips differ from the case. ``stall_in`` fails the same way,
+and also on its weight commit during a stall, which takes about 14 cycles
+and so outlasts a stall of 13. ``stall_out`` passes.
 
 Drain after a disable
 ---------------------

@@ -197,3 +197,14 @@ in um2. The records beside this table give the cause and the fix of each.
      - -
      - -
      - -
+   * - ``r09``
+     - 1d76d84
+     - ``irx_fbank``
+     - RTL, three lanes, FAIL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
