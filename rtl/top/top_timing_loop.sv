@@ -13,6 +13,7 @@ module top_timing_loop
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
+  input  logic        restart,
 
   input  logic [9:0]  loop_gains,
 
@@ -142,7 +143,7 @@ module top_timing_loop
       step_phase <= 1'b0;
       step_saturate <= 1'b0;
       step_slip <= 1'b0;
-    end else if (start) begin
+    end else if (start | restart) begin
       step_integrate <= 1'b0;
       step_phase <= 1'b0;
       step_saturate <= 1'b0;
@@ -158,7 +159,7 @@ module top_timing_loop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       integrator <= '0;
-    end else if (start) begin
+    end else if (start | restart) begin
       integrator <= '0;
     end else if (step_integrate) begin
       if (integrator_sum > (LOOP_BITS+1)'(LOOP_MAX)) begin
@@ -205,11 +206,14 @@ module top_timing_loop
       slip_req <= 1'b0;
       slip_dir <= 1'b0;
       slip_count <= '0;
-    end else if (start) begin
+    end else if (start | restart) begin
       phase <= '0;
       fe_corr_valid <= 1'b0;
       slip_req <= 1'b0;
-      slip_count <= '0;
+      // The count runs from the enable, across new acquisitions
+      if (start) begin
+        slip_count <= '0;
+      end
     end else begin
       fe_corr_valid <= step_slip;
       slip_req <= 1'b0;
