@@ -161,7 +161,9 @@ module fbank_control (
       enable_q <= 1'b0;
       clear <= 1'b0;
       smp_ready <= 1'b0;
-      sts_idle <= 1'b0;
+      // Idle from reset on, because the top reads a partition that is not
+      // idle as busy and opens the root gate for it
+      sts_idle <= 1'b1;
       cfg_ready <= 1'b0;
     end else begin
       state <= state_next;

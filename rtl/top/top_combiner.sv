@@ -323,7 +323,9 @@ module top_combiner
   assign out_subband = subband4;
   assign out_last = last4;
 
-  assign busy = valid0 | valid1 | valid2 | valid3 | valid4 | commit_block | commit_write | flush;
+  // A weight commit is left out, because it does not hold a symbol and the
+  // bridge's pending transfer keeps the root gate open for it
+  assign busy = valid0 | valid1 | valid2 | valid3 | valid4 | flush;
 
   // Pilot taps for the timing loop, port 0 only
   assign tap_valid = valid1 & advance;
