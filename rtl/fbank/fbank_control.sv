@@ -3,12 +3,15 @@
 // half of a symbol at its first delay-line write and the late half at its last sample, and
 // hold the last sample back until the early half has read the oldest quarter. On disable a
 // partial symbol is dropped, the complete ones drain, and then the partition reports idle.
+// A restart for a new acquisition clears everything as an enable does, and we then wait for
+// the marked sample that the top holds back until then.
 
 module fbank_control (
   input  logic        clk,
   input  logic        rst_n,
 
   input  logic        rx_enable,
+  input  logic        restart,
   input  logic        smp_valid,
   input  logic        smp_sym_start,
   output logic        smp_ready,
@@ -168,8 +171,8 @@ module fbank_control (
     end else begin
       state <= state_next;
       enable_q <= rx_enable;
-      clear <= rx_enable && ~enable_q;
-      smp_ready <= rx_enable && (state_next == WAIT || (state_next == RUN && ~hold_last));
+      clear <= rx_enable && (~enable_q || restart);
+      smp_ready <= rx_enable && ~restart && (state_next == WAIT || (state_next == RUN && ~hold_last));
       sts_idle <= state_next == IDLE;
       cfg_ready <= state_next == IDLE;
     end

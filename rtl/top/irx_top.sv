@@ -61,6 +61,7 @@ module irx_top (
 
   logic         run;
   logic         start;
+  logic         restart;
   logic         smp_valid;
   logic         rx_active_core;
   logic         primed_core;
@@ -94,6 +95,7 @@ module irx_top (
   logic         comb_last;
   logic         out_ready;
   logic         flushing;
+  logic         abandon;
   logic         pipe_has_last;
   logic         comb_busy;
   logic         out_busy;
@@ -254,6 +256,7 @@ module irx_top (
     .smp_valid        (smp_valid),
     .run              (run),
     .start            (start),
+    .restart          (restart),
     .sts_idle         (sts_idle),
     .sts_primed       (sts_primed),
     .transfer_pending (transfer_pending),
@@ -283,6 +286,7 @@ module irx_top (
     .cfg_addr      (cfg_addr),
     .cfg_data      (cfg_data),
     .rx_enable     (run),
+    .restart       (restart),
     .sts_idle      (sts_idle[0]),
     .sts_primed    (sts_primed[0]),
     .sts_overrun   (sts_overrun[0]),
@@ -311,6 +315,7 @@ module irx_top (
     .cfg_addr      (cfg_addr),
     .cfg_data      (cfg_data),
     .rx_enable     (run),
+    .restart       (restart),
     .sts_idle      (sts_idle[1]),
     .sts_primed    (sts_primed[1]),
     .sts_overrun   (sts_overrun[1]),
@@ -339,6 +344,7 @@ module irx_top (
     .cfg_addr      (cfg_addr),
     .cfg_data      (cfg_data),
     .rx_enable     (run),
+    .restart       (restart),
     .sts_idle      (sts_idle[2]),
     .sts_primed    (sts_primed[2]),
     .sts_overrun   (sts_overrun[2]),
@@ -367,6 +373,7 @@ module irx_top (
     .cfg_addr      (cfg_addr),
     .cfg_data      (cfg_data),
     .rx_enable     (run),
+    .restart       (restart),
     .sts_idle      (sts_idle[3]),
     .sts_primed    (sts_primed[3]),
     .sts_overrun   (sts_overrun[3]),
@@ -402,7 +409,9 @@ module irx_top (
     .commit_data   (commit_data),
     .commit_done   (commit_done),
     .drop          (overrun_any),
+    .restart       (restart),
     .flushing      (flushing),
+    .abandon       (abandon),
     .pipe_has_last (pipe_has_last),
     .busy          (comb_busy),
     .out_ready     (out_ready),
@@ -417,10 +426,13 @@ module irx_top (
     .tap_next      (tap_next)
   );
 
+  // The loop clears over both restart cycles, since a pilot taken just
+  // before the combiner flushes would otherwise still reach its update.
   top_timing_loop u_tloop (
     .clk           (core_gclk),
     .rst_n         (core_rst_n),
     .start         (start),
+    .restart       (restart | abandon),
     .loop_gains    (loop_gains),
     .tap_valid     (tap_valid),
     .tap_subband   (tap_subband),
@@ -444,6 +456,7 @@ module irx_top (
     .in_last       (comb_last),
     .in_ready      (out_ready),
     .flush         (flushing),
+    .abandon       (abandon),
     .pipe_has_last (pipe_has_last),
     .sv_valid      (sv_valid),
     .sv_data       (sv_data),

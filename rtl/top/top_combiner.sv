@@ -6,7 +6,8 @@
 // 12 weights and the 12 window values side by side. The products, two adder
 // stages and the rounding follow, and the whole pipeline advances only when
 // the output stage has room. A weight commit takes one cycle in which no
-// subband is taken, and a drop flushes the stages that hold the dropped symbol.
+// subband is taken, a drop flushes the stages that hold the dropped symbol,
+// and a restart for a new acquisition flushes every stage.
 
 module top_combiner
   import irx_pkg::*;
@@ -25,7 +26,9 @@ module top_combiner
   output logic         commit_done,
 
   input  logic         drop,
+  input  logic         restart,
   output logic         flushing,
+  output logic         abandon,
   output logic         pipe_has_last,
   output logic         busy,
 
@@ -99,12 +102,16 @@ module top_combiner
   logic keep4;
 
   // A drop is applied one cycle after the partitions report it, so that the
-  // memory enable and the stage enables come from registers only.
+  // memory enable and the stage enables come from registers only. A restart
+  // is applied in the cycle in which the partitions clear, the last one in
+  // which they may still offer a subband of the earlier acquisition.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush <= 1'b0;
+      abandon <= 1'b0;
     end else begin
-      flush <= drop;
+      flush <= drop | restart;
+      abandon <= restart;
     end
   end
 
@@ -182,12 +189,13 @@ module top_combiner
 
   assign commit_done = commit_write;
 
-  // Flush of the dropped symbol: stages behind the newest last subband go
-  assign keep0 = valid0 & last0;
-  assign keep1 = keep0 | (valid1 & last1);
-  assign keep2 = keep1 | (valid2 & last2);
-  assign keep3 = keep2 | (valid3 & last3);
-  assign keep4 = keep3 | (valid4 & last4);
+  // Flush of the dropped symbol: stages behind the newest last subband go.
+  // An abandon keeps nothing.
+  assign keep0 = valid0 & last0 & ~abandon;
+  assign keep1 = keep0 | (valid1 & last1 & ~abandon);
+  assign keep2 = keep1 | (valid2 & last2 & ~abandon);
+  assign keep3 = keep2 | (valid3 & last3 & ~abandon);
+  assign keep4 = keep3 | (valid4 & last4 & ~abandon);
   assign pipe_has_last = keep4;
 
   // Stage 0: window and read waiting for stage 1

@@ -1,15 +1,14 @@
 // Datapath run control, sample hand-off and root clock gate enable
 //
 // The partitions run while receive is enabled, and after a disable until the
-// FIFO write side has stopped at a symbol start and the FIFOs are empty, so
-// the last symbol reaches the partitions whole. A FIFO clear by an ADC reset
-// is a break in the input: the run signal drops until the FIFOs deliver again
-// and the partitions have drained. Samples read while the datapath is stopped
-// are discarded up to the next symbol start, which keeps stale words out of
-// the next start and keeps the run signal low until that start is at hand. The root
-// gate closes only when the partitions are idle and the top's own pipeline,
-// output buffer and timing loop are empty, so no valid is left frozen high. It
-// also stays open through a FIFO clear, which the read sides take on its clock.
+// FIFO write side has stopped and the FIFOs are empty. A FIFO clear by an ADC
+// reset breaks the input, and samples read while the datapath is stopped are
+// discarded up to the next mark. A mark that reaches the FIFO heads while the
+// partitions run is held there until all four partitions and the top's
+// pipeline have restarted, and then goes out as the first sample of symbol 0.
+// The root gate closes only when the partitions are idle and the top's
+// pipeline, output buffer and timing loop are empty, and stays open through a
+// FIFO clear, which the read sides take on its clock.
 
 module top_core_control (
   input  logic       clk,
@@ -29,6 +28,7 @@ module top_core_control (
   output logic       smp_valid,
   output logic       run,
   output logic       start,
+  output logic       restart,
 
   input  logic [3:0] sts_idle,
   input  logic [3:0] sts_primed,
@@ -51,6 +51,8 @@ module top_core_control (
   logic may_start;
   logic must_stop;
   logic discard;
+  logic armed;
+  logic mark_ahead;
 
   irx_sync u_rx_en_sync (
     .clk   (clk),
@@ -102,9 +104,30 @@ module top_core_control (
 
   assign start = run & ~run_previous;
 
-  // Sample hand-off, all four FIFOs together
+  // New acquisition. Armed from a start or restart until the marked sample
+  // has gone out, so any later mark at the heads belongs to a new acquisition.
+  assign mark_ahead = run & ~armed & head_sym_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      restart <= 1'b0;
+    end else begin
+      restart <= mark_ahead & ~must_stop;
+      if (!run) begin
+        armed <= may_start;
+      end else if (mark_ahead & ~must_stop) begin
+        armed <= 1'b1;
+      end else if (smp_valid) begin
+        armed <= 1'b0;
+      end
+    end
+  end
+
+  // Sample hand-off, all four FIFOs together. The marked sample waits at the
+  // heads through the restart, until the partitions ask for it again.
   assign discard = ~run & ~input_break & ~may_start;
-  assign smp_valid = all_valid & run & (&smp_ready);
+  assign smp_valid = all_valid & run & (&smp_ready) & ~mark_ahead & ~restart;
   assign fifo_pop = smp_valid | (all_valid & discard);
 
   // Status and clock gate

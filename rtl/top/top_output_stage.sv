@@ -5,7 +5,9 @@
 // have not reached sv_* are removed, here and in the combiner, while a value
 // already on sv_* stays until it is taken. If the decoder has seen any value
 // of the dropped symbol, an end entry (subband 0, sv_last, data 0) follows it,
-// so the symbol still closes before the next one begins.
+// so the symbol still closes before the next one begins. A restart for a new
+// acquisition is flushed the same way, except that a last subband in the skid
+// entry is abandoned too.
 
 module top_output_stage (
   input  logic        clk,
@@ -18,6 +20,7 @@ module top_output_stage (
   output logic        in_ready,
 
   input  logic        flush,
+  input  logic        abandon,
   input  logic        pipe_has_last,
 
   output logic        sv_valid,
@@ -51,9 +54,9 @@ module top_output_stage (
   // still in the combiner, is the last subband of its symbol. The end entry
   // is needed when sv_* shows, or last transferred, a value that is not a
   // last one, and nothing behind it closes that symbol.
-  assign keep_skid = skid_last | pipe_has_last;
+  assign keep_skid = ~abandon & (skid_last | pipe_has_last);
   assign presented_open = sv_valid ? ~sv_last : symbol_open;
-  assign end_entry = flush & presented_open & ~(skid_valid & skid_last) & ~pipe_has_last;
+  assign end_entry = flush & presented_open & ~(skid_valid & skid_last & ~abandon) & ~pipe_has_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,9 +1,9 @@
 // ADC sample capture and FIFO write enable
 //
-// Samples and the symbol start are registered at the pins. Writing follows
-// the receive enable, synchronized into the ADC clock, but starts and stops
-// only at a symbol start, so the FIFOs always hold whole symbols from the
-// front end's point of view. A FIFO clear also waits for the next symbol start.
+// Samples and the acquisition mark are registered at the pins. Writing starts
+// at the first mark after receive is enabled or after a FIFO clear, and stops
+// as soon as the synchronized receive enable falls, since the front end marks
+// only the first symbol of an acquisition and no later mark need come.
 
 module top_sample_capture (
   input  logic        clk_adc,
@@ -51,7 +51,7 @@ module top_sample_capture (
   );
 
   // Write window
-  assign wr_en = sym_start ? rx_en_adc : write_active;
+  assign wr_en = rx_en_adc & (sym_start | write_active);
 
   always_ff @(posedge clk_adc or negedge rst_adc_n) begin
     if (!rst_adc_n) begin

@@ -14,7 +14,9 @@ module top_combiner_tb;
   logic [191:0] commit_data;
   logic         commit_done;
   logic         drop;
+  logic         restart = 1'b0;
   logic         flushing;
+  logic         abandon;
   logic         pipe_has_last;
   logic         out_ready;
   logic         out_valid;
@@ -47,6 +49,7 @@ module top_combiner_tb;
     .in_last       (out_last),
     .in_ready      (out_ready),
     .flush         (flushing),
+    .abandon       (abandon),
     .pipe_has_last (pipe_has_last),
     .sv_valid      (sv_valid),
     .sv_data       (sv_data),
