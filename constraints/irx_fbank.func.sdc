@@ -59,8 +59,8 @@ core_outputs {sb_valid sb_data* sb_subband* sb_last}
 core_inputs {cfg_valid cfg_addr* cfg_data*}
 core_outputs cfg_ready
 
-# Enable and status
-core_inputs rx_enable
+# Enable, restart and status
+core_inputs {rx_enable restart}
 core_outputs {sts_idle sts_primed sts_overrun}
 
 # Scan

@@ -22,7 +22,7 @@ set_case_analysis 1 [get_ports test_mode]
 # The tester drives and strobes every pin at a quarter of the shift period.
 set core [at_mean_arrival clk_core]
 set inputs [get_ports {rst_core_n smp_valid smp_data* smp_sym_start slip_req slip_dir sb_ready
-  cfg_valid cfg_addr* cfg_data* rx_enable scan_in*}]
+  cfg_valid cfg_addr* cfg_data* rx_enable restart scan_in*}]
 set outputs [all_outputs]
 set_input_delay {*}$core -max 10.0 $inputs
 set_input_delay {*}$core -min 0.0 $inputs

@@ -17,7 +17,7 @@ proc port_names { patterns } {
 }
 
 # Ports that feed the window band through the west channel stand over it.
-set west_ports [port_names {clk_core rst_core_n smp_* cfg_* slip_* rx_enable}]
+set west_ports [port_names {clk_core rst_core_n smp_* cfg_* slip_* rx_enable restart}]
 set_io_pin_constraint -pin_names $west_ports -region top:0-$channel_end
 set other_ports {}
 foreach name [port_names *] {
