@@ -35,7 +35,7 @@ module irx_tb_adc (
     port_line = -1;
     playing = 1'b0;
     edges = 0;
-    first_mark_only = 1'b0;
+    first_mark_only = 1'b1;
     mark_sent = 1'b0;
     adc_ln = '0;
     adc_lpe = '0;
