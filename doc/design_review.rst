@@ -168,11 +168,16 @@ plan, and the test or run that covers it. Bench runs are named by their
        one, and up to four symbols mix samples of both. Restarting on every
        mark would instead undo each slip.
      - medium
-     - Open. As built, a new acquisition needs a disable and an enable, or
-       an ADC reset (interface, Sample input). The intended fix has the front
-       end mark the first symbol of each acquisition only, with each mark
-       restarting all four sequencers together and outputs held off until
-       2,048 new samples are in; the write start and stop and the restart
-       after an ADC reset must then stop waiting for later marks.
-     - Bench run ``acquisition`` (``make review-acquisition``), a listed
-       miss.
+     - The front end marks the first sample of each acquisition only. The
+       run control holds a mark that reaches the FIFO heads while the
+       partitions run and pulses ``restart``. All four partitions clear as
+       on an enable and take the marked sample as the first of symbol 0,
+       the combiner and the output stage flush and keep nothing but the
+       value on ``sv_*`` and an end transfer, and the timing loop clears
+       (plan, New acquisition). FIFO writes start at a mark and stop on the
+       disable alone, and after an ADC reset the receiver waits for the next
+       acquisition.
+     - Bench run ``acquisition`` (``make review-acquisition``). It stays a
+       listed miss, because the bench removes the abandoned symbol's timing
+       update twice and then matches every later update to the wrong symbol
+       (*Verification*, section Results).

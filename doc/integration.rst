@@ -306,8 +306,8 @@ leaves the reserved Metal5 tracks open: a band of a minimum wire and its
 spacing is cut out of the Metal5 obstruction at each one. These items are
 still open:
 
-* A running receiver ignores the front end's symbol starts, so a new
-  acquisition at another alignment needs a disable and an enable, or an
-  ADC reset (design review DR-16).
+* The front end must mark only the first sample of each acquisition,
+  since every mark restarts a running receiver (design review DR-16). The
+  RTL that restarts on it has not yet been laid out or signed off.
 * The power figures of the sign-off runs are of the typical corner; the
   slow-corner figures come from the project's own power run.

@@ -475,6 +475,19 @@ Requests that meet
    * - Slip request and a symbol boundary
      - A slip takes effect at the first boundary after the request; that
        symbol has 511 or 513 samples.
+   * - Mark and a slip
+     - A slip that was requested and has not yet moved a boundary is
+       cancelled, and a symbol of 511 or 513 samples in progress is
+       abandoned like any other. Symbols of the new acquisition have 512
+       samples until a slip follows the loop's update from its symbol 3.
+   * - Mark and a drop
+     - A drop whose overrun comes before the restart sets
+       ``STATUS.OVERRUN`` as usual. The stream then gets at most one end
+       transfer for the restart and the drop together.
+   * - Mark and a stall of ``sv_ready``
+     - The mark is taken at once. The value on ``sv_*`` and the end
+       transfer wait for ``sv_ready`` and go out ahead of symbol 3. A stall
+       that lasts beyond the stall budget of symbol 3 drops it as usual.
    * - Stash of symbol s+2 and the readout of symbol s (same buffer slot)
      - The stash write waits until the readout has read that word.
    * - A reset and a transfer on its port
@@ -533,6 +546,10 @@ synchronized core reset.
      - in
      - 1
      - run the datapath
+   * - ``restart``
+     - in
+     - 1
+     - one-cycle pulse that restarts the partition for a new acquisition
    * - ``sts_idle``
      - out
      - 1
@@ -562,20 +579,29 @@ The top asserts ``smp_valid`` to all four partitions in the same cycle, and
 only in a cycle in which all four FIFOs hold a sample and all four partitions
 assert ``smp_ready``, so the partitions stay in lockstep.
 
-After reset, and after every rise of ``rx_enable``, the partition discards
-samples until one with ``smp_sym_start`` high, which is the first sample of its
-first symbol. From then on it counts symbol boundaries itself (512 samples,
-or 511 or 513 after a slip) and ignores ``smp_sym_start``.
+After reset, after every rise of ``rx_enable`` and after every ``restart``
+pulse, the partition discards samples until one with ``smp_sym_start`` high,
+which is the first sample of its first symbol. From then on it counts symbol
+boundaries itself (512 samples, or 511 or 513 after a slip) and ignores
+``smp_sym_start``.
+
+A marked sample that reaches the FIFO heads while the partitions run is not
+handed out at once. The top pulses ``restart`` to all four partitions and
+passes the marked sample when they all assert ``smp_ready`` again, which is
+two cycles after the pulse at the earliest. ``smp_ready`` is low in the cycle
+after the pulse.
 
 Subband stream
 --------------
 
 A value is transferred on an edge with ``sb_valid`` and ``sb_ready`` high.
 ``sb_valid`` does not depend on ``sb_ready``, and once high it holds, with its
-data, until the transfer, except on a drop: then ``sb_valid`` falls without a
-transfer in the cycle in which ``sts_overrun`` pulses. The top asserts
-``sb_ready`` to all four partitions together, only in a cycle in which all
-four assert ``sb_valid``.
+data, until the transfer, except on a drop or a restart. On a drop
+``sb_valid`` falls without a transfer in the cycle in which ``sts_overrun``
+pulses. On a restart it falls in the second cycle after the pulse at the
+latest, without an overrun pulse. The top asserts ``sb_ready`` to all four
+partitions together, only in a cycle in which all four assert ``sb_valid``,
+and never in the cycle after a restart pulse.
 
 Enable and idle
 ---------------
@@ -583,7 +609,14 @@ Enable and idle
 While ``rx_enable`` is high the partition runs. When it falls, the partition
 drops a partial symbol, delivers every complete one, and then raises
 ``sts_idle``. While idle it ignores samples, deasserts ``smp_ready`` and
-asserts ``cfg_ready``. When ``rx_enable`` rises, the partition clears its
-sequencer, its symbol count and its buffer ownership, and waits for
-``smp_sym_start``. ``sts_primed`` rises with the first delivered symbol (the
-fourth complete symbol after the start) and falls when ``rx_enable`` falls.
+asserts ``cfg_ready``. ``sts_idle`` is high from reset until the first
+enable. When ``rx_enable`` rises, the partition clears its sequencer, its
+symbol count and its buffer ownership, and waits for ``smp_sym_start``.
+``sts_primed`` rises with the first delivered symbol (the fourth complete
+symbol after the start) and falls when ``rx_enable`` falls.
+
+A ``restart`` pulse while ``rx_enable`` is high clears the partition in the
+same way, in the next cycle, also with symbols in flight. Every symbol it
+holds is abandoned without an overrun pulse, a pending slip is cancelled,
+``sts_primed`` falls, and the partition waits for ``smp_sym_start``.
+``sts_idle`` stays low. A pulse while ``rx_enable`` is low has no effect.

@@ -43,11 +43,11 @@ block. Each partition serves one coupler port, and the four run in lockstep.
      - ``adc_cm``
      - 15 to 19
 
-A partition has 137 signal pins, all on its north edge and all on
+A partition has 138 signal pins, all on its north edge and all on
 ``clk_core`` from behind the root clock gate. They are the clock, the sample
 stream (``smp_*``), the slip request (``slip_req``, ``slip_dir``), the subband
-stream (``sb_*``), the prototype write port (``cfg_*``), ``rx_enable``, the
-status outputs (``sts_*``), the top's synchronized core reset, ``scan_en``,
+stream (``sb_*``), the prototype write port (``cfg_*``), ``rx_enable``,
+``restart``, the status outputs (``sts_*``), the top's synchronized core reset, ``scan_en``,
 ``test_mode`` and five scan chains. ``doc/interface.rst`` (section Partition
 ports) gives their behaviour.
 
@@ -82,8 +82,8 @@ ports) gives their behaviour.
      - flip-flops, 16 words of 13 bits each
    * - top
      - run control (``u_ctrl``)
-     - hands samples to the partitions, starts and drains them, enables the
-       root clock gate
+     - hands samples to the partitions, starts, restarts and drains them,
+       enables the root clock gate
      -
    * - top
      - combiner (``u_comb``)
@@ -325,14 +325,68 @@ the engine pushes its last frame out only while no reads are due.
 Symbol control
 ==============
 
-The partition counts samples from its first symbol start. A symbol has 512
-samples, or 511 (``slip_dir`` 0) or 513 (``slip_dir`` 1) when a slip was
-requested before its first sample. A slip requested from the timing update of
-symbol s arrives during symbol s+2 with ``sv_ready`` held high, so it applies
-to symbol s+3; the model assumes this.
+The partition counts samples from the marked sample that starts an
+acquisition. A symbol has 512 samples, or 511 (``slip_dir`` 0) or 513
+(``slip_dir`` 1) when a slip was requested before its first sample. A slip
+requested from the timing update of symbol s arrives during symbol s+2 with
+``sv_ready`` held high, so it applies to symbol s+3; the model assumes this.
 
 The first three complete symbols after a start fill the delay line and are
 processed but not delivered; the fourth and later are delivered.
+
+New acquisition
+---------------
+
+The front end marks only the first sample of an acquisition, so a mark that
+reaches the FIFO heads while the partitions run always starts a new one. The
+run control keeps a flag (``armed``) from a start or a restart until the
+marked sample has gone to the partitions. A mark at the heads with the flag
+clear is not handed out. The run control raises ``restart`` for one cycle
+instead, and the four partitions, the combiner and the timing loop restart
+together. With r the cycle in which ``restart`` is high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Partitions
+     - Top
+   * - r-1
+     - running
+     - mark at the heads, ``smp_valid`` held low
+   * - r
+     - ``smp_ready`` falls
+     - timing loop cleared
+   * - r+1
+     - ``clear`` high as after an enable, sequencer to WAIT
+     - combiner and output stage flushed, timing loop cleared again
+   * - r+2
+     - the marked sample is taken as the first of symbol 0
+     - ``smp_valid`` high with the marked sample
+
+The partitions' ``clear`` resets the same state as on an enable, but now
+also with symbols in flight. A partition can still offer a subband of the
+earlier acquisition in cycle r+1, so the combiner flushes in that cycle, and
+unlike a drop it keeps no stage. The output stage keeps a value already on
+``sv_*`` and discards its skid entry even when that holds a last subband. It
+then adds the end entry if the decoder has seen a value of a symbol without
+its ``sv_last``, as for a drop (section Stall budget and drop). No overrun
+pulse comes from a restart.
+
+The timing loop clears its step pipeline, integrator, phase and slip request
+in both cycles r and r+1. A pilot taken by the combiner in cycle r would
+otherwise still reach the integrator after a single clear. A slip requested
+just before is cancelled, since the partitions clear their pending slip in
+cycle r+1 and the loop requests none from cycle r on. The slip count in
+``FE_CORR`` is kept, because it counts from the enable.
+
+The clear does not depend on the sequencer's state, so a mark in a symbol
+of 511 or 513 samples, or while a last sample is held back, is taken the
+same way. During a stall of ``sv_ready`` the end entry waits in the skid
+entry, and the combiner takes no subband of the new acquisition until it has
+gone out. A mark that arrives while the run signal falls, after a disable or
+on a FIFO clear, starts nothing, and the datapath then waits for the next
+mark as after an enable.
 
 Schedule
 --------
@@ -510,9 +564,13 @@ combiner with its weight memories, the timing loop, the output stage and the
 core side of a bridge transfer. The run control opens it while receive is
 enabled, while samples are still written or read, while a partition or the
 top's pipeline still holds a symbol, while a firmware transfer is pending
-(DR-5), and while a FIFO clear is under way (DR-12). With receive disabled
-and the datapath drained, the gate is closed and only this logic stays
-clocked:
+(DR-5), and while a FIFO clear is under way (DR-12). ``STATUS.RX_ACTIVE``
+takes only the run signal, the partitions' idle flags and the symbols in
+the top's pipeline, output stage and timing loop. A weight commit therefore
+holds the gate open through the pending transfer alone and does not show as
+activity. The partitions report idle from reset on, since their sequencer
+resets to idle while the gate is still closed. With receive disabled and
+the datapath drained, the gate is closed and only this logic stays clocked:
 
 * the ``clk_core`` root up to the gate, the run control, the core reset
   synchronizer, the core side of the FIFO clear handshake except its

@@ -35,7 +35,7 @@ into:
        issued again
    * - ``tb/irx_tb_adc.sv``
      - sample driver: one line of ``adc.hex`` on the four ports and
-       ``adc_sym_start`` in every ``clk_adc`` cycle; it can pass on only the
+       ``adc_sym_start`` in every ``clk_adc`` cycle; it passes on only the
        first mark of each play, as a front end that marks an acquisition once
    * - ``tb/irx_tb_vectors.svh``
      - reads a case with ``$readmemh`` and derives each delivered symbol's
@@ -261,9 +261,9 @@ at the first mark after the release is reached while priming, which is why
 the second reset of ``rst_adc`` is placed there, or after a longer reset, as
 in the third.
 
-The ``acquisition`` run is not in the sign-off's list of runs, because the
-design does not restart on a mark while it runs. It has its own make target,
-``make review-acquisition``, which fails until it passes.
+The ``acquisition`` run is not in the sign-off's list of runs. It has its
+own make target, ``make review-acquisition``, and fails on the bench's
+bookkeeping of the timing updates (see Results).
 
 Drain after a disable
 ---------------------
@@ -311,6 +311,56 @@ idle.
 
 Results
 =======
+
+With the restart on a new acquisition (DR-16) the sample driver passes on
+one mark a play, since a mark on every symbol would restart the receiver on
+each. ``make bench-runs`` (one thread) then passes ``workload``, ``idle``,
+``weights``, ``stall_in`` and ``ahb``, with ``symbol_cycles`` 983 and
+``latency_cycles`` 1,536 as before. The other five runs of ``design.json``
+and ``acquisition`` fail and are listed misses. The first five assume the
+earlier contract, under which the front end marked every symbol and writes
+ran on to the next mark after a disable. The sign-off's bench was not run
+on this state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 58
+
+   * - Run
+     - Errors
+     - Cause
+   * - ``toggle``
+     - 20
+     - Enables in symbol 0 of a play and waits for the mark of symbol 1,
+       which no longer comes (``RX_ACTIVE while draining`` reads 0).
+   * - ``rst_adc``
+     - 7
+     - Expects the restart at a later mark of the same play after each
+       ``rst_adc_n`` (``RX_ACTIVE after the restart mark`` reads 0).
+   * - ``rst_core``
+     - 3
+     - Expects symbol 10, after a restart at mark 7, once ``rst_core_n`` is
+       released (6 symbols still expected).
+   * - ``rst_hclk``
+     - 4
+     - Expects symbol 5 whole after ``hresetn`` clears ``RX_EN`` in its
+       middle, and a later restart at a mark of the same play.
+   * - ``stall_out``
+     - 20
+     - Expects the symbol in which it disables to be written to its end
+       (1 symbol still expected when ``RX_ACTIVE`` reads 0).
+   * - ``acquisition``
+     - 20
+     - The restart itself checks out: symbol 5 of the earlier alignment,
+       on ``sv_*`` at the mark, ends with one end transfer after subband
+       407, and the values of the new symbols 3 to 14 match. The bench
+       removes symbol 5's expected timing update at the end transfer and
+       again among the earlier alignment's updates, so it drops the new
+       symbol 3's update from its list and matches every later update to
+       the next symbol. In a copy of the bench that counts the removal once,
+       the run gives no error (15 symbols, 15 updates, one end transfer).
+
+The rest of this section is the state before the restart.
 
 With the fixes of DR-12 to DR-15 the sign-off's bench checks (lock, design
 and bench) pass on both levels, and ``make bench-runs`` passes all ten runs

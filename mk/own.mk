@@ -199,6 +199,7 @@ bench-runs:
 	done; \
 	if [ -n "$$failed" ]; then echo "bench runs failed:$$failed"; exit 1; fi
 
-# The acquisition run checks a new symbol start on a running receiver. It is
-# kept out of the sign-off's list of runs until the design restarts on it.
+# The acquisition run checks a new acquisition on a running receiver. It is
+# kept out of the sign-off's list of runs while it fails on the bench's
+# bookkeeping of the abandoned symbol's timing update.
 review-acquisition: bench-run-acquisition
