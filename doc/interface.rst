@@ -328,7 +328,8 @@ the core domain: it takes ``rst_core_n`` (or a reset asserted with it), and
 on that reset discards the values of a symbol that has not ended with
 ``sv_last``. After the release, ``sv_valid`` stays low until symbol 3 of the
 next acquisition, whose first transfer is subband 41. ``STATUS.RX_ACTIVE``
-and ``STATUS.PRIMED`` read 0 in every cycle from the assertion until the
+and ``STATUS.PRIMED`` reach ``hclk`` through two-stage synchronizers, so
+they read 0 from at most three ``hclk`` cycles after the assertion until the
 partitions take the first marked sample after the release.
 
 A memory transfer that meets a core reset ends with OKAY if it was written,
