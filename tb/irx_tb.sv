@@ -11,6 +11,8 @@ module irx_tb;
   localparam int STALL_BEFORE_DROP = 400;
   localparam int FIFO_HOLD_CYCLES = 64;
   localparam int SYNC_SLACK_LINES = 8;
+  // Bound on the clk_core cycles from the clk_adc edge of a mark to its restart
+  localparam int RESTART_SLACK = 32;
   localparam int LATENCY_LIMIT = 2400;
   localparam int SYMBOL_LIMIT = 983;
   localparam int COMBINE_MARGIN = 64;

@@ -23,6 +23,11 @@
   int          corr_pulses;
   logic        verbose;
 
+  // Set while a symbol abandoned by a new acquisition has had its last
+  // presented value, so that its next transfer must be the end transfer
+  logic        end_due;
+  logic [15:0] corr_seen [$];
+
   // Scoreboard: queued symbols (record index, loop restart before it)
   localparam int CHECK_NONE = 0;
   localparam int CHECK_STREAM = 1;
@@ -81,6 +86,7 @@
     optional_corr_count = 0;
     transfers = 0;
     corr_pulses = 0;
+    end_due = 1'b0;
     verbose = $test$plusargs("verbose");
     extra_symbols = 0;
     check_mode = CHECK_NONE;
@@ -299,6 +305,15 @@
       fail("sv transfer where none is expected");
       return;
     end
+    if (end_due) begin
+      end_due = 1'b0;
+      if (!(sv_last && sv_subband == 9'd0) && current_record >= 0) begin
+        fail($sformatf("subband %0d of symbol %0d after the restart, expected its end transfer", sv_subband,
+                       record_symbol[current_record]));
+        current_record = -1;
+        return;
+      end
+    end
     if (sv_last && sv_subband == 9'd0) begin
       accept_end_transfer();
       return;
@@ -386,6 +401,7 @@
     logic restart;
     logic [15:0] expected;
     corr_pulses++;
+    corr_seen.push_back(fe_corr);
     if (corr_records.size() == 0 && plan_records.size() == 0 && beyond_case())
       return;
     if (check_mode == CHECK_NONE || corr_records.size() == 0) begin

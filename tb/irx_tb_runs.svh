@@ -660,6 +660,7 @@
     logic error;
     int k;
     real release_ns;
+    real mark_ns;
     prepare_noslip();
     plan_from(PRIMING, 1'b1);
     start_stream();
@@ -687,19 +688,21 @@
 
     // During the reset
     repeat (4) @(posedge hclk);
-    reg_expect(STATUS, 32'h2, 32'h0, "CORE_READY during rst_core_n");
+    reg_expect(STATUS, 32'h13, 32'h0, "STATUS during rst_core_n");
     ahb.write(WEIGHT_DATA5, weights_old[k][191:160], error);
     check_bus("WEIGHT_DATA5 during rst_core_n");
     check(error, "WEIGHT_DATA5 during rst_core_n answered OKAY");
     repeat (20) @(posedge clk_core);
 
     // A memory transfer in the first hclk cycle after the release gets ERROR, and
-    // CORE_READY rises within three clk_core and three hclk cycles
+    // CORE_READY rises within three clk_core and three hclk cycles. STATUS is
+    // then read in every cycle until mark 7 is taken.
     plan_from(10, 1'b1);
     ahb.clear();
     ahb.add(1'b1, WEIGHT_DATA5, 3'd2, weights_old[k][191:160]);
-    for (int i = 0; i < 10; i++)
+    for (int i = 0; i < (symbol_line(7) - taken_line) * 16 / 10 + 40; i++)
       ahb.add(1'b0, STATUS, 3'd2, 32'd0);
+    mark_ns = 1.0e30;
     @(posedge hclk);
     #8.0;
     fork
@@ -709,18 +712,13 @@
         #0.5;
         rst_core_n = 1'b1;
         release_ns = $realtime;
+        wait_line(symbol_line(7));
+        mark_ns = $realtime;
       end
     join
     check_bus("transfers after rst_core_n");
     check(ahb.op_error[0], "WEIGHT_DATA5 right after rst_core_n answered OKAY");
-    for (int i = 1; i < ahb.op_count; i++) begin
-      check(!ahb.op_error[i], "STATUS read after rst_core_n answered ERROR");
-      if (i > 1)
-        check(ahb.op_rdata[i][CORE_READY] || !ahb.op_rdata[i - 1][CORE_READY], "CORE_READY fell again");
-      if (ahb.op_done_ns[i] - release_ns > 3 * core_period + 3 * 10.0 + 20.0)
-        check(ahb.op_rdata[i][CORE_READY], $sformatf("CORE_READY low %0.1f ns after the release",
-                                                     ahb.op_done_ns[i] - release_ns));
-    end
+    check_release_reads(1, release_ns, mark_ns, "release in symbol 6");
     wait_status(CORE_READY, 1'b1, 8, "CORE_READY after rst_core_n");
 
     // Memory contents were kept; the repeated commit writes the same weights
@@ -1364,6 +1362,323 @@
     reg_expect(STATUS, 32'h1F, 32'h13, "STATUS after the new acquisition");
   endtask
 
+  // New acquisitions and core resets with one mark per acquisition
+  localparam int ACQUISITION_STALL = 2000;
+  localparam int RELEASE_READS = 360;
+  localparam int RELEASE_LINES = 100;
+
+  // First line of a symbol in the running count, after the case's slips
+  function automatic int symbol_start(input int symbol);
+    if (symbol <= PRIMING)
+      return symbol_line(symbol);
+    return record_end_line[record_of_symbol(symbol - 1)] + 1;
+  endfunction
+
+  // STATUS read again and again while restart_polling is set
+  logic        restart_polling;
+  real         status_ns [$];
+  logic [31:0] status_values [$];
+  int          restart_slips;
+
+  initial begin
+    restart_polling = 1'b0;
+    restart_slips = 0;
+  end
+
+  task automatic poll_status();
+    logic [31:0] data;
+    status_ns.delete();
+    status_values.delete();
+    while (restart_polling) begin
+      reg_read(STATUS, data);
+      status_ns.push_back(ahb.op_done_ns[0]);
+      status_values.push_back(data);
+    end
+  endtask
+
+  // The case is fed again from its first line, so that its mark is taken at
+  // mark_line of the running count. Past RESTART_SLACK cycles the restart has
+  // been taken: the value then on sv_* is the last of the earlier acquisition
+  // and only its end transfer may follow. With stall_cycles above 0, sv_ready
+  // falls 8 lines before the mark and stays low that long.
+  task automatic new_acquisition(input int mark_line, input int stall_cycles, input string what);
+    logic [31:0] data;
+    logic [25:0] held;
+    int slips_before;
+    int completed_before;
+    int low_reads;
+    int high_reads;
+    real mark_ns;
+    real full_ns;
+    real first_ns;
+    real settle_ns;
+
+    if (taken_line >= mark_line - first_mark - 8) begin
+      fail($sformatf("%s: the mark at line %0d comes too soon to be placed", what, mark_line));
+      return;
+    end
+    wait_line(mark_line - first_mark - 8);
+    reg_read(FE_CORR, data);
+    slips_before = int'(data[31:16]);
+    wait_line(mark_line - first_mark - 1);
+    adc.play(0);
+
+    if (stall_cycles > 0) begin
+      wait_line(first_mark - 8);
+      @(posedge clk_core);
+      #1.0;
+      sv_ready = 1'b0;
+      held = {sv_last, sv_subband, sv_data};
+      check(sv_valid, $sformatf("%s: no value on sv_* when sv_ready falls", what));
+      $display("%s: %s, sv_ready low for %0d cycles from subband %0d of symbol %0d", run_name, what, stall_cycles,
+               held[24:16], current_record >= 0 ? record_symbol[current_record] : -1);
+      fork
+        begin
+          repeat (stall_cycles) @(posedge clk_core);
+          #1.0;
+          sv_ready = 1'b1;
+        end
+      join_none
+    end
+
+    wait_line(first_mark);
+    mark_ns = $realtime;
+    $display("%s: %s, mark taken at %0.0f ns with symbol %0d on the output after subband %0d", run_name, what,
+             mark_ns, current_record >= 0 ? record_symbol[current_record] : -1,
+             current_record >= 0 ? expected_subband - 1 : 0);
+    drop_allowed = 1'b1;
+    restart_polling = 1'b1;
+    full_ns = 1.0e30;
+    first_ns = 1.0e30;
+    fork
+      poll_status();
+      begin
+        repeat (RESTART_SLACK) @(posedge clk_core);
+        #1.0;
+        if (sv_valid) begin
+          do
+            @(posedge clk_core);
+          while (!sv_ready);
+          #1.0;
+        end
+        clear_plan();
+        started_records.delete();
+        optional_count = 0;
+        optional_corr_count = 0;
+        end_due = current_record >= 0;
+        drop_allowed = end_due;
+        for (int i = 0; i < 2 * LATENCY_LIMIT && current_record >= 0; i++)
+          @(posedge clk_core);
+        #1.0;
+        if (current_record >= 0) begin
+          fail($sformatf("%s: symbol %0d not ended after the restart", what, record_symbol[current_record]));
+          current_record = -1;
+        end
+        end_due = 1'b0;
+        drop_allowed = 1'b0;
+
+        // Symbols 0 to 2 of the new acquisition fill the delay line
+        wait_line(first_mark + PRIMING * 512);
+        plan_from(PRIMING, 1'b1);
+        completed_before = completed_records.size();
+        wait_line(first_mark + (PRIMING + 1) * 512 - 1);
+        full_ns = $realtime;
+        for (int i = 0; i < 2 * LATENCY_LIMIT && started_records.size() == 0; i++)
+          @(posedge clk_core);
+        first_ns = $realtime;
+        wait_completed(completed_before + 1, 2 * LATENCY_LIMIT, $sformatf("%s: symbol 3", what));
+        wait_update(PRIMING);
+        repeat (8) @(posedge clk_core);
+        restart_polling = 1'b0;
+      end
+    join
+
+    // RX_ACTIVE stays 1 and OVERRUN 0; PRIMED falls at the restart and is 0
+    // until symbol 3 is complete, and 1 once its first value has gone out
+    settle_ns = (RESTART_SLACK + 3) * core_period + 5 * 10.0;
+    low_reads = 0;
+    high_reads = 0;
+    foreach (status_ns[i]) begin
+      data = status_values[i];
+      if (!data[RX_ACTIVE] || data[OVERRUN])
+        fail($sformatf("%s: STATUS %02h %0.0f ns after the mark", what, data[4:0], status_ns[i] - mark_ns));
+      if (status_ns[i] > mark_ns + settle_ns && status_ns[i] < full_ns) begin
+        low_reads++;
+        if (data[PRIMED])
+          fail($sformatf("%s: PRIMED 1 %0.0f ns after the mark, before symbol 3 is complete", what,
+                         status_ns[i] - mark_ns));
+      end
+      if (status_ns[i] > first_ns + 3 * core_period + 5 * 10.0) begin
+        high_reads++;
+        if (!data[PRIMED])
+          fail($sformatf("%s: PRIMED 0 %0.0f ns after the first value of symbol 3", what, status_ns[i] - first_ns));
+      end
+    end
+    check(low_reads > 0 && high_reads > 0, $sformatf("%s: %0d STATUS reads before and %0d after symbol 3", what,
+                                                      low_reads, high_reads));
+
+    // No slip before symbol 3's update; the count goes on or restarts at 0
+    reg_read(FE_CORR, data);
+    restart_slips = int'(data[31:16]);
+    check(restart_slips == slips_before || restart_slips == 0,
+          $sformatf("%s: FE_CORR counts %0d slips after symbol 3, %0d before the mark", what, restart_slips,
+                    slips_before));
+  endtask
+
+  function automatic int case_slips();
+    int slips;
+    slips = 0;
+    for (int r = 0; r < record_count; r++)
+      slips += int'(record_slip[r]);
+    return slips;
+  endfunction
+
+  // acquisition_slip: new marks in the 513-sample symbol 16, in symbol 17 with a slip to 511 pending, and in symbol 18
+  task automatic run_acquisition_slip();
+    logic [31:0] data;
+    int mark_line;
+    require_case("workload", 1'b0);
+    start_watchdog(1_000_000.0);
+    bring_up();
+    set_loop_gains();
+    load_prototype();
+    load_weights(FIRST_ACTIVE, LAST_ACTIVE);
+    check_mode = CHECK_STREAM;
+    adc.first_mark_only = 1'b1;
+    plan_from(PRIMING, 1'b1);
+    start_stream();
+
+    new_acquisition(symbol_start(16) + 200, 0, "mark 200 samples into the 513-sample symbol 16");
+
+    // The pending slip of the earlier acquisition is cancelled
+    wait_update(15);
+    mark_line = taken_line + first_mark + 10;
+    check(mark_line < symbol_start(18), $sformatf("update of symbol 15 came after line %0d, in symbol 18", taken_line));
+    new_acquisition(mark_line, 0, $sformatf("mark %0d samples into symbol 17, after the update asking for 511 samples",
+                                            mark_line - symbol_start(17)));
+
+    new_acquisition(symbol_start(18) + 200, 0, "mark 200 samples into the 511-sample symbol 18");
+    wait_plan_done(24 * LATENCY_LIMIT, "after the last new acquisition");
+    check_updates_complete();
+    reg_read(FE_CORR, data);
+    check(data[15:0] == record_corr[record_count - 1], $sformatf("FE_CORR[15:0] %04h", data[15:0]));
+    check(int'(data[31:16]) == restart_slips + case_slips(),
+          $sformatf("FE_CORR counts %0d slips, expected %0d", data[31:16], restart_slips + case_slips()));
+    check(end_transfers > 0, "no mark met a symbol on the output");
+    reg_expect(STATUS, 32'h1F, 32'h13, "STATUS after the new acquisitions");
+  endtask
+
+  // acquisition_stall: a mark while sv_ready is held low on a value of symbol 5
+  task automatic run_acquisition_stall();
+    prepare_noslip();
+    adc.first_mark_only = 1'b1;
+    plan_from(PRIMING, 1'b1);
+    start_stream();
+    wait_transfer(5, 150);
+    new_acquisition(taken_line + first_mark + 10, ACQUISITION_STALL, "mark in the readout of symbol 5");
+    wait_plan_done(24 * LATENCY_LIMIT, "after the new acquisition");
+    check_updates_complete();
+    check(end_transfers == 1, $sformatf("%0d end transfers", end_transfers));
+    reg_expect(STATUS, 32'h1F, 32'h13, "STATUS after the new acquisition");
+  endtask
+
+  // Checks STATUS reads of the list run around a release of rst_core_n:
+  // RX_ACTIVE and PRIMED 0 before the mark, CORE_READY up in time and kept
+  task automatic check_release_reads(input int first, input real release_ns, input real mark_ns, input string what);
+    int bad;
+    int ready;
+    int first_bad;
+    logic [31:0] data;
+    bad = 0;
+    ready = 0;
+    first_bad = -1;
+    check(ahb.op_done_ns[ahb.op_count - 1] > mark_ns, $sformatf("%s: STATUS reads ended before the mark", what));
+    for (int i = first; i < ahb.op_count; i++) begin
+      data = ahb.op_rdata[i];
+      check(!ahb.op_error[i], $sformatf("%s: STATUS read %0d answered ERROR", what, i));
+      if (i > first)
+        check(data[CORE_READY] || !ahb.op_rdata[i - 1][CORE_READY], $sformatf("%s: CORE_READY fell again", what));
+      if (ahb.op_done_ns[i] - release_ns > 3 * core_period + 3 * 10.0 + 20.0)
+        check(data[CORE_READY], $sformatf("%s: CORE_READY low %0.1f ns after the release", what,
+                                          ahb.op_done_ns[i] - release_ns));
+      if (ahb.op_done_ns[i] < mark_ns) begin
+        ready += int'(data[CORE_READY]);
+        if (data[RX_ACTIVE] || data[PRIMED]) begin
+          bad++;
+          if (first_bad < 0)
+            first_bad = i;
+        end
+      end
+    end
+    if (bad > 0)
+      fail($sformatf("%s: %0d STATUS reads before the mark show RX_ACTIVE or PRIMED, the first %02h at %0.1f ns after the release",
+                     what, bad, ahb.op_rdata[first_bad][4:0], ahb.op_done_ns[first_bad] - release_ns));
+    $display("%s: %s, %0d STATUS reads with CORE_READY before the mark, %0d with RX_ACTIVE or PRIMED", run_name, what,
+             ready, bad);
+    check(ready >= 100, $sformatf("%s: only %0d reads with CORE_READY before the mark", what, ready));
+  endtask
+
+  // rst_core_readout: rst_core_n alone in the readout of symbol 5, then STATUS in every hclk cycle until the next mark
+  task automatic run_rst_core_readout();
+    real release_ns;
+    real mark_ns;
+    prepare_noslip();
+    adc.first_mark_only = 1'b1;
+    plan_from(PRIMING, 1'b1);
+    start_stream();
+
+    // The output register clears with the assertion
+    wait_transfer(5, 200);
+    @(posedge clk_core);
+    #(0.4 * core_period);
+    check(sv_valid, "no value on sv_* when rst_core_n is asserted");
+    $display("%s: rst_core_n asserted with subband %0d of symbol %0d on sv_*", run_name, sv_subband,
+             record_symbol[current_record]);
+    rst_core_n = 1'b0;
+    #0.1;
+    check(!sv_valid, "sv_valid still high 0.1 ns after rst_core_n was asserted");
+    clear_plan();
+    current_record = -1;
+    drop_allowed = 1'b0;
+    repeat (4) @(posedge hclk);
+    reg_expect(STATUS, 32'h13, 32'h0, "STATUS during rst_core_n");
+    repeat (20) @(posedge clk_core);
+
+    ahb.clear();
+    for (int i = 0; i < RELEASE_READS; i++)
+      ahb.add(1'b0, STATUS, 3'd2, 32'd0);
+    mark_ns = 1.0e30;
+    @(posedge hclk);
+    #8.0;
+    fork
+      ahb.execute();
+      begin
+        @(posedge hclk);
+        #0.5;
+        rst_core_n = 1'b1;
+        release_ns = $realtime;
+        repeat (RELEASE_LINES) @(posedge clk_adc);
+        adc.play(0);
+        wait_line(first_mark);
+        mark_ns = $realtime;
+      end
+    join
+    check_bus("STATUS reads after rst_core_n");
+    check(ahb.op_done_ns[0] - release_ns < 20.0, $sformatf("first STATUS read ended %0.1f ns after the release",
+                                                          ahb.op_done_ns[0] - release_ns));
+    for (int i = 1; i < ahb.op_count; i++)
+      check(ahb.op_done_ns[i] - ahb.op_done_ns[i - 1] < 10.5, $sformatf("STATUS read %0d not in the next hclk cycle", i));
+    check_release_reads(0, release_ns, mark_ns, "release in the readout");
+
+    // Nothing until symbol 3 of the next acquisition
+    wait_line(first_mark + PRIMING * 512);
+    plan_from(PRIMING, 1'b1);
+    wait_plan_done(20 * LATENCY_LIMIT, "after rst_core_n");
+    check_updates_complete();
+    check(end_transfers == 0, $sformatf("%0d end transfers", end_transfers));
+    reg_expect(STATUS, 32'h1F, 32'h13, "STATUS after the next acquisition");
+  endtask
+
   // Run selection
   initial begin
     string test;
@@ -1383,6 +1698,9 @@
       "stall_out":  run_stall_out();
       "ahb":        run_ahb();
       "acquisition": run_acquisition();
+      "acquisition_slip": run_acquisition_slip();
+      "acquisition_stall": run_acquisition_stall();
+      "rst_core_readout": run_rst_core_readout();
       default:      fail($sformatf("unknown run %s", test));
     endcase
     end_run();
