@@ -12,7 +12,7 @@ module irx_tb_adc (
 );
 
   localparam real DRIVE_DELAY = 2.0;
-  localparam int MAX_LINES = 16384;
+  localparam int MAX_LINES = 32768;
 
   // One line a clk_adc cycle: {sym_start, cm, npe, lpe, ln}
   logic [48:0] lines [MAX_LINES];

@@ -1679,6 +1679,80 @@
     reg_expect(STATUS, 32'h1F, 32'h13, "STATUS after the next acquisition");
   endtask
 
+  // Passes of fe_corr through 0, from its reset value, each step taken within half a sample
+  function automatic void count_wraps(input logic [15:0] values [$], output int down, output int up);
+    int previous;
+    int step;
+    down = 0;
+    up = 0;
+    previous = 0;
+    foreach (values[i]) begin
+      step = ((int'(values[i]) - previous + 32768) & 32'hFFFF) - 32768;
+      if (previous + step < 0)
+        down++;
+      else if (previous + step > 65535)
+        up++;
+      previous = int'(values[i]);
+    end
+  endfunction
+
+  // Timing recovery at the reset gains on the case named as the run: values, updates, slips and wraps of fe_corr
+  task automatic run_tracking(input int slips_wanted, input logic direction_wanted, input int drift_sign);
+    logic [31:0] data;
+    logic [15:0] case_corr [$];
+    int down;
+    int up;
+    int case_down;
+    int case_up;
+    require_case(run_name, 1'b0);
+    if (params[3][12:0] != LOOP_RESET[12:0]) begin
+      fail($sformatf("case %s: LOOP %04h, not the reset gains", run_name, params[3]));
+      end_run();
+    end
+    start_watchdog(adc.line_count * 16.0 + 250_000.0);
+    bring_up();
+    reg_expect(LOOP, 32'hFFFF_FFFF, LOOP_RESET, "LOOP");
+    load_prototype();
+    load_weights(FIRST_ACTIVE, LAST_ACTIVE);
+    check_mode = CHECK_STREAM;
+    adc.first_mark_only = 1'b1;
+    corr_seen.delete();
+    plan_from(PRIMING, 1'b1);
+    start_stream();
+    wait_plan_done(4 * LATENCY_LIMIT + int'(adc.line_count * 16.0 / core_period), run_name);
+    check_updates_complete();
+
+    // An early start needs one 513-sample symbol and a late one a 511-sample
+    // symbol; the values after the slip show its direction
+    for (int r = 0; r < record_count; r++)
+      if (record_slip[r])
+        check(record_direction[r] == direction_wanted, $sformatf("case %s: update of symbol %0d asks for %0d samples",
+                                                                 run_name, record_symbol[r],
+                                                                 record_direction[r] ? 513 : 511));
+    check(case_slips() == slips_wanted, $sformatf("case %s has %0d slips, expected %0d", run_name, case_slips(),
+                                                  slips_wanted));
+    reg_read(FE_CORR, data);
+    check(int'(data[31:16]) == case_slips(), $sformatf("FE_CORR counts %0d slips, the case %0d", data[31:16],
+                                                        case_slips()));
+    check(data[15:0] == corr_held, $sformatf("FE_CORR[15:0] %04h, last fe_corr %04h", data[15:0], corr_held));
+
+    // Wraps at the port against the case's
+    for (int r = 0; r < record_count; r++)
+      case_corr.push_back(record_corr[r]);
+    count_wraps(corr_seen, down, up);
+    count_wraps(case_corr, case_down, case_up);
+    $display("%s: %0d fe_corr updates, %0d slips, wraps %0d down and %0d up (case %0d and %0d)", run_name,
+             corr_seen.size(), data[31:16], down, up, case_down, case_up);
+    check(down == case_down && up == case_up, "fe_corr wraps differ from the case");
+
+    // A positive offset samples ever later, so the loop pulls fe_corr down through the wrap
+    if (drift_sign > 0)
+      check(down > up, "fe_corr did not wrap downward under a positive clock offset");
+    if (drift_sign < 0)
+      check(up > down, "fe_corr did not wrap upward under a negative clock offset");
+    reg_expect(STATUS, 32'h1F, 32'h13, "STATUS after the case");
+  endtask
+
   // Run selection
   initial begin
     string test;
@@ -1701,6 +1775,11 @@
       "acquisition_slip": run_acquisition_slip();
       "acquisition_stall": run_acquisition_stall();
       "rst_core_readout": run_rst_core_readout();
+      "pullin_early": run_tracking(1, 1'b1, 0);
+      "pullin_late": run_tracking(1, 1'b0, 0);
+      "drift_p25":  run_tracking(0, 1'b0, 1);
+      "drift_m25":  run_tracking(0, 1'b0, -1);
+      "drift_p100": run_tracking(0, 1'b0, 1);
       default:      fail($sformatf("unknown run %s", test));
     endcase
     end_run();

@@ -1,6 +1,6 @@
 // Test vectors of the fixed-point model (included in irx_tb)
 
-  localparam int MAX_RECORDS = 48;
+  localparam int MAX_RECORDS = 64;
   localparam int PRIMING = 3;
 
   // Case contents
@@ -91,7 +91,7 @@
   endfunction
 
   function automatic logic load_case(input string name);
-    int lengths [64];
+    int lengths [MAX_RECORDS + PRIMING];
     int line;
     case_dir = {"tests/cases/", name};
     errors_loaded = 1'b0;
@@ -144,7 +144,7 @@
     foreach (lengths[j])
       lengths[j] = 512;
     for (int r = 0; r < record_count; r++)
-      if (record_slip[r] && record_symbol[r] + 3 < 64)
+      if (record_slip[r] && record_symbol[r] + 3 < MAX_RECORDS + PRIMING)
         lengths[record_symbol[r] + 3] = record_direction[r] ? 513 : 511;
     line = first_mark;
     for (int j = 0; j < PRIMING + record_count; j++) begin
