@@ -32,7 +32,15 @@
       "+test=rst_hclk",
       "+test=stall_in",
       "+test=stall_out",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=acquisition_slip",
+      "+test=acquisition_stall",
+      "+test=rst_core_readout",
+      "+test=pullin_early",
+      "+test=pullin_late",
+      "+test=drift_p25",
+      "+test=drift_m25",
+      "+test=drift_p100"
     ]
   },
   "spec": "doc/interface.rst",
