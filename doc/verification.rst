@@ -182,7 +182,9 @@ Runs
        data phase (OKAY or ERROR, but an answer). ``CORE_READY`` is low and a
        commit gets ERROR during the reset; a commit in the first ``hclk``
        cycle after the release gets ERROR; ``CORE_READY`` rises within three
-       ``clk_core`` and three ``hclk`` cycles; the memories kept their
+       ``clk_core`` and three ``hclk`` cycles; ``STATUS``, read in every
+       ``hclk`` cycle from the release until mark 7 is taken, shows
+       ``RX_ACTIVE`` and ``PRIMED`` at 0; the memories kept their
        contents; symbol 10 (the fourth after mark 7) is the first delivered.
      - DR-7
    * - ``rst_hclk``
@@ -244,6 +246,49 @@ Runs
        new lines may be delivered whole or ended with an end transfer, and
        nothing with samples from both alignments may be delivered.
      - new acquisition
+   * - ``acquisition_slip``
+     - Plays the case with slips with one mark and feeds it again from its
+       first line three times, so that new marks are taken 200 samples into
+       the 513-sample symbol 16, 10 lines after the update of symbol 15 that
+       asks for a 511-sample symbol 18 (in symbol 17), and 200 samples into
+       the 511-sample symbol 18. Each new acquisition must match the case
+       from its symbol 3 on, values and updates, so a slip carried over from
+       the earlier acquisition or taken too early shows in the values. The
+       checks at each mark are listed below.
+     - new acquisition
+   * - ``acquisition_stall``
+     - Case without slips with one mark, fed again so that its mark comes in
+       the readout of symbol 5 while ``sv_ready`` is held low from 8 lines
+       before the mark for 2,000 cycles. The value held on ``sv_*`` goes
+       out when ``sv_ready`` rises, then exactly one end transfer, then
+       symbol 3 of the new acquisition, complete and exact. Neither
+       ``FIFO_OVERFLOW`` nor ``OVERRUN`` is set.
+     - new acquisition
+   * - ``rst_core_readout``
+     - Case without slips with one mark. ``rst_core_n`` alone while symbol 5
+       is read out, with a value on ``sv_*``. ``sv_valid`` is low 0.1 ns
+       after the assertion, and ``RX_ACTIVE``, ``CORE_READY`` and ``PRIMED``
+       read 0 during the reset. ``STATUS`` is read in every ``hclk`` cycle
+       from the first after the release (360 reads), and the case is fed
+       again 100 lines after the release. Every read before its mark shows
+       ``RX_ACTIVE`` and ``PRIMED`` at 0, and ``CORE_READY`` rises in time
+       and stays. Nothing is transferred until symbol 3 of the new
+       acquisition, which starts at subband 41 and is exact, and there is no
+       end transfer.
+     - core reset
+   * - ``pullin_early``, ``pullin_late``, ``drift_p25``, ``drift_m25``,
+       ``drift_p100``
+     - The model's case of the same name at the reset gains of ``LOOP``,
+       with one mark: a start one sample early or late, and steady clock
+       offsets of +25, -25 and +100 ppm. Every value and update is compared
+       with the case. The case must slip exactly once, to 513 samples for
+       the early start and to 511 for the late one, or never under drift,
+       and ``FE_CORR`` must count the same slips. The passes of ``fe_corr``
+       through the wrap at the port, each step taken within half a sample
+       from the reset value 0, must equal the case's, with more downward
+       than upward under a positive offset and the reverse under a negative
+       one.
+     - timing recovery
 
 The stall budget is the plan's figure for four window lanes at the worst
 window base, 59 cycles (section Stall budget and drop), and is set in
@@ -264,6 +309,33 @@ in the third.
 The ``acquisition`` run is not in the sign-off's list of runs, because the
 design does not restart on a mark while it runs. It has its own make target,
 ``make review-acquisition``, which fails until it passes.
+
+One mark per acquisition
+------------------------
+
+The runs added for the new acquisition, the core reset in mid-readout and
+timing recovery drive ``adc_sym_start`` as the front end now does, with
+one mark for each play of a case, and start a new acquisition by feeding
+the case again from its first line. The earlier runs still mark every
+symbol.
+
+At a new mark the bench cannot see the cycle in which the partitions take
+it, and allows 32 ``clk_core`` cycles (``RESTART_SLACK``) after the
+``clk_adc`` edge that presents it. The value on ``sv_*`` at the end of
+that time is the last one of the earlier acquisition. After its transfer
+the symbol on the output must end with its end transfer, unless it has
+just ended with subband 472, and no further value or end transfer of the
+earlier acquisition may follow. Values that the design presents between
+the mark and the end of the slack are accepted as they come. The plan of
+the new acquisition is entered only once its symbols 0 to 2 have been
+fed, so a transfer or ``fe_corr_valid`` in between fails. ``STATUS`` is
+read without pause from the mark until symbol 3's update. Every read
+must show ``RX_ACTIVE`` 1 and ``OVERRUN`` 0, reads from the slack plus
+the status synchronizers after the mark until symbol 3's last sample has
+been fed must show ``PRIMED`` 0, and reads after its first value must
+show ``PRIMED`` 1. The slip count in ``FE_CORR`` after symbol 3's update
+must equal the count before the mark, or be 0, since the specification
+does not say whether a new acquisition clears it.
 
 Drain after a disable
 ---------------------
@@ -319,6 +391,15 @@ with the inside checks. The sign-off builds the bench in Verilator in about
 takes about 20 s on three threads. Random starts were not repeated with the
 present bench.
 
+The eight runs for a new acquisition, a core reset in mid-readout and
+timing recovery are in the sign-off's list as well, and are meant to pass
+once the design restarts on a mark, keeps ``STATUS`` clear after a core
+reset and slips at the reset gains, and the pull-in and drift cases are
+written. On the present design the sign-off's bench check passes the ten
+earlier runs and fails these eight (15 of 23 items, 132 s with the build).
+Each wall time below is that of ``make bench-run-NAME`` on three threads,
+with the build.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 10 10 48
@@ -339,6 +420,44 @@ present bench.
        alignment is delivered, then symbol 7, which holds samples of both,
        comes where the new symbol 3 is expected (subband 41 is 0xF167,
        expected 0xEF5D).
+   * - ``acquisition_slip``
+     - fail
+     - fail
+     - The first mark is taken with subband 397 of symbol 14 on the output.
+       The design goes on with subband 431 of symbol 14 where its end
+       transfer is due. Simulated 231 us before the error limit, 1.5 s.
+   * - ``acquisition_stall``
+     - fail
+     - fail
+     - The mark is taken with subband 278 of symbol 5 held. After the stall
+       the held value and an end transfer go out, as for a drop, and then
+       symbol 6 of the earlier alignment, where nothing is expected.
+       173 us, 1.5 s.
+   * - ``rst_core_readout``
+     - fail
+     - fail
+     - Two ``STATUS`` reads 39.5 ns after the release show 0x03
+       (``RX_ACTIVE`` with ``CORE_READY``), 259 reads with ``CORE_READY``
+       before the mark. Everything else passes: ``sv_valid`` falls with the
+       assertion, nothing comes out until symbol 3 of the next acquisition,
+       which is exact, and there is no end transfer. 302 us, 2.5 s.
+   * - ``rst_core``
+     - pass
+     - pass
+     - 359 reads with ``CORE_READY`` before mark 7, none with ``RX_ACTIVE``
+       or ``PRIMED``. A scratch copy of the bench that expects the mark one
+       symbol later fails with 810 reads showing ``RX_ACTIVE``.
+   * - the five timing recovery runs
+     - fail
+     - fail
+     - The cases are not in ``tests/cases/`` yet, and each run fails on the
+       missing ``params.hex``. On cases written to a scratch folder with
+       the present model at the reset gains (30 symbols, not kept), a +100
+       ppm offset passes with one downward wrap and no slip in 355 us
+       (2.1 s), a -25 ppm offset fails with no wrap, the +100 ppm case run
+       as ``drift_m25`` fails on the direction, and a start one sample early
+       (20 symbols) fails with no slip, the front end taking the sample
+       through two downward wraps and one upward.
 
 Before the fixes, ``rst_adc`` failed inside (the FIFO read side changed
 1.250, 3.750 and 6.250 ns after a ``clk_core`` edge at the three
