@@ -1443,9 +1443,11 @@
 
     wait_line(first_mark);
     mark_ns = $realtime;
-    $display("%s: %s, mark taken at %0.0f ns with symbol %0d on the output after subband %0d", run_name, what,
-             mark_ns, current_record >= 0 ? record_symbol[current_record] : -1,
-             current_record >= 0 ? expected_subband - 1 : 0);
+    if (current_record >= 0)
+      $display("%s: %s, mark taken at %0.0f ns with symbol %0d on the output after subband %0d", run_name, what,
+               mark_ns, record_symbol[current_record], expected_subband - 1);
+    else
+      $display("%s: %s, mark taken at %0.0f ns between symbols", run_name, what, mark_ns);
     drop_allowed = 1'b1;
     restart_polling = 1'b1;
     full_ns = 1.0e30;
@@ -1558,12 +1560,17 @@
                                             mark_line - symbol_start(17)));
 
     new_acquisition(symbol_start(18) + 200, 0, "mark 200 samples into the 511-sample symbol 18");
-    wait_plan_done(24 * LATENCY_LIMIT, "after the last new acquisition");
+
+    // The input stops after symbol 5 of the last acquisition, whose symbols up to there come out
+    wait_line(symbol_start(6) - 1);
+    adc.stop();
+    drop_plan_after(symbol_start(6));
+    wait_plan_done(4 * LATENCY_LIMIT, "after the last new acquisition");
     check_updates_complete();
     reg_read(FE_CORR, data);
-    check(data[15:0] == record_corr[record_count - 1], $sformatf("FE_CORR[15:0] %04h", data[15:0]));
-    check(int'(data[31:16]) == restart_slips + case_slips(),
-          $sformatf("FE_CORR counts %0d slips, expected %0d", data[31:16], restart_slips + case_slips()));
+    check(data[15:0] == corr_held, $sformatf("FE_CORR[15:0] %04h, last fe_corr %04h", data[15:0], corr_held));
+    check(int'(data[31:16]) == restart_slips, $sformatf("FE_CORR counts %0d slips, %0d after symbol 3",
+                                                        data[31:16], restart_slips));
     check(end_transfers > 0, "no mark met a symbol on the output");
     reg_expect(STATUS, 32'h1F, 32'h13, "STATUS after the new acquisitions");
   endtask
