@@ -251,9 +251,10 @@ Runs
        first line three times, so that new marks are taken 200 samples into
        the 513-sample symbol 16, 10 lines after the update of symbol 15 that
        asks for a 511-sample symbol 18 (in symbol 17), and 200 samples into
-       the 511-sample symbol 18. Each new acquisition must match the case
-       from its symbol 3 on, values and updates, so a slip carried over from
-       the earlier acquisition or taken too early shows in the values. The
+       the 511-sample symbol 18. The input stops after symbol 5 of the last
+       acquisition. Each new acquisition must match the case from its
+       symbol 3 on, values and updates, so a slip carried over from the
+       earlier acquisition or taken too early shows in the values. The
        checks at each mark are listed below.
      - new acquisition
    * - ``acquisition_stall``
