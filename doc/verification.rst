@@ -279,16 +279,17 @@ Runs
      - core reset
    * - ``pullin_early``, ``pullin_late``, ``drift_p25``, ``drift_m25``,
        ``drift_p100``
-     - The model's case of the same name at the reset gains of ``LOOP``,
-       with one mark: a start one sample early or late, and steady clock
-       offsets of +25, -25 and +100 ppm. Every value and update is compared
-       with the case. The case must slip exactly once, to 513 samples for
-       the early start and to 511 for the late one, or never under drift,
-       and ``FE_CORR`` must count the same slips. The passes of ``fe_corr``
-       through the wrap at the port, each step taken within half a sample
-       from the reset value 0, must equal the case's, with more downward
-       than upward under a positive offset and the reverse under a negative
-       one.
+     - The model's case of the same name with one mark: a start one sample
+       early or late, and steady clock offsets of +25, -25 and +100 ppm.
+       The case must be at the reset gains of ``LOOP``; a case at other
+       gains fails, and the run goes on at its gains. Every value and update
+       is compared with the case. The case must slip exactly once, to 513
+       samples for the early start and to 511 for the late one, or never
+       under drift, and ``FE_CORR`` must count the same slips. The passes of
+       ``fe_corr`` between +0.5 and -0.5 sample at the port, each step taken
+       within half a sample from the reset value 0, must equal the case's,
+       with more passes on a falling phase than on a rising one under a
+       positive offset and the reverse under a negative one.
      - timing recovery
 
 The stall budget is the plan's figure for four window lanes at the worst
@@ -453,12 +454,11 @@ with the build.
      - fail
      - The cases are not in ``tests/cases/`` yet, and each run fails on the
        missing ``params.hex``. On cases written to a scratch folder with
-       the present model at the reset gains (30 symbols, not kept), a +100
-       ppm offset passes with one downward wrap and no slip in 355 us
-       (2.1 s), a -25 ppm offset fails with no wrap, the +100 ppm case run
-       as ``drift_m25`` fails on the direction, and a start one sample early
-       (20 symbols) fails with no slip, the front end taking the sample
-       through two downward wraps and one upward.
+       the present model at the reset gains (not kept), the values, updates
+       and slip counts match for offsets of +100 and -25 ppm over 30
+       symbols (355 us, 2.1 s), and both runs fail because ``fe_corr`` stays
+       within 0.2 sample of 0 and never passes +0.5 or -0.5. A start one
+       sample early (20 symbols) fails with no slip.
 
 Before the fixes, ``rst_adc`` failed inside (the FIFO read side changed
 1.250, 3.750 and 6.250 ns after a ``clk_core`` edge at the three

@@ -1686,20 +1686,23 @@
     reg_expect(STATUS, 32'h1F, 32'h13, "STATUS after the next acquisition");
   endtask
 
-  // Passes of fe_corr through 0, from its reset value, each step taken within half a sample
+  // Passes of fe_corr between +0.5 and -0.5 sample, from its reset value, each
+  // step taken within half a sample; down is a pass with a negative step
   function automatic void count_wraps(input logic [15:0] values [$], output int down, output int up);
     int previous;
+    int current;
     int step;
     down = 0;
     up = 0;
-    previous = 0;
+    previous = 32768;
     foreach (values[i]) begin
-      step = ((int'(values[i]) - previous + 32768) & 32'hFFFF) - 32768;
+      current = int'(values[i] ^ 16'h8000);
+      step = ((current - previous + 32768) & 32'hFFFF) - 32768;
       if (previous + step < 0)
         down++;
       else if (previous + step > 65535)
         up++;
-      previous = int'(values[i]);
+      previous = current;
     end
   endfunction
 
@@ -1712,13 +1715,15 @@
     int case_down;
     int case_up;
     require_case(run_name, 1'b0);
-    if (params[3][12:0] != LOOP_RESET[12:0]) begin
-      fail($sformatf("case %s: LOOP %04h, not the reset gains", run_name, params[3]));
-      end_run();
-    end
     start_watchdog(adc.line_count * 16.0 + 250_000.0);
     bring_up();
     reg_expect(LOOP, 32'hFFFF_FFFF, LOOP_RESET, "LOOP");
+
+    // The rest of the run still compares the design with the case at the case's gains
+    if (params[3] != LOOP_RESET) begin
+      fail($sformatf("case %s: LOOP %04h, not the reset gains", run_name, params[3]));
+      reg_write(LOOP, params[3]);
+    end
     load_prototype();
     load_weights(FIRST_ACTIVE, LAST_ACTIVE);
     check_mode = CHECK_STREAM;
