@@ -249,9 +249,10 @@ Runs
    * - ``acquisition_slip``
      - Plays the case with slips with one mark and feeds it again from its
        first line three times, so that new marks are taken 200 samples into
-       the 513-sample symbol 16, 10 lines after the update of symbol 15 that
-       asks for a 511-sample symbol 18 (in symbol 17), and 200 samples into
-       the 511-sample symbol 18. The input stops after symbol 5 of the last
+       the case's first 513-sample symbol, 10 lines after the update that
+       asks for its first 511-sample symbol, and 200 samples into that
+       symbol (symbols 16, 17 and 18 in the present case). The input stops
+       after symbol 5 of the last
        acquisition. Each new acquisition must match the case from its
        symbol 3 on, values and updates, so a slip carried over from the
        earlier acquisition or taken too early shows in the values. The
@@ -281,9 +282,10 @@ Runs
        ``drift_p100``
      - The model's case of the same name with one mark: a start one sample
        early or late, and steady clock offsets of +25, -25 and +100 ppm.
-       The case must be at the reset gains of ``LOOP``; a case at other
-       gains fails, and the run goes on at its gains. Every value and update
-       is compared with the case. The case must slip exactly once, to 513
+       ``LOOP`` is written with the case's gains, which must be the nominal
+       ones (0x0000_0602, set in ``tb/irx_tb.sv``); a case at other gains
+       fails, and the run goes on at its gains. Every value and update is
+       compared with the case. The case must slip exactly once, to 513
        samples for the early start and to 511 for the late one, or never
        under drift, and ``FE_CORR`` must count the same slips. The passes of
        ``fe_corr`` between +0.5 and -0.5 sample at the port, each step taken

@@ -1539,7 +1539,24 @@
   task automatic run_acquisition_slip();
     logic [31:0] data;
     int mark_line;
+    int long_symbol;
+    int short_update;
     require_case("workload", 1'b0);
+
+    // The first slip of each direction in the case
+    long_symbol = -1;
+    short_update = -1;
+    for (int r = 0; r < record_count; r++) begin
+      if (record_slip[r] && record_direction[r] && long_symbol < 0)
+        long_symbol = record_symbol[r] + 3;
+      if (record_slip[r] && !record_direction[r] && short_update < 0)
+        short_update = record_symbol[r];
+    end
+    if (long_symbol < 0 || short_update < 0) begin
+      fail("case workload lacks a slip to 513 or to 511 samples");
+      end_run();
+    end
+
     start_watchdog(1_000_000.0);
     bring_up();
     set_loop_gains();
@@ -1550,16 +1567,20 @@
     plan_from(PRIMING, 1'b1);
     start_stream();
 
-    new_acquisition(symbol_start(16) + 200, 0, "mark 200 samples into the 513-sample symbol 16");
+    new_acquisition(symbol_start(long_symbol) + 200, 0,
+                    $sformatf("mark 200 samples into the 513-sample symbol %0d", long_symbol));
 
     // The pending slip of the earlier acquisition is cancelled
-    wait_update(15);
+    wait_update(short_update);
     mark_line = taken_line + first_mark + 10;
-    check(mark_line < symbol_start(18), $sformatf("update of symbol 15 came after line %0d, in symbol 18", taken_line));
-    new_acquisition(mark_line, 0, $sformatf("mark %0d samples into symbol 17, after the update asking for 511 samples",
-                                            mark_line - symbol_start(17)));
+    check(mark_line < symbol_start(short_update + 3),
+          $sformatf("update of symbol %0d came after line %0d, too late to mark before symbol %0d", short_update,
+                    taken_line, short_update + 3));
+    new_acquisition(mark_line, 0, $sformatf("mark %0d samples before symbol %0d, after the update asking for 511 samples",
+                                            symbol_start(short_update + 3) - mark_line, short_update + 3));
 
-    new_acquisition(symbol_start(18) + 200, 0, "mark 200 samples into the 511-sample symbol 18");
+    new_acquisition(symbol_start(short_update + 3) + 200, 0,
+                    $sformatf("mark 200 samples into the 511-sample symbol %0d", short_update + 3));
 
     // The input stops after symbol 5 of the last acquisition, whose symbols up to there come out
     wait_line(symbol_start(6) - 1);
@@ -1706,7 +1727,7 @@
     end
   endfunction
 
-  // Timing recovery at the reset gains on the case named as the run: values, updates, slips and wraps of fe_corr
+  // Timing recovery at the nominal gains on the case named as the run: values, updates, slips and wraps of fe_corr
   task automatic run_tracking(input int slips_wanted, input logic direction_wanted, input int drift_sign);
     logic [31:0] data;
     logic [15:0] case_corr [$];
@@ -1717,13 +1738,11 @@
     require_case(run_name, 1'b0);
     start_watchdog(adc.line_count * 16.0 + 250_000.0);
     bring_up();
-    reg_expect(LOOP, 32'hFFFF_FFFF, LOOP_RESET, "LOOP");
 
-    // The rest of the run still compares the design with the case at the case's gains
-    if (params[3] != LOOP_RESET) begin
-      fail($sformatf("case %s: LOOP %04h, not the reset gains", run_name, params[3]));
-      reg_write(LOOP, params[3]);
-    end
+    // A case at other gains fails, and the design is still compared with it at its gains
+    check(params[3] == LOOP_NOMINAL, $sformatf("case %s: LOOP %04h, not the nominal gains", run_name, params[3]));
+    reg_write(LOOP, params[3]);
+    reg_expect(LOOP, 32'hFFFF_FFFF, params[3], "LOOP");
     load_prototype();
     load_weights(FIRST_ACTIVE, LAST_ACTIVE);
     check_mode = CHECK_STREAM;
