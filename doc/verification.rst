@@ -455,12 +455,15 @@ with the build.
      - fail
      - fail
      - The cases are not in ``tests/cases/`` yet, and each run fails on the
-       missing ``params.hex``. On cases written to a scratch folder with
-       the present model at the reset gains (not kept), the values, updates
-       and slip counts match for offsets of +100 and -25 ppm over 30
-       symbols (355 us, 2.1 s), and both runs fail because ``fe_corr`` stays
-       within 0.2 sample of 0 and never passes +0.5 or -0.5. A start one
-       sample early (20 symbols) fails with no slip.
+       missing ``params.hex``. With the cases that the model writes with
+       its new timing error and acquisition, and the error limit lifted,
+       every run reaches its last checks on the present design and fails.
+       The pull-in runs see no slip where the case has one. The drift runs
+       match every value and differ in every ``fe_corr``, and their passes
+       of half a sample differ from the case's (2 down and 2 up against 1
+       down at +25 ppm, 2 up against 1 at -25 ppm, 1 down against 2 at +100
+       ppm). Simulated 273 us for a pull-in case, 600 us at 25 ppm and
+       355 us at 100 ppm, 1.8 to 3.1 s each.
 
 Before the fixes, ``rst_adc`` failed inside (the FIFO read side changed
 1.250, 3.750 and 6.250 ns after a ``clk_core`` edge at the three
