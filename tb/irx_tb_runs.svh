@@ -1385,6 +1385,19 @@
     restart_slips = 0;
   end
 
+  // Failing reads of each kind: their number, and the first one
+  int          bad_reads [3];
+  real         bad_ns [3];
+  logic [31:0] bad_values [3];
+
+  function automatic void note_bad_read(input int kind, input real after_mark_ns, input logic [31:0] data);
+    if (bad_reads[kind] == 0) begin
+      bad_ns[kind] = after_mark_ns;
+      bad_values[kind] = data;
+    end
+    bad_reads[kind]++;
+  endfunction
+
   task automatic poll_status();
     logic [31:0] data;
     status_ns.delete();
@@ -1500,22 +1513,32 @@
     settle_ns = (RESTART_SLACK + 3) * core_period + 5 * 10.0;
     low_reads = 0;
     high_reads = 0;
+    for (int kind = 0; kind < 3; kind++)
+      bad_reads[kind] = 0;
     foreach (status_ns[i]) begin
       data = status_values[i];
       if (!data[RX_ACTIVE] || data[OVERRUN])
-        fail($sformatf("%s: STATUS %02h %0.0f ns after the mark", what, data[4:0], status_ns[i] - mark_ns));
+        note_bad_read(0, status_ns[i] - mark_ns, data);
       if (status_ns[i] > mark_ns + settle_ns && status_ns[i] < full_ns) begin
         low_reads++;
         if (data[PRIMED])
-          fail($sformatf("%s: PRIMED 1 %0.0f ns after the mark, before symbol 3 is complete", what,
-                         status_ns[i] - mark_ns));
+          note_bad_read(1, status_ns[i] - mark_ns, data);
       end
       if (status_ns[i] > first_ns + 3 * core_period + 5 * 10.0) begin
         high_reads++;
         if (!data[PRIMED])
-          fail($sformatf("%s: PRIMED 0 %0.0f ns after the first value of symbol 3", what, status_ns[i] - first_ns));
+          note_bad_read(2, status_ns[i] - mark_ns, data);
       end
     end
+    if (bad_reads[0] > 0)
+      fail($sformatf("%s: %0d STATUS reads without RX_ACTIVE or with OVERRUN, the first %02h %0.0f ns after the mark",
+                     what, bad_reads[0], bad_values[0][4:0], bad_ns[0]));
+    if (bad_reads[1] > 0)
+      fail($sformatf("%s: %0d STATUS reads with PRIMED before symbol 3 is complete, the first %0.0f ns after the mark",
+                     what, bad_reads[1], bad_ns[1]));
+    if (bad_reads[2] > 0)
+      fail($sformatf("%s: %0d STATUS reads without PRIMED after the first value of symbol 3, the first %0.0f ns after the mark",
+                     what, bad_reads[2], bad_ns[2]));
     check(low_reads > 0 && high_reads > 0, $sformatf("%s: %0d STATUS reads before and %0d after symbol 3", what,
                                                       low_reads, high_reads));
 
