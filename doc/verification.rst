@@ -334,10 +334,10 @@ the mark and the end of the slack are accepted as they come. The plan of
 the new acquisition is entered only once its symbols 0 to 2 have been
 fed, so a transfer or ``fe_corr_valid`` in between fails. ``STATUS`` is
 read without pause from the mark until symbol 3's update. Every read
-must show ``RX_ACTIVE`` 1 and ``OVERRUN`` 0, reads from the slack plus
-the status synchronizers after the mark until symbol 3's last sample has
-been fed must show ``PRIMED`` 0, and reads after its first value must
-show ``PRIMED`` 1. The slip count in ``FE_CORR`` after symbol 3's update
+must show ``RX_ACTIVE`` 1 and ``OVERRUN`` and ``FIFO_OVERFLOW`` 0. Reads
+from the slack plus the status synchronizers after the mark until symbol
+3's last sample has been fed must show ``PRIMED`` 0, and reads after its
+first value must show ``PRIMED`` 1. The slip count in ``FE_CORR`` after symbol 3's update
 must equal the count before the mark, or be 0, since the specification
 does not say whether a new acquisition clears it.
 

@@ -1508,7 +1508,7 @@
       end
     join
 
-    // RX_ACTIVE stays 1 and OVERRUN 0; PRIMED falls at the restart and is 0
+    // RX_ACTIVE stays 1, OVERRUN and FIFO_OVERFLOW 0; PRIMED falls at the restart and is 0
     // until symbol 3 is complete, and 1 once its first value has gone out
     settle_ns = (RESTART_SLACK + 3) * core_period + 5 * 10.0;
     low_reads = 0;
@@ -1517,7 +1517,7 @@
       bad_reads[kind] = 0;
     foreach (status_ns[i]) begin
       data = status_values[i];
-      if (!data[RX_ACTIVE] || data[OVERRUN])
+      if (!data[RX_ACTIVE] || data[OVERRUN] || data[FIFO_OVERFLOW])
         note_bad_read(0, status_ns[i] - mark_ns, data);
       if (status_ns[i] > mark_ns + settle_ns && status_ns[i] < full_ns) begin
         low_reads++;
@@ -1531,7 +1531,7 @@
       end
     end
     if (bad_reads[0] > 0)
-      fail($sformatf("%s: %0d STATUS reads without RX_ACTIVE or with OVERRUN, the first %02h %0.0f ns after the mark",
+      fail($sformatf("%s: %0d STATUS reads without RX_ACTIVE or with OVERRUN or FIFO_OVERFLOW, the first %02h %0.0f ns after the mark",
                      what, bad_reads[0], bad_values[0][4:0], bad_ns[0]));
     if (bad_reads[1] > 0)
       fail($sformatf("%s: %0d STATUS reads with PRIMED before symbol 3 is complete, the first %0.0f ns after the mark",
