@@ -9,6 +9,8 @@ module irx_tb;
   localparam int STALL_BEFORE_DROP = 400;
   localparam int FIFO_HOLD_CYCLES = 64;
   localparam int SYNC_SLACK_LINES = 8;
+  // Bound on the clk_core cycles from the clk_adc edge of a mark to its restart
+  localparam int RESTART_SLACK = 32;
   localparam int LATENCY_LIMIT = 2400;
   localparam int SYMBOL_LIMIT = 983;
   localparam int COMBINE_MARGIN = 64;
@@ -34,6 +36,7 @@ module irx_tb;
   localparam logic [15:0] WEIGHT_DATA5 = 16'h054;
   localparam logic [31:0] ID_VALUE = 32'h4952_5801;
   localparam logic [31:0] LOOP_RESET = 32'h0000_0A04;
+  localparam logic [31:0] LOOP_NOMINAL = 32'h0000_0602;
 
   localparam int RX_ACTIVE = 0;
   localparam int CORE_READY = 1;
