@@ -382,7 +382,7 @@ word-aligned address.
      - ``FE_CORR``
      - RO
      - 0
-     - [15:0] last ``fe_corr``; [31:16] number of slips since enable, modulo 65536
+     - [15:0] last ``fe_corr``; [31:16] number of slips since enable, modulo 65536 (a new acquisition does not clear it)
    * - 0x020
      - ``PROTO_ADDR``
      - RW
