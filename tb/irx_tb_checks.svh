@@ -367,9 +367,13 @@
     end
     $display("%s: symbol %0d dropped after subband %0d at clk_core cycle %0d", run_name,
              record_symbol[current_record], expected_subband - 1, core_cycle);
+    // An update taken here for a symbol of the earlier alignment is one fewer
+    // for skip_optional to pass over
     if (corr_records.size() > 0 && corr_records[0] == current_record) begin
       void'(corr_records.pop_front());
       void'(corr_restarts.pop_front());
+      if (optional_corr_count > 0)
+        optional_corr_count--;
     end
     current_record = -1;
   endfunction
