@@ -32,7 +32,8 @@
       "+test=rst_hclk",
       "+test=stall_in",
       "+test=stall_out",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=acquisition"
     ]
   },
   "spec": "doc/interface.rst",

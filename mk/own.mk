@@ -223,7 +223,5 @@ bench-lanes3:
 	done; \
 	if [ -n "$$failed" ]; then echo "bench-lanes3: FAIL in$$failed"; exit 1; fi
 
-# The acquisition run checks a new acquisition on a running receiver. It is
-# kept out of the sign-off's list of runs while it fails on the bench's
-# bookkeeping of the abandoned symbol's timing update.
+# Older name of the acquisition run's target
 review-acquisition: bench-run-acquisition
