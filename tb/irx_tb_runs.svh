@@ -331,12 +331,12 @@
     $display("%s: %0d values checked against the second set", run_name, new_set_values);
   endtask
 
-  // Drain after a disable. Writes stop at the next mark, at most one symbol
-  // after the disable has crossed into clk_adc, and the last complete symbol
-  // is delivered within the latency limit; RX_ACTIVE then reaches hclk
-  // through synchronizers and is read over the bus.
+  // Drain after a disable. Writes stop within three clk_adc cycles, and the
+  // last complete symbol, whose last sample came before the disable, is
+  // delivered within the latency limit. RX_ACTIVE then reaches hclk through
+  // synchronizers and is read over the bus.
   function automatic real drain_limit_ns();
-    return 512 * 16.0 + 3 * 16.0 + LATENCY_LIMIT * core_period + 3 * core_period + 3 * 10.0 + 100.0;
+    return 3 * 16.0 + LATENCY_LIMIT * core_period + 3 * core_period + 3 * 10.0 + 100.0;
   endfunction
 
   // After RX_ACTIVE falls every expected symbol and update is out, and the
@@ -363,18 +363,19 @@
     repeat (20) @(posedge clk_core);
   endtask
 
-  // Disables receive now, while the given line is taken. Writes stop before
-  // the next mark, so every symbol ending before it is delivered and no later one.
+  // Disables receive now, while the given line is taken. Writes stop within
+  // SYNC_SLACK_LINES, so every symbol ending before the line is delivered
+  // and the one in progress is dropped.
   task automatic disable_at(input int line, input string what);
-    int stop_line;
     real disable_ns;
-    stop_line = symbol_line((line - first_mark) / 512 + 1);
-    check(stop_line - line > SYNC_SLACK_LINES, $sformatf("%s: disable too close to the mark at line %0d",
-                                                         what, stop_line));
-    drop_plan_after(stop_line);
+    foreach (plan_records[i])
+      check(record_end_line[plan_records[i]] < line || record_end_line[plan_records[i]] >= line + SYNC_SLACK_LINES,
+            $sformatf("%s: disable too close to the end of symbol %0d at line %0d", what,
+                      record_symbol[plan_records[i]], record_end_line[plan_records[i]]));
+    drop_plan_after(line);
     reg_write(CTRL, 32'd0);
     disable_ns = $realtime;
-    wait_drained(disable_ns, $sformatf("%s, writes stopped before line %0d", what, stop_line));
+    wait_drained(disable_ns, $sformatf("%s, disabled at line %0d", what, line));
   endtask
 
   task automatic wait_update(input int symbol);
@@ -401,7 +402,8 @@
   // toggle: receive enabled and disabled in mid-symbol, also while priming,
   // and next to the slips of the case with slips. The case is played again
   // after each idle spell, since a restart depends only on the samples from
-  // its mark on.
+  // its mark on. The front end marks an acquisition once, so after each
+  // enable the bench starts a new acquisition on a later symbol line.
   task automatic run_toggle();
     logic error;
     logic [31:0] data;
@@ -409,14 +411,20 @@
     prepare_noslip();
     adc.play(0);
 
-    // Enable in symbol 0: writes start with symbol 1, symbol 4 is the first delivered
+    // Enable in symbol 0, after the case's own mark: nothing is written until
+    // a new acquisition is marked at symbol 1, and symbol 4 is the first delivered
     ready_gaps = 1'b1;
     wait_line(symbol_line(0) + 256);
-    for (int s = 4; s <= 6; s++)
+    for (int s = 4; s <= 5; s++)
       expect_symbol(record_of_symbol(s), s == 4);
     reg_write(CTRL, 32'd1);
+    wait_line(symbol_line(0) + 256 + 2 * SYNC_SLACK_LINES);
+    reg_expect(STATUS, 32'h1, 32'h0, "RX_ACTIVE after the enable, before a mark");
+    wait_line(symbol_line(1) - 1);
+    adc.play(symbol_line(1));
 
-    // Disable in symbol 6: 4 to 6 are delivered, then the outputs stay low
+    // Disable in symbol 6: writes stop at once, so 4 and 5 are delivered and
+    // the partial symbol 6 is dropped, then the outputs stay low
     wait_line(symbol_line(6) + 256);
     reg_write(CTRL, 32'd0);
     disable_ns = $realtime;
@@ -430,7 +438,7 @@
     check(error, "PROTO_HI while RX_ACTIVE answered OKAY");
     reg_expect(PROTO_ADDR, 32'hFF, 32'd100, "PROTO_ADDR after the refused write");
     wait_drained(disable_ns, "disable in symbol 6");
-    check(completed_records.size() == 3 && current_record < 0, "symbols 4 to 6 not all delivered before idle");
+    check(completed_records.size() == 2 && current_record < 0, "symbols 4 and 5 not both delivered before idle");
     ready_gaps = 1'b0;
     #2.0;
     sv_ready = 1'b1;
@@ -448,14 +456,17 @@
       check(!ahb.op_error[i], "weight commit while disabled answered ERROR");
     reg_expect(WEIGHT_SUBBAND, 32'h1FF, 32'd81, "WEIGHT_SUBBAND after the commits");
 
-    // Second pass: enable in symbol 0 and disable in symbol 3, before anything is delivered.
-    // The core clock is held in symbol 1 for longer than the FIFOs last, so writes are lost
-    // and the partitions take symbols 1 to 3 as two whole symbols and a partial one.
+    // Second pass: enable in symbol 0, mark at symbol 1, and disable in symbol 3, before
+    // anything is delivered. The core clock is held in symbol 1 for longer than the FIFOs
+    // last, so writes are lost and the partitions take symbols 1 to 3 as two whole symbols
+    // and a partial one.
     adc.play(0);
     wait_line(symbol_line(0) + 256);
     expect_quiet = 1'b0;
     reg_write(CTRL, 32'd1);
     reg_expect(STATUS, 32'h8, 32'h0, "FIFO_OVERFLOW before the core clock is held");
+    wait_line(symbol_line(1) - 1);
+    adc.play(symbol_line(1));
     hold_core_clock(symbol_line(1) + 100, FIFO_HOLD_CYCLES);
     reg_expect(STATUS, 32'h8, 32'h8, "FIFO_OVERFLOW after the core clock was held");
     wait_line(symbol_line(3) + 256);
@@ -463,7 +474,7 @@
     disable_ns = $realtime;
     wait_drained(disable_ns, "disable while priming");
     reg_expect(STATUS, 32'h10, 32'h0, "PRIMED after the disable");
-    check(completed_records.size() == 3 && current_record < 0, "a symbol delivered while priming");
+    check(completed_records.size() == 2 && current_record < 0, "a symbol delivered while priming");
 
     // FIFO_OVERFLOW is cleared only by writing a one to it
     reg_write(STATUS, 32'h0000_0017);
@@ -471,28 +482,32 @@
     reg_write(STATUS, 32'h0000_0008);
     reg_expect(STATUS, 32'h8, 32'h0, "FIFO_OVERFLOW after writing one to it");
 
-    // Enable in symbol 5: symbol 9 is the first delivered
+    // Enable in symbol 5 and mark symbol 6: symbol 9 is the first delivered
     wait_line(symbol_line(5) + 256);
     plan_from(9, 1'b1);
     expect_quiet = 1'b0;
     reg_write(CTRL, 32'd1);
+    wait_line(symbol_line(6) - 1);
+    adc.play(symbol_line(6));
 
-    // Disable in symbol 14: symbols 9 to 14 are delivered
+    // Disable SYNC_SLACK_LINES samples before the last one of symbol 14: writes
+    // must stop within three clk_adc cycles, so 14 is dropped and symbols 9 to
+    // 13 are delivered
     wait_line(symbol_line(14) + 200);
     reg_expect(STATUS, 32'h1F, 32'h13, "STATUS after the toggles");
-    wait_line(symbol_line(14) + 256);
-    disable_at(symbol_line(14) + 256, "disable in symbol 14");
+    wait_line(record_end_line[record_of_symbol(14)] - SYNC_SLACK_LINES);
+    disable_at(record_end_line[record_of_symbol(14)] - SYNC_SLACK_LINES, "disable late in symbol 14");
     check_updates_complete();
+    check(completed_records.size() == 7, $sformatf("%0d symbols delivered, expected 4, 5 and 9 to 13",
+                                                   completed_records.size()));
     reg_expect(STATUS, 32'h1F, 32'h02, "STATUS after the disable in symbol 14");
     reg_read(FE_CORR, data);
     check(data[15:0] == corr_held, "FE_CORR register differs from the last fe_corr");
 
     // Disables next to the slips of the case with slips, each pass from a fresh
     // enable before its first mark. The update of symbol 13 asks for a slip to
-    // 513 samples in symbol 16, that of symbol 15 for 511 in symbol 18. Marks
-    // stay 512 lines apart, so the 513-sample symbol 16 and the 512-sample
-    // symbol 17 end on a mark line and are cut short by one sample when writes
-    // stop there; symbol 18 ends right before mark 19.
+    // 513 samples in symbol 16, that of symbol 15 for 511 in symbol 18. A
+    // disable in a symbol drops it, so the symbol before it is the last delivered.
     require_case("workload", 1'b0);
     watchdog_limit_ns += 800_000.0;
     set_loop_gains();
@@ -531,14 +546,15 @@
 
   // The reset is asserted at the given fraction of a clk_core period after a
   // clk_core edge. It lasts 12 clk_adc cycles, or, with release_mark set, it
-  // ends just before the edge that takes that mark, which must then restart
-  // the partitions.
+  // ends just before the edge that takes that mark, which the front end
+  // presents as a new acquisition and the capture must miss. The bench then
+  // starts the next acquisition on the first symbol line that comes
+  // SYNC_SLACK_LINES after both the release and the last sv_last.
   task automatic reset_adc(input int line, input real core_phase, input int release_mark);
     int pending;
     int release_line;
     int event_line;
     int mark;
-    logic either;
     logic [31:0] data;
     int first_line;
 
@@ -552,6 +568,7 @@
     pending = plan_records.size() > 0 ? plan_records[$] : current_record;
     if (release_mark >= 0) begin
       wait_line(symbol_line(release_mark) - 1);
+      adc.play(symbol_line(release_mark));
     end else begin
       repeat (12) @(posedge clk_adc);
     end
@@ -577,18 +594,15 @@
       if (completed_lines[completed_index(pending)] > event_line)
         event_line = completed_lines[completed_index(pending)];
     end
-    mark = (event_line - first_mark + 511) / 512;
 
     // The sv_last transfer reaches the sample capture through synchronizers,
-    // so a mark within a few lines after it may be missed, and then the next
-    // mark starts the partitions instead. The capture leaves reset two clk_adc
-    // edges after rst_adc_n rises, so a mark in the first cycle after the
-    // release is never written and the restart takes the next one.
-    either = symbol_line(mark) - event_line < SYNC_SLACK_LINES;
+    // so the new mark keeps SYNC_SLACK_LINES away from it. The capture leaves
+    // reset two clk_adc edges after rst_adc_n rises, so a mark in the first
+    // cycle after the release is never written and nothing restarts on it.
+    mark = (event_line + SYNC_SLACK_LINES - first_mark + 511) / 512;
     if (release_mark >= 0) begin
       check(event_line == release_line, $sformatf("a symbol still due at the release before mark %0d",
                                                   release_mark));
-      either = 1'b0;
       mark = release_mark + 1;
     end
     if (pending >= 0)
@@ -596,13 +610,19 @@
                release_line, record_symbol[pending], event_line);
     else
       $display("%s: rst_adc_n released before line %0d, no symbol left to deliver", run_name, release_line);
-    if (either) begin
-      $display("%s: restart at mark %0d or %0d", run_name, mark, mark + 1);
-      choice_symbol = mark + PRIMING;
-      return;
-    end
-    $display("%s: restart at mark %0d", run_name, mark);
+    $display("%s: new acquisition at mark %0d", run_name, mark);
     plan_from(mark + PRIMING, 1'b1);
+    fork
+      begin
+        wait_line(symbol_line(mark) - 1);
+        adc.play(symbol_line(mark));
+      end
+    join_none
+    if (release_mark >= 0) begin
+      wait_line_passed(release_line + 2 * SYNC_SLACK_LINES);
+      reg_expect(STATUS, 32'h1, 32'h0, $sformatf("RX_ACTIVE after mark %0d in the first cycle after the release",
+                                                 release_mark));
+    end
 
     // Once the last symbol is out, receive is enabled with no symbol start taken
     if (pending >= 0 && symbol_line(mark) - event_line > 4 * SYNC_SLACK_LINES) begin
@@ -627,20 +647,23 @@
     start_stream();
     reset_adc(symbol_line(5) + 160, 0.15, -1);
 
-    // Disable in symbol 14, so that symbol 14 is the last delivered
+    // Disable in symbol 14: writes stop at once, so symbol 13 is the last delivered
     wait_line(symbol_line(14) + 256);
-    drop_plan_after(symbol_line(15));
+    drop_plan_after(symbol_line(14) + 256);
     reg_write(CTRL, 32'd0);
     wait_status(RX_ACTIVE, 1'b0, 600, "drain after disable");
     wait_plan_done(LATENCY_LIMIT, "before the second rst_adc_n");
     expect_quiet = 1'b1;
 
-    // Play the case again and enable in symbol 0: symbols 1 to 3 prime
+    // Play the case again and enable in symbol 0, after its mark. A new
+    // acquisition marked at symbol 1 starts the partitions, and symbols 1 to 3 prime.
     adc.play(0);
     wait_line(symbol_line(0) + 256);
     expect_quiet = 1'b0;
     reg_write(CTRL, 32'd1);
     reg_expect(STATUS, 32'h1, 32'h0, "RX_ACTIVE after the enable, before a mark");
+    wait_line(symbol_line(1) - 1);
+    adc.play(symbol_line(1));
     wait_line(symbol_line(1) + 2 * SYNC_SLACK_LINES);
     reg_expect(STATUS, 32'h1, 32'h1, "RX_ACTIVE after the first mark");
 
@@ -648,14 +671,17 @@
     reset_adc(symbol_line(2) + 400, 0.45, -1);
 
     // Early in symbol 9, before the window has taken its early half, and held
-    // past the sv_last of symbol 8 until mark 11 comes in the first cycle after the release
+    // past the sv_last of symbol 8 until mark 11 comes in the first cycle after
+    // the release. That mark is lost, and the acquisition marked at 12 starts.
     reset_adc(symbol_line(9) + 40, 0.75, 11);
     wait_plan_done(20 * LATENCY_LIMIT, "after rst_adc_n");
     check_updates_complete();
     reg_expect(STATUS, 32'h1B, 32'h13, "STATUS after rst_adc_n");
   endtask
 
-  // rst_core: rst_core_n alone in symbol 6, with memory transfers around it
+  // rst_core: rst_core_n alone in symbol 6, with memory transfers around it.
+  // After the release the receiver waits for a new acquisition, which the
+  // bench marks at symbol 7, so symbol 10 is the first delivered.
   task automatic run_rst_core();
     logic error;
     int k;
@@ -687,7 +713,7 @@
 
     // During the reset
     repeat (4) @(posedge hclk);
-    reg_expect(STATUS, 32'h2, 32'h0, "CORE_READY during rst_core_n");
+    reg_expect(STATUS, 32'h13, 32'h0, "CORE_READY, RX_ACTIVE and PRIMED during rst_core_n");
     ahb.write(WEIGHT_DATA5, weights_old[k][191:160], error);
     check_bus("WEIGHT_DATA5 during rst_core_n");
     check(error, "WEIGHT_DATA5 during rst_core_n answered OKAY");
@@ -712,9 +738,18 @@
       end
     join
     check_bus("transfers after rst_core_n");
+    check(taken_line < symbol_line(7) - SYNC_SLACK_LINES, "rst_core_n released too close to mark 7");
+    fork
+      begin
+        wait_line(symbol_line(7) - 1);
+        adc.play(symbol_line(7));
+      end
+    join_none
     check(ahb.op_error[0], "WEIGHT_DATA5 right after rst_core_n answered OKAY");
     for (int i = 1; i < ahb.op_count; i++) begin
       check(!ahb.op_error[i], "STATUS read after rst_core_n answered ERROR");
+      check(!ahb.op_rdata[i][RX_ACTIVE] && !ahb.op_rdata[i][PRIMED],
+            $sformatf("STATUS %02h after rst_core_n, before a mark", ahb.op_rdata[i][4:0]));
       if (i > 1)
         check(ahb.op_rdata[i][CORE_READY] || !ahb.op_rdata[i - 1][CORE_READY], "CORE_READY fell again");
       if (ahb.op_done_ns[i] - release_ns > 3 * core_period + 3 * 10.0 + 20.0)
@@ -751,11 +786,13 @@
     join
   endtask
 
-  // rst_hclk: hresetn alone in symbol 5 with a weight commit pending
+  // rst_hclk: hresetn alone in symbol 5 with a weight commit pending. The
+  // reset clears RX_EN, which stops writes as a disable does, so the partial
+  // symbol 5 is dropped.
   task automatic run_rst_hclk();
     int k;
     prepare_noslip();
-    for (int s = 3; s <= 5; s++)
+    for (int s = 3; s <= 4; s++)
       expect_symbol(record_of_symbol(s), s == 3);
     start_stream();
 
@@ -814,17 +851,20 @@
     check(ahb.op_rdata[5] == 32'h3C5A_96E1, $sformatf("PROTO_LO written in the first cycle after hresetn reads %08h",
                                                       ahb.op_rdata[5]));
 
-    // RX_EN is 0 again: symbols 3 to 5 are delivered, then the datapath idles
+    // RX_EN is 0 again: symbols 3 and 4 are delivered, then the datapath idles
     wait_status(RX_ACTIVE, 1'b0, 600, "drain after hresetn");
-    check(completed_records.size() == 3 && current_record < 0, "symbols 3 to 5 not all delivered");
+    check(completed_records.size() == 2 && current_record < 0, "symbols 3 and 4 not both delivered");
     expect_quiet = 1'b1;
 
-    // Enable again in symbol 8: symbol 12 is the first delivered
+    // Enable again in symbol 8 and mark a new acquisition at symbol 9: symbol 12
+    // is the first delivered
     wait_line(symbol_line(8) + 256);
     expect_quiet = 1'b0;
     set_loop_gains();
     plan_from(12, 1'b1);
     reg_write(CTRL, 32'd1);
+    wait_line(symbol_line(9) - 1);
+    adc.play(symbol_line(9));
     wait_plan_done(20 * LATENCY_LIMIT, "after hresetn");
     check_updates_complete();
   endtask
@@ -936,6 +976,7 @@
   // Full-scale window sum: in the case fullscale one folded value of symbol 3
   // saturates while the other three of its group do not. The case differs from
   // noslip in four prototype taps, which are written alone and then restored.
+  // The disable in symbol 5 drops it, so symbols 3 and 4 are delivered.
   task automatic full_scale_symbols();
     logic [63:0] loaded [256];
     loaded = proto;
@@ -943,8 +984,8 @@
     write_changed_words(loaded);
     plan_from(PRIMING, 1'b1);
     start_stream();
-    wait_line(symbol_line(4) + 256);
-    disable_at(symbol_line(4) + 256, "disable after the full-scale symbol");
+    wait_line(symbol_line(5) + 256);
+    disable_at(symbol_line(5) + 256, "disable after the full-scale symbol");
     check(completed_records.size() == 2, $sformatf("%0d symbols of the full-scale case delivered",
                                                    completed_records.size()));
     check_updates_complete();
