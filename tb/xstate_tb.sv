@@ -218,17 +218,34 @@ module xstate_tb;
     hclk_armed = 1'b1;
   endtask
 
-  // Samples, one line a clk_adc cycle, unknown until streaming starts
+  // Samples, one line a clk_adc cycle, unknown until streaming starts. The
+  // front end marks an acquisition once, so only the first mark of each pass
+  // through the case is passed on. A pass starts over from the first line when
+  // the sequence begins an acquisition, since the receiver waits for a mark
+  // after an enable and after a reset of the ADC or core domain.
   logic playing = 1'b0;
   int   next_line = 0;
+  logic mark_sent = 1'b0;
 
   always @(posedge clk_adc) begin
     #2.0;
     if (playing) begin
       {adc_sym_start, adc_cm, adc_npe, adc_lpe, adc_ln} = adc_lines[next_line][48:0];
+      if (mark_sent)
+        adc_sym_start = 1'b0;
+      else if (adc_sym_start)
+        mark_sent = 1'b1;
       next_line = (next_line + 1) % line_count;
+      if (next_line == 0)
+        mark_sent = 1'b0;
     end
   end
+
+  task automatic begin_acquisition();
+    @(posedge clk_adc);
+    next_line = 0;
+    mark_sent = 1'b0;
+  endtask
 
   // AHB-Lite master, one transfer at a time. Inputs change 1 ns after an
   // edge, and outputs are read at the falling edge before the next one.
@@ -389,6 +406,7 @@ module xstate_tb;
 
     // Receive, until soft values and timing updates come out
     write_ok(CTRL, 32'd1);
+    begin_acquisition();
     stream_until(symbols, 120);
     $display("%0d symbols delivered at %0.3f ns", lasts, $realtime);
 
@@ -396,11 +414,13 @@ module xstate_tb;
     rst_adc_n = 1'b0;
     run_for(2);
     rst_adc_n = 1'b1;
+    begin_acquisition();
     run_for(4);
     rst_core_n = 1'b0;
     run_for(2);
     rst_core_n = 1'b1;
     wait_core_ready();
+    begin_acquisition();
     run_for(4);
     hresetn = 1'b0;
     repeat (20) @(posedge hclk);
