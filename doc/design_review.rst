@@ -177,7 +177,6 @@ plan, and the test or run that covers it. Bench runs are named by their
        (plan, New acquisition). FIFO writes start at a mark and stop on the
        disable alone, and after an ADC reset the receiver waits for the next
        acquisition.
-     - Bench run ``acquisition`` (``make review-acquisition``). It stays a
-       listed miss, because the bench removes the abandoned symbol's timing
-       update twice and then matches every later update to the wrong symbol
-       (*Verification*, section Results).
+     - Bench run ``acquisition`` (``make review-acquisition``), in the list
+       of runs since the bench counts the abandoned symbol's timing update
+       once (*Verification*, section Results).

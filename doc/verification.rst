@@ -62,7 +62,7 @@ does an end transfer where no drop is expected. In
 the workload and ``stall_in`` its values and updates are compared with
 ``expect_sv.hex`` and ``expect_corr.hex``. The other runs use the case without
 slips and look up each symbol by position in ``expect_sym.hex``, so they can
-restart at any mark. The bench then computes ``fe_corr`` itself from the
+restart on any symbol line. The bench then computes ``fe_corr`` itself from the
 timing errors in ``expect_sym_err.hex``, clearing the loop at each restart,
 and accepts, without checking their values, symbols whose window reaches past
 the end of the case. That case also holds the subbands 40 to 473 of all four
@@ -140,41 +140,48 @@ Runs
        and then back, and checks each value against the old or new set.
      - DR-4
    * - ``toggle``
-     - Enables in mid-symbol (symbol 4 is the first delivered), disables in
-       mid-symbol while ``sv_ready`` has one-cycle gaps (symbols up to the
-       disabled one are delivered complete, then the outputs stay low). A
-       prototype write while draining gets ERROR and writes nothing. Commits
-       zero weights with receive disabled, then plays the case again, enables
-       and disables while priming (nothing delivered), and enables again.
-       While priming, ``clk_core`` is held for 64 ``clk_adc`` cycles in
-       symbol 1: ``STATUS.FIFO_OVERFLOW`` is set and cleared only by writing
-       a one, the partitions take symbols 1 to 3 as two whole symbols and a
-       partial one, which is dropped, and the next enable still delivers
-       symbol 9 first. Receive is then disabled in symbol 14, and the case
-       with slips is played four times from a fresh enable, each time
-       disabled next to a slip: right after the update of symbol 13 (slip to
-       513 samples), 20 samples into the 513-sample symbol 16, right after
-       the update of symbol 15 (slip to 511) and 20 samples into the
-       511-sample symbol 18. Every disable is followed by the drain check
-       below.
+     - Enables in symbol 0, after the play's own mark, so ``RX_ACTIVE`` stays
+       0 until the bench marks a new acquisition at symbol 1 (symbol 4 is
+       the first delivered). Disables in mid-symbol 6 while ``sv_ready`` has
+       one-cycle gaps: symbols 4 and 5 are delivered complete, the partial
+       symbol 6 is dropped, and then the outputs stay low. A prototype write
+       while draining gets ERROR and writes nothing. Commits zero weights
+       with receive disabled, then plays the case again, enables, marks
+       symbol 1 and disables while priming (nothing delivered), and enables
+       again with a mark at symbol 6. While priming, ``clk_core`` is held
+       for 64 ``clk_adc`` cycles in symbol 1: ``STATUS.FIFO_OVERFLOW`` is
+       set and cleared only by writing a one, the partitions take symbols 1
+       to 3 as two whole symbols and a partial one, which is dropped, and
+       the next enable still delivers symbol 9 first. Receive is then
+       disabled 8 samples before the last sample of symbol 14, which must
+       be dropped, so writes stop within the specification's three
+       ``clk_adc`` cycles (plus the bus write). The case with slips is then
+       played four times from a fresh enable, each time disabled next to a
+       slip: right after the update of symbol 13 (slip to 513 samples), 20
+       samples into the 513-sample symbol 16, right after the update of
+       symbol 15 (slip to 511) and 20 samples into the 511-sample symbol
+       18. Every disable is followed by the drain check below.
      - DR-5, DR-6
    * - ``rst_adc``
      - ``rst_adc_n`` alone for 12 cycles in the early half of symbol 5, with
        samples right after the release. Symbols 3 and 4 are delivered. The
        bench notes the line at the release and at the transfer of symbol 4's
-       ``sv_last``, and expects the restart at the first mark after both
-       (mark 7), so that symbol 10 comes next and the rest follow.
-       ``RX_ACTIVE`` is 1 while symbol 4 is due and 0 from its ``sv_last``
-       to mark 7. Receive is then disabled in symbol 14, the case is played
-       again, receive is enabled in symbol 0 (``RX_ACTIVE`` 0 until mark 1),
-       and ``rst_adc_n`` is asserted in the late half of symbol 2. Nothing is
-       left to deliver then, so the restart is at mark 3 and symbol 6 comes
-       next. A third reset, 40 samples into symbol 9, comes before the window
-       has started that symbol; symbol 8 is delivered during the reset, which
-       is released just before the edge that takes mark 11. That mark is not
-       written, since the capture is still in reset, and the restart must be
-       at mark 12. The three resets are asserted 0.15, 0.45 and 0.75
-       of a ``clk_core`` period after a ``clk_core`` edge. ``CTRL`` and
+       ``sv_last``, marks a new acquisition on the first symbol line at
+       least 8 lines after both (symbol 7), and expects symbol 10 next and
+       the rest to follow. ``RX_ACTIVE`` is 1 while symbol 4 is due and 0
+       from its ``sv_last`` to the mark. Receive is then disabled in symbol
+       14, which is dropped, the case is played again, receive is enabled in
+       symbol 0 (``RX_ACTIVE`` 0 until the bench marks symbol 1), and
+       ``rst_adc_n`` is asserted in the late half of symbol 2. Nothing is
+       left to deliver then, so the new acquisition is marked at symbol 3
+       and symbol 6 comes next. A third reset, 40 samples into symbol 9,
+       comes before the window has started that symbol; symbol 8 is
+       delivered during the reset, which is released just before the edge
+       that takes a new mark at symbol 11. That mark is not written, since
+       the capture is still in reset, so ``RX_ACTIVE`` must still read 0
+       16 lines later, and the acquisition that the bench marks at symbol 12
+       starts the partitions. The three resets are asserted 0.15, 0.45 and
+       0.75 of a ``clk_core`` period after a ``clk_core`` edge. ``CTRL`` and
        ``LOOP`` keep their values.
      - DR-7
    * - ``rst_core``
@@ -182,8 +189,10 @@ Runs
        data phase (OKAY or ERROR, but an answer). ``CORE_READY`` is low and a
        commit gets ERROR during the reset; a commit in the first ``hclk``
        cycle after the release gets ERROR; ``CORE_READY`` rises within three
-       ``clk_core`` and three ``hclk`` cycles; the memories kept their
-       contents; symbol 10 (the fourth after mark 7) is the first delivered.
+       ``clk_core`` and three ``hclk`` cycles; ``RX_ACTIVE`` and ``PRIMED``
+       read 0 during the reset and in the ten reads after the release; the
+       memories kept their contents. The bench marks a new acquisition at
+       symbol 7, and symbol 10 is the first delivered.
      - DR-7
    * - ``rst_hclk``
      - ``hresetn`` alone in mid-symbol 5 while a weight commit holds the bus.
@@ -191,8 +200,10 @@ Runs
        Transfers from the first cycle after the release must all act: a
        write of ``PROTO_LO`` in the first cycle reads back, and ``ID``, read
        in the second, gives its value. ``LOOP`` and ``CTRL`` are back to
-       their reset values, symbols 3 to 5 are delivered and the datapath
-       idles; enabling again delivers symbol 12 first.
+       their reset values. Clearing ``RX_EN`` stops the writes in symbol 5,
+       so symbols 3 and 4 are delivered, symbol 5 is dropped, and the
+       datapath idles. Enabling again in symbol 8 with a new acquisition
+       marked at symbol 9 delivers symbol 12 first.
      - DR-7
    * - ``stall_in``
      - Stalls of exactly the stall budget on the case with slips: eight
@@ -203,10 +214,11 @@ Runs
        Nothing is dropped and every value and update is correct.
      - DR-8, DR-4
    * - ``stall_out``
-     - First plays the case ``fullscale`` from a fresh enable. Its prototype
-       and samples bring one folded value of symbol 3 in every partition to
-       the window's saturation limit, while the other three values of its
-       group stay in range, and symbols 3 and 4 must match the model. The
+     - First plays the case ``fullscale`` from a fresh enable and disables
+       in symbol 5. Its prototype and samples bring one folded value of
+       symbol 3 in every partition to the window's saturation limit, while
+       the other three values of its group stay in range, and symbols 3 and
+       4 must match the model. The
        run then loads the prototype of the case without slips again and
        holds ``sv_ready`` low for 600 cycles from about subband 100 of
        symbol 5. ``STATUS.OVERRUN`` is 0 when the budget has passed and 1 at
@@ -248,22 +260,24 @@ Runs
 The stall budget is the plan's figure for four window lanes at the worst
 window base, 59 cycles (section Stall budget and drop). It is set in
 ``tb/irx_tb.sv`` and can be changed with ``+stall_budget``. Only the case with slips reaches an odd base, so
-``stall_in`` uses it. A mark that comes within 8 lines after the last
-``sv_last`` may be missed by the synchronizers, and the bench then also
-accepts a restart at the next mark, telling the two apart by the first
-value. A mark in the first cycle after the release of ``rst_adc_n`` is
-never written, since the capture leaves reset two ``clk_adc`` edges later,
-and the bench then expects the restart at the next mark, with no slack.
-With a latency of about 750 samples, the last complete symbol is still in
-flight whenever a short ``rst_adc_n`` ends in a stream, so such a reset
-restarts at the second mark after it in either half of a symbol. A restart
-at the first mark after the release is reached while priming, which is why
-the second reset of ``rst_adc`` is placed there, or after a longer reset, as
-in the third.
+``stall_in`` uses it.
 
-The ``acquisition`` run is not in the sign-off's list of runs. It has its
-own make target, ``make review-acquisition``, and fails on the bench's
-bookkeeping of the timing updates (see Results).
+The front end marks an acquisition once, so wherever the receiver waits for
+a mark the bench starts a new acquisition itself. The sample driver plays on
+from the next symbol line, which passes that line's mark. After
+``rst_adc_n`` the mark keeps at least 8 lines after the last ``sv_last``,
+since the synchronizers could miss a closer one and no later mark would
+come. A mark in the first cycle after the release of ``rst_adc_n`` is never
+written, since the capture leaves reset two ``clk_adc`` edges later. With a
+latency of about 750 samples, the last complete symbol is still in flight
+whenever a short ``rst_adc_n`` ends in a stream, so the new acquisition
+comes two symbol lines after the reset in either half of a symbol. One
+symbol line after the release is reached while priming, which is why the
+second reset of ``rst_adc`` is placed there, or after a longer reset, as in
+the third.
+
+The ``acquisition`` run also has the make target ``make
+review-acquisition``, its name while it was kept out of the sign-off's runs.
 
 The specification also accepts three window lanes. ``make bench-lanes3``
 runs ``workload``, ``stall_in`` and ``stall_out`` on a copy of the package
@@ -282,30 +296,28 @@ Drain after a disable
 
 After every disable in ``toggle`` the bench reads ``STATUS`` until
 ``RX_ACTIVE`` is 0 and fails if that takes longer than the following bound,
-which is about 3.5 symbol times.
+which is about 2.5 symbol times.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Bound
-   * - disable crosses into ``clk_adc``
+   * - disable crosses into ``clk_adc`` and writes stop
      - 3 ``clk_adc`` cycles, 48 ns
-   * - writes stop at the next mark
-     - 512 samples, 8,192 ns
    * - the last complete symbol is delivered
      - 2,400 ``clk_core`` cycles, 20,000 ns
    * - ``RX_ACTIVE`` reaches ``hclk``, and the read
      - 3 ``clk_core`` and 3 ``hclk`` cycles, 55 ns, and 100 ns
    * - total
-     - 28,394 ns
+     - 20,202 ns
 
 When ``RX_ACTIVE`` reads 0, every symbol whose last sample was written must
 have been delivered exactly, with its update, and no other. From then on
 ``sv_valid`` and ``fe_corr_valid`` must stay low, and the bench leaves the
 bus idle for 20 ``clk_core`` cycles, in which the root clock gate's enable
-must fall. A disable is at least 8 lines before the next mark, so the mark
-at which writes stop is known.
+must fall. A disable is at least 8 lines before the end of the symbol in
+progress, so the last symbol written whole is known.
 
 Figures
 =======
@@ -326,51 +338,70 @@ Results
 
 With the restart on a new acquisition (DR-16) the sample driver passes on
 one mark a play, since a mark on every symbol would restart the receiver on
-each. ``make bench-runs`` (one thread) then passes ``workload``, ``idle``,
-``weights``, ``stall_in`` and ``ahb``, with ``symbol_cycles`` 983 and
-``latency_cycles`` 1,536 as before. The other five runs of ``design.json``
-and ``acquisition`` fail and are listed misses. The first five assume the
-earlier contract, under which the front end marked every symbol and writes
-ran on to the next mark after a disable. The sign-off's bench was not run
-on this state.
+each. ``toggle``, ``rst_adc``, ``rst_core``, ``rst_hclk`` and ``stall_out``
+were written for the earlier contract, under which the front end marked
+every symbol and writes ran on to the next mark after a disable, and failed
+on the new RTL. They now mark each new acquisition themselves and expect
+writes to stop at the disable (see the runs above). The ``acquisition`` run
+failed on the bench, which removed the abandoned symbol's timing update
+twice, once at its end transfer and again among the earlier alignment's
+updates, and so matched every later update to the next symbol. With the
+removal counted once it passes and is in the list of runs.
+
+``make bench-runs`` on one thread passes all eleven runs, with the inside
+checks, in about 16 s. The sign-off's lock, design and bench checks of the
+top pass on the bench of commit d73eab0, with all eleven runs, in 456 s
+(``symbol_cycles`` 983, ``latency_cycles`` 1,536). ``make xstate-rtl``,
+whose own driver now also marks each pass through the case once, passes
+with 2 symbols and 2 updates. ``make xstate-faults`` was not run to a
+verdict, because its planted fault no longer applies to the output stage.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 58
+   :widths: 14 10 10 46
 
    * - Run
-     - Errors
-     - Cause
+     - Symbols
+     - Drops
+     - Notes
+   * - ``workload``
+     - 19
+     - 0
+     - ``symbol_cycles`` 983, ``latency_cycles`` 1,536
    * - ``toggle``
-     - 20
-     - Enables in symbol 0 of a play and waits for the mark of symbol 1,
-       which no longer comes (``RX_ACTIVE while draining`` reads 0).
+     - 61
+     - 0
+     - symbol 14 dropped by the disable 8 samples before its end
    * - ``rst_adc``
-     - 7
-     - Expects the restart at a later mark of the same play after each
-       ``rst_adc_n`` (``RX_ACTIVE after the restart mark`` reads 0).
+     - 10
+     - 0
+     - new acquisitions at symbols 7, 3 and 12, the mark at 11 missed
    * - ``rst_core``
-     - 3
-     - Expects symbol 10, after a restart at mark 7, once ``rst_core_n`` is
-       released (6 symbols still expected).
+     - 8
+     - 0
+     - symbol 10 first after the mark at 7
    * - ``rst_hclk``
-     - 4
-     - Expects symbol 5 whole after ``hresetn`` clears ``RX_EN`` in its
-       middle, and a later restart at a mark of the same play.
+     - 6
+     - 0
+     - symbols 3 and 4, then 12 to 15
    * - ``stall_out``
-     - 20
-     - Expects the symbol in which it disables to be written to its end
-       (1 symbol still expected when ``RX_ACTIVE`` reads 0).
+     - 10
+     - 3
+     - three end transfers, 12 updates
    * - ``acquisition``
-     - 20
-     - The restart itself checks out: symbol 5 of the earlier alignment,
-       on ``sv_*`` at the mark, ends with one end transfer after subband
-       407, and the values of the new symbols 3 to 14 match. The bench
-       removes symbol 5's expected timing update at the end transfer and
-       again among the earlier alignment's updates, so it drops the new
-       symbol 3's update from its list and matches every later update to
-       the next symbol. In a copy of the bench that counts the removal once,
-       the run gives no error (15 symbols, 15 updates, one end transfer).
+     - 15
+     - 1
+     - symbol 5 of the earlier alignment ended after subband 407, symbol 6
+       not delivered, new symbols 3 to 15 with their updates
+
+The new expectations were each seen to fail on RTL that keeps the earlier
+contract: with the RTL from before the restart, ``toggle``, ``rst_hclk``
+and ``acquisition`` fail on a delivered symbol where none is expected, and
+``rst_adc`` and ``stall_out`` on a drain that does not end. A copy of the
+sample capture whose writes stop six ``clk_adc`` cycles later fails
+``toggle`` on symbol 14. ``rst_core`` passes on the earlier RTL too, and
+its reads of ``RX_ACTIVE`` after the release did not show the stray 1
+noted in the README.
 
 The rest of this section is the state before the restart.
 

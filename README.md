@@ -45,11 +45,10 @@ is a die of 4,418.88 x 2,207.52 um with a core of 9.60 mm2 (51.8%).
 
 Open items:
 
-- A new acquisition on a running receiver (a symbol start at another
-  alignment) is taken only after a disable and an enable, or an ADC reset;
-  the receiver does not restart on the mark by itself. The bench run
-  `acquisition` (`make review-acquisition`) fails on this and is kept out
-  of the sign-off's runs as a listed miss (DR-16).
+- The RTL that restarts on a new acquisition's mark (DR-16) passes all
+  eleven bench runs, `acquisition` among them, but has not yet been laid
+  out or signed off. The front end must mark only the first sample of
+  each acquisition.
 - The pilot timing detector responds only within about a quarter sample
   of the ideal instant, so at stable loop gains a measured step does not
   reach half a sample and the window does not slip; the front end takes
@@ -119,7 +118,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the test command: bench, the bench runs with inside checks, the unit tests, the model checks, mutants, partition through placement, equivalence, early sign-off of both levels, floorplan and rules checks |
 | `make layout` | both levels to GDS, with the partition's views |
 | `make signoff` | the whole rebuild, the sign-off command at both levels and the project's own checks |
-| `make review-acquisition` | the bench run of a new acquisition on a running receiver, a listed miss |
+| `make review-acquisition` | the bench run of a new acquisition on a running receiver (also `make bench-run-acquisition`) |
 | `make handoff` | GDS, abstract, Liberty by corner, netlist, parasitics, constraints and rules report for chip integration, in `build/handoff/` |
 | `make model` | the fixed-point and cycle models (outside CI) |
 
