@@ -33,6 +33,7 @@
       "+test=stall_in",
       "+test=stall_out",
       "+test=ahb",
+      "+test=acquisition",
       "+test=acquisition_slip",
       "+test=acquisition_stall",
       "+test=rst_core_readout",
