@@ -428,8 +428,9 @@ checks, in about 16 s. The sign-off's lock, design and bench checks of the
 top pass on the bench of commit d73eab0, with all eleven runs, in 456 s
 (``symbol_cycles`` 983, ``latency_cycles`` 1,536). ``make xstate-rtl``,
 whose own driver now also marks each pass through the case once, passes
-with 2 symbols and 2 updates. ``make xstate-faults`` fails before it
-simulates, because its planted fault no longer applies to the output stage.
+with 2 symbols and 2 updates. ``make xstate-faults`` catches its planted
+fault (the output stage's valid flags without their reset), after the patch
+was brought to the output stage's present text.
 
 .. list-table::
    :header-rows: 1
