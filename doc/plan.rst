@@ -8,7 +8,7 @@ Each port has its own analysis filter bank, a 512-subband cosine-modulated
 filter bank built from a polyphase window over a symmetric 2,048-tap
 prototype, a fold, and a DCT-IV computed with a 256-point complex FFT. The top
 combines the four ports subband by subband to cancel intercarrier
-interference, tracks symbol timing from the pilots, and streams the results
+interference, tracks symbol timing on the combined low band, and streams the results
 out. Ports and registers are in ``doc/interface.rst``.
 
 Levels and units
@@ -92,7 +92,7 @@ ports) gives their behaviour.
        (``u_comb.g_wmem[0]`` to ``[2]``)
    * - top
      - timing loop (``u_tloop``)
-     - pilot timing error, loop filter, ``fe_corr`` and the slip request
+     - timing error, acquisition, loop filter, ``fe_corr`` and the slip request
      -
    * - top
      - output stage (``u_out``)
@@ -225,22 +225,202 @@ with the sum of the 12 products formed exactly. ``sv_data`` is ``out[k]``.
 Pilot timing recovery
 ---------------------
 
-Pilots are the subbands ``P = {41 + 16 i : i = 0..26}``. Per delivered
-symbol, from the L-N port's subbands ``X_0``, the timing error is
+The loop measures timing on the combined soft values ``Y[k]`` (subbands 41
+to 472, as they leave the combiner) of the low band, and not on the pilots of
+the L-N port. Per delivered symbol it forms an error and a level:
 
-``e = sum over p in P of sgn(X_0[p]) (X_0[p-1] - X_0[p+1])``,
+``e = sum over k = 42..105 with s(Y[k-1]) = s(Y[k+1]) of s(Y[k]) (Y[k-1] - Y[k+1])``,
 
-with ``sgn(v) = +1`` for v >= 0 and -1 otherwise. The loop keeps an
-integrator ``I`` (24-bit two's complement, saturating) and a phase ``F``
-(16 bits, modulo one sample), both in units of 2^-16 sample and cleared at
-reset and on enable. After subband 458 of a symbol:
+``L = sum over k = 41..104 of |Y[k]|``,
+
+with ``s(v) = +1`` for v >= 0 and -1 otherwise. A timing offset of tau
+samples leaks each subband into its two neighbours with opposite signs,
+about 0.2 tau of its own amplitude at subband 41 and 0.5 tau at subband 169
+in the model's impulse responses. The subband's own decision ``s(Y[k])``
+turns that leakage into a signed term, and where both neighbours carry the
+same sign their own data cancel in the difference, so only those subbands
+count (about half of them). We keep to the low band because its decisions
+survive a whole sample of offset. At one sample off, the sign of the L-N
+port's pilot 41, 57 or 73 is still right in every symbol of the model, that
+of pilot 249 in about half, and that of pilot 457 in none, because the
+modulation turns subband k by about pi (k + 0.5) tau / 512. Taking the
+values after the combiner puts the error's zero at the instant for which the
+weights were trained. The L-N port's own subbands see the channel's spread
+and put it about 0.13 sample away (late for the pilots, early for the low
+band), and the combined output loses 18 dB of SNR there.
+
+The table gives ``64 e / L`` from the model, open loop, at a fixed offset
+(30 dB noise, weights trained at offset 0, two seeds of 37 symbols each).
+The error keeps its sign out to two samples and rises steadily out to 0.75
+sample. The last columns compare the earlier pilot error, the sum over the
+27 pilots of ``s(X_0[p]) (X_0[p-1] - X_0[p+1])``, in its own units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset (samples)
+     - ``64 e / L``, mean
+     - per symbol, sd
+     - Output SNR (dB)
+     - Pilot error, mean
+     - per symbol, sd
+   * - -1.0
+     - -5.7
+     - 3.9
+     - -3.0
+     - 969
+     - 20,500
+   * - -0.5
+     - -3.6
+     - 1.8
+     - 1.6
+     - -7,284
+     - 17,300
+   * - -0.25
+     - -1.8
+     - 0.9
+     - 7.3
+     - -7,905
+     - 18,300
+   * - 0
+     - -0.04
+     - 0.2
+     - 31.4
+     - 4,864
+     - 18,900
+   * - +0.25
+     - +1.7
+     - 1.0
+     - 7.2
+     - 8,161
+     - 17,700
+   * - +0.5
+     - +3.5
+     - 2.0
+     - 1.6
+     - 6,316
+     - 19,100
+   * - +1.0
+     - +5.0
+     - 3.7
+     - -3.0
+     - -202
+     - 20,000
+
+Near lock one sample of offset moves ``e`` by about 28,000 (at the soft
+values' nominal amplitude of 4,096, which the weights set), and the error's
+own noise is 0.03 sample per symbol. The pilot error moves by 41,000 per
+sample against a noise of 0.43 sample per symbol, and it peaks a quarter
+sample either side and is back near zero at one sample.
+
+The loop keeps an integrator ``I`` (24-bit two's complement, saturating) and
+a phase ``F`` (16 bits, modulo one sample), both in units of 2^-16 sample.
+These, the sums ``E`` and ``Lambda`` below and the count of updates are
+cleared at reset and on enable. Every symbol updates the loop once, after subband 458
+has passed the combiner.
+
+Acquisition. The first eight updates after a start hold ``I`` and ``F``
+(``fe_corr_valid`` still pulses, with ``fe_corr`` unchanged) and add up
+``E = sum e`` and ``Lambda = sum L``. The eighth then takes the step
+
+* ``D = +65536`` if ``E > (3 Lambda) >> 6``,
+* ``D = -65536`` if ``E < -((3 Lambda) >> 6)``,
+* ``D = 0`` otherwise,
+
+which the split below turns into a slip and no change of ``F``. After a
+whole-sample step the next two updates hold as well, because their windows
+were taken before the slip applies. Tracking begins with the update after
+the last held one, the ninth or the eleventh. The threshold, 3/64 of the
+level, lies at about 0.43 sample. Over eight symbols the sum reads 0.0 +- 0.1
+(times L / 64) at lock and between 4.2 and 7.0 at one sample off in the
+model's blocks, so a start one sample off the symbol grid slips exactly once,
+in its direction, and a start on the grid never does.
+
+Tracking. For every later update:
 
 * ``I = sat24(I + (e >>> KI_SHIFT))``;
-* the step ``D = (e >>> KP_SHIFT) + I``, limited to ``-98304 <= D <= 98303``
-  (1.5 samples);
+* the step ``D = (e >>> KP_SHIFT) + I``.
+
+Then, for both kinds of update:
+
+* ``D`` is limited to ``-98304 <= D <= 98303`` (1.5 samples);
 * if ``D >= 32768``: slip with ``slip_dir = 1`` and ``D = D - 65536``;
   if ``D < -32768``: slip with ``slip_dir = 0`` and ``D = D + 65536``;
 * ``F = (F + D) mod 65536``, ``fe_corr = F`` and ``fe_corr_valid`` pulses.
+
+.. list-table:: Word lengths
+   :header-rows: 1
+
+   * - Value
+     - Bits
+     - Range
+   * - term ``Y[k-1] - Y[k+1]`` (neighbours of one sign)
+     - 17, two's complement
+     - +-32,767
+   * - ``e``
+     - 23, two's complement
+     - +-64 x 32,767; the model reaches 44,449
+   * - ``L``
+     - 22, unsigned
+     - 64 x 32,768; the model reaches 265,565
+   * - ``E``
+     - 26, two's complement
+     - eight values of ``e``
+   * - ``Lambda``, ``3 Lambda``
+     - 25 and 27, unsigned
+     - eight values of ``L``
+
+The nominal gains are ``KP_SHIFT`` 2 and ``KI_SHIFT`` 6 (``LOOP`` =
+0x0602), for soft values at their nominal amplitude. The proportional term
+then takes about 0.11 of the measured offset each symbol and the integrator
+0.007, which with the loop's delay of three symbols keeps it well damped
+while it still follows 100 ppm. The register's reset value (4 and 10) is
+slower, so firmware writes ``LOOP`` after loading the weights. The model's
+closed loop over a sweep of gains, output SNR in dB after settling (0 ppm and
+pull-in from symbol 20, drift from symbol 30), front end following
+``fe_corr``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``KP_SHIFT``, ``KI_SHIFT``
+     - 0 ppm
+     - +100 ppm
+     - -100 ppm
+     - +25 ppm
+     - one sample early
+     - one sample late
+   * - 2, 5
+     - 28.5
+     - 9.0
+     - 9.6
+     - 19.5
+     - 24.4
+     - 17.3
+   * - 2, 6
+     - 29.8
+     - 21.8
+     - 21.4
+     - 28.8
+     - 29.8
+     - 25.6
+   * - 2, 7
+     - 30.2
+     - 11.2
+     - 10.9
+     - 23.5
+     - 30.7
+     - 28.6
+   * - 3, 6
+     - 30.5
+     - 6.9
+     - 7.0
+     - 18.5
+     - 28.1
+     - 18.5
+
+Every run of the sweep slips exactly once at the starts one sample off and
+never otherwise. Of these pairs only 2 and 6 keep every column above 20 dB.
 
 ``fe_corr`` is the sampling phase modulo one sample period, and the front
 end follows it through the wrap. It takes the change between two successive
@@ -248,11 +428,14 @@ values into [-0.5, 0.5) sample and rotates its phase by that much, so no
 sampling instant is repeated or skipped. The window therefore moves only for
 a step of half a sample or more. That whole sample is taken by the slip and
 the rest of the step, which then lies within half a sample, by the front
-end. A wrap of ``fe_corr`` alone never slips. Under a steady clock offset
-the phase rotates through the wrap every 1 / (512 x offset) symbols (78
-symbols at 25 ppm) while the window stays put. Had the wrap also slipped
-the window, the same drift would be corrected twice and the window would
-be one sample wrong after every wrap.
+end. At the nominal gains such a step comes only from acquisition. A
+tracking step reaches half a sample only at far higher gains (the workload
+case runs at ``KP_SHIFT`` 0 to exercise those slips). A wrap of ``fe_corr``
+alone never slips. Under a steady clock offset the phase rotates through the
+wrap every 1 / (512 x offset) symbols (78 symbols at 25 ppm, 20 at 100 ppm)
+while the window stays put. Had the wrap also slipped the window, the same
+drift would be corrected twice and the window would be one sample wrong
+after every wrap.
 
 The slip is decided on the whole step, not on the proportional term alone,
 because the front end sees only the step modulo one sample. A step of 0.51
@@ -260,6 +443,62 @@ sample made of a proportional term of 0.49 and an integrator of 0.02 would
 otherwise reach the front end as -0.49 without a slip. The limit keeps the
 split exact for large errors, as a slip moves the window by one sample at
 most.
+
+``make model-drift`` runs the loop at the nominal gains (model, seed 41):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Symbols
+     - Slips (update, ``slip_dir``)
+     - Wraps of ``fe_corr``
+     - Output SNR (dB, from symbol)
+   * - no offset
+     - 40
+     - none
+     - 0
+     - 30.3 (20)
+   * - start one sample early (signal one sample late)
+     - 40
+     - symbol 10, 1
+     - 0
+     - 30.1 (20)
+   * - start one sample late
+     - 40
+     - symbol 10, 0
+     - 0
+     - 30.3 (20)
+   * - +25 ppm
+     - 100
+     - none
+     - 1
+     - 28.3 (30)
+   * - -25 ppm
+     - 100
+     - none
+     - 1
+     - 27.5 (30)
+   * - +100 ppm
+     - 60
+     - none
+     - 3
+     - 18.2 (30)
+   * - -100 ppm
+     - 60
+     - none
+     - 3
+     - 18.8 (30)
+
+Four more seeds give the same slips and wraps, 26 to 32 dB without drift and
+after pull-in, 27 to 30 dB at 25 ppm and 15 to 22 dB at 100 ppm. At 100 ppm
+the loop is still settling over its first 20 symbols of tracking (9 dB over
+symbols 20 to 29 of the case ``drift_p100``), and it stays about 10 dB below
+the other runs after that. Acquisition is sure for a start one sample off,
+where the smallest of the model's eight-symbol sums is 4.2. At 1.25 samples
+one sum in sixteen falls to 2.6, and at 1.5 samples one to 0.3, below the
+threshold, so such a start is left to tracking. A start half a sample off
+may or may not slip, which leaves it within half a sample either way.
 
 ``>>>`` is an arithmetic right shift (rounding toward minus infinity).
 

@@ -60,6 +60,7 @@ def check(directory):
         lines = np.array(lines, dtype=np.int64)
         expected = read_hex(directory / "expect_sym.hex")
         errors = read_hex(directory / "expect_sym_err.hex")
+        levels = read_hex(directory / "expect_sym_level.hex")
         port_lines = read_hex(directory / "expect_ports.hex")
         span = model.LAST_OUT - model.FIRST_OUT + 1
         for index in range(params[7]):
@@ -71,8 +72,11 @@ def check(directory):
             words = [((model.FIRST_ACTIVE + i) << 16) | (int(v) & 0xFFFF) for i, v in enumerate(out)]
             if words != expected[432 * index:432 * index + 432]:
                 problems.append(f"expect_sym position {j}")
-            if signed(errors[index], 32) != model.timing_error(ports[0]):
+            error, level = model.timing_sums(out)
+            if signed(errors[index], 32) != error:
                 problems.append(f"expect_sym_err position {j}")
+            if index >= len(levels) or levels[index] != level:
+                problems.append(f"expect_sym_level position {j}")
             words = [sum((int(ports[p][k]) & 0xFFFF) << (16 * p) for p in range(4))
                      for k in range(model.FIRST_OUT, model.LAST_OUT + 1)]
             if words != port_lines[span * index:span * index + span]:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Closed timing loop under steady clock drift: no slip and a steady output SNR."""
+"""Closed timing loop at the nominal gains: pull-in by one slip, drift without slips."""
 
 import argparse
 import os
@@ -13,14 +13,26 @@ import irx_model as model  # noqa: E402
 import make_cases  # noqa: E402
 import signal_gen as sg  # noqa: E402
 
-SYMBOLS = 200
-PPM = 25.0
-KP_SHIFT = 4
-KI_SHIFT = 8
+KP_SHIFT = 2
+KI_SHIFT = 6
 SEED = 41
-BLOCK = 20
-ACQUISITION = 60
-SNR_LOSS = 3.0
+SNR_LOSS = 4.0
+FAST_SNR = 14.0
+
+# name: clock offset (ppm), delay (samples), symbols, first symbol of the SNR
+SCENARIOS = {
+    "reference": (0.0, 0.0, 40, 20),
+    "early": (0.0, 1.0, 40, 20),
+    "late": (0.0, -1.0, 40, 20),
+    "drift_p25": (25.0, 0.0, 100, 30),
+    "drift_m25": (-25.0, 0.0, 100, 30),
+    "drift_p100": (100.0, 0.0, 60, 30),
+    "drift_m100": (-100.0, 0.0, 60, 30),
+}
+
+# Inputs that the check must reject: the pilot detector without the
+# acquisition block, and an acquisition step of the wrong sign
+BAD_INPUTS = {"pilot-detector": dict(detector="pilot"), "reversed-slip": dict(whole_sense=-1)}
 
 
 def count_wraps(records):
@@ -29,53 +41,59 @@ def count_wraps(records):
     return sum(1 for a, b in zip(phase, phase[1:]) if abs(a - b) >= 32768)
 
 
+def run(taps, weights, ppm, delay, symbols, receiver_options):
+    tx = sg.Transmitter(symbols, seed=SEED)
+    front_end = sg.FrontEnd(tx, ppm, delay, seed=SEED + 1)
+    receiver = model.Receiver(taps, weights, KP_SHIFT, KI_SHIFT, **receiver_options)
+    sg.run(tx, front_end, receiver, symbols)
+    return tx, receiver.delivered
+
+
+def expected_slips(name):
+    last = model.Receiver.PRIMING + model.ACQUIRE_UPDATES - 1
+    return {"early": [(last, 1)], "late": [(last, 0)]}.get(name, [])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/model")
+    parser.add_argument("--bad", choices=sorted(BAD_INPUTS),
+                        help="run with an input that the check must reject")
     args = parser.parse_args()
 
     taps = sg.prototype_taps()
     weights = make_cases.train_weights(taps)
-    runs = {}
-    for ppm in (0.0, PPM):
-        tx = sg.Transmitter(SYMBOLS, seed=SEED)
-        front_end = sg.FrontEnd(tx, ppm, 0.0, seed=SEED + 1)
-        receiver = model.Receiver(taps, weights, KP_SHIFT, KI_SHIFT)
-        sg.run(tx, front_end, receiver, SYMBOLS)
-        runs[ppm] = (tx, receiver.delivered)
-
-    report = [f"{SYMBOLS} symbols, KP_SHIFT {KP_SHIFT}, KI_SHIFT {KI_SHIFT}, front end following fe_corr",
-              "", "first symbol, output SNR dB of the next 20 at 0 and 25 ppm"]
-    for first in range(0, len(runs[PPM][1]), BLOCK):
-        line = f"{runs[PPM][1][first]['symbol']:4d}"
-        for tx, records in runs.values():
-            line += f" {make_cases.output_snr(tx, records[first:first + BLOCK]):6.1f}"
-        report.append(line)
-    report.append("")
-
-    tracking = {}
-    for ppm, (tx, records) in runs.items():
+    options = BAD_INPUTS.get(args.bad, {})
+    report = [f"KP_SHIFT {KP_SHIFT}, KI_SHIFT {KI_SHIFT}, front end following fe_corr"
+              + (f", bad input {args.bad}" if args.bad else ""), "",
+              "run         ppm  delay symbols  slips              wraps  SNR dB (from symbol)"]
+    problems = []
+    snr = {}
+    for name, (ppm, delay, symbols, first) in SCENARIOS.items():
+        tx, records = run(taps, weights, ppm, delay, symbols, options)
         slips = [(r["symbol"], r["direction"]) for r in records if r["slip"]]
         wraps = count_wraps(records)
-        tracking[ppm] = make_cases.output_snr(tx, [r for r in records if r["symbol"] >= ACQUISITION])
-        report.append(f"{ppm:g} ppm: fe_corr wraps {wraps}, slips {slips}, "
-                      f"output SNR from symbol {ACQUISITION} {tracking[ppm]:.1f} dB")
+        snr[name] = make_cases.output_snr(tx, [r for r in records if r["symbol"] >= first])
+        report.append(f"{name:11s} {ppm:+5.0f} {delay:+5.1f} {symbols:6d}  {str(slips):18s} {wraps:5d}  "
+                      f"{snr[name]:5.1f} ({first})")
+        print(report[-1], flush=True)
 
-    tx, records = runs[PPM]
-    problems = []
-    slips = [r["symbol"] for r in records if r["slip"]]
-    wraps = count_wraps(records)
-    if slips:
-        problems.append(f"slips at the updates of symbols {slips}")
-    if wraps < 2:
-        problems.append(f"only {wraps} wraps of fe_corr")
-    if tracking[PPM] < tracking[0.0] - SNR_LOSS:
-        problems.append(f"output SNR {tracking[PPM]:.1f} dB at {PPM:g} ppm against {tracking[0.0]:.1f} dB without drift")
-    report.append(f"{'FAIL ' + ', '.join(problems) if problems else 'PASS'}")
-    print("\n".join(report))
+        if slips != expected_slips(name):
+            problems.append(f"{name}: slips {slips}, expected {expected_slips(name)}")
+        if name.startswith("drift") and wraps < (2 if "100" in name else 1):
+            problems.append(f"{name}: {wraps} wraps of fe_corr")
+        if name != "reference":
+            floor = FAST_SNR if "100" in name else snr["reference"] - SNR_LOSS
+            if snr[name] < floor:
+                problems.append(f"{name}: output SNR {snr[name]:.1f} dB below {floor:.1f} dB")
+
+    report.append("")
+    report.extend(f"FAIL {problem}" for problem in problems)
+    report.append("FAIL" if problems else "PASS")
+    print("\n".join(report[-len(problems) - 1:]))
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    (out / "drift.txt").write_text("\n".join(report) + "\n")
+    (out / (f"drift_{args.bad}.txt" if args.bad else "drift.txt")).write_text("\n".join(report) + "\n")
     return 1 if problems else 0
 
 

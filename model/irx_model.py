@@ -11,6 +11,12 @@ FIRST_ACTIVE = 41
 LAST_ACTIVE = 472
 PILOTS = 41 + 16 * np.arange(27)
 TIMING_SUBBAND = 458
+TIMING_FIRST = 42
+TIMING_LAST = 105
+ACQUIRE_UPDATES = 8
+ACQUIRE_WAIT = 2
+ACQUIRE_RATIO = 3
+ACQUIRE_RATIO_SHIFT = 6
 WIN_SHIFT = 13
 PASS_SHIFT = 2
 STEP_LIMIT = 3 << 15
@@ -246,10 +252,30 @@ def combine(weights, ports):
     return sat(rnd(total, 14))
 
 
-def timing_error(x0, polarity=1):
-    """Pilot timing error; polarity -1 gives the opposite sign for the loop study."""
+def pilot_error(x0, polarity=1):
+    """Earlier timing error over the pilots alone, kept for the loop study."""
     sign = np.where(x0[PILOTS] >= 0, 1, -1)
     return polarity * int(np.sum(sign * (x0[PILOTS - 1] - x0[PILOTS + 1])))
+
+
+def timing_sums(out, polarity=1):
+    """Timing error and level from the combined values out[k - 41] of subbands
+    42 to 105; polarity -1 gives the opposite sign for the loop study.
+
+    Each subband is taken as its own decision. Only subbands whose two
+    neighbours have the same sign contribute, since their data then cancel
+    in the difference.
+    """
+    k = np.arange(TIMING_FIRST, TIMING_LAST + 1) - FIRST_ACTIVE
+    sign = np.where(out >= 0, 1, -1)
+    term = np.where(sign[k - 1] == sign[k + 1], sign[k] * (out[k - 1] - out[k + 1]), 0)
+    error = polarity * int(np.sum(term))
+    level = int(np.sum(np.abs(out[k - 1])))
+    return error, level
+
+
+def timing_error(out, polarity=1):
+    return timing_sums(out, polarity)[0]
 
 
 def sat24(value):
@@ -257,15 +283,52 @@ def sat24(value):
 
 
 class TimingLoop:
-    def __init__(self, kp_shift, ki_shift):
+    """Second-order loop with an acquisition block after every start.
+
+    The first ACQUIRE_UPDATES updates hold the phase and integrator and only
+    sum the error and level. The last of them steps one whole sample if the
+    summed error exceeds ACQUIRE_RATIO / 2^ACQUIRE_RATIO_SHIFT of the summed
+    level, and after such a step the loop holds for ACQUIRE_WAIT more updates,
+    whose windows were taken before the slip.
+    """
+
+    def __init__(self, kp_shift, ki_shift, acquire=True, whole_sense=1):
         self.kp_shift = kp_shift
         self.ki_shift = ki_shift
+        self.acquire = acquire
+        self.whole_sense = whole_sense
         self.integrator = 0
         self.phase = 0
+        self.error_sum = 0
+        self.level_sum = 0
+        self.held = 0
 
-    def update(self, error):
-        self.integrator = sat24(self.integrator + (error >> self.ki_shift))
-        step = max(-STEP_LIMIT, min(STEP_LIMIT - 1, (error >> self.kp_shift) + self.integrator))
+    def acquisition(self, error, level):
+        """Whole-sample step of this update (+1, -1 or 0), or None once tracking."""
+        if not self.acquire or self.held >= ACQUIRE_UPDATES + ACQUIRE_WAIT:
+            return None
+        self.held += 1
+        if self.held < ACQUIRE_UPDATES:
+            self.error_sum += error
+            self.level_sum += level
+            return 0
+        if self.held > ACQUIRE_UPDATES:
+            return 0
+        total = self.error_sum + error
+        limit = (ACQUIRE_RATIO * (self.level_sum + level)) >> ACQUIRE_RATIO_SHIFT
+        whole = 1 if total > limit else -1 if total < -limit else 0
+        if not whole:
+            self.held = ACQUIRE_UPDATES + ACQUIRE_WAIT
+        return self.whole_sense * whole
+
+    def update(self, error, level=0):
+        whole = self.acquisition(error, level)
+        if whole is None:
+            self.integrator = sat24(self.integrator + (error >> self.ki_shift))
+            step = (error >> self.kp_shift) + self.integrator
+        else:
+            step = whole << 16
+        step = max(-STEP_LIMIT, min(STEP_LIMIT - 1, step))
         slip, direction = 0, 0
         if step >= 32768:
             slip, direction = 1, 1
@@ -294,13 +357,15 @@ class Receiver:
     PRIMING = 3
 
     def __init__(self, taps, weights, kp_shift, ki_shift,
-                 win_shift=WIN_SHIFT, pass_shift=PASS_SHIFT, polarity=1):
+                 win_shift=WIN_SHIFT, pass_shift=PASS_SHIFT, polarity=1, detector="band",
+                 whole_sense=1):
         self.h = full_prototype(taps)
         self.polarity = polarity
+        self.detector = detector
         self.weights = np.asarray(weights, dtype=np.int64)
         self.win_shift = win_shift
         self.pass_shift = pass_shift
-        self.loop = TimingLoop(kp_shift, ki_shift)
+        self.loop = TimingLoop(kp_shift, ki_shift, acquire=detector == "band", whole_sense=whole_sense)
         self.started = False
         self.line = 0
         self.history = []
@@ -339,12 +404,15 @@ class Receiver:
         window = np.array(self.history, dtype=np.int64)
         ports = [analyze(self.h, window[:, p], self.win_shift, self.pass_shift) for p in range(4)]
         out = combine(self.weights, ports)
-        error = timing_error(ports[0], self.polarity)
-        slip, direction, corr = self.loop.update(error)
+        if self.detector == "band":
+            error, level = timing_sums(out, self.polarity)
+        else:
+            error, level = pilot_error(ports[0], self.polarity), 0
+        slip, direction, corr = self.loop.update(error, level)
         if slip:
             self.pending[self.symbol + 3] = 1 if direction else -1
         record = dict(symbol=self.symbol, end_line=self.line - 1, ports=ports, out=out,
-                      error=error, slip=slip, direction=direction, corr=corr,
+                      error=error, level=level, slip=slip, direction=direction, corr=corr,
                       phase=self.loop.phase)
         self.delivered.append(record)
         return record

@@ -22,8 +22,15 @@ CASES = {
     "workload": dict(symbols=22, ppm=25.0, delay=0.5, kp=0, ki=5, seed=44, correction=True),
     "noslip": dict(symbols=16, ppm=0.0, delay=0.0, kp=31, ki=31, seed=21, correction=False),
     "short": dict(symbols=7, ppm=0.0, delay=0.0, kp=31, ki=31, seed=33, correction=False),
+    "pullin_early": dict(symbols=20, ppm=0.0, delay=1.0, kp=2, ki=6, seed=51, correction=True),
+    "pullin_late": dict(symbols=20, ppm=0.0, delay=-1.0, kp=2, ki=6, seed=52, correction=True),
+    "drift_p25": dict(symbols=60, ppm=25.0, delay=0.0, kp=2, ki=6, seed=53, correction=True),
+    "drift_m25": dict(symbols=60, ppm=-25.0, delay=0.0, kp=2, ki=6, seed=54, correction=True),
+    "drift_p100": dict(symbols=30, ppm=100.0, delay=0.0, kp=2, ki=6, seed=55, correction=True),
 }
 TRAINING = dict(symbols=40, ppm=0.0, delay=0.0, seed=99)
+# first symbol whose samples carry the correction of the first tracking update
+TRACKING_FROM = model.Receiver.PRIMING + model.ACQUIRE_UPDATES + model.ACQUIRE_WAIT
 TARGET = 4096.0
 
 
@@ -89,7 +96,7 @@ def adc_words(lines, marks):
 
 
 def symbol_windows(taps, weights, lines, first_mark):
-    """Output and timing error of every absolute symbol position j >= 3."""
+    """Output, timing error, level and ports of every absolute symbol position j >= 3."""
     h = model.full_prototype(taps)
     positions = []
     j = 3
@@ -97,7 +104,9 @@ def symbol_windows(taps, weights, lines, first_mark):
         end = first_mark + 512 * j + 512
         window = lines[end - model.WINDOW:end]
         ports = [model.analyze(h, window[:, p]) for p in range(4)]
-        positions.append((j, model.combine(weights, ports), model.timing_error(ports[0]), ports))
+        out = model.combine(weights, ports)
+        error, level = model.timing_sums(out)
+        positions.append((j, out, error, ports, level))
         j += 1
     return positions
 
@@ -105,7 +114,7 @@ def symbol_windows(taps, weights, lines, first_mark):
 def port_words(positions):
     """Subbands 40 to 473 of the four ports at each position, one line a subband."""
     words = []
-    for _, _, _, ports in positions:
+    for _, _, _, ports, _ in positions:
         for k in range(model.FIRST_OUT, model.LAST_OUT + 1):
             value = 0
             for p in range(4):
@@ -135,8 +144,11 @@ def write_case(directory, name, setup, taps, weights):
     lines, _ = sg.run(tx, front_end, receiver, setup["symbols"], apply_correction=setup["correction"])
     summary = write_files(directory, setup, taps, weights, lines, receiver)
     (directory / "README.rst").write_text(readme(name, setup, summary["params"], summary["slips"],
-                                                 summary["positions"]))
-    summary.update(snr=output_snr(tx, receiver.delivered), clipped=float(np.mean(np.abs(lines) >= 2047)))
+                                                 summary["positions"], summary["wraps"]))
+    settled = [r for r in receiver.delivered if r["symbol"] >= TRACKING_FROM]
+    summary.update(snr=output_snr(tx, receiver.delivered), clipped=float(np.mean(np.abs(lines) >= 2047)),
+                   tracking=output_snr(tx, settled) if settled else 0.0,
+                   last=output_snr(tx, receiver.delivered[-10:]))
     return summary
 
 
@@ -165,15 +177,25 @@ def write_files(directory, setup, taps, weights, lines, receiver):
     (directory / "params.hex").write_text(hex_lines(params, 8))
     if positions:
         sym = []
-        for _, out, _, _ in positions:
+        for _, out, _, _, _ in positions:
             sym.extend(((model.FIRST_ACTIVE + i) << 16) | (int(v) & 0xFFFF) for i, v in enumerate(out))
         (directory / "expect_sym.hex").write_text(hex_lines(sym, 7))
-        (directory / "expect_sym_err.hex").write_text(hex_lines([e for _, _, e, _ in positions], 8))
+        (directory / "expect_sym_err.hex").write_text(hex_lines([e for _, _, e, _, _ in positions], 8))
+        (directory / "expect_sym_level.hex").write_text(hex_lines([v for _, _, _, _, v in positions], 8))
         (directory / "expect_ports.hex").write_text(hex_lines(port_words(positions), 16))
 
     slips = [(r["symbol"], r["direction"]) for r in receiver.delivered if r["slip"]]
     return dict(lines=len(lines), delivered=len(receiver.delivered), slips=slips, params=params,
-                positions=positions)
+                positions=positions, wraps=wrap_updates(receiver.delivered))
+
+
+def wrap_updates(records):
+    """Updates at which fe_corr passes between +0.5 and -0.5 sample."""
+    wraps = []
+    for before, after in zip(records, records[1:]):
+        if abs(((before["corr"] + 32768) & 0xFFFF) - ((after["corr"] + 32768) & 0xFFFF)) >= 32768:
+            wraps.append(after["symbol"])
+    return wraps
 
 
 # Full-scale window sum: one folded value of symbol 3 reaches the saturation
@@ -228,7 +250,7 @@ LOOP = 0x{params[3]:04x}, and symbols {3} to {2 + params[5]} are delivered.
 """
 
 
-def readme(name, setup, params, slips, positions):
+def readme(name, setup, params, slips, positions, wraps):
     slip_text = ", ".join(f"update of symbol {s} gives slip_dir {d} (symbol {s + 3} has {513 if d else 511} samples)"
                           for s, d in slips) or "none"
     text = f"""Case {name}
@@ -253,6 +275,9 @@ Symbols are counted from that line (symbol 0). Symbols 0 to 2 prime the
 delay line, and the {params[5]} symbols from 3 on are delivered.
 
 Slips: {slip_text}.
+
+``fe_corr`` passes between +0.5 and -0.5 sample at the updates of symbols:
+{", ".join(str(s) for s in wraps) or "none"}.
 
 .. list-table::
    :header-rows: 1
@@ -288,6 +313,9 @@ Slips: {slip_text}.
    * - ``expect_sym_err.hex``
      - {len(positions)}
      - timing error e (32 bits) of the same positions
+   * - ``expect_sym_level.hex``
+     - {len(positions)}
+     - timing level L (32 bits) of the same positions
    * - ``expect_ports.hex``
      - {434 * len(positions)}
      - {{X3[k], X2[k], X1[k], X0[k]}} of the four ports for k = 40 to 473 at
@@ -295,8 +323,8 @@ Slips: {slip_text}.
 
 With these gains the loop never slips, so each delivered symbol depends only
 on its own window. After a restart at mark j, the first delivered symbol is
-position j + 3, and ``fe_corr`` follows from the errors of the positions
-delivered since the restart.
+position j + 3, and ``fe_corr`` follows from the errors and levels of the
+positions delivered since the restart.
 """
     return text
 
@@ -319,7 +347,9 @@ def main():
     failed = False
     for name, summary in summaries.items():
         print(f"case {name}: {summary['lines']} adc lines, {summary['delivered']} symbols delivered, "
-              f"slips {summary['slips']}, output SNR {summary['snr']:.1f} dB, "
+              f"slips {summary['slips']}, wraps {summary.get('wraps', [])}, output SNR {summary['snr']:.1f} dB "
+              f"({summary.get('tracking', 0.0):.1f} dB from symbol {TRACKING_FROM}, "
+              f"{summary.get('last', 0.0):.1f} dB over the last 10), "
               f"clipped samples {summary['clipped']:.1e}")
         if args.check:
             reference = pathlib.Path(args.check) / name

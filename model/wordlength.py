@@ -85,12 +85,11 @@ def float_checks(taps):
             float(np.max(np.abs(chain - model.filter_bank_direct(h, x)))), layout)
 
 
-def loop_check(polarity, kp, ki, ppm, delay, symbols):
+def loop_check(weights, polarity, kp, ki, ppm, delay, symbols):
     """Residual timing error of the closed loop, every symbol."""
     tx = sg.Transmitter(symbols, seed=5)
     front_end = sg.FrontEnd(tx, ppm, delay, seed=6)
-    identity = np.zeros((model.SUBBANDS, 3, 4), dtype=np.int64)
-    receiver = model.Receiver(sg.prototype_taps(), identity, kp, ki, polarity=polarity)
+    receiver = model.Receiver(sg.prototype_taps(), weights, kp, ki, polarity=polarity)
     sg.run(tx, front_end, receiver, symbols)
     applied = {}
     slips = 0
@@ -149,7 +148,7 @@ def main():
         report.append("")
         report.append("timing loop, 60 symbols, 50 ppm, 0.3 sample delay, KP_SHIFT 2, KI_SHIFT 6")
         for polarity, label in ((1, "plan sign"), (-1, "opposite sign")):
-            residual, slips = loop_check(polarity, 2, 6, 50.0, 0.3, 60)
+            residual, slips = loop_check(weights, polarity, 2, 6, 50.0, 0.3, 60)
             tail = residual[-20:]
             report.append(f"{label}: residual every 5 symbols {np.round(residual[::5], 2).tolist()}")
             report.append(f"{label}: last 20 symbols mean {tail.mean():+.2f} rms {np.sqrt(np.mean(tail ** 2)):.2f}, "
