@@ -213,10 +213,21 @@ reset. An enable clears the loop's phase while ``fe_corr`` holds, so the
 first update after it moves the sampling phase by at most half a sample
 from the held value, and the loop acquires again from there.
 
+The first eight updates after an enable or a new acquisition are the loop's
+acquisition (the plan, section Pilot timing recovery). They pulse
+``fe_corr_valid`` with the cleared phase, 0, and the eighth may request one
+slip, when the symbols' timing error says that the window is about half a
+sample or more off. After such a slip ``fe_corr`` stays 0 for two more
+updates. The later updates track, and at the nominal gains
+(``LOOP`` = 0x0602) they move ``fe_corr`` by much less than half a sample
+each, so the window does not slip again and a clock offset makes
+``fe_corr`` pass through the wrap instead (every 78 symbols at 25 ppm).
+
 The window slips by one whole sample only when the loop's step of that
-update is half a sample or more (the plan, section Pilot timing recovery).
-The slip then takes the whole sample and ``fe_corr`` changes by the rest,
-so the slip and the front end never correct the same error twice.
+update is half a sample or more. The slip then takes the whole sample and
+``fe_corr`` changes by the rest, so the slip and the front end never correct
+the same error twice. The acquisition's slip is a step of exactly one
+sample, so ``fe_corr`` does not change with it.
 
 Receive enable and disable
 --------------------------
@@ -325,7 +336,9 @@ word-aligned address.
      - ``LOOP``
      - RW
      - 0x0000_0A04
-     - [4:0] ``KP_SHIFT``, [12:8] ``KI_SHIFT``: timing-loop gains as right shifts
+     - [4:0] ``KP_SHIFT``, [12:8] ``KI_SHIFT``: timing-loop gains as right
+       shifts; the nominal gains are 0x0000_0602, for soft values of
+       nominal amplitude 4,096
    * - 0x010
      - ``FE_CORR``
      - RO

@@ -194,31 +194,29 @@ step more costs 6 to 8 dB of margin. The full table, with 9 dB, is
 Timing loop
 ===========
 
-The timing error ``e`` of the plan rises as the signal arrives later, with a
-slope of about 41,000 per sample near lock at this signal level and a noise
-of about 19,000 per symbol, most of it from the data on the pilots'
-neighbours. Its mean peaks at about +13,000 and -7,500 a quarter sample
-either side of the ideal instant and falls back toward zero at one sample,
-and it is zero when the front end samples about 0.13 sample late, because
-of the channels' own spread.
-A positive change of ``fe_corr`` asks the front end to sample later, the same
-sense as a 513-sample symbol.
+The model forms the plan's timing error ``e`` and level ``L`` from the
+combined values of subbands 41 to 106 (``timing_sums``) and runs the
+acquisition and the loop of the plan (``TimingLoop``), whose figures are in
+the plan's section on the timing recovery. ``pilot_error`` keeps the earlier
+error over the L-N port's pilots for comparison. ``e`` rises as the signal
+arrives later, and a positive change of ``fe_corr`` asks the front end to
+sample later, the same sense as a 513-sample symbol.
 
-In closed loop (50 ppm, 0.3 sample initial delay, ``KP_SHIFT`` 2,
-``KI_SHIFT`` 6, 60 symbols) the residual timing error of the last 20 symbols
-has a mean of -0.20 and an rms of 0.26 sample, nothing slips, and with the
-opposite sign the error grows to 3.6 samples. The reset gains (4 and 10) are
-too slow for this signal level: at 50 ppm the loop has not caught up after
-60 symbols, so the cases set their own gains.
+In the closed loop of the word-length study (50 ppm, 0.3 sample initial
+delay, nominal gains, 60 symbols) the residual timing error falls from 0.22
+to below 0.005 sample over the last 20 symbols and nothing slips. With the
+opposite sign it grows to 3.5 samples. The reset gains (4 and 10) are
+slower than the nominal ones, so the cases set their own.
 
-Because the error never shows more than about a quarter sample, a step of
-half a sample needs a loop gain near one, that is ``KP_SHIFT`` 0, and then
-noise peaks slip the window now and then. With ``KP_SHIFT`` 1 or more the loop
-does not slip at all. The workload case uses ``KP_SHIFT`` 0 and ``KI_SHIFT``
-5, at 25 ppm and a 0.5 sample initial delay, so that it slips once each way
-(updates of symbols 13 and 15) and the bench reaches an odd window base. Its
-output SNR is poor (1.1 dB), which does not matter for the throughput and
-activity it measures.
+The workload case keeps ``KP_SHIFT`` 0 and ``KI_SHIFT`` 5, at 25 ppm and a
+0.5 sample initial delay. Its acquisition slips once (update of symbol 10,
+to 513 samples), and the gain far above the nominal one then lets a tracking
+step reach half a sample the other way (update of symbol 17, to 511), so the
+bench reaches an odd window base and slips of both directions. Its output SNR
+is poor (0.8 dB), which does not matter for the throughput and activity it
+measures. The cases ``pullin_early``, ``pullin_late``, ``drift_p25``,
+``drift_m25`` and ``drift_p100`` run at the nominal gains and are listed
+under Cases in the verification document.
 
 The case ``fullscale`` checks the saturation of the window sums, which the
 cases from the test signal never reach. Its prototype has four taps at full scale, and its
@@ -226,35 +224,14 @@ samples are 0 except four at -2048, so that exactly one folded value of
 symbol 3 saturates and the other three of its group do not. Its README gives
 the taps and lines.
 
-``make model-drift`` runs the closed loop with ``KP_SHIFT`` 4 and
-``KI_SHIFT`` 8 for 200 symbols at 25 ppm and again without drift. It fails on
-any slip, on fewer than two wraps of ``fe_corr``, or if the output SNR from
-symbol 60 on is more than 3 dB below that without drift.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Wraps of ``fe_corr``
-     - Slips
-     - Output SNR from symbol 60
-   * - 25 ppm
-     - 4
-     - none
-     - 11.1 dB
-   * - no drift
-     - 0
-     - none
-     - 11.1 dB
-   * - 25 ppm, phase wrap also slips
-     - 14
-     - 14, from the update of symbol 51
-     - 1.7 dB
-
-The last row is the earlier rule, in which the wrap of the phase slipped the
-window, run once with a front end that follows through the wrap. The window
-ends one sample wrong after the first wrap, which the error cannot see, and
-the loop slips back and forth from then on. Without a loop and at the ideal
-instant the output SNR is about 30 dB (29.7 dB in the case without slips),
-so the loop's own jitter from the noisy error costs most of the SNR in every
-row.
+``make model-drift`` runs the closed loop at the nominal gains from a start
+one sample early and one late, at 25 and 100 ppm of either sign and without
+any offset (``model/check_drift.py``, results in the plan). It fails unless
+each start one sample off slips exactly once, at the update of symbol 10 and
+in its direction, the other runs never slip, ``fe_corr`` wraps at least once
+at 25 ppm and twice at 100 ppm, and the output SNR after settling is within
+4 dB of the run without offset (at least 14 dB at 100 ppm). With
+``--bad pilot-detector`` (the earlier pilot error) or ``--bad reversed-slip``
+(the acquisition step of the wrong sign) it must fail, and it does: no slips
+at the starts one sample off in the first, slips the wrong way in the
+second, and output SNRs from -4 to 5 dB in the runs that fail.

@@ -69,6 +69,77 @@ the end of the case. That case also holds the subbands 40 to 473 of all four
 ports at every position (``expect_ports.hex``), from which the bench combines
 any weight set with the plan's arithmetic. When it loads the case, it checks
 that the case's own weights give ``expect_sym.hex`` this way.
+The bench's copy of the timing loop must also follow the acquisition of the
+plan, which holds ``fe_corr`` over the first eight updates after every
+restart and decides a whole-sample step from the errors and the levels
+(``expect_sym_level.hex``). In the case without slips that step is always 0.
+
+Cases
+-----
+
+The model writes every case with ``python3 model/make_cases.py``, and each
+case's README gives its signal, loop setting and files. Symbols are counted
+from the first mark, and a slip from the update of symbol s sets the length
+of symbol s+3. The SNR is that of the soft values against the transmitted
+data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 40 34
+
+   * - Case
+     - Symbols, LOOP
+     - What it shows
+     - Slips and output SNR
+   * - ``workload``
+     - 22, 0x0500
+     - Throughput and activity. Acquisition slips once (25 ppm, 0.5 sample
+       delay), and then, with ``KP_SHIFT`` 0 far above the nominal gain, a
+       tracking step reaches half a sample and slips the other way.
+     - update 10 slip_dir 1 (acquisition, symbol 13 has 513 samples), update
+       17 slip_dir 0 (symbol 20 has 511); 0.8 dB
+   * - ``noslip``
+     - 16, 0x1f1f
+     - Symbols by position for restarts, loop gains at their slowest.
+     - none; 29.7 dB
+   * - ``short``
+     - 7, 0x1f1f
+     - Four delivered symbols, fewer than the acquisition's eight updates.
+     - none; 25.0 dB
+   * - ``fullscale``
+     - 6, 0x1f1f
+     - Saturation of one folded window value.
+     - none
+   * - ``pullin_early``
+     - 20, 0x0602
+     - Start one sample early (signal one sample late), at the nominal
+       gains. ``fe_corr`` stays 0 through acquisition and the one slip.
+     - update 10 slip_dir 1 (symbol 13 has 513 samples); 30.7 dB from
+       symbol 13, about -3 dB before
+   * - ``pullin_late``
+     - 20, 0x0602
+     - Start one sample late, the mirror of ``pullin_early``.
+     - update 10 slip_dir 0 (symbol 13 has 511 samples); 30.7 dB from
+       symbol 13
+   * - ``drift_p25``
+     - 60, 0x0602
+     - +25 ppm from an aligned start. ``fe_corr`` passes from -0.5 to +0.5
+       sample at the update of symbol 35 and the window stays put.
+     - none; 28.3 dB over the last 10 symbols
+   * - ``drift_m25``
+     - 60, 0x0602
+     - -25 ppm, the mirror of ``drift_p25``, wrap at the update of symbol 35.
+     - none; 28.8 dB over the last 10 symbols
+   * - ``drift_p100``
+     - 30, 0x0602
+     - +100 ppm. ``fe_corr`` wraps at the updates of symbols 16 and 26
+       without a slip.
+     - none; 9.2 dB over the last 10 symbols, as the loop is still settling
+       (18 dB from symbol 30 in the model's 60-symbol run)
+
+The cases from ``pullin_early`` on have no bench run yet. Each is meant to be
+streamed from a fresh enable with ``sv_ready`` high and compared with
+``expect_sv.hex`` and ``expect_corr.hex``, as ``workload`` is.
 
 Weight rewrites are checked per subband. A value transferred before the
 rewrite of its subband started must use the old set, one transferred more
