@@ -176,3 +176,117 @@ plan, and the test or run that covers it. Bench runs are named by their
        after an ADC reset must then stop waiting for later marks.
      - Bench run ``acquisition`` (``make review-acquisition``), a listed
        miss.
+   * - DR-17
+     - The tracking error is not divided by the level, so the loop gain
+       follows the soft values' amplitude, and one symbol of noise in the
+       low band at four times the nominal amplitude (``e`` near 131,000)
+       made a tracking step of half a sample and slipped the window, which
+       tracking never undid.
+     - high
+     - The proportional term is limited to a quarter sample and the
+       integrator to 0.125 sample a symbol, so a tracking step never
+       reaches half a sample at any gain or level (plan, Pilot timing
+       recovery). The gains stay unnormalized; the plan states their
+       dependence on the amplitude and that firmware sets the shifts to
+       match weights trained to another amplitude.
+     - ``make model-drift``; the cases at the nominal gains against the RTL.
+       No run at other amplitudes or with noise bursts.
+   * - DR-18
+     - An enable cleared the phase while ``fe_corr`` held, so the first
+       pulse after it stepped the front end by up to half a sample in the
+       middle of acquisition. With ``fe_corr`` held at 0x8000 an on-grid
+       start began tracking half a sample off, and a start one sample late
+       slipped to half a sample early.
+     - high
+     - A start keeps the phase and the integrator; only a core reset
+       clears them, so the acquisition's pulses carry no step.
+     - Cases from reset only. No case enables with ``fe_corr`` away from 0.
+   * - DR-19
+     - Clock drift during the held acquisition was not accounted for. At
+       100 ppm the figures showed the settling after acquisition, not a
+       lag, and an on-grid start reaches the threshold from drift alone near
+       170 ppm.
+     - medium
+     - The held updates step the phase by the integrator, which a start
+       keeps, so an offset learnt before carries through acquisition.
+       ``make model-drift`` runs 100 ppm over 120 symbols and takes the SNR
+       from symbol 60. The plan states that starts with both an offset and
+       drift, and drift beyond 100 ppm, are not covered.
+     - ``make model-drift``. Combined start offset and drift not run.
+   * - DR-20
+     - The 24-bit integrator allowed steps far beyond the step limit, after
+       which every update slipped, and its floor rounding let it drift by
+       -0.5 an update on symbols without signal.
+     - medium
+     - The integrator is 14 bits, limited to 0.125 sample a symbol (244
+       ppm), and its increment is rounded. Updates on symbols without
+       signal are not gated; the interface asks firmware to disable receive
+       at the end of a packet.
+     - ``make model-drift``. No run of noise-only symbols.
+   * - DR-21
+     - The range and pull-in claims rested on two seeds and ten closed-loop
+       starts, the sweep repeated one acquisition decision per gain pair,
+       and the accuracy that ``adc_sym_start`` needs was not stated.
+     - medium
+     - The open-loop table runs to 2.5 samples and the acquisition's slip
+       and miss rates come from 500 blocks at each start offset (plan). The
+       interface states that the coarse start must be within one sample of
+       the grid. The sweep's SNR windows are stated.
+     - A one-off run of the model, recorded in the plan. Not in CI.
+   * - DR-22
+     - A tracking slip had no hold rule, and its rest reached the front end
+       one symbol before the slip moved the window.
+     - medium
+     - Tracking can no longer slip (DR-17). After the acquisition's slip the
+       next two updates hold, and the rest of its step is the integrator,
+       at most 0.125 sample, which the plan notes reaches the front end one
+       symbol early.
+     - Cases ``pullin_early`` and ``pullin_late``.
+   * - DR-23
+     - The rules for dropped symbols were missing: partial sums, updates
+       that never come, and a trigger at subband 458 that the new error no
+       longer needs.
+     - medium
+     - ``e`` and ``L`` are cleared at subband 41 of every symbol, a symbol
+       updates only once subband 458 has passed the combiner, and the holds
+       count updates. The trigger stays at subband 458, since the delay of
+       the loop is three symbols either way.
+     - Not yet run against the new loop. No drop during acquisition is run.
+   * - DR-24
+     - What a core reset, an enable and the restart after an ADC reset do
+       to the loop and the slip count, and the front end's reference after
+       a core reset, were not stated.
+     - medium
+     - The plan and the interface give the rule: a core reset clears the
+       loop, ``fe_corr`` and the slip count; every start of the symbol count
+       clears the sums and the slip count and keeps the phase and the
+       integrator.
+     - Not yet run against the new loop; the bench's copy of the loop must
+       follow the rule first.
+   * - DR-25
+     - A ``LOOP`` write in mid-run, byte writes of one shift, the legal
+       shifts and the width of the step were undefined for a bit-exact
+       model.
+     - medium
+     - Firmware writes ``LOOP`` in one word with receive disabled; every
+       shift gives a defined result within the limits; the step has 18 bits
+       (plan, word lengths).
+     - Cases at fixed gains. A write in mid-run is not compared with the
+       model.
+   * - DR-26
+     - Notation: ``Y[k]`` named two values, the sign of the offset, a wrap
+       and the table's slip column were undefined, and ``fe_corr_valid``
+       was said to pulse only on a change.
+     - low
+     - The plan uses ``out[k]``, defines tau and a wrap and numbers slips by
+       the symbol whose update asks for them; the interface says that
+       ``fe_corr_valid`` pulses at every update.
+     - Documents only.
+   * - DR-27
+     - The change drops the pilot-based tracking that the requirements name.
+     - medium
+     - Kept, and recorded here for the requirement's owner. The receiver
+       does not know the pilots' signs, and the pilot error has 0.43 sample
+       of noise per symbol against 0.03 for the low-band error, with its
+       zero 0.13 sample off the combiner's optimum (18 dB of output SNR).
+     - ``model/check_drift.py --bad pilot-detector`` fails.

@@ -78,7 +78,7 @@ Top-level ports
      - 1
      - ``clk_core``
      - west
-     - one-cycle pulse when ``fe_corr`` takes a new value, once per symbol
+     - one-cycle pulse at every timing update, once per delivered symbol, also when ``fe_corr`` keeps its value
    * - ``sv_valid``, ``sv_data``, ``sv_subband``, ``sv_last``
      - out
      - 1, 16, 9, 1
@@ -209,25 +209,31 @@ sample, and moves its sampling phase by that much, rotating through the
 wrap. It never repeats or skips a sampling instant for a wrap. For example,
 a change from 0x7F00 to 0x8100 is a step of +512 (2^-7 sample later), and a
 change from 0x0100 to 0xFF00 is a step of -512. ``fe_corr`` is 0 after
-reset. An enable clears the loop's phase while ``fe_corr`` holds, so the
-first update after it moves the sampling phase by at most half a sample
-from the held value, and the loop acquires again from there.
+reset, and the front end takes that 0 as the previous value, with no pulse.
+An enable, or the restart after an ADC reset, keeps ``fe_corr`` and the
+loop's integrator, so the sampling phase runs on without a step.
 
-The first eight updates after an enable or a new acquisition are the loop's
-acquisition (the plan, section Pilot timing recovery). They pulse
-``fe_corr_valid`` with the cleared phase, 0, and the eighth may request one
-slip, when the symbols' timing error says that the window is about half a
-sample or more off. After such a slip ``fe_corr`` stays 0 for two more
-updates. The later updates track, and at the nominal gains
-(``LOOP`` = 0x0602) they move ``fe_corr`` by much less than half a sample
-each, so the window does not slip again and a clock offset makes
-``fe_corr`` pass through the wrap instead (every 78 symbols at 25 ppm).
+The first eight updates after every start of the symbol count are the
+loop's acquisition (the plan, section Pilot timing recovery). They move
+``fe_corr`` only by the integrator's clock-offset estimate, which is 0 after
+a core reset, and the eighth may request one slip, when the symbols' timing
+error says that the window is about half a sample or more off. After such a
+slip the next two updates again move ``fe_corr`` by the integrator alone.
+The later updates track. Each of their steps is limited to 0.375 sample, so
+the window never slips during tracking, and a clock offset makes ``fe_corr``
+pass through the wrap instead (every 78 symbols at 25 ppm). Symbols without
+signal still update the loop, so firmware disables receive at the end of a
+packet. The symbol mark that starts the count must lie within one sample of
+the symbol grid. Starts exactly on the grid and one sample either side are
+tested in the model.
 
 The window slips by one whole sample only when the loop's step of that
-update is half a sample or more. The slip then takes the whole sample and
-``fe_corr`` changes by the rest, so the slip and the front end never correct
-the same error twice. The acquisition's slip is a step of exactly one
-sample, so ``fe_corr`` does not change with it.
+update is half a sample or more, which happens only at the end of an
+acquisition. The slip then takes the whole sample and ``fe_corr`` changes by
+the rest, the integrator's estimate, so the slip and the front end never
+correct the same error twice. The slip count in ``FE_CORR`` counts the
+updates that request a slip and is cleared by a core reset and at every
+start.
 
 Receive enable and disable
 --------------------------
@@ -338,7 +344,7 @@ word-aligned address.
      - 0x0000_0A04
      - [4:0] ``KP_SHIFT``, [12:8] ``KI_SHIFT``: timing-loop gains as right
        shifts; the nominal gains are 0x0000_0602, for soft values of
-       nominal amplitude 4,096
+       nominal amplitude 4,096. Written in one word with receive disabled.
    * - 0x010
      - ``FE_CORR``
      - RO

@@ -208,13 +208,12 @@ to below 0.005 sample over the last 20 symbols and nothing slips. With the
 opposite sign it grows to 3.5 samples. The reset gains (4 and 10) are
 slower than the nominal ones, so the cases set their own.
 
-The workload case keeps ``KP_SHIFT`` 0 and ``KI_SHIFT`` 5, at 25 ppm and a
-0.5 sample initial delay. Its acquisition slips once (update of symbol 10,
-to 513 samples), and the gain far above the nominal one then lets a tracking
-step reach half a sample the other way (update of symbol 17, to 511), so the
-bench reaches an odd window base and slips of both directions. Its output SNR
-is poor (0.8 dB), which does not matter for the throughput and activity it
-measures. The cases ``pullin_early``, ``pullin_late``, ``drift_p25``,
+The workload case runs at the nominal gains, at 25 ppm from an aligned
+start, and does not slip. Tracking never slips, at any gain, so only an
+acquisition slips, once after a start, and the slips and the odd window base
+are in the cases ``pullin_early`` and ``pullin_late``. The workload's output
+SNR is 11.5 dB over its last 10 symbols, still settling, which does not
+matter for the throughput and activity it measures. The cases ``pullin_early``, ``pullin_late``, ``drift_p25``,
 ``drift_m25`` and ``drift_p100`` run at the nominal gains and are listed
 under Cases in the verification document.
 
@@ -229,8 +228,9 @@ one sample early and one late, at 25 and 100 ppm of either sign and without
 any offset (``model/check_drift.py``, results in the plan). It fails unless
 each start one sample off slips exactly once, at the update of symbol 10 and
 in its direction, the other runs never slip, ``fe_corr`` wraps at least once
-at 25 ppm and twice at 100 ppm, and the output SNR after settling is within
-4 dB of the run without offset (at least 14 dB at 100 ppm). With
+at 25 ppm and four times at 100 ppm, and the output SNR after settling is
+within 4 dB of the run without offset (at least 20 dB at 100 ppm, from
+symbol 60 of 120). With
 ``--bad pilot-detector`` (the earlier pilot error) or ``--bad reversed-slip``
 (the acquisition step of the wrong sign) it must fail, and it does: no slips
 at the starts one sample off in the first, slips the wrong way in the

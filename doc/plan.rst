@@ -225,128 +225,253 @@ with the sum of the 12 products formed exactly. ``sv_data`` is ``out[k]``.
 Pilot timing recovery
 ---------------------
 
-The loop measures timing on the combined soft values ``Y[k]`` (subbands 41
-to 472, as they leave the combiner) of the low band, and not on the pilots of
+The loop measures timing on the combined values ``out[k]`` of the low band
+(subbands 41 to 106, as they leave the combiner), and not on the pilots of
 the L-N port. Per delivered symbol it forms an error and a level:
 
-``e = sum over k = 42..105 with s(Y[k-1]) = s(Y[k+1]) of s(Y[k]) (Y[k-1] - Y[k+1])``,
+``e = sum over k = 42..105 with s(out[k-1]) = s(out[k+1]) of s(out[k]) (out[k-1] - out[k+1])``,
 
-``L = sum over k = 41..104 of |Y[k]|``,
+``L = sum over k = 42..105 of |out[k-1]|``,
 
-with ``s(v) = +1`` for v >= 0 and -1 otherwise. A timing offset of tau
-samples leaks each subband into its two neighbours with opposite signs,
-about 0.2 tau of its own amplitude at subband 41 and 0.5 tau at subband 169
-in the model's impulse responses. The subband's own decision ``s(Y[k])``
-turns that leakage into a signed term, and where both neighbours carry the
-same sign their own data cancel in the difference, so only those subbands
-count (about half of them). We keep to the low band because its decisions
-survive a whole sample of offset. At one sample off, the sign of the L-N
-port's pilot 41, 57 or 73 is still right in every symbol of the model, that
-of pilot 249 in about half, and that of pilot 457 in none, because the
-modulation turns subband k by about pi (k + 0.5) tau / 512. Taking the
-values after the combiner puts the error's zero at the instant for which the
-weights were trained. The L-N port's own subbands see the channel's spread
-and put it about 0.13 sample away (late for the pilots, early for the low
-band), and the combined output loses 18 dB of SNR there.
+with ``s(v) = +1`` for v >= 0 and -1 otherwise. ``L`` sums the same 64
+left-hand values that the terms use. Both are cleared at subband 41 of every
+symbol. We write tau for the offset of the window in samples, positive when
+the window is early (the signal late), which gives e > 0 and needs
+``slip_dir`` 1 or a rise of ``fe_corr``.
+
+A timing offset leaks each subband into its two neighbours with opposite
+signs, about 0.2 tau of its own amplitude at subband 41 and 0.5 tau at
+subband 169 in the model's impulse responses. The subband's own decision
+``s(out[k])`` turns that leakage into a signed term, and where both
+neighbours carry the same sign their own data cancel in the difference, so
+only those subbands count (about half of them). We keep to the low band
+because the modulation turns subband k by about pi (k + 0.5) tau / 512, so
+the high subbands fold over within a sample while the low ones keep their
+decisions. At one sample off, the sign of the L-N port's pilot 41, 57 or 73
+is still right in every symbol of the model, that of pilot 249 in about
+half, and that of pilot 457 in none. Taking the values after the combiner
+puts the error's zero at the instant for which the weights were trained. The
+L-N port's own subbands see the channel's spread and put it about 0.13
+sample away (late for the pilots, early for the low band), where the
+combined output loses 18 dB of SNR.
+
+The pilots are treated like the other subbands of the band. The plan gives
+no pilot sequence, so the receiver does not know their signs, and the pilot
+error of the earlier plan, the sum over the 27 pilots of
+``s(X_0[p]) (X_0[p-1] - X_0[p+1])``, has 0.43 sample of noise per symbol
+against 0.03 for ``e``. This departs from the requirements' pilot-based
+tracking (design review DR-27).
 
 The table gives ``64 e / L`` from the model, open loop, at a fixed offset
-(30 dB noise, weights trained at offset 0, two seeds of 37 symbols each).
-The error keeps its sign out to two samples and rises steadily out to 0.75
-sample. The last columns compare the earlier pilot error, the sum over the
-27 pilots of ``s(X_0[p]) (X_0[p-1] - X_0[p+1])``, in its own units.
+(30 dB noise, weights trained at offset 0). Each offset with 504 blocks ran
+21 signals of 197 delivered symbols, the others one. A block is eight
+consecutive symbols summed as acquisition sums them, and the next columns
+count the blocks that would step up, step down or not at all. The output SNR
+is that of the soft values at the fixed offset, and the last column gives
+the pilot error in its own units (67 symbols, with a per-symbol sd of 14,000
+to 21,000 at every offset).
 
 .. list-table::
    :header-rows: 1
 
-   * - Offset (samples)
+   * - tau (samples)
      - ``64 e / L``, mean
      - per symbol, sd
+     - Blocks
+     - Up
+     - Down
      - Output SNR (dB)
      - Pilot error, mean
-     - per symbol, sd
+   * - -2.5
+     - -1.28
+     - 5.75
+     - 24
+     - 0
+     - 5
+     -
+     -
+   * - -2.0
+     - -1.77
+     - 5.32
+     - 24
+     - 0
+     - 7
+     -
+     - 333
+   * - -1.5
+     - -3.86
+     - 4.69
+     - 504
+     - 0
+     - 354
+     - -4.2
+     - 561
+   * - -1.25
+     - -4.79
+     - 4.24
+     - 504
+     - 0
+     - 448
+     - -3.9
+     - 1,639
    * - -1.0
-     - -5.7
-     - 3.9
+     - -5.43
+     - 3.52
+     - 504
+     - 0
+     - 496
      - -3.0
      - 969
-     - 20,500
+   * - -0.75
+     - -5.20
+     - 2.66
+     - 504
+     - 0
+     - 499
+     -
+     - -425
    * - -0.5
-     - -3.6
-     - 1.8
+     - -3.72
+     - 1.73
+     - 504
+     - 0
+     - 460
      - 1.6
      - -7,284
-     - 17,300
    * - -0.25
-     - -1.8
-     - 0.9
+     - -1.90
+     - 0.85
+     - 24
+     - 0
+     - 0
      - 7.3
      - -7,905
-     - 18,300
    * - 0
-     - -0.04
-     - 0.2
+     - -0.02
+     - 0.22
+     - 504
+     - 0
+     - 0
      - 31.4
      - 4,864
-     - 18,900
    * - +0.25
-     - +1.7
-     - 1.0
+     - +1.86
+     - 0.96
+     - 24
+     - 0
+     - 0
      - 7.2
      - 8,161
-     - 17,700
    * - +0.5
-     - +3.5
-     - 2.0
+     - +3.69
+     - 1.84
+     - 504
+     - 456
+     - 0
      - 1.6
      - 6,316
-     - 19,100
+   * - +0.75
+     - +5.09
+     - 2.77
+     - 504
+     - 500
+     - 0
+     -
+     - 3,721
    * - +1.0
-     - +5.0
-     - 3.7
+     - +5.27
+     - 3.67
+     - 504
+     - 489
+     - 0
      - -3.0
      - -202
-     - 20,000
+   * - +1.25
+     - +4.63
+     - 4.36
+     - 504
+     - 446
+     - 0
+     - -3.9
+     - -341
+   * - +1.5
+     - +3.70
+     - 4.80
+     - 504
+     - 336
+     - 0
+     - -4.2
+     - -4,075
+   * - +2.0
+     - +2.15
+     - 5.61
+     - 24
+     - 9
+     - 0
+     -
+     - -2,437
+   * - +2.5
+     - +1.41
+     - 5.74
+     - 24
+     - 5
+     - 0
+     -
+     -
 
-Near lock one sample of offset moves ``e`` by about 28,000 (at the soft
-values' nominal amplitude of 4,096, which the weights set), and the error's
-own noise is 0.03 sample per symbol. The pilot error moves by 41,000 per
-sample against a noise of 0.43 sample per symbol, and it peaks a quarter
-sample either side and is back near zero at one sample.
+Near lock one sample of offset moves ``e`` by about 28,000 at the soft
+values' nominal amplitude of 4,096, which the weights set, and the error's
+own noise is 0.03 sample per symbol. The pilot error peaks a quarter sample
+either side and is back near zero at one sample.
 
-The loop keeps an integrator ``I`` (24-bit two's complement, saturating) and
-a phase ``F`` (16 bits, modulo one sample), both in units of 2^-16 sample.
-These, the sums ``E`` and ``Lambda`` below and the count of updates are
-cleared at reset and on enable. Every symbol updates the loop once, after subband 458
-has passed the combiner.
+The loop keeps an integrator ``I`` (14-bit two's complement) and a phase
+``F`` (16 bits, modulo one sample), both in units of 2^-16 sample, with
+``fe_corr = F``. A core reset clears them and ``fe_corr``. Every start of
+the symbol count (an enable, or the restart after an ADC reset) begins an
+acquisition and keeps ``I`` and ``F``, so ``fe_corr`` runs on without a jump
+and a clock offset learnt before carries over. Every delivered symbol
+updates the loop once, after subband 458 has passed the combiner's first
+stage; a symbol that is dropped before that gives no update. The update of
+symbol s comes during symbol s+2 and its slip applies to symbol s+3 in every
+case, because subband 458 passes the combiner no later than the drop check,
+about 1,600 cycles after the symbol's last sample, while s+3 starts about
+1,966 cycles after it. Updating right after subband 106 would not shorten
+the loop's delay, which the front end's rule fixes at three symbols.
 
-Acquisition. The first eight updates after a start hold ``I`` and ``F``
-(``fe_corr_valid`` still pulses, with ``fe_corr`` unchanged) and add up
-``E = sum e`` and ``Lambda = sum L``. The eighth then takes the step
+Acquisition. The first eight updates after a start hold ``I``, step ``F`` by
+``I`` alone and add up ``E = sum e`` and ``Lambda = sum L``. The eighth then
+takes the step ``D = I + W x 65536``, where
 
-* ``D = +65536`` if ``E > (3 Lambda) >> 6``,
-* ``D = -65536`` if ``E < -((3 Lambda) >> 6)``,
-* ``D = 0`` otherwise,
+* ``W = +1`` if ``E > (3 Lambda) >> 6``,
+* ``W = -1`` if ``E < -((3 Lambda) >> 6)``,
+* ``W = 0`` otherwise.
 
-which the split below turns into a slip and no change of ``F``. After a
-whole-sample step the next two updates hold as well, because their windows
-were taken before the slip applies. Tracking begins with the update after
-the last held one, the ninth or the eleventh. The threshold, 3/64 of the
-level, lies at about 0.43 sample. Over eight symbols the sum reads 0.0 +- 0.1
-(times L / 64) at lock and between 4.2 and 7.0 at one sample off in the
-model's blocks, so a start one sample off the symbol grid slips exactly once,
-in its direction, and a start on the grid never does.
+After a whole-sample step the next two updates hold as well, stepping by
+``I``, because their windows were taken before the slip applies. Tracking
+begins with the update after the last held one, the ninth or the eleventh.
+The holds count updates, so a dropped symbol lengthens them by one symbol.
+The threshold, 3/64 of the level, lies near 0.45 sample.
 
 Tracking. For every later update:
 
-* ``I = sat24(I + (e >>> KI_SHIFT))``;
-* the step ``D = (e >>> KP_SHIFT) + I``.
+* ``P = e >>> KP_SHIFT``, limited to ``-16384 <= P <= 16383`` (a quarter
+  sample);
+* ``I = I + ((e + 2^KI_SHIFT / 2) >>> KI_SHIFT)``, rounded so, and limited
+  to ``-8192 <= I <= 8191`` (0.125 sample a symbol, 244 ppm);
+* the step ``D = P + I``.
 
 Then, for both kinds of update:
 
-* ``D`` is limited to ``-98304 <= D <= 98303`` (1.5 samples);
 * if ``D >= 32768``: slip with ``slip_dir = 1`` and ``D = D - 65536``;
   if ``D < -32768``: slip with ``slip_dir = 0`` and ``D = D + 65536``;
 * ``F = (F + D) mod 65536``, ``fe_corr = F`` and ``fe_corr_valid`` pulses.
+
+The limits keep every tracking step within 0.375 sample, so at any gain and
+signal level the window slips only at the end of an acquisition, and a burst
+of noise in the band can move the phase by at most that much a symbol. The
+integer division ``2^KI_SHIFT / 2`` is 0 for ``KI_SHIFT`` 0. The slip count
+(``FE_CORR[31:16]``) counts the update that requests a slip and is cleared by
+a core reset and at every start.
 
 .. list-table:: Word lengths
    :header-rows: 1
@@ -354,7 +479,7 @@ Then, for both kinds of update:
    * - Value
      - Bits
      - Range
-   * - term ``Y[k-1] - Y[k+1]`` (neighbours of one sign)
+   * - term ``out[k-1] - out[k+1]`` (neighbours of one sign)
      - 17, two's complement
      - +-32,767
    * - ``e``
@@ -369,15 +494,34 @@ Then, for both kinds of update:
    * - ``Lambda``, ``3 Lambda``
      - 25 and 27, unsigned
      - eight values of ``L``
+   * - ``P``
+     - 15, two's complement
+     - +-16,384
+   * - ``I``
+     - 14, two's complement
+     - +-8,192
+   * - ``D``
+     - 18, two's complement
+     - +-73,728 in acquisition, +-24,576 in tracking
+
+``LOOP`` is synchronized into the core as one 10-bit value and taken once
+two samples agree, so both shifts change together only when firmware writes
+them in one word. Firmware writes ``LOOP`` with receive disabled, before the
+enable; a change while symbols stream takes effect at an update that the
+model does not fix. Every value of the two shifts gives a defined result,
+and the limits keep the window still for all of them.
 
 The nominal gains are ``KP_SHIFT`` 2 and ``KI_SHIFT`` 6 (``LOOP`` =
-0x0602), for soft values at their nominal amplitude. The proportional term
-then takes about 0.11 of the measured offset each symbol and the integrator
-0.007, which with the loop's delay of three symbols keeps it well damped
-while it still follows 100 ppm. The register's reset value (4 and 10) is
-slower, so firmware writes ``LOOP`` after loading the weights. The model's
-closed loop over a sweep of gains, output SNR in dB after settling (0 ppm and
-pull-in from symbol 20, drift from symbol 30), front end following
+0x0602). The proportional term then takes about 0.11 of the measured offset
+each symbol and the integrator 0.007, which with the loop's delay of three
+symbols keeps it well damped while it still follows 100 ppm. The register's
+reset value (4 and 10) is slower. Because ``e`` is not divided by the level,
+the gains scale with the soft values' amplitude. At twice the nominal
+amplitude the loop behaves as at ``KP_SHIFT`` 1 and ``KI_SHIFT`` 5, which
+rings, and at half as at 3 and 7, which is slow (table below). Firmware that
+trains the weights to another amplitude sets the shifts to match, within a
+factor of two. The model's closed loop over a sweep of gains, output SNR in
+dB over symbols 30 to 69 of a 70-symbol run, front end following
 ``fe_corr``:
 
 .. list-table::
@@ -419,30 +563,31 @@ pull-in from symbol 20, drift from symbol 30), front end following
      - 28.1
      - 18.5
 
-Every run of the sweep slips exactly once at the starts one sample off and
-never otherwise. Of these pairs only 2 and 6 keep every column above 20 dB.
+The sweep ran before the limits on ``P`` and ``I`` and the rounding of the
+integrator were added, which do not act at these gains and offsets. The
+differences at 100 ppm are the settling after acquisition, which takes the
+first 20 to 30 symbols of tracking at the nominal gains, and the runs below
+start their SNR at symbol 20 or 30 for that reason. Of these pairs only 2
+and 6 keep every column above 20 dB.
 
 ``fe_corr`` is the sampling phase modulo one sample period, and the front
-end follows it through the wrap. It takes the change between two successive
-values into [-0.5, 0.5) sample and rotates its phase by that much, so no
-sampling instant is repeated or skipped. The window therefore moves only for
-a step of half a sample or more. That whole sample is taken by the slip and
-the rest of the step, which then lies within half a sample, by the front
-end. At the nominal gains such a step comes only from acquisition. A
-tracking step reaches half a sample only at far higher gains (the workload
-case runs at ``KP_SHIFT`` 0 to exercise those slips). A wrap of ``fe_corr``
-alone never slips. Under a steady clock offset the phase rotates through the
-wrap every 1 / (512 x offset) symbols (78 symbols at 25 ppm, 20 at 100 ppm)
-while the window stays put. Had the wrap also slipped the window, the same
-drift would be corrected twice and the window would be one sample wrong
-after every wrap.
+end follows it through the wrap as the interface describes (Sample-clock
+correction). A wrap is a change of ``fe_corr`` between two updates across
+the boundary between 0x7FFF and 0x8000, that is a pass of the signed phase
+between +0.5 and -0.5 sample. The window moves only for a step of half a
+sample or more. That whole sample is taken by the slip and the rest of the
+step, which then lies within half a sample, by the front end. At the end of
+an acquisition the rest is ``I``. A wrap of ``fe_corr`` alone never slips.
+Under a steady clock offset the phase wraps every 1 / (512 x offset)
+symbols (78 symbols at 25 ppm, 20 at 100 ppm) while the window stays put.
+Had the wrap also slipped the window, the same drift would be corrected
+twice and the window would be one sample wrong after every wrap.
 
-The slip is decided on the whole step, not on the proportional term alone,
-because the front end sees only the step modulo one sample. A step of 0.51
-sample made of a proportional term of 0.49 and an integrator of 0.02 would
-otherwise reach the front end as -0.49 without a slip. The limit keeps the
-split exact for large errors, as a slip moves the window by one sample at
-most.
+The slip is decided on the whole step, not on one of its terms, because the
+front end sees only the step modulo one sample. The model applies both the
+slip and the rest of the step from symbol s+3. The front end takes the rest
+as soon as the pulse comes, during symbol s+2, which moves it by ``I`` (at
+most 0.125 sample) one symbol early.
 
 ``make model-drift`` runs the loop at the nominal gains (model, seed 41):
 
@@ -451,54 +596,64 @@ most.
 
    * - Run
      - Symbols
-     - Slips (update, ``slip_dir``)
+     - Slips (``slip_dir``)
      - Wraps of ``fe_corr``
      - Output SNR (dB, from symbol)
    * - no offset
      - 40
      - none
      - 0
-     - 30.3 (20)
+     - 30.5 (20)
    * - start one sample early (signal one sample late)
      - 40
-     - symbol 10, 1
-     - 0
-     - 30.1 (20)
-   * - start one sample late
-     - 40
-     - symbol 10, 0
+     - update of symbol 10, 1
      - 0
      - 30.3 (20)
+   * - start one sample late
+     - 40
+     - update of symbol 10, 0
+     - 0
+     - 30.4 (20)
    * - +25 ppm
      - 100
      - none
      - 1
-     - 28.3 (30)
+     - 28.4 (30)
    * - -25 ppm
      - 100
      - none
      - 1
-     - 27.5 (30)
+     - 27.4 (30)
    * - +100 ppm
-     - 60
+     - 120
      - none
-     - 3
-     - 18.2 (30)
+     - 6
+     - 26.7 (60)
    * - -100 ppm
-     - 60
+     - 120
      - none
-     - 3
-     - 18.8 (30)
+     - 6
+     - 25.4 (60)
 
-Four more seeds give the same slips and wraps, 26 to 32 dB without drift and
-after pull-in, 27 to 30 dB at 25 ppm and 15 to 22 dB at 100 ppm. At 100 ppm
-the loop is still settling over its first 20 symbols of tracking (9 dB over
-symbols 20 to 29 of the case ``drift_p100``), and it stays about 10 dB below
-the other runs after that. Acquisition is sure for a start one sample off,
-where the smallest of the model's eight-symbol sums is 4.2. At 1.25 samples
-one sum in sixteen falls to 2.6, and at 1.5 samples one to 0.3, below the
-threshold, so such a start is left to tracking. A start half a sample off
-may or may not slip, which leaves it within half a sample either way.
+Four more seeds, run before the limits were added, gave the same slips and
+wraps. At 100 ppm the loop settles over its first 30 to 40 symbols of
+tracking (9 dB over symbols 20 to 29 of the case ``drift_p100``), and from
+symbol 60 on it is within 5 dB of the run without offset.
+
+Acquisition never stepped in the 504 blocks on the grid, and never the wrong
+way at any offset. A start one sample off steps in 97% (early) and 98% (late)
+of the blocks, 89% at 1.25 samples and 67% (early) and 70% (late) at 1.5. A missed step
+is left to tracking, which pulls in through ``fe_corr`` without a slip: from
+a start 1.0, 1.25 or 1.5 samples off, with acquisition disabled, the output
+SNR over symbols 60 to 79 is 20 to 31 dB. A start half a sample off may or
+may not step, which leaves it within half a sample either way. The sign of
+``e`` holds out to 2.5 samples, but its mean falls beyond one sample, so
+starts further off are slower to pull in and are not covered. No run
+combines a start offset with drift. By the mean curve above, an on-grid
+start would reach the threshold from drift alone near 170 ppm, and a start
+with both may step the wrong way.
+The coarse start must therefore lie within one sample of the grid and the
+clock offset within 100 ppm.
 
 ``>>>`` is an arithmetic right shift (rounding toward minus infinity).
 

@@ -17,7 +17,7 @@ KP_SHIFT = 2
 KI_SHIFT = 6
 SEED = 41
 SNR_LOSS = 4.0
-FAST_SNR = 14.0
+FAST_SNR = 20.0
 
 # name: clock offset (ppm), delay (samples), symbols, first symbol of the SNR
 SCENARIOS = {
@@ -26,8 +26,8 @@ SCENARIOS = {
     "late": (0.0, -1.0, 40, 20),
     "drift_p25": (25.0, 0.0, 100, 30),
     "drift_m25": (-25.0, 0.0, 100, 30),
-    "drift_p100": (100.0, 0.0, 60, 30),
-    "drift_m100": (-100.0, 0.0, 60, 30),
+    "drift_p100": (100.0, 0.0, 120, 60),
+    "drift_m100": (-100.0, 0.0, 120, 60),
 }
 
 # Inputs that the check must reject: the pilot detector without the
@@ -80,7 +80,7 @@ def main():
 
         if slips != expected_slips(name):
             problems.append(f"{name}: slips {slips}, expected {expected_slips(name)}")
-        if name.startswith("drift") and wraps < (2 if "100" in name else 1):
+        if name.startswith("drift") and wraps < (4 if "100" in name else 1):
             problems.append(f"{name}: {wraps} wraps of fe_corr")
         if name != "reference":
             floor = FAST_SNR if "100" in name else snr["reference"] - SNR_LOSS

@@ -19,7 +19,8 @@ ACQUIRE_RATIO = 3
 ACQUIRE_RATIO_SHIFT = 6
 WIN_SHIFT = 13
 PASS_SHIFT = 2
-STEP_LIMIT = 3 << 15
+PROPORTIONAL_LIMIT = 1 << 14
+INTEGRATOR_LIMIT = 1 << 13
 
 
 # fixed-point primitives
@@ -278,18 +279,19 @@ def timing_error(out, polarity=1):
     return timing_sums(out, polarity)[0]
 
 
-def sat24(value):
-    return max(-(1 << 23), min((1 << 23) - 1, value))
+def limit(value, bound):
+    return max(-bound, min(bound - 1, value))
 
 
 class TimingLoop:
     """Second-order loop with an acquisition block after every start.
 
-    The first ACQUIRE_UPDATES updates hold the phase and integrator and only
-    sum the error and level. The last of them steps one whole sample if the
-    summed error exceeds ACQUIRE_RATIO / 2^ACQUIRE_RATIO_SHIFT of the summed
-    level, and after such a step the loop holds for ACQUIRE_WAIT more updates,
-    whose windows were taken before the slip.
+    The first ACQUIRE_UPDATES updates hold the integrator, step the phase by
+    the integrator alone and sum the error and level. The last of them adds
+    one whole sample if the summed error exceeds ACQUIRE_RATIO /
+    2^ACQUIRE_RATIO_SHIFT of the summed level, and after such a step the
+    loop holds for ACQUIRE_WAIT more updates, whose windows were taken before
+    the slip. The limits keep every tracking step below half a sample.
     """
 
     def __init__(self, kp_shift, ki_shift, acquire=True, whole_sense=1):
@@ -321,14 +323,20 @@ class TimingLoop:
             self.held = ACQUIRE_UPDATES + ACQUIRE_WAIT
         return self.whole_sense * whole
 
+    def start(self):
+        """Enable or restart: a new acquisition from the held phase and integrator."""
+        self.error_sum = 0
+        self.level_sum = 0
+        self.held = 0
+
     def update(self, error, level=0):
         whole = self.acquisition(error, level)
         if whole is None:
-            self.integrator = sat24(self.integrator + (error >> self.ki_shift))
-            step = (error >> self.kp_shift) + self.integrator
+            rounding = (1 << self.ki_shift) >> 1
+            self.integrator = limit(self.integrator + ((error + rounding) >> self.ki_shift), INTEGRATOR_LIMIT)
+            step = limit(error >> self.kp_shift, PROPORTIONAL_LIMIT) + self.integrator
         else:
-            step = whole << 16
-        step = max(-STEP_LIMIT, min(STEP_LIMIT - 1, step))
+            step = self.integrator + (whole << 16)
         slip, direction = 0, 0
         if step >= 32768:
             slip, direction = 1, 1

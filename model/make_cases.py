@@ -19,13 +19,13 @@ COMMAND = "python3 model/make_cases.py"
 
 # name: input symbols, clock offset (ppm), delay (samples), KP_SHIFT, KI_SHIFT, seed, front-end correction
 CASES = {
-    "workload": dict(symbols=22, ppm=25.0, delay=0.5, kp=0, ki=5, seed=44, correction=True),
+    "workload": dict(symbols=22, ppm=25.0, delay=0.0, kp=2, ki=6, seed=44, correction=True),
     "noslip": dict(symbols=16, ppm=0.0, delay=0.0, kp=31, ki=31, seed=21, correction=False),
     "short": dict(symbols=7, ppm=0.0, delay=0.0, kp=31, ki=31, seed=33, correction=False),
     "pullin_early": dict(symbols=20, ppm=0.0, delay=1.0, kp=2, ki=6, seed=51, correction=True),
     "pullin_late": dict(symbols=20, ppm=0.0, delay=-1.0, kp=2, ki=6, seed=52, correction=True),
-    "drift_p25": dict(symbols=60, ppm=25.0, delay=0.0, kp=2, ki=6, seed=53, correction=True),
-    "drift_m25": dict(symbols=60, ppm=-25.0, delay=0.0, kp=2, ki=6, seed=54, correction=True),
+    "drift_p25": dict(symbols=31, ppm=25.0, delay=-0.3, kp=2, ki=6, seed=53, correction=True),
+    "drift_m25": dict(symbols=31, ppm=-25.0, delay=0.3, kp=2, ki=6, seed=53, correction=True),
     "drift_p100": dict(symbols=30, ppm=100.0, delay=0.0, kp=2, ki=6, seed=55, correction=True),
 }
 TRAINING = dict(symbols=40, ppm=0.0, delay=0.0, seed=99)
