@@ -92,12 +92,9 @@ data.
      - What it shows
      - Slips and output SNR
    * - ``workload``
-     - 22, 0x0500
-     - Throughput and activity. Acquisition slips once (25 ppm, 0.5 sample
-       delay), and then, with ``KP_SHIFT`` 0 far above the nominal gain, a
-       tracking step reaches half a sample and slips the other way.
-     - update 10 slip_dir 1 (acquisition, symbol 13 has 513 samples), update
-       17 slip_dir 0 (symbol 20 has 511); 0.8 dB
+     - 22, 0x0602
+     - Throughput and activity at the nominal gains, 25 ppm, aligned start.
+     - none; 11.5 dB over the last 10 symbols, still settling
    * - ``noslip``
      - 16, 0x1f1f
      - Symbols by position for restarts, loop gains at their slowest.
@@ -112,34 +109,43 @@ data.
      - none
    * - ``pullin_early``
      - 20, 0x0602
-     - Start one sample early (signal one sample late), at the nominal
-       gains. ``fe_corr`` stays 0 through acquisition and the one slip.
-     - update 10 slip_dir 1 (symbol 13 has 513 samples); 30.7 dB from
-       symbol 13, about -3 dB before
+     - Start one sample early (signal one sample late). ``fe_corr`` stays 0
+       through acquisition and the one slip, and the window base is odd
+       from symbol 13.
+     - update of symbol 10, slip_dir 1 (symbol 13 has 513 samples); 30.7 dB
+       from symbol 13, about -3 dB before
    * - ``pullin_late``
      - 20, 0x0602
      - Start one sample late, the mirror of ``pullin_early``.
-     - update 10 slip_dir 0 (symbol 13 has 511 samples); 30.7 dB from
-       symbol 13
+     - update of symbol 10, slip_dir 0 (symbol 13 has 511 samples); 30.7 dB
+       from symbol 13
    * - ``drift_p25``
-     - 60, 0x0602
-     - +25 ppm from an aligned start. ``fe_corr`` passes from -0.5 to +0.5
-       sample at the update of symbol 35 and the window stays put.
-     - none; 28.3 dB over the last 10 symbols
+     - 31, 0x0602
+     - +25 ppm with the signal 0.3 sample early, so that the phase reaches
+       the wrap within the bench's 16,384 lines. ``fe_corr`` passes from
+       -0.5 to +0.5 sample at the update of symbol 18 and the window stays
+       put.
+     - none; 12.5 dB over the last 10 symbols, still settling
    * - ``drift_m25``
-     - 60, 0x0602
-     - -25 ppm, the mirror of ``drift_p25``, wrap at the update of symbol 35.
-     - none; 28.8 dB over the last 10 symbols
+     - 31, 0x0602
+     - -25 ppm with the signal 0.3 sample late, the mirror of
+       ``drift_p25``, wrap at the update of symbol 18.
+     - none; 11.1 dB over the last 10 symbols
    * - ``drift_p100``
      - 30, 0x0602
-     - +100 ppm. ``fe_corr`` wraps at the updates of symbols 16 and 26
-       without a slip.
-     - none; 9.2 dB over the last 10 symbols, as the loop is still settling
-       (18 dB from symbol 30 in the model's 60-symbol run)
+     - +100 ppm from an aligned start. ``fe_corr`` wraps at the updates of
+       symbols 16 and 26 without a slip.
+     - none; 9.2 dB over the last 10 symbols, still settling
 
 The cases from ``pullin_early`` on have no bench run yet. Each is meant to be
 streamed from a fresh enable with ``sv_ready`` high and compared with
-``expect_sv.hex`` and ``expect_corr.hex``, as ``workload`` is.
+``expect_sv.hex`` and ``expect_corr.hex``, as ``workload`` is. Played once
+through the ``workload`` run in place of its case, all five matched the
+model in every value and update. The two pull-in cases then fail only the
+run's symbol-interval figure (990 cycles), because the odd window base after
+the slip adds about 106 cycles of latency once, inside the figure's window.
+Since tracking never slips, no case slips twice, and only the pull-in cases
+reach an odd window base.
 
 Weight rewrites are checked per subband. A value transferred before the
 rewrite of its subband started must use the old set, one transferred more

@@ -50,12 +50,13 @@ Open items:
   the receiver does not restart on the mark by itself. The bench run
   `acquisition` (`make review-acquisition`) fails on this and is kept out
   of the sign-off's runs as a listed miss (DR-16).
-- The pilot timing detector responds only within about a quarter sample
-  of the ideal instant, so at stable loop gains a measured step does not
-  reach half a sample and the window does not slip; the front end takes
-  the timing through `fe_corr`. The workload case reaches slips of both
-  directions only with an unstable gain setting (`KP_SHIFT` 0), chosen to
-  exercise them.
+- The timing loop now measures on the combined low band instead of the
+  pilots (design review DR-17 to DR-27, DR-27 recording the departure
+  from pilot-based tracking) and slips only at the end of an acquisition.
+  The layouts and sign-off above are of the earlier loop and have not been
+  rebuilt. The bench's own copy of the loop still follows the earlier
+  rule, so the runs on the case without slips fail on `fe_corr`, and the
+  new pull-in and drift cases have no bench runs yet.
 - A core reset in mid-symbol leaves the decoder with a partial symbol and
   no end transfer; the specification does not cover that case.
 - Right after `rst_core_n` is released, one `STATUS` read can show
