@@ -196,9 +196,9 @@ symbol on ``sv_last`` and tell a dropped one by its subband.
 Sample-clock correction
 -----------------------
 
-Once per delivered symbol, after its last pilot neighbour (subband 458) has
-passed the combiner, the timing loop updates and ``fe_corr_valid`` pulses for
-one cycle with the new ``fe_corr``. A symbol that is dropped after subband 458
+Once per delivered symbol, after its subband 458 has passed the combiner's
+first stage, the timing loop updates and ``fe_corr_valid`` pulses for one
+cycle with the new ``fe_corr``. A symbol that is dropped after subband 458
 has passed still counts. ``fe_corr`` holds its value between
 pulses.
 

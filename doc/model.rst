@@ -35,9 +35,9 @@ the RTL of the partition in simulation with the same patterns, every phase
 time agrees to within 3 cycles, the difference being where the samples fall
 within a clock cycle, and the stall budgets agree exactly. Where a symbol
 ends within a few cycles of its drop check, as with three lanes and slips,
-the two can drop different symbols. For the workload case (symbol 16 has 513
-samples and symbol 18 has 511) the model gives a worst latency of 1,536
-cycles.
+the two can drop different symbols. With symbol 16 at 513 samples and
+symbol 18 at 511, the slips of the earlier workload case, the model gives a
+worst latency of 1,536 cycles.
 
 Running them
 ============

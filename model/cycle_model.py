@@ -908,7 +908,7 @@ def main():
     workload = Model(4, [SYMBOL] * 16 + [SYMBOL + 1, SYMBOL, SYMBOL - 1] + [SYMBOL] * 3).run()
     latency = [e["sv_last"] - e["adc"] for e in workload.events if "sv_last" in e]
     say()
-    say(f"workload case (symbol 16 has 513 samples, symbol 18 has 511): worst ADC edge to sv_last {max(latency)}")
+    say(f"slips in symbols 16 (513 samples) and 18 (511): worst ADC edge to sv_last {max(latency)}")
 
     if not args.no_budget:
         say()
