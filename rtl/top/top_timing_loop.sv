@@ -75,6 +75,7 @@ module top_timing_loop
   logic                              update_go;
   logic                              update_decide;
   logic                              update_step;
+  logic [2:0]                        sums_recent;
   logic [3:0]                        update_count;
   logic                              held;
   logic                              deciding;
@@ -216,6 +217,22 @@ module top_timing_loop
       proportional <= PROPORTIONAL_BITS'(PROPORTIONAL_MIN);
     end else begin
       proportional <= proportional_full[PROPORTIONAL_BITS-1:0];
+    end
+  end
+
+  // The update must find the sums unchanged for the three cycles that the
+  // registered terms take to follow them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sums_recent <= '0;
+    end else begin
+      sums_recent <= {sums_recent[1:0], term_valid | level_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_go) begin
+      assert (sums_recent == 3'b000);
     end
   end
 
