@@ -63,6 +63,25 @@ proc nearest_pin { net shape } {
   return [list $best $best_distance]
 }
 
+# A cell moved onto one that legalization may not move (the root clock gate,
+# a macro or another moved cell) would stay overlapping it, so such a jog is
+# left as it is.
+proc lands_on_fixed_cell { block inst x y } {
+  set master [$inst getMaster]
+  set x_max [expr { $x + [$master getWidth] }]
+  set y_max [expr { $y + [$master getHeight] }]
+  foreach other [$block getInsts] {
+    if { $other == $inst || [$other getPlacementStatus] ni {FIRM FIXED LOCKED COVER} } {
+      continue
+    }
+    set box [$other getBBox]
+    if { [$box xMin] < $x_max && [$box xMax] > $x && [$box yMin] < $y_max && [$box yMax] > $y } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc mend_trunk_access { limit rounds } {
   set block [ord::get_db_block]
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -88,7 +107,11 @@ proc mend_trunk_access { limit rounds } {
       }
       set sites [expr { int(ceil(abs(double($dx)) / $site)) }]
       lassign [$inst getLocation] x y
-      $inst setLocation [expr { $x + ($dx < 0 ? -$sites : $sites) * $site }] $y
+      set to_x [expr { $x + ($dx < 0 ? -$sites : $sites) * $site }]
+      if { [lands_on_fixed_cell $block $inst $to_x $y] } {
+        continue
+      }
+      $inst setLocation $to_x $y
       $inst setPlacementStatus FIRM
       lappend moved $inst
     }
