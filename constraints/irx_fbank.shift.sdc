@@ -13,16 +13,16 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Shift selects the scan input of every flop, and test mode opens the clock
-# gates and takes the reset from its pin.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode opens the clock gates and takes the reset from its pin. scan_en
+# stays free, since the tester switches it between shift and capture, so that
+# its tree and both positions of every scan multiplexer are timed.
 set_case_analysis 1 [get_ports test_mode]
 
 # Port budgets
 # The tester drives and strobes every pin at a quarter of the shift period.
 set core [at_mean_arrival clk_core]
 set inputs [get_ports {rst_core_n smp_valid smp_data* smp_sym_start slip_req slip_dir sb_ready
-  cfg_valid cfg_addr* cfg_data* rx_enable scan_in*}]
+  cfg_valid cfg_addr* cfg_data* rx_enable scan_en scan_in*}]
 set outputs [all_outputs]
 set_input_delay {*}$core -max 10.0 $inputs
 set_input_delay {*}$core -min 0.0 $inputs

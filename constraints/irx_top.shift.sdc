@@ -15,9 +15,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Shift selects the scan input of every flop, and test mode opens the clock
-# gates and takes each reset from its pin.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode opens the clock gates and takes each reset from its pin.
+# scan_en stays free, since the tester switches it between shift and capture.
 set_case_analysis 1 [get_ports test_mode]
 
 # Port budgets
@@ -58,6 +57,25 @@ set_input_delay {*}$adc -max 10.0 [get_ports rst_adc_n]
 set_input_delay {*}$adc -min 0.0 [get_ports rst_adc_n]
 set_input_delay {*}$ahb -max 10.0 [get_ports hresetn]
 set_input_delay {*}$ahb -min 0.0 [get_ports hresetn]
+
+# Scan enable
+# The tester switches scan_en between shift and capture with the same budget,
+# against each clock, so that its tree and both positions of every scan
+# multiplexer are timed at the flops of that clock.
+set_input_delay {*}$core -max 10.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+set_input_delay {*}$adc -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$adc -min 0.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$ahb -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$ahb -min 0.0 -add_delay [get_ports scan_en]
+
+# The pin's delay on one clock also reaches the flops of the other two, where
+# the timer sees a crossing. The tester keeps no phase between the clocks and
+# the flops' own clock times them above, so these paths keep only the shift
+# period as their bound, and no hold check (below).
+set_max_delay -ignore_clock_latency -from [get_clocks {clk_adc hclk}] -through [get_ports scan_en] -to [get_clocks clk_core] 40.0
+set_max_delay -ignore_clock_latency -from [get_clocks {clk_core hclk}] -through [get_ports scan_en] -to [get_clocks clk_adc] 40.0
+set_max_delay -ignore_clock_latency -from [get_clocks {clk_core clk_adc}] -through [get_ports scan_en] -to [get_clocks hclk] 40.0
 
 # Clock-domain crossings
 # The chains never mix clocks, so shift moves nothing between them. What

@@ -708,9 +708,19 @@ of the routed layouts of commit 153e7f4 (r05), which sign-off ran on (r06).
 In scan shift ``scan_en`` and ``test_mode`` are 1 and all three clocks run at
 40 ns (25 MHz) from the tester. ``scan_en`` selects the scan input of every
 flop. ``test_mode`` opens every clock gate and takes each reset from its pin.
-Shift is the only test mode that is signed off. The flow leaves both pins
-free, so the paths through the scan and test multiplexers are repaired at
-the functional periods as well.
+Shift is the only test mode that is signed off. Its constraints hold
+``test_mode`` at 1 and leave ``scan_en`` free, since the tester switches it
+between shift and capture. It is timed from the pin against each clock at
+that clock's flops with the tester's 10 ns budget, so the enable's tree and
+both positions of every scan multiplexer are checked at 40 ns.
+
+The flow times at the functional periods and leaves both pins free, so the
+paths through the scan and test multiplexers are repaired there as well.
+The partition's flow times ``scan_en`` as a functional input of
+``clk_core`` (4.5 ns outside), which is tighter than shift. The top's flow
+bounds it by 30 ns from the pin (``set_max_delay``), the shift period less
+the tester's budget, so that it gets a buffer tree and hold repair across
+the die. ``test_mode`` is not timed in the flow.
 
 Timing budgets
 ==============

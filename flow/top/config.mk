@@ -72,10 +72,9 @@ export PRE_RESIZE_TCL                = $(FLOW_DIR)/scripts/padding.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/scripts/padding.tcl
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS     = clk_core:20-23 clk_adc:24 hclk:25
-# The layout constraints do not time these inputs (sign-off holds them in
-# each mode), so the placement check leaves the endpoints that only they
-# reach.
-export UNTIMED_INPUTS  = scan_en test_mode
+# The layout constraints do not time test_mode (sign-off holds it in each
+# mode), so the placement check leaves the endpoints that only it reaches.
+export UNTIMED_INPUTS  = test_mode
 # "About 1,000" flops a chain
 export SCAN_MAX_LENGTH = 1000
 
