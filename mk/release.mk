@@ -50,18 +50,72 @@ floorplan-routed-top:
 	  TOP_PARTITION_DEF=$(PROJECT_DIR)/build/flow/fbank/final.def
 
 # Views for chip integration: GDS, abstract, Liberty for each corner,
-# netlist, parasitics, constraints by mode and the rules report
+# netlists and parasitics of both levels, plain constraints by mode and the
+# rules report, each read back in a fresh session afterwards
+HANDOFF_SCRIPTS := $(PROJECT_DIR)/scripts/handoff
+# The netlists keep the antenna diodes, whose pins the extracted nets reach,
+# so that the SPEF files read without a warning.
+NETLIST_SCRIPT := $(PROJECT_DIR)/scripts/flat/def_netlist.tcl
+HANDOFF_MODES := func shift
+HANDOFF_INSTANCES := u_fbank0 u_fbank1 u_fbank2 u_fbank3
+HANDOFF_MEMORY_COUNT := 19
+TECH_LEF := $(KIT_DIR)/lef/sg13g2_tech.lef
+HANDOFF_FBANK_LEFS := $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach m,$(FBANK_MEMORIES),$(SRAM_DIR)/lef/$(m).lef)
+HANDOFF_TOP_LEFS := $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+  $(SRAM_DIR)/lef/$(TOP_MEMORIES).lef $(FBANK_VIEWS_DIR)/irx_fbank.lef
+HANDOFF_SLOW_LIBERTY := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/$(TOP_MEMORIES)_slow_1p08V_125C.lib $(FBANK_VIEWS_DIR)/irx_fbank_slow.lib
+HANDOFF_FAST_LIBERTY := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/$(TOP_MEMORIES)_fast_1p32V_m55C.lib $(FBANK_VIEWS_DIR)/irx_fbank_fast.lib
+# The read-back links the partition's netlist, so its memories come in too.
+HANDOFF_READ_LIBERTY := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(TOP_MEMORIES) $(FBANK_MEMORIES),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+TOP_DIE_SIZE = $(shell awk '$$2 == "DIE_AREA" { print $$6, $$7 }' $(FLOW_DIR)/top/config.mk)
+
 handoff: gds-top views-top rules-routed-top
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/constraints
+	mkdir -p $(HANDOFF_DIR)
 	cp $(PROJECT_DIR)/build/flow/top/final.gds $(HANDOFF_DIR)/irx_top.gds
-	cp $(TOP_VIEWS_DIR)/irx_top.lef $(TOP_VIEWS_DIR)/irx_top_*.lib $(TOP_VIEWS_DIR)/irx_top.v \
-	  $(TOP_VIEWS_DIR)/irx_top.spef $(HANDOFF_DIR)/
-	cp $(FBANK_VIEWS_DIR)/irx_fbank.v $(FBANK_VIEWS_DIR)/irx_fbank.spef $(HANDOFF_DIR)/
-	cp $(PROJECT_DIR)/constraints/irx_top.func.sdc $(PROJECT_DIR)/constraints/irx_top.shift.sdc \
-	  $(PROJECT_DIR)/constraints/irx_top.ports.sdc $(HANDOFF_DIR)/constraints/
+	cp $(TOP_VIEWS_DIR)/irx_top.lef $(TOP_VIEWS_DIR)/irx_top_*.lib $(TOP_VIEWS_DIR)/irx_top.spef $(HANDOFF_DIR)/
+	cp $(FBANK_VIEWS_DIR)/irx_fbank.spef $(HANDOFF_DIR)/
 	cp $(CHECKS_OUT)/rules-top.rpt $(HANDOFF_DIR)/irx_top.rules.rpt
+	NETLIST_LEFS='$(HANDOFF_FBANK_LEFS)' NETLIST_DEF=$(PROJECT_DIR)/build/flow/fbank/final.def \
+	  NETLIST_OUT=$(HANDOFF_DIR)/irx_fbank.v \
+	  openroad -no_init -exit $(NETLIST_SCRIPT) > $(HANDOFF_DIR)/irx_fbank.v.log 2>&1
+	NETLIST_LEFS='$(HANDOFF_TOP_LEFS)' NETLIST_DEF=$(PROJECT_DIR)/build/flow/top/final.def \
+	  NETLIST_OUT=$(HANDOFF_DIR)/irx_top.v \
+	  openroad -no_init -exit $(NETLIST_SCRIPT) > $(HANDOFF_DIR)/irx_top.v.log 2>&1
+	$(foreach mode,$(HANDOFF_MODES),\
+	  HANDOFF_LEFS='$(HANDOFF_TOP_LEFS)' HANDOFF_DEF=$(PROJECT_DIR)/build/flow/top/final.def \
+	  HANDOFF_SPEF=$(TOP_VIEWS_DIR)/irx_top.spef \
+	  HANDOFF_SLOW_LIBERTY='$(HANDOFF_SLOW_LIBERTY)' HANDOFF_FAST_LIBERTY='$(HANDOFF_FAST_LIBERTY)' \
+	  HANDOFF_SDC='$(PROJECT_DIR)/constraints/irx_top.ports.sdc $(PROJECT_DIR)/constraints/irx_top.$(mode).sdc' \
+	  HANDOFF_MODE=$(mode) HANDOFF_OUT=$(HANDOFF_DIR)/irx_top.$(mode).sdc \
+	  openroad -no_init -exit $(HANDOFF_SCRIPTS)/write_sdc.tcl > $(HANDOFF_DIR)/irx_top.$(mode).sdc.log 2>&1 &&) true
+	rm $(HANDOFF_DIR)/*.log
+	$(MAKE) --no-print-directory handoff-read
 	ls -l $(HANDOFF_DIR)
+
+# Each view read back alone; the target fails on the first that cannot be read.
+.PHONY: handoff-read
+handoff-read:
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/read_gds.py $(HANDOFF_DIR)/irx_top.gds irx_top irx_fbank \
+	  $(words $(HANDOFF_INSTANCES)) $(HANDOFF_MEMORY_COUNT)
+	READ_TOP=irx_top READ_FILES=$(HANDOFF_DIR)/irx_top.lef READ_TECH_LEF=$(TECH_LEF) \
+	  READ_SIZE='$(TOP_DIE_SIZE)' \
+	  openroad -no_init -exit $(HANDOFF_SCRIPTS)/read_abstract.tcl 2>&1 | grep -v '^\[INFO ODB'
+	$(foreach corner,slow typ fast,\
+	  READ_CHECK=liberty READ_TOP=irx_top READ_FILES=$(HANDOFF_DIR)/irx_top_$(corner).lib \
+	  sta -no_init -exit $(HANDOFF_SCRIPTS)/read_timing.tcl 2>&1 | grep '^read-back' &&) true
+	$(foreach mode,$(HANDOFF_MODES),\
+	  READ_CHECK=netlist READ_TOP=irx_top READ_PARTITION=irx_fbank READ_INSTANCES='$(HANDOFF_INSTANCES)' \
+	  READ_LIBERTY='$(HANDOFF_READ_LIBERTY)' READ_CORNER=slow \
+	  READ_NETLIST=$(HANDOFF_DIR)/irx_top.v READ_PARTITION_NETLIST=$(HANDOFF_DIR)/irx_fbank.v \
+	  READ_SPEF=$(HANDOFF_DIR)/irx_top.spef READ_PARTITION_SPEF=$(HANDOFF_DIR)/irx_fbank.spef \
+	  READ_SDC=$(HANDOFF_DIR)/irx_top.$(mode).sdc \
+	  READ_FILES='$(addprefix $(HANDOFF_DIR)/,irx_top.v irx_fbank.v irx_top.spef irx_fbank.spef irx_top.$(mode).sdc)' \
+	  sta -no_init -exit $(HANDOFF_SCRIPTS)/read_timing.tcl 2>&1 | grep '^read-back' &&) true
 
 # The README's picture of the top, from its GDS
 .PHONY: picture
