@@ -140,6 +140,15 @@ which puts the partitions on the 15.12 um grid.
 Partition
 =========
 
+.. figure:: irx_fbank.png
+   :width: 360px
+
+   ``irx_fbank`` as routed in run r09, from its GDS (``make picture``).
+   North is up. The four memory strips (orange) stand against the east
+   edge of the core, the delay line at the south edge, then the prototype
+   and the transform buffer. The placed cells are drawn as density (blue),
+   and the TopMetal1 supply straps faint grey.
+
 .. list-table:: Memories of ``irx_fbank``, lower-left corners in um
    :header-rows: 1
 

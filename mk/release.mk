@@ -117,11 +117,16 @@ handoff-read:
 	  READ_FILES='$(addprefix $(HANDOFF_DIR)/,irx_top.v irx_fbank.v irx_top.spef irx_fbank.spef irx_top.$(mode).sdc)' \
 	  sta -no_init -exit $(HANDOFF_SCRIPTS)/read_timing.tcl 2>&1 | grep '^read-back' &&) true
 
-# The README's picture of the top, from its GDS
+# Floorplan pictures from the GDS of each level: the README's of the top,
+# and the partition's for doc/floorplan.rst. The last argument but one is
+# the level's own strap layer (TopMetal2 at the top, TopMetal1 in the
+# partition), drawn faintly.
 .PHONY: picture
 picture: gds-top
 	$(PYTHON_EXE) scripts/picture/layout_png.py $(PROJECT_DIR)/build/flow/top/final.gds \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp doc/irx_top.png 640
+	  irx_top irx_fbank 134/0 doc/irx_top.png 640
+	$(PYTHON_EXE) scripts/picture/layout_png.py $(FBANK_GDS) \
+	  irx_fbank irx_fbank 126/0 doc/irx_fbank.png 360
 
 # Idle power and the four-state run on the routed netlists, the power with
 # each level's extracted parasitics
