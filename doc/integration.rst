@@ -2,113 +2,157 @@
 Integration notes
 ==================
 
-The inner receiver ``irx_top`` is a hardened block for the modem chip. It
-takes 12-bit samples from the four coupler ports of the front end on
-``clk_adc``, returns a sample-clock correction to the front end, delivers
-equalized soft values to the FEC decoder on ``clk_core``, and is configured
-by firmware over AHB-Lite on ``hclk``. Inside, four copies of the filter-bank
-partition ``irx_fbank`` stand along the south edge. The plan
-(``doc/plan.rst``) describes the design, and ``doc/interface.rst`` specifies
-what is seen at the ports and registers.
+The inner receiver ``irx_top`` is a hardened block for the modem chip, on
+IHP SG13G2. It takes 12-bit samples from the four coupler ports of the
+power-line front end on ``clk_adc``, returns a sample-clock correction to
+the front end, streams equalized 16-bit soft values to the FEC decoder on
+``clk_core``, and is configured by firmware over AHB-Lite on ``hclk``.
+Inside, four copies of the filter-bank partition ``irx_fbank`` stand in a
+row along the south edge, with the top's own logic and its three weight
+memories in a band along the north edge. The block holds 19 memories in
+all.
 
-The partition has passed sign-off (run r06). The top has passed a partial
-sign-off run and its whole run is still going, so the block is not signed
-off yet. The open items are listed at the end.
+These notes are for the chip team, who get the hand-off folder. Where the
+specification (*Inner receiver ports and registers*, and the plan, *Inner
+receiver plan*) fixes a behaviour, the section named here gives it in full.
 
-Hand-off views
-==============
+Both levels passed a whole sign-off run on the layouts of run r08 (commit
+2670c87). The layout in the hand-off folder is that of run r09, which times
+the scan enable in shift at the top. On it both levels passed the sign-off
+command's timing checks in both modes. The other sign-off checks were not
+run again on it.
 
-No single make target builds the hand-off. Each view comes from the target
-below, and building the top builds the partition first. Files are under
-``build/flow/top/`` unless the table says otherwise.
+Hand-off folder
+===============
+
+``make handoff`` builds the folder ``build/handoff/`` from the finished
+layouts and then reads every view back in a fresh session of its own. The
+target fails if a view cannot be read.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Target
-   * - GDS, with the partitions and the kit's memories merged in
-     - ``final.gds`` (and ``final.def`` of the same run)
-     - ``make gds-top``
-   * - LEF abstract
-     - ``views/irx_top.lef``
-     - ``make views-top``
-   * - Liberty, slow, fast and typical corners
-     - ``views/irx_top_slow.lib``, ``_fast.lib``, ``_typ.lib``
-     - ``make views-top``
-   * - routed netlist
-     - ``views/irx_top.v``, with the partition's
-       ``build/flow/fbank/views/irx_fbank.v``
-     - ``make views-top``, ``make views-fbank``
-   * - SPEF
-     - ``views/irx_top.spef``, with the partition's
-       ``build/flow/fbank/views/irx_fbank.spef``
-     - ``make views-top``, ``make views-fbank``
-   * - SDC, functional mode
-     - ``constraints/irx_top.ports.sdc`` and ``irx_top.func.sdc``
-     - in the repository
-   * - SDC, scan shift
-     - ``constraints/irx_top.ports.sdc`` and ``irx_top.shift.sdc``
-     - in the repository
-   * - rules report
-     - ``build/checks/rules-top.rpt`` (and ``rules-fbank.rpt``)
-     - ``make rules-top TOP_RULES_DEF=build/flow/top/final.def
-       TOP_RULES_STAGE=``
+   * - File
+     - View
+     - Read back by
+   * - ``irx_top.gds``
+     - layout with the four partitions and the kit's memories merged in
+     - KLayout: top cell ``irx_top``, four ``irx_fbank`` and 19 memories
+   * - ``irx_top.lef``
+     - abstract, with the reserved Metal5 tracks left open
+     - OpenROAD: ``read_lef``, size, pins and Metal5 obstructions
+   * - ``irx_top_slow.lib``, ``irx_top_typ.lib``, ``irx_top_fast.lib``
+     - timing views, functional mode, one corner each
+     - OpenSTA: ``read_liberty``, pins and timing arcs
+   * - ``irx_top.v``, ``irx_top.spef``
+     - routed netlist of the top, with the partitions as instances, and its
+       parasitics
+     - OpenSTA: ``link_design`` and ``read_spef``, every loaded net
+       annotated
+   * - ``irx_fbank.v``, ``irx_fbank.spef``
+     - routed netlist and parasitics of the partition, for a hierarchical
+       timing run (``read_spef -path u_fbank0`` and so on)
+     - with the top, as above
+   * - ``irx_top.func.sdc``, ``irx_top.shift.sdc``
+     - constraints of each mode
+     - OpenSTA: ``read_sdc`` with no warning, ``check_setup`` clean, and
+       the slack of one corner
+   * - ``irx_top.rules.rpt``
+     - the manufacturability rules check of the routed top
+     -
 
-The rules targets check the placed layout unless they are given the routed
-DEF, as above. The Liberty views are of functional mode and keep the
-block's own clock tree latency, without source latency, so the chip's tree
-can balance against them. The SDC files set their port delays with
-``at_mean_arrival``, a procedure that they source from the sign-off
-installation, and a chip flow without it must supply the procedure or
-replace those delays.
+The two netlists keep the antenna diodes, whose pins the extracted nets
+reach, and leave out the fill cells. The Liberty views keep the block's own
+clock tree latency without source latency, so that the chip's tree can
+balance against them. They are of functional mode.
 
-Outline and pins
+Each SDC file is written by the timer (OpenSTA's ``write_sdc``) from the
+sign-off constraints of its mode, on the routed top with its parasitics at
+the slow and fast corners. Every number is resolved and the files call no
+procedure. The port delays count from the mean clock arrival at the block's
+registers, so each names a register clock pin near that mean as its
+``-reference_pin``. A chip timer then counts the budget from that pin's
+propagated arrival, whatever the chip's own insertion delay is. The files
+keep no comments. The reason for each exception stands in the project's
+constraint files and, in short, in the sections below.
+
+On the layout of r09 the read-back timed the linked netlists of both levels
+with their parasitics at the slow corner alone. It gave a worst setup slack
+of +0.318 ns and hold slack of +0.203 ns in functional mode.
+
+Pins and budgets
 ================
 
-The die is 4,418.88 x 2,207.52 um, with partitions of 1,077.60 x 1,738.80 um
-(commit 153e7f4, routed in r05). Pins on the west and east edges are on
+The die is 4,418.88 x 2,207.52 um. Pins on the west and east edges are on
 Metal3, those on the north edge on Metal4, and the south edge has none.
-Buses keep their bit order. The positions below are those of the r05
-layout of commit 153e7f4, and the LEF gives the final ones.
+Buses keep their bit order. The positions are those of the r09 layout, and
+the abstract gives them exactly.
+
+Each budget is the part of the period that the chip may take outside the
+block, given as the port's input or output delay. It counts from the mean
+clock arrival at the block's registers (see Clocks). The minimum delay is 0
+at every port.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
-     - Where
+     - Position (um)
+     - Clock
+     - Budget outside (ns)
    * - west
-     - ``adc_ln``, ``adc_lpe``, ``adc_npe``, ``adc_cm``, ``adc_sym_start``,
-       ``clk_adc``, ``rst_adc_n``, ``fe_corr``, ``fe_corr_valid``
-     - along the top band, y 1,895 to 2,194 um
+     - ``adc_ln``, ``adc_lpe``, ``adc_npe``, ``adc_cm``, ``adc_sym_start``
+     - y 2,020 to 2,196
+     - ``clk_adc``
+     - 6.4 of 16.0
+   * - west
+     - ``fe_corr``, ``fe_corr_valid``
+     - y 1,827 to 1,843
+     - ``clk_core``
+     - 3.75 of 8.333
+   * - west
+     - ``clk_adc``, ``rst_adc_n``
+     - y 1,996 and 2,121
+     -
+     -
    * - east
      - ``sv_valid``, ``sv_data``, ``sv_subband``, ``sv_last``, ``sv_ready``
-     - along the top band, y 1,929 to 2,111 um
-   * - north
-     - ``h*`` (AHB-Lite, ``hclk``, ``hresetn``)
-     - west of the weight memories, x 1,308 to 1,394 um (``htrans[0]``,
-       which the slave does not read, at x 2.4 um)
-   * - north
+     - y 2,065 to 2,160
      - ``clk_core``
-     - in the gap between the first two weight memories, x 2,239 um
+     - 3.75 of 8.333
    * - north
-     - ``rst_core_n``, ``scan_en``, ``test_mode``, ``scan_in[25:0]``,
-       ``scan_out[25:0]``
-     - spread along the edge, the partitions' chains over their partitions
+     - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready``, ``hrdata``, ``hreadyout``, ``hresp``, ``hresetn``,
+       ``hclk``
+     - x 1,308 to 1,394 (``htrans[0]`` at 2.4)
+     - ``hclk``
+     - 5.0 of 10.0
+   * - north
+     - ``clk_core``, ``rst_core_n``
+     - x 2,180 and 1,293
+     -
+     -
+   * - north
+     - ``scan_in[25:0]``, ``scan_out[25:0]``, ``scan_en``, ``test_mode``
+     - x 164 to 4,371, each partition's chains over it
+     - the chain's clock
+     - 4.0 of the period in functional mode
 
-Clocks and resets
-=================
+``htrans[0]`` is not read, since the slave treats SEQ as NONSEQ and BUSY as
+IDLE, as AHB-Lite allows. In scan shift every pin has a budget of 10.0 ns
+of the 40 ns tester period (see Test). The sign-off constraints drive every
+input with ``sg13g2_buf_4`` and load every output with 20 fF, and the SDC
+files keep these lines.
 
-The chip provides three clocks, asynchronous to each other, and one
-active-low reset for each. ``clk_adc`` is the front end's
-sample clock, which ``fe_corr`` steers. The front end must follow
-``fe_corr`` as a phase modulo one sample, rotating through the wrap without
-repeating or skipping a sample (Inner receiver ports and registers, section
-Sample-clock correction). The schedule of the plan is derived
-for ``clk_core`` at 120 MHz against ``clk_adc`` at 62.5 MHz, that is
-983.04 core cycles a 512-sample symbol.
+Clocks
+======
+
+The chip supplies three clocks, asynchronous to each other. No path inside
+assumes a phase between them, and every signal between them passes a
+two-stage synchronizer, a Gray-coded FIFO pointer, or a word held while a
+synchronized request announces it. The constraints bound those paths by the
+shorter period and check no hold on them.
 
 .. list-table::
    :header-rows: 1
@@ -116,125 +160,203 @@ for ``clk_core`` at 120 MHz against ``clk_adc`` at 62.5 MHz, that is
    * - Clock
      - Frequency
      - Reset
-     - Insertion delay, slow (ns)
-     - Insertion delay, fast (ns)
+     - Mean arrival at the registers, slow / fast (ns)
    * - ``clk_core``
      - 120 MHz
      - ``rst_core_n``
-     - 2.3 to 2.7
-     - 1.0 to 1.2
+     - 2.93 / 1.27
    * - ``clk_adc``
      - 62.5 MHz
      - ``rst_adc_n``
-     - 0.68 to 0.78
-     - 0.28 to 0.33
+     - 0.84 / 0.35
    * - ``hclk``
      - 100 MHz
      - ``hresetn``
-     - 0.57 to 0.66
-     - 0.24 to 0.29
+     - 0.86 / 0.36
 
-The insertion delays are from the pin to the registers, from the flat clock
-report (``make flat-clocks``) on the older layouts of r04 (the partition's
-route and the top's trial route). The port budgets count from the mean
-arrival at the registers, so the chip's registers at these ports should
-be clocked about as late, or the chip must budget the difference. The budgets themselves are in the plan
-(section Timing budgets).
+The arrivals are the means over the top's own registers, from the top's
+sign-off timing run of r09. On the layouts of r08 the partitions'
+``clk_core`` registers arrived within the range of the top's own at the
+slow corner (2.40 to 2.80 ns, ``make flat-clocks``). The chip's registers
+at the ports should be clocked about as late as these means, or the chip
+must budget the difference. ``clk_adc`` is the front end's sample clock, which ``fe_corr``
+steers. The schedule assumes ``clk_core`` at 120 MHz against ``clk_adc`` at
+62.5 MHz, that is 983.04 core cycles for a symbol of 512 samples.
 
-``rst_core_n`` and ``rst_adc_n`` are released through a synchronizer inside,
-so the chip may assert and release them without regard to the clocks.
-``hresetn`` goes straight to the ``hclk`` registers. The chip may assert it
-at any time but must release it in step with ``hclk``, as the AHB-Lite
-system's reset is, within the AHB inputs' budget. What a reset of one domain
-alone does is specified in *Inner receiver ports and registers* (section
-Resets of one domain). In scan shift the tester supplies all three clocks at
-25 MHz and holds the resets high.
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion
+     - Release
+   * - ``rst_core_n``
+     - at any time
+     - at any time, through a two-stage synchronizer in ``clk_core``
+   * - ``rst_adc_n``
+     - at any time
+     - at any time, through a two-stage synchronizer in ``clk_adc``
+   * - ``hresetn``
+     - at any time
+     - in step with ``hclk``, with the AHB inputs' 5.0 ns budget, as an
+       AHB-Lite system releases it
+
+``hresetn`` goes straight to the ``hclk`` registers, so that the slave
+takes a transfer whose address phase is at the first ``hclk`` edge after
+the release. Its recovery and removal are timed against ``hclk``.
+
+Each reset may be asserted alone. The full behaviour is in *Inner receiver
+ports and registers*, section Resets of one domain. In short:
+
+* ``rst_adc_n`` clears the four sample FIFOs. The partitions drop the
+  partial symbol and deliver the complete ones. Once the reset is released
+  and the last complete symbol has left, they restart at the next
+  ``adc_sym_start``, as after an enable. The registers keep their values.
+* ``rst_core_n`` resets the datapath and the core side of the register
+  bridge and keeps the memory contents. ``sv_valid`` and ``fe_corr_valid``
+  are low during the reset. ``STATUS.CORE_READY`` is low around it, and a
+  prototype or weight transfer gets an ERROR response then, which firmware
+  repeats. If ``CTRL.RX_EN`` is still 1 after the release, the datapath
+  starts as after an enable.
+* ``hresetn`` resets the slave and the register file. ``CTRL.RX_EN``
+  returns to 0, so the datapath drains and stops as on a disable.
+
+No port accepts a transfer while the logic behind it is in reset. The
+sample capture leaves reset at the second ``clk_adc`` edge after
+``rst_adc_n`` rises, so a symbol start among the first two samples is not
+seen.
+
+Front end
+=========
+
+Samples and symbol start
+------------------------
+
+Every ``clk_adc`` edge presents one sample on each of the four ports.
+``adc_sym_start`` is high with the first sample of a symbol, as found by
+the front end's coarse detection. After an enable, or a FIFO clear by a
+reset, the block starts at the next ``adc_sym_start``. Once running, the
+partitions count symbol boundaries themselves and ignore the marks. A new
+acquisition at another alignment is taken only after firmware disables and
+enables receive, or after an ``rst_adc_n``.
+
+Sample-clock correction
+-----------------------
+
+Once per delivered symbol ``fe_corr_valid`` pulses for one ``clk_core``
+cycle with a new ``fe_corr``, which holds between pulses and is 0 after
+reset. ``fe_corr`` is the sampling phase modulo one sample, in units of
+2^-16 sample, and an increase asks for later sampling. The front end takes
+the change from the previous value modulo 65536 into [-32768, 32767] and
+moves its phase by that much, rotating through the wrap without repeating
+or skipping a sample. For example, 0x7F00 to 0x8100 is a step of +512, and
+0x0100 to 0xFF00 one of -512. A step of half a sample or more is taken by
+a slip of the block's window instead, and ``fe_corr`` carries only the
+rest. The loop itself is described in the plan, section Pilot timing
+recovery.
+
+Soft-value stream
+=================
+
+Framing
+-------
+
+A transfer happens on a ``clk_core`` edge with ``sv_valid`` and
+``sv_ready`` high. Once ``sv_valid`` is high it stays high, with the value
+unchanged, until the transfer. ``sv_ready`` may change in any cycle. Each
+delivered symbol gives 432 transfers, for subbands 41 to 472 in order, with
+``sv_last`` on subband 472. With ``sv_ready`` held high the last value of a
+symbol leaves at most 2,400 ``clk_core`` cycles after the symbol's last
+sample (1,536 measured by the testbench's workload run, r08).
+
+Drops
+-----
+
+``sv_ready`` low for up to 59 cycles within a symbol's readout loses
+nothing. A longer stall drops that symbol and sets ``STATUS.OVERRUN``. A
+value already on ``sv_*`` stays until it is transferred. If any value of the
+dropped symbol was presented, the symbol then ends with exactly one end
+transfer (``sv_subband`` 0, ``sv_last`` 1, ``sv_data`` 0). The next symbol
+follows it complete, from subband 41. The decoder can therefore close every
+symbol on ``sv_last`` and tell a dropped one by its subband. The full rules
+and an example are in *Inner receiver ports and registers*, section
+Backpressure.
+
+Core reset
+----------
+
+``sv_valid`` is low during ``rst_core_n``. A core reset in the middle of a
+symbol leaves the decoder with a partial symbol and no end transfer, and
+the specification does not yet define this case. The first symbol
+delivered after the reset is complete, from subband 41, as after an enable.
 
 Power
 =====
 
-The block has one supply net pair, ``VDD`` and ``VSS``, with pins on
-TopMetal2. They are horizontal straps across the whole width of the die,
-4.00 um wide, a ``VDD`` and a ``VSS`` strap every 75.60 um with 37.80 um
-between them (31 of each in the r05 layout of commit 153e7f4). Inside,
-the block uses every layer from Metal1 to TopMetal2, with TopMetal1 and
-TopMetal2 for its grid.
+The block has one supply pair, ``VDD`` and ``VSS``, with pins on TopMetal2.
+They are horizontal straps across the whole width of the die, 4.00 um wide,
+a ``VDD`` and a ``VSS`` strap every 75.60 um with 37.80 um between them.
+Inside, the block uses Metal1 to TopMetal2, with TopMetal1 and TopMetal2
+for its grid.
 
-The requirement allows 3% static drop per rail at the cells. We budget 1%
-inside a partition, measured from its TopMetal1 pins, and 2% in the top,
-measured from the block's TopMetal2 pins, since the two drops add. The chip's
-drop up to the TopMetal2 pins adds to both, so the chip may spend what the
-measured drops leave of the 3%. At the typical corner with the workload's
-activity, sign-off measured 0.14% on ``VDD`` and 0.11% on ``VSS`` in the
-partition (r06), and the top dropped 1.27% on ``VDD`` and 1.25% on ``VSS``
-(r05, confirmed on ``VDD`` by the top's partial sign-off run). A cell in a
-partition thus sees about 1.4%, which leaves the chip about 1.6% of each
-rail. The top's figure holds only if the chip feeds every TopMetal2 strap at
-both ends, on the block's west and east edges, as a core ring inside the
-kit's pad ring does. Its drop builds along the 4.4 mm straps between those
-ends.
+The static drop figures assume that the chip feeds every TopMetal2 strap
+at both ends, on the block's west and east edges (1.1 um inside the die),
+as a core ring inside the kit's pad ring does, and nowhere else. The drop
+then builds along the 4.4 mm straps between the two feeds. The requirement
+allows 3% a rail at the cells, which we share out as 1% inside a partition
+and 2% in the top, since the drops add.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-     - Source
-     - Status
-   * - block at full load, standard cells
+     - Run
+   * - static drop in a partition, from its TopMetal1 pins
+     - 0.14% ``VDD``, 0.11% ``VSS``
+     - sign-off, r08
+   * - static drop in the top, from the TopMetal2 strap ends
+     - 1.27% ``VDD``, 1.25% ``VSS``
+     - sign-off, r08
+   * - both levels added (``make ir-levels``)
+     - 1.41% ``VDD``, 1.36% ``VSS``
+     - r08
+   * - block at full load, standard cells, slow corner
      - 136.0 mW
-     - ``make idle-power-routed``, routed netlists of both levels with
-       their extracted parasitics, slow corner, activity of the
-       testbench's workload run
-     - measured (r08)
-   * - block at full load, memories
-     - 64.2 mW
-     - as above
-     - measured (r08)
+     - ``make idle-power-routed``, r08
    * - block idle (receive disabled, samples arriving), standard cells
-     - 4.37 mW
-     - as above, activity of the idle run
-     - measured (r08)
-   * - idle against full load, standard cells
-     - 3.21% (the requirement allows 15%)
-     - as above
-     - measured (r08)
-   * - one partition at full load, all cells and memories
-     - 51.99 mW
-     - sign-off power check on the partition (r08), typical corner,
-       activity of the workload run
-     - signed off, typical corner only
-   * - block at full load, the top with the four partitions
+     - 4.37 mW, 3.21% of full load
+     - ``make idle-power-routed``, r08
+   * - block at full load, all cells and memories, typical corner
      - 242.5 mW
-     - sign-off power check on the top (r08), typical corner, activity of
-       the workload run
-     - signed off, typical corner only
+     - sign-off, r08
 
-With the root clock gate held open (``make idle-power-faults``, on the
-synthesized netlists), the idle run gives 32.6% of full load, so the gate
-carries the idle figure.
+The chip's own drop up to the strap ends comes on top of these, so it may
+spend about 1.6% of each rail. The drop figures were taken at the typical
+corner with the workload's activity, on the layouts of r08.
 
 Reserved Metal5 tracks
 ======================
 
-One Metal5 track in four is reserved for the chip's front-end-to-MAC nets,
-over the whole outline. The tracks run east to west across the full width of
-the die. They are 1.68 um apart (four times the 0.42 um Metal5 pitch), and
-the first lies on the die's south edge (offset 0), so the tracks stand at
-y = 0, 1.68, 3.36 um and so on from the block's origin. The block keeps each one free with an
-obstruction of the minimum Metal5 width (0.20 um) centred on it, and no
-signal, clock or supply shape of the block comes nearer than its spacing.
-The die height is a whole number of track pitches (1,314 in the current
-settings), so the tracks stay in place when the block is mirrored about its
-horizontal axis. The chip must place the block with its origin on its own
-1.68 um track grid in y.
+One Metal5 track in four is reserved over the whole outline for the chip's
+front-end-to-MAC nets. The tracks run east to west across the full width,
+1.68 um apart (four times the 0.42 um Metal5 pitch), the first on the
+die's south edge, so they stand at y = 0, 1.68, 3.36 um and so on from the
+block's origin (1,314 of them). No signal, clock or supply shape of the
+block comes nearer a track than the Metal5 spacing, which the rules report
+shows. The abstract cuts a band of a minimum wire and its spacing out of
+the Metal5 obstruction at each track. The die height is a whole number of
+track pitches, so the tracks stay in place when the block is mirrored about
+its horizontal axis. The chip must place the block with its origin on its
+own 1.68 um track grid in y.
 
 Test
 ====
 
-The block is full scan, with 26 chains, each on one clock and each brought to
-its own pin pair at the top. No chain holds more than 975 flops, against a
-limit of 1,000.
+The block is full scan, with 26 chains, each on one clock and each on its
+own pin pair. The counts are those of the layouts of r08.
 
 .. list-table::
    :header-rows: 1
@@ -277,37 +399,70 @@ limit of 1,000.
 
    * - Pin
      - Functional
-     - Scan shift
+     - Shift
+     - Capture
      - Effect at 1
-   * - ``scan_en``
-     - 0
-     - 1
-     - every flop takes its scan input
    * - ``test_mode``
      - 0
      - 1
+     - 1
      - every clock gate is open, and ``rst_core_n`` and ``rst_adc_n`` go
-       from their pins to their flops past the synchronizer, as ``hresetn``
-       always does
+       from their pins to their flops past the synchronizers
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+     - every flop takes its scan input
 
-Shift is timed at 40 ns on all three clocks, with every pin driven and
-strobed at 10 ns. Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is
-not a signed-off mode. The flow repaired those paths at the functional
-periods, but no sign-off mode times them. The memories' BIST ports are
-tied off in their wrappers, so the block offers no memory test.
+In shift the tester runs all three clocks at 40 ns and drives and strobes
+every pin, the resets included, 10 ns after the clock. The tester holds no
+phase between the three clocks. ``scan_en`` is timed against each clock at
+its own flops with the same 10 ns budget, so its rise and fall between
+shift and capture settle within a tester cycle at every scan flop. On r09
+its worst paths had the slack below, from the sign-off timing runs.
 
-Open items
-==========
+.. list-table::
+   :header-rows: 1
 
-Both levels passed a whole sign-off run on the layouts of commit 2670c87
-(r08), with DRC, LVS and antenna clean; the top's run leaves out the kit's
-extra DRC rules, as a release does above 10,000 cells. The top's abstract
-leaves the reserved Metal5 tracks open: a band of a minimum wire and its
-spacing is cut out of the Metal5 obstruction at each one. These items are
-still open:
+   * - ``scan_en``
+     - Setup, slow
+     - Setup, fast
+     - Hold, slow
+     - Hold, fast
+   * - top, to its flops and the partitions' pins
+     - +17.11 ns
+     - +24.33 ns
+     - +0.94 ns
+     - +0.32 ns
+   * - partition, from its own pin
+     - +26.21 ns
+     - +27.73 ns
+     - +0.54 ns
+     - +0.19 ns
 
-* A running receiver ignores the front end's symbol starts, so a new
-  acquisition at another alignment needs a disable and an enable, or an
-  ADC reset (design review DR-16).
-* The power figures of the sign-off runs are of the typical corner; the
-  slow-corner figures come from the project's own power run.
+Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is timed in shift
+mode too, since ``scan_en`` is free there, but only at the 40 ns shift
+period. The memories' BIST ports are tied off in their wrappers, so the
+block offers no memory test.
+
+Estimates and open items
+========================
+
+These figures rest on models rather than on the routed layout alone, and
+should be taken as estimates:
+
+* The top is timed through the partition's Liberty views. Flat timing of
+  both levels together was last run on the layouts of r08.
+* The power and drop figures of sign-off are of the typical corner, and
+  the kit's memories are modelled by their Liberty power tables.
+* The clock arrivals above come from one sign-off timing run and move
+  with every layout.
+
+These items are open:
+
+* A running receiver does not restart on the mark of a new acquisition
+  (design review DR-16).
+* A core reset in mid-symbol leaves the decoder a partial symbol without an
+  end transfer.
+* The layout in the folder is that of r09, on which only the timing checks
+  of sign-off have been run.

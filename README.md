@@ -12,8 +12,11 @@ hardened partition (`irx_fbank`) placed four times under the top
 
 ![irx_top layout](doc/irx_top.png)
 
-The picture is the top's GDS (all four partitions merged), drawn by
-`scripts/picture/layout_png.py`.
+The picture is the top's floorplan, drawn from its GDS by
+`scripts/picture/layout_png.py` (`make picture`, layout of run `r09`). The
+four partitions (light blue) stand along the south edge with their placed
+cells (blue), the top's cells (green) fill the band along the north edge,
+the 19 memories are orange, and the TopMetal2 supply straps are faint grey.
 
 ## Status
 
@@ -26,6 +29,9 @@ as a release does above 10,000 cells; the partition's run includes them.
 The partition passed a second whole run on the final bench of commit
 60d908a (29 checks, its record within 2%).
 The project's own checks of both routed levels pass (table below).
+Run `r09` then timed `scan_en` in shift at both levels and changed the top's
+layout constraints for it. Its layout has passed the sign-off command's
+timing checks at both levels, but no whole sign-off run yet.
 
 RTL freeze was declared at commit 161acd0. Four changes came after it, each
 from a case of a second design review with a test that failed before the
@@ -120,7 +126,8 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make layout` | both levels to GDS, with the partition's views |
 | `make signoff` | the whole rebuild, the sign-off command at both levels and the project's own checks |
 | `make review-acquisition` | the bench run of a new acquisition on a running receiver, a listed miss |
-| `make handoff` | GDS, abstract, Liberty by corner, netlist, parasitics, constraints and rules report for chip integration, in `build/handoff/` |
+| `make handoff` | GDS, abstract, Liberty by corner, netlists, parasitics, plain constraints by mode and rules report for chip integration, in `build/handoff/`, each read back afterwards |
+| `make picture` | the floorplan pictures of both levels, `doc/irx_top.png` and `doc/irx_fbank.png` |
 | `make model` | the fixed-point and cycle models (outside CI) |
 
 `build/` should be a link to a folder outside the checkout. CI starts from
