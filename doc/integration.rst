@@ -344,9 +344,9 @@ One Metal5 track in four is reserved over the whole outline for the chip's
 front-end-to-MAC nets. The tracks run east to west across the full width,
 1.68 um apart (four times the 0.42 um Metal5 pitch), the first on the
 die's south edge, so they stand at y = 0, 1.68, 3.36 um and so on from the
-block's origin (1,314 of them). No signal, clock or supply shape of the
-block comes nearer a track than the Metal5 spacing, which the rules report
-shows. The abstract cuts a band of a minimum wire and its spacing out of
+block's origin, 1,315 of them up to the north edge. No signal, clock or
+supply shape of the block comes nearer a track than the Metal5 spacing,
+which the rules report shows. The abstract cuts a band of a minimum wire and its spacing out of
 the Metal5 obstruction at each track. The die height is a whole number of
 track pitches, so the tracks stay in place when the block is mirrored about
 its horizontal axis. The chip must place the block with its origin on its

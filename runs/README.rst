@@ -197,3 +197,36 @@ in um2. The records beside this table give the cause and the fix of each.
      - -
      - -
      - -
+   * - ``r09``
+     - 6de93b1
+     - ``irx_top``
+     - detailed route
+     - +0.354
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 31,158
+     - 460,990
+   * - ``r09``
+     - 6de93b1
+     - ``irx_fbank``
+     - sign-off, timing only
+     - +0.268
+     - 0
+     - +0.064
+     - -
+     - -
+     - 35,062
+     - 610,009
+   * - ``r09``
+     - 6de93b1
+     - ``irx_top``
+     - sign-off, timing only
+     - +0.316
+     - 0
+     - +0.023
+     - -
+     - -
+     - 31,158
+     - 460,990
