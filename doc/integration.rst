@@ -78,7 +78,8 @@ constraint files and, in short, in the sections below.
 
 On the layout of r09 the read-back timed the linked netlists of both levels
 with their parasitics at the slow corner alone. It gave a worst setup slack
-of +0.318 ns and hold slack of +0.203 ns in functional mode.
+of +0.318 ns and hold slack of +0.203 ns in functional mode, and +2.176 ns
+and +0.203 ns in shift.
 
 Pins and budgets
 ================
@@ -175,9 +176,10 @@ shorter period and check no hold on them.
      - 0.86 / 0.36
 
 The arrivals are the means over the top's own registers, from the top's
-sign-off timing run of r09. On the layouts of r08 the partitions'
-``clk_core`` registers arrived within the range of the top's own at the
-slow corner (2.40 to 2.80 ns, ``make flat-clocks``). The chip's registers
+sign-off timing run of r09. Across both levels at the slow corner
+(``make flat-clocks``, r09) the top's ``clk_core`` registers arrive at 2.70
+to 3.12 ns and the partitions' at 2.37 to 3.15 ns, the partition nearest
+the clock pin (``u_fbank0``) earliest. The chip's registers
 at the ports should be clocked about as late as these means, or the chip
 must budget the difference. ``clk_adc`` is the front end's sample clock, which ``fe_corr``
 steers. The schedule assumes ``clk_core`` at 120 MHz against ``clk_adc`` at
@@ -451,8 +453,10 @@ Estimates and open items
 These figures rest on models rather than on the routed layout alone, and
 should be taken as estimates:
 
-* The top is timed through the partition's Liberty views. Flat timing of
-  both levels together was last run on the layouts of r08.
+* Sign-off times the top through the partition's Liberty views. Flat
+  timing of both levels together (``make flat-timing``, r09) passed in both
+  modes at both corners, with 0.010 ns of hold at the fast corner on a
+  functional-mode scan input path of the top.
 * The power and drop figures of sign-off are of the typical corner, and
   the kit's memories are modelled by their Liberty power tables.
 * The clock arrivals above come from one sign-off timing run and move
