@@ -70,12 +70,14 @@ set_input_delay {*}$ahb -max 10.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$ahb -min 0.0 -add_delay [get_ports scan_en]
 
 # The pin's delay on one clock also reaches the flops of the other two, where
-# the timer sees a crossing. The tester keeps no phase between the clocks and
-# the flops' own clock times them above, so these paths keep only the shift
-# period as their bound, and no hold check (below).
-set_max_delay -ignore_clock_latency -from [get_clocks {clk_adc hclk}] -through [get_ports scan_en] -to [get_clocks clk_core] 40.0
-set_max_delay -ignore_clock_latency -from [get_clocks {clk_core hclk}] -through [get_ports scan_en] -to [get_clocks clk_adc] 40.0
-set_max_delay -ignore_clock_latency -from [get_clocks {clk_core clk_adc}] -through [get_ports scan_en] -to [get_clocks hclk] 40.0
+# the timer sees a crossing, and the tester keeps no phase between the clocks.
+# One bound of the shift period from the pin covers every such path. At the
+# flops of the delay's own clock it stands in for the setup check, which it
+# matches but for the clock's latency. The hold checks stay, cut between
+# clocks as for every crossing (below). A bound only between clocks would
+# match no path before the chains are stitched, where scan_en reaches only
+# the partitions.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] 40.0
 
 # Clock-domain crossings
 # The chains never mix clocks, so shift moves nothing between them. What

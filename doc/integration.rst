@@ -418,10 +418,12 @@ own pin pair. The counts are those of the layouts of r08.
 
 In shift the tester runs all three clocks at 40 ns and drives and strobes
 every pin, the resets included, 10 ns after the clock. The tester holds no
-phase between the three clocks. ``scan_en`` is timed against each clock at
-its own flops with the same 10 ns budget, so its rise and fall between
-shift and capture settle within a tester cycle at every scan flop. On r09
-its worst paths had the slack below, from the sign-off timing runs.
+phase between the three clocks. ``scan_en`` gets the same 10 ns budget
+against each clock, and every path from it is bounded by the 40 ns period
+(``set_max_delay`` from the pin), so its rise and fall between shift and
+capture settle within a tester cycle at every scan flop. Its hold is
+checked against the clock of each flop. On r09 its worst paths had the
+slack below, from the sign-off timing runs.
 
 .. list-table::
    :header-rows: 1
@@ -432,8 +434,8 @@ its worst paths had the slack below, from the sign-off timing runs.
      - Hold, slow
      - Hold, fast
    * - top, to its flops and the partitions' pins
-     - +17.11 ns
-     - +24.33 ns
+     - +15.99 ns
+     - +24.51 ns
      - +0.94 ns
      - +0.32 ns
    * - partition, from its own pin

@@ -710,9 +710,11 @@ In scan shift ``scan_en`` and ``test_mode`` are 1 and all three clocks run at
 flop. ``test_mode`` opens every clock gate and takes each reset from its pin.
 Shift is the only test mode that is signed off. Its constraints hold
 ``test_mode`` at 1 and leave ``scan_en`` free, since the tester switches it
-between shift and capture. It is timed from the pin against each clock at
-that clock's flops with the tester's 10 ns budget, so the enable's tree and
-both positions of every scan multiplexer are checked at 40 ns.
+between shift and capture. It gets the tester's 10 ns budget against each
+clock, every path from it is bounded by the 40 ns period, and its hold is
+checked at each flop against that flop's clock, so the enable's tree and
+both positions of every scan multiplexer are checked in shift. In the
+partition, which has one clock, the bound is the clock's own setup check.
 
 The flow times at the functional periods and leaves both pins free, so the
 paths through the scan and test multiplexers are repaired there as well.

@@ -21,16 +21,30 @@ failed on them as crossings without a bound:
      fail crossings/shift: clk_core to clk_adc, hclk to clk_adc: no bound on
      the paths to u_capture.sample[0][0]$_DFF_P_/SCE, ... and 994 more; ...
 
-Those paths now keep the shift period as their bound
-(``set_max_delay -ignore_clock_latency ... -through [get_ports scan_en]``),
-with hold cut as for every crossing, and each clock's own flops are timed
-from the pin as before. In the flow, which has only the functional periods,
-the top bounds the pin by 30 ns (the shift period less the budget) in place
-of the false path. The timer counts the functional input delay of 4 ns on
-top of the bound, so the flow keeps about 3 ns in hand. A session on an
-earlier routed top with both sets of constraints showed this on one path:
-18.72 ns of slack to ``u_fbank0/scan_en`` with the flow's constraints
-against 21.77 ns in shift, at the slow corner. The layout tool's modes
+Bounds on those paths alone (``set_max_delay -ignore_clock_latency`` from
+each other clock through the pin) then passed every timing check, but CI's
+early run of the top, on the synthesized netlist where ``scan_en`` reaches
+only the partitions, failed on them:
+
+.. code-block:: text
+
+   fail paths: 2 of 34 exceptions match no path in any mode: set_max_delay at
+   constraints/irx_top.shift.sdc:77, set_max_delay at constraints/irx_top.shift.sdc:78
+
+One bound of the shift period from the pin now covers every path from it,
+with the hold checks kept against each flop's clock and cut between clocks
+as for every crossing. At the flops of the delay's own clock it replaces
+the setup check, which it matches but for the clock's latency. Sign-off
+notes ``timed by set_max_delay alone, with no port budget: scan_en``.
+
+In the flow, which has only the functional periods, the top bounds the pin
+by 30 ns (the shift period less the budget) in place of the false path.
+The timer counts the functional input delay of 4 ns on top of the bound, so
+the flow keeps about 3 ns in hand. A session on an earlier routed top with
+both sets of constraints showed this on one path: 18.72 ns of slack to
+``u_fbank0/scan_en`` with the flow's constraints against 21.77 ns in shift
+(the per-clock check of the first version), at the slow corner. The layout
+tool's modes
 (``set_mode``, ``define_scene -mode``) were read about but not tried: the
 stock flow sets up its corners and reads one SDC at every stage, and a
 second mode would have meant replacing that. The partition's flow already
@@ -62,19 +76,19 @@ same figures.
      - +0.268 / +0.064 ns
    * - ``scan_en`` at the top, setup slow / hold fast
      - not timed
-     - +17.11 / +0.32 ns
+     - +15.99 / +0.32 ns
    * - ``scan_en`` in the partition, setup slow / hold fast
      - not timed
      - +26.21 / +0.19 ns
 
 The top's worst hold is now a removal path from ``hresetn`` in functional
 mode at the fast corner, not a ``scan_en`` path. The worst ``scan_en``
-setup path at the top ends at ``u_fbank3/scan_en`` (21.99 ns of arrival at
-the slow corner), and its worst hold at ``u_bridge.hold_data[132]`` on
-``hclk``. The partitions' timing views still carry setup and hold arcs from
+setup path at the top ends at ``u_comb.group3[2][33]`` (23.59 ns of arrival
+against 39.58 ns at the slow corner), and its worst hold at
+``u_bridge.hold_data[132]`` on ``hclk``. The partitions' timing views still carry setup and hold arcs from
 ``scan_en`` to ``clk_core``. Sign-off's record will see more excepted
-endpoints at the top (18,419 against 2,584), since the new bounds cover
-every scan flop of the other two clocks in shift.
+endpoints at the top (18,424 against 2,584), since the new bound covers
+every scan flop in shift.
 
 Only the sign-off command's timing checks were run on these layouts
 (``--only timing``), and both passed in both modes. Flat timing of both levels
