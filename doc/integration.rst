@@ -17,8 +17,8 @@ specification (*Inner receiver ports and registers*, and the plan, *Inner
 receiver plan*) fixes a behaviour, the section named here gives it in full.
 
 Both levels passed a whole sign-off run on the layouts of run r08 (commit
-2670c87). The layout in the hand-off folder is that of run r09, which times
-the scan enable in shift at the top. On it both levels passed the sign-off
+2670c87). The layout in the hand-off folder is that of run r09, which bounds
+the scan enable in the top's layout constraints so that shift can time it. On it both levels passed the sign-off
 command's timing checks in both modes. The other sign-off checks were not
 run again on it.
 
@@ -72,8 +72,8 @@ the slow and fast corners. Every number is resolved and the files call no
 procedure. The port delays count from the mean clock arrival at the block's
 registers, so each names a register clock pin near that mean as its
 ``-reference_pin``. A chip timer then counts the budget from that pin's
-propagated arrival, whatever the chip's own insertion delay is. The files
-keep no comments. The reason for each exception stands in the project's
+propagated arrival, whatever the chip's own insertion delay is. Apart from a
+first line that names their source, the files keep no comments. The reason for each exception stands in the project's
 constraint files and, in short, in the sections below.
 
 On the layout of r09 the read-back timed the linked netlists of both levels
