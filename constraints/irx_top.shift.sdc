@@ -15,9 +15,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Shift selects the scan input of every flop, and test mode opens the clock
-# gates and takes each reset from its pin.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode opens the clock gates and takes each reset from its pin.
+# scan_en stays free, since the tester switches it between shift and capture.
 set_case_analysis 1 [get_ports test_mode]
 
 # Port budgets
@@ -58,6 +57,27 @@ set_input_delay {*}$adc -max 10.0 [get_ports rst_adc_n]
 set_input_delay {*}$adc -min 0.0 [get_ports rst_adc_n]
 set_input_delay {*}$ahb -max 10.0 [get_ports hresetn]
 set_input_delay {*}$ahb -min 0.0 [get_ports hresetn]
+
+# Scan enable
+# The tester switches scan_en between shift and capture with the same budget,
+# against each clock, so that its tree and both positions of every scan
+# multiplexer are timed at the flops of that clock.
+set_input_delay {*}$core -max 10.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+set_input_delay {*}$adc -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$adc -min 0.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$ahb -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$ahb -min 0.0 -add_delay [get_ports scan_en]
+
+# The pin's delay on one clock also reaches the flops of the other two, where
+# the timer sees a crossing, and the tester keeps no phase between the clocks.
+# One bound of the shift period from the pin covers every such path. At the
+# flops of the delay's own clock it stands in for the setup check, which it
+# matches but for the clock's latency. The hold checks stay, cut between
+# clocks as for every crossing (below). A bound only between clocks would
+# match no path before the chains are stitched, where scan_en reaches only
+# the partitions.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] 40.0
 
 # Clock-domain crossings
 # The chains never mix clocks, so shift moves nothing between them. What
