@@ -293,4 +293,25 @@ plan, and the test or run that covers it. Bench runs are named by their
        does not know the pilots' signs, and the pilot error has 0.43 sample
        of noise per symbol against 0.03 for the low-band error, with its
        zero 0.13 sample off the combiner's optimum (18 dB of output SNR).
-     - ``model/check_drift.py --bad pilot-detector`` fails.
+
+       The low-band error and level were also taken over the combined
+       values of the low-band pilots alone, 41 to 105 (five terms) or 41 to
+       169 (nine), shifted to the band's slope and with the same
+       acquisition. Their noise at lock is 0.11 and 0.05 sample per symbol.
+       At one sample off, the decisions of pilot 105 and above are wrong in
+       8% or more of symbols, and the sum of eight updates misses the
+       whole-sample step in 36% to 39% and 42% to 47% of 301 blocks,
+       against 1.0% to 2.7% for the low band. In closed loop a start one
+       sample early or late slipped exactly once in 72% to 77% and 55% to
+       68% of 60 starts each, against 95% to 98%. At 100 ppm the
+       acquisition slipped wrongly in 6 and 9 of 12 runs (never for the
+       low band), and the median output SNR fell to 4 and 13 to 16 dB,
+       against 26 to 27 dB. Tracking on pilots 41 to 169 after the low
+       band's acquisition still fell below 10 dB in 3 of 12 runs at 100 ppm.
+       The pilot-only error is therefore not used.
+     - ``model/check_drift.py --bad pilot-detector`` fails. The pilot-only
+       figures come from one-off runs of the model (30 dB noise, six seeds
+       for each drift, SNR from symbol 30, or 60 at 100 ppm), which are not
+       kept and not in CI. An acquisition's result depends on where it
+       falls in the pilots' own sign sequence, so those runs changed the
+       sequence with every seed.
