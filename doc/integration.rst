@@ -214,14 +214,16 @@ ports and registers*, section Resets of one domain. In short:
 
 * ``rst_adc_n`` clears the four sample FIFOs. The partitions drop the
   partial symbol and deliver the complete ones. Once the reset is released
-  and the last complete symbol has left, they restart at the next
-  ``adc_sym_start``, as after an enable. The registers keep their values.
+  and the last complete symbol has left, they restart at the next mark on
+  ``adc_sym_start``, that is with the next acquisition. The registers keep
+  their values.
 * ``rst_core_n`` resets the datapath and the core side of the register
   bridge and keeps the memory contents. ``sv_valid`` and ``fe_corr_valid``
   are low during the reset. ``STATUS.CORE_READY`` is low around it, and a
   prototype or weight transfer gets an ERROR response then, which firmware
   repeats. If ``CTRL.RX_EN`` is still 1 after the release, the datapath
-  starts as after an enable.
+  starts as after an enable, at the next mark. The decoder must be reset
+  with it (see Soft-value stream, Core reset).
 * ``hresetn`` resets the slave and the register file. ``CTRL.RX_EN``
   returns to 0, so the datapath drains and stops as on a disable.
 
@@ -233,16 +235,22 @@ seen.
 Front end
 =========
 
-Samples and symbol start
-------------------------
+Samples and acquisition mark
+----------------------------
 
 Every ``clk_adc`` edge presents one sample on each of the four ports.
-``adc_sym_start`` is high with the first sample of a symbol, as found by
-the front end's coarse detection. After an enable, or a FIFO clear by a
-reset, the block starts at the next ``adc_sym_start``. Once running, the
-partitions count symbol boundaries themselves and ignore the marks. A new
-acquisition at another alignment is taken only after firmware disables and
-enables receive, or after an ``rst_adc_n``.
+``adc_sym_start`` marks the first sample of each acquisition, that is the
+first symbol start that the front end's coarse detection finds in a packet,
+and no other sample. The mark must lie within one sample of the symbol
+grid; the timing loop pulls in a start one sample early or late with one
+slip. After an enable, or a FIFO clear by a reset, the block starts at the
+next mark. Once running, the partitions count symbol boundaries themselves,
+and a new mark restarts all four of them on the marked sample without
+firmware action (*Inner receiver ports and registers*, section New
+acquisition). The first three symbols of an acquisition fill the delay line,
+and the fourth is the first delivered. A front end that marked every symbol
+would restart the block on each of them. FIFO writes stop within three
+``clk_adc`` cycles of a disable.
 
 Sample-clock correction
 -----------------------
@@ -254,9 +262,14 @@ reset. ``fe_corr`` is the sampling phase modulo one sample, in units of
 the change from the previous value modulo 65536 into [-32768, 32767] and
 moves its phase by that much, rotating through the wrap without repeating
 or skipping a sample. For example, 0x7F00 to 0x8100 is a step of +512, and
-0x0100 to 0xFF00 one of -512. A step of half a sample or more is taken by
-a slip of the block's window instead, and ``fe_corr`` carries only the
-rest. The loop itself is described in the plan, section Pilot timing
+0x0100 to 0xFF00 one of -512. The first eight updates of an acquisition
+move ``fe_corr`` only by the loop's clock-offset estimate, and the eighth
+may slip the window by one whole sample instead; later updates track with
+steps limited to 0.375 sample, so a clock offset wraps ``fe_corr`` without
+a slip. An enable or a new acquisition keeps ``fe_corr``, so the sampling
+phase runs on without a step. Firmware writes ``LOOP`` with the nominal
+gains (0x0602) after loading the weights, since its reset value is
+slower. The loop itself is described in the plan, section Pilot timing
 recovery.
 
 Soft-value stream
@@ -291,8 +304,20 @@ Core reset
 
 ``sv_valid`` is low during ``rst_core_n``. A core reset in the middle of a
 symbol leaves the decoder with a partial symbol and no end transfer, and
-the specification does not yet define this case. The first symbol
-delivered after the reset is complete, from subband 41, as after an enable.
+the decoder's soft-value input must be reset with the core domain: it
+takes ``rst_core_n`` (or a reset asserted with it) and discards the values
+of a symbol that has not ended with ``sv_last``. This is the only case in
+which ``sv_valid`` falls without a transfer. The first symbol delivered
+after the reset is symbol 3 of the next acquisition, complete from subband
+41.
+
+New acquisition
+---------------
+
+A mark on a running block abandons every symbol of the earlier acquisition
+that has not ended. One whose values had reached ``sv_*`` ends with the end
+transfer, as on a drop, but ``STATUS.OVERRUN`` is not set and
+``STATUS.PRIMED`` falls until symbol 3 of the new acquisition.
 
 Power
 =====
@@ -466,9 +491,7 @@ should be taken as estimates:
 
 These items are open:
 
-* A running receiver does not restart on the mark of a new acquisition
-  (design review DR-16).
-* A core reset in mid-symbol leaves the decoder a partial symbol without an
-  end transfer.
-* The layout in the folder is that of r10, on which only the timing checks
-  of sign-off have been run.
+* The timing error is measured on the combined low band (subbands 41 to
+  106), not on the pilots that the requirements name, because an error on
+  the low-band pilots alone missed the pull-in and lost lock at 100 ppm in
+  the model (design review DR-27).
