@@ -57,10 +57,20 @@
   int   new_set_values;
 
   // Timing loop of the bench
-  int loop_kp;
-  int loop_ki;
-  int loop_integrator;
-  int loop_phase;
+  int     loop_kp;
+  int     loop_ki;
+  int     loop_integrator;
+  int     loop_phase;
+  int     loop_acquiring;
+  int     loop_holds;
+  int     loop_slips;
+  longint loop_error_sum;
+  longint loop_level_sum;
+  int     loop_start_integrator;
+  int     loop_start_phase;
+
+  // Values delivered in the current pass of each record, bit 16 set once seen
+  logic [16:0] record_seen [MAX_RECORDS * ACTIVE_COUNT];
 
   // Core cycle of the edge that took each adc line
   int line_cycle [adc.MAX_LINES];
@@ -98,8 +108,8 @@
     taken_line = -1;
     loop_kp = 4;
     loop_ki = 10;
-    loop_integrator = 0;
-    loop_phase = 0;
+    loop_slips = 0;
+    loop_clear();
     for (int k = 0; k < 512; k++) begin
       weight_old_until_ns[k] = 1.0e30;
       weight_new_from_ns[k] = 1.0e30;
@@ -138,15 +148,6 @@
       fail(text);
   endfunction
 
-  // Timing loop arithmetic
-  function automatic int sat24(input longint value);
-    if (value > 8388607)
-      return 8388607;
-    if (value < -8388608)
-      return -8388608;
-    return int'(value);
-  endfunction
-
   // Expected value with the weights in force: the case's own, or combined here from the port subbands
   function automatic logic [15:0] value_with(input int record, input int subband, input logic [191:0] weights);
     if (weights == weights_case[subband])
@@ -167,23 +168,114 @@
     return result;
   endfunction
 
-  // The phase is kept modulo one sample, so the whole sample that a slip takes
-  // from the step does not change it
-  function automatic logic [15:0] loop_update(input int record, input logic restart);
-    int error;
-    longint step;
-    if (restart) begin
-      loop_integrator = 0;
-      loop_phase = 0;
+  // Subbands whose timing terms enter e and L
+  function automatic logic loop_uses_subband(input int subband);
+    return subband >= 42 && subband <= 105;
+  endfunction
+
+  // Value of a subband as delivered in this pass of the record, or as expected
+  // where it was not transferred (a symbol dropped after its update)
+  function automatic int loop_value(input int record, input int subband, input logic from_case);
+    logic [16:0] seen;
+    if (from_case)
+      return int'($signed(record_out[record * ACTIVE_COUNT + subband - FIRST_ACTIVE]));
+    seen = record_seen[record * ACTIVE_COUNT + subband - FIRST_ACTIVE];
+    if (seen[16])
+      return int'($signed(seen[15:0]));
+    return int'($signed(value_with(record, subband, weights_old[subband])));
+  endfunction
+
+  // Timing error e and level L of one symbol
+  function automatic void loop_measure(input int record, input logic from_case, output longint error,
+                                       output longint level);
+    int left;
+    int own;
+    int right;
+    error = 0;
+    level = 0;
+    for (int k = FIRST_ACTIVE + 1; k < LAST_ACTIVE; k++) begin
+      if (!loop_uses_subband(k))
+        continue;
+      left = loop_value(record, k - 1, from_case);
+      own = loop_value(record, k, from_case);
+      right = loop_value(record, k + 1, from_case);
+      level += left < 0 ? -left : left;
+      if ((left >= 0) == (right >= 0))
+        error += own >= 0 ? longint'(left - right) : longint'(right - left);
     end
-    error = record_error[record];
-    loop_integrator = sat24(longint'(loop_integrator) + longint'(error >>> loop_ki));
-    step = longint'(error >>> loop_kp) + longint'(loop_integrator);
-    if (step > 98303)
-      step = 98303;
-    else if (step < -98304)
-      step = -98304;
+  endfunction
+
+  function automatic longint limit(input longint value, input longint low, input longint high);
+    if (value < low)
+      return low;
+    if (value > high)
+      return high;
+    return value;
+  endfunction
+
+  // A start keeps the integrator and the phase and begins an acquisition
+  function automatic void loop_start();
+    loop_acquiring = 8;
+    loop_holds = 0;
+    loop_error_sum = 0;
+    loop_level_sum = 0;
+    loop_start_integrator = loop_integrator;
+    loop_start_phase = loop_phase;
+  endfunction
+
+  function automatic void loop_clear();
+    loop_integrator = 0;
+    loop_phase = 0;
+    loop_start();
+  endfunction
+
+  // Acquisition sums eight updates and may step a whole sample on the eighth;
+  // two updates hold after such a step, and tracking follows. Arithmetic is
+  // exact, so every shift from 0 to 31 has its defined result.
+  function automatic logic [15:0] loop_update(input int record, input logic restart);
+    longint error;
+    longint level;
+    longint step;
+    longint threshold;
+    if (restart)
+      loop_start();
+    loop_measure(record, 1'b0, error, level);
+
+    if (loop_acquiring > 0) begin
+      loop_error_sum += error;
+      loop_level_sum += level;
+      loop_acquiring--;
+      step = loop_integrator;
+      if (loop_acquiring == 0) begin
+        threshold = (3 * loop_level_sum) >>> 6;
+        if (loop_error_sum > threshold)
+          step += 65536;
+        else if (loop_error_sum < -threshold)
+          step -= 65536;
+        if (step != loop_integrator)
+          loop_holds = 2;
+      end
+    end else if (loop_holds > 0) begin
+      loop_holds--;
+      step = loop_integrator;
+    end else begin
+      loop_integrator = int'(limit(loop_integrator + ((error + ((longint'(1) << loop_ki) / 2)) >>> loop_ki),
+                                   -8192, 8191));
+      step = limit(error >>> loop_kp, -16384, 16383) + longint'(loop_integrator);
+    end
+
+    // The slip takes the whole sample and the phase the rest
+    if (step >= 32768) begin
+      step -= 65536;
+      loop_slips++;
+    end else if (step < -32768) begin
+      step += 65536;
+      loop_slips++;
+    end
     loop_phase = (loop_phase + int'(step)) & 32'hFFFF;
+    if (verbose)
+      $display("%s: loop update of symbol %0d, e %0d, L %0d, integrator %0d, step %0d, phase %04h", run_name,
+               record_symbol[record], error, level, loop_integrator, step, loop_phase[15:0]);
     return loop_phase[15:0];
   endfunction
 
@@ -274,7 +366,8 @@
     // The symbols now come from the new alignment; updates still due for the earlier one may be lost
     while (optional_corr_count > 0 && corr_records.size() > 0) begin
       void'(corr_records.pop_front());
-      void'(corr_restarts.pop_front());
+      if (corr_restarts.pop_front())
+        loop_start();
       optional_corr_count--;
     end
     optional_corr_count = 0;
@@ -346,6 +439,8 @@
       end
       current_record = plan_records.pop_front();
       started_records.push_back(current_record);
+      for (int i = 0; i < ACTIVE_COUNT; i++)
+        record_seen[current_record * ACTIVE_COUNT + i] = '0;
       if (verbose)
         $display("%s: symbol %0d starts at clk_core cycle %0d", run_name, record_symbol[current_record], core_cycle);
       expected_subband = FIRST_ACTIVE;
@@ -358,6 +453,7 @@
     if (sv_last != (expected_subband == LAST_ACTIVE))
       fail($sformatf("symbol %0d subband %0d: sv_last %0b", record_symbol[current_record], sv_subband, sv_last));
     check_value(current_record, expected_subband, sv_data);
+    record_seen[current_record * ACTIVE_COUNT + expected_subband - FIRST_ACTIVE] = {1'b1, sv_data};
     if (expected_subband >= LAST_ACTIVE) begin
       if (verbose)
         $display("%s: symbol %0d delivered at clk_core cycle %0d, latency %0d", run_name,
@@ -386,7 +482,8 @@
     // for skip_optional to pass over
     if (corr_records.size() > 0 && corr_records[0] == current_record) begin
       void'(corr_records.pop_front());
-      void'(corr_restarts.pop_front());
+      if (corr_restarts.pop_front())
+        loop_start();
       if (optional_corr_count > 0)
         optional_corr_count--;
     end
@@ -418,12 +515,16 @@
       optional_corr_count--;
     if (!record_started(record))
       fail($sformatf("fe_corr_valid for symbol %0d before any of its values", record_symbol[record]));
-    if (check_mode == CHECK_STREAM)
-      expected = record_corr[record];
-    else
-      expected = loop_update(record, restart);
+    expected = loop_update(record, restart);
     check(fe_corr == expected, $sformatf("symbol %0d: fe_corr %04h, expected %04h", record_symbol[record],
                                          fe_corr, expected));
+
+    // The case's loop starts from a cleared integrator, so from such a start
+    // its phase differs from the bench's by the phase kept at the start
+    if (check_mode == CHECK_STREAM && loop_start_integrator == 0)
+      check(expected == 16'(record_corr[record] + 16'(loop_start_phase)),
+            $sformatf("symbol %0d: the bench's loop gives fe_corr %04h, the case %04h after a start at %04h",
+                      record_symbol[record], expected, record_corr[record], 16'(loop_start_phase)));
   endfunction
 
   always @(posedge clk_core) begin
@@ -432,6 +533,8 @@
       if (!rst_core_n) begin
         check(!sv_valid, "sv_valid high during rst_core_n");
         check(!fe_corr_valid, "fe_corr_valid high during rst_core_n");
+        loop_clear();
+        loop_slips = 0;
         stalled = 1'b0;
         corr_known = 1'b0;
         corr_pulse_last = 1'b0;

@@ -14,6 +14,10 @@
     ahb.write(addr, data, error);
     check_bus($sformatf("write %03h", addr));
     check(!error, $sformatf("write of %08h to %03h answered ERROR", data, addr));
+    if (addr == LOOP && !error) begin
+      loop_kp = int'(data[4:0]);
+      loop_ki = int'(data[12:8]);
+    end
   endtask
 
   task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);

@@ -17,6 +17,7 @@
   int          record_symbol [MAX_RECORDS];
   int          record_end_line [MAX_RECORDS];
   int          record_error [MAX_RECORDS];
+  int          record_level [MAX_RECORDS];
   logic [15:0] record_corr [MAX_RECORDS];
   logic        record_slip [MAX_RECORDS];
   logic        record_direction [MAX_RECORDS];
@@ -168,7 +169,23 @@
         return 1'b0;
       for (int r = 0; r < record_count; r++)
         record_error[r] = int'(file_words[r][31:0]);
+      if (read_hex("expect_sym_level.hex", 32, record_count) == 0)
+        return 1'b0;
+      for (int r = 0; r < record_count; r++)
+        record_level[r] = int'(file_words[r][31:0]);
       errors_loaded = 1'b1;
+
+      // The bench's own timing measure must give the case's error and level
+      for (int r = 0; r < record_count; r++) begin
+        longint error;
+        longint level;
+        loop_measure(r, 1'b1, error, level);
+        if (error != longint'(record_error[r]) || level != longint'(record_level[r])) begin
+          fail($sformatf("%s: position %0d has e %0d and L %0d in the case, %0d and %0d in the bench", case_dir,
+                         record_symbol[r], record_error[r], record_level[r], error, level));
+          return 1'b0;
+        end
+      end
       if (read_hex("expect_ports.hex", 64, record_count * PORT_SPAN) == 0)
         return 1'b0;
       for (int i = 0; i < record_count * PORT_SPAN; i++)
