@@ -37,7 +37,13 @@
       "+test=rst_hclk",
       "+test=stall_in",
       "+test=stall_out",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=acquisition",
+      "+test=acquisition_slip",
+      "+test=acquisition_stall",
+      "+test=rst_core_readout",
+      "+test=pullin_early",
+      "+test=pullin_late"
     ]
   },
   "spec": "doc/interface.rst",
