@@ -508,21 +508,43 @@
     reg_read(FE_CORR, data);
     check(data[15:0] == corr_held, "FE_CORR register differs from the last fe_corr");
 
-    // Disables next to the slips of the case with slips, each pass from a fresh
-    // enable before its first mark. The update of symbol 13 asks for a slip to
-    // 513 samples in symbol 16, that of symbol 15 for 511 in symbol 18. A
-    // disable in a symbol drops it, so the symbol before it is the last delivered.
-    require_case("workload", 1'b0);
+    // Disables next to the slip of each pull-in case, each pass from a fresh
+    // enable before its first mark. The update of symbol s that asks for the
+    // slip sets the length of symbol s+3. A disable in a symbol drops it, so
+    // the symbol before it is the last delivered.
     watchdog_limit_ns += 800_000.0;
-    set_loop_gains();
-    load_prototype();
-    load_weights(FIRST_ACTIVE, LAST_ACTIVE);
-    slip_pass(13, 0, "disable after the update asking for 513 samples");
-    slip_pass(-1, symbol_line(16) + 20, "disable in the 513-sample symbol 16");
-    slip_pass(15, 0, "disable after the update asking for 511 samples");
-    slip_pass(-1, symbol_line(18) + 20, "disable in the 511-sample symbol 18");
+    for (int pass = 0; pass < 2; pass++) begin
+      int update;
+      int length;
+      require_case(pass == 0 ? "pullin_early" : "pullin_late", 1'b0);
+      update = slip_update_symbol(pass == 0);
+      length = pass == 0 ? 513 : 511;
+      set_loop_gains();
+      load_prototype();
+      load_weights(FIRST_ACTIVE, LAST_ACTIVE);
+      slip_pass(update, 0, $sformatf("disable after the update asking for %0d samples", length));
+      slip_pass(-1, symbol_line(update + 3) + 20, $sformatf("disable in the %0d-sample symbol %0d", length,
+                                                             update + 3));
+    end
     check_updates_complete();
   endtask
+
+  task automatic disable_after_case();
+    int line;
+    line = record_end_line[record_count - 1] + 1;
+    wait_line(line - 1);
+    disable_at(line, $sformatf("disable after %s", case_dir));
+  endtask
+
+  // Symbol whose update asks for the case's slip of the given direction
+  function automatic int slip_update_symbol(input logic direction);
+    for (int r = 0; r < record_count; r++)
+      if (record_slip[r] && record_direction[r] == direction)
+        return record_symbol[r];
+    fail($sformatf("case %s has no slip to %0d samples", case_dir, direction ? 513 : 511));
+    end_run();
+    return -1;
+  endfunction
 
   // rst_adc: rst_adc_n alone, in the early half of symbol 5 while symbol 4 is still
   // in flight, later in the late half of a priming symbol, when no symbol is left
@@ -900,7 +922,7 @@
     real stall_start_ns;
     logic error;
     require_case("workload", 1'b0);
-    start_watchdog(400_000.0);
+    start_watchdog(1_200_000.0);
     bring_up();
     set_loop_gains();
     load_prototype();
@@ -949,20 +971,35 @@
     join
     reg_expect(WEIGHT_SUBBAND, 32'h1FF, 32'd101, "WEIGHT_SUBBAND after the commit during a stall");
 
-    // Before the pilot update of each symbol that asks for a slip, and at an odd base
-    wait_transfer(13, 400);
-    stall_for(stall_budget);
-    wait_transfer(15, 300);
-    stall_for(stall_budget);
-    wait_transfer(16, FIRST_ACTIVE);
-    stall_for(stall_budget);
-    wait_transfer(17, LAST_PILOT_NEIGHBOUR + 10);
-    stall_for(stall_budget);
-    wait_transfer(18, 250);
-    stall_for(stall_budget);
-
-    wait_plan_done(20 * LATENCY_LIMIT, "stall_in");
+    // The disable follows the case's last sample, because a symbol past the
+    // case would update the loop with values the bench does not know
+    disable_after_case();
     check_updates_complete();
+
+    // Each pull-in case from a fresh enable: before the update that asks for
+    // its slip, at the start of the 513- or 511-sample symbol, and at the odd
+    // window base that follows
+    for (int pass = 0; pass < 2; pass++) begin
+      int update;
+      require_case(pass == 0 ? "pullin_early" : "pullin_late", 1'b0);
+      update = slip_update_symbol(pass == 0);
+      set_loop_gains();
+      load_prototype();
+      load_weights(FIRST_ACTIVE, LAST_ACTIVE);
+      expect_quiet = 1'b0;
+      plan_from(PRIMING, 1'b1);
+      start_stream();
+      wait_transfer(update, 400);
+      stall_for(stall_budget);
+      wait_transfer(update + 3, FIRST_ACTIVE);
+      stall_for(stall_budget);
+      wait_transfer(update + 4, LAST_PILOT_NEIGHBOUR + 10);
+      stall_for(stall_budget);
+      wait_transfer(update + 5, 250);
+      stall_for(stall_budget);
+      disable_after_case();
+      check_updates_complete();
+    end
     reg_expect(STATUS, 32'h0C, 32'h0, "OVERRUN after stalls inside the budget");
   endtask
 
@@ -1605,65 +1642,54 @@
     return slips;
   endfunction
 
-  // acquisition_slip: new marks in the 513-sample symbol 16, in symbol 17 with a slip to 511 pending, and in symbol 18
+  // acquisition_slip: on each pull-in case, a new mark inside the symbol that
+  // its slip lengthens or shortens, and a mark while that slip is pending
   task automatic run_acquisition_slip();
     logic [31:0] data;
     int mark_line;
-    int long_symbol;
-    int short_update;
-    require_case("workload", 1'b0);
-
-    // The first slip of each direction in the case
-    long_symbol = -1;
-    short_update = -1;
-    for (int r = 0; r < record_count; r++) begin
-      if (record_slip[r] && record_direction[r] && long_symbol < 0)
-        long_symbol = record_symbol[r] + 3;
-      if (record_slip[r] && !record_direction[r] && short_update < 0)
-        short_update = record_symbol[r];
-    end
-    if (long_symbol < 0 || short_update < 0) begin
-      fail("case workload lacks a slip to 513 or to 511 samples");
-      end_run();
-    end
-
-    start_watchdog(1_000_000.0);
+    int update;
+    int length;
+    start_watchdog(1_600_000.0);
     bring_up();
-    set_loop_gains();
-    load_prototype();
-    load_weights(FIRST_ACTIVE, LAST_ACTIVE);
-    check_mode = CHECK_STREAM;
-    adc.first_mark_only = 1'b1;
-    plan_from(PRIMING, 1'b1);
-    start_stream();
+    for (int pass = 0; pass < 2; pass++) begin
+      require_case(pass == 0 ? "pullin_early" : "pullin_late", 1'b0);
+      update = slip_update_symbol(pass == 0);
+      length = pass == 0 ? 513 : 511;
+      set_loop_gains();
+      load_prototype();
+      load_weights(FIRST_ACTIVE, LAST_ACTIVE);
+      check_mode = CHECK_STREAM;
+      expect_quiet = 1'b0;
+      adc.first_mark_only = 1'b1;
+      plan_from(PRIMING, 1'b1);
+      start_stream();
 
-    new_acquisition(symbol_start(long_symbol) + 200, 0,
-                    $sformatf("mark 200 samples into the 513-sample symbol %0d", long_symbol));
+      new_acquisition(symbol_start(update + 3) + 200, 0,
+                      $sformatf("mark 200 samples into the %0d-sample symbol %0d", length, update + 3));
 
-    // The pending slip of the earlier acquisition is cancelled
-    wait_update(short_update);
-    mark_line = taken_line + first_mark + 10;
-    check(mark_line < symbol_start(short_update + 3),
-          $sformatf("update of symbol %0d came after line %0d, too late to mark before symbol %0d", short_update,
-                    taken_line, short_update + 3));
-    new_acquisition(mark_line, 0, $sformatf("mark %0d samples before symbol %0d, after the update asking for 511 samples",
-                                            symbol_start(short_update + 3) - mark_line, short_update + 3));
+      // The pending slip of the earlier acquisition is cancelled
+      wait_update(update);
+      mark_line = taken_line + first_mark + 10;
+      check(mark_line < symbol_start(update + 3),
+            $sformatf("update of symbol %0d came after line %0d, too late to mark before symbol %0d", update,
+                      taken_line, update + 3));
+      new_acquisition(mark_line, 0, $sformatf("mark %0d samples before symbol %0d, after the update asking for %0d samples",
+                                              symbol_start(update + 3) - mark_line, update + 3, length));
 
-    new_acquisition(symbol_start(short_update + 3) + 200, 0,
-                    $sformatf("mark 200 samples into the 511-sample symbol %0d", short_update + 3));
-
-    // The input stops after symbol 5 of the last acquisition, whose symbols up to there come out
-    wait_line(symbol_start(6) - 1);
-    adc.stop();
-    drop_plan_after(symbol_start(6));
-    wait_plan_done(4 * LATENCY_LIMIT, "after the last new acquisition");
-    check_updates_complete();
-    reg_read(FE_CORR, data);
-    check(data[15:0] == corr_held, $sformatf("FE_CORR[15:0] %04h, last fe_corr %04h", data[15:0], corr_held));
-    check(int'(data[31:16]) == restart_slips, $sformatf("FE_CORR counts %0d slips, %0d after symbol 3",
-                                                        data[31:16], restart_slips));
+      // Receive is disabled as symbol 5 of the last acquisition ends, so that
+      // symbol is the last delivered. Samples keep arriving after a case
+      // ends, and the symbols they would form are not in the case.
+      wait_line(symbol_start(6) - 1);
+      reg_expect(STATUS, 32'h1F, 32'h13, "STATUS after the new acquisitions");
+      disable_at(symbol_start(6), $sformatf("disable after symbol 5 of the last acquisition of %s", case_dir));
+      adc.stop();
+      check_updates_complete();
+      reg_read(FE_CORR, data);
+      check(data[15:0] == corr_held, $sformatf("FE_CORR[15:0] %04h, last fe_corr %04h", data[15:0], corr_held));
+      check(int'(data[31:16]) == restart_slips, $sformatf("FE_CORR counts %0d slips, %0d after symbol 3",
+                                                          data[31:16], restart_slips));
+    end
     check(end_transfers > 0, "no mark met a symbol on the output");
-    reg_expect(STATUS, 32'h1F, 32'h13, "STATUS after the new acquisitions");
   endtask
 
   // acquisition_stall: a mark while sv_ready is held low on a value of symbol 5
