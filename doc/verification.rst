@@ -59,20 +59,35 @@ with ``sv_last`` on 472, or, where a drop is expected, with one end transfer
 (``sv_last`` 1, ``sv_subband`` 0, ``sv_data`` 0) after its last presented
 value. A symbol that stops in mid-stream without an end transfer fails, as
 does an end transfer where no drop is expected. In
-the workload and ``stall_in`` its values and updates are compared with
-``expect_sv.hex`` and ``expect_corr.hex``. The other runs use the case without
-slips and look up each symbol by position in ``expect_sym.hex``, so they can
-restart on any symbol line. The bench then computes ``fe_corr`` itself from the
-timing errors in ``expect_sym_err.hex``, clearing the loop at each restart,
-and accepts, without checking their values, symbols whose window reaches past
-the end of the case. That case also holds the subbands 40 to 473 of all four
-ports at every position (``expect_ports.hex``), from which the bench combines
-any weight set with the plan's arithmetic. When it loads the case, it checks
-that the case's own weights give ``expect_sym.hex`` this way.
-The bench's copy of the timing loop must also follow the acquisition of the
-plan, which holds ``fe_corr`` over the first eight updates after every
-restart and decides a whole-sample step from the errors and the levels
-(``expect_sym_level.hex``). In the case without slips that step is always 0.
+the runs that stream a case from one mark (``workload``, ``stall_in``, the
+pull-in and drift runs) its values are compared with ``expect_sv.hex``. The
+other runs use the case without slips and look up each symbol by position in
+``expect_sym.hex``, so they can restart on any symbol line. They accept,
+without checking their values, symbols whose window reaches past the end of
+the case. That case also holds the subbands 40 to 473 of all four ports at
+every position (``expect_ports.hex``), from which the bench combines any
+weight set with the plan's arithmetic. When it loads the case, it checks that
+the case's own weights give ``expect_sym.hex`` this way.
+
+Every ``fe_corr`` is checked against the bench's own copy of the timing
+loop, written from the plan (section Pilot timing recovery). It forms ``e``
+and ``L`` from the soft values of the symbol as they were transferred in this
+pass, so a weight rewrite changes them as it changes the design's, and takes
+the expected value only for a subband that was never transferred (a symbol
+dropped after its update). The set of subbands whose terms count is kept in
+one function, ``loop_uses_subband``. The copy runs the eight acquisition
+updates, the two holds after a whole-sample step and the limited tracking
+with exact integer arithmetic. A start (enable, restart after ``rst_adc_n``,
+new acquisition) keeps the integrator and the phase, and the bench clears
+both while ``rst_core_n`` is low. The gains follow every ``LOOP`` write of
+the bench. Two checks tie the copy to the model. When a case has values by
+position, the copy's ``e`` and ``L`` must equal ``expect_sym_err.hex`` and
+``expect_sym_level.hex`` at every position. In a streamed run whose start
+found the integrator at 0, the copy's ``fe_corr`` must equal the case's
+``expect_corr.hex`` plus the phase kept at the start, since the model starts
+from a cleared loop. An update of a symbol past the end of the case is not
+checked and leaves the copy behind the design, so runs that end a case
+disable receive at its last sample.
 
 Cases
 -----
@@ -137,15 +152,10 @@ data.
        symbols 16 and 26 without a slip.
      - none; 9.2 dB over the last 10 symbols, still settling
 
-The cases from ``pullin_early`` on have no bench run yet. Each is meant to be
-streamed from a fresh enable with ``sv_ready`` high and compared with
-``expect_sv.hex`` and ``expect_corr.hex``, as ``workload`` is. Played once
-through the ``workload`` run in place of its case, all five matched the
-model in every value and update. The two pull-in cases then fail only the
-run's symbol-interval figure (990 cycles), because the odd window base after
-the slip adds about 106 cycles of latency once, inside the figure's window.
-Since tracking never slips, no case slips twice, and only the pull-in cases
-reach an odd window base.
+The cases from ``pullin_early`` on are streamed by the runs of the same
+name. Since tracking never slips, no case slips twice, and only the pull-in
+cases reach an odd window base. ``stall_in``, ``toggle`` and
+``acquisition_slip`` take their slips from these two cases.
 
 Weight rewrites are checked per subband. A value transferred before the
 rewrite of its subband started must use the old set, one transferred more
@@ -202,8 +212,8 @@ Runs
      - Covers
    * - ``workload``
      - Loads the prototype and all weights with receive disabled, enables,
-       and streams the case with slips (19 symbols, slips both ways) with
-       ``sv_ready`` high. Checks every value and update, the slip count in
+       and streams the case ``workload`` (19 symbols at 25 ppm, no slips)
+       with ``sv_ready`` high. Checks every value and update, the slip count in
        ``FE_CORR`` and ``STATUS``, and prints the figures below.
      - DR-1, DR-2, DR-3, DR-5
    * - ``idle``
@@ -232,12 +242,12 @@ Runs
        the next enable still delivers symbol 9 first. Receive is then
        disabled 8 samples before the last sample of symbol 14, which must
        be dropped, so writes stop within the specification's three
-       ``clk_adc`` cycles (plus the bus write). The case with slips is then
-       played four times from a fresh enable, each time disabled next to a
-       slip: right after the update of symbol 13 (slip to 513 samples), 20
-       samples into the 513-sample symbol 16, right after the update of
-       symbol 15 (slip to 511) and 20 samples into the 511-sample symbol
-       18. Every disable is followed by the drain check below.
+       ``clk_adc`` cycles (plus the bus write). Each pull-in case is then
+       played twice from a fresh enable, each time disabled next to its
+       slip: right after the update that asks for it (symbol 10) and 20
+       samples into the slipped symbol 13 (513 samples in ``pullin_early``,
+       511 in ``pullin_late``). Every disable is followed by the drain check
+       below.
      - DR-5, DR-6
    * - ``rst_adc``
      - ``rst_adc_n`` alone for 12 cycles in the early half of symbol 5, with
@@ -284,12 +294,14 @@ Runs
        marked at symbol 9 delivers symbol 12 first.
      - DR-7
    * - ``stall_in``
-     - Stalls of exactly the stall budget on the case with slips: eight
+     - Stalls of exactly the stall budget. On the case ``workload``: eight
        starting points spread over one symbol period at an even window base,
-       one with a weight commit during the stall, one before the pilot update
-       of each of the two symbols that ask for a slip, one in each readout at
-       an odd base (symbols 16 and 17) and one in the 511-sample symbol 18.
-       Nothing is dropped and every value and update is correct.
+       and one with a weight commit during the stall. Then on each pull-in
+       case from a fresh enable: one before the update of the symbol that
+       asks for the slip (subband 400 of symbol 10), one at the start of the
+       slipped symbol 13, and one in each of the next two readouts at an odd
+       base (subband 468 of symbol 14, subband 250 of symbol 15). Nothing is
+       dropped and every value and update is correct.
      - DR-8, DR-4
    * - ``stall_out``
      - First plays the case ``fullscale`` from a fresh enable and disables
@@ -329,19 +341,20 @@ Runs
      - Runs the case without slips with one mark, then feeds the case again
        from its first line, so that its mark comes 200 samples into symbol 7
        of the running count. From the mark on the outputs must be those of a
-       fresh start: the new symbol 3 is the first delivered, with the timing
-       loop cleared. Symbols of the earlier alignment that ended before the
+       fresh start: the new symbol 3 is the first delivered, and the timing
+       loop keeps its integrator and phase and starts an acquisition. Symbols of the earlier alignment that ended before the
        new lines may be delivered whole or ended with an end transfer, and
        nothing with samples from both alignments may be delivered.
      - new acquisition
    * - ``acquisition_slip``
-     - Plays the case with slips with one mark and feeds it again from its
-       first line three times, so that new marks are taken 200 samples into
-       the case's first 513-sample symbol, 10 lines after the update that
-       asks for its first 511-sample symbol, and 200 samples into that
-       symbol (symbols 16, 17 and 18 in the present case). The input stops
-       after symbol 5 of the last
-       acquisition. Each new acquisition must match the case from its
+     - Plays each pull-in case from a fresh enable with one mark and feeds
+       it again from its first line twice, so that new marks are taken 200
+       samples into the slipped symbol 13 and 10 lines after the update of
+       symbol 10 that asks for the slip, which is then cancelled. Both
+       directions are covered, 513 samples in ``pullin_early`` and 511 in
+       ``pullin_late``. Receive is disabled as symbol 5 of the last
+       acquisition ends, since samples keep arriving after a case and would
+       form symbols that are not in it. Each new acquisition must match the case from its
        symbol 3 on, values and updates, so a slip carried over from the
        earlier acquisition or taken too early shows in the values. The
        checks at each mark are listed below.
@@ -384,8 +397,8 @@ Runs
 
 The stall budget is the plan's figure for four window lanes at the worst
 window base, 59 cycles (section Stall budget and drop). It is set in
-``tb/irx_tb.sv`` and can be changed with ``+stall_budget``. Only the case with slips reaches an odd base, so
-``stall_in`` uses it.
+``tb/irx_tb.sv`` and can be changed with ``+stall_budget``. Only the pull-in cases reach an odd base, so
+``stall_in`` uses them.
 
 The front end marks an acquisition once, so wherever the receiver waits for
 a mark the bench starts a new acquisition itself. The sample driver plays on
@@ -487,6 +500,74 @@ idle.
 
 Results
 =======
+
+With the timing loop of DR-17 to DR-27 the bench's copy of the loop, which
+still cleared the loop at every restart and had neither acquisition nor
+limits, disagreed with the design in nine runs, all on ``fe_corr``. The
+workload case no longer slips, so ``acquisition_slip`` stopped at once
+(``case workload lacks a slip to 513 or to 511 samples``) and the stalls and
+disables of ``stall_in`` and ``toggle`` next to slips met none. The copy was
+written again from the plan, and those runs now take their slips from the
+pull-in cases (see the runs above). ``make bench-runs`` on one thread passes
+all nineteen runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Run
+     - Earlier bench, first failure
+     - Present bench
+   * - ``weights``
+     - symbol 6: ``fe_corr`` 0000, expected fffe (10 errors)
+     - pass, 13 symbols, 13 updates
+   * - ``toggle``
+     - symbol 9: ``fe_corr`` 0000, expected fffe (error limit)
+     - pass, 45 symbols
+   * - ``rst_adc``
+     - symbol 6: ``fe_corr`` 0000, expected fffe (4 errors)
+     - pass, 10 symbols
+   * - ``rst_core``
+     - symbol 14: ``fe_corr`` 0000, expected fffe (2 errors)
+     - pass, 8 symbols
+   * - ``rst_hclk``
+     - symbol 3: ``fe_corr`` 0000, expected 0011 (4 errors)
+     - pass, 6 symbols
+   * - ``stall_in``
+     - pass, but no stall next to a slip
+     - pass, 53 symbols, both slips
+   * - ``stall_out``
+     - symbol 3: ``fe_corr`` 0000, expected fffe (10 errors)
+     - pass, 3 drops
+   * - ``acquisition``
+     - symbol 6: ``fe_corr`` 0000, expected fffe (10 errors)
+     - pass, 15 symbols
+   * - ``acquisition_slip``
+     - no slip in the case
+     - pass, 38 symbols, 2 drops
+   * - ``acquisition_stall``
+     - symbol 6: ``fe_corr`` 0000, expected fffe (10 errors)
+     - pass, 15 symbols
+   * - ``rst_core_readout``
+     - symbol 6: ``fe_corr`` 0000, expected fffe (10 errors)
+     - pass, 15 symbols
+   * - ``pullin_early``, ``pullin_late``, ``drift_p25``, ``drift_m25``,
+       ``drift_p100``
+     - pass (values and ``fe_corr`` from the case)
+     - pass, also against the bench's copy
+
+The copy's ``e`` and ``L`` equal the model's at every position of the
+cases ``noslip``, ``short`` and ``fullscale``, and its ``fe_corr`` equals
+the case's in every update of the streamed runs. The comparison with the
+case was seen to fail once: with the copy's gains left at the reset values
+while ``LOOP`` held 0x0602, ``pullin_early`` failed at the first tracking
+update (symbol 13, copy ffd5, case and design ff4f). The workload figures
+are unchanged (``symbol_cycles`` 983, ``latency_cycles`` 1,444).
+
+The sign-off's design check of the top fails on the number of runs: the
+bench has nineteen, and the sign-off accepts at most twelve. Its bench and
+coverage checks were run on the same bench (below). The partition's list
+now has sixteen runs, so its design check fails the same way.
 
 With the restart on a new acquisition (DR-16) the sample driver passes on
 one mark a play, since a mark on every symbol would restart the receiver on

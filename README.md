@@ -53,9 +53,9 @@ Open items:
   pilots (design review DR-17 to DR-27, DR-27 recording the departure
   from pilot-based tracking) and slips only at the end of an acquisition.
   The layouts and sign-off above are of the earlier loop and have not been
-  rebuilt. The bench's own copy of the loop still follows the earlier
-  rule, so the runs on the case without slips fail on `fe_corr`, and the
-  new pull-in and drift cases have no bench runs yet.
+  rebuilt. The bench's own copy of the loop follows the new rule, and all
+  nineteen bench runs, the pull-in and drift cases among them, pass on this
+  RTL.
 - A core reset in mid-symbol leaves the decoder with a partial symbol and
   no end transfer; the specification does not cover that case.
 - Right after `rst_core_n` is released, one `STATUS` read can show
