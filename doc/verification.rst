@@ -561,7 +561,11 @@ cases ``noslip``, ``short`` and ``fullscale``, and its ``fe_corr`` equals
 the case's in every update of the streamed runs. The comparison with the
 case was seen to fail once: with the copy's gains left at the reset values
 while ``LOOP`` held 0x0602, ``pullin_early`` failed at the first tracking
-update (symbol 13, copy ffd5, case and design ff4f). The workload figures
+update (symbol 13, copy ffd5, case and design ff4f). The comparison of
+``e`` and ``L`` failed on a scratch copy of the bench whose subband set ends
+at 104 instead of 105: ``weights`` stopped at the load of ``noslip``
+(position 3, ``e`` 276 and ``L`` 267,914 in the case, 59 and 263,857 in the
+bench). The workload figures
 are unchanged (``symbol_cycles`` 983, ``latency_cycles`` 1,444).
 
 The sign-off's design check of the top fails on the number of runs: the
