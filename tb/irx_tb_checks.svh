@@ -63,7 +63,6 @@
   int     loop_phase;
   int     loop_acquiring;
   int     loop_holds;
-  int     loop_slips;
   longint loop_error_sum;
   longint loop_level_sum;
   int     loop_start_integrator;
@@ -108,7 +107,6 @@
     taken_line = -1;
     loop_kp = 4;
     loop_ki = 10;
-    loop_slips = 0;
     loop_clear();
     for (int k = 0; k < 512; k++) begin
       weight_old_until_ns[k] = 1.0e30;
@@ -265,13 +263,10 @@
     end
 
     // The slip takes the whole sample and the phase the rest
-    if (step >= 32768) begin
+    if (step >= 32768)
       step -= 65536;
-      loop_slips++;
-    end else if (step < -32768) begin
+    else if (step < -32768)
       step += 65536;
-      loop_slips++;
-    end
     loop_phase = (loop_phase + int'(step)) & 32'hFFFF;
     if (verbose)
       $display("%s: loop update of symbol %0d, e %0d, L %0d, integrator %0d, step %0d, phase %04h", run_name,
@@ -534,7 +529,6 @@
         check(!sv_valid, "sv_valid high during rst_core_n");
         check(!fe_corr_valid, "fe_corr_valid high during rst_core_n");
         loop_clear();
-        loop_slips = 0;
         stalled = 1'b0;
         corr_known = 1'b0;
         corr_pulse_last = 1'b0;
