@@ -569,9 +569,14 @@ bench). The workload figures
 are unchanged (``symbol_cycles`` 983, ``latency_cycles`` 1,444).
 
 The sign-off's design check of the top fails on the number of runs: the
-bench has nineteen, and the sign-off accepts at most twelve. Its bench and
-coverage checks were run on the same bench (below). The partition's list
-now has sixteen runs, so its design check fails the same way.
+bench has nineteen, and the sign-off accepts at most twelve. The partition's
+list now has sixteen runs, so its design check fails the same way. Both
+stand as open items. On the same bench the top's bench check passes all
+nineteen runs (24 of 24 items) and its coverage check passes with 98.7% of
+lines (2,270 of 2,299) and 98.4% of branches (1,321 of 1,342). That run
+took 2,377 s, most of it in building the bench, which is far beyond the
+sign-off's aim of 40 s for all runs together. The bench then still carried
+an unused slip count that was removed afterwards, with two runs repeated.
 
 With the restart on a new acquisition (DR-16) the sample driver passes on
 one mark a play, since a mark on every symbol would restart the receiver on
