@@ -233,8 +233,9 @@ the L-N port. Per delivered symbol it forms an error and a level:
 
 ``L = sum over k = 42..105 of |out[k-1]|``,
 
-with ``s(v) = +1`` for v >= 0 and -1 otherwise. ``L`` sums the same 64
-left-hand values that the terms use. Both are cleared at subband 41 of every
+with ``s(v) = +1`` for v >= 0 and -1 otherwise. ``L`` sums the 64
+left-hand values over every k from 42 to 105, also where the term itself is
+not counted. Both are cleared at subband 41 of every
 symbol. We write tau for the offset of the window in samples, positive when
 the window is early (the signal late), which gives e > 0 and needs
 ``slip_dir`` 1 or a rise of ``fe_corr``.
@@ -427,8 +428,9 @@ either side and is back near zero at one sample.
 The loop keeps an integrator ``I`` (14-bit two's complement) and a phase
 ``F`` (16 bits, modulo one sample), both in units of 2^-16 sample, with
 ``fe_corr = F``. A core reset clears them and ``fe_corr``. Every start of
-the symbol count (an enable, or the restart after an ADC reset) begins an
-acquisition and keeps ``I`` and ``F``, so ``fe_corr`` runs on without a jump
+the symbol count (an enable, the restart after an ADC reset, or a new
+acquisition's mark on a running receiver) begins an acquisition and keeps
+``I`` and ``F``, so ``fe_corr`` runs on without a jump
 and a clock offset learnt before carries over. Every delivered symbol
 updates the loop once, after subband 458 has passed the combiner's first
 stage; a symbol that is dropped before that gives no update. The update of
@@ -450,6 +452,8 @@ After a whole-sample step the next two updates hold as well, stepping by
 ``I``, because their windows were taken before the slip applies. Tracking
 begins with the update after the last held one, the ninth or the eleventh.
 The holds count updates, so a dropped symbol lengthens them by one symbol.
+A start during the acquisition or the holds begins them again from the
+first update, with ``E`` and ``Lambda`` cleared.
 The threshold, 3/64 of the level, lies near 0.45 sample.
 
 Tracking. For every later update:
@@ -470,8 +474,12 @@ The limits keep every tracking step within 0.375 sample, so at any gain and
 signal level the window slips only at the end of an acquisition, and a burst
 of noise in the band can move the phase by at most that much a symbol. The
 integer division ``2^KI_SHIFT / 2`` is 0 for ``KI_SHIFT`` 0. The slip count
-(``FE_CORR[31:16]``) counts the update that requests a slip and is cleared by
-a core reset and at every start.
+(``FE_CORR[31:16]``) counts the update that requests a slip. A core reset,
+an enable and the restart after an ADC reset clear it, and a new
+acquisition's mark keeps it. The sums ``e`` and ``E`` and the rounding sum
+are formed without loss (``e`` in 23 bits, ``E`` in 26, and the rounding
+sum in 33, which holds ``e + 2^30`` for ``KI_SHIFT`` 31), so no word length
+enters the result.
 
 .. list-table:: Word lengths
    :header-rows: 1
@@ -767,8 +775,9 @@ then adds the end entry if the decoder has seen a value of a symbol without
 its ``sv_last``, as for a drop (section Stall budget and drop). No overrun
 pulse comes from a restart.
 
-The timing loop clears its step pipeline, integrator, phase and slip request
-in both cycles r and r+1. A pilot taken by the combiner in cycle r would
+The timing loop clears its update pipeline, its acquisition count and sums
+and its slip request in both cycles r and r+1, and keeps its integrator and
+phase, as at an enable. A pilot taken by the combiner in cycle r would
 otherwise still reach the integrator after a single clear. A slip requested
 just before is cancelled, since the partitions clear their pending slip in
 cycle r+1 and the loop requests none from cycle r on. The slip count in
