@@ -777,8 +777,8 @@ pulse comes from a restart.
 
 The timing loop clears its update pipeline, its acquisition count and sums
 and its slip request in both cycles r and r+1, and keeps its integrator and
-phase, as at an enable. A pilot taken by the combiner in cycle r would
-otherwise still reach the integrator after a single clear. A slip requested
+phase, as at an enable. A value taken by the combiner in cycle r would
+otherwise still reach the symbol sums after a single clear. A slip requested
 just before is cancelled, since the partitions clear their pending slip in
 cycle r+1 and the loop requests none from cycle r on. The slip count in
 ``FE_CORR`` is kept, because it counts from the enable.
