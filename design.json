@@ -24,7 +24,7 @@
     "data": ["tests/cases"],
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=idle_ahb",
       "+test=weights",
       "+test=toggle",
       "+test=rst_adc",
@@ -32,16 +32,9 @@
       "+test=rst_hclk",
       "+test=stall_in",
       "+test=stall_out",
-      "+test=ahb",
       "+test=acquisition",
-      "+test=acquisition_slip",
-      "+test=acquisition_stall",
-      "+test=rst_core_readout",
-      "+test=pullin_early",
-      "+test=pullin_late",
-      "+test=drift_p25",
-      "+test=drift_m25",
-      "+test=drift_p100"
+      "+test=pullin",
+      "+test=drift"
     ]
   },
   "spec": "doc/interface.rst",

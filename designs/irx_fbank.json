@@ -29,7 +29,7 @@
     "instance": "dut.u_fbank0",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=idle_ahb",
       "+test=weights",
       "+test=toggle",
       "+test=rst_adc",
@@ -37,13 +37,8 @@
       "+test=rst_hclk",
       "+test=stall_in",
       "+test=stall_out",
-      "+test=ahb",
       "+test=acquisition",
-      "+test=acquisition_slip",
-      "+test=acquisition_stall",
-      "+test=rst_core_readout",
-      "+test=pullin_early",
-      "+test=pullin_late"
+      "+test=pullin"
     ]
   },
   "spec": "doc/interface.rst",

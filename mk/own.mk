@@ -171,7 +171,8 @@ idle-power-faults: $(POWER_OUT)/workload/figures.txt
 # Runs of the top-level testbench on RTL, each with the checks on signals
 # inside the design (tb/irx_tb_probes.sv), which the sign-off's runs leave
 # out. make bench-run-NAME runs +test=NAME and fails unless its last verdict
-# is BENCH PASS; make bench-runs runs the sign-off's list of runs.
+# is BENCH PASS; make bench-runs runs the sign-off's list of runs. NAME can
+# also be one scenario of a run, as the idle power measure above uses idle.
 
 BENCH_OUT ?= $(OWN_OUT)/bench
 BENCH_THREADS ?= 2
@@ -189,7 +190,7 @@ bench-run-%:
 	  $(call sim_four_state,$(BENCH_OUT)/$*/files.f,$(BENCH_TOP) irx_tb_probes,$(BENCH_INCLUDE),$(BENCH_THREADS)) \
 	  +define+FUNCTIONAL +test=$* +period_ns=$(BENCH_PERIOD_NS) $(BENCH_PLUSARGS) \
 	  > $(BENCH_OUT)/$*/sim.log 2>&1; status=$$?; \
-	  grep -E '^(ERROR|run |first failure|BENCH|FIGURE)|: [0-9]+ errors' $(BENCH_OUT)/$*/sim.log; \
+	  grep -E '^(ERROR|run |scenario |first failure|BENCH|FIGURE)|: [0-9]+ errors' $(BENCH_OUT)/$*/sim.log; \
 	  if [ $$status -ne 0 ] || [ "$$(grep '^BENCH ' $(BENCH_OUT)/$*/sim.log | tail -n 1)" != "BENCH PASS" ]; then \
 	    echo "bench run $*: FAIL (exit $$status), see $(BENCH_OUT)/$*/sim.log"; exit 1; fi
 

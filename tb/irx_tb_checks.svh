@@ -80,6 +80,13 @@
     first_error = "";
     core_cycle = 0;
     armed = 1'b0;
+    verbose = $test$plusargs("verbose");
+    clear_checks();
+  end
+
+  // Monitor and scoreboard as at the start of a run, also between the
+  // scenarios of one run
+  function automatic void clear_checks();
     expect_quiet = 1'b0;
     drop_allowed = 1'b0;
     stalled = 1'b0;
@@ -96,9 +103,17 @@
     transfers = 0;
     corr_pulses = 0;
     end_due = 1'b0;
-    verbose = $test$plusargs("verbose");
+    corr_seen.delete();
     extra_symbols = 0;
     check_mode = CHECK_NONE;
+    plan_records.delete();
+    corr_records.delete();
+    corr_restarts.delete();
+    started_records.delete();
+    completed_records.delete();
+    completed_cycles.delete();
+    completed_latency.delete();
+    completed_lines.delete();
     current_record = -1;
     expected_subband = FIRST_ACTIVE;
     either_window_values = 0;
@@ -114,14 +129,18 @@
     end
     for (int i = 0; i < adc.MAX_LINES; i++)
       line_cycle[i] = 0;
-  end
+  endfunction
+
+  function automatic void report_scenario();
+    $display("%s: %0d errors, %0d transfers, %0d symbols checked, %0d past the case, %0d fe_corr updates, %0d drops, %0d end transfers, %0.0f ns",
+             run_name, error_count, transfers, completed_records.size(), extra_symbols, corr_pulses, drops,
+             end_transfers, $realtime);
+  endfunction
 
   function automatic void end_run();
     if (first_error != "")
       $display("first failure: %s", first_error);
-    $display("%s: %0d errors, %0d transfers, %0d symbols checked, %0d past the case, %0d fe_corr updates, %0d drops, %0d end transfers, %0.0f ns",
-             run_name, error_count, transfers, completed_records.size(), extra_symbols, corr_pulses, drops,
-             end_transfers, $realtime);
+    report_scenario();
     if (error_count == 0)
       $display("BENCH PASS");
     else

@@ -153,11 +153,19 @@
     core_clock_held = 1'b0;
   endtask
 
-  // The limit can be raised while the run goes on
-  real watchdog_limit_ns;
+  // The limit can be raised while the run goes on. Each scenario of a run
+  // sets its own limit from its start, and one process watches them all.
+  real  watchdog_limit_ns;
+  logic watchdog_started;
+
+  initial
+    watchdog_started = 1'b0;
 
   task automatic start_watchdog(input real limit_ns);
-    watchdog_limit_ns = limit_ns;
+    watchdog_limit_ns = $realtime + limit_ns;
+    if (watchdog_started)
+      return;
+    watchdog_started = 1'b1;
     fork
       begin
         while ($realtime < watchdog_limit_ns)
@@ -1880,14 +1888,31 @@
     reg_expect(STATUS, 32'h1F, 32'h13, "STATUS after the case");
   endtask
 
-  // Run selection
-  initial begin
-    string test;
-    test = "workload";
-    void'($value$plusargs("test=%s", test));
-    run_name = test;
-    $display("run %s", test);
-    case (test)
+  // Between two scenarios of one run the bench is cleared and every input
+  // goes back to its idle level. The design keeps running unchecked until
+  // the next scenario's bring_up resets it.
+  task automatic clear_bench();
+    armed = 1'b0;
+    adc.stop();
+    adc.first_mark_only = 1'b1;
+    ahb.clear();
+    restart_polling = 1'b0;
+    restart_slips = 0;
+    ready_gaps = 1'b0;
+    sv_ready = 1'b1;
+    other_slave_wait = 1'b0;
+    core_clock_held = 1'b0;
+    rst_core_n = 1'b1;
+    rst_adc_n = 1'b1;
+    hresetn = 1'b1;
+    clear_checks();
+    repeat (4) @(posedge clk_adc);
+  endtask
+
+  task automatic run_scenario(input string name);
+    run_name = name;
+    $display("scenario %s at %0.0f ns", name, $realtime);
+    case (name)
       "workload":   run_workload();
       "idle":       run_idle();
       "weights":    run_weights();
@@ -1907,7 +1932,32 @@
       "drift_p25":  run_tracking(0, 1'b0, 1);
       "drift_m25":  run_tracking(0, 1'b0, -1);
       "drift_p100": run_tracking(0, 1'b0, 1);
-      default:      fail($sformatf("unknown run %s", test));
+      default:      fail($sformatf("unknown scenario %s", name));
     endcase
+  endtask
+
+  // Run selection: a run plays its scenarios in order, each from its own
+  // bring_up. A name that is no run plays that scenario alone.
+  initial begin
+    string test;
+    string scenarios [$];
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    $display("run %s", test);
+    case (test)
+      "idle_ahb":    scenarios = '{"idle", "ahb"};
+      "rst_core":    scenarios = '{"rst_core", "rst_core_readout"};
+      "acquisition": scenarios = '{"acquisition", "acquisition_slip", "acquisition_stall"};
+      "pullin":      scenarios = '{"pullin_early", "pullin_late"};
+      "drift":       scenarios = '{"drift_p25", "drift_m25", "drift_p100"};
+      default:       scenarios = '{test};
+    endcase
+    foreach (scenarios[i]) begin
+      if (i > 0) begin
+        report_scenario();
+        clear_bench();
+      end
+      run_scenario(scenarios[i]);
+    end
     end_run();
   end
