@@ -193,7 +193,7 @@ ends.
      - measured (r08)
    * - block idle (receive disabled, samples arriving), standard cells
      - 4.37 mW
-     - as above, activity of the idle run
+     - as above, activity of the idle scenario
      - measured (r08)
    * - idle against full load, standard cells
      - 3.21% (the requirement allows 15%)
@@ -211,7 +211,7 @@ ends.
      - signed off, typical corner only
 
 With the root clock gate held open (``make idle-power-faults``, on the
-synthesized netlists), the idle run gives 32.6% of full load, so the gate
+synthesized netlists), the idle scenario gives 32.6% of full load, so the gate
 carries the idle figure.
 
 Reserved Metal5 tracks

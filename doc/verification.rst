@@ -152,8 +152,8 @@ data.
        symbols 16 and 26 without a slip.
      - none; 9.2 dB over the last 10 symbols, still settling
 
-The cases from ``pullin_early`` on are streamed by the runs of the same
-name. Since tracking never slips, no case slips twice, and only the pull-in
+The cases from ``pullin_early`` on are streamed by the scenarios of the
+same name. Since tracking never slips, no case slips twice, and only the pull-in
 cases reach an odd window base. ``stall_in``, ``toggle`` and
 ``acquisition_slip`` take their slips from these two cases.
 
@@ -198,16 +198,49 @@ receive disabled. In any ``clk_core`` cycle in which it is low,
 The sign-off's runs drive the design through its ports only and leave this
 module out, and its names are those of the RTL. ``make bench-run-NAME`` runs
 ``+test=NAME`` on the RTL with the module, and ``make bench-runs`` runs the
-sign-off's list of runs that way.
+sign-off's list of runs that way. NAME can also be a single scenario.
 
 Runs
 ====
+
+The sign-off takes at most twelve runs, so a run plays one or more of the
+scenarios below in order. Each scenario starts from its own ``bring_up``
+(all three resets), and between two scenarios the bench clears its
+scoreboard, stops the sample driver and returns every input to its idle
+level. Every message and failure is named after the scenario, and a summary
+line is printed at the end of each. The top lists all twelve runs and the
+partition all but ``drift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Scenarios
+   * - ``workload``
+     - ``workload``
+   * - ``idle_ahb``
+     - ``idle``, ``ahb``
+   * - ``weights``, ``toggle``, ``rst_adc``, ``rst_hclk``, ``stall_in``,
+       ``stall_out``
+     - the scenario of the same name
+   * - ``rst_core``
+     - ``rst_core``, ``rst_core_readout``
+   * - ``acquisition``
+     - ``acquisition``, ``acquisition_slip``, ``acquisition_stall``
+   * - ``pullin``
+     - ``pullin_early``, ``pullin_late``
+   * - ``drift``
+     - ``drift_p25``, ``drift_m25``, ``drift_p100``
+
+The workload plays alone, so its figures and power window are those of a
+fresh start. The idle power measure plays the ``idle`` scenario alone.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 58 16
 
-   * - Run
+   * - Scenario
      - What it does and checks
      - Covers
    * - ``workload``
@@ -414,8 +447,9 @@ symbol line after the release is reached while priming, which is why the
 second reset of ``rst_adc`` is placed there, or after a longer reset, as in
 the third.
 
-The ``acquisition`` run also has the make target ``make
-review-acquisition``, its name while it was kept out of the sign-off's runs.
+The ``acquisition`` run, with its three scenarios, also has the make target
+``make review-acquisition``, its name while it was kept out of the
+sign-off's runs.
 
 The specification also accepts three window lanes. ``make bench-lanes3``
 runs ``workload``, ``stall_in`` and ``stall_out`` on a copy of the package
@@ -493,7 +527,7 @@ on, rounded to the nearest cycle, and ``FIGURE latency_cycles``, the worst
 count of ``clk_core`` edges from the ``clk_adc`` edge that takes a symbol's
 last sample to the edge that transfers its ``sv_last``. Both are checked
 against the specification's 983 and 2,400 cycles. The workload and the idle
-run both print ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``, the
+scenario both print ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``, the
 times at which the last samples of the first and the last delivered symbol
 are taken. The two windows are of equal length, one at full load and one
 idle.
