@@ -1909,32 +1909,274 @@
     repeat (4) @(posedge clk_adc);
   endtask
 
+  // Each scenario has an initial block of its own, which takes the
+  // scenario named at each start and ignores the others. With all of them
+  // in one block the bench compiled into a single function of some 250,000
+  // lines, which took the compiler tens of minutes.
+  string scenario_name;
+  int scenario_starts;
+  int scenarios_done;
+
   task automatic run_scenario(input string name);
+    int done;
     run_name = name;
     $display("scenario %s at %0.0f ns", name, $realtime);
-    case (name)
-      "workload":   run_workload();
-      "idle":       run_idle();
-      "weights":    run_weights();
-      "toggle":     run_toggle();
-      "rst_adc":    run_rst_adc();
-      "rst_core":   run_rst_core();
-      "rst_hclk":   run_rst_hclk();
-      "stall_in":   run_stall_in();
-      "stall_out":  run_stall_out();
-      "ahb":        run_ahb();
-      "acquisition": run_acquisition();
-      "acquisition_slip": run_acquisition_slip();
-      "acquisition_stall": run_acquisition_stall();
-      "rst_core_readout": run_rst_core_readout();
-      "pullin_early": run_tracking(1, 1'b1, 0);
-      "pullin_late": run_tracking(1, 1'b0, 0);
-      "drift_p25":  run_tracking(0, 1'b0, 1);
-      "drift_m25":  run_tracking(0, 1'b0, -1);
-      "drift_p100": run_tracking(0, 1'b0, 1);
-      default:      fail($sformatf("unknown scenario %s", name));
-    endcase
+    if (!(name inside {"workload", "idle", "weights", "toggle", "rst_adc", "rst_core", "rst_hclk", "stall_in", "stall_out", "ahb", "acquisition", "acquisition_slip", "acquisition_stall", "rst_core_readout", "pullin_early", "pullin_late", "drift_p25", "drift_m25", "drift_p100"})) begin
+      fail($sformatf("unknown scenario %s", name));
+      return;
+    end
+    done = scenarios_done;
+    scenario_name = name;
+    scenario_starts++;
+    wait (scenarios_done == done + 1);
   endtask
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (scenario_starts != seen);
+      seen = scenario_starts;
+      if (scenario_name == "workload") begin
+        run_workload();
+        scenarios_done++;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (scenario_starts != seen);
+      seen = scenario_starts;
+      if (scenario_name == "idle") begin
+        run_idle();
+        scenarios_done++;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (scenario_starts != seen);
+      seen = scenario_starts;
+      if (scenario_name == "weights") begin
+        run_weights();
+        scenarios_done++;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (scenario_starts != seen);
+      seen = scenario_starts;
+      if (scenario_name == "toggle") begin
+        run_toggle();
+        scenarios_done++;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (scenario_starts != seen);
+      seen = scenario_starts;
+      if (scenario_name == "rst_adc") begin
+        run_rst_adc();
+        scenarios_done++;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (scenario_starts != seen);
+      seen = scenario_starts;
+      if (scenario_name == "rst_core") begin
+        run_rst_core();
+        scenarios_done++;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (scenario_starts != seen);
+      seen = scenario_starts;
+      if (scenario_name == "rst_hclk") begin
+        run_rst_hclk();
+        scenarios_done++;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (scenario_starts != seen);
+      seen = scenario_starts;
+      if (scenario_name == "stall_in") begin
+        run_stall_in();
+        scenarios_done++;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (scenario_starts != seen);
+      seen = scenario_starts;
+      if (scenario_name == "stall_out") begin
+        run_stall_out();
+        scenarios_done++;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (scenario_starts != seen);
+      seen = scenario_starts;
+      if (scenario_name == "ahb") begin
+        run_ahb();
+        scenarios_done++;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (scenario_starts != seen);
+      seen = scenario_starts;
+      if (scenario_name == "acquisition") begin
+        run_acquisition();
+        scenarios_done++;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (scenario_starts != seen);
+      seen = scenario_starts;
+      if (scenario_name == "acquisition_slip") begin
+        run_acquisition_slip();
+        scenarios_done++;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (scenario_starts != seen);
+      seen = scenario_starts;
+      if (scenario_name == "acquisition_stall") begin
+        run_acquisition_stall();
+        scenarios_done++;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (scenario_starts != seen);
+      seen = scenario_starts;
+      if (scenario_name == "rst_core_readout") begin
+        run_rst_core_readout();
+        scenarios_done++;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (scenario_starts != seen);
+      seen = scenario_starts;
+      if (scenario_name == "pullin_early") begin
+        run_tracking(1, 1'b1, 0);
+        scenarios_done++;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (scenario_starts != seen);
+      seen = scenario_starts;
+      if (scenario_name == "pullin_late") begin
+        run_tracking(1, 1'b0, 0);
+        scenarios_done++;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (scenario_starts != seen);
+      seen = scenario_starts;
+      if (scenario_name == "drift_p25") begin
+        run_tracking(0, 1'b0, 1);
+        scenarios_done++;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (scenario_starts != seen);
+      seen = scenario_starts;
+      if (scenario_name == "drift_m25") begin
+        run_tracking(0, 1'b0, -1);
+        scenarios_done++;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (scenario_starts != seen);
+      seen = scenario_starts;
+      if (scenario_name == "drift_p100") begin
+        run_tracking(0, 1'b0, 1);
+        scenarios_done++;
+      end
+    end
+  end
 
   // Run selection: a run plays its scenarios in order, each from its own
   // bring_up. A name that is no run plays that scenario alone.
