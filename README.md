@@ -54,8 +54,8 @@ Open items:
   from pilot-based tracking) and slips only at the end of an acquisition.
   The layouts and sign-off above are of the earlier loop and have not been
   rebuilt. The bench's own copy of the loop follows the new rule, and all
-  nineteen bench runs, the pull-in and drift cases among them, pass on this
-  RTL.
+  nineteen bench scenarios, the pull-in and drift cases among them, pass on
+  this RTL in the sign-off's twelve runs.
 - A core reset in mid-symbol leaves the decoder with a partial symbol and
   no end transfer; the specification does not cover that case.
 - Right after `rst_core_n` is released, one `STATUS` read can show
