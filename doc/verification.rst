@@ -535,6 +535,79 @@ idle.
 Results
 =======
 
+The nineteen scenarios now play in twelve runs (see Runs). On this bench the
+sign-off's lock, design and bench checks of the top pass, with the
+workload's figures unchanged (``symbol_cycles`` 983, ``latency_cycles``
+1,444, power window 129,115 to 276,571 ns). The bench check took 1,398 s on
+a loaded machine, nearly all of it the Verilator build. The twelve runs took
+14.4 s of wall time together, against the sign-off's 40 s. ``make bench-runs``
+on one thread passes all twelve runs with the inside checks, and every
+scenario delivers the same symbols, updates and drops as in its own run
+before. A failure in a later scenario fails its run under the scenario's
+name: with a scratch copy of the case ``pullin_late`` whose ``LOOP`` word
+holds the reset gains, ``pullin`` passed ``pullin_early`` and failed with
+``pullin_late: case pullin_late: LOOP 0a04, not the nominal gains``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Run
+     - Scenarios, each with its end time
+     - Simulated
+     - Wall time
+   * - ``workload``
+     - ``workload`` 289 us
+     - 289 us
+     - 0.61 s
+   * - ``idle_ahb``
+     - ``idle`` 182 us, ``ahb`` 190 us
+     - 190 us
+     - 0.26 s
+   * - ``weights``
+     - ``weights`` 240 us
+     - 240 us
+     - 0.49 s
+   * - ``toggle``
+     - ``toggle`` 945 us
+     - 945 us
+     - 2.16 s
+   * - ``rst_adc``
+     - ``rst_adc`` 367 us
+     - 367 us
+     - 0.98 s
+   * - ``rst_core``
+     - ``rst_core`` 240 us, ``rst_core_readout`` 542 us
+     - 542 us
+     - 1.17 s
+   * - ``rst_hclk``
+     - ``rst_hclk`` 240 us
+     - 240 us
+     - 0.42 s
+   * - ``stall_in``
+     - ``stall_in`` 834 us
+     - 834 us
+     - 1.52 s
+   * - ``stall_out``
+     - ``stall_out`` 296 us
+     - 296 us
+     - 0.88 s
+   * - ``acquisition``
+     - ``acquisition`` 301 us, ``acquisition_slip`` 1,042 us,
+       ``acquisition_stall`` 1,341 us
+     - 1,341 us
+     - 2.63 s
+   * - ``pullin``
+     - ``pullin_early`` 274 us, ``pullin_late`` 547 us
+     - 547 us
+     - 1.14 s
+   * - ``drift``
+     - ``drift_p25`` 363 us, ``drift_m25`` 726 us, ``drift_p100`` 1,081 us
+     - 1,081 us
+     - 2.14 s
+
+The rest of this section records the bench before the runs were merged.
+
 With the timing loop of DR-17 to DR-27 the bench's copy of the loop, which
 still cleared the loop at every restart and had neither acquisition nor
 limits, disagreed with the design in nine runs, all on ``fe_corr``. The
