@@ -539,7 +539,10 @@ The nineteen scenarios now play in twelve runs (see Runs). On this bench the
 sign-off's lock, design and bench checks of the top pass, with the
 workload's figures unchanged (``symbol_cycles`` 983, ``latency_cycles``
 1,444, power window 129,115 to 276,571 ns). The bench check took 1,398 s on
-a loaded machine, nearly all of it the Verilator build. The twelve runs took
+a loaded machine, nearly all of it the Verilator build, because every
+scenario was called from one initial block and the build made a single
+function of about 250,000 lines of it. Each scenario now has an initial
+block of its own, and the build takes about 2.5 minutes on 8 cores. The twelve runs took
 14.4 s of wall time together, against the sign-off's 40 s. ``make bench-runs``
 on one thread passes all twelve runs with the inside checks, and every
 scenario delivers the same symbols, updates and drops as in its own run
@@ -675,10 +678,11 @@ at 104 instead of 105: ``weights`` stopped at the load of ``noslip``
 bench). The workload figures
 are unchanged (``symbol_cycles`` 983, ``latency_cycles`` 1,444).
 
-The sign-off's design check of the top fails on the number of runs: the
-bench has nineteen, and the sign-off accepts at most twelve. The partition's
-list now has sixteen runs, so its design check fails the same way. Both
-stand as open items. On the same bench the top's bench check passes all
+The sign-off's design check of the top then failed on the number of runs:
+the bench had nineteen, and the sign-off accepts at most twelve. The
+partition's list had sixteen, so its design check failed the same way. The
+scenarios were later grouped into twelve runs (see Runs), which closed
+both. On the same bench the top's bench check passes all
 nineteen runs (24 of 24 items) and its coverage check passes with 98.7% of
 lines (2,270 of 2,299) and 98.4% of branches (1,321 of 1,342). That run
 took 2,377 s, most of it in building the bench, which is far beyond the
