@@ -143,7 +143,7 @@ Partition
 .. figure:: irx_fbank.png
    :width: 360px
 
-   ``irx_fbank`` as routed in run r10, from its GDS (``make picture``).
+   ``irx_fbank`` as routed in run r11, from its GDS (``make picture``).
    North is up. The four memory strips (orange) stand against the east
    edge of the core, the delay line at the south edge, then the prototype
    and the transform buffer. The placed cells are drawn as density (blue),
