@@ -241,3 +241,58 @@ in um2. The records beside this table give the cause and the fix of each.
      - -
      - 31,158
      - 460,990
+   * - ``r11``
+     - 677aa4d
+     - ``irx_fbank``
+     - detailed route
+     - +0.145
+     - 0
+     - +0.067
+     - 0 (15 tracks over the adjusted capacity)
+     - 0
+     - 34,739
+     - 606,235
+   * - ``r11``
+     - 677aa4d
+     - ``irx_top``
+     - detailed route
+     - +0.469
+     - 0
+     - +0.078
+     - 0 (65 tracks over the adjusted capacity)
+     - 0
+     - 32,286
+     - 482,554
+   * - ``r11``
+     - 677aa4d
+     - ``irx_fbank``
+     - sign-off, release, PASS
+     - +0.144
+     - 0
+     - +0.013
+     - -
+     - 0
+     - 34,769
+     - 606,398
+   * - ``r11``
+     - 677aa4d
+     - ``irx_top``
+     - sign-off, release, PASS
+     - +0.462
+     - 0
+     - +0.043
+     - -
+     - 0
+     - 32,832
+     - 485,526
+   * - ``r11``
+     - 677aa4d
+     - both
+     - own checks, flat timing, hand-off
+     - +0.144 (flat)
+     - 0
+     - +0.013 (flat)
+     - -
+     - -
+     - -
+     - -
