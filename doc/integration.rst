@@ -16,11 +16,11 @@ These notes are for the chip team, who get the hand-off folder. Where the
 specification (*Inner receiver ports and registers*, and the plan, *Inner
 receiver plan*) fixes a behaviour, the section named here gives it in full.
 
-Both levels passed a whole sign-off run on the layouts of run r08 (commit
-2670c87). The layout in the hand-off folder is that of run r10, which bounds
-the scan enable in the top's layout constraints so that shift can time it. On it both levels passed the sign-off
-command's timing checks in both modes. The other sign-off checks were not
-run again on it.
+The hand-off folder comes from the release run r11 (commit 677aa4d). In
+it both levels were rebuilt from the RTL in one clean build and passed every
+check of the sign-off command at the release bars, together with the
+project's own checks of the routed layouts. Unless a figure below names
+another source, it is from that run.
 
 Hand-off folder
 ===============
@@ -76,17 +76,17 @@ propagated arrival, whatever the chip's own insertion delay is. Apart from a
 first line that names their source, the files keep no comments. The reason for each exception stands in the project's
 constraint files and, in short, in the sections below.
 
-On the layout of r10 the read-back timed the linked netlists of both levels
-with their parasitics at the slow corner alone. It gave a worst setup slack
-of +0.318 ns and hold slack of +0.203 ns in functional mode, and +2.176 ns
-and +0.203 ns in shift.
+In r11 the read-back timed the linked netlists of both levels with their
+parasitics at the slow corner alone. It gave a worst setup slack of
++0.146 ns and hold slack of +0.215 ns in functional mode, and +2.525 ns
+and +0.054 ns in shift.
 
 Pins and budgets
 ================
 
 The die is 4,418.88 x 2,207.52 um. Pins on the west and east edges are on
 Metal3, those on the north edge on Metal4, and the south edge has none.
-Buses keep their bit order. The positions are those of the r10 layout, and
+Buses keep their bit order. The positions are those of the r11 layout, and
 the abstract gives them exactly.
 
 Each budget is the part of the period that the chip may take outside the
@@ -109,34 +109,35 @@ at every port.
      - 6.4 of 16.0
    * - west
      - ``fe_corr``, ``fe_corr_valid``
-     - y 1,827 to 1,843
+     - y 1,928 to 1,962
      - ``clk_core``
      - 3.75 of 8.333
    * - west
      - ``clk_adc``, ``rst_adc_n``
-     - y 1,996 and 2,121
+     - y 2,008 and 2,019
      -
      -
    * - east
      - ``sv_valid``, ``sv_data``, ``sv_subband``, ``sv_last``, ``sv_ready``
-     - y 2,065 to 2,160
+     - y 1,894 to 1,933
      - ``clk_core``
      - 3.75 of 8.333
    * - north
      - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
        ``hready``, ``hrdata``, ``hreadyout``, ``hresp``, ``hresetn``,
        ``hclk``
-     - x 1,308 to 1,394 (``htrans[0]`` at 2.4)
+     - x 1,307 to 1,394 (``htrans[0]`` at 2.4)
      - ``hclk``
      - 5.0 of 10.0
    * - north
      - ``clk_core``, ``rst_core_n``
-     - x 2,180 and 1,293
+     - x 2,180 and 1,675
      -
      -
    * - north
      - ``scan_in[25:0]``, ``scan_out[25:0]``, ``scan_en``, ``test_mode``
-     - x 164 to 4,371, each partition's chains over it
+     - x 72 to 4,372 (``scan_en`` at 4,242, ``test_mode`` at 170), each
+       partition's chains over it
      - the chain's clock
      - 4.0 of the period in functional mode
 
@@ -165,21 +166,21 @@ shorter period and check no hold on them.
    * - ``clk_core``
      - 120 MHz
      - ``rst_core_n``
-     - 2.93 / 1.27
+     - 2.60 / 1.11
    * - ``clk_adc``
      - 62.5 MHz
      - ``rst_adc_n``
-     - 0.84 / 0.35
+     - 0.84 / 0.34
    * - ``hclk``
      - 100 MHz
      - ``hresetn``
-     - 0.86 / 0.36
+     - 0.88 / 0.39
 
-The arrivals are the means over the top's own registers, from the top's
-sign-off timing run of r10. Across both levels at the slow corner
-(``make flat-clocks``, r10) the top's ``clk_core`` registers arrive at 2.70
-to 3.12 ns and the partitions' at 2.37 to 3.15 ns, the partition nearest
-the clock pin (``u_fbank0``) earliest. The chip's registers
+The arrivals are the means over the top's own registers, from the timing
+of both levels together in r11 (``make flat-clocks``). At the slow corner
+the top's ``clk_core`` registers arrive at 2.35 to 2.79 ns and the
+partitions' at 2.31 to 2.73 ns, ``u_fbank2`` earliest and ``u_fbank3``
+latest. The chip's registers
 at the ports should be clocked about as late as these means, or the chip
 must budget the difference. ``clk_adc`` is the front end's sample clock, which ``fe_corr``
 steers. The schedule assumes ``clk_core`` at 120 MHz against ``clk_adc`` at
@@ -284,7 +285,7 @@ unchanged, until the transfer. ``sv_ready`` may change in any cycle. Each
 delivered symbol gives 432 transfers, for subbands 41 to 472 in order, with
 ``sv_last`` on subband 472. With ``sv_ready`` held high the last value of a
 symbol leaves at most 2,400 ``clk_core`` cycles after the symbol's last
-sample (1,536 measured by the testbench's workload run, r08).
+sample (1,444 measured by the testbench's workload run, r11).
 
 Drops
 -----
@@ -342,27 +343,27 @@ and 2% in the top, since the drops add.
      - Value
      - Run
    * - static drop in a partition, from its TopMetal1 pins
-     - 0.14% ``VDD``, 0.11% ``VSS``
-     - sign-off, r08
+     - 0.15% ``VDD``, 0.12% ``VSS``
+     - sign-off, r11
    * - static drop in the top, from the TopMetal2 strap ends
-     - 1.27% ``VDD``, 1.25% ``VSS``
-     - sign-off, r08
+     - 1.25% ``VDD``, 1.23% ``VSS``
+     - sign-off, r11
    * - both levels added (``make ir-levels``)
-     - 1.41% ``VDD``, 1.36% ``VSS``
-     - r08
+     - 1.40% ``VDD``, 1.36% ``VSS``
+     - r11
    * - block at full load, standard cells, slow corner
-     - 136.0 mW
-     - ``make idle-power-routed``, r08
+     - 134.1 mW
+     - ``make idle-power-routed``, r11
    * - block idle (receive disabled, samples arriving), standard cells
-     - 4.37 mW, 3.21% of full load
-     - ``make idle-power-routed``, r08
+     - 4.33 mW, 3.23% of full load
+     - ``make idle-power-routed``, r11
    * - block at full load, all cells and memories, typical corner
-     - 242.5 mW
-     - sign-off, r08
+     - 240.2 mW
+     - sign-off, r11
 
 The chip's own drop up to the strap ends comes on top of these, so it may
 spend about 1.6% of each rail. The drop figures were taken at the typical
-corner with the workload's activity, on the layouts of r08.
+corner with the workload's activity, on the layouts of r11.
 
 Reserved Metal5 tracks
 ======================
@@ -383,7 +384,7 @@ Test
 ====
 
 The block is full scan, with 26 chains, each on one clock and each on its
-own pin pair. The counts are those of the layouts of r08.
+own pin pair. The counts are those of the layouts of r11.
 
 .. list-table::
    :header-rows: 1
@@ -411,15 +412,15 @@ own pin pair. The counts are those of the layouts of r08.
    * - ``scan_in[23:20]``, ``scan_out[23:20]``
      - ``clk_core``
      - top
-     - 399 or 400
+     - 452
    * - ``scan_in[24]``, ``scan_out[24]``
      - ``clk_adc``
      - top
-     - 972
+     - 996
    * - ``scan_in[25]``, ``scan_out[25]``
      - ``hclk``
      - top
-     - 560
+     - 558
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +448,7 @@ phase between the three clocks. ``scan_en`` gets the same 10 ns budget
 against each clock, and every path from it is bounded by the 40 ns period
 (``set_max_delay`` from the pin), so its rise and fall between shift and
 capture settle within a tester cycle at every scan flop. Its hold is
-checked against the clock of each flop. On r10 its worst paths had the
+checked against the clock of each flop. In r11 its worst paths had the
 slack below, from the sign-off timing runs.
 
 .. list-table::
@@ -459,15 +460,15 @@ slack below, from the sign-off timing runs.
      - Hold, slow
      - Hold, fast
    * - top, to its flops and the partitions' pins
-     - +15.99 ns
-     - +24.51 ns
-     - +0.94 ns
-     - +0.32 ns
+     - +18.01 ns
+     - +25.47 ns
+     - +0.50 ns
+     - +0.11 ns
    * - partition, from its own pin
-     - +26.21 ns
-     - +27.73 ns
-     - +0.54 ns
-     - +0.19 ns
+     - +26.38 ns
+     - +27.80 ns
+     - +0.50 ns
+     - +0.18 ns
 
 Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is timed in shift
 mode too, since ``scan_en`` is free there, but only at the 40 ns shift
@@ -481,13 +482,14 @@ These figures rest on models rather than on the routed layout alone, and
 should be taken as estimates:
 
 * Sign-off times the top through the partition's Liberty views. Flat
-  timing of both levels together (``make flat-timing``, r10) passed in both
-  modes at both corners, with 0.010 ns of hold at the fast corner on a
-  functional-mode scan input path of the top.
+  timing of both levels together (``make flat-timing``, r11) passed in both
+  modes at both corners, with +0.144 ns of setup at the slow corner and
+  +0.013 ns of hold at the fast corner, both inside a partition as in its
+  own sign-off run.
 * The power and drop figures of sign-off are of the typical corner, and
   the kit's memories are modelled by their Liberty power tables.
-* The clock arrivals above come from one sign-off timing run and move
-  with every layout.
+* The clock arrivals above are those of the layout of r11 and move with
+  every layout.
 
 These items are open:
 

@@ -937,11 +937,10 @@ sign-off command.
 Coverage and mutants
 ====================
 
-Coverage and mutants are measured by the sign-off command over all ten runs
-of this bench, at the top and at the partition level, where ``u_fbank0`` is
-the design under test. No code is excluded from coverage. The figures are
-those of the sign-off runs with the case ``fullscale`` in ``stall_out``
-(r08).
+Coverage and mutants are measured by the sign-off command over the runs
+of this bench (twelve at the top, eleven at the partition level, where
+``u_fbank0`` is the design under test). No code is excluded from coverage.
+The figures are those of the release run r11.
 
 .. list-table::
    :header-rows: 1
@@ -952,13 +951,13 @@ those of the sign-off runs with the case ``fullscale`` in ``stall_out``
      - Mutants caught, all modules
      - Mutants caught, control
    * - ``irx_top``
-     - 98.61 %
-     - 98.25 %
-     - 27 of 30
+     - 98.74 %
+     - 98.44 %
+     - 26 of 30 (one set aside by the draw's rule)
      - 16 of 20
    * - ``irx_fbank``
-     - 99.01 %
-     - 98.52 %
+     - 99.14 %
+     - 98.72 %
      - 29 of 30
      - 16 of 20
    * - limit
@@ -986,11 +985,12 @@ with the model's cases:
 * the reset synchronizers' bypass in test mode, which the scan shift bench
   exercises.
 
-The mutants below survived the sign-off's draw. We applied each one by hand
-to a copy of the RTL and ran the ten runs, and compared every change of the
-top's outputs with the runs on the RTL as designed. The window saturation
-mutant now fails ``stall_out``. The others change no port or change only the
-cycle of an event within the freedom that the specification leaves.
+The mutants below survived the sign-off's draw in r11. For the rows with a
+reason, the mutant was applied by hand to a copy of the RTL of r08 and the
+ten runs of then, and every change of the top's outputs was compared with
+the runs on the RTL as designed. Top 10 and 110 of that draw are caught in
+r11. Top 5, 11 and 109 survive only since the RTL changes after the freeze
+and have not been analysed yet, so they stay open.
 
 .. list-table::
    :header-rows: 1
@@ -1007,13 +1007,15 @@ cycle of an event within the freedom that the specification leaves.
        or 2 cycles later. A stall within the budget uses the margin of the
        symbol being read out, whose passes are already done, while the later
        symbols keep margins of about 60 cycles.
-   * - top 10
-     - window saturation of one lane decided from its neighbour's sum
-     - Applied by hand to ``u_fbank3`` or ``u_fbank0``, it fails
-       ``stall_out`` with the case ``fullscale``: subband 41 of symbol 3
-       reads 0xF4AF instead of 0xF347. The sign-off's draw on the bench with
-       that case still lists it as a survivor, so the draw's change is not
-       the same as the one applied by hand; this stays open.
+   * - top 5
+     - bit 20 of the timing loop's three-times level stuck at 1
+     - not analysed yet
+   * - top 11
+     - a window lane's unsaturated result taken from its neighbour's sum,
+       in ``u_fbank3``
+     - not analysed yet. ``u_fbank3`` takes the common-mode port, whose
+       trained weights in the cases are small, so the change may stay
+       below the output's rounding.
    * - top 23
      - first stage of the core reset synchronizer not reset
      - The core domain leaves reset one ``clk_core`` cycle early. All that
@@ -1034,10 +1036,10 @@ cycle of an event within the freedom that the specification leaves.
      - ``smp_ready`` is low in the clear cycle, since it is registered from
        a state that was idle or draining, so no sample is accepted and the
        register keeps its value anyway.
-   * - top 110
-     - extra odd delay-line reads while priming
-     - A prime read at phase 1 uses the even word only, and ingest writes
-       take the port ahead of any read, so no write is lost.
+   * - top 109
+     - the sample capture's write window opened by a sample without the
+       mark instead of with it
+     - not analysed yet
    * - fbank 13
      - an abandon of either slot also clears ``filling`` of slot 1
      - The abandon comes after the dropped symbol's early half has been
