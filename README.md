@@ -4,106 +4,135 @@ Raindrop-IRX is the four-port wavelet-OFDM inner receiver of a power-line
 modem, on IHP SG13G2 at 120 MHz. It takes 12-bit samples at 62.5 MS/s from
 four coupler ports (L-N, L-PE, N-PE, common mode), runs each port through a
 512-subband cosine-modulated filter bank, combines the four ports subband by
-subband to cancel intercarrier interference, tracks symbol timing from the
-pilots, and streams equalized soft values to the FEC decoder. Firmware loads
-the prototype and the equalizer weights over AHB-Lite. The filter bank is a
+subband to cancel intercarrier interference, tracks symbol timing, and
+streams equalized soft values to the FEC decoder. Firmware loads the
+prototype and the equalizer weights over AHB-Lite. The filter bank is a
 hardened partition (`irx_fbank`) placed four times under the top
 (`irx_top`), with 19 SRAM macros in all.
 
 ![irx_top layout](doc/irx_top.png)
 
-The picture is the top's GDS (all four partitions merged), drawn by
-`scripts/picture/layout_png.py`.
+The picture is the routed top's GDS with the four partitions merged, the
+power grid left faint: the four partitions in a row along the south edge,
+each with its four memories, and the top's band with its three weight
+memories and its own logic along the north edge. It is drawn by
+`scripts/picture/layout_png.py` (`make picture`), from the layout of run
+`r11`; `doc/floorplan.rst` has the partition's.
 
 ## Status
 
-Both levels are signed off. Whole runs of the sign-off command gave
-SIGNOFF PASS on the partition `irx_fbank` (layout of commit 2670c87, the
-same as that of commit 153e7f4) and on the top `irx_top` (layout of commit
-2670c87, constraints and bench of commit 24580a9); record `r08` in
-`runs/`, figures in `runs/signoff.csv`. The top's run leaves out the kit's extra DRC rules,
-as a release does above 10,000 cells; the partition's run includes them.
-The partition passed a second whole run on the final bench of commit
-60d908a (29 checks, its record within 2%).
-The project's own checks of both routed levels pass (table below).
+Release 1.0. Both levels are signed off in one clean build: on a clean
+checkout of commit 677aa4d with an empty build folder,
+`make signoff SIGNOFF_ARGS=--release` rebuilt both levels from the RTL and
+gave SIGNOFF PASS on the partition `irx_fbank` and on the top `irx_top` at
+the release bars, and every own check in it passed; `make handoff` then
+wrote the hand-off folder and read each view back. The figures below come
+from that run (record `r11` in `runs/`). The commits after it change
+documents only. The sign-off's record figures in `runs/signoff.csv` are of
+the same layouts. As a release does above 10,000 cells, the sign-off runs
+leave out the kit's extra DRC rules.
 
-RTL freeze was declared at commit 161acd0. Four changes came after it, each
-from a case of a second design review with a test that failed before the
-fix (`doc/design_review.rst`, DR-12 to DR-15): FIFO clears in each side's
-own clock, the AHB slave released straight from `hresetn`, a timing loop
-whose phase wraps without a slip, and an end transfer for a dropped
-symbol. The partition's RTL is unchanged since the freeze.
+RTL freeze was declared at commit 161acd0. The changes after it are listed
+here, each with the test or report that failed before it:
+
+- FIFO clears in each side's own clock, the AHB slave released straight
+  from `hresetn`, a timing loop whose phase wraps without a slip, and an
+  end transfer for a dropped symbol (design review DR-12 to DR-15, each
+  with the bench case that failed before, `doc/design_review.rst`).
+- All four partitions restart together on a new acquisition's mark
+  (DR-16). Before it the bench run `acquisition` failed: the mark was
+  ignored and a symbol holding samples of both alignments came where the
+  new symbol 3 was due.
+- The partitions' idle flags reset to 1, and a weight commit no longer
+  counts as receive activity. Before it `STATUS.RX_ACTIVE` read 1 in hclk
+  cycles 5 and 6 after the core's release, with no symbol in flight
+  (`rst_core_readout`, which now reads `STATUS` in every hclk cycle from the
+  release to the first mark).
+- The timing loop measures on the combined low band and acquires with one
+  whole-sample step (DR-17 to DR-27). Before it `pullin_early` failed: a
+  start one sample early was never pulled in at the nominal gains.
+- An assertion in the timing loop that its update finds the symbol sums
+  settled, since the update uses terms registered from them a few cycles
+  before (a multicycle path inside one clock). It was seen to fail with the
+  update moved earlier in a scratch copy.
+
+A core reset in mid-symbol changed the specification only: the decoder's
+soft-value input is reset with the core domain and discards a symbol cut
+without `sv_last` (`doc/interface.rst`, Core reset and the soft-value
+stream); the bench run `rst_core` tests it in mid-readout.
 
 | Level | Cells at synthesis | Placed cells | Standard-cell area placed (um2) | Macro area (um2) |
 |---|---|---|---|---|
-| `irx_fbank` (each of four) | 29,118 | 35,085 | 610,134 | 403,270 |
-| `irx_top` (own cells) | 26,499 | 31,908 | 467,057 | 450,307 |
-| block | 142,971 | 172,248 | 2,907,593 | 2,063,387 |
+| `irx_fbank` (each of four) | 28,929 | 34,769 | 606,398 | 403,270 |
+| `irx_top` (own cells) | 27,765 | 32,832 | 485,526 | 450,307 |
+| block | 143,481 | 171,908 | 2,911,118 | 2,063,387 |
 
-At 52% utilization these 4.97 mm2 ask for a core of 9.56 mm2; the outline
-is a die of 4,418.88 x 2,207.52 um with a core of 9.60 mm2 (51.8%).
+The die is 4,418.88 x 2,207.52 um (9,754,766 um2, under the locked goal of
+9,760,000), and a partition 1,873,730.88 um2 (goal 1,875,000).
 
-Open items:
+## Targets and results
 
-- The RTL that restarts on a new acquisition's mark (DR-16) passes all
-  eleven bench runs, `acquisition` among them, but has not yet been laid
-  out or signed off. The front end must mark only the first sample of
-  each acquisition.
-- The timing loop now measures on the combined low band instead of the
-  pilots (design review DR-17 to DR-27, DR-27 recording the departure
-  from pilot-based tracking) and slips only at the end of an acquisition.
-  The layouts and sign-off above are of the earlier loop and have not been
-  rebuilt. The bench's own copy of the loop follows the new rule, and all
-  nineteen bench scenarios, the pull-in and drift cases among them, pass on
-  this RTL in the sign-off's twelve runs.
-- A core reset in mid-symbol leaves the decoder with a partial symbol and
-  no end transfer; the specification does not cover that case.
-- Right after `rst_core_n` is released, one `STATUS` read can show
-  `RX_ACTIVE` at 1 with no symbol in flight, against the register's
-  definition; it likely comes from the partitions' idle flags, which reset
-  to 0 while their gated clock is still stopped.
-- With three window lanes (`WINDOW_LANES = 3`) the partition keeps the
-  symbol pace only at an even window base; after a slip it drops every
-  symbol. Four lanes, the value in use, keep it (`runs/r03`).
-- The stall budget is 59 cycles of `sv_ready` low at the worst window
-  base (167 at an even base); longer stalls drop exactly one symbol.
+Measured in the release run `r11` (commit 677aa4d), by the sign-off
+command or by the project's own check named in the last column.
+
+| Target (specification) | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock, setup at slow 1.08 V 125 C, 5% OCV | 8.333 ns, slack >= 0 | +0.144 ns partition, +0.462 ns top | sign-off |
+| Hold and removal at fast, 50 ps uncertainty | slack >= 0 | +0.013 ns partition, +0.043 ns top | sign-off, both modes |
+| Flat timing across the hierarchy | slack >= 0 | +0.144 ns setup, +0.013 ns hold (func); recovery and removal pass; shift passes | `make flat-timing` on the sign-off outputs |
+| `scan_en` in shift, 40 ns tester cycle | slack >= 0 | +18.01 ns setup, +0.11 ns hold top; +26.38 ns and +0.18 ns partition | sign-off timing, shift mode |
+| Symbol pace | 983 cycles a symbol | 983 | bench `workload`, `FIGURE symbol_cycles` |
+| Latency, last sample to `sv_last` | 2,400 cycles | 1,444 | bench `workload`, `FIGURE latency_cycles` |
+| Bench runs | all pass | 12 runs with 19 scenarios at the top, 11 runs at the partition | sign-off bench |
+| Static IR drop, partition share | 1.0% | 0.15% VDD, 0.12% VSS | sign-off |
+| Static IR drop, top share | 2.0% | 1.25% VDD, 1.23% VSS | sign-off |
+| Static IR drop, levels added | 3% a rail | 1.40% VDD, 1.36% VSS | `make ir-levels` |
+| Idle standard-cell power | 15% of full load | 3.23% (4.33 mW against 134.1 mW) | `make idle-power-routed`, routed netlists with parasitics |
+| Power at full load, typical corner | none | 240.2 mW block, 51.2 mW a partition | sign-off |
+| Die area | 9,760,000 um2 top, 1,875,000 um2 partition | 9,754,766 and 1,873,731 um2 | sign-off goals |
+| Utilization, block | 52% | 51.8% | `make floorplan-routed-top` |
+| Channels between partitions | 30 um | 29.76 um | `doc/floorplan.rst` |
+| Outline | 2:1 | 4,418.88 x 2,207.52 um | `doc/floorplan.rst` |
+| Rules: trunks, padding, reserved tracks | 0 | 0, 0, 0 on both routed levels | `make rules-routed-fbank rules-routed-top` |
+| Scan chains | about 1,000 flops | 975 a partition chain, 452 to 996 in the top, 26 chains pass the shift | `make scan-fbank scan-top` |
+| Coverage, lines and branches | 90% | 99.14% and 98.72% partition, 98.74% and 98.44% top | sign-off coverage |
+| Mutants, all and control | 26 of 30, 14 of 20 | 29 and 16 partition, 26 and 16 top | sign-off mutants |
+| Control outputs known after reset | none unknown | none unknown, RTL and routed netlists | `make xstate-rtl xstate-routed` |
+| Equivalence, netlist and RTL | equal | equal, both levels | `make eq-fbank eq-top`, sign-off |
+| Memories | 19 | 19 | layout |
+| Placed cells | about 88,000 | 171,908 (4 x 34,769 + 32,832) | sign-off placement |
+
+CI (`.ci/run` on a clean clone with an empty HOME) passed in 24 minutes (1,444 s), beside the release run, on
+commit 677aa4d.
+
+## Open items
+
+- Timing recovery measures on the combined low band (subbands 41 to 106),
+  not on the pilots that the requirements name (design review DR-27). In
+  the fixed-point model an error on the low-band pilots alone missed the
+  whole-sample step of a start one sample off in 36% to 47% of blocks
+  (1.0% to 2.7% on the low band), and at 100 ppm slipped wrongly in 6 and
+  9 of 12 runs, with a median output SNR of 4 and 13 to 16 dB against 26 to
+  27 dB. The departure is recorded for the requirement's owner.
+- Three window lanes (`WINDOW_LANES = 3`, which the specification accepts)
+  cannot keep the symbol pace at an odd window base: the 68 prime reads of
+  an odd base cost at least 35 cycles a symbol, and every symbol after a
+  slip to an odd base is dropped (`doc/plan.rst`, section Three lanes;
+  record `r09`). `make bench-lanes3` is the listed miss and stays out of
+  CI. Four lanes, the value built, keep the pace at every base.
+- The stall budget is 59 cycles of `sv_ready` low at an odd window base
+  (167 at an even one); a longer stall drops exactly one symbol.
+- `LOOP` resets to 0x0A04, slower than the nominal gains 0x0602, which
+  firmware writes after loading the weights.
+- The bench's drift cases end after 30 symbols, while the loop is still
+  settling: 9.2 to 12.5 dB over their last ten symbols. The settled output
+  SNR of 26 to 27 dB at 100 ppm is the model's.
 - The cell counts are far above the requirements' estimates (about 18,000
   a partition and 16,000 for the top), because the 16-point engine forms
   its sums exactly and the kit has no full adder (`runs/r01`). The
   specification's limits plan 36,000 and 32,000 cells, which hold them.
 - Survivors of the mutant draw are listed with their reasons in
   `doc/verification.rst`.
-
-## Targets and results
-
-Measured on the layouts of commit 2670c87 in the sign-off runs of `r08`,
-unless the source says otherwise.
-
-| Target (specification) | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, 5% OCV | 8.333 ns, slack >= 0 | +0.268 ns partition, +0.544 ns top | sign-off |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.064 ns partition, +0.062 ns top | sign-off |
-| Flat timing across the hierarchy | slack >= 0 | +0.268 ns setup, +0.062 ns hold (func); recovery and removal pass; shift passes | `make flat-timing` on the sign-off outputs |
-| Symbol pace | 983 cycles a symbol | 983 | bench `workload`, `FIGURE symbol_cycles` |
-| Latency, last sample to `sv_last` | 2,400 cycles | 1,536 | bench `workload`, `FIGURE latency_cycles` |
-| Static IR drop, partition share | 1.0% | 0.14% VDD, 0.11% VSS | sign-off |
-| Static IR drop, top share | 2.0% | 1.27% VDD, 1.25% VSS | sign-off |
-| Static IR drop, levels added | 3% a rail | 1.41% VDD, 1.36% VSS | `make ir-levels` |
-| Idle standard-cell power | 15% of full load | 3.21% (4.37 mW against 136.0 mW) | `make idle-power-routed`, routed netlists with parasitics |
-| Utilization, block | 52% | 51.8% | `make floorplan-routed-top` |
-| Channels between partitions | 30 um | 29.76 um | `doc/floorplan.rst` |
-| Outline | 2:1 | 4,418.88 x 2,207.52 um | `doc/floorplan.rst` |
-| Rules: trunks, padding, reserved tracks | 0 | 0, 0, 0 on both routed levels | `make rules-routed-fbank rules-routed-top` |
-| Scan chains | about 1,000 flops | 975 a partition chain, 26 chains pass the shift | `make scan-fbank scan-top` |
-| Coverage, lines and branches | 90% | 99.01% and 98.52% partition, 98.61% and 98.25% top | sign-off coverage |
-| Mutants, all and control | 26 of 30, 14 of 20 | 29 and 16 partition, 27 and 16 top | sign-off mutants |
-| Control outputs known after reset | none unknown | none unknown, RTL and routed netlists | `make xstate-rtl xstate-routed` |
-| Equivalence, netlist and RTL | equal | equal, both levels | `make eq-fbank eq-top` |
-| Memories | 19 | 19 | layout |
-| Placed cells | about 88,000 | 172,248 (4 x 35,085 + 31,908) | sign-off placement |
-
-CI (`.ci/run` on a clean clone with an empty HOME) passed in 870 s on
-commit c6aed3f.
 
 ## Building
 
@@ -118,13 +147,17 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: bench, the bench runs with inside checks, the unit tests, the model checks, mutants, partition through placement, equivalence, early sign-off of both levels, floorplan and rules checks |
 | `make layout` | both levels to GDS, with the partition's views |
-| `make signoff` | the whole rebuild, the sign-off command at both levels and the project's own checks |
-| `make review-acquisition` | the bench run of a new acquisition on a running receiver (also `make bench-run-acquisition`) |
-| `make handoff` | GDS, abstract, Liberty by corner, netlist, parasitics, constraints and rules report for chip integration, in `build/handoff/` |
+| `make signoff` | the whole rebuild, the sign-off command at both levels and the project's own checks; `make signoff SIGNOFF_ARGS=--release` at the release bars, with a summary in `build/signoff-logs/summary.txt` |
+| `make handoff` | GDS, abstract, Liberty by corner, netlists, parasitics, plain constraints by mode and the rules report for chip integration, in `build/handoff/`, each read back |
+| `make picture` | the layout pictures of both levels from their GDS |
+| `make bench-runs` | the bench's runs with the inside checks |
+| `make bench-lanes3` | the three-lane runs (a listed miss) |
 | `make model` | the fixed-point and cycle models (outside CI) |
 
 `build/` should be a link to a folder outside the checkout. CI starts from
-an empty one.
+an empty one. The sign-off's record figures (`runs/signoff.csv`) are
+written by a run of their own, since the sign-off command does not take
+`--record` together with `--release`.
 
 ## Documents
 
