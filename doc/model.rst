@@ -219,10 +219,10 @@ matter for the throughput and activity it measures. The cases ``pullin_early``, 
 under Cases in the verification document.
 
 The case ``fullscale`` checks the saturation of the window sums, which the
-cases from the test signal never reach. Its prototype has four taps at full scale, and its
-samples are 0 except four at -2048, so that exactly one folded value of
-symbol 3 saturates and the other three of its group do not. Its README gives
-the taps and lines.
+cases from the test signal never reach. Its prototype has eight taps at full scale, and its
+samples are 0 except eight at -2048, so that exactly two folded values of
+symbol 3 saturate, the first and the last of one group of four, and the two
+between them do not. Its README gives the taps and lines.
 
 ``make model-drift`` runs the closed loop at the nominal gains from a start
 one sample early and one late, at 25 and 100 ppm of either sign and without

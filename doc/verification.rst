@@ -120,7 +120,8 @@ data.
      - none; 25.0 dB
    * - ``fullscale``
      - 6, 0x1f1f
-     - Saturation of one folded window value.
+     - Saturation of two folded window values, the first and the last of
+       one group of four, with the two between them in range.
      - none
    * - ``pullin_early``
      - 20, 0x0602
@@ -338,10 +339,10 @@ fresh start. The idle power measure plays the ``idle`` scenario alone.
      - DR-8, DR-4
    * - ``stall_out``
      - First plays the case ``fullscale`` from a fresh enable and disables
-       in symbol 5. Its prototype and samples bring one folded value of
-       symbol 3 in every partition to the window's saturation limit, while
-       the other three values of its group stay in range, and symbols 3 and
-       4 must match the model. The
+       in symbol 5. Its prototype and samples bring two folded values of
+       symbol 3 in every partition, the first and the last of one group of
+       four, to the window's saturation limit, while the two between them
+       stay in range, and symbols 3 and 4 must match the model. The
        run then loads the prototype of the case without slips again and
        holds ``sv_ready`` low for 600 cycles from about subband 100 of
        symbol 5. ``STATUS.OVERRUN`` is 0 when the budget has passed and 1 at

@@ -1022,9 +1022,10 @@
     end
   endtask
 
-  // Full-scale window sum: in the case fullscale one folded value of symbol 3
-  // saturates while the other three of its group do not. The case differs from
-  // noslip in four prototype taps, which are written alone and then restored.
+  // Full-scale window sums: in the case fullscale the first and the last
+  // folded value of one group of symbol 3 saturate, and the two between them
+  // do not. The case differs from noslip in eight prototype taps, which are
+  // written alone and then restored.
   // The disable in symbol 5 drops it, so symbols 3 and 4 are delivered.
   task automatic full_scale_symbols();
     logic [63:0] loaded [256];
