@@ -263,7 +263,9 @@ fresh start. The idle power measure plays the ``idle`` scenario alone.
    * - ``toggle``
      - Enables in symbol 0, after the play's own mark, so ``RX_ACTIVE`` stays
        0 until the bench marks a new acquisition at symbol 1 (symbol 4 is
-       the first delivered). Disables in mid-symbol 6 while ``sv_ready`` has
+       the first delivered). Before that mark ``clk_core`` is held for 64
+       ``clk_adc`` cycles, and ``STATUS.FIFO_OVERFLOW`` must stay 0, since
+       nothing is written before a mark. Disables in mid-symbol 6 while ``sv_ready`` has
        one-cycle gaps: symbols 4 and 5 are delivered complete, the partial
        symbol 6 is dropped, and then the outputs stay low. A prototype write
        while draining gets ERROR and writes nothing. Commits zero weights

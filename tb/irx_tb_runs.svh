@@ -432,6 +432,11 @@
     reg_write(CTRL, 32'd1);
     wait_line(symbol_line(0) + 256 + 2 * SYNC_SLACK_LINES);
     reg_expect(STATUS, 32'h1, 32'h0, "RX_ACTIVE after the enable, before a mark");
+
+    // Nothing is written before the mark, so holding the core clock there
+    // for longer than the FIFOs last loses no write
+    hold_core_clock(symbol_line(0) + 320, FIFO_HOLD_CYCLES);
+    reg_expect(STATUS, 32'h8, 32'h0, "FIFO_OVERFLOW after the core clock was held before the mark");
     wait_line(symbol_line(1) - 1);
     adc.play(symbol_line(1));
 
