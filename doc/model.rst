@@ -212,11 +212,14 @@ slower than the nominal ones, so the cases set their own.
 The workload case runs at the nominal gains, at 25 ppm from an aligned
 start, and does not slip. Tracking never slips, at any gain, so only an
 acquisition slips, once after a start, and the slips and the odd window base
-are in the cases ``pullin_early`` and ``pullin_late``. The workload's output
+are in the cases ``pullin_early`` and ``pullin_late``. The case
+``pullin_threshold`` starts 0.42 sample early with the converter at 560 rms
+instead of 512, so that the acquisition's summed error passes the slip
+threshold by about 6 % (112,045 against 105,933). The workload's output
 SNR is 11.5 dB over its last 10 symbols, still settling, which does not
-matter for the throughput and activity it measures. The cases ``pullin_early``, ``pullin_late``, ``drift_p25``,
-``drift_m25`` and ``drift_p100`` run at the nominal gains and are listed
-under Cases in the verification document.
+matter for the throughput and activity it measures. The cases ``pullin_early``, ``pullin_late``,
+``pullin_threshold``, ``drift_p25``, ``drift_m25`` and ``drift_p100`` run at
+the nominal gains and are listed under Cases in the verification document.
 
 The case ``fullscale`` checks the saturation of the window sums, which the
 cases from the test signal never reach. Its prototype has eight taps at full scale, and its

@@ -135,6 +135,14 @@ data.
      - Start one sample late, the mirror of ``pullin_early``.
      - update of symbol 10, slip_dir 0 (symbol 13 has 511 samples); 30.7 dB
        from symbol 13
+   * - ``pullin_threshold``
+     - 20, 0x0602
+     - Start 0.42 sample early with the converter at 560 rms. The summed
+       error of the acquisition passes the slip threshold by about 6 %
+       (112,045 against 3 L / 64 = 105,933), so a threshold larger by 2^14
+       would keep the window where it is.
+     - update of symbol 10, slip_dir 1 (symbol 13 has 513 samples); 1.1 dB
+       over the last 10 symbols, still settling
    * - ``drift_p25``
      - 31, 0x0602
      - +25 ppm with the signal 0.3 sample early, so that the phase reaches
@@ -156,7 +164,8 @@ data.
 The cases from ``pullin_early`` on are streamed by the scenarios of the
 same name. Since tracking never slips, no case slips twice, and only the pull-in
 cases reach an odd window base. ``stall_in``, ``toggle`` and
-``acquisition_slip`` take their slips from these two cases.
+``acquisition_slip`` take their slips from ``pullin_early`` and
+``pullin_late``.
 
 Weight rewrites are checked per subband. A value transferred before the
 rewrite of its subband started must use the old set, one transferred more
@@ -230,7 +239,7 @@ partition all but ``drift``.
    * - ``acquisition``
      - ``acquisition``, ``acquisition_slip``, ``acquisition_stall``
    * - ``pullin``
-     - ``pullin_early``, ``pullin_late``
+     - ``pullin_early``, ``pullin_late``, ``pullin_threshold``
    * - ``drift``
      - ``drift_p25``, ``drift_m25``, ``drift_p100``
 
@@ -415,15 +424,16 @@ fresh start. The idle power measure plays the ``idle`` scenario alone.
        acquisition, which starts at subband 41 and is exact, and there is no
        end transfer.
      - core reset
-   * - ``pullin_early``, ``pullin_late``, ``drift_p25``, ``drift_m25``,
-       ``drift_p100``
+   * - ``pullin_early``, ``pullin_late``, ``pullin_threshold``,
+       ``drift_p25``, ``drift_m25``, ``drift_p100``
      - The model's case of the same name with one mark: a start one sample
-       early or late, and steady clock offsets of +25, -25 and +100 ppm.
+       early or late, a start 0.42 sample early that slips by a small
+       margin, and steady clock offsets of +25, -25 and +100 ppm.
        ``LOOP`` is written with the case's gains, which must be the nominal
        ones (0x0000_0602, set in ``tb/irx_tb.sv``); a case at other gains
        fails, and the run goes on at its gains. Every value and update is
        compared with the case. The case must slip exactly once, to 513
-       samples for the early start and to 511 for the late one, or never
+       samples for the early starts and to 511 for the late one, or never
        under drift, and ``FE_CORR`` must count the same slips. The passes of
        ``fe_corr`` between +0.5 and -0.5 sample at the port, each step taken
        within half a sample from the reset value 0, must equal the case's,

@@ -1927,7 +1927,7 @@
     int done;
     run_name = name;
     $display("scenario %s at %0.0f ns", name, $realtime);
-    if (!(name inside {"workload", "idle", "weights", "toggle", "rst_adc", "rst_core", "rst_hclk", "stall_in", "stall_out", "ahb", "acquisition", "acquisition_slip", "acquisition_stall", "rst_core_readout", "pullin_early", "pullin_late", "drift_p25", "drift_m25", "drift_p100"})) begin
+    if (!(name inside {"workload", "idle", "weights", "toggle", "rst_adc", "rst_core", "rst_hclk", "stall_in", "stall_out", "ahb", "acquisition", "acquisition_slip", "acquisition_stall", "rst_core_readout", "pullin_early", "pullin_late", "pullin_threshold", "drift_p25", "drift_m25", "drift_p100"})) begin
       fail($sformatf("unknown scenario %s", name));
       return;
     end
@@ -2151,6 +2151,19 @@
     forever begin
       wait (scenario_starts != seen);
       seen = scenario_starts;
+      if (scenario_name == "pullin_threshold") begin
+        run_tracking(1, 1'b1, 0);
+        scenarios_done++;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (scenario_starts != seen);
+      seen = scenario_starts;
       if (scenario_name == "drift_p25") begin
         run_tracking(0, 1'b0, 1);
         scenarios_done++;
@@ -2196,7 +2209,7 @@
       "idle_ahb":    scenarios = '{"idle", "ahb"};
       "rst_core":    scenarios = '{"rst_core", "rst_core_readout"};
       "acquisition": scenarios = '{"acquisition", "acquisition_slip", "acquisition_stall"};
-      "pullin":      scenarios = '{"pullin_early", "pullin_late"};
+      "pullin":      scenarios = '{"pullin_early", "pullin_late", "pullin_threshold"};
       "drift":       scenarios = '{"drift_p25", "drift_m25", "drift_p100"};
       default:       scenarios = '{test};
     endcase
