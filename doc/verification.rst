@@ -548,6 +548,42 @@ idle.
 Results
 =======
 
+Three survivors of the top's mutant check led to the latest changes (see
+Coverage and mutants): a second saturated value in the case ``fullscale``,
+a ``clk_core`` hold before the first mark in ``toggle``, and the scenario
+``pullin_threshold`` in the run ``pullin``, which makes twenty scenarios.
+``make bench-runs`` passes all twelve runs with the inside checks, and the
+top's sign-off bench check passes 17 of 17 items. The wall times below are
+those of the sign-off's bench check on a machine shared with other jobs,
+before and after the changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated
+     - Wall time before
+     - Wall time after
+   * - ``toggle``
+     - 945 us
+     - 4.06 s
+     - 4.87 s
+   * - ``stall_out``
+     - 296 us
+     - 1.73 s
+     - 1.54 s
+   * - ``pullin``
+     - 547 us, then 821 us
+     - 2.44 s
+     - 3.55 s
+   * - all twelve runs
+     -
+     - 30.2 s
+     - 30.3 s
+
+The sign-off's limit is 40 s for all runs together. The table below still
+gives the earlier runs on a quieter machine.
+
 The nineteen scenarios now play in twelve runs (see Runs). On this bench the
 sign-off's lock, design and bench checks of the top pass, with the
 workload's figures unchanged (``symbol_cycles`` 983, ``latency_cycles``
@@ -614,7 +650,8 @@ holds the reset gains, ``pullin`` passed ``pullin_early`` and failed with
      - 1,341 us
      - 2.63 s
    * - ``pullin``
-     - ``pullin_early`` 274 us, ``pullin_late`` 547 us
+     - ``pullin_early`` 274 us, ``pullin_late`` 547 us (``pullin_threshold``
+       821 us, added later)
      - 547 us
      - 1.14 s
    * - ``drift``
@@ -950,11 +987,14 @@ sign-off command.
 Coverage and mutants
 ====================
 
-Coverage and mutants are measured by the sign-off command over all ten runs
+Coverage and mutants are measured by the sign-off command over all runs
 of this bench, at the top and at the partition level, where ``u_fbank0`` is
-the design under test. No code is excluded from coverage. The figures are
-those of the sign-off runs with the case ``fullscale`` in ``stall_out``
-(r08).
+the design under test. No code is excluded from coverage. The top's figures
+are those of its sign-off coverage and mutant checks on the twelve runs with
+``pullin_threshold``, the hold before the mark in ``toggle`` and the second
+saturated value in ``fullscale``. Before these changes the same draw caught
+26 of 30 and 16 of 20, with the same coverage. The partition's figures are
+those of r08, and its checks were not run again on this bench.
 
 .. list-table::
    :header-rows: 1
@@ -965,10 +1005,10 @@ those of the sign-off runs with the case ``fullscale`` in ``stall_out``
      - Mutants caught, all modules
      - Mutants caught, control
    * - ``irx_top``
-     - 98.61 %
-     - 98.25 %
-     - 27 of 30
-     - 16 of 20
+     - 98.74 %
+     - 98.44 %
+     - 28 of 30
+     - 17 of 20
    * - ``irx_fbank``
      - 99.01 %
      - 98.52 %
@@ -999,11 +1039,13 @@ with the model's cases:
 * the reset synchronizers' bypass in test mode, which the scan shift bench
   exercises.
 
-The mutants below survived the sign-off's draw. We applied each one by hand
-to a copy of the RTL and ran the ten runs, and compared every change of the
-top's outputs with the runs on the RTL as designed. The window saturation
-mutant now fails ``stall_out``. The others change no port or change only the
-cycle of an event within the freedom that the specification leaves.
+The mutants below survived the sign-off's draw on the bench before the
+changes that now catch three of them. We applied each one by hand to a copy
+of the RTL, to the named instance alone, and ran the twelve runs with a
+monitor that prints every change of the top's outputs and every transfer of
+``u_fbank3``'s subband stream. Both were compared with the same runs on the
+RTL as designed. The others change no port, or change only the cycle of an
+event within the freedom that the specification leaves.
 
 .. list-table::
    :header-rows: 1
@@ -1012,45 +1054,67 @@ cycle of an event within the freedom that the specification leaves.
      - Change
      - Why no port shows it, or the test that now catches it
    * - top 1
-     - pass read queue counts one word more in flight when an even number
-       of reads is in flight
-     - The passes hold back a read one word earlier. With ``sv_ready`` high
-       nothing changes (``workload`` gives the same outputs in the same
-       cycles). After a stall or a weight commit the next symbols may come 1
-       or 2 cycles later. A stall within the budget uses the margin of the
-       symbol being read out, whose passes are already done, while the later
-       symbols keep margins of about 60 cycles.
-   * - top 10
-     - window saturation of one lane decided from its neighbour's sum
-     - Applied by hand to ``u_fbank3`` or ``u_fbank0``, it fails
-       ``stall_out`` with the case ``fullscale``: subband 41 of symbol 3
-       reads 0xF4AF instead of 0xF347. The sign-off's draw on the bench with
-       that case still lists it as a survivor, so the draw's change is not
-       the same as the one applied by hand; this stays open.
+     - pass read queue of ``u_fbank3`` counts one word more in flight when
+       an even number of reads is in flight
+     - Every run passes. The passes hold back a read one word earlier, so
+       after a weight commit or a stall some values come 1 to 3 cycles
+       later (``weights``, ``stall_in``, ``stall_out``), and a stall that
+       starts at a fixed time then holds the value before the one it held
+       on the RTL. The values, their order and ``u_fbank3``'s subband
+       values are the same, and the other nine runs give the same outputs
+       in the same cycles. A stall within the budget uses the margin of the
+       symbol being read out, whose passes are already done, while the
+       later symbols keep margins of about 60 cycles, and the specification
+       fixes only the latency bound and the rate.
+   * - top 5
+     - slip threshold of the timing loop larger by 2^14 where bit 20 of
+       ``3 L`` is 0
+     - Caught by ``pullin`` (scenario ``pullin_threshold``), whose summed
+       error passes the threshold by 6,112 at a level sum with that bit 0.
+       Applied by hand, the window does not slip and the first update after
+       acquisition differs (symbol 11: ``fe_corr`` 0x0AC5, expected 0).
+   * - top 11
+     - saturation of lane 3 of ``u_fbank3``'s window decided from lane 2's
+       sum
+     - Caught by ``stall_out``, whose case ``fullscale`` now saturates lanes
+       0 and 3 of one group: symbol 3, subband 41 reads 0xE9DC instead of
+       0xE4DD, so the common-mode port's small weights do not hide it.
+       Lanes 1 and 2 decided from their neighbours fail in the same place
+       (0xE2B1 and 0xE273).
    * - top 23
      - first stage of the core reset synchronizer not reset
-     - The core domain leaves reset one ``clk_core`` cycle early. All that
-       follows a release either crosses into ``hclk`` or waits for a symbol
-       start, and the specification bounds ``CORE_READY`` after a release
-       from above only. In ``rst_core`` the short ``RX_ACTIVE`` pulse after
-       the release ends one ``STATUS`` read earlier.
+     - Every run passes. The core domain leaves reset one ``clk_core``
+       cycle early, and the only change at the ports is ``STATUS`` reading
+       ``CORE_READY`` one ``hclk`` cycle earlier after a release of
+       ``rst_core_n`` (eight reads in ``idle_ahb``, ``rst_core``,
+       ``acquisition``, ``pullin`` and ``drift``). The specification bounds
+       ``CORE_READY`` after a release from above only, and a commit in the
+       first ``hclk`` cycle after the release still gets ERROR.
    * - top 92
-     - multiplier angle register loads a pass job's angle when no job enters
-     - The value travels with an invalid tag, and the held words and the
-       write data load only with a valid one.
+     - multiplier angle register of ``u_fbank3`` loads a pass job's angle
+       when no job enters
+     - No output changes in any run, nor does ``u_fbank3``'s subband
+       stream. The value travels with an invalid tag, and the held words
+       and the write data load only with a valid one.
    * - top 99
-     - class-4 groups at an odd base also shift the short sample chain
-     - The four prime reads ahead of the next late half's group 0 refill
-       the whole chain before any chunk takes from it.
+     - class-4 groups of ``u_fbank0`` at an odd base also shift the short
+       sample chain
+     - No output changes in any run, including the odd window bases of
+       ``pullin``, ``stall_in``, ``toggle`` and ``acquisition``. Class-4
+       groups come last in a late half, and the four prime reads ahead of
+       the next late half's group 0 refill the whole chain before any chunk
+       takes from it.
    * - top 101
-     - ``symbol_base`` not held in the clear cycle
-     - ``smp_ready`` is low in the clear cycle, since it is registered from
-       a state that was idle or draining, so no sample is accepted and the
-       register keeps its value anyway.
-   * - top 110
-     - extra odd delay-line reads while priming
-     - A prime read at phase 1 uses the even word only, and ingest writes
-       take the port ahead of any read, so no write is lost.
+     - ``symbol_base`` of ``u_fbank3`` not held in the clear cycle
+     - No output changes in any run, nor does ``u_fbank3``'s subband
+       stream. ``smp_ready`` is low in the clear cycle, since it is
+       registered from a state that was idle or draining, so no sample is
+       accepted and the register keeps its value anyway.
+   * - top 109
+     - sample capture starts writing at the first unmarked sample after an
+       enable
+     - Caught by ``toggle``, which now holds ``clk_core`` between an enable
+       and its mark: ``STATUS`` reads 0x0A, with ``FIFO_OVERFLOW`` set.
    * - fbank 13
      - an abandon of either slot also clears ``filling`` of slot 1
      - The abandon comes after the dropped symbol's early half has been
