@@ -146,7 +146,9 @@ def write_case(directory, name, setup, taps, weights):
     lines, _ = sg.run(tx, front_end, receiver, setup["symbols"], apply_correction=setup["correction"])
     summary = write_files(directory, setup, taps, weights, lines, receiver)
     acquired = receiver.delivered[:model.ACQUIRE_UPDATES]
-    acquisition = (sum(r["error"] for r in acquired), sum(r["level"] for r in acquired))
+    acquisition = None
+    if len(acquired) == model.ACQUIRE_UPDATES:
+        acquisition = (sum(r["error"] for r in acquired), sum(r["level"] for r in acquired))
     (directory / "README.rst").write_text(readme(name, setup, summary["params"], summary["slips"],
                                                  summary["positions"], summary["wraps"], acquisition))
     settled = [r for r in receiver.delivered if r["symbol"] >= TRACKING_FROM]
@@ -263,6 +265,14 @@ LOOP = 0x{params[3]:04x}, and symbols {3} to {2 + params[5]} are delivered.
 def readme(name, setup, params, slips, positions, wraps, acquisition):
     slip_text = ", ".join(f"update of symbol {s} gives slip_dir {d} (symbol {s + 3} has {513 if d else 511} samples)"
                           for s, d in slips) or "none"
+    acquisition_text = ""
+    if acquisition:
+        error, level = acquisition
+        acquisition_text = f"""Acquisition: the first {model.ACQUIRE_UPDATES} updates sum the timing error to {error} and the
+level to {level}, against a slip threshold of
+{model.ACQUIRE_RATIO} L / {1 << model.ACQUIRE_RATIO_SHIFT} = {(model.ACQUIRE_RATIO * level) >> model.ACQUIRE_RATIO_SHIFT}.
+
+"""
     text = f"""Case {name}
 {'=' * (5 + len(name))}
 
@@ -285,11 +295,7 @@ loop's correction and the bench does not feed it back.
 Symbols are counted from that line (symbol 0). Symbols 0 to 2 prime the
 delay line, and the {params[5]} symbols from 3 on are delivered.
 
-Acquisition: the first {model.ACQUIRE_UPDATES} updates sum the timing error to {acquisition[0]} and the
-level to {acquisition[1]}, against a slip threshold of
-{model.ACQUIRE_RATIO} L / {1 << model.ACQUIRE_RATIO_SHIFT} = {(model.ACQUIRE_RATIO * acquisition[1]) >> model.ACQUIRE_RATIO_SHIFT}.
-
-Slips: {slip_text}.
+{acquisition_text}Slips: {slip_text}.
 
 ``fe_corr`` passes between +0.5 and -0.5 sample at the updates of symbols:
 {", ".join(str(s) for s in wraps) or "none"}.
