@@ -989,12 +989,14 @@ Coverage and mutants
 
 Coverage and mutants are measured by the sign-off command over all runs
 of this bench, at the top and at the partition level, where ``u_fbank0`` is
-the design under test. No code is excluded from coverage. The top's figures
-are those of its sign-off coverage and mutant checks on the twelve runs with
-``pullin_threshold``, the hold before the mark in ``toggle`` and the second
-saturated value in ``fullscale``. Before these changes the same draw caught
-26 of 30 and 16 of 20, with the same coverage. The partition's figures are
-those of r08, and its checks were not run again on this bench.
+the design under test. No code is excluded from coverage. The figures are
+those of the sign-off's coverage and mutant checks of both levels on the
+bench with ``pullin_threshold``, the hold before the mark in ``toggle`` and
+the second saturated value in ``fullscale``. Before these changes the top's
+draw caught 26 of 30 and 16 of 20, with the same coverage. The partition's
+draw gives the same counts as in r08, where its coverage was 99.01 % of
+lines and 98.52 % of branches, and its survivors are the partition's rows of
+the table below. Its eleven runs took 28.6 s together.
 
 .. list-table::
    :header-rows: 1
@@ -1010,8 +1012,8 @@ those of r08, and its checks were not run again on this bench.
      - 28 of 30
      - 17 of 20
    * - ``irx_fbank``
-     - 99.01 %
-     - 98.52 %
+     - 99.14 %
+     - 98.72 %
      - 29 of 30
      - 16 of 20
    * - limit
