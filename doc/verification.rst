@@ -120,7 +120,8 @@ data.
      - none; 25.0 dB
    * - ``fullscale``
      - 6, 0x1f1f
-     - Saturation of one folded window value.
+     - Saturation of two folded window values, the first and the last of
+       one group of four, with the two between them in range.
      - none
    * - ``pullin_early``
      - 20, 0x0602
@@ -134,6 +135,14 @@ data.
      - Start one sample late, the mirror of ``pullin_early``.
      - update of symbol 10, slip_dir 0 (symbol 13 has 511 samples); 30.7 dB
        from symbol 13
+   * - ``pullin_threshold``
+     - 20, 0x0602
+     - Start 0.42 sample early with the converter at 560 rms. The summed
+       error of the acquisition passes the slip threshold by about 6 %
+       (112,045 against 3 L / 64 = 105,933), so a threshold larger by 2^14
+       would keep the window where it is.
+     - update of symbol 10, slip_dir 1 (symbol 13 has 513 samples); 1.1 dB
+       over the last 10 symbols, still settling
    * - ``drift_p25``
      - 31, 0x0602
      - +25 ppm with the signal 0.3 sample early, so that the phase reaches
@@ -155,7 +164,8 @@ data.
 The cases from ``pullin_early`` on are streamed by the scenarios of the
 same name. Since tracking never slips, no case slips twice, and only the pull-in
 cases reach an odd window base. ``stall_in``, ``toggle`` and
-``acquisition_slip`` take their slips from these two cases.
+``acquisition_slip`` take their slips from ``pullin_early`` and
+``pullin_late``.
 
 Weight rewrites are checked per subband. A value transferred before the
 rewrite of its subband started must use the old set, one transferred more
@@ -229,7 +239,7 @@ partition all but ``drift``.
    * - ``acquisition``
      - ``acquisition``, ``acquisition_slip``, ``acquisition_stall``
    * - ``pullin``
-     - ``pullin_early``, ``pullin_late``
+     - ``pullin_early``, ``pullin_late``, ``pullin_threshold``
    * - ``drift``
      - ``drift_p25``, ``drift_m25``, ``drift_p100``
 
@@ -262,7 +272,9 @@ fresh start. The idle power measure plays the ``idle`` scenario alone.
    * - ``toggle``
      - Enables in symbol 0, after the play's own mark, so ``RX_ACTIVE`` stays
        0 until the bench marks a new acquisition at symbol 1 (symbol 4 is
-       the first delivered). Disables in mid-symbol 6 while ``sv_ready`` has
+       the first delivered). Before that mark ``clk_core`` is held for 64
+       ``clk_adc`` cycles, and ``STATUS.FIFO_OVERFLOW`` must stay 0, since
+       nothing is written before a mark. Disables in mid-symbol 6 while ``sv_ready`` has
        one-cycle gaps: symbols 4 and 5 are delivered complete, the partial
        symbol 6 is dropped, and then the outputs stay low. A prototype write
        while draining gets ERROR and writes nothing. Commits zero weights
@@ -338,10 +350,10 @@ fresh start. The idle power measure plays the ``idle`` scenario alone.
      - DR-8, DR-4
    * - ``stall_out``
      - First plays the case ``fullscale`` from a fresh enable and disables
-       in symbol 5. Its prototype and samples bring one folded value of
-       symbol 3 in every partition to the window's saturation limit, while
-       the other three values of its group stay in range, and symbols 3 and
-       4 must match the model. The
+       in symbol 5. Its prototype and samples bring two folded values of
+       symbol 3 in every partition, the first and the last of one group of
+       four, to the window's saturation limit, while the two between them
+       stay in range, and symbols 3 and 4 must match the model. The
        run then loads the prototype of the case without slips again and
        holds ``sv_ready`` low for 600 cycles from about subband 100 of
        symbol 5. ``STATUS.OVERRUN`` is 0 when the budget has passed and 1 at
@@ -412,15 +424,16 @@ fresh start. The idle power measure plays the ``idle`` scenario alone.
        acquisition, which starts at subband 41 and is exact, and there is no
        end transfer.
      - core reset
-   * - ``pullin_early``, ``pullin_late``, ``drift_p25``, ``drift_m25``,
-       ``drift_p100``
+   * - ``pullin_early``, ``pullin_late``, ``pullin_threshold``,
+       ``drift_p25``, ``drift_m25``, ``drift_p100``
      - The model's case of the same name with one mark: a start one sample
-       early or late, and steady clock offsets of +25, -25 and +100 ppm.
+       early or late, a start 0.42 sample early that slips by a small
+       margin, and steady clock offsets of +25, -25 and +100 ppm.
        ``LOOP`` is written with the case's gains, which must be the nominal
        ones (0x0000_0602, set in ``tb/irx_tb.sv``); a case at other gains
        fails, and the run goes on at its gains. Every value and update is
        compared with the case. The case must slip exactly once, to 513
-       samples for the early start and to 511 for the late one, or never
+       samples for the early starts and to 511 for the late one, or never
        under drift, and ``FE_CORR`` must count the same slips. The passes of
        ``fe_corr`` between +0.5 and -0.5 sample at the port, each step taken
        within half a sample from the reset value 0, must equal the case's,
@@ -535,6 +548,42 @@ idle.
 Results
 =======
 
+Three survivors of the top's mutant check led to the latest changes (see
+Coverage and mutants): a second saturated value in the case ``fullscale``,
+a ``clk_core`` hold before the first mark in ``toggle``, and the scenario
+``pullin_threshold`` in the run ``pullin``, which makes twenty scenarios.
+``make bench-runs`` passes all twelve runs with the inside checks, and the
+top's sign-off bench check passes 17 of 17 items. The wall times below are
+those of the sign-off's bench check on a machine shared with other jobs,
+before and after the changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated
+     - Wall time before
+     - Wall time after
+   * - ``toggle``
+     - 945 us
+     - 4.06 s
+     - 4.87 s
+   * - ``stall_out``
+     - 296 us
+     - 1.73 s
+     - 1.54 s
+   * - ``pullin``
+     - 547 us, then 821 us
+     - 2.44 s
+     - 3.55 s
+   * - all twelve runs
+     -
+     - 30.2 s
+     - 30.3 s
+
+The sign-off's limit is 40 s for all runs together. The table below still
+gives the earlier runs on a quieter machine.
+
 The nineteen scenarios now play in twelve runs (see Runs). On this bench the
 sign-off's lock, design and bench checks of the top pass, with the
 workload's figures unchanged (``symbol_cycles`` 983, ``latency_cycles``
@@ -601,7 +650,8 @@ holds the reset gains, ``pullin`` passed ``pullin_early`` and failed with
      - 1,341 us
      - 2.63 s
    * - ``pullin``
-     - ``pullin_early`` 274 us, ``pullin_late`` 547 us
+     - ``pullin_early`` 274 us, ``pullin_late`` 547 us (``pullin_threshold``
+       821 us, added later)
      - 547 us
      - 1.14 s
    * - ``drift``
@@ -937,10 +987,16 @@ sign-off command.
 Coverage and mutants
 ====================
 
-Coverage and mutants are measured by the sign-off command over the runs
-of this bench (twelve at the top, eleven at the partition level, where
-``u_fbank0`` is the design under test). No code is excluded from coverage.
-The figures are those of the release run r11.
+Coverage and mutants are measured by the sign-off command over all runs
+of this bench, at the top and at the partition level, where ``u_fbank0`` is
+the design under test. No code is excluded from coverage. The figures are
+those of the sign-off's bench, coverage and mutant checks of both levels on
+the bench after release 1.0, which adds ``pullin_threshold``, the hold
+before the mark in ``toggle`` and the second saturated value in
+``fullscale``. In the release run r11, on the earlier bench, the top's draw
+caught 26 of 30 and 16 of 20, with the same coverage, and the partition's
+figures were those below. The partition's eleven runs took 28.6 s
+together.
 
 .. list-table::
    :header-rows: 1
@@ -953,8 +1009,8 @@ The figures are those of the release run r11.
    * - ``irx_top``
      - 98.74 %
      - 98.44 %
-     - 26 of 30 (one set aside by the draw's rule)
-     - 16 of 20
+     - 28 of 30
+     - 17 of 20
    * - ``irx_fbank``
      - 99.14 %
      - 98.72 %
@@ -985,12 +1041,13 @@ with the model's cases:
 * the reset synchronizers' bypass in test mode, which the scan shift bench
   exercises.
 
-The mutants below survived the sign-off's draw in r11. For the rows with a
-reason, the mutant was applied by hand to a copy of the RTL of r08 and the
-ten runs of then, and every change of the top's outputs was compared with
-the runs on the RTL as designed. Top 10 and 110 of that draw are caught in
-r11. Top 5, 11 and 109 survive only since the RTL changes after the freeze
-and have not been analysed yet, so they stay open.
+The mutants below survived the sign-off's draw on the bench before the
+changes that now catch three of them. We applied each one by hand to a copy
+of the RTL, to the named instance alone, and ran the twelve runs with a
+monitor that prints every change of the top's outputs and every transfer of
+``u_fbank3``'s subband stream. Both were compared with the same runs on the
+RTL as designed. The others change no port, or change only the cycle of an
+event within the freedom that the specification leaves.
 
 .. list-table::
    :header-rows: 1
@@ -999,47 +1056,67 @@ and have not been analysed yet, so they stay open.
      - Change
      - Why no port shows it, or the test that now catches it
    * - top 1
-     - pass read queue counts one word more in flight when an even number
-       of reads is in flight
-     - The passes hold back a read one word earlier. With ``sv_ready`` high
-       nothing changes (``workload`` gives the same outputs in the same
-       cycles). After a stall or a weight commit the next symbols may come 1
-       or 2 cycles later. A stall within the budget uses the margin of the
-       symbol being read out, whose passes are already done, while the later
-       symbols keep margins of about 60 cycles.
+     - pass read queue of ``u_fbank3`` counts one word more in flight when
+       an even number of reads is in flight
+     - Every run passes. The passes hold back a read one word earlier, so
+       after a weight commit or a stall some values come 1 to 3 cycles
+       later (``weights``, ``stall_in``, ``stall_out``), and a stall that
+       starts at a fixed time then holds the value before the one it held
+       on the RTL. The values, their order and ``u_fbank3``'s subband
+       values are the same, and the other nine runs give the same outputs
+       in the same cycles. A stall within the budget uses the margin of the
+       symbol being read out, whose passes are already done, while the
+       later symbols keep margins of about 60 cycles, and the specification
+       fixes only the latency bound and the rate.
    * - top 5
-     - bit 20 of the timing loop's three-times level stuck at 1
-     - not analysed yet
+     - slip threshold of the timing loop larger by 2^14 where bit 20 of
+       ``3 L`` is 0
+     - Caught by ``pullin`` (scenario ``pullin_threshold``), whose summed
+       error passes the threshold by 6,112 at a level sum with that bit 0.
+       Applied by hand, the window does not slip and the first update after
+       acquisition differs (symbol 11: ``fe_corr`` 0x0AC5, expected 0).
    * - top 11
-     - a window lane's unsaturated result taken from its neighbour's sum,
-       in ``u_fbank3``
-     - not analysed yet. ``u_fbank3`` takes the common-mode port, whose
-       trained weights in the cases are small, so the change may stay
-       below the output's rounding.
+     - saturation of lane 3 of ``u_fbank3``'s window decided from lane 2's
+       sum
+     - Caught by ``stall_out``, whose case ``fullscale`` now saturates lanes
+       0 and 3 of one group: symbol 3, subband 41 reads 0xE9DC instead of
+       0xE4DD, so the common-mode port's small weights do not hide it.
+       Lanes 1 and 2 decided from their neighbours fail in the same place
+       (0xE2B1 and 0xE273).
    * - top 23
      - first stage of the core reset synchronizer not reset
-     - The core domain leaves reset one ``clk_core`` cycle early. All that
-       follows a release either crosses into ``hclk`` or waits for a symbol
-       start, and the specification bounds ``CORE_READY`` after a release
-       from above only. In ``rst_core`` the short ``RX_ACTIVE`` pulse after
-       the release ends one ``STATUS`` read earlier.
+     - Every run passes. The core domain leaves reset one ``clk_core``
+       cycle early, and the only change at the ports is ``STATUS`` reading
+       ``CORE_READY`` one ``hclk`` cycle earlier after a release of
+       ``rst_core_n`` (eight reads in ``idle_ahb``, ``rst_core``,
+       ``acquisition``, ``pullin`` and ``drift``). The specification bounds
+       ``CORE_READY`` after a release from above only, and a commit in the
+       first ``hclk`` cycle after the release still gets ERROR.
    * - top 92
-     - multiplier angle register loads a pass job's angle when no job enters
-     - The value travels with an invalid tag, and the held words and the
-       write data load only with a valid one.
+     - multiplier angle register of ``u_fbank3`` loads a pass job's angle
+       when no job enters
+     - No output changes in any run, nor does ``u_fbank3``'s subband
+       stream. The value travels with an invalid tag, and the held words
+       and the write data load only with a valid one.
    * - top 99
-     - class-4 groups at an odd base also shift the short sample chain
-     - The four prime reads ahead of the next late half's group 0 refill
-       the whole chain before any chunk takes from it.
+     - class-4 groups of ``u_fbank0`` at an odd base also shift the short
+       sample chain
+     - No output changes in any run, including the odd window bases of
+       ``pullin``, ``stall_in``, ``toggle`` and ``acquisition``. Class-4
+       groups come last in a late half, and the four prime reads ahead of
+       the next late half's group 0 refill the whole chain before any chunk
+       takes from it.
    * - top 101
-     - ``symbol_base`` not held in the clear cycle
-     - ``smp_ready`` is low in the clear cycle, since it is registered from
-       a state that was idle or draining, so no sample is accepted and the
-       register keeps its value anyway.
+     - ``symbol_base`` of ``u_fbank3`` not held in the clear cycle
+     - No output changes in any run, nor does ``u_fbank3``'s subband
+       stream. ``smp_ready`` is low in the clear cycle, since it is
+       registered from a state that was idle or draining, so no sample is
+       accepted and the register keeps its value anyway.
    * - top 109
-     - the sample capture's write window opened by a sample without the
-       mark instead of with it
-     - not analysed yet
+     - sample capture starts writing at the first unmarked sample after an
+       enable
+     - Caught by ``toggle``, which now holds ``clk_core`` between an enable
+       and its mark: ``STATUS`` reads 0x0A, with ``FIFO_OVERFLOW`` set.
    * - fbank 13
      - an abandon of either slot also clears ``filling`` of slot 1
      - The abandon comes after the dropped symbol's early half has been

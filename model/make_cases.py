@@ -17,13 +17,15 @@ import signal_gen as sg  # noqa: E402
 
 COMMAND = "python3 model/make_cases.py"
 
-# name: input symbols, clock offset (ppm), delay (samples), KP_SHIFT, KI_SHIFT, seed, front-end correction
+# name: input symbols, clock offset (ppm), delay (samples), KP_SHIFT, KI_SHIFT, seed, front-end correction,
+# and the converter's rms level where it is not 512
 CASES = {
     "workload": dict(symbols=22, ppm=25.0, delay=0.0, kp=2, ki=6, seed=44, correction=True),
     "noslip": dict(symbols=16, ppm=0.0, delay=0.0, kp=31, ki=31, seed=21, correction=False),
     "short": dict(symbols=7, ppm=0.0, delay=0.0, kp=31, ki=31, seed=33, correction=False),
     "pullin_early": dict(symbols=20, ppm=0.0, delay=1.0, kp=2, ki=6, seed=51, correction=True),
     "pullin_late": dict(symbols=20, ppm=0.0, delay=-1.0, kp=2, ki=6, seed=52, correction=True),
+    "pullin_threshold": dict(symbols=20, ppm=0.0, delay=0.42, kp=2, ki=6, seed=61, correction=True, rms=560.0),
     "drift_p25": dict(symbols=31, ppm=25.0, delay=-0.3, kp=2, ki=6, seed=53, correction=True),
     "drift_m25": dict(symbols=31, ppm=-25.0, delay=0.3, kp=2, ki=6, seed=53, correction=True),
     "drift_p100": dict(symbols=30, ppm=100.0, delay=0.0, kp=2, ki=6, seed=55, correction=True),
@@ -139,12 +141,16 @@ def is_mark(line):
 
 def write_case(directory, name, setup, taps, weights):
     tx = sg.Transmitter(setup["symbols"], seed=setup["seed"])
-    front_end = sg.FrontEnd(tx, setup["ppm"], setup["delay"], seed=setup["seed"] + 1)
+    front_end = sg.FrontEnd(tx, setup["ppm"], setup["delay"], rms=setup.get("rms", 512.0), seed=setup["seed"] + 1)
     receiver = model.Receiver(taps, weights, setup["kp"], setup["ki"])
     lines, _ = sg.run(tx, front_end, receiver, setup["symbols"], apply_correction=setup["correction"])
     summary = write_files(directory, setup, taps, weights, lines, receiver)
+    acquired = receiver.delivered[:model.ACQUIRE_UPDATES]
+    acquisition = None
+    if len(acquired) == model.ACQUIRE_UPDATES:
+        acquisition = (sum(r["error"] for r in acquired), sum(r["level"] for r in acquired))
     (directory / "README.rst").write_text(readme(name, setup, summary["params"], summary["slips"],
-                                                 summary["positions"], summary["wraps"]))
+                                                 summary["positions"], summary["wraps"], acquisition))
     settled = [r for r in receiver.delivered if r["symbol"] >= TRACKING_FROM]
     summary.update(snr=output_snr(tx, receiver.delivered), clipped=float(np.mean(np.abs(lines) >= 2047)),
                    tracking=output_snr(tx, settled) if settled else 0.0,
@@ -198,19 +204,19 @@ def wrap_updates(records):
     return wraps
 
 
-# Full-scale window sum: one folded value of symbol 3 reaches the saturation
-# limit, and its neighbours in the same group of four do not
+# Full-scale window sums: two folded values of symbol 3, in lanes 0 and 3 of
+# one group of four, reach the saturation limit, and lanes 1 and 2 do not
 FULLSCALE_SYMBOLS = 6
-FULLSCALE_VALUE = 100
+FULLSCALE_VALUES = (100, 103)
 
 
 def write_fullscale_case(directory, taps, weights):
-    n = FULLSCALE_VALUE
     taps = np.array(taps, dtype=np.int64)
-    taps[[n, 512 + n]] = -32768
-    taps[[511 - n, 1023 - n]] = 32767
     lines = np.zeros((sg.FIRST_MARK + 512 * FULLSCALE_SYMBOLS, 4), dtype=np.int64)
-    lines[[sg.FIRST_MARK + p for p in (n, 511 - n, 1024 + n, 1535 - n)], :] = -2048
+    for n in FULLSCALE_VALUES:
+        taps[[n, 512 + n]] = -32768
+        taps[[511 - n, 1023 - n]] = 32767
+        lines[[sg.FIRST_MARK + p for p in (n, 511 - n, 1024 + n, 1535 - n)], :] = -2048
 
     receiver = model.Receiver(taps, weights, 31, 31)
     for line, row in enumerate(lines):
@@ -218,41 +224,55 @@ def write_fullscale_case(directory, taps, weights):
     setup = dict(kp=31, ki=31)
     summary = write_files(directory, setup, taps, weights, lines, receiver)
 
-    clipped = {}
-    window = lines[sg.FIRST_MARK:sg.FIRST_MARK + model.WINDOW, 0]
-    model.analyze(model.full_prototype(taps), window, clipped=clipped)
-    if clipped != {"z": 1, "pass1": 0, "pass2": 0}:
-        raise AssertionError(f"full-scale case saturates {clipped}")
+    for symbol in range(3, FULLSCALE_SYMBOLS):
+        clipped = {}
+        end = sg.FIRST_MARK + 512 * symbol + 512
+        window = lines[end - model.WINDOW:end, 0]
+        model.analyze(model.full_prototype(taps), window, clipped=clipped)
+        wanted = len(FULLSCALE_VALUES) if symbol == 3 else 0
+        if clipped != {"z": wanted, "pass1": 0, "pass2": 0}:
+            raise AssertionError(f"full-scale case saturates {clipped} in symbol {symbol}")
     (directory / "README.rst").write_text(fullscale_readme(summary["params"]))
     summary.update(snr=0.0, clipped=float(np.mean(lines == -2048)))
     return summary
 
 
 def fullscale_readme(params):
-    n = FULLSCALE_VALUE
+    first, second = FULLSCALE_VALUES
+    taps_low = " and ".join(f"H[{n}] and H[{512 + n}]" for n in FULLSCALE_VALUES)
+    taps_high = " and ".join(f"H[{511 - n}] and H[{1023 - n}]" for n in FULLSCALE_VALUES)
+    samples = "; ".join(f"+ {n}, + {511 - n}, + {1024 + n} and + {1535 - n}" for n in FULLSCALE_VALUES)
     return f"""Case fullscale
 ==============
 
 Generated by ``{COMMAND}``; do not edit. The files are read with
 ``$readmemh``, and the table of the case noslip describes them.
 
-The prototype is that of the other cases with taps H[{n}] and H[{512 + n}] set
-to -32768 and H[{511 - n}] and H[{1023 - n}] to 32767. All four ports are 0,
-except on lines {params[4]} + {n}, + {511 - n}, + {1024 + n} and + {1535 - n}, where
-they are -2048. In the window of symbol 3 these four samples meet those taps
-in the sum of folded value z[{256 + n}], which comes to 2^28 after the
-rounding constant and saturates to 32767. The other three values of its
-group stay in range. The later windows take the four samples with other
-taps and saturate nothing.
+The prototype is that of the other cases with taps {taps_low} set to
+-32768 and {taps_high} to 32767. All four ports are 0, except on lines
+{params[4]} {samples}, where they are -2048. In the window of symbol 3 each
+set of four samples meets its own taps in the sum of one folded value,
+z[{256 + first}] and z[{256 + second}], which comes to 2^28 after the rounding
+constant and saturates to 32767. These are the first and the last value of
+one group of four, and the two values between them stay in range. The
+later windows take the samples with other taps and saturate nothing.
 
 ``adc_sym_start`` is high on line {params[4]} and every 512 lines after it,
 LOOP = 0x{params[3]:04x}, and symbols {3} to {2 + params[5]} are delivered.
 """
 
 
-def readme(name, setup, params, slips, positions, wraps):
+def readme(name, setup, params, slips, positions, wraps, acquisition):
     slip_text = ", ".join(f"update of symbol {s} gives slip_dir {d} (symbol {s + 3} has {513 if d else 511} samples)"
                           for s, d in slips) or "none"
+    acquisition_text = ""
+    if acquisition:
+        error, level = acquisition
+        acquisition_text = f"""Acquisition: the first {model.ACQUIRE_UPDATES} updates sum the timing error to {error} and the
+level to {level}, against a slip threshold of
+{model.ACQUIRE_RATIO} L / {1 << model.ACQUIRE_RATIO_SHIFT} = {(model.ACQUIRE_RATIO * level) >> model.ACQUIRE_RATIO_SHIFT}.
+
+"""
     text = f"""Case {name}
 {'=' * (5 + len(name))}
 
@@ -260,7 +280,8 @@ Generated by ``{COMMAND}``; do not edit. The files are read with
 ``$readmemh``.
 
 Signal: {setup['symbols']} symbols after the first mark, clock offset
-{setup['ppm']:g} ppm, initial delay {setup['delay']:g} samples, 30 dB noise,
+{setup['ppm']:g} ppm, initial delay {setup['delay']:g} samples, {setup.get('rms', 512.0):g} rms at the converter,
+30 dB noise,
 LOOP = 0x{params[3]:04x} (KP_SHIFT {setup['kp']}, KI_SHIFT {setup['ki']}).
 """
     if setup["correction"]:
@@ -274,7 +295,7 @@ loop's correction and the bench does not feed it back.
 Symbols are counted from that line (symbol 0). Symbols 0 to 2 prime the
 delay line, and the {params[5]} symbols from 3 on are delivered.
 
-Slips: {slip_text}.
+{acquisition_text}Slips: {slip_text}.
 
 ``fe_corr`` passes between +0.5 and -0.5 sample at the updates of symbols:
 {", ".join(str(s) for s in wraps) or "none"}.

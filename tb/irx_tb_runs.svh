@@ -432,6 +432,11 @@
     reg_write(CTRL, 32'd1);
     wait_line(symbol_line(0) + 256 + 2 * SYNC_SLACK_LINES);
     reg_expect(STATUS, 32'h1, 32'h0, "RX_ACTIVE after the enable, before a mark");
+
+    // Nothing is written before the mark, so holding the core clock there
+    // for longer than the FIFOs last loses no write
+    hold_core_clock(symbol_line(0) + 320, FIFO_HOLD_CYCLES);
+    reg_expect(STATUS, 32'h8, 32'h0, "FIFO_OVERFLOW after the core clock was held before the mark");
     wait_line(symbol_line(1) - 1);
     adc.play(symbol_line(1));
 
@@ -1022,9 +1027,10 @@
     end
   endtask
 
-  // Full-scale window sum: in the case fullscale one folded value of symbol 3
-  // saturates while the other three of its group do not. The case differs from
-  // noslip in four prototype taps, which are written alone and then restored.
+  // Full-scale window sums: in the case fullscale the first and the last
+  // folded value of one group of symbol 3 saturate, and the two between them
+  // do not. The case differs from noslip in eight prototype taps, which are
+  // written alone and then restored.
   // The disable in symbol 5 drops it, so symbols 3 and 4 are delivered.
   task automatic full_scale_symbols();
     logic [63:0] loaded [256];
@@ -1921,7 +1927,7 @@
     int done;
     run_name = name;
     $display("scenario %s at %0.0f ns", name, $realtime);
-    if (!(name inside {"workload", "idle", "weights", "toggle", "rst_adc", "rst_core", "rst_hclk", "stall_in", "stall_out", "ahb", "acquisition", "acquisition_slip", "acquisition_stall", "rst_core_readout", "pullin_early", "pullin_late", "drift_p25", "drift_m25", "drift_p100"})) begin
+    if (!(name inside {"workload", "idle", "weights", "toggle", "rst_adc", "rst_core", "rst_hclk", "stall_in", "stall_out", "ahb", "acquisition", "acquisition_slip", "acquisition_stall", "rst_core_readout", "pullin_early", "pullin_late", "pullin_threshold", "drift_p25", "drift_m25", "drift_p100"})) begin
       fail($sformatf("unknown scenario %s", name));
       return;
     end
@@ -2145,6 +2151,19 @@
     forever begin
       wait (scenario_starts != seen);
       seen = scenario_starts;
+      if (scenario_name == "pullin_threshold") begin
+        run_tracking(1, 1'b1, 0);
+        scenarios_done++;
+      end
+    end
+  end
+
+  initial begin
+    int seen;
+    seen = 0;
+    forever begin
+      wait (scenario_starts != seen);
+      seen = scenario_starts;
       if (scenario_name == "drift_p25") begin
         run_tracking(0, 1'b0, 1);
         scenarios_done++;
@@ -2190,7 +2209,7 @@
       "idle_ahb":    scenarios = '{"idle", "ahb"};
       "rst_core":    scenarios = '{"rst_core", "rst_core_readout"};
       "acquisition": scenarios = '{"acquisition", "acquisition_slip", "acquisition_stall"};
-      "pullin":      scenarios = '{"pullin_early", "pullin_late"};
+      "pullin":      scenarios = '{"pullin_early", "pullin_late", "pullin_threshold"};
       "drift":       scenarios = '{"drift_p25", "drift_m25", "drift_p100"};
       default:       scenarios = '{test};
     endcase
