@@ -296,3 +296,14 @@ in um2. The records beside this table give the cause and the fix of each.
      - -
      - -
      - -
+   * - ``r11``
+     - 8b916d4
+     - both
+     - sign-off, release, PASS (tag ``v1.0``)
+     - +0.144 / +0.462
+     - 0
+     - +0.013 / +0.043
+     - -
+     - 0
+     - 34,769 / 32,832
+     - 606,398 / 485,526

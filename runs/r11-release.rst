@@ -166,8 +166,20 @@ every view back, each in a session of its own:
    read-back: irx_top.shift.sdc read, 3 clocks
    read-back: worst setup slack 2.525 ns, worst hold slack 0.054 ns (one corner, slow)
 
+Release run
+-----------
+
+The release commit 8b916d4 (tag ``v1.0``) differs from 677aa4d in
+documents only. The same two commands on a clean checkout of it, with an
+empty build folder, passed every step again (``make signoff`` in 102
+minutes, ``make handoff`` in six). Both routed DEFs were identical to
+those above, every figure of both sign-off reports was the same (only the
+simulator's run time differed), and the flat timing, drop, idle power,
+floorplan and scan reports matched apart from paths and run times. The verdict lines were
+the same as above.
+
 The top's mutant draw left survivors 5, 11 and 109, which earlier draws did
-not have and which have not been analysed yet; they are listed as open in
-the verification notes. Not run here: the kit's extra DRC rules (left out
+not have. The bench cases added after the release catch all three (see
+the verification notes). Not run here: the kit's extra DRC rules (left out
 at the release bars above 10,000 cells), the density check, and the
 three-lane runs (``make bench-lanes3``, a listed miss, record ``r09``).
