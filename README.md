@@ -27,8 +27,9 @@ checkout of commit 677aa4d with an empty build folder,
 gave SIGNOFF PASS on the partition `irx_fbank` and on the top `irx_top` at
 the release bars, and every own check in it passed; `make handoff` then
 wrote the hand-off folder and read each view back. The figures below come
-from that run (record `r11` in `runs/`). The commits after it change
-documents only. The sign-off's record figures in `runs/signoff.csv` are of
+from that run (record `r11` in `runs/`). The commits after it up to the
+release change documents only, and the release run below repeated it with
+the same layouts and figures. The sign-off's record figures in `runs/signoff.csv` are of
 the same layouts. As a release does above 10,000 cells, the sign-off runs
 leave out the kit's extra DRC rules.
 
@@ -102,8 +103,36 @@ command or by the project's own check named in the last column.
 | Memories | 19 | 19 | layout |
 | Placed cells | about 88,000 | 171,908 (4 x 34,769 + 32,832) | sign-off placement |
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed in 24 minutes (1,444 s), beside the release run, on
-commit 677aa4d.
+CI (`.ci/run` on a clean clone with an empty HOME) passed in 24 minutes
+(1,444 s) on commit 677aa4d and in 33 minutes (1,966 s) on the release
+commit 8b916d4, each beside a whole sign-off build on the same machine.
+
+## Release 1.0
+
+Release 1.0 is the tag `v1.0` on commit 8b916d4. On a clean checkout of it
+with an empty build folder, `make signoff SIGNOFF_ARGS=--release` passed
+every step in 102 minutes, and `make handoff` wrote the hand-off folder and
+read each view back. Both levels' routed DEFs were identical to those of
+r11, and the sign-off's figures and the own checks' reports equal r11's,
+which the tables above give. The verdict lines:
+
+```
+SIGNOFF PASS irx_fbank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS irx_top: 31 passed; not applicable: frozen, rebuilt, faults
+```
+
+After the release the bench gained three cases, which catch the top's
+mutants 5, 11 and 109 (`pullin_threshold` in the run `pullin`, a core
+clock hold before the mark in `toggle`, and a second saturated value in
+`fullscale`). The RTL, constraints and layouts are unchanged. The sign-off's
+bench, coverage, mutant and gate-level checks on the release layouts then
+gave 28 of 30 and 17 of 20 mutants caught at the top (29 and 16 at the
+partition), the same coverage as r11, and every bench run and gate-level
+run passed at both levels (`signoff run --only
+bench,coverage,mutants,gatesim`, SIGNOFF PARTIAL by design, on commit
+8027b16). The top's remaining survivors (1, 23, 92, 99, 101) and the
+partition's are listed with their reasons in `doc/verification.rst`. CI
+passed on commit 8027b16 in 19 minutes (1,163 s).
 
 ## Open items
 
