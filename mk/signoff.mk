@@ -66,6 +66,7 @@ ci-tests:
 	$(MAKE) --no-print-directory model-drift
 	$(MAKE) --no-print-directory model-reference
 	$(MAKE) --no-print-directory bench-runs BENCH_THREADS=1
+	$(MAKE) --no-print-directory eco1-check BENCH_THREADS=1
 
 # The flow's own make must not share the parallel jobs, or it runs its
 # stages side by side.
