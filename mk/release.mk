@@ -4,17 +4,18 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
 SIGNOFF_LOGS ?= $(PROJECT_DIR)/build/signoff-logs
 
-# Every step of a sign-off rebuild, in four phases. Within a phase the first
-# step (a sign-off run) goes in the background and the others, which read the
-# same finished layout, run one after another beside it. The own checks of
-# the routed layouts take the final DEFs with no stage word. Flat timing and
-# the levels' drop read both sign-off runs, so they come last.
-SIGNOFF_PHASE1 := layout views-fbank views-top
+# Every step of a sign-off rebuild, in four phases: the release's layouts
+# rebuilt and ECO 1 applied to its top, the partition's sign-off, the ECO
+# top's sign-off, and the checks of both levels together. Within a phase the
+# first step (a sign-off run) goes in the background and the others, which
+# read the same finished layouts, run one after another beside it. The own
+# checks of the routed layouts take the final DEFs with no stage word. Flat
+# timing and the levels' drop read both sign-off runs, so they come last.
+SIGNOFF_PHASE1 := layout views-fbank views-top eco1-layout eco1-views
 SIGNOFF_PHASE2 := signoff-fbank rules-routed-fbank floorplan-routed-fbank eq-fbank scan-fbank \
-  xstate-rtl xstate-synth
-SIGNOFF_PHASE3 := signoff-top rules-routed-top floorplan-routed-top eq-top scan-top \
-  xstate-routed idle-power-routed
-SIGNOFF_PHASE4 := flat-timing flat-clocks ir-levels
+  xstate-rtl xstate-synth rules-eco1 floorplan-eco1 scan-eco1
+SIGNOFF_PHASE3 := signoff-eco1 eq-eco1 xstate-eco1 idle-power-eco1
+SIGNOFF_PHASE4 := flat-timing-eco1 flat-clocks-eco1 ir-levels-eco1
 
 # Sign-off runs at the release bars: make signoff SIGNOFF_ARGS=--release
 SIGNOFF_ARGS ?=
@@ -92,24 +93,28 @@ HANDOFF_FAST_LIBERTY := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # The read-back links the partition's netlist, so its memories come in too.
 HANDOFF_READ_LIBERTY := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach m,$(TOP_MEMORIES) $(FBANK_MEMORIES),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+# The release hands off the top after ECO 1, with the partition as built.
+HANDOFF_TOP_LAYOUT ?= $(ECO1_LAYOUT)
+HANDOFF_TOP_VIEWS ?= $(ECO1_VIEWS_DIR)
+HANDOFF_RULES ?= $(ECO1_CHECKS_OUT)/rules-top.rpt
 TOP_DIE_SIZE = $(shell awk '$$2 == "DIE_AREA" { print $$6, $$7 }' $(FLOW_DIR)/top/config.mk)
 
-handoff: gds-top views-top rules-routed-top
+handoff: eco1-layout eco1-views rules-eco1
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(PROJECT_DIR)/build/flow/top/final.gds $(HANDOFF_DIR)/irx_top.gds
-	cp $(TOP_VIEWS_DIR)/irx_top.lef $(TOP_VIEWS_DIR)/irx_top_*.lib $(TOP_VIEWS_DIR)/irx_top.spef $(HANDOFF_DIR)/
+	cp $(HANDOFF_TOP_LAYOUT)/final.gds $(HANDOFF_DIR)/irx_top.gds
+	cp $(HANDOFF_TOP_VIEWS)/irx_top.lef $(HANDOFF_TOP_VIEWS)/irx_top_*.lib $(HANDOFF_TOP_VIEWS)/irx_top.spef $(HANDOFF_DIR)/
 	cp $(FBANK_VIEWS_DIR)/irx_fbank.spef $(HANDOFF_DIR)/
-	cp $(CHECKS_OUT)/rules-top.rpt $(HANDOFF_DIR)/irx_top.rules.rpt
+	cp $(HANDOFF_RULES) $(HANDOFF_DIR)/irx_top.rules.rpt
 	NETLIST_LEFS='$(HANDOFF_FBANK_LEFS)' NETLIST_DEF=$(PROJECT_DIR)/build/flow/fbank/final.def \
 	  NETLIST_OUT=$(HANDOFF_DIR)/irx_fbank.v \
 	  openroad -no_init -exit $(NETLIST_SCRIPT) > $(HANDOFF_DIR)/irx_fbank.v.log 2>&1
-	NETLIST_LEFS='$(HANDOFF_TOP_LEFS)' NETLIST_DEF=$(PROJECT_DIR)/build/flow/top/final.def \
+	NETLIST_LEFS='$(HANDOFF_TOP_LEFS)' NETLIST_DEF=$(HANDOFF_TOP_LAYOUT)/final.def \
 	  NETLIST_OUT=$(HANDOFF_DIR)/irx_top.v \
 	  openroad -no_init -exit $(NETLIST_SCRIPT) > $(HANDOFF_DIR)/irx_top.v.log 2>&1
 	$(foreach mode,$(HANDOFF_MODES),\
-	  HANDOFF_LEFS='$(HANDOFF_TOP_LEFS)' HANDOFF_DEF=$(PROJECT_DIR)/build/flow/top/final.def \
-	  HANDOFF_SPEF=$(TOP_VIEWS_DIR)/irx_top.spef \
+	  HANDOFF_LEFS='$(HANDOFF_TOP_LEFS)' HANDOFF_DEF=$(HANDOFF_TOP_LAYOUT)/final.def \
+	  HANDOFF_SPEF=$(HANDOFF_TOP_VIEWS)/irx_top.spef \
 	  HANDOFF_SLOW_LIBERTY='$(HANDOFF_SLOW_LIBERTY)' HANDOFF_FAST_LIBERTY='$(HANDOFF_FAST_LIBERTY)' \
 	  HANDOFF_SDC='$(PROJECT_DIR)/constraints/irx_top.ports.sdc $(PROJECT_DIR)/constraints/irx_top.$(mode).sdc' \
 	  HANDOFF_MODE=$(mode) HANDOFF_OUT=$(HANDOFF_DIR)/irx_top.$(mode).sdc \
