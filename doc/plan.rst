@@ -1520,3 +1520,54 @@ which gives a die of 4,418.88 x 2,207.52 um and a core of 9.60 mm2. On it
 the block is at 51.8% (r05, floorplan check passed) and a partition at
 55.3% of its own core. That leaves about 16,000 um2 before the block reaches
 52%.
+
+Engineering changes
+===================
+
+Once a release is signed off, its RTL, testbench, model, constraints and
+flow scripts stay as they are, so that ``make signoff`` still rebuilds the
+released layouts of both levels from a clean checkout. A functional change
+after that is an ECO on the released layout, made the way a block owner
+changes a frozen block.
+
+Each ECO has a folder of its own under ``eco/`` with patches to the RTL and
+to the testbench (and to the model, where it holds the changed value). Make
+applies them to a copy of the sources under ``build/`` and fails if a hunk
+does not apply exactly. The patched RTL is synthesized again, but that
+netlist is only the reference for the equivalence proof of the ECO layout.
+
+The change itself is a scripted stage on the released routed database. It
+finds what it changes by query, from the difference between the released
+and the patched netlists, places new cells in free sites beside the cells
+they serve, routes only the nets whose pins change and writes a flow variant
+of its own (``eco1`` for the first), from which the flow's final report, GDS
+and views are made as for a release. ``make eco1-plan`` prints the planned
+change without making it.
+
+Sign-off judges the ECO layout with a configuration of its own
+(``signoff/irx_top_eco1.toml``). It includes the same locked limits and the
+settings that every layout of the top shares, and points at the patched RTL,
+its netlist and the patched testbench. Its ``[frozen]`` table starts from
+the released routed top and keeps the ports, pin shapes and order, the
+outline, the clock tree and the place of every start cell. Goals on the
+frozen figures (cells added, removed, resized and moved, nets routed again)
+are set from the planned change before the ECO is run. The project's own
+checks run on the ECO layout as on the release, with the released partition.
+
+ECO 1 resets ``LOOP`` to the nominal gains 0x0602. Twenty flops change their
+reset value: ``KP_SHIFT`` bits 1 and 2 and ``KI_SHIFT`` bits 2 and 3 in the
+register file, both stages of the gain synchronizer, the held copy and the
+gains taken by the timing loop. Every flop of the design resets to 0, and
+synthesis makes a register that resets to 1 from a flop that stores its
+complement. The ECO therefore keeps each changed flop in its place and lets
+it store the other polarity, with an inverter at D and one at Q where logic
+meets it. Where a changed flop feeds another directly, as the synchronizer's
+stages and the crossing into them do, neither inverter is needed, so no
+logic comes between the stages. Where repair buffers on a changed flop's
+output also carried the next flop's scan input (three places), that input
+moves to the flop's output, or to the new inverter's where an odd number of
+inverters led to it, so that no chain inverts and the chains keep their
+order. That gives 8 inverters at D and 16 at Q, and 51 nets to route again.
+The new inverters go to the nearest free sites that no Metal1 or Metal2 wire
+crosses, and the other nets are held while the router works, so that none of
+the released wires moves. The partition is not touched.

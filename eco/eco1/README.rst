@@ -38,7 +38,10 @@ Checks
 it. The timing loop reloads its gains from the register within a few
 ``clk_core`` cycles of a reset, long before its first update, so the bench
 cannot see the timing loop's part of the change. Only the register file's
-part shows at the ports.
+part shows at the ports. The timing loop's part is proved by equivalence:
+the ECO layout against the patched RTL (``make eq-eco1`` and the sign-off's
+``rtl`` check) and against the patched RTL's netlist (the sign-off's
+``equiv`` check). The same layout against the release RTL is not equivalent.
 
-The specification (Inner receiver ports and registers, section Registers)
-still gives the release's reset value.
+The layout stage and its sign-off are described in the plan (Inner receiver
+plan, section Engineering changes).
