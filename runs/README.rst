@@ -299,7 +299,7 @@ in um2. The records beside this table give the cause and the fix of each.
    * - ``r11``
      - 8b916d4
      - both
-     - sign-off, release, PASS (tag ``v1.0``)
+     - sign-off, release 1.0, PASS
      - +0.144 / +0.462
      - 0
      - +0.013 / +0.043

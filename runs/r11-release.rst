@@ -169,7 +169,7 @@ every view back, each in a session of its own:
 Release run
 -----------
 
-The release commit 8b916d4 (tag ``v1.0``) differs from 677aa4d in
+The release commit 8b916d4 differs from 677aa4d in
 documents only. The same two commands on a clean checkout of it, with an
 empty build folder, passed every step again (``make signoff`` in 102
 minutes, ``make handoff`` in six). Both routed DEFs were identical to

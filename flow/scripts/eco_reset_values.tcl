@@ -47,10 +47,13 @@ utl::info FLW 963 "[llength $flops] flops take a new reset value."
 # it stores, with an inverter at D and one at Q. The ECO then has the
 # registers and polarities of the resynthesized RTL, which the equivalence
 # proof matches one to one, and the clock, reset and scan enable nets are
-# not touched. Where a changed flop feeds another directly, as the gain
-# synchronizer's stages and the crossing into them do, both inverters are
-# left out, so no logic comes between the stages. Scan inputs stay on Q,
-# since shifting does not depend on the stored polarity.
+# not touched. The kit's scan flop with set would keep the stored polarity,
+# which then differs from the resynthesized netlist's in ten registers, and
+# would move the clock and reset pins of every changed flop. Where a changed
+# flop feeds another directly, as the gain synchronizer's stages and the
+# crossing into them do, both inverters are left out, so no logic comes
+# between the stages. Scan inputs stay on Q, since shifting does not depend
+# on the stored polarity.
 foreach inst $flops {
   set master [$inst getMaster]
   if { [$master findMTerm RESET_B] == "NULL" || [$master findMTerm SET_B] != "NULL"
