@@ -118,7 +118,8 @@ ECO1_ROUTED_SPEF = - $(ECO1_VIEWS_DIR)/irx_top.spef \
 .PHONY: signoff-eco1 rules-eco1 floorplan-eco1 eq-eco1 scan-eco1 xstate-eco1 idle-power-eco1
 .PHONY: flat-timing-eco1 flat-clocks-eco1 ir-levels-eco1
 
-signoff-eco1:
+# The configuration reads the patched sources through their own design.json.
+signoff-eco1: eco1-design
 	$(SIGNOFF) run signoff/irx_top_eco1.toml -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_ARGS)
 
 rules-eco1:
