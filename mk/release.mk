@@ -143,13 +143,13 @@ handoff-read:
 	  READ_FILES='$(addprefix $(HANDOFF_DIR)/,irx_top.v irx_fbank.v irx_top.spef irx_fbank.spef irx_top.$(mode).sdc)' \
 	  sta -no_init -exit $(HANDOFF_SCRIPTS)/read_timing.tcl 2>&1 | grep '^read-back' &&) true
 
-# Floorplan pictures from the GDS of each level: the README's of the top,
-# and the partition's for doc/floorplan.rst. The last argument but one is
-# the level's own strap layer (TopMetal2 at the top, TopMetal1 in the
-# partition), drawn faintly.
+# Floorplan pictures from the GDS of each level: the README's of the top
+# that is handed off, and the partition's for doc/floorplan.rst. The last
+# argument but one is the level's own strap layer (TopMetal2 at the top,
+# TopMetal1 in the partition), drawn faintly.
 .PHONY: picture
-picture: gds-top
-	$(PYTHON_EXE) scripts/picture/layout_png.py $(PROJECT_DIR)/build/flow/top/final.gds \
+picture: gds-top eco1-layout
+	$(PYTHON_EXE) scripts/picture/layout_png.py $(HANDOFF_TOP_LAYOUT)/final.gds \
 	  irx_top irx_fbank 134/0 doc/irx_top.png 640
 	$(PYTHON_EXE) scripts/picture/layout_png.py $(FBANK_GDS) \
 	  irx_fbank irx_fbank 126/0 doc/irx_fbank.png 360
