@@ -75,12 +75,13 @@ FORCE:
 # $(call content_stamp,STAMP,FILES,TEXT): rewrite STAMP only when the
 # content of FILES or TEXT differs from what it holds. Each stage depends on
 # its stamp, so a stage runs again when the content of its inputs changes,
-# not when a file is merely touched.
+# not when a file is merely touched. Each check writes a file of its own,
+# so that two makes that check one stamp at once do not clash.
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) | sed 's| $(PROJECT_DIR)/| |'; echo '$(3)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; \
-	 else mv $(1).new $(1); echo "Inputs of $(notdir $(basename $(1))) changed"; fi
+	@new=$(1).new.$$$$; { sha256sum $(2) | sed 's| $(PROJECT_DIR)/| |'; echo '$(3)'; } > $$new; \
+	 if cmp -s $$new $(1); then rm $$new; \
+	 else mv $$new $(1); echo "Inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
 # $(call layout,LEVEL,TARGETS): run stages of the stock flow for a level

@@ -11,7 +11,7 @@ SIGNOFF_LOGS ?= $(PROJECT_DIR)/build/signoff-logs
 # read the same finished layouts, run one after another beside it. The own
 # checks of the routed layouts take the final DEFs with no stage word. Flat
 # timing and the levels' drop read both sign-off runs, so they come last.
-SIGNOFF_PHASE1 := layout views-fbank views-top eco1-layout eco1-views
+SIGNOFF_PHASE1 := layout views-fbank views-top eco1-layout eco1-views eco1-design
 SIGNOFF_PHASE2 := signoff-fbank rules-routed-fbank floorplan-routed-fbank eq-fbank scan-fbank \
   xstate-rtl xstate-synth rules-eco1 floorplan-eco1 scan-eco1
 SIGNOFF_PHASE3 := signoff-eco1 eq-eco1 xstate-eco1 idle-power-eco1
