@@ -16,11 +16,53 @@ These notes are for the chip team, who get the hand-off folder. Where the
 specification (*Inner receiver ports and registers*, and the plan, *Inner
 receiver plan*) fixes a behaviour, the section named here gives it in full.
 
-The hand-off folder comes from the release run r11 (commit 677aa4d). In
-it both levels were rebuilt from the RTL in one clean build and passed every
-check of the sign-off command at the release bars, together with the
-project's own checks of the routed layouts. Unless a figure below names
-another source, it is from that run.
+The hand-off folder is that of release 1.1, from the release run r12
+(commit d3ebaad). In it both levels of release 1.0 were rebuilt from the
+RTL in one clean build, ECO 1 was applied to the routed top, and the
+partition and the ECO top were judged by the sign-off command at the
+release bars, together with the project's own checks of the ECO layout.
+The partition passed. The ECO top passed every check but the proof of its
+netlist against the RTL, which is open as a fault of the sign-off command
+(record r12, and the README's open items); the project's own proof of the
+ECO layout against the patched RTL passed in its place.
+Release 1.0's figures come from r11 (commit 677aa4d), on the same partition
+and the top before the ECO. Unless a figure below names another source, it
+is from r11 and was the same in r12 (the record of r12 lists the
+differences).
+
+Changes in release 1.1
+======================
+
+ECO 1 resets ``LOOP`` to the nominal loop gains 0x0000_0602, where release
+1.0 reset it to 0x0000_0A04 (``doc/interface.rst``). It adds 24 inverters
+to the top's own logic and routes 51 of its nets again; nothing else in the
+layout moved, and the partition is release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 1.0
+   * - ``irx_fbank.v``, ``irx_fbank.spef``
+     - unchanged
+   * - ``irx_top.lef``
+     - unchanged
+   * - ``irx_top.gds``
+     - changed: the 24 inverters and the 51 nets
+   * - ``irx_top.v``, ``irx_top.spef``
+     - changed: 24 more instances and their nets; the parasitics of the
+       rerouted nets, and the coupling of the nets beside them
+   * - ``irx_top_slow.lib``, ``irx_top_typ.lib``, ``irx_top_fast.lib``
+     - changed in the tables of the arcs whose paths the ECO touched; the
+       same pins and arcs
+   * - ``irx_top.func.sdc``, ``irx_top.shift.sdc``
+     - changed only in the register clock pin that the port delays name as
+       their reference (the one nearest the mean clock arrival)
+   * - ``irx_top.rules.rpt``
+     - the same result, on the ECO layout
+
+The read-back's slacks (below) are the same in both releases but the
+worst hold in shift, 0.055 ns in release 1.1 against 0.054 ns.
 
 Hand-off folder
 ===============
@@ -79,7 +121,8 @@ constraint files and, in short, in the sections below.
 In r11 the read-back timed the linked netlists of both levels with their
 parasitics at the slow corner alone. It gave a worst setup slack of
 +0.146 ns and hold slack of +0.215 ns in functional mode, and +2.525 ns
-and +0.054 ns in shift.
+and +0.054 ns in shift. In r12, on the ECO layout, it gave the same but
++0.055 ns for the hold in shift.
 
 Pins and budgets
 ================
@@ -268,10 +311,11 @@ move ``fe_corr`` only by the loop's clock-offset estimate, and the eighth
 may slip the window by one whole sample instead; later updates track with
 steps limited to 0.375 sample, so a clock offset wraps ``fe_corr`` without
 a slip. An enable or a new acquisition keeps ``fe_corr``, so the sampling
-phase runs on without a step. Firmware writes ``LOOP`` with the nominal
-gains (0x0602) after loading the weights, since its reset value is
-slower. The loop itself is described in the plan, section Pilot timing
-recovery.
+phase runs on without a step. ``LOOP`` resets to the nominal gains
+(0x0602) from release 1.1 on, so firmware need not write it; on release
+1.0, whose reset value 0x0A04 is slower, firmware writes the nominal gains
+after loading the weights. The loop itself is described in the plan,
+section Pilot timing recovery.
 
 Soft-value stream
 =================

@@ -1176,6 +1176,65 @@ reset. It was also run on two faulty copies of the RTL.
    * - requests that fall without waiting for the acknowledge
      - FAIL: 2,205 words read out of order or from before a clear
 
+ECO 1
+=====
+
+ECO 1 resets ``LOOP`` to the nominal gains 0x0000_0602 (``eco/eco1/``,
+and the plan, section Engineering changes). Its testbench patch sets the
+bench's ``LOOP_RESET`` to the new value and lets the bench write ``LOOP``
+only where a case's gains differ from what the register holds, so the
+cases made at the nominal gains run on the reset value:
+
+- ``ahb`` reads ``LOOP`` in the first ``hclk`` cycle after ``hresetn``
+  rises, from a written value of 0x0000_0305, and expects 0x0000_0602.
+- ``pullin_early`` (a start one sample early) and the drift cases read
+  ``LOOP`` after reset, check it against the reset value, fail on any
+  ``LOOP`` write, and match the model's corrections and soft values at the
+  new reset gains.
+- Every other case runs unchanged.
+
+``make eco1-check`` applies the patches to a copy of the sources and runs
+the twelve runs with the inside checks on it; CI runs it. On the patched
+sources all twelve pass; ``ahb`` prints
+``LOOP 00000602 in the first hclk cycle after hresetn``, ``pullin_early``
+pulls in with one slip and no ``LOOP`` write, and ``drift_p25`` wraps as
+its case does with no ``LOOP`` write. The patched bench on the release RTL
+fails, as it should, and the release bench on the release RTL still passes
+all twelve runs.
+
+The timing loop reloads its gains from the register within a few
+``clk_core`` cycles of a reset, long before its first update, so no bench
+run can see the timing loop's part of the change; only the register file's
+part reaches the ports. The equivalence proofs cover the rest: the ECO
+layout against the patched RTL (``make eq-eco1``) and against the patched
+RTL's netlist (the sign-off's ``equiv``), while the same layout against the
+release RTL is not equivalent. The sign-off's ``rtl`` check on the ECO
+layout is open as a ``tool:`` row (record r12): it passes at one random
+draw and not at the default one.
+
+The ECO top's sign-off run (record ``r12``) takes the patched RTL and
+testbench through its own design description, so its bench, coverage,
+mutant and gate-level checks are of the patched sources and the ECO
+netlist:
+
+- ``bench``: all twelve runs pass on the patched RTL, with the workload's
+  figures unchanged (983 cycles a symbol, latency 1,444 cycles).
+- ``coverage``: 98.74% of lines and 98.44% of branches (the bar is 90%),
+  as on the release bench.
+- ``mutants``: 28 of 30 caught over all modules and 17 of 20 in control
+  logic (bars 85% and 70%). The survivors are 1, 23, 92, 99 and 101, the
+  same draw as the release bench's after its three added cases; their
+  reasons stand in ``doc/verification.rst``.
+- ``gatesim``: all twelve runs pass on the patched RTL's netlist and on the
+  ECO layout's, from three random starts and from all ones.
+- ``equiv``: the ECO layout equals the patched RTL's netlist, register by
+  register, with each register's clock, edge, reset and set.
+- ``rtl``: open, as above (``tool:`` row); ``make eq-eco1`` passed.
+
+The register file's unit test (``tests/unit/top_ahb_regs_tb.sv``) still
+expects the release's reset value 0x0A04, and no make target runs it, on
+either RTL.
+
 Building
 ========
 

@@ -307,3 +307,58 @@ in um2. The records beside this table give the cause and the fix of each.
      - 0
      - 34,769 / 32,832
      - 606,398 / 485,526
+   * - ``r12``
+     - a5146ff
+     - ``irx_top_eco1``
+     - sign-off, working build, FAIL on ``rtl``
+     - +0.462
+     - 0
+     - +0.043
+     - -
+     - 0
+     - 32,856
+     - 485,686
+   * - ``r12``
+     - d3ebaad
+     - ``irx_top_eco1``
+     - ECO stage, flow's final report
+     - +0.469
+     - 0
+     - +0.078
+     - -
+     - 0
+     - 32,310
+     - 482,714
+   * - ``r12``
+     - d3ebaad
+     - ``irx_fbank``
+     - sign-off, release 1.1, PASS
+     - +0.144
+     - 0
+     - +0.013
+     - -
+     - 0
+     - 34,769
+     - 606,398
+   * - ``r12``
+     - d3ebaad
+     - ``irx_top_eco1``
+     - sign-off, release 1.1, FAIL on ``rtl`` (open ``tool:`` row)
+     - +0.462
+     - 0
+     - +0.043
+     - -
+     - 0
+     - 32,856
+     - 485,686
+   * - ``r12``
+     - d3ebaad
+     - both
+     - own checks, flat timing, hand-off
+     - +0.144 (flat)
+     - 0
+     - +0.013 (flat)
+     - -
+     - -
+     - -
+     - -

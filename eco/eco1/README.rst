@@ -42,6 +42,11 @@ part shows at the ports. The timing loop's part is proved by equivalence:
 the ECO layout against the patched RTL (``make eq-eco1`` and the sign-off's
 ``rtl`` check) and against the patched RTL's netlist (the sign-off's
 ``equiv`` check). The same layout against the release RTL is not equivalent.
+The sign-off's ``rtl`` check on the ECO top is open as a ``tool:`` row in
+``signoff/pending``: at its default random draw it pairs none of the
+combiner's, weight registers' and FIFOs' arrays, which the ECO does not
+touch, and at another draw it passes (record r12). ``make eq-eco1`` stands
+in for it.
 
 The layout stage and its sign-off are described in the plan (Inner receiver
 plan, section Engineering changes).

@@ -16,25 +16,49 @@ The picture is the routed top's GDS with the four partitions merged, the
 power grid left faint: the four partitions in a row along the south edge,
 each with its four memories, and the top's band with its three weight
 memories and its own logic along the north edge. It is drawn by
-`scripts/picture/layout_png.py` (`make picture`), from the layout of run
-`r11`; `doc/floorplan.rst` has the partition's.
+`scripts/picture/layout_png.py` (`make picture`), from the top after ECO 1
+(run `r12`), which is the one handed off; `doc/floorplan.rst` has the
+partition's.
 
 ## Status
 
-Release 1.0. Both levels are signed off in one clean build: on a clean
-checkout of commit 677aa4d with an empty build folder,
-`make signoff SIGNOFF_ARGS=--release` rebuilt both levels from the RTL and
-gave SIGNOFF PASS on the partition `irx_fbank` and on the top `irx_top` at
-the release bars, and every own check in it passed; `make handoff` then
-wrote the hand-off folder and read each view back. The figures below come
-from that run (record `r11` in `runs/`). The commits after it up to the
-release change documents only, and the release run below repeated it with
-the same layouts and figures. The sign-off's record figures in `runs/signoff.csv` are of
-the same layouts. As a release does above 10,000 cells, the sign-off runs
-leave out the kit's extra DRC rules.
+Release 1.1: release 1.0 with one functional ECO on its routed top (ECO 1),
+after which `LOOP` resets to the nominal loop gains 0x0000_0602 (release
+1.0 reset it to 0x0000_0A04). On a clean checkout of commit d3ebaad with an
+empty build folder, `make signoff SIGNOFF_ARGS=--release` rebuilt both
+levels of release 1.0 from the RTL, with routed DEFs identical to release
+1.0's, applied ECO 1 to the routed top as a scripted stage, and ran the
+sign-off command at the release bars on the partition and on the ECO top
+together with every own check of the ECO layout (record `r12` in `runs/`).
 
-RTL freeze was declared at commit 161acd0. The changes after it are listed
-here, each with the test or report that failed before it:
+- The partition `irx_fbank` is signed off: SIGNOFF PASS.
+- The ECO top `irx_top_eco1` is **not signed off**: it passed 31 checks and
+  failed one, the proof of its netlist against the RTL (`rtl`), which is
+  open as a fault of the sign-off command (a `tool:` row in
+  `signoff/pending`; see Open items). At the release bars an open item
+  fails, so its verdict is SIGNOFF FAIL. The project's own proof of the ECO
+  layout against the patched RTL (`make eq-eco1`) passed in its place, as
+  did the sign-off's `equiv`, `frozen` and `goals` checks.
+- Every own check of the ECO layout passed, and `make handoff` wrote the
+  hand-off folder from the ECO layout and read each view back.
+
+The figures below come from that run unless they name another; the commits
+after d3ebaad change documents only. As a release does above 10,000
+cells, the sign-off runs leave out the kit's extra DRC rules.
+
+| Release | Commit | Sign-off run | What it is |
+|---|---|---|---|
+| 1.0 | 8b916d4 | run `r11` (layouts built from commit 677aa4d), repeated on 8b916d4 | both levels from the RTL |
+| 1.1 | d3ebaad | run `r12`: partition signed off; ECO top open on the sign-off's `rtl` check (`tool:` row) | release 1.0 with ECO 1: `LOOP` resets to 0x0000_0602 |
+
+A release is named by its commit: tags do not travel with the project's
+branch, so a clone has none. The plan (`doc/plan.rst`, section Engineering
+changes) says how an ECO is kept and run, and `eco/eco1/README.rst` what
+ECO 1's patches hold.
+
+RTL freeze was declared at commit 161acd0. The changes after it up to
+release 1.0 are listed here, each with the test or report that failed
+before it (ECO 1 came after, as patches, and is described below):
 
 - FIFO clears in each side's own clock, the AHB slave released straight
   from `hresetn`, a timing loop whose phase wraps without a slip, and an
@@ -65,51 +89,94 @@ stream); the bench run `rst_core` tests it in mid-readout.
 | Level | Cells at synthesis | Placed cells | Standard-cell area placed (um2) | Macro area (um2) |
 |---|---|---|---|---|
 | `irx_fbank` (each of four) | 28,929 | 34,769 | 606,398 | 403,270 |
-| `irx_top` (own cells) | 27,765 | 32,832 | 485,526 | 450,307 |
-| block | 143,481 | 171,908 | 2,911,118 | 2,063,387 |
+| `irx_top` (own cells) | 27,765 | 32,856 | 485,686 | 450,307 |
+| block | 143,481 | 171,932 | 2,911,278 | 2,063,387 |
+
+The top's cells at synthesis are release 1.0's netlist, on which ECO 1
+placed 24 inverters; the patched RTL alone synthesizes to 27,799 cells,
+which serve only as the reference of the ECO's equivalence proof.
 
 The die is 4,418.88 x 2,207.52 um (9,754,766 um2, under the locked goal of
 9,760,000), and a partition 1,873,730.88 um2 (goal 1,875,000).
 
 ## Targets and results
 
-Measured in the release run `r11` (commit 677aa4d), by the sign-off
-command or by the project's own check named in the last column.
+Measured in the release run `r12` (commit d3ebaad), on the partition and
+the ECO top, by the sign-off command or by the project's own check named
+in the last column. Rows marked r11 were not measured again; the layouts
+they describe did not change, or changed only by ECO 1's 24 inverters.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at slow 1.08 V 125 C, 5% OCV | 8.333 ns, slack >= 0 | +0.144 ns partition, +0.462 ns top | sign-off |
 | Hold and removal at fast, 50 ps uncertainty | slack >= 0 | +0.013 ns partition, +0.043 ns top | sign-off, both modes |
-| Flat timing across the hierarchy | slack >= 0 | +0.144 ns setup, +0.013 ns hold (func); recovery and removal pass; shift passes | `make flat-timing` on the sign-off outputs |
-| `scan_en` in shift, 40 ns tester cycle | slack >= 0 | +18.01 ns setup, +0.11 ns hold top; +26.38 ns and +0.18 ns partition | sign-off timing, shift mode |
+| Flat timing across the hierarchy | slack >= 0 | +0.144 ns setup, +0.013 ns hold (func); recovery and removal pass; shift passes | `make flat-timing-eco1` on the sign-off outputs |
+| `scan_en` in shift, 40 ns tester cycle | slack >= 0 | +18.01 ns setup, +0.11 ns hold top; +26.38 ns and +0.18 ns partition | sign-off timing, shift mode (r11) |
 | Symbol pace | 983 cycles a symbol | 983 | bench `workload`, `FIGURE symbol_cycles` |
 | Latency, last sample to `sv_last` | 2,400 cycles | 1,444 | bench `workload`, `FIGURE latency_cycles` |
-| Bench runs | all pass | 12 runs with 19 scenarios at the top, 11 runs at the partition | sign-off bench |
+| Bench runs | all pass | 12 runs with 19 scenarios at the top (ECO 1's patched bench), 11 runs at the partition | sign-off bench |
 | Static IR drop, partition share | 1.0% | 0.15% VDD, 0.12% VSS | sign-off |
 | Static IR drop, top share | 2.0% | 1.25% VDD, 1.23% VSS | sign-off |
-| Static IR drop, levels added | 3% a rail | 1.40% VDD, 1.36% VSS | `make ir-levels` |
-| Idle standard-cell power | 15% of full load | 3.23% (4.33 mW against 134.1 mW) | `make idle-power-routed`, routed netlists with parasitics |
+| Static IR drop, levels added | 3% a rail | 1.40% VDD, 1.36% VSS | `make ir-levels-eco1` |
+| Idle standard-cell power | 15% of full load | 3.23% (4.33 mW against 134.1 mW) | `make idle-power-eco1`, routed netlists with parasitics |
 | Power at full load, typical corner | none | 240.2 mW block, 51.2 mW a partition | sign-off |
 | Die area | 9,760,000 um2 top, 1,875,000 um2 partition | 9,754,766 and 1,873,731 um2 | sign-off goals |
-| Utilization, block | 52% | 51.8% | `make floorplan-routed-top` |
+| Utilization, block | 52% | 51.8% | `make floorplan-eco1` |
 | Channels between partitions | 30 um | 29.76 um | `doc/floorplan.rst` |
 | Outline | 2:1 | 4,418.88 x 2,207.52 um | `doc/floorplan.rst` |
-| Rules: trunks, padding, reserved tracks | 0 | 0, 0, 0 on both routed levels | `make rules-routed-fbank rules-routed-top` |
-| Scan chains | about 1,000 flops | 975 a partition chain, 452 to 996 in the top, 26 chains pass the shift | `make scan-fbank scan-top` |
+| Rules: trunks, padding, reserved tracks | 0 | 0, 0, 0 on both routed levels | `make rules-routed-fbank rules-eco1` |
+| Scan chains | about 1,000 flops | 975 a partition chain, 452 to 996 in the top, 26 chains pass the shift | `make scan-fbank scan-eco1` |
 | Coverage, lines and branches | 90% | 99.14% and 98.72% partition, 98.74% and 98.44% top | sign-off coverage |
-| Mutants, all and control | 26 of 30, 14 of 20 | 29 and 16 partition, 26 and 16 top | sign-off mutants |
-| Control outputs known after reset | none unknown | none unknown, RTL and routed netlists | `make xstate-rtl xstate-routed` |
-| Equivalence, netlist and RTL | equal | equal, both levels | `make eq-fbank eq-top`, sign-off |
+| Mutants, all and control | 26 of 30, 14 of 20 | 29 and 16 partition, 28 and 17 top (patched bench) | sign-off mutants |
+| Control outputs known after reset | none unknown | none unknown, RTL and routed netlists | `make xstate-rtl xstate-eco1` |
+| Equivalence, netlist and RTL | equal | equal, both levels (the ECO top against the patched RTL); the sign-off's `rtl` check of the ECO top is open (`tool:` row) | `make eq-fbank eq-eco1`, sign-off `equiv` |
 | Memories | 19 | 19 | layout |
-| Placed cells | about 88,000 | 171,908 (4 x 34,769 + 32,832) | sign-off placement |
+| Placed cells | about 88,000 | 171,932 (4 x 34,769 + 32,856) | sign-off placement |
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed in 24 minutes
-(1,444 s) on commit 677aa4d and in 33 minutes (1,966 s) on the release
-commit 8b916d4, each beside a whole sign-off build on the same machine.
+CI (`.ci/run` on a clean clone with an empty HOME and no other
+environment) passed in 22 minutes (1,300 s) on the release commit d3ebaad,
+beside the release run on the same machine. It runs ECO 1's patch check and
+its patched bench (`make eco1-check`) as well.
+
+## Release 1.1
+
+Release 1.1 is commit d3ebaad: release 1.0 with ECO 1, which resets `LOOP`
+to the nominal loop gains 0x0000_0602, so that firmware that enables
+receive without writing `LOOP` acquires and tracks at the nominal gains.
+The change is two patches in `eco/eco1/` applied to a copy of the sources,
+and a scripted stage (`flow/scripts/eco_reset_values.tcl`) on release
+1.0's routed top: the 20 flops whose reset value changes keep their cells
+and places and store the other polarity, with 24 inverters in free sites
+beside them; 51 nets are routed again and nothing else moves. The partition
+is release 1.0's. The verdict lines of the release run `r12`:
+
+```
+SIGNOFF PASS irx_fbank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF FAIL irx_top_eco1 (not signed off): 31 passed; failed: rtl; not applicable: rebuilt, faults
+```
+
+The ECO top's `rtl` failure is the open `tool:` row under Open items. Its
+frozen figures against the ECO's goals, set from the planned change before
+the first ECO run:
+
+| Figure | Goal | Measured |
+|---|---|---|
+| cells added | at most 24 | 24 |
+| cells removed | 0 | 0 |
+| cells resized | 0 | 0 |
+| cells moved | 0 | 0 |
+| nets rerouted | at most 51 | 51 |
+
+The ports, pin shapes and order, outline, clock tree and placement of the
+release's routed top showed 0 changes. The sign-off's worst slacks moved
+by at most 1.4 ps in any mode and corner (`runs/r12-eco1.rst` gives each,
+before and after). The patched bench reads `LOOP` in the first `hclk` cycle after
+`hresetn` and gets 0x0000_0602, and its pull-in and drift cases run with no
+`LOOP` write and match the model at the new reset gains.
 
 ## Release 1.0
 
-Release 1.0 is the tag `v1.0` on commit 8b916d4. On a clean checkout of it
+Release 1.0 is commit 8b916d4. On a clean checkout of it
 with an empty build folder, `make signoff SIGNOFF_ARGS=--release` passed
 every step in 102 minutes, and `make handoff` wrote the hand-off folder and
 read each view back. Both levels' routed DEFs were identical to those of
@@ -136,6 +203,16 @@ passed on commit 8027b16 in 19 minutes (1,163 s).
 
 ## Open items
 
+- The sign-off's `rtl` check on the ECO 1 top is open, as a `tool:` row in
+  `signoff/pending`: its pairing of registers rests on its random draw, and
+  at the default draw it pairs none of 1,374 array registers that the ECO
+  does not touch and reports differences through them; at `--seed 7` the
+  same check on the same layout and RTL passes. The sign-off's `equiv`
+  check (the ECO layout against the patched RTL's netlist) passes, and
+  `make eq-eco1`, the project's proof of the ECO layout against the
+  patched RTL, passes and stands in (`runs/r12-eco1.rst`).
+- The register file's unit test (`tests/unit/top_ahb_regs_tb.sv`) still
+  expects release 1.0's `LOOP` reset value, and no make target runs it.
 - Timing recovery measures on the combined low band (subbands 41 to 106),
   not on the pilots that the requirements name (design review DR-27). In
   the fixed-point model an error on the low-band pilots alone missed the
@@ -151,8 +228,6 @@ passed on commit 8027b16 in 19 minutes (1,163 s).
   CI. Four lanes, the value built, keep the pace at every base.
 - The stall budget is 59 cycles of `sv_ready` low at an odd window base
   (167 at an even one); a longer stall drops exactly one symbol.
-- `LOOP` resets to 0x0A04, slower than the nominal gains 0x0602, which
-  firmware writes after loading the weights.
 - The bench's drift cases end after 30 symbols, while the loop is still
   settling: 9.2 to 12.5 dB over their last ten symbols. The settled output
   SNR of 26 to 27 dB at 100 ppm is the model's.
@@ -174,11 +249,13 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, the bench runs with inside checks, the unit tests, the model checks, mutants, partition through placement, equivalence, early sign-off of both levels, floorplan and rules checks |
+| `make ci` | the test command: bench, the bench runs with inside checks, the unit tests, the model checks, mutants, partition through placement, equivalence, early sign-off of both levels, floorplan and rules checks, and ECO 1's patch check and patched bench runs |
 | `make layout` | both levels to GDS, with the partition's views |
-| `make signoff` | the whole rebuild, the sign-off command at both levels and the project's own checks; `make signoff SIGNOFF_ARGS=--release` at the release bars, with a summary in `build/signoff-logs/summary.txt` |
-| `make handoff` | GDS, abstract, Liberty by corner, netlists, parasitics, plain constraints by mode and the rules report for chip integration, in `build/handoff/`, each read back |
-| `make picture` | the layout pictures of both levels from their GDS |
+| `make signoff` | the whole rebuild of release 1.0, ECO 1 on its top, the sign-off command on the partition and the ECO top, and the project's own checks of the ECO layout; `make signoff SIGNOFF_ARGS=--release` at the release bars, with a summary in `build/signoff-logs/summary.txt` |
+| `make eco1-layout` | ECO 1 on the release's routed top (`make eco1-plan` prints the planned change) |
+| `make eco1-check` | ECO 1's patches applied to a copy of the sources, and the bench runs on it |
+| `make handoff` | GDS, abstract, Liberty by corner, netlists, parasitics, plain constraints by mode and the rules report for chip integration, from the ECO top and the partition, in `build/handoff/`, each read back |
+| `make picture` | the layout pictures of the ECO top and the partition from their GDS |
 | `make bench-runs` | the bench's runs with the inside checks |
 | `make bench-lanes3` | the three-lane runs (a listed miss) |
 | `make model` | the fixed-point and cycle models (outside CI) |
