@@ -180,8 +180,8 @@ Release 1.0 is commit 8b916d4. On a clean checkout of it
 with an empty build folder, `make signoff SIGNOFF_ARGS=--release` passed
 every step in 102 minutes, and `make handoff` wrote the hand-off folder and
 read each view back. Both levels' routed DEFs were identical to those of
-r11, and the sign-off's figures and the own checks' reports equal r11's,
-which the tables above give. The verdict lines:
+r11, and the sign-off's figures and the own checks' reports equal r11's
+(record `r11`). The verdict lines:
 
 ```
 SIGNOFF PASS irx_fbank: 30 passed; not applicable: frozen, rebuilt, levels, faults
