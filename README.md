@@ -135,7 +135,8 @@ they describe did not change, or changed only by ECO 1's 24 inverters.
 
 CI (`.ci/run` on a clean clone with an empty HOME and no other
 environment) passed in 22 minutes (1,300 s) on the release commit d3ebaad,
-beside the release run on the same machine. It runs ECO 1's patch check and
+beside the release run on the same machine, and in 19 minutes (1,112 s) on
+commit 9267994, which adds only documents, on a quiet machine. It runs ECO 1's patch check and
 its patched bench (`make eco1-check`) as well.
 
 ## Release 1.1
