@@ -43,3 +43,24 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 51
+
+# ECO 1 changed the reset value of these twenty flops, the LOOP register's
+# two gain fields and the registers that carry them into the timing loop.
+# Each keeps its cell, place and name and now stores the other polarity,
+# with an inverter at its data and at its output, so the layout's flop holds
+# the complement of the RTL register. make eq-eco1 proves the ECO layout
+# equal to the patched RTL, these registers included.
+[[retimed]]
+registers = [
+  "u_regs.ki_shift[2]", "u_regs.ki_shift[3]",
+  "u_regs.kp_shift[1]", "u_regs.kp_shift[2]",
+  "u_tloop.u_gain_sync.sync_stage1[1]", "u_tloop.u_gain_sync.sync_stage1[2]",
+  "u_tloop.u_gain_sync.sync_stage1[7]", "u_tloop.u_gain_sync.sync_stage1[8]",
+  "u_tloop.u_gain_sync.sync_stage2[1]", "u_tloop.u_gain_sync.sync_stage2[2]",
+  "u_tloop.u_gain_sync.sync_stage2[7]", "u_tloop.u_gain_sync.sync_stage2[8]",
+  "u_tloop.gains_previous[1]", "u_tloop.gains_previous[2]",
+  "u_tloop.gains_previous[7]", "u_tloop.gains_previous[8]",
+  "u_tloop.ki_shift[2]", "u_tloop.ki_shift[3]",
+  "u_tloop.kp_shift[1]", "u_tloop.kp_shift[2]",
+]
+reason = "ECO 1 inverts the stored polarity of these twenty flops to change their reset values (LOOP resets to 0x0000_0602); make eq-eco1 proves the ECO layout against the patched RTL"
