@@ -63,7 +63,9 @@ ci-tests:
 	$(MAKE) --no-print-directory unit-fifo
 	$(MAKE) --no-print-directory unit-combiner
 	$(MAKE) --no-print-directory unit-disable
+	$(MAKE) --no-print-directory unit-blocks
 	$(MAKE) --no-print-directory model-drift
+	$(MAKE) --no-print-directory model-drift-bad
 	$(MAKE) --no-print-directory model-reference
 	$(MAKE) --no-print-directory bench-runs BENCH_THREADS=1
 	$(MAKE) --no-print-directory eco1-check BENCH_THREADS=1

@@ -26,7 +26,7 @@ UNIT_MODELS := $(foreach m,$(UNIT_MEMORIES),$(SRAM_DIR)/verilog/$(m).v) \
 DISABLE_SYMBOLS ?= 16 17 18 19
 UNIT_PLUSARGS ?=
 
-.PHONY: unit-combiner unit-disable
+.PHONY: unit-combiner unit-disable unit-fft16 unit-transform unit-window unit-ahb-regs unit-blocks
 
 # $(call unit_files,NAME,BENCH_FILES)
 define unit_files
@@ -39,6 +39,47 @@ unit-combiner:
 	cd $(PROJECT_DIR) && timeout $(UNIT_TIMEOUT) $(call sim_four_state,$(UNIT_OUT)/combiner/files.f,top_combiner_tb,,$(UNIT_THREADS)) \
 	  > $(UNIT_OUT)/combiner/sim.log 2>&1; \
 	  grep -E '^(PASS|FAIL|ERROR)' $(UNIT_OUT)/combiner/sim.log; grep -q '^PASS' $(UNIT_OUT)/combiner/sim.log
+
+# $(call unit_run,NAME,TOP,PLUSARGS): runs the bench listed by unit_files and
+# passes only on a line that starts with PASS
+define unit_run
+	cd $(PROJECT_DIR) && timeout $(UNIT_TIMEOUT) $(call sim_four_state,$(UNIT_OUT)/$(1)/files.f,$(2),,$(UNIT_THREADS)) \
+	  $(3) > $(UNIT_OUT)/$(1)/sim.log 2>&1; \
+	  grep -E '^(PASS|FAIL|ERROR)' $(UNIT_OUT)/$(1)/sim.log; grep -q '^PASS' $(UNIT_OUT)/$(1)/sim.log
+endef
+
+# 16-point engine against a direct sum, with random stalls and empty frames
+unit-fft16:
+	$(call unit_files,fft16,$(PROJECT_DIR)/tests/unit/fbank_fft16_tb.sv)
+	$(call unit_run,fft16,fbank_fft16_tb)
+
+# Transform side against subbands computed from the plan's arithmetic; the
+# vectors' generator first checks its subbands against the fixed-point model
+TRANSFORM_SEED ?= 1
+unit-transform:
+	$(call unit_files,transform,$(PROJECT_DIR)/tests/unit/fbank_transform_tb.sv)
+	python3 $(PROJECT_DIR)/tests/unit/fbank_transform_vectors.py --seed $(TRANSFORM_SEED) \
+	  --out $(UNIT_OUT)/transform/vectors
+	$(call unit_run,transform,fbank_transform_tb,+vectors=$(UNIT_OUT)/transform/vectors)
+
+# Window side: control, ingest, window and the delay-line memories
+unit-window:
+	$(call unit_files,window,$(PROJECT_DIR)/tests/unit/fbank_window_tb.sv)
+	$(call unit_run,window,fbank_window_tb)
+
+# AHB-Lite register file: sizes, byte lanes, ERROR responses, commits and
+# reset values (AHB_REGS_TB names the patched copy for ECO 1)
+AHB_REGS_TB ?= $(PROJECT_DIR)/tests/unit/top_ahb_regs_tb.sv
+unit-ahb-regs:
+	$(call unit_files,ahb-regs,$(AHB_REGS_TB))
+	$(call unit_run,ahb-regs,top_ahb_regs_tb)
+
+# The block-level unit tests, one after another
+unit-blocks:
+	$(MAKE) --no-print-directory unit-fft16
+	$(MAKE) --no-print-directory unit-transform
+	$(MAKE) --no-print-directory unit-window
+	$(MAKE) --no-print-directory unit-ahb-regs
 
 unit-disable:
 	$(call unit_files,disable,$(abspath tb/irx_tb_adc.sv tb/irx_tb_ahb.sv tests/unit/top_disable_tb.sv))

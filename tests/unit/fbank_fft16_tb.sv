@@ -100,13 +100,21 @@ module fbank_fft16_tb;
   int frame_number = 0;
   int input_index = 0;
   logic sending;
+  logic advance_draw = 1'b0;
+
+  // A new draw each cycle, between the clock edges: a draw inside the
+  // combinational block would be taken only when its inputs change, and the
+  // engine would wait for ever after a draw of no advance
+  always @(negedge clk) begin
+    advance_draw <= ($urandom % 4 != 0);
+  end
 
   always_comb begin
     advance = 1'b0;
     in_real = 1'b0;
     in_tag = 6'(frame_number);
     in_data = '0;
-    if (rst_n && ($urandom % 4 != 0)) begin
+    if (rst_n && advance_draw) begin
       advance = 1'b1;
     end
     if (phase == 4'd0) begin

@@ -77,7 +77,7 @@ module fbank_window_tb #(
   logic [63:0] proto_rdata;
 
   fbank_control u_control (
-    .clk (clk), .rst_n (rst_n), .rx_enable (rx_enable), .smp_valid (smp_valid),
+    .clk (clk), .rst_n (rst_n), .rx_enable (rx_enable), .restart (1'b0), .smp_valid (smp_valid),
     .smp_sym_start (smp_sym_start), .smp_ready (smp_ready), .slip_req (slip_req), .slip_dir (slip_dir),
     .clear (clear), .accept (accept), .symbol_last (symbol_last), .write_pointer (write_pointer),
     .wr_req (wr_req), .job_valid (job_valid), .job_late (job_late), .job_base (job_base),
