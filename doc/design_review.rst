@@ -3,10 +3,11 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, by
-reviewers who had no part in it and worked concrete cases through it. Each
-row below is a fault they showed, with its failing case, the fix made to the
-plan, and the test or run that covers it. Bench runs are named by their
-``+test=`` argument (``doc/verification.rst``).
+working concrete cases through it. Each row below is a fault found, with its
+failing case, the fix made to the plan, and the test or run that covers it.
+Only tests and runs that a make target runs are named; where none covers a
+finding, the row says so. Bench runs are named by their ``+test=`` argument
+and run by ``make bench-runs`` (``doc/verification.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +27,8 @@ plan, and the test or run that covers it. Bench runs are named by their
      - Joined, pre-twiddled values are written back into the symbol's
        buffer slot, and pass 1 reads them from there (plan, Transform buffer
        layout). The buffer budget becomes 896 writes and 857 reads a symbol.
-     - Cycle model (``model/cycle_model.py``) for 4 and 3 lanes; bench run
-       ``workload``.
+     - Cycle model (``model/cycle_model.py``, run by ``make
+       model-reference``) for 4 and 3 lanes; bench run ``workload``.
    * - DR-2
      - A pair-layout word holds subbands 2m and 2m+1, which come from two
        different pass-2 transforms; in natural order half the results must
@@ -36,7 +37,7 @@ plan, and the test or run that covers it. Bench runs are named by their
      - Pass 2 runs its transforms in the order 0, 15, 1, 14 to 7, 8, holds the
        first of each pair (16 complex values) and writes both columns as
        whole words in place.
-     - Transform unit test (``tests/unit/fbank_transform_tb.sv``); bench run
+     - Transform unit test (``make unit-transform``); bench run
        ``workload`` against the bit-exact model.
    * - DR-3
      - The latency table ignored port contention; with 4 lanes the next
@@ -61,7 +62,8 @@ plan, and the test or run that covers it. Bench runs are named by their
      - high
      - The gate's enable is the receive enable or a pending firmware
        transfer, held until its acknowledge.
-     - Bench runs ``workload`` (loads with receive disabled) and ``idle``.
+     - Bench runs ``workload`` (loads with receive disabled) and
+       ``idle_ahb`` (its ``idle`` scenario).
    * - DR-6
      - Disabling receive mid-symbol froze ``sv_valid`` high, and re-enabling
        resumed the old count over stale samples.
@@ -78,7 +80,8 @@ plan, and the test or run that covers it. Bench runs are named by their
        handshake of DR-12); a core-ready flag in ``hclk`` turns memory
        transfers into ERROR responses; the bridge's holding registers have no
        reset.
-     - Bench runs ``rst_adc``, ``rst_core`` and ``rst_hclk``; FIFO unit test.
+     - Bench runs ``rst_adc``, ``rst_core`` and ``rst_hclk``; FIFO unit test
+       (``make unit-fifo``).
    * - DR-8
      - Holding ``sv_ready`` low could let the next stash overwrite unread
        words, or new samples overwrite the oldest quarter before the early
@@ -94,15 +97,16 @@ plan, and the test or run that covers it. Bench runs are named by their
      - A narrow Metal4 stripe under each TopMetal1 strap ties every rail; via
        stacks stand only where their Metal5 pads clear the reserved tracks;
        Metal5 straps are at most 1.0 um wide.
-     - Rules script on the placed and routed layouts; sign-off checks grid
-       and ir.
+     - Rules script on the placed and routed layouts (``make rules-fbank``,
+       ``make rules-top``); sign-off checks grid and ir.
    * - DR-10
      - The first outline met 52% only before growth, with a dense partition.
      - medium
      - The outline is sized for the final layout and redone from each
        synthesis until RTL freeze (``doc/floorplan.rst``).
-     - Floorplan check script on the placed layout; utilization on the
-       routed layout.
+     - Floorplan check script on the placed layout (``make
+       check-floorplan``); the areas of the routed layout from the sign-off's
+       placement check.
    * - DR-11
      - The cell estimates did not match the units in this kit, which has no
        full adder.
@@ -110,7 +114,9 @@ plan, and the test or run that covers it. Bench runs are named by their
      - The twiddle steps share one complex multiplier, the top is carried at
        about 20,000 cells, and both estimates are corrected from the first
        synthesis.
-     - Cell counts of the first synthesis in ``runs/``.
+     - The sign-off's size check on each synthesis, against the
+       specification's planned sizes. The first synthesis's counts in
+       ``runs/`` are a record, not a test.
    * - DR-12
      - ``rst_adc_n`` alone in running traffic cleared the FIFO read pointers
        asynchronously, at any point of the ``clk_core`` period. The change
@@ -193,8 +199,9 @@ plan, and the test or run that covers it. Bench runs are named by their
        recovery). The gains stay unnormalized; the plan states their
        dependence on the amplitude and that firmware sets the shifts to
        match weights trained to another amplitude.
-     - ``make model-drift``; the cases at the nominal gains against the RTL.
-       No run at other amplitudes or with noise bursts.
+     - ``make model-drift``; bench runs ``pullin`` and ``drift``, at the
+       nominal gains, against the RTL. No run at other amplitudes or with
+       noise bursts.
    * - DR-18
      - An enable cleared the phase while ``fe_corr`` held, so the first
        pulse after it stepped the front end by up to half a sample in the
@@ -236,7 +243,8 @@ plan, and the test or run that covers it. Bench runs are named by their
        and miss rates come from 500 blocks at each start offset (plan). The
        interface states that the coarse start must be within one sample of
        the grid. The sweep's SNR windows are stated.
-     - A one-off run of the model, recorded in the plan. Not in CI.
+     - No test that a target runs. The plan records the figures of a
+       one-off run of the model.
    * - DR-22
      - A tracking slip had no hold rule, and its rest reached the front end
        one symbol before the slip moved the window.
@@ -245,7 +253,7 @@ plan, and the test or run that covers it. Bench runs are named by their
        next two updates hold, and the rest of its step is the integrator,
        at most 0.125 sample, which the plan notes reaches the front end one
        symbol early.
-     - Cases ``pullin_early`` and ``pullin_late``.
+     - Bench run ``pullin`` (cases ``pullin_early`` and ``pullin_late``).
    * - DR-23
      - The rules for dropped symbols were missing: partial sums, updates
        that never come, and a trigger at subband 458 that the new error no
@@ -275,8 +283,8 @@ plan, and the test or run that covers it. Bench runs are named by their
      - Firmware writes ``LOOP`` in one word with receive disabled; every
        shift gives a defined result within the limits; the step has 18 bits
        (plan, word lengths).
-     - Cases at fixed gains. A write in mid-run is not compared with the
-       model.
+     - Bench runs at fixed gains. A write in mid-run is not compared with
+       the model.
    * - DR-26
      - Notation: ``Y[k]`` named two values, the sign of the offset, a wrap
        and the table's slip column were undefined, and ``fe_corr_valid``
@@ -309,7 +317,8 @@ plan, and the test or run that covers it. Bench runs are named by their
        against 26 to 27 dB. Tracking on pilots 41 to 169 after the low
        band's acquisition still fell below 10 dB in 3 of 12 runs at 100 ppm.
        The pilot-only error is therefore not used.
-     - ``model/check_drift.py --bad pilot-detector`` fails. The pilot-only
+     - ``make model-drift-bad``: the drift check fails with the pilot-only
+       detector (``model/check_drift.py --bad pilot-detector``). The pilot-only
        figures come from one-off runs of the model (30 dB noise, six seeds
        for each drift, SNR from symbol 30, or 60 at 100 ppm), which are not
        kept and not in CI. An acquisition's result depends on where it
