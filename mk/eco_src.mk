@@ -4,7 +4,7 @@ ECO1_DIR := $(PROJECT_DIR)/eco/eco1
 ECO1_OUT := $(PROJECT_DIR)/build/eco1
 ECO1_SRC := $(ECO1_OUT)/src
 ECO1_PATCHES := $(sort $(wildcard $(ECO1_DIR)/*.patch))
-ECO1_COPIED := rtl tb model
+ECO1_COPIED := rtl tb model tests
 ECO1_INPUTS = $(shell cd $(PROJECT_DIR) && find $(ECO1_COPIED) -type f -not -path '*/__pycache__/*' | sort)
 
 # File lists of the patched copy, in the order of the release's lists
@@ -17,7 +17,7 @@ ECO1_BENCH_INCLUDE = $(call eco1_path,$(BENCH_INCLUDE))
 ECO1_BENCH_PROBES = $(call eco1_path,$(BENCH_PROBES))
 ECO1_BENCH_OUT ?= $(PROJECT_DIR)/build/own/eco1-bench
 
-.PHONY: eco1-src eco1-design eco1-bench-runs eco1-check
+.PHONY: eco1-src eco1-design eco1-bench-runs eco1-unit-ahb-regs eco1-check
 
 $(ECO1_OUT)/src.stamp: FORCE
 	$(call content_stamp,$@,$(addprefix $(PROJECT_DIR)/,$(ECO1_INPUTS)) $(ECO1_PATCHES) $(PROJECT_DIR)/mk/eco_src.mk,\
@@ -55,6 +55,14 @@ eco1-bench-runs: $(ECO1_OUT)/src.done
 	@$(MAKE) --no-print-directory bench-runs BENCH_OUT=$(ECO1_BENCH_OUT) OWN_RTL='$(ECO1_OWN_RTL)' \
 	  BENCH_FILES='$(ECO1_BENCH_FILES)' BENCH_INCLUDE='$(ECO1_BENCH_INCLUDE)' BENCH_PROBES='$(ECO1_BENCH_PROBES)'
 
+# The register file's unit test on the patched copy, which expects LOOP's
+# new reset value
+ECO1_UNIT_OUT ?= $(ECO1_OUT)/unit
+eco1-unit-ahb-regs: $(ECO1_OUT)/src.done
+	@$(MAKE) --no-print-directory unit-ahb-regs UNIT_OUT=$(ECO1_UNIT_OUT) UNIT_RTL='$(call eco1_path,$(UNIT_RTL))' \
+	  AHB_REGS_TB=$(ECO1_SRC)/tests/unit/top_ahb_regs_tb.sv
+
 eco1-check:
 	$(MAKE) --no-print-directory eco1-src
 	$(MAKE) --no-print-directory eco1-bench-runs
+	$(MAKE) --no-print-directory eco1-unit-ahb-regs

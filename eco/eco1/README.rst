@@ -6,7 +6,7 @@ Release 1.0 resets ``LOOP`` to 0x0000_0A04 (``KP_SHIFT`` 4, ``KI_SHIFT``
 10), and firmware then writes the nominal gains 0x0000_0602. ECO 1 makes
 0x0000_0602 the reset value. It is a functional ECO on the released layout,
 so the release sources stay as they are, and ``make eco1-src`` applies the
-patches here to a copy of ``rtl/``, ``tb/`` and ``model/`` in
+patches here to a copy of ``rtl/``, ``tb/``, ``model/`` and ``tests/`` in
 ``build/eco1/src``. The build fails if a hunk does not apply exactly.
 
 Patches
