@@ -16,19 +16,20 @@ These notes are for the chip team, who get the hand-off folder. Where the
 specification (*Inner receiver ports and registers*, and the plan, *Inner
 receiver plan*) fixes a behaviour, the section named here gives it in full.
 
-The hand-off folder is that of release 1.1, from the release run r12
-(commit d3ebaad). In it both levels of release 1.0 were rebuilt from the
-RTL in one clean build, ECO 1 was applied to the routed top, and the
-partition and the ECO top were judged by the sign-off command at the
-release bars, together with the project's own checks of the ECO layout.
-The partition passed. The ECO top passed every check but the proof of its
-netlist against the RTL, which is open as a fault of the sign-off command
-(record r12, and the README's open items); the project's own proof of the
-ECO layout against the patched RTL passed in its place.
+The hand-off folder is that of release 1.1, from the release run r13
+(commit 178bc70). In it both levels of release 1.0 were rebuilt from the
+RTL in one clean build, with the routed DEFs of r12, ECO 1 was applied to
+the routed top, and the partition and the ECO top were judged by the
+sign-off command at the release bars, together with the project's own
+checks of the ECO layout. Both passed: SIGNOFF PASS for ``irx_fbank`` and
+for ``irx_top_eco1``. The first release run of release 1.1 (r12, commit
+d3ebaad) built the same layouts and views, and its ECO top failed the
+sign-off's proof of the netlist against the RTL, which r13 passes with the
+changed registers listed as retimed (record r13).
 Release 1.0's figures come from r11 (commit 677aa4d), on the same partition
 and the top before the ECO. Unless a figure below names another source, it
-is from r11 and was the same in r12 (the record of r12 lists the
-differences).
+is from r11 and was the same in r12 and r13 (the records of r12 and r13
+list the differences).
 
 Changes in release 1.1
 ======================

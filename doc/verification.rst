@@ -952,8 +952,10 @@ expects.
 Unit simulations
 ================
 
-Two unit simulations of the top sit in ``tests/unit/`` and run outside the
-sign-off command.
+The unit simulations in ``tests/unit/`` run outside the sign-off command;
+``make ci`` runs every one of them (``make unit-blocks`` runs the four
+block-level tests in turn). The results of those four are from commit
+178bc70, and their failures on a changed input from one-off runs on it.
 
 .. list-table::
    :header-rows: 1
@@ -983,6 +985,42 @@ sign-off command.
        partial symbols 16 (512 of 513 samples) and 17 (511 of 512) are
        dropped. A limit of 400 cycles (``UNIT_PLUSARGS=+drain_limit=400``)
        fails, as it should.
+   * - ``make unit-fft16``
+     - The 16-point engine (``fbank_fft16``) against a direct sum of 400
+       frames, the first eight of full-scale values, with a random advance
+       in three cycles of four and empty frames between real ones. Every
+       output is checked once and the engine ends empty.
+     - pass, 400 frames; with one twiddle constant changed (30274 to
+       30275) it fails with 901 errors
+   * - ``make unit-transform``
+     - The transform side against subbands computed from the plan's
+       arithmetic by ``tests/unit/fbank_transform_vectors.py``, which
+       first checks its subbands against the fixed-point model on a random
+       window. Twelve symbols; symbol 3 not delivered, 6 dropped by the
+       drop check and 8 abandoned; ``sb_ready`` at 80% from symbol 9.
+     - pass; ``sb_last`` every 999 cycles, worst latency 1,182 cycles; with
+       one subband value of the vectors changed it fails
+   * - ``make unit-window``
+     - Control, ingest, window and the delay-line and prototype memories on
+       14 symbols with slips up and down (the window base passes every
+       phase), full-scale taps and samples that saturate the fold, random
+       backpressure, and a disable in a partial symbol. Every folded value
+       is checked against the definition of the window and fold.
+     - pass, 5,632 values checked, 63 saturated, the partial symbol
+       abandoned; with the accumulator's rounding constant halved it fails
+   * - ``make unit-ahb-regs``
+     - The AHB-Lite register file: reads of every size, byte and halfword
+       writes, ERROR responses, commits, and the reset value of ``ID`` and
+       ``LOOP`` (0x0000_0A04 on the release sources).
+     - pass; on ECO 1's patched RTL it fails on both ``LOOP`` reads, as it
+       should
+
+Two of these never finished before commit 33e0c4d, when no target ran
+them. The engine's bench drew its advance inside a combinational block,
+which is evaluated only when its inputs change, so a draw of no advance
+stopped the engine for ever; the draw is now made once a cycle. The window
+bench left the control's ``restart`` input unconnected, since it predates
+the new acquisition's restart; it now ties it low. The RTL did not change.
 
 Coverage and mutants
 ====================
@@ -1209,10 +1247,11 @@ part reaches the ports. The equivalence proofs cover the rest: the ECO
 layout against the patched RTL (``make eq-eco1``) and against the patched
 RTL's netlist (the sign-off's ``equiv``), while the same layout against the
 release RTL is not equivalent. The sign-off's ``rtl`` check on the ECO
-layout is open as a ``tool:`` row (record r12): it passes at one random
-draw and not at the default one.
+layout lists the 20 changed registers as retimed, since their flops store
+the complement of the RTL register; with that entry it passes at the
+default draw (record r13), and without it it failed (record r12).
 
-The ECO top's sign-off run (record ``r12``) takes the patched RTL and
+The ECO top's sign-off run (records ``r12`` and ``r13``) takes the patched RTL and
 testbench through its own design description, so its bench, coverage,
 mutant and gate-level checks are of the patched sources and the ECO
 netlist:
@@ -1229,11 +1268,14 @@ netlist:
   ECO layout's, from three random starts and from all ones.
 - ``equiv``: the ECO layout equals the patched RTL's netlist, register by
   register, with each register's clock, edge, reset and set.
-- ``rtl``: open, as above (``tool:`` row); ``make eq-eco1`` passed.
+- ``rtl``: with the retimed entry, 7 of 7 items, 437 of 11,434 compare
+  points on random cycles (record r13); ``make eq-eco1`` passed.
 
-The register file's unit test (``tests/unit/top_ahb_regs_tb.sv``) still
-expects the release's reset value 0x0A04, and no make target runs it, on
-either RTL.
+The register file's unit test runs on both: ``make unit-ahb-regs`` on the
+release sources expects 0x0000_0A04, and ``make eco1-check`` runs it on the
+patched copy (``make eco1-unit-ahb-regs``), where ``eco/eco1/unit.patch``
+makes it expect 0x0000_0602, and 0x0000_1F02 after a byte write of
+``KI_SHIFT``. Each passes on its own RTL and fails on the other.
 
 Building
 ========

@@ -1,4 +1,4 @@
-# Reference models, outside CI
+# Reference models (make ci runs model-reference, model-drift and model-drift-bad)
 
 include $(PROJECT_DIR)/model/Makefile.inc
 

@@ -362,3 +362,47 @@ in um2. The records beside this table give the cause and the fix of each.
      - -
      - -
      - -
+   * - ``r13``
+     - 6d8aa96
+     - ``irx_top_eco1``
+     - sign-off ``rtl`` alone, retimed entry, PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``r13``
+     - 178bc70
+     - ``irx_fbank``
+     - sign-off, release 1.1, PASS
+     - +0.144
+     - 0
+     - +0.013
+     - -
+     - 0
+     - 34,769
+     - 606,398
+   * - ``r13``
+     - 178bc70
+     - ``irx_top_eco1``
+     - sign-off, release 1.1, PASS
+     - +0.462
+     - 0
+     - +0.043
+     - -
+     - 0
+     - 32,856
+     - 485,686
+   * - ``r13``
+     - 178bc70
+     - both
+     - own checks, flat timing, hand-off
+     - +0.144 (flat)
+     - 0
+     - +0.013 (flat)
+     - -
+     - -
+     - -
+     - -

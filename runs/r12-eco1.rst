@@ -20,13 +20,15 @@ the ECO layout:
 Release 1.0 rebuilt
 -------------------
 
-The rebuilt routed DEFs of both levels are byte for byte those of r11
-(sha256 ``3d91ec80...`` for the partition, ``2b3ec4dd...`` for the top),
-and the flow's final figures are the same: setup +0.145 ns and hold
-+0.067 ns in the partition, +0.469 ns and +0.078 ns at the top, 32,286
-top cells in the flow's count. The routed DEFs of r11 were not kept, so the
-hashes stand for them from here on. The partition's sign-off run is that of
-this rebuild, unchanged from r11 in every figure.
+The rebuilt routed DEFs have sha256 ``3d91ec80...`` (partition) and
+``2b3ec4dd...`` (top). r11 kept neither its routed DEFs nor their hashes,
+so they were not compared byte for byte with this rebuild; what was
+compared are the flow's final figures, which are r11's: setup +0.145 ns
+and hold +0.067 ns in the partition, +0.469 ns and +0.078 ns at the top,
+32,286 top cells in the flow's count. From here on these hashes stand for
+release 1.0's layouts. The partition's sign-off run is that of this
+rebuild; its record check compared its figures with the rows recorded
+from r11 in ``runs/signoff.csv`` and passed.
 
 The change
 ----------

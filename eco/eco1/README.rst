@@ -28,25 +28,31 @@ fail if ``LOOP`` is written on the bus. The ``ahb`` scenario also reads
 ``LOOP`` in the first ``hclk`` cycle after ``hresetn``, from a written value
 of 0x0000_0305.
 
+``unit.patch`` makes the register file's unit test
+(``tests/unit/top_ahb_regs_tb.sv``) expect the new reset value, 0x0000_0602,
+and 0x0000_1F02 after a byte write of ``KI_SHIFT``.
+
 The model takes the gains as arguments and carries no reset value, so it has
 no patch.
 
 Checks
 ======
 
-``make eco1-check`` builds the copy and runs the testbench's twelve runs on
-it. The timing loop reloads its gains from the register within a few
+``make eco1-check`` builds the copy and runs the testbench's twelve runs
+and the register file's unit test on it. The timing loop reloads its gains from the register within a few
 ``clk_core`` cycles of a reset, long before its first update, so the bench
 cannot see the timing loop's part of the change. Only the register file's
 part shows at the ports. The timing loop's part is proved by equivalence:
 the ECO layout against the patched RTL (``make eq-eco1`` and the sign-off's
 ``rtl`` check) and against the patched RTL's netlist (the sign-off's
 ``equiv`` check). The same layout against the release RTL is not equivalent.
-The sign-off's ``rtl`` check on the ECO top is open as a ``tool:`` row in
-``signoff/pending``: at its default random draw it pairs none of the
-combiner's, weight registers' and FIFOs' arrays, which the ECO does not
-touch, and at another draw it passes (record r12). ``make eq-eco1`` stands
-in for it.
+The sign-off's ``rtl`` check on the ECO top lists the 20 changed
+registers as ``[[retimed]]`` (``signoff/irx_top_eco1.toml``), since their
+flops store the complement of the RTL register under the same name, with
+``make eq-eco1`` as their proof. Without that entry the check failed at its
+default draw, pairing none of the combiner's, weight registers' and FIFOs'
+arrays, which the ECO does not touch (record r12); with it the check
+passes (record r13).
 
 The layout stage and its sign-off are described in the plan (Inner receiver
 plan, section Engineering changes).

@@ -17,39 +17,45 @@ power grid left faint: the four partitions in a row along the south edge,
 each with its four memories, and the top's band with its three weight
 memories and its own logic along the north edge. It is drawn by
 `scripts/picture/layout_png.py` (`make picture`), from the top after ECO 1
-(run `r12`), which is the one handed off; `doc/floorplan.rst` has the
+(run `r12`; the layout is the same in `r13`), which is the one handed off; `doc/floorplan.rst` has the
 partition's.
 
 ## Status
 
-Release 1.1: release 1.0 with one functional ECO on its routed top (ECO 1),
-after which `LOOP` resets to the nominal loop gains 0x0000_0602 (release
-1.0 reset it to 0x0000_0A04). On a clean checkout of commit d3ebaad with an
-empty build folder, `make signoff SIGNOFF_ARGS=--release` rebuilt both
-levels of release 1.0 from the RTL, with routed DEFs identical to release
-1.0's, applied ECO 1 to the routed top as a scripted stage, and ran the
-sign-off command at the release bars on the partition and on the ECO top
-together with every own check of the ECO layout (record `r12` in `runs/`).
+Release 1.1 is commit 178bc70, and both levels are signed off: release
+1.0 with one functional ECO on its routed top (ECO 1), after which `LOOP`
+resets to the nominal loop gains 0x0000_0602 (release 1.0 reset it to
+0x0000_0A04). On a clean checkout of commit 178bc70 with an empty build
+folder, `make signoff SIGNOFF_ARGS=--release` rebuilt both levels of
+release 1.0 from the RTL (routed DEFs with the hashes recorded in r12),
+applied ECO 1 to the routed top as a scripted stage, and ran the sign-off
+command at the release bars on the partition and on the ECO top together
+with every own check of the ECO layout (record `r13` in `runs/`).
 
 - The partition `irx_fbank` is signed off: SIGNOFF PASS.
-- The ECO top `irx_top_eco1` is **not signed off**: it passed 31 checks and
-  failed one, the proof of its netlist against the RTL (`rtl`), which is
-  open as a fault of the sign-off command (a `tool:` row in
-  `signoff/pending`; see Open items). At the release bars an open item
-  fails, so its verdict is SIGNOFF FAIL. The project's own proof of the ECO
-  layout against the patched RTL (`make eq-eco1`) passed in its place, as
-  did the sign-off's `equiv`, `frozen` and `goals` checks.
+- The ECO top `irx_top_eco1` is signed off: SIGNOFF PASS. Its sign-off
+  configuration lists the 20 registers that ECO 1 inverted as retimed, so
+  the proof of its netlist against the RTL (`rtl`) passes at the default
+  draw; in r12, without that entry, it failed and stood open as a `tool:`
+  row, which is gone.
 - Every own check of the ECO layout passed, and `make handoff` wrote the
   hand-off folder from the ECO layout and read each view back.
 
 The figures below come from that run unless they name another; the commits
-after d3ebaad change documents only. As a release does above 10,000
+after 178bc70 change documents only. As a release does above 10,000
 cells, the sign-off runs leave out the kit's extra DRC rules.
 
 | Release | Commit | Sign-off run | What it is |
 |---|---|---|---|
 | 1.0 | 8b916d4 | run `r11` (layouts built from commit 677aa4d), repeated on 8b916d4 | both levels from the RTL |
-| 1.1 | d3ebaad | run `r12`: partition signed off; ECO top open on the sign-off's `rtl` check (`tool:` row) | release 1.0 with ECO 1: `LOOP` resets to 0x0000_0602 |
+| 1.1 | 178bc70 | run `r13`: both levels signed off (SIGNOFF PASS) | release 1.0 with ECO 1: `LOOP` resets to 0x0000_0602 |
+
+Commit d3ebaad was first named release 1.1 (run `r12`): the same layouts,
+with the partition signed off and the ECO top failing the sign-off's `rtl`
+check. Commit 178bc70 adds the ECO top's retimed entry, make targets for
+the four unit tests that no target ran (two of the tests fixed) and for
+the drift check's bad inputs, and ECO 1's unit-test patch; nothing in the
+RTL, the constraints or the layouts changed.
 
 A release is named by its commit: tags do not travel with the project's
 branch, so a clone has none. The plan (`doc/plan.rst`, section Engineering
@@ -101,7 +107,7 @@ The die is 4,418.88 x 2,207.52 um (9,754,766 um2, under the locked goal of
 
 ## Targets and results
 
-Measured in the release run `r12` (commit d3ebaad), on the partition and
+Measured in the release run `r13` (commit 178bc70), on the partition and
 the ECO top, by the sign-off command or by the project's own check named
 in the last column. Rows marked r11 were not measured again; the layouts
 they describe did not change, or changed only by ECO 1's 24 inverters.
@@ -129,36 +135,43 @@ they describe did not change, or changed only by ECO 1's 24 inverters.
 | Coverage, lines and branches | 90% | 99.14% and 98.72% partition, 98.74% and 98.44% top | sign-off coverage |
 | Mutants, all and control | 26 of 30, 14 of 20 | 29 and 16 partition, 28 and 17 top (patched bench) | sign-off mutants |
 | Control outputs known after reset | none unknown | none unknown, RTL and routed netlists | `make xstate-rtl xstate-eco1` |
-| Equivalence, netlist and RTL | equal | equal, both levels (the ECO top against the patched RTL); the sign-off's `rtl` check of the ECO top is open (`tool:` row) | `make eq-fbank eq-eco1`, sign-off `equiv` |
+| Equivalence, netlist and RTL | equal | equal, both levels (the ECO top against the patched RTL; 437 of 11,434 points of the sign-off's `rtl` check on random cycles) | sign-off `rtl` and `equiv`, `make eq-fbank eq-eco1` |
 | Memories | 19 | 19 | layout |
 | Placed cells | about 88,000 | 171,932 (4 x 34,769 + 32,856) | sign-off placement |
 
 CI (`.ci/run` on a clean clone with an empty HOME and no other
-environment) passed in 22 minutes (1,300 s) on the release commit d3ebaad,
-beside the release run on the same machine, and in 19 minutes (1,112 s) on
-commit 9267994, which adds only documents, on a quiet machine. It runs ECO 1's patch check and
-its patched bench (`make eco1-check`) as well.
+environment) passed in 19 minutes (1,115 s) on the release commit 178bc70,
+beside the release run on the same machine. It runs every unit test in
+`tests/unit/` (the four block-level ones through `make unit-blocks`), the
+model checks with the drift check's bad inputs (`make model-drift-bad`),
+and ECO 1's patch check, its patched bench and its patched register-file
+test (`make eco1-check`).
 
 ## Release 1.1
 
-Release 1.1 is commit d3ebaad: release 1.0 with ECO 1, which resets `LOOP`
+Release 1.1 is commit 178bc70: release 1.0 with ECO 1, which resets `LOOP`
 to the nominal loop gains 0x0000_0602, so that firmware that enables
 receive without writing `LOOP` acquires and tracks at the nominal gains.
-The change is two patches in `eco/eco1/` applied to a copy of the sources,
+The change is three patches in `eco/eco1/` applied to a copy of the sources,
 and a scripted stage (`flow/scripts/eco_reset_values.tcl`) on release
 1.0's routed top: the 20 flops whose reset value changes keep their cells
 and places and store the other polarity, with 24 inverters in free sites
 beside them; 51 nets are routed again and nothing else moves. The partition
-is release 1.0's. The verdict lines of the release run `r12`:
+is release 1.0's. The verdict lines of the release run `r13`:
 
 ```
 SIGNOFF PASS irx_fbank: 30 passed; not applicable: frozen, rebuilt, levels, faults
-SIGNOFF FAIL irx_top_eco1 (not signed off): 31 passed; failed: rtl; not applicable: rebuilt, faults
+SIGNOFF PASS irx_top_eco1: 32 passed; not applicable: rebuilt, faults
 ```
 
-The ECO top's `rtl` failure is the open `tool:` row under Open items. Its
-frozen figures against the ECO's goals, set from the planned change before
-the first ECO run:
+The ECO top's sign-off configuration (`signoff/irx_top_eco1.toml`) lists
+the 20 changed registers as `[[retimed]]`, with `make eq-eco1` as their
+proof: their flops store the complement of the RTL register under the same
+name. With it the sign-off's `rtl` check passes 7 of 7 items at the default
+draw (437 of 11,434 compare points on random cycles); without it, in r12,
+it paired none of 1,374 untouched array registers and failed. The ECO
+top's frozen figures against the ECO's goals, set from the planned change
+before the first ECO run:
 
 | Figure | Goal | Measured |
 |---|---|---|
@@ -173,7 +186,8 @@ release's routed top showed 0 changes. The sign-off's worst slacks moved
 by at most 1.4 ps in any mode and corner (`runs/r12-eco1.rst` gives each,
 before and after). The patched bench reads `LOOP` in the first `hclk` cycle after
 `hresetn` and gets 0x0000_0602, and its pull-in and drift cases run with no
-`LOOP` write and match the model at the new reset gains.
+`LOOP` write and match the model at the new reset gains. The register
+file's unit test on the patched copy expects the new reset value as well.
 
 ## Release 1.0
 
@@ -204,16 +218,9 @@ passed on commit 8027b16 in 19 minutes (1,163 s).
 
 ## Open items
 
-- The sign-off's `rtl` check on the ECO 1 top is open, as a `tool:` row in
-  `signoff/pending`: its pairing of registers rests on its random draw, and
-  at the default draw it pairs none of 1,374 array registers that the ECO
-  does not touch and reports differences through them; at `--seed 7` the
-  same check on the same layout and RTL passes. The sign-off's `equiv`
-  check (the ECO layout against the patched RTL's netlist) passes, and
-  `make eq-eco1`, the project's proof of the ECO layout against the
-  patched RTL, passes and stands in (`runs/r12-eco1.rst`).
-- The register file's unit test (`tests/unit/top_ahb_regs_tb.sv`) still
-  expects release 1.0's `LOOP` reset value, and no make target runs it.
+- The sign-off's `rtl` check on the ECO top with its retimed entry was
+  run at two draws (the default and `--seed 3`), both passing; that the
+  pairing holds at every draw is not shown (`runs/r13-release-1.1.rst`).
 - Timing recovery measures on the combined low band (subbands 41 to 106),
   not on the pilots that the requirements name (design review DR-27). In
   the fixed-point model an error on the low-band pilots alone missed the
@@ -250,16 +257,17 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, the bench runs with inside checks, the unit tests, the model checks, mutants, partition through placement, equivalence, early sign-off of both levels, floorplan and rules checks, and ECO 1's patch check and patched bench runs |
+| `make ci` | the test command: bench, the bench runs with inside checks, every unit test in `tests/unit/`, the model checks with the drift check's bad inputs, mutants, partition through placement, equivalence, early sign-off of both levels, floorplan and rules checks, and ECO 1's patch check, patched bench runs and patched register-file test |
 | `make layout` | both levels to GDS, with the partition's views |
 | `make signoff` | the whole rebuild of release 1.0, ECO 1 on its top, the sign-off command on the partition and the ECO top, and the project's own checks of the ECO layout; `make signoff SIGNOFF_ARGS=--release` at the release bars, with a summary in `build/signoff-logs/summary.txt` |
 | `make eco1-layout` | ECO 1 on the release's routed top (`make eco1-plan` prints the planned change) |
-| `make eco1-check` | ECO 1's patches applied to a copy of the sources, and the bench runs on it |
+| `make eco1-check` | ECO 1's patches applied to a copy of the sources, and the bench runs and the register file's unit test on it |
 | `make handoff` | GDS, abstract, Liberty by corner, netlists, parasitics, plain constraints by mode and the rules report for chip integration, from the ECO top and the partition, in `build/handoff/`, each read back |
 | `make picture` | the layout pictures of the ECO top and the partition from their GDS |
 | `make bench-runs` | the bench's runs with the inside checks |
 | `make bench-lanes3` | the three-lane runs (a listed miss) |
-| `make model` | the fixed-point and cycle models (outside CI) |
+| `make model` | the fixed-point and cycle models (CI runs both) |
+| `make unit-blocks` | the four block-level unit tests: `unit-fft16`, `unit-transform`, `unit-window`, `unit-ahb-regs` |
 
 `build/` should be a link to a folder outside the checkout. CI starts from
 an empty one. The sign-off's record figures (`runs/signoff.csv`) are
