@@ -42,7 +42,7 @@ with every own check of the ECO layout (record `r13` in `runs/`).
   hand-off folder from the ECO layout and read each view back.
 
 The figures below come from that run unless they name another; the commits
-after 178bc70 change documents only. As a release does above 10,000
+after 178bc70 change documents and comments only. As a release does above 10,000
 cells, the sign-off runs leave out the kit's extra DRC rules.
 
 | Release | Commit | Sign-off run | What it is |
