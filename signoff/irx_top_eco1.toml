@@ -47,9 +47,10 @@ max = 51
 # ECO 1 changed the reset value of these twenty flops, the LOOP register's
 # two gain fields and the registers that carry them into the timing loop.
 # Each keeps its cell, place and name and now stores the other polarity,
-# with an inverter at its data and at its output, so the layout's flop holds
-# the complement of the RTL register. make eq-eco1 proves the ECO layout
-# equal to the patched RTL, these registers included.
+# with an inverter at its output and one at its data unless the data comes
+# straight from another changed flop, so the layout's flop holds the
+# complement of the RTL register. make eq-eco1 proves the ECO layout equal
+# to the patched RTL, these registers included.
 [[retimed]]
 registers = [
   "u_regs.ki_shift[2]", "u_regs.ki_shift[3]",
