@@ -97,8 +97,9 @@ and run by ``make bench-runs`` (``doc/verification.rst``).
      - A narrow Metal4 stripe under each TopMetal1 strap ties every rail; via
        stacks stand only where their Metal5 pads clear the reserved tracks;
        Metal5 straps are at most 1.0 um wide.
-     - Rules script on the placed and routed layouts (``make rules-fbank``,
-       ``make rules-top``); sign-off checks grid and ir.
+     - Rules script on the placed layouts (``make rules-fbank``, ``make
+       rules-top``) and the routed ones (``make rules-routed-fbank``,
+       ``make rules-eco1``); sign-off checks grid and ir.
    * - DR-10
      - The first outline met 52% only before growth, with a dense partition.
      - medium
