@@ -265,7 +265,9 @@ CI
 --
 
 ``.ci/run`` on a clean clone of 178bc70 under ``env -i`` with an empty
-HOME passed in 1,115 s (19 minutes), beside the release run. It ran the
+HOME passed in 1,115 s (19 minutes), beside the release run, and on
+commit cdb5761 (documents and a comment after the release commit) in
+1,158 s on a quiet machine. It ran the
 four new unit targets, ``make model-drift-bad`` and the patched register
 file test.
 

@@ -141,7 +141,9 @@ they describe did not change, or changed only by ECO 1's 24 inverters.
 
 CI (`.ci/run` on a clean clone with an empty HOME and no other
 environment) passed in 19 minutes (1,115 s) on the release commit 178bc70,
-beside the release run on the same machine. It runs every unit test in
+beside the release run on the same machine, and in 19 minutes (1,158 s) on
+commit cdb5761, which adds only documents and a comment, on a quiet
+machine. It runs every unit test in
 `tests/unit/` (the four block-level ones through `make unit-blocks`), the
 model checks with the drift check's bad inputs (`make model-drift-bad`),
 and ECO 1's patch check, its patched bench and its patched register-file
