@@ -35,7 +35,7 @@ module irx_tb;
   localparam logic [15:0] WEIGHT_DATA0 = 16'h040;
   localparam logic [15:0] WEIGHT_DATA5 = 16'h054;
   localparam logic [31:0] ID_VALUE = 32'h4952_5801;
-  localparam logic [31:0] LOOP_RESET = 32'h0000_0A04;
+  localparam logic [31:0] LOOP_RESET = 32'h0000_0602;
   localparam logic [31:0] LOOP_NOMINAL = 32'h0000_0602;
 
   localparam int RX_ACTIVE = 0;

@@ -120,8 +120,8 @@
     new_set_values = 0;
     choice_symbol = -1;
     taken_line = -1;
-    loop_kp = 4;
-    loop_ki = 10;
+    loop_kp = int'(LOOP_RESET[4:0]);
+    loop_ki = int'(LOOP_RESET[12:8]);
     loop_clear();
     for (int k = 0; k < 512; k++) begin
       weight_old_until_ns[k] = 1.0e30;

@@ -234,8 +234,8 @@ module top_ahb_regs (
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       rx_en <= 1'b0;
-      kp_shift <= 5'd4;
-      ki_shift <= 5'd10;
+      kp_shift <= 5'd2;
+      ki_shift <= 5'd6;
       proto_addr <= '0;
       proto_lo <= '0;
       proto_hi <= '0;
