@@ -4,18 +4,18 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
 SIGNOFF_LOGS ?= $(PROJECT_DIR)/build/signoff-logs
 
-# Every step of a sign-off rebuild, in four phases: the release's layouts
-# rebuilt and ECO 1 applied to its top, the partition's sign-off, the ECO
-# top's sign-off, and the checks of both levels together. Within a phase the
-# first step (a sign-off run) goes in the background and the others, which
-# read the same finished layouts, run one after another beside it. The own
-# checks of the routed layouts take the final DEFs with no stage word. Flat
-# timing and the levels' drop read both sign-off runs, so they come last.
-SIGNOFF_PHASE1 := layout views-fbank views-top eco1-layout eco1-views eco1-design
+# Every step of a sign-off rebuild, in four phases: both levels rebuilt to
+# GDS and views, the partition's sign-off, the top's sign-off, and the checks
+# of both levels together. Within a phase the first step (a sign-off run)
+# goes in the background and the others, which read the same finished
+# layouts, run one after another beside it. The own checks of the routed
+# layouts take the final DEFs with no stage word. Flat timing and the
+# levels' drop read both sign-off runs, so they come last.
+SIGNOFF_PHASE1 := layout views-fbank views-top
 SIGNOFF_PHASE2 := signoff-fbank rules-routed-fbank floorplan-routed-fbank eq-fbank scan-fbank \
-  xstate-rtl xstate-synth rules-eco1 floorplan-eco1 scan-eco1
-SIGNOFF_PHASE3 := signoff-eco1 eq-eco1 xstate-eco1 idle-power-eco1
-SIGNOFF_PHASE4 := flat-timing-eco1 flat-clocks-eco1 ir-levels-eco1
+  xstate-rtl xstate-synth rules-routed-top floorplan-routed-top scan-routed-top
+SIGNOFF_PHASE3 := signoff-top eq-routed-top xstate-routed idle-power-routed
+SIGNOFF_PHASE4 := flat-timing flat-clocks ir-levels
 
 # Sign-off runs at the release bars: make signoff SIGNOFF_ARGS=--release
 SIGNOFF_ARGS ?=
@@ -23,6 +23,7 @@ SIGNOFF_RUN_THREADS ?= 8
 
 .PHONY: signoff signoff-fbank signoff-top handoff
 .PHONY: rules-routed-fbank rules-routed-top floorplan-routed-fbank floorplan-routed-top
+.PHONY: eq-routed-top scan-routed-top
 
 # $(call signoff_step,STEP): run one step with its log, and record the outcome
 signoff_step = if $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then \
@@ -71,6 +72,16 @@ floorplan-routed-top:
 	$(MAKE) --no-print-directory check-floorplan-top TOP_FLOORPLAN_DEF=$(PROJECT_DIR)/build/flow/top/final.def \
 	  TOP_PARTITION_DEF=$(PROJECT_DIR)/build/flow/fbank/final.def
 
+# The routed top against its RTL, with the partition as a box
+eq-routed-top:
+	$(MAKE) --no-print-directory eq-top EQ_TOP_DEF=$(PROJECT_DIR)/build/flow/top/final.def \
+	  EQ_TOP_OUT=$(PROJECT_DIR)/build/equiv/top-routed
+
+# Shift through every chain of the routed top, with the routed partitions
+scan-routed-top:
+	$(MAKE) --no-print-directory scan-top SCAN_TOP_DEF=$(PROJECT_DIR)/build/flow/top/final.def \
+	  SCAN_TOP_PARTITION_DEF=$(PROJECT_DIR)/build/flow/fbank/final.def SCAN_TOP_OUT=$(PROJECT_DIR)/build/scan/top-routed
+
 # Views for chip integration: GDS, abstract, Liberty for each corner,
 # netlists and parasitics of both levels, plain constraints by mode and the
 # rules report, each read back in a fresh session afterwards
@@ -93,13 +104,13 @@ HANDOFF_FAST_LIBERTY := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # The read-back links the partition's netlist, so its memories come in too.
 HANDOFF_READ_LIBERTY := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach m,$(TOP_MEMORIES) $(FBANK_MEMORIES),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
-# The release hands off the top after ECO 1, with the partition as built.
-HANDOFF_TOP_LAYOUT ?= $(ECO1_LAYOUT)
-HANDOFF_TOP_VIEWS ?= $(ECO1_VIEWS_DIR)
-HANDOFF_RULES ?= $(ECO1_CHECKS_OUT)/rules-top.rpt
+# The top's layout, views and rules report; an ECO layout can be named instead.
+HANDOFF_TOP_LAYOUT ?= $(BUILD)/top
+HANDOFF_TOP_VIEWS ?= $(TOP_VIEWS_DIR)
+HANDOFF_RULES ?= $(CHECKS_OUT)/rules-top.rpt
 TOP_DIE_SIZE = $(shell awk '$$2 == "DIE_AREA" { print $$6, $$7 }' $(FLOW_DIR)/top/config.mk)
 
-handoff: eco1-layout eco1-views rules-eco1
+handoff: gds-top views-top rules-routed-top
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_TOP_LAYOUT)/final.gds $(HANDOFF_DIR)/irx_top.gds
@@ -148,7 +159,7 @@ handoff-read:
 # argument but one is the level's own strap layer (TopMetal2 at the top,
 # TopMetal1 in the partition), drawn faintly.
 .PHONY: picture
-picture: gds-top eco1-layout
+picture: gds-top
 	$(PYTHON_EXE) scripts/picture/layout_png.py $(HANDOFF_TOP_LAYOUT)/final.gds \
 	  irx_top irx_fbank 134/0 doc/irx_top.png 640
 	$(PYTHON_EXE) scripts/picture/layout_png.py $(FBANK_GDS) \

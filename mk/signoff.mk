@@ -68,7 +68,6 @@ ci-tests:
 	$(MAKE) --no-print-directory model-drift-bad
 	$(MAKE) --no-print-directory model-reference
 	$(MAKE) --no-print-directory bench-runs BENCH_THREADS=1
-	$(MAKE) --no-print-directory eco1-check BENCH_THREADS=1
 
 # The flow's own make must not share the parallel jobs, or it runs its
 # stages side by side.

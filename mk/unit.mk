@@ -68,7 +68,7 @@ unit-window:
 	$(call unit_run,window,fbank_window_tb)
 
 # AHB-Lite register file: sizes, byte lanes, ERROR responses, commits and
-# reset values (AHB_REGS_TB names the patched copy for ECO 1)
+# reset values (AHB_REGS_TB can name a patched copy of the test)
 AHB_REGS_TB ?= $(PROJECT_DIR)/tests/unit/top_ahb_regs_tb.sv
 unit-ahb-regs:
 	$(call unit_files,ahb-regs,$(AHB_REGS_TB))
