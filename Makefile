@@ -309,7 +309,7 @@ define views
 .PHONY: views-$(1)
 views-$(1): $(3)/$(2).lef
 
-$(3)/$(2).lef $(foreach corner,slow fast typ,$(3)/$(2)_$(corner).lib) &: \
+$(3)/$(2).lef $(3)/$(2).v $(3)/$(2).spef $(foreach corner,slow fast typ,$(3)/$(2)_$(corner).lib) &: \
     $(BUILD)/$(1)/final.gds $(4) $(SCRIPTS)/write_views.tcl $(SCRIPTS)/open_reserved_tracks.tcl \
     $(ABSTRACT_LEF_HOOK)
 	mkdir -p $(3)
