@@ -99,7 +99,7 @@ and run by ``make bench-runs`` (``doc/verification.rst``).
        Metal5 straps are at most 1.0 um wide.
      - Rules script on the placed layouts (``make rules-fbank``, ``make
        rules-top``) and the routed ones (``make rules-routed-fbank``,
-       ``make rules-eco1``); sign-off checks grid and ir.
+       ``make rules-routed-top``); sign-off checks grid and ir.
    * - DR-10
      - The first outline met 52% only before growth, with a dense partition.
      - medium

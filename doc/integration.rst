@@ -29,7 +29,10 @@ changed registers listed as retimed (record r13).
 Release 1.0's figures come from r11 (commit 677aa4d), on the same partition
 and the top before the ECO. Unless a figure below names another source, it
 is from r11 and was the same in r12 and r13 (the records of r12 and r13
-list the differences).
+list the differences). Release 1.1 is rebuilt from a checkout of commit
+178bc70. Later commits build the top from RTL that resets ``LOOP`` to
+0x0000_0602 itself, with no ECO stage, and ``make handoff`` takes that
+layout.
 
 Changes in release 1.1
 ======================

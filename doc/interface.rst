@@ -400,7 +400,6 @@ word-aligned address.
      - [4:0] ``KP_SHIFT``, [12:8] ``KI_SHIFT``: timing-loop gains as right
        shifts; the reset value is the nominal gains, for soft values of
        nominal amplitude 4,096. Written in one word with receive disabled.
-       Release 1.0 reset to 0x0000_0A04 (KP_SHIFT 4, KI_SHIFT 10).
    * - 0x010
      - ``FE_CORR``
      - RO

@@ -206,8 +206,8 @@ sample later, the same sense as a 513-sample symbol.
 In the closed loop of the word-length study (50 ppm, 0.3 sample initial
 delay, nominal gains, 60 symbols) the residual timing error falls from 0.22
 to below 0.005 sample over the last 20 symbols and nothing slips. With the
-opposite sign it grows to 3.5 samples. The reset gains (4 and 10) are
-slower than the nominal ones, so the cases set their own.
+opposite sign it grows to 3.5 samples. ``LOOP`` resets to the nominal
+gains, so a case made at them needs no write of ``LOOP``.
 
 The workload case runs at the nominal gains, at 25 ppm from an aligned
 start, and does not slip. Tracking never slips, at any gain, so only an

@@ -520,10 +520,10 @@ model does not fix. Every value of the two shifts gives a defined result,
 and the limits keep the window still for all of them.
 
 The nominal gains are ``KP_SHIFT`` 2 and ``KI_SHIFT`` 6 (``LOOP`` =
-0x0602). The proportional term then takes about 0.11 of the measured offset
-each symbol and the integrator 0.007, which with the loop's delay of three
-symbols keeps it well damped while it still follows 100 ppm. The register's
-reset value (4 and 10) is slower. Because ``e`` is not divided by the level,
+0x0602), which is also the register's reset value. The proportional term
+then takes about 0.11 of the measured offset each symbol and the integrator
+0.007, which with the loop's delay of three symbols keeps it well damped
+while it still follows 100 ppm. Because ``e`` is not divided by the level,
 the gains scale with the soft values' amplitude. At twice the nominal
 amplitude the loop behaves as at ``KP_SHIFT`` 1 and ``KI_SHIFT`` 5, which
 rings, and at half as at 3 and 7, which is slow (table below). Firmware that
@@ -1525,49 +1525,51 @@ Engineering changes
 ===================
 
 Once a release is signed off, its RTL, testbench, model, constraints and
-flow scripts stay as they are, so that ``make signoff`` still rebuilds the
-released layouts of both levels from a clean checkout. A functional change
-after that is an ECO on the released layout, made the way a block owner
-changes a frozen block.
+flow scripts stay as they are, so that ``make signoff`` on its commit still
+rebuilds the released layouts of both levels from a clean checkout. A
+functional change after that is an ECO on the released routed top, made the
+way a block owner changes a frozen block, and the sources take it in only at
+the next release.
 
-Each ECO has a folder of its own under ``eco/`` with patches to the RTL and
-to the testbench (and to the model, where it holds the changed value). Make
-applies them to a copy of the sources under ``build/`` and fails if a hunk
-does not apply exactly. The patched RTL is synthesized again, but that
-netlist is only the reference for the equivalence proof of the ECO layout.
+An ECO starts with a folder of its own under ``eco/`` (``eco/eco2`` for the
+next one) holding patches to the RTL, to the testbench and unit tests that
+see the change, and to the model where it holds the changed value. A make
+fragment of the ECO's own copies the sources under ``build/``, applies the
+patches there and fails if a hunk needs an offset or fuzz, because a moved
+hunk means that the frozen sources changed under it.
+``scripts/eco/design_json.py`` writes a design description that points at
+the patched copy, for the ECO's sign-off run. The patched RTL is synthesized
+again, and that netlist serves only as the reference of the equivalence
+proof of the ECO layout.
 
-The change itself is a scripted stage on the released routed database. It
-finds what it changes by query, from the difference between the released
-and the patched netlists, places new cells in free sites beside the cells
-they serve, routes only the nets whose pins change and writes a flow variant
-of its own (``eco1`` for the first), from which the flow's final report, GDS
-and views are made as for a release. ``make eco1-plan`` prints the planned
-change without making it.
+The change itself is a scripted stage on the release's routed database
+(``6_final.odb`` of the top). The script finds what it changes by query,
+from the difference between the released and the patched netlists, places
+new cells in free sites beside the cells they serve, holds every other net
+while it routes only the nets whose pins change, and writes a flow variant
+of its own. The flow's final report, GDS and views are made from that
+variant as for a release. A plan mode of the same script prints the change
+without making it, and its figures set the ECO's goals before the first
+real run.
 
 Sign-off judges the ECO layout with a configuration of its own
-(``signoff/irx_top_eco1.toml``). It includes the same locked limits and the
-settings that every layout of the top shares, and points at the patched RTL,
-its netlist and the patched testbench. Its ``[frozen]`` table starts from
-the released routed top and keeps the ports, pin shapes and order, the
+(``signoff/irx_top_eco2.toml``). It includes the locked limits and
+``signoff/irx_top.common.toml``, which holds the settings that every layout
+of the top shares, and names the patched design description, the patched
+netlist and the variant's DEF and GDS. Its ``[frozen]`` table starts from
+the released routed DEF and keeps the ports, pin shapes and order, the
 outline, the clock tree and the place of every start cell. Goals on the
 frozen figures (cells added, removed, resized and moved, nets routed again)
-are set from the planned change before the ECO is run. The project's own
-checks run on the ECO layout as on the release, with the released partition.
+come from the planned change. A flop that stores the complement of its RTL
+register is listed under ``[[retimed]]``, with the equivalence proof as its
+reason. The project's own checks run on the ECO layout with the released
+partition. Their targets take another layout through make variables (the
+DEF, netlist or sign-off run that each reads, and the layout and views that
+the hand-off copies), so the ECO's fragment only wraps them. The ECO's
+folder, fragment, stage script and configuration leave the project when the
+next release takes the change into its sources.
 
-ECO 1 resets ``LOOP`` to the nominal gains 0x0602. Twenty flops change their
-reset value: ``KP_SHIFT`` bits 1 and 2 and ``KI_SHIFT`` bits 2 and 3 in the
-register file, both stages of the gain synchronizer, the held copy and the
-gains taken by the timing loop. Every flop of the design resets to 0, and
-synthesis makes a register that resets to 1 from a flop that stores its
-complement. The ECO therefore keeps each changed flop in its place and lets
-it store the other polarity, with an inverter at D and one at Q where logic
-meets it. Where a changed flop feeds another directly, as the synchronizer's
-stages and the crossing into them do, neither inverter is needed, so no
-logic comes between the stages. Where repair buffers on a changed flop's
-output also carried the next flop's scan input (three places), that input
-moves to the flop's output, or to the new inverter's where an odd number of
-inverters led to it, so that no chain inverts and the chains keep their
-order. That gives 8 inverters at D and 16 at Q, and 51 nets to route again.
-The new inverters go to the nearest free sites that no Metal1 or Metal2 wire
-crosses, and the other nets are held while the router works, so that none of
-the released wires moves. The partition is not touched.
+ECO 1 (release 1.1, commit 178bc70) was the first. It changed ``LOOP``'s
+reset value to the nominal gains on release 1.0's routed top by letting
+twenty flops store the other polarity, with 24 inverters beside them, and
+release 2.0 carries that reset value in its RTL.

@@ -79,9 +79,10 @@ one function, ``loop_uses_subband``. The copy runs the eight acquisition
 updates, the two holds after a whole-sample step and the limited tracking
 with exact integer arithmetic. A start (enable, restart after ``rst_adc_n``,
 new acquisition) keeps the integrator and the phase, and the bench clears
-both while ``rst_core_n`` is low. The gains follow every ``LOOP`` write of
-the bench. Two checks tie the copy to the model. When a case has values by
-position, the copy's ``e`` and ``L`` must equal ``expect_sym_err.hex`` and
+both while ``rst_core_n`` is low. The copy takes ``LOOP``'s reset value
+(``LOOP_RESET``) as its gains at every reset and follows every ``LOOP``
+write of the bench. Two checks tie the copy to the model. When a case has
+values by position, the copy's ``e`` and ``L`` must equal ``expect_sym_err.hex`` and
 ``expect_sym_level.hex`` at every position. In a streamed run whose start
 found the integrator at 0, the copy's ``fe_corr`` must equal the case's
 ``expect_corr.hex`` plus the phase kept at the start, since the model starts
@@ -378,9 +379,11 @@ fresh start. The idle power measure plays the ``idle`` scenario alone.
        ``PROTO_HI`` refused while ``RX_EN`` is 1 (also in the transfer right
        after the ``CTRL`` write), an address phase held by another slave's
        wait state, IDLE and deselected transfers. Last, ``hresetn`` is
-       asserted twice during back-to-back reads; after the first release
-       ``ID`` is read in the first cycle, after the second ``LOOP`` is
-       written in the first cycle and read back at once.
+       asserted three times during back-to-back reads; after the first
+       release ``ID`` is read in the first cycle, after the second ``LOOP``
+       is written in the first cycle (0x0000_0305) and read back at once,
+       and after the third ``LOOP`` is read in the first cycle and must hold
+       its reset value 0x0000_0602.
      - register map
    * - ``acquisition``
      - Runs the case without slips with one mark, then feeds the case again
@@ -429,9 +432,12 @@ fresh start. The idle power measure plays the ``idle`` scenario alone.
      - The model's case of the same name with one mark: a start one sample
        early or late, a start 0.42 sample early that slips by a small
        margin, and steady clock offsets of +25, -25 and +100 ppm.
-       ``LOOP`` is written with the case's gains, which must be the nominal
-       ones (0x0000_0602, set in ``tb/irx_tb.sv``); a case at other gains
-       fails, and the run goes on at its gains. Every value and update is
+       ``LOOP`` is read after reset and must hold its reset value. The
+       case's gains must be the nominal ones (0x0000_0602, set in
+       ``tb/irx_tb.sv``), which are also the reset value, so the run writes
+       no ``LOOP`` and fails on any ``LOOP`` write seen on the bus. A case
+       at other gains fails, and the run goes on at its gains, written to
+       ``LOOP``. Every value and update is
        compared with the case. The case must slip exactly once, to 513
        samples for the early starts and to 511 for the late one, or never
        under drift, and ``FE_CORR`` must count the same slips. The passes of
@@ -597,7 +603,8 @@ on one thread passes all twelve runs with the inside checks, and every
 scenario delivers the same symbols, updates and drops as in its own run
 before. A failure in a later scenario fails its run under the scenario's
 name: with a scratch copy of the case ``pullin_late`` whose ``LOOP`` word
-holds the reset gains, ``pullin`` passed ``pullin_early`` and failed with
+held release 1.0's reset gains 0x0A04, ``pullin`` passed ``pullin_early``
+and failed with
 ``pullin_late: case pullin_late: LOOP 0a04, not the nominal gains``.
 
 .. list-table::
@@ -719,9 +726,9 @@ all nineteen runs.
 The copy's ``e`` and ``L`` equal the model's at every position of the
 cases ``noslip``, ``short`` and ``fullscale``, and its ``fe_corr`` equals
 the case's in every update of the streamed runs. The comparison with the
-case was seen to fail once: with the copy's gains left at the reset values
-while ``LOOP`` held 0x0602, ``pullin_early`` failed at the first tracking
-update (symbol 13, copy ffd5, case and design ff4f). The comparison of
+case was seen to fail once: with the copy's gains left at release 1.0's
+reset values (4 and 10) while ``LOOP`` held 0x0602, ``pullin_early`` failed
+at the first tracking update (symbol 13, copy ffd5, case and design ff4f). The comparison of
 ``e`` and ``L`` failed on a scratch copy of the bench whose subband set ends
 at 104 instead of 105: ``weights`` stopped at the load of ``noslip``
 (position 3, ``e`` 276 and ``L`` 267,914 in the case, 59 and 263,857 in the
@@ -1011,9 +1018,10 @@ block-level tests in turn). The results of those four are from commit
    * - ``make unit-ahb-regs``
      - The AHB-Lite register file: reads of every size, byte and halfword
        writes, ERROR responses, commits, and the reset value of ``ID`` and
-       ``LOOP`` (0x0000_0A04 on the release sources).
-     - pass; on ECO 1's patched RTL it fails on both ``LOOP`` reads, as it
-       should
+       ``LOOP`` (0x0000_0602, and 0x0000_1F02 after a byte write of
+       ``KI_SHIFT``).
+     - pass; on release 1.0's RTL, which reset ``LOOP`` to 0x0000_0A04, it
+       fails on both ``LOOP`` reads, as it should
 
 Two of these never finished before commit 33e0c4d, when no target ran
 them. The engine's bench drew its advance inside a combinational block,
@@ -1214,68 +1222,49 @@ reset. It was also run on two faulty copies of the RTL.
    * - requests that fall without waiting for the acknowledge
      - FAIL: 2,205 words read out of order or from before a clear
 
-ECO 1
-=====
+Reset value of LOOP
+===================
 
-ECO 1 resets ``LOOP`` to the nominal gains 0x0000_0602 (``eco/eco1/``,
-and the plan, section Engineering changes). Its testbench patch sets the
-bench's ``LOOP_RESET`` to the new value and lets the bench write ``LOOP``
-only where a case's gains differ from what the register holds, so the
-cases made at the nominal gains run on the reset value:
+``LOOP`` resets to the nominal gains 0x0000_0602 (``LOOP_RESET`` in
+``tb/irx_tb.sv``). The bench writes ``LOOP`` only where a case's gains
+differ from what the register holds, so the cases made at the nominal gains
+run on the reset value:
 
 - ``ahb`` reads ``LOOP`` in the first ``hclk`` cycle after ``hresetn``
   rises, from a written value of 0x0000_0305, and expects 0x0000_0602.
-- ``pullin_early`` (a start one sample early) and the drift cases read
-  ``LOOP`` after reset, check it against the reset value, fail on any
-  ``LOOP`` write, and match the model's corrections and soft values at the
-  new reset gains.
-- Every other case runs unchanged.
+- The pull-in and drift cases read ``LOOP`` after reset, check it against
+  the reset value, fail on any ``LOOP`` write, and match the model's
+  corrections and soft values at the reset gains.
+- Every other case runs as before, without the ``LOOP`` write that the
+  earlier reset value needed.
 
-``make eco1-check`` applies the patches to a copy of the sources and runs
-the twelve runs with the inside checks on it; CI runs it. On the patched
-sources all twelve pass; ``ahb`` prints
-``LOOP 00000602 in the first hclk cycle after hresetn``, ``pullin_early``
-pulls in with one slip and no ``LOOP`` write, and ``drift_p25`` wraps as
-its case does with no ``LOOP`` write. The patched bench on the release RTL
-fails, as it should, and the release bench on the release RTL still passes
-all twelve runs.
+``make bench`` on commit b40c09e passed both levels (17 of 17 bench items
+at the top, 14 of 14 at the partition) with 983 cycles a symbol and a
+latency of 1,444 cycles. The workload's power window starts at 129,067 ns,
+48 ns earlier than with a ``LOOP`` write, and ends at 276,523 ns.
+``make bench-runs`` passed all twelve runs with the inside checks. ``ahb``
+printed ``LOOP 00000602 in the first hclk cycle after hresetn``, and every
+pull-in and drift case printed ``LOOP 00000602 after reset`` and
+``0 writes of LOOP``.
 
 The timing loop reloads its gains from the register within a few
 ``clk_core`` cycles of a reset, long before its first update, so no bench
-run can see the timing loop's part of the change; only the register file's
-part reaches the ports. The equivalence proofs cover the rest: the ECO
-layout against the patched RTL (``make eq-eco1``) and against the patched
-RTL's netlist (the sign-off's ``equiv``), while the same layout against the
-release RTL is not equivalent. The sign-off's ``rtl`` check on the ECO
-layout lists the 20 changed registers as retimed, since their flops store
-the complement of the RTL register; with that entry it passes at the
-default draw (record r13), and without it it failed (record r12).
+run can see the timing loop's own reset value. Only the register file's
+reaches the ports, and the equivalence of each layout with the RTL covers
+the rest. ``make unit-ahb-regs`` checks the register file's reset value
+directly.
 
-The ECO top's sign-off run (records ``r12`` and ``r13``) takes the patched RTL and
-testbench through its own design description, so its bench, coverage,
-mutant and gate-level checks are of the patched sources and the ECO
-netlist:
-
-- ``bench``: all twelve runs pass on the patched RTL, with the workload's
-  figures unchanged (983 cycles a symbol, latency 1,444 cycles).
-- ``coverage``: 98.74% of lines and 98.44% of branches (the bar is 90%),
-  as on the release bench.
-- ``mutants``: 28 of 30 caught over all modules and 17 of 20 in control
-  logic (bars 85% and 70%). The survivors are 1, 23, 92, 99 and 101, the
-  same draw as the release bench's after its three added cases; their
-  reasons stand in ``doc/verification.rst``.
-- ``gatesim``: all twelve runs pass on the patched RTL's netlist and on the
-  ECO layout's, from three random starts and from all ones.
-- ``equiv``: the ECO layout equals the patched RTL's netlist, register by
-  register, with each register's clock, edge, reset and set.
-- ``rtl``: with the retimed entry, 7 of 7 items, 437 of 11,434 compare
-  points on random cycles (record r13); ``make eq-eco1`` passed.
-
-The register file's unit test runs on both: ``make unit-ahb-regs`` on the
-release sources expects 0x0000_0A04, and ``make eco1-check`` runs it on the
-patched copy (``make eco1-unit-ahb-regs``), where ``eco/eco1/unit.patch``
-makes it expect 0x0000_0602, and 0x0000_1F02 after a byte write of
-``KI_SHIFT``. Each passes on its own RTL and fails on the other.
+Release 1.1 made this change as ECO 1, a scripted stage on release 1.0's
+routed top with the RTL, testbench and unit-test changes kept as patches
+(records ``r12`` and ``r13``). Its sign-off of the ECO top in r13 ran the
+bench, coverage and mutant checks on exactly the RTL and testbench that the
+sources now hold. All twelve runs passed with the workload's figures
+unchanged (983 cycles a symbol, latency 1,444 cycles), coverage was 98.74%
+of lines and 98.44% of branches, and the mutant draw caught 28 of 30 over
+all modules and 17 of 20 in control logic, with survivors 1, 23, 92, 99 and
+101 as on the release bench. Gate-level and equivalence figures of r13 are
+of the ECO layout, and a layout built from these sources gets its own in
+the next release run.
 
 Building
 ========
