@@ -15,10 +15,10 @@ hardened partition (`irx_fbank`) placed four times under the top
 The picture is the routed top's GDS with the four partitions merged, the
 power grid left faint: the four partitions in a row along the south edge,
 each with its four memories, and the top's band with its three weight
-memories and its own logic along the north edge. It is drawn by
-`scripts/picture/layout_png.py` (`make picture`), from the top after ECO 1
-(run `r12`; the layout is the same in `r13`), which is the one handed off; `doc/floorplan.rst` has the
-partition's.
+memories and its own logic along the north edge. It was drawn by
+`scripts/picture/layout_png.py` (`make picture`) from the top after ECO 1
+(run `r12`; the layout is the same in `r13`), the one handed off in release
+1.1; `doc/floorplan.rst` has the partition's.
 
 ## Status
 
@@ -41,14 +41,17 @@ with every own check of the ECO layout (record `r13` in `runs/`).
 - Every own check of the ECO layout passed, and `make handoff` wrote the
   hand-off folder from the ECO layout and read each view back.
 
-The figures below come from that run unless they name another; the commits
-after 178bc70 change documents and comments only. As a release does above 10,000
-cells, the sign-off runs leave out the kit's extra DRC rules.
+The figures below come from that run unless they name another. The commits
+after 178bc70 changed documents and comments only until the first step of
+release 2.0, which moves ECO 1 into the sources (RTL, testbench, unit test
+and documents), so that the top is built with `LOOP` resetting to
+0x0000_0602 and no ECO stage. As a release does above 10,000 cells, the
+sign-off runs leave out the kit's extra DRC rules.
 
 | Release | Commit | Sign-off run | What it is |
 |---|---|---|---|
-| 1.0 | 8b916d4 | run `r11` (layouts built from commit 677aa4d), repeated on 8b916d4 | both levels from the RTL |
-| 1.1 | 178bc70 | run `r13`: both levels signed off (SIGNOFF PASS) | release 1.0 with ECO 1: `LOOP` resets to 0x0000_0602 |
+| 1.0 | 8b916d4 | run `r11` (layouts built from commit 677aa4d), repeated on 8b916d4 | both levels from the RTL; rebuilt from a checkout of commit 8b916d4 |
+| 1.1 | 178bc70 | run `r13`: both levels signed off (SIGNOFF PASS) | release 1.0 with ECO 1: `LOOP` resets to 0x0000_0602; rebuilt from a checkout of commit 178bc70, which was signed off against the testbench lock of its time |
 
 Commit d3ebaad was first named release 1.1 (run `r12`): the same layouts,
 with the partition signed off and the ECO top failing the sign-off's `rtl`
@@ -59,8 +62,8 @@ RTL, the constraints or the layouts changed.
 
 A release is named by its commit: tags do not travel with the project's
 branch, so a clone has none. The plan (`doc/plan.rst`, section Engineering
-changes) says how an ECO is kept and run, and `eco/eco1/README.rst` what
-ECO 1's patches hold.
+changes) says how an ECO is kept and run, and commit 178bc70 holds ECO 1's
+patches with their description (`eco/eco1/README.rst` there).
 
 RTL freeze was declared at commit 161acd0. The changes after it up to
 release 1.0 are listed here, each with the test or report that failed
@@ -110,32 +113,35 @@ The die is 4,418.88 x 2,207.52 um (9,754,766 um2, under the locked goal of
 Measured in the release run `r13` (commit 178bc70), on the partition and
 the ECO top, by the sign-off command or by the project's own check named
 in the last column. Rows marked r11 were not measured again; the layouts
-they describe did not change, or changed only by ECO 1's 24 inverters.
+they describe did not change, or changed only by ECO 1's 24 inverters. The
+own checks are named by their present targets, which run on the top as
+built from the RTL; in r13 each ran on the ECO top under a target of its
+own.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at slow 1.08 V 125 C, 5% OCV | 8.333 ns, slack >= 0 | +0.144 ns partition, +0.462 ns top | sign-off |
 | Hold and removal at fast, 50 ps uncertainty | slack >= 0 | +0.013 ns partition, +0.043 ns top | sign-off, both modes |
-| Flat timing across the hierarchy | slack >= 0 | +0.144 ns setup, +0.013 ns hold (func); recovery and removal pass; shift passes | `make flat-timing-eco1` on the sign-off outputs |
+| Flat timing across the hierarchy | slack >= 0 | +0.144 ns setup, +0.013 ns hold (func); recovery and removal pass; shift passes | `make flat-timing` on the sign-off outputs |
 | `scan_en` in shift, 40 ns tester cycle | slack >= 0 | +18.01 ns setup, +0.11 ns hold top; +26.38 ns and +0.18 ns partition | sign-off timing, shift mode (r11) |
 | Symbol pace | 983 cycles a symbol | 983 | bench `workload`, `FIGURE symbol_cycles` |
 | Latency, last sample to `sv_last` | 2,400 cycles | 1,444 | bench `workload`, `FIGURE latency_cycles` |
-| Bench runs | all pass | 12 runs with 19 scenarios at the top (ECO 1's patched bench), 11 runs at the partition | sign-off bench |
+| Bench runs | all pass | 12 runs with 19 scenarios at the top (the present bench), 11 runs at the partition | sign-off bench |
 | Static IR drop, partition share | 1.0% | 0.15% VDD, 0.12% VSS | sign-off |
 | Static IR drop, top share | 2.0% | 1.25% VDD, 1.23% VSS | sign-off |
-| Static IR drop, levels added | 3% a rail | 1.40% VDD, 1.36% VSS | `make ir-levels-eco1` |
-| Idle standard-cell power | 15% of full load | 3.23% (4.33 mW against 134.1 mW) | `make idle-power-eco1`, routed netlists with parasitics |
+| Static IR drop, levels added | 3% a rail | 1.40% VDD, 1.36% VSS | `make ir-levels` |
+| Idle standard-cell power | 15% of full load | 3.23% (4.33 mW against 134.1 mW) | `make idle-power-routed`, routed netlists with parasitics |
 | Power at full load, typical corner | none | 240.2 mW block, 51.2 mW a partition | sign-off |
 | Die area | 9,760,000 um2 top, 1,875,000 um2 partition | 9,754,766 and 1,873,731 um2 | sign-off goals |
-| Utilization, block | 52% | 51.8% | `make floorplan-eco1` |
+| Utilization, block | 52% | 51.8% | `make floorplan-routed-top` |
 | Channels between partitions | 30 um | 29.76 um | `doc/floorplan.rst` |
 | Outline | 2:1 | 4,418.88 x 2,207.52 um | `doc/floorplan.rst` |
-| Rules: trunks, padding, reserved tracks | 0 | 0, 0, 0 on both routed levels | `make rules-routed-fbank rules-eco1` |
-| Scan chains | about 1,000 flops | 975 a partition chain, 452 to 996 in the top, 26 chains pass the shift | `make scan-fbank scan-eco1` |
+| Rules: trunks, padding, reserved tracks | 0 | 0, 0, 0 on both routed levels | `make rules-routed-fbank rules-routed-top` |
+| Scan chains | about 1,000 flops | 975 a partition chain, 452 to 996 in the top, 26 chains pass the shift | `make scan-fbank scan-routed-top` |
 | Coverage, lines and branches | 90% | 99.14% and 98.72% partition, 98.74% and 98.44% top | sign-off coverage |
-| Mutants, all and control | 26 of 30, 14 of 20 | 29 and 16 partition, 28 and 17 top (patched bench) | sign-off mutants |
-| Control outputs known after reset | none unknown | none unknown, RTL and routed netlists | `make xstate-rtl xstate-eco1` |
-| Equivalence, netlist and RTL | equal | equal, both levels (the ECO top against the patched RTL; 437 of 11,434 points of the sign-off's `rtl` check on random cycles) | sign-off `rtl` and `equiv`, `make eq-fbank eq-eco1` |
+| Mutants, all and control | 26 of 30, 14 of 20 | 29 and 16 partition, 28 and 17 top (the present bench) | sign-off mutants |
+| Control outputs known after reset | none unknown | none unknown, RTL and routed netlists | `make xstate-rtl xstate-routed` |
+| Equivalence, netlist and RTL | equal | equal, both levels (the ECO top against the patched RTL; 437 of 11,434 points of the sign-off's `rtl` check on random cycles) | sign-off `rtl` and `equiv`, `make eq-fbank eq-routed-top` |
 | Memories | 19 | 19 | layout |
 | Placed cells | about 88,000 | 171,932 (4 x 34,769 + 32,856) | sign-off placement |
 
@@ -144,19 +150,19 @@ environment) passed in 19 minutes (1,115 s) on the release commit 178bc70,
 beside the release run on the same machine, and in 19 minutes (1,158 s) on
 commit cdb5761, which adds only documents and a comment, on a quiet
 machine. It runs every unit test in
-`tests/unit/` (the four block-level ones through `make unit-blocks`), the
-model checks with the drift check's bad inputs (`make model-drift-bad`),
-and ECO 1's patch check, its patched bench and its patched register-file
-test (`make eco1-check`).
+`tests/unit/` (the four block-level ones through `make unit-blocks`) and
+the model checks with the drift check's bad inputs (`make
+model-drift-bad`). On release 1.1 it also ran ECO 1's patch check with its
+patched bench and register-file test, which the sources now hold.
 
 ## Release 1.1
 
 Release 1.1 is commit 178bc70: release 1.0 with ECO 1, which resets `LOOP`
 to the nominal loop gains 0x0000_0602, so that firmware that enables
 receive without writing `LOOP` acquires and tracks at the nominal gains.
-The change is three patches in `eco/eco1/` applied to a copy of the sources,
-and a scripted stage (`flow/scripts/eco_reset_values.tcl`) on release
-1.0's routed top: the 20 flops whose reset value changes keep their cells
+At that commit the change is three patches in `eco/eco1/` applied to a copy
+of the sources, and a scripted stage (`flow/scripts/eco_reset_values.tcl`)
+on release 1.0's routed top: the 20 flops whose reset value changes keep their cells
 and places and store the other polarity, with 24 inverters in free sites
 beside them; 51 nets are routed again and nothing else moves. The partition
 is release 1.0's. The verdict lines of the release run `r13`:
@@ -166,10 +172,10 @@ SIGNOFF PASS irx_fbank: 30 passed; not applicable: frozen, rebuilt, levels, faul
 SIGNOFF PASS irx_top_eco1: 32 passed; not applicable: rebuilt, faults
 ```
 
-The ECO top's sign-off configuration (`signoff/irx_top_eco1.toml`) lists
-the 20 changed registers as `[[retimed]]`, with `make eq-eco1` as their
-proof: their flops store the complement of the RTL register under the same
-name. With it the sign-off's `rtl` check passes 7 of 7 items at the default
+The ECO top's sign-off configuration (`signoff/irx_top_eco1.toml` at that
+commit) lists the 20 changed registers as `[[retimed]]`, with `make
+eq-eco1` as their proof: their flops store the complement of the RTL
+register under the same name. With it the sign-off's `rtl` check passes 7 of 7 items at the default
 draw (437 of 11,434 compare points on random cycles); without it, in r12,
 it paired none of 1,374 untouched array registers and failed. The ECO
 top's frozen figures against the ECO's goals, set from the planned change
@@ -220,8 +226,8 @@ passed on commit 8027b16 in 19 minutes (1,163 s).
 
 ## Open items
 
-- The sign-off's `rtl` check on the ECO top with its retimed entry was
-  run at two draws (the default and `--seed 3`), both passing; that the
+- In release 1.1, the sign-off's `rtl` check on the ECO top with its
+  retimed entry was run at two draws (the default and `--seed 3`), both passing; that the
   pairing holds at every draw is not shown (`runs/r13-release-1.1.rst`).
 - Timing recovery measures on the combined low band (subbands 41 to 106),
   not on the pilots that the requirements name (design review DR-27). In
@@ -259,13 +265,11 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, the bench runs with inside checks, every unit test in `tests/unit/`, the model checks with the drift check's bad inputs, mutants, partition through placement, equivalence, early sign-off of both levels, floorplan and rules checks, and ECO 1's patch check, patched bench runs and patched register-file test |
+| `make ci` | the test command: bench, the bench runs with inside checks, every unit test in `tests/unit/`, the model checks with the drift check's bad inputs, mutants, partition through placement, equivalence, early sign-off of both levels, floorplan and rules checks |
 | `make layout` | both levels to GDS, with the partition's views |
-| `make signoff` | the whole rebuild of release 1.0, ECO 1 on its top, the sign-off command on the partition and the ECO top, and the project's own checks of the ECO layout; `make signoff SIGNOFF_ARGS=--release` at the release bars, with a summary in `build/signoff-logs/summary.txt` |
-| `make eco1-layout` | ECO 1 on the release's routed top (`make eco1-plan` prints the planned change) |
-| `make eco1-check` | ECO 1's patches applied to a copy of the sources, and the bench runs and the register file's unit test on it |
-| `make handoff` | GDS, abstract, Liberty by corner, netlists, parasitics, plain constraints by mode and the rules report for chip integration, from the ECO top and the partition, in `build/handoff/`, each read back |
-| `make picture` | the layout pictures of the ECO top and the partition from their GDS |
+| `make signoff` | the whole rebuild of both levels from the RTL, the sign-off command on the partition and the top, and the project's own checks of the routed layouts; `make signoff SIGNOFF_ARGS=--release` at the release bars, with a summary in `build/signoff-logs/summary.txt` |
+| `make handoff` | GDS, abstract, Liberty by corner, netlists, parasitics, plain constraints by mode and the rules report for chip integration, from the top and the partition, in `build/handoff/`, each read back |
+| `make picture` | the layout pictures of the top and the partition from their GDS |
 | `make bench-runs` | the bench's runs with the inside checks |
 | `make bench-lanes3` | the three-lane runs (a listed miss) |
 | `make model` | the fixed-point and cycle models (CI runs both) |
