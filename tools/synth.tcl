@@ -20,6 +20,12 @@ read_lef $::env(SYNTH_LEFS)
 set_dont_use $::env(SYNTH_DONT_USE)
 set_thread_count $::env(SYNTH_THREADS)
 
+# Every module kept whole, for an area breakdown by unit. The layout flow
+# takes the flat netlist; this one is measured only.
+if { [env_list SYNTH_KEEP_HIERARCHY] == 1 } {
+  set_keep_hierarchy -all
+}
+
 # Sources
 set rtl_args [list -top $top -ignore_assertions]
 foreach dir [env_list SYNTH_INCLUDE_DIRS] {

@@ -12,6 +12,8 @@ SYNTH_SCRIPT := $(PROJECT_DIR)/tools/synth.tcl
 SYNTH_CLOCK_GATE          ?= sg13g2_slgcp_1
 SYNTH_CLOCK_GATE_MIN_BITS ?= 4
 SYNTH_EFFORT              ?= medium
+# 1 keeps every module of the RTL as a module of the netlist
+SYNTH_KEEP_HIERARCHY      ?= 0
 # The constraints read the sign-off command's SDC procedures.
 SYNTH_SDC_DIRS            ?= /opt/signoff
 
@@ -25,6 +27,7 @@ define run_synthesis
 	SYNTH_INCLUDE_DIRS='$(abspath $(RTL_INCLUDE_DIRS))' \
 	SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' SYNTH_CLOCK_GATE_MIN_BITS='$(SYNTH_CLOCK_GATE_MIN_BITS)' \
 	SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_SDC_DIRS='$(SYNTH_SDC_DIRS)' \
+	SYNTH_KEEP_HIERARCHY='$(SYNTH_KEEP_HIERARCHY)' \
 	$(SYNTH_EXE) --run-record $(abspath $(2))/run.json $(SYNTH_SCRIPT) > $(6) 2>&1
 endef
 
