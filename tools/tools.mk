@@ -31,6 +31,10 @@ define run_synthesis
 	$(SYNTH_EXE) --run-record $(abspath $(2))/run.json $(SYNTH_SCRIPT) > $(6) 2>&1
 endef
 
+# Lines that the layout tool prints of itself when it reads a database; a
+# script that parses the tool's output passes over these and no others
+PNR_OWN_LINES := ^(read .* )?generated-by: laypnr [0-9.]+ source=
+
 # Hooks with the layout tool's own commands
 export CLOCK_TRUNK_LAYERS_HOOK := $(PROJECT_DIR)/tools/hooks/trunk_layers.tcl
 export ABSTRACT_LEF_HOOK := $(PROJECT_DIR)/tools/hooks/abstract_lef.tcl
