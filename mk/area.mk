@@ -18,13 +18,11 @@ $(AREA_FBANK_HIER): MEMORIES = $(FBANK_MEMORIES)
 $(AREA_FBANK_HIER): SYNTH_KEEP_HIERARCHY = 1
 $(AREA_FBANK_HIER): $(FBANK)/synth.stamp
 	$(call run_synthesis,irx_fbank,$(AREA_OUT)/fbank/hier,$(FBANK_RTL),$(FBANK_SDC),,$(AREA_OUT)/fbank/hier.log)
-	grep FLOW-040 $(AREA_OUT)/fbank/hier.log
 
 $(AREA_TOP_HIER): MEMORIES = $(TOP_MEMORIES)
 $(AREA_TOP_HIER): SYNTH_KEEP_HIERARCHY = 1
 $(AREA_TOP_HIER): $(TOP)/synth.stamp
 	$(call run_synthesis,irx_top,$(AREA_OUT)/top/hier,$(TOP_RTL) $(filter-out $(TOP_RTL),$(FBANK_RTL)),$(TOP_SDC),irx_fbank,$(AREA_OUT)/top/hier.log)
-	grep FLOW-040 $(AREA_OUT)/top/hier.log
 
 # Breakdown of one level's layout stages against its two syntheses:
 #   make area-breakdown LEVEL=fbank|top [AREA_FROM=BUILD_FOLDER]

@@ -773,7 +773,7 @@ def unit_table(level, name, units, atoms, hier_atoms):
     """The last stage by unit: registers and clock gates by instance path, and
     the estimated logic"""
     areas = whole(atoms)
-    table = Table(f"{level}: by unit after {name} (area in um2; logic of each unit estimated)",
+    table = Table(f"{level}: by unit after {name} (area in um2, logic of each unit estimated)",
                   ["Unit", "Registers", "Register area", "Clock gates", "Gate area",
                    "Logic cells (estimate)", "Logic area (estimate)", "Cells", "Area"],
                   ["text"] + ["number"] * 8)
@@ -796,7 +796,7 @@ def unit_table(level, name, units, atoms, hier_atoms):
                        "still holds, at its synthesized sizes, shared out in proportion to the "
                        "unit's logic in the hierarchical synthesis.")
     inclusive = inclusive_table(
-        f"{level}: by unit after {name}, each with the units inside it (area in um2; logic estimated)",
+        f"{level}: by unit after {name}, each with the units inside it (area in um2, logic estimated)",
         units, atoms, areas,
         [("Registers", ["registers"], "cells"), ("Register area", ["registers"], "area"),
          ("Clock gate area", ["clock gates"], "area"),
@@ -880,7 +880,7 @@ def main():
         json.dump(summary, out, indent=1)
     last = columns[-1]
     print(f"area breakdown: {args.top}, {last[0]}: {sum(e[0] for e in last[1].values()):,} standard "
-          f"cells, {sum(whole(last[1]).values()):,} um2; tables in {args.out}.txt")
+          f"cells, {sum(whole(last[1]).values()):,} um2 (tables in {args.out}.txt)")
     return 0
 
 
