@@ -406,3 +406,14 @@ in um2. The records beside this table give the cause and the fix of each.
      - -
      - -
      - -
+   * - ``r14``
+     - 178bc70
+     - both
+     - area breakdown by unit, routed layouts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 34,769 / 32,832
+     - 606,398 / 485,526
