@@ -134,7 +134,7 @@ Sample input
 
 Every ``clk_adc`` edge presents one sample on each of the four ports. While
 receive is enabled, the top writes each sample and ``adc_sym_start`` into the
-port's sample FIFO (16 words of 13 bits). Writing starts with the first sample
+port's sample FIFO (8 words of 13 bits). Writing starts with the first sample
 that has ``adc_sym_start`` high after receive is enabled, or after a FIFO was
 cleared by a reset, and stops within three ``clk_adc`` cycles after receive
 is disabled. A write into a full FIFO is lost and sets

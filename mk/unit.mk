@@ -92,7 +92,7 @@ unit-disable:
 	done; exit $$status
 
 # Sample FIFO with its clear handshake
-FIFO_UNIT_SOURCES := rtl/common/irx_reset_sync.sv rtl/common/irx_sync.sv rtl/common/irx_sync_clear.sv \
+FIFO_UNIT_SOURCES := rtl/irx_pkg.sv rtl/common/irx_reset_sync.sv rtl/common/irx_sync.sv rtl/common/irx_sync_clear.sv \
                      rtl/top/top_fifo_clear.sv rtl/top/top_sample_fifo.sv tests/unit/top_sample_fifo_tb.sv
 
 .PHONY: unit-fifo

@@ -12,6 +12,9 @@ package irx_pkg;
   // Symbol and subband ranges
   parameter int SYMBOL_SAMPLES = 512;
 
+  // Words of each sample FIFO, a power of two for the Gray pointers
+  parameter int FIFO_DEPTH = 8;
+
   // Samples of symbol s+2 written when a readout of symbol s still running is dropped
   parameter int DROP_CHECK_SAMPLES = 320;
   parameter int FIRST_SUBBAND = 40;

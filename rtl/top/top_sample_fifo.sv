@@ -1,4 +1,4 @@
-// Asynchronous sample FIFO, 16 words, Gray-coded pointers
+// Asynchronous sample FIFO of FIFO_DEPTH words, Gray-coded pointers
 //
 // The write side runs on the ADC clock and the read side on the gated core
 // clock. Each side is reset by its own domain's reset alone, and is cleared
@@ -6,7 +6,9 @@
 // so both sides restart from an empty FIFO. The read side keeps the head word
 // in a register, so the partitions see registered data.
 
-module top_sample_fifo (
+module top_sample_fifo
+  import irx_pkg::*;
+(
   input  logic        wr_clk,
   input  logic        wr_rst_n,
   input  logic        wr_clear,
@@ -23,21 +25,23 @@ module top_sample_fifo (
   output logic [12:0] rd_data
 );
 
-  logic [12:0] words [16];
+  localparam int ADDR_BITS = $clog2(FIFO_DEPTH);
 
-  logic [4:0] wr_bin;
-  logic [4:0] wr_gray;
-  logic [4:0] wr_bin_next;
-  logic [4:0] rd_gray_at_wr;
-  logic       full;
-  logic       write;
+  logic [12:0] words [FIFO_DEPTH];
 
-  logic [4:0] rd_bin;
-  logic [4:0] rd_gray;
-  logic [4:0] rd_bin_next;
-  logic [4:0] wr_gray_at_rd;
-  logic       store_empty;
-  logic       load;
+  logic [ADDR_BITS:0] wr_bin;
+  logic [ADDR_BITS:0] wr_gray;
+  logic [ADDR_BITS:0] wr_bin_next;
+  logic [ADDR_BITS:0] rd_gray_at_wr;
+  logic               full;
+  logic               write;
+
+  logic [ADDR_BITS:0] rd_bin;
+  logic [ADDR_BITS:0] rd_gray;
+  logic [ADDR_BITS:0] rd_bin_next;
+  logic [ADDR_BITS:0] wr_gray_at_rd;
+  logic               store_empty;
+  logic               load;
 
   // Write side
   // The other side's reset clears its pointer asynchronously, so several bits
@@ -45,7 +49,7 @@ module top_sample_fifo (
   // here, through a two-stage synchronizer. The pointer gets one stage more,
   // so a value sampled during the change comes out no earlier than the clear
   // and is never used. The clear then empties the stages behind the first.
-  irx_sync_clear #(.WIDTH(5), .STAGES(3)) u_rd_ptr_sync (
+  irx_sync_clear #(.WIDTH(ADDR_BITS + 1), .STAGES(3)) u_rd_ptr_sync (
     .clk   (wr_clk),
     .rst_n (wr_rst_n),
     .clear (wr_clear),
@@ -53,10 +57,12 @@ module top_sample_fifo (
     .q     (rd_gray_at_wr)
   );
 
-  assign full = (wr_gray == {~rd_gray_at_wr[4:3], rd_gray_at_wr[2:0]});
+  // Full when the pointers differ by FIFO_DEPTH, which in Gray code inverts
+  // the two top bits
+  assign full = (wr_gray == {~rd_gray_at_wr[ADDR_BITS:ADDR_BITS-1], rd_gray_at_wr[ADDR_BITS-2:0]});
   assign write = wr_en & ~full & ~wr_clear;
   assign wr_overflow = wr_en & full & ~wr_clear;
-  assign wr_bin_next = wr_bin + 5'd1;
+  assign wr_bin_next = wr_bin + 1'b1;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
@@ -73,12 +79,12 @@ module top_sample_fifo (
 
   always_ff @(posedge wr_clk) begin
     if (write) begin
-      words[wr_bin[3:0]] <= wr_data;
+      words[wr_bin[ADDR_BITS-1:0]] <= wr_data;
     end
   end
 
   // Read side, with the same three stages
-  irx_sync_clear #(.WIDTH(5), .STAGES(3)) u_wr_ptr_sync (
+  irx_sync_clear #(.WIDTH(ADDR_BITS + 1), .STAGES(3)) u_wr_ptr_sync (
     .clk   (rd_clk),
     .rst_n (rd_rst_n),
     .clear (rd_clear),
@@ -88,7 +94,7 @@ module top_sample_fifo (
 
   assign store_empty = (rd_gray == wr_gray_at_rd);
   assign load = ~store_empty & (~rd_valid | rd_pop) & ~rd_clear;
-  assign rd_bin_next = rd_bin + 5'd1;
+  assign rd_bin_next = rd_bin + 1'b1;
   assign rd_empty = ~rd_valid & store_empty;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
@@ -117,7 +123,7 @@ module top_sample_fifo (
   // arrived through the synchronizer, so it is stable here.
   always_ff @(posedge rd_clk) begin
     if (load) begin
-      rd_data <= words[rd_bin[3:0]];
+      rd_data <= words[rd_bin[ADDR_BITS-1:0]];
     end
   end
 

@@ -1,7 +1,11 @@
-// Sample FIFO and its clear handshake: order, overflow, Gray pointers and resets of each domain
+// Sample FIFO and its clear handshake: order, capacity, overflow, Gray pointers and resets of each domain
 `timescale 1ns/1ps
 
 module top_sample_fifo_tb;
+
+  import irx_pkg::*;
+
+  localparam int POINTER_BITS = $clog2(FIFO_DEPTH) + 1;
 
   logic        clk_adc = 1'b0;
   logic        clk_core = 1'b0;
@@ -57,6 +61,8 @@ module top_sample_fifo_tb;
 
   int errors = 0;
   int pop_percent = 60;
+  int write_percent = 90;
+  int accepted_until_full = -1;
   int reads = 0;
   int reads_since_reset = 0;
   int overflows = 0;
@@ -155,8 +161,8 @@ module top_sample_fifo_tb;
   end
 
   // Gray pointers move one bit at a time except at a clear, after which they are zero
-  logic [4:0] wr_gray_last = '0;
-  logic [4:0] rd_gray_last = '0;
+  logic [POINTER_BITS-1:0] wr_gray_last = '0;
+  logic [POINTER_BITS-1:0] rd_gray_last = '0;
   logic       wr_cleared = 1'b1;
   logic       rd_cleared = 1'b1;
 
@@ -191,9 +197,34 @@ module top_sample_fifo_tb;
 
   // Writer: a counter, written on most ADC cycles
   always @(negedge clk_adc) begin
-    wr_en <= ($urandom_range(99) < 90);
+    wr_en <= ($urandom_range(99) < write_percent);
     if (wr_en) wr_data <= wr_data + 13'd1;
   end
+
+  // Capacity: from empty with the reader stopped, the words and the head
+  // register take FIFO_DEPTH + 1 writes before the first is lost
+  task automatic fill_until_full();
+    int accepted;
+    write_percent = 0;
+    pop_percent = 100;
+    #2000;
+    pop_percent = 0;
+    #200;
+    if (!rd_empty) begin
+      $error("FIFO not empty before the capacity check");
+      errors++;
+    end
+    accepted = 0;
+    write_percent = 100;
+    @(posedge clk_adc);
+    while (!(wr_en && wr_overflow)) begin
+      if (wr_en && !wr_clear) accepted++;
+      @(posedge clk_adc);
+    end
+    accepted_until_full = accepted;
+    write_percent = 90;
+    pop_percent = 60;
+  endtask
 
   // Root gate: closed now and then, opened by the handshake when needed
   always begin
@@ -218,6 +249,13 @@ module top_sample_fifo_tb;
     #100;
     rst_adc_pin_n = 1'b1;
     rst_core_pin_n = 1'b1;
+
+    fill_until_full();
+    if (accepted_until_full != FIFO_DEPTH + 1) begin
+      $error("%0d writes accepted from empty with the reader stopped, expected %0d", accepted_until_full,
+             FIFO_DEPTH + 1);
+      errors++;
+    end
 
     // Traffic with the reader faster, then slower than the writer
     #20000;
@@ -244,8 +282,8 @@ module top_sample_fifo_tb;
       $error("FAIL: %0d errors, %0d reads, %0d overflows, %0d reads after the last reset, %0d late captures",
              errors, reads, overflows, reads_since_reset, late_captures);
     end else begin
-      $display("PASS: %0d words read in order, %0d lost writes flagged, %0d late captures, Gray pointers clean",
-               reads, overflows, late_captures);
+      $display("PASS: %0d words read in order, %0d writes to fill %0d words and the head, %0d lost writes flagged, %0d late captures, Gray pointers clean",
+               reads, accepted_until_full, FIFO_DEPTH, overflows, late_captures);
     end
     $finish;
   end
