@@ -24,8 +24,11 @@ END_ENTRY = -1
 CREDITS = 3
 PASS_QUEUE = 6
 READOUT_QUEUE = 4
-FIFO_DEPTH = 16
 PRIMING = 3
+# The full flag sees the read pointer three clk_adc edges late, and one more
+# when the first synchronizer stage resolves a changing pointer late, so it
+# counts up to this many samples written since beyond the backlog.
+FULL_FLAG_LAG = 4
 
 # Writeback job kinds
 STASH, JOIN, PASS1, FIRST, SECOND, FLUSH = range(6)
@@ -40,6 +43,7 @@ def package_value(name):
 
 
 DROP_CHECK_SAMPLES = package_value("DROP_CHECK_SAMPLES")
+FIFO_DEPTH = package_value("FIFO_DEPTH")
 
 
 def swap_nibbles(m):
@@ -261,7 +265,7 @@ class Model:
             self.written += 1
         backlog = self.written - self.next_sample
         self.backlog_peak = max(self.backlog_peak, backlog)
-        self.overflow |= backlog > FIFO_DEPTH
+        self.overflow |= backlog + FULL_FLAG_LAG >= FIFO_DEPTH
 
         # Control
         accept = smp_valid and self.smp_ready
@@ -815,11 +819,12 @@ def summary(model):
                 backlog=model.backlog_peak, held=model.held_peak, overflow=model.overflow)
 
 
-def stall_trial(base, start, length, symbol):
+def stall_trial(base, start, length, symbol, backlog):
     model = base.snapshot((start, length))
     model.run(model.events[symbol]["last"] + 4 * PERIOD + 1600)
     lost = [s for s in range(symbol - 1, symbol + 4) if "dropped" in model.events[s]]
     missing = [s for s in range(symbol + 1, symbol + 3) if "sv_last" not in model.events[s]]
+    backlog[0] = max(backlog[0], model.backlog_peak)
     return lost, model.overflow or bool(missing)
 
 
@@ -838,12 +843,13 @@ def stall_budget(lanes, pattern, count=30):
     starts.sort()
     base = Model(lanes, lengths(pattern, count))
     worst = None
+    backlog = [0]
     for start, symbol in starts:
         base.run(start - 1)
         low, high = 0, 1200
         while low < high:
             middle = (low + high + 1) // 2
-            lost, broken = stall_trial(base, start, middle, symbol)
+            lost, broken = stall_trial(base, start, middle, symbol, backlog)
             if lost or broken:
                 high = middle - 1
             else:
@@ -855,11 +861,11 @@ def stall_budget(lanes, pattern, count=30):
     # Longer stalls at the same start: the longest that drops exactly the stalled symbol
     clean = budget
     for length in range(budget + 1, 1400, 10):
-        lost, broken = stall_trial(snapshot, start, length, symbol)
+        lost, broken = stall_trial(snapshot, start, length, symbol, backlog)
         if lost != [symbol] or broken:
             break
         clean = length
-    return budget, start - events[symbol]["ro_start"], symbol, clean
+    return budget, start - events[symbol]["ro_start"], symbol, clean, backlog[0]
 
 
 def main():
@@ -876,7 +882,8 @@ def main():
         lines.append(text)
         print(text, flush=True)
 
-    say(f"drop check at {DROP_CHECK_SAMPLES} samples of symbol s+2 (rtl/irx_pkg.sv); times in cycles after the "
+    say(f"drop check at {DROP_CHECK_SAMPLES} samples of symbol s+2, sample FIFOs of {FIFO_DEPTH} words (rtl/irx_pkg.sv), "
+        f"overflow from a backlog of {FIFO_DEPTH - FULL_FLAG_LAG}; times in cycles after the "
         f"cycle in which the partition takes a symbol's last sample, symbols 10 to {args.symbols - 3}")
     table = ["lanes,pattern,symbol,samples," + ",".join(key for _, key in PHASES) + ",adc_to_sv_last,dropped"]
     for lanes in (4, 3):
@@ -921,10 +928,10 @@ def main():
     if not args.no_budget:
         say()
         for lanes, pattern in ((4, "even"), (4, "odd"), (3, "even")):
-            budget, offset, symbol, clean = stall_budget(lanes, pattern)
+            budget, offset, symbol, clean, backlog = stall_budget(lanes, pattern)
             say(f"lanes {lanes}, {pattern} base: stall budget {budget} cycles of sv_ready low, worst start "
                 f"{offset} cycles after the readout of symbol {symbol} starts; stalls of {budget + 1} to {clean} "
-                f"cycles drop exactly that symbol")
+                f"cycles drop exactly that symbol; FIFO backlog peak {backlog} over the stalls tried")
     (out / "cycle_model.txt").write_text("\n".join(lines) + "\n")
     (out / "cycle_model_symbols.csv").write_text("\n".join(table) + "\n")
     return 0
