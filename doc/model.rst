@@ -22,7 +22,7 @@ sample, the window's read issue with its group credits, the prime reads at an
 odd base and the three-lane rate, the join queue, both buffer ports with
 their priorities, interlock and turns, the writeback pipeline, the passes
 with the engine's advance and drain, the readout queue and the drop check.
-``DROP_CHECK_SAMPLES`` is read from ``rtl/irx_pkg.sv``. The top's sample path
+``DROP_CHECK_SAMPLES`` and ``FIFO_DEPTH`` are read from ``rtl/irx_pkg.sv``. The top's sample path
 (capture, FIFO and pointer synchronizer) and its combiner and output stage
 are modeled as well, so the latency runs from the ADC edge of a symbol's last
 sample to its ``sv_last``, and a stall is applied to ``sv_ready``. The stall

@@ -79,7 +79,7 @@ ports) gives their behaviour.
    * - top
      - capture and sample FIFOs (``u_capture``, ``u_fifo0`` to ``u_fifo3``)
      - capture register in ``clk_adc``, four asynchronous FIFOs
-     - flip-flops, 16 words of 13 bits each
+     - flip-flops, 8 words of 13 bits each
    * - top
      - run control (``u_ctrl``)
      - hands samples to the partitions, starts, restarts and drains them,
@@ -1155,7 +1155,7 @@ between the clocks. The sign-off crossing check reads the same list from
      - Scheme
    * - sample FIFO write and read pointers (``u_fifo*``)
      - ``clk_adc``, ``clk_core`` both ways
-     - 5-bit Gray code through a three-stage synchronizer, cleared behind
+     - 4-bit Gray code through a three-stage synchronizer, cleared behind
        the first stage by a FIFO clear
    * - FIFO clear requests and acknowledges (``u_fifo_clear``)
      - ``clk_adc``, ``clk_core`` both ways
@@ -1192,6 +1192,27 @@ between the clocks. The sign-off crossing check reads the same list from
    * - ``rst_core_n``, ``rst_adc_n``
      - pin to its domain
      - asynchronous assertion, synchronized release (above)
+
+Sample FIFO depth
+~~~~~~~~~~~~~~~~~
+
+Each sample FIFO holds 8 words (``FIFO_DEPTH`` in ``rtl/irx_pkg.sv``), and
+the depth comes from the crossing. The cycle model puts the largest backlog,
+the samples written and not yet taken by the partitions with the head
+register counted, at 3 in every case it runs: four and three lanes, even and
+odd bases, slips both ways, and every ``sv_ready`` stall of the budget
+search. That figure already holds the write pointer's three stages on the
+read side, which cost only about 1.5 samples because ``clk_core`` runs
+almost twice as fast as ``clk_adc``. The full flag, however, compares the
+write pointer with a read pointer that its first ``clk_adc`` stage sampled
+three edges earlier. It therefore also counts the samples written at those
+three edges, and a fourth when that stage resolves a changing pointer a
+cycle late. A write is lost only when the flag counts as many words as the
+FIFO holds, so the FIFO needs more than 3 + 4 = 7 words, and 8 is also the
+power of two that the Gray pointers need. The model flags an overflow from a
+backlog of 4 on, and the FIFO's unit test (``make unit-fifo``) checks that
+exactly 9 writes go in from empty with the reader stopped, the 8 words and
+the head register.
 
 Scan
 ----
