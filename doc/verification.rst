@@ -1186,9 +1186,11 @@ Sample FIFO unit test
 
 ``make unit-fifo`` runs ``tests/unit/top_sample_fifo_tb.sv`` on one sample
 FIFO with its clear handshake, the two reset synchronizers and a model of the
-root clock gate, which closes now and then. The writer and the reader run at
-random rates, first with the reader faster and then slower than the writer,
-so that writes are lost to a full FIFO. Then 400 resets follow at random
+root clock gate, which closes now and then. It first stops the reader with
+the FIFO empty and counts the writes that go in before one is lost, which
+must be ``FIFO_DEPTH`` + 1, the words and the head register. The writer and
+the reader then run at random rates, first with the reader faster and then
+slower than the writer, so that writes are lost to a full FIFO. Then 400 resets follow at random
 phases and lengths: ``rst_adc_n`` alone, ``rst_core_n`` alone, both at once,
 and both overlapping. Where the input of a handshake synchronizer changed
 less than 2 ns before an edge, its first stage takes the old value in half
@@ -1199,7 +1201,7 @@ written before a clear is read once the read side has cleared, that no
 pointer, read flag or clear changes between the edges of its own clock
 outside its own reset, that the pointers move one Gray bit at a time, and
 that the handshake has finished and reading has resumed after the last
-reset. It was also run on two faulty copies of the RTL.
+reset. It was also run on three faulty copies of the 8-word RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1207,12 +1209,14 @@ reset. It was also run on two faulty copies of the RTL.
    * - RTL
      - Result
    * - as designed
-     - PASS: 23,722 words read in order, 3,392 lost writes flagged,
-       172 late first stages
+     - PASS: 9 writes to fill the 8 words and the head, 22,117 words read
+       in order, 6,117 lost writes flagged, 175 late first stages
+   * - pointers one bit narrower (4 words)
+     - FAIL: 4 writes go in from empty, 9 expected
    * - pointer synchronizers of two stages
-     - FAIL: 4 words from before a clear read after it
+     - FAIL: 1 word from before a clear read after it
    * - requests that fall without waiting for the acknowledge
-     - FAIL: 2,205 words read out of order or from before a clear
+     - FAIL: 1,589 words read out of order or from before a clear
 
 ECO 1
 =====
