@@ -1542,6 +1542,146 @@ the block is at 51.8% (r05, floorplan check passed) and a partition at
 55.3% of its own core. That leaves about 16,000 um2 before the block reaches
 52%.
 
+Area plan
+---------
+
+Release 2.0 keeps every unit, memory and cycle count and takes area only
+where the function does not need it. The starting point is release 1.1 as
+measured by one script at synthesis and after routing (run ``r14``, where
+every table adds up to its level's total). A partition synthesizes to
+484,800 um2 and routes to 606,398 um2. The growth comes from the scan swap
+(70,762 um2, 14.5 um2 on each of 4,875 flops), repair buffers at placement
+(27,780), tie cells (9,631), clock trees (16,600) and hold buffers (6,502,
+of which 4,649 into the memories). The clock trees and the hold repair into
+the memories will not shrink with the logic, so they are carried as they are.
+
+Registers are half of a partition's area. Most of them hold data that the
+schedule needs: the realignment's leftover chains (816 flops), the
+writeback's pair hold (512), the engine's first-stage delay line (432) and
+the queues of the pass, join, readout and group buffer. None of these can
+shrink without changing when a memory port is used, and the locked testbench
+stalls the soft-value stream for exactly the 59-cycle budget, so they stay.
+The savings come from the arithmetic and from registers that carry a value
+the function already has.
+
+Each candidate was costed by synthesizing its unit alone with the project's
+settings, and each rounding was given its share of the loss budget from the
+model (run ``r15``). The budget for the new roundings is 1.5% of the
+converter's quantization noise (section Arithmetic, Loss budget).
+
+.. list-table:: Partition, standard-cell area at synthesis (um2, run r14 and each candidate synthesized alone)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.1
+     - Change
+     - Saving
+     - Flops saved
+     - Loss share
+   * - 16-point engine, pass and buffer control
+     - 174,368
+     - twiddled values by signed digits, truncated one bit below a rounding
+       two guard bits under the output, accumulators narrowed; frame tags
+       replaced by a count of finished frames; pass-2 count at 8 bits
+     - 31,527
+     - 275
+     - 0.76%
+   * - shared complex multiplier
+     - 51,626
+     - three real products, the constant's sum and difference formed after
+       the quadrant rotation and saturation; bypass word held in the first
+       product register
+     - 7,153
+     - 61
+     - none
+   * - writeback and twiddle ROM
+     - 68,634
+     - held index taken from the word address
+     - 991
+     - 16
+     - none
+   * - window lanes, accumulators and fetch
+     - 74,664
+     - each product rounded by 8 bits in its lane, one done bit; sign copies
+       of the write data as wires
+     - 7,719
+     - 84
+     - 0.02%
+   * - control and ingest
+     - 10,615
+     - symbol length as two flags
+     - 814
+     - 8
+     - none
+   * - realignment, join, readout, group buffer
+     - 106,960
+     - none
+     - 0
+     - 0
+     - none
+   * - memory wrappers and own cells
+     - 1,566
+     - none
+     - 0
+     - 0
+     - none
+   * - partition
+     - 488,433
+     -
+     - 48,204
+     - 444
+     - 0.78%
+
+After placement a saved flop also saves its scan swap (14.5 um2), so the
+partition is expected to route at about 606,398 - 57,500 = 549,000 um2
+(9.5% less). Tie cells that serve one load each are shared by location,
+which saves about 8,000 um2 more, and the spare cells (about 1% of the
+cells) add about 5,700 um2, so the plan is about 547,000 um2 a partition.
+
+The top keeps its combiner (218,035 um2 of 396,096 at synthesis, which the
+locked testbench fixes bit for bit). Its sample FIFOs shrink from 16 to 8
+words (section Sample FIFO depth), 36,457 um2 at synthesis and about 45,000
+after placement with the scan swap. No pipeline register of the timing
+loop, register file, bridge or output stage can go without moving a port's
+cycle or breaking timing (the merged paths read -0.1 to -4.8 ns at the slow
+corner, but for one two-flop stage worth 100 um2). With shared tie cells
+(about 4,000 um2) and spares (about 5,000 um2) the top is planned at about
+441,000 um2 (9.2% less).
+
+.. list-table:: Block, placed standard-cell area (um2)
+   :header-rows: 1
+
+   * - Level
+     - Release 1.1
+     - Planned
+     - Change
+   * - ``irx_fbank``, each of four
+     - 606,398
+     - 547,000
+     - -9.8%
+   * - ``irx_top``, own cells
+     - 485,686
+     - 441,000
+     - -9.2%
+   * - block
+     - 2,911,278
+     - 2,629,000
+     - -9.7%
+
+The job's bound is 2,329,000 um2 (20% less). This plan reaches about
+2,629,000 um2, and that figure is the release's own goal. The rest is not
+available without cutting function, margin or the loss budget. The next
+roundings that would save area cost more of the budget than is left: one
+guard bit fewer in the engine saves about 2,600 um2 a partition for 2.9% of
+added noise, and 14-bit twiddle constants about 5,000 um2 for 4.7%, against
+the 0.7% that remains. A further 10% would need a narrower transform word,
+fewer window lanes, a smaller combiner or a change of the schedule's
+storage, each of which changes the function or the cycle counts.
+
+With 2,063,387 um2 of memories the block holds about 4.69 mm2, which asks for
+a core of about 9.02 mm2 at 52%. The outline is derived from the synthesized
+content in ``doc/floorplan.rst``.
+
 Engineering changes
 ===================
 
