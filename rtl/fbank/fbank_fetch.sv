@@ -255,20 +255,26 @@ module fbank_fetch #(
     end
   end
 
-  // Memory port registers
+  // Memory port registers. The odd write enable equals the even one, and the sign extension
+  // of each 12-bit sample to its 16-bit half-word is wiring after the register.
+  logic [23:0] even_pair;
+  logic [23:0] odd_pair;
+
+  assign odd_we = even_we;
+  assign even_wdata = {{4{even_pair[23]}}, even_pair[23:12], {4{even_pair[11]}}, even_pair[11:0]};
+  assign odd_wdata = {{4{odd_pair[23]}}, odd_pair[23:12], {4{odd_pair[11]}}, odd_pair[11:0]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       even_ce <= 1'b0;
       even_we <= 1'b0;
       odd_ce <= 1'b0;
-      odd_we <= 1'b0;
       proto_ce <= 1'b0;
       proto_we <= 1'b0;
     end else begin
       even_ce <= wr_req || (issue && even_read);
       even_we <= wr_req;
       odd_ce <= wr_req || (issue && odd_read);
-      odd_we <= wr_req;
       proto_ce <= cfg_write || (issue && ~priming);
       proto_we <= cfg_write;
     end
@@ -278,8 +284,8 @@ module fbank_fetch #(
     if (wr_req) begin
       even_addr <= wr_group;
       odd_addr <= wr_group;
-      even_wdata <= {{4{wr_data_even[23]}}, wr_data_even[23:12], {4{wr_data_even[11]}}, wr_data_even[11:0]};
-      odd_wdata <= {{4{wr_data_odd[23]}}, wr_data_odd[23:12], {4{wr_data_odd[11]}}, wr_data_odd[11:0]};
+      even_pair <= wr_data_even;
+      odd_pair <= wr_data_odd;
     end else if (issue) begin
       even_addr <= even_read_addr;
       odd_addr <= odd_read_addr;
