@@ -68,6 +68,8 @@ module fbank_control (
 
   // Symbol count
   logic [9:0]  count;
+  logic        length_short;
+  logic        length_long;
   logic [9:0]  length;
   logic [10:0] symbol_base;
   logic        symbol_slot;
@@ -88,6 +90,8 @@ module fbank_control (
 
   logic        first_sample;
   logic [9:0]  count_next;
+  logic        length_short_next;
+  logic        length_long_next;
   logic [9:0]  length_next;
   logic        slip_now;
   logic        slip_up_now;
@@ -108,18 +112,18 @@ module fbank_control (
   assign slip_now = slip_req || slip_pending;
   assign slip_up_now = slip_req ? slip_dir : slip_up;
 
+  // A symbol is 512 samples, one less or one more after a slip
   always_comb begin
-    length_next = length;
+    length_short_next = length_short;
+    length_long_next = length_long;
     if (accept && first_sample) begin
-      if (!slip_now) begin
-        length_next = 10'd512;
-      end else if (slip_up_now) begin
-        length_next = 10'd513;
-      end else begin
-        length_next = 10'd511;
-      end
+      length_short_next = slip_now && !slip_up_now;
+      length_long_next = slip_now && slip_up_now;
     end
   end
+
+  assign length = 10'd512 + {9'd0, length_long} - {9'd0, length_short};
+  assign length_next = 10'd512 + {9'd0, length_long_next} - {9'd0, length_short_next};
 
   always_comb begin
     count_next = count;
@@ -182,7 +186,8 @@ module fbank_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
-      length <= 10'd512;
+      length_short <= 1'b0;
+      length_long <= 1'b0;
       symbol_base <= '0;
       symbol_slot <= 1'b0;
       symbols_seen <= '0;
@@ -190,13 +195,15 @@ module fbank_control (
       slip_up <= 1'b0;
     end else if (clear) begin
       count <= '0;
-      length <= 10'd512;
+      length_short <= 1'b0;
+      length_long <= 1'b0;
       symbol_slot <= 1'b0;
       symbols_seen <= '0;
       slip_pending <= 1'b0;
     end else begin
       count <= count_next;
-      length <= length_next;
+      length_short <= length_short_next;
+      length_long <= length_long_next;
       if (accept && first_sample) begin
         symbol_base <= write_pointer + {1'b0, length_next};
         slip_pending <= 1'b0;
