@@ -99,7 +99,7 @@ module fbank_pass (
   logic [3:0]  flush_index;
   logic        flush_slot;
   logic        engine_taken;
-  logic [8:0]  pass2_written;
+  logic [7:0]  pass2_written;
 
   function automatic logic [2:0] wrap_next(input logic [2:0] index);
     return (index == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : index + 3'd1;
@@ -343,11 +343,11 @@ module fbank_pass (
     end else if (clear) begin
       pass2_written <= '0;
     end else if (done_pass2) begin
-      pass2_written <= (pass2_written == 9'd255) ? 9'd0 : pass2_written + 9'd1;
+      pass2_written <= pass2_written + 8'd1;
     end
   end
 
-  assign pass_done = done_pass2 && (pass2_written == 9'd255);
+  assign pass_done = done_pass2 && (pass2_written == 8'd255);
 
   // A pass-1 row is overwritten in place only after its pair has been joined, so no stash
   // word that a later join reads is lost
@@ -356,6 +356,6 @@ module fbank_pass (
       && joined[job_slot][8:6] <= {1'b0, out_frame[2:1] ^ {2{out_frame[3]}}}));
   assign pass_done_slot = done_slot;
   assign idle = !reading && (queue_count == 3'd0) && (in_flight == 3'd0) && !holding && !flushing
-              && (pass2_written == 9'd0);
+              && (pass2_written == 8'd0);
 
 endmodule
