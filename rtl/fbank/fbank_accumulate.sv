@@ -46,13 +46,30 @@ module fbank_accumulate #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      done <= '0;
-    end else if (clear) begin
-      done <= '0;
-    end else begin
-      done <= in_valid & in_last;
+  // Done flags. With four lanes the four values of a group finish together, so one flag serves.
+  if (LANES == 4) begin : g_done_group
+    logic group_done;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_done <= 1'b0;
+      end else if (clear) begin
+        group_done <= 1'b0;
+      end else begin
+        group_done <= in_valid[3] & in_last[3];
+      end
+    end
+
+    assign done = {4{group_done}};
+  end else begin : g_done_each
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        done <= '0;
+      end else if (clear) begin
+        done <= '0;
+      end else begin
+        done <= in_valid & in_last;
+      end
     end
   end
 
