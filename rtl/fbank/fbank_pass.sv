@@ -33,7 +33,6 @@ module fbank_pass (
   output logic        job_write,
   output logic [31:0] job_data,
   output logic [11:0] job_angle,
-  output logic [3:0]  job_held,
   input  logic        job_grant,
 
   input  logic        done_pass1,
@@ -292,20 +291,17 @@ module fbank_pass (
     job_write = 1'b1;
     job_data = out_data;
     job_angle = {twiddle_product, 4'd0};
-    job_held = out_index;
     if (flushing) begin
       job_req = 1'b1;
       job_mode = 2'd3;
       job_slot = flush_slot;
       job_word = {flush_index, 4'd7};
-      job_held = flush_index;
     end else if (out_pass) begin
       job_req = out_valid && engine_can_move;
       job_angle = {2'd0, out_index, column, 2'd0};
       if (second) begin
         job_mode = 2'd2;
         job_word = {out_index, column};
-        job_held = 4'd15 - out_index;
       end else begin
         job_mode = 2'd1;
         job_word = {out_index, column - 4'd1};

@@ -82,7 +82,6 @@ module fbank_transform (
   logic        pass_job_write;
   logic [31:0] pass_job_data;
   logic [11:0] pass_job_angle;
-  logic [3:0]  pass_job_held;
   logic        pass_job_grant;
   logic        pass_done;
   logic        pass_done_slot;
@@ -166,7 +165,6 @@ module fbank_transform (
     .job_write      (pass_job_write),
     .job_data       (pass_job_data),
     .job_angle      (pass_job_angle),
-    .job_held       (pass_job_held),
     .job_grant      (pass_job_grant),
     .done_pass1     (done_pass1),
     .done_pass2     (done_pass2),
@@ -193,7 +191,6 @@ module fbank_transform (
     .pass_write (pass_job_write),
     .pass_data  (pass_job_data),
     .pass_angle (pass_job_angle),
-    .pass_held  (pass_job_held),
     .wr_ce      (wr_ce),
     .wr_addr    (wr_addr),
     .wr_data    (wr_data),

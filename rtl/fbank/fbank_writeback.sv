@@ -26,7 +26,6 @@ module fbank_writeback (
   input  logic        pass_write,
   input  logic [31:0] pass_data,
   input  logic [11:0] pass_angle,
-  input  logic [3:0]  pass_held,
 
   output logic        wr_ce,
   output logic [8:0]  wr_addr,
@@ -53,7 +52,6 @@ module fbank_writeback (
     logic       slot;
     logic [7:0] word;
     logic       write;
-    logic [3:0] held;
   } job_tag_t;
 
   job_tag_t    entry_tag;
@@ -79,6 +77,7 @@ module fbank_writeback (
   logic [31:0] twiddle;
 
   logic [31:0] held_word [16];
+  logic [3:0]  held_index;
   logic [31:0] held_entry;
   logic [15:0] negated_im;
 
@@ -102,7 +101,6 @@ module fbank_writeback (
       entry_tag.slot = pass_slot;
       entry_tag.word = pass_word;
       entry_tag.write = pass_write;
-      entry_tag.held = pass_held;
     end
   end
 
@@ -172,14 +170,17 @@ module fbank_writeback (
   end
 
   // Pass-2 pairing
-  assign held_entry = held_word[tag_s4.held];
+  // The held entry is indexed by k2, the high nibble of the written word, which the second
+  // transform of a pair writes mirrored
+  assign held_index = (tag_s4.kind == KIND_SECOND) ? ~tag_s4.word[7:4] : tag_s4.word[7:4];
+  assign held_entry = held_word[held_index];
   assign negated_im = (result_s4[31:16] == 16'h8000) ? 16'h7fff : -result_s4[31:16];
 
   always_ff @(posedge clk) begin
     if (tag_s4.valid) begin
       case (tag_s4.kind)
-        KIND_FIRST: held_word[tag_s4.held] <= {negated_im, result_s4[15:0]};
-        KIND_SECOND: held_word[tag_s4.held] <= {negated_im, held_entry[15:0]};
+        KIND_FIRST: held_word[held_index] <= {negated_im, result_s4[15:0]};
+        KIND_SECOND: held_word[held_index] <= {negated_im, held_entry[15:0]};
         default: ;
       endcase
     end
