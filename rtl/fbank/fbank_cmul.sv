@@ -1,4 +1,5 @@
-// Shared twiddle multiplier: products, then rounded and saturated sums
+// Shared twiddle multiplier: products, then rounded and saturated sums.
+// A bypassed word travels in the first product register.
 
 module fbank_cmul (
   input  logic        clk,
@@ -12,7 +13,6 @@ module fbank_cmul (
   logic signed [31:0] product_ii;
   logic signed [31:0] product_ri;
   logic signed [31:0] product_ir;
-  logic [31:0]        a_held;
   logic               bypass_held;
 
   logic signed [32:0] sum_re;
@@ -24,11 +24,14 @@ module fbank_cmul (
 
   // Products
   always_ff @(posedge clk) begin
-    product_rr <= $signed(a[15:0]) * $signed(w[15:0]);
+    if (bypass) begin
+      product_rr <= a;
+    end else begin
+      product_rr <= $signed(a[15:0]) * $signed(w[15:0]);
+    end
     product_ii <= $signed(a[31:16]) * $signed(w[31:16]);
     product_ri <= $signed(a[15:0]) * $signed(w[31:16]);
     product_ir <= $signed(a[31:16]) * $signed(w[15:0]);
-    a_held <= a;
     bypass_held <= bypass;
   end
 
@@ -57,7 +60,7 @@ module fbank_cmul (
 
   always_ff @(posedge clk) begin
     if (bypass_held) begin
-      result <= a_held;
+      result <= product_rr;
     end else begin
       result <= {sat_im, sat_re};
     end
