@@ -1,5 +1,8 @@
 // Shared twiddle multiplier: products, then rounded and saturated sums.
-// A bypassed word travels in the first product register.
+// We take three real products, wr (ar + ai), ai (wr + wi) and ar (wi - wr), and form
+// Re = ar wr - ai wi and Im = ar wi + ai wr from them exactly. The constant's sum and
+// difference come from the rotated and saturated twiddle word, never from the table's entries,
+// where cos = 32768 would not fit. A bypassed word travels in the first product register.
 
 module fbank_cmul (
   input  logic        clk,
@@ -9,10 +12,17 @@ module fbank_cmul (
   output logic [31:0] result
 );
 
-  logic signed [31:0] product_rr;
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_ri;
-  logic signed [31:0] product_ir;
+  logic signed [15:0] a_re;
+  logic signed [15:0] a_im;
+  logic signed [15:0] w_re;
+  logic signed [15:0] w_im;
+  logic signed [16:0] a_sum;
+  logic signed [16:0] w_sum;
+  logic signed [16:0] w_diff;
+
+  logic signed [32:0] shared_product;
+  logic signed [32:0] re_product;
+  logic signed [32:0] im_product;
   logic               bypass_held;
 
   logic signed [32:0] sum_re;
@@ -23,21 +33,28 @@ module fbank_cmul (
   logic [15:0]        sat_im;
 
   // Products
+  assign a_re = a[15:0];
+  assign a_im = a[31:16];
+  assign w_re = w[15:0];
+  assign w_im = w[31:16];
+  assign a_sum = 17'(a_re) + 17'(a_im);
+  assign w_sum = 17'(w_re) + 17'(w_im);
+  assign w_diff = 17'(w_im) - 17'(w_re);
+
   always_ff @(posedge clk) begin
     if (bypass) begin
-      product_rr <= a;
+      shared_product <= 33'(a);
     end else begin
-      product_rr <= $signed(a[15:0]) * $signed(w[15:0]);
+      shared_product <= 33'(a_sum) * 33'(w_re);
     end
-    product_ii <= $signed(a[31:16]) * $signed(w[31:16]);
-    product_ri <= $signed(a[15:0]) * $signed(w[31:16]);
-    product_ir <= $signed(a[31:16]) * $signed(w[15:0]);
+    re_product <= 33'(a_im) * 33'(w_sum);
+    im_product <= 33'(a_re) * 33'(w_diff);
     bypass_held <= bypass;
   end
 
   // Exact sums, round half up at bit 15, saturate
-  assign sum_re = 33'(product_rr) - 33'(product_ii);
-  assign sum_im = 33'(product_ri) + 33'(product_ir);
+  assign sum_re = shared_product - re_product;
+  assign sum_im = shared_product + im_product;
   assign round_re = 18'((sum_re + 33'sd16384) >>> 15);
   assign round_im = 18'((sum_im + 33'sd16384) >>> 15);
 
@@ -60,7 +77,7 @@ module fbank_cmul (
 
   always_ff @(posedge clk) begin
     if (bypass_held) begin
-      result <= product_rr;
+      result <= shared_product[31:0];
     end else begin
       result <= {sat_im, sat_re};
     end
