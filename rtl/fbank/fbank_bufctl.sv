@@ -20,14 +20,13 @@ module fbank_bufctl (
   // Read requests
   input  logic        join_rd_req,
   input  logic [8:0]  join_rd_addr,
-  input  logic [5:0]  join_rd_tag,
+  input  logic [1:0]  join_rd_tag,
   output logic        join_rd_grant,
   input  logic        readout_rd_req,
   input  logic [8:0]  readout_rd_addr,
   output logic        readout_rd_grant,
   input  logic        pass_rd_req,
   input  logic [8:0]  pass_rd_addr,
-  input  logic [5:0]  pass_rd_tag,
   output logic        pass_rd_grant,
   input  logic        readout_kill,
 
@@ -39,7 +38,7 @@ module fbank_bufctl (
   output logic        ret_join,
   output logic        ret_readout,
   output logic        ret_pass,
-  output logic [5:0]  ret_tag,
+  output logic [1:0]  ret_tag,
 
   // Write requests
   input  logic        join_job_req,
@@ -92,8 +91,8 @@ module fbank_bufctl (
   logic [1:0] source_1;
   logic [1:0] source_2;
   logic [1:0] source_3;
-  logic [5:0] tag_1;
-  logic [5:0] tag_2;
+  logic [1:0] tag_1;
+  logic [1:0] tag_2;
   logic       fill_allowed;
   logic       pass_allowed;
   logic       join_yields;
@@ -122,7 +121,7 @@ module fbank_bufctl (
     end
   end
 
-  // Requester tags follow each read to its data
+  // Requesters and the join's tags follow each read to its data
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       source_1 <= FROM_NONE;
@@ -143,7 +142,6 @@ module fbank_bufctl (
         source_1 <= readout_kill ? FROM_NONE : FROM_READOUT;
       end else if (pass_rd_grant) begin
         source_1 <= FROM_PASS;
-        tag_1 <= pass_rd_tag;
       end else begin
         source_1 <= FROM_NONE;
       end

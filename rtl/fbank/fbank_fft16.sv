@@ -5,25 +5,21 @@
 // results over in the order k1 outer, n2 inner. Each B[n2][k1] is multiplied
 // exactly by C[n2 k1], and the second stage accumulates four of them into
 // S[k1 + 4 k2], which leaves rounded by 17 bits and saturated. Every register
-// moves only on advance, and a frame's tag travels with its results.
+// moves only on advance, and results leave in the order in which their frames came in.
 
-module fbank_fft16 #(
-  parameter int TAG_WIDTH = 6
-) (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 clear,
-  input  logic                 advance,
-  input  logic                 in_real,
-  input  logic [TAG_WIDTH-1:0] in_tag,
-  input  logic [31:0]          in_data,
-  output logic [3:0]           phase,
-  output logic                 frame_real,
-  output logic                 holding,
-  output logic                 out_valid,
-  output logic [TAG_WIDTH-1:0] out_tag,
-  output logic [3:0]           out_index,
-  output logic [31:0]          out_data
+module fbank_fft16 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        advance,
+  input  logic        in_real,
+  input  logic [31:0] in_data,
+  output logic [3:0]  phase,
+  output logic        frame_real,
+  output logic        holding,
+  output logic        out_valid,
+  output logic [3:0]  out_index,
+  output logic [31:0] out_data
 );
 
   typedef struct packed {
@@ -31,11 +27,9 @@ module fbank_fft16 #(
     logic signed [17:0] re;
   } narrow_t;
 
-  // Frame tags
-  logic                 current_valid;
-  logic [TAG_WIDTH-1:0] current_tag;
-  logic                 previous_valid;
-  logic [TAG_WIDTH-1:0] previous_tag;
+  // Frames in the first stage
+  logic current_valid;
+  logic previous_valid;
 
   // First stage
   narrow_t            delay_line [12];
@@ -61,7 +55,6 @@ module fbank_fft16 #(
 
   narrow_t                stage_a_data;
   logic                   stage_a_valid;
-  logic [TAG_WIDTH-1:0]   stage_a_tag;
   logic [3:0]             stage_a_index;
 
   // Twiddle products
@@ -84,7 +77,6 @@ module fbank_fft16 #(
   logic                 part_negate_re;
   logic                 part_negate_im;
   logic                 twiddle_valid;
-  logic [TAG_WIDTH-1:0] twiddle_tag;
   logic [3:0]           twiddle_position;
 
   logic signed [34:0]   product_re;
@@ -92,7 +84,6 @@ module fbank_fft16 #(
   logic                 product_negate_re;
   logic                 product_negate_im;
   logic                 product_valid;
-  logic [TAG_WIDTH-1:0] product_tag;
   logic [3:0]           product_position;
 
   // Second stage
@@ -103,7 +94,6 @@ module fbank_fft16 #(
   logic [31:0]          rounded [4];
   logic [31:0]          result_hold [3];
   logic                 group_valid;
-  logic [TAG_WIDTH-1:0] group_tag;
   logic [1:0]           group_k1;
   logic                 group_end;
   logic [31:0]          held_result;
@@ -120,14 +110,12 @@ module fbank_fft16 #(
     end
   endfunction
 
-  // Phase and frame tags
+  // Phase and frame flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
       current_valid <= 1'b0;
-      current_tag <= '0;
       previous_valid <= 1'b0;
-      previous_tag <= '0;
     end else if (clear) begin
       phase <= '0;
       current_valid <= 1'b0;
@@ -136,9 +124,7 @@ module fbank_fft16 #(
       phase <= phase + 4'd1;
       if (phase == 4'd0) begin
         current_valid <= in_real;
-        current_tag <= in_tag;
         previous_valid <= current_valid;
-        previous_tag <= current_tag;
       end
     end
   end
@@ -189,7 +175,6 @@ module fbank_fft16 #(
         delay_line[0] <= input_word;
         stage_a_data <= delay_line[11];
       end
-      stage_a_tag <= (butterfly || phase == 4'd0) ? current_tag : previous_tag;
     end
   end
 
@@ -240,12 +225,10 @@ module fbank_fft16 #(
           part_im_1 <= 34'(stage_a_data.im) <<< 15;
         end
       endcase
-      twiddle_tag <= stage_a_tag;
       product_re <= 35'(part_re_1) + 35'(part_re_2);
       product_im <= 35'(part_im_1) - 35'(part_im_2);
       product_negate_re <= part_negate_re;
       product_negate_im <= part_negate_im;
-      product_tag <= twiddle_tag;
     end
   end
 
@@ -310,13 +293,10 @@ module fbank_fft16 #(
           result_hold[k2 - 1] <= rounded[k2];
         end
         out_data <= rounded[0];
-        group_tag <= product_tag;
         group_k1 <= product_position[3:2];
-        out_tag <= product_tag;
         out_index <= {2'd0, product_position[3:2]};
       end else begin
         out_data <= held_result;
-        out_tag <= group_tag;
         out_index <= {product_position[1:0] + 2'd1, group_k1};
       end
     end

@@ -23,10 +23,10 @@ module fbank_join (
 
   output logic        rd_req,
   output logic [8:0]  rd_addr,
-  output logic [5:0]  rd_tag,
+  output logic [1:0]  rd_tag,
   input  logic        rd_grant,
   input  logic        ret_valid,
-  input  logic [5:0]  ret_tag,
+  input  logic [1:0]  ret_tag,
   input  logic [31:0] ret_data,
   input  logic [1:0]  stash_busy,
 
@@ -117,7 +117,7 @@ module fbank_join (
   assign partner = 8'd254 - {1'b0, entry_group[reader], 1'b0} + 8'(entry_reads[reader][0]);
   assign rd_req = reader_found && !stash_busy[entry_slot[reader]];
   assign rd_addr = {entry_slot[reader], swap_nibbles(partner)};
-  assign rd_tag = {4'd0, reader, entry_reads[reader][0]};
+  assign rd_tag = {reader, entry_reads[reader][0]};
 
   // Jobs from the head entry
   assign g = entry_group[head];

@@ -6,8 +6,9 @@
 // transforms 0, 15, 1, 14 to 7, 8, transform k1 reading words 16 n2 + k1, each read
 // waiting until pass 1 has written its word. Reads land in a six-word queue in front of
 // the engine, which runs empty frames to drain when no frame is queued. Engine results
-// become write jobs; after the last pass-2 result, sixteen flush jobs write out the held
-// mirrored words.
+// become write jobs, each placed by a count of the symbol's finished result frames, since
+// results leave in read order and a symbol starts only with the engine empty. After the last
+// pass-2 result, sixteen flush jobs write out the held mirrored words.
 
 module fbank_pass (
   input  logic        clk,
@@ -20,10 +21,8 @@ module fbank_pass (
 
   output logic        rd_req,
   output logic [8:0]  rd_addr,
-  output logic [5:0]  rd_tag,
   input  logic        rd_grant,
   input  logic        ret_valid,
-  input  logic [5:0]  ret_tag,
   input  logic [31:0] ret_data,
 
   output logic        job_req,
@@ -64,9 +63,7 @@ module fbank_pass (
 
   // Input queue
   logic [31:0] queue_data [QUEUE_DEPTH];
-  logic [5:0]  queue_tag [QUEUE_DEPTH];
   logic [31:0] head_data;
-  logic [5:0]  head_tag;
   logic [2:0]  queue_head;
   logic [2:0]  queue_tail;
   logic [2:0]  queue_count;
@@ -80,13 +77,13 @@ module fbank_pass (
   logic        frame_real;
   logic        holding;
   logic        out_valid;
-  logic [5:0]  out_tag;
   logic [3:0]  out_index;
   logic [31:0] out_data;
   logic        engine_can_move;
   logic        reads_due;
 
   // Output side
+  logic [4:0]  result_frame;
   logic        out_pass;
   logic [3:0]  out_frame;
   logic        out_slot;
@@ -164,7 +161,6 @@ module fbank_pass (
   assign rd_req = reading && (read_pass ? column_written : pair_joined)
                 && (4'(queue_count) + 4'(in_flight) < 4'(QUEUE_DEPTH));
   assign rd_addr = read_pass ? {read_slot, read_index, read_column} : {read_slot, read_row, read_index};
-  assign rd_tag = {read_pass, read_pass ? read_frame : read_row, read_slot};
   assign read_fire = rd_req && rd_grant;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -230,18 +226,15 @@ module fbank_pass (
   always_ff @(posedge clk) begin
     if (ret_valid) begin
       queue_data[queue_tail] <= ret_data;
-      queue_tag[queue_tail] <= ret_tag;
     end
   end
 
   // Head entry; the pointers never reach 6 or 7
   always_comb begin
     head_data = queue_data[0];
-    head_tag = queue_tag[0];
     for (int i = 1; i < QUEUE_DEPTH; i++) begin
       if (queue_head == 3'(i)) begin
         head_data = queue_data[i];
-        head_tag = queue_tag[i];
       end
     end
   end
@@ -257,27 +250,43 @@ module fbank_pass (
   assign advance = engine_can_move && (!out_valid || engine_taken);
   assign queue_pop = advance && engine_real;
 
-  fbank_fft16 #(.TAG_WIDTH(6)) u_engine (
+  fbank_fft16 u_engine (
     .clk        (clk),
     .rst_n      (rst_n),
     .clear      (clear),
     .advance    (advance),
     .in_real    (queue_count != 3'd0),
-    .in_tag     (head_tag),
     .in_data    (head_data),
     .phase      (phase),
     .frame_real (frame_real),
     .holding    (holding),
     .out_valid  (out_valid),
-    .out_tag    (out_tag),
     .out_index  (out_index),
     .out_data   (out_data)
   );
 
-  // Write jobs from engine results; out_tag is {pass, row or pass-2 frame, slot}
-  assign out_pass = out_tag[5];
-  assign out_frame = out_tag[4:1];
-  assign out_slot = out_tag[0];
+  // Result frames of the symbol, pass 1 then pass 2
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_frame <= '0;
+    end else if (clear || start) begin
+      result_frame <= '0;
+    end else if (advance && out_valid && out_index == 4'd15) begin
+      result_frame <= result_frame + 5'd1;
+    end
+  end
+
+  // The count places a result only if no frame of the previous symbol is left when a symbol
+  // starts, and if no result leaves before its frame has been read
+  assert property (@(posedge clk) disable iff (!rst_n || clear)
+    start |-> !holding && queue_count == 3'd0 && in_flight == 3'd0);
+  assert property (@(posedge clk) disable iff (!rst_n || clear)
+    out_valid |-> !reading || result_frame < {read_pass, read_frame});
+
+  // Write jobs from engine results
+  assign out_pass = result_frame[4];
+  assign out_frame = result_frame[4] ? result_frame[3:0] : pass1_row(result_frame[3:0]);
+  assign out_slot = read_slot;
   assign pair = out_frame[3:1];
   assign second = out_frame[0];
   assign column = second ? 4'd15 - {1'b0, pair} : {1'b0, pair};

@@ -47,12 +47,12 @@ module fbank_transform (
   logic        ret_join;
   logic        ret_readout;
   logic        ret_pass;
-  logic [5:0]  ret_tag;
+  logic [1:0]  ret_tag;
 
   // Join
   logic        join_rd_req;
   logic [8:0]  join_rd_addr;
-  logic [5:0]  join_rd_tag;
+  logic [1:0]  join_rd_tag;
   logic        join_rd_grant;
   logic        join_job_req;
   logic        join_job_stash;
@@ -73,7 +73,6 @@ module fbank_transform (
   logic        pass_start_slot;
   logic        pass_rd_req;
   logic [8:0]  pass_rd_addr;
-  logic [5:0]  pass_rd_tag;
   logic        pass_rd_grant;
   logic        pass_job_req;
   logic [1:0]  pass_job_mode;
@@ -153,10 +152,8 @@ module fbank_transform (
     .start_slot     (pass_start_slot),
     .rd_req         (pass_rd_req),
     .rd_addr        (pass_rd_addr),
-    .rd_tag         (pass_rd_tag),
     .rd_grant       (pass_rd_grant),
     .ret_valid      (ret_pass),
-    .ret_tag        (ret_tag),
     .ret_data       (ret_data),
     .job_req        (pass_job_req),
     .job_mode       (pass_job_mode),
@@ -240,7 +237,6 @@ module fbank_transform (
     .readout_rd_grant (readout_rd_grant),
     .pass_rd_req      (pass_rd_req),
     .pass_rd_addr     (pass_rd_addr),
-    .pass_rd_tag      (pass_rd_tag),
     .pass_rd_grant    (pass_rd_grant),
     .readout_kill     (readout_kill),
     .rd_ce            (rd_ce),

@@ -8,29 +8,25 @@ module fbank_fft16_tb;
   logic        rst_n = 1'b0;
   logic        advance;
   logic        in_real;
-  logic [5:0]  in_tag;
   logic [31:0] in_data;
   logic [3:0]  phase;
   logic        frame_real;
   logic        holding;
   logic        out_valid;
-  logic [5:0]  out_tag;
   logic [3:0]  out_index;
   logic [31:0] out_data;
 
-  fbank_fft16 #(.TAG_WIDTH(6)) dut (
+  fbank_fft16 dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .clear      (1'b0),
     .advance    (advance),
     .in_real    (in_real),
-    .in_tag     (in_tag),
     .in_data    (in_data),
     .phase      (phase),
     .frame_real (frame_real),
     .holding    (holding),
     .out_valid  (out_valid),
-    .out_tag    (out_tag),
     .out_index  (out_index),
     .out_data   (out_data)
   );
@@ -47,6 +43,7 @@ module fbank_fft16_tb;
   logic        seen [FRAMES][16];
   int          errors = 0;
   int          outputs = 0;
+  int          result_frame = 0;
 
   function automatic logic [15:0] round_saturate(input longint value);
     longint shifted;
@@ -112,7 +109,6 @@ module fbank_fft16_tb;
   always_comb begin
     advance = 1'b0;
     in_real = 1'b0;
-    in_tag = 6'(frame_number);
     in_data = '0;
     if (rst_n && advance_draw) begin
       advance = 1'b1;
@@ -138,14 +134,11 @@ module fbank_fft16_tb;
       end
     end
     if (advance && out_valid) begin
+      // Results leave in frame order, index 15 last
       int f;
-      f = int'(out_tag);
-      while (f + 64 <= frame_number && f + 64 < FRAMES) begin
-        f += 64;
-      end
-      // tags wrap at 64; the frame in flight is the latest with this tag
-      while (f > frame_number) begin
-        f -= 64;
+      f = result_frame;
+      if (out_index == 4'd15) begin
+        result_frame <= result_frame + 1;
       end
       outputs++;
       if (seen[f][out_index]) begin
