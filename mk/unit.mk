@@ -48,17 +48,25 @@ define unit_run
 	  grep -E '^(PASS|FAIL|ERROR)' $(UNIT_OUT)/$(1)/sim.log; grep -q '^PASS' $(UNIT_OUT)/$(1)/sim.log
 endef
 
-# 16-point engine against a direct sum, with random stalls and empty frames
+# 16-point engine against the fixed-point model's engine, with random stalls
+# and empty frames. FFT16_VECTORS=--guard 1 (or --extra 0) makes the vectors
+# with other word lengths, which the RTL must fail.
+FFT16_SEED ?= 1
+FFT16_VECTORS ?=
 unit-fft16:
 	$(call unit_files,fft16,$(PROJECT_DIR)/tests/unit/fbank_fft16_tb.sv)
-	$(call unit_run,fft16,fbank_fft16_tb)
+	python3 $(PROJECT_DIR)/tests/unit/fbank_fft16_vectors.py --seed $(FFT16_SEED) $(FFT16_VECTORS) \
+	  --out $(UNIT_OUT)/fft16/vectors
+	$(call unit_run,fft16,fbank_fft16_tb,+vectors=$(UNIT_OUT)/fft16/vectors)
 
-# Transform side against subbands computed from the plan's arithmetic; the
-# vectors' generator first checks its subbands against the fixed-point model
+# Transform side against subbands from the fixed-point model's multiplier and
+# engine; the vectors' generator first checks its steps against the model's
+# whole analysis. TRANSFORM_VECTORS=--guard 1 makes vectors that must fail.
 TRANSFORM_SEED ?= 1
+TRANSFORM_VECTORS ?=
 unit-transform:
 	$(call unit_files,transform,$(PROJECT_DIR)/tests/unit/fbank_transform_tb.sv)
-	python3 $(PROJECT_DIR)/tests/unit/fbank_transform_vectors.py --seed $(TRANSFORM_SEED) \
+	python3 $(PROJECT_DIR)/tests/unit/fbank_transform_vectors.py --seed $(TRANSFORM_SEED) $(TRANSFORM_VECTORS) \
 	  --out $(UNIT_OUT)/transform/vectors
 	$(call unit_run,transform,fbank_transform_tb,+vectors=$(UNIT_OUT)/transform/vectors)
 

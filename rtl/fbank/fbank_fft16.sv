@@ -1,11 +1,13 @@
-// Streaming 16-point engine, radix 4 by radix 4 with exact internal twiddles
+// Streaming 16-point engine, radix 4 by radix 4 with rounded internal twiddles
 //
 // Inputs a[n] arrive in natural order, one per advance, in frames of 16. The
-// first radix-4 stage is a single-path delay line of 12 words, which hands its
-// results over in the order k1 outer, n2 inner. Each B[n2][k1] is multiplied
-// exactly by C[n2 k1], and the second stage accumulates four of them into
-// S[k1 + 4 k2], which leaves rounded by 17 bits and saturated. Every register
-// moves only on advance, and results leave in the order in which their frames came in.
+// first radix-4 stage is an exact single-path delay line of 12 words, which
+// hands its results over in the order k1 outer, n2 inner. Each B[n2][k1] C[n2 k1]
+// is formed from the constants' canonical signed digits with every shifted term
+// truncated at 2^-12, and rounded to 2^-13, two guard bits below the output. The
+// second stage sums four of them exactly into S[k1 + 4 k2], which leaves rounded
+// by 4 bits and saturated. Every register moves only on advance, and results
+// leave in the order in which their frames came in.
 
 module fbank_fft16 (
   input  logic        clk,
@@ -57,57 +59,75 @@ module fbank_fft16 (
   logic                   stage_a_valid;
   logic [3:0]             stage_a_index;
 
-  // Twiddle products
+  // Twiddle products, in units of 2^-12 of the constants' scale
   logic [3:0]         twiddle_index;
   logic signed [17:0] operand_a;
   logic signed [17:0] operand_b;
   logic signed [18:0] cross_sum;
   logic signed [18:0] cross_diff;
-  logic signed [33:0] product_1;
-  logic signed [33:0] product_2;
-  logic signed [33:0] product_3;
-  logic signed [33:0] product_4;
-  logic signed [33:0] product_5;
-  logic signed [33:0] product_6;
+  logic signed [21:0] product_1;
+  logic signed [19:0] product_2;
+  logic signed [21:0] product_3;
+  logic signed [19:0] product_4;
+  logic signed [21:0] product_5;
+  logic signed [21:0] product_6;
 
-  logic signed [33:0]   part_re_1;
-  logic signed [33:0]   part_re_2;
-  logic signed [33:0]   part_im_1;
-  logic signed [33:0]   part_im_2;
-  logic                 part_negate_re;
-  logic                 part_negate_im;
-  logic                 twiddle_valid;
-  logic [3:0]           twiddle_position;
+  logic signed [21:0] part_re_1;
+  logic signed [19:0] part_re_2;
+  logic signed [21:0] part_im_1;
+  logic signed [19:0] part_im_2;
+  logic               part_negate_re;
+  logic               part_negate_im;
+  logic               twiddle_valid;
+  logic [3:0]         twiddle_position;
 
-  logic signed [34:0]   product_re;
-  logic signed [34:0]   product_im;
-  logic                 product_negate_re;
-  logic                 product_negate_im;
-  logic                 product_valid;
-  logic [3:0]           product_position;
+  // Twiddled values, in units of 2^-13
+  logic signed [22:0] total_re;
+  logic signed [22:0] total_im;
+  logic signed [20:0] product_re;
+  logic signed [20:0] product_im;
+  logic               product_negate_re;
+  logic               product_negate_im;
+  logic               product_valid;
+  logic [3:0]         product_position;
 
   // Second stage
-  logic signed [36:0]   accumulator_re [4];
-  logic signed [36:0]   accumulator_im [4];
-  logic signed [36:0]   next_re [4];
-  logic signed [36:0]   next_im [4];
-  logic [31:0]          rounded [4];
-  logic [31:0]          result_hold [3];
-  logic                 group_valid;
-  logic [1:0]           group_k1;
-  logic                 group_end;
-  logic [31:0]          held_result;
+  logic signed [22:0] accumulator_re [4];
+  logic signed [22:0] accumulator_im [4];
+  logic signed [22:0] next_re [4];
+  logic signed [22:0] next_im [4];
+  logic [31:0]        rounded [4];
+  logic [31:0]        result_hold [3];
+  logic               group_valid;
+  logic [1:0]         group_k1;
+  logic               group_end;
+  logic [31:0]        held_result;
 
-  function automatic logic [15:0] saturate_17(input logic signed [36:0] value);
-    logic signed [19:0] shifted;
-    shifted = 20'(value >>> 17);
-    if (shifted > 20'sd32767) begin
+  function automatic logic [15:0] saturate_4(input logic signed [22:0] value);
+    logic signed [18:0] shifted;
+    shifted = 19'(value >>> 4);
+    if (shifted > 19'sd32767) begin
       return 16'h7fff;
-    end else if (shifted < -20'sd32768) begin
+    end else if (shifted < -19'sd32768) begin
       return 16'h8000;
     end else begin
       return shifted[15:0];
     end
+  endfunction
+
+  // Constant products by canonical signed digits, each shifted term truncated on its own:
+  // 30274 = 2^15 - 2^11 - 2^9 + 2^6 + 2^1, 12540 = 2^14 - 2^12 + 2^8 - 2^2 and
+  // 23170 = 2^15 - 2^13 - 2^11 + 2^9 + 2^7 + 2^1
+  function automatic logic signed [21:0] times_30274(input logic signed [17:0] x);
+    return (22'(x) <<< 3) - 22'(x >>> 1) - 22'(x >>> 3) + 22'(x >>> 6) + 22'(x >>> 11);
+  endfunction
+
+  function automatic logic signed [19:0] times_12540(input logic signed [17:0] x);
+    return (20'(x) <<< 2) - 20'(x) + 20'(x >>> 4) - 20'(x >>> 10);
+  endfunction
+
+  function automatic logic signed [21:0] times_23170(input logic signed [18:0] x);
+    return (22'(x) <<< 3) - (22'(x) <<< 1) - 22'(x >>> 1) + 22'(x >>> 3) + 22'(x >>> 5) + 22'(x >>> 11);
   endfunction
 
   // Phase and frame flags
@@ -178,18 +198,25 @@ module fbank_fft16 (
     end
   end
 
-  // Twiddle by C[n2 k1], with stage_a_index = {k1, n2}
+  // Twiddle by C[n2 k1], with stage_a_index = {k1, n2}. Each part is kept as a sum T with a
+  // flag that the second stage subtracts it, and a product of a negative constant is the
+  // negated product of its magnitude.
   assign twiddle_index = 4'(stage_a_index[3:2] * stage_a_index[1:0]);
   assign operand_a = (twiddle_index == 4'd3) ? stage_a_data.im : stage_a_data.re;
   assign operand_b = (twiddle_index == 4'd3) ? stage_a_data.re : stage_a_data.im;
   assign cross_sum = 19'(stage_a_data.re) + 19'(stage_a_data.im);
-  assign cross_diff = 19'(stage_a_data.im) - 19'(stage_a_data.re);
-  assign product_1 = 34'(operand_a) * 34'sd30274;
-  assign product_2 = 34'(operand_b) * 34'sd12540;
-  assign product_3 = 34'(operand_b) * 34'sd30274;
-  assign product_4 = 34'(operand_a) * 34'sd12540;
-  assign product_5 = 34'(cross_sum) * 34'sd23170;
-  assign product_6 = 34'(cross_diff) * 34'sd23170;
+  assign cross_diff = 19'(stage_a_data.re) - 19'(stage_a_data.im);
+  assign product_1 = times_30274(operand_a);
+  assign product_2 = times_12540(operand_b);
+  assign product_3 = times_30274(operand_b);
+  assign product_4 = times_12540(operand_a);
+  assign product_5 = times_23170(cross_sum);
+  assign product_6 = times_23170(cross_diff);
+
+  // Rounding to 2^-13: rnd(T, 1) for a value that is added, floor(T / 2) for one that is
+  // subtracted, since -floor(T / 2) = rnd(-T, 1)
+  assign total_re = 23'(part_re_1) + 23'(part_re_2) + (part_negate_re ? 23'sd0 : 23'sd1);
+  assign total_im = 23'(part_im_1) - 23'(part_im_2) + (part_negate_im ? 23'sd0 : 23'sd1);
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -209,24 +236,26 @@ module fbank_fft16 (
         4'd2: begin
           part_re_1 <= product_5;
           part_im_1 <= product_6;
+          part_negate_im <= 1'b1;
         end
         4'd6: begin
           part_re_1 <= product_6;
           part_im_1 <= product_5;
+          part_negate_re <= 1'b1;
           part_negate_im <= 1'b1;
         end
         4'd4: begin
-          part_re_1 <= 34'(stage_a_data.im) <<< 15;
-          part_im_1 <= 34'(stage_a_data.re) <<< 15;
+          part_re_1 <= 22'(stage_a_data.im) <<< 3;
+          part_im_1 <= 22'(stage_a_data.re) <<< 3;
           part_negate_im <= 1'b1;
         end
         default: begin
-          part_re_1 <= 34'(stage_a_data.re) <<< 15;
-          part_im_1 <= 34'(stage_a_data.im) <<< 15;
+          part_re_1 <= 22'(stage_a_data.re) <<< 3;
+          part_im_1 <= 22'(stage_a_data.im) <<< 3;
         end
       endcase
-      product_re <= 35'(part_re_1) + 35'(part_re_2);
-      product_im <= 35'(part_im_1) - 35'(part_im_2);
+      product_re <= 21'(total_re >>> 1);
+      product_im <= 21'(total_im >>> 1);
       product_negate_re <= part_negate_re;
       product_negate_im <= part_negate_im;
     end
@@ -239,13 +268,13 @@ module fbank_fft16 (
       logic [1:0]         turn;
       logic               subtract_re;
       logic               subtract_im;
-      logic signed [36:0] operand_re;
-      logic signed [36:0] operand_im;
-      logic signed [36:0] base_re;
-      logic signed [36:0] base_im;
+      logic signed [22:0] operand_re;
+      logic signed [22:0] operand_im;
+      logic signed [22:0] base_re;
+      logic signed [22:0] base_im;
       turn = 2'(product_position[1:0] * 2'(k2));
-      operand_re = turn[0] ? 37'(product_im) : 37'(product_re);
-      operand_im = turn[0] ? 37'(product_re) : 37'(product_im);
+      operand_re = turn[0] ? 23'(product_im) : 23'(product_re);
+      operand_im = turn[0] ? 23'(product_re) : 23'(product_im);
       case (turn)
         2'd0: begin
           subtract_re = product_negate_re;
@@ -264,11 +293,11 @@ module fbank_fft16 (
           subtract_im = product_negate_re;
         end
       endcase
-      base_re = (product_position[1:0] == 2'd0) ? 37'sd65536 : accumulator_re[k2];
-      base_im = (product_position[1:0] == 2'd0) ? 37'sd65536 : accumulator_im[k2];
+      base_re = (product_position[1:0] == 2'd0) ? 23'sd8 : accumulator_re[k2];
+      base_im = (product_position[1:0] == 2'd0) ? 23'sd8 : accumulator_im[k2];
       next_re[k2] = subtract_re ? base_re - operand_re : base_re + operand_re;
       next_im[k2] = subtract_im ? base_im - operand_im : base_im + operand_im;
-      rounded[k2] = {saturate_17(next_im[k2]), saturate_17(next_re[k2])};
+      rounded[k2] = {saturate_4(next_im[k2]), saturate_4(next_re[k2])};
     end
   end
 

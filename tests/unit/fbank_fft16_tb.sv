@@ -1,4 +1,4 @@
-// Unit test of the 16-point engine against a direct sum, with random stalls and empty frames
+// Unit test of the 16-point engine against the fixed-point model, with random stalls and empty frames
 
 module fbank_fft16_tb;
 
@@ -33,62 +33,34 @@ module fbank_fft16_tb;
 
   always #5 clk = ~clk;
 
-  longint root_re [16] = '{32768, 30274, 23170, 12540, 0, -12540, -23170, -30274,
-                           -32768, -30274, -23170, -12540, 0, 12540, 23170, 30274};
-  longint root_im [16] = '{0, -12540, -23170, -30274, -32768, -30274, -23170, -12540,
-                           0, 12540, 23170, 30274, 32768, 30274, 23170, 12540};
-
+  // Frames and expected outputs from tests/unit/fbank_fft16_vectors.py, word n of frame f on
+  // line 16 f + n, with the outputs in natural order
+  logic [31:0] frame_words [16 * FRAMES];
+  logic [31:0] expected_words [16 * FRAMES];
   logic [31:0] frames [FRAMES][16];
   logic [31:0] expected [FRAMES][16];
   logic        seen [FRAMES][16];
   int          errors = 0;
   int          outputs = 0;
   int          result_frame = 0;
-
-  function automatic logic [15:0] round_saturate(input longint value);
-    longint shifted;
-    shifted = (value + 65536) >>> 17;
-    if (shifted > 32767) begin
-      return 16'h7fff;
-    end
-    if (shifted < -32768) begin
-      return 16'h8000;
-    end
-    return 16'(shifted);
-  endfunction
-
-  function automatic logic [15:0] pick(input int choice);
-    case (choice % 4)
-      0: return 16'h8000;
-      1: return 16'h7fff;
-      default: return 16'($urandom);
-    endcase
-  endfunction
+  string       vectors;
 
   initial begin
+    if (!$value$plusargs("vectors=%s", vectors)) begin
+      $fatal(1, "ERROR: no +vectors=DIR");
+    end
+    frame_words[16 * FRAMES - 1] = 'x;
+    expected_words[16 * FRAMES - 1] = 'x;
+    $readmemh({vectors, "/in.hex"}, frame_words);
+    $readmemh({vectors, "/out.hex"}, expected_words);
+    if ($isunknown(frame_words[16 * FRAMES - 1]) || $isunknown(expected_words[16 * FRAMES - 1])) begin
+      $fatal(1, "ERROR: vectors in %s hold fewer than %0d frames", vectors, FRAMES);
+    end
     for (int f = 0; f < FRAMES; f++) begin
       for (int n = 0; n < 16; n++) begin
-        if (f < 8) begin
-          frames[f][n] = {pick($urandom), pick($urandom)};
-        end else begin
-          frames[f][n] = $urandom;
-        end
+        frames[f][n] = frame_words[16 * f + n];
+        expected[f][n] = expected_words[16 * f + n];
         seen[f][n] = 1'b0;
-      end
-      for (int k = 0; k < 16; k++) begin
-        longint sum_re;
-        longint sum_im;
-        sum_re = 0;
-        sum_im = 0;
-        for (int n = 0; n < 16; n++) begin
-          longint ar;
-          longint ai;
-          ar = longint'($signed(frames[f][n][15:0]));
-          ai = longint'($signed(frames[f][n][31:16]));
-          sum_re += ar * root_re[(n * k) % 16] - ai * root_im[(n * k) % 16];
-          sum_im += ar * root_im[(n * k) % 16] + ai * root_re[(n * k) % 16];
-        end
-        expected[f][k] = {round_saturate(sum_im), round_saturate(sum_re)};
       end
     end
   end

@@ -1,4 +1,4 @@
-// Unit test of the transform side against subbands computed from the plan's arithmetic
+// Unit test of the transform side against subbands from the fixed-point model
 //
 // The window is modelled as one sequence: the early half of symbol s follows
 // the late half of s-1, and the late half of s starts symbol_cycles after that

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Random folded values and their subbands for tests/unit/fbank_transform_tb.sv.
 
-The subbands are computed here from the plan's arithmetic (section DCT-IV
-through the 256-point FFT), separately from the fixed-point model, and the
-two are compared once on a random window before the files are written.
+The subbands are computed from the folded values with the fixed-point model's
+twiddle multiplier and engine at the filter bank's arithmetic, and the steps
+are checked once against the model's whole analysis of a random window before
+the files are written. --guard gives the engine other guard bits, whose
+vectors the RTL must fail.
 """
 
 import argparse
@@ -12,70 +14,32 @@ import sys
 
 import numpy as np
 
-
-def rnd(x, shift):
-    return (x + (1 << (shift - 1))) >> shift
-
-
-def sat16(x):
-    return np.clip(x, -32768, 32767)
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
+import irx_model as model  # noqa: E402
 
 
-def q16(w):
-    return (sat16(np.round(32768 * w.real).astype(np.int64)),
-            sat16(np.round(32768 * w.imag).astype(np.int64)))
+def filter_bank_arithmetic(guard):
+    return model.Arithmetic(lane_shift=8, engine_guard=guard, engine_rounding="digit", digit_extra=1)
 
 
-def cmul(ar, ai, w):
-    wr, wi = q16(w)
-    return sat16(rnd(ar * wr - ai * wi, 15)), sat16(rnd(ar * wi + ai * wr, 15))
+def subbands(z, arithmetic):
+    """The DCT-IV of the plan from folded values z[0..511]."""
+    pre, inter, post = model.twiddles(arithmetic.twiddle_bits)
+    tr, ti = model.cmul(*model.pairs(np.asarray(z, dtype=np.int64)), *pre)
+    ar, ai = model.engine(model.columns(tr), model.columns(ti), arithmetic)
+    ar, ai = model.cmul(ar, ai, *inter)
+    br, bi = model.engine(ar.T, ai.T, arithmetic)
+    yr, yi = model.cmul(br.T.reshape(256), bi.T.reshape(256), *post)
+    return model.sat(model.subbands(yr, yi))
 
 
-ROOT = np.arange(16)
-C_RE = np.round(32768 * np.cos(2 * np.pi * ROOT / 16)).astype(np.int64)
-C_IM = np.round(-32768 * np.sin(2 * np.pi * ROOT / 16)).astype(np.int64)
-
-
-def engine(ar, ai):
-    kr = np.zeros(16, dtype=np.int64)
-    ki = np.zeros(16, dtype=np.int64)
-    for k in range(16):
-        index = (np.arange(16) * k) % 16
-        kr[k] = np.sum(ar * C_RE[index] - ai * C_IM[index])
-        ki[k] = np.sum(ar * C_IM[index] + ai * C_RE[index])
-    return sat16(rnd(kr, 17)), sat16(rnd(ki, 17))
-
-
-def subbands(z):
-    z = np.asarray(z, dtype=np.int64)
-    m = np.arange(256)
-    tr, ti = cmul(z[2 * m], z[511 - 2 * m], np.exp(-1j * np.pi * (4 * m + 1) / 2048))
-    a_r = np.zeros((16, 16), dtype=np.int64)
-    a_i = np.zeros((16, 16), dtype=np.int64)
-    for n2 in range(16):
-        er, ei = engine(tr[16 * np.arange(16) + n2], ti[16 * np.arange(16) + n2])
-        a_r[n2], a_i[n2] = cmul(er, ei, np.exp(-2j * np.pi * n2 * np.arange(16) / 256))
-    t_r = np.zeros(256, dtype=np.int64)
-    t_i = np.zeros(256, dtype=np.int64)
-    for k1 in range(16):
-        er, ei = engine(a_r[:, k1], a_i[:, k1])
-        t_r[k1 + 16 * np.arange(16)] = er
-        t_i[k1 + 16 * np.arange(16)] = ei
-    yr, yi = cmul(t_r, t_i, np.exp(-1j * np.pi * m / 512))
-    x = np.zeros(512, dtype=np.int64)
-    x[2 * m] = yr
-    x[511 - 2 * m] = sat16(-yi)
-    return x
-
-
-def check_against_model(rng):
-    sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
-    import irx_model
+def check_against_model(rng, arithmetic):
     taps = rng.integers(-32768, 32768, 1024)
     window = rng.integers(-2048, 2048, 2048)
-    h = irx_model.full_prototype(taps)
-    z = irx_model.sat(irx_model.rnd(irx_model.fold_sums(h, window), irx_model.WIN_SHIFT))
-    if not np.array_equal(subbands(z), irx_model.analyze(h, window)):
+    h = model.full_prototype(taps)
+    shift = arithmetic.win_shift - arithmetic.lane_shift
+    z = model.sat(model.rnd(model.fold_sums(h, window, arithmetic.lane_shift), shift))
+    if not np.array_equal(subbands(z, arithmetic), model.analyze(h, window, arithmetic)):
         raise SystemExit("subbands differ from the fixed-point model")
 
 
@@ -92,16 +56,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--symbols", type=int, default=12)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--guard", type=int, default=2)
     parser.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
 
+    arithmetic = filter_bank_arithmetic(args.guard)
     rng = np.random.default_rng(args.seed)
-    check_against_model(rng)
+    check_against_model(rng, arithmetic)
     args.out.mkdir(parents=True, exist_ok=True)
     with open(args.out / "z.hex", "w") as z_file, open(args.out / "x.hex", "w") as x_file:
         for symbol in range(args.symbols):
             z = random_z(rng, symbol)
-            x = subbands(z)
+            x = subbands(z, arithmetic)
             z_file.writelines(f"{int(v) & 0xffff:04x}\n" for v in z)
             x_file.writelines(f"{int(v) & 0xffff:04x}\n" for v in x[40:474])
 
