@@ -4,7 +4,11 @@ package irx_pkg;
 
   // Arithmetic
   parameter int WIN_SHIFT = 13;
+  parameter int LANE_SHIFT = 8;
   parameter int PASS_SHIFT = 2;
+
+  // Window products after their rounding in the lane
+  parameter int LANE_PRODUCT_WIDTH = 28 - LANE_SHIFT;
 
   // Window lanes per partition (3 or 4)
   parameter int WINDOW_LANES = 4;

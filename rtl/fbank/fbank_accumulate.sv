@@ -1,35 +1,38 @@
-// Fold accumulators: four signed sums, rounded and saturated into a group of folded values.
-// Each sum starts at the rounding constant, so the result is its top bits after saturation.
+// Fold accumulators: four signed sums of lane products, rounded and saturated into a group of
+// folded values. The lanes have already rounded each product by LANE_SHIFT bits, so a sum is
+// exact and takes the rest of WIN_SHIFT. Each sum starts at the rounding constant, so the
+// result is its top bits after saturation.
 
 module fbank_accumulate #(
   parameter int LANES = irx_pkg::WINDOW_LANES
 ) (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               clear,
+  input  logic                                          clk,
+  input  logic                                          rst_n,
+  input  logic                                          clear,
 
-  input  logic [3:0]         in_valid,
-  input  logic signed [27:0] in_product [4],
-  input  logic [3:0]         in_negate,
-  input  logic [3:0]         in_first,
-  input  logic [3:0]         in_last,
-  input  logic               in_late,
-  input  logic [5:0]         in_group,
-  input  logic               in_slot,
-  input  logic               in_deliver,
+  input  logic [3:0]                                    in_valid,
+  input  logic signed [irx_pkg::LANE_PRODUCT_WIDTH-1:0] in_product [4],
+  input  logic [3:0]                                    in_negate,
+  input  logic [3:0]                                    in_first,
+  input  logic [3:0]                                    in_last,
+  input  logic                                          in_late,
+  input  logic [5:0]                                    in_group,
+  input  logic                                          in_slot,
+  input  logic                                          in_deliver,
 
-  output logic               push,
-  output logic [63:0]        push_data,
-  output logic               push_late,
-  output logic [5:0]         push_group,
-  output logic               push_slot,
-  output logic               push_deliver,
-  output logic               busy
+  output logic                                          push,
+  output logic [63:0]                                   push_data,
+  output logic                                          push_late,
+  output logic [5:0]                                    push_group,
+  output logic                                          push_slot,
+  output logic                                          push_deliver,
+  output logic                                          busy
 );
 
-  localparam int SUM_WIDTH = 30;
-  localparam int SHIFT = irx_pkg::WIN_SHIFT;
-  localparam logic signed [SUM_WIDTH-1:0] ROUNDING = 30'sd1 <<< (SHIFT - 1);
+  localparam int PRODUCT_WIDTH = irx_pkg::LANE_PRODUCT_WIDTH;
+  localparam int SUM_WIDTH = PRODUCT_WIDTH + 2;
+  localparam int SHIFT = irx_pkg::WIN_SHIFT - irx_pkg::LANE_SHIFT;
+  localparam logic signed [SUM_WIDTH-1:0] ROUNDING = SUM_WIDTH'(1) <<< (SHIFT - 1);
 
   logic signed [SUM_WIDTH-1:0] sum [4];
   logic [3:0]  done;
@@ -40,7 +43,7 @@ module fbank_accumulate #(
     for (int v = 0; v < 4; v++) begin
       if (in_valid[v]) begin
         sum[v] <= (in_first[v] ? ROUNDING : sum[v])
-                  + ({{2{in_product[v][27]}}, in_product[v]} ^ {SUM_WIDTH{in_negate[v]}})
+                  + ({{2{in_product[v][PRODUCT_WIDTH-1]}}, in_product[v]} ^ {SUM_WIDTH{in_negate[v]}})
                   + {{(SUM_WIDTH-1){1'b0}}, in_negate[v]};
       end
     end

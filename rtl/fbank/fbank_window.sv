@@ -1,7 +1,7 @@
 // Polyphase window and fold of one partition.
 // The fetch walks each half-window job as a stream of chunks (four samples and four taps of
 // one term of one group), the realign stage puts every chunk in lane order, and the lanes
-// multiply. With four lanes a chunk goes to the lanes whole; with three lanes the products
+// multiply and round. With four lanes a chunk goes to the lanes whole; with three lanes the products
 // are taken three a cycle across chunk boundaries. Four accumulators collect the four terms
 // of each folded value and the finished groups wait in a small buffer for the transform.
 
@@ -57,6 +57,8 @@ module fbank_window #(
 );
 
   localparam int CREDITS = 3;
+
+  typedef logic signed [irx_pkg::LANE_PRODUCT_WIDTH-1:0] product_t;
 
   // Read sequencer
   logic       fetch_busy;
@@ -181,7 +183,7 @@ module fbank_window #(
 
   // Lanes and routing of products to the accumulators
   logic [3:0]         acc_valid;
-  logic signed [27:0] acc_product [4];
+  product_t           acc_product [4];
   logic [3:0]         acc_negate;
   logic [3:0]         acc_first;
   logic [3:0]         acc_last;
@@ -208,7 +210,7 @@ module fbank_window #(
     logic [5:0]         product_group;
     logic               product_slot;
     logic               product_deliver;
-    logic signed [27:0] product [4];
+    product_t           product [4];
 
     for (genvar k = 0; k < 4; k++) begin : g_lane
       fbank_lane u_lane (
@@ -358,7 +360,7 @@ module fbank_window #(
     logic [5:0]         product_group [3];
     logic [2:0]         product_slot;
     logic [2:0]         product_deliver;
-    logic signed [27:0] product [3];
+    product_t           product [3];
 
     for (genvar k = 0; k < 3; k++) begin : g_lane
       fbank_lane u_lane (

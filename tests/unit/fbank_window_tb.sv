@@ -5,7 +5,9 @@ module fbank_window_tb #(
   parameter int SYMBOLS = 14,
   parameter int SEED = 1,
   parameter int READY_PERCENT = 75,
-  parameter int GAP_PERCENT = 45
+  parameter int GAP_PERCENT = 45,
+  parameter int LANE_SHIFT = 8,
+  parameter int FOLD_SHIFT = 5
 );
 
   logic clk = 1'b0;
@@ -140,20 +142,21 @@ module fbank_window_tb #(
 
   function automatic int rnd_sat(longint sum);
     longint r;
-    r = (sum + 4096) >>> 13;
+    r = (sum + (longint'(1) <<< (FOLD_SHIFT - 1))) >>> FOLD_SHIFT;
     if (r > 32767) return 32767;
     if (r < -32768) return -32768;
     return int'(r);
   endfunction
 
-  // z[m] of symbol s straight from the definition of the window and fold
+  // z[m] of symbol s straight from the definition of the window and fold, each product
+  // rounded by LANE_SHIFT and their sum by FOLD_SHIFT
   function automatic longint fold_sum(int s, int m);
     int base;
     longint u [2048];
     longint v [1024];
     base = symbol_end[s] - 2047;
     for (int n = 0; n < 2048; n++) begin
-      u[n] = longint'(tap_h(n)) * longint'(history[base + n]);
+      u[n] = (longint'(tap_h(n)) * longint'(history[base + n]) + (longint'(1) <<< (LANE_SHIFT - 1))) >>> LANE_SHIFT;
     end
     for (int n = 0; n < 1024; n++) begin
       v[n] = u[n] - u[n + 1024];
