@@ -722,7 +722,10 @@ A pass job that loses its port stalls the engine. Words 0 to 19, which the
 readout never reads, are free as soon as that readout has started, so the
 first stash words (8 to 15) need not wait for the whole readout. The passes
 of a symbol start only once the engine has drained the previous symbol, since
-the engine pushes its last frame out only while no reads are due.
+the engine pushes its last frame out only while no reads are due. Engine
+results carry no tag. They leave in read order, so with this rule a count
+of the symbol's finished result frames gives the pass and the row or column
+of each result.
 
 Symbol control
 ==============

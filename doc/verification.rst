@@ -211,6 +211,14 @@ module out, and its names are those of the RTL. ``make bench-run-NAME`` runs
 ``+test=NAME`` on the RTL with the module, and ``make bench-runs`` runs the
 sign-off's list of runs that way. NAME can also be a single scenario.
 
+Two assertions in the pass sequencer (``fbank_pass``) hold the rule by
+which engine results are placed without a tag: the passes of a symbol start
+only with the engine, its input queue and its reads empty, and no result
+leaves before its frame has been read. They are checked in every run and
+unit test that holds the transform. In a copy whose passes started without
+waiting for the engine, the second failed in the runs ``pullin`` and
+``stall_in``.
+
 Runs
 ====
 
@@ -961,8 +969,10 @@ Unit simulations
 
 The unit simulations in ``tests/unit/`` run outside the sign-off command;
 ``make ci`` runs every one of them (``make unit-blocks`` runs the four
-block-level tests in turn). The results of those four are from commit
-178bc70, and their failures on a changed input from one-off runs on it.
+block-level tests in turn). The results of the engine, transform and window
+tests are from commit f32dec3, with release 2.0's arithmetic, and those of
+the register file's test from commit 178bc70. Their failures on a changed
+input come from one-off runs on the same commits.
 
 .. list-table::
    :header-rows: 1
@@ -993,28 +1003,44 @@ block-level tests in turn). The results of those four are from commit
        dropped. A limit of 400 cycles (``UNIT_PLUSARGS=+drain_limit=400``)
        fails, as it should.
    * - ``make unit-fft16``
-     - The 16-point engine (``fbank_fft16``) against a direct sum of 400
-       frames, the first eight of full-scale values, with a random advance
-       in three cycles of four and empty frames between real ones. Every
-       output is checked once and the engine ends empty.
-     - pass, 400 frames; with one twiddle constant changed (30274 to
-       30275) it fails with 901 errors
+     - The 16-point engine (``fbank_fft16``) against the fixed-point
+       model's engine at the filter bank's arithmetic, on 400 frames and
+       their outputs written by ``tests/unit/fbank_fft16_vectors.py``. The
+       first 21 frames are full scale (constants, alternations and the sign
+       pattern of each bin), then come random frames, a quarter of them
+       mixed with full-scale values and a quarter of small values. The
+       advance is random in three cycles of four, with empty frames between
+       real ones. Every output is checked once, and the engine ends empty.
+     - pass, 400 frames, 1,305 of the 12,800 output parts saturated.
+       Vectors with one guard bit fewer (``FFT16_VECTORS=--guard 1``) fail
+       with 632 errors, and without the extra digit bit (``--extra 0``)
+       with 443. Copies of the RTL fail with 1,742 errors with the last
+       digit of 30274 at 2^2 instead of 2^1, with 386 with the product of
+       a negative constant taken on the negated operand, and with 2,428
+       with the output's rounding bias halved.
    * - ``make unit-transform``
-     - The transform side against subbands computed from the plan's
-       arithmetic by ``tests/unit/fbank_transform_vectors.py``, which
-       first checks its subbands against the fixed-point model on a random
+     - The transform side against subbands from the fixed-point model's
+       twiddle multiplier and engine at the filter bank's arithmetic,
+       written by ``tests/unit/fbank_transform_vectors.py``, which first
+       checks its steps against the model's whole analysis of a random
        window. Twelve symbols; symbol 3 not delivered, 6 dropped by the
        drop check and 8 abandoned; ``sb_ready`` at 80% from symbol 9.
-     - pass; ``sb_last`` every 999 cycles, worst latency 1,182 cycles; with
-       one subband value of the vectors changed it fails
+     - pass; ``sb_last`` every 999 cycles, worst latency 1,182 cycles, as
+       with release 1.1's arithmetic. Vectors with one guard bit fewer in
+       the engine (``TRANSFORM_VECTORS=--guard 1``) fail with 720 errors.
    * - ``make unit-window``
      - Control, ingest, window and the delay-line and prototype memories on
        14 symbols with slips up and down (the window base passes every
        phase), full-scale taps and samples that saturate the fold, random
        backpressure, and a disable in a partial symbol. Every folded value
-       is checked against the definition of the window and fold.
+       is checked against the definition of the window and fold, with each
+       product rounded by ``LANE_SHIFT`` (8) and the sum by ``FOLD_SHIFT``
+       (5), parameters of the bench.
      - pass, 5,632 values checked, 63 saturated, the partial symbol
-       abandoned; with the accumulator's rounding constant halved it fails
+       abandoned, with four lanes and with three (``-G LANES=3``). With
+       ``FOLD_SHIFT`` at 4, ``LANE_SHIFT`` at 7, or release 1.1's exact sum
+       rounded by 13 (``-G LANE_SHIFT=0 -G FOLD_SHIFT=13``) it stops after
+       20 errors.
    * - ``make unit-ahb-regs``
      - The AHB-Lite register file: reads of every size, byte and halfword
        writes, ERROR responses, commits, and the reset value of ``ID`` and
