@@ -47,12 +47,12 @@ module fbank_transform (
   logic        ret_join;
   logic        ret_readout;
   logic        ret_pass;
-  logic [5:0]  ret_tag;
+  logic [1:0]  ret_tag;
 
   // Join
   logic        join_rd_req;
   logic [8:0]  join_rd_addr;
-  logic [5:0]  join_rd_tag;
+  logic [1:0]  join_rd_tag;
   logic        join_rd_grant;
   logic        join_job_req;
   logic        join_job_stash;
@@ -73,7 +73,6 @@ module fbank_transform (
   logic        pass_start_slot;
   logic        pass_rd_req;
   logic [8:0]  pass_rd_addr;
-  logic [5:0]  pass_rd_tag;
   logic        pass_rd_grant;
   logic        pass_job_req;
   logic [1:0]  pass_job_mode;
@@ -82,7 +81,6 @@ module fbank_transform (
   logic        pass_job_write;
   logic [31:0] pass_job_data;
   logic [11:0] pass_job_angle;
-  logic [3:0]  pass_job_held;
   logic        pass_job_grant;
   logic        pass_done;
   logic        pass_done_slot;
@@ -154,10 +152,8 @@ module fbank_transform (
     .start_slot     (pass_start_slot),
     .rd_req         (pass_rd_req),
     .rd_addr        (pass_rd_addr),
-    .rd_tag         (pass_rd_tag),
     .rd_grant       (pass_rd_grant),
     .ret_valid      (ret_pass),
-    .ret_tag        (ret_tag),
     .ret_data       (ret_data),
     .job_req        (pass_job_req),
     .job_mode       (pass_job_mode),
@@ -166,7 +162,6 @@ module fbank_transform (
     .job_write      (pass_job_write),
     .job_data       (pass_job_data),
     .job_angle      (pass_job_angle),
-    .job_held       (pass_job_held),
     .job_grant      (pass_job_grant),
     .done_pass1     (done_pass1),
     .done_pass2     (done_pass2),
@@ -193,7 +188,6 @@ module fbank_transform (
     .pass_write (pass_job_write),
     .pass_data  (pass_job_data),
     .pass_angle (pass_job_angle),
-    .pass_held  (pass_job_held),
     .wr_ce      (wr_ce),
     .wr_addr    (wr_addr),
     .wr_data    (wr_data),
@@ -243,7 +237,6 @@ module fbank_transform (
     .readout_rd_grant (readout_rd_grant),
     .pass_rd_req      (pass_rd_req),
     .pass_rd_addr     (pass_rd_addr),
-    .pass_rd_tag      (pass_rd_tag),
     .pass_rd_grant    (pass_rd_grant),
     .readout_kill     (readout_kill),
     .rd_ce            (rd_ce),

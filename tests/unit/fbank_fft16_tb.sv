@@ -1,4 +1,4 @@
-// Unit test of the 16-point engine against a direct sum, with random stalls and empty frames
+// Unit test of the 16-point engine against the fixed-point model, with random stalls and empty frames
 
 module fbank_fft16_tb;
 
@@ -8,90 +8,59 @@ module fbank_fft16_tb;
   logic        rst_n = 1'b0;
   logic        advance;
   logic        in_real;
-  logic [5:0]  in_tag;
   logic [31:0] in_data;
   logic [3:0]  phase;
   logic        frame_real;
   logic        holding;
   logic        out_valid;
-  logic [5:0]  out_tag;
   logic [3:0]  out_index;
   logic [31:0] out_data;
 
-  fbank_fft16 #(.TAG_WIDTH(6)) dut (
+  fbank_fft16 dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .clear      (1'b0),
     .advance    (advance),
     .in_real    (in_real),
-    .in_tag     (in_tag),
     .in_data    (in_data),
     .phase      (phase),
     .frame_real (frame_real),
     .holding    (holding),
     .out_valid  (out_valid),
-    .out_tag    (out_tag),
     .out_index  (out_index),
     .out_data   (out_data)
   );
 
   always #5 clk = ~clk;
 
-  longint root_re [16] = '{32768, 30274, 23170, 12540, 0, -12540, -23170, -30274,
-                           -32768, -30274, -23170, -12540, 0, 12540, 23170, 30274};
-  longint root_im [16] = '{0, -12540, -23170, -30274, -32768, -30274, -23170, -12540,
-                           0, 12540, 23170, 30274, 32768, 30274, 23170, 12540};
-
+  // Frames and expected outputs from tests/unit/fbank_fft16_vectors.py, word n of frame f on
+  // line 16 f + n, with the outputs in natural order
+  logic [31:0] frame_words [16 * FRAMES];
+  logic [31:0] expected_words [16 * FRAMES];
   logic [31:0] frames [FRAMES][16];
   logic [31:0] expected [FRAMES][16];
   logic        seen [FRAMES][16];
   int          errors = 0;
   int          outputs = 0;
-
-  function automatic logic [15:0] round_saturate(input longint value);
-    longint shifted;
-    shifted = (value + 65536) >>> 17;
-    if (shifted > 32767) begin
-      return 16'h7fff;
-    end
-    if (shifted < -32768) begin
-      return 16'h8000;
-    end
-    return 16'(shifted);
-  endfunction
-
-  function automatic logic [15:0] pick(input int choice);
-    case (choice % 4)
-      0: return 16'h8000;
-      1: return 16'h7fff;
-      default: return 16'($urandom);
-    endcase
-  endfunction
+  int          result_frame = 0;
+  string       vectors;
 
   initial begin
+    if (!$value$plusargs("vectors=%s", vectors)) begin
+      $fatal(1, "ERROR: no +vectors=DIR");
+    end
+    frame_words[16 * FRAMES - 1] = 'x;
+    expected_words[16 * FRAMES - 1] = 'x;
+    $readmemh({vectors, "/in.hex"}, frame_words);
+    $readmemh({vectors, "/out.hex"}, expected_words);
+    if ($isunknown(frame_words[16 * FRAMES - 1]) || $isunknown(expected_words[16 * FRAMES - 1])) begin
+      $fatal(1, "ERROR: vectors in %s hold fewer than %0d frames", vectors, FRAMES);
+    end
     for (int f = 0; f < FRAMES; f++) begin
       for (int n = 0; n < 16; n++) begin
-        if (f < 8) begin
-          frames[f][n] = {pick($urandom), pick($urandom)};
-        end else begin
-          frames[f][n] = $urandom;
-        end
+        frames[f][n] = frame_words[16 * f + n];
+        expected[f][n] = expected_words[16 * f + n];
         seen[f][n] = 1'b0;
-      end
-      for (int k = 0; k < 16; k++) begin
-        longint sum_re;
-        longint sum_im;
-        sum_re = 0;
-        sum_im = 0;
-        for (int n = 0; n < 16; n++) begin
-          longint ar;
-          longint ai;
-          ar = longint'($signed(frames[f][n][15:0]));
-          ai = longint'($signed(frames[f][n][31:16]));
-          sum_re += ar * root_re[(n * k) % 16] - ai * root_im[(n * k) % 16];
-          sum_im += ar * root_im[(n * k) % 16] + ai * root_re[(n * k) % 16];
-        end
-        expected[f][k] = {round_saturate(sum_im), round_saturate(sum_re)};
       end
     end
   end
@@ -112,7 +81,6 @@ module fbank_fft16_tb;
   always_comb begin
     advance = 1'b0;
     in_real = 1'b0;
-    in_tag = 6'(frame_number);
     in_data = '0;
     if (rst_n && advance_draw) begin
       advance = 1'b1;
@@ -138,14 +106,11 @@ module fbank_fft16_tb;
       end
     end
     if (advance && out_valid) begin
+      // Results leave in frame order, index 15 last
       int f;
-      f = int'(out_tag);
-      while (f + 64 <= frame_number && f + 64 < FRAMES) begin
-        f += 64;
-      end
-      // tags wrap at 64; the frame in flight is the latest with this tag
-      while (f > frame_number) begin
-        f -= 64;
+      f = result_frame;
+      if (out_index == 4'd15) begin
+        result_frame <= result_frame + 1;
       end
       outputs++;
       if (seen[f][out_index]) begin
