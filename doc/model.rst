@@ -59,6 +59,12 @@ Running them
    * - ``make model-drift``
      - closed loop at 25 ppm over 200 symbols against the same loop without
        drift (under a minute), output in ``build/model/drift.txt``
+   * - ``make model-loss``
+     - the implementation-loss check (about 30 seconds), output in
+       ``build/model/loss.txt``
+   * - ``make model-loss-bad``
+     - the same check on its two bad inputs, each of which must fail (about
+       a minute)
    * - ``make model-cases``
      - rewrites ``tests/cases/`` from ``model/make_cases.py`` and replays them
    * - ``python3 model/check_cases.py tests/cases``
@@ -97,7 +103,8 @@ Each stage is compared with the same steps in floating point from the same
 12-bit samples and taps, over 12 symbols of the four ports. The floating
 point chain itself agrees with the DCT-IV cosine formula and with the
 modulated prototype to within 1e-9. The ADC column is the subband SNR that the
-12-bit input alone allows.
+12-bit input alone allows: the floating-point chain from the samples against
+the same chain from the signal before the converter.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +125,7 @@ modulated prototype to within 1e-9. The ADC column is the subband SNR that the
      - 69.4
      - 69.4
      - 73.3
-     - 55.8
+     - 63.8
      - none
    * - 12 dB
      - 12, 2
@@ -127,7 +134,7 @@ modulated prototype to within 1e-9. The ADC column is the subband SNR that the
      - 75.5
      - 75.4
      - 79.3
-     - 55.8
+     - 63.8
      - none
    * - 12 dB
      - 14, 2
@@ -136,7 +143,7 @@ modulated prototype to within 1e-9. The ADC column is the subband SNR that the
      - 63.5
      - 63.5
      - 67.3
-     - 55.8
+     - 63.8
      - none
    * - 12 dB
      - 13, 1
@@ -145,7 +152,7 @@ modulated prototype to within 1e-9. The ADC column is the subband SNR that the
      - 72.2
      - 72.9
      - 77.3
-     - 55.8
+     - 63.8
      - none
    * - 12 dB
      - 13, 3
@@ -154,7 +161,7 @@ modulated prototype to within 1e-9. The ADC column is the subband SNR that the
      - 62.3
      - 60.9
      - 64.3
-     - 55.8
+     - 63.8
      - none
    * - 6 dB
      - 13, 2
@@ -163,7 +170,7 @@ modulated prototype to within 1e-9. The ADC column is the subband SNR that the
      - 75.1
      - 75.0
      - 78.8
-     - 20.8
+     - 20.7
      - none (2.2% of input samples clip)
    * - 6 dB
      - 12, 2
@@ -172,7 +179,7 @@ modulated prototype to within 1e-9. The ADC column is the subband SNR that the
      - 46.6
      - 47.2
      - 49.2
-     - 20.8
+     - 20.7
      - 0.02% in pass 1
    * - 6 dB
      - 13, 1
@@ -181,16 +188,87 @@ modulated prototype to within 1e-9. The ADC column is the subband SNR that the
      - 29.3
      - 29.0
      - 26.2
-     - 20.8
+     - 20.7
      - 0.02% in pass 1, 2.0% in pass 2
 
 All SNRs are in dB. We keep WIN_SHIFT = 13 and PASS_SHIFT = 2. At the normal
-backoff the arithmetic noise is 14 dB below the converter's own, and nothing
-saturates even at 6 dB, where the converter already clips 2.2% of the
-samples. One step less shift gains 3 to 6 dB that the converter cannot use
-and saturates in pass 1 or pass 2 once the input is driven 6 dB harder. One
-step more costs 6 to 8 dB of margin. The full table, with 9 dB, is
-``build/model/wordlength.txt``.
+backoff the arithmetic noise at the port subbands is 5.6 dB below the
+converter's own, and nothing saturates even at 6 dB, where the converter
+already clips 2.2% of the samples. One step less shift gains 3 to 6 dB but
+saturates in pass 1 or pass 2 once the input is driven 6 dB harder. One
+step more costs 6 to 8 dB. The full table, with 9 dB, is
+``build/model/wordlength.txt``, and the next section gives what the
+arithmetic costs at the soft values.
+
+Implementation loss
+===================
+
+The implementation loss is what the fixed-point arithmetic costs at the soft
+values ``out[k]``. ``model/loss.py`` runs three chains over the same symbols
+of the noise-free test signal: the floating-point chain on the signal as it
+reaches the converter, clipped to the converter's range [-2048, 2047] but not
+rounded (the ideal chain), the floating-point chain on the 12-bit samples,
+and the fixed-point model on the same samples. The last two are compared
+with the ideal chain, and the loss is the first one's SNR minus the second
+one's. The specification's bound is 0.25 dB at 12 and at 9 dB backoff, which
+keeps the arithmetic noise at least 12.3 dB below the converter's rounding
+noise. At 6 dB backoff no stage may saturate a value that release 1.1 does
+not saturate. The check compares the two arithmetics value by value at every
+saturating point: the window sums, the three twiddle products, both passes,
+the subbands and the combiner.
+
+The ideal chain is clipped because clipping would otherwise set the
+converter's noise. At 12 dB backoff only 34 samples in a million clip, but
+each leaves an error of up to hundreds of LSBs. Against the unclipped signal
+the floating-point chain then reaches 54.7 dB instead of 67.9 dB, and the
+figure moves with the number of peaks in a run (55.7 and 57.5 dB in two runs
+of 400 symbols). The check prints the loss against the unclipped signal beside its
+own for comparison, and does not judge it.
+
+Release 1.1, over 4,000 symbols with seed 77 (``make model-loss``, about 30
+seconds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Backoff
+     - Samples clipped
+     - SNR, float
+     - SNR, fixed
+     - Arithmetic alone
+     - Loss
+     - Loss against the unclipped signal
+   * - 12 dB
+     - 0.0034%
+     - 67.89
+     - 66.71
+     - 72.93
+     - 1.18
+     - 0.07
+   * - 9 dB
+     - 0.18%
+     - 70.88
+     - 69.68
+     - 75.86
+     - 1.21
+     - 0.00
+
+SNRs and losses are in dB. Nothing saturates at 6 dB backoff, in release 1.1
+or at any stage. Release 1.1 is above the bound at both backoffs, since its
+arithmetic noise is only 5.0 dB below the converter's. At 12 dB the
+partition's arithmetic alone gives 73.4 dB at the soft values and the
+combiner's rounding 82.9 dB, so the combiner alone costs 0.13 dB, and the
+bound would need about 83.5 dB from the partition. The miss is listed in
+``signoff/pending``. Over eight seeds at 4,000 symbols the loss spans 1.180
+to 1.190 dB at 12 dB and 1.196 to 1.209 dB at 9 dB.
+
+``make model-loss-bad`` runs the check with the window sums rounded one bit
+coarser (WIN_SHIFT 14, ``--bad guard``) and with one bit less headroom in the
+passes (PASS_SHIFT 1, ``--bad headroom``). It passes only when the first run
+fails on its loss and the second on a saturation. They do: a loss of 3.50 dB
+at 12 dB backoff, and 523 values saturated in pass 1 at 6 dB backoff (and
+more in the stages after it). While release 1.1 itself is above the bound,
+the first run cannot tell the check from one that always fails.
 
 Timing loop
 ===========

@@ -1,4 +1,4 @@
-# Reference models (make ci runs model-reference, model-drift and model-drift-bad)
+# Reference models (make ci runs model-reference, model-drift, model-loss and their bad inputs)
 
 include $(PROJECT_DIR)/model/Makefile.inc
 

@@ -1,5 +1,8 @@
 """Bit-exact model of the inner receiver datapath (doc/plan.rst, Arithmetic)."""
 
+from dataclasses import dataclass
+from functools import lru_cache
+
 import numpy as np
 
 SUBBANDS = 512
@@ -23,9 +26,35 @@ PROPORTIONAL_LIMIT = 1 << 14
 INTEGRATOR_LIMIT = 1 << 13
 
 
+@dataclass(frozen=True)
+class Arithmetic:
+    """Word lengths of the filter bank. The defaults are the plan's.
+
+    lane_shift rounds each window product before the four are summed.
+    engine_guard None forms the 16-point sums exactly; a number g rounds each
+    twiddled value of the radix-4 engine to g bits below the final rounding,
+    per complex part (part), per real product (product), or by truncated
+    canonical signed digits with digit_extra more bits (digit).
+    """
+
+    win_shift: int = WIN_SHIFT
+    pass_shift: int = PASS_SHIFT
+    lane_shift: int = 0
+    twiddle_bits: int = 16
+    engine_bits: int = 16
+    engine_guard: int | None = None
+    engine_rounding: str = "part"
+    digit_extra: int = 0
+
+
+ARITHMETIC = Arithmetic()
+
+
 # fixed-point primitives
 
 def rnd(x, shift):
+    if shift == 0:
+        return x
     return (x + (1 << (shift - 1))) >> shift
 
 
@@ -33,37 +62,150 @@ def sat(x, bits=16):
     return np.clip(x, -(1 << (bits - 1)), (1 << (bits - 1)) - 1)
 
 
-def q16(w):
+def quantize(w, bits):
     w = np.asarray(w, dtype=complex)
-    return (sat(np.round(32768 * w.real).astype(np.int64)),
-            sat(np.round(32768 * w.imag).astype(np.int64)))
+    scale = 1 << (bits - 1)
+    return (sat(np.round(scale * w.real).astype(np.int64), bits),
+            sat(np.round(scale * w.imag).astype(np.int64), bits))
 
 
-def cmul(ar, ai, wr, wi):
-    return (sat(rnd(ar * wr - ai * wi, 15)), sat(rnd(ar * wi + ai * wr, 15)))
+def q16(w):
+    return quantize(w, 16)
+
+
+def cmul(ar, ai, wr, wi, shift=15):
+    return (sat(rnd(ar * wr - ai * wi, shift)), sat(rnd(ar * wi + ai * wr, shift)))
 
 
 # constants
 
 _m = np.arange(256)
-PRE_TWIDDLE = q16(np.exp(-1j * np.pi * (4 * _m + 1) / 2048))
-POST_TWIDDLE = q16(np.exp(-1j * np.pi * _m / 512))
 _n2, _k1 = np.meshgrid(np.arange(16), np.arange(16), indexing="ij")
-PASS_TWIDDLE = q16(np.exp(-2j * np.pi * _n2 * _k1 / 256))
-_c = np.arange(16)
-ENGINE_ROOT = (np.round(32768 * np.cos(2 * np.pi * _c / 16)).astype(np.int64),
-               np.round(-32768 * np.sin(2 * np.pi * _c / 16)).astype(np.int64))
+
+
+@lru_cache(maxsize=None)
+def twiddles(bits=16):
+    """Pre-, inter-pass and post-twiddles of the shared multiplier."""
+    return (quantize(np.exp(-1j * np.pi * (4 * _m + 1) / 2048), bits),
+            quantize(np.exp(-2j * np.pi * _n2 * _k1 / 256), bits),
+            quantize(np.exp(-1j * np.pi * _m / 512), bits))
+
+
+PRE_TWIDDLE, PASS_TWIDDLE, POST_TWIDDLE = twiddles()
+
+
+@lru_cache(maxsize=None)
+def engine_root(bits=16):
+    """C[c] for c = 0 to 15, scaled by 2^(bits-1); C[0] needs bits + 1 bits."""
+    c = np.arange(16)
+    scale = 1 << (bits - 1)
+    return (np.round(scale * np.cos(2 * np.pi * c / 16)).astype(np.int64),
+            np.round(-scale * np.sin(2 * np.pi * c / 16)).astype(np.int64))
+
+
 _nk = np.outer(np.arange(16), np.arange(16)) % 16
+ENGINE_ROOT = engine_root()
 ENGINE_RE = ENGINE_ROOT[0][_nk]
 ENGINE_IM = ENGINE_ROOT[1][_nk]
 
+# (-j)^(n k) for the radix-4 stages
+_quarter = np.outer(np.arange(4), np.arange(4)) % 4
+QUARTER_RE = np.array([1, 0, -1, 0], dtype=np.int64)[_quarter]
+QUARTER_IM = np.array([0, -1, 0, 1], dtype=np.int64)[_quarter]
 
-def engine(ar, ai, pass_shift=PASS_SHIFT):
-    """16-point engine over the last axis; the sums are exact in int64."""
-    sr = ar @ ENGINE_RE - ai @ ENGINE_IM
-    si = ar @ ENGINE_IM + ai @ ENGINE_RE
-    shift = 15 + pass_shift
-    return sat(rnd(sr, shift)), sat(rnd(si, shift))
+
+def signed_digits(value):
+    """Canonical signed digits of an integer as (sign, exponent), lowest first."""
+    digits = []
+    exponent = 0
+    while value:
+        if value & 1:
+            digit = 2 - (value & 3)
+            digits.append((digit, exponent))
+            value -= digit
+        value >>= 1
+        exponent += 1
+    return digits
+
+
+def digit_product(x, constant, position):
+    """Sum of the signed digits' shifted terms of x times constant, each
+    truncated (floor) at the given bit position."""
+    total = np.zeros_like(x)
+    for sign, exponent in signed_digits(int(constant)):
+        if exponent >= position:
+            term = x << (exponent - position)
+        else:
+            term = x >> (position - exponent)
+        total = total + sign * term
+    return total
+
+
+def twiddled_part(x, y, cx, cy, arithmetic, shift):
+    """cx x + cy y at 2^shift below the constants' scale, rounded as the
+    arithmetic says. Where |cx| = |cy| the part is one product of the sum or
+    difference, as in the engine's hardware."""
+    if arithmetic.engine_rounding == "part" or cx == 0 or cy == 0:
+        products = [(x * cx + y * cy, 1)]
+    elif abs(cx) == abs(cy):
+        products = [(x + (cy // cx) * y, cx)]
+    else:
+        products = [(x, cx), (y, cy)]
+    if arithmetic.engine_rounding == "digit":
+        extra = arithmetic.digit_extra
+        total = sum(digit_product(operand, constant, shift - extra) for operand, constant in products)
+        return rnd(total, extra)
+    return sum(rnd(operand * constant, shift) for operand, constant in products)
+
+
+def radix4_engine(ar, ai, arithmetic):
+    """Radix 4 by radix 4 over the last axis, with n = n2 + 4 n1 and
+    k = k1 + 4 k2: B[n2][k1] exactly, each B[n2][k1] C[n2 k1] rounded to
+    engine_guard bits below the output, four of them summed exactly."""
+    shape = ar.shape[:-1]
+    a_re = ar.reshape(*shape, 4, 4)
+    a_im = ai.reshape(*shape, 4, 4)
+    b_re = (np.einsum("...ab,ac->...bc", a_re, QUARTER_RE)
+            - np.einsum("...ab,ac->...bc", a_im, QUARTER_IM))
+    b_im = (np.einsum("...ab,ac->...bc", a_re, QUARTER_IM)
+            + np.einsum("...ab,ac->...bc", a_im, QUARTER_RE))
+
+    root_re, root_im = engine_root(arithmetic.engine_bits)
+    shift = arithmetic.engine_bits - 1 - arithmetic.engine_guard
+    p_re = np.zeros_like(b_re)
+    p_im = np.zeros_like(b_im)
+    for n2 in range(4):
+        for k1 in range(4):
+            cr = int(root_re[n2 * k1])
+            ci = int(root_im[n2 * k1])
+            x = b_re[..., n2, k1]
+            y = b_im[..., n2, k1]
+            p_re[..., n2, k1] = twiddled_part(x, y, cr, -ci, arithmetic, shift)
+            p_im[..., n2, k1] = twiddled_part(x, y, ci, cr, arithmetic, shift)
+
+    s_re = (np.einsum("...ab,ac->...cb", p_re, QUARTER_RE)
+            - np.einsum("...ab,ac->...cb", p_im, QUARTER_IM))
+    s_im = (np.einsum("...ab,ac->...cb", p_re, QUARTER_IM)
+            + np.einsum("...ab,ac->...cb", p_im, QUARTER_RE))
+    final = arithmetic.pass_shift + arithmetic.engine_guard
+    return rnd(s_re.reshape(*shape, 16), final), rnd(s_im.reshape(*shape, 16), final)
+
+
+def engine_sums(ar, ai, arithmetic=ARITHMETIC):
+    """Rounded 16-point sums over the last axis, before saturation."""
+    if arithmetic.engine_guard is not None:
+        return radix4_engine(ar, ai, arithmetic)
+    root_re, root_im = engine_root(arithmetic.engine_bits)
+    sr = ar @ root_re[_nk] - ai @ root_im[_nk]
+    si = ar @ root_im[_nk] + ai @ root_re[_nk]
+    shift = arithmetic.engine_bits - 1 + arithmetic.pass_shift
+    return rnd(sr, shift), rnd(si, shift)
+
+
+def engine(ar, ai, arithmetic=ARITHMETIC):
+    """16-point engine over the last axis."""
+    sr, si = engine_sums(ar, ai, arithmetic)
+    return sat(sr), sat(si)
 
 
 def full_prototype(taps):
@@ -73,76 +215,97 @@ def full_prototype(taps):
 
 # window, fold and DCT-IV of one port
 
-def fold_sums(h, x):
-    """Exact sums of four products for z[0..511]."""
-    u = h * np.asarray(x, dtype=np.int64)
-    v = u[:1024] - u[1024:]
+def fold_sums(h, x, lane_shift=0):
+    """Sums of four products for z[0..511] over the last axis, exact unless
+    each product is first rounded by lane_shift."""
+    u = h * np.asarray(x)
+    if lane_shift:
+        u = rnd(u, lane_shift)
+    v = u[..., :1024] - u[..., 1024:]
     n = np.arange(256)
-    late = -v[767 - n] - v[768 + n]
-    early = v[n] - v[511 - n]
-    return np.concatenate([late, early])
+    late = -v[..., 767 - n] - v[..., 768 + n]
+    early = v[..., n] - v[..., 511 - n]
+    return np.concatenate([late, early], axis=-1)
 
 
-def analyze(h, x, win_shift=WIN_SHIFT, pass_shift=PASS_SHIFT, stages=None, clipped=None):
-    """Subbands X[0..511] of one window x[0..2047] (x[2047] newest).
+def pairs(z):
+    m = np.arange(256)
+    return z[..., 2 * m], z[..., 511 - 2 * m]
+
+
+def columns(values):
+    """Index 16 i + j over the last axis as rows j, columns i."""
+    return np.swapaxes(values.reshape(*values.shape[:-1], 16, 16), -1, -2)
+
+
+def subbands(yr, yi):
+    m = np.arange(256)
+    X = np.zeros(yr.shape[:-1] + (SUBBANDS,), dtype=yr.dtype)
+    X[..., 2 * m] = yr
+    X[..., 511 - 2 * m] = -yi
+    return X
+
+
+def analyze(h, x, arithmetic=ARITHMETIC, stages=None, clipped=None, saturated=None):
+    """Subbands X[0..511] of windows x[..., 0..2047] (x[..., 2047] newest).
 
     With a dict in clipped, the number of saturated values of each stage is
-    added to it.
+    added to it, and with a dict in saturated, each stage's mask is appended
+    to its list.
     """
     def clamp(name, value):
         result = sat(value)
         if clipped is not None:
             clipped[name] = clipped.get(name, 0) + int(np.count_nonzero(result != value))
+        if saturated is not None:
+            saturated.setdefault(name, []).append(result != value)
         return result
 
-    z = clamp("z", rnd(fold_sums(h, x), win_shift))
+    def multiply(name, ar, ai, w):
+        shift = arithmetic.twiddle_bits - 1
+        return (clamp(name, rnd(ar * w[0] - ai * w[1], shift)),
+                clamp(name, rnd(ar * w[1] + ai * w[0], shift)))
 
-    m = np.arange(256)
-    cr = z[2 * m]
-    ci = z[511 - 2 * m]
-    tr, ti = cmul(cr, ci, *PRE_TWIDDLE)
+    pre, inter, post = twiddles(arithmetic.twiddle_bits)
+    x = np.asarray(x, dtype=np.int64)
+    z = clamp("z", rnd(fold_sums(h, x, arithmetic.lane_shift), arithmetic.win_shift - arithmetic.lane_shift))
+    tr, ti = multiply("pre", *pairs(z), pre)
 
     # pass 1: rows n2, engine over n1
-    shift = 15 + pass_shift
-    sr = tr.reshape(16, 16).T @ ENGINE_RE - ti.reshape(16, 16).T @ ENGINE_IM
-    si = tr.reshape(16, 16).T @ ENGINE_IM + ti.reshape(16, 16).T @ ENGINE_RE
-    ar = clamp("pass1", rnd(sr, shift))
-    ai = clamp("pass1", rnd(si, shift))
-    ar, ai = cmul(ar, ai, *PASS_TWIDDLE)
+    ar, ai = engine_sums(columns(tr), columns(ti), arithmetic)
+    ar = clamp("pass1", ar)
+    ai = clamp("pass1", ai)
+    ar, ai = multiply("inter", ar, ai, inter)
 
     # pass 2: column k1, engine over n2, result index k1 + 16 k2
-    sr = ar.T @ ENGINE_RE - ai.T @ ENGINE_IM
-    si = ar.T @ ENGINE_IM + ai.T @ ENGINE_RE
-    br = clamp("pass2", rnd(sr, shift))
-    bi = clamp("pass2", rnd(si, shift))
-    big_t_r = br.T.reshape(256)
-    big_t_i = bi.T.reshape(256)
-    yr, yi = cmul(big_t_r, big_t_i, *POST_TWIDDLE)
+    br, bi = engine_sums(np.swapaxes(ar, -1, -2), np.swapaxes(ai, -1, -2), arithmetic)
+    br = clamp("pass2", br)
+    bi = clamp("pass2", bi)
+    big_t_r = np.swapaxes(br, -1, -2).reshape(*br.shape[:-2], 256)
+    big_t_i = np.swapaxes(bi, -1, -2).reshape(*bi.shape[:-2], 256)
+    yr, yi = multiply("post", big_t_r, big_t_i, post)
 
-    X = np.zeros(SUBBANDS, dtype=np.int64)
-    X[2 * m] = yr
-    X[511 - 2 * m] = sat(-yi)
+    X = clamp("X", subbands(yr, yi))
     if stages is not None:
-        stages.update(z=z, t=tr + 1j * ti, pass1=(ar + 1j * ai).reshape(256),
+        stages.update(z=z, t=tr + 1j * ti, pass1=(ar + 1j * ai).reshape(*ar.shape[:-2], 256),
                       pass2=big_t_r + 1j * big_t_i, post=yr + 1j * yi, X=X)
     return X
 
 
 def analyze_float(h, x, win_shift=WIN_SHIFT, pass_shift=PASS_SHIFT, stages=None):
-    """Same steps without rounding, with exact twiddles."""
-    z = fold_sums(h, x).astype(float) / 2.0 ** win_shift
+    """Same steps without rounding, with exact twiddles; x may be unquantized."""
+    z = fold_sums(h, np.asarray(x, dtype=float)) / 2.0 ** win_shift
     m = np.arange(256)
-    t = (z[2 * m] + 1j * z[511 - 2 * m]) * np.exp(-1j * np.pi * (4 * m + 1) / 2048)
-    a = np.fft.fft(t.reshape(16, 16).T, axis=1) / 2.0 ** pass_shift
+    re, im = pairs(z)
+    t = (re + 1j * im) * np.exp(-1j * np.pi * (4 * m + 1) / 2048)
+    a = np.fft.fft(columns(t), axis=-1) / 2.0 ** pass_shift
     a = a * np.exp(-2j * np.pi * _n2 * _k1 / 256)
-    b = np.fft.fft(a.T, axis=1) / 2.0 ** pass_shift
-    big_t = b.T.reshape(256)
+    b = np.fft.fft(np.swapaxes(a, -1, -2), axis=-1) / 2.0 ** pass_shift
+    big_t = np.swapaxes(b, -1, -2).reshape(*b.shape[:-2], 256)
     y = big_t * np.exp(-1j * np.pi * m / 512)
-    X = np.zeros(SUBBANDS)
-    X[2 * m] = y.real
-    X[511 - 2 * m] = -y.imag
+    X = subbands(y.real, y.imag)
     if stages is not None:
-        stages.update(z=z, t=t, pass1=a.reshape(256), pass2=big_t, post=y, X=X)
+        stages.update(z=z, t=t, pass1=a.reshape(*a.shape[:-2], 256), pass2=big_t, post=y, X=X)
     return X
 
 
@@ -167,13 +330,15 @@ def swap_nibbles(m):
     return 16 * (m % 16) + m // 16
 
 
-def analyze_buffer(h, x, win_shift=WIN_SHIFT, pass_shift=PASS_SHIFT):
+def analyze_buffer(h, x, arithmetic=ARITHMETIC):
     """Runs one symbol slot through the stash, join and in-place passes.
 
     Every word carries a tag of what it holds, and every read checks the tag,
     so an overwrite of a word still needed raises an error.
     """
-    z = sat(rnd(fold_sums(h, x), win_shift))
+    z = sat(rnd(fold_sums(h, x, arithmetic.lane_shift), arithmetic.win_shift - arithmetic.lane_shift))
+    pre, inter, post = twiddles(arithmetic.twiddle_bits)
+    shift = arithmetic.twiddle_bits - 1
     word = [None] * 256
     tag = [None] * 256
 
@@ -203,15 +368,15 @@ def analyze_buffer(h, x, win_shift=WIN_SHIFT, pass_shift=PASS_SHIFT):
             255 - 2 * g: (early_high[0], z[4 * g + 1]),
         }
         for m, (re, im) in pairs.items():
-            tr, ti = cmul(np.int64(re), np.int64(im), PRE_TWIDDLE[0][m], PRE_TWIDDLE[1][m])
+            tr, ti = cmul(np.int64(re), np.int64(im), pre[0][m], pre[1][m], shift)
             word[swap_nibbles(m)] = (tr, ti)
             tag[swap_nibbles(m)] = ("t", m)
 
     # pass 1 in place
     for n2 in range(16):
         values = [read(16 * n2 + n1, ("t", 16 * n1 + n2)) for n1 in range(16)]
-        ar, ai = engine(np.array([v[0] for v in values]), np.array([v[1] for v in values]), pass_shift)
-        ar, ai = cmul(ar, ai, PASS_TWIDDLE[0][n2], PASS_TWIDDLE[1][n2])
+        ar, ai = engine(np.array([v[0] for v in values]), np.array([v[1] for v in values]), arithmetic)
+        ar, ai = cmul(ar, ai, inter[0][n2], inter[1][n2], shift)
         for k1 in range(16):
             word[16 * n2 + k1] = (ar[k1], ai[k1])
             tag[16 * n2 + k1] = ("A", n2, k1)
@@ -221,9 +386,9 @@ def analyze_buffer(h, x, win_shift=WIN_SHIFT, pass_shift=PASS_SHIFT):
         held = {}
         for k1 in (first, 15 - first):
             values = [read(16 * n2 + k1, ("A", n2, k1)) for n2 in range(16)]
-            br, bi = engine(np.array([v[0] for v in values]), np.array([v[1] for v in values]), pass_shift)
+            br, bi = engine(np.array([v[0] for v in values]), np.array([v[1] for v in values]), arithmetic)
             index = k1 + 16 * np.arange(16)
-            held[k1] = cmul(br, bi, POST_TWIDDLE[0][index], POST_TWIDDLE[1][index])
+            held[k1] = cmul(br, bi, post[0][index], post[1][index], shift)
         for k1 in (first, 15 - first):
             for k2 in range(16):
                 m = k1 + 16 * k2
@@ -243,14 +408,18 @@ def analyze_buffer(h, x, win_shift=WIN_SHIFT, pass_shift=PASS_SHIFT):
 
 # combiner and timing loop
 
-def combine(weights, ports):
-    """weights[k][d][p] (Q2.14), ports[p][k]; returns out[41..472]."""
+def combine(weights, ports, saturated=None):
+    """weights[k][d][p] (Q2.14), ports[p][..., k]; returns out[..., 41..472].
+
+    With a list in saturated, the mask of saturated values is appended.
+    """
     k = np.arange(FIRST_ACTIVE, LAST_ACTIVE + 1)
-    total = np.zeros(k.size, dtype=np.int64)
-    for d in range(3):
-        for p in range(4):
-            total += weights[k, d, p] * ports[p][k - 1 + d]
-    return sat(rnd(total, 14))
+    total = sum(weights[k, d, p] * np.asarray(ports[p])[..., k - 1 + d] for d in range(3) for p in range(4))
+    rounded = rnd(total, 14)
+    out = sat(rounded)
+    if saturated is not None:
+        saturated.append(out != rounded)
+    return out
 
 
 def pilot_error(x0, polarity=1):
@@ -365,14 +534,13 @@ class Receiver:
     PRIMING = 3
 
     def __init__(self, taps, weights, kp_shift, ki_shift,
-                 win_shift=WIN_SHIFT, pass_shift=PASS_SHIFT, polarity=1, detector="band",
+                 arithmetic=ARITHMETIC, polarity=1, detector="band",
                  whole_sense=1):
         self.h = full_prototype(taps)
         self.polarity = polarity
         self.detector = detector
         self.weights = np.asarray(weights, dtype=np.int64)
-        self.win_shift = win_shift
-        self.pass_shift = pass_shift
+        self.arithmetic = arithmetic
         self.loop = TimingLoop(kp_shift, ki_shift, acquire=detector == "band", whole_sense=whole_sense)
         self.started = False
         self.line = 0
@@ -410,7 +578,7 @@ class Receiver:
         if self.symbol < self.PRIMING:
             return None
         window = np.array(self.history, dtype=np.int64)
-        ports = [analyze(self.h, window[:, p], self.win_shift, self.pass_shift) for p in range(4)]
+        ports = [analyze(self.h, window[:, p], self.arithmetic) for p in range(4)]
         out = combine(self.weights, ports)
         if self.detector == "band":
             error, level = timing_sums(out, self.polarity)

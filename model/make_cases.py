@@ -230,7 +230,7 @@ def write_fullscale_case(directory, taps, weights):
         window = lines[end - model.WINDOW:end, 0]
         model.analyze(model.full_prototype(taps), window, clipped=clipped)
         wanted = len(FULLSCALE_VALUES) if symbol == 3 else 0
-        if clipped != {"z": wanted, "pass1": 0, "pass2": 0}:
+        if clipped["z"] != wanted or any(count for name, count in clipped.items() if name != "z"):
             raise AssertionError(f"full-scale case saturates {clipped} in symbol {symbol}")
     (directory / "README.rst").write_text(fullscale_readme(summary["params"]))
     summary.update(snr=0.0, clipped=float(np.mean(lines == -2048)))

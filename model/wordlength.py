@@ -51,7 +51,8 @@ def study(taps, weights, analog, backoff, win_shift, pass_shift):
             window = samples[end - model.WINDOW:end, p]
             stages_fixed = {}
             stages_float = {}
-            ports_fixed.append(model.analyze(h, window, win_shift, pass_shift, stages_fixed, clipped))
+            ports_fixed.append(model.analyze(h, window, model.Arithmetic(win_shift=win_shift, pass_shift=pass_shift),
+                                            stages_fixed, clipped))
             ports_float.append(model.analyze_float(h, window, win_shift, pass_shift, stages_float))
             for name in STAGES:
                 keep = slice(model.FIRST_OUT, model.LAST_OUT + 1) if name == "X" else slice(None)

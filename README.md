@@ -259,7 +259,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, the bench runs with inside checks, every unit test in `tests/unit/`, the model checks with the drift check's bad inputs, mutants, partition through placement, equivalence, early sign-off of both levels, floorplan and rules checks, and ECO 1's patch check, patched bench runs and patched register-file test |
+| `make ci` | the test command: bench, the bench runs with inside checks, every unit test in `tests/unit/`, the model checks with the bad inputs of the drift and loss checks, mutants, partition through placement, equivalence, early sign-off of both levels, floorplan and rules checks, and ECO 1's patch check, patched bench runs and patched register-file test |
 | `make layout` | both levels to GDS, with the partition's views |
 | `make signoff` | the whole rebuild of release 1.0, ECO 1 on its top, the sign-off command on the partition and the ECO top, and the project's own checks of the ECO layout; `make signoff SIGNOFF_ARGS=--release` at the release bars, with a summary in `build/signoff-logs/summary.txt` |
 | `make eco1-layout` | ECO 1 on the release's routed top (`make eco1-plan` prints the planned change) |
@@ -269,6 +269,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make bench-runs` | the bench's runs with the inside checks |
 | `make bench-lanes3` | the three-lane runs (a listed miss) |
 | `make model` | the fixed-point and cycle models (CI runs both) |
+| `make model-loss` | the implementation loss of the soft values against the specification's 0.25 dB, and saturation at 6 dB backoff (a listed miss) |
 | `make unit-blocks` | the four block-level unit tests: `unit-fft16`, `unit-transform`, `unit-window`, `unit-ahb-regs` |
 
 `build/` should be a link to a folder outside the checkout. CI starts from
