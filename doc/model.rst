@@ -270,6 +270,71 @@ at 12 dB backoff, and 523 values saturated in pass 1 at 6 dB backoff (and
 more in the stages after it). While release 1.1 itself is above the bound,
 the first run cannot tell the check from one that always fails.
 
+Arithmetic candidates
+---------------------
+
+``irx_model.Arithmetic`` holds the filter bank's word lengths, with the
+plan's as its defaults, so that a candidate runs through the same chains and
+cases (``python3 model/loss.py --candidates``, about 11 minutes, output in
+``build/model/loss_candidates.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Default
+     - Meaning
+   * - ``win_shift``, ``pass_shift``
+     - 13, 2
+     - scaling of the window sums and of each pass
+   * - ``lane_shift``
+     - 0
+     - each 12 x 16-bit window product is rounded by this many bits before
+       the four are summed, and the sum by ``win_shift`` less this
+   * - ``engine_guard``
+     - none
+     - none forms the 16-point sums exactly. With g, each twiddled value of
+       the radix-4 engine is rounded by ``engine_bits`` - 1 - g, four of them
+       are summed exactly, and the sum is rounded by ``pass_shift`` + g
+   * - ``engine_rounding``
+     - part
+     - where a twiddled value is rounded: each complex part once its two
+       products are summed (part), each real product (product), or by
+       canonical signed digits (digit)
+   * - ``digit_extra``
+     - 0
+     - with digit rounding, each shifted term is truncated this many bits
+       below the twiddled value's rounding, and the sum of the terms is
+       rounded by this many bits
+   * - ``engine_bits``
+     - 16
+     - the engine's constants are ``round(2^(bits-1) cos(2 pi m / 16))`` and
+       so on, and its shifts are adjusted to the same scaling
+   * - ``twiddle_bits``
+     - 16
+     - the shared multiplier's constants are quantized like ``q16`` at this
+       width, and its products are rounded by bits - 1
+
+The radix-4 engine takes n = n2 + 4 n1 and k = k1 + 4 k2. It forms
+``B[n2][k1]``, the sum over n1 of ``a[n2 + 4 n1] (-j)^(n1 k1)``, exactly,
+multiplies it by ``C[n2 k1]``, and sums ``(-j)^(n2 k2)`` times the four
+products over n2. Only ``C[1]``, ``C[2]``, ``C[3]``, ``C[6]`` and ``C[9]``
+take real multiplications. Where the two constants of a part have the same
+magnitude (``C[2]`` and ``C[6]``), the part is one product of the sum or
+difference of B's parts, as in the engine's hardware, so product rounding
+rounds it once. With digit rounding the product x c is the sum of the terms
+``s floor(x 2^e / 2^p)`` over the constant's signed digits s 2^e, where p is
+the twiddled value's rounding position less ``digit_extra``. The digits of
+the three constants are:
+
+* 30274 = 2^15 - 2^11 - 2^9 + 2^6 + 2^1
+* 12540 = 2^14 - 2^12 + 2^8 - 2^2
+* 23170 = 2^15 - 2^13 - 2^11 + 2^9 + 2^7 + 2^1
+
+A negative constant takes the same digits with the opposite signs. With
+``engine_guard`` at 15 (nothing rounded) every rounding mode gives the exact
+sums, which the model's own test of the factorization uses.
+
 Timing loop
 ===========
 

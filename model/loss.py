@@ -28,6 +28,20 @@ STAGES = ("z", "pre", "pass1", "inter", "pass2", "post", "X", "out")
 RELEASE_1_1 = model.Arithmetic(win_shift=13, pass_shift=2, lane_shift=0, twiddle_bits=16,
                                engine_bits=16, engine_guard=None)
 
+# Combinations for the candidate table
+COMBINATIONS = [
+    ("E1 g=2, W1 s=8", dict(engine_guard=2, lane_shift=8)),
+    ("E1 g=3, W1 s=8", dict(engine_guard=3, lane_shift=8)),
+    ("E2 g=3, W1 s=8", dict(engine_guard=3, engine_rounding="product", lane_shift=8)),
+    ("E3 g=3 t=2, W1 s=8", dict(engine_guard=3, engine_rounding="digit", digit_extra=2, lane_shift=8)),
+    ("E3 g=2 t=3, W1 s=8", dict(engine_guard=2, engine_rounding="digit", digit_extra=3, lane_shift=8)),
+    ("E1 g=2, W1 s=8, C1 15", dict(engine_guard=2, lane_shift=8, twiddle_bits=15)),
+    ("E3 g=3 t=2, W1 s=8, C1 15", dict(engine_guard=3, engine_rounding="digit", digit_extra=2, lane_shift=8,
+                                       twiddle_bits=15)),
+    ("E1 g=2, E4 14", dict(engine_guard=2, engine_bits=14)),
+    ("E1 g=1, W1 s=9, C1 15", dict(engine_guard=1, lane_shift=9, twiddle_bits=15)),
+]
+
 # Inputs that the check must reject: the window sums rounded one bit
 # coarser, and the passes with one bit less headroom
 BAD_INPUTS = {
@@ -195,17 +209,72 @@ def check(bench, arithmetic, label):
     return report, problems
 
 
+def candidates():
+    """Release 1.1, each candidate alone, and combinations of them."""
+    base = RELEASE_1_1
+    replace = dataclasses.replace
+    rows = [("release 1.1", base)]
+    rows += [(f"E1 g={g}", replace(base, engine_guard=g)) for g in range(5)]
+    rows += [(f"E2 g={g}", replace(base, engine_guard=g, engine_rounding="product")) for g in range(5)]
+    rows += [(f"E3 g={g} t={t}", replace(base, engine_guard=g, engine_rounding="digit", digit_extra=t))
+             for g in range(5) for t in range(4)]
+    rows += [(f"E4 {bits} bits", replace(base, engine_bits=bits)) for bits in (14, 13)]
+    rows += [(f"W1 s={s}", replace(base, lane_shift=s)) for s in range(4, 11)]
+    rows += [(f"C1 {bits} bits", replace(base, twiddle_bits=bits)) for bits in (15, 14)]
+    rows += [(label, replace(base, **settings)) for label, settings in COMBINATIONS]
+    return rows
+
+
+def factorization_holds(h):
+    """The radix-4 engine with nothing rounded gives the exact sums, in every
+    rounding mode, on full-scale random windows."""
+    rng = np.random.default_rng(5)
+    x = rng.integers(-2048, 2048, (8, model.WINDOW))
+    exact = model.analyze(h, x, RELEASE_1_1)
+    return all(np.array_equal(exact, model.analyze(h, x, dataclasses.replace(
+        RELEASE_1_1, engine_guard=15, engine_rounding=mode, digit_extra=2))) for mode in ("part", "product", "digit"))
+
+
+def study(bench):
+    """Candidate table: loss at 12 and 9 dB, the arithmetic noise that each
+    adds to release 1.1's in percent of the converter's, and new saturation."""
+    if not factorization_holds(bench.h):
+        raise SystemExit("the radix-4 engine without rounding differs from the exact sums")
+    release_noise = None
+    report = [f"candidates: {bench.signal.symbols} symbols, seed {bench.signal.seed}; added noise in % of the "
+              "converter's at 12 dB (the bound allows 5.9 % in all)", "",
+              f"{'candidate':24s} {'loss 12 dB':>10s} {'loss 9 dB':>10s} {'added 12 dB':>11s} {'saturated 6 dB':>15s}"
+              f" {'unclipped 12 dB':>15s}"]
+    print("\n".join(report), flush=True)
+    for label, arithmetic in candidates():
+        at_12 = bench.loss(12.0, arithmetic)
+        loss_9 = bench.loss(9.0, arithmetic)["loss"]
+        new, _ = bench.saturation(arithmetic)
+        if release_noise is None:
+            release_noise = at_12["arithmetic_noise"]
+        added = 100 * (at_12["arithmetic_noise"] - release_noise) / at_12["converter_noise"]
+        report.append(f"{label:24s} {at_12['loss']:10.3f} {loss_9:10.3f} {added:10.2f}%"
+                      f" {sum(new.values()):15d} {at_12['unclipped_loss']:15.3f}")
+        print(report[-1], flush=True)
+    return report
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/model")
     parser.add_argument("--symbols", type=int, default=SYMBOLS)
     parser.add_argument("--seed", type=int, default=SEED)
     parser.add_argument("--bad", choices=sorted(BAD_INPUTS), help="run with an input that the check must reject")
+    parser.add_argument("--candidates", action="store_true", help="write the candidate table instead")
     args = parser.parse_args()
 
     bench = Bench(args.symbols, args.seed)
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
+    if args.candidates:
+        (out / "loss_candidates.txt").write_text("\n".join(study(bench)) + "\n")
+        return 0
+
     arithmetic = model.ARITHMETIC
     label = ""
     if args.bad:
