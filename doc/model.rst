@@ -225,8 +225,8 @@ figure moves with the number of peaks in a run (55.7 and 57.5 dB in two runs
 of 400 symbols). The check prints the loss against the unclipped signal beside its
 own for comparison, and does not judge it.
 
-Release 1.1, over 4,000 symbols with seed 77 (``make model-loss``, about 30
-seconds):
+Release 1.1, over 4,000 symbols with seed 77 (run r15, ``make model-loss``,
+about 30 seconds):
 
 .. list-table::
    :header-rows: 1
@@ -258,8 +258,10 @@ or at any stage. Release 1.1 is above the bound at both backoffs, since its
 arithmetic noise is only 5.0 dB below the converter's. At 12 dB the
 partition's arithmetic alone gives 73.4 dB at the soft values and the
 combiner's rounding 82.9 dB, so the combiner alone costs 0.13 dB, and the
-bound would need about 83.5 dB from the partition. The miss is listed in
-``signoff/pending``. Over eight seeds at 4,000 symbols the loss spans 1.180
+bound would need about 83.5 dB from the partition. The rounding of the
+subbands to 16 bits and the combiner's together already give 79.0 dB, a
+loss of 0.32 dB, so the bound is out of reach of the present words. The
+miss is listed in ``signoff/pending``. Over eight seeds at 4,000 symbols the loss spans 1.180
 to 1.190 dB at 12 dB and 1.196 to 1.209 dB at 9 dB.
 
 ``make model-loss-bad`` runs the check with the window sums rounded one bit
@@ -276,7 +278,7 @@ Arithmetic candidates
 ``irx_model.Arithmetic`` holds the filter bank's word lengths, with the
 plan's as its defaults, so that a candidate runs through the same chains and
 cases (``python3 model/loss.py --candidates``, about 11 minutes, output in
-``build/model/loss_candidates.txt``).
+``build/model/loss_candidates.txt``). Run r15 has the candidates' table.
 
 .. list-table::
    :header-rows: 1

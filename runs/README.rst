@@ -406,3 +406,14 @@ in um2. The records beside this table give the cause and the fix of each.
      - -
      - -
      - -
+   * - ``r15``
+     - 54d3550
+     - ``irx_fbank``
+     - model, implementation loss 1.18 dB against 0.25, FAIL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
