@@ -134,7 +134,7 @@ Sample input
 
 Every ``clk_adc`` edge presents one sample on each of the four ports. While
 receive is enabled, the top writes each sample and ``adc_sym_start`` into the
-port's sample FIFO (16 words of 13 bits). Writing starts with the first sample
+port's sample FIFO (8 words of 13 bits). Writing starts with the first sample
 that has ``adc_sym_start`` high after receive is enabled, or after a FIFO was
 cleared by a reset, and stops within three ``clk_adc`` cycles after receive
 is disabled. A write into a full FIFO is lost and sets
@@ -400,7 +400,6 @@ word-aligned address.
      - [4:0] ``KP_SHIFT``, [12:8] ``KI_SHIFT``: timing-loop gains as right
        shifts; the reset value is the nominal gains, for soft values of
        nominal amplitude 4,096. Written in one word with receive disabled.
-       Release 1.0 reset to 0x0000_0A04 (KP_SHIFT 4, KI_SHIFT 10).
    * - 0x010
      - ``FE_CORR``
      - RO

@@ -22,7 +22,7 @@ sample, the window's read issue with its group credits, the prime reads at an
 odd base and the three-lane rate, the join queue, both buffer ports with
 their priorities, interlock and turns, the writeback pipeline, the passes
 with the engine's advance and drain, the readout queue and the drop check.
-``DROP_CHECK_SAMPLES`` is read from ``rtl/irx_pkg.sv``. The top's sample path
+``DROP_CHECK_SAMPLES`` and ``FIFO_DEPTH`` are read from ``rtl/irx_pkg.sv``. The top's sample path
 (capture, FIFO and pointer synchronizer) and its combiner and output stage
 are modeled as well, so the latency runs from the ADC edge of a symbol's last
 sample to its ``sv_last``, and a stall is applied to ``sv_ready``. The stall
@@ -351,8 +351,8 @@ sample later, the same sense as a 513-sample symbol.
 In the closed loop of the word-length study (50 ppm, 0.3 sample initial
 delay, nominal gains, 60 symbols) the residual timing error falls from 0.22
 to below 0.005 sample over the last 20 symbols and nothing slips. With the
-opposite sign it grows to 3.5 samples. The reset gains (4 and 10) are
-slower than the nominal ones, so the cases set their own.
+opposite sign it grows to 3.5 samples. ``LOOP`` resets to the nominal
+gains, so a case made at them needs no write of ``LOOP``.
 
 The workload case runs at the nominal gains, at 25 ppm from an aligned
 start, and does not slip. Tracking never slips, at any gain, so only an

@@ -68,7 +68,7 @@ unit-window:
 	$(call unit_run,window,fbank_window_tb)
 
 # AHB-Lite register file: sizes, byte lanes, ERROR responses, commits and
-# reset values (AHB_REGS_TB names the patched copy for ECO 1)
+# reset values (AHB_REGS_TB can name a patched copy of the test)
 AHB_REGS_TB ?= $(PROJECT_DIR)/tests/unit/top_ahb_regs_tb.sv
 unit-ahb-regs:
 	$(call unit_files,ahb-regs,$(AHB_REGS_TB))
@@ -92,7 +92,7 @@ unit-disable:
 	done; exit $$status
 
 # Sample FIFO with its clear handshake
-FIFO_UNIT_SOURCES := rtl/common/irx_reset_sync.sv rtl/common/irx_sync.sv rtl/common/irx_sync_clear.sv \
+FIFO_UNIT_SOURCES := rtl/irx_pkg.sv rtl/common/irx_reset_sync.sv rtl/common/irx_sync.sv rtl/common/irx_sync_clear.sv \
                      rtl/top/top_fifo_clear.sv rtl/top/top_sample_fifo.sv tests/unit/top_sample_fifo_tb.sv
 
 .PHONY: unit-fifo

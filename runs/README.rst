@@ -406,6 +406,17 @@ in um2. The records beside this table give the cause and the fix of each.
      - -
      - -
      - -
+   * - ``r14``
+     - 178bc70
+     - both
+     - area breakdown by unit, routed layouts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 34,769 / 32,832
+     - 606,398 / 485,526
    * - ``r15``
      - 54d3550
      - ``irx_fbank``
