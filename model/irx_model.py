@@ -39,15 +39,19 @@ class Arithmetic:
 
     win_shift: int = WIN_SHIFT
     pass_shift: int = PASS_SHIFT
-    lane_shift: int = 0
+    lane_shift: int = 8
     twiddle_bits: int = 16
     engine_bits: int = 16
-    engine_guard: int | None = None
-    engine_rounding: str = "part"
-    digit_extra: int = 0
+    engine_guard: int | None = 2
+    engine_rounding: str = "digit"
+    digit_extra: int = 1
 
 
 ARITHMETIC = Arithmetic()
+
+# Exact window sums and exact 16-point sums, kept for comparison
+RELEASE_1_1 = Arithmetic(win_shift=13, pass_shift=2, lane_shift=0, twiddle_bits=16, engine_bits=16,
+                         engine_guard=None, engine_rounding="part", digit_extra=0)
 
 
 # fixed-point primitives

@@ -252,10 +252,11 @@ The prototype is that of the other cases with taps {taps_low} set to
 -32768 and {taps_high} to 32767. All four ports are 0, except on lines
 {params[4]} {samples}, where they are -2048. In the window of symbol 3 each
 set of four samples meets its own taps in the sum of one folded value,
-z[{256 + first}] and z[{256 + second}], which comes to 2^28 after the rounding
-constant and saturates to 32767. These are the first and the last value of
-one group of four, and the two values between them stay in range. The
-later windows take the samples with other taps and saturate nothing.
+z[{256 + first}] and z[{256 + second}]. Each product is 2^26 and rounds to
+2^18, and their sum of 2^20 rounds to 2^15, which saturates to 32767. These
+are the first and the last value of one group of four, and the two values
+between them stay in range. The later windows take the samples with other
+taps and saturate nothing.
 
 ``adc_sym_start`` is high on line {params[4]} and every 512 lines after it,
 LOOP = 0x{params[3]:04x}, and symbols {3} to {2 + params[5]} are delivered.
@@ -268,9 +269,13 @@ def readme(name, setup, params, slips, positions, wraps, acquisition):
     acquisition_text = ""
     if acquisition:
         error, level = acquisition
+        threshold = (model.ACQUIRE_RATIO * level) >> model.ACQUIRE_RATIO_SHIFT
+        margin = 100 * (abs(error) - threshold) / threshold
+        comparison = (f"The summed error passes the threshold by {margin:.1f}%." if margin > 0
+                      else f"The summed error stays {-margin:.1f}% below the threshold.")
         acquisition_text = f"""Acquisition: the first {model.ACQUIRE_UPDATES} updates sum the timing error to {error} and the
 level to {level}, against a slip threshold of
-{model.ACQUIRE_RATIO} L / {1 << model.ACQUIRE_RATIO_SHIFT} = {(model.ACQUIRE_RATIO * level) >> model.ACQUIRE_RATIO_SHIFT}.
+{model.ACQUIRE_RATIO} L / {1 << model.ACQUIRE_RATIO_SHIFT} = {threshold}. {comparison}
 
 """
     text = f"""Case {name}
