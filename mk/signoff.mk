@@ -59,8 +59,6 @@ ci: tools-check
 	$(MAKE) --no-print-directory -j 3 early-fbank early-top check-floorplan
 	$(MAKE) --no-print-directory rules-fbank
 
-# The loss check comes last: it fails on release 1.1's arithmetic, a listed
-# miss, and would otherwise stop the tests after it.
 ci-tests:
 	$(MAKE) --no-print-directory unit-fifo
 	$(MAKE) --no-print-directory unit-combiner
@@ -68,10 +66,10 @@ ci-tests:
 	$(MAKE) --no-print-directory unit-blocks
 	$(MAKE) --no-print-directory model-drift
 	$(MAKE) --no-print-directory model-drift-bad
+	$(MAKE) --no-print-directory model-loss
 	$(MAKE) --no-print-directory model-loss-bad
 	$(MAKE) --no-print-directory model-reference
 	$(MAKE) --no-print-directory bench-runs BENCH_THREADS=1
-	$(MAKE) --no-print-directory model-loss
 
 # The flow's own make must not share the parallel jobs, or it runs its
 # stages side by side.

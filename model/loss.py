@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Implementation loss of the soft values, and saturation against release 1.1."""
+"""Implementation loss of the soft values, the noise that the arithmetic adds
+to release 1.1's, and saturation against release 1.1."""
 
 import argparse
 import dataclasses
@@ -22,11 +23,10 @@ SEED = 77
 BACKOFFS = (12.0, 9.0)
 SATURATION_BACKOFF = 6.0
 LOSS_BOUND = 0.25
+ADDED_BOUND = 1.5
 STAGES = ("z", "pre", "pass1", "inter", "pass2", "post", "X", "out")
 
-# Written out in full so that a change of the model's defaults leaves it alone
-RELEASE_1_1 = model.Arithmetic(win_shift=13, pass_shift=2, lane_shift=0, twiddle_bits=16,
-                               engine_bits=16, engine_guard=None)
+RELEASE_1_1 = model.RELEASE_1_1
 
 # Combinations for the candidate table
 COMBINATIONS = [
@@ -42,10 +42,12 @@ COMBINATIONS = [
     ("E1 g=1, W1 s=9, C1 15", dict(engine_guard=1, lane_shift=9, twiddle_bits=15)),
 ]
 
-# Inputs that the check must reject: the window sums rounded one bit
-# coarser, and the passes with one bit less headroom
+# Inputs that the check must reject: one guard bit too few in the engine,
+# the window sums rounded one bit coarser, and the passes with one bit less
+# headroom
 BAD_INPUTS = {
-    "guard": lambda a: dataclasses.replace(a, win_shift=a.win_shift + 1),
+    "guard": lambda a: dataclasses.replace(a, engine_guard=a.engine_guard - 1),
+    "window": lambda a: dataclasses.replace(a, win_shift=a.win_shift + 1),
     "headroom": lambda a: dataclasses.replace(a, pass_shift=a.pass_shift - 1),
 }
 
@@ -65,13 +67,13 @@ class Signal:
         self.seed = seed
 
     def at(self, backoff):
-        """The signal within the converter's range, the signal as it is, the
-        12-bit samples, and the share of samples that clip."""
+        """The signal as it is, the signal clipped to the converter's range,
+        the 12-bit samples, and the share of samples that clip."""
         rms = 2048 * 10 ** (-backoff / 20)
         values = self.analog * rms
         samples = sg.FrontEnd.convert(values)
         clipped = float(np.mean(np.abs(values) > 2047.5))
-        return np.clip(values, -2048, 2047), values, samples, clipped
+        return values, np.clip(values, -2048, 2047), samples, clipped
 
     def windows(self, values):
         """Windows of every symbol and port, shape (symbols, 4, 2048), in chunks."""
@@ -99,6 +101,7 @@ class Bench:
         self.signal = Signal(symbols, seed)
         self.inputs = {}
         self.references = {}
+        self.results = {}
         self.release = {}
 
     def backoff(self, backoff):
@@ -107,8 +110,9 @@ class Bench:
         return self.inputs[backoff]
 
     def reference(self, backoff, arithmetic):
-        """Soft values of the float chain on the signal within the converter's
-        range, on the signal as it is, and on the 12-bit samples."""
+        """Soft values of the float chain on the signal as it is (the ideal
+        chain), on the signal clipped to the converter's range, and on the
+        12-bit samples."""
         key = (backoff, arithmetic.win_shift, arithmetic.pass_shift)
         if key not in self.references:
             self.references[key] = [
@@ -134,15 +138,27 @@ class Bench:
         return np.concatenate(out)
 
     def loss(self, backoff, arithmetic):
-        ideal, unclipped, converted = self.reference(backoff, arithmetic)
-        fixed = self.fixed(backoff, arithmetic)
-        float_snr = snr(ideal, converted)
-        fixed_snr = snr(ideal, fixed)
-        return dict(clipped=self.backoff(backoff)[3], float_snr=float_snr, fixed_snr=fixed_snr,
-                    arithmetic_snr=snr(converted, fixed), loss=float_snr - fixed_snr,
-                    unclipped_loss=snr(unclipped, converted) - snr(unclipped, fixed),
-                    converter_noise=np.mean((converted - ideal) ** 2),
-                    arithmetic_noise=np.mean((fixed - converted) ** 2))
+        """The judged loss against the ideal chain, the loss against the
+        clipped but unrounded signal (the converter's quantization alone),
+        and the arithmetic noise in parts of that quantization noise."""
+        key = (backoff, arithmetic)
+        if key not in self.results:
+            ideal, limited, converted = self.reference(backoff, arithmetic)
+            fixed = self.fixed(backoff, arithmetic)
+            converter_noise = np.mean((converted - limited) ** 2)
+            arithmetic_noise = np.mean((fixed - converted) ** 2)
+            self.results[key] = dict(
+                clipped=self.backoff(backoff)[3], float_snr=snr(ideal, converted), fixed_snr=snr(ideal, fixed),
+                arithmetic_snr=snr(converted, fixed), loss=snr(ideal, converted) - snr(ideal, fixed),
+                quantization_loss=snr(limited, converted) - snr(limited, fixed),
+                share=100 * arithmetic_noise / converter_noise)
+        return self.results[key]
+
+    def added(self, backoff, arithmetic):
+        """Arithmetic noise added to release 1.1's, in percent of the
+        converter's quantization noise. Each share is taken at its own
+        scaling, so a change of WIN_SHIFT or PASS_SHIFT compares fairly."""
+        return self.loss(backoff, arithmetic)["share"] - self.loss(backoff, RELEASE_1_1)["share"]
 
     def saturation(self, arithmetic, backoff=SATURATION_BACKOFF):
         """Values of each stage that the arithmetic saturates and release 1.1 does not."""
@@ -176,29 +192,55 @@ def describe(arithmetic):
     return ", ".join(parts)
 
 
+WIDTHS = (7, 10, 9, 9, 7, 4, 12, 10, 10, 4)
+
+
+def columns(*texts):
+    return "  ".join(f"{text:>{width}s}" for text, width in zip(texts, WIDTHS)).rstrip()
+
+
+def row(backoff, r, added, verdicts=("", "")):
+    return columns(f"{backoff:.0f} dB", f"{100 * r['clipped']:.4f} %", f"{r['float_snr']:.2f}",
+                   f"{r['fixed_snr']:.2f}", f"{r['loss']:.3f}", verdicts[0], f"{r['quantization_loss']:.3f}",
+                   f"{r['arithmetic_snr']:.2f}", f"{added:.2f} %", verdicts[1])
+
+
 def check(bench, arithmetic, label):
     report = [f"implementation loss of the soft values: {bench.signal.symbols} symbols, "
               f"seed {bench.signal.seed}",
-              f"arithmetic: {label}{describe(arithmetic)}", "",
-              "backoff  converter clips  SNR float  SNR fixed  arithmetic alone  loss dB  bound    "
-              "loss against the unclipped signal"]
+              f"arithmetic: {label}{describe(arithmetic)}",
+              f"release 1.1: {describe(RELEASE_1_1)}",
+              f"bounds: loss against the ideal chain {LOSS_BOUND} dB, added noise {ADDED_BOUND} % of the "
+              "converter's quantization noise, no new saturation at "
+              f"{SATURATION_BACKOFF:.0f} dB backoff", "",
+              columns("backoff", "clipped", "SNR float", "SNR fixed", "loss", "", "quantization", "arithmetic",
+                      "added"),
+              columns("", "samples", "ideal", "ideal", "dB", "", "only loss dB", "alone dB", "noise")]
+    print("\n".join(report), flush=True)
     problems = []
     for backoff in BACKOFFS:
         r = bench.loss(backoff, arithmetic)
-        passed = bool(r["loss"] <= LOSS_BOUND)
-        verdict = "ok" if passed else "FAIL"
-        report.append(f"{backoff:4.0f} dB  {100 * r['clipped']:12.4f} %  {r['float_snr']:9.2f}  {r['fixed_snr']:9.2f}"
-                      f"  {r['arithmetic_snr']:16.2f}  {r['loss']:7.3f}  {LOSS_BOUND:.2f} {verdict:4s}  "
-                      f"{r['unclipped_loss']:7.3f}")
+        added = bench.added(backoff, arithmetic)
+        loss_ok = bool(r["loss"] <= LOSS_BOUND)
+        added_ok = bool(added <= ADDED_BOUND)
+        report.append(row(backoff, r, added, ("ok" if loss_ok else "FAIL", "ok" if added_ok else "FAIL")))
         print(report[-1], flush=True)
-        if not passed:
+        if not loss_ok:
             problems.append(f"loss {r['loss']:.3f} dB at {backoff:.0f} dB backoff, above {LOSS_BOUND} dB")
+        if not added_ok:
+            problems.append(f"added noise {added:.2f} % of the converter's quantization noise at {backoff:.0f} dB "
+                            f"backoff, above {ADDED_BOUND} %")
+    report.append("")
+    report.append("release 1.1 at the same backoffs:")
+    for backoff in BACKOFFS:
+        report.append(row(backoff, bench.loss(backoff, RELEASE_1_1), 0.0))
+    print("\n".join(report[-3:]), flush=True)
 
     new, total = bench.saturation(arithmetic)
     report.append("")
     report.append(f"saturated at {SATURATION_BACKOFF:.0f} dB backoff and not by release 1.1 (release 1.1 itself):")
     report.append("  " + "  ".join(f"{name} {new[name]} ({total[name]})" for name in STAGES))
-    print(report[-1], flush=True)
+    print(report[-2], report[-1], sep="\n", flush=True)
     for name in STAGES:
         if new[name]:
             problems.append(f"{new[name]} values saturate in {name} at {SATURATION_BACKOFF:.0f} dB backoff "
@@ -210,7 +252,7 @@ def check(bench, arithmetic, label):
 
 
 def candidates():
-    """Release 1.1, each candidate alone, and combinations of them."""
+    """Release 1.1, each candidate alone, combinations of them, and the plan's."""
     base = RELEASE_1_1
     replace = dataclasses.replace
     rows = [("release 1.1", base)]
@@ -222,6 +264,7 @@ def candidates():
     rows += [(f"W1 s={s}", replace(base, lane_shift=s)) for s in range(4, 11)]
     rows += [(f"C1 {bits} bits", replace(base, twiddle_bits=bits)) for bits in (15, 14)]
     rows += [(label, replace(base, **settings)) for label, settings in COMBINATIONS]
+    rows += [("release 2.0", model.ARITHMETIC)]
     return rows
 
 
@@ -236,25 +279,22 @@ def factorization_holds(h):
 
 
 def study(bench):
-    """Candidate table: loss at 12 and 9 dB, the arithmetic noise that each
-    adds to release 1.1's in percent of the converter's, and new saturation."""
+    """Candidate table: the loss against the ideal chain and against the
+    quantization alone, the added noise at 12 and 9 dB, and new saturation."""
     if not factorization_holds(bench.h):
         raise SystemExit("the radix-4 engine without rounding differs from the exact sums")
-    release_noise = None
-    report = [f"candidates: {bench.signal.symbols} symbols, seed {bench.signal.seed}; added noise in % of the "
-              "converter's at 12 dB (the bound allows 5.9 % in all)", "",
-              f"{'candidate':24s} {'loss 12 dB':>10s} {'loss 9 dB':>10s} {'added 12 dB':>11s} {'saturated 6 dB':>15s}"
-              f" {'unclipped 12 dB':>15s}"]
+    report = [f"candidates: {bench.signal.symbols} symbols, seed {bench.signal.seed}; losses in dB, added noise "
+              f"in % of the converter's quantization noise (bound {ADDED_BOUND} %)", "",
+              f"{'candidate':26s} {'loss 12':>8s} {'loss 9':>8s} {'quant 12':>9s} {'quant 9':>8s}"
+              f" {'added 12':>9s} {'added 9':>8s} {'saturated 6':>12s}"]
     print("\n".join(report), flush=True)
     for label, arithmetic in candidates():
-        at_12 = bench.loss(12.0, arithmetic)
-        loss_9 = bench.loss(9.0, arithmetic)["loss"]
+        at = {backoff: bench.loss(backoff, arithmetic) for backoff in BACKOFFS}
+        added = {backoff: bench.added(backoff, arithmetic) for backoff in BACKOFFS}
         new, _ = bench.saturation(arithmetic)
-        if release_noise is None:
-            release_noise = at_12["arithmetic_noise"]
-        added = 100 * (at_12["arithmetic_noise"] - release_noise) / at_12["converter_noise"]
-        report.append(f"{label:24s} {at_12['loss']:10.3f} {loss_9:10.3f} {added:10.2f}%"
-                      f" {sum(new.values()):15d} {at_12['unclipped_loss']:15.3f}")
+        report.append(f"{label:26s} {at[12.0]['loss']:8.3f} {at[9.0]['loss']:8.3f}"
+                      f" {at[12.0]['quantization_loss']:9.3f} {at[9.0]['quantization_loss']:8.3f}"
+                      f" {added[12.0]:8.2f}% {added[9.0]:7.2f}% {sum(new.values()):12d}")
         print(report[-1], flush=True)
     return report
 

@@ -273,7 +273,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make bench-runs` | the bench's runs with the inside checks |
 | `make bench-lanes3` | the three-lane runs (a listed miss) |
 | `make model` | the fixed-point and cycle models (CI runs both) |
-| `make model-loss` | the implementation loss of the soft values against the specification's 0.25 dB, and saturation at 6 dB backoff (a listed miss) |
+| `make model-loss` | the implementation loss of the soft values against the specification's 0.25 dB, the noise that the filter bank's roundings add to release 1.1's (at most 1.5% of the converter's quantization noise), and saturation at 6 dB backoff |
 | `make unit-blocks` | the four block-level unit tests: `unit-fft16`, `unit-transform`, `unit-window`, `unit-ahb-regs` |
 
 `build/` should be a link to a folder outside the checkout. CI starts from
