@@ -66,6 +66,8 @@ ci-tests:
 	$(MAKE) --no-print-directory unit-blocks
 	$(MAKE) --no-print-directory model-drift
 	$(MAKE) --no-print-directory model-drift-bad
+	$(MAKE) --no-print-directory model-loss
+	$(MAKE) --no-print-directory model-loss-bad
 	$(MAKE) --no-print-directory model-reference
 	$(MAKE) --no-print-directory bench-runs BENCH_THREADS=1
 

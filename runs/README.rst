@@ -417,3 +417,14 @@ in um2. The records beside this table give the cause and the fix of each.
      - -
      - 34,769 / 32,832
      - 606,398 / 485,526
+   * - ``r15``
+     - 54d3550
+     - ``irx_fbank``
+     - model, implementation loss 1.18 dB against 0.25, FAIL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -265,7 +265,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, the bench runs with inside checks, every unit test in `tests/unit/`, the model checks with the drift check's bad inputs, mutants, partition through placement, equivalence, early sign-off of both levels, floorplan and rules checks |
+| `make ci` | the test command: bench, the bench runs with inside checks, every unit test in `tests/unit/`, the model checks with the bad inputs of the drift and loss checks, mutants, partition through placement, equivalence, early sign-off of both levels, floorplan and rules checks |
 | `make layout` | both levels to GDS, with the partition's views |
 | `make signoff` | the whole rebuild of both levels from the RTL, the sign-off command on the partition and the top, and the project's own checks of the routed layouts; `make signoff SIGNOFF_ARGS=--release` at the release bars, with a summary in `build/signoff-logs/summary.txt` |
 | `make handoff` | GDS, abstract, Liberty by corner, netlists, parasitics, plain constraints by mode and the rules report for chip integration, from the top and the partition, in `build/handoff/`, each read back |
@@ -273,6 +273,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make bench-runs` | the bench's runs with the inside checks |
 | `make bench-lanes3` | the three-lane runs (a listed miss) |
 | `make model` | the fixed-point and cycle models (CI runs both) |
+| `make model-loss` | the implementation loss of the soft values against the specification's 0.25 dB, the noise that the filter bank's roundings add to release 1.1's (at most 1.5% of the converter's quantization noise), and saturation at 6 dB backoff |
 | `make unit-blocks` | the four block-level unit tests: `unit-fft16`, `unit-transform`, `unit-window`, `unit-ahb-regs` |
 
 `build/` should be a link to a folder outside the checkout. CI starts from
