@@ -4,10 +4,10 @@
 // first radix-4 stage is an exact single-path delay line of 12 words, which
 // hands its results over in the order k1 outer, n2 inner. Each B[n2][k1] C[n2 k1]
 // is formed from the constants' canonical signed digits with every shifted term
-// truncated at 2^-12, and rounded to 2^-13, two guard bits below the output. The
-// second stage sums four of them exactly into S[k1 + 4 k2], which leaves rounded
-// by 4 bits and saturated. Every register moves only on advance, and results
-// leave in the order in which their frames came in.
+// truncated at bit 12 of the exact product, then rounded at bit 13, two guard bits
+// below the output. The second stage sums four of them exactly into S[k1 + 4 k2],
+// which leaves rounded by 4 bits and saturated. Every register moves only on
+// advance, and results leave in the order in which their frames came in.
 
 module fbank_fft16 (
   input  logic        clk,
@@ -59,7 +59,7 @@ module fbank_fft16 (
   logic                   stage_a_valid;
   logic [3:0]             stage_a_index;
 
-  // Twiddle products, in units of 2^-12 of the constants' scale
+  // Twiddle products, in units of bit 12 of the exact products
   logic [3:0]         twiddle_index;
   logic signed [17:0] operand_a;
   logic signed [17:0] operand_b;
@@ -81,7 +81,7 @@ module fbank_fft16 (
   logic               twiddle_valid;
   logic [3:0]         twiddle_position;
 
-  // Twiddled values, in units of 2^-13
+  // Twiddled values, in units of bit 13
   logic signed [22:0] total_re;
   logic signed [22:0] total_im;
   logic signed [20:0] product_re;
@@ -127,7 +127,8 @@ module fbank_fft16 (
   endfunction
 
   function automatic logic signed [21:0] times_23170(input logic signed [18:0] x);
-    return (22'(x) <<< 3) - (22'(x) <<< 1) - 22'(x >>> 1) + 22'(x >>> 3) + 22'(x >>> 5) + 22'(x >>> 11);
+    return (22'(x) <<< 3) - (22'(x) <<< 1) - 22'(x >>> 1)
+           + 22'(x >>> 3) + 22'(x >>> 5) + 22'(x >>> 11);
   endfunction
 
   // Phase and frame flags
@@ -213,7 +214,7 @@ module fbank_fft16 (
   assign product_5 = times_23170(cross_sum);
   assign product_6 = times_23170(cross_diff);
 
-  // Rounding to 2^-13: rnd(T, 1) for a value that is added, floor(T / 2) for one that is
+  // Rounding at bit 13: rnd(T, 1) for a value that is added, floor(T / 2) for one that is
   // subtracted, since -floor(T / 2) = rnd(-T, 1)
   assign total_re = 23'(part_re_1) + 23'(part_re_2) + (part_negate_re ? 23'sd0 : 23'sd1);
   assign total_im = 23'(part_im_1) - 23'(part_im_2) + (part_negate_im ? 23'sd0 : 23'sd1);
