@@ -138,14 +138,14 @@ partition, the top's partial sign-off run for the top).
 
 The kit has no full-adder cell, so arithmetic takes more cells than the
 estimates assumed, and the combiner's 12 multipliers make up most of the top.
-In a partition the 16-point engine forms the exact sums that the section
-Arithmetic defines, so its twiddle products are 34 bits wide and its
-accumulators 37, and it takes 10,735 cells. The twiddle multiplier takes
-4,632 and the four window lanes 7,127. We kept the function and sized the
-floorplan for it (``doc/floorplan.rst``). Three lanes would not save area,
-since the feeder that turns four-sample groups into three products a cycle
-costs about 1,100 cells, more than the lane it removes (about 820), so
-``WINDOW_LANES`` is 4.
+In release 1.1 the 16-point engine formed each 16-point sum exactly, so its
+twiddle products were 34 bits wide and its accumulators 37, and it took
+10,735 cells, the twiddle multiplier 4,632 and the four window lanes 7,127.
+We kept the function and sized the floorplan for it (``doc/floorplan.rst``).
+Three lanes would not save area, since the feeder that turns four-sample
+groups into three products a cycle costs about 1,100 cells, more than the
+lane it removes (about 820), so ``WINDOW_LANES`` is 4. Release 2.0 rounds
+inside the engine and the window lanes as the section Arithmetic defines.
 
 Arithmetic
 ==========
@@ -177,14 +177,18 @@ For a symbol, ``x[0]`` to ``x[2047]`` are the last 2,048 samples, with
 is ``h[n] = H[n]`` for n < 1024 and ``h[n] = H[2047-n]`` otherwise, where
 ``H`` holds the 1,024 stored taps.
 
-With ``u[n] = h[n] x[n]`` and ``v[n] = u[n] - u[n+1024]`` for n = 0 to 1023,
-the 512 folded values are
+Each window product is rounded on its own, ``u[n] = rnd(h[n] x[n], 8)``.
+The 12 x 16-bit product takes 28 bits and ``u`` 20 bits. With
+``v[n] = u[n] - u[n+1024]`` for n = 0 to 1023, the 512 folded values are
 
-* late half, from Q1 and Q3: ``z[n] = -v[767-n] - v[768+n]`` for n = 0 to 255;
-* early half, from Q0 and Q2: ``z[256+n] = v[n] - v[511-n]`` for n = 0 to 255.
+* late half, from Q1 and Q3: ``z[n] = sat16(rnd(-v[767-n] - v[768+n], 5))`` for n = 0 to 255;
+* early half, from Q0 and Q2: ``z[256+n] = sat16(rnd(v[n] - v[511-n], 5))`` for n = 0 to 255.
 
-Each ``z`` is the exact sum of four 12 x 16-bit products, stored as
-``sat16(rnd(sum, 13))`` (WIN_SHIFT = 13).
+Each sum of four rounded products is formed exactly in 22 bits. The two
+roundings scale by 2^-13 in all (WIN_SHIFT = 13, of which 8 in the lane).
+For example, a sample of -2048 on a tap of -32768 gives a product of 2^26
+and ``u`` = 2^18, and four of them give 2^20, which rounds to 2^15 and
+saturates to 32767 (the case ``fullscale``).
 
 DCT-IV through the 256-point FFT
 --------------------------------
@@ -198,19 +202,101 @@ The folded values are paired as ``c[m] = z[2m] + j z[511-2m]`` for m = 0 to
 * post-twiddle: ``Y[k] = cmul(T[k], q16(exp(-j pi k / 512)))``;
 * subbands: ``X[2k] = Re Y[k]`` and ``X[511-2k] = sat16(-Im Y[k])``.
 
-``E`` is the 16-point engine. For 16 complex inputs ``a[n]`` it gives
-``E(a)[k] = sat16(rnd(S, 17))`` on each part, where ``S`` is the exact
-complex sum over n of ``a[n] C[(n k) mod 16]`` and
-``C[m] = (round(32768 cos(2 pi m / 16)), round(-32768 sin(2 pi m / 16)))``
-as integers (C[0] is 32768, which is 17 bits). Any factorization that forms
-``S`` exactly, such as radix-4 by radix-4 with exact internal twiddles, gives
-the same result. The shift of 17 scales each pass by 1/4 (PASS_SHIFT = 2).
+Subbands 40 to 473 leave the partition; 41 to 472 are active.
 
 The twiddle steps share one complex multiplier, since they run in different
 phases: the pre-twiddle while joined values are written, the inter-pass
-twiddle during pass 1, the post-twiddle during pass 2.
+twiddle during pass 1, the post-twiddle during pass 2. It forms ``cmul``
+from three real products, ``p1 = wr (ar + ai)``, ``p2 = ar (wi - wr)`` and
+``p3 = ai (wr + wi)``, as ``ar wr - ai wi = p1 - p3`` and
+``ar wi + ai wr = p1 + p2``, which are the same exact sums. The sum and
+difference of the constant's parts must be formed from the saturated values
+of ``q16``, after the quadrant of a table entry is applied. Formed from the
+unsaturated 32768 of ``exp(0)`` they would change every inter-pass twiddle
+with n2 = 0 or k1 = 0.
 
-Subbands 40 to 473 leave the partition; 41 to 472 are active.
+16-point engine
+---------------
+
+``E`` takes 16 complex inputs ``a[n]`` of 16 bits a part and gives 16
+complex outputs, about a quarter of the DFT
+``sum over n of a[n] exp(-j 2 pi n k / 16)`` (PASS_SHIFT = 2). It works radix
+4 by radix 4 with ``n = n2 + 4 n1`` and ``k = k1 + 4 k2``, all four indices
+running from 0 to 3:
+
+1. ``B[n2][k1] = sum over n1 of a[n2 + 4 n1] (-j)^(n1 k1)``, exact, 18 bits a
+   part. A factor ``(-j)^m`` only swaps and negates parts.
+2. ``P[n2][k1] = B[n2][k1] C[n2 k1]``, each part rounded as below to about
+   4 times the true product, that is two guard bits below the output.
+3. ``S[k1 + 4 k2] = sum over n2 of P[n2][k1] (-j)^(n2 k2)``, exact, 23 bits a
+   part.
+4. ``E(a)[k] = (sat16(rnd(Re S[k], 4)), sat16(rnd(Im S[k], 4)))``.
+
+The constants are ``C[c] = (cr, ci)`` with ``cr = round(32768 cos(2 pi c / 16))``
+and ``ci = round(-32768 sin(2 pi c / 16))``. Only c = 0, 1, 2, 3, 4, 6 and 9
+occur. For ``x = Re B`` and ``y = Im B`` the true parts are ``cr x - ci y`` and
+``ci x + cr y``. Each is formed from truncated terms of the constants'
+canonical signed digits. For an operand ``v`` and a positive constant
+``w = sum of s 2^e`` over its digits (s = +1 or -1),
+
+``D(v, w) = sum over the digits of s floor(v 2^e / 2^12)``,
+
+which is ``v`` shifted left by e - 12 for e >= 12 and otherwise shifted
+right arithmetically by 12 - e, the bits below the point dropped. A negative
+constant gives ``D(v, -w) = -D(v, w)``. The digits are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Signed digits
+   * - 32768
+     - 2^15
+   * - 30274
+     - 2^15 - 2^11 - 2^9 + 2^6 + 2^1
+   * - 23170
+     - 2^15 - 2^13 - 2^11 + 2^9 + 2^7 + 2^1
+   * - 12540
+     - 2^14 - 2^12 + 2^8 - 2^2
+
+Each part of ``P`` is the sum of its ``D`` terms rounded by one more bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - n2 k1
+     - ``Re P``
+     - ``Im P``
+   * - 0
+     - ``4 x``
+     - ``4 y``
+   * - 1
+     - ``rnd(D(x, 30274) + D(y, 12540), 1)``
+     - ``rnd(D(x, -12540) + D(y, 30274), 1)``
+   * - 2
+     - ``rnd(D(x + y, 23170), 1)``
+     - ``rnd(D(x - y, -23170), 1)``
+   * - 3
+     - ``rnd(D(x, 12540) + D(y, 30274), 1)``
+     - ``rnd(D(x, -30274) + D(y, 12540), 1)``
+   * - 4
+     - ``4 y``
+     - ``-4 x``
+   * - 6
+     - ``rnd(D(x - y, -23170), 1)``
+     - ``rnd(D(x + y, -23170), 1)``
+   * - 9
+     - ``rnd(D(x, -30274) + D(y, -12540), 1)``
+     - ``rnd(D(x, 12540) + D(y, -30274), 1)``
+
+For n2 k1 = 2 and 6 the two constants of a part have the same magnitude, so
+the part is one product of ``x + y`` or ``x - y`` (19 bits), and the sign
+is applied to the ``D`` terms before the rounding, not after it. Rows 0 and
+4 are exact, and a part of ``P`` takes 21 bits. As an example, ``B = 1000``
+(x = 1000, y = 0) at n2 k1 = 1 gives ``D(1000, 30274) = 8000 - 500 - 125 + 15
++ 0 = 7390`` and ``Re P = 3695``, against the true 3695.6, and
+``D(1000, -12540) = -(4000 - 1000 + 62 - 0) = -3062`` and ``Im P = -1531``,
+against -1530.8.
 
 Combiner
 --------
@@ -221,6 +307,55 @@ For each active subband k, with ``X_p`` the subbands of port p and
 ``out[k] = sat16(rnd(sum over d = 0..2, p = 0..3 of W[d][p] X_p[k-1+d], 14))``,
 
 with the sum of the 12 products formed exactly. ``sv_data`` is ``out[k]``.
+
+Loss budget
+-----------
+
+The specification bounds the implementation loss of the soft values at
+0.25 dB at 12 and at 9 dB backoff. It is the SNR of ``out[k]`` against the
+ideal chain, which is floating point on the signal before the converter,
+neither clipped nor rounded, taken for the floating-point chain from the
+12-bit samples minus the fixed-point chain from the same samples. The
+converter's noise therefore includes its clipping. Even at 12 dB backoff a
+few samples in 100,000 clip, and their errors hold the ideal chain's SNR to
+about 55 dB, so the figure hardly sees the roundings inside the partition.
+
+We therefore also budget the roundings that release 2.0 adds against the
+converter's quantization alone, where they show. The arithmetic noise that
+release 2.0 adds to release 1.1's may be at most 1.5% of the quantization
+noise at 12 and at 9 dB backoff, the quantization noise being that of the
+floating-point chain from the 12-bit samples against the same chain on the
+clipped but unrounded signal. The release's target allowed the arithmetic
+noise to rise from 13.6 to 12.3 dB below the converter's, which is
+10^-1.23 - 10^-1.36 = 1.5% of the converter's noise. The 13.6 dB rested on a
+converter figure 8 dB too low (run r15), and the budget keeps the same share
+while the baseline is corrected. No stage may saturate at 6 dB backoff a
+value that release 1.1 does not saturate.
+
+.. list-table:: Added arithmetic noise, in percent of the quantization noise (run r15)
+   :header-rows: 1
+
+   * - Rounding
+     - 12 dB backoff
+     - 9 dB backoff
+   * - 16-point engine, signed digits truncated at bit 12, two guard bits
+     - 0.76
+     - 0.73
+   * - window products rounded by 8 bits
+     - 0.02
+     - 0.08
+   * - both, release 2.0
+     - 0.78
+     - 0.81
+   * - budget
+     - 1.5
+     - 1.5
+
+The window's share is what it adds to the engine's. Alone it measures 0.00
+and 0.05%, and all of these are within the run's own spread of about
+0.05%. Release 2.0's loss against the ideal chain is 0.068 dB at 12 dB
+backoff and 0.001 dB at 9 dB (release 1.1: 0.066 and 0.001 dB), and nothing
+saturates at 6 dB backoff. ``make model-loss`` checks all three bounds.
 
 Pilot timing recovery
 ---------------------
