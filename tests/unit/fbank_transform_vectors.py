@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Random folded values and their subbands for tests/unit/fbank_transform_tb.sv.
 
-The subbands are computed here from the plan's arithmetic (section DCT-IV
-through the 256-point FFT), separately from the fixed-point model, and the
-two are compared once on a random window before the files are written.
+The subbands are computed here from the plan's arithmetic (sections Window
+and fold, DCT-IV through the 256-point FFT and 16-point engine), separately
+from the fixed-point model, and the two are compared once on a random window
+before the files are written.
 """
 
 import argparse
@@ -31,19 +32,86 @@ def cmul(ar, ai, w):
     return sat16(rnd(ar * wr - ai * wi, 15)), sat16(rnd(ar * wi + ai * wr, 15))
 
 
-ROOT = np.arange(16)
-C_RE = np.round(32768 * np.cos(2 * np.pi * ROOT / 16)).astype(np.int64)
-C_IM = np.round(-32768 * np.sin(2 * np.pi * ROOT / 16)).astype(np.int64)
+# Signed digits (sign, exponent) of the engine's constants
+DIGITS = {
+    32768: [(1, 15)],
+    30274: [(1, 15), (-1, 11), (-1, 9), (1, 6), (1, 1)],
+    23170: [(1, 15), (-1, 13), (-1, 11), (1, 9), (1, 7), (1, 1)],
+    12540: [(1, 14), (-1, 12), (1, 8), (-1, 2)],
+}
+
+
+def digit_terms(v, w):
+    """D(v, w): the constant's digit terms, each truncated at bit 12."""
+    total = np.zeros_like(v)
+    for sign, exponent in DIGITS[abs(w)]:
+        term = v << (exponent - 12) if exponent >= 12 else v >> (12 - exponent)
+        total = total + sign * term
+    return total if w > 0 else -total
+
+
+def twiddled(x, y, c):
+    """Re and Im of B C[c] at four times their value, by the plan's table."""
+    def part(*products):
+        return rnd(sum(digit_terms(v, w) for v, w in products), 1)
+
+    if c == 0:
+        return 4 * x, 4 * y
+    if c == 4:
+        return 4 * y, -4 * x
+    if c == 1:
+        return part((x, 30274), (y, 12540)), part((x, -12540), (y, 30274))
+    if c == 2:
+        return part((x + y, 23170)), part((x - y, -23170))
+    if c == 3:
+        return part((x, 12540), (y, 30274)), part((x, -30274), (y, 12540))
+    if c == 6:
+        return part((x - y, -23170)), part((x + y, -23170))
+    if c == 9:
+        return part((x, -30274), (y, -12540)), part((x, 12540), (y, -30274))
+    raise ValueError(c)
+
+
+def rotate(re, im, m):
+    """(re + j im) (-j)^m, exact."""
+    for _ in range(m % 4):
+        re, im = im, -re
+    return re, im
 
 
 def engine(ar, ai):
+    """Radix 4 by radix 4 with n = n2 + 4 n1 and k = k1 + 4 k2."""
     kr = np.zeros(16, dtype=np.int64)
     ki = np.zeros(16, dtype=np.int64)
-    for k in range(16):
-        index = (np.arange(16) * k) % 16
-        kr[k] = np.sum(ar * C_RE[index] - ai * C_IM[index])
-        ki[k] = np.sum(ar * C_IM[index] + ai * C_RE[index])
-    return sat16(rnd(kr, 17)), sat16(rnd(ki, 17))
+    for k1 in range(4):
+        p = []
+        for n2 in range(4):
+            br = np.int64(0)
+            bi = np.int64(0)
+            for n1 in range(4):
+                re, im = rotate(ar[n2 + 4 * n1], ai[n2 + 4 * n1], n1 * k1)
+                br += re
+                bi += im
+            p.append(twiddled(np.array([br]), np.array([bi]), n2 * k1))
+        for k2 in range(4):
+            sr = np.int64(0)
+            si = np.int64(0)
+            for n2 in range(4):
+                re, im = rotate(p[n2][0][0], p[n2][1][0], n2 * k2)
+                sr += re
+                si += im
+            kr[k1 + 4 * k2] = sr
+            ki[k1 + 4 * k2] = si
+    return sat16(rnd(kr, 4)), sat16(rnd(ki, 4))
+
+
+def fold(taps, window):
+    """Folded values z[0..511] with each product rounded by 8 and the sums by 5."""
+    h = np.concatenate([taps, taps[::-1]])
+    u = rnd(h * window, 8)
+    v = u[:1024] - u[1024:]
+    n = np.arange(256)
+    return sat16(rnd(np.concatenate([-v[767 - n] - v[768 + n], v[n] - v[511 - n]]), 5))
 
 
 def subbands(z):
@@ -74,8 +142,7 @@ def check_against_model(rng):
     taps = rng.integers(-32768, 32768, 1024)
     window = rng.integers(-2048, 2048, 2048)
     h = irx_model.full_prototype(taps)
-    z = irx_model.sat(irx_model.rnd(irx_model.fold_sums(h, window), irx_model.WIN_SHIFT))
-    if not np.array_equal(subbands(z), irx_model.analyze(h, window)):
+    if not np.array_equal(subbands(fold(taps, window)), irx_model.analyze(h, window)):
         raise SystemExit("subbands differ from the fixed-point model")
 
 
