@@ -63,8 +63,8 @@ Running them
      - the implementation-loss check (about 30 seconds), output in
        ``build/model/loss.txt``
    * - ``make model-loss-bad``
-     - the same check on its two bad inputs, each of which must fail (about
-       a minute)
+     - the same check on its three bad inputs, each of which must fail on
+       its own item (about 2 minutes)
    * - ``make model-cases``
      - rewrites ``tests/cases/`` from ``model/make_cases.py`` and replays them
    * - ``python3 model/check_cases.py tests/cases``
@@ -120,61 +120,61 @@ the same chain from the signal before the converter.
      - saturated values
    * - 12 dB
      - 13, 2
-     - 76.4
-     - 70.5
-     - 69.4
-     - 69.4
-     - 73.3
+     - 76.3
+     - 70.4
+     - 69.3
+     - 69.3
+     - 73.1
      - 63.8
      - none
    * - 12 dB
      - 12, 2
-     - 82.4
-     - 76.5
-     - 75.5
-     - 75.4
-     - 79.3
+     - 82.3
+     - 76.3
+     - 75.2
+     - 75.3
+     - 79.2
      - 63.8
      - none
    * - 12 dB
      - 14, 2
      - 70.4
-     - 64.5
-     - 63.5
-     - 63.5
-     - 67.3
+     - 64.4
+     - 63.4
+     - 63.4
+     - 67.2
      - 63.8
      - none
    * - 12 dB
      - 13, 1
-     - 76.4
-     - 72.4
-     - 72.2
+     - 76.3
+     - 72.3
+     - 72.1
      - 72.9
-     - 77.3
+     - 77.1
      - 63.8
      - none
    * - 12 dB
      - 13, 3
-     - 76.4
+     - 76.3
      - 66.6
      - 62.3
-     - 60.9
-     - 64.3
+     - 61.0
+     - 64.5
      - 63.8
      - none
    * - 6 dB
      - 13, 2
      - 82.1
-     - 76.2
-     - 75.1
+     - 76.1
      - 75.0
-     - 78.8
+     - 75.0
+     - 78.7
      - 20.7
      - none (2.2% of input samples clip)
    * - 6 dB
      - 12, 2
-     - 88.2
+     - 88.1
      - 46.6
      - 46.6
      - 47.2
@@ -191,9 +191,11 @@ the same chain from the signal before the converter.
      - 20.7
      - 0.02% in pass 1, 2.0% in pass 2
 
-All SNRs are in dB. We keep WIN_SHIFT = 13 and PASS_SHIFT = 2. At the normal
-backoff the arithmetic noise at the port subbands is 5.6 dB below the
-converter's own, and nothing saturates even at 6 dB, where the converter
+All SNRs are in dB, for release 2.0's arithmetic (``make model-reference``,
+run r15). We keep WIN_SHIFT = 13 and
+PASS_SHIFT = 2. At the normal backoff the arithmetic noise at the port
+subbands is 5.5 dB below the converter's quantization noise (5.6 dB in
+release 1.1), and nothing saturates even at 6 dB, where the converter
 already clips 2.2% of the samples. One step less shift gains 3 to 6 dB but
 saturates in pass 1 or pass 2 once the input is driven 6 dB harder. One
 step more costs 6 to 8 dB. The full table, with 9 dB, is
@@ -204,81 +206,135 @@ Implementation loss
 ===================
 
 The implementation loss is what the fixed-point arithmetic costs at the soft
-values ``out[k]``. ``model/loss.py`` runs three chains over the same symbols
+values ``out[k]``. ``model/loss.py`` runs four chains over the same symbols
 of the noise-free test signal: the floating-point chain on the signal as it
-reaches the converter, clipped to the converter's range [-2048, 2047] but not
-rounded (the ideal chain), the floating-point chain on the 12-bit samples,
-and the fixed-point model on the same samples. The last two are compared
-with the ideal chain, and the loss is the first one's SNR minus the second
-one's. The specification's bound is 0.25 dB at 12 and at 9 dB backoff, which
-keeps the arithmetic noise at least 12.3 dB below the converter's rounding
-noise. At 6 dB backoff no stage may saturate a value that release 1.1 does
-not saturate. The check compares the two arithmetics value by value at every
-saturating point: the window sums, the three twiddle products, both passes,
-the subbands and the combiner.
+reaches the converter, neither clipped nor rounded (the ideal chain), the
+same chain on that signal clipped to the converter's range [-2048, 2047]
+but not rounded, the floating-point chain on the 12-bit samples, and the
+fixed-point model on the same samples. It checks the three bounds of the
+plan (section Arithmetic, Loss budget) at 12 and 9 dB backoff:
 
-The ideal chain is clipped because clipping would otherwise set the
-converter's noise. At 12 dB backoff only 34 samples in a million clip, but
-each leaves an error of up to hundreds of LSBs. Against the unclipped signal
-the floating-point chain then reaches 54.7 dB instead of 67.9 dB, and the
-figure moves with the number of peaks in a run (55.7 and 57.5 dB in two runs
-of 400 symbols). The check prints the loss against the unclipped signal beside its
-own for comparison, and does not judge it.
+* the loss, the SNR of the float chain from the samples minus that of the
+  fixed chain, both against the ideal chain, at most 0.25 dB;
+* the arithmetic noise (fixed against float, both from the samples) in
+  percent of the quantization noise (float from the samples against the
+  clipped signal), less the same share of release 1.1's arithmetic, at most
+  1.5%, each share at its own WIN_SHIFT and PASS_SHIFT;
+* at 6 dB backoff, no value saturated that release 1.1 does not saturate,
+  compared value by value at every saturating point (the window sums, the
+  three twiddle products, both passes, the subbands and the combiner).
 
-Release 1.1, over 4,000 symbols with seed 77 (run r15, ``make model-loss``,
-about 30 seconds):
+It also prints the loss against the clipped signal, the quantization-only
+loss, which it does not judge. Release 1.1 and release 2.0 over 4,000
+symbols with seed 77 (run r15, ``make model-loss``, about 30 seconds):
 
 .. list-table::
    :header-rows: 1
 
-   * - Backoff
-     - Samples clipped
-     - SNR, float
-     - SNR, fixed
-     - Arithmetic alone
-     - Loss
-     - Loss against the unclipped signal
-   * - 12 dB
-     - 0.0034%
-     - 67.89
-     - 66.71
-     - 72.93
-     - 1.18
-     - 0.07
-   * - 9 dB
-     - 0.18%
-     - 70.88
-     - 69.68
-     - 75.86
-     - 1.21
-     - 0.00
+   * - Figure
+     - Backoff
+     - Release 1.1
+     - Release 2.0
+     - Bound
+   * - loss against the ideal chain, dB
+     - 12 dB
+     - 0.066
+     - 0.068
+     - 0.25
+   * -
+     - 9 dB
+     - 0.001
+     - 0.001
+     - 0.25
+   * - quantization-only loss, dB
+     - 12 dB
+     - 1.183
+     - 1.212
+     - none
+   * -
+     - 9 dB
+     - 1.205
+     - 1.229
+     - none
+   * - added arithmetic noise, % of the quantization noise
+     - 12 dB
+     - 0
+     - 0.78
+     - 1.5
+   * -
+     - 9 dB
+     - 0
+     - 0.81
+     - 1.5
+   * - values saturated that release 1.1 does not saturate
+     - 6 dB
+     - none
+     - none
+     - none
 
-SNRs and losses are in dB. Nothing saturates at 6 dB backoff, in release 1.1
-or at any stage. Release 1.1 is above the bound at both backoffs, since its
-arithmetic noise is only 5.0 dB below the converter's. At 12 dB the
-partition's arithmetic alone gives 73.4 dB at the soft values and the
-combiner's rounding 82.9 dB, so the combiner alone costs 0.13 dB, and the
-bound would need about 83.5 dB from the partition. The rounding of the
-subbands to 16 bits and the combiner's together already give 79.0 dB, a
-loss of 0.32 dB, so the bound is out of reach of the present words. The
-miss is listed in ``signoff/pending``. Over eight seeds at 4,000 symbols the loss spans 1.180
-to 1.190 dB at 12 dB and 1.196 to 1.209 dB at 9 dB.
+The ideal chain gives 54.73 dB at 12 dB backoff and 34.93 dB at 9 dB, where
+0.0034% and 0.18% of the samples clip. Each clipped sample leaves an error of
+up to hundreds of LSBs, so the clips set the converter's noise and the loss
+against the ideal chain hardly moves with the arithmetic. Against the
+clipped signal the float chain reaches 67.9 dB at 12 dB backoff. Over seeds 1
+to 8 release 2.0's loss spans 0.059 to 0.086 dB at 12 dB and stays at 0.001
+dB at 9 dB, and its added noise spans 0.73 to 0.80% at 12 dB and 0.70 to
+0.85% at 9 dB. The weights are trained on the model's default arithmetic, so
+release 1.1's figures here differ from those of its own weights by up to
+0.002 dB.
 
-``make model-loss-bad`` runs the check with the window sums rounded one bit
-coarser (WIN_SHIFT 14, ``--bad guard``) and with one bit less headroom in the
-passes (PASS_SHIFT 1, ``--bad headroom``). It passes only when the first run
-fails on its loss and the second on a saturation. They do: a loss of 3.50 dB
-at 12 dB backoff, and 523 values saturated in pass 1 at 6 dB backoff (and
-more in the stages after it). While release 1.1 itself is above the bound,
-the first run cannot tell the check from one that always fails.
+Quantization-only loss
+----------------------
+
+Against the converter's quantization alone release 1.1 loses 1.18 dB and
+release 2.0 1.21 dB at 12 dB backoff. This is a finding, not a bound. At 12
+dB the float chain from the samples gives 67.9 dB at the soft values, the
+partition's arithmetic alone 73.4 dB in release 1.1, and the combiner's
+rounding alone 82.9 dB. The rounding of the subbands to their 16-bit words
+and the combiner's rounding together give 79.0 dB, a loss of 0.32 dB even if
+everything before them were exact. The rest is the partition's arithmetic,
+whose noise is about 5 dB below the converter's quantization noise. The one
+step of scaling that gains 6 dB (WIN_SHIFT 12 or PASS_SHIFT 1) saturates at
+6 dB backoff (section Word lengths), so this loss is a property of the 16-bit
+words and not of the roundings inside the engine. The word-length study that
+planned release 1.1 read the converter 8 dB low, because its float chain
+truncated the unrounded signal toward zero instead of rounding it, and
+release 1.1 was expected to lose about 0.19 dB by this measure.
+
+Bad inputs
+----------
+
+``make model-loss-bad`` runs the check on three inputs that it must reject,
+each applied to the model's default arithmetic, and passes only when each
+run fails on its own item:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Change
+     - Result
+   * - ``--bad guard``
+     - one guard bit too few in the engine (g = 1, t = 1)
+     - added noise 2.92% at 12 dB and 2.93% at 9 dB
+   * - ``--bad window``
+     - window sums rounded one bit coarser (WIN_SHIFT 14)
+     - added noise 95.6% at 12 dB and 96.5% at 9 dB, loss 0.258 dB at 12 dB
+   * - ``--bad headroom``
+     - one bit less headroom in the passes (PASS_SHIFT 1)
+     - 523 values saturated in pass 1 at 6 dB backoff, and more in every
+       stage after it
 
 Arithmetic candidates
 ---------------------
 
 ``irx_model.Arithmetic`` holds the filter bank's word lengths, with the
-plan's as its defaults, so that a candidate runs through the same chains and
-cases (``python3 model/loss.py --candidates``, about 11 minutes, output in
-``build/model/loss_candidates.txt``). Run r15 has the candidates' table.
+plan's (release 2.0's) as its defaults, so that a candidate runs through the
+same chains and cases. ``irx_model.RELEASE_1_1`` holds release 1.1's exact
+sums. ``python3 model/loss.py --candidates`` (about 10 minutes, output in
+``build/model/loss_candidates.txt``) gives every figure of the check for
+release 1.1, each candidate alone on release 1.1, some combinations and
+release 2.0. Run r15 has the table.
 
 .. list-table::
    :header-rows: 1
@@ -290,21 +346,21 @@ cases (``python3 model/loss.py --candidates``, about 11 minutes, output in
      - 13, 2
      - scaling of the window sums and of each pass
    * - ``lane_shift``
-     - 0
+     - 8
      - each 12 x 16-bit window product is rounded by this many bits before
        the four are summed, and the sum by ``win_shift`` less this
    * - ``engine_guard``
-     - none
+     - 2
      - none forms the 16-point sums exactly. With g, each twiddled value of
        the radix-4 engine is rounded by ``engine_bits`` - 1 - g, four of them
        are summed exactly, and the sum is rounded by ``pass_shift`` + g
    * - ``engine_rounding``
-     - part
+     - digit
      - where a twiddled value is rounded: each complex part once its two
        products are summed (part), each real product (product), or by
        canonical signed digits (digit)
    * - ``digit_extra``
-     - 0
+     - 1
      - with digit rounding, each shifted term is truncated this many bits
        below the twiddled value's rounding, and the sum of the terms is
        rounded by this many bits
@@ -317,25 +373,13 @@ cases (``python3 model/loss.py --candidates``, about 11 minutes, output in
      - the shared multiplier's constants are quantized like ``q16`` at this
        width, and its products are rounded by bits - 1
 
-The radix-4 engine takes n = n2 + 4 n1 and k = k1 + 4 k2. It forms
-``B[n2][k1]``, the sum over n1 of ``a[n2 + 4 n1] (-j)^(n1 k1)``, exactly,
-multiplies it by ``C[n2 k1]``, and sums ``(-j)^(n2 k2)`` times the four
-products over n2. Only ``C[1]``, ``C[2]``, ``C[3]``, ``C[6]`` and ``C[9]``
-take real multiplications. Where the two constants of a part have the same
-magnitude (``C[2]`` and ``C[6]``), the part is one product of the sum or
-difference of B's parts, as in the engine's hardware, so product rounding
-rounds it once. With digit rounding the product x c is the sum of the terms
-``s floor(x 2^e / 2^p)`` over the constant's signed digits s 2^e, where p is
-the twiddled value's rounding position less ``digit_extra``. The digits of
-the three constants are:
-
-* 30274 = 2^15 - 2^11 - 2^9 + 2^6 + 2^1
-* 12540 = 2^14 - 2^12 + 2^8 - 2^2
-* 23170 = 2^15 - 2^13 - 2^11 + 2^9 + 2^7 + 2^1
-
-A negative constant takes the same digits with the opposite signs. With
-``engine_guard`` at 15 (nothing rounded) every rounding mode gives the exact
-sums, which the model's own test of the factorization uses.
+The radix-4 engine is the plan's (section Arithmetic, 16-point engine) in
+every mode, and only the rounding of a twiddled part changes. Where the two
+constants of a part have the same magnitude (``C[2]`` and ``C[6]``), the
+part is one product of the sum or difference of B's parts, so product
+rounding rounds it once. With ``engine_guard`` at 15 (nothing rounded)
+every rounding mode gives the exact sums, which the candidate study checks
+before it starts.
 
 Timing loop
 ===========
@@ -360,7 +404,7 @@ acquisition slips, once after a start, and the slips and the odd window base
 are in the cases ``pullin_early`` and ``pullin_late``. The case
 ``pullin_threshold`` starts 0.42 sample early with the converter at 560 rms
 instead of 512, so that the acquisition's summed error passes the slip
-threshold by about 6 % (112,045 against 105,933). The workload's output
+threshold by 5.8% (112,052 against 105,934). The workload's output
 SNR is 11.5 dB over its last 10 symbols, still settling, which does not
 matter for the throughput and activity it measures. The cases ``pullin_early``, ``pullin_late``,
 ``pullin_threshold``, ``drift_p25``, ``drift_m25`` and ``drift_p100`` run at

@@ -139,8 +139,8 @@ data.
    * - ``pullin_threshold``
      - 20, 0x0602
      - Start 0.42 sample early with the converter at 560 rms. The summed
-       error of the acquisition passes the slip threshold by about 6 %
-       (112,045 against 3 L / 64 = 105,933), so a threshold larger by 2^14
+       error of the acquisition passes the slip threshold by 5.8%
+       (112,052 against 3 L / 64 = 105,934), so a threshold larger by 2^14
        would keep the window where it is.
      - update of symbol 10, slip_dir 1 (symbol 13 has 513 samples); 1.1 dB
        over the last 10 symbols, still settling
