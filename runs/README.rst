@@ -420,7 +420,20 @@ in um2. The records beside this table give the cause and the fix of each.
    * - ``r15``
      - 54d3550
      - ``irx_fbank``
-     - model, implementation loss 1.18 dB against 0.25, FAIL
+     - model, release 1.1 against the clipped signal, 1.18 dB against 0.25,
+       FAIL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``r15``
+     - 2b30c1d
+     - ``irx_fbank``
+     - model, release 2.0 against the ideal chain, 0.068 dB against 0.25,
+       added noise 0.78% against 1.5%, PASS
      - -
      - -
      - -
