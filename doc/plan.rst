@@ -732,7 +732,8 @@ slip and the rest of the step from symbol s+3. The front end takes the rest
 as soon as the pulse comes, during symbol s+2, which moves it by ``I`` (at
 most 0.125 sample) one symbol early.
 
-``make model-drift`` runs the loop at the nominal gains (model, seed 41):
+``make model-drift`` runs the loop at the nominal gains (model, seed 41,
+release 2.0's arithmetic, run r15):
 
 .. list-table::
    :header-rows: 1
@@ -756,7 +757,7 @@ most 0.125 sample) one symbol early.
      - 40
      - update of symbol 10, 0
      - 0
-     - 30.4 (20)
+     - 30.5 (20)
    * - +25 ppm
      - 100
      - none
