@@ -219,9 +219,12 @@ Not run or not checked
   (``model-reference``, ``model-drift``, ``model-drift-bad``,
   ``model-loss``, ``model-loss-bad``), which pass. The cases were
   regenerated with ``make model-cases`` and replay bit for bit.
-- The RTL still carries release 1.1's arithmetic, so the bench's runs
-  against the regenerated cases and the unit tests of the engine, the
-  window and the transform fail until the partition's RTL follows the plan.
+- The RTL still carries release 1.1's arithmetic. ``make unit-transform``,
+  whose vectors now follow the plan, fails on it with 638 subbands one LSB
+  off, and the bench's runs against the regenerated cases were not run and
+  will fail the same way. ``make unit-fft16`` and ``make unit-window`` pass,
+  because their benches still compute release 1.1's exact sums, and they
+  must change with the partition's RTL.
 - No candidate is costed in cells here.
 - One test signal: BPSK on every active subband, the model's four port
   channels, no channel noise, and the trained weights of the cases.
