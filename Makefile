@@ -65,7 +65,7 @@ TOP_PLACED_DEF := $(TOP)/irx_top_placed.def
 
 # Stage scripts, for the stamps
 FLOORPLAN_SCRIPTS := tracks.tcl floorplan_util.tcl reserved_tracks.tcl reserve_m5.tcl \
-                     pdn_stacks.tcl scan_replace.tcl rows.tcl pdn_util.tcl
+                     pdn_stacks.tcl scan_replace.tcl rows.tcl pdn_util.tcl outline.tcl
 PLACE_SCRIPTS := padding.tcl scan_stitch.tcl scan_util.tcl floorplan_util.tcl \
                  export_place.tcl check_place.tcl
 
@@ -126,7 +126,7 @@ $(FBANK_NETLIST): $(FBANK)/synth.stamp
 	grep FLOW-040 $(FBANK)/synth.log
 
 $(FBANK)/floorplan.stamp: $(FBANK_NETLIST) FORCE
-	$(call content_stamp,$@,$(FBANK_NETLIST) $(FBANK_SDC) $(FLOW_DIR)/fbank/config.mk \
+	$(call content_stamp,$@,$(FBANK_NETLIST) $(FBANK_SDC) $(FLOW_DIR)/fbank/config.mk $(FLOW_DIR)/outline.mk \
 	  $(addprefix $(SCRIPTS)/,$(FLOORPLAN_SCRIPTS) fbank_macros.tcl pdn_fbank.tcl) tools/tools.mk,\
 	  $(shell $(PNR_EXE) -version))
 
@@ -167,7 +167,7 @@ $(TOP_NETLIST): $(TOP)/synth.stamp
 	grep FLOW-040 $(TOP)/synth.log
 
 $(TOP)/floorplan.stamp: $(TOP_NETLIST) $(FBANK_VIEWS) FORCE
-	$(call content_stamp,$@,$(TOP_NETLIST) $(TOP_SDC) $(FLOW_DIR)/top/config.mk $(FBANK_VIEWS) \
+	$(call content_stamp,$@,$(TOP_NETLIST) $(TOP_SDC) $(FLOW_DIR)/top/config.mk $(FLOW_DIR)/outline.mk $(FBANK_VIEWS) \
 	  $(addprefix $(SCRIPTS)/,$(FLOORPLAN_SCRIPTS) top_macros.tcl pdn_top.tcl) tools/tools.mk,\
 	  $(shell $(PNR_EXE) -version))
 

@@ -97,7 +97,7 @@ HANDOFF_READ_LIBERTY := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 HANDOFF_TOP_LAYOUT ?= $(ECO1_LAYOUT)
 HANDOFF_TOP_VIEWS ?= $(ECO1_VIEWS_DIR)
 HANDOFF_RULES ?= $(ECO1_CHECKS_OUT)/rules-top.rpt
-TOP_DIE_SIZE = $(shell awk '$$2 == "DIE_AREA" { print $$6, $$7 }' $(FLOW_DIR)/top/config.mk)
+TOP_DIE_SIZE = $(wordlist 3,4,$(call flow_setting,top,DIE_AREA))
 
 handoff: eco1-layout eco1-views rules-eco1
 	rm -rf $(HANDOFF_DIR)

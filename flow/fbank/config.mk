@@ -24,9 +24,10 @@ export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 export CLOCK_MEMORY_MASTERS = $(FBANK_MEMORIES)
 
-# Floorplan (doc/floorplan.rst derives the numbers)
-export DIE_AREA  = 0 0 1077.60 1738.80
-export CORE_AREA = 7.68 7.56 1069.92 1731.24
+# Floorplan, on the outline that flow/outline.mk sets for both levels
+include $(dir $(lastword $(MAKEFILE_LIST)))../outline.mk
+export DIE_AREA  = $(OUTLINE_FBANK_DIE)
+export CORE_AREA = $(OUTLINE_FBANK_CORE)
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FBANK_MEMORY_GAP_SITES  = 10
 export FBANK_WINDOW_BAND_SHARE = 0.45

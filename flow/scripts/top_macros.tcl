@@ -14,8 +14,15 @@ if { [llength $partitions] != 4 || [llength $weights] != 3 } {
     found [llength $partitions] and [llength $weights]."
 }
 
-# Partitions, west to east in the order of their names, pins north
-set channel [expr { $::env(TOP_CHANNEL_SITES) * $site }]
+# Partitions, west to east in the order of their names, pins north. They
+# span the core's width with equal channels between them.
+set count [llength $partitions]
+set partition_width [master_width [lindex $partitions 0]]
+set channel [snap_down [expr { ([$core dx] - $count * $partition_width) / ($count - 1) }] $site]
+if { $channel < 0 } {
+  utl::error FLW 913 "The core is [ord::dbu_to_microns [$core dx]] um wide, too narrow for\
+    $count partitions of [ord::dbu_to_microns $partition_width] um."
+}
 set x [$core xMin]
 foreach inst $partitions {
   place_fixed $inst $x [$core yMin] R0

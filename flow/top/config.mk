@@ -25,11 +25,11 @@ export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 export CLOCK_MEMORY_MASTERS = $(TOP_WEIGHT_MEMORY)
 
-# Floorplan (doc/floorplan.rst derives the numbers)
-export DIE_AREA  = 0 0 4418.88 2207.52
-export CORE_AREA = 9.60 15.12 4409.28 2196.18
+# Floorplan, on the outline that flow/outline.mk sets for both levels
+include $(dir $(lastword $(MAKEFILE_LIST)))../outline.mk
+export DIE_AREA  = $(OUTLINE_TOP_DIE)
+export CORE_AREA = $(OUTLINE_TOP_CORE)
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
-export TOP_CHANNEL_SITES    = 62
 export TOP_WEIGHT_GAP_SITES = 126
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_macros.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_replace.tcl
