@@ -195,6 +195,20 @@ ir-levels:
 	@mkdir -p $(IR_OUT)
 	@$(call ir_levels,$(IR_RUNS)) | tee $(IR_OUT)/ir_levels.txt
 
+# Feed points of the top's sign-off, one at each end of every TopMetal2
+# strap, written into its configuration from the placed top
+FEED_DEF ?= $(LEVEL_FLOW)/top/irx_top_placed.def
+FEED_CONFIG ?= $(PROJECT_DIR)/signoff/irx_top.common.toml
+
+.PHONY: supply-feeds
+supply-feeds:
+	@mkdir -p $(IR_OUT)
+	@FEED_LEFS='$(call check_lefs,top)' FEED_DEF=$(FEED_DEF) FEED_CONFIG=$(FEED_CONFIG) \
+	  FEED_NETS='$(IR_RAILS)' FEED_LAYER=TopMetal2 \
+	  openroad -exit -no_init $(PROJECT_DIR)/scripts/ir/supply_feeds.tcl > $(IR_OUT)/supply_feeds.log 2>&1; \
+	  status=$$?; grep '^supply feeds:' $(IR_OUT)/supply_feeds.log; \
+	  [ $$status -eq 0 ] || { echo "supply feeds: FAIL (exit $$status, see $(IR_OUT)/supply_feeds.log)"; exit 1; }
+
 # The case passes as written, and each fault, made from a copy of it, must
 # fail with the expected line.
 ir-faults:

@@ -83,7 +83,9 @@ to_ns = "power_to_ns"
 # Supply feed. The chip is taken as wire-bonded with the kit's pad ring. Its
 # supply pads feed a core ring, which meets both ends of every TopMetal2
 # strap at the block's west and east edges. Each strap end is a feed point,
-# 1.1 um inside the die, and the block has no feed inside its edges.
+# 1 um inside the strap, and the block has no feed inside its edges. The
+# lists are generated from the placed top by scripts/ir/supply_feeds.tcl
+# (make supply-feeds).
 sources.VDD = [
   ["TopMetal2", 1.10, 66.52], ["TopMetal2", 4417.78, 66.52],
   ["TopMetal2", 1.10, 142.12], ["TopMetal2", 4417.78, 142.12],
