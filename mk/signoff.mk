@@ -48,6 +48,12 @@ early-fbank:
 early-top:
 	$(call signoff_run,$(TOP_CONFIG),irx_top-early,--early $(TOP_EARLY_INPUT))
 
+# Die-area goals of the outline that flow/outline.mk sets
+.PHONY: outline-goals
+outline-goals:
+	tclsh $(PROJECT_DIR)/scripts/outline_goal.tcl $(PROJECT_DIR)/$(FBANK_CONFIG) '$(call flow_setting,fbank,DIE_AREA)'
+	tclsh $(PROJECT_DIR)/scripts/outline_goal.tcl $(PROJECT_DIR)/$(TOP_CONFIG) '$(call flow_setting,top,DIE_AREA)'
+
 # The bench and the unit tests run beside the partition's synthesis and
 # placement, with three threads for each level's sign-off run so that the
 # machine's 15 cores are not oversubscribed. The mutants follow once the

@@ -66,3 +66,10 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# The die of the outline in flow/outline.mk, under the specification's
+# ceiling. The bound is written by scripts/outline_goal.tcl (make
+# outline-goals).
+[[goal]]
+figure = "die_area_um2"
+max = 1873731

@@ -11,3 +11,10 @@ layout = "build/flow/top/final.def"
 synth = "build/flow/top/synth/irx_top.v"
 def = "$layout"
 gds = "build/flow/top/final.gds"
+
+# The die of the outline in flow/outline.mk, under the specification's
+# ceiling. The bound is written by scripts/outline_goal.tcl (make
+# outline-goals).
+[[goal]]
+figure = "die_area_um2"
+max = 9754766
