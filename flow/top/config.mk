@@ -66,11 +66,18 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins_top.tcl
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/scripts/padding.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/global_place_skip_io_post.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/scripts/padding.tcl
 export PRE_RESIZE_TCL                = $(FLOW_DIR)/scripts/padding.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/scripts/padding.tcl
 export PLACE_DENSITY = 0.60
+# Spare cells for metal-only changes: groups of these cells between a low
+# and a high tie, as many as make up SPARE_SHARE of the level's cells, with
+# the flops on SPARE_CLOCK
+export SPARE_CELLS = sg13g2_inv_2 sg13g2_inv_2 sg13g2_nor2_1 sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_nand2_1
+export SPARE_TIES  = sg13g2_tielo sg13g2_tiehi
+export SPARE_SHARE = 0.01
+export SPARE_CLOCK = clk_core
 export SCAN_CHAINS     = clk_core:20-23 clk_adc:24 hclk:25
 # The layout constraints do not time test_mode (sign-off holds it in each
 # mode), so the placement check leaves the endpoints that only it reaches.
