@@ -80,7 +80,11 @@ export SCAN_MAX_LENGTH = 1000
 # Clusters of eight at most, the kit's fanout limit, which binds clocks too.
 # The trunk rule replaces the tree builder's own.
 export CLOCK_MAX_FANOUT = 8
-export CTS_ARGS = -sink_clustering_size $(CLOCK_MAX_FANOUT) -apply_ndr none
+# Buffers only. Left to choose, the tree builder took inverters once the
+# spare flops were among the sinks, and built the partition's tree of twice
+# the cells (run r14).
+export CLOCK_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ARGS = -sink_clustering_size $(CLOCK_MAX_FANOUT) -apply_ndr none -buf_list {$(CLOCK_BUFFERS)}
 export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
