@@ -5,39 +5,21 @@ set failures {}
 # Endpoints. The flow's constraints may leave inputs untimed on purpose
 # (UNTIMED_INPUTS: scan_en and test_mode at the top, which sign-off holds
 # by case analysis in each mode). An endpoint that only those inputs reach
-# is not counted, nor one tied to a constant (the inputs of the spare
-# flops); any other unconstrained endpoint stops the flow.
+# is not counted; any other unconstrained endpoint stops the flow.
 set untimed_inputs {}
 if { [env_var_exists_and_non_empty UNTIMED_INPUTS] } {
   set untimed_inputs $::env(UNTIMED_INPUTS)
 }
-proc tied_pin { pin } {
-  set net [get_nets -quiet -of_objects $pin]
-  if { $net == "" } {
-    return 0
-  }
-  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if { [llength $drivers] != 1 } {
-    return 0
-  }
-  set cell [get_cells -of_objects $drivers]
-  return [regexp {_tie(hi|lo)$} [get_property $cell ref_name]]
-}
-
 sta::redirect_string_begin
 set constrained [check_setup -unconstrained_endpoints -verbose]
 set listing [sta::redirect_string_end]
 if { !$constrained } {
   set unconstrained 0
   set left_untimed 0
-  set tied 0
   foreach { line name } [regexp -all -inline -line {^  (\S+)$} $listing] {
     set endpoint [get_pins -quiet $name]
     if { $endpoint == "" } {
       set endpoint [get_ports $name]
-    } elseif { [tied_pin $endpoint] } {
-      incr tied
-      continue
     }
     set others 0
     set starts [get_fanin -to $endpoint -startpoints_only]
@@ -58,9 +40,6 @@ if { !$constrained } {
   }
   if { $left_untimed > 0 } {
     utl::info FLW 982 "$left_untimed endpoints reached only from $untimed_inputs are left untimed."
-  }
-  if { $tied > 0 } {
-    utl::info FLW 983 "$tied endpoints tied to a constant are left untimed."
   }
 }
 
