@@ -6,9 +6,10 @@ The inner receiver is a 2:1 rectangle. The four filter-bank partitions stand
 in a row along the south edge, and the top's own logic fills a band along
 the north edge above them. Inside a partition the memories are stacked as
 strips with their pins facing the logic that uses them. All sizes below come from the first synthesis of
-the full RTL. The settings live in ``flow/fbank/config.mk`` and
-``flow/top/config.mk``, and the scripts that place the macros and pins find
-them by master and port name.
+the full RTL. The outline of both levels is set in ``flow/outline.mk``, the
+other settings live in ``flow/fbank/config.mk`` and ``flow/top/config.mk``,
+and the scripts that place the macros, pins and spare cells find them by
+master and port name.
 
 Sizes
 =====
@@ -136,6 +137,42 @@ and two rows between its core and its edge, room for the pins and the
 top's wires along the edge. The top keeps 20 sites at the sides and three
 rows at the north for its supply ring (below), and 15.12 um at the south,
 which puts the partitions on the 15.12 um grid.
+
+Settings
+--------
+
+Four numbers in ``flow/outline.mk`` set the outline: the partition's width
+and height, the channel between partitions and the height of the top band.
+With them stand the margins, in sites at the sides and rows at the south
+and north (16, 2 and 2 for a partition, 20, 4 and 3 for the top).
+``flow/scripts/outline.tcl`` turns these into the die and core of both
+levels (``DIE_AREA`` and ``CORE_AREA`` of each ``config.mk``) as above: the
+top's core is four partitions and three channels wide and a partition and
+the band high. It stops the flow when a number is off its grid, that is
+a partition width that is not a whole number of sites, a partition height
+off the 15.12 um grid, a channel off the sites or a band height off the
+rows. A width of 1,009 um, for example, is refused with 1,008.96 and
+1,009.44 um offered.
+
+Nothing else in the flow is typed from the outline. The top's macro script
+spreads the partitions over the core's width with equal channels, the
+weight memories stand against the core's north edge around the die's
+middle, the pins are placed by the memories' places, and the grid, the
+reserved tracks and the spare cells find the die, rows and macros in the
+layout. Two figures of the sign-off configuration follow the outline as
+well, and are written by scripts rather than typed:
+
+* ``make outline-goals`` writes each level's die-area goal (its own
+  ``signoff/NAME.toml``) from the settings. The specification's locked
+  goals (9,760,000 and 1,875,000 um2) stay as ceilings.
+* ``make supply-feeds`` writes the top's supply feed points into
+  ``signoff/irx_top.common.toml``, one at each end of every TopMetal2 strap
+  of the placed top (Static drop, below).
+
+Both must be run again when the outline changes. On release 1.1's content
+the settings give the outline above, and both levels' placed and routed
+DEFs, views and feed points came out equal to those of commit 178bc70 (run
+r14).
 
 Partition
 =========
@@ -341,8 +378,9 @@ each rail out as 1.0% for a partition and 2.0% for the top. Sign-off feeds
 a partition over its TopMetal1 pins. For the top we take the chip as
 wire-bonded with the kit's pad ring, whose core ring meets both ends of
 every TopMetal2 strap at the block's west and east edges. Those 58 strap
-ends of each net are the top's feed points in ``signoff/irx_top.toml``, and
-nothing feeds the block inside its edges. All current then crosses the die
+ends of each net are the top's feed points in
+``signoff/irx_top.common.toml``, written from the placed top by ``make
+supply-feeds``, and nothing feeds the block inside its edges. All current then crosses the die
 along the horizontal TopMetal2 straps (16 ohm from end to end), and the
 drop is largest halfway along them, over ``u_fbank1`` and ``u_fbank2``.
 
@@ -372,8 +410,9 @@ The grid therefore stays as it is, with 0.7% of the top's share in hand.
 Clock trees
 ===========
 
-Each level builds its trees after placement, with clusters of at most
-eight sinks, the fanout limit of the kit's Liberty. The tree builder's own
+Each level builds its trees after placement, of the kit's buffers alone
+(``sg13g2_buf_1`` to ``sg13g2_buf_16``), with clusters of at most eight
+sinks, the fanout limit of the kit's Liberty. The tree builder's own
 non-default rule is off, because the trunk rule replaces it.
 
 A trunk is every clock net on the way from a clock port to a partition's
@@ -430,6 +469,98 @@ router can reach the pins on the north edge.
 Only fill cells (``sg13g2_fill_1``, ``sg13g2_fill_2``) fill the rows, since
 the kit's decap cells break Metal1 spacing.
 
+Spare cells
+===========
+
+Each level carries spare cells for metal-only changes, about 1% of its
+cells. They stand in groups of eight, each group in one row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``sg13g2_tielo``
+     - 1
+     -
+   * - ``sg13g2_inv_2``
+     - 2
+     - low
+   * - ``sg13g2_nor2_1``
+     - 1
+     - low
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - ``D`` low, ``RESET_B`` high, ``CLK`` on ``clk_core``, ``SCE`` on
+       ``scan_en``, ``SCD`` stitched
+   * - ``sg13g2_mux2_1``
+     - 1
+     - low
+   * - ``sg13g2_nand2_1``
+     - 1
+     - high
+   * - ``sg13g2_tiehi``
+     - 1
+     -
+
+The two tie cells of a group hold every input of its spare cells. The
+NAND's inputs and the flop's reset go high and the rest low, so that no tie
+drives more than the eight pins that the kit's fanout limit allows. Every
+output is left open. The flop is clocked from the ``clk_core`` pin, ahead
+of every clock gate, so that a change can build any register from it, with
+the group's multiplexer as its enable. It is a scan flop like the others
+and joins its level's ``clk_core`` chains (Scan chains, below).
+
+``flow/scripts/spare_cells.tcl`` adds the groups after the first global
+placement, before the chains are stitched. The count is 1% of the level's
+cells at that point (the netlist with its scan flops and tie cells), over
+the six spare cells of a group, rounded up: 57 groups in a partition and
+52 in the top for release 1.1's content. The script takes the rows as cut
+round the macros, less the placement blockages, and lays a square lattice
+over the core with one point for each group's share of that row area,
+alternate lines offset by half a step. It makes the step as coarse as
+still gives a point to every group and thins out any surplus evenly. Each
+group is centred on its point in the row that holds it, on the sites, and fixed
+there, so global and detailed placement work round it. A flop has five
+or more signal pins, so it keeps one free site on each side inside its
+group, and the padding rule holds whatever stands next to the group. In
+the partition the groups stand about 158 um apart, and in the top about
+161 um, in the band only.
+
+Repair, the clock tree and legalization keep them. The gates, ties and tie
+nets are marked dont_touch, so that no repair round removes or sizes them,
+an ECO's included. The present flow kept them unchanged without the marks
+as well (r14). The flops are not marked, since the tree builder stops on a
+sink that it may not touch, and they are sinks of the ``clk_core`` tree
+like any register. The tree is built of buffers alone, because with the
+spare flops among its sinks the builder otherwise took inverters and
+doubled the partition's tree (r14). They
+count in the area like every other standard cell (fill aside), and the
+floorplan check's utilization includes them.
+
+.. list-table:: Spare cells in release 1.1's content (run r14)
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Tie cells
+     - Area (um2)
+     - Share of the routed level
+   * - ``irx_fbank``
+     - 57
+     - 342
+     - 114
+     - 7,136
+     - 1.0% of the cells, 1.1% of the cell area
+   * - ``irx_top``
+     - 52
+     - 312
+     - 104
+     - 6,510
+     - 0.9% of the cells, 1.3% of the cell area
+
 Scan chains
 ===========
 
@@ -444,23 +575,30 @@ that clock's chains. No chain ends on the first stage of a synchronizer.
    * - Level
      - Chains
      - Clock
-     - Flops a chain
+     - Flops a chain, release 1.1
+     - With spare flops (r14)
    * - ``irx_fbank``
      - 0 to 4
      - ``clk_core``
      - 975
+     - 986 or 987
    * - ``irx_top``
      - 20 to 23
      - ``clk_core``
-     - 399 to 400
+     - 452
+     - 465
    * - ``irx_top``
      - 24
      - ``clk_adc``
-     - 972
+     - 996
+     - 996
    * - ``irx_top``
      - 25
      - ``hclk``
-     - 560
+     - 558
+     - 558
 
 The top's chains 0 to 19 are the partitions' own, five each, brought to the
-top's pins. The flow stops when a chain would hold over 1,000 flops.
+top's pins. The flow stops when a chain would hold over 1,000 flops. The
+spare flops run on ``clk_core`` at both levels, since the top's one
+``clk_adc`` chain has room for four more flops only.

@@ -520,6 +520,33 @@ mode too, since ``scan_en`` is free there, but only at the 40 ns shift
 period. The memories' BIST ports are tied off in their wrappers, so the
 block offers no memory test.
 
+Spare cells
+===========
+
+Both levels hold spare cells for a metal-only change, about 1% of each
+level's cells, spread evenly over the rows (``doc/floorplan.rst``, section
+Spare cells). A group stands in one row and is named by its number:
+``spare_N_tielo_1``, ``spare_N_inv_1`` and ``spare_N_inv_2``
+(``sg13g2_inv_2``), ``spare_N_nor2_1``, ``spare_N_sdfrbpq_1``,
+``spare_N_mux2_1``, ``spare_N_nand2_1`` and ``spare_N_tiehi_1``. Its two
+tie nets are ``spare_N_low`` and ``spare_N_high``. In release 1.1's
+content a partition held 57 groups and the top 52, about 160 um apart.
+
+A change takes a spare cell by cutting its inputs off the tie net and
+wiring them, and its output, to the logic that it mends. Every output is
+open until then. The flop is clocked from ``clk_core`` ahead of every clock
+gate and sits on a ``clk_core`` scan chain: its ``SCD`` and ``Q`` carry the
+chain, and ``Q`` may also feed logic, but the chain must stay whole. Its
+``D`` is tied low and its ``RESET_B`` high, so a register with a reset also
+needs its reset net wired to ``RESET_B``, and one with an enable takes the
+group's multiplexer ahead of ``D``. The gates, ties and tie nets are marked
+dont_touch in the layout, which the change must clear on the cells that it
+uses. In the routed database the groups are fixed, so they stay where
+they are through any placement of the change.
+
+A change on the top alone must leave the partitions' spare cells as they
+are, since the four partitions share one layout.
+
 Estimates and open items
 ========================
 

@@ -1197,7 +1197,9 @@ Scan
 ----
 
 Every flop is replaced by its scan twin after the floorplan, and the chains
-are stitched by location after the first global placement. A chain never
+are stitched by location after the first global placement. The spare flops
+(``doc/floorplan.rst``, section Spare cells) join the ``clk_core`` chains
+of their level in the same way. A chain never
 mixes clocks and never ends on the first stage of a synchronizer. The flow
 stops when a chain would hold over 1,000 flops. The counts below are those
 of the routed layouts of commit 153e7f4 (r05), which sign-off ran on (r06).
@@ -1375,9 +1377,9 @@ Floorplan and power
 ``doc/floorplan.rst`` derives the floorplan from the data flow and the first
 synthesis. The die is a 2:1 rectangle with the four partitions in a row
 along the south edge and the top's logic in a band along the north edge. The
-figures below are those of the flow settings (``flow/*/config.mk``) and of
-the layouts routed on them at commit 153e7f4 (r05), which both levels'
-sign-off runs use.
+figures below are those of the flow settings (``flow/outline.mk`` for the
+outline, ``flow/*/config.mk`` for the rest) and of the layouts routed on
+them at commit 153e7f4 (r05), which both levels' sign-off runs use.
 
 .. list-table::
    :header-rows: 1
@@ -1520,6 +1522,14 @@ which gives a die of 4,418.88 x 2,207.52 um and a core of 9.60 mm2. On it
 the block is at 51.8% (r05, floorplan check passed) and a partition at
 55.3% of its own core. That leaves about 16,000 um2 before the block reaches
 52%.
+
+The spare cells for metal-only changes (``doc/floorplan.rst``, section
+Spare cells) count in the utilization like any other standard cell. Added
+to release 1.1's content they hold 35,054 um2, and the layouts placed
+round their fixed groups came out about 43,000 um2 larger besides, mostly
+in repair buffers. The block then reached 52.6% on this outline and failed
+the floorplan check (r14), so an outline must be sized with the spare
+cells in.
 
 Engineering changes
 ===================
