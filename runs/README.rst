@@ -406,3 +406,58 @@ in um2. The records beside this table give the cause and the fix of each.
      - -
      - -
      - -
+   * - ``r14``
+     - 517f587
+     - ``irx_fbank``
+     - routed, outline from its settings, DEF equal to 178bc70's
+     - +0.145
+     - 0
+     - +0.067
+     - -
+     - 0
+     - 34,739
+     - 606,235
+   * - ``r14``
+     - 517f587
+     - ``irx_top``
+     - routed, outline from its settings, DEF equal to 178bc70's
+     - +0.469
+     - 0
+     - +0.078
+     - -
+     - 0
+     - 32,286
+     - 482,554
+   * - ``r14``
+     - 4ff4b9b
+     - ``irx_fbank``
+     - routed, 57 spare groups
+     - +0.474
+     - 0
+     - +0.005
+     - -
+     - 0
+     - 35,587
+     - 622,644
+   * - ``r14``
+     - 4ff4b9b
+     - ``irx_top``
+     - routed, 52 spare groups; routed block at 52.6%
+     - +0.383
+     - 0
+     - +0.077
+     - -
+     - 0
+     - 32,953
+     - 494,243
+   * - ``r14``
+     - 4ff4b9b
+     - ``irx_fbank``
+     - routed on a 1,008.96 um wide outline, 58.2% placed
+     - +0.390
+     - 0
+     - +0.063
+     - -
+     - 0
+     - 35,548
+     - 618,533
