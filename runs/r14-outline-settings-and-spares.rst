@@ -200,6 +200,29 @@ cells in: they hold 35,054 um2 and the rest of the layouts grew by 42,631
 um2. Release 1.1 had about 15,400 um2 in hand. The outline of release 2.0 is
 sized from the new content with the spare cells in.
 
+A lattice centred on the rows
+-----------------------------
+
+The lattice was also tried centred on the free rows instead of starting at
+the core's corner, which moves the top's lowest line of groups about 50 um
+nearer the partitions and shifts every group of the partition by a few
+tens of um. The scan checks and the placed rules and floorplan checks passed as above,
+but three checks failed on that layout, so the lattice stays as committed:
+
+* the rules check of the routed levels found one trunk wire below Metal4 in
+  the partition (``clknet_5_16__f_clk_core``, a 0.9 um Metal2 jog whose
+  cell ``trunk_access.tcl`` moved in each of its five rounds without
+  mending it) and two in the top, Metal3 jogs at the clock pins of
+  ``u_fbank0`` and ``u_fbank3``, which the script leaves since the pin
+  belongs to a partition;
+* sign-off's slack on the partition failed on setup, -0.263 ns at 8
+  endpoints in the transform's writeback, with hold passing at +0.061 ns;
+* the routed block came to 52.4%.
+
+The two layouts differ only in where the same spare groups stand, so the
+trunk, slack and utilization results of this content move by this much
+with small changes of placement.
+
 A narrower partition
 --------------------
 

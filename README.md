@@ -270,6 +270,8 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make bench-lanes3` | the three-lane runs (a listed miss) |
 | `make model` | the fixed-point and cycle models (CI runs both) |
 | `make unit-blocks` | the four block-level unit tests: `unit-fft16`, `unit-transform`, `unit-window`, `unit-ahb-regs` |
+| `make outline-goals` | each level's die-area goal in its sign-off configuration, from the outline in `flow/outline.mk` |
+| `make supply-feeds` | the top's supply feed points in `signoff/irx_top.common.toml`, from the placed top's TopMetal2 straps |
 
 `build/` should be a link to a folder outside the checkout. CI starts from
 an empty one. The sign-off's record figures (`runs/signoff.csv`) are
@@ -281,7 +283,7 @@ written by a run of their own, since the sign-off command does not take
 - `doc/plan.rst`: the specification, with the arithmetic, the schedule, the
   clocking, the budgets and the floorplan summary
 - `doc/interface.rst`: ports, registers and the outcome of requests that meet
-- `doc/floorplan.rst`: outline, macro and pin placement, grid
+- `doc/floorplan.rst`: outline and its settings, macro and pin placement, grid, spare cells
 - `doc/integration.rst`: hand-off views and integration notes
 - `doc/verification.rst`, `doc/model.rst`: bench, model, cases
 - `doc/design_review.rst`: review findings and what covers them
