@@ -1357,7 +1357,9 @@ Scan
 ----
 
 Every flop is replaced by its scan twin after the floorplan, and the chains
-are stitched by location after the first global placement. A chain never
+are stitched by location after the first global placement. The spare flops
+(``doc/floorplan.rst``, section Spare cells) join the ``clk_core`` chains
+of their level in the same way. A chain never
 mixes clocks and never ends on the first stage of a synchronizer. The flow
 stops when a chain would hold over 1,000 flops. The counts below are those
 of the routed layouts of commit 153e7f4 (r05), which sign-off ran on (r06).
@@ -1535,9 +1537,9 @@ Floorplan and power
 ``doc/floorplan.rst`` derives the floorplan from the data flow and the first
 synthesis. The die is a 2:1 rectangle with the four partitions in a row
 along the south edge and the top's logic in a band along the north edge. The
-figures below are those of the flow settings (``flow/*/config.mk``) and of
-the layouts routed on them at commit 153e7f4 (r05), which both levels'
-sign-off runs use.
+figures below are those of the flow settings (``flow/outline.mk`` for the
+outline, ``flow/*/config.mk`` for the rest) and of the layouts routed on
+them at commit 153e7f4 (r05), which both levels' sign-off runs use.
 
 .. list-table::
    :header-rows: 1
@@ -1820,6 +1822,13 @@ storage, each of which changes the function or the cycle counts.
 With 2,063,387 um2 of memories the block holds about 4.69 mm2, which asks for
 a core of about 9.02 mm2 at 52%. The outline is derived from the synthesized
 content in ``doc/floorplan.rst``.
+The spare cells for metal-only changes (``doc/floorplan.rst``, section
+Spare cells) count in the utilization like any other standard cell. Added
+to release 1.1's content they hold 35,054 um2, and the layouts placed
+round their fixed groups came out about 43,000 um2 larger besides, mostly
+in repair buffers. The block then reached 52.6% on this outline and failed
+the floorplan check (r16), so an outline must be sized with the spare
+cells in.
 
 Engineering changes
 ===================

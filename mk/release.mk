@@ -108,7 +108,7 @@ HANDOFF_READ_LIBERTY := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 HANDOFF_TOP_LAYOUT ?= $(BUILD)/top
 HANDOFF_TOP_VIEWS ?= $(TOP_VIEWS_DIR)
 HANDOFF_RULES ?= $(CHECKS_OUT)/rules-top.rpt
-TOP_DIE_SIZE = $(shell awk '$$2 == "DIE_AREA" { print $$6, $$7 }' $(FLOW_DIR)/top/config.mk)
+TOP_DIE_SIZE = $(wordlist 3,4,$(call flow_setting,top,DIE_AREA))
 
 handoff: gds-top views-top rules-routed-top
 	rm -rf $(HANDOFF_DIR)

@@ -24,9 +24,10 @@ export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 export CLOCK_MEMORY_MASTERS = $(FBANK_MEMORIES)
 
-# Floorplan (doc/floorplan.rst derives the numbers)
-export DIE_AREA  = 0 0 1077.60 1738.80
-export CORE_AREA = 7.68 7.56 1069.92 1731.24
+# Floorplan, on the outline that flow/outline.mk sets for both levels
+include $(dir $(lastword $(MAKEFILE_LIST)))../outline.mk
+export DIE_AREA  = $(OUTLINE_FBANK_DIE)
+export CORE_AREA = $(OUTLINE_FBANK_CORE)
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FBANK_MEMORY_GAP_SITES  = 10
 export FBANK_WINDOW_BAND_SHARE = 0.45
@@ -59,11 +60,18 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins_fbank.tcl
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/scripts/padding.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/global_place_skip_io_post.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/scripts/padding.tcl
 export PRE_RESIZE_TCL                = $(FLOW_DIR)/scripts/padding.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/scripts/padding.tcl
 export PLACE_DENSITY = 0.60
+# Spare cells for metal-only changes: groups of these cells between a low
+# and a high tie, as many as make up SPARE_SHARE of the level's cells, with
+# the flops on SPARE_CLOCK
+export SPARE_CELLS = sg13g2_inv_2 sg13g2_inv_2 sg13g2_nor2_1 sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_nand2_1
+export SPARE_TIES  = sg13g2_tielo sg13g2_tiehi
+export SPARE_SHARE = 0.01
+export SPARE_CLOCK = clk_core
 export SCAN_CHAINS     = clk_core:0-4
 # "About 1,000" flops a chain
 export SCAN_MAX_LENGTH = 1000
@@ -72,7 +80,11 @@ export SCAN_MAX_LENGTH = 1000
 # Clusters of eight at most, the kit's fanout limit, which binds clocks too.
 # The trunk rule replaces the tree builder's own.
 export CLOCK_MAX_FANOUT = 8
-export CTS_ARGS = -sink_clustering_size $(CLOCK_MAX_FANOUT) -apply_ndr none
+# Buffers only. Left to choose, the tree builder took inverters once the
+# spare flops were among the sinks, and built the partition's tree of twice
+# the cells (run r16).
+export CLOCK_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ARGS = -sink_clustering_size $(CLOCK_MAX_FANOUT) -apply_ndr none -buf_list {$(CLOCK_BUFFERS)}
 export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

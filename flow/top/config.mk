@@ -25,11 +25,11 @@ export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 export CLOCK_MEMORY_MASTERS = $(TOP_WEIGHT_MEMORY)
 
-# Floorplan (doc/floorplan.rst derives the numbers)
-export DIE_AREA  = 0 0 4418.88 2207.52
-export CORE_AREA = 9.60 15.12 4409.28 2196.18
+# Floorplan, on the outline that flow/outline.mk sets for both levels
+include $(dir $(lastword $(MAKEFILE_LIST)))../outline.mk
+export DIE_AREA  = $(OUTLINE_TOP_DIE)
+export CORE_AREA = $(OUTLINE_TOP_CORE)
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
-export TOP_CHANNEL_SITES    = 62
 export TOP_WEIGHT_GAP_SITES = 126
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_macros.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_replace.tcl
@@ -66,11 +66,18 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins_top.tcl
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/scripts/padding.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/global_place_skip_io_post.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/scripts/padding.tcl
 export PRE_RESIZE_TCL                = $(FLOW_DIR)/scripts/padding.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/scripts/padding.tcl
 export PLACE_DENSITY = 0.60
+# Spare cells for metal-only changes: groups of these cells between a low
+# and a high tie, as many as make up SPARE_SHARE of the level's cells, with
+# the flops on SPARE_CLOCK
+export SPARE_CELLS = sg13g2_inv_2 sg13g2_inv_2 sg13g2_nor2_1 sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_nand2_1
+export SPARE_TIES  = sg13g2_tielo sg13g2_tiehi
+export SPARE_SHARE = 0.01
+export SPARE_CLOCK = clk_core
 export SCAN_CHAINS     = clk_core:20-23 clk_adc:24 hclk:25
 # The layout constraints do not time test_mode (sign-off holds it in each
 # mode), so the placement check leaves the endpoints that only it reaches.
@@ -83,7 +90,11 @@ export SCAN_MAX_LENGTH = 1000
 # The trunk rule replaces the tree builder's own. The partitions are sinks
 # whose own latency comes from their timing views.
 export CLOCK_MAX_FANOUT = 8
-export CTS_ARGS = -sink_clustering_size $(CLOCK_MAX_FANOUT) -apply_ndr none
+# Buffers only. Left to choose, the tree builder took inverters once the
+# spare flops were among the sinks, and built the partition's tree of twice
+# the cells (run r16).
+export CLOCK_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ARGS = -sink_clustering_size $(CLOCK_MAX_FANOUT) -apply_ndr none -buf_list {$(CLOCK_BUFFERS)}
 export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
