@@ -312,11 +312,19 @@ Loss budget
 -----------
 
 The specification bounds the implementation loss of the soft values at
-0.25 dB at 12 and at 9 dB backoff. It is the SNR of ``out[k]`` against the
-ideal chain, which is floating point on the signal before the converter,
-neither clipped nor rounded, taken for the floating-point chain from the
-12-bit samples minus the fixed-point chain from the same samples. The
-converter's noise therefore includes its clipping. Even at 12 dB backoff a
+0.25 dB at 12 and at 9 dB backoff. The loss is SNR_float - SNR_fixed, where
+SNR_float is the SNR of the floating-point chain fed with the 12-bit
+samples and SNR_fixed that of the fixed-point chain fed with the same
+samples. Each SNR is the power of the ideal chain's ``out[k]`` over the
+power of the difference from it, pooled over subbands 41 to 472 of every
+symbol. The ideal chain is floating point on the signal before the
+converter, neither clipped nor rounded, with the same prototype taps and
+weights (the stored integers). Backoff is the RMS of the converter's input
+below its full-scale peak, 2,048 LSB, so 12 dB backoff is an RMS of 514
+LSB. The signal is the model's test signal (BPSK on every active subband,
+the four port channels, no channel noise) over 4,000 symbols with seed 77
+(``make model-loss``, ``model/loss.py``). The converter's noise therefore
+includes its clipping. Even at 12 dB backoff a
 few samples in 100,000 clip, and their errors hold the ideal chain's SNR to
 about 55 dB, so the figure hardly sees the roundings inside the partition.
 
@@ -329,7 +337,12 @@ clipped but unrounded signal. The release's target allowed the arithmetic
 noise to rise from 13.6 to 12.3 dB below the converter's, which is
 10^-1.23 - 10^-1.36 = 1.5% of the converter's noise. The 13.6 dB rested on a
 converter figure 8 dB too low (run r15), and the budget keeps the same share
-while the baseline is corrected. No stage may saturate at 6 dB backoff a
+while the baseline is corrected. We keep it as an absolute share rather than
+as a 1.3 dB rise of release 1.1's arithmetic noise, which is 25% of the
+quantization noise and would then be allowed to grow by about 9.6% of it.
+The target meant release 2.0 to add about 0.06 dB of loss to release 1.1's,
+and 1.5% of the quantization noise adds about that (0.03 dB measured), where
+9.6% would add about 0.3 dB. No stage may saturate at 6 dB backoff a
 value that release 1.1 does not saturate.
 
 .. list-table:: Added arithmetic noise, in percent of the quantization noise (run r15)
@@ -1690,10 +1703,12 @@ Release 2.0 keeps every unit, memory and cycle count and takes area only
 where the function does not need it. The starting point is release 1.1 as
 measured by one script at synthesis and after routing (run ``r14``, where
 every table adds up to its level's total). A partition synthesizes to
-484,800 um2 and routes to 606,398 um2. The growth comes from the scan swap
-(70,762 um2, 14.5 um2 on each of 4,875 flops), repair buffers at placement
-(27,780), tie cells (9,631), clock trees (16,600) and hold buffers (6,502,
-of which 4,649 into the memories). The clock trees and the hold repair into
+484,800 um2 (flat, as the flow places it; 488,433 with every module kept)
+and routes to 606,398 um2. The growth comes from the scan swap (70,762 um2,
+14.5 um2 on each of 4,875 flops), repair buffers at placement (27,780), tie
+cells (9,631), clock trees (16,600) and hold buffers (6,502, of which 4,649
+into the memories), less 9,635 um2 of synthesized buffers and logic that the
+flow removed or rebuilt. The clock trees and the hold repair into
 the memories will not shrink with the logic, so they are carried as they are.
 
 Registers are half of a partition's area. Most of them hold data that the
@@ -1777,7 +1792,8 @@ After placement a saved flop also saves its scan swap (14.5 um2), so the
 partition is expected to route at about 606,398 - 57,500 = 549,000 um2
 (9.5% less). Tie cells that serve one load each are shared by location,
 which saves about 8,000 um2 more, and the spare cells (about 1% of the
-cells) add about 5,700 um2, so the plan is about 547,000 um2 a partition.
+cells) add about 7,100 um2 with their own ties (run r16), so the plan is
+about 548,000 um2 a partition.
 
 The top keeps its combiner (218,035 um2 of 396,096 at synthesis, which the
 locked testbench fixes bit for bit). Its sample FIFOs shrink from 16 to 8
@@ -1786,8 +1802,8 @@ after placement with the scan swap. No pipeline register of the timing
 loop, register file, bridge or output stage can go without moving a port's
 cycle or breaking timing (the merged paths read -0.1 to -4.8 ns at the slow
 corner, but for one two-flop stage worth 100 um2). With shared tie cells
-(about 4,000 um2) and spares (about 5,000 um2) the top is planned at about
-441,000 um2 (9.2% less).
+(about 4,000 um2) and spares (about 6,500 um2, run r16) the top is planned
+at about 443,000 um2 (8.8% less).
 
 .. list-table:: Block, placed standard-cell area (um2)
    :header-rows: 1
@@ -1798,19 +1814,19 @@ corner, but for one two-flop stage worth 100 um2). With shared tie cells
      - Change
    * - ``irx_fbank``, each of four
      - 606,398
-     - 547,000
-     - -9.8%
+     - 548,000
+     - -9.6%
    * - ``irx_top``, own cells
      - 485,686
-     - 441,000
-     - -9.2%
+     - 443,000
+     - -8.8%
    * - block
      - 2,911,278
-     - 2,629,000
-     - -9.7%
+     - 2,635,000
+     - -9.5%
 
 The job's bound is 2,329,000 um2 (20% less). This plan reaches about
-2,629,000 um2, and that figure is the release's own goal. The rest is not
+2,635,000 um2, and that figure is the release's own goal. The rest is not
 available without cutting function, margin or the loss budget. The next
 roundings that would save area cost more of the budget than is left: one
 guard bit fewer in the engine saves about 2,600 um2 a partition for 2.9% of
@@ -1819,9 +1835,11 @@ the 0.7% that remains. A further 10% would need a narrower transform word,
 fewer window lanes, a smaller combiner or a change of the schedule's
 storage, each of which changes the function or the cycle counts.
 
-With 2,063,387 um2 of memories the block holds about 4.69 mm2, which asks for
-a core of about 9.02 mm2 at 52%. The outline is derived from the synthesized
-content in ``doc/floorplan.rst``.
+With 2,063,387 um2 of memories the block holds about 4.70 mm2, which asks for
+a core of about 9.04 mm2 at 52%. The outline keeps about 1% of the core in
+hand for the growth between builds, since release 1.1's first outline failed
+at 52.5% and spare cells alone took 52.6% on its final one (run r16). The
+outline is derived from the routed content in ``doc/floorplan.rst``.
 The spare cells for metal-only changes (``doc/floorplan.rst``, section
 Spare cells) count in the utilization like any other standard cell. Added
 to release 1.1's content they hold 35,054 um2, and the layouts placed
