@@ -2,6 +2,7 @@
 """Cycle model of the partition schedule, with the top's sample path and output stage."""
 
 import argparse
+import bisect
 import copy
 import math
 import pathlib
@@ -25,10 +26,15 @@ CREDITS = 3
 PASS_QUEUE = 6
 READOUT_QUEUE = 4
 PRIMING = 3
-# The full flag sees the read pointer three clk_adc edges late, and one more
-# when the first synchronizer stage resolves a changing pointer late, so it
-# counts up to this many samples written since beyond the backlog.
+# Overflow screen of the schedule runs, on the safe side. The full flag counts
+# the words in the store, which the backlog bounds, and the three written since
+# its first stage took the read pointer. The restart cases count exactly.
 FULL_FLAG_LAG = 4
+
+# The restart cases count time exactly, in twelfths of a nanosecond, because
+# the float edges above land a cycle either side where two edges coincide.
+TICKS_CORE = 100
+TICKS_ADC = 192
 
 # Writeback job kinds
 STASH, JOIN, PASS1, FIRST, SECOND, FLUSH = range(6)
@@ -91,30 +97,44 @@ class Model:
     which its enable is high. Symbol s has lengths[s] samples.
     """
 
-    def __init__(self, lanes, lengths, sv_stall=None):
+    def __init__(self, lanes, lengths, sv_stall=None, path=None, mark_sample=None):
         self.lanes = lanes
         self.lengths = tuple(lengths)
         self.count_symbols = len(lengths)
-        self.total = sum(lengths)
+        self.total = sum(lengths) if path is None else len(path[2])
         self.sv_stall = sv_stall
         # From the issue of a group's last chunk to its push into the group buffer: fetch, access, data,
         # operand and product registers and the accumulator's done flag. Three lanes take the group's
         # last value a cycle later.
         self.window_delay = 6 if lanes == 4 else 7
-        self.events = [dict() for _ in lengths]
         self.cycle = 0
 
         # Sample path. A sample is captured at its ADC edge and written into the FIFO at the next one;
         # the write pointer then passes three synchronizer flops and the read register, so the
         # partition can take the sample in the fifth core cycle after the write.
-        edges = [ADC_OFFSET + n * ADC_PERIOD for n in range(self.total)]
-        self.adc_cycle = tuple(math.floor(edge / CORE_PERIOD) for edge in edges)
-        self.write_cycle = tuple(math.floor((edge + ADC_PERIOD) / CORE_PERIOD) for edge in edges)
-        self.valid_cycle = tuple(write + 5 for write in self.write_cycle)
+        if path is None:
+            edges = [ADC_OFFSET + n * ADC_PERIOD for n in range(self.total)]
+            self.adc_cycle = tuple(math.floor(edge / CORE_PERIOD) for edge in edges)
+            self.write_cycle = tuple(math.floor((edge + ADC_PERIOD) / CORE_PERIOD) for edge in edges)
+            self.valid_cycle = tuple(write + 5 for write in self.write_cycle)
+        else:
+            self.adc_cycle, self.write_cycle, self.valid_cycle = path
         self.next_sample = 0
         self.written = 0
         self.backlog_peak = 0
         self.overflow = False
+        self.taken = []
+
+        # New acquisition. The mark reaches the heads in cycle r-1, waits there
+        # through r and r+1 while everything downstream clears, and goes out in r+2.
+        self.mark_sample = mark_sample
+        self.restart_cycle = None
+        self.mark_backlog = None
+        self.use = []
+        self.clear_datapath()
+
+    def clear_datapath(self):
+        self.events = [dict() for _ in self.lengths]
 
         # Control and ingest
         self.count = 0
@@ -218,9 +238,6 @@ class Model:
         self.skid_subband = 0
         self.skid_last = None
 
-        # Port use, one entry per cycle
-        self.use = []
-
     # The engine moves only on advance. A frame whose inputs came on advances n to n + 15 has its
     # results in the output register after advances n + 18 to n + 33.
     def engine_output(self):
@@ -235,13 +252,18 @@ class Model:
         last = self.advances - 1
         return any(start <= last <= start + 33 for start, _ in self.frames)
 
-    def snapshot(self, sv_stall):
+    def snapshot(self, sv_stall, mark_sample=None):
         shared = {id(value): value for value in (self.lengths, self.adc_cycle, self.write_cycle, self.valid_cycle)}
         use = self.use
+        taken = self.taken
         self.use = []
+        self.taken = []
         copied = copy.deepcopy(self, shared)
         self.use = use
+        self.taken = taken
+        copied.taken = list(taken)
         copied.sv_stall = sv_stall
+        copied.mark_sample = mark_sample
         return copied
 
     def mark(self, symbol, name, cycle=None):
@@ -264,6 +286,16 @@ class Model:
         while self.written < self.total and self.write_cycle[self.written] < c:
             self.written += 1
         backlog = self.written - self.next_sample
+
+        # Restart on a mark at the heads
+        if self.mark_sample is not None and self.next_sample == self.mark_sample:
+            if self.restart_cycle is None and smp_valid:
+                self.restart_cycle = c + 1
+                self.mark_backlog = backlog
+            if self.restart_cycle is not None and c <= self.restart_cycle + 1:
+                smp_valid = False
+            elif self.restart_cycle is not None and c == self.restart_cycle + 2:
+                self.clear_datapath()
         self.backlog_peak = max(self.backlog_peak, backlog)
         self.overflow |= backlog + FULL_FLAG_LAG >= FIFO_DEPTH
 
@@ -447,6 +479,7 @@ class Model:
         # Control
         if accept:
             self.next_sample += 1
+            self.taken.append(c)
         self.held_cycles = self.held_cycles + 1 if smp_valid and not self.smp_ready else 0
         self.held_peak = max(self.held_peak, self.held_cycles)
         self.smp_ready = not hold_last
@@ -868,12 +901,117 @@ def stall_budget(lanes, pattern, count=30):
     return budget, start - events[symbol]["ro_start"], symbol, clean, backlog[0]
 
 
+# ---- restart against the full flag ----
+
+# Each pointer reaches the other side's first stage at most one core period
+# after it changes (the crossings' max delay), and one that arrives exactly at
+# an edge is taken as the old value. The nominal case has no delay.
+CROSSINGS = (("nominal", 0), ("bound", TICKS_CORE))
+MARK_SYMBOL = 8
+MARK_POSITIONS = (0, 200, 487)
+
+
+def exact_path(offset, count, delay):
+    """ADC edge n at offset + n * TICKS_ADC ticks, core edge c at c * TICKS_CORE ticks."""
+    adc_cycle = []
+    write_cycle = []
+    valid_cycle = []
+    for n in range(count):
+        write = offset + (n + 1) * TICKS_ADC
+        adc_cycle.append((write - TICKS_ADC) // TICKS_CORE)
+        write_cycle.append(write // TICKS_CORE)
+        valid_cycle.append((write + delay) // TICKS_CORE + 5)
+    return tuple(adc_cycle), tuple(write_cycle), tuple(valid_cycle)
+
+
+def head_loads(valid_cycle, taken):
+    """Edge at which each sample enters the head register, which moves the read pointer."""
+    loads = []
+    for n in range(len(taken)):
+        load = valid_cycle[n] - 1
+        if n > 0:
+            load = max(load, taken[n - 1])
+        loads.append(load)
+    return loads
+
+
+def full_counts(offset, loads, delay, first, last):
+    """Words that the full flag counts at the writes of samples first to last.
+
+    The write of sample n at ADC edge n + 1 compares the n words written before
+    it with the read pointer that the first stage took at ADC edge n - 2.
+    """
+    seen = [load * TICKS_CORE + delay for load in loads]
+    counts = []
+    for n in range(first, last + 1):
+        edge = offset + (n - 2) * TICKS_ADC
+        counts.append(n - bisect.bisect_left(seen, edge))
+    return counts
+
+
+def restart_cases(lanes, pattern, offset, crossing):
+    """A restart with the mark on each of 25 samples at three places in a symbol, and the run without it."""
+    name, delay = crossing
+    count = lengths(pattern, MARK_SYMBOL + 2)
+    path = exact_path(offset, sum(count) + 400, delay)
+    base = Model(lanes, count, path=path)
+    symbol_start = sum(count[:MARK_SYMBOL])
+    cases = []
+    for position in MARK_POSITIONS:
+        for mark in range(symbol_start + position, symbol_start + position + 25):
+            base.run(path[2][mark] - 8)
+            trial = base.snapshot(None, mark_sample=mark)
+            trial.run(path[2][mark] + 130)
+            counts = full_counts(offset, head_loads(path[2], trial.taken), delay, mark - 8, mark + 60)
+            cases.append(dict(lanes=lanes, pattern=pattern, offset=offset, crossing=name, position=mark - symbol_start,
+                              phase=(offset + (mark + 1) * TICKS_ADC) % TICKS_CORE, backlog=trial.mark_backlog,
+                              count=max(counts)))
+    base.run(path[2][symbol_start + SYMBOL])
+    steady = max(full_counts(offset, head_loads(path[2], base.taken), delay, SYMBOL, symbol_start + SYMBOL - 1))
+    return cases, steady
+
+
+def restart_check(depth, say):
+    """Worst full-flag count around a restart, over lanes, bases, crossings and every phase of the mark."""
+    rows = ["lanes,pattern,offset_ticks,crossing,mark_in_symbol,phase_ticks,backlog,count"]
+    worst = {}
+    for crossing in CROSSINGS:
+        name = crossing[0]
+        restart = []
+        steady = 0
+        for lanes in (4, 3):
+            for pattern in ("even", "odd"):
+                for offset in range(TICKS_CORE // 25):
+                    cases, run = restart_cases(lanes, pattern, offset, crossing)
+                    restart += cases
+                    steady = max(steady, run)
+        for case in restart:
+            rows.append(",".join(str(case[key]) for key in ("lanes", "pattern", "offset", "crossing", "position",
+                                                             "phase", "backlog", "count")))
+        worst[name] = max(case["count"] for case in restart)
+        backlogs = sorted({case["backlog"] for case in restart})
+        phases = sorted({case["phase"] for case in restart if case["count"] == worst[name]})
+        say(f"  {name} crossing: worst count {steady} without a restart and {worst[name]} with one, "
+            f"over {len(restart)} restarts with a backlog of {span(backlogs)} at the mark; the worst with "
+            f"the mark's write {phases[0] / 12:.2f} to {phases[-1] / 12:.2f} ns after a clk_core edge")
+    count = max(worst.values())
+    margin = depth - count
+    verdict = "no write refused" if margin > 0 else "a write is refused"
+    say(f"  worst count {count} against {depth} words: margin {margin} word{'s' if margin != 1 else ''}, {verdict}")
+    if margin < 1:
+        say(f"FAIL: the full flag counts {count} words around a restart, and the FIFO holds {depth}")
+    return margin >= 1, rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/model")
     parser.add_argument("--symbols", type=int, default=44)
     parser.add_argument("--no-budget", action="store_true", help="skip the stall budget search")
+    parser.add_argument("--restart-only", action="store_true", help="run the restart cases alone")
+    parser.add_argument("--bad", choices=["short-fifo"], help="the restart cases with one FIFO word less, which must fail")
     args = parser.parse_args()
+    depth = FIFO_DEPTH - 1 if args.bad == "short-fifo" else FIFO_DEPTH
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     lines = []
@@ -882,59 +1020,66 @@ def main():
         lines.append(text)
         print(text, flush=True)
 
-    say(f"drop check at {DROP_CHECK_SAMPLES} samples of symbol s+2, sample FIFOs of {FIFO_DEPTH} words (rtl/irx_pkg.sv), "
-        f"overflow from a backlog of {FIFO_DEPTH - FULL_FLAG_LAG}; times in cycles after the "
-        f"cycle in which the partition takes a symbol's last sample, symbols 10 to {args.symbols - 3}")
-    table = ["lanes,pattern,symbol,samples," + ",".join(key for _, key in PHASES) + ",adc_to_sv_last,dropped"]
-    for lanes in (4, 3):
-        for pattern in ("even", "odd", "slips"):
-            model = Model(lanes, lengths(pattern, args.symbols)).run()
-            result = summary(model)
-            load = result["loads"]
-            say()
-            say(f"lanes {lanes}, {pattern} base: delivered {result['delivered']} of {result['steady']}, "
-                f"dropped {result['dropped'] or 'none'}, FIFO backlog peak {result['backlog']}, "
-                f"longest smp_ready hold {result['held']}, overflow {result['overflow']}")
-            say(f"  per symbol: delay line {load['delay_line_writes']:.0f} writes + {load['window_reads']:.0f} reads "
-                f"+ {load['prime_reads']:.0f} prime reads, prototype {load['window_reads']:.0f} reads, "
-                f"window busy {load['fetch_busy']:.0f}, port A {load['port_a_grants']:.0f} grants "
-                f"({load['port_a_writes']:.0f} writes, {100 * load['port_a_grants'] / PERIOD:.0f}%), "
-                f"port B {load['port_b_reads']:.0f} reads ({100 * load['port_b_reads'] / PERIOD:.0f}%)")
-            for name, value in result["phases"].items():
-                say(f"  {name:30s} {value}")
-            if result["lost"]:
-                say("  dropped symbols, up to the drop:")
-                for name, value in result["lost"].items():
-                    say(f"    {name:30s} {value}")
-            if result["latency"]:
-                say(f"  {'partition, last transfer':30s} {span(result['partition'])}")
-                say(f"  {'ADC edge to sv_last':30s} {span(result['latency'])}")
-                drift = "" if PATTERNS[pattern] and pattern != "odd" else (
-                    f", latency drift {result['drift']:+.1f} cycles from the first to the last third")
-                say(f"  sv_last interval {result['interval']:.2f} cycles (symbol period {PERIOD:.2f}){drift}")
-            for symbol, events in enumerate(model.events[:-2]):
-                if "last" not in events:
-                    continue
-                times = [str(events[key] - events["last"]) if key in events else "" for _, key in PHASES]
-                latency = str(events["sv_last"] - events["adc"]) if "sv_last" in events else ""
-                table.append(f"{lanes},{pattern},{symbol},{model.lengths[symbol]}," + ",".join(times)
-                             + f",{latency},{int('dropped' in events)}")
+    if not args.restart_only and not args.bad:
+        say(f"drop check at {DROP_CHECK_SAMPLES} samples of symbol s+2, sample FIFOs of {FIFO_DEPTH} words (rtl/irx_pkg.sv), "
+            f"overflow from a backlog of {FIFO_DEPTH - FULL_FLAG_LAG}; times in cycles after the "
+            f"cycle in which the partition takes a symbol's last sample, symbols 10 to {args.symbols - 3}")
+        table = ["lanes,pattern,symbol,samples," + ",".join(key for _, key in PHASES) + ",adc_to_sv_last,dropped"]
+        for lanes in (4, 3):
+            for pattern in ("even", "odd", "slips"):
+                model = Model(lanes, lengths(pattern, args.symbols)).run()
+                result = summary(model)
+                load = result["loads"]
+                say()
+                say(f"lanes {lanes}, {pattern} base: delivered {result['delivered']} of {result['steady']}, "
+                    f"dropped {result['dropped'] or 'none'}, FIFO backlog peak {result['backlog']}, "
+                    f"longest smp_ready hold {result['held']}, overflow {result['overflow']}")
+                say(f"  per symbol: delay line {load['delay_line_writes']:.0f} writes + {load['window_reads']:.0f} reads "
+                    f"+ {load['prime_reads']:.0f} prime reads, prototype {load['window_reads']:.0f} reads, "
+                    f"window busy {load['fetch_busy']:.0f}, port A {load['port_a_grants']:.0f} grants "
+                    f"({load['port_a_writes']:.0f} writes, {100 * load['port_a_grants'] / PERIOD:.0f}%), "
+                    f"port B {load['port_b_reads']:.0f} reads ({100 * load['port_b_reads'] / PERIOD:.0f}%)")
+                for name, value in result["phases"].items():
+                    say(f"  {name:30s} {value}")
+                if result["lost"]:
+                    say("  dropped symbols, up to the drop:")
+                    for name, value in result["lost"].items():
+                        say(f"    {name:30s} {value}")
+                if result["latency"]:
+                    say(f"  {'partition, last transfer':30s} {span(result['partition'])}")
+                    say(f"  {'ADC edge to sv_last':30s} {span(result['latency'])}")
+                    drift = "" if PATTERNS[pattern] and pattern != "odd" else (
+                        f", latency drift {result['drift']:+.1f} cycles from the first to the last third")
+                    say(f"  sv_last interval {result['interval']:.2f} cycles (symbol period {PERIOD:.2f}){drift}")
+                for symbol, events in enumerate(model.events[:-2]):
+                    if "last" not in events:
+                        continue
+                    times = [str(events[key] - events["last"]) if key in events else "" for _, key in PHASES]
+                    latency = str(events["sv_last"] - events["adc"]) if "sv_last" in events else ""
+                    table.append(f"{lanes},{pattern},{symbol},{model.lengths[symbol]}," + ",".join(times)
+                                 + f",{latency},{int('dropped' in events)}")
 
-    workload = Model(4, [SYMBOL] * 16 + [SYMBOL + 1, SYMBOL, SYMBOL - 1] + [SYMBOL] * 3).run()
-    latency = [e["sv_last"] - e["adc"] for e in workload.events if "sv_last" in e]
-    say()
-    say(f"slips in symbols 16 (513 samples) and 18 (511): worst ADC edge to sv_last {max(latency)}")
-
-    if not args.no_budget:
+        workload = Model(4, [SYMBOL] * 16 + [SYMBOL + 1, SYMBOL, SYMBOL - 1] + [SYMBOL] * 3).run()
+        latency = [e["sv_last"] - e["adc"] for e in workload.events if "sv_last" in e]
         say()
-        for lanes, pattern in ((4, "even"), (4, "odd"), (3, "even")):
-            budget, offset, symbol, clean, backlog = stall_budget(lanes, pattern)
-            say(f"lanes {lanes}, {pattern} base: stall budget {budget} cycles of sv_ready low, worst start "
-                f"{offset} cycles after the readout of symbol {symbol} starts; stalls of {budget + 1} to {clean} "
-                f"cycles drop exactly that symbol; FIFO backlog peak {backlog} over the stalls tried")
+        say(f"slips in symbols 16 (513 samples) and 18 (511): worst ADC edge to sv_last {max(latency)}")
+
+        if not args.no_budget:
+            say()
+            for lanes, pattern in ((4, "even"), (4, "odd"), (3, "even")):
+                budget, offset, symbol, clean, backlog = stall_budget(lanes, pattern)
+                say(f"lanes {lanes}, {pattern} base: stall budget {budget} cycles of sv_ready low, worst start "
+                    f"{offset} cycles after the readout of symbol {symbol} starts; stalls of {budget + 1} to {clean} "
+                    f"cycles drop exactly that symbol; FIFO backlog peak {backlog} over the stalls tried")
+        (out / "cycle_model_symbols.csv").write_text("\n".join(table) + "\n")
+        say()
+
+    say(f"restart on a new acquisition's mark, sample FIFOs of {depth} words: words that the full flag "
+        f"counts at a write (those written, less the read pointer taken three clk_adc edges before)")
+    passed, rows = restart_check(depth, say)
+    (out / "cycle_model_restart.csv").write_text("\n".join(rows) + "\n")
     (out / "cycle_model.txt").write_text("\n".join(lines) + "\n")
-    (out / "cycle_model_symbols.csv").write_text("\n".join(table) + "\n")
-    return 0
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":
