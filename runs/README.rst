@@ -441,6 +441,7 @@ in um2. The records beside this table give the cause and the fix of each.
      - -
      - -
      - -
+   * - ``r16``
      - 517f587
      - ``irx_fbank``
      - routed, outline from its settings, DEF equal to 178bc70's
