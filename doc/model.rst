@@ -40,6 +40,34 @@ also gives the phase times of those symbols up to the drop. With symbol 16
 at 513 samples and symbol 18 at 511, the slips of the earlier workload case,
 the model gives a worst latency of 1,536 cycles.
 
+The restart cases give the plan's figures in section Sample FIFO depth. A
+new mark is placed on each of the first 25, 25 middle and last 25 samples of
+symbol 8, at four ADC phases 1/12 ns apart, which with the clocks' ratio of
+48 to 25 puts the mark's write at every 1/12 ns step of the ``clk_core``
+period. The run control holds the mark at the heads for three cycles, and
+the whole datapath then restarts. For every write around the restart the
+model counts what the full flag sees, the words written less the read
+pointer that the first ``clk_adc`` stage took three edges before, from the
+cycle in which each sample entered the head register. Each case runs twice:
+with every pointer taken at the first edge after it changes, and with every
+pointer arriving the crossings' whole 8.333 ns late, where a pointer that
+arrives at an edge is taken as the old value. The run fails when a write
+would be refused. Time is counted exactly in these cases, in ticks of 1/12
+ns, because the float edges of the schedule runs fall a cycle either way
+where a ``clk_adc`` and a ``clk_core`` edge coincide.
+
+The restart cases leave out the following:
+
+* the output stage's kept value and end entry after the restart, and the
+  timing loop, since the model clears the whole datapath in cycle r + 2
+  (neither acts on the sample path)
+* three FIFOs of the four, because a FIFO whose pointers cross sooner loads
+  its head earlier and counts less than the one that sets the pace
+* mixed crossing delays, whose counts lie between the two cases
+* a frequency offset between the clocks, which at 100 ppm moves the phase
+  by under 20 ps from the mark's write to the last write that the restart
+  affects, a quarter of the step
+
 Running them
 ============
 
@@ -50,12 +78,15 @@ Running them
      - Result
    * - ``make model-reference``
      - replays the cases, regenerates them and compares, runs the word-length
-       study, the loop check and the cycle model (about 3 minutes), output in
-       ``build/model/``
+       study, the loop check and the cycle model, then the restart cases with
+       one FIFO word less (``--bad short-fifo``), which must fail (about 3
+       minutes), output in ``build/model/``
    * - ``python3 model/cycle_model.py --out DIR``
-     - the cycle model alone (under a minute), summary in
-       ``DIR/cycle_model.txt`` and the phase times of every symbol in
-       ``DIR/cycle_model_symbols.csv``
+     - the cycle model alone (about 90 seconds), summary in
+       ``DIR/cycle_model.txt``, the phase times of every symbol in
+       ``DIR/cycle_model_symbols.csv`` and the count of every restart in
+       ``DIR/cycle_model_restart.csv``; ``--restart-only`` runs the restart
+       cases alone (about 30 seconds)
    * - ``make model-drift``
      - closed loop at 25 ppm over 200 symbols against the same loop without
        drift (under a minute), output in ``build/model/drift.txt``

@@ -1335,23 +1335,64 @@ between the clocks. The sign-off crossing check reads the same list from
 Sample FIFO depth
 ~~~~~~~~~~~~~~~~~
 
-Each sample FIFO holds 8 words (``FIFO_DEPTH`` in ``rtl/irx_pkg.sv``), and
-the depth comes from the crossing. The cycle model puts the largest backlog,
-the samples written and not yet taken by the partitions with the head
-register counted, at 3 in every case it runs: four and three lanes, even and
-odd bases, slips both ways, and every ``sv_ready`` stall of the budget
-search. That figure already holds the write pointer's three stages on the
-read side, which cost only about 1.5 samples because ``clk_core`` runs
-almost twice as fast as ``clk_adc``. The full flag, however, compares the
-write pointer with a read pointer that its first ``clk_adc`` stage sampled
-three edges earlier. It therefore also counts the samples written at those
-three edges, and a fourth when that stage resolves a changing pointer a
-cycle late. A write is lost only when the flag counts as many words as the
-FIFO holds, so the FIFO needs more than 3 + 4 = 7 words, and 8 is also the
-power of two that the Gray pointers need. The model flags an overflow from a
-backlog of 4 on, and the FIFO's unit test (``make unit-fifo``) checks that
-exactly 9 writes go in from empty with the reader stopped, the 8 words and
-the head register.
+Each sample FIFO holds 8 words (``FIFO_DEPTH`` in ``rtl/irx_pkg.sv``)
+behind its head register, and the depth comes from the way the full flag
+sees the read side. The read pointer counts a word as read when it enters
+the head register. The write side compares its own pointer with a copy of
+the read pointer that has passed three ``clk_adc`` stages, and the first
+stage took that copy up to one ``clk_core`` period after the pointer
+changed, since the crossings are bounded by 8.333 ns and a change that
+arrives at the edge may resolve to the old value. At the write on ADC edge
+n + 1 the flag therefore counts the words that were in the store one core
+period before edge n - 2, plus the three written on edges n - 2, n - 1 and
+n. It refuses the write when that count reaches 8, and 8 is also the power
+of two that the Gray pointers need.
+
+In normal running the partitions take each sample as soon as it reaches the
+heads. The cycle model puts the largest backlog, the samples written and
+not yet taken with the head register counted, at 3 in every case it runs:
+four and three lanes, even and odd bases, slips both ways, and every
+``sv_ready`` stall of the budget search.
+
+The worst case is a new acquisition (section New acquisition). Its mark
+waits at the heads in cycles r - 1 to r + 1 and is taken in r + 2, three
+cycles late. The mark itself is already in the head register, so the stall
+holds back only the two samples behind it, which enter the head 2 and 1
+cycles later than they would have. For example, with the mark written 1 ns
+after a ``clk_core`` edge, the store holds three words from cycle r until
+the head takes the first of them in r + 2, and a first stage that samples
+in that time makes the flag count 3 + 3 = 6. When both pointers take the
+whole 8.333 ns to cross, the first stage can sample while the store still
+holds four words, and the flag counts 7.
+
+The cycle model (``make model-reference``) runs this restart with the mark
+on 75 samples of a symbol (its first 25, 25 in the middle and its last 25) at
+every phase of the mark's write against ``clk_core`` in steps of 1/12 ns,
+for four and three lanes and even and odd bases, 1,200 restarts for each
+crossing delay. It counts what the flag sees at every write from the RTL's
+stages and fails when a write would be refused. The mark always meets a
+backlog of 3 (3 or 4 with the whole crossing delay).
+
+.. list-table:: Words counted by the full flag, worst case
+   :header-rows: 1
+
+   * - Case
+     - Pointers seen at the next edge
+     - Pointers 8.333 ns late
+   * - running
+     - 5
+     - 6
+   * - restart on a new mark
+     - 6
+     - 7
+
+The margin is one word, 8 - 7, at a restart with the whole crossing delay
+on both pointers. With 7 words that write would be refused, and
+``make model-reference`` checks that the model fails then. Run r17 gives
+the model's figures and a simulation of the top, with the mark moved over 50
+samples, that saw the same counts. The FIFO's unit
+test (``make unit-fifo``) checks that exactly 9 writes go in from empty
+with the reader stopped, the 8 words and the head register.
 
 Scan
 ----
