@@ -1388,7 +1388,7 @@ backlog of 3 (3 or 4 with the whole crossing delay).
 
 The margin is one word, 8 - 7, at a restart with the whole crossing delay
 on both pointers. With 7 words that write would be refused, and
-``make model-reference`` checks that the model fails then. Run r17 gives
+``make model-reference`` checks that the model fails then. Run r18 gives
 the model's figures and a simulation of the top, with the mark moved over 50
 samples, that saw the same counts. The FIFO's unit
 test (``make unit-fifo``) checks that exactly 9 writes go in from empty

@@ -496,7 +496,7 @@ in um2. The records beside this table give the cause and the fix of each.
      - 0
      - 35,548
      - 618,533
-   * - ``r17``
+   * - ``r18``
      - 0b50d9f
      - ``irx_top``
      - model and RTL simulation, sample FIFO full flag counts at most 7 of 8

@@ -1,4 +1,4 @@
-r17: the sample FIFO's full flag around a new acquisition
+r18: the sample FIFO's full flag around a new acquisition
 =========================================================
 
 Model and RTL simulation only, on commit 0b50d9f. The question was whether
