@@ -325,3 +325,141 @@ and run by ``make bench-runs`` (``doc/verification.rst``).
        kept and not in CI. An acquisition's result depends on where it
        falls in the pilots' own sign sequence, so those runs changed the
        sequence with every seed.
+
+Release 2.0
+-----------
+
+The release 2.0 plan (area recovery: the filter bank's arithmetic sized from
+the model, 8-word sample FIFOs, spare cells and a smaller outline) was
+reviewed in the same way before the RTL changed. Rows DR-28 to DR-31 are the
+faults found in the release's first plan, and DR-32 to DR-37 those found in
+the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - The loss of release 2.0 was to be judged against a baseline that
+       compared SNRs at two points: 73.3 dB after the combiner against
+       55.8 dB for the converter at the port subbands. At one point the
+       margin was 13.6 dB, and one more rounding of pass 2's size took the
+       loss past a 0.2 dB bound. The 55.8 dB itself came from a float chain
+       that truncated the signal toward zero instead of rounding it, so the
+       converter's noise was read six times too large.
+     - high
+     - The loss is measured at the soft values, floating point from the
+       12-bit samples minus fixed point from the same samples, both against
+       the ideal chain without a converter, at 12 and 9 dB backoff, with a
+       bound of 0.25 dB. The float chain keeps the signal in floating point.
+       The new roundings get their own budget, 1.5% of the converter's
+       quantization noise, and each its share in the area plan (plan,
+       Arithmetic, Loss budget). Release 1.1 is 0.066 dB, release 2.0
+       0.068 dB, with 0.78% added.
+     - ``make model-loss``, and ``make model-loss-bad``, which requires the
+       check to fail with one guard bit too few in the engine, with
+       WIN_SHIFT 14 and with PASS_SHIFT 1 (both in ``make ci``).
+   * - DR-29
+     - An octant twiddle table with a three-multiplier product needs the
+       constant's sum and difference, which widen the table by more than
+       the multiplier saves. Formed from the unsaturated entries, the sum
+       gives rnd(32767 x 16385 - 32768 x 16385, 15) = -1 instead of 0 for
+       a = (0, 16385) at w = (32767, 0), so every inter-pass twiddle with
+       n2 = 0 or k1 = 0 is wrong.
+     - medium
+     - The quadrant ROM stays. The shared multiplier forms three real
+       products, with the sum and difference taken from the rotated and
+       saturated twiddle word, which changes no result bit (plan,
+       DCT-IV through the 256-point FFT).
+     - ``make unit-transform`` against the model; bench run ``workload``
+       against the regenerated cases.
+   * - DR-30
+     - Spare scan flops with tied inputs that no chain reaches fail the
+       scan-shift bench, so neither level could sign off with 1% spares.
+     - medium
+     - Spares are placed after the first global placement and before the
+       scan stitch, so their flops are stitched into their level's chains
+       by location (``doc/floorplan.rst``, Spare cells). No spare flop goes
+       on the top's ``clk_adc`` chain, which holds 996 flops already.
+     - ``make scan-fbank scan-top`` on the layouts with spares (run r16).
+   * - DR-31
+     - The first synthesis's unit split added up to 27,587 cells against
+       27,098, and the plan showed no path to the 20% area bound unit by
+       unit.
+     - medium
+     - Release 1.1 is measured by one script at synthesis and after
+       routing, with every cell in one row (run r14). The area plan costs
+       each change by unit and states the figure it reaches, about
+       2,635,000 um2, as the release's own goal; the 20% stays open in the
+       README with its reason (plan, Size and margins, Area plan).
+     - ``make area-breakdown`` on the routed layouts (runs r14 and r17).
+   * - DR-32
+     - The changed plan gave release 2.0's content but still release 1.1's
+       outline, on which that content would fill 48.9% of the core, and the
+       die-area goals, feed points and IR figures would follow the old
+       outline.
+     - high
+     - The outline is set from the routed content of release 2.0 in four
+       settings (``flow/outline.mk``), and the die-area goals and feed
+       points are generated from it (``make outline-goals supply-feeds``);
+       ``doc/floorplan.rst`` gives the derivation.
+     - ``make check-floorplan`` and the sign-off's goals on the new
+       layouts (run r17).
+   * - DR-33
+     - A core sized at exactly 52% of the estimated content left 447 um2
+       in hand, less than the estimate's own spread: the growth list left
+       out 9,635 um2 that the flow removes, and the spare cells were
+       counted at 5,700 um2 a partition where run r16 measured about 7,100.
+     - medium
+     - The growth list and the spare cells are corrected in the area plan,
+       and the outline keeps about 1% of the core in hand.
+     - ``make check-floorplan`` on the routed layouts (run r17).
+   * - DR-34
+     - With the sample FIFOs at 8 words, a new acquisition's restart holds
+       the reads for three cycles. If the mark met the backlog peak, the
+       full flag was counted at head plus four words plus four samples of
+       lag, 8 words, so one port could refuse a write and run one sample
+       behind the others.
+     - medium
+     - No change. The read pointer moves when a word enters the head
+       register, where the mark already is, so the hold delays only the two
+       samples behind it, and a late first synchronizer stage ages the
+       pointer by at most one core period. Over every phase of the mark the
+       flag counts at most 7 of 8 words (plan, Sample FIFO depth; run r18).
+     - ``make model-reference``: the cycle model's restart cases, which
+       must fail with 7 words (``--bad short-fifo``); bench run
+       ``acquisition``.
+   * - DR-35
+     - The loss bound could be read two ways that give opposite verdicts:
+       backoff against a full-scale sine puts release 1.1 at about 1 dB,
+       against the full-scale peak at 0.066 dB, and the SNR could be read
+       as that of the difference of the two chains.
+     - medium
+     - The plan defines the loss as SNR_float - SNR_fixed, each against the
+       ideal chain, pooled over subbands 41 to 472, with backoff as the
+       input's RMS below the full-scale peak of 2,048 LSB, and names the
+       signal, symbols and seed (plan, Arithmetic, Loss budget).
+     - ``make model-loss``, which prints all three figures.
+   * - DR-36
+     - The 1.5% budget for the new roundings is an absolute share of the
+       quantization noise. Read as the 1.3 dB rise of the arithmetic noise
+       that the target allowed, it would be 9.6%, and one guard bit fewer
+       and 14-bit twiddle constants (together 8.4%) would save about 7,600
+       um2 a partition.
+     - low
+     - Kept at 1.5%. The target meant release 2.0 to add about 0.06 dB of
+       loss, which 1.5% of the quantization noise gives, where 9.6% would
+       add about 0.3 dB (plan, Arithmetic, Loss budget).
+     - ``make model-loss-bad``, which requires one guard bit fewer to fail.
+   * - DR-37
+     - The plan's scan table and ``doc/floorplan.rst`` gave different chain
+       lengths and first-synthesis cell counts for the same release.
+     - low
+     - One chain table, in ``doc/floorplan.rst``, with release 2.0's
+       lengths; the plan refers to it.
+     - ``make scan-fbank scan-top`` on the release 2.0 layouts (run r17).
