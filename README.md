@@ -22,6 +22,15 @@ memories and its own logic along the north edge. It was drawn by
 
 ## Status
 
+Release 2.0, the same receiver on less area, is in work on this branch and
+is not signed off. Its sources carry ECO 1, so `LOOP` resets to 0x0000_0602
+from the RTL; the filter bank's arithmetic is sized from the model (plan,
+sections Arithmetic and Area plan), the sample FIFOs hold 8 words, and both
+levels gain spare cells. At synthesis a partition is 25,544 cells and the
+top 25,531 (release 1.1: 28,929 and 27,765). The layouts, the new outline
+and the sign-off of release 2.0 are not done yet; until they are, the
+figures below are release 1.1's, from its own commit.
+
 Release 1.1 is commit 178bc70, and both levels are signed off: release
 1.0 with one functional ECO on its routed top (ECO 1), after which `LOOP`
 resets to the nominal loop gains 0x0000_0602 (release 1.0 reset it to
