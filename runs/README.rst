@@ -497,7 +497,7 @@ in um2. The records beside this table give the cause and the fix of each.
      - 35,548
      - 618,533
    * - ``r18``
-     - 0b50d9f
+     - 42aed54
      - ``irx_top``
      - model and RTL simulation, sample FIFO full flag counts at most 7 of 8
        words at a restart, no write refused

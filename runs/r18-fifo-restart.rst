@@ -1,7 +1,7 @@
 r18: the sample FIFO's full flag around a new acquisition
 =========================================================
 
-Model and RTL simulation only, on commit 0b50d9f. The question was whether
+Model and RTL simulation only, on commit 42aed54. The question was whether
 8 words per sample FIFO still hold when a new acquisition's mark waits at
 the heads for three cycles (plan, section New acquisition). Counted as the
 FIFO's backlog at the mark (the head and 2 words), plus 1 or 2 samples
@@ -84,7 +84,7 @@ Result
 
 The case does not fail, so the FIFOs stay at 8 words and nothing in the RTL
 changes. The margin at the worst restart is one word. ``make bench-runs
-BENCH_THREADS=4`` passed all 12 runs on commit 84ee390, whose RTL is the
+BENCH_THREADS=4`` passed all 12 runs on commit b8b9baa, whose RTL is the
 same, and ``make unit-fifo`` passed (9 writes to fill the 8 words and the
 head). Not run: the whole sign-off, synthesis and the layout, since nothing
 that they read changed.
