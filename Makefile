@@ -66,7 +66,7 @@ TOP_PLACED_DEF := $(TOP)/irx_top_placed.def
 # Stage scripts, for the stamps
 FLOORPLAN_SCRIPTS := tracks.tcl floorplan_util.tcl reserved_tracks.tcl reserve_m5.tcl \
                      pdn_stacks.tcl scan_replace.tcl rows.tcl pdn_util.tcl outline.tcl
-PLACE_SCRIPTS := padding.tcl scan_stitch.tcl scan_util.tcl floorplan_util.tcl \
+PLACE_SCRIPTS := padding.tcl scan_stitch.tcl scan_util.tcl floorplan_util.tcl share_ties.tcl \
                  export_place.tcl check_place.tcl spare_cells.tcl global_place_skip_io_post.tcl
 
 .PHONY: FORCE

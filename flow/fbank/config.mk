@@ -65,6 +65,15 @@ export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/scripts/padding.tcl
 export PRE_RESIZE_TCL                = $(FLOW_DIR)/scripts/padding.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/scripts/padding.tcl
 export PLACE_DENSITY = 0.60
+# Tie cells shared by location after the first global placement: one tie
+# for at most TIE_SHARE_FANOUT loads within TIE_SHARE_DISTANCE (um) of the
+# group's first load, whose pins and wire (TIE_SHARE_WIRE_CAP, pF/um) stay
+# under TIE_SHARE_MAX_LOAD (pF), the second figure where a memory or
+# partition pin is among them
+export TIE_SHARE_FANOUT   = 8
+export TIE_SHARE_DISTANCE = 75
+export TIE_SHARE_MAX_LOAD = 0.20 0.05
+export TIE_SHARE_WIRE_CAP = 0.00019
 # Spare cells for metal-only changes: groups of these cells between a low
 # and a high tie, as many as make up SPARE_SHARE of the level's cells, with
 # the flops on SPARE_CLOCK
