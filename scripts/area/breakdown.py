@@ -317,6 +317,9 @@ FLOW_CELLS = [
     ("logic rebuilt by timing repair", re.compile(r"^remap\d+$")),
     ("cells of a scripted ECO", re.compile(r"^eco\d+_")),
 ]
+# Spare cells for metal-only changes, ties and flops included, by the names
+# that the spare cell script gives each group
+SPARE_CELLS = re.compile(r"^spare_\d+_")
 ANTENNA_CELLS = [
     ("antenna cells, router", re.compile(r"^ANTENNA")),
     ("antenna cells, partition inputs", re.compile(r"^partition_diode_")),
@@ -397,7 +400,9 @@ def stage_atoms(cells, plain, flat, kit):
         name, master, area = cell["name"], cell["master"], cell["area"]
         kind = kit.kind(master)
         origin = flat.get(name)
-        if kind == "antenna" or cell["class"] == "CORE_ANTENNACELL":
+        if origin is None and SPARE_CELLS.search(name):
+            add(atoms, ("spare cells", ""), area)
+        elif kind == "antenna" or cell["class"] == "CORE_ANTENNACELL":
             label = next((k for k, p in ANTENNA_CELLS if p.search(name)), None)
             if label is None:
                 unknown.append(f"{name} ({master})")
@@ -594,6 +599,7 @@ LEVEL_KINDS = [
     "antenna cells, router",
     "antenna cells, partition inputs",
     "cells of a scripted ECO",
+    "spare cells",
 ]
 KIND_ORDER = ["registers", "clock gates", "synthesized logic"] + LEVEL_KINDS
 
