@@ -29,6 +29,15 @@ proc is_partition { master } {
     && [$master getName] == $::env(TOP_PARTITION) }]
 }
 
+proc input_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
 proc output_net { inst } {
   foreach iterm [$inst getITerms] {
     if { [$iterm isOutputSignal] } {

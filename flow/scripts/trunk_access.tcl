@@ -4,7 +4,13 @@ source [file join [file dirname [info script]] clock_util.tcl]
 # Another trunk passing over a pin at double spacing leaves the pin's own
 # net a Metal3 jog of three tracks. The cell of each such pin is moved by
 # the length of its jog, towards it, and the nets of every cell that moved
-# are routed again. A few rounds settle the last ones.
+# are routed again. A few rounds settle the last ones. A partition's pin
+# cannot move, so its net is routed again with the layers below Metal4
+# blocked round the pin, and the trunk comes down onto the pin on Metal4.
+# A buffer whose input and output are both trunks keeps its jog wherever it
+# moves, since its own two pins are too close for two drops at double
+# spacing. It takes the next larger clock buffer instead, whose output pin
+# reaches farther from its input.
 
 # Wires below Metal4 on a trunk net, as {net iterm dx} for each that ends
 # farther than limit from every pin of its net; dx runs from the nearest
@@ -82,6 +88,32 @@ proc lands_on_fixed_cell { block inst x y } {
   return 0
 }
 
+# Obstructions on the routing layers below Metal4 over a pin and the given
+# margin round it
+proc block_below_trunk_layers { block iterm margin } {
+  set pin [$iterm getBBox]
+  set obstructions {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if { [$layer getType] != "ROUTING" || [$layer getRoutingLevel] >= 4 } {
+      continue
+    }
+    lappend obstructions [odb::dbObstruction_create $block $layer \
+      [expr { [$pin xMin] - $margin }] [expr { [$pin yMin] - $margin }] \
+      [expr { [$pin xMax] + $margin }] [expr { [$pin yMax] + $margin }]]
+  }
+  return $obstructions
+}
+
+# The next larger master of CLOCK_BUFFERS, or none
+proc larger_clock_buffer { master } {
+  set names $::env(CLOCK_BUFFERS)
+  set index [lsearch -exact $names [$master getName]]
+  if { $index < 0 || $index + 1 >= [llength $names] } {
+    return NULL
+  }
+  return [[ord::get_db] findMaster [lindex $names [expr { $index + 1 }]]]
+}
+
 proc mend_trunk_access { limit rounds } {
   set block [ord::get_db_block]
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -97,13 +129,38 @@ proc mend_trunk_access { limit rounds } {
     foreach inst [$block getInsts] {
       dict set before [$inst getName] [$inst getLocation]
     }
+    set trunks [clock_trunk_nets $block]
     global_route -start_incremental
     set moved {}
+    set resized {}
+    set obstructions {}
+    set pinned [dict create]
     foreach jog $jogs {
       lassign $jog net iterm dx
       set inst [$iterm getInst]
-      if { [lsearch -exact $moved $inst] >= 0 || [[$inst getMaster] isBlock] } {
+      if { [[$inst getMaster] isBlock] } {
+        if { ![dict exists $pinned [$net getName]] } {
+          lappend obstructions {*}[block_below_trunk_layers $block $iterm \
+            [expr { 2 * [ord::microns_to_dbu $limit] }]]
+          # Reconnecting the pin marks the net for the global router.
+          $iterm disconnect
+          $iterm connect $net
+          dict set pinned [$net getName] $net
+        }
         continue
+      }
+      if { [lsearch -exact $moved $inst] >= 0 || [lsearch -exact $resized $inst] >= 0 } {
+        continue
+      }
+      set master [$inst getMaster]
+      if { [is_buffer_like $master] && [lsearch -exact $trunks [[input_net $inst] getName]] >= 0 \
+          && [lsearch -exact $trunks [[output_net $inst] getName]] >= 0 } {
+        set larger [larger_clock_buffer $master]
+        if { $larger != "NULL" } {
+          $inst swapMaster $larger
+          lappend resized $inst
+          continue
+        }
       }
       set sites [expr { int(ceil(abs(double($dx)) / $site)) }]
       lassign [$inst getLocation] x y
@@ -120,11 +177,13 @@ proc mend_trunk_access { limit rounds } {
       $inst setPlacementStatus PLACED
     }
 
-    # Every net of a cell that moved loses its wires and is routed again.
-    set nets [dict create]
+    # Every net of a cell that moved or was resized loses its wires and is
+    # routed again.
+    set nets $pinned
     foreach inst [$block getInsts] {
       if { [dict exists $before [$inst getName]] \
-          && [dict get $before [$inst getName]] == [$inst getLocation] } {
+          && [dict get $before [$inst getName]] == [$inst getLocation] \
+          && [lsearch -exact $resized $inst] < 0 } {
         continue
       }
       foreach iterm [$inst getITerms] {
@@ -139,9 +198,14 @@ proc mend_trunk_access { limit rounds } {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    utl::info FLW 979 "Moved [llength $moved] clock cells, routing [dict size $nets] nets again."
+    utl::info FLW 979 "Moved [llength $moved] clock cells and resized [llength $resized], routing\
+      [dict size $nets] nets again, [dict size $pinned] of them with the layers below Metal4 blocked\
+      at a partition pin."
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 0
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
   }
   set left [llength [long_trunk_jogs $limit]]
   if { $left > 0 } {
