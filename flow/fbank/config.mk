@@ -31,6 +31,8 @@ export CORE_AREA = $(OUTLINE_FBANK_CORE)
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FBANK_MEMORY_GAP_SITES  = 10
 export FBANK_WINDOW_BAND_SHARE = 0.45
+# Units whose registers stand in the west channel beside the window band
+export FBANK_WEST_UNITS = u_control
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/fbank_macros.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_replace.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/scripts/rows.tcl

@@ -46,3 +46,23 @@ place_fixed $prototype [snap_down [expr { [$core xMax] - [master_width $prototyp
 set y [expr { $y + [master_height $prototype] - [$core yMin] }]
 set y [expr { [snap_up $y $row] + [$core yMin] }]
 place_fixed $transform [snap_down [expr { [$core xMax] - [master_width $transform] }] $site] $y MX
+
+# The control takes the slip and sample inputs from pins over the west
+# channel, within the ports' budget of 3.8 ns. Its registers are kept in the
+# channel beside the window band, since the placer may otherwise take them
+# 500 um east, where the wire from the pins alone misses the budget (run r17).
+set delay_top [[lindex $delay_line 0] getBBox]
+set region [odb::dbRegion_create $block west_units]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] [$delay_top yMax] [[$prototype getBBox] xMin] [[$prototype getBBox] yMin]
+set group [odb::dbGroup_create $region west_units]
+set kept 0
+foreach inst [$block getInsts] {
+  foreach unit $::env(FBANK_WEST_UNITS) {
+    if { [string match "$unit.*" [$inst getName]] } {
+      $group addInst $inst
+      incr kept
+    }
+  }
+}
+utl::info FLW 904 "$kept registers of $::env(FBANK_WEST_UNITS) kept in the west channel beside the window band."
