@@ -2,8 +2,8 @@
 
 # The partition's die, the channels between the four partitions and the top
 # band above them. The top's die and both cores follow from these.
-OUTLINE_PARTITION_WIDTH  = 1077.60
-OUTLINE_PARTITION_HEIGHT = 1738.80
+OUTLINE_PARTITION_WIDTH  = 1053.60
+OUTLINE_PARTITION_HEIGHT = 1693.44
 OUTLINE_CHANNEL_WIDTH    = 29.76
 OUTLINE_BAND_HEIGHT      = 442.26
 

@@ -72,4 +72,4 @@ to_ns = "power_to_ns"
 # outline-goals).
 [[goal]]
 figure = "die_area_um2"
-max = 1873731
+max = 1784209

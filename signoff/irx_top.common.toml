@@ -87,66 +87,65 @@ to_ns = "power_to_ns"
 # lists are generated from the placed top by scripts/ir/supply_feeds.tcl
 # (make supply-feeds).
 sources.VDD = [
-  ["TopMetal2", 1.10, 66.52], ["TopMetal2", 4417.78, 66.52],
-  ["TopMetal2", 1.10, 142.12], ["TopMetal2", 4417.78, 142.12],
-  ["TopMetal2", 1.10, 217.72], ["TopMetal2", 4417.78, 217.72],
-  ["TopMetal2", 1.10, 293.32], ["TopMetal2", 4417.78, 293.32],
-  ["TopMetal2", 1.10, 368.92], ["TopMetal2", 4417.78, 368.92],
-  ["TopMetal2", 1.10, 444.52], ["TopMetal2", 4417.78, 444.52],
-  ["TopMetal2", 1.10, 520.12], ["TopMetal2", 4417.78, 520.12],
-  ["TopMetal2", 1.10, 595.72], ["TopMetal2", 4417.78, 595.72],
-  ["TopMetal2", 1.10, 671.32], ["TopMetal2", 4417.78, 671.32],
-  ["TopMetal2", 1.10, 746.92], ["TopMetal2", 4417.78, 746.92],
-  ["TopMetal2", 1.10, 822.52], ["TopMetal2", 4417.78, 822.52],
-  ["TopMetal2", 1.10, 898.12], ["TopMetal2", 4417.78, 898.12],
-  ["TopMetal2", 1.10, 973.72], ["TopMetal2", 4417.78, 973.72],
-  ["TopMetal2", 1.10, 1049.32], ["TopMetal2", 4417.78, 1049.32],
-  ["TopMetal2", 1.10, 1124.92], ["TopMetal2", 4417.78, 1124.92],
-  ["TopMetal2", 1.10, 1200.52], ["TopMetal2", 4417.78, 1200.52],
-  ["TopMetal2", 1.10, 1276.12], ["TopMetal2", 4417.78, 1276.12],
-  ["TopMetal2", 1.10, 1351.72], ["TopMetal2", 4417.78, 1351.72],
-  ["TopMetal2", 1.10, 1427.32], ["TopMetal2", 4417.78, 1427.32],
-  ["TopMetal2", 1.10, 1502.92], ["TopMetal2", 4417.78, 1502.92],
-  ["TopMetal2", 1.10, 1578.52], ["TopMetal2", 4417.78, 1578.52],
-  ["TopMetal2", 1.10, 1654.12], ["TopMetal2", 4417.78, 1654.12],
-  ["TopMetal2", 1.10, 1729.72], ["TopMetal2", 4417.78, 1729.72],
-  ["TopMetal2", 1.10, 1805.32], ["TopMetal2", 4417.78, 1805.32],
-  ["TopMetal2", 1.10, 1880.92], ["TopMetal2", 4417.78, 1880.92],
-  ["TopMetal2", 1.10, 1956.52], ["TopMetal2", 4417.78, 1956.52],
-  ["TopMetal2", 1.10, 2032.12], ["TopMetal2", 4417.78, 2032.12],
-  ["TopMetal2", 1.10, 2107.72], ["TopMetal2", 4417.78, 2107.72],
-  ["TopMetal2", 1.10, 2183.32], ["TopMetal2", 4417.78, 2183.32],
+  ["TopMetal2", 1.10, 66.52], ["TopMetal2", 4321.78, 66.52],
+  ["TopMetal2", 1.10, 142.12], ["TopMetal2", 4321.78, 142.12],
+  ["TopMetal2", 1.10, 217.72], ["TopMetal2", 4321.78, 217.72],
+  ["TopMetal2", 1.10, 293.32], ["TopMetal2", 4321.78, 293.32],
+  ["TopMetal2", 1.10, 368.92], ["TopMetal2", 4321.78, 368.92],
+  ["TopMetal2", 1.10, 444.52], ["TopMetal2", 4321.78, 444.52],
+  ["TopMetal2", 1.10, 520.12], ["TopMetal2", 4321.78, 520.12],
+  ["TopMetal2", 1.10, 595.72], ["TopMetal2", 4321.78, 595.72],
+  ["TopMetal2", 1.10, 671.32], ["TopMetal2", 4321.78, 671.32],
+  ["TopMetal2", 1.10, 746.92], ["TopMetal2", 4321.78, 746.92],
+  ["TopMetal2", 1.10, 822.52], ["TopMetal2", 4321.78, 822.52],
+  ["TopMetal2", 1.10, 898.12], ["TopMetal2", 4321.78, 898.12],
+  ["TopMetal2", 1.10, 973.72], ["TopMetal2", 4321.78, 973.72],
+  ["TopMetal2", 1.10, 1049.32], ["TopMetal2", 4321.78, 1049.32],
+  ["TopMetal2", 1.10, 1124.92], ["TopMetal2", 4321.78, 1124.92],
+  ["TopMetal2", 1.10, 1200.52], ["TopMetal2", 4321.78, 1200.52],
+  ["TopMetal2", 1.10, 1276.12], ["TopMetal2", 4321.78, 1276.12],
+  ["TopMetal2", 1.10, 1351.72], ["TopMetal2", 4321.78, 1351.72],
+  ["TopMetal2", 1.10, 1427.32], ["TopMetal2", 4321.78, 1427.32],
+  ["TopMetal2", 1.10, 1502.92], ["TopMetal2", 4321.78, 1502.92],
+  ["TopMetal2", 1.10, 1578.52], ["TopMetal2", 4321.78, 1578.52],
+  ["TopMetal2", 1.10, 1654.12], ["TopMetal2", 4321.78, 1654.12],
+  ["TopMetal2", 1.10, 1729.72], ["TopMetal2", 4321.78, 1729.72],
+  ["TopMetal2", 1.10, 1805.32], ["TopMetal2", 4321.78, 1805.32],
+  ["TopMetal2", 1.10, 1880.92], ["TopMetal2", 4321.78, 1880.92],
+  ["TopMetal2", 1.10, 1956.52], ["TopMetal2", 4321.78, 1956.52],
+  ["TopMetal2", 1.10, 2032.12], ["TopMetal2", 4321.78, 2032.12],
+  ["TopMetal2", 1.10, 2107.72], ["TopMetal2", 4321.78, 2107.72],
 ]
 sources.VSS = [
-  ["TopMetal2", 1.10, 28.72], ["TopMetal2", 4417.78, 28.72],
-  ["TopMetal2", 1.10, 104.32], ["TopMetal2", 4417.78, 104.32],
-  ["TopMetal2", 1.10, 179.92], ["TopMetal2", 4417.78, 179.92],
-  ["TopMetal2", 1.10, 255.52], ["TopMetal2", 4417.78, 255.52],
-  ["TopMetal2", 1.10, 331.12], ["TopMetal2", 4417.78, 331.12],
-  ["TopMetal2", 1.10, 406.72], ["TopMetal2", 4417.78, 406.72],
-  ["TopMetal2", 1.10, 482.32], ["TopMetal2", 4417.78, 482.32],
-  ["TopMetal2", 1.10, 557.92], ["TopMetal2", 4417.78, 557.92],
-  ["TopMetal2", 1.10, 633.52], ["TopMetal2", 4417.78, 633.52],
-  ["TopMetal2", 1.10, 709.12], ["TopMetal2", 4417.78, 709.12],
-  ["TopMetal2", 1.10, 784.72], ["TopMetal2", 4417.78, 784.72],
-  ["TopMetal2", 1.10, 860.32], ["TopMetal2", 4417.78, 860.32],
-  ["TopMetal2", 1.10, 935.92], ["TopMetal2", 4417.78, 935.92],
-  ["TopMetal2", 1.10, 1011.52], ["TopMetal2", 4417.78, 1011.52],
-  ["TopMetal2", 1.10, 1087.12], ["TopMetal2", 4417.78, 1087.12],
-  ["TopMetal2", 1.10, 1162.72], ["TopMetal2", 4417.78, 1162.72],
-  ["TopMetal2", 1.10, 1238.32], ["TopMetal2", 4417.78, 1238.32],
-  ["TopMetal2", 1.10, 1313.92], ["TopMetal2", 4417.78, 1313.92],
-  ["TopMetal2", 1.10, 1389.52], ["TopMetal2", 4417.78, 1389.52],
-  ["TopMetal2", 1.10, 1465.12], ["TopMetal2", 4417.78, 1465.12],
-  ["TopMetal2", 1.10, 1540.72], ["TopMetal2", 4417.78, 1540.72],
-  ["TopMetal2", 1.10, 1616.32], ["TopMetal2", 4417.78, 1616.32],
-  ["TopMetal2", 1.10, 1691.92], ["TopMetal2", 4417.78, 1691.92],
-  ["TopMetal2", 1.10, 1767.52], ["TopMetal2", 4417.78, 1767.52],
-  ["TopMetal2", 1.10, 1843.12], ["TopMetal2", 4417.78, 1843.12],
-  ["TopMetal2", 1.10, 1918.72], ["TopMetal2", 4417.78, 1918.72],
-  ["TopMetal2", 1.10, 1994.32], ["TopMetal2", 4417.78, 1994.32],
-  ["TopMetal2", 1.10, 2069.92], ["TopMetal2", 4417.78, 2069.92],
-  ["TopMetal2", 1.10, 2145.52], ["TopMetal2", 4417.78, 2145.52],
+  ["TopMetal2", 1.10, 28.72], ["TopMetal2", 4321.78, 28.72],
+  ["TopMetal2", 1.10, 104.32], ["TopMetal2", 4321.78, 104.32],
+  ["TopMetal2", 1.10, 179.92], ["TopMetal2", 4321.78, 179.92],
+  ["TopMetal2", 1.10, 255.52], ["TopMetal2", 4321.78, 255.52],
+  ["TopMetal2", 1.10, 331.12], ["TopMetal2", 4321.78, 331.12],
+  ["TopMetal2", 1.10, 406.72], ["TopMetal2", 4321.78, 406.72],
+  ["TopMetal2", 1.10, 482.32], ["TopMetal2", 4321.78, 482.32],
+  ["TopMetal2", 1.10, 557.92], ["TopMetal2", 4321.78, 557.92],
+  ["TopMetal2", 1.10, 633.52], ["TopMetal2", 4321.78, 633.52],
+  ["TopMetal2", 1.10, 709.12], ["TopMetal2", 4321.78, 709.12],
+  ["TopMetal2", 1.10, 784.72], ["TopMetal2", 4321.78, 784.72],
+  ["TopMetal2", 1.10, 860.32], ["TopMetal2", 4321.78, 860.32],
+  ["TopMetal2", 1.10, 935.92], ["TopMetal2", 4321.78, 935.92],
+  ["TopMetal2", 1.10, 1011.52], ["TopMetal2", 4321.78, 1011.52],
+  ["TopMetal2", 1.10, 1087.12], ["TopMetal2", 4321.78, 1087.12],
+  ["TopMetal2", 1.10, 1162.72], ["TopMetal2", 4321.78, 1162.72],
+  ["TopMetal2", 1.10, 1238.32], ["TopMetal2", 4321.78, 1238.32],
+  ["TopMetal2", 1.10, 1313.92], ["TopMetal2", 4321.78, 1313.92],
+  ["TopMetal2", 1.10, 1389.52], ["TopMetal2", 4321.78, 1389.52],
+  ["TopMetal2", 1.10, 1465.12], ["TopMetal2", 4321.78, 1465.12],
+  ["TopMetal2", 1.10, 1540.72], ["TopMetal2", 4321.78, 1540.72],
+  ["TopMetal2", 1.10, 1616.32], ["TopMetal2", 4321.78, 1616.32],
+  ["TopMetal2", 1.10, 1691.92], ["TopMetal2", 4321.78, 1691.92],
+  ["TopMetal2", 1.10, 1767.52], ["TopMetal2", 4321.78, 1767.52],
+  ["TopMetal2", 1.10, 1843.12], ["TopMetal2", 4321.78, 1843.12],
+  ["TopMetal2", 1.10, 1918.72], ["TopMetal2", 4321.78, 1918.72],
+  ["TopMetal2", 1.10, 1994.32], ["TopMetal2", 4321.78, 1994.32],
+  ["TopMetal2", 1.10, 2069.92], ["TopMetal2", 4321.78, 2069.92],
+  ["TopMetal2", 1.10, 2145.52], ["TopMetal2", 4321.78, 2145.52],
 ]
 
 # Clock-domain crossings

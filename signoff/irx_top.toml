@@ -17,4 +17,4 @@ gds = "build/flow/top/final.gds"
 # outline-goals).
 [[goal]]
 figure = "die_area_um2"
-max = 9754766
+max = 9346759
