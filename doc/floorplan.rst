@@ -5,11 +5,11 @@ Floorplan
 The inner receiver is a 2:1 rectangle. The four filter-bank partitions stand
 in a row along the south edge, and the top's own logic fills a band along
 the north edge above them. Inside a partition the memories are stacked as
-strips with their pins facing the logic that uses them. All sizes below come from the first synthesis of
-the full RTL. The outline of both levels is set in ``flow/outline.mk``, the
-other settings live in ``flow/fbank/config.mk`` and ``flow/top/config.mk``,
-and the scripts that place the macros, pins and spare cells find them by
-master and port name.
+strips with their pins facing the logic that uses them. The sizes below are
+those of release 2.0's routed layouts. The outline of both levels is set in
+``flow/outline.mk``, the other settings live in ``flow/fbank/config.mk`` and
+``flow/top/config.mk``, and the scripts that place the macros, pins, ties
+and spare cells find them by master and port name.
 
 Sizes
 =====
@@ -51,7 +51,7 @@ block, with each partition counted by its content.
 A partition holds 403,270 um2 of memory and the top 450,307 um2, so the 19
 macros take 2.06 mm2.
 
-.. list-table:: Standard cells
+.. list-table:: Standard cells of release 2.0 (run r17)
    :header-rows: 1
 
    * - Level
@@ -59,43 +59,44 @@ macros take 2.06 mm2.
      - Registers
      - Area at synthesis (um2)
      - Area placed (um2)
-     - Growth to the end
-     - Area expected (um2)
+     - Area routed (um2)
+     - Growth from placement
    * - ``irx_fbank``
-     - 28,135
-     - 4,451
-     - 458,308
-     - 550,241
-     - 7%
-     - 588,757
+     - 25,540
+     - 4,428
+     - 433,017
+     - 524,149
+     - 545,160
+     - 4.0%
    * - ``irx_top`` (own cells)
-     - 27,424
-     - 3,130
-     - 378,487
-     - 458,617
-     - 10%
-     - 504,479
+     - 25,524
+     - 2,906
+     - 356,506
+     - 426,912
+     - 441,658
+     - 3.5%
 
 The placed area is that of the placement stage, after the scan flops have
-replaced the plain ones and the ports and long nets have been buffered; it
-is 20% above the synthesis area at both levels. The growth to the end allows
-for the clock trees, hold buffers at the memory inputs and timing repair.
+replaced the plain ones, the ties have been shared and the spare cells and
+port buffers added. The growth to the routed layout is the clock trees,
+the hold buffers (most of them at the memory inputs of the partition) and
+timing repair. All areas are LEF outlines with the antenna diodes, as
+``make area-breakdown`` counts them.
 
-The routed layouts end with 610,134 um2 of standard cells in a partition
-(35,062 cells) and 469,647 um2 in the top (32,241 cells). The partition is
-above its expected area because it repairs hold into its memories to
-0.15 ns. The block then holds 4 x (610,134 + 403,270) + 469,647 + 450,307 =
-4.97 mm2, which asks for a core of 9.56 mm2 at 52%. An earlier outline with
-a core of 9.45 mm2 reached 52.5% with this content, so each partition was
-made 20 sites wider and the top band four rows taller. The first estimate of
-the plan (3,910 x 1,955 um) assumed about 18,000 cells a partition and is
-too small for the RTL as written: it would reach about 65% with the same
-content.
+The outline of release 2.0 is sized from this content as routed on release
+1.1's outline, spare cells and shared ties included (run r17). There the
+partition held 544,688 um2 of cells and the top 442,120 um2, so the block
+held 4 x (544,688 + 403,270) + 442,120 + 450,307 = 4,684,259 um2, 48.8% of
+that outline's core. Release 1.1 ended with about 16,000 um2 under the 52%
+target, and the spare cells then brought 35,000 um2 and the layouts round
+them 43,000 um2 more (r16), while two placements of the same content
+differed by 0.2% of the core. We therefore keep 1% of the core in hand and
+size the core for 51%: 4,684,259 / 0.51 = 9.18 mm2.
 
 Outline
 =======
 
-.. list-table::
+.. list-table:: Outline of release 2.0, utilization of the routed layouts (run r17)
    :header-rows: 1
 
    * - Level
@@ -103,34 +104,43 @@ Outline
      - Core (um)
      - Utilization routed
    * - ``irx_top`` (whole block)
-     - 4,418.88 x 2,207.52
-     - 9.60, 15.12 to 4,409.28, 2,196.18
-     - 51.8%
+     - 4,322.88 x 2,162.16
+     - 9.60, 15.12 to 4,313.28, 2,150.82
+     - 51.0%
    * - ``irx_fbank``
-     - 1,077.60 x 1,738.80
-     - 7.68, 7.56 to 1,069.92, 1,731.24
-     - 55.3%
+     - 1,053.60 x 1,693.44
+     - 7.68, 7.56 to 1,045.92, 1,685.88
+     - 54.4%
    * - top band
-     - 4,399.68 x 442.26
+     - 4,303.68 x 442.26
      -
-     - 47.3%
+     - 46.9%
 
 We split the core between the partitions and the top band so that both end
 near the target, the partitions a little above it, since their logic sits in
 two bands between long memory strips and routes mostly within a band.
 
-The width comes first. Four partitions and three channels fill the core
-exactly: 4 x 1,077.60 + 3 x 29.76 = 4,399.68 um. The channels are 62 sites
-wide, the largest number of sites under the specification's 30 um, and the
-partition width is a whole number of sites (2,245). For a 2:1 die with a
-core of about 9.6 mm2 the die is about 4,420 x 2,210 um, and the partition
-width follows from it.
+The width comes first. A 2:1 die whose core holds 9.18 mm2 is about
+4,322 x 2,161 um. Four partitions and three channels fill the core exactly,
+and the core keeps 9.60 um at each side, so a partition is
+(4,322 - 19.20 - 3 x 29.76) / 4 = 1,053.4 um, rounded up to a whole number
+of sites: 2,195 sites, 1,053.60 um, and 4 x 1,053.60 + 3 x 29.76 =
+4,303.68 um of core. The channels are 62 sites wide, the largest number of
+sites under the specification's 30 um. The partition's core is 1,038.24 um
+wide, which holds the widest strip (the delay-line pair, 838.08 um) and
+leaves 200.16 um of channel west of it.
 
-The partition height is a multiple of 15.12 um (115 steps, 1,738.80 um), so
-that a partition placed on that grid has its rows (3.78 um) and the
-reserved Metal5 tracks (1.68 um) in line with the top's; 15.12 um is the
-least common multiple of the two. The top band takes the rest of a core of
-577 rows, 442.26 um.
+The core is then 565 rows (2,135.70 um) high, for 9.19 mm2. The band keeps
+release 1.1's 117 rows (442.26 um), which puts the top's 892,000 um2 at
+46.9% of it, and the partitions take the rest, 1,693.44 um. The partition
+height is a multiple of 15.12 um (112 steps), so that a partition placed
+on that grid has its rows (3.78 um) and the reserved Metal5 tracks
+(1.68 um) in line with the top's; 15.12 um is the least common multiple of
+the two. The die is 4,322.88 x 2,162.16 um, a ratio of 1.999.
+
+On this outline the routed block holds 4,685,687 um2, 51.0% of the core,
+which leaves 93,800 um2 (1.0% of the core) under the target. The placed
+block is at 49.9%.
 
 The margins hold what stands outside the core. A partition keeps 16 sites
 and two rows between its core and its edge, room for the pins and the
@@ -169,10 +179,12 @@ well, and are written by scripts rather than typed:
   ``signoff/irx_top.common.toml``, one at each end of every TopMetal2 strap
   of the placed top (Static drop, below).
 
-Both must be run again when the outline changes. On release 1.1's content
-the settings give the outline above, and both levels' placed and routed
-DEFs, views and feed points came out equal to those of commit 178bc70 (run
-r16).
+Both must be run again when the outline changes. On release 1.1's outline
+(1,077.60 x 1,738.80 um partitions and a 4,418.88 x 2,207.52 um die) the
+settings reproduced both levels' placed and routed DEFs, views and feed
+points of commit 178bc70 (run r16). For release 2.0's outline both were run
+on the placed top of run r17, which has 28 TopMetal2 straps of ``VDD`` and
+29 of ``VSS``.
 
 Partition
 =========
@@ -180,8 +192,8 @@ Partition
 .. figure:: irx_fbank.png
    :width: 360px
 
-   ``irx_fbank`` as routed in run r11, from its GDS (``make picture``).
-   North is up. The four memory strips (orange) stand against the east
+   ``irx_fbank`` of release 1.1 as routed in run r11, from its GDS (``make
+   picture``), 24 um wider and 45 um taller than release 2.0's. North is up. The four memory strips (orange) stand against the east
    edge of the core, the delay line at the south edge, then the prototype
    and the transform buffer. The placed cells are drawn as density (blue),
    and the TopMetal1 supply straps faint grey.
@@ -195,23 +207,23 @@ Partition
      - Orientation
      - Pins face
    * - delay line, even words
-     - 231.84
+     - 207.84
      - 7.56
      - MX
      - north, window band
    * - delay line, odd words
-     - 653.28
+     - 629.28
      - 7.56
      - MX
      - north, window band
    * - prototype
-     - 285.12
-     - 733.32
+     - 261.12
+     - 714.42
      - R0
      - south, window band
    * - transform buffer
-     - 384.00
-     - 854.28
+     - 360.00
+     - 835.38
      - MX
      - north, transform band
 
@@ -224,15 +236,24 @@ two memories' Metal4 supply pins reach their facing edges, so abutted
 memories would short VDD to VSS there.
 
 The height between the strips is divided between the two bands: the window band
-(ingest, window lanes and control) takes 45% of the 1,193.79 um left, and
+(ingest, window lanes and control) takes 45% of the 1,148.43 um left, and
 the transform band the rest. The share is that of the placed cell area
 below and above the strips, so both bands come out near 40% full. The
 prototype's place is snapped down to the row grid.
 
 The west side of the core is the channel for the signals between the two
 bands (samples in, folded values out, the coefficient port and the clock
-trunk). It is 224.16 um wide beside the delay-line pair, 277.44 um beside
-the prototype and 376.32 um beside the transform buffer.
+trunk). It is 200.16 um wide beside the delay-line pair, 253.44 um beside
+the prototype and 352.32 um beside the transform buffer.
+
+The control (``u_control``) takes the slip and sample inputs from pins over
+that channel, with 3.8 ns of the period left by the ports' budget. Its 59
+registers are held in the channel beside the window band, between the
+delay-line pair and the prototype, by an inclusive region that the macro
+script draws from the memories' places (``FBANK_WEST_UNITS``). Left free on
+this outline, the placer took them 500 um east, and the paths from the
+ports missed the budget by 0.75 ns at placement, 1.0 ns of it in the wire
+from the pins (run r17).
 
 Cells keep 10 sites off the sides of a memory and two rows off its top and
 bottom (``MACRO_PLACE_HALO``), which leaves the memories' Metal2 pins room
@@ -254,16 +275,16 @@ Top
      - y
      - Orientation
    * - ``u_fbank0`` to ``u_fbank3``
-     - 9.60 + 1,107.36 k
+     - 9.60 + 1,083.36 k
      - 15.12
      - R0, pins north
    * - weight memory 0
-     - 1,394.72
-     - 2,003.40
+     - 1,346.72
+     - 1,958.04
      - R0, pins south
    * - weight memories 1 and 2
-     - 2,239.68 and 3,084.64
-     - 2,003.40
+     - 2,191.68 and 3,036.64
+     - 1,958.04
      - R0, pins south
 
 The partitions go west to east in the order of their instance names, so
@@ -274,8 +295,8 @@ The weight memories line the north edge of the core with their pins facing
 the combiner below them. A gap of 126 sites (60.48 um) at the middle of the
 edge holds the ``clk_core`` pin, and below it the root buffer and the root
 clock gate; the other weight memories stand 126 sites apart too, for the
-combiner's wires. West of the memories, 1,385 um of the band hold the
-sample FIFOs and the register file; east of them, 540 um hold the output
+combiner's wires. West of the memories, 1,337 um of the band hold the
+sample FIFOs and the register file; east of them, 492 um hold the output
 stage.
 
 .. list-table:: Top pins
@@ -377,8 +398,9 @@ The drops of the two levels add, so we share the specification's 3% for
 each rail out as 1.0% for a partition and 2.0% for the top. Sign-off feeds
 a partition over its TopMetal1 pins. For the top we take the chip as
 wire-bonded with the kit's pad ring, whose core ring meets both ends of
-every TopMetal2 strap at the block's west and east edges. Those 58 strap
-ends of each net are the top's feed points in
+every TopMetal2 strap at the block's west and east edges. Those strap ends
+(56 of ``VDD`` and 58 of ``VSS`` on release 2.0's outline) are the top's
+feed points in
 ``signoff/irx_top.common.toml``, written from the placed top by ``make
 supply-feeds``, and nothing feeds the block inside its edges. All current then crosses the die
 along the horizontal TopMetal2 straps (16 ohm from end to end), and the
@@ -430,7 +452,15 @@ Two things break that unless the flow acts:
   After detailed routing, the cell of each such pin moves by the length of
   its jog and the nets of every moved cell are routed again, for up to
   five rounds. The routed partitions so far needed one to three rounds of
-  one or two cells.
+  one or two cells. Two cases do not yield to a move. A buffer whose input
+  and output are both trunks has its two pins too close for two drops at
+  double spacing, so it takes the next larger clock buffer of the tree's
+  list instead, whose output pin reaches farther. A partition's clock pin
+  at the top cannot move, so the top's trunk to it is routed again with
+  Metal2 and Metal3 blocked within 2 um of the pin for that round, and
+  comes down onto the pin on Metal4. Release 2.0's layouts needed two
+  resized buffers in the partition and, in one build, two partition pins
+  at the top (run r17).
 
 The memories' clock pins are taken off the clock before the tree is built,
 so that the builder gives them no branch of their own. Afterwards each
@@ -468,6 +498,126 @@ router can reach the pins on the north edge.
 
 Only fill cells (``sg13g2_fill_1``, ``sg13g2_fill_2``) fill the rows, since
 the kit's decap cells break Metal1 spacing.
+
+Tie cells
+=========
+
+Every flop of the kit has a reset pin, so a flop without a reset holds its
+``RESET_B`` high from a tie cell, and each memory has its test inputs and
+unused pins tied. Release 2.0's partition has 4,042 such flops and 686 tied
+memory pins, and the top has 2,017 tied cell pins and 621 tied memory pins.
+The floorplan gives every tied pin a tie of its own. Placement's design
+repair then merges the ties of the flops but gives every memory pin its own
+tie again, which left 1,286 ties in the partition (9,334 um2) and 962 in the
+top (6,982 um2) on release 1.1's outline (run r17).
+
+``flow/scripts/share_ties.tcl`` shares them by location after the first
+global placement, ahead of the spare cells and the scan chains. It finds
+the tie cells by query (a core master whose one signal pin is an output)
+and takes each kind apart. The loads are ordered in bands, and each load
+not yet served starts a group with the nearest free loads within reach, up
+to the limits below. The group's first tie serves it from the group's
+centre, and the others are deleted. Memory and partition pins are grouped
+apart from cells, since their slew limits are tighter and they stand still
+while the cells move in the later placement. Each shared tie and its net
+is marked dont_touch, because design repair would otherwise give every
+memory pin a tie of its own again. Ties marked dont_touch (the spare cells'
+own) and ties that drive a port (the scan outputs, until the chains take
+them) are left as they are.
+
+A tie cell has no timing arc, so the timer gives its net no slew, and the
+load limit comes from the cells' transistor netlists. ``make tie-drive``
+releases each tie from the other rail into a load at the slow corner
+(1.08 V, 125 C, slow models):
+
+.. list-table:: Tie drive at the slow corner, 10% to 90% (run r17)
+   :header-rows: 1
+
+   * - Load (fF)
+     - ``sg13g2_tiehi`` (ns)
+     - ``sg13g2_tielo`` (ns)
+   * - 50
+     - 0.45
+     - 0.30
+   * - 100
+     - 0.89
+     - 0.58
+   * - 200
+     - 1.77
+     - 1.16
+   * - 300
+     - 2.64
+     - 1.74
+
+The high tie, 8.9 ns/pF, sets the limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - From
+   * - ``TIE_SHARE_FANOUT``
+     - 8
+     - the kit's fanout limit, which sign-off holds
+   * - ``TIE_SHARE_MAX_LOAD``, cells
+     - 0.20 pF
+     - the cells' slew limit of 2.51 ns less the flow's 20% margin (0.225
+       pF), and the kit's 0.3 pF less 20%
+   * - ``TIE_SHARE_MAX_LOAD``, memory and partition pins
+     - 0.05 pF
+     - the memories' slew limit of 0.595 ns less 20% (0.053 pF)
+   * - ``TIE_SHARE_WIRE_CAP``
+     - 0.19 fF/um
+     - the flow's wire estimate plus the 11% of sign-off's extraction
+   * - ``TIE_SHARE_DISTANCE``
+     - 75 um
+     - below
+
+The load of a group counts its pins' capacitance and a star of wire from
+its first load to each other load. Eight flop resets (4.8 fF each) within
+reach of the first take at most 39 fF of pins and 7 x 75 um of wire, 139
+fF in all, and the limit would allow a reach of 120 um. Trial groupings of
+the partition gave 958, 679, 630 and 624 ties at a reach of 30, 50, 75 and
+100 um, so we take 75 um, past which the count hardly falls.
+
+.. list-table:: Tie cells routed on release 1.1's outline, without and with sharing (run r17)
+   :header-rows: 1
+
+   * - Level
+     - Ties on cells
+     - Ties on memory pins
+     - Tie area (um2)
+     - Level's cell area (um2)
+   * - ``irx_fbank``, repair's merge alone
+     - 600
+     - 686
+     - 9,334
+     - 551,888
+   * - ``irx_fbank``, shared
+     - 519
+     - 111
+     - 4,573
+     - 544,688
+   * - ``irx_top``, repair's merge alone
+     - 341
+     - 621
+     - 6,982
+     - 446,651
+   * - ``irx_top``, shared
+     - 276
+     - 105
+     - 2,765
+     - 442,120
+
+Sharing takes 4,761 um2 of ties off a partition and 4,217 um2 off the top,
+23,261 um2 off the block, and the spare cells, counted after it, come to 44
+groups at each level instead of 51 and 48. On the release's own outline the
+routed tie nets carry at most 96 fF in the partition and 168 fF in the
+top on cells (1.5 ns by the table), and 49 fF on memory pins (0.26 ns on a
+high tie, 0.28 ns on a low one). No repair after placement changes them: the
+count and fanout of every tie are the same at placement, after the clock
+tree, after routing and in the final layout.
 
 Spare cells
 ===========
@@ -513,10 +663,11 @@ the group's multiplexer as its enable. It is a scan flop like the others
 and joins its level's ``clk_core`` chains (Scan chains, below).
 
 ``flow/scripts/spare_cells.tcl`` adds the groups after the first global
-placement, before the chains are stitched. The count is 1% of the level's
+placement, after the ties are shared and before the chains are stitched. The count is 1% of the level's
 cells at that point (the netlist with its scan flops and tie cells), over
 the six spare cells of a group, rounded up: 57 groups in a partition and
-52 in the top for release 1.1's content. The script takes the rows as cut
+52 in the top for release 1.1's content, and 44 at each level for release
+2.0's, whose ties are shared by then (run r17). The script takes the rows as cut
 round the macros, less the placement blockages, and lays a square lattice
 over the core with one point for each group's share of that row area,
 alternate lines offset by half a step. It makes the step as coarse as
@@ -577,24 +728,29 @@ that clock's chains. No chain ends on the first stage of a synchronizer.
      - Clock
      - Flops a chain, release 1.1
      - With spare flops (r16)
+     - Release 2.0 (r17)
    * - ``irx_fbank``
      - 0 to 4
      - ``clk_core``
      - 975
      - 986 or 987
+     - 894 or 895
    * - ``irx_top``
      - 20 to 23
      - ``clk_core``
      - 452
      - 465
+     - 458
    * - ``irx_top``
      - 24
      - ``clk_adc``
      - 996
      - 996
+     - 560
    * - ``irx_top``
      - 25
      - ``hclk``
+     - 558
      - 558
      - 558
 

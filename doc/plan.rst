@@ -1588,12 +1588,12 @@ and its sign-off run on commit 153e7f4 ends with 0.064 ns (r06).
 Floorplan and power
 ===================
 
-``doc/floorplan.rst`` derives the floorplan from the data flow and the first
-synthesis. The die is a 2:1 rectangle with the four partitions in a row
-along the south edge and the top's logic in a band along the north edge. The
-figures below are those of the flow settings (``flow/outline.mk`` for the
-outline, ``flow/*/config.mk`` for the rest) and of the layouts routed on
-them at commit 153e7f4 (r05), which both levels' sign-off runs use.
+``doc/floorplan.rst`` derives the floorplan from the data flow and release
+2.0's routed content. The die is a 2:1 rectangle with the four partitions in
+a row along the south edge and the top's logic in a band along the north
+edge. The figures below are those of the flow settings (``flow/outline.mk``
+for the outline, ``flow/*/config.mk`` for the rest), on which release 2.0's
+layouts were routed in run r17.
 
 .. list-table::
    :header-rows: 1
@@ -1601,11 +1601,11 @@ them at commit 153e7f4 (r05), which both levels' sign-off runs use.
    * - Item
      - Value
    * - die
-     - 4,418.88 x 2,207.52 um
+     - 4,322.88 x 2,162.16 um
    * - core
-     - 9.60, 15.12 to 4,409.28, 2,196.18 um
+     - 9.60, 15.12 to 4,313.28, 2,150.82 um
    * - partition
-     - 1,077.60 x 1,738.80 um, core 7.68, 7.56 to 1,069.92, 1,731.24 um
+     - 1,053.60 x 1,693.44 um, core 7.68, 7.56 to 1,045.92, 1,685.88 um
    * - channels between partitions
      - 29.76 um (62 sites)
    * - top band
@@ -1877,10 +1877,15 @@ fewer window lanes, a smaller combiner or a change of the schedule's
 storage, each of which changes the function or the cycle counts.
 
 With 2,063,387 um2 of memories the block holds about 4.70 mm2, which asks for
-a core of about 9.04 mm2 at 52%. The outline keeps about 1% of the core in
-hand for the growth between builds, since release 1.1's first outline failed
-at 52.5% and spare cells alone took 52.6% on its final one (run r16). The
-outline is derived from the routed content in ``doc/floorplan.rst``.
+a core of about 9.04 mm2 at 52%. Routed with spare cells and shared ties,
+release 2.0 holds 4,684,259 um2 (2,620,872 um2 of standard cells), and
+``doc/floorplan.rst`` sizes the outline from that content at 51% of the
+core. The 1% kept in hand covers the growth between builds, since release
+1.1's first outline failed at 52.5% and spare cells alone took 52.6% on its
+final one (runs r16 and r17). Sharing the ties saved 4,761 um2 a partition
+and 4,217 um2 at the top, less than the 8,000 um2 planned, because design
+repair already merges the ties of the flops and only the memory pins kept a
+tie each.
 The spare cells for metal-only changes (``doc/floorplan.rst``, section
 Spare cells) count in the utilization like any other standard cell. Added
 to release 1.1's content they hold 35,054 um2, and the layouts placed

@@ -286,6 +286,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make unit-blocks` | the four block-level unit tests: `unit-fft16`, `unit-transform`, `unit-window`, `unit-ahb-regs` |
 | `make outline-goals` | each level's die-area goal in its sign-off configuration, from the outline in `flow/outline.mk` |
 | `make supply-feeds` | the top's supply feed points in `signoff/irx_top.common.toml`, from the placed top's TopMetal2 straps |
+| `make tie-drive` | the tie cells' rise and fall into a load at the slow corner, from which the load limit of a shared tie comes |
 
 `build/` should be a link to a folder outside the checkout. CI starts from
 an empty one. The sign-off's record figures (`runs/signoff.csv`) are
