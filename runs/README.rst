@@ -496,6 +496,61 @@ in um2. The records beside this table give the cause and the fix of each.
      - 0
      - 35,548
      - 618,533
+   * - ``r17``
+     - 368398b
+     - ``irx_fbank``
+     - routed on release 1.1's outline, shared ties
+     - +0.538
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 30,469
+     - 544,688
+   * - ``r17``
+     - 368398b
+     - ``irx_top``
+     - routed on release 1.1's outline, shared ties; block 48.8%
+     - +0.408
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 30,195
+     - 442,120
+   * - ``r17``
+     - 7539cdb
+     - ``irx_fbank``
+     - routed on the new outline, control held west (-0.202 ns placed)
+     - +0.493
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 30,500
+     - 545,160
+   * - ``r17``
+     - 7539cdb
+     - ``irx_top``
+     - routed on the new outline; block 51.0%
+     - +0.589
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 30,269
+     - 441,658
+   * - ``r17``
+     - 7539cdb
+     - ``irx_fbank``
+     - sign-off, slack only, PASS
+     - +0.419
+     - 0
+     - +0.091
+     - -
+     - -
+     - 30,500
+     - 545,160
    * - ``r18``
      - 42aed54
      - ``irx_top``
