@@ -69,3 +69,26 @@ area-breakdown: synth-units-$(LEVEL)
 	  --flat $(AREA_FROM)/flow/$(LEVEL)/synth/$(AREA_DESIGN).v \
 	  $(foreach s,$(AREA_STAGES),--stage $(s)=$(AREA_LEVEL_OUT)/stages/$(s).txt) \
 	  --tool-lines '$(PNR_OWN_LINES)' --out $(AREA_LEVEL_OUT)/breakdown
+
+# Block placed standard-cell area of the routed layouts against the release's
+# own goal (plan, Area plan), with the job's 20% bound reported beside it
+AREA_GOAL_UM2 ?= 2635000
+AREA_BOUND_UM2 ?= 2329000
+AREA_BASELINE_UM2 ?= 2911278
+
+.PHONY: block-area block-area-bad
+block-area:
+	$(MAKE) --no-print-directory area-breakdown LEVEL=fbank AREA_STAGES=6_final
+	$(MAKE) --no-print-directory area-breakdown LEVEL=top AREA_STAGES=6_final
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/area/block_area.py \
+	  --partition $(AREA_OUT)/fbank/breakdown.json --top $(AREA_OUT)/top/breakdown.json \
+	  --goal $(AREA_GOAL_UM2) --bound $(AREA_BOUND_UM2) --baseline $(AREA_BASELINE_UM2) \
+	  | tee $(AREA_OUT)/block_area.txt
+
+# The same check must fail with a goal below the layouts' area.
+block-area-bad:
+	@if $(PYTHON_EXE) $(PROJECT_DIR)/scripts/area/block_area.py \
+	  --partition $(AREA_OUT)/fbank/breakdown.json --top $(AREA_OUT)/top/breakdown.json \
+	  --goal 2329000 --bound $(AREA_BOUND_UM2) --baseline $(AREA_BASELINE_UM2); then \
+	  echo "block area bad input: FAIL, the check passed a goal of 2,329,000 um2"; exit 1; \
+	else echo "block area bad input: PASS, the check failed as it must"; fi

@@ -13,9 +13,9 @@ SIGNOFF_LOGS ?= $(PROJECT_DIR)/build/signoff-logs
 # levels' drop read both sign-off runs, so they come last.
 SIGNOFF_PHASE1 := layout views-fbank views-top
 SIGNOFF_PHASE2 := signoff-fbank rules-routed-fbank floorplan-routed-fbank eq-fbank scan-fbank \
-  xstate-rtl xstate-synth rules-routed-top floorplan-routed-top scan-routed-top
+  xstate-rtl xstate-synth rules-routed-top floorplan-routed-top scan-routed-top model-loss
 SIGNOFF_PHASE3 := signoff-top eq-routed-top xstate-routed idle-power-routed
-SIGNOFF_PHASE4 := flat-timing flat-clocks ir-levels
+SIGNOFF_PHASE4 := flat-timing flat-clocks ir-levels block-area block-area-bad
 
 # Sign-off runs at the release bars: make signoff SIGNOFF_ARGS=--release
 SIGNOFF_ARGS ?=
