@@ -563,3 +563,15 @@ in um2. The records beside this table give the cause and the fix of each.
      - -
      - -
      - -
+   * - ``r19``
+     - 4220961
+     - both
+     - RTL freeze: hierarchical synthesis 435,369 um2 a partition against
+       the plan's 440,229; routed figures of r17
+     - -0.202 placed, partition
+     - 0
+     - -
+     - 0
+     - 0
+     - 25,544 / 25,531 at synthesis
+     - 432,924 / 356,360 at synthesis
