@@ -1,4 +1,5 @@
-// Unit test of the 16-point engine against the fixed-point model, with random stalls and empty frames
+// Unit test of the 16-point engine against the fixed-point model, with random stalls, empty frames
+// and a reset in mid-frame
 
 module fbank_fft16_tb;
 
@@ -45,6 +46,12 @@ module fbank_fft16_tb;
   int          result_frame = 0;
   string       vectors;
 
+  // Frames fed again for the reset test, after the checked ones
+  logic        refeed = 1'b0;
+  logic        reset_done = 1'b0;
+  int          refeed_starts = 0;
+  int          outputs_after_reset = 0;
+
   initial begin
     if (!$value$plusargs("vectors=%s", vectors)) begin
       $fatal(1, "ERROR: no +vectors=DIR");
@@ -86,9 +93,11 @@ module fbank_fft16_tb;
       advance = 1'b1;
     end
     if (phase == 4'd0) begin
-      in_real = (frame_number < FRAMES) && sending;
+      in_real = ((frame_number < FRAMES) && sending) || refeed;
     end
-    if (frame_real || (phase == 4'd0 && in_real)) begin
+    if (refeed) begin
+      in_data = frames[0][phase];
+    end else if (frame_real || (phase == 4'd0 && in_real)) begin
       in_data = frames[frame_number][input_index];
     end
   end
@@ -97,7 +106,10 @@ module fbank_fft16_tb;
     if (phase == 4'd0 && advance) begin
       sending <= ($urandom % 5 != 0);
     end
-    if (advance && (frame_real && phase != 4'd0 || phase == 4'd0 && in_real)) begin
+    if (refeed && advance && phase == 4'd0) begin
+      refeed_starts <= refeed_starts + 1;
+    end
+    if (!refeed && advance && (frame_real && phase != 4'd0 || phase == 4'd0 && in_real)) begin
       if (input_index == 15) begin
         input_index <= 0;
         frame_number <= frame_number + 1;
@@ -105,7 +117,10 @@ module fbank_fft16_tb;
         input_index <= input_index + 1;
       end
     end
-    if (advance && out_valid) begin
+    if (reset_done && out_valid) begin
+      outputs_after_reset++;
+    end
+    if (advance && out_valid && result_frame < FRAMES) begin
       // Results leave in frame order, index 15 last
       int f;
       f = result_frame;
@@ -137,6 +152,31 @@ module fbank_fft16_tb;
     end
     if (holding) begin
       $error("engine still holding data");
+      errors++;
+    end
+
+    // Reset in mid-frame, with one whole frame and half of the next inside: the engine must
+    // come out of reset empty, and no result may leave without a new frame
+    @(negedge clk);
+    refeed = 1'b1;
+    wait (refeed_starts == 2 && phase == 4'd8);
+    @(negedge clk);
+    refeed = 1'b0;
+    if (!holding) begin
+      $error("engine not holding data before the reset test");
+      errors++;
+    end
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    reset_done = 1'b1;
+    if (holding) begin
+      $error("engine holding data after reset");
+      errors++;
+    end
+    repeat (100) @(posedge clk);
+    if (outputs_after_reset != 0) begin
+      $error("%0d results after reset without a frame", outputs_after_reset);
       errors++;
     end
     if (errors == 0) begin
