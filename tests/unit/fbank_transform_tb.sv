@@ -4,7 +4,8 @@
 // the late half of s-1, and the late half of s starts symbol_cycles after that
 // of s-1. The control side is modelled by a drop check for slot s two symbols
 // later, 614 cycles after the late half of s+1 starts (320 samples of s+2).
-// Reads the vectors written by fbank_transform_vectors.py from +vectors=DIR.
+// A clear in mid-join and one more symbol follow. Reads the vectors written by
+// fbank_transform_vectors.py from +vectors=DIR.
 
 module fbank_transform_tb;
 
@@ -16,6 +17,8 @@ module fbank_transform_tb;
   localparam int DROPPED = 6;
   localparam int ABANDONED = 8;
   localparam int STALL_CYCLES = 400;
+  localparam int CLEARED = 9;
+  localparam int RESTARTED = 10;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -88,9 +91,15 @@ module fbank_transform_tb;
             z_values[symbol * 512 + base + 1], z_values[symbol * 512 + base]};
   endfunction
 
+  // Late groups by class pair {0,7}, {1,6}, {2,5}, {3,4}, as the window sends them
+  function automatic int late_group(input int i);
+    return (i < 48) ? 8 * ((i / 2) % 8) + ((i / 16) ^ ((i % 2) * 7)) : 8 * (i % 8) + (((i / 8) % 2) ? 4 : 3);
+  endfunction
+
   // Inputs change at the falling edge; zv_ready is sampled there for the next rising edge
   task automatic send_group(input int symbol, input logic early, input int index);
     logic accepted;
+    int   waited;
     @(negedge clk);
     zv_valid = 1'b1;
     zv_early = early;
@@ -100,8 +109,15 @@ module fbank_transform_tb;
     zv_deliver = delivered[symbol];
     zv_last = (index == (early ? 63 : 60));
     accepted = 1'b0;
+    waited = 0;
     while (!accepted) begin
+      if (waited == 4 * PLAN_SYMBOL_CYCLES) begin
+        $error("symbol %0d group %0d not accepted in %0d cycles", symbol, index, waited);
+        errors++;
+        break;
+      end
       accepted = zv_ready;
+      waited++;
       @(posedge clk);
       @(negedge clk);
     end
@@ -153,10 +169,8 @@ module fbank_transform_tb;
       while (cycle < late_start[s]) begin
         @(posedge clk);
       end
-      // Late groups by class pair {0,7}, {1,6}, {2,5}, {3,4}, as the window sends them
       for (int i = 0; i < 64; i++) begin
-        send_group(s, 1'b0, (i < 48) ? 8 * ((i / 2) % 8) + ((i / 16) ^ ((i % 2) * 7))
-                                     : 8 * (i % 8) + (((i / 8) % 2) ? 4 : 3));
+        send_group(s, 1'b0, late_group(i));
       end
     end
   end
@@ -287,8 +301,9 @@ module fbank_transform_tb;
   int pass_symbol = 0;
   int done_symbol = 0;
   int readout_symbol = 0;
+  logic main_run = 1'b1;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && main_run) begin
       if (dut.u_pass.start) begin
         while (pass_symbol == NOT_DELIVERED - 99 || pass_symbol == ABANDONED) pass_symbol++;
         pass_start_time[pass_symbol] = cycle;
@@ -317,6 +332,69 @@ module fbank_transform_tb;
     port_a_writes += int'(dut.u_tbuf.wr_ce);
     port_b_reads += int'(dut.u_tbuf.rd_ce);
   end
+
+  // Clear in mid-join. tf_clear comes in the cycle after the join's read of the low partner
+  // word of a late group in queue entry 0, so the read never returns and its tag is the last
+  // one that the buffer control took. The next symbol's first late group lands in entry 0
+  // again and must wait for its own partner word.
+  logic clear_armed = 1'b0;
+  logic clear_sent = 1'b0;
+  int   clear_cycle = 0;
+
+  always @(posedge clk) begin
+    tf_clear <= 1'b0;
+    if (clear_armed && dut.u_join.rd_req && dut.u_join.rd_grant && dut.u_join.rd_tag == 2'b00) begin
+      tf_clear <= 1'b1;
+      clear_armed <= 1'b0;
+      clear_sent <= 1'b1;
+      clear_cycle <= cycle;
+    end
+  end
+
+  task automatic clear_in_join();
+    int late_done;
+    main_run = 1'b0;
+    for (int i = 0; i < 64; i++) begin
+      send_group(CLEARED, 1'b1, (i / 8) + 8 * (i % 8));
+    end
+    repeat (200) @(posedge clk);
+    clear_armed = 1'b1;
+    for (int i = 0; i < 64 && !clear_sent; i++) begin
+      send_group(CLEARED, 1'b0, late_group(i));
+    end
+    repeat (4) @(posedge clk);
+    if (!clear_sent) begin
+      $error("no read of a low partner word from entry 0 in symbol %0d", CLEARED);
+      errors++;
+      clear_armed = 1'b0;
+      return;
+    end
+
+    // The symbol after the restart, in slot 0
+    expected_symbol = RESTARTED;
+    expected_subband = 40;
+    for (int i = 0; i < 64; i++) begin
+      send_group(RESTARTED, 1'b1, (i / 8) + 8 * (i % 8));
+    end
+    repeat (200) @(posedge clk);
+    for (int i = 0; i < 64; i++) begin
+      send_group(RESTARTED, 1'b0, late_group(i));
+    end
+    late_done = cycle;
+    while (expected_symbol == RESTARTED && cycle < late_done + 3 * PLAN_SYMBOL_CYCLES) begin
+      @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
+    if (expected_symbol == RESTARTED) begin
+      $error("symbol %0d after the clear stopped at subband %0d", RESTARTED, expected_subband);
+      errors++;
+    end
+    if (!tf_idle) begin
+      $error("tf_idle low after the symbol that followed the clear");
+      errors++;
+    end
+    $display("clear in mid-join at cycle %0d, symbol %0d read out after it", clear_cycle, RESTARTED);
+  endtask
 
   initial begin
     int limit;
@@ -362,6 +440,7 @@ module fbank_transform_tb;
     $display("sb_last interval %0d cycles (mean of %0d), worst latency %0d cycles", 
              interval_count > 0 ? interval_sum / interval_count : 0, interval_count, latency_worst);
     $display("port A %0d writes, port B %0d reads", port_a_writes, port_b_reads);
+    clear_in_join();
     if (errors == 0) begin
       $display("PASS fbank_transform_tb");
     end else begin
