@@ -135,6 +135,7 @@ module fbank_window_tb #(
   int          slips_down = 0;
   int          phases_seen [4] = '{0, 0, 0, 0};
   bit          running = 1'b0;
+  bit          held_write_taken = 1'b0;
 
   function automatic int tap_h(int n);
     return (n < 1024) ? proto_tap[n] : proto_tap[2047 - n];
@@ -406,6 +407,11 @@ module fbank_window_tb #(
       $display("ERROR: still primed after disable");
       errors++;
     end
+    repeat (3) @(posedge clk);
+    if (!held_write_taken) begin
+      $display("ERROR: prototype write offered in mid-traffic not taken once idle");
+      errors++;
+    end
     $display("lanes %0d: %0d symbols, %0d transfers, %0d values checked, %0d saturated, partial symbol %s",
              LANES, SYMBOLS, transfers, checked, saturated, abandons == 1 ? "abandoned" : "cancelled");
     $display("slips up %0d down %0d, base phases 0/1/2/3: %0d/%0d/%0d/%0d, longest ready gap %0d cycles, window active %0d cycles a symbol",
@@ -417,6 +423,33 @@ module fbank_window_tb #(
       $display("FAIL: %0d errors", errors);
     end
     $finish;
+  end
+
+  // Prototype writes only while idle
+  always @(posedge clk) begin
+    if (rst_n && cfg_ready && !sts_idle) begin
+      $display("ERROR: %0t cfg_ready high while the partition is not idle", $time);
+      errors++;
+    end
+    if (rst_n && cfg_valid && cfg_ready && running) begin
+      $display("ERROR: %0t prototype word %0d written while receiving", $time, cfg_addr);
+      errors++;
+    end
+  end
+
+  // A prototype write offered in symbol 5 waits for idle; it rewrites word 37 unchanged
+  initial begin
+    wait (symbol_end.size() == 6);
+    @(posedge clk);
+    #1;
+    cfg_addr = 8'd37;
+    for (int j = 0; j < 4; j++) cfg_data[16*j +: 16] = 16'(proto_tap[4 * 37 + j]);
+    cfg_valid = 1'b1;
+    @(posedge clk);
+    while (!cfg_ready) @(posedge clk);
+    #1;
+    cfg_valid = 1'b0;
+    held_write_taken = 1'b1;
   end
 
 endmodule
