@@ -1,4 +1,5 @@
-// Sample FIFO and its clear handshake: order, capacity, overflow, Gray pointers and resets of each domain
+// Sample FIFO and its clear handshake: order, capacity, overflow, Gray pointers, resets of each domain
+// and the release of the reset synchronizers
 `timescale 1ns/1ps
 
 module top_sample_fifo_tb;
@@ -67,6 +68,7 @@ module top_sample_fifo_tb;
   int reads_since_reset = 0;
   int overflows = 0;
   int late_captures = 0;
+  int releases_checked = 0;
 
   // First stages that resolve late. A request or acknowledge that changed
   // less than a window before a capturing edge is taken a cycle late in
@@ -195,6 +197,39 @@ module top_sample_fifo_tb;
     rd_cleared = !core_rst_n || rd_clear;
   end
 
+  // Each reset synchronizer asserts its output with its pin and releases it on the second
+  // clock edge after the pin. An edge in the very step of the release may count either way.
+  `define RELEASE_CHECK(NAME, CLOCK, PIN, OUTPUT) \
+    if (1) begin : NAME \
+      int edges = 0; \
+      logic unsure = 1'b0; \
+      realtime released_at = 0.0; \
+      always @(PIN) begin \
+        edges = 0; \
+        unsure = 1'b0; \
+        released_at = $realtime; \
+        #0.01; \
+        if (!PIN && OUTPUT !== 1'b0) begin \
+          $error("%m: reset output still high after its pin fell"); \
+          errors++; \
+        end \
+      end \
+      always @(posedge CLOCK) begin \
+        if (PIN && $realtime == released_at) unsure = 1'b1; \
+        if (PIN && $realtime > released_at) edges++; \
+      end \
+      always @(negedge CLOCK) begin \
+        if (PIN && (!unsure || edges >= 2) && OUTPUT !== (edges >= 2)) begin \
+          $error("%m: reset output %b after %0d clock edges since the release", OUTPUT, edges); \
+          errors++; \
+        end \
+        if (PIN && !unsure && edges == 2) releases_checked++; \
+      end \
+    end
+
+  `RELEASE_CHECK(g_adc_release, clk_adc, rst_adc_pin_n, adc_rst_n)
+  `RELEASE_CHECK(g_core_release, clk_core, rst_core_pin_n, core_rst_n)
+
   // Writer: a counter, written on most ADC cycles
   always @(negedge clk_adc) begin
     wr_en <= ($urandom_range(99) < write_percent);
@@ -278,12 +313,13 @@ module top_sample_fifo_tb;
       $error("clear handshake did not finish");
       errors++;
     end
-    if (errors != 0 || reads < 10000 || overflows == 0 || reads_since_reset < 100 || late_captures < 50) begin
-      $error("FAIL: %0d errors, %0d reads, %0d overflows, %0d reads after the last reset, %0d late captures",
-             errors, reads, overflows, reads_since_reset, late_captures);
+    if (errors != 0 || reads < 10000 || overflows == 0 || reads_since_reset < 100 || late_captures < 50
+        || releases_checked < 400) begin
+      $error("FAIL: %0d errors, %0d reads, %0d overflows, %0d reads after the last reset, %0d late captures, %0d reset releases timed",
+             errors, reads, overflows, reads_since_reset, late_captures, releases_checked);
     end else begin
-      $display("PASS: %0d words read in order, %0d writes to fill %0d words and the head, %0d lost writes flagged, %0d late captures, Gray pointers clean",
-               reads, accepted_until_full, FIFO_DEPTH, overflows, late_captures);
+      $display("PASS: %0d words read in order, %0d writes to fill %0d words and the head, %0d lost writes flagged, %0d late captures, Gray pointers clean, %0d reset releases on the second edge",
+               reads, accepted_until_full, FIFO_DEPTH, overflows, late_captures, releases_checked);
     end
     $finish;
   end
