@@ -970,9 +970,10 @@ Unit simulations
 The unit simulations in ``tests/unit/`` run outside the sign-off command;
 ``make ci`` runs every one of them (``make unit-blocks`` runs the four
 block-level tests in turn). The results of the engine, transform and window
-tests are from commit f32dec3, with release 2.0's arithmetic, and those of
-the register file's test from commit 178bc70. Their failures on a changed
-input come from one-off runs on the same commits.
+tests are from commit f32dec3, with release 2.0's arithmetic, those of the
+reset, clear and idle checks added to them and to the FIFO test from commit
+7e7eefc, and those of the register file's test from commit 178bc70. Their
+failures on a changed input come from one-off runs on the same commits.
 
 .. list-table::
    :header-rows: 1
@@ -1011,23 +1012,32 @@ input come from one-off runs on the same commits.
        mixed with full-scale values and a quarter of small values. The
        advance is random in three cycles of four, with empty frames between
        real ones. Every output is checked once, and the engine ends empty.
+       Then the engine is reset with one frame and a half inside, and must
+       hold nothing after the release and give no result.
      - pass, 400 frames, 1,305 of the 12,800 output parts saturated.
        Vectors with one guard bit fewer (``FFT16_VECTORS=--guard 1``) fail
        with 632 errors, and without the extra digit bit (``--extra 0``)
        with 443. Copies of the RTL fail with 1,742 errors with the last
        digit of 30274 at 2^2 instead of 2^1, with 386 with the product of
        a negative constant taken on the negated operand, and with 2,428
-       with the output's rounding bias halved.
+       with the output's rounding bias halved, and a copy whose
+       ``previous_valid`` is not reset holds data after the reset.
    * - ``make unit-transform``
      - The transform side against subbands from the fixed-point model's
        twiddle multiplier and engine at the filter bank's arithmetic,
        written by ``tests/unit/fbank_transform_vectors.py``, which first
        checks its steps against the model's whole analysis of a random
        window. Twelve symbols; symbol 3 not delivered, 6 dropped by the
-       drop check and 8 abandoned; ``sb_ready`` at 80% from symbol 9.
+       drop check and 8 abandoned; ``sb_ready`` at 80% from symbol 9. Then
+       ``tf_clear`` cuts symbol 9 in the cycle after the join's first read
+       of a low partner word from queue entry 0, and symbol 10 follows in
+       slot 0 and is checked.
      - pass; ``sb_last`` every 999 cycles, worst latency 1,182 cycles, as
-       with release 1.1's arithmetic. Vectors with one guard bit fewer in
-       the engine (``TRANSFORM_VECTORS=--guard 1``) fail with 720 errors.
+       with release 1.1's arithmetic, and symbol 10 read out after the
+       clear at cycle 13,230. Vectors with one guard bit fewer in the engine
+       (``TRANSFORM_VECTORS=--guard 1``) fail with 720 errors. A join that
+       marks a low partner word as returned from a stale return tag gives a
+       wrong symbol 10 from subband 40 on.
    * - ``make unit-window``
      - Control, ingest, window and the delay-line and prototype memories on
        14 symbols with slips up and down (the window base passes every
@@ -1035,12 +1045,14 @@ input come from one-off runs on the same commits.
        backpressure, and a disable in a partial symbol. Every folded value
        is checked against the definition of the window and fold, with each
        product rounded by ``LANE_SHIFT`` (8) and the sum by ``FOLD_SHIFT``
-       (5), parameters of the bench.
+       (5), parameters of the bench. ``cfg_ready`` must be high only while
+       ``sts_idle`` is, and a prototype write offered in symbol 5 must wait
+       for idle after the disable.
      - pass, 5,632 values checked, 63 saturated, the partial symbol
        abandoned, with four lanes and with three (``-G LANES=3``). With
        ``FOLD_SHIFT`` at 4, ``LANE_SHIFT`` at 7, or release 1.1's exact sum
        rounded by 13 (``-G LANE_SHIFT=0 -G FOLD_SHIFT=13``) it stops after
-       20 errors.
+       20 errors. A control whose ``cfg_ready`` is always high fails it.
    * - ``make unit-ahb-regs``
      - The AHB-Lite register file: reads of every size, byte and halfword
        writes, ERROR responses, commits, and the reset value of ``ID`` and
@@ -1061,47 +1073,70 @@ Coverage and mutants
 
 Coverage and mutants are measured by the sign-off command over all runs
 of this bench, at the top and at the partition level, where ``u_fbank0`` is
-the design under test. No code is excluded from coverage. The figures are
-those of the sign-off's bench, coverage and mutant checks of both levels on
-the bench after release 1.0, which adds ``pullin_threshold``, the hold
-before the mark in ``toggle`` and the second saturated value in
-``fullscale``. In the release run r11, on the earlier bench, the top's draw
-caught 26 of 30 and 16 of 20, with the same coverage, and the partition's
-figures were those below. The partition's eleven runs took 28.6 s
-together.
+the design under test. No code is excluded from coverage. Release 2.0's
+figures come from ``signoff run signoff/irx_top.toml --only
+coverage,mutants`` and the same for ``signoff/irx_fbank.toml``, run on
+commit c1a2199 at the default draw. That commit holds release 2.0's RTL and
+the locked bench, which no later commit changes. Release 1.1's figures are
+those of the ECO top's sign-off in r13 and of the partition's checks after
+release 1.0, on the same bench. CI's mutant check on commit 9c55563, which
+holds release 1.1's RTL with ECO 1 in the sources, gave the same figures and
+the same survivors, and its draw is the one compared below.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Release
      - Lines
      - Branches
      - Mutants caught, all modules
      - Mutants caught, control
    * - ``irx_top``
+     - 2.0
+     - 99.09 %
+     - 98.74 %
+     - 27 of 30
+     - 16 of 20
+   * - ``irx_top``
+     - 1.1
      - 98.74 %
      - 98.44 %
      - 28 of 30
      - 17 of 20
    * - ``irx_fbank``
+     - 2.0
+     - 99.63 %
+     - 99.12 %
+     - 29 of 30
+     - 15 of 20
+   * - ``irx_fbank``
+     - 1.1
      - 99.14 %
      - 98.72 %
      - 29 of 30
      - 16 of 20
    * - limit
+     -
      - 90 %
      - 90 %
      - 26 of 30
      - 14 of 20
 
+Both levels pass, but release 2.0 catches one mutant fewer than release 1.1
+in three of the four counts. The unit tests run outside the sign-off
+command and do not count in these figures, so the tests added below leave
+them as they are. On release 1.1 the partition's eleven runs took 28.6 s
+together.
+
 The code left uncovered needs values or timing that the bench cannot give
 with the model's cases:
 
-* saturation in the shared multiplier, the pass-2 negation, the combiner
-  and the timing loop, since no case comes near full scale there, the
-  loop's 24-bit integrator would need hundreds of symbols of the cases'
-  timing errors, and its step limit of 1.5 samples lies beyond any timing
-  error that the pilots give;
+* saturation in the pass-2 negation, the negative limit of the fold sums,
+  the combiner and the timing loop, since no case comes near full scale
+  there, the loop's 24-bit integrator would need hundreds of symbols of the
+  cases' timing errors, and its step limit of 1.5 samples lies beyond any
+  timing error that the pilots give;
 * window base phases 2 and 3, since the case with slips slips once each way
   and so reaches phases 0 and 1 only;
 * a partition waiting for a symbol start for more than one cycle, or cleared
@@ -1113,107 +1148,171 @@ with the model's cases:
 * the reset synchronizers' bypass in test mode, which the scan shift bench
   exercises.
 
-The mutants below survived the sign-off's draw on the bench before the
-changes that now catch three of them. We applied each one by hand to a copy
-of the RTL, to the named instance alone, and ran the twelve runs with a
-monitor that prints every change of the top's outputs and every transfer of
-``u_fbank3``'s subband stream. Both were compared with the same runs on the
-RTL as designed. The others change no port, or change only the cycle of an
-event within the freedom that the specification leaves.
+Mutant survivors
+----------------
+
+The draw follows each expression's text. Release 2.0 therefore draws new
+mutants where its lines changed, and a few others where those changes moved
+the draw. At the top, five of the 30 mutants over all modules and two of the
+20 in control logic are new, and at the partition two of each. Two of the new
+ones survive, and one mutant of both draws is no longer caught. Each accounts
+for one of the lower counts:
+
+* top 23 (all modules) replaces release 1.1's bit 5 of a window lane's exact
+  product, which every folded value used. It now sits below the lane's
+  rounding, where it changes nothing.
+* top 109 (control) is newly drawn on a line that did not change.
+* partition 95 (control) was drawn in release 1.1 too and caught by
+  ``stall_out``. The buffer control's return tag now follows the join's
+  reads alone and holds through a clear, where release 1.1's also followed
+  the passes' reads, which made a stray flag show at once.
+
+The three mutants of release 1.0's draw that led to the bench's latest cases
+(see Results) are drawn again and caught: top 5 by ``pullin``, top 11 by
+``stall_out`` and top 107 (109 in release 1.1) by ``toggle``.
+
+We applied each survivor by hand to a copy of the RTL, to the whole module
+rather than the one instance, and ran the unit tests of the engine, the
+transform side, the window side and the sample FIFO on it. Where a survivor
+can change what a block does, the unit test of that block now checks it and
+fails on the copy. The others change no output under any input that the
+function allows, or change only a cycle that the specification leaves free.
 
 .. list-table::
    :header-rows: 1
 
    * - Level, number
      - Change
-     - Why no port shows it, or the test that now catches it
+     - Release 1.1
+     - Why the bench misses it, and the unit test that catches it
    * - top 1
-     - pass read queue of ``u_fbank3`` counts one word more in flight when
-       an even number of reads is in flight
-     - Every run passes. The passes hold back a read one word earlier, so
-       after a weight commit or a stall some values come 1 to 3 cycles
-       later (``weights``, ``stall_in``, ``stall_out``), and a stall that
-       starts at a fixed time then holds the value before the one it held
-       on the RTL. The values, their order and ``u_fbank3``'s subband
-       values are the same, and the other nine runs give the same outputs
-       in the same cycles. A stall within the budget uses the margin of the
-       symbol being read out, whose passes are already done, while the
-       later symbols keep margins of about 60 cycles, and the specification
-       fixes only the latency bound and the rate.
-   * - top 5
-     - slip threshold of the timing loop larger by 2^14 where bit 20 of
-       ``3 L`` is 0
-     - Caught by ``pullin`` (scenario ``pullin_threshold``), whose summed
-       error passes the threshold by 6,112 at a level sum with that bit 0.
-       Applied by hand, the window does not slip and the first update after
-       acquisition differs (symbol 11: ``fe_corr`` 0x0AC5, expected 0).
-   * - top 11
-     - saturation of lane 3 of ``u_fbank3``'s window decided from lane 2's
-       sum
-     - Caught by ``stall_out``, whose case ``fullscale`` now saturates lanes
-       0 and 3 of one group: symbol 3, subband 41 reads 0xE9DC instead of
-       0xE4DD, so the common-mode port's small weights do not hide it.
-       Lanes 1 and 2 decided from their neighbours fail in the same place
-       (0xE2B1 and 0xE273).
+     - pass read queue of ``u_fbank3`` counts one read more in flight when
+       an even number is in flight
+     - survived (top 1)
+     - Timing only. A read that would fill the sixth word of the queue
+       waits while an even number of reads is in flight, so under
+       contention a pass ends a cycle later. Every value and its order stay
+       the same. In ``make unit-transform`` the passes of symbol 10, read
+       out at 80% ready, end at cycle 11,210 instead of 11,209, and its
+       readout starts and ends a cycle later. The bench's stalls use margins
+       of tens of cycles, and the specification fixes the rate and the
+       latency bound, not the cycle, so no test pins it.
    * - top 23
+     - bit 2 of the exact product of lane 3 of ``u_fbank3``'s window forced
+       to 1 ahead of the rounding
+     - not drawn (the line is new)
+     - Changes no output. The rounding adds 2^7 and drops bits 0 to 7, and
+       the constant has no bit below 7, so no carry leaves bits 0 to 6 and
+       the product depends on bits 7 to 27 alone. A SAT proof of the two
+       rounding expressions over every 28-bit value holds, and fails, as it
+       should, with bit 7 forced instead. The sign-off's proof on the whole
+       top did not finish in its minute.
+   * - top 24
      - first stage of the core reset synchronizer not reset
-     - Every run passes. The core domain leaves reset one ``clk_core``
-       cycle early, and the only change at the ports is ``STATUS`` reading
-       ``CORE_READY`` one ``hclk`` cycle earlier after a release of
-       ``rst_core_n`` (eight reads in ``idle_ahb``, ``rst_core``,
-       ``acquisition``, ``pullin`` and ``drift``). The specification bounds
-       ``CORE_READY`` after a release from above only, and a commit in the
-       first ``hclk`` cycle after the release still gets ERROR.
-   * - top 92
+     - survived (top 23)
+     - The core domain leaves reset one ``clk_core`` cycle early, so the
+       synchronizer has one stage, and the only change at the ports is
+       ``STATUS`` reading ``CORE_READY`` one ``hclk`` cycle earlier after a
+       release of ``rst_core_n``, which the specification bounds from above
+       only. ``make unit-fifo`` now checks that each reset synchronizer's
+       output falls with its pin and rises on the second clock edge after
+       the release. With the first stage not reset it fails on every
+       release ("reset output 1 after 1 clock edges since the release").
+   * - top 91
      - multiplier angle register of ``u_fbank3`` loads a pass job's angle
        when no job enters
-     - No output changes in any run, nor does ``u_fbank3``'s subband
-       stream. The value travels with an invalid tag, and the held words
+     - survived (top 92)
+     - Changes no output. The twiddle and the multiplier stages load every
+       cycle and carry that value with an invalid tag, and the held words
        and the write data load only with a valid one.
-   * - top 99
+   * - top 97
      - class-4 groups of ``u_fbank0`` at an odd base also shift the short
        sample chain
-     - No output changes in any run, including the odd window bases of
-       ``pullin``, ``stall_in``, ``toggle`` and ``acquisition``. Class-4
-       groups come last in a late half, and the four prime reads ahead of
-       the next late half's group 0 refill the whole chain before any chunk
-       takes from it.
-   * - top 101
+     - survived (top 99)
+     - Changes no output. Class-4 groups come last in a late half, and the
+       prime reads ahead of the next late half's group 0 refill the whole
+       chain before any chunk takes from it. ``make unit-window``, which
+       reaches all four base phases and checks every folded value, passes
+       with it.
+   * - top 99
      - ``symbol_base`` of ``u_fbank3`` not held in the clear cycle
-     - No output changes in any run, nor does ``u_fbank3``'s subband
-       stream. ``smp_ready`` is low in the clear cycle, since it is
-       registered from a state that was idle or draining, so no sample is
-       accepted and the register keeps its value anyway.
+     - survived (top 101)
+     - Changes no output. ``smp_ready`` is low in every clear cycle, since
+       both are registered from the same state, and a clear follows either
+       a restart, which lowers ``smp_ready``, or a rising enable in an idle
+       or draining state. No sample is accepted, so the register keeps its
+       value anyway.
    * - top 109
-     - sample capture starts writing at the first unmarked sample after an
-       enable
-     - Caught by ``toggle``, which now holds ``clk_core`` between an enable
-       and its mark: ``STATUS`` reads 0x0A, with ``FIFO_OVERFLOW`` set.
+     - odd delay-line memory of ``u_fbank1`` read by every prime read,
+       also at base phase 1
+     - not drawn
+     - Changes no output. No stage uses the odd memory's output after a
+       read that did not enable it. A prime read at phase 1 takes its
+       leftover sample from the even word, and every other read enables the
+       odd memory anyway. Only the memory's enable and address change. The
+       sign-off sets such reads aside by rule, but its analysis did not
+       finish on the top.
    * - fbank 13
      - an abandon of either slot also clears ``filling`` of slot 1
-     - The abandon comes after the dropped symbol's early half has been
-       sent, which the window does after the late half of the symbol
-       before. That symbol's join is then done, so its ``filling`` bit is
-       already 0.
+     - survived (fbank 13)
+     - Changes no output. The abandon comes after the dropped symbol's
+       whole early half, which the join takes behind the late half of the
+       symbol before. That symbol's join is then done, so its ``filling``
+       bit is already 0. ``make unit-transform``, which abandons symbol 8,
+       passes with it.
+   * - fbank 95
+     - the join marks an entry's low partner word as returned whenever the
+       last return tag names it
+     - caught by ``stall_out``
+     - Shows only when a clear comes in the cycle after a join's read of a
+       low partner word. That read never returns, its tag stays in the
+       buffer control, and the first late group of the next symbol in the
+       same entry is joined with a stale partner word. The bench's restarts
+       never meet that cycle. ``make unit-transform`` now clears the
+       transform side in that cycle and reads out one more symbol, which
+       with the mutant is wrong from subband 40 on (0x2376 for 0x2471).
    * - fbank 96
      - ``u_fbank0`` always ready for a prototype word
-     - The top still waits until all four partitions are ready, so every
-       transfer ends in the same cycle. Since the registers refuse
-       ``PROTO_HI`` while ``RX_EN`` or ``RX_ACTIVE`` is set, the word reaches
-       ``u_fbank0`` early only when a first symbol start came within the
-       status synchronizer's delay before the write. That symbol is never
-       delivered, and the memory ends with the same word.
+     - survived (fbank 96)
+     - Shows at the partition's port only. The top waits until all four
+       partitions are ready, and its registers refuse ``PROTO_HI`` while
+       ``RX_EN`` or ``RX_ACTIVE`` is set, so a write reaches a busy
+       partition only when a first symbol start came within the status
+       synchronizer's delay before it. That symbol is never delivered, and
+       the memory ends with the same word. ``make unit-window`` now checks
+       that ``cfg_ready`` is high only while ``sts_idle`` is, and offers a
+       prototype write in symbol 5 that must wait for idle. With the mutant
+       it fails ("cfg_ready high while the partition is not idle").
    * - fbank 102
      - engine's ``previous_valid`` not reset
-     - A frame that a core reset leaves in the engine may run out after the
-       release and write row 0 of slot 0 before the clear at the next start.
-       The first symbol stashes and joins every word of that slot before
-       the passes read it.
-   * - fbank 110, 111
-     - join queue head neither cleared nor reset
-     - The queue's tail follows from its head and the two entries are alike,
-       so an empty queue works from either head, and a clear or a reset
-       empties it.
+     - survived (fbank 102)
+     - No port changes. After a core reset that cut a frame the engine
+       reports data held, but its first advance, at phase 0, overwrites the
+       flag before any stage reads it, so no result leaves. The pass only
+       runs one empty frame of 16 cycles after the release, and the clear at
+       the next enable resets the flag anyway. ``make unit-fft16`` now
+       resets the engine with one frame and a half inside and checks that it
+       holds nothing after the release and gives no result. With the mutant
+       it fails ("engine holding data after reset").
+   * - fbank 109
+     - join queue head not cleared
+     - survived (fbank 110)
+     - Changes no output. The queue's tail follows from its head and the
+       two entries are alike, so an empty queue works from either head.
+       ``make unit-transform``'s clear in mid-join passes with it.
+   * - fbank 110
+     - join queue head not reset
+     - survived (fbank 111)
+     - Changes no output, as for fbank 109, since a reset empties the
+       queue.
+
+Two survivors also fail ``make unit-transform``, but only because the
+simulator runs it in four states. The register that is not reset starts
+unknown there. The join's head (fbank 110) never becomes known, and the
+engine's flag (fbank 102) keeps ``holding`` unknown, so the passes never
+start. Simulated in two states, with the join or the engine started from
+0, from 1 or from random values, the test passes, so these failures show the
+unknown start value and not a wrong result.
 
 Sample FIFO unit test
 =====================
@@ -1235,7 +1334,10 @@ written before a clear is read once the read side has cleared, that no
 pointer, read flag or clear changes between the edges of its own clock
 outside its own reset, that the pointers move one Gray bit at a time, and
 that the handshake has finished and reading has resumed after the last
-reset. It was also run on three faulty copies of the 8-word RTL.
+reset. It also checks that each reset synchronizer's output falls with its
+pin and rises on the second edge of its clock after the release, except
+where the release and an edge fall in one time step. We ran it on four
+faulty copies of the 8-word RTL as well.
 
 .. list-table::
    :header-rows: 1
@@ -1244,13 +1346,16 @@ reset. It was also run on three faulty copies of the 8-word RTL.
      - Result
    * - as designed
      - PASS: 9 writes to fill the 8 words and the head, 22,117 words read
-       in order, 6,117 lost writes flagged, 175 late first stages
+       in order, 6,117 lost writes flagged, 175 late first stages, 601
+       reset releases on the second edge
    * - pointers one bit narrower (4 words)
      - FAIL: 4 writes go in from empty, 9 expected
    * - pointer synchronizers of two stages
      - FAIL: 1 word from before a clear read after it
    * - requests that fall without waiting for the acknowledge
      - FAIL: 1,589 words read out of order or from before a clear
+   * - first stage of the reset synchronizers not reset
+     - FAIL: the reset output rises after one clock edge
 
 Reset value of LOOP
 ===================
