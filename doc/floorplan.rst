@@ -192,8 +192,8 @@ Partition
 .. figure:: irx_fbank.png
    :width: 360px
 
-   ``irx_fbank`` of release 1.1 as routed in run r11, from its GDS (``make
-   picture``), 24 um wider and 45 um taller than release 2.0's. North is up. The four memory strips (orange) stand against the east
+   ``irx_fbank`` of release 2.0 as routed in run r20, from its GDS (``make
+   picture``). North is up. The four memory strips (orange) stand against the east
    edge of the core, the delay line at the south edge, then the prototype
    and the transform buffer. The placed cells are drawn as density (blue),
    and the TopMetal1 supply straps faint grey.

@@ -12,11 +12,12 @@ hardened partition (`irx_fbank`) placed four times under the top
 
 ![irx_top layout](doc/irx_top.png)
 
-The picture is release 1.1's routed top (run `r13`), drawn by
-`scripts/picture/layout_png.py` (`make picture`): the four partitions in a
-row along the south edge, each with its four memories, and the top's band
+The picture is release 2.0's routed top with the four partitions merged,
+from the first full sign-off run (`r20`, layouts of commit ac70e2d), drawn
+by `scripts/picture/layout_png.py` (`make picture`): the four partitions in
+a row along the south edge, each with its four memories, and the top's band
 with its three weight memories and its own logic along the north edge.
-Release 2.0 keeps this arrangement on a smaller outline.
+`doc/irx_fbank.png` is the partition.
 
 ## Status
 
