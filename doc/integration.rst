@@ -16,7 +16,14 @@ These notes are for the chip team, who get the hand-off folder. Where the
 specification (*Inner receiver ports and registers*, and the plan, *Inner
 receiver plan*) fixes a behaviour, the section named here gives it in full.
 
-The hand-off folder is that of release 1.1, from the release run r13
+Release 2.0, on this branch, is not released yet. ``make handoff`` wrote
+its views from the layouts of run r20 (commit ac70e2d), which passed the
+sign-off at both levels without the release bars, and read each one back;
+the die, pin positions and the spare cells below are release 2.0's. Its
+timing and power figures are in the README and in record r20. The sections
+further down keep release 1.1's figures where they name its runs.
+
+The released hand-off folder is that of release 1.1, from the release run r13
 (commit 178bc70). In it both levels of release 1.0 were rebuilt from the
 RTL in one clean build, with the routed DEFs of r12, ECO 1 was applied to
 the routed top, and the partition and the ECO top were judged by the
@@ -131,10 +138,10 @@ and +0.054 ns in shift. In r12, on the ECO layout, it gave the same but
 Pins and budgets
 ================
 
-The die is 4,418.88 x 2,207.52 um. Pins on the west and east edges are on
+The die is 4,322.88 x 2,162.16 um. Pins on the west and east edges are on
 Metal3, those on the north edge on Metal4, and the south edge has none.
-Buses keep their bit order. The positions are those of the r11 layout, and
-the abstract gives them exactly.
+Buses keep their bit order. The positions are those of release 2.0's
+layout in run r20, and the abstract gives them exactly.
 
 Each budget is the part of the period that the chip may take outside the
 block, given as the port's input or output delay. It counts from the mean
@@ -151,39 +158,39 @@ at every port.
      - Budget outside (ns)
    * - west
      - ``adc_ln``, ``adc_lpe``, ``adc_npe``, ``adc_cm``, ``adc_sym_start``
-     - y 2,020 to 2,196
+     - y 1,905 to 2,145
      - ``clk_adc``
      - 6.4 of 16.0
    * - west
      - ``fe_corr``, ``fe_corr_valid``
-     - y 1,928 to 1,962
+     - y 1,980 to 1,994
      - ``clk_core``
      - 3.75 of 8.333
    * - west
      - ``clk_adc``, ``rst_adc_n``
-     - y 2,008 and 2,019
+     - y 1,973 and 2,117
      -
      -
    * - east
      - ``sv_valid``, ``sv_data``, ``sv_subband``, ``sv_last``, ``sv_ready``
-     - y 1,894 to 1,933
+     - y 1,879 to 1,901
      - ``clk_core``
      - 3.75 of 8.333
    * - north
      - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
        ``hready``, ``hrdata``, ``hreadyout``, ``hresp``, ``hresetn``,
        ``hclk``
-     - x 1,307 to 1,394 (``htrans[0]`` at 2.4)
+     - x 1,260 to 1,346 (``htrans[0]`` at 2.4)
      - ``hclk``
      - 5.0 of 10.0
    * - north
      - ``clk_core``, ``rst_core_n``
-     - x 2,180 and 1,675
+     - x 2,132 and 1,234
      -
      -
    * - north
      - ``scan_in[25:0]``, ``scan_out[25:0]``, ``scan_en``, ``test_mode``
-     - x 72 to 4,372 (``scan_en`` at 4,242, ``test_mode`` at 170), each
+     - x 45 to 4,110 (``scan_en`` at 1,783, ``test_mode`` at 1,782), each
        partition's chains over it
      - the chain's clock
      - 4.0 of the period in functional mode
