@@ -575,3 +575,25 @@ in um2. The records beside this table give the cause and the fix of each.
      - 0
      - 25,544 / 25,531 at synthesis
      - 432,924 / 356,360 at synthesis
+   * - ``r20``
+     - ac70e2d
+     - ``irx_fbank``
+     - sign-off with figures recorded, extra DRC decks in, SIGNOFF PASS
+     - +0.419
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 30,500
+     - 545,160
+   * - ``r20``
+     - ac70e2d
+     - ``irx_top``
+     - sign-off with figures recorded, SIGNOFF PASS; block 51.0%
+     - +0.589
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 30,269
+     - 441,658

@@ -21,22 +21,34 @@ with its three weight memories and its own logic along the north edge.
 
 ## Status
 
-Release 2.0 is the same receiver on less area, and it is not signed off
-yet. Its RTL is frozen at commit 4220961: the sources carry ECO 1 (`LOOP`
-resets to 0x0000_0602), the filter bank's arithmetic is sized from the
-fixed-point model, the sample FIFOs hold 8 words, and both levels have
-spare cells for metal-only changes. Both levels route on the new outline
-with no overflow, 0 DRC and 0 rules violations (run `r17`). The sign-off
-of release 2.0 at both levels and its release run are the next work.
+Release 2.0 is the same receiver on 9.9% less standard-cell area. Its RTL
+is frozen at commit 4220961. In its first sign-off (run `r20`, a clean
+clone of commit ac70e2d with an empty build folder, `make signoff
+SIGNOFF_ARGS=--record`) both levels passed every check of the sign-off
+command, the partition with the kit's extra DRC decks as well:
 
-Release 1.1 (commit 178bc70, run `r13`) is the signed-off release: SIGNOFF
-PASS at both levels.
+```
+SIGNOFF PASS irx_fbank: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF PASS irx_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+```
+
+That run was not at the release bars, since the command does not take
+`--record` with `--release`, and it was not a single clean pass: the top's
+sign-off was stopped and run again beside the partition's to finish in
+time, and the layout step had to be resumed once (`runs/r20-first-signoff.rst`).
+Release 2.0 is therefore not yet released. Its release run, `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of the commit that carries
+r20's record figures (`runs/signoff.csv`), is the next step. The job's area
+bound of 20% is missed and stays open (below).
+
+Release 1.1 (commit 178bc70, run `r13`) is the latest released version:
+SIGNOFF PASS at both levels at the release bars.
 
 | Release | Commit | Sign-off run | What it is | How to rebuild |
 |---|---|---|---|---|
 | 1.0 | 8b916d4 | `r11` | both levels from the RTL | a checkout of 8b916d4, `make signoff SIGNOFF_ARGS=--release` |
 | 1.1 | 178bc70 | `r13`, SIGNOFF PASS at both levels | release 1.0 with ECO 1 (`LOOP` resets to 0x0000_0602) as a scripted stage on its routed top | a checkout of 178bc70, `make signoff SIGNOFF_ARGS=--release`; it was signed off against the testbench lock of its time |
-| 2.0 | not yet | RTL frozen at 4220961 | area recovery, ECO 1 in the sources | |
+| 2.0 | not yet released | `r20`, SIGNOFF PASS at both levels, not at the release bars | area recovery, ECO 1 in the sources | this branch, `make signoff SIGNOFF_ARGS=--release` once its release run has passed |
 
 ## Release 2.0
 
@@ -54,12 +66,13 @@ location.
 
 | Level | Cells at synthesis | Placed cells, routed | Standard-cell area, routed (um2) | Release 1.1 (um2) | Change |
 |---|---|---|---|---|---|
-| `irx_fbank`, each of four | 25,544 | 30,500 | 545,160 | 606,398 | -10.1% |
-| `irx_top`, own cells | 25,531 | 30,269 | 441,658 | 485,526 | -9.0% |
-| block | 127,707 | 152,269 | 2,622,298 | 2,911,118 | -9.9% |
+| `irx_fbank`, each of four | 25,540 | 30,500 | 545,160 | 606,398 | -10.1% |
+| `irx_top`, own cells | 25,524 | 30,269 | 441,658 | 485,526 | -9.0% |
+| block | 127,684 | 152,269 | 2,622,298 | 2,911,118 | -9.9% |
 
-The routed figures are those of run `r17` (the layouts of commit 7539cdb),
-counted by `make block-area`; release 1.1's are run `r14`'s, which count the
+The figures are those of the sign-off run `r20` (the layouts of commit
+ac70e2d, the same as run `r17`'s), with the block's sum from `make
+block-area`; release 1.1's are run `r14`'s, which count the
 top before ECO 1's 24 inverters (160 um2). The new outline is a die of
 4,322.88 x 2,162.16 um with partitions of 1,053.60 x 1,693.44 um and 29.76
 um channels, and the block fills 51.0% of its core (`doc/floorplan.rst`).
@@ -84,46 +97,68 @@ faults (`doc/design_review.rst`, DR-28 to DR-37). Among them, the release
 study whose converter column truncated instead of rounding; the check now
 prints every reference (DR-28, DR-35, DR-36).
 
-At RTL freeze the placed timing at the slow corner, with scan, clock gates,
-OCV and uncertainty, was -0.202 ns for the partition (2.4% of the period)
-and +0.532 ns for the top, and after routing +0.493 and +0.589 ns, with
-hold at the fast corner +0.116 and +0.079 ns (the flow's own figures, run
-`r17`). The sign-off's slack check alone passed on the routed partition
-(+0.419 ns setup, +0.091 ns hold). CI passed on the RTL of the freeze in
-27 minutes (1,615 s) on a loaded machine, with the sign-off's coverage
-and mutants at the bars: 29 and 15 of 30 and 20 mutants in the partition
-and 27 and 16 at the top (release 1.1: 29 and 16, 28 and 17), lines and
-branches 99.63% and 99.12% partition, 99.09% and 98.74% top. The record
-`r19` gives the freeze's figures against the plan.
+At RTL freeze (record `r19`) the placed timing at the slow corner, with
+scan, clock gates, OCV and uncertainty, was -0.202 ns for the partition
+(2.4% of the period) and +0.532 ns for the top (run `r17`). CI passed on
+the frozen RTL with the sign-off's coverage and mutants at the bars: 29 and
+15 of 30 and 20 mutants in the partition and 27 and 16 at the top (release
+1.1: 29 and 16, 28 and 17), lines and branches 99.63% and 99.12% partition,
+99.09% and 98.74% top.
+
+CI (`.ci/run` on a clean clone with an empty HOME and no other
+environment) passed on commit b34b24b in 25 minutes (1,471 s), beside the
+sign-off run r20 on the same machine; the commits after it change
+documents and the record figures only. It runs every unit test in
+`tests/unit/`, the model checks with the bad inputs of the drift, loss and
+FIFO checks, the sign-off's lock, design, bench, coverage and mutants on
+both levels, the partition through placement with its equivalence proof,
+the early sign-off of both levels, and the floorplan and rules checks.
 
 ## Targets and results
 
-Release 2.0 has not been through the sign-off command yet, so the
-sign-off's rows below are release 1.1's, from its release run `r13`
-(commit 178bc70); rows measured on release 2.0 name their run.
+Measured on release 2.0 in the sign-off run `r20` (layouts of commit
+ac70e2d), by the sign-off command or by the project's own check named in
+the last column, unless a row names another run. The sign-off ran without
+the release bars (see Status).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, 5% OCV | 8.333 ns, slack >= 0 | release 2.0 partition +0.419 ns (`r17`, slack check only); release 1.1 +0.144 ns partition, +0.462 ns top | sign-off |
-| Hold and removal at fast, 50 ps uncertainty | slack >= 0 | release 2.0 partition +0.091 ns (`r17`); release 1.1 +0.013 ns partition, +0.043 ns top | sign-off, both modes |
-| Symbol pace | 983 cycles a symbol | 983 (release 2.0) | bench `workload`, `FIGURE symbol_cycles` |
-| Latency, last sample to `sv_last` | 2,400 cycles | 1,444 (release 2.0) | bench `workload`, `FIGURE latency_cycles` |
-| Bench runs | all pass | 12 runs at the top and 11 at the partition, release 2.0 RTL | sign-off bench, CI |
-| Implementation loss | 0.25 dB | 0.068 dB at 12 dB, 0.001 dB at 9 dB (release 2.0) | `make model-loss` |
-| Static IR drop, partition / top / levels added | 1.0% / 2.0% / 3% a rail | release 1.1: 0.15%, 1.25%, 1.40% VDD | sign-off, `make ir-levels` |
-| Idle standard-cell power | 15% of full load | release 1.1: 3.23% | `make idle-power-routed` |
-| Die area | 9,760,000 um2 top, 1,875,000 um2 partition | 9,346,758 and 1,784,208 um2 (release 2.0 outline) | sign-off goals |
-| Utilization, block | 52% | 51.0% (release 2.0, `r17`) | `make floorplan-routed-top` |
+| Core clock, setup at slow 1.08 V 125 C, 5% OCV | 8.333 ns, slack >= 0 | +0.419 ns partition, +0.589 ns top | sign-off |
+| Hold and removal at fast, 50 ps uncertainty | slack >= 0 | +0.091 ns partition; top +0.078 ns in func, +0.009 ns in shift | sign-off, both modes |
+| Flat timing across the hierarchy | slack >= 0 | +0.458 ns setup, +0.078 ns hold (func); +0.756 ns and +0.078 ns in shift; recovery and removal pass | `make flat-timing` on the sign-off outputs |
+| `scan_en` in shift, 40 ns tester cycle | slack >= 0 | +25.64 ns setup partition, +2.43 ns top | sign-off timing, shift mode |
+| Symbol pace | 983 cycles a symbol | 983 | bench `workload`, `FIGURE symbol_cycles` |
+| Latency, last sample to `sv_last` | 2,400 cycles | 1,444 | bench `workload`, `FIGURE latency_cycles` |
+| Bench runs | all pass | 12 runs at the top, 11 at the partition, on RTL and on both netlists from four starts | sign-off bench and gatesim |
+| Implementation loss of the soft values | 0.25 dB | 0.068 dB at 12 dB, 0.001 dB at 9 dB backoff | `make model-loss` |
+| Static IR drop, partition share | 1.0% | 0.13% | sign-off |
+| Static IR drop, top share | 2.0% | 1.11% | sign-off |
+| Static IR drop, levels added | 3% a rail | 1.18% VDD, 1.23% VSS | `make ir-levels` |
+| Idle standard-cell power | 15% of full load | 2.98% (3.61 mW against 121.1 mW) | `make idle-power-routed`, routed netlists with parasitics |
+| Power at full load, typical corner | none | 224.3 mW block, 47.5 mW a partition | sign-off |
+| Die area | 9,760,000 um2 top, 1,875,000 um2 partition (ceilings); 9,346,759 and 1,784,209 um2 (the outline's goals) | 9,346,758 and 1,784,208 um2 | sign-off goals |
+| Utilization, block | 52% | 51.0% | `make floorplan-routed-top` |
 | Channels between partitions | 30 um | 29.76 um | `doc/floorplan.rst` |
 | Outline | 2:1 | 4,322.88 x 2,162.16 um | `doc/floorplan.rst` |
-| Rules: trunks, padding, reserved tracks | 0 | 0, 0, 0 on both routed levels (release 2.0, `r17`) | `make rules-routed-fbank rules-routed-top` |
-| Coverage, lines and branches | 90% | 99.63% and 99.12% partition, 99.09% and 98.74% top (release 2.0) | sign-off coverage |
-| Mutants, all and control | 26 of 30, 14 of 20 | 29 and 15 partition, 27 and 16 top (release 2.0) | sign-off mutants |
+| Rules: trunks, padding, reserved tracks | 0 | 0, 0, 0 on both routed levels | `make rules-routed-fbank rules-routed-top` |
+| Scan chains | about 1,000 flops | 894 or 895 a partition chain, 458 to 560 in the top, 26 chains pass the shift | `make scan-fbank scan-routed-top` |
+| Coverage, lines and branches | 90% | 99.63% and 99.12% partition, 99.09% and 98.74% top | sign-off coverage |
+| Mutants, all and control | 26 of 30, 14 of 20 | 29 and 15 partition, 27 and 16 top | sign-off mutants |
+| Control outputs known after reset | none unknown | none unknown, RTL and routed netlists | `make xstate-rtl xstate-routed` |
+| Equivalence, netlist and RTL | equal | equal, both levels | sign-off `rtl` and `equiv`, `make eq-fbank eq-routed-top` |
+| Block placed standard-cell area (release's goal) | 2,635,000 um2 | 2,622,298 um2 (the job's 2,329,000 um2 missed, see Open items) | `make block-area` |
 | Memories | 19 | 19 | layout |
-| Placed cells | about 88,000 | 152,269 (4 x 30,500 + 30,269), release 2.0 | `make block-area` |
+| Placed cells | about 88,000 | 152,269 (4 x 30,500 + 30,269) | sign-off placement |
 
 ## Open items
 
+- Release 2.0 is not released: its release run (`make signoff
+  SIGNOFF_ARGS=--release` on a clean checkout of a commit with r20's
+  record figures) has not been run. Run r20 passed every check without the
+  release bars, with one step resumed and the top's sign-off run again
+  beside the partition's.
+- The top's hold slack in shift mode at the fast corner is +9 ps (release
+  1.1: +43 ps), little room for an ECO that lengthens the clock tree.
 - The job's area bound of 2,329,000 um2 is missed: the routed block is
   2,622,298 um2 (9.9% less than release 1.1). What remains is registers
   that the schedule needs, the combiner that the locked testbench fixes,
@@ -136,8 +171,13 @@ sign-off's rows below are release 1.1's, from its release run `r13`
   their rounding and the combiner's alone give 0.32 dB (`doc/model.rst`).
 - Release 2.0 has fewer mutants caught than release 1.1 at both levels
   (partition 15 of 20 control against 16, top 27 of 30 and 16 of 20 against
-  28 and 17), above the bars; the locked testbench cannot change, and the
-  survivors are listed in `doc/verification.rst`.
+  28 and 17), above the bars. Of the three that make the difference, one
+  changes no output (a product bit below the rounding), one only adds a
+  memory read that nothing uses, and one shows only for a clear in the one
+  cycle after a join's low partner-word read. The locked testbench cannot
+  change, so the unit tests were extended and now catch four of the
+  survivors, which the sign-off's figure does not count
+  (`doc/verification.rst`).
 - Timing recovery measures on the combined low band (subbands 41 to 106),
   not on the pilots that the requirements name (design review DR-27); the
   departure is recorded for the requirement's owner.
