@@ -46,3 +46,6 @@ tools-check:
 	@for tool in $(MACHINE_TOOLS); do \
 	  command -v $$tool > /dev/null || { echo "cannot run: $$tool is not installed" >&2; exit 1; }; \
 	done
+
+# The synthesis log's line with the layout estimate, shown after each synthesis
+SYNTH_ESTIMATE_LINE := FLOW-040
