@@ -123,7 +123,7 @@ $(FBANK)/synth.stamp: FORCE
 $(FBANK_NETLIST): MEMORIES = $(FBANK_MEMORIES)
 $(FBANK_NETLIST): $(FBANK)/synth.stamp
 	$(call run_synthesis,irx_fbank,$(FBANK)/synth,$(FBANK_RTL),$(FBANK_SDC),,$(FBANK)/synth.log)
-	grep FLOW-040 $(FBANK)/synth.log
+	grep $(SYNTH_ESTIMATE_LINE) $(FBANK)/synth.log
 
 $(FBANK)/floorplan.stamp: $(FBANK_NETLIST) FORCE
 	$(call content_stamp,$@,$(FBANK_NETLIST) $(FBANK_SDC) $(FLOW_DIR)/fbank/config.mk $(FLOW_DIR)/outline.mk \
@@ -164,7 +164,7 @@ $(TOP)/synth.stamp: FORCE
 $(TOP_NETLIST): MEMORIES = $(TOP_MEMORIES)
 $(TOP_NETLIST): $(TOP)/synth.stamp
 	$(call run_synthesis,irx_top,$(TOP)/synth,$(TOP_RTL) $(filter-out $(TOP_RTL),$(FBANK_RTL)),$(TOP_SDC),irx_fbank,$(TOP)/synth.log)
-	grep FLOW-040 $(TOP)/synth.log
+	grep $(SYNTH_ESTIMATE_LINE) $(TOP)/synth.log
 
 $(TOP)/floorplan.stamp: $(TOP_NETLIST) $(FBANK_VIEWS) FORCE
 	$(call content_stamp,$@,$(TOP_NETLIST) $(TOP_SDC) $(FLOW_DIR)/top/config.mk $(FLOW_DIR)/outline.mk $(FBANK_VIEWS) \
