@@ -108,7 +108,8 @@ the frozen RTL with the sign-off's coverage and mutants at the bars: 29 and
 CI (`.ci/run` on a clean clone with an empty HOME and no other
 environment) passed on commit b34b24b in 25 minutes (1,471 s), beside the
 sign-off run r20 on the same machine; the commits after it change
-documents and the record figures only. It runs every unit test in
+documents, the record figures, and how the build names the synthesis log's
+estimate line (checked by a synthesis of the partition). It runs every unit test in
 `tests/unit/`, the model checks with the bad inputs of the drift, loss and
 FIFO checks, the sign-off's lock, design, bench, coverage and mutants on
 both levels, the partition through placement with its equivalence proof,
