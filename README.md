@@ -106,10 +106,9 @@ the frozen RTL with the sign-off's coverage and mutants at the bars: 29 and
 99.09% and 98.74% top.
 
 CI (`.ci/run` on a clean clone with an empty HOME and no other
-environment) passed on commit b34b24b in 25 minutes (1,471 s), beside the
-sign-off run r20 on the same machine; the commits after it change
-documents, the record figures, and how the build names the synthesis log's
-estimate line (checked by a synthesis of the partition). It runs every unit test in
+environment) passed on commit c12d7ad in 26 minutes (1,541 s) with nothing
+else running, over the 20 minutes aimed at; the sign-off's mutant checks of
+both levels are the longest step. It runs every unit test in
 `tests/unit/`, the model checks with the bad inputs of the drift, loss and
 FIFO checks, the sign-off's lock, design, bench, coverage and mutants on
 both levels, the partition through placement with its equivalence proof,
@@ -158,6 +157,7 @@ the release bars (see Status).
   record figures) has not been run. Run r20 passed every check without the
   release bars, with one step resumed and the top's sign-off run again
   beside the partition's.
+- CI takes 26 minutes on a quiet machine against the 20 aimed at.
 - The top's hold slack in shift mode at the fast corner is +9 ps (release
   1.1: +43 ps), little room for an ECO that lengthens the clock tree.
 - The job's area bound of 2,329,000 um2 is missed: the routed block is
