@@ -57,11 +57,13 @@ outline-goals:
 # The bench and the unit tests run beside the partition's synthesis and
 # placement, with three threads for each level's sign-off run so that the
 # machine's 15 cores are not oversubscribed. The mutants follow once the
-# bench has passed on both levels.
+# bench has passed on both levels, with six threads a level and three for
+# the equivalence proof beside them: the top's coverage and mutants took
+# 1,042 s at four threads in CI and 706 s at six on a busy machine.
 .PHONY: ci-tests ci-layout
 ci: tools-check
 	$(MAKE) --no-print-directory -j 3 bench ci-tests ci-layout SIGNOFF_THREADS=3
-	$(MAKE) --no-print-directory -j 2 mutants eq-fbank
+	$(MAKE) --no-print-directory -j 2 mutants eq-fbank SIGNOFF_THREADS=6 EQ_THREADS=3
 	$(MAKE) --no-print-directory -j 3 early-fbank early-top check-floorplan
 	$(MAKE) --no-print-directory rules-fbank
 
