@@ -92,3 +92,20 @@ block-area-bad:
 	  --goal 2329000 --bound $(AREA_BOUND_UM2) --baseline $(AREA_BASELINE_UM2); then \
 	  echo "block area bad input: FAIL, the check passed a goal of 2,329,000 um2"; exit 1; \
 	else echo "block area bad input: PASS, the check failed as it must"; fi
+
+# Two releases' routed standard cells side by side, by unit and by what the
+# flow added, as RST tables in $(AREA_OUT)/compare-LEVEL.rst:
+#   make area-compare AREA_BEFORE=BUILD_FOLDER
+# AREA_BEFORE is a build folder in which make area-breakdown measured the
+# earlier release (release 1.1: a checkout of 178bc70, make layout, then
+# make area-breakdown for both levels); this checkout's own breakdowns are
+# the later one.
+AREA_BEFORE ?=
+.PHONY: area-compare
+area-compare:
+	@test -n "$(AREA_BEFORE)" || { echo "area compare: AREA_BEFORE must name the earlier release's build folder"; exit 1; }
+	$(foreach level,fbank top,\
+	  $(PYTHON_EXE) $(PROJECT_DIR)/scripts/area/compare.py $(level) \
+	    $(AREA_BEFORE)/area/$(level)/breakdown.json $(AREA_OUT)/$(level)/breakdown.json \
+	    > $(AREA_OUT)/compare-$(level).rst &&) true
+	@echo "area compare: tables in $(AREA_OUT)/compare-fbank.rst and compare-top.rst"
