@@ -16,30 +16,51 @@ These notes are for the chip team, who get the hand-off folder. Where the
 specification (*Inner receiver ports and registers*, and the plan, *Inner
 receiver plan*) fixes a behaviour, the section named here gives it in full.
 
-Release 2.0, on this branch, is not released yet. ``make handoff`` wrote
-its views from the layouts of run r20 (commit ac70e2d), which passed the
-sign-off at both levels without the release bars, and read each one back;
-the die, pin positions and the spare cells below are release 2.0's. Its
-timing and power figures are in the README and in record r20. The sections
-further down keep release 1.1's figures where they name its runs.
+The released hand-off folder is that of release 2.0, from its release run
+r21 (commit 3b97ef8). In it both levels were rebuilt from the RTL in one
+clean build and judged by the sign-off command at the release bars
+(SIGNOFF PASS for ``irx_fbank`` and ``irx_top``), with the project's own
+checks of the routed layouts, and ``make handoff`` wrote every view below
+and read each one back. Release 2.0 is rebuilt from a checkout of commit
+3b97ef8. Unless a figure below names another run, it is r21's.
 
-The released hand-off folder is that of release 1.1, from the release run r13
-(commit 178bc70). In it both levels of release 1.0 were rebuilt from the
-RTL in one clean build, with the routed DEFs of r12, ECO 1 was applied to
-the routed top, and the partition and the ECO top were judged by the
-sign-off command at the release bars, together with the project's own
-checks of the ECO layout. Both passed: SIGNOFF PASS for ``irx_fbank`` and
-for ``irx_top_eco1``. The first release run of release 1.1 (r12, commit
-d3ebaad) built the same layouts and views, and its ECO top failed the
-sign-off's proof of the netlist against the RTL, which r13 passes with the
-changed registers listed as retimed (record r13).
-Release 1.0's figures come from r11 (commit 677aa4d), on the same partition
-and the top before the ECO. Unless a figure below names another source, it
-is from r11 and was the same in r12 and r13 (the records of r12 and r13
-list the differences). Release 1.1 is rebuilt from a checkout of commit
-178bc70. Later commits build the top from RTL that resets ``LOOP`` to
-0x0000_0602 itself, with no ECO stage, and ``make handoff`` takes that
-layout.
+The hand-off before it is that of release 1.1 (commit 178bc70, run r13):
+release 1.0's layouts with ECO 1 applied to the routed top.
+
+Changes in release 2.0
+======================
+
+Release 2.0 has the function, ports, registers, clocks, memories, cycle
+counts and budgets of release 1.1, with ``LOOP`` resetting to 0x0000_0602
+in the RTL itself. Its standard cells take 9.9% less area: the filter
+bank's arithmetic was rebuilt from the model within the loss budget, the
+sample FIFOs hold 8 words, and registers that only carried a value the
+function already had are gone (``doc/plan.rst``, section Area plan). Every
+view changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 1.1
+   * - ``irx_top.gds``, ``irx_top.lef``
+     - a smaller die, 4,322.88 x 2,162.16 um against 4,418.88 x 2,207.52
+       um, with the pins on the same edges and layers at new positions
+       (section Pins and budgets); the reserved Metal5 tracks on the same
+       1.68 um grid from the south edge
+   * - ``irx_top.v``, ``irx_fbank.v``, ``irx_top.spef``, ``irx_fbank.spef``
+     - new netlists and parasitics; spare cells in both levels (section
+       Spare cells)
+   * - ``irx_top_slow.lib``, ``irx_top_typ.lib``, ``irx_top_fast.lib``
+     - the same pins and arcs (258 pins and 486 arc sets, as in r11),
+       new tables and clock latencies (section Clocks)
+   * - ``irx_top.func.sdc``, ``irx_top.shift.sdc``
+     - the same constraints, with a new reference register clock pin
+   * - ``irx_top.rules.rpt``
+     - the same result (0 trunk, padding and reserved-track violations)
+
+The scan chains keep their pins and clocks, with new lengths (section
+Test).
 
 Changes in release 1.1
 ======================
@@ -72,7 +93,7 @@ layout moved, and the partition is release 1.0's.
    * - ``irx_top.rules.rpt``
      - the same result, on the ECO layout
 
-The read-back's slacks (below) are the same in both releases but the
+The read-back's slacks were the same in releases 1.0 and 1.1 but the
 worst hold in shift, 0.055 ns in release 1.1 against 0.054 ns.
 
 Hand-off folder
@@ -129,11 +150,11 @@ propagated arrival, whatever the chip's own insertion delay is. Apart from a
 first line that names their source, the files keep no comments. The reason for each exception stands in the project's
 constraint files and, in short, in the sections below.
 
-In r11 the read-back timed the linked netlists of both levels with their
+In r21 the read-back timed the linked netlists of both levels with their
 parasitics at the slow corner alone. It gave a worst setup slack of
-+0.146 ns and hold slack of +0.215 ns in functional mode, and +2.525 ns
-and +0.054 ns in shift. In r12, on the ECO layout, it gave the same but
-+0.055 ns for the hold in shift.
++0.535 ns and hold slack of +0.199 ns in functional mode, and +1.557 ns
+and +0.153 ns in shift. In release 1.1 (r12, on the ECO layout) it gave
++0.146 and +0.215 ns in functional mode, +2.525 and +0.055 ns in shift.
 
 Pins and budgets
 ================
@@ -141,7 +162,7 @@ Pins and budgets
 The die is 4,322.88 x 2,162.16 um. Pins on the west and east edges are on
 Metal3, those on the north edge on Metal4, and the south edge has none.
 Buses keep their bit order. The positions are those of release 2.0's
-layout in run r20, and the abstract gives them exactly.
+layout in run r21, and the abstract gives them exactly.
 
 Each budget is the part of the period that the chip may take outside the
 block, given as the port's input or output delay. It counts from the mean
@@ -220,20 +241,20 @@ shorter period and check no hold on them.
    * - ``clk_core``
      - 120 MHz
      - ``rst_core_n``
-     - 2.60 / 1.11
+     - 2.41 / 1.04
    * - ``clk_adc``
      - 62.5 MHz
      - ``rst_adc_n``
-     - 0.84 / 0.34
+     - 0.73 / 0.30
    * - ``hclk``
      - 100 MHz
      - ``hresetn``
-     - 0.88 / 0.39
+     - 0.87 / 0.37
 
 The arrivals are the means over the top's own registers, from the timing
-of both levels together in r11 (``make flat-clocks``). At the slow corner
-the top's ``clk_core`` registers arrive at 2.35 to 2.79 ns and the
-partitions' at 2.31 to 2.73 ns, ``u_fbank2`` earliest and ``u_fbank3``
+of both levels together in r21 (``make flat-clocks``). At the slow corner
+the top's ``clk_core`` registers arrive at 2.17 to 2.58 ns and the
+partitions' at 2.28 to 2.64 ns, ``u_fbank1`` earliest and ``u_fbank0``
 latest. The chip's registers
 at the ports should be clocked about as late as these means, or the chip
 must budget the difference. ``clk_adc`` is the front end's sample clock, which ``fe_corr``
@@ -340,7 +361,7 @@ unchanged, until the transfer. ``sv_ready`` may change in any cycle. Each
 delivered symbol gives 432 transfers, for subbands 41 to 472 in order, with
 ``sv_last`` on subband 472. With ``sv_ready`` held high the last value of a
 symbol leaves at most 2,400 ``clk_core`` cycles after the symbol's last
-sample (1,444 measured by the testbench's workload run, r11).
+sample (1,444 measured by the testbench's workload run, r11 and r21).
 
 Drops
 -----
@@ -387,7 +408,7 @@ for its grid.
 The static drop figures assume that the chip feeds every TopMetal2 strap
 at both ends, on the block's west and east edges (1.1 um inside the die),
 as a core ring inside the kit's pad ring does, and nowhere else. The drop
-then builds along the 4.4 mm straps between the two feeds. The requirement
+then builds along the 4.3 mm straps between the two feeds. The requirement
 allows 3% a rail at the cells, which we share out as 1% inside a partition
 and 2% in the top, since the drops add.
 
@@ -398,27 +419,27 @@ and 2% in the top, since the drops add.
      - Value
      - Run
    * - static drop in a partition, from its TopMetal1 pins
-     - 0.15% ``VDD``, 0.12% ``VSS``
-     - sign-off, r11
+     - 0.11% ``VDD``, 0.13% ``VSS``
+     - sign-off, r21
    * - static drop in the top, from the TopMetal2 strap ends
-     - 1.25% ``VDD``, 1.23% ``VSS``
-     - sign-off, r11
+     - 1.07% ``VDD``, 1.11% ``VSS``
+     - sign-off, r21
    * - both levels added (``make ir-levels``)
-     - 1.40% ``VDD``, 1.36% ``VSS``
-     - r11
+     - 1.18% ``VDD``, 1.23% ``VSS``
+     - r21
    * - block at full load, standard cells, slow corner
-     - 134.1 mW
-     - ``make idle-power-routed``, r11
+     - 121.1 mW
+     - ``make idle-power-routed``, r21
    * - block idle (receive disabled, samples arriving), standard cells
-     - 4.33 mW, 3.23% of full load
-     - ``make idle-power-routed``, r11
+     - 3.61 mW, 2.98% of full load
+     - ``make idle-power-routed``, r21
    * - block at full load, all cells and memories, typical corner
-     - 240.2 mW
-     - sign-off, r11
+     - 224.3 mW
+     - sign-off, r21
 
 The chip's own drop up to the strap ends comes on top of these, so it may
-spend about 1.6% of each rail. The drop figures were taken at the typical
-corner with the workload's activity, on the layouts of r11.
+spend about 1.7% of each rail. The drop figures were taken at the typical
+corner with the workload's activity, on the layouts of r21.
 
 Reserved Metal5 tracks
 ======================
@@ -427,7 +448,7 @@ One Metal5 track in four is reserved over the whole outline for the chip's
 front-end-to-MAC nets. The tracks run east to west across the full width,
 1.68 um apart (four times the 0.42 um Metal5 pitch), the first on the
 die's south edge, so they stand at y = 0, 1.68, 3.36 um and so on from the
-block's origin, 1,315 of them up to the north edge. No signal, clock or
+block's origin, 1,288 of them up to the north edge. No signal, clock or
 supply shape of the block comes nearer a track than the Metal5 spacing,
 which the rules report shows. The abstract cuts a band of a minimum wire and its spacing out of
 the Metal5 obstruction at each track. The die height is a whole number of
@@ -439,7 +460,8 @@ Test
 ====
 
 The block is full scan, with 26 chains, each on one clock and each on its
-own pin pair. The counts are those of the layouts of r11.
+own pin pair. The counts are those of the layouts of r21, where every
+chain shifted through (``make scan-fbank scan-routed-top``).
 
 .. list-table::
    :header-rows: 1
@@ -451,27 +473,27 @@ own pin pair. The counts are those of the layouts of r11.
    * - ``scan_in[4:0]``, ``scan_out[4:0]``
      - ``clk_core``
      - ``u_fbank0``
-     - 975
+     - 894 or 895
    * - ``scan_in[9:5]``, ``scan_out[9:5]``
      - ``clk_core``
      - ``u_fbank1``
-     - 975
+     - 894 or 895
    * - ``scan_in[14:10]``, ``scan_out[14:10]``
      - ``clk_core``
      - ``u_fbank2``
-     - 975
+     - 894 or 895
    * - ``scan_in[19:15]``, ``scan_out[19:15]``
      - ``clk_core``
      - ``u_fbank3``
-     - 975
+     - 894 or 895
    * - ``scan_in[23:20]``, ``scan_out[23:20]``
      - ``clk_core``
      - top
-     - 452
+     - 458
    * - ``scan_in[24]``, ``scan_out[24]``
      - ``clk_adc``
      - top
-     - 996
+     - 560
    * - ``scan_in[25]``, ``scan_out[25]``
      - ``hclk``
      - top
@@ -503,8 +525,13 @@ phase between the three clocks. ``scan_en`` gets the same 10 ns budget
 against each clock, and every path from it is bounded by the 40 ns period
 (``set_max_delay`` from the pin), so its rise and fall between shift and
 capture settle within a tester cycle at every scan flop. Its hold is
-checked against the clock of each flop. In r11 its worst paths had the
-slack below, from the sign-off timing runs.
+checked against the clock of each flop. In r11, on release 1.0's layouts,
+its worst paths had the slack below, from the sign-off timing runs.
+Release 2.0's ``scan_en`` paths were not reported apart. In r21 the worst
+slacks of shift mode over all paths, ``scan_en``'s among them, were +2.43
+ns of setup at the slow corner and +0.009 ns of hold at the fast corner at
+the top (the removal of ``rst_core_n``), and +25.64 and +0.091 ns in the
+partition.
 
 .. list-table::
    :header-rows: 1
@@ -539,8 +566,8 @@ Spare cells). A group stands in one row and is named by its number:
 ``spare_N_tielo_1``, ``spare_N_inv_1`` and ``spare_N_inv_2``
 (``sg13g2_inv_2``), ``spare_N_nor2_1``, ``spare_N_sdfrbpq_1``,
 ``spare_N_mux2_1``, ``spare_N_nand2_1`` and ``spare_N_tiehi_1``. Its two
-tie nets are ``spare_N_low`` and ``spare_N_high``. In release 1.1's
-content a partition held 57 groups and the top 52, about 160 um apart.
+tie nets are ``spare_N_low`` and ``spare_N_high``. Release 2.0's layouts
+hold 44 groups at each level (352 cells).
 
 A change takes a spare cell by cutting its inputs off the tie net and
 wiring them, and its output, to the logic that it mends. Every output is
@@ -564,13 +591,13 @@ These figures rest on models rather than on the routed layout alone, and
 should be taken as estimates:
 
 * Sign-off times the top through the partition's Liberty views. Flat
-  timing of both levels together (``make flat-timing``, r11) passed in both
-  modes at both corners, with +0.144 ns of setup at the slow corner and
-  +0.013 ns of hold at the fast corner, both inside a partition as in its
-  own sign-off run.
+  timing of both levels together (``make flat-timing``, r21) passed in both
+  modes at both corners, with +0.458 ns of setup at the slow corner, inside
+  a partition (its writeback into the shared multiplier), and +0.078 ns of
+  hold at the fast corner, from ``adc_ln[1]`` into the capture register.
 * The power and drop figures of sign-off are of the typical corner, and
   the kit's memories are modelled by their Liberty power tables.
-* The clock arrivals above are those of the layout of r11 and move with
+* The clock arrivals above are those of the layout of r21 and move with
   every layout.
 
 These items are open:

@@ -597,3 +597,26 @@ in um2. The records beside this table give the cause and the fix of each.
      - 0
      - 30,269
      - 441,658
+   * - ``r21``
+     - 3b97ef8
+     - ``irx_fbank``
+     - release 2.0 at the release bars, SIGNOFF PASS; r20's layout
+     - +0.419
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 30,500
+     - 545,160
+   * - ``r21``
+     - 3b97ef8
+     - ``irx_top``
+     - release 2.0 at the release bars, SIGNOFF PASS; every own check and
+       the hand-off's read-back pass
+     - +0.589
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 30,269
+     - 441,658
