@@ -13,42 +13,46 @@ hardened partition (`irx_fbank`) placed four times under the top
 ![irx_top layout](doc/irx_top.png)
 
 The picture is release 2.0's routed top with the four partitions merged,
-from the first full sign-off run (`r20`, layouts of commit ac70e2d), drawn
-by `scripts/picture/layout_png.py` (`make picture`): the four partitions in
-a row along the south edge, each with its four memories, and the top's band
+from its release run (`r21`, commit 3b97ef8), drawn by
+`scripts/picture/layout_png.py` (`make picture`): the four partitions in a
+row along the south edge, each with its four memories, and the top's band
 with its three weight memories and its own logic along the north edge.
-`doc/irx_fbank.png` is the partition.
+`doc/irx_fbank.png` is the partition. Both pictures were first committed
+from run `r20`, whose layouts r21 rebuilt with the same DEF hashes; `make
+picture` on r21's build drew them byte for byte again.
 
 ## Status
 
-Release 2.0 is the same receiver on 9.9% less standard-cell area. Its RTL
-is frozen at commit 4220961. In its first sign-off (run `r20`, a clean
-clone of commit ac70e2d with an empty build folder, `make signoff
-SIGNOFF_ARGS=--record`) both levels passed every check of the sign-off
-command, the partition with the kit's extra DRC decks as well:
+Release 2.0 is released at commit 3b97ef8: the same receiver on 9.9% less
+standard-cell area. In its release run (`r21`, a clean clone of 3b97ef8
+with an empty build folder, `make signoff SIGNOFF_ARGS=--release`, then
+`make handoff`) both levels passed every check of the sign-off command at
+the release bars, every own check of the routed layouts passed, and every
+hand-off view was written and read back:
 
 ```
-SIGNOFF PASS irx_fbank: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-SIGNOFF PASS irx_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+SIGNOFF PASS irx_fbank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS irx_top: 31 passed; not applicable: frozen, rebuilt, faults
 ```
 
-That run was not at the release bars, since the command does not take
-`--record` with `--release`, and it was not a single clean pass: the top's
-sign-off was stopped and run again beside the partition's to finish in
-time, and the layout step had to be resumed once (`runs/r20-first-signoff.rst`).
-Release 2.0 is therefore not yet released. Its release run, `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout of the commit that carries
-r20's record figures (`runs/signoff.csv`), is the next step. The job's area
-bound of 20% is missed and stays open (below).
-
-Release 1.1 (commit 178bc70, run `r13`) is the latest released version:
-SIGNOFF PASS at both levels at the release bars.
+The figures below are r21's unless a row names another run
+(`runs/r21-release-2.0.rst`). Its RTL was frozen at commit 4220961, and
+nothing that the layouts are built from changed after the first full
+sign-off (`r20`, commit ac70e2d), which also ran the kit's extra DRC decks
+on the partition. The record figures in `runs/signoff.csv` are r20's, and
+r21's `record` check found its own within 2% of them. The job's area bound
+of 20% is missed and stays open (below); the release's own goal, from the
+plan, is met.
 
 | Release | Commit | Sign-off run | What it is | How to rebuild |
 |---|---|---|---|---|
 | 1.0 | 8b916d4 | `r11` | both levels from the RTL | a checkout of 8b916d4, `make signoff SIGNOFF_ARGS=--release` |
 | 1.1 | 178bc70 | `r13`, SIGNOFF PASS at both levels | release 1.0 with ECO 1 (`LOOP` resets to 0x0000_0602) as a scripted stage on its routed top | a checkout of 178bc70, `make signoff SIGNOFF_ARGS=--release`; it was signed off against the testbench lock of its time |
-| 2.0 | not yet released | `r20`, SIGNOFF PASS at both levels, not at the release bars | area recovery, ECO 1 in the sources | this branch, `make signoff SIGNOFF_ARGS=--release` once its release run has passed |
+| 2.0 | 3b97ef8 | `r21`, SIGNOFF PASS at both levels at the release bars | area recovery (-9.9% of the block's standard-cell area), ECO 1 in the sources, a new outline | a checkout of 3b97ef8 with an empty build folder, `make signoff SIGNOFF_ARGS=--release`, then `make handoff` |
+
+Commits after 3b97ef8 change CI's thread counts, add `make area-compare`
+and the records and documents; none changes what the layouts are built
+from.
 
 ## Release 2.0
 
@@ -70,16 +74,29 @@ location.
 | `irx_top`, own cells | 25,524 | 30,269 | 441,658 | 485,526 | -9.0% |
 | block | 127,684 | 152,269 | 2,622,298 | 2,911,118 | -9.9% |
 
-The figures are those of the sign-off run `r20` (the layouts of commit
-ac70e2d, the same as run `r17`'s), with the block's sum from `make
-block-area`; release 1.1's are run `r14`'s, which count the
-top before ECO 1's 24 inverters (160 um2). The new outline is a die of
+The figures are those of the release run `r21` (the layouts of commit
+3b97ef8, with the DEF hashes of runs `r17` and `r20`), with the block's
+sum from `make block-area`; release 1.1's are run `r14`'s, which count the
+top before ECO 1's 24 inverters (160 um2). `make area-compare` sets both
+releases side by side by unit and by what the flow added
+(`runs/r21-release-2.0.rst`, section By unit, routed): the engine, pass and
+buffer control lost 21.0% of their area, the shared multiplier 14.0%, the
+window lanes, accumulators and fetch 11.4%, the tie cells half, and the
+top's sample FIFOs 42.8%, while the spare cells added 1.0% of a partition
+and 1.2% of the top. The new outline is a die of
 4,322.88 x 2,162.16 um with partitions of 1,053.60 x 1,693.44 um and 29.76
 um channels, and the block fills 51.0% of its core (`doc/floorplan.rst`).
 
 The job's bound of 2,329,000 um2 (20% less) is not met and stays open:
 the plan shows no further 10% without cutting function, margin or the loss
-budget, and its figure of 2,635,000 um2 is the release's own goal.
+budget, and its figure of 2,635,000 um2 is the release's own goal. Three
+different changes went in, each measured by unit on the routed layouts
+above: the filter bank's arithmetic from the model, with the registers
+that only carried a value the function already has (the engine, pass,
+buffer control, multiplier and window lanes lost 56,641 um2 a partition),
+the sample FIFOs at 8 words (-42,049 um2 at the top), and tie cells shared
+by location (-5,052 um2 a partition, -4,565 um2 at the top). The best
+figure is 2,622,298 um2.
 
 The implementation loss of the soft values (`make model-loss`, 4,000
 symbols, seed 77, run `r15`):
@@ -106,9 +123,12 @@ the frozen RTL with the sign-off's coverage and mutants at the bars: 29 and
 99.09% and 98.74% top.
 
 CI (`.ci/run` on a clean clone with an empty HOME and no other
-environment) passed on commit c12d7ad in 26 minutes (1,541 s) with nothing
-else running, over the 20 minutes aimed at; the sign-off's mutant checks of
-both levels are the longest step. It runs every unit test in
+environment) passed on commit d185bbe in 20 minutes (1,187 s), with no
+other run on the machine; its mutant phase
+now runs at six threads a level beside the equivalence proof, which took
+it from 26 minutes (1,541 s on commit c12d7ad). The sign-off's mutant
+checks of both levels remain the longest step (the top's coverage and
+mutants 693 s). It runs every unit test in
 `tests/unit/`, the model checks with the bad inputs of the drift, loss and
 FIFO checks, the sign-off's lock, design, bench, coverage and mutants on
 both levels, the partition through placement with its equivalence proof,
@@ -116,10 +136,9 @@ the early sign-off of both levels, and the floorplan and rules checks.
 
 ## Targets and results
 
-Measured on release 2.0 in the sign-off run `r20` (layouts of commit
-ac70e2d), by the sign-off command or by the project's own check named in
-the last column, unless a row names another run. The sign-off ran without
-the release bars (see Status).
+Measured on release 2.0 in its release run `r21` (commit 3b97ef8, at the
+release bars), by the sign-off command or by the project's own check named
+in the last column, unless a row names another run.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -152,16 +171,17 @@ the release bars (see Status).
 
 ## Open items
 
-- Release 2.0 is not released: its release run (`make signoff
-  SIGNOFF_ARGS=--release` on a clean checkout of a commit with r20's
-  record figures) has not been run. Run r20 passed every check without the
-  release bars, with one step resumed and the top's sign-off run again
-  beside the partition's.
-- CI takes 26 minutes on a quiet machine against the 20 aimed at.
+- CI takes 20 minutes (1,187 s on commit d185bbe), at the 20 aimed at
+  with no margin; a busy machine makes it longer.
 - The top's hold slack in shift mode at the fast corner is +9 ps (release
-  1.1: +43 ps), little room for an ECO that lengthens the clock tree.
+  1.1: +43 ps), little room for an ECO that lengthens the clock tree. It is
+  the removal check of `rst_core_n` at the first stage of its
+  synchronizer, whose clock arrives 87 ps after the register clock pin
+  that the port's delays count from; flat timing reads the same path at
+  +59 ps (r21).
 - The job's area bound of 2,329,000 um2 is missed: the routed block is
-  2,622,298 um2 (9.9% less than release 1.1). What remains is registers
+  2,622,298 um2 (9.9% less than release 1.1), after the three changes
+  given under Release 2.0. What remains is registers
   that the schedule needs, the combiner that the locked testbench fixes,
   the scan swap and the clock trees; the next roundings would cost more of
   the loss budget than is left (plan, Area plan).
@@ -218,6 +238,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make unit-blocks` | the four block-level unit tests: `unit-fft16`, `unit-transform`, `unit-window`, `unit-ahb-regs` |
 | `make outline-goals` | each level's die-area goal in its sign-off configuration, from the outline in `flow/outline.mk` |
 | `make supply-feeds` | the top's supply feed points in `signoff/irx_top.common.toml`, from the placed top's TopMetal2 straps |
+| `make area-compare AREA_BEFORE=BUILD` | both levels' routed standard cells by unit and by what the flow added, against an earlier release's breakdowns in another build folder (`make area-breakdown` there), as tables in `build/area/` |
 | `make block-area` | the block's placed standard-cell area from the routed layouts of both levels, against the release's goal of 2,635,000 um2, with the 20% bound reported |
 | `make tie-drive` | the tie cells' rise and fall into a load at the slow corner, from which the load limit of a shared tie comes |
 
