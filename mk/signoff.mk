@@ -10,8 +10,12 @@ TOP_EARLY_INPUT ?= $(TOP_SYNTH_NETLIST)
 BENCH_CHECKS := lock,design,bench
 MUTANT_CHECKS := coverage,mutants
 
-# $(call signoff_run,CONFIG,OUT,ARGUMENTS)
-signoff_run = $(SIGNOFF) run $(1) --out $(SIGNOFF_OUT)/$(2) -j $(SIGNOFF_THREADS) $(3)
+# Each level's runs may take their own thread count.
+FBANK_SIGNOFF_THREADS ?= $(SIGNOFF_THREADS)
+TOP_SIGNOFF_THREADS ?= $(SIGNOFF_THREADS)
+
+# $(call signoff_run,CONFIG,OUT,ARGUMENTS[,THREADS])
+signoff_run = $(SIGNOFF) run $(1) --out $(SIGNOFF_OUT)/$(2) -j $(if $(4),$(4),$(SIGNOFF_THREADS)) $(3)
 
 # $(call check_passed,OUT,CHECK): true when that run passed the check
 check_passed = python3 -c 'import json, sys; sys.exit(json.load(open("$(SIGNOFF_OUT)/$(1)/report.json"))["checks"]["$(2)"]["status"] != "pass")'
@@ -25,8 +29,8 @@ lock:
 # each with its own log; fails if either fails
 define both_levels
 	@mkdir -p $(SIGNOFF_OUT)
-	@$(call signoff_run,$(FBANK_CONFIG),irx_fbank-$(1),$(2)) > $(SIGNOFF_OUT)/irx_fbank-$(1).log 2>&1 & fbank=$$!; \
-	 $(call signoff_run,$(TOP_CONFIG),irx_top-$(1),$(2)) > $(SIGNOFF_OUT)/irx_top-$(1).log 2>&1 & top=$$!; \
+	@$(call signoff_run,$(FBANK_CONFIG),irx_fbank-$(1),$(2),$(FBANK_SIGNOFF_THREADS)) > $(SIGNOFF_OUT)/irx_fbank-$(1).log 2>&1 & fbank=$$!; \
+	 $(call signoff_run,$(TOP_CONFIG),irx_top-$(1),$(2),$(TOP_SIGNOFF_THREADS)) > $(SIGNOFF_OUT)/irx_top-$(1).log 2>&1 & top=$$!; \
 	 wait $$fbank; fbank_status=$$?; wait $$top; top_status=$$?; \
 	 cat $(SIGNOFF_OUT)/irx_fbank-$(1).log $(SIGNOFF_OUT)/irx_top-$(1).log; \
 	 test $$fbank_status -eq 0 && test $$top_status -eq 0
@@ -57,13 +61,14 @@ outline-goals:
 # The bench and the unit tests run beside the partition's synthesis and
 # placement, with three threads for each level's sign-off run so that the
 # machine's 15 cores are not oversubscribed. The mutants follow once the
-# bench has passed on both levels, with six threads a level and three for
-# the equivalence proof beside them: the top's coverage and mutants took
-# 1,042 s at four threads in CI and 706 s at six on a busy machine.
+# bench has passed on both levels, with the threads shared out by their
+# times and two for the equivalence proof beside them. At six threads a
+# level (CI on d185bbe) the top's coverage and mutants took 693 s and the
+# partition's 490 s; at four, the top's took 1,042 s.
 .PHONY: ci-tests ci-layout
 ci: tools-check
 	$(MAKE) --no-print-directory -j 3 bench ci-tests ci-layout SIGNOFF_THREADS=3
-	$(MAKE) --no-print-directory -j 2 mutants eq-fbank SIGNOFF_THREADS=6 EQ_THREADS=3
+	$(MAKE) --no-print-directory -j 2 mutants eq-fbank FBANK_SIGNOFF_THREADS=5 TOP_SIGNOFF_THREADS=8 EQ_THREADS=2
 	$(MAKE) --no-print-directory -j 3 early-fbank early-top check-floorplan
 	$(MAKE) --no-print-directory rules-fbank
 
