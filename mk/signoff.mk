@@ -58,19 +58,23 @@ outline-goals:
 	tclsh $(PROJECT_DIR)/scripts/outline_goal.tcl $(PROJECT_DIR)/$(FBANK_CONFIG) '$(call flow_setting,fbank,DIE_AREA)'
 	tclsh $(PROJECT_DIR)/scripts/outline_goal.tcl $(PROJECT_DIR)/$(TOP_CONFIG) '$(call flow_setting,top,DIE_AREA)'
 
-# The bench and the unit tests run beside the partition's synthesis and
-# placement, with three threads for each level's sign-off run so that the
-# machine's 15 cores are not oversubscribed. The mutants follow once the
-# bench has passed on both levels, with the threads shared out by their
-# times and two for the equivalence proof beside them. At six threads a
-# level (CI on d185bbe) the top's coverage and mutants took 693 s and the
-# partition's 490 s; at four, the top's took 1,042 s.
-.PHONY: ci-tests ci-layout
+# Three chains run side by side: the sign-off's bench and then its coverage
+# and mutants; the unit tests and model checks, one at a time on one
+# thread; and the partition's synthesis, placement and equivalence proof
+# with the top's synthesis. In CI on b440a5b the bench had passed on both
+# levels 3 minutes in and the layout chain was done, while the tests ran
+# for 8 minutes on one thread; so the mutants start as soon as the bench has
+# passed, with six threads for the partition and seven for the top (their
+# times were 622 s at five and 634 s at eight), beside the tests' one.
+.PHONY: ci-tests ci-layout ci-signoff
 ci: tools-check
-	$(MAKE) --no-print-directory -j 3 bench ci-tests ci-layout SIGNOFF_THREADS=3
-	$(MAKE) --no-print-directory -j 2 mutants eq-fbank FBANK_SIGNOFF_THREADS=5 TOP_SIGNOFF_THREADS=8 EQ_THREADS=2
+	$(MAKE) --no-print-directory -j 3 ci-signoff ci-tests ci-layout
 	$(MAKE) --no-print-directory -j 3 early-fbank early-top check-floorplan
 	$(MAKE) --no-print-directory rules-fbank
+
+ci-signoff:
+	$(MAKE) --no-print-directory bench SIGNOFF_THREADS=3
+	$(MAKE) --no-print-directory mutants FBANK_SIGNOFF_THREADS=6 TOP_SIGNOFF_THREADS=7
 
 ci-tests:
 	$(MAKE) --no-print-directory unit-fifo
@@ -89,3 +93,4 @@ ci-tests:
 ci-layout:
 	$(MAKE) --no-print-directory -j1 place-fbank
 	$(MAKE) --no-print-directory -j1 synth-top
+	$(MAKE) --no-print-directory eq-fbank EQ_THREADS=4
