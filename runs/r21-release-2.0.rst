@@ -425,7 +425,10 @@ threads a level, and ``make area-compare``, both after the release commit)
 under ``env -i`` with an empty HOME passed in 1,187 s, after the release
 run had finished. Its mutants gave the release run's figures: 29 and 15
 of 30 and 20 in the partition, 27 and 16 at the top, with the same
-coverage (99.63% / 99.12% and 99.09% / 98.74%).
+coverage (99.63% / 99.12% and 99.09% / 98.74%). With the threads shared
+five to the partition and eight to the top (b440a5b) it took 1,184 s; with
+the coverage and mutants started as soon as the bench had passed, beside
+the unit tests and model checks (dccfe91), 848 s, with the same figures.
 
 Not run
 -------

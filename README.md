@@ -50,9 +50,10 @@ plan, is met.
 | 1.1 | 178bc70 | `r13`, SIGNOFF PASS at both levels | release 1.0 with ECO 1 (`LOOP` resets to 0x0000_0602) as a scripted stage on its routed top | a checkout of 178bc70, `make signoff SIGNOFF_ARGS=--release`; it was signed off against the testbench lock of its time |
 | 2.0 | 3b97ef8 | `r21`, SIGNOFF PASS at both levels at the release bars | area recovery (-9.9% of the block's standard-cell area), ECO 1 in the sources, a new outline | a checkout of 3b97ef8 with an empty build folder, `make signoff SIGNOFF_ARGS=--release`, then `make handoff` |
 
-Commits after 3b97ef8 change CI's thread counts, add `make area-compare`
-and the records and documents; none changes what the layouts are built
-from.
+Commits after 3b97ef8 change CI's order and thread counts, add `make
+area-compare` and the records and documents; none changes what the layouts
+are built from. The tags `release-1.1` and `release-2.0` mark the two
+releases' commits.
 
 ## Release 2.0
 
@@ -123,12 +124,12 @@ the frozen RTL with the sign-off's coverage and mutants at the bars: 29 and
 99.09% and 98.74% top.
 
 CI (`.ci/run` on a clean clone with an empty HOME and no other
-environment) passed on commit d185bbe in 20 minutes (1,187 s), with no
-other run on the machine; its mutant phase
-now runs at six threads a level beside the equivalence proof, which took
-it from 26 minutes (1,541 s on commit c12d7ad). The sign-off's mutant
-checks of both levels remain the longest step (the top's coverage and
-mutants 693 s). It runs every unit test in
+environment) passed on commit dccfe91 in 14 minutes (848 s) with no other
+run on the machine. The sign-off's coverage and mutants now start as soon
+as its bench has passed, beside the unit tests and model checks, which
+took it from 26 minutes (1,541 s on commit c12d7ad) through 20 (1,187 s on
+d185bbe, with more threads for the mutants) to 14; the coverage and
+mutants of the top remain the longest step (622 s). It runs every unit test in
 `tests/unit/`, the model checks with the bad inputs of the drift, loss and
 FIFO checks, the sign-off's lock, design, bench, coverage and mutants on
 both levels, the partition through placement with its equivalence proof,
@@ -171,8 +172,6 @@ in the last column, unless a row names another run.
 
 ## Open items
 
-- CI takes 20 minutes (1,187 s on commit d185bbe), at the 20 aimed at
-  with no margin; a busy machine makes it longer.
 - The top's hold slack in shift mode at the fast corner is +9 ps (release
   1.1: +43 ps), little room for an ECO that lengthens the clock tree. It is
   the removal check of `rst_core_n` at the first stage of its
