@@ -21,6 +21,8 @@ FLAT_NETLIST_TOOL ?= openroad
 FLAT_THREADS ?= 4
 FLAT_TIMEOUT ?= 1800
 FLAT_REPORT_PATHS ?= 10
+# Input ports whose worst paths the report gives apart (not judged)
+FLAT_REPORT_FROM ?= scan_en
 FLAT_OUT ?= $(PROJECT_DIR)/build/own2/flat
 FLAT_SCRIPT := $(PROJECT_DIR)/scripts/flat/flat_timing.tcl
 FLAT_FAULTS := $(PROJECT_DIR)/tests/faults/flat_expected.txt
@@ -98,6 +100,7 @@ $(FLAT_OUT)/$(1)_$(2)/summary.tsv: $(filter $(FLAT_OUT)/%,$(FLAT_TOP_NETLIST) $(
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(2)) \
 	  FLAT_SDC='$(FLAT_SDC_$(1))' FLAT_OUT=$$(dir $$@) FLAT_REPORT_PATHS=$(FLAT_REPORT_PATHS) \
+	  FLAT_REPORT_FROM='$(FLAT_REPORT_FROM)' \
 	  timeout $(FLAT_TIMEOUT) $(FLAT_STA) -no_init -threads $(FLAT_THREADS) -exit $(FLAT_SCRIPT) \
 	    > $$(dir $$@)session.log 2>&1; status=$$$$?; \
 	  grep '^flat:' $$(dir $$@)session.log; \
@@ -117,7 +120,7 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 .PHONY: flat-timing flat-clocks flat-faults
 
 flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_OUT)/$(session)/summary.tsv)
-	@FLAT_OUT=$(FLAT_OUT) FLAT_SESSIONS='$(FLAT_SESSIONS)' \
+	@FLAT_OUT=$(FLAT_OUT) FLAT_SESSIONS='$(FLAT_SESSIONS)' FLAT_REPORT_FROM='$(FLAT_REPORT_FROM)' \
 	  FLAT_ALONE_REPORTS='$(foreach level,$(FLAT_PARTITION) $(FLAT_TOP),$(level)=$(LEVEL_RUNS)/$(level)/report.json)' \
 	  FLAT_SOURCES='$(FLAT_TOP) from the $(FLAT_TOP_SOURCE); $(FLAT_PARTITION) from the $(FLAT_PARTITION_SOURCE)' \
 	  tclsh $(PROJECT_DIR)/scripts/flat/flat_report.tcl | tee $(FLAT_OUT)/flat_timing.txt

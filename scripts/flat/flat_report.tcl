@@ -17,6 +17,10 @@ set out_dir [setting FLAT_OUT]
 set sessions [setting FLAT_SESSIONS]
 set alone_reports [setting FLAT_ALONE_REPORTS none]
 set sources [setting FLAT_SOURCES none]
+set report_from [setting FLAT_REPORT_FROM none]
+if { $report_from == "none" } {
+  set report_from {}
+}
 set kinds {setup hold recovery removal}
 
 proc kind_order { first second } {
@@ -51,6 +55,7 @@ foreach session $sessions {
     switch -- [lindex $fields 0] {
       clock { lappend clock_rows($session) $rest }
       boundary { lappend boundary_rows($session) $rest }
+      from { lappend from_rows($session) $rest }
       unannotated - unclocked - unconstrained {
         set count([lindex $fields 0],$session) $rest
       }
@@ -160,6 +165,32 @@ foreach session $sessions {
   foreach row [lsort -index 0 [lsort -command kind_order -index 1 $rows]] {
     lassign $row clock kind slack start end
     puts [format "%-6s %-17s %-9s %-9s %8s  %s to %s" $mode $corner $clock $kind [number $slack] $start $end]
+  }
+}
+
+# From the named input ports: worst paths, reported apart and not judged.
+# Every session must give a setup-like and a hold-like row for each port.
+if { [llength $report_from] } {
+  puts ""
+  puts [format "%-6s %-17s %-9s %-9s %8s  %s" mode corner from check slack "path (reported, not judged)"]
+  foreach session $sessions {
+    regexp {^([^_]+)_(.+)$} $session -> mode corner
+    set rows [expr { [info exists from_rows($session)] ? $from_rows($session) : {} }]
+    foreach port $report_from {
+      set found [lsearch -all -inline -index 0 $rows $port]
+      if { [llength $found] != 2 } {
+        puts "flat timing: FAIL, session $session gave [llength $found] rows from $port, not 2"
+        exit 1
+      }
+      foreach row [lsort -command kind_order -index 1 $found] {
+        lassign $row port kind slack start end
+        if { $slack == "none" } {
+          puts [format "%-6s %-17s %-9s %-9s %8s  %s" $mode $corner $port $kind - "no path (held by case analysis)"]
+        } else {
+          puts [format "%-6s %-17s %-9s %-9s %8s  %s to %s" $mode $corner $port $kind [number $slack] $start $end]
+        }
+      }
+    }
   }
 }
 

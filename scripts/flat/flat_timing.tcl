@@ -38,6 +38,8 @@ set partition_spef [setting FLAT_PARTITION_SPEF]
 set sdc_files [setting FLAT_SDC]
 set out_dir [setting FLAT_OUT]
 set report_paths [setting FLAT_REPORT_PATHS]
+# Input ports whose worst paths are reported apart, not judged
+set report_from [setting FLAT_REPORT_FROM]
 
 foreach file [concat $liberty_files $top_netlist $partition_netlist $top_spef $partition_spef $sdc_files] {
   if { ![file readable $file] } {
@@ -219,6 +221,26 @@ foreach side {max min} {
                             -endpoint_path_count 1 -sort_by_slack] 0]
     record clock - [check_kind $path_end $side] [get_property $path_end slack] \
       {*}[path_words $path_end]
+  }
+}
+
+# Worst setup-like and hold-like path from each named input port, reported
+# apart and not judged (the clocks' worst above already count them). A port
+# that case analysis holds has none: 'none' is recorded then.
+foreach port_name $report_from {
+  set port [get_ports -quiet $port_name]
+  if { [llength $port] != 1 } {
+    stop "no input port $port_name to report from"
+  }
+  foreach side {max min} {
+    set path_end [lindex [find_timing_paths -path_delay $side -from $port -group_path_count 1 \
+                            -endpoint_path_count 1 -sort_by_slack] 0]
+    if { $path_end == "" } {
+      record from $port_name [expr { $side == "max" ? "setup" : "hold" }] none - -
+    } else {
+      record from $port_name [check_kind $path_end $side] [get_property $path_end slack] \
+        {*}[path_words $path_end]
+    }
   }
 }
 
