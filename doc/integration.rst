@@ -525,13 +525,12 @@ phase between the three clocks. ``scan_en`` gets the same 10 ns budget
 against each clock, and every path from it is bounded by the 40 ns period
 (``set_max_delay`` from the pin), so its rise and fall between shift and
 capture settle within a tester cycle at every scan flop. Its hold is
-checked against the clock of each flop. In r11, on release 1.0's layouts,
-its worst paths had the slack below, from the sign-off timing runs.
-Release 2.0's ``scan_en`` paths were not reported apart. In r21 the worst
-slacks of shift mode over all paths, ``scan_en``'s among them, were +2.43
-ns of setup at the slow corner and +0.009 ns of hold at the fast corner at
-the top (the removal of ``rst_core_n``), and +25.64 and +0.091 ns in the
-partition.
+checked against the clock of each flop. Flat timing of both levels
+together (``make flat-timing`` on r21's sign-off outputs, with the scripts
+of commit f55fca1, which report the worst paths from ``scan_en`` apart)
+gave the slack below in shift mode; in functional mode ``scan_en`` is held
+at 0 and has no path. The r11 rows are release 1.0's, from the sign-off
+timing runs of each level.
 
 .. list-table::
    :header-rows: 1
@@ -541,16 +540,28 @@ partition.
      - Setup, fast
      - Hold, slow
      - Hold, fast
-   * - top, to its flops and the partitions' pins
+   * - block, from its pin through both levels (r21)
+     - +17.18 ns
+     - +25.04 ns
+     - +1.10 ns
+     - +0.37 ns
+   * - top, to its flops and the partitions' pins (r11)
      - +18.01 ns
      - +25.47 ns
      - +0.50 ns
      - +0.11 ns
-   * - partition, from its own pin
+   * - partition, from its own pin (r11)
      - +26.38 ns
      - +27.80 ns
      - +0.50 ns
      - +0.18 ns
+
+In r21 the worst setup path ends at a scan flop of ``u_fbank3``'s join
+(``u_transform.u_join.entry_low[1][29]``) and the worst hold at one of the
+register file's weight words (``u_regs.weight_data``). The worst slacks of
+shift mode over all paths in r21's sign-off were +2.43 ns of setup and
++0.009 ns of hold at the top (the removal of ``rst_core_n``), and +25.64
+and +0.091 ns in the partition.
 
 Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is timed in shift
 mode too, since ``scan_en`` is free there, but only at the 40 ns shift

@@ -436,6 +436,18 @@ Not run
 The kit's extra DRC decks (left out at the release bars above 10,000
 cells; r20 ran them on the same partition layout and passed), the density
 check, and the three-lane runs (``make bench-lanes3``, a listed miss,
-record ``r09``). ``runs/signoff.csv`` was not written again. The worst
-``scan_en`` paths were not reported apart; the integration notes keep
-r11's figures for them, beside this run's worst slacks of shift mode.
+record ``r09``). ``runs/signoff.csv`` was not written again. The run's
+own flat timing did not report the ``scan_en`` paths apart. After it, flat
+timing with the scripts of commit f55fca1 on this run's sign-off outputs
+(``make flat-timing`` into a folder of its own, 4 minutes) gave them, with
+the same verdict and every other figure unchanged (an excerpt):
+
+.. code-block:: text
+
+   mode   corner            from      check        slack  path (reported, not judged)
+   func   slow_1p08V_125C   scan_en   setup            -  no path (held by case analysis)
+   shift  slow_1p08V_125C   scan_en   setup       17.178  scan_en to u_fbank3/u_transform.u_join.entry_low[1][29]$_DFFE_PP_/SCE
+   shift  slow_1p08V_125C   scan_en   hold         1.096  scan_en to u_regs.weight_data[1][26]$_DFFE_PN0P_/SCE
+   shift  fast_1p32V_m40C   scan_en   setup       25.038  scan_en to u_fbank3/u_transform.u_join.entry_low[1][29]$_DFFE_PP_/SCE
+   shift  fast_1p32V_m40C   scan_en   hold         0.371  scan_en to u_regs.weight_data[0][26]$_DFFE_PN0P_/SCE
+   flat timing: PASS, 4 sessions

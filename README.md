@@ -146,7 +146,7 @@ in the last column, unless a row names another run.
 | Core clock, setup at slow 1.08 V 125 C, 5% OCV | 8.333 ns, slack >= 0 | +0.419 ns partition, +0.589 ns top | sign-off |
 | Hold and removal at fast, 50 ps uncertainty | slack >= 0 | +0.091 ns partition; top +0.078 ns in func, +0.009 ns in shift | sign-off, both modes |
 | Flat timing across the hierarchy | slack >= 0 | +0.458 ns setup, +0.078 ns hold (func); +0.756 ns and +0.078 ns in shift; recovery and removal pass | `make flat-timing` on the sign-off outputs |
-| `scan_en` in shift, 40 ns tester cycle | slack >= 0 | +25.64 ns setup partition, +2.43 ns top | sign-off timing, shift mode |
+| `scan_en` in shift, 40 ns tester cycle | slack >= 0 | from the pin through both levels: +17.18 ns setup (slow), +0.37 ns hold (fast); every shift path: +25.64 ns setup partition, +2.43 ns top | `make flat-timing` on r21's sign-off outputs (scripts of f55fca1); sign-off timing, shift mode |
 | Symbol pace | 983 cycles a symbol | 983 | bench `workload`, `FIGURE symbol_cycles` |
 | Latency, last sample to `sv_last` | 2,400 cycles | 1,444 | bench `workload`, `FIGURE latency_cycles` |
 | Bench runs | all pass | 12 runs at the top, 11 at the partition, on RTL and on both netlists from four starts | sign-off bench and gatesim |
