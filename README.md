@@ -51,8 +51,9 @@ plan, is met.
 | 2.0 | 3b97ef8 | `r21`, SIGNOFF PASS at both levels at the release bars | area recovery (-9.9% of the block's standard-cell area), ECO 1 in the sources, a new outline | a checkout of 3b97ef8 with an empty build folder, `make signoff SIGNOFF_ARGS=--release`, then `make handoff` |
 
 Commits after 3b97ef8 change CI's order and thread counts, add `make
-area-compare` and the records and documents; none changes what the layouts
-are built from. The tags `release-1.1` and `release-2.0` mark the two
+area-compare`, have flat timing report the paths from `scan_en` apart, and
+add the records and documents; none changes what the layouts are built
+from. The tags `release-1.1` and `release-2.0` mark the two
 releases' commits.
 
 ## Release 2.0
