@@ -1880,7 +1880,7 @@ With 2,063,387 um2 of memories the block holds about 4.70 mm2, which asks for
 a core of about 9.04 mm2 at 52%. Routed with spare cells and shared ties
 on release 1.1's outline (run r17), release 2.0 holds 4,684,259 um2
 (2,620,872 um2 of standard cells), and ``doc/floorplan.rst`` sizes the
-outline from that content at 51% of the core. On that outline, in the
+outline from that content at 51% of the core. On the new outline, in the
 release run r21, it holds 4,685,687 um2 (2,622,298 um2 of standard cells),
 51.0% of the core. The 1% kept in hand covers the growth between builds, since release
 1.1's first outline failed at 52.5% and spare cells alone took 52.6% on its
