@@ -407,6 +407,17 @@ ns, and its worst hold in shift mode, +0.078 ns, is the input path from
 ``adc_ln[1]`` to the capture register. The cause of the 50 ps between the
 two readings of the removal path was not analysed.
 
+Timing views
+------------
+
+The flow writes each of the partition's timing views in a session of its
+own, with only that corner loaded, from constraints without a driving cell
+on the clock port; with several corners loaded the fast view would take
+the slow corner's clock-to-output and hide hold misses at the top. In this
+run's views the first entry of the clock-to-output tables of the 74 output
+arcs lies between 1.80 and 2.91 ns in the slow view, 1.15 and 1.84 ns in
+the typical one and 0.79 and 1.22 ns in the fast one.
+
 Closure
 -------
 
