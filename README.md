@@ -125,8 +125,9 @@ the frozen RTL with the sign-off's coverage and mutants at the bars: 29 and
 99.09% and 98.74% top.
 
 CI (`.ci/run` on a clean clone with an empty HOME and no other
-environment) passed on commit dccfe91 in 14 minutes (848 s) with no other
-run on the machine. The sign-off's coverage and mutants now start as soon
+environment) passed on commit dccfe91 in 14 minutes (848 s) and on commit
+ad15ee6 in 15 (881 s), with no other run on the machine; the commits after
+ad15ee6 change only documents. The sign-off's coverage and mutants now start as soon
 as its bench has passed, beside the unit tests and model checks, which
 took it from 26 minutes (1,541 s on commit c12d7ad) through 20 (1,187 s on
 d185bbe, with more threads for the mutants) to 14; the coverage and
