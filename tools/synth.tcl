@@ -42,7 +42,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Clock gates carry a test enable, tied by the scan step to scan_en.
+# Clock gates carry a test enable, tied by the scan step to test_mode.
 set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) \
   -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
 
