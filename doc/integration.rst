@@ -303,10 +303,10 @@ ports and registers*, section Resets of one domain. In short:
 * ``hresetn`` resets the slave and the register file. ``CTRL.RX_EN``
   returns to 0, so the datapath drains and stops as on a disable.
 
-No port accepts a transfer while the logic behind it is in reset. The
-sample capture leaves reset at the second ``clk_adc`` edge after
-``rst_adc_n`` rises, so a symbol start among the first two samples is not
-seen.
+No port accepts a transfer while the logic behind it is in reset.
+Samples presented at the first five ``clk_adc`` edges after ``rst_adc_n``
+rises may not be written, so a symbol start among them may not be seen.
+From the sixth edge on every sample is written.
 
 Front end
 =========
@@ -325,8 +325,9 @@ and a new mark restarts all four of them on the marked sample without
 firmware action (*Inner receiver ports and registers*, section New
 acquisition). The first three symbols of an acquisition fill the delay line,
 and the fourth is the first delivered. A front end that marked every symbol
-would restart the block on each of them. FIFO writes stop within three
-``clk_adc`` cycles of a disable.
+would restart the block on each of them. Marks must be at least three
+samples apart. FIFO writes stop within three ``clk_adc`` cycles of a
+disable.
 
 Sample-clock correction
 -----------------------
@@ -367,7 +368,8 @@ Drops
 -----
 
 ``sv_ready`` low for up to 59 cycles within a symbol's readout loses
-nothing. A longer stall drops that symbol and sets ``STATUS.OVERRUN``. A
+nothing. A longer stall of up to 700 cycles drops at most one symbol, and
+the next one is delivered in full. A drop sets ``STATUS.OVERRUN``. A
 value already on ``sv_*`` stays until it is transferred. If any value of the
 dropped symbol was presented, the symbol then ends with exactly one end
 transfer (``sv_subband`` 0, ``sv_last`` 1, ``sv_data`` 0). The next symbol

@@ -139,7 +139,8 @@ that has ``adc_sym_start`` high after receive is enabled, or after a FIFO was
 cleared by a reset, and stops within three ``clk_adc`` cycles after receive
 is disabled. A write into a full FIFO is lost and sets
 ``STATUS.FIFO_OVERFLOW``; this does not happen in normal operation, since the
-partitions take samples faster than they arrive.
+partitions take samples faster than they arrive. Marks must be at least
+three samples apart.
 
 The front end marks the first sample of each acquisition, that is the first
 symbol start that its coarse detection finds in a packet, and no other
@@ -157,12 +158,14 @@ sample, which becomes the first sample of symbol 0, exactly as after an
 enable:
 
 * Every symbol of the earlier acquisition whose ``sv_last`` has not been
-  transferred is abandoned, whatever stage it is in. If a value of it was
-  presented on ``sv_*``, the stream ends it as it ends a dropped symbol
+  presented on ``sv_*`` is abandoned, whatever stage it is in. If a value
+  of it was presented on ``sv_*``, the stream ends it as it ends a dropped symbol
   (see Backpressure): the value on ``sv_*`` stays until it is transferred,
   and exactly one end transfer follows (``sv_subband`` 0, ``sv_last`` 1,
   ``sv_data`` 0). An abandoned symbol of which no value was presented gives
-  nothing. A restart does not set ``STATUS.OVERRUN``.
+  nothing. A symbol whose ``sv_last`` is on ``sv_*`` ends with that
+  transfer and gets no end transfer. A restart does not set
+  ``STATUS.OVERRUN``.
 * Symbols 0 to 2 of the new acquisition fill the delay line and are not
   delivered. Symbol 3 is the first delivered, complete from subband 41.
   ``STATUS.PRIMED`` falls at the restart and rises with that symbol.
@@ -196,9 +199,9 @@ order, and ``sv_last`` is high on subband 472. ``sv_data`` is two's
 complement. Subband 0 is never active. It appears only in the end transfer
 of a dropped symbol (see Backpressure).
 
-Latency, from the ``clk_adc`` edge that presents a symbol's last sample to the
-``clk_core`` edge that transfers its ``sv_last``, is at most 2,400
-``clk_core`` cycles with ``sv_ready`` held high. A symbol of 512 samples
+Latency, from the ``clk_adc`` edge that captures a symbol's last sample at
+the pins to the ``clk_core`` edge that transfers its ``sv_last``, is at most
+2,400 ``clk_core`` cycles with ``sv_ready`` held high. A symbol of 512 samples
 arrives every 983.04 ``clk_core`` cycles, and with ``sv_ready`` held high the
 block keeps up indefinitely.
 
@@ -207,7 +210,8 @@ Backpressure
 
 ``sv_ready`` low stalls the readout of all four partitions together. A stall
 of up to the stall budget (see the plan, section Stall budget and drop) loses
-nothing. A longer stall drops the stalled symbol and sets
+nothing. A longer stall may drop a symbol, the stalled one or, when the stall
+begins on the last subbands of a readout, the next one. A drop sets
 ``STATUS.OVERRUN``. The stream then behaves as follows:
 
 * A value that is on ``sv_*`` when the symbol is dropped stays there until it
@@ -287,7 +291,9 @@ On enable, the gate opens, the datapath starts from a cleared state, FIFO
 writes start at the next mark (``adc_sym_start``), and outputs and timing-loop
 updates stay off until the delay line holds a full window of new samples.
 The first three symbols after enable are therefore not delivered, and the
-fourth is.
+fourth is. An enable while the partitions still drain after a disable takes
+effect when they report idle: a mark before that may start nothing, and the
+first mark after it starts the datapath.
 
 The gate also opens while a firmware memory transfer is pending, so the
 prototype and the weights can be loaded with receive disabled.
@@ -318,22 +324,26 @@ Resets of one domain
        release, and while it is low every
        memory transfer (``PROTO_HI`` and ``WEIGHT_DATA5`` writes) gets an
        ERROR response. If ``CTRL.RX_EN`` is still 1 after the release, the
-       datapath starts as after an enable, at the next mark. The soft-value
-       port is cleared by the reset (see Core reset and the soft-value
-       stream).
+       datapath starts as after an enable, at the next mark: a mark on the
+       first four ``clk_adc`` edges after the release may not be seen. The
+       soft-value port is cleared by the reset (see Core reset and the
+       soft-value stream).
    * - ``hresetn``
      - The AHB slave and the register file are reset. ``CTRL.RX_EN`` returns
        to 0, so the datapath drains and the gate closes as on a disable. A
        memory transfer already passed to the core domain is completed there,
-       and its response is lost. The slave takes a transfer whose address
-       phase is at the first ``hclk`` edge after the release.
+       and its response is lost. One not yet passed is dropped. Firmware
+       repeats the memory transfer that ``hresetn`` met. The slave takes a
+       transfer whose address phase is at the first ``hclk`` edge after the
+       release. For up to two ``hclk`` cycles after the release
+       ``STATUS.CORE_READY`` reads 0 and a memory transfer gets ERROR.
 
 No port accepts a transfer while the logic behind it is in reset: samples are
 not written during ``rst_adc_n`` or ``rst_core_n``, ``sv_valid`` is low during
 ``rst_core_n``, and AHB transfers are ignored during ``hresetn``, with
-``hreadyout`` high. The sample capture leaves reset at the second ``clk_adc``
-edge after ``rst_adc_n`` rises, so the samples presented at the first two
-edges are not written, and a symbol start among them is not seen.
+``hreadyout`` high. Samples presented at the first five ``clk_adc`` edges
+after ``rst_adc_n`` rises may not be written, so a symbol start among them
+may not be seen. From the sixth edge on every sample is written.
 
 Core reset and the soft-value stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -390,9 +400,12 @@ word-aligned address.
        arrived yet, and after a core reset until the first mark after its
        release);
        [1] ``CORE_READY`` (RO): core domain out of reset;
-       [2] ``OVERRUN`` (W1C): a symbol was dropped;
+       [2] ``OVERRUN`` (W1C): a symbol was dropped by a stall of
+       ``sv_ready``; the partial symbol that a disable or an ADC reset drops
+       does not set it;
        [3] ``FIFO_OVERFLOW`` (W1C): a sample write was lost;
-       [4] ``PRIMED`` (RO): symbols are being delivered
+       [4] ``PRIMED`` (RO): symbols are being delivered; it falls at a
+       disable, while the last symbols may still come out
    * - 0x00C
      - ``LOOP``
      - RW
@@ -404,7 +417,9 @@ word-aligned address.
      - ``FE_CORR``
      - RO
      - 0
-     - [15:0] last ``fe_corr``; [31:16] number of slips since enable, modulo 65536 (a new acquisition does not clear it)
+     - [15:0] last ``fe_corr``; [31:16] number of slips since enable, modulo
+       65536 (a new acquisition does not clear it). After ``hresetn`` alone
+       it reads 0 until the core next reports a value.
    * - 0x020
      - ``PROTO_ADDR``
      - RW
@@ -457,7 +472,9 @@ four partitions.
 
 A ``PROTO_HI`` write while ``CTRL.RX_EN`` is 1, or while the partitions have
 not yet drained after a disable (``STATUS.RX_ACTIVE`` is 1), gets an ERROR
-response and writes nothing. A disable followed at once by a prototype write
+response and writes nothing. A ``PROTO_HI`` write that ends with ERROR
+leaves ``PROTO_ADDR`` unchanged, and ``PROTO_HI`` then holds its old or its
+written bytes. A disable followed at once by a prototype write
 is therefore ordered by the firmware, which polls ``RX_ACTIVE``.
 
 Weight loading
@@ -472,7 +489,9 @@ holds them at bits ``[64d+16p+15 : 64d+16p]``, so ``WEIGHT_DATA0`` holds
 A write to ``WEIGHT_DATA5`` holds the bus until the 12 weights are written,
 in one ``clk_core`` cycle, into word k of the three weight memories, then
 ``WEIGHT_SUBBAND`` increments, wrapping from 511 to 0. The write takes a
-cycle in which the combiner is not reading, with receive enabled or not.
+cycle in which the combiner is not reading, with receive enabled or not. A
+``WEIGHT_DATA5`` write that ends with ERROR leaves ``WEIGHT_SUBBAND``
+unchanged, and ``WEIGHT_DATA5`` then holds its old or its written bytes.
 
 Each subband of a symbol is combined with either all old or all new weights
 of that subband. Which subbands of a symbol in flight see an update is free.
@@ -489,9 +508,10 @@ Requests that meet
      - The read goes first; the commit waits for a free cycle, at most 3
        cycles in steady state.
    * - ``PROTO_HI`` write and ``RX_EN`` set
-     - ERROR, nothing written, whatever the order of the two writes inside
-       one AHB transfer sequence, because the slave checks ``RX_EN`` and
-       ``RX_ACTIVE`` in the write's data phase.
+     - ERROR, nothing written, for a ``PROTO_HI`` write whose data phase
+       follows the ``CTRL`` write that sets ``RX_EN``, because the slave
+       checks ``RX_EN`` and ``RX_ACTIVE`` in that data phase. A ``PROTO_HI``
+       write ahead of the ``CTRL`` write completes first.
    * - ``CTRL`` write and a pending memory transfer
      - AHB-Lite serializes them; the memory transfer completes before the
        ``CTRL`` write's data phase.

@@ -1012,15 +1012,16 @@ check and is dropped (subsection Three lanes).
      - 1,597 to 1,598
      - 1,597 to 1,598
      - 1,597 to 1,598
-   * - latency, ADC edge to ``sv_last``
+   * - latency, from the ``clk_adc`` edge that captures the last sample at
+       the pins to ``sv_last``
      - 1,442 to 1,444
      - 1,546 to 1,552
      - 1,595 to 1,601
      -
    * - stall budget
-     - 167
      - 59
-     - 13
+     - 59
+     - none
      - none
 
 The latency adds 12 or 13 cycles of the top to the last transfer: the
@@ -1101,12 +1102,14 @@ the overrun pulse, and the next symbol starts at subband 40.
 The drop check of a symbol comes 1,597 or 1,598 cycles after the partition
 takes its last sample. With four lanes and ``sv_ready`` held high, the last
 readout transfer comes up to 1,431 cycles after that sample at an even
-window base and up to 1,539 at an odd one (see Schedule). A single stall of
-up to 59 cycles anywhere in a readout loses nothing at either base, and this
-is the stall budget. At an even base the margin is 167 cycles. A longer stall
-of less than about 820 cycles drops exactly that symbol, and the next one is
-delivered in full. With three lanes the budget is 13 cycles at an even base,
-and an odd base has none.
+window base and up to 1,539 at an odd one (see Schedule). A stall of
+``sv_ready`` up to the stall budget loses nothing. The stall budget is 59
+cycles at either window base, also with a stall in every readout. At an
+even base a stall with no stall or drop in the three readouts before it may
+last 167 cycles. A longer stall of up to 700 cycles drops at most one
+symbol, and the next one is delivered in full. With three lanes there is no
+stall budget: at an even base the readout ends only 9 to 15 cycles before
+its drop check, and an odd base has none.
 
 At the top, the combiner applies the overrun pulse one cycle after the
 partitions give it. It clears the stages that hold the dropped symbol and
@@ -1120,7 +1123,7 @@ when that is free, or else into the skid entry, where it holds the combiner
 until the register takes it. Either way the next symbol's values follow it
 in order. A symbol that had no value on the output gets no end entry. The
 held value and the end entry go out ahead of the next symbol, and the cycle
-model counts them in the figure of about 820 cycles above. The timing loop
+model counts them in its stall figures above. The timing loop
 reads the combiner's taps as before, so a drop changes neither the
 corrections nor their order.
 
@@ -1533,12 +1536,11 @@ Latency
 -------
 
 The requirement is at most 2,400 ``clk_core`` cycles from the ``clk_adc``
-edge that presents a symbol's last sample to the ``clk_core`` edge that
-transfers its ``sv_last``. The schedule (section Schedule) gives 1,442 to
-1,444 cycles at an even window base and 1,546 to 1,552 at an odd one, with
-four lanes and ``sv_ready`` held high, which leaves at least 848 cycles. The
-testbench's workload measured 1,536 (``doc/verification.rst``, section
-Results).
+edge that captures a symbol's last sample at the pins to the ``clk_core``
+edge that transfers its ``sv_last``. The schedule (section Schedule) gives
+1,442 to 1,444 cycles at an even window base and 1,546 to 1,552 at an odd
+one, with four lanes and ``sv_ready`` held high, which leaves at least 848
+cycles. The testbench's workload measured 1,444 in the release run r21.
 
 SRAM read path
 --------------

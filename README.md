@@ -207,8 +207,10 @@ in the last column, unless a row names another run.
   cannot keep the symbol pace at an odd window base (`doc/plan.rst`,
   section Three lanes; record `r09`). `make bench-lanes3` is the listed
   miss and stays out of CI. Four lanes, the value built, keep the pace.
-- The stall budget is 59 cycles of `sv_ready` low at an odd window base
-  (167 at an even one); a longer stall drops exactly one symbol.
+- The stall budget is 59 cycles at either window base, also with a stall
+  in every readout. At an even base a stall with no stall or drop in the
+  three readouts before it may last 167 cycles. A longer stall of up to 700
+  cycles drops at most one symbol, and the next one is delivered in full.
 - The bench's drift cases end after 30 symbols, while the loop is still
   settling. The settled output SNR of 26 to 27 dB at 100 ppm is the
   model's.
