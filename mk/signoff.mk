@@ -80,6 +80,7 @@ ci-tests:
 	$(MAKE) --no-print-directory unit-fifo
 	$(MAKE) --no-print-directory unit-combiner
 	$(MAKE) --no-print-directory unit-disable
+	$(MAKE) --no-print-directory unit-bridge-reset
 	$(MAKE) --no-print-directory unit-blocks
 	$(MAKE) --no-print-directory model-drift
 	$(MAKE) --no-print-directory model-drift-bad

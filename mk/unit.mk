@@ -111,3 +111,9 @@ unit-fifo:
 	  && grep -q '^PASS' $(UNIT_OUT)/fifo.log \
 	  || { tail -4 $(UNIT_OUT)/fifo.log; echo "unit-fifo: FAIL, see $(UNIT_OUT)/fifo.log"; exit 1; }
 	@tail -1 $(UNIT_OUT)/fifo.log
+
+# Core reset at every offset across a prototype and a weight commit
+.PHONY: unit-bridge-reset
+unit-bridge-reset:
+	$(call unit_files,bridge-reset,$(PROJECT_DIR)/tb/irx_tb_ahb.sv $(PROJECT_DIR)/tests/unit/top_bridge_reset_tb.sv)
+	$(call unit_run,bridge-reset,top_bridge_reset_tb)
