@@ -45,6 +45,7 @@ module top_core_bridge (
 
   logic         core_alive;
   logic         request_at_core;
+  logic         cfg_taken;
   logic         ack;
 
   // Holding registers
@@ -107,13 +108,19 @@ module top_core_bridge (
     .q     (request_at_core)
   );
 
-  // Core side transfer, on the gated clock
+  // Core side transfer, on the gated clock. The partitions write a word into
+  // their memory on the edge after they take it, so the acknowledge rises on
+  // that edge, and a core reset between the two edges clears both.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       cfg_valid <= 1'b0;
+      cfg_taken <= 1'b0;
       commit_req <= 1'b0;
       ack <= 1'b0;
     end else if (ack) begin
+      ack <= request_at_core;
+    end else if (cfg_taken) begin
+      cfg_taken <= 1'b0;
       ack <= request_at_core;
     end else if (cfg_valid | commit_req) begin
       if (~request_at_core) begin
@@ -121,7 +128,7 @@ module top_core_bridge (
         commit_req <= 1'b0;
       end else if (cfg_valid & (&cfg_ready)) begin
         cfg_valid <= 1'b0;
-        ack <= 1'b1;
+        cfg_taken <= 1'b1;
       end else if (commit_req & commit_done) begin
         commit_req <= 1'b0;
         ack <= 1'b1;
