@@ -117,3 +117,10 @@ unit-fifo:
 unit-bridge-reset:
 	$(call unit_files,bridge-reset,$(PROJECT_DIR)/tb/irx_tb_ahb.sv $(PROJECT_DIR)/tests/unit/top_bridge_reset_tb.sv)
 	$(call unit_run,bridge-reset,top_bridge_reset_tb)
+
+# Timing loop against a model of the loop, with restarts and starts in every
+# cycle around an update
+.PHONY: unit-timing-loop
+unit-timing-loop:
+	$(call unit_files,timing-loop,$(PROJECT_DIR)/tests/unit/top_timing_loop_tb.sv)
+	$(call unit_run,timing-loop,top_timing_loop_tb)
