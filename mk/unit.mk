@@ -124,3 +124,9 @@ unit-bridge-reset:
 unit-timing-loop:
 	$(call unit_files,timing-loop,$(PROJECT_DIR)/tests/unit/top_timing_loop_tb.sv)
 	$(call unit_run,timing-loop,top_timing_loop_tb)
+
+# FE_CORR readback after an enable, a core reset, an ADC reset and hresetn
+.PHONY: unit-fe-corr
+unit-fe-corr:
+	$(call unit_files,fe-corr,$(abspath tb/irx_tb_adc.sv tb/irx_tb_ahb.sv tests/unit/top_fe_corr_tb.sv))
+	$(call unit_run,fe-corr,top_fe_corr_tb)
