@@ -97,6 +97,7 @@ module top_timing_loop
   logic signed [ERROR_BITS-1:0]       proportional_full;
   logic signed [PROPORTIONAL_BITS-1:0] proportional;
   logic signed [INTEGRATOR_BITS-1:0]  integrator;
+  logic signed [INTEGRATOR_BITS-1:0]  integrator_next;
   logic                               whole_up;
   logic                               whole_down;
   logic signed [STEP_BITS-1:0]        phase_step;
@@ -264,7 +265,9 @@ module top_timing_loop
     end
   end
 
-  // Stage 1: acquisition step and integrator
+  // Stage 1: acquisition step and integrator. The new integrator waits in
+  // integrator_next and is written with the phase in stage 3, because an
+  // update that a start or restart cuts must leave the loop unchanged.
   assign integrator_sum = ROUND_BITS'(integrator) + integral_term;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -272,19 +275,19 @@ module top_timing_loop
       whole_up <= 1'b0;
       whole_down <= 1'b0;
       step_held <= 1'b0;
-      integrator <= '0;
+      integrator_next <= '0;
     end else if (update_go) begin
       whole_up <= held & deciding & block_up;
       whole_down <= held & deciding & block_down;
       step_held <= held;
-      if (!held) begin
-        if (integrator_sum > INTEGRATOR_MAX) begin
-          integrator <= INTEGRATOR_BITS'(INTEGRATOR_MAX);
-        end else if (integrator_sum < INTEGRATOR_MIN) begin
-          integrator <= INTEGRATOR_BITS'(INTEGRATOR_MIN);
-        end else begin
-          integrator <= integrator_sum[INTEGRATOR_BITS-1:0];
-        end
+      if (held) begin
+        integrator_next <= integrator;
+      end else if (integrator_sum > INTEGRATOR_MAX) begin
+        integrator_next <= INTEGRATOR_BITS'(INTEGRATOR_MAX);
+      end else if (integrator_sum < INTEGRATOR_MIN) begin
+        integrator_next <= INTEGRATOR_BITS'(INTEGRATOR_MIN);
+      end else begin
+        integrator_next <= integrator_sum[INTEGRATOR_BITS-1:0];
       end
     end
   end
@@ -293,25 +296,26 @@ module top_timing_loop
   always_ff @(posedge clk) begin
     if (update_decide) begin
       if (step_held & whole_up) begin
-        phase_step <= STEP_BITS'(integrator) + WHOLE_SAMPLE;
+        phase_step <= STEP_BITS'(integrator_next) + WHOLE_SAMPLE;
       end else if (step_held & whole_down) begin
-        phase_step <= STEP_BITS'(integrator) - WHOLE_SAMPLE;
+        phase_step <= STEP_BITS'(integrator_next) - WHOLE_SAMPLE;
       end else if (step_held) begin
-        phase_step <= STEP_BITS'(integrator);
+        phase_step <= STEP_BITS'(integrator_next);
       end else begin
-        phase_step <= STEP_BITS'(proportional) + STEP_BITS'(integrator);
+        phase_step <= STEP_BITS'(proportional) + STEP_BITS'(integrator_next);
       end
     end
   end
 
   assign busy = term_valid | level_valid | update_go | update_decide | update_step | fe_corr_valid | slip_req;
 
-  // Stage 3: phase modulo one sample. The whole sample that a slip takes
-  // from the step drops out of the low 16 bits.
+  // Stage 3: integrator, and phase modulo one sample. The whole sample that
+  // a slip takes from the step drops out of the low 16 bits.
   assign phase_next = phase + phase_step[15:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      integrator <= '0;
       phase <= '0;
       fe_corr <= '0;
       fe_corr_valid <= 1'b0;
@@ -328,6 +332,7 @@ module top_timing_loop
       fe_corr_valid <= update_step;
       slip_req <= 1'b0;
       if (update_step) begin
+        integrator <= integrator_next;
         phase <= phase_next;
         fe_corr <= phase_next;
         if (phase_step >= HALF_SAMPLE) begin
