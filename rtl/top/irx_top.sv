@@ -62,6 +62,7 @@ module irx_top (
   logic         run;
   logic         start;
   logic         restart;
+  logic         enable;
   logic         smp_valid;
   logic         rx_active_core;
   logic         primed_core;
@@ -257,6 +258,7 @@ module irx_top (
     .run              (run),
     .start            (start),
     .restart          (restart),
+    .enable           (enable),
     .sts_idle         (sts_idle),
     .sts_primed       (sts_primed),
     .transfer_pending (transfer_pending),
@@ -433,6 +435,7 @@ module irx_top (
     .rst_n         (core_rst_n),
     .start         (start),
     .restart       (restart | abandon),
+    .enable        (enable),
     .loop_gains    (loop_gains),
     .tap_valid     (tap_valid),
     .tap_subband   (tap_subband),
@@ -527,7 +530,7 @@ module irx_top (
     .commit_done      (commit_done)
   );
 
-  assign fe_update = fe_corr_valid | start;
+  assign fe_update = fe_corr_valid | start | enable;
 
   top_event_sync u_overrun_event (
     .src_clk   (clk_core),

@@ -29,6 +29,7 @@ module top_core_control (
   output logic       run,
   output logic       start,
   output logic       restart,
+  output logic       enable,
 
   input  logic [3:0] sts_idle,
   input  logic [3:0] sts_primed,
@@ -41,6 +42,7 @@ module top_core_control (
 );
 
   logic rx_en_core;
+  logic rx_en_previous;
   logic write_active_core;
   logic input_break;
   logic run_previous;
@@ -103,6 +105,18 @@ module top_core_control (
   end
 
   assign start = run & ~run_previous;
+
+  // Receive enable pulse, registered so that it rises with gate_enable and
+  // is still high at the first edge that the opened gate lets through
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_en_previous <= 1'b0;
+      enable <= 1'b0;
+    end else begin
+      rx_en_previous <= rx_en_core;
+      enable <= rx_en_core & ~rx_en_previous;
+    end
+  end
 
   // New acquisition. Armed from a start or restart until the marked sample
   // has gone out, so any later mark at the heads belongs to a new acquisition.

@@ -17,6 +17,7 @@ module top_timing_loop
   input  logic        rst_n,
   input  logic        start,
   input  logic        restart,
+  input  logic        enable,
 
   input  logic [9:0]  loop_gains,
 
@@ -325,7 +326,7 @@ module top_timing_loop
     end else if (start | restart) begin
       fe_corr_valid <= 1'b0;
       slip_req <= 1'b0;
-      if (start) begin
+      if (start | enable) begin
         slip_count <= '0;
       end
     end else begin
@@ -344,6 +345,9 @@ module top_timing_loop
           slip_dir <= 1'b0;
           slip_count <= slip_count + 16'd1;
         end
+      end
+      if (enable) begin
+        slip_count <= '0;
       end
     end
   end

@@ -11,6 +11,7 @@ module top_timing_loop_tb;
   logic        rst_n = 1'b0;
   logic        start = 1'b0;
   logic        restart = 1'b0;
+  logic        enable = 1'b0;
   logic [9:0]  loop_gains = 10'h0C2;
   logic        tap_valid = 1'b0;
   logic [8:0]  tap_subband = '0;
