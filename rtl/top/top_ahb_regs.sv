@@ -324,9 +324,12 @@ module top_ahb_regs (
 
   // Correction readback. The core holds fe_corr and the slip count for a
   // whole symbol after each update, so they are taken when the update event
-  // has crossed.
+  // has crossed. A core reset clears both without an event, and the copy is
+  // therefore cleared while the core is not ready.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
+      fe_corr_value <= '0;
+    end else if (!core_ready) begin
       fe_corr_value <= '0;
     end else if (fe_update_event) begin
       fe_corr_value <= {slip_count, fe_corr};
