@@ -130,3 +130,11 @@ unit-timing-loop:
 unit-fe-corr:
 	$(call unit_files,fe-corr,$(abspath tb/irx_tb_adc.sv tb/irx_tb_ahb.sv tests/unit/top_fe_corr_tb.sv))
 	$(call unit_run,fe-corr,top_fe_corr_tb)
+
+# Receive disabled around a mark and enabled with no mark, in random rounds:
+# RX_ACTIVE must read 0 and no earlier sample may be taken
+ENABLE_MARK_ROUNDS ?= 300
+.PHONY: unit-enable-mark
+unit-enable-mark:
+	$(call unit_files,enable-mark,$(abspath tb/irx_tb_ahb.sv tests/unit/top_enable_mark_tb.sv))
+	$(call unit_run,enable-mark,top_enable_mark_tb,+rounds=$(ENABLE_MARK_ROUNDS))
