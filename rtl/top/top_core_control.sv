@@ -8,7 +8,9 @@
 // pipeline have restarted, and then goes out as the first sample of symbol 0.
 // The root gate closes only when the partitions are idle and the top's
 // pipeline, output buffer and timing loop are empty, and stays open through a
-// FIFO clear, which the read sides take on its clock.
+// FIFO clear, which the read sides take on its clock. A word written while it
+// is closed opens it through the FIFO empty flags, whose write pointers cross
+// on the free-running clock.
 
 module top_core_control (
   input  logic       clk,

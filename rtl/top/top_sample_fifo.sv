@@ -1,10 +1,11 @@
 // Asynchronous sample FIFO of FIFO_DEPTH words, Gray-coded pointers
 //
 // The write side runs on the ADC clock and the read side on the gated core
-// clock. Each side is reset by its own domain's reset alone, and is cleared
-// synchronously, with its transfers blocked, while its clear input is high,
-// so both sides restart from an empty FIFO. The read side keeps the head word
-// in a register, so the partitions see registered data.
+// clock, except for the read side's copy of the write pointer, which is taken
+// on the free-running core clock. Each side is reset by its own domain's reset
+// alone, and is cleared synchronously, with its transfers blocked, while its
+// clear input is high, so both sides restart from an empty FIFO. The read side
+// keeps the head word in a register, so the partitions see registered data.
 
 module top_sample_fifo
   import irx_pkg::*;
@@ -17,6 +18,7 @@ module top_sample_fifo
   output logic        wr_overflow,
 
   input  logic        rd_clk,
+  input  logic        rd_clk_free,
   input  logic        rd_rst_n,
   input  logic        rd_clear,
   input  logic        rd_pop,
@@ -84,8 +86,14 @@ module top_sample_fifo
   end
 
   // Read side, with the same three stages
+  // These stages run on the free-running clock. Behind the root gate, a write
+  // made just before the gate closed could stay in them, and the empty flag
+  // that holds the gate open would never see it. Here a write reaches the
+  // flag by the fourth edge, open or closed, and the flag then opens the gate
+  // for the read. rd_clk is rd_clk_free behind the root gate, so the compare
+  // below is timed within one clock.
   irx_sync_clear #(.WIDTH(ADDR_BITS + 1), .STAGES(3)) u_wr_ptr_sync (
-    .clk   (rd_clk),
+    .clk   (rd_clk_free),
     .rst_n (rd_rst_n),
     .clear (rd_clear),
     .d     (wr_gray),
@@ -119,7 +127,7 @@ module top_sample_fifo
     end
   end
 
-  // The word was written at least three read clocks before its pointer
+  // The word was written at least three core clocks before its pointer
   // arrived through the synchronizer, so it is stable here.
   always_ff @(posedge rd_clk) begin
     if (load) begin

@@ -56,8 +56,8 @@ module top_sample_fifo_tb;
   top_sample_fifo u_fifo (
     .wr_clk (clk_adc), .wr_rst_n (adc_rst_n), .wr_clear (wr_clear), .wr_en (wr_en), .wr_data (wr_data),
     .wr_overflow (wr_overflow),
-    .rd_clk (gclk), .rd_rst_n (core_rst_n), .rd_clear (rd_clear), .rd_pop (rd_pop), .rd_valid (rd_valid),
-    .rd_empty (rd_empty), .rd_data (rd_data)
+    .rd_clk (gclk), .rd_clk_free (clk_core), .rd_rst_n (core_rst_n), .rd_clear (rd_clear), .rd_pop (rd_pop),
+    .rd_valid (rd_valid), .rd_empty (rd_empty), .rd_data (rd_data)
   );
 
   int errors = 0;
