@@ -81,11 +81,10 @@ ci-tests:
 	$(MAKE) --no-print-directory unit-combiner
 	$(MAKE) --no-print-directory unit-disable
 	$(MAKE) --no-print-directory unit-bridge-reset
-
-	$(MAKE) --no-print-directory unit-enable-mark
-	$(MAKE) --no-print-directory unit-blocks
 	$(MAKE) --no-print-directory unit-timing-loop
 	$(MAKE) --no-print-directory unit-fe-corr
+	$(MAKE) --no-print-directory unit-enable-mark
+	$(MAKE) --no-print-directory unit-blocks
 	$(MAKE) --no-print-directory model-drift
 	$(MAKE) --no-print-directory model-drift-bad
 	$(MAKE) --no-print-directory model-loss
