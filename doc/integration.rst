@@ -368,8 +368,9 @@ Drops
 -----
 
 ``sv_ready`` low for up to 59 cycles within a symbol's readout loses
-nothing. A longer stall of up to 700 cycles drops at most one symbol, and
-the next one is delivered in full. A drop sets ``STATUS.OVERRUN``. A
+nothing. A longer stall of up to 700 cycles at an even window base, or 600
+at an odd one, drops at most one symbol, and the next one is delivered in
+full. A drop sets ``STATUS.OVERRUN``. A
 value already on ``sv_*`` stays until it is transferred. If any value of the
 dropped symbol was presented, the symbol then ends with exactly one end
 transfer (``sv_subband`` 0, ``sv_last`` 1, ``sv_data`` 0). The next symbol

@@ -28,6 +28,15 @@ are modeled as well, so the latency runs from the ADC edge of a symbol's last
 sample to its ``sv_last``, and a stall is applied to ``sv_ready``. The stall
 budget is the longest single stall that drops no symbol, found by bisection
 at four starting points in each of the three readouts with the least margin.
+``make model-stall-reach`` begins single stalls every 8 cycles of a readout
+and on each of its last 40 cycles, with four lanes at both bases, and finds
+by bisection the shortest stall that drops a symbol, which symbol it drops,
+and the shortest that drops two. At either base a stall that begins with
+subband 466 or a later one on ``sv_*`` can no longer drop its symbol, whose
+last subband has then left the partitions, and the shortest stall that
+drops the next symbol is 712 cycles at an even base and 604 at an odd one.
+Two symbols are dropped from 718 cycles at an even base and 610 at an odd
+one.
 
 Each case runs 44 symbols with four and three lanes at an even base, at an
 odd base (one 513-sample symbol early on) and with slips both ways. Against

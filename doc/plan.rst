@@ -1106,8 +1106,12 @@ window base and up to 1,539 at an odd one (see Schedule). A stall of
 ``sv_ready`` up to the stall budget loses nothing. The stall budget is 59
 cycles at either window base, also with a stall in every readout. At an
 even base a stall with no stall or drop in the three readouts before it may
-last 167 cycles. A longer stall of up to 700 cycles drops at most one
-symbol, and the next one is delivered in full. With three lanes there is no
+last 167 cycles. A longer stall of up to 700 cycles at an even base, or
+600 at an odd one, drops at most one symbol, and the next one is delivered
+in full. A stall that begins with subband 466 or a later one on ``sv_*`` no
+longer drops its own symbol, whose last subband has then left the
+partitions, but one of 712 cycles or more at an even base (604 at an odd
+one) drops the next (cycle model, ``make model-stall-reach``). With three lanes there is no
 stall budget: at an even base the readout ends only 9 to 15 cycles before
 its drop check, and an odd base has none.
 

@@ -901,6 +901,45 @@ def stall_budget(lanes, pattern, count=30):
     return budget, start - events[symbol]["ro_start"], symbol, clean, backlog[0]
 
 
+REACH_SYMBOL = 14
+
+
+def shortest_loss(base, start, symbol, lost_enough, longest=1400):
+    """Shortest stall from start for which lost_enough(lost, broken) holds, or None up to longest."""
+    lost, broken = stall_trial(base, start, longest, symbol, [0])
+    if not lost_enough(lost, broken):
+        return None, lost
+    low, high = 1, longest
+    while low < high:
+        middle = (low + high) // 2
+        if lost_enough(*stall_trial(base, start, middle, symbol, [0])):
+            high = middle
+        else:
+            low = middle + 1
+    return low, stall_trial(base, start, low, symbol, [0])[0]
+
+
+def stall_reach(lanes, pattern, step, count=30, symbol=REACH_SYMBOL, longest=1400):
+    """Single stalls begun at each subband of symbol's readout: what the shortest loss drops, and which
+    stalls can no longer drop the stalled symbol, since its last subband has left the partitions."""
+    events = Model(lanes, lengths(pattern, count)).run().events
+    base = Model(lanes, lengths(pattern, count))
+    rows = []
+    # Coarse over the readout, every cycle over its end
+    starts = sorted(set(range(events[symbol]["ro_start"], events[symbol]["sv_last"] + 1, step))
+                    | set(range(events[symbol]["sv_last"] - 40, events[symbol]["sv_last"] + 1)))
+    for start in starts:
+        base.run(start - 1)
+        if not base.sv_valid or base.sv_last == END_ENTRY:
+            continue
+        subband = base.sv_subband
+        any_loss, first_lost = shortest_loss(base, start, symbol, lambda lost, broken: bool(lost) or broken, longest)
+        two, _ = shortest_loss(base, start, symbol, lambda lost, broken: len(lost) > 1, longest)
+        stalled = symbol in stall_trial(base, start, longest, symbol, [0])[0]
+        rows.append((subband, start - events[symbol]["ro_start"], any_loss, first_lost, two, stalled))
+    return rows
+
+
 # ---- restart against the full flag ----
 
 # Each pointer reaches the other side's first stage at most one core period
@@ -1010,6 +1049,8 @@ def main():
     parser.add_argument("--no-budget", action="store_true", help="skip the stall budget search")
     parser.add_argument("--restart-only", action="store_true", help="run the restart cases alone")
     parser.add_argument("--bad", choices=["short-fifo"], help="the restart cases with one FIFO word less, which must fail")
+    parser.add_argument("--stall-reach", type=int, metavar="STEP",
+                        help="single stalls begun every STEP cycles of a readout, alone")
     args = parser.parse_args()
     depth = FIFO_DEPTH - 1 if args.bad == "short-fifo" else FIFO_DEPTH
     out = pathlib.Path(args.out)
@@ -1019,6 +1060,39 @@ def main():
     def say(text=""):
         lines.append(text)
         print(text, flush=True)
+
+    if args.stall_reach:
+        rows = ["lanes,pattern,subband,cycles_after_readout_start,shortest_loss,dropped_by_it,shortest_double_loss,"
+                "long_stall_drops_stalled"]
+        for lanes, pattern in ((4, "even"), (4, "odd")):
+            reach = stall_reach(lanes, pattern, args.stall_reach)
+            for subband, offset, any_loss, first_lost, two, stalled in reach:
+                rows.append(f"{lanes},{pattern},{subband},{offset},{any_loss or ''},"
+                            f"{' '.join(map(str, first_lost)) if any_loss else ''},{two or ''},{int(stalled)}")
+            droppable = [row for row in reach if row[5]]
+            safe = [row[0] for row in reach if not row[5] and row[0] > max(r[0] for r in droppable)]
+            next_only = [row for row in reach if row[2] is not None and REACH_SYMBOL not in row[3]]
+            doubles = [row for row in reach if row[4] is not None]
+            say(f"lanes {lanes}, {pattern} base, single stalls begun at subbands {reach[0][0]} to {reach[-1][0]} "
+                f"of symbol {REACH_SYMBOL} on sv_*, every {args.stall_reach} cycles:")
+            say(f"  shortest stall that drops a symbol: {min(row[2] for row in reach if row[2] is not None)} cycles")
+            if safe:
+                say(f"  the stalled symbol can be dropped when the stall begins at subband "
+                    f"{max(r[0] for r in droppable)} or earlier, and never from subband {min(safe)} on")
+            else:
+                say(f"  the stalled symbol can be dropped from every subband tried")
+            if next_only:
+                shortest = min(next_only, key=lambda row: row[2])
+                say(f"  from subband {min(row[0] for row in next_only)} on the shortest loss is the next symbol: "
+                    f"at least {shortest[2]} cycles (from subband {shortest[0]})")
+            if doubles:
+                shortest = min(doubles, key=lambda row: row[4])
+                say(f"  shortest stall that drops two symbols: {shortest[4]} cycles (from subband {shortest[0]})")
+            else:
+                say("  no stall of up to 1400 cycles drops two symbols")
+        (out / "cycle_model_stall_reach.csv").write_text("\n".join(rows) + "\n")
+        (out / "cycle_model.txt").write_text("\n".join(lines) + "\n")
+        return 0
 
     if not args.restart_only and not args.bad:
         say(f"drop check at {DROP_CHECK_SAMPLES} samples of symbol s+2, sample FIFOs of {FIFO_DEPTH} words (rtl/irx_pkg.sv), "

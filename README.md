@@ -210,7 +210,8 @@ in the last column, unless a row names another run.
 - The stall budget is 59 cycles at either window base, also with a stall
   in every readout. At an even base a stall with no stall or drop in the
   three readouts before it may last 167 cycles. A longer stall of up to 700
-  cycles drops at most one symbol, and the next one is delivered in full.
+  cycles at an even base, or 600 at an odd one, drops at most one symbol,
+  and the next one is delivered in full.
 - The bench's drift cases end after 30 symbols, while the loop is still
   settling. The settled output SNR of 26 to 27 dB at 100 ppm is the
   model's.
