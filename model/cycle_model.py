@@ -227,6 +227,7 @@ class Model:
 
         # Combiner stages 0 to 4 (valid, subband, symbol of a last subband) and output stage
         self.flush = False
+        self.take_run = 0
         self.centre = 0
         self.centre_active = False
         self.comb = [(False, 0, None)] * 5
@@ -717,6 +718,13 @@ class Model:
             elif self.sb_valid and sb_ready:
                 self.sb_valid = False
 
+        # A weight commit writes only in a cycle in which the combiner takes no
+        # subband, so it waits through the longest run of such cycles
+        self.take_run = self.take_run + 1 if sb_ready else 0
+        if sb_ready and 0 <= sb_symbol < self.count_symbols:
+            events = self.events[sb_symbol]
+            events["take_run"] = max(events.get("take_run", 0), self.take_run)
+
         # Combiner: stage 0 waits for the weights, four more stages, flush of a dropped symbol
         keep = []
         kept = False
@@ -841,12 +849,14 @@ def summary(model):
         if values:
             lost[name] = span(values)
     partition = [events[s]["sb_last"] - events[s]["last"] for s in delivered]
+    take_runs = [events[s]["take_run"] for s in delivered]
     latency = [events[s]["sv_last"] - events[s]["adc"] for s in delivered]
     third = max(1, len(latency) // 3)
     interval = None
     if len(delivered) > 1:
         interval = (events[delivered[-1]]["sv_last"] - events[delivered[0]]["sv_last"]) / (delivered[-1] - delivered[0])
     return dict(phases=phases, lost=lost, partition=partition, latency=latency, dropped=dropped, interval=interval,
+                take_runs=take_runs,
                 drift=(sum(latency[-third:]) / third - sum(latency[:third]) / third) if latency else None,
                 delivered=len(delivered), steady=len(symbols), loads=loads(model, symbols[0], symbols[-1]),
                 backlog=model.backlog_peak, held=model.held_peak, overflow=model.overflow)
@@ -1099,6 +1109,7 @@ def main():
             f"overflow from a backlog of {FIFO_DEPTH - FULL_FLAG_LAG}; times in cycles after the "
             f"cycle in which the partition takes a symbol's last sample, symbols 10 to {args.symbols - 3}")
         table = ["lanes,pattern,symbol,samples," + ",".join(key for _, key in PHASES) + ",adc_to_sv_last,dropped"]
+        commit_wait = None
         for lanes in (4, 3):
             for pattern in ("even", "odd", "slips"):
                 model = Model(lanes, lengths(pattern, args.symbols)).run()
@@ -1125,6 +1136,11 @@ def main():
                     drift = "" if PATTERNS[pattern] and pattern != "odd" else (
                         f", latency drift {result['drift']:+.1f} cycles from the first to the last third")
                     say(f"  sv_last interval {result['interval']:.2f} cycles (symbol period {PERIOD:.2f}){drift}")
+                    wait = max(result["take_runs"]) + 1
+                    say(f"  {'longest weight commit wait':30s} {wait} (subbands taken {span(result['take_runs'])} "
+                        f"cycles in a row, and the write)")
+                    if commit_wait is None or wait > commit_wait[0]:
+                        commit_wait = (wait, lanes, pattern)
                 for symbol, events in enumerate(model.events[:-2]):
                     if "last" not in events:
                         continue
@@ -1132,6 +1148,11 @@ def main():
                     latency = str(events["sv_last"] - events["adc"]) if "sv_last" in events else ""
                     table.append(f"{lanes},{pattern},{symbol},{model.lengths[symbol]}," + ",".join(times)
                                  + f",{latency},{int('dropped' in events)}")
+
+        wait, lanes, pattern = commit_wait
+        say()
+        say(f"longest weight commit wait with sv_ready high: {wait} clk_core cycles ({wait * CORE_PERIOD / 1000:.2f} us), "
+            f"at {lanes} lanes and the {pattern} base")
 
         workload = Model(4, [SYMBOL] * 16 + [SYMBOL + 1, SYMBOL, SYMBOL - 1] + [SYMBOL] * 3).run()
         latency = [e["sv_last"] - e["adc"] for e in workload.events if "sv_last" in e]
