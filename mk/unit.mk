@@ -138,3 +138,10 @@ ENABLE_MARK_ROUNDS ?= 300
 unit-enable-mark:
 	$(call unit_files,enable-mark,$(abspath tb/irx_tb_ahb.sv tests/unit/top_enable_mark_tb.sv))
 	$(call unit_run,enable-mark,top_enable_mark_tb,+rounds=$(ENABLE_MARK_ROUNDS))
+
+# Weight commits while symbols stream at an odd window base with sv_ready
+# high, and one stall of sv_ready in a readout
+.PHONY: unit-commit
+unit-commit:
+	$(call unit_files,commit,$(abspath tb/irx_tb_adc.sv tb/irx_tb_ahb.sv tests/unit/top_commit_tb.sv))
+	$(call unit_run,commit,top_commit_tb)
