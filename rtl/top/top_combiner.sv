@@ -5,7 +5,7 @@
 // memories have just been read at address k, so the next stage registers the
 // 12 weights and the 12 window values side by side. The products, two adder
 // stages and the rounding follow, and the whole pipeline advances only when
-// the output stage has room. A weight commit takes one cycle in which no
+// the output stage has room. A weight commit writes in a cycle in which no
 // subband is taken, a drop flushes the stages that hold the dropped symbol,
 // and a restart for a new acquisition flushes every stage.
 
@@ -55,7 +55,6 @@ module top_combiner
   logic [15:0] window [4][3];
   logic [8:0]  centre;
   logic        centre_active;
-  logic [8:0]  centre_next;
   logic        flush;
 
   logic        mem_ce;
@@ -63,9 +62,7 @@ module top_combiner
   logic [8:0]  mem_addr;
   logic [63:0] mem_rdata [3];
 
-  logic        commit_block;
   logic        commit_write;
-  logic        commit_go;
 
   logic        valid0;
   logic [8:0]  subband0;
@@ -119,9 +116,8 @@ module top_combiner
   assign advance = out_ready & ~flush;
 
   // Subband intake
-  assign take = (&sb_valid) & advance & ~commit_block & ~commit_write;
+  assign take = (&sb_valid) & advance;
   assign sb_ready = take;
-  assign centre_next = take ? sb_subband : centre;
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -148,19 +144,9 @@ module top_combiner
   // Weight memories, d = 0, 1, 2 for subbands k-1, k, k+1. The read at
   // address k happens on the edge that takes subband k+1, and the memory
   // is not read again until the stage below has registered the data.
-  assign commit_go = commit_block & commit_req;
   assign mem_ce = commit_write | (centre_active & ~(valid0 & ~advance));
   assign mem_we = commit_write;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mem_addr <= '0;
-    end else if (commit_go) begin
-      mem_addr <= commit_addr;
-    end else begin
-      mem_addr <= centre_next;
-    end
-  end
+  assign mem_addr = commit_write ? commit_addr : centre;
 
   for (genvar offset = 0; offset < 3; offset++) begin : g_wmem
     irx_sram_512x64 u_wmem (
@@ -173,20 +159,14 @@ module top_combiner
     );
   end
 
-  // Weight commit. Intake stops for a cycle first. The write goes ahead even
-  // while a read waits for stage 1 in a stall: the memory holds its read data
-  // through a write with A_REN low (the kit's datasheet, write cycle), so the
-  // waiting subband keeps its old weights and the next one reads the new.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      commit_block <= 1'b0;
-      commit_write <= 1'b0;
-    end else begin
-      commit_write <= commit_go;
-      commit_block <= commit_req & ~commit_go & ~commit_write;
-    end
-  end
-
+  // Weight commit. The write waits for a cycle in which no subband is taken
+  // (between readouts, or while the output stalls), so that a readout never
+  // loses a cycle to it; the bridge holds the request until then. The write
+  // goes ahead even while a read waits for stage 1 in a stall: the memory
+  // holds its read data through a write with A_REN low (the kit's datasheet,
+  // write cycle), so the waiting subband keeps its old weights and the next
+  // one reads the new.
+  assign commit_write = commit_req & ~take;
   assign commit_done = commit_write;
 
   // Flush of the dropped symbol: stages behind the newest last subband go.
