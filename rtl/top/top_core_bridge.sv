@@ -46,6 +46,7 @@ module top_core_bridge (
   logic         core_alive;
   logic         request_at_core;
   logic         cfg_taken;
+  logic         written;
   logic         ack;
 
   // Holding registers
@@ -109,19 +110,25 @@ module top_core_bridge (
   );
 
   // Core side transfer, on the gated clock. The partitions write a word into
-  // their memory on the edge after they take it, so the acknowledge rises on
-  // that edge, and a core reset between the two edges clears both.
+  // their memory on the edge after they take it, and the weight memories on
+  // the edge of commit_done. The acknowledge rises one edge after the write,
+  // so a core reset that cuts the write, even one asserted at its edge,
+  // clears the acknowledge before it can cross.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       cfg_valid <= 1'b0;
       cfg_taken <= 1'b0;
       commit_req <= 1'b0;
+      written <= 1'b0;
       ack <= 1'b0;
     end else if (ack) begin
       ack <= request_at_core;
+    end else if (written) begin
+      written <= 1'b0;
+      ack <= request_at_core;
     end else if (cfg_taken) begin
       cfg_taken <= 1'b0;
-      ack <= request_at_core;
+      written <= 1'b1;
     end else if (cfg_valid | commit_req) begin
       if (~request_at_core) begin
         cfg_valid <= 1'b0;
@@ -131,7 +138,7 @@ module top_core_bridge (
         cfg_taken <= 1'b1;
       end else if (commit_req & commit_done) begin
         commit_req <= 1'b0;
-        ack <= 1'b1;
+        written <= 1'b1;
       end
     end else if (request_at_core) begin
       cfg_valid <= ~hold_weight;
