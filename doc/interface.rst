@@ -323,7 +323,9 @@ Resets of one domain
        at most three ``clk_core`` cycles and three ``hclk`` cycles after the
        release, and while it is low every
        memory transfer (``PROTO_HI`` and ``WEIGHT_DATA5`` writes) gets an
-       ERROR response. If ``CTRL.RX_EN`` is still 1 after the release, the
+       ERROR response. ``FE_CORR`` reads 0 from at most three ``hclk``
+       cycles after the assertion until the core next reports a value. If
+       ``CTRL.RX_EN`` is still 1 after the release, the
        datapath starts as after an enable, at the next mark: a mark on the
        first four ``clk_adc`` edges after the release may not be seen. The
        soft-value port is cleared by the reset (see Core reset and the
@@ -418,8 +420,10 @@ word-aligned address.
      - RO
      - 0
      - [15:0] last ``fe_corr``; [31:16] number of slips since enable, modulo
-       65536 (a new acquisition does not clear it). After ``hresetn`` alone
-       it reads 0 until the core next reports a value.
+       65536 (a new acquisition does not clear it). An enable is reported
+       without a mark: [31:16] reads 0 from about 75 ns after the ``CTRL``
+       write that sets ``RX_EN``. After ``hresetn`` alone it reads 0 until
+       the core next reports a value.
    * - 0x020
      - ``PROTO_ADDR``
      - RW
@@ -489,7 +493,8 @@ holds them at bits ``[64d+16p+15 : 64d+16p]``, so ``WEIGHT_DATA0`` holds
 A write to ``WEIGHT_DATA5`` holds the bus until the 12 weights are written,
 in one ``clk_core`` cycle, into word k of the three weight memories, then
 ``WEIGHT_SUBBAND`` increments, wrapping from 511 to 0. The write takes a
-cycle in which the combiner is not reading, with receive enabled or not. A
+cycle in which the combiner is not reading, with receive enabled or not.
+During a readout that is its end (see Requests that meet). A
 ``WEIGHT_DATA5`` write that ends with ERROR leaves ``WEIGHT_SUBBAND``
 unchanged, and ``WEIGHT_DATA5`` then holds its old or its written bytes.
 
@@ -505,8 +510,11 @@ Requests that meet
    * - Requests
      - Outcome
    * - Weight commit and a combiner read in the same cycle
-     - The read goes first; the commit waits for a free cycle, at most 3
-       cycles in steady state.
+     - The read goes first. The commit waits for a cycle in which the
+       combiner takes no subband, between readouts or while ``sv_ready``
+       stalls the output. With ``sv_ready`` held high it waits at most 435
+       ``clk_core`` cycles (3.63 us, from the cycle model), and the
+       ``WEIGHT_DATA5`` write holds the bus for up to about 3.7 us.
    * - ``PROTO_HI`` write and ``RX_EN`` set
      - ERROR, nothing written, for a ``PROTO_HI`` write whose data phase
        follows the ``CTRL`` write that sets ``RX_EN``, because the slave

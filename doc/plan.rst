@@ -929,7 +929,9 @@ pulse comes from a restart.
 
 The timing loop clears its update pipeline, its acquisition count and sums
 and its slip request in both cycles r and r+1, and keeps its integrator and
-phase, as at an enable. A value taken by the combiner in cycle r would
+phase, as at an enable. An update that the clear cuts leaves the integrator
+as it was, since the new integrator is written with the phase in the
+update's last stage. A value taken by the combiner in cycle r would
 otherwise still reach the symbol sums after a single clear. A slip requested
 just before is cancelled, since the partitions clear their pending slip in
 cycle r+1 and the loop requests none from cycle r on. The slip count in
@@ -1181,12 +1183,15 @@ Clock gating
 
 The root clock gate ``u_core_gate`` (the ``irx_clock_gate`` wrapper of
 ``sg13g2_slgcp_1``) stands below the ``clk_core`` pin at the middle of the
-north edge. Its output clocks the four partitions, the FIFO read sides, the
-combiner with its weight memories, the timing loop, the output stage and the
-core side of a bridge transfer. The run control opens it while receive is
+north edge. Its output clocks the four partitions, the FIFO read sides (but
+for their write-pointer synchronizers), the combiner with its weight
+memories, the timing loop, the output stage and the core side of a bridge
+transfer. The run control opens it while receive is
 enabled, while samples are still written or read, while a partition or the
 top's pipeline still holds a symbol, while a firmware transfer is pending
-(DR-5), and while a FIFO clear is under way (DR-12). ``STATUS.RX_ACTIVE``
+(DR-5), and while a FIFO clear is under way (DR-12). A word written while
+the gate is closed opens it through the FIFO's empty flag, because the
+write pointers cross into ``clk_core`` ahead of the gate. ``STATUS.RX_ACTIVE``
 takes only the run signal, the partitions' idle flags and the symbols in
 the top's pipeline, output stage and timing loop. A weight commit therefore
 holds the gate open through the pending transfer alone and does not show as
@@ -1196,8 +1201,9 @@ the datapath drained, the gate is closed and only this logic stays clocked:
 
 * the ``clk_core`` root up to the gate, the run control, the core reset
   synchronizer, the core side of the FIFO clear handshake except its
-  acknowledge, the bridge's request synchronizer and core-ready flag, and the
-  source sides of the overrun and correction event handshakes
+  acknowledge, the FIFO read sides' write-pointer synchronizers (48 flops),
+  the bridge's request synchronizer and core-ready flag, and the source
+  sides of the overrun and correction event handshakes
 * all of ``clk_adc``, since samples keep arriving (FIFO writes stop through
   the receive enable synchronized into ``clk_adc``)
 * all of ``hclk``
@@ -1275,7 +1281,8 @@ handshake ``u_fifo_clear`` instead, which works as follows.
   restarts only after the other side has cleared. The other side resumes
   when it sees the request fall.
 
-The read sides run on the gated core clock. The run control therefore holds
+The read sides run on the gated core clock, but for their write-pointer
+synchronizers, which run ahead of the gate. The run control therefore holds
 the root gate open while a clear is pending, and the read side's acknowledge
 is a flop on the gated clock, so it rises only on an edge that has cleared
 the read sides.
@@ -1314,8 +1321,9 @@ between the clocks. The sign-off crossing check reads the same list from
      - Scheme
    * - sample FIFO write and read pointers (``u_fifo*``)
      - ``clk_adc``, ``clk_core`` both ways
-     - 4-bit Gray code through a three-stage synchronizer, cleared behind
-       the first stage by a FIFO clear
+     - 4-bit Gray code through a three-stage synchronizer (into ``clk_core``
+       ahead of the root gate), cleared behind the first stage by a FIFO
+       clear
    * - FIFO clear requests and acknowledges (``u_fifo_clear``)
      - ``clk_adc``, ``clk_core`` both ways
      - four-phase handshake, each signal through a two-stage synchronizer
@@ -1344,7 +1352,9 @@ between the clocks. The sign-off crossing check reads the same list from
      - four-phase handshake
    * - ``fe_corr`` and slip count (``u_tloop``)
      - ``clk_core`` to ``hclk``
-     - held for a symbol, captured on the synchronized correction event
+     - held for a symbol, captured on the synchronized correction event (an
+       update, a start or an enable), and cleared in ``hclk`` while
+       ``CORE_READY`` is low
    * - loop gains (``u_regs.kp_shift``, ``ki_shift``)
      - ``hclk`` to ``clk_core``
      - two-stage synchronizer, taken once two samples agree
