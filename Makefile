@@ -27,6 +27,9 @@ TOP_RTL ?= $(RTL_PACKAGE) $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 RTL_INCLUDE_DIRS ?= rtl
 export FBANK_SDC ?= $(PROJECT_DIR)/constraints/irx_fbank.sdc
 export TOP_SDC ?= $(PROJECT_DIR)/constraints/irx_top.sdc
+# Each layout SDC with the files that it sources, for the stamps
+FBANK_SDC_FILES := $(FBANK_SDC) $(addprefix $(dir $(FBANK_SDC)),irx_fbank.ports.sdc irx_fbank.func.sdc)
+TOP_SDC_FILES := $(TOP_SDC) $(addprefix $(dir $(TOP_SDC)),irx_top.ports.sdc irx_top.func.sdc)
 
 # Libraries for synthesis, slow corner
 FBANK_MEMORIES := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
@@ -117,7 +120,7 @@ place-fbank: $(FBANK_PLACED_DEF)
 
 $(FBANK)/synth.stamp: MEMORIES = $(FBANK_MEMORIES)
 $(FBANK)/synth.stamp: FORCE
-	$(call content_stamp,$@,$(FBANK_RTL) $(FBANK_SDC) $(SYNTH_SCRIPT) tools/tools.mk,\
+	$(call content_stamp,$@,$(FBANK_RTL) $(FBANK_SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,\
 	  $(shell $(SYNTH_EXE) --version) $(SYNTH_LIBS) $(SYNTH_DONT_USE))
 
 $(FBANK_NETLIST): MEMORIES = $(FBANK_MEMORIES)
@@ -126,7 +129,7 @@ $(FBANK_NETLIST): $(FBANK)/synth.stamp
 	grep $(SYNTH_ESTIMATE_LINE) $(FBANK)/synth.log
 
 $(FBANK)/floorplan.stamp: $(FBANK_NETLIST) FORCE
-	$(call content_stamp,$@,$(FBANK_NETLIST) $(FBANK_SDC) $(FLOW_DIR)/fbank/config.mk $(FLOW_DIR)/outline.mk \
+	$(call content_stamp,$@,$(FBANK_NETLIST) $(FBANK_SDC_FILES) $(FLOW_DIR)/fbank/config.mk $(FLOW_DIR)/outline.mk \
 	  $(addprefix $(SCRIPTS)/,$(FLOORPLAN_SCRIPTS) fbank_macros.tcl pdn_fbank.tcl) tools/tools.mk,\
 	  $(shell $(PNR_EXE) -version))
 
@@ -157,7 +160,7 @@ place-top: $(TOP_PLACED_DEF)
 
 $(TOP)/synth.stamp: MEMORIES = $(TOP_MEMORIES)
 $(TOP)/synth.stamp: FORCE
-	$(call content_stamp,$@,$(TOP_RTL) $(FBANK_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk,\
+	$(call content_stamp,$@,$(TOP_RTL) $(FBANK_RTL) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk,\
 	  $(shell $(SYNTH_EXE) --version) $(SYNTH_LIBS) $(SYNTH_DONT_USE))
 
 # The partition is a black box here; its own sources only declare it.
@@ -167,7 +170,7 @@ $(TOP_NETLIST): $(TOP)/synth.stamp
 	grep $(SYNTH_ESTIMATE_LINE) $(TOP)/synth.log
 
 $(TOP)/floorplan.stamp: $(TOP_NETLIST) $(FBANK_VIEWS) FORCE
-	$(call content_stamp,$@,$(TOP_NETLIST) $(TOP_SDC) $(FLOW_DIR)/top/config.mk $(FLOW_DIR)/outline.mk $(FBANK_VIEWS) \
+	$(call content_stamp,$@,$(TOP_NETLIST) $(TOP_SDC_FILES) $(FLOW_DIR)/top/config.mk $(FLOW_DIR)/outline.mk $(FBANK_VIEWS) \
 	  $(addprefix $(SCRIPTS)/,$(FLOORPLAN_SCRIPTS) top_macros.tcl pdn_top.tcl) tools/tools.mk,\
 	  $(shell $(PNR_EXE) -version))
 
