@@ -93,9 +93,18 @@ set_output_delay {*}$ahb -min 0.0 [chain_ports scan_out 25 25]
 # With test_mode free in the flow the pin also reaches every flop of its
 # domain, within the same bound.
 set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] 8.333
-set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_adc_n] 16.0
-set_false_path -hold -from [get_ports rst_adc_n]
+
+# Shift mode times the pins' removal from a minimum input delay of 0 at the
+# registers' mean clock arrival, and the synchronizers' first stages hang on
+# the free-running tree, behind that mean. The flow keeps this check, so
+# that hold repair pads the pins' paths into the synchronizers.
+if {[info exists ::irx_scan_free]} {
+  set_input_delay {*}$core -min 0.0 [get_ports rst_core_n]
+  set_input_delay {*}$adc -min 0.0 [get_ports rst_adc_n]
+} else {
+  set_false_path -hold -from [get_ports {rst_core_n rst_adc_n}]
+}
 
 # The AHB system releases hresetn in step with hclk, and the pin goes
 # straight to the hclk flops. It is an input of hclk with the other AHB
