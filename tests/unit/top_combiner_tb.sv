@@ -126,6 +126,14 @@ module top_combiner_tb;
     end
   end
 
+  // Commits written in the read of their own subband, whose values then take
+  // the weights from the commit
+  int in_place = 0;
+  always @(posedge clk) begin
+    if (u_comb.take && u_comb.mem_we)
+      in_place++;
+  end
+
   // sv_valid must hold with its data until the transfer, drops included
   logic        held_valid = 1'b0;
   logic [25:0] held_word;
@@ -220,12 +228,14 @@ module top_combiner_tb;
   // A firmware writer that commits new weights while symbols stream
   bit firmware_running = 0;
   initial begin
-    wait (firmware_running);
-    while (firmware_running) begin
-      int k;
-      k = $urandom_range(472, 41);
-      repeat ($urandom_range(40, 5)) @(posedge clk);
-      commit(k, random_weights());
+    forever begin
+      wait (firmware_running);
+      while (firmware_running) begin
+        int k;
+        k = $urandom_range(472, 41);
+        repeat ($urandom_range(40, 5)) @(posedge clk);
+        commit(k, random_weights());
+      end
     end
   end
 
@@ -255,6 +265,16 @@ module top_combiner_tb;
     firmware_running = 1;
     stall_percent = 10;
     send_symbol(10);
+    send_symbol(0);
+    firmware_running = 0;
+    repeat (100) @(posedge clk);
+
+    // Commits while symbols stream with no gap or stall, so that each is
+    // written in the read of its own subband or after the readout
+    stall_percent = 0;
+    firmware_running = 1;
+    send_symbol(0);
+    send_symbol(0);
     send_symbol(0);
     firmware_running = 0;
     repeat (100) @(posedge clk);
@@ -310,10 +330,12 @@ module top_combiner_tb;
     send_symbol(0);
     repeat (50) @(posedge clk);
 
-    if (checked < 9 * 432 || done_symbols != sent_symbols || errors != 0 || ends != 2) begin
-      $error("FAIL: %0d values checked, %0d end transfers, %0d errors", checked, ends, errors);
+    if (checked < 9 * 432 || done_symbols != sent_symbols || errors != 0 || ends != 2 || in_place == 0) begin
+      $error("FAIL: %0d values checked, %0d end transfers, %0d errors, %0d commits in the read of their subband",
+             checked, ends, errors, in_place);
     end else begin
-      $display("PASS: %0d values checked (%0d where the weights changed), no errors", checked, either_checked);
+      $display("PASS: %0d values checked (%0d where the weights changed, %0d commits in the read of their subband), no errors",
+               checked, either_checked, in_place);
     end
     $finish;
   end

@@ -227,6 +227,7 @@ module top_commit_tb;
   int   wait_free = 0;
   int   intake_lost = 0;
   int   writes_in_reads = 0;
+  int   commits_in_place = 0;
 
   assign reading = (&dut.u_comb.sb_valid) & dut.u_comb.out_ready & ~dut.u_comb.flushing;
 
@@ -236,10 +237,15 @@ module top_commit_tb;
       fail($sformatf("subband %0d offered and not taken, commit pending %0b", dut.u_comb.sb_subband,
                      dut.u_comb.commit_req));
     end
-    if (reading && dut.u_comb.commit_done) begin
+    // In a cycle that takes a subband the memories may only write the word
+    // of the centre subband, whose read the write replaces
+    if (reading && dut.u_comb.mem_we && !(dut.u_comb.centre_active && dut.u_comb.mem_addr == dut.u_comb.centre)) begin
       writes_in_reads++;
-      fail("weight commit written in a cycle in which the combiner reads");
+      fail($sformatf("weight commit to subband %0d written in a cycle that reads subband %0d",
+                     dut.u_comb.mem_addr, dut.u_comb.centre));
     end
+    if (reading && dut.u_comb.mem_we)
+      commits_in_place++;
 
     // Commit wait: cycles with the request high up to and including the write
     if (dut.u_comb.commit_req && commit_start < 0) begin
@@ -415,7 +421,8 @@ module top_commit_tb;
              commits_reading, wait_reading);
     $display("%0d requested otherwise, longest wait %0d cycles; %0d written in the sv_ready stall", commits_free,
              wait_free, commits_stalled);
-    $display("longest hreadyout low in a commit %0d hclk cycles", worst_hold);
+    $display("longest hreadyout low in a commit %0d hclk cycles; %0d written in the read of their own subband",
+             worst_hold, commits_in_place);
     if (symbols_delivered != delivered_count || transfers != delivered_count * ACTIVE_COUNT)
       fail($sformatf("%0d symbols and %0d transfers delivered", symbols_delivered, transfers));
     if (status[2])
