@@ -5,9 +5,11 @@
 // memories have just been read at address k, so the next stage registers the
 // 12 weights and the 12 window values side by side. The products, two adder
 // stages and the rounding follow, and the whole pipeline advances only when
-// the output stage has room. A weight commit writes in a cycle in which no
-// subband is taken, a drop flushes the stages that hold the dropped symbol,
-// and a restart for a new acquisition flushes every stage.
+// the output stage has room. A weight commit never costs the intake a cycle.
+// It writes in a cycle in which no subband is taken, or in the cycle that
+// would read its own subband, which then takes the new weights straight from
+// the commit. A drop flushes the stages that hold the dropped symbol, and a
+// restart for a new acquisition flushes every stage.
 
 module top_combiner
   import irx_pkg::*;
@@ -63,6 +65,10 @@ module top_combiner
   logic [63:0] mem_rdata [3];
 
   logic        commit_write;
+  logic        commit_hit;
+  logic        bypass0;
+  logic        bypass1;
+  logic [15:0] weight_operand [3][4];
 
   logic        valid0;
   logic [8:0]  subband0;
@@ -144,8 +150,8 @@ module top_combiner
   // Weight memories, d = 0, 1, 2 for subbands k-1, k, k+1. The read at
   // address k happens on the edge that takes subband k+1, and the memory
   // is not read again until the stage below has registered the data.
-  assign mem_ce = commit_write | (centre_active & ~(valid0 & ~advance));
-  assign mem_we = commit_write;
+  assign mem_ce = commit_write | commit_hit | (centre_active & ~(valid0 & ~advance));
+  assign mem_we = commit_write | commit_hit;
   assign mem_addr = commit_write ? commit_addr : centre;
 
   for (genvar offset = 0; offset < 3; offset++) begin : g_wmem
@@ -160,14 +166,32 @@ module top_combiner
   end
 
   // Weight commit. The write waits for a cycle in which no subband is taken
-  // (between readouts, or while the output stalls), so that a readout never
-  // loses a cycle to it; the bridge holds the request until then. The write
-  // goes ahead even while a read waits for stage 1 in a stall: the memory
-  // holds its read data through a write with A_REN low (the kit's datasheet,
-  // write cycle), so the waiting subband keeps its old weights and the next
-  // one reads the new.
-  assign commit_write = commit_req & ~take;
-  assign commit_done = commit_write;
+  // (between readouts, or while the output stalls), or for the cycle that
+  // reads its own subband, so that a readout never loses a cycle to it; the
+  // bridge holds the request and commit_data until commit_done. A write in a
+  // free cycle goes ahead even while a read waits for stage 1 in a stall: the
+  // memory holds its read data through a write with A_REN low (the kit's
+  // datasheet, write cycle), so the waiting subband keeps its old weights and
+  // the next one reads the new. In the cycle of its own subband the memory
+  // writes instead of reading, and that subband carries a bypass flag down to
+  // stage 2, whose products take the weights from commit_data; commit_done
+  // waits until then.
+  assign commit_hit = commit_req & ~bypass0 & ~bypass1 & take & centre_active & (centre == commit_addr);
+  assign commit_write = commit_req & ~bypass0 & ~bypass1 & ~take;
+  assign commit_done = commit_write | (bypass1 & advance);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bypass0 <= 1'b0;
+      bypass1 <= 1'b0;
+    end else if (flush) begin
+      bypass0 <= bypass0 & keep0;
+      bypass1 <= bypass1 & keep1;
+    end else if (advance) begin
+      bypass0 <= commit_hit;
+      bypass1 <= bypass0;
+    end
+  end
 
   // Flush of the dropped symbol: stages behind the newest last subband go.
   // An abandon keeps nothing.
@@ -220,6 +244,14 @@ module top_combiner
   end
 
   // Stage 2: products
+  always_comb begin
+    for (int offset = 0; offset < 3; offset++) begin
+      for (int port = 0; port < 4; port++) begin
+        weight_operand[offset][port] = bypass1 ? commit_data[64*offset + 16*port +: 16] : weight1[offset][port];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid2 <= 1'b0;
@@ -238,7 +270,7 @@ module top_combiner
     if (advance & valid1) begin
       for (int offset = 0; offset < 3; offset++) begin
         for (int port = 0; port < 4; port++) begin
-          product2[offset][port] <= $signed(weight1[offset][port]) * $signed(value1[offset][port]);
+          product2[offset][port] <= $signed(weight_operand[offset][port]) * $signed(value1[offset][port]);
         end
       end
     end
