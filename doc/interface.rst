@@ -493,8 +493,8 @@ holds them at bits ``[64d+16p+15 : 64d+16p]``, so ``WEIGHT_DATA0`` holds
 A write to ``WEIGHT_DATA5`` holds the bus until the 12 weights are written,
 in one ``clk_core`` cycle, into word k of the three weight memories, then
 ``WEIGHT_SUBBAND`` increments, wrapping from 511 to 0. The write takes a
-cycle in which the combiner is not reading, with receive enabled or not.
-During a readout that is its end (see Requests that meet). A
+cycle in which the combiner is not reading, or the cycle in which it
+reads subband k, with receive enabled or not (see Requests that meet). A
 ``WEIGHT_DATA5`` write that ends with ERROR leaves ``WEIGHT_SUBBAND``
 unchanged, and ``WEIGHT_DATA5`` then holds its old or its written bytes.
 
@@ -510,11 +510,14 @@ Requests that meet
    * - Requests
      - Outcome
    * - Weight commit and a combiner read in the same cycle
-     - The read goes first. The commit waits for a cycle in which the
-       combiner takes no subband, between readouts or while ``sv_ready``
-       stalls the output. With ``sv_ready`` held high it waits at most 435
-       ``clk_core`` cycles (3.63 us, from the cycle model), and the
-       ``WEIGHT_DATA5`` write holds the bus for up to about 3.7 us.
+     - The read goes first, and the readout loses no cycle. The commit
+       takes a cycle in which the combiner takes no subband, between
+       readouts or while ``sv_ready`` stalls the output, or the cycle in
+       which the combiner reads the commit's own subband, whose values then
+       take the new weights. With ``sv_ready`` held high a commit to a
+       subband that the readout has passed waits at most 435 ``clk_core``
+       cycles (3.63 us, from the cycle model), and the ``WEIGHT_DATA5`` write
+       holds the bus for up to about 3.7 us.
    * - ``PROTO_HI`` write and ``RX_EN`` set
      - ERROR, nothing written, for a ``PROTO_HI`` write whose data phase
        follows the ``CTRL`` write that sets ``RX_EN``, because the slave

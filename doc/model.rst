@@ -36,7 +36,10 @@ subband 466 or a later one on ``sv_*`` can no longer drop its symbol, whose
 last subband has then left the partitions, and the shortest stall that
 drops the next symbol is 712 cycles at an even base and 604 at an odd one.
 Two symbols are dropped from 718 cycles at an even base and 610 at an odd
-one.
+one. The summary also gives the longest wait of a weight commit to a
+subband that the readout has passed: with ``sv_ready`` high the combiner
+takes 434 subbands in a row in every case, so the commit is written 435
+cycles after its request at the latest.
 
 Each case runs 44 symbols with four and three lanes at an even base, at an
 odd base (one 513-sample symbol early on) and with slips both ways. Against

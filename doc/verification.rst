@@ -947,7 +947,9 @@ expects.
      - drop check
    * - ``stall_in``, weight commit during a stall
      - the ``WEIGHT_DATA5`` write ends while ``sv_ready`` is still low; the
-       same write takes 120 ns while values stream
+       same write takes 331.5 ns while values stream, since from commit
+       b231b36 on it is written in the read of its own subband (120 ns
+       before, when a commit stopped the intake)
      - within the stall
    * - ``stall_out``
      - symbols 3 and 4 of the case ``fullscale`` match the model; symbol 5
@@ -972,7 +974,9 @@ The unit simulations in ``tests/unit/`` run outside the sign-off command;
 block-level tests in turn). The results of the engine, transform and window
 tests are from commit f32dec3, with release 2.0's arithmetic, those of the
 reset, clear and idle checks added to them and to the FIFO test from commit
-7e7eefc, and those of the register file's test from commit 178bc70. Their
+7e7eefc, and those of the register file's test from commit 178bc70. The
+results of the combiner, disable, commit, bridge, timing-loop, correction
+and enable tests are from commit b231b36. Their
 failures on a changed input come from one-off runs on the same commits.
 
 .. list-table::
@@ -983,14 +987,18 @@ failures on a changed input come from one-off runs on the same commits.
      - Result
    * - ``make unit-combiner``
      - Combiner and output stage against a direct model of the sum, with
-       random gaps, stalls and weight commits. Three drops: one with a value
+       random gaps, stalls and weight commits, and commits while three
+       symbols stream with no gap or stall, some of which must be written
+       in the read of their own subband. Three drops: one with a value
        waiting on ``sv_*``, one while values flow with random stalls, and one
        while the previous symbol's last subband waits on ``sv_*``. Every
        value holds until its transfer, the first two drops end with one end
        transfer each and the third with none.
-     - pass, 4,601 values checked; the output stage without the end entry
-       fails it with a withdrawn value, no end transfers and subband 41
-       after 182
+     - pass, 5,888 values checked (247 where the weights changed, 7 commits
+       written in the read of their own subband); the output stage without
+       the end entry fails it with a withdrawn value, no end transfers and
+       subband 41 after 182, and a combiner without the bypass of those 7
+       fails it with 6 errors
    * - ``make unit-disable``
      - ``irx_top`` on the workload case with receive disabled in mid-symbol
        16, 17, 18 or 19 (``DISABLE_SYMBOLS``), around the 513-sample symbol
@@ -998,11 +1006,74 @@ failures on a changed input come from one-off runs on the same commits.
        ``STATUS.RX_ACTIVE`` reads 0 and the root gate's enable falls within
        4,000 ``clk_core`` cycles of the ``CTRL`` write, and no output or FIFO
        write follows.
-     - pass; the gate closes 475, 516, 1,426 and 1,402 cycles after the last
-       FIFO write, and the last symbol delivered is 15, 16, 18 and 19. The
-       partial symbols 16 (512 of 513 samples) and 17 (511 of 512) are
-       dropped. A limit of 400 cycles (``UNIT_PLUSARGS=+drain_limit=400``)
-       fails, as it should.
+     - pass; the partitions report idle 947 or 948 cycles after the last
+       FIFO write and the gate closes 6 cycles later, and the last symbol
+       delivered is 15, 16, 17 and 18, the one before the partial symbol. A
+       limit of 400 cycles (``UNIT_PLUSARGS=+drain_limit=400``) fails, as it
+       should.
+   * - ``make unit-commit``
+     - ``irx_top`` on the ``pullin_late`` case, whose symbol 13 has 511
+       samples, so later symbols sit at an odd window base. From symbol 14
+       on, firmware rewrites subbands 200 to 400 for 50 us, with one stall
+       of 40 cycles in symbol 17's readout. In every cycle a subband offered
+       with room behind it must be taken, and in such a cycle the memories
+       may write only the word of the subband being read. Every value must
+       match the case, every symbol must be complete, ``OVERRUN`` must stay
+       clear, the latency must stay within 1,555 cycles and no commit may
+       wait more than 435 cycles. At least one commit must be written in
+       the stall and one between readouts.
+     - pass; 200 commits, 13 requested while the combiner read, the longest
+       wait 339 cycles, 6 written in the read of their own subband and 3 in
+       the stall; worst latency 1,550 cycles, ``hreadyout`` low for at most
+       290 ``hclk`` cycles. On the RTL whose commits stopped the intake it
+       fails with 337 offered subbands not taken and 168 commits written in
+       a read cycle, and a worst latency of 1,600 cycles against the drop
+       check at 1,597.
+   * - ``make unit-bridge-reset``
+     - ``irx_top`` with receive disabled. For a prototype word and for a
+       weight commit in turn, ``rst_core_n`` is asserted for 100 ns at each
+       offset from 0 to 150 ns after the commit's address phase, in 0.25 ns
+       steps, with a new word and address each time. Every OKAY must leave
+       the word in the prototype memory of all four partitions, or in all
+       three weight memories; a commit that ends with ERROR is repeated and
+       must then end with OKAY.
+     - pass; 1,802 commits, 1,202 OKAY and 600 ERROR. On the RTL that
+       acknowledged a prototype word on the edge on which the partitions
+       took it, it fails with six OKAY responses for words not written
+       (reset 60.00 to 61.75 ns after the address phase). A combiner that
+       acknowledges a weight commit one edge early fails it with 18 errors.
+   * - ``make unit-timing-loop``
+     - The timing loop alone, with random tap values, against a model of the
+       plan's loop equations at the nominal gains. Every pulse, ``fe_corr``,
+       slip, slip count and the integrator are checked. Restarts (two
+       cycles) and starts (one cycle) fall from two subbands before an
+       update to six cycles after it, in tracking and at the eighth update.
+     - pass; 195 updates, 9 cut, 5 slips. On the RTL that wrote the
+       integrator in the update's first stage it fails with 309 errors (an
+       integrator of 2,988 after a restart where the model keeps 2,999).
+   * - ``make unit-fe-corr``
+     - ``irx_top`` on the ``pullin_early`` case, whose eighth update slips.
+       ``FE_CORR`` is read after an enable with no mark, a core reset (with
+       receive disabled and in mid-traffic), an ADC reset and ``hresetn``
+       alone, and each read must match one report of the core in both
+       halves.
+     - pass. On the RTL before the enable was reported and the copy cleared
+       with the core, it fails with 8 errors in the enable, core reset and
+       ``hresetn`` checks (``FE_CORR`` 0x0001f703 after an enable, where
+       0x0000f703 is expected). The ADC reset check fails when ``start`` is
+       taken off the correction event.
+   * - ``make unit-enable-mark``
+     - ``irx_top`` in 300 random rounds of a disable near a mark: receive
+       idle with ``CTRL`` written 1 and then 0 and a mark on one of the
+       next five samples, or receive waiting for a mark with ``CTRL``
+       written 0 within 100 ns of one. After the gate has closed, receive
+       is enabled with no mark. ``STATUS.RX_ACTIVE`` must read 0 for 3 us
+       and the partitions must take no sample; an assertion fails when a
+       written FIFO word waits more than 8 cycles behind the closed gate.
+       Every tenth round a real mark must start the partitions.
+     - pass; 140 rounds with a write near the disable, the gate closed at
+       most 283 cycles after a disable. On the RTL whose write-pointer
+       synchronizers ran behind the gate it fails in 31 of 300 rounds.
    * - ``make unit-fft16``
      - The 16-point engine (``fbank_fft16``) against the fixed-point
        model's engine at the filter bank's arithmetic, on 400 frames and

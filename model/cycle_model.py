@@ -718,8 +718,9 @@ class Model:
             elif self.sb_valid and sb_ready:
                 self.sb_valid = False
 
-        # A weight commit writes only in a cycle in which the combiner takes no
-        # subband, so it waits through the longest run of such cycles
+        # A weight commit to a subband that the readout has passed writes only
+        # in a cycle in which the combiner takes no subband, so it waits
+        # through the longest run of subbands taken in a row
         self.take_run = self.take_run + 1 if sb_ready else 0
         if sb_ready and 0 <= sb_symbol < self.count_symbols:
             events = self.events[sb_symbol]
