@@ -179,7 +179,7 @@ $(TOP_FLOORPLAN_ODB): $(TOP)/floorplan.stamp
 	$(call layout,top,do-1_synth do-floorplan)
 
 $(TOP)/place.stamp: $(TOP)/floorplan.stamp FORCE
-	$(call content_stamp,$@,$(TOP)/floorplan.stamp $(FLOW_DIR)/top/config.mk \
+	$(call content_stamp,$@,$(TOP)/floorplan.stamp $(FLOW_DIR)/top/config.mk $(FLOW_DIR)/top/pin_positions.tcl \
 	  $(addprefix $(SCRIPTS)/,$(PLACE_SCRIPTS) pins_top.tcl),)
 
 $(TOP_PLACED_ODB): $(TOP)/place.stamp $(TOP_FLOORPLAN_ODB)

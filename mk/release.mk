@@ -13,7 +13,7 @@ SIGNOFF_LOGS ?= $(PROJECT_DIR)/build/signoff-logs
 # levels' drop read both sign-off runs, so they come last.
 SIGNOFF_PHASE1 := layout views-fbank views-top
 SIGNOFF_PHASE2 := signoff-fbank rules-routed-fbank floorplan-routed-fbank eq-fbank scan-fbank \
-  xstate-rtl xstate-synth rules-routed-top floorplan-routed-top scan-routed-top model-loss
+  xstate-rtl xstate-synth rules-routed-top floorplan-routed-top pins-routed-top scan-routed-top model-loss
 SIGNOFF_PHASE3 := signoff-top eq-routed-top xstate-routed idle-power-routed
 SIGNOFF_PHASE4 := flat-timing flat-clocks ir-levels block-area block-area-bad
 
@@ -153,6 +153,29 @@ handoff-read:
 	  READ_SDC=$(HANDOFF_DIR)/irx_top.$(mode).sdc \
 	  READ_FILES='$(addprefix $(HANDOFF_DIR)/,irx_top.v irx_fbank.v irx_top.spef irx_fbank.spef irx_top.$(mode).sdc)' \
 	  sta -no_init -exit $(HANDOFF_SCRIPTS)/read_timing.tcl 2>&1 | grep '^read-back' &&) true
+
+# The top's pin positions from the routed DEF of a release, which later
+# layouts keep: make pin-positions PIN_POSITIONS_DEF=BUILD/flow/top/final.def
+# PIN_POSITIONS_SOURCE='irx_top in release N (commit C)'
+TOP_SIGNAL_PINS := 244
+PIN_POSITIONS_FILE := $(FLOW_DIR)/top/pin_positions.tcl
+.PHONY: pin-positions
+pin-positions:
+	python3 scripts/pins/pin_positions.py $(PIN_POSITIONS_DEF) --source '$(PIN_POSITIONS_SOURCE)' \
+	  --count $(TOP_SIGNAL_PINS) > $(PIN_POSITIONS_FILE).new
+	mv $(PIN_POSITIONS_FILE).new $(PIN_POSITIONS_FILE)
+
+# Every signal pin of the routed top where the positions file puts it
+PINS_ROUTED_DEF ?= $(PROJECT_DIR)/build/flow/top/final.def
+.PHONY: pins-routed-top
+pins-routed-top:
+	@mkdir -p $(OWN_OUT)
+	@python3 scripts/pins/pin_positions.py $(PINS_ROUTED_DEF) --source routed --count $(TOP_SIGNAL_PINS) \
+	  | grep -v '^#' > $(OWN_OUT)/pins_routed.tcl
+	@grep -v '^#' $(PIN_POSITIONS_FILE) | diff - $(OWN_OUT)/pins_routed.tcl > $(OWN_OUT)/pins_routed.diff \
+	  && echo "pins: $(TOP_SIGNAL_PINS) signal pins as in $(notdir $(PIN_POSITIONS_FILE)): PASS" \
+	  || { echo "pins: $$(grep -c '^>' $(OWN_OUT)/pins_routed.diff) of $(TOP_SIGNAL_PINS) signal pins differ from $(notdir $(PIN_POSITIONS_FILE)): FAIL"; \
+	       head -4 $(OWN_OUT)/pins_routed.diff; exit 1; }
 
 # Floorplan pictures from the GDS of each level: the README's of the top
 # that is handed off, and the partition's for doc/floorplan.rst. The last

@@ -39,3 +39,10 @@ set_io_pin_constraint -pin_names $north -region top:*
 foreach bus {adc_ln adc_lpe adc_npe adc_cm fe_corr sv_data sv_subband haddr hwdata hrdata} {
   set_io_pin_constraint -pin_names [port_names "${bus}\[*\]"] -group -order
 }
+
+# A later release keeps the pins of the one that chip integration already
+# holds: with TOP_PIN_POSITIONS set, every signal pin is fixed where that
+# file puts it, and the placer above has none left to place.
+if { [info exists ::env(TOP_PIN_POSITIONS)] && $::env(TOP_PIN_POSITIONS) ne "" } {
+  source $::env(TOP_PIN_POSITIONS)
+}

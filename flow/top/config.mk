@@ -61,6 +61,8 @@ export PDN_RING_OFFSET        = 3.50
 export IO_PLACER_V = Metal4
 export IO_PLACER_H = Metal3
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins_top.tcl
+# Release 2.0's pin positions, which later releases keep
+export TOP_PIN_POSITIONS = $(FLOW_DIR)/top/pin_positions.tcl
 
 # Placement
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
