@@ -1922,14 +1922,24 @@ functional change after that is an ECO on the released routed top, made the
 way a block owner changes a frozen block, and the sources take it in only at
 the next release.
 
+Release 2.1 took its mends, six faults of the top's own logic with new
+registers in the bridge, the timing loop, the run control and the combiner,
+by a new layout of the top from the mended sources instead. The
+partition's layout is release 2.0's, with the same DEF, and the top keeps
+release 2.0's outline, grid, reserved tracks and every signal pin
+(``flow/top/pin_positions.tcl``), so the abstract that chip integration
+holds stays valid. ECO 1's patches, make fragments and scripts, which
+release 2.0 took into its sources, are kept in ``eco/eco1/`` and run at
+commit 178bc70.
+
 An ECO starts with a folder of its own under ``eco/`` (``eco/eco2`` for the
 next one) holding patches to the RTL, to the testbench and unit tests that
 see the change, and to the model where it holds the changed value. A make
 fragment of the ECO's own copies the sources under ``build/``, applies the
 patches there and fails if a hunk needs an offset or fuzz, because a moved
 hunk means that the frozen sources changed under it.
-``scripts/eco/design_json.py`` writes a design description that points at
-the patched copy, for the ECO's sign-off run. The patched RTL is synthesized
+ECO 1's ``design_json.py`` (``eco/eco1/scripts/``) writes a design
+description that points at the patched copy, for the ECO's sign-off run. The patched RTL is synthesized
 again, and that netlist serves only as the reference of the equivalence
 proof of the ECO layout.
 
