@@ -101,11 +101,13 @@ block-area-bad:
 # make area-breakdown for both levels); this checkout's own breakdowns are
 # the later one.
 AREA_BEFORE ?=
+# Column names of the two releases
+AREA_NAMES ?= 'Release 1.1' 'Release 2.0'
 .PHONY: area-compare
 area-compare:
 	@test -n "$(AREA_BEFORE)" || { echo "area compare: AREA_BEFORE must name the earlier release's build folder"; exit 1; }
 	$(foreach level,fbank top,\
 	  $(PYTHON_EXE) $(PROJECT_DIR)/scripts/area/compare.py $(level) \
 	    $(AREA_BEFORE)/area/$(level)/breakdown.json $(AREA_OUT)/$(level)/breakdown.json \
-	    > $(AREA_OUT)/compare-$(level).rst &&) true
+	    --names $(AREA_NAMES) > $(AREA_OUT)/compare-$(level).rst &&) true
 	@echo "area compare: tables in $(AREA_OUT)/compare-fbank.rst and compare-top.rst"
