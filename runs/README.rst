@@ -620,3 +620,49 @@ in um2. The records beside this table give the cause and the fix of each.
      - 0
      - 30,269
      - 441,658
+   * - ``r22``
+     - 21a535f
+     - ``irx_fbank``
+     - release 2.1's first release run, SIGNOFF PASS; r20's layout
+     - +0.419
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 30,500
+     - 545,160
+   * - ``r22``
+     - 21a535f
+     - ``irx_top``
+     - the mended top on release 2.0's pins, SIGNOFF FAIL on ``record``
+       alone (five figures moved by the mends); every own check passes
+     - +0.344
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 30,795
+     - 447,647
+   * - ``r23``
+     - 1456ccc
+     - ``irx_fbank``
+     - release 2.1 at the release bars, SIGNOFF PASS; r20's layout
+     - +0.419
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 30,500
+     - 545,160
+   * - ``r23``
+     - 1456ccc
+     - ``irx_top``
+     - release 2.1 at the release bars, SIGNOFF PASS; r22's layout, every
+       own check and the hand-off's read-back pass
+     - +0.344
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 30,795
+     - 447,647
