@@ -316,7 +316,12 @@ stage.
      - ``rst_core_n``, ``scan_en``, ``test_mode``, ``scan_in*``, ``scan_out*``
 
 Pins on the north and south edges are on Metal4, those on the east and west
-edges on Metal3.
+edges on Metal3. Release 2.0's layout placed each pin within these regions
+near the logic that it serves. From release 2.1 on every signal pin stays
+where release 2.0 put it, so that the chip keeps the same abstract:
+``flow/top/pin_positions.tcl``, written by ``make pin-positions`` from
+release 2.0's routed top, fixes them, and ``make pins-routed-top`` checks
+the routed top against it.
 
 Grids
 =====

@@ -16,16 +16,71 @@ These notes are for the chip team, who get the hand-off folder. Where the
 specification (*Inner receiver ports and registers*, and the plan, *Inner
 receiver plan*) fixes a behaviour, the section named here gives it in full.
 
-The released hand-off folder is that of release 2.0, from its release run
-r21 (commit 3b97ef8). In it both levels were rebuilt from the RTL in one
+The released hand-off folder is that of release 2.1, from its release run
+r23 (commit 1456ccc). In it both levels were rebuilt from the RTL in one
 clean build and judged by the sign-off command at the release bars
 (SIGNOFF PASS for ``irx_fbank`` and ``irx_top``), with the project's own
 checks of the routed layouts, and ``make handoff`` wrote every view below
-and read each one back. Release 2.0 is rebuilt from a checkout of commit
-3b97ef8. Unless a figure below names another run, it is r21's.
+and read each one back. Release 2.1 is rebuilt from a checkout of commit
+1456ccc. Unless a figure below names another run, it is r23's.
 
-The hand-off before it is that of release 1.1 (commit 178bc70, run r13):
-release 1.0's layouts with ECO 1 applied to the routed top.
+The hand-offs before it are those of release 2.0 (commit 3b97ef8, run r21)
+and release 1.1 (commit 178bc70, run r13).
+
+Changes in release 2.1
+======================
+
+Release 2.1 mends six faults of the top's own logic that simulation against
+the specification found, with the ports, registers, memories, clocks,
+outline and budgets of release 2.0. The partition's layout is release
+2.0's, with the same routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour at the ports
+     - Release 2.0
+     - Release 2.1
+   * - weight commit during a readout
+     - stopped the combiner's intake for two cycles, so many commits could
+       drop a symbol with ``sv_ready`` high
+     - takes no readout cycle: it is written between readouts, in a stall,
+       or in the read of its own subband, and may hold the bus for up to
+       about 3.7 us
+   * - ``PROTO_HI`` or ``WEIGHT_DATA5`` write met by ``rst_core_n``
+     - could end with OKAY with the word not written
+     - OKAY only once the word is written; each takes one ``clk_core``
+       cycle more
+   * - restart during a timing update
+     - could leave the integrator stepped without a pulse
+     - leaves the loop unchanged
+   * - ``FE_CORR`` after an enable
+     - kept the slip count of before it until the first mark
+     - reads a slip count of 0 from about 75 ns after the ``CTRL`` write
+   * - ``FE_CORR`` after ``rst_core_n``
+     - kept the values of before the reset
+     - reads 0 until the core next reports
+   * - enable after a disable near a mark
+     - could start on a sample written before the disable
+     - starts at the first mark after the enable
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 2.0
+   * - ``irx_top.gds``, ``irx_top.lef``
+     - the same outline, signal pins (each on its layer, position and size
+       of release 2.0, ``make pins-routed-top``), supply straps and reserved
+       tracks; new placement and routing inside
+   * - ``irx_top.v``, ``irx_top.spef``
+     - a new netlist and parasitics
+   * - ``irx_fbank.v``, ``irx_fbank.spef``
+     - unchanged
+   * - ``irx_top_slow.lib``, ``irx_top_typ.lib``, ``irx_top_fast.lib``
+     - the same pins and arcs, new tables and clock latencies
+   * - ``irx_top.func.sdc``, ``irx_top.shift.sdc``
+     - the same constraints, with a new reference register clock pin
 
 Changes in release 2.0
 ======================
@@ -150,11 +205,11 @@ propagated arrival, whatever the chip's own insertion delay is. Apart from a
 first line that names their source, the files keep no comments. The reason for each exception stands in the project's
 constraint files and, in short, in the sections below.
 
-In r21 the read-back timed the linked netlists of both levels with their
+In r23 the read-back timed the linked netlists of both levels with their
 parasitics at the slow corner alone. It gave a worst setup slack of
-+0.535 ns and hold slack of +0.199 ns in functional mode, and +1.557 ns
-and +0.153 ns in shift. In release 1.1 (r12, on the ECO layout) it gave
-+0.146 and +0.215 ns in functional mode, +2.525 and +0.055 ns in shift.
++0.507 ns and hold slack of +0.262 ns in functional mode, and +0.583 ns
+and +0.262 ns in shift. In release 2.0 (r21) it gave +0.535 and +0.199 ns
+in functional mode, +1.557 and +0.153 ns in shift.
 
 Pins and budgets
 ================
@@ -162,7 +217,8 @@ Pins and budgets
 The die is 4,322.88 x 2,162.16 um. Pins on the west and east edges are on
 Metal3, those on the north edge on Metal4, and the south edge has none.
 Buses keep their bit order. The positions are those of release 2.0's
-layout in run r21, and the abstract gives them exactly.
+layout in run r21, which release 2.1 keeps pin for pin
+(``flow/top/pin_positions.tcl``), and the abstract gives them exactly.
 
 Each budget is the part of the period that the chip may take outside the
 block, given as the port's input or output delay. It counts from the mean
@@ -241,21 +297,22 @@ shorter period and check no hold on them.
    * - ``clk_core``
      - 120 MHz
      - ``rst_core_n``
-     - 2.41 / 1.04
+     - 2.63 / 1.16
    * - ``clk_adc``
      - 62.5 MHz
      - ``rst_adc_n``
-     - 0.73 / 0.30
+     - 0.75 / 0.31
    * - ``hclk``
      - 100 MHz
      - ``hresetn``
-     - 0.87 / 0.37
+     - 0.92 / 0.41
 
 The arrivals are the means over the top's own registers, from the timing
-of both levels together in r21 (``make flat-clocks``). At the slow corner
-the top's ``clk_core`` registers arrive at 2.17 to 2.58 ns and the
-partitions' at 2.28 to 2.64 ns, ``u_fbank1`` earliest and ``u_fbank0``
-latest. The chip's registers
+of both levels together in r23 (``make flat-clocks``). At the slow corner
+the top's ``clk_core`` registers arrive at 2.44 to 2.81 ns and the
+partitions' at 2.44 to 2.85 ns, ``u_fbank3`` earliest and ``u_fbank2``
+latest. Release 2.0's means were 2.41 / 1.04, 0.73 / 0.30 and 0.87 / 0.37
+ns. The chip's registers
 at the ports should be clocked about as late as these means, or the chip
 must budget the difference. ``clk_adc`` is the front end's sample clock, which ``fe_corr``
 steers. The schedule assumes ``clk_core`` at 120 MHz against ``clk_adc`` at
@@ -362,7 +419,7 @@ unchanged, until the transfer. ``sv_ready`` may change in any cycle. Each
 delivered symbol gives 432 transfers, for subbands 41 to 472 in order, with
 ``sv_last`` on subband 472. With ``sv_ready`` held high the last value of a
 symbol leaves at most 2,400 ``clk_core`` cycles after the symbol's last
-sample (1,444 measured by the testbench's workload run, r11 and r21).
+sample (1,444 measured by the testbench's workload run, r11, r21 and r23).
 
 Drops
 -----
@@ -423,26 +480,28 @@ and 2% in the top, since the drops add.
      - Run
    * - static drop in a partition, from its TopMetal1 pins
      - 0.11% ``VDD``, 0.13% ``VSS``
-     - sign-off, r21
+     - sign-off, r23
    * - static drop in the top, from the TopMetal2 strap ends
      - 1.07% ``VDD``, 1.11% ``VSS``
-     - sign-off, r21
+     - sign-off, r23
    * - both levels added (``make ir-levels``)
      - 1.18% ``VDD``, 1.23% ``VSS``
-     - r21
+     - r23
    * - block at full load, standard cells, slow corner
-     - 121.1 mW
-     - ``make idle-power-routed``, r21
+     - 121.4 mW
+     - ``make idle-power-routed``, r23
    * - block idle (receive disabled, samples arriving), standard cells
-     - 3.61 mW, 2.98% of full load
-     - ``make idle-power-routed``, r21
+     - 4.03 mW, 3.32% of full load
+     - ``make idle-power-routed``, r23
    * - block at full load, all cells and memories, typical corner
-     - 224.3 mW
-     - sign-off, r21
+     - 224.6 mW
+     - sign-off, r23
 
 The chip's own drop up to the strap ends comes on top of these, so it may
 spend about 1.7% of each rail. The drop figures were taken at the typical
-corner with the workload's activity, on the layouts of r21.
+corner with the workload's activity, on the layouts of r23. Release 2.0's
+idle power was 3.61 mW, 2.98% of 121.1 mW: the FIFOs' write-pointer
+synchronizers now run on the free-running clock.
 
 Reserved Metal5 tracks
 ======================
@@ -463,7 +522,7 @@ Test
 ====
 
 The block is full scan, with 26 chains, each on one clock and each on its
-own pin pair. The counts are those of the layouts of r21, where every
+own pin pair. The counts are those of the layouts of r23, where every
 chain shifted through (``make scan-fbank scan-routed-top``).
 
 .. list-table::
@@ -492,7 +551,7 @@ chain shifted through (``make scan-fbank scan-routed-top``).
    * - ``scan_in[23:20]``, ``scan_out[23:20]``
      - ``clk_core``
      - top
-     - 458
+     - 460 or 461
    * - ``scan_in[24]``, ``scan_out[24]``
      - ``clk_adc``
      - top
@@ -529,9 +588,8 @@ against each clock, and every path from it is bounded by the 40 ns period
 (``set_max_delay`` from the pin), so its rise and fall between shift and
 capture settle within a tester cycle at every scan flop. Its hold is
 checked against the clock of each flop. Flat timing of both levels
-together (``make flat-timing`` on r21's sign-off outputs, with the scripts
-of commit f55fca1, which report the worst paths from ``scan_en`` apart)
-gave the slack below in shift mode; in functional mode ``scan_en`` is held
+together (``make flat-timing`` on r23's sign-off outputs, which reports the
+worst paths from ``scan_en`` apart) gave the slack below in shift mode; in functional mode ``scan_en`` is held
 at 0 and has no path. The r11 rows are release 1.0's, from the sign-off
 timing runs of each level.
 
@@ -543,11 +601,11 @@ timing runs of each level.
      - Setup, fast
      - Hold, slow
      - Hold, fast
-   * - block, from its pin through both levels (r21)
-     - +17.18 ns
-     - +25.04 ns
-     - +1.10 ns
-     - +0.37 ns
+   * - block, from its pin through both levels (r23)
+     - +18.62 ns
+     - +25.49 ns
+     - +0.82 ns
+     - +0.30 ns
    * - top, to its flops and the partitions' pins (r11)
      - +18.01 ns
      - +25.47 ns
@@ -559,12 +617,15 @@ timing runs of each level.
      - +0.50 ns
      - +0.18 ns
 
-In r21 the worst setup path ends at a scan flop of ``u_fbank3``'s join
+In r23 the worst setup path ends at a scan flop of ``u_fbank3``'s join
 (``u_transform.u_join.entry_low[1][29]``) and the worst hold at one of the
-register file's weight words (``u_regs.weight_data``). The worst slacks of
-shift mode over all paths in r21's sign-off were +2.43 ns of setup and
-+0.009 ns of hold at the top (the removal of ``rst_core_n``), and +25.64
-and +0.091 ns in the partition.
+combiner's product registers (``u_comb.product2``). The worst slacks of
+shift mode over all paths in r23's sign-off were +0.344 ns of setup and
++0.071 ns of hold at the top, and +25.64 and +0.091 ns in the partition.
+The top's setup path is the bridge's held commit word into the combiner's
+products, which the constraints bound by one core period in both modes.
+The removal of ``rst_core_n`` at its synchronizer, +0.009 ns in release
+2.0, is +0.102 ns.
 
 Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is timed in shift
 mode too, since ``scan_en`` is free there, but only at the 40 ns shift
@@ -580,8 +641,8 @@ Spare cells). A group stands in one row and is named by its number:
 ``spare_N_tielo_1``, ``spare_N_inv_1`` and ``spare_N_inv_2``
 (``sg13g2_inv_2``), ``spare_N_nor2_1``, ``spare_N_sdfrbpq_1``,
 ``spare_N_mux2_1``, ``spare_N_nand2_1`` and ``spare_N_tiehi_1``. Its two
-tie nets are ``spare_N_low`` and ``spare_N_high``. Release 2.0's layouts
-hold 44 groups at each level (352 cells).
+tie nets are ``spare_N_low`` and ``spare_N_high``. Release 2.1's
+partition holds 44 groups (352 cells) and its top 45 (360 cells).
 
 A change takes a spare cell by cutting its inputs off the tie net and
 wiring them, and its output, to the logic that it mends. Every output is
@@ -605,13 +666,13 @@ These figures rest on models rather than on the routed layout alone, and
 should be taken as estimates:
 
 * Sign-off times the top through the partition's Liberty views. Flat
-  timing of both levels together (``make flat-timing``, r21) passed in both
-  modes at both corners, with +0.458 ns of setup at the slow corner, inside
-  a partition (its writeback into the shared multiplier), and +0.078 ns of
-  hold at the fast corner, from ``adc_ln[1]`` into the capture register.
+  timing of both levels together (``make flat-timing``, r23) passed in both
+  modes at both corners, with +0.344 ns of setup at the slow corner, from
+  the bridge's held commit word into the combiner's products, and +0.071 ns
+  of hold at the fast corner, from ``adc_ln[8]`` into the capture register.
 * The power and drop figures of sign-off are of the typical corner, and
   the kit's memories are modelled by their Liberty power tables.
-* The clock arrivals above are those of the layout of r21 and move with
+* The clock arrivals above are those of the layout of r23 and move with
   every layout.
 
 These items are open:

@@ -12,49 +12,81 @@ hardened partition (`irx_fbank`) placed four times under the top
 
 ![irx_top layout](doc/irx_top.png)
 
-The picture is release 2.0's routed top with the four partitions merged,
-from its release run (`r21`, commit 3b97ef8), drawn by
+The picture is release 2.1's routed top with the four partitions merged,
+from its release run (`r23`, commit 1456ccc), drawn by
 `scripts/picture/layout_png.py` (`make picture`): the four partitions in a
 row along the south edge, each with its four memories, and the top's band
 with its three weight memories and its own logic along the north edge.
-`doc/irx_fbank.png` is the partition. Both pictures were first committed
-from run `r20`, whose layouts r21 rebuilt with the same DEF hashes; `make
-picture` on r21's build drew them byte for byte again.
+`doc/irx_fbank.png` is the partition, whose layout is release 2.0's (first
+drawn from run `r20`); `make picture` on r23's build drew it byte for byte
+again.
 
 ## Status
 
-Release 2.0 is released at commit 3b97ef8: the same receiver on 9.9% less
-standard-cell area. In its release run (`r21`, a clean clone of 3b97ef8
-with an empty build folder, `make signoff SIGNOFF_ARGS=--release`, then
-`make handoff`) both levels passed every check of the sign-off command at
-the release bars, every own check of the routed layouts passed, and every
-hand-off view was written and read back:
+Release 2.1 is released at commit 1456ccc: release 2.0 with six faults of
+the top's logic mended (below). In its release run (`r23`, a clean clone of
+1456ccc with an empty build folder, `make signoff SIGNOFF_ARGS=--release`,
+then `make handoff`) both levels passed every check of the sign-off
+command at the release bars, every own check of the routed layouts passed,
+and every hand-off view was written and read back:
 
 ```
 SIGNOFF PASS irx_fbank: 30 passed; not applicable: frozen, rebuilt, levels, faults
 SIGNOFF PASS irx_top: 31 passed; not applicable: frozen, rebuilt, faults
 ```
 
-The figures below are r21's unless a row names another run
-(`runs/r21-release-2.0.rst`). Its RTL was frozen at commit 4220961, and
-nothing that the layouts are built from changed after the first full
-sign-off (`r20`, commit ac70e2d), which also ran the kit's extra DRC decks
-on the partition. The record figures in `runs/signoff.csv` are r20's, and
-r21's `record` check found its own within 2% of them. The job's area bound
-of 20% is missed and stays open (below); the release's own goal, from the
-plan, is met.
+The figures below are r23's unless a row names another run
+(`runs/r22-release-2.1.rst`). The partition's layout is release 2.0's,
+with the same routed DEF, and the top keeps release 2.0's outline and pins.
+The first release run of the mended layouts (`r22`, commit 21a535f) passed
+every check but the top's `record`, since the mends moved five of its
+figures beyond 2% of release 2.0's; a run with `--record` on that build
+renewed `runs/signoff.csv`, and r23 judged the committed file.
 
 | Release | Commit | Sign-off run | What it is | How to rebuild |
 |---|---|---|---|---|
 | 1.0 | 8b916d4 | `r11` | both levels from the RTL | a checkout of 8b916d4, `make signoff SIGNOFF_ARGS=--release` |
 | 1.1 | 178bc70 | `r13`, SIGNOFF PASS at both levels | release 1.0 with ECO 1 (`LOOP` resets to 0x0000_0602) as a scripted stage on its routed top | a checkout of 178bc70, `make signoff SIGNOFF_ARGS=--release`; it was signed off against the testbench lock of its time |
 | 2.0 | 3b97ef8 | `r21`, SIGNOFF PASS at both levels at the release bars | area recovery (-9.9% of the block's standard-cell area), ECO 1 in the sources, a new outline | a checkout of 3b97ef8 with an empty build folder, `make signoff SIGNOFF_ARGS=--release`, then `make handoff` |
+| 2.1 | 1456ccc | `r23`, SIGNOFF PASS at both levels at the release bars | release 2.0 with six faults of the top's logic mended, by a new layout of the top on release 2.0's partition layout, outline and pins | a checkout of 1456ccc with an empty build folder, `make signoff SIGNOFF_ARGS=--release`, then `make handoff` |
 
-Commits after 3b97ef8 change CI's order and thread counts, add `make
-area-compare`, have flat timing report the paths from `scan_en` apart, and
-add the records and documents; none changes what the layouts are built
-from. The tags `release-1.1` and `release-2.0` mark the two
-releases' commits.
+Commits after 1456ccc add the records and documents of release 2.1; none
+changes what the layouts are built from. The tags `release-1.1`,
+`release-2.0` and `release-2.1` mark the three releases' commits.
+
+## Release 2.1
+
+Release 2.1 mends six faults of the top's own logic that simulation of
+`irx_top` against the specification found. Each mend has a unit test in
+`tests/unit/` that failed on the RTL before it and passes after it, and CI
+runs them all (`doc/verification.rst`, section Unit simulations).
+
+| Fault in release 2.0 | Mend | Unit test |
+|---|---|---|
+| A weight commit stopped the combiner's intake for two cycles, so commits during readouts dropped symbols with `sv_ready` high | a commit takes a cycle with no subband taken, or the read of its own subband, whose values then take the new weights; a commit to a subband that the readout has passed waits up to 435 cycles | `make unit-commit`, `make unit-combiner` |
+| A `PROTO_HI` write met by `rst_core_n` could end with OKAY with the word not written | the bridge acknowledges one `clk_core` edge after the memory write, for prototype words and weight commits | `make unit-bridge-reset` |
+| A restart during a timing update left the integrator stepped without the step and the pulse | the integrator is written with the phase in the update's last stage | `make unit-timing-loop` |
+| `FE_CORR[31:16]` kept the slip count of before an enable | an enable clears the slip count and reports it to `FE_CORR` | `make unit-fe-corr` |
+| `FE_CORR` kept its values after a core reset | the register file clears its copy while the core is not ready | `make unit-fe-corr` |
+| A mark written just before a disable could stay behind the closed root gate and start the next enable | the FIFOs' write-pointer synchronizers run on the free-running `clk_core`, so a written word opens the gate and is discarded | `make unit-enable-mark` |
+
+The mends went in by a new layout of the top, not an ECO. The partition's
+layout is release 2.0's, with the same routed DEF, and the top keeps
+release 2.0's outline, grid, reserved tracks and every signal pin
+(`flow/top/pin_positions.tcl`, checked by `make pins-routed-top`), so the
+abstract that chip integration holds stays valid. The layout constraints
+now also carry the shift mode's removal check of the reset pins, which took
+the removal of `rst_core_n` in shift from +9 ps (release 2.0) to +0.102 ns.
+ECO 1's patches and scripts, which release 2.0 took into its sources, stay
+in `eco/eco1/` outside the build and CI, and run at commit 178bc70.
+
+The mends add 526 placed cells and 5,989 um2 (+1.4%) to the top, most in
+the combiner with its commit bypass (+2,574 um2) and the timing loop with
+its held integrator (+1,209 um2). The
+block's placed standard-cell area is 2,628,287 um2, still within the
+release's goal of 2,635,000 um2 (`runs/r22-release-2.1.rst`, by unit). The
+idle power rose from 2.98% to 3.32% of full load, mostly because the FIFOs'
+write-pointer synchronizers (48 flops) now run on the free-running clock.
 
 ## Release 2.0
 
@@ -124,65 +156,70 @@ the frozen RTL with the sign-off's coverage and mutants at the bars: 29 and
 1.1: 29 and 16, 28 and 17), lines and branches 99.63% and 99.12% partition,
 99.09% and 98.74% top.
 
+## Continuous integration
+
 CI (`.ci/run` on a clean clone with an empty HOME and no other
-environment) passed on commit dccfe91 in 14 minutes (848 s) and on commit
-ad15ee6 in 15 (881 s), with no other run on the machine; the commits after
-ad15ee6 change only documents. The sign-off's coverage and mutants now start as soon
-as its bench has passed, beside the unit tests and model checks, which
-took it from 26 minutes (1,541 s on commit c12d7ad) through 20 (1,187 s on
-d185bbe, with more threads for the mutants) to 14; the coverage and
-mutants of the top remain the longest step (622 s). It runs every unit test in
-`tests/unit/`, the model checks with the bad inputs of the drift, loss and
-FIFO checks, the sign-off's lock, design, bench, coverage and mutants on
-both levels, the partition through placement with its equivalence proof,
-the early sign-off of both levels, and the floorplan and rules checks.
+environment) passed on commit c19f638 in 12 minutes (739 s) with no other
+run on the machine, and on commit 849cca4 in 13 minutes (752 s) beside
+a sign-off run. It runs every unit test in `tests/unit/`, the model checks
+with the bad inputs of the drift, loss and FIFO checks, the sign-off's
+lock, design, bench, coverage and mutants on both levels, the partition
+through placement with its equivalence proof, the early sign-off of both
+levels, and the floorplan and rules checks. The coverage and mutants start
+as soon as the bench has passed, beside the unit tests and model checks,
+and the top's coverage and mutants are the longest step (547 s on
+c19f638). On c19f638 the sign-off's coverage and mutants were, at the
+bars of 90% and of 26 of 30 and 14 of 20 mutants: 99.63% and 99.12% of
+lines and branches and 29 and 15 mutants in the partition, 99.09% and
+98.74% and 27 and 17 at the top (release 1.1: 29 and 16, 28 and 17).
 
 ## Targets and results
 
-Measured on release 2.0 in its release run `r21` (commit 3b97ef8, at the
+Measured on release 2.1 in its release run `r23` (commit 1456ccc, at the
 release bars), by the sign-off command or by the project's own check named
 in the last column, unless a row names another run.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, 5% OCV | 8.333 ns, slack >= 0 | +0.419 ns partition, +0.589 ns top | sign-off |
-| Hold and removal at fast, 50 ps uncertainty | slack >= 0 | +0.091 ns partition; top +0.078 ns in func, +0.009 ns in shift | sign-off, both modes |
-| Flat timing across the hierarchy | slack >= 0 | +0.458 ns setup, +0.078 ns hold (func); +0.756 ns and +0.078 ns in shift; recovery and removal pass | `make flat-timing` on the sign-off outputs |
-| `scan_en` in shift, 40 ns tester cycle | slack >= 0 | from the pin through both levels: +17.18 ns setup (slow), +0.37 ns hold (fast); every shift path: +25.64 ns setup partition, +2.43 ns top | `make flat-timing` on r21's sign-off outputs (scripts of f55fca1); sign-off timing, shift mode |
+| Core clock, setup at slow 1.08 V 125 C, 5% OCV | 8.333 ns, slack >= 0 | +0.419 ns partition, +0.344 ns top | sign-off |
+| Hold and removal at fast, 50 ps uncertainty | slack >= 0 | +0.091 ns partition, +0.071 ns top, in both modes; `rst_core_n` removal in shift +0.102 ns | sign-off, both modes |
+| Flat timing across the hierarchy | slack >= 0 | +0.344 ns setup, +0.071 ns hold, in both modes; recovery and removal pass | `make flat-timing` on the sign-off outputs |
+| `scan_en` in shift, 40 ns tester cycle | slack >= 0 | from the pin through both levels: +18.62 ns setup (slow), +0.30 ns hold (fast); every shift path: +25.64 ns setup partition, +0.34 ns top (the held commit word, bounded by one core period in both modes) | `make flat-timing`; sign-off timing, shift mode |
 | Symbol pace | 983 cycles a symbol | 983 | bench `workload`, `FIGURE symbol_cycles` |
 | Latency, last sample to `sv_last` | 2,400 cycles | 1,444 | bench `workload`, `FIGURE latency_cycles` |
-| Bench runs | all pass | 12 runs at the top, 11 at the partition, on RTL and on both netlists from four starts | sign-off bench and gatesim |
+| Bench runs | all pass | 12 runs at the top, 11 at the partition, on RTL and on both netlists from four starts; every unit test in `tests/unit/` | sign-off bench and gatesim; CI |
 | Implementation loss of the soft values | 0.25 dB | 0.068 dB at 12 dB, 0.001 dB at 9 dB backoff | `make model-loss` |
-| Static IR drop, partition share | 1.0% | 0.13% | sign-off |
+| Static IR drop, partition share | 1.0% | 0.125% | sign-off |
 | Static IR drop, top share | 2.0% | 1.11% | sign-off |
 | Static IR drop, levels added | 3% a rail | 1.18% VDD, 1.23% VSS | `make ir-levels` |
-| Idle standard-cell power | 15% of full load | 2.98% (3.61 mW against 121.1 mW) | `make idle-power-routed`, routed netlists with parasitics |
-| Power at full load, typical corner | none | 224.3 mW block, 47.5 mW a partition | sign-off |
+| Idle standard-cell power | 15% of full load | 3.32% (4.03 mW against 121.4 mW) | `make idle-power-routed`, routed netlists with parasitics |
+| Power at full load, typical corner | none | 224.6 mW block, 47.5 mW a partition | sign-off |
 | Die area | 9,760,000 um2 top, 1,875,000 um2 partition (ceilings); 9,346,759 and 1,784,209 um2 (the outline's goals) | 9,346,758 and 1,784,208 um2 | sign-off goals |
 | Utilization, block | 52% | 51.0% | `make floorplan-routed-top` |
 | Channels between partitions | 30 um | 29.76 um | `doc/floorplan.rst` |
 | Outline | 2:1 | 4,322.88 x 2,162.16 um | `doc/floorplan.rst` |
 | Rules: trunks, padding, reserved tracks | 0 | 0, 0, 0 on both routed levels | `make rules-routed-fbank rules-routed-top` |
-| Scan chains | about 1,000 flops | 894 or 895 a partition chain, 458 to 560 in the top, 26 chains pass the shift | `make scan-fbank scan-routed-top` |
+| Scan chains | about 1,000 flops | 894 or 895 a partition chain, 460 to 560 in the top, 26 chains pass the shift | `make scan-fbank scan-routed-top` |
 | Coverage, lines and branches | 90% | 99.63% and 99.12% partition, 99.09% and 98.74% top | sign-off coverage |
-| Mutants, all and control | 26 of 30, 14 of 20 | 29 and 15 partition, 27 and 16 top | sign-off mutants |
+| Mutants, all and control | 26 of 30, 14 of 20 | 29 and 15 partition, 27 and 17 top | sign-off mutants |
 | Control outputs known after reset | none unknown | none unknown, RTL and routed netlists | `make xstate-rtl xstate-routed` |
 | Equivalence, netlist and RTL | equal | equal, both levels | sign-off `rtl` and `equiv`, `make eq-fbank eq-routed-top` |
-| Block placed standard-cell area (release's goal) | 2,635,000 um2 | 2,622,298 um2 (the job's 2,329,000 um2 missed, see Open items) | `make block-area` |
+| Block placed standard-cell area (release's goal) | 2,635,000 um2 | 2,628,287 um2 (the job's 2,329,000 um2 missed, see Open items) | `make block-area` |
 | Memories | 19 | 19 | layout |
-| Placed cells | about 88,000 | 152,269 (4 x 30,500 + 30,269) | sign-off placement |
+| Placed cells | about 88,000 | 152,795 (4 x 30,500 + 30,795) | sign-off placement |
 
 ## Open items
 
-- The top's hold slack in shift mode at the fast corner is +9 ps (release
-  1.1: +43 ps), little room for an ECO that lengthens the clock tree. It is
-  the removal check of `rst_core_n` at the first stage of its
-  synchronizer, whose clock arrives 87 ps after the register clock pin
-  that the port's delays count from; flat timing reads the same path at
-  +59 ps (r21).
+- A weight commit written in the read of its own subband takes that
+  subband's weights from the bridge's holding register until they reach
+  the products, two cycles later or at the end of a stall of `sv_ready`.
+  If `hresetn` meets such a commit during a stall and firmware starts
+  another commit before the stall ends, the new word reaches that subband
+  of one symbol (`doc/interface.rst`, Resets of one domain). It was found
+  by reading the design, and no test shows it.
 - The job's area bound of 2,329,000 um2 is missed: the routed block is
-  2,622,298 um2 (9.9% less than release 1.1), after the three changes
-  given under Release 2.0. What remains is registers
+  2,628,287 um2 in release 2.1 (9.7% less than release 1.1; release 2.0
+  2,622,298 um2), after the three changes given under Release 2.0. What remains is registers
   that the schedule needs, the combiner that the locked testbench fixes,
   the scan swap and the clock trees; the next roundings would cost more of
   the loss budget than is left (plan, Area plan).
@@ -191,15 +228,12 @@ in the last column, unless a row names another run.
   converter's quantization alone release 1.1 loses 1.18 dB and release 2.0
   1.21 dB, and no datapath with 16-bit subband words meets 0.25 dB there:
   their rounding and the combiner's alone give 0.32 dB (`doc/model.rst`).
-- Release 2.0 has fewer mutants caught than release 1.1 at both levels
-  (partition 15 of 20 control against 16, top 27 of 30 and 16 of 20 against
-  28 and 17), above the bars. Of the three that make the difference, one
-  changes no output (a product bit below the rounding), one only adds a
-  memory read that nothing uses, and one shows only for a clear in the one
-  cycle after a join's low partner-word read. The locked testbench cannot
-  change, so the unit tests were extended and now catch four of the
-  survivors, which the sign-off's figure does not count
-  (`doc/verification.rst`).
+- Release 2.1 catches one mutant fewer than release 1.1 in one class at
+  each level, above the bars: the partition 15 of 20 control mutants
+  against 16, and the top 27 of 30 against 28 (its 17 of 20 control
+  mutants equal release 1.1's). The locked testbench cannot change, so the
+  unit tests were extended and catch several of the survivors, which the
+  sign-off's figure does not count (`doc/verification.rst`).
 - Timing recovery measures on the combined low band (subbands 41 to 106),
   not on the pilots that the requirements name (design review DR-27); the
   departure is recorded for the requirement's owner.
@@ -240,6 +274,9 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make model` | the fixed-point and cycle models (CI runs both) |
 | `make model-loss` | the implementation loss of the soft values against the specification's 0.25 dB, the noise that the filter bank's roundings add to release 1.1's (at most 1.5% of the converter's quantization noise), and saturation at 6 dB backoff |
 | `make unit-blocks` | the four block-level unit tests: `unit-fft16`, `unit-transform`, `unit-window`, `unit-ahb-regs` |
+| `make unit-commit unit-bridge-reset unit-timing-loop unit-fe-corr unit-enable-mark` | the top's unit tests of weight commits during readouts, a core reset across a memory transfer, the timing loop against its model, `FE_CORR` after each reset and an enable, and an enable after a disable near a mark |
+| `make model-stall-reach` | single `sv_ready` stalls across a readout in the cycle model: what each drops (about 7 minutes, not in CI) |
+| `make pin-positions PIN_POSITIONS_DEF=...` | the top's pin positions from a routed DEF, which later layouts keep (`flow/top/pin_positions.tcl`); `make pins-routed-top` checks the routed top against them |
 | `make outline-goals` | each level's die-area goal in its sign-off configuration, from the outline in `flow/outline.mk` |
 | `make supply-feeds` | the top's supply feed points in `signoff/irx_top.common.toml`, from the placed top's TopMetal2 straps |
 | `make area-compare AREA_BEFORE=BUILD` | both levels' routed standard cells by unit and by what the flow added, against an earlier release's breakdowns in another build folder (`make area-breakdown` there), as tables in `build/area/` |
@@ -261,3 +298,4 @@ written by a run of their own, since the sign-off command does not take
 - `doc/verification.rst`, `doc/model.rst`: bench, model, cases
 - `doc/design_review.rst`: review findings and what covers them
 - `runs/`: the run table and a record of each run that decided something
+- `eco/eco1/`: ECO 1's patches and scripts, which run at commit 178bc70
