@@ -160,8 +160,9 @@ the frozen RTL with the sign-off's coverage and mutants at the bars: 29 and
 
 CI (`.ci/run` on a clean clone with an empty HOME and no other
 environment) passed on commit c19f638 in 12 minutes (739 s) with no other
-run on the machine, and on commit 849cca4 in 13 minutes (752 s) beside
-a sign-off run. It runs every unit test in `tests/unit/`, the model checks
+run on the machine, on commit 849cca4 in 13 minutes (752 s) beside a
+sign-off run, and on commit 3d67aed, release 2.1's documents, in 14
+minutes (811 s) with no other run on the machine. It runs every unit test in `tests/unit/`, the model checks
 with the bad inputs of the drift, loss and FIFO checks, the sign-off's
 lock, design, bench, coverage and mutants on both levels, the partition
 through placement with its equivalence proof, the early sign-off of both
