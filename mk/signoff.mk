@@ -81,6 +81,7 @@ ci-tests:
 	$(MAKE) --no-print-directory unit-combiner
 	$(MAKE) --no-print-directory unit-disable
 	$(MAKE) --no-print-directory unit-bridge-reset
+	$(MAKE) --no-print-directory unit-bridge-hreset
 	$(MAKE) --no-print-directory unit-timing-loop
 	$(MAKE) --no-print-directory unit-fe-corr
 	$(MAKE) --no-print-directory unit-enable-mark

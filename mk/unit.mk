@@ -118,6 +118,15 @@ unit-bridge-reset:
 	$(call unit_files,bridge-reset,$(PROJECT_DIR)/tb/irx_tb_ahb.sv $(PROJECT_DIR)/tests/unit/top_bridge_reset_tb.sv)
 	$(call unit_run,bridge-reset,top_bridge_reset_tb)
 
+# hresetn after the address phase of a prototype or weight commit, followed
+# by a second commit and a repeat of the first. Every commit that ends OKAY
+# must have been written.
+BRIDGE_HRESET_ROUNDS ?= 1000
+.PHONY: unit-bridge-hreset
+unit-bridge-hreset:
+	$(call unit_files,bridge-hreset,$(PROJECT_DIR)/tb/irx_tb_ahb.sv $(PROJECT_DIR)/tests/unit/top_bridge_hreset_tb.sv)
+	$(call unit_run,bridge-hreset,top_bridge_hreset_tb,+rounds=$(BRIDGE_HRESET_ROUNDS))
+
 # Timing loop against a model of the loop, with restarts and starts in every
 # cycle around an update
 .PHONY: unit-timing-loop
