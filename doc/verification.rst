@@ -1029,6 +1029,21 @@ failures on a changed input come from one-off runs on the same commits.
        fails with 337 offered subbands not taken and 168 commits written in
        a read cycle, and a worst latency of 1,600 cycles against the drop
        check at 1,597.
+   * - ``make unit-commit-hreset``
+     - ``irx_top`` on the ``pullin_late`` case at four lanes, in 20 rounds
+       (``COMMIT_HRESET_ROUNDS``) of a few symbols each. While the readout
+       is at subband s0, firmware commits subband k, 30 to 120 above s0.
+       ``sv_ready`` falls with subband k-2 to k-9 on ``sv_*`` for 45 to 58
+       cycles, and ``hresetn`` is asserted at once for 15 to 35 ns. Firmware
+       then commits another subband j, repeats k and enables receive again
+       after the drain. Every value is computed from the subbands that the
+       partitions hand to the combiner and must match the old or the new
+       weights of its subband, and every ``WEIGHT_DATA5`` OKAY must find its
+       word in the three weight memories.
+     - fails on the RTL of 7115832, as it should while the fault stands: in
+       7 of 20 rounds (stall at k-5 or k-6) subband k of the stalled symbol
+       takes j's word, and j's commit ends with OKAY without being written.
+       A combiner that keeps the bypassed word with its subband passes it.
    * - ``make unit-bridge-reset``
      - ``irx_top`` with receive disabled. For a prototype word and for a
        weight commit in turn, ``rst_core_n`` is asserted for 100 ns at each

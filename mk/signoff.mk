@@ -86,6 +86,7 @@ ci-tests:
 	$(MAKE) --no-print-directory unit-fe-corr
 	$(MAKE) --no-print-directory unit-enable-mark
 	$(MAKE) --no-print-directory unit-commit
+	$(MAKE) --no-print-directory unit-commit-hreset
 	$(MAKE) --no-print-directory unit-blocks
 	$(MAKE) --no-print-directory model-drift
 	$(MAKE) --no-print-directory model-drift-bad

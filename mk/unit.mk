@@ -154,3 +154,11 @@ unit-enable-mark:
 unit-commit:
 	$(call unit_files,commit,$(abspath tb/irx_tb_adc.sv tb/irx_tb_ahb.sv tests/unit/top_commit_tb.sv))
 	$(call unit_run,commit,top_commit_tb)
+
+# hresetn in an sv_ready stall that holds a weight commit, then a commit of
+# another subband and the repeated one, in random rounds
+COMMIT_HRESET_ROUNDS ?= 20
+.PHONY: unit-commit-hreset
+unit-commit-hreset:
+	$(call unit_files,commit-hreset,$(abspath tb/irx_tb_adc.sv tb/irx_tb_ahb.sv tests/unit/top_commit_hreset_tb.sv))
+	$(call unit_run,commit-hreset,top_commit_hreset_tb,+rounds=$(COMMIT_HRESET_ROUNDS))
