@@ -168,13 +168,13 @@ reason = "FIFO words are read only after the write pointer has passed its synchr
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.request", "u_bridge.ack", "u_bridge.core_alive"]
-reason = "four-phase request and acknowledge of the register bridge, and the core-ready flag into hclk"
+from = ["u_bridge.request", "u_bridge.ack", "u_bridge.core_busy", "u_bridge.core_alive"]
+reason = "four-phase request and acknowledge of the register bridge, the core side's busy flag and the core-ready flag into hclk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.hold_*"]
-reason = "the bridge's holding registers stay unchanged from the request until its acknowledge has returned"
+reason = "the bridge loads its holding registers with the request, only while the core side reports itself idle, and they stay unchanged until it is idle again"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -218,15 +218,16 @@ module top_ahb_regs (
     end
   end
 
-  // Memory transfer start, with the bytes of this write merged in
+  // Memory transfer start. The bridge takes the word from the registers,
+  // which hold this write's bytes from the edge of the start on.
   assign proto_hi_merged = merge(proto_hi, hwdata, data_lanes);
   assign weight_last_merged = merge(weight_data[5], hwdata, data_lanes);
   assign bridge_start = (bus_state == BUS_CHECK) & ~commit_refused;
   assign bridge_weight = commit_weight;
   assign bridge_addr = commit_weight ? weight_subband : {1'b0, proto_addr};
   assign bridge_data = commit_weight
-                     ? {weight_last_merged, weight_data[4], weight_data[3], weight_data[2], weight_data[1], weight_data[0]}
-                     : {128'd0, proto_hi_merged, proto_lo};
+                     ? {weight_data[5], weight_data[4], weight_data[3], weight_data[2], weight_data[1], weight_data[0]}
+                     : {128'd0, proto_hi, proto_lo};
 
   // Register writes
   assign write_now = data_valid & data_write & ~data_commit & (bus_state == BUS_IDLE);

@@ -1,13 +1,14 @@
 // Register-to-core bridge for prototype words and weight commits
 //
-// A memory transfer is loaded into holding registers on hclk and handed to
-// clk_core by a four-phase request and acknowledge. The holding registers
-// have no reset and stay unchanged until the acknowledge has returned, so the
-// core side reads them directly once the request has passed its synchronizer.
-// If the core domain goes into reset while a transfer waits, the hclk side
-// gives up at once and reports a failure. If the request falls without an
-// acknowledge (an hclk reset), the core side abandons the transfer; it sees
-// the fall well before a new transfer can reload the holding registers.
+// A memory transfer is handed to clk_core by a four-phase request and
+// acknowledge. The hclk side loads the holding registers and raises the
+// request only while the core side reports itself idle, so the core side
+// reads them directly once the request has passed its synchronizer, and they
+// stay unchanged until the core side is idle again. The core side is busy
+// from the request until it has finished or abandoned the transfer. If the core domain goes into reset while a transfer waits,
+// the hclk side gives up at once and reports a failure. If the request falls
+// without an acknowledge (an hclk reset), the core side abandons a transfer
+// not yet handed over, and completes one handed over without acknowledging.
 
 module top_core_bridge (
   input  logic         hclk,
@@ -40,25 +41,30 @@ module top_core_bridge (
   logic [8:0]   hold_addr;
   logic [191:0] hold_data;
   logic         waiting;
+  logic         launch;
   logic         request;
   logic         ack_at_hclk;
+  logic         busy_at_hclk;
 
   logic         core_alive;
   logic         request_at_core;
   logic         cfg_taken;
   logic         written;
   logic         ack;
+  logic         core_busy;
 
-  // Holding registers
+  // Holding registers, loaded from the register file at the launch
+  assign launch = waiting & core_ready & ~busy_at_hclk;
+
   always_ff @(posedge hclk) begin
-    if (start) begin
+    if (launch) begin
       hold_weight <= start_weight;
       hold_addr <= start_addr;
       hold_data <= start_data;
     end
   end
 
-  // Request, raised only once the previous acknowledge has fallen
+  // Request, raised only while the core side is idle
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
       waiting <= 1'b0;
@@ -70,7 +76,7 @@ module top_core_bridge (
     end else if ((waiting | request) & ~core_ready) begin
       waiting <= 1'b0;
       request <= 1'b0;
-    end else if (waiting & ~ack_at_hclk) begin
+    end else if (launch) begin
       waiting <= 1'b0;
       request <= 1'b1;
     end
@@ -84,6 +90,13 @@ module top_core_bridge (
     .rst_n (hrst_n),
     .d     (ack),
     .q     (ack_at_hclk)
+  );
+
+  irx_sync #(.RESET_VALUE(1'b1)) u_busy_sync (
+    .clk   (hclk),
+    .rst_n (hrst_n),
+    .d     (core_busy),
+    .q     (busy_at_hclk)
   );
 
   irx_sync u_core_ready_sync (
@@ -146,7 +159,17 @@ module top_core_bridge (
     end
   end
 
-  assign transfer_pending = request_at_core | ack;
+  // Busy until the transfer is finished or abandoned
+  assign transfer_pending = request_at_core | cfg_valid | cfg_taken | commit_req | written | ack;
+
+  always_ff @(posedge clk_core_free or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_busy <= 1'b0;
+    end else begin
+      core_busy <= transfer_pending;
+    end
+  end
+
   assign cfg_addr = hold_addr[7:0];
   assign cfg_data = hold_data[63:0];
   assign commit_addr = hold_addr;

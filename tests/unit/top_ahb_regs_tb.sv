@@ -38,7 +38,9 @@ module top_ahb_regs_tb;
 
   assign hready = hreadyout;
 
-  // Bridge model: done after a few cycles, failure while the core is in reset
+  // Bridge model: takes the word in the cycle after the start, as the
+  // bridge's launch does at the earliest, and is done a few cycles later;
+  // failure while the core is in reset
   int           bridge_countdown = -1;
   int           bridge_starts = 0;
   logic         bridge_busy = 1'b0;
@@ -53,13 +55,15 @@ module top_ahb_regs_tb;
       bridge_busy <= 1'b1;
       bridge_countdown <= 6;
       bridge_starts++;
-      last_data <= bridge_data;
-      last_addr <= bridge_addr;
-      last_weight <= bridge_weight;
     end else if (bridge_done || bridge_fail) begin
       bridge_busy <= 1'b0;
     end else if (bridge_countdown > 0) begin
       bridge_countdown <= bridge_countdown - 1;
+      if (bridge_countdown == 6) begin
+        last_data <= bridge_data;
+        last_addr <= bridge_addr;
+        last_weight <= bridge_weight;
+      end
     end
   end
 
