@@ -88,6 +88,7 @@ module irx_top (
   logic [8:0]   commit_addr;
   logic [191:0] commit_data;
   logic         commit_done;
+  logic         commit_busy;
   logic         transfer_pending;
 
   logic         comb_valid;
@@ -414,6 +415,7 @@ module irx_top (
     .commit_addr   (commit_addr),
     .commit_data   (commit_data),
     .commit_done   (commit_done),
+    .commit_busy   (commit_busy),
     .drop          (overrun_any),
     .restart       (restart),
     .flushing      (flushing),
@@ -531,7 +533,8 @@ module irx_top (
     .commit_req       (commit_req),
     .commit_addr      (commit_addr),
     .commit_data      (commit_data),
-    .commit_done      (commit_done)
+    .commit_done      (commit_done),
+    .commit_busy      (commit_busy)
   );
 
   assign fe_update = fe_corr_valid | start | enable;

@@ -26,6 +26,7 @@ module top_combiner
   input  logic [8:0]   commit_addr,
   input  logic [191:0] commit_data,
   output logic         commit_done,
+  output logic         commit_busy,
 
   input  logic         drop,
   input  logic         restart,
@@ -175,10 +176,12 @@ module top_combiner
   // the next one reads the new. In the cycle of its own subband the memory
   // writes instead of reading, and that subband carries a bypass flag down to
   // stage 2, whose products take the weights from commit_data; commit_done
-  // waits until then.
+  // waits until then, and commit_busy keeps the bridge from loading another
+  // word meanwhile, also once the request has fallen.
   assign commit_hit = commit_req & ~bypass0 & ~bypass1 & take & centre_active & (centre == commit_addr);
   assign commit_write = commit_req & ~bypass0 & ~bypass1 & ~take;
   assign commit_done = commit_write | (bypass1 & advance);
+  assign commit_busy = bypass0 | bypass1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

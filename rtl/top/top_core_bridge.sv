@@ -5,7 +5,9 @@
 // request only while the core side reports itself idle, so the core side
 // reads them directly once the request has passed its synchronizer, and they
 // stay unchanged until the core side is idle again. The core side is busy
-// from the request until it has finished or abandoned the transfer. If the core domain goes into reset while a transfer waits,
+// from the request until it has finished or abandoned the transfer, and
+// while the combiner still takes a subband's weights from a commit that it
+// has written. If the core domain goes into reset while a transfer waits,
 // the hclk side gives up at once and reports a failure. If the request falls
 // without an acknowledge (an hclk reset), the core side abandons a transfer
 // not yet handed over, and completes one handed over without acknowledging.
@@ -34,7 +36,8 @@ module top_core_bridge (
   output logic         commit_req,
   output logic [8:0]   commit_addr,
   output logic [191:0] commit_data,
-  input  logic         commit_done
+  input  logic         commit_done,
+  input  logic         commit_busy
 );
 
   logic         hold_weight;
@@ -159,14 +162,15 @@ module top_core_bridge (
     end
   end
 
-  // Busy until the transfer is finished or abandoned
+  // Busy until the transfer is finished or abandoned, and while a written
+  // commit's subband still takes its weights from commit_data
   assign transfer_pending = request_at_core | cfg_valid | cfg_taken | commit_req | written | ack;
 
   always_ff @(posedge clk_core_free or negedge rst_core_n) begin
     if (!rst_core_n) begin
       core_busy <= 1'b0;
     end else begin
-      core_busy <= transfer_pending;
+      core_busy <= transfer_pending | commit_busy;
     end
   end
 

@@ -13,6 +13,7 @@ module top_combiner_tb;
   logic [8:0]   commit_addr;
   logic [191:0] commit_data;
   logic         commit_done;
+  logic         commit_busy;
   logic         drop;
   logic         restart = 1'b0;
   logic         flushing;
