@@ -335,11 +335,11 @@ Resets of one domain
        to 0, so the datapath drains and the gate closes as on a disable. A
        memory transfer already passed to the core domain is completed there,
        and its response is lost. One not yet passed is dropped. Firmware
-       repeats the memory transfer that ``hresetn`` met. If that was a
-       weight commit written in the read of its own subband while the
-       subband still waits in a stall of ``sv_ready``, a weight commit that
-       firmware starts before the stall ends may give that subband of one
-       symbol its weights. The slave takes a
+       repeats the memory transfer that ``hresetn`` met. A memory
+       transfer that firmware starts after the release holds the bus until
+       the core domain has finished the one that ``hresetn`` met, which for
+       a weight commit written in the read of its own subband during a
+       stall of ``sv_ready`` is the end of the stall. The slave takes a
        transfer whose address phase is at the first ``hclk`` edge after the
        release. For up to two ``hclk`` cycles after the release
        ``STATUS.CORE_READY`` reads 0 and a memory transfer gets ERROR.

@@ -1188,7 +1188,8 @@ for their write-pointer synchronizers), the combiner with its weight
 memories, the timing loop, the output stage and the core side of a bridge
 transfer. The run control opens it while receive is
 enabled, while samples are still written or read, while a partition or the
-top's pipeline still holds a symbol, while a firmware transfer is pending
+top's pipeline still holds a symbol, while a firmware transfer is pending,
+from the request until the bridge's core side has finished or abandoned it
 (DR-5), and while a FIFO clear is under way (DR-12). A word written while
 the gate is closed opens it through the FIFO's empty flag, because the
 write pointers cross into ``clk_core`` ahead of the gate. ``STATUS.RX_ACTIVE``
@@ -1202,7 +1203,7 @@ the datapath drained, the gate is closed and only this logic stays clocked:
 * the ``clk_core`` root up to the gate, the run control, the core reset
   synchronizer, the core side of the FIFO clear handshake except its
   acknowledge, the FIFO read sides' write-pointer synchronizers (48 flops),
-  the bridge's request synchronizer and core-ready flag, and the source
+  the bridge's request synchronizer, busy flag and core-ready flag, and the source
   sides of the overrun and correction event handshakes
 * all of ``clk_adc``, since samples keep arriving (FIFO writes stop through
   the receive enable synchronized into ``clk_adc``)
@@ -1338,9 +1339,10 @@ between the clocks. The sign-off crossing check reads the same list from
      - two-stage synchronizer
    * - memory transfer (``u_bridge``)
      - ``hclk`` to ``clk_core``
-     - four-phase request and acknowledge, each through a two-stage
-       synchronizer, holding registers unchanged until the acknowledge
-       returns
+     - four-phase request and acknowledge and the core side's busy flag
+       (``u_bridge.core_busy``), each through a two-stage synchronizer;
+       the holding registers are loaded with the request, only while the
+       busy flag reads idle, and stay unchanged until it does again
    * - core-ready flag (``u_bridge.core_alive``)
      - ``clk_core`` to ``hclk``
      - two-stage synchronizer

@@ -976,7 +976,8 @@ tests are from commit f32dec3, with release 2.0's arithmetic, those of the
 reset, clear and idle checks added to them and to the FIFO test from commit
 7e7eefc, and those of the register file's test from commit 178bc70. The
 results of the combiner, disable, commit, bridge, timing-loop, correction
-and enable tests are from commit b231b36. Their
+and enable tests are from commit b231b36, and those of the two ``hresetn``
+tests of the bridge from commit 2136f35. Their
 failures on a changed input come from one-off runs on the same commits.
 
 .. list-table::
@@ -1040,10 +1041,11 @@ failures on a changed input come from one-off runs on the same commits.
        partitions hand to the combiner and must match the old or the new
        weights of its subband, and every ``WEIGHT_DATA5`` OKAY must find its
        word in the three weight memories.
-     - fails on the RTL of 7115832, as it should while the fault stands: in
-       7 of 20 rounds (stall at k-5 or k-6) subband k of the stalled symbol
-       takes j's word, and j's commit ends with OKAY without being written.
-       A combiner that keeps the bypassed word with its subband passes it.
+     - pass, 20 rounds. On the RTL before commit 2136f35, whose bridge
+       could load the next word while a bypass still read the held one, it
+       fails with 298 errors: in 7 of 20 rounds (stall at k-5 or k-6)
+       subband k of the stalled symbol takes j's word, and j's commit ends
+       with OKAY without being written.
    * - ``make unit-bridge-reset``
      - ``irx_top`` with receive disabled. For a prototype word and for a
        weight commit in turn, ``rst_core_n`` is asserted for 100 ns at each
@@ -1057,6 +1059,21 @@ failures on a changed input come from one-off runs on the same commits.
        took it, it fails with six OKAY responses for words not written
        (reset 60.00 to 61.75 ns after the address phase). A combiner that
        acknowledges a weight commit one edge early fails it with 18 errors.
+   * - ``make unit-bridge-hreset``
+     - ``irx_top`` with receive disabled and the root gate closed, in 1,000
+       rounds (``BRIDGE_HRESET_ROUNDS``), prototype words and weight
+       commits in turn. ``hresetn`` is asserted 0 to 100 ns after a
+       commit's address phase for 12 to 60 ns; firmware then commits
+       another word 0 to 2 cycles after the release and repeats the first.
+       Every OKAY must be matched by the write of its exact address and
+       word, taken after its address phase and before the OKAY, at the
+       four partitions' configuration ports or the weight memories' write
+       ports; no memory may take a word that no commit carried, and no
+       data phase may last more than 400 ``hclk`` cycles.
+     - pass; 2,000 OKAY, 1,000 commits cut by ``hresetn``. On the RTL
+       before commit 84d77fd, whose root gate could close with the bridge's
+       core side between taking a word and acknowledging it, it fails with
+       30 prototype words that ended with OKAY unwritten.
    * - ``make unit-timing-loop``
      - The timing loop alone, with random tap values, against a model of the
        plan's loop equations at the nominal gains. Every pulse, ``fe_corr``,
@@ -1145,7 +1162,10 @@ failures on a changed input come from one-off runs on the same commits.
        ``LOOP`` (0x0000_0602, and 0x0000_1F02 after a byte write of
        ``KI_SHIFT``).
      - pass; on release 1.0's RTL, which reset ``LOOP`` to 0x0000_0A04, it
-       fails on both ``LOOP`` reads, as it should
+       fails on both ``LOOP`` reads, as it should. From commit 84d77fd on,
+       its model of the bridge takes the word in the cycle after the start,
+       as the bridge does at the earliest, and the test passes there; the
+       failing run on release 1.0's RTL was not repeated with that model.
 
 Two of these never finished before commit 33e0c4d, when no target ran
 them. The engine's bench drew its advance inside a combinational block,
