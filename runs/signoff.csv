@@ -1,7 +1,7 @@
 name,figure,value
 irx_fbank,bench_latency_cycles,1444
-irx_fbank,bench_power_from_ns,129067
-irx_fbank,bench_power_to_ns,276523
+irx_fbank,bench_power_from_ns,133259
+irx_fbank,bench_power_to_ns,280715
 irx_fbank,bench_symbol_cycles,983
 irx_fbank,cell_area_um2,545160
 irx_fbank,core_area_um2,1.7425e+06
@@ -16,8 +16,8 @@ irx_fbank,synth_cells,25540
 irx_fbank,timed_endpoints,25254
 irx_fbank,wire_length_um,1.51166e+06
 irx_top,bench_latency_cycles,1444
-irx_top,bench_power_from_ns,131115
-irx_top,bench_power_to_ns,278571
+irx_top,bench_power_from_ns,133259
+irx_top,bench_power_to_ns,280715
 irx_top,bench_symbol_cycles,983
 irx_top,cell_area_um2,447647
 irx_top,core_area_um2,9.19137e+06
