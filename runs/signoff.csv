@@ -19,16 +19,16 @@ irx_top,bench_latency_cycles,1444
 irx_top,bench_power_from_ns,133259
 irx_top,bench_power_to_ns,280715
 irx_top,bench_symbol_cycles,983
-irx_top,cell_area_um2,447647
+irx_top,cell_area_um2,449178
 irx_top,core_area_um2,9.19137e+06
 irx_top,die_area_um2,9.34676e+06
-irx_top,excepted_endpoints,19025
+irx_top,excepted_endpoints,19044
 irx_top,exceptions,31
-irx_top,hold_slack_ns,0.071474
+irx_top,hold_slack_ns,0.036852
 irx_top,max_delays_ns,74.333
 irx_top,period_ns,8.333
 irx_top,power_mw,224.641
-irx_top,setup_slack_ns,0.343706
-irx_top,synth_cells,26145
-irx_top,timed_endpoints,18209
-irx_top,wire_length_um,2.29772e+06
+irx_top,setup_slack_ns,0.291421
+irx_top,synth_cells,26101
+irx_top,timed_endpoints,18230
+irx_top,wire_length_um,2.34175e+06
