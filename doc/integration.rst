@@ -27,6 +27,36 @@ and read each one back. Release 2.1 is rebuilt from a checkout of commit
 The hand-offs before it are those of release 2.0 (commit 3b97ef8, run r21)
 and release 1.1 (commit 178bc70, run r13).
 
+Changes in release 2.2
+======================
+
+Release 2.2 mends two faults of the top's register bridge that came in with
+release 2.1's mends, with the ports, registers, memories, clocks, outline,
+pins and budgets of release 2.1. The partition's layout is release 2.0's,
+with the same routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour at the ports
+     - Release 2.1
+     - Release 2.2
+   * - ``PROTO_HI`` or ``WEIGHT_DATA5`` write after ``hresetn`` met a
+       memory transfer that the core domain had taken
+     - could end with OKAY with the word not written
+     - OKAY only once the word is written; the write holds the bus until
+       the core domain has finished the transfer that ``hresetn`` met
+   * - ``hresetn`` during a stall of ``sv_ready`` that holds a weight commit
+       written in the read of its own subband
+     - that subband of one symbol could take the next commit's weights, and
+       that commit could end with OKAY with its word not written
+     - the subband takes the written commit's weights; a commit started
+       after the release holds the bus until the stall ends
+   * - memory transfers back to back
+     - a new transfer started once the previous acknowledge had fallen
+     - a new transfer starts once the core side reports itself idle, a few
+       ns later (the workload's 688 transfers take about 2.1 us more)
+
 Changes in release 2.1
 ======================
 
@@ -358,7 +388,9 @@ ports and registers*, section Resets of one domain. In short:
   starts as after an enable, at the next mark. The decoder must be reset
   with it (see Soft-value stream, Core reset).
 * ``hresetn`` resets the slave and the register file. ``CTRL.RX_EN``
-  returns to 0, so the datapath drains and stops as on a disable.
+  returns to 0, so the datapath drains and stops as on a disable. A memory
+  transfer that it meets loses its response, and firmware repeats it; the
+  repeat holds the bus until the core domain has finished the first.
 
 No port accepts a transfer while the logic behind it is in reset.
 Samples presented at the first five ``clk_adc`` edges after ``rst_adc_n``

@@ -666,3 +666,27 @@ in um2. The records beside this table give the cause and the fix of each.
      - 0
      - 30,795
      - 447,647
+   * - ``r24``
+     - 2136f35
+     - ``irx_top``
+     - the mended bridge, routed, with the sign-off's slack, electrical,
+       clocks and crossings checks passing
+     - +0.291 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - -
+     - 30,749
+     - 449,178
+   * - ``r25``
+     - f1ab5b7
+     - both
+     - release run at the release bars, SIGNOFF FAIL at both levels on
+       ``record`` alone (and the top's ``levels``); every own check passed
+     - +0.291
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 30,749
+     - 449,178
