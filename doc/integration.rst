@@ -16,16 +16,17 @@ These notes are for the chip team, who get the hand-off folder. Where the
 specification (*Inner receiver ports and registers*, and the plan, *Inner
 receiver plan*) fixes a behaviour, the section named here gives it in full.
 
-The released hand-off folder is that of release 2.1, from its release run
-r23 (commit 1456ccc). In it both levels were rebuilt from the RTL in one
+The released hand-off folder is that of release 2.2, from its release run
+r26 (commit 2eb9430). In it both levels were rebuilt from the RTL in one
 clean build and judged by the sign-off command at the release bars
 (SIGNOFF PASS for ``irx_fbank`` and ``irx_top``), with the project's own
 checks of the routed layouts, and ``make handoff`` wrote every view below
-and read each one back. Release 2.1 is rebuilt from a checkout of commit
-1456ccc. Unless a figure below names another run, it is r23's.
+and read each one back. Release 2.2 is rebuilt from a checkout of commit
+2eb9430. Unless a figure below names another run, it is r26's.
 
-The hand-offs before it are those of release 2.0 (commit 3b97ef8, run r21)
-and release 1.1 (commit 178bc70, run r13).
+The hand-offs before it are those of release 2.1 (commit 1456ccc, run r23),
+release 2.0 (commit 3b97ef8, run r21) and release 1.1 (commit 178bc70, run
+r13).
 
 Changes in release 2.2
 ======================
@@ -235,11 +236,11 @@ propagated arrival, whatever the chip's own insertion delay is. Apart from a
 first line that names their source, the files keep no comments. The reason for each exception stands in the project's
 constraint files and, in short, in the sections below.
 
-In r23 the read-back timed the linked netlists of both levels with their
+In r26 the read-back timed the linked netlists of both levels with their
 parasitics at the slow corner alone. It gave a worst setup slack of
-+0.507 ns and hold slack of +0.262 ns in functional mode, and +0.583 ns
-and +0.262 ns in shift. In release 2.0 (r21) it gave +0.535 and +0.199 ns
-in functional mode, +1.557 and +0.153 ns in shift.
++0.535 ns and hold slack of +0.236 ns in functional mode, and +0.545 ns
+and +0.236 ns in shift. In release 2.1 (r23) it gave +0.507 and +0.262 ns
+in functional mode, +0.583 and +0.262 ns in shift.
 
 Pins and budgets
 ================
@@ -247,7 +248,7 @@ Pins and budgets
 The die is 4,322.88 x 2,162.16 um. Pins on the west and east edges are on
 Metal3, those on the north edge on Metal4, and the south edge has none.
 Buses keep their bit order. The positions are those of release 2.0's
-layout in run r21, which release 2.1 keeps pin for pin
+layout in run r21, which releases 2.1 and 2.2 keep pin for pin
 (``flow/top/pin_positions.tcl``), and the abstract gives them exactly.
 
 Each budget is the part of the period that the chip may take outside the
@@ -327,21 +328,21 @@ shorter period and check no hold on them.
    * - ``clk_core``
      - 120 MHz
      - ``rst_core_n``
-     - 2.63 / 1.16
+     - 2.47 / 1.06
    * - ``clk_adc``
      - 62.5 MHz
      - ``rst_adc_n``
-     - 0.75 / 0.31
+     - 0.79 / 0.32
    * - ``hclk``
      - 100 MHz
      - ``hresetn``
-     - 0.92 / 0.41
+     - 0.87 / 0.37
 
 The arrivals are the means over the top's own registers, from the timing
-of both levels together in r23 (``make flat-clocks``). At the slow corner
-the top's ``clk_core`` registers arrive at 2.44 to 2.81 ns and the
-partitions' at 2.44 to 2.85 ns, ``u_fbank3`` earliest and ``u_fbank2``
-latest. Release 2.0's means were 2.41 / 1.04, 0.73 / 0.30 and 0.87 / 0.37
+of both levels together in r26 (``make flat-clocks``). At the slow corner
+the top's ``clk_core`` registers arrive at 2.25 to 2.67 ns and the
+partitions' at 2.29 to 2.68 ns, ``u_fbank1`` earliest and ``u_fbank2``
+latest. Release 2.1's means were 2.63 / 1.16, 0.75 / 0.31 and 0.92 / 0.41
 ns. The chip's registers
 at the ports should be clocked about as late as these means, or the chip
 must budget the difference. ``clk_adc`` is the front end's sample clock, which ``fe_corr``
@@ -451,7 +452,7 @@ unchanged, until the transfer. ``sv_ready`` may change in any cycle. Each
 delivered symbol gives 432 transfers, for subbands 41 to 472 in order, with
 ``sv_last`` on subband 472. With ``sv_ready`` held high the last value of a
 symbol leaves at most 2,400 ``clk_core`` cycles after the symbol's last
-sample (1,444 measured by the testbench's workload run, r11, r21 and r23).
+sample (1,444 measured by the testbench's workload run, r11, r21, r23 and r26).
 
 Drops
 -----
@@ -512,28 +513,29 @@ and 2% in the top, since the drops add.
      - Run
    * - static drop in a partition, from its TopMetal1 pins
      - 0.11% ``VDD``, 0.13% ``VSS``
-     - sign-off, r23
+     - sign-off, r26
    * - static drop in the top, from the TopMetal2 strap ends
      - 1.07% ``VDD``, 1.11% ``VSS``
-     - sign-off, r23
+     - sign-off, r26
    * - both levels added (``make ir-levels``)
      - 1.18% ``VDD``, 1.23% ``VSS``
-     - r23
+     - r26
    * - block at full load, standard cells, slow corner
-     - 121.4 mW
-     - ``make idle-power-routed``, r23
+     - 121.5 mW
+     - ``make idle-power-routed``, r26
    * - block idle (receive disabled, samples arriving), standard cells
-     - 4.03 mW, 3.32% of full load
-     - ``make idle-power-routed``, r23
+     - 3.93 mW, 3.24% of full load
+     - ``make idle-power-routed``, r26
    * - block at full load, all cells and memories, typical corner
-     - 224.6 mW
-     - sign-off, r23
+     - 224.7 mW
+     - sign-off, r26
 
 The chip's own drop up to the strap ends comes on top of these, so it may
 spend about 1.7% of each rail. The drop figures were taken at the typical
-corner with the workload's activity, on the layouts of r23. Release 2.0's
-idle power was 3.61 mW, 2.98% of 121.1 mW: the FIFOs' write-pointer
-synchronizers now run on the free-running clock.
+corner with the workload's activity, on the layouts of r26. Release 2.0's
+idle power was 3.61 mW, 2.98% of 121.1 mW, and release 2.1's 4.03 mW,
+3.32% of 121.4 mW: from release 2.1 on, the FIFOs' write-pointer
+synchronizers run on the free-running clock.
 
 Reserved Metal5 tracks
 ======================
@@ -554,7 +556,7 @@ Test
 ====
 
 The block is full scan, with 26 chains, each on one clock and each on its
-own pin pair. The counts are those of the layouts of r23, where every
+own pin pair. The counts are those of the layouts of r26, where every
 chain shifted through (``make scan-fbank scan-routed-top``).
 
 .. list-table::
@@ -591,7 +593,7 @@ chain shifted through (``make scan-fbank scan-routed-top``).
    * - ``scan_in[25]``, ``scan_out[25]``
      - ``hclk``
      - top
-     - 558
+     - 560
 
 .. list-table::
    :header-rows: 1
@@ -620,7 +622,7 @@ against each clock, and every path from it is bounded by the 40 ns period
 (``set_max_delay`` from the pin), so its rise and fall between shift and
 capture settle within a tester cycle at every scan flop. Its hold is
 checked against the clock of each flop. Flat timing of both levels
-together (``make flat-timing`` on r23's sign-off outputs, which reports the
+together (``make flat-timing`` on r26's sign-off outputs, which reports the
 worst paths from ``scan_en`` apart) gave the slack below in shift mode; in functional mode ``scan_en`` is held
 at 0 and has no path. The r11 rows are release 1.0's, from the sign-off
 timing runs of each level.
@@ -633,11 +635,11 @@ timing runs of each level.
      - Setup, fast
      - Hold, slow
      - Hold, fast
-   * - block, from its pin through both levels (r23)
-     - +18.62 ns
-     - +25.49 ns
-     - +0.82 ns
-     - +0.30 ns
+   * - block, from its pin through both levels (r26)
+     - +17.99 ns
+     - +25.35 ns
+     - +1.27 ns
+     - +0.43 ns
    * - top, to its flops and the partitions' pins (r11)
      - +18.01 ns
      - +25.47 ns
@@ -649,15 +651,15 @@ timing runs of each level.
      - +0.50 ns
      - +0.18 ns
 
-In r23 the worst setup path ends at a scan flop of ``u_fbank3``'s join
+In r26 the worst setup path ends at a scan flop of ``u_fbank3``'s join
 (``u_transform.u_join.entry_low[1][29]``) and the worst hold at one of the
-combiner's product registers (``u_comb.product2``). The worst slacks of
-shift mode over all paths in r23's sign-off were +0.344 ns of setup and
-+0.071 ns of hold at the top, and +25.64 and +0.091 ns in the partition.
+register file's weight registers (``u_regs.weight_data[0][21]``). The worst slacks of
+shift mode over all paths in r26's sign-off were +0.291 ns of setup and
++0.037 ns of hold at the top, and +25.64 and +0.091 ns in the partition.
 The top's setup path is the bridge's held commit word into the combiner's
 products, which the constraints bound by one core period in both modes.
 The removal of ``rst_core_n`` at its synchronizer, +0.009 ns in release
-2.0, is +0.102 ns.
+2.0 and +0.102 ns in release 2.1, is +0.235 ns.
 
 Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is timed in shift
 mode too, since ``scan_en`` is free there, but only at the 40 ns shift
@@ -674,7 +676,8 @@ Spare cells). A group stands in one row and is named by its number:
 (``sg13g2_inv_2``), ``spare_N_nor2_1``, ``spare_N_sdfrbpq_1``,
 ``spare_N_mux2_1``, ``spare_N_nand2_1`` and ``spare_N_tiehi_1``. Its two
 tie nets are ``spare_N_low`` and ``spare_N_high``. Release 2.1's
-partition holds 44 groups (352 cells) and its top 45 (360 cells).
+partition holds 44 groups (352 cells) and its top 45 (360 cells), as in
+release 2.1.
 
 A change takes a spare cell by cutting its inputs off the tie net and
 wiring them, and its output, to the logic that it mends. Every output is
@@ -698,13 +701,14 @@ These figures rest on models rather than on the routed layout alone, and
 should be taken as estimates:
 
 * Sign-off times the top through the partition's Liberty views. Flat
-  timing of both levels together (``make flat-timing``, r23) passed in both
-  modes at both corners, with +0.344 ns of setup at the slow corner, from
-  the bridge's held commit word into the combiner's products, and +0.071 ns
-  of hold at the fast corner, from ``adc_ln[8]`` into the capture register.
+  timing of both levels together (``make flat-timing``, r26) passed in both
+  modes at both corners, with +0.291 ns of setup at the slow corner, from
+  the bridge's held commit word into the combiner's products, and +0.070 ns
+  of hold at the fast corner, from ``scan_in[23]`` into a scan flop of the
+  timing loop.
 * The power and drop figures of sign-off are of the typical corner, and
   the kit's memories are modelled by their Liberty power tables.
-* The clock arrivals above are those of the layout of r23 and move with
+* The clock arrivals above are those of the layout of r26 and move with
   every layout.
 
 These items are open:

@@ -1556,7 +1556,7 @@ edge that captures a symbol's last sample at the pins to the ``clk_core``
 edge that transfers its ``sv_last``. The schedule (section Schedule) gives
 1,442 to 1,444 cycles at an even window base and 1,546 to 1,552 at an odd
 one, with four lanes and ``sv_ready`` held high, which leaves at least 848
-cycles. The testbench's workload measured 1,444 in the release run r23.
+cycles. The testbench's workload measured 1,444 in the release run r26.
 
 SRAM read path
 --------------

@@ -690,3 +690,15 @@ in um2. The records beside this table give the cause and the fix of each.
      - 0
      - 30,749
      - 449,178
+   * - ``r26``
+     - 2eb9430
+     - both
+     - release 2.2 at the release bars, SIGNOFF PASS at both levels; every
+       own check and the hand-off's read-back pass
+     - +0.291
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 30,749
+     - 449,178

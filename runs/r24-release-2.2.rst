@@ -117,3 +117,68 @@ Figures of the renewed record against release 2.1's: setup slack 0.291 ns
 (447,647), cells at synthesis 26,101 (26,145), wire length 2.342e6 um
 (2.298e6), timed and excepted endpoints 18,230 and 19,044 (18,209 and
 19,025), the bench's power window 133,259 to 280,715 ns at both levels.
+
+r26: release run of 2eb9430
+---------------------------
+
+A clean clone of commit 2eb9430, with an empty build folder, ran ``make
+signoff SIGNOFF_ARGS=--release`` (77 minutes, beside CI for its first 14)
+and then ``make handoff`` (every read-back passed). The layouts have r24's
+DEF hashes (``339a5493f0f7`` and ``e3a54fd8d42c``), and every figure below
+equals r25's.
+
+.. code-block:: text
+
+   SIGNOFF PASS irx_fbank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS irx_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every own check in the run's summary passed: layout, views, rules, floorplan,
+pins, scan, equivalence, X-state, loss, idle power (3.24%), flat timing and
+clocks, IR levels (1.178% VDD, 1.231% VSS) and block area (2,629,819 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (r23)
+     - Release 2.2 (r26)
+   * - top: cells at synthesis / placed cells
+     - 26,145 / 30,795
+     - 26,101 / 30,749
+   * - top: standard-cell area (um2)
+     - 447,647
+     - 449,178 (+0.3%)
+   * - top: setup WNS / TNS / hold (sign-off)
+     - +0.344 / 0 / +0.071
+     - +0.291 / 0 / +0.037
+   * - flat timing: setup / hold
+     - +0.344 / +0.071
+     - +0.291 / +0.070
+   * - ``rst_core_n`` removal, shift, fast (sign-off)
+     - +0.102
+     - +0.235
+   * - ``scan_en`` from its pin, shift: setup slow / hold fast
+     - +18.62 / +0.30
+     - +17.99 / +0.43
+   * - idle standard-cell power against full load
+     - 3.32% (4.03 of 121.4 mW)
+     - 3.24% (3.93 of 121.5 mW)
+   * - power at full load, typical corner (block, mW)
+     - 224.6
+     - 224.7
+   * - coverage, lines / branches: partition; top
+     - 99.63% / 99.12%; 99.09% / 98.74%
+     - 99.63% / 99.02%; 99.10% / 98.67%
+   * - mutants caught, all / control: partition; top
+     - 29 / 15; 27 / 17
+     - 29 / 15; 27 / 17
+   * - top's ``hclk`` scan chain
+     - 558
+     - 560
+   * - hand-off read-back, func: setup / hold
+     - +0.507 / +0.262
+     - +0.535 / +0.236
+
+The partition's source did not change; its branch coverage and the top's
+moved because the workload's memory transfers now end a few ns later. The
+tag ``release-2.2`` marks 2eb9430.

@@ -12,36 +12,38 @@ hardened partition (`irx_fbank`) placed four times under the top
 
 ![irx_top layout](doc/irx_top.png)
 
-The picture is release 2.1's routed top with the four partitions merged,
-from its release run (`r23`, commit 1456ccc), drawn by
+The picture is release 2.2's routed top with the four partitions merged,
+from its release run (`r26`, commit 2eb9430), drawn by
 `scripts/picture/layout_png.py` (`make picture`): the four partitions in a
 row along the south edge, each with its four memories, and the top's band
 with its three weight memories and its own logic along the north edge.
 `doc/irx_fbank.png` is the partition, whose layout is release 2.0's (first
-drawn from run `r20`); `make picture` on r23's build drew it byte for byte
+drawn from run `r20`); `make picture` on r26's build drew it byte for byte
 again.
 
 ## Status
 
-Release 2.1 is released at commit 1456ccc: release 2.0 with six faults of
-the top's logic mended (below). In its release run (`r23`, a clean clone of
-1456ccc with an empty build folder, `make signoff SIGNOFF_ARGS=--release`,
-then `make handoff`) both levels passed every check of the sign-off
-command at the release bars, every own check of the routed layouts passed,
-and every hand-off view was written and read back:
+Release 2.2 is released at commit 2eb9430: release 2.1 with two faults of
+the top's register bridge mended (below). In its release run (`r26`, a
+clean clone of 2eb9430 with an empty build folder, `make signoff
+SIGNOFF_ARGS=--release`, then `make handoff`) both levels passed every
+check of the sign-off command at the release bars, every own check of the
+routed layouts passed, and every hand-off view was written and read back:
 
 ```
 SIGNOFF PASS irx_fbank: 30 passed; not applicable: frozen, rebuilt, levels, faults
 SIGNOFF PASS irx_top: 31 passed; not applicable: frozen, rebuilt, faults
 ```
 
-The figures below are r23's unless a row names another run
-(`runs/r22-release-2.1.rst`). The partition's layout is release 2.0's,
+The figures below are r26's unless a row names another run
+(`runs/r24-release-2.2.rst`). The partition's layout is release 2.0's,
 with the same routed DEF, and the top keeps release 2.0's outline and pins.
-The first release run of the mended layouts (`r22`, commit 21a535f) passed
-every check but the top's `record`, since the mends moved five of its
-figures beyond 2% of release 2.0's; a run with `--record` on that build
-renewed `runs/signoff.csv`, and r23 judged the committed file.
+The first release run of the mended layouts (`r25`, commit f1ab5b7) passed
+every own check and failed only the record at both levels (the bench's
+power window at the partition, the top's excepted endpoints) and,
+following the partition's run, the top's `levels`; runs with `--record
+--only` on the same layouts renewed `runs/signoff.csv`, and r26 judged
+the committed file.
 
 | Release | Commit | Sign-off run | What it is | How to rebuild |
 |---|---|---|---|---|
@@ -49,10 +51,42 @@ renewed `runs/signoff.csv`, and r23 judged the committed file.
 | 1.1 | 178bc70 | `r13`, SIGNOFF PASS at both levels | release 1.0 with ECO 1 (`LOOP` resets to 0x0000_0602) as a scripted stage on its routed top | a checkout of 178bc70, `make signoff SIGNOFF_ARGS=--release`; it was signed off against the testbench lock of its time |
 | 2.0 | 3b97ef8 | `r21`, SIGNOFF PASS at both levels at the release bars | area recovery (-9.9% of the block's standard-cell area), ECO 1 in the sources, a new outline | a checkout of 3b97ef8 with an empty build folder, `make signoff SIGNOFF_ARGS=--release`, then `make handoff` |
 | 2.1 | 1456ccc | `r23`, SIGNOFF PASS at both levels at the release bars | release 2.0 with six faults of the top's logic mended, by a new layout of the top on release 2.0's partition layout, outline and pins | a checkout of 1456ccc with an empty build folder, `make signoff SIGNOFF_ARGS=--release`, then `make handoff` |
+| 2.2 | 2eb9430 | `r26`, SIGNOFF PASS at both levels at the release bars | release 2.1 with two faults of the register bridge mended, by a new layout of the top on release 2.0's partition layout, outline and pins | a checkout of 2eb9430 with an empty build folder, `make signoff SIGNOFF_ARGS=--release`, then `make handoff` |
 
-Commits after 1456ccc add the records and documents of release 2.1; none
+Commits after 2eb9430 add the records and documents of release 2.2; none
 changes what the layouts are built from. The tags `release-1.1`,
-`release-2.0` and `release-2.1` mark the three releases' commits.
+`release-2.0`, `release-2.1` and `release-2.2` mark the four releases'
+commits.
+
+## Release 2.2
+
+Release 2.2 mends two faults of the top's register bridge that came in with
+release 2.1's mends, found by simulation of `irx_top` at its ports. Each
+mend has a unit test in `tests/unit/` that failed on the RTL before it and
+passes after it, and CI runs both (`doc/verification.rst`, section Unit
+simulations).
+
+| Fault in release 2.1 | Mend | Unit test |
+|---|---|---|
+| After `hresetn` met a memory transfer that the core domain had taken, the root gate could close with the bridge's core side between the write and the acknowledge, and the next `PROTO_HI` then ended with OKAY with its word not written | the gate stays open until the core side has finished or abandoned the transfer, and the `hclk` side loads its holding registers and raises a request only while the core side's busy flag, synchronized into `hclk`, reads idle (84d77fd) | `make unit-bridge-hreset` |
+| `hresetn` during a stall of `sv_ready` that held a weight commit written in the read of its own subband let the next commit's word reach that subband of one symbol, and that commit end with OKAY unwritten | the busy flag also covers the combiner's pending bypass, so the held word stays until the subband has taken its weights and no other commit starts meanwhile (2136f35) | `make unit-commit-hreset` |
+
+A memory transfer that firmware starts after `hresetn` now holds the bus
+until the core domain has finished the one that the reset met
+(`doc/interface.rst`, Resets of one domain). Back-to-back transfers start
+a few ns later than in release 2.1, since each waits for the busy flag to
+clear; the workload's 688 transfers take about 2.1 us more.
+
+The mends went in by a new layout of the top, not an ECO, with release
+2.0's partition layout (the same routed DEF), outline, grid, reserved
+tracks and every signal pin (`make pins-routed-top`). ECO 1's patches and
+scripts stay in `eco/eco1/` outside the build and CI, and run at commit
+178bc70. The top has 30,749 placed cells and 449,178 um2 (+1,531 um2,
++0.3%), and the block's placed standard-cell area is 2,629,819 um2, within
+the release's goal of 2,635,000 um2. The top's worst setup path is still
+the bridge's held commit word into the combiner's products (+0.291 ns,
+release 2.1 +0.344 ns), and its worst hold path a scan input of the timing
+loop (+0.037 ns, release 2.1 +0.071 ns).
 
 ## Release 2.1
 
@@ -160,9 +194,10 @@ the frozen RTL with the sign-off's coverage and mutants at the bars: 29 and
 
 CI (`.ci/run` on a clean clone with an empty HOME and no other
 environment) passed on commit c19f638 in 12 minutes (739 s) with no other
-run on the machine, on commit 849cca4 in 13 minutes (752 s) beside a
-sign-off run, and on commit 3d67aed, release 2.1's documents, in 14
-minutes (811 s) with no other run on the machine. It runs every unit test in `tests/unit/`, the model checks
+run on the machine, on commit 3d67aed, release 2.1's documents, in 14
+minutes (811 s), on commit 2136f35, the mends of release 2.2, in 17
+minutes (1,043 s) beside a sign-off run, and on commit 2eb9430, release
+2.2, in 14 minutes (863 s) beside its release run. It runs every unit test in `tests/unit/`, the model checks
 with the bad inputs of the drift, loss and FIFO checks, the sign-off's
 lock, design, bench, coverage and mutants on both levels, the partition
 through placement with its equivalence proof, the early sign-off of both
@@ -176,16 +211,16 @@ lines and branches and 29 and 15 mutants in the partition, 99.09% and
 
 ## Targets and results
 
-Measured on release 2.1 in its release run `r23` (commit 1456ccc, at the
+Measured on release 2.2 in its release run `r26` (commit 2eb9430, at the
 release bars), by the sign-off command or by the project's own check named
 in the last column, unless a row names another run.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C, 5% OCV | 8.333 ns, slack >= 0 | +0.419 ns partition, +0.344 ns top | sign-off |
-| Hold and removal at fast, 50 ps uncertainty | slack >= 0 | +0.091 ns partition, +0.071 ns top, in both modes; `rst_core_n` removal in shift +0.102 ns | sign-off, both modes |
-| Flat timing across the hierarchy | slack >= 0 | +0.344 ns setup, +0.071 ns hold, in both modes; recovery and removal pass | `make flat-timing` on the sign-off outputs |
-| `scan_en` in shift, 40 ns tester cycle | slack >= 0 | from the pin through both levels: +18.62 ns setup (slow), +0.30 ns hold (fast); every shift path: +25.64 ns setup partition, +0.34 ns top (the held commit word, bounded by one core period in both modes) | `make flat-timing`; sign-off timing, shift mode |
+| Core clock, setup at slow 1.08 V 125 C, 5% OCV | 8.333 ns, slack >= 0 | +0.419 ns partition, +0.291 ns top | sign-off |
+| Hold and removal at fast, 50 ps uncertainty | slack >= 0 | +0.091 ns partition, +0.037 ns top, in both modes; `rst_core_n` removal in shift +0.235 ns | sign-off, both modes |
+| Flat timing across the hierarchy | slack >= 0 | +0.291 ns setup, +0.070 ns hold, in both modes; recovery and removal pass | `make flat-timing` on the sign-off outputs |
+| `scan_en` in shift, 40 ns tester cycle | slack >= 0 | from the pin through both levels: +17.99 ns setup (slow), +0.43 ns hold (fast); every shift path: +25.64 ns setup partition, +0.29 ns top (the held commit word, bounded by one core period in both modes) | `make flat-timing`; sign-off timing, shift mode |
 | Symbol pace | 983 cycles a symbol | 983 | bench `workload`, `FIGURE symbol_cycles` |
 | Latency, last sample to `sv_last` | 2,400 cycles | 1,444 | bench `workload`, `FIGURE latency_cycles` |
 | Bench runs | all pass | 12 runs at the top, 11 at the partition, on RTL and on both netlists from four starts; every unit test in `tests/unit/` | sign-off bench and gatesim; CI |
@@ -193,34 +228,27 @@ in the last column, unless a row names another run.
 | Static IR drop, partition share | 1.0% | 0.125% | sign-off |
 | Static IR drop, top share | 2.0% | 1.11% | sign-off |
 | Static IR drop, levels added | 3% a rail | 1.18% VDD, 1.23% VSS | `make ir-levels` |
-| Idle standard-cell power | 15% of full load | 3.32% (4.03 mW against 121.4 mW) | `make idle-power-routed`, routed netlists with parasitics |
-| Power at full load, typical corner | none | 224.6 mW block, 47.5 mW a partition | sign-off |
+| Idle standard-cell power | 15% of full load | 3.24% (3.93 mW against 121.5 mW) | `make idle-power-routed`, routed netlists with parasitics |
+| Power at full load, typical corner | none | 224.7 mW block, 47.5 mW a partition | sign-off |
 | Die area | 9,760,000 um2 top, 1,875,000 um2 partition (ceilings); 9,346,759 and 1,784,209 um2 (the outline's goals) | 9,346,758 and 1,784,208 um2 | sign-off goals |
 | Utilization, block | 52% | 51.0% | `make floorplan-routed-top` |
 | Channels between partitions | 30 um | 29.76 um | `doc/floorplan.rst` |
 | Outline | 2:1 | 4,322.88 x 2,162.16 um | `doc/floorplan.rst` |
 | Rules: trunks, padding, reserved tracks | 0 | 0, 0, 0 on both routed levels | `make rules-routed-fbank rules-routed-top` |
 | Scan chains | about 1,000 flops | 894 or 895 a partition chain, 460 to 560 in the top, 26 chains pass the shift | `make scan-fbank scan-routed-top` |
-| Coverage, lines and branches | 90% | 99.63% and 99.12% partition, 99.09% and 98.74% top | sign-off coverage |
+| Coverage, lines and branches | 90% | 99.63% and 99.02% partition, 99.10% and 98.67% top | sign-off coverage |
 | Mutants, all and control | 26 of 30, 14 of 20 | 29 and 15 partition, 27 and 17 top | sign-off mutants |
 | Control outputs known after reset | none unknown | none unknown, RTL and routed netlists | `make xstate-rtl xstate-routed` |
 | Equivalence, netlist and RTL | equal | equal, both levels | sign-off `rtl` and `equiv`, `make eq-fbank eq-routed-top` |
-| Block placed standard-cell area (release's goal) | 2,635,000 um2 | 2,628,287 um2 (the job's 2,329,000 um2 missed, see Open items) | `make block-area` |
+| Block placed standard-cell area (release's goal) | 2,635,000 um2 | 2,629,819 um2 (the job's 2,329,000 um2 missed, see Open items) | `make block-area` |
 | Memories | 19 | 19 | layout |
-| Placed cells | about 88,000 | 152,795 (4 x 30,500 + 30,795) | sign-off placement |
+| Placed cells | about 88,000 | 152,749 (4 x 30,500 + 30,749) | sign-off placement |
 
 ## Open items
 
-- A weight commit written in the read of its own subband takes that
-  subband's weights from the bridge's holding register until they reach
-  the products, two cycles later or at the end of a stall of `sv_ready`.
-  If `hresetn` meets such a commit during a stall and firmware starts
-  another commit before the stall ends, the new word reaches that subband
-  of one symbol (`doc/interface.rst`, Resets of one domain). It was found
-  by reading the design, and no test shows it.
 - The job's area bound of 2,329,000 um2 is missed: the routed block is
-  2,628,287 um2 in release 2.1 (9.7% less than release 1.1; release 2.0
-  2,622,298 um2), after the three changes given under Release 2.0. What remains is registers
+  2,629,819 um2 in release 2.2 (9.7% less than release 1.1; release 2.0
+  2,622,298 um2, release 2.1 2,628,287 um2), after the three changes given under Release 2.0. What remains is registers
   that the schedule needs, the combiner that the locked testbench fixes,
   the scan swap and the clock trees; the next roundings would cost more of
   the loss budget than is left (plan, Area plan).
@@ -229,7 +257,7 @@ in the last column, unless a row names another run.
   converter's quantization alone release 1.1 loses 1.18 dB and release 2.0
   1.21 dB, and no datapath with 16-bit subband words meets 0.25 dB there:
   their rounding and the combiner's alone give 0.32 dB (`doc/model.rst`).
-- Release 2.1 catches one mutant fewer than release 1.1 in one class at
+- Release 2.2, as release 2.1, catches one mutant fewer than release 1.1 in one class at
   each level, above the bars: the partition 15 of 20 control mutants
   against 16, and the top 27 of 30 against 28 (its 17 of 20 control
   mutants equal release 1.1's). The locked testbench cannot change, so the
@@ -275,7 +303,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make model` | the fixed-point and cycle models (CI runs both) |
 | `make model-loss` | the implementation loss of the soft values against the specification's 0.25 dB, the noise that the filter bank's roundings add to release 1.1's (at most 1.5% of the converter's quantization noise), and saturation at 6 dB backoff |
 | `make unit-blocks` | the four block-level unit tests: `unit-fft16`, `unit-transform`, `unit-window`, `unit-ahb-regs` |
-| `make unit-commit unit-bridge-reset unit-timing-loop unit-fe-corr unit-enable-mark` | the top's unit tests of weight commits during readouts, a core reset across a memory transfer, the timing loop against its model, `FE_CORR` after each reset and an enable, and an enable after a disable near a mark |
+| `make unit-commit unit-commit-hreset unit-bridge-reset unit-bridge-hreset unit-timing-loop unit-fe-corr unit-enable-mark` | the top's unit tests of weight commits during readouts, `hresetn` in a stall that holds a weight commit, a core reset and `hresetn` across memory transfers, the timing loop against its model, `FE_CORR` after each reset and an enable, and an enable after a disable near a mark |
 | `make model-stall-reach` | single `sv_ready` stalls across a readout in the cycle model: what each drops (about 7 minutes, not in CI) |
 | `make pin-positions PIN_POSITIONS_DEF=...` | the top's pin positions from a routed DEF, which later layouts keep (`flow/top/pin_positions.tcl`); `make pins-routed-top` checks the routed top against them |
 | `make outline-goals` | each level's die-area goal in its sign-off configuration, from the outline in `flow/outline.mk` |
