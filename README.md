@@ -197,7 +197,9 @@ environment) passed on commit c19f638 in 12 minutes (739 s) with no other
 run on the machine, on commit 3d67aed, release 2.1's documents, in 14
 minutes (811 s), on commit 2136f35, the mends of release 2.2, in 17
 minutes (1,043 s) beside a sign-off run, and on commit 2eb9430, release
-2.2, in 14 minutes (863 s) beside its release run. It runs every unit test in `tests/unit/`, the model checks
+2.2, in 14 minutes (863 s) beside its release run, and on commit
+1c3999d, release 2.2's documents, in 13 minutes (770 s) with no other run
+on the machine. It runs every unit test in `tests/unit/`, the model checks
 with the bad inputs of the drift, loss and FIFO checks, the sign-off's
 lock, design, bench, coverage and mutants on both levels, the partition
 through placement with its equivalence proof, the early sign-off of both
